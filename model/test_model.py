@@ -1,0 +1,390 @@
+# ---------------------------------------------------------------------------
+# test_model.py: tests of the reference model and its scripts
+# ---------------------------------------------------------------------------
+
+import math
+import os
+import subprocess
+import sys
+
+import numpy as np
+import pytest
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+import acq_model as model  # noqa: E402
+import make_cases  # noqa: E402
+
+ROOT = os.path.dirname(HERE)
+BIT_REVERSED = np.array([model.bit_reverse(k) for k in range(model.POINTS)])
+ZERO = np.zeros(model.POINTS, dtype=np.int64)
+
+
+def registers(signal=0, average=5, coherent=1, dumps=1, doppler_step=0, doppler_phase=0,
+              code_step=0xA0000000, code_phase=100, phase_difference=1889,
+              truncation_point=4127, g2_init=0b1010111111111):
+    return {"CONFIG": model.config_word(signal, average, coherent, dumps),
+            "DOPPLER_STEP": doppler_step, "DOPPLER_PHASE": doppler_phase,
+            "CODE_STEP": code_step, "CODE_PHASE": code_phase,
+            "B1C_CODE": phase_difference | (truncation_point << 16),
+            "B3I_CODE": g2_init}
+
+
+# ---------------------------------------------------------------------------
+# Tables
+# ---------------------------------------------------------------------------
+
+def test_legendre():
+    bits = model.legendre()
+    assert len(bits) == 10243
+    assert all(10243 % d for d in range(2, 102))
+    assert bits[0] == 0
+    assert sum(bits) == 5121
+    assert bits[1] == bits[4] == bits[9] == 1
+    assert all(bits[k * k % 10243] for k in range(1, 200))
+
+
+def test_sine_table():
+    for i in range(64):
+        exact = 127 * math.sin(2 * math.pi * i / 64)
+        assert abs(model.SINE[i] - exact) <= 0.5
+        assert model.COSINE[i] == model.SINE[(i + 16) % 64]
+    assert model.SINE[16] == 127 and model.SINE[48] == -127
+
+
+def test_twiddles_against_cos_sin():
+    assert model.twiddle(0) == (32767, 0)
+    for e in range(512):
+        real, imaginary = model.twiddle(e)
+        angle = 2 * math.pi * e / 1024
+        assert abs(real - 32768 * math.cos(angle)) <= 1.0
+        assert abs(imaginary + 32768 * math.sin(angle)) <= 1.0
+        assert -32768 <= real <= 32767 and -32768 <= imaginary <= 32767
+
+
+def test_table_words_layout():
+    words = model.table_words()
+    bits = model.legendre()
+    assert len(words) == 512
+    for k in (0, 1, 63, 64, 5000, 10242):
+        assert (words[k >> 6] >> (k & 63)) & 1 == bits[k]
+    assert words[160] >> (10243 - 160 * 64) == 0
+    assert all(words[w] == 0 for w in range(161, 256))
+    for e in (0, 1, 128, 255):
+        word = words[256 + e]
+        assert model.to_signed(word, 16) == model.twiddle(e)[0]
+        assert model.to_signed(word >> 16, 16) == model.twiddle(e)[1]
+        assert word >> 32 == 0
+
+
+# ---------------------------------------------------------------------------
+# Transforms
+# ---------------------------------------------------------------------------
+
+def random_points(seed, scale=32767):
+    rng = np.random.default_rng(seed)
+    re = rng.integers(-scale - 1, scale + 1, model.POINTS)
+    im = rng.integers(-scale - 1, scale + 1, model.POINTS)
+    return re.astype(np.int64), im.astype(np.int64)
+
+
+def scalar_forward(re, im, exponent=model.forward_exponent):
+    points = list(zip(re.tolist(), im.tolist()))
+    for stage in range(10):
+        following = [None] * 1024
+        for j in range(512):
+            w = model.twiddle(exponent(j, stage))
+            x, y = model.dif_butterfly(points[j], points[j + 512], w)
+            following[2 * j] = x
+            following[2 * j + 1] = y
+        points = following
+    return points
+
+
+def scalar_inverse(re, im):
+    points = list(zip(re.tolist(), im.tolist()))
+    for stage in range(10):
+        following = [None] * 1024
+        for j in range(512):
+            w = model.twiddle(model.inverse_exponent(j, stage))
+            x, y = model.dit_butterfly(points[2 * j], points[2 * j + 1], w)
+            following[j] = x
+            following[j + 512] = y
+        points = following
+    return points
+
+
+def test_array_transforms_match_scalar_butterflies():
+    # full-scale corners and random points, so saturation paths are exercised too
+    re, im = random_points(7)
+    re[:4] = [-32768, 32767, -32768, 32767]
+    im[512:516] = [32767, -32768, -32768, 32767]
+    assert model.fft_forward(list(zip(re, im))) == scalar_forward(re, im)
+    assert model.fft_inverse(list(zip(re, im))) == scalar_inverse(re, im)
+
+
+def test_butterfly_saturation():
+    x, y = model.dif_butterfly((32767, 32767), (-32768, -32768), model.twiddle(128))
+    assert x == (0, 0)
+    assert y[0] == 32767 and y[1] == -32768 + 1 or y[1] >= -32768
+    x, y = model.dit_butterfly((32767, 0), (32767, 0), model.twiddle(0))
+    assert x == (32767, 0) and y == (0, 0)
+
+
+# Round-half-up biases every sum by +1/4 LSB on average, and the bias builds up
+# over the ten stages in the DC bin, so the bound is a few LSB, not one.
+FORWARD_LIMIT = 6.0
+INVERSE_LIMIT = 4.0
+
+
+@pytest.mark.parametrize("seed", [1, 2, 3])
+def test_forward_against_numpy(seed):
+    re, im = random_points(seed, scale=16383)
+    out_re, out_im = model.forward_arrays(re, im)
+    expected = np.fft.fft(re + 1j * im) / 1024
+    error = (out_re + 1j * out_im)[BIT_REVERSED] - expected
+    assert np.max(np.abs(error.real)) <= FORWARD_LIMIT
+    assert np.max(np.abs(error.imag)) <= FORWARD_LIMIT
+    assert np.sqrt(np.mean(np.abs(error) ** 2)) < 1.5
+
+
+@pytest.mark.parametrize("seed", [4, 5, 6])
+def test_inverse_against_numpy(seed):
+    re, im = random_points(seed, scale=16383)
+    out_re, out_im = model.inverse_arrays(re[BIT_REVERSED], im[BIT_REVERSED])
+    expected = np.fft.ifft(re + 1j * im)
+    error = (out_re + 1j * out_im) - expected
+    assert np.max(np.abs(error.real)) <= INVERSE_LIMIT
+    assert np.max(np.abs(error.imag)) <= INVERSE_LIMIT
+
+
+def test_forward_then_inverse():
+    re, im = random_points(8, scale=16383)
+    spectrum = model.forward_arrays(re, im)
+    scaled = model.inverse_arrays(*spectrum)
+    expected = (re + 1j * im) / 1024
+    error = (scaled[0] + 1j * scaled[1]) - expected
+    assert np.max(np.abs(error)) <= 2.0
+
+
+def broken_forward_exponent(j, stage):
+    # butterfly i + 256 takes -j W^e at the last stage, as the plain rule would give
+    e = model.forward_exponent(j, stage)
+    return np.where(j >= 256, 256, e) if stage == 9 else e
+
+
+def broken_inverse_exponent(j, stage):
+    e = model.inverse_exponent(j, stage)
+    return np.where(j >= 256, 256, e) if stage == 0 else e
+
+
+def test_last_stage_twiddle_is_needed_for_the_spectrum():
+    re, im = random_points(9, scale=16383)
+    expected = np.fft.fft(re + 1j * im) / 1024
+    out_re, out_im = model.forward_arrays(re, im, broken_forward_exponent)
+    error = (out_re + 1j * out_im)[BIT_REVERSED] - expected
+    assert np.max(np.abs(error)) > 100
+
+
+# ---------------------------------------------------------------------------
+# Correlation of a shifted replica (R4)
+# ---------------------------------------------------------------------------
+
+def shifted_replica(delay, amplitude=2000, signal=1):
+    config = model.Config(registers(signal=signal, code_step=0xF0000000, code_phase=300))
+    replica_re, replica_im, _ = model.replica_block(model.CodeState(300, 0, 0), config)
+    levels = make_cases.code_levels(config, np.arange(1024), delay)
+    return amplitude * levels, replica_re, replica_im
+
+
+def correlate(input_re, replica_re, replica_im, forward=model.forward_exponent,
+              inverse=model.inverse_exponent):
+    spectrum_a = model.forward_arrays(input_re, ZERO, forward)
+    spectrum_b = model.forward_arrays(replica_re, replica_im, forward)
+    product = model.product_arrays(*spectrum_a, *spectrum_b)
+    lags_re, lags_im = model.inverse_arrays(*product, inverse)
+    return lags_re[:512], lags_im[:512]
+
+
+@pytest.mark.parametrize("delay", [0, 137, 511])
+def test_shifted_replica_gives_clean_peak(delay):
+    input_re, replica_re, replica_im = shifted_replica(delay)
+    lags_re, lags_im = correlate(input_re, replica_re, replica_im)
+    magnitude = np.hypot(lags_re, lags_im)
+
+    # gain 2^14 * 2^-21 on sum(input * code): 2000 * 512 / 128 = 8000
+    expected = 2000 * 512 * model.REPLICA_AMPLITUDE / 2 ** 21
+    assert int(np.argmax(magnitude)) == delay
+    assert abs(lags_re[delay] - expected) < 0.05 * expected
+    assert abs(lags_im[delay]) <= 10
+    others = np.delete(magnitude, delay)
+    assert np.max(others) < 0.2 * expected
+
+
+def test_minus_j_at_first_inverse_stage_breaks_the_peak():
+    delay = 137
+    input_re, replica_re, replica_im = shifted_replica(delay)
+    good = np.hypot(*correlate(input_re, replica_re, replica_im))
+    broken = np.hypot(*correlate(input_re, replica_re, replica_im,
+                                 broken_forward_exponent, broken_inverse_exponent))
+    assert broken[delay] < 0.85 * good[delay]
+    assert np.max(np.delete(broken, delay)) > 1.5 * np.max(np.delete(good, delay))
+
+
+# ---------------------------------------------------------------------------
+# Codes
+# ---------------------------------------------------------------------------
+
+def test_b1c_code_matches_weil_definition():
+    bits = model.legendre()
+    w, p = 1889, 4127
+    weil = [bits[k] ^ bits[(k + w) % 10243] for k in range(10243)]
+    expected = [weil[(n + p - 1) % 10243] for n in range(10230)]
+    assert model.b1c_code(w, p).tolist() == expected
+    assert model.b1c_chip(10229, w, p) == expected[10229]
+
+
+def lfsr_period(taps, start):
+    state = model.lfsr_step(start, taps)
+    period = 1
+    while state != start:
+        state = model.lfsr_step(state, taps)
+        period += 1
+    return period
+
+
+def test_b3i_registers():
+    assert lfsr_period(model.B3I_G1_TAPS, model.B3I_G1_INIT) == 8191
+    assert lfsr_period(model.B3I_G2_TAPS, 1) == 8191
+    code = model.b3i_code(0b1010111111111)
+    assert len(code) == 10230
+    assert 4800 < int(code.sum()) < 5400
+    assert not np.array_equal(code, model.b3i_code(0b0000000000001))
+
+
+def test_code_nco_continues_across_blocks():
+    config = model.Config(registers(signal=0, code_step=0x9C3A5F21, code_phase=10200 | (1 << 14)))
+    state = model.CodeState(10200, 1, 0)
+    first_re, _, state = model.replica_block(state, config)
+    second_re, _, _ = model.replica_block(state, config)
+    levels = make_cases.code_levels(config, np.arange(1024), 0)
+    assert np.array_equal(first_re[:512], 16384 * levels[:512])
+    assert np.array_equal(second_re[:512], 16384 * levels[512:])
+    assert not np.any(first_re[512:])
+
+
+def test_doppler_phase_restart():
+    rng = np.random.default_rng(3)
+    data = rng.integers(0, 1 << 32, 256 * 3 * 2, dtype=np.int64)
+    step, phase = 0x0123_4567, 0xF000_0000
+    whole_i, _, saved = model.wipeoff_block(data[:768], 3, phase, step)
+    second_i, _, _ = model.wipeoff_block(data[384:1152], 3, saved, step)
+    assert saved == (phase + 512 * 3 * step) & 0xFFFFFFFF
+    assert np.array_equal(whole_i[512:], second_i[:512])
+    assert np.max(np.abs(whole_i)) <= 3 * 2032
+
+
+# ---------------------------------------------------------------------------
+# Accumulation and peak
+# ---------------------------------------------------------------------------
+
+def test_accumulation_write_first_and_saturation():
+    accumulator = model.Accumulator([123456] * 512, [-5] * 512, [999] * 512)
+    lags = np.full(512, 30000)
+    model.accumulate(accumulator, lags, -lags, True, False, True)
+    assert accumulator.coherent_i[0] == 30000 and accumulator.noncoherent[0] == 999
+    for _ in range(17):
+        model.accumulate(accumulator, lags, -lags, False, False, True)
+    assert accumulator.coherent_i[0] == (1 << 19) - 1
+    assert accumulator.coherent_q[0] == -(1 << 19)
+    model.accumulate(accumulator, lags, -lags, False, True, True)
+    assert accumulator.noncoherent[0] == 2047 ** 2 + 2048 ** 2
+    model.accumulate(accumulator, lags, -lags, False, True, False)
+    assert accumulator.noncoherent[0] == 2 * (2047 ** 2 + 2048 ** 2)
+    model.accumulate(accumulator, lags, -lags, False, True, False)
+    assert accumulator.noncoherent[0] == (1 << 24) - 1
+
+
+def test_peak_rules():
+    values = np.zeros(512, dtype=np.int64)
+    values[[5, 9, 300]] = [70, 90, 90]
+    result = model.peak(values)
+    assert (result["peak1_lag"], result["peak1_value"]) == (9, 90)
+    assert (result["peak2_lag"], result["peak2_value"]) == (300, 90)
+    assert result["window_sum"] == 250
+    assert model.peak(np.full(512, (1 << 24) - 1))["window_sum"] == (1 << 32) - 1
+    assert model.peak(np.zeros(512))["peak1_lag"] == 0
+
+
+# ---------------------------------------------------------------------------
+# Search
+# ---------------------------------------------------------------------------
+
+def make_search(signal=0, average=5, coherent=1, dumps=1, delay=137, amplitude=0.354,
+                noise=2.5, seed=11, lead_in=0, **fields):
+    sample_rate = 16.368e6 if signal == 0 else 61.38e6
+    chip_rate = 2.046e6 if signal == 0 else 10.23e6
+    doppler = 2 ** 32 * 1750.0 / sample_rate
+    code_step = round(2 ** 32 * chip_rate * average / sample_rate) if average > 1 else 0x8000_0000
+    regs = registers(signal=signal, average=average, coherent=coherent, dumps=dumps,
+                     doppler_step=round(doppler), code_step=code_step, **fields)
+    config = model.Config(regs)
+    blocks = coherent * dumps
+    i, q = make_cases.make_samples(config, blocks, delay, amplitude, noise, 0.7, seed, lead_in)
+    beats = make_cases.stream(config, blocks, make_cases.pack_beats(i, q), lead_in)
+    return regs, beats
+
+
+@pytest.mark.parametrize("average", [1, 5])
+def test_level_budget(average):
+    # 4-bit samples, noise 2.5 LSB per component, signal -20 dB per sample
+    delay = 201
+    regs, beats = make_search(average=average, coherent=16, delay=delay)
+    result = model.search(regs, beats)
+    statistics = result["statistics"]
+    noncoherent = result["accumulator"].noncoherent
+    floor = np.delete(noncoherent, range(delay - 3, delay + 4))
+    assert result["status"] == model.DONE
+    assert result["peak1_lag"] == delay
+    assert result["peak1_value"] > 5 * np.max(floor)
+    assert statistics["accumulator_saturated"] == 0
+    assert statistics["coherent_peak"] < (1 << 19) // 8
+    assert statistics["product_saturated"] <= 2
+
+
+def test_search_is_independent_of_old_accumulator():
+    regs, beats = make_search(average=2, coherent=2, dumps=2, amplitude=1.0)
+    clean = model.search(regs, beats)
+    rng = np.random.default_rng(5)
+    stale = model.Accumulator(rng.integers(-(1 << 19), 1 << 19, 512),
+                              rng.integers(-(1 << 19), 1 << 19, 512),
+                              rng.integers(0, 1 << 24, 512))
+    again = model.search(regs, beats, stale)
+    for key in ("peak1_lag", "peak1_value", "peak2_lag", "peak2_value", "window_sum"):
+        assert clean[key] == again[key]
+    assert clean["peak1_lag"] == 137
+
+
+def test_search_framing():
+    regs, beats = make_search(average=1, lead_in=37, amplitude=3.0)
+    result = model.search(regs, beats)
+    assert result["status"] == model.DONE and result["peak1_lag"] == 137
+    assert result["beats_taken"] == 37 + 256
+
+    broken = list(beats)
+    broken[37 + 100] |= 1 << 32
+    assert model.search(regs, broken)["status"] == model.BLOCK_ERROR
+    assert model.search(regs, beats[:200])["status"] == model.BUSY
+    bad = dict(regs, CONFIG=model.config_word(0, 6, 1, 1))
+    assert model.search(bad, beats)["status"] == model.START_REFUSED
+
+
+# ---------------------------------------------------------------------------
+# Schedule
+# ---------------------------------------------------------------------------
+
+def test_block_cycles():
+    assert model.block_cycles(5, 2, 8) == 1280 + 3 * 2640 + 520
+    assert model.block_cycles(5, 2, 12) <= 11000
+    assert model.block_cycles(1, 2, 8) == 1024 + 3 * 2640 + 520
+    assert model.block_cycles(5, 1, 8) == 1280 + 3 * 5200 + 1032
