@@ -1,0 +1,5 @@
++define+FUNCTIONAL
+tests/unit/acq_accum_tb.sv
+rtl/acq_accum.sv
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v

@@ -1,0 +1,2 @@
+tests/unit/acq_peak_tb.sv
+rtl/acq_peak.sv

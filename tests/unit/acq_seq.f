@@ -1,0 +1,2 @@
+tests/unit/acq_seq_tb.sv
+rtl/acq_seq.sv
