@@ -76,3 +76,209 @@ def stream(config, blocks, beat_data, lead_in=0):
             first = 1 << 32 if index == 0 else 0
             beats.append(first | int(beat_data[start + index]))
     return beats
+
+
+# ---------------------------------------------------------------------------
+# Cases
+# ---------------------------------------------------------------------------
+
+B1C_CARRIER = 1575.42e6
+B3I_CARRIER = 1268.52e6
+B1C_HALF_CHIP_RATE = 2.046e6
+B3I_CHIP_RATE = 10.23e6
+
+# example code parameters in range, not taken from any PRN's table
+B1C_FIRST = (1889, 4127)
+B1C_SECOND = (3305, 811)
+B3I_FIRST = 0b1010111111111
+B3I_SECOND = 0b1111000101011
+
+
+class Case:
+    def __init__(self, name, signal, average, coherent, dumps, sample_rate, doppler, delay,
+                 amplitude, noise, seed, code=None, search_code=None, code_phase=0,
+                 carrier_phase=0.0, doppler_phase=0, lead_in=0, present=True):
+        self.name = name
+        self.signal = signal
+        self.average = average
+        self.coherent = coherent
+        self.dumps = dumps
+        self.sample_rate = sample_rate
+        self.doppler = doppler
+        self.delay = delay
+        self.amplitude = amplitude
+        self.noise = noise
+        self.seed = seed
+        if code is None:
+            code = B1C_FIRST if signal == 0 else B3I_FIRST
+        self.code = code
+        self.search_code = code if search_code is None else search_code
+        self.code_phase = code_phase
+        self.carrier_phase = carrier_phase
+        self.doppler_phase = doppler_phase
+        self.lead_in = lead_in
+        self.present = present
+
+    @property
+    def blocks(self):
+        return self.coherent * self.dumps
+
+    def registers(self, code):
+        carrier = B1C_CARRIER if self.signal == 0 else B3I_CARRIER
+        rate = B1C_HALF_CHIP_RATE if self.signal == 0 else B3I_CHIP_RATE
+        rate *= 1 + self.doppler / carrier
+        averaged_rate = self.sample_rate / self.average
+        b1c = code if self.signal == 0 else B1C_FIRST
+        b3i = code if self.signal == 1 else B3I_FIRST
+        return {"CONFIG": model.config_word(self.signal, self.average, self.coherent, self.dumps),
+                "DOPPLER_STEP": round(2 ** 32 * self.doppler / self.sample_rate) & 0xFFFFFFFF,
+                "DOPPLER_PHASE": self.doppler_phase,
+                "CODE_STEP": round(2 ** 32 * rate / averaged_rate),
+                "CODE_PHASE": self.code_phase,
+                "B1C_CODE": b1c[0] | (b1c[1] << 16),
+                "B3I_CODE": b3i}
+
+
+CASES = [
+    Case("b1c_delay", 0, 5, 1, 2, 16.368e6, 1750.0, 137, 1.2, 2.0, 101,
+         code_phase=2345 | (1 << 14), carrier_phase=0.4),
+    Case("b3i_delay", 1, 5, 2, 1, 61.38e6, -3210.0, 302, 1.0, 2.0, 102,
+         code_phase=7001, carrier_phase=2.1, doppler_phase=0x4000_0000),
+    Case("avg1", 0, 1, 1, 1, 4.092e6, 820.0, 45, 3.0, 2.0, 103, code_phase=10220),
+    Case("avg2", 1, 2, 1, 1, 24.552e6, 2400.0, 400, 2.0, 2.0, 104, code_phase=5),
+    Case("avg3", 0, 3, 1, 1, 12.276e6, -1200.0, 7, 2.0, 2.0, 105, code_phase=9000),
+    Case("avg4", 0, 4, 1, 1, 16.368e6, 4100.0, 500, 1.5, 2.0, 106, code_phase=123),
+    Case("back_to_back_a", 0, 5, 1, 1, 16.368e6, -2650.0, 250, 1.2, 2.0, 107,
+         code_phase=4000, carrier_phase=1.0),
+    Case("back_to_back_b", 0, 5, 1, 1, 16.368e6, -2650.0, 250, 1.2, 2.0, 108,
+         search_code=B1C_SECOND, code_phase=4000, carrier_phase=1.0, present=True),
+    Case("saturate", 1, 5, 44, 2, 61.38e6, 0.0, 77, 12.0, 0.0, 109,
+         code_phase=100, carrier_phase=3.927),
+    Case("lead_in", 0, 3, 1, 1, 12.276e6, 300.0, 333, 2.0, 2.0, 110,
+         code_phase=600, lead_in=301),
+]
+
+
+def build(case):
+    signal_config = model.Config(case.registers(case.code))
+    registers = case.registers(case.search_code)
+    i, q = make_samples(signal_config, case.blocks, case.delay, case.amplitude, case.noise,
+                        case.carrier_phase, case.seed, case.lead_in, present=case.present)
+    beats = stream(signal_config, case.blocks, pack_beats(i, q), case.lead_in)
+    result = model.search(registers, beats)
+    return registers, beats, result
+
+
+RESULT_KEYS = ("peak1_lag", "peak1_value", "peak2_lag", "peak2_value", "window_sum",
+               "blocks_completed", "status")
+
+
+def status_flags(result):
+    return result["status"] & 0x3F
+
+
+def case_files(case):
+    registers, beats, result = build(case)
+    words = [registers[name] for name in model.REGISTER_ORDER]
+    words += [len(beats), result["peak1_lag"], result["peak1_value"], result["peak2_lag"],
+              result["peak2_value"], result["window_sum"], result["blocks_completed"],
+              status_flags(result)]
+    header = "// {}: {}\n".format(case.name, GENERATED)
+    configuration = header + "".join("{:08x}\n".format(w & 0xFFFFFFFF) for w in words)
+    stream_text = header + "".join("{:09x}\n".format(b) for b in beats)
+    return {case.name + ".cfg.hex": configuration, case.name + ".beats.hex": stream_text}, result
+
+
+def table_file():
+    header = "// u_lt image: {}\n".format(GENERATED)
+    return {"table.hex": header + "".join("{:016x}\n".format(w) for w in model.table_words())}
+
+
+# ---------------------------------------------------------------------------
+# Checks of what a case claims
+# ---------------------------------------------------------------------------
+
+def check_case(case, result):
+    faults = []
+    statistics = result["statistics"]
+    noncoherent = result["accumulator"].noncoherent
+    if result["status"] != model.DONE:
+        faults.append("search did not finish")
+    if case.search_code == case.code and result["peak1_lag"] != case.delay:
+        faults.append("peak at lag {} instead of {}".format(result["peak1_lag"], case.delay))
+    if case.search_code != case.code:
+        floor = np.median(noncoherent)
+        if result["peak1_value"] > 20 * max(floor, 1):
+            faults.append("absent satellite shows a peak")
+    if case.name == "saturate":
+        if result["accumulator"].noncoherent[case.delay] != (1 << 24) - 1:
+            faults.append("non-coherent sum does not saturate")
+        if statistics["accumulator_saturated"] < 2:
+            faults.append("coherent sums do not saturate")
+    elif statistics["accumulator_saturated"]:
+        faults.append("unexpected saturation")
+    return faults
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write or check the testbench cases.")
+    parser.add_argument("--directory", default=os.path.join(os.path.dirname(os.path.dirname(
+        os.path.abspath(__file__))), "tests", "cases"))
+    parser.add_argument("--check", action="store_true",
+                        help="compare the files on disk with the generator, write nothing")
+    arguments = parser.parse_args()
+
+    files = table_file()
+    rows = []
+    faults = []
+    previous = None
+    for case in CASES:
+        written, result = case_files(case)
+        files.update(written)
+        faults += ["{}: {}".format(case.name, fault) for fault in check_case(case, result)]
+
+        # the second search of a pair runs on what the first left in u_acc
+        if case.name == "back_to_back_b":
+            registers, beats, _ = build(case)
+            again = model.search(registers, beats, previous["accumulator"])
+            if any(again[key] != result[key] for key in RESULT_KEYS):
+                faults.append("back_to_back_b: result depends on the earlier search")
+        previous = result
+        noncoherent = result["accumulator"].noncoherent
+        floor = np.delete(noncoherent, range(max(0, case.delay - 3), case.delay + 4))
+        rows.append((case.name, "B1C" if case.signal == 0 else "B3I", case.average,
+                     "{} x {}".format(case.coherent, case.dumps), case.delay,
+                     result["peak1_lag"], result["peak1_value"], result["peak2_lag"],
+                     result["peak2_value"], int(np.max(floor)), result["window_sum"],
+                     result["blocks_completed"]))
+
+    print("{:<15} {:<4} {:>3} {:>7} {:>5} {:>5} {:>9} {:>5} {:>9} {:>8} {:>10} {:>6}".format(
+        "case", "code", "avg", "blocks", "delay", "peak1", "value1", "peak2", "value2",
+        "floor", "window", "done"))
+    for row in rows:
+        print("{:<15} {:<4} {:>3} {:>7} {:>5} {:>5} {:>9} {:>5} {:>9} {:>8} {:>10} {:>6}".format(*row))
+
+    mismatched = []
+    for name, text in sorted(files.items()):
+        path = os.path.join(arguments.directory, name)
+        if arguments.check:
+            if not os.path.exists(path):
+                mismatched.append(name + " missing")
+            else:
+                with open(path) as handle:
+                    if handle.read() != text:
+                        mismatched.append(name + " differs")
+        else:
+            os.makedirs(arguments.directory, exist_ok=True)
+            with open(path, "w") as handle:
+                handle.write(text)
+    for fault in faults + mismatched:
+        print("FAIL " + fault)
+    if faults or mismatched:
+        return 1
+    print("{} files {}".format(len(files), "match" if arguments.check else "written"))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -388,3 +388,27 @@ def test_block_cycles():
     assert model.block_cycles(5, 2, 12) <= 11000
     assert model.block_cycles(1, 2, 8) == 1024 + 3 * 2640 + 520
     assert model.block_cycles(5, 1, 8) == 1280 + 3 * 5200 + 1032
+
+
+# ---------------------------------------------------------------------------
+# Generated cases
+# ---------------------------------------------------------------------------
+
+def run_script(*arguments):
+    return subprocess.run([sys.executable, *arguments], cwd=ROOT, capture_output=True, text=True)
+
+
+def test_cases_match_generator(tmp_path):
+    run = run_script("model/make_cases.py", "--check")
+    assert run.returncode == 0, run.stdout + run.stderr
+
+    # a changed beat must be caught
+    run = run_script("model/make_cases.py", "--directory", str(tmp_path))
+    assert run.returncode == 0, run.stdout + run.stderr
+    path = tmp_path / "avg1.beats.hex"
+    lines = path.read_text().splitlines(keepends=True)
+    lines[5] = "1" + lines[5][1:] if lines[5][0] == "0" else "0" + lines[5][1:]
+    path.write_text("".join(lines))
+    run = run_script("model/make_cases.py", "--check", "--directory", str(tmp_path))
+    assert run.returncode != 0
+    assert "avg1.beats.hex differs" in run.stdout
