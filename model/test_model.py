@@ -412,3 +412,21 @@ def test_cases_match_generator(tmp_path):
     run = run_script("model/make_cases.py", "--check", "--directory", str(tmp_path))
     assert run.returncode != 0
     assert "avg1.beats.hex differs" in run.stdout
+
+
+# ---------------------------------------------------------------------------
+# Address map script
+# ---------------------------------------------------------------------------
+
+def test_address_map_passes():
+    run = run_script("scripts/check_addrmap.py")
+    assert run.returncode == 0, run.stdout + run.stderr
+    assert "FAIL" not in run.stdout
+
+
+@pytest.mark.parametrize("broken", ["swap-macro", "last-stage-twiddle", "no-drain",
+                                    "inverse-exponent"])
+def test_address_map_fails_on_broken_map(broken):
+    run = run_script("scripts/check_addrmap.py", "--break", broken, "--latency", "8")
+    assert run.returncode == 1, run.stdout + run.stderr
+    assert "FAIL" in run.stdout
