@@ -1,0 +1,2 @@
+../../rtl/acq_stream.sv
+stream_chain_tb.sv
