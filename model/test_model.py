@@ -351,6 +351,15 @@ def test_level_budget(average):
     assert statistics["coherent_peak"] < (1 << 19) // 8
     assert statistics["product_saturated"] <= 2
 
+    # per block: lag noise 0.177 sigma, signal 4 A, both at the averaged level
+    accumulator = result["accumulator"]
+    away = np.setdiff1d(np.arange(512), np.arange(delay - 11, delay + 12))
+    noise = np.std(np.concatenate([accumulator.coherent_i[away], accumulator.coherent_q[away]])) / 4
+    signal = np.hypot(accumulator.coherent_i[delay], accumulator.coherent_q[delay]) / 16
+    sigma = math.sqrt(2.5 ** 2 + 1 / 12) * 127 * math.sqrt(average)
+    assert abs(noise / (sigma * math.sqrt(512) / 128) - 1) < 0.15
+    assert abs(signal / (4 * 0.354 * 127 * average) - 1) < 0.15
+
 
 def test_search_is_independent_of_old_accumulator():
     regs, beats = make_search(average=2, coherent=2, dumps=2, amplitude=1.0)
