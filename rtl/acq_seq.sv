@@ -64,14 +64,16 @@ module acq_seq (
 
   localparam logic [1:0] PASS_INVERSE = 2'd3;
 
-  state_t     state;
-  logic [7:0] coherent_index;
-  logic [7:0] dump_index;
-  logic       capture_pending;
-  logic       replica_pending;
-  logic       accum_pending;
-  logic       client_phase;
-  logic       block_start;
+  state_t      state;
+  logic [7:0]  coherent_index;
+  logic [7:0]  dump_index;
+  logic        first_start;
+  logic [1:0]  pass_q;
+  logic [3:0]  flags_q;
+  logic        capture_pending;
+  logic        replica_pending;
+  logic        accum_pending;
+  logic        client_phase;
   logic [15:0] block_timer;
   logic [15:0] transform_timer;
 
@@ -82,11 +84,18 @@ module acq_seq (
   logic coherent_last;
   logic dump_last;
   logic search_last;
+  logic next_last;
 
+  // next_last tells whether the block after this one ends the search
   always_comb begin
     coherent_last = coherent_index + 8'd1 == coherent;
     dump_last     = dump_index + 8'd1 == dumps;
     search_last   = coherent_last && dump_last;
+    if (coherent_last) begin
+      next_last = coherent == 8'd1 && dump_index + 8'd2 == dumps;
+    end else begin
+      next_last = coherent_index + 8'd2 == coherent && dump_last;
+    end
   end
 
   // =========================================================================
@@ -97,6 +106,8 @@ module acq_seq (
   logic ending;
   logic halt;
   logic gather_complete;
+  logic pass_complete;
+  logic pass_next;
   logic inverse_complete;
   logic block_next;
   logic final_next;
@@ -110,7 +121,9 @@ module acq_seq (
                     && (!capture_pending || capture_done)
                     && (!replica_pending || replica_done)
                     && (!accum_pending || accum_done);
-    inverse_complete = state == TRANSFORM && fft_done && fft_pass == PASS_INVERSE;
+    pass_complete    = state == TRANSFORM && fft_done;
+    pass_next        = pass_complete && pass_q != PASS_INVERSE;
+    inverse_complete = pass_complete && pass_q == PASS_INVERSE;
     block_next       = inverse_complete && !search_last;
     final_next       = inverse_complete && search_last;
   end
@@ -167,18 +180,20 @@ module acq_seq (
   end
 
   // =========================================================================
-  // End of search
+  // Search begin and end
   // =========================================================================
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       search_begin   <= 1'b0;
+      first_start    <= 1'b0;
       search_done    <= 1'b0;
       search_stopped <= 1'b0;
       search_error   <= 1'b0;
       abort          <= 1'b0;
     end else begin
       search_begin   <= launch;
+      first_start    <= state == LAUNCH && !halt;
       search_done    <= !halt && state == FINAL && accum_done;
       search_stopped <= halt && stop;
       search_error   <= halt && !stop;
@@ -207,8 +222,8 @@ module acq_seq (
     end
   end
 
-  // The first-block flag covers block 0's capture only, and the hold flag
-  // stays up until the last block has been captured.
+  // The first-block flag covers block 0's capture. The hold flag drops as
+  // the last block's capture starts, so that no beat is held after it.
   always_ff @(posedge clk) begin
     if (!rst_n || halt) begin
       capture_first <= 1'b0;
@@ -216,9 +231,11 @@ module acq_seq (
     end else if (state == LAUNCH) begin
       capture_first <= 1'b1;
       capture_hold  <= 1'b1;
-    end else if (capture_done) begin
-      capture_first <= 1'b0;
-      if (search_last) begin
+    end else begin
+      if (capture_done) begin
+        capture_first <= 1'b0;
+      end
+      if ((first_start && search_last) || (block_next && next_last)) begin
         capture_hold <= 1'b0;
       end
     end
@@ -228,48 +245,51 @@ module acq_seq (
   // Unit starts
   // =========================================================================
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || halt) begin
-      block_start   <= 1'b0;
-      accum_start   <= 1'b0;
-      peak_clear    <= 1'b0;
-      fft_start     <= 1'b0;
-    end else begin
-      block_start   <= state == LAUNCH || block_next;
-      accum_start   <= inverse_complete;
-      peak_clear    <= final_next;
-      fft_start     <= gather_complete || (state == TRANSFORM && fft_done && fft_pass != PASS_INVERSE);
-    end
+  // A phase starts in the cycle in which the one before it reports done.
+  always_comb begin
+    capture_start = !halt && (first_start || block_next);
+    replica_start = !halt && (first_start || block_next);
+    accum_start   = !halt && inverse_complete;
+    peak_clear    = !halt && final_next;
+    fft_start     = !halt && (gather_complete || pass_next);
   end
 
   always_comb begin
-    capture_start = block_start;
-    replica_start = block_start;
+    if (gather_complete) begin
+      fft_pass = 2'd0;
+    end else if (pass_next) begin
+      fft_pass = pass_q + 2'd1;
+    end else begin
+      fft_pass = pass_q;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fft_pass <= '0;
-    end else if (gather_complete) begin
-      fft_pass <= '0;
-    end else if (state == TRANSFORM && fft_done && fft_pass != PASS_INVERSE) begin
-      fft_pass <= fft_pass + 2'd1;
+      pass_q <= '0;
+    end else begin
+      pass_q <= fft_pass;
     end
   end
 
   // The flags describe the block that has just left the inverse transform
   // and hold until the next accumulation starts.
+  always_comb begin
+    if (inverse_complete) begin
+      accum_first_block = coherent_index == 8'd0;
+      accum_last_block  = coherent_last;
+      accum_first_dump  = dump_index == 8'd0;
+      accum_final_pass  = search_last;
+    end else begin
+      {accum_final_pass, accum_first_dump, accum_last_block, accum_first_block} = flags_q;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      accum_first_block <= 1'b0;
-      accum_last_block  <= 1'b0;
-      accum_first_dump  <= 1'b0;
-      accum_final_pass  <= 1'b0;
-    end else if (inverse_complete) begin
-      accum_first_block <= coherent_index == 8'd0;
-      accum_last_block  <= coherent_last;
-      accum_first_dump  <= dump_index == 8'd0;
-      accum_final_pass  <= search_last;
+      flags_q <= '0;
+    end else begin
+      flags_q <= {accum_final_pass, accum_first_dump, accum_last_block, accum_first_block};
     end
   end
 
@@ -300,7 +320,8 @@ module acq_seq (
   // =========================================================================
 
   // One register drives all three selects, because capture, replica and
-  // accumulation always own their buffers together.
+  // accumulation always own their buffers together. The engine issues its
+  // first read, and a client its first request, in the cycle after its start.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       client_phase <= 1'b1;
@@ -331,8 +352,10 @@ module acq_seq (
     end
   end
 
-  // Both timers saturate, because a stalled stream can stretch a block
-  // without limit.
+  // A block runs from its phase 1 start to the next block's, or to the
+  // final pass. The transforms run from the phase 2 start to that same
+  // cycle, so block_cycles is phase 1 plus transform_cycles. Both timers
+  // saturate, because a stalled stream can stretch a block without limit.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       block_timer  <= '0;
@@ -340,8 +363,8 @@ module acq_seq (
     end else if (state == LAUNCH) begin
       block_timer <= '0;
     end else if (inverse_complete) begin
-      block_timer  <= '0;
-      block_cycles <= block_timer == 16'hFFFF ? block_timer : block_timer + 16'd1;
+      block_timer  <= 16'd1;
+      block_cycles <= block_timer;
     end else if (block_timer != 16'hFFFF) begin
       block_timer <= block_timer + 16'd1;
     end
@@ -352,9 +375,9 @@ module acq_seq (
       transform_timer  <= '0;
       transform_cycles <= '0;
     end else if (gather_complete) begin
-      transform_timer <= '0;
+      transform_timer <= 16'd1;
     end else if (inverse_complete) begin
-      transform_cycles <= transform_timer == 16'hFFFF ? transform_timer : transform_timer + 16'd1;
+      transform_cycles <= transform_timer;
     end else if (transform_timer != 16'hFFFF) begin
       transform_timer <= transform_timer + 16'd1;
     end

@@ -105,9 +105,11 @@ module acq_seq_tb;
   int phase1_end_cycle;
   int fft_done_cycle;
   int fft_done_pass;
+  int running_pass;
   int accum_passes;
   int peak_clears;
   int done_pulses;
+  int begin_pulses;
   int stopped_pulses;
   int error_pulses;
   int abort_pulses;
@@ -139,15 +141,16 @@ module acq_seq_tb;
     cycle <= cycle + 1;
     if (rst_n) begin
       if (phase1_ends && busy) begin
-        phase1_end_cycle <= cycle;
+        phase1_end_cycle = cycle;
       end
       if (fft_done) begin
-        fft_done_cycle <= cycle;
-        fft_done_pass  <= int'(fft_pass);
+        fft_done_cycle = cycle;
+        fft_done_pass  = running_pass;
       end
 
       // Search begin and end
       if (search_begin) begin
+        begin_pulses++;
         begin_cycle <= cycle;
         if (!busy) fail("search_begin while not busy");
       end
@@ -161,11 +164,13 @@ module acq_seq_tb;
       if (abort) abort_pulses++;
       if ((search_stopped || search_error) && !abort) fail("end pulse without abort");
 
+      if (capture_hold && captures == int'(coherent) * int'(dumps) && capture_left > 0) fail("hold flag high during the last capture");
+
       // Phase 1 start
       if (capture_start != replica_start) fail("capture and replica start apart");
       if (capture_start) begin
         if (captures == 0 && begin_cycle != cycle - 1) fail("block 0 not started after search_begin");
-        if (captures > 0 && !(fft_done_cycle == cycle - 1 && fft_done_pass == 3)) fail("block started before the inverse transform ended");
+        if (captures > 0 && !(fft_done_cycle == cycle && fft_done_pass == 3)) fail("block not started in the cycle the inverse transform ended");
         if (accum_start != (captures > 0)) fail("accumulation start wrong at phase 1");
         if (capture_first != (captures == 0)) fail("first-block flag wrong");
         if (!capture_hold) fail("hold flag low during a search");
@@ -180,15 +185,17 @@ module acq_seq_tb;
       // Transforms
       if (fft_start) begin
         if (phase1_busy) fail("engine started during phase 1");
-        if (fft_pass == 2'd0 && phase1_end_cycle != cycle - 1) fail("phase 2 not started the cycle after phase 1 ended");
-        if (fft_pass != 2'd0 && !(fft_done_cycle == cycle - 1 && fft_done_pass == int'(fft_pass) - 1)) fail("engine pass out of order");
+        if (fft_pass == 2'd0 && phase1_end_cycle != cycle) fail("phase 2 not started in the cycle phase 1 ended");
+        if (fft_pass != 2'd0 && !(fft_done_cycle == cycle && fft_done_pass == int'(fft_pass) - 1)) fail("engine pass out of order");
         if (fft_pass == 2'd0) begin
           transform_start_cycle <= cycle;
         end
+        running_pass <= int'(fft_pass);
       end
-      if (fft_done && fft_pass == 2'd3) begin
-        measured_transform = cycle - transform_start_cycle + 1;
+      if (fft_done && running_pass == 3) begin
+        measured_transform = cycle - transform_start_cycle;
       end
+      if (fft_left > 0 && fft_pass != 2'(running_pass)) fail("pass changed while the engine runs");
       if (fft_left > 0 && (select_a || select_b || select_c)) fail("buffer selected for a client while the engine runs");
       if (phase1_busy && !(select_a && select_b && select_c)) fail("buffer selected for the engine during phase 1");
 
@@ -197,7 +204,7 @@ module acq_seq_tb;
         check_flags(accum_passes);
         held_flags <= {accum_final_pass, accum_first_dump, accum_last_block, accum_first_block};
         if (peak_clear != accum_final_pass) fail("peak clear apart from the final pass");
-        if (accum_final_pass && !(fft_done_cycle == cycle - 1 && fft_done_pass == 3)) fail("final pass not after the inverse transform");
+        if (accum_final_pass && !(fft_done_cycle == cycle && fft_done_pass == 3)) fail("final pass not in the cycle the inverse transform ended");
         if (accum_final_pass) begin
           measured_block = cycle - block_start_cycle;
         end
@@ -239,6 +246,7 @@ module acq_seq_tb;
     accum_passes   = 0;
     peak_clears    = 0;
     done_pulses    = 0;
+    begin_pulses   = 0;
     stopped_pulses = 0;
     error_pulses   = 0;
     abort_pulses   = 0;
@@ -273,6 +281,7 @@ module acq_seq_tb;
     wait_idle(200000);
     if (captures != total || accum_passes != total) fail($sformatf("%0d captures and %0d accumulations for %0d blocks", captures, accum_passes, total));
     if (done_pulses != 1 || stopped_pulses != 0 || error_pulses != 0 || abort_pulses != 0) fail("wrong end pulses");
+    if (begin_pulses != 1) fail($sformatf("%0d search_begin pulses", begin_pulses));
     if (peak_clears != 1) fail("peak clear count");
     if (int'(blocks_completed) != total) fail($sformatf("blocks_completed %0d", blocks_completed));
     if (int'(block_cycles) != measured_block) fail($sformatf("block_cycles %0d, measured %0d", block_cycles, measured_block));
@@ -302,6 +311,7 @@ module acq_seq_tb;
     if (by_error && (error_pulses != 1 || stopped_pulses != 0)) fail("framing error not reported once");
     if (!by_error && (stopped_pulses != 1 || error_pulses != 0)) fail("stop not reported once");
     if (abort_pulses != 1 || done_pulses != 0) fail("abort or done count after an early end");
+    if (begin_pulses != 1) fail($sformatf("%0d search_begin pulses", begin_pulses));
     if (capture_hold || capture_first) fail("capture flags left high after an early end");
     // nothing starts after the end
     repeat (200) begin
