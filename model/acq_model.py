@@ -346,13 +346,13 @@ def b1c_code(phase_difference, truncation_point):
 # and the feedback enters stage 1:
 #   state = (state >> 1) | (feedback << 12)
 # G1 = 1 + x + x^3 + x^4 + x^13 taps stages 1, 3, 4 and 13 and starts from
-# 1010101010101. G2 = 1 + x + x^5 + x^6 + x^7 + x^9 + x^10 + x^12 + x^13 taps
+# 1111111111111. G2 = 1 + x + x^5 + x^6 + x^7 + x^9 + x^10 + x^12 + x^13 taps
 # stages 1, 5, 6, 7, 9, 10, 12 and 13 and starts from B3I_CODE[12:0]. Chip k
 # uses the outputs before the k-th shift. G1 returns to its initial state
 # for chip 8190, and both return to theirs for chip 0 after chip 10229.
 B3I_G1_TAPS = (1, 3, 4, 13)
 B3I_G2_TAPS = (1, 5, 6, 7, 9, 10, 12, 13)
-B3I_G1_INIT = 0b1010101010101
+B3I_G1_INIT = 0b1111111111111
 
 
 def lfsr_step(state, taps):
