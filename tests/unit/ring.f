@@ -1,0 +1,2 @@
+../../rtl/acq_ring.sv
+ring_tb.sv
