@@ -418,7 +418,7 @@ CODE_PHASE           [13:0]   Start chip, 0 to 10,229
 CODE_PHASE           [14]     Start half-chip (B1C only)
 B1C_CODE             [13:0]   Phase difference *w*, 1 to 10,242
 B1C_CODE             [29:16]  Truncation point *p*, 1 to 10,243
-B3I_CODE             [12:0]   G2 initial state, bit *k* - 1 holding stage *k*
+B3I_CODE             [12:0]   G2 start state, bit 13 - *k* holding stage *k*
 ==================== ======== ============================================================
 
 The copy does not check the ranges of the code registers. A value outside its

@@ -1,0 +1,731 @@
+==========================
+Aveiro-ACQ Specification
+==========================
+
+Aveiro-ACQ is the FFT acquisition correlator of a BeiDou B1C/B3I receiver,
+hardened as one macro (``acq``) in IHP SG13G2 and closed at 117.5 MHz
+(8.51 ns) at the slow corner (1.08 V, 125 C). Four copies abut west to east
+on the chip. Each copy takes every sample beat of one captured snapshot,
+wipes off its own Doppler, correlates each block against its own code replica
+by FFT, and accumulates 512 lags coherently and non-coherently. The four-copy
+abutted test top ``acq_quad`` proves that the macro's timing models agree
+with flat timing on the paths between copies. Ports, packets, registers and
+reset behaviour are given in the Aveiro-ACQ Interface.
+
+Figures in this document are planned unless a run is named for them.
+Section 10 lists what has been run.
+
+
+1 Function
+==========
+
+A block is 1,024 averaged samples, and consecutive blocks overlap by 512.
+The replica holds 512 code samples followed by 512 zeros, so lags 0 to 511 of
+the circular correlation are free of wrap-around and are the valid ones. Per
+block the copy performs the steps below.
+
+1. Rotate each 4-bit input sample by the Doppler NCO and average *N* samples
+   (1 to 5) into one 16-bit complex sample.
+2. Generate 512 replica samples from the code NCO and the B1C or B3I code.
+3. Transform the replica and the input forward (1,024 points, radix 2).
+4. Multiply the input spectrum by the conjugate replica spectrum.
+5. Transform the product back. Points 0 to 511 are the lags.
+6. Add the lags into the coherent sums, and at the end of a dump add their
+   squared magnitudes into the non-coherent sums.
+
+After the last block the peak unit reports the two largest non-coherent
+values and their sum over the window. The design is sized for two
+butterflies per cycle (``BUTTERFLIES`` = 2) and about 33,000 placed standard
+cells with eight SRAM macros.
+
+
+2 Units and Pipeline
+====================
+
+2.1 Units
+---------
+
+The macro is built from the units below, one module per file. Every unit is
+at full size from the first synthesis.
+
+========================= ======================================================================
+Module                    Role
+========================= ======================================================================
+``acq``                   Macro top, unit wiring, SRAM instances, reset and strap registers
+``acq_stream``            Sample chain, three registered elastic stages, local tap, chained ready
+``acq_ring``              Byte ring, three register stages, packet decode, read replacement
+``acq_regs``              Configuration, shadow, status and result registers
+``acq_seq``               Block sequencer, phases, buffer selects, dwell and cycle counts
+``acq_wipeoff``           Doppler NCO, averager, block framing, capture into buffer A
+``acq_rotator``           One wipe-off lane, 4-bit sample times the sine table
+``acq_sine_table``        64-entry, 8-bit sine and cosine table
+``acq_replica``           Code NCO, B1C Legendre pointers and BOC(1,1), B3I G1 and G2 registers
+``acq_fft``               Address generator, twiddle fetch, product pass, ``BUTTERFLIES`` butterflies
+``acq_butterfly``         Radix-2 butterfly in DIF, DIT and product form
+``acq_cmul``              Pipelined 16 x 16 complex multiplier
+``acq_bufport``           Port of one work buffer (two macros), request and read data registers
+``acq_tableport``         Port of the table memory, shared by the ring, replica and engine
+``acq_accum``             Coherent and non-coherent accumulation on the lag memory
+``acq_peak``              Two largest lags and the window sum
+``acq_clkgate``           Wrapper of the clock gate ``sg13g2_slgcp_1``
+``acq_sram_256x64``       Wrapper of RM_IHPSG13_1P_256x64_c2_bm_bist, BIST tied off
+``acq_sram_512x64``       Wrapper of RM_IHPSG13_1P_512x64_c2_bm_bist, BIST tied off
+``acq_quad``              Test top, four ``acq`` copies abutted, copy IDs 0 to 3 west to east
+========================= ======================================================================
+
+2.2 Data path
+-------------
+
+The stream's middle stage feeds the wipe-off, whose four lanes rotate the
+four samples of a beat in one cycle. The averager packs two averaged samples
+a cycle into buffer A. The replica writes buffer B, one word a cycle. The
+engine reads and writes all three buffers through their ports and reads
+twiddles from the table memory. The accumulation reads the lags from buffer
+C and updates the lag memory, and in the final pass it feeds the peak unit.
+
+A read requested in cycle *t* returns in cycle *t* + 3. The port registers
+the request at the end of cycle *t*, the SRAM is clocked at the end of
+*t* + 1, and its data is registered at the end of *t* + 2 before any logic
+uses it. The 128-bit paths between the buffer channels and the engine
+therefore have a full cycle of their own in each direction. The engine
+latency *L*, from a read request to the write request of its result, is 8
+cycles in the RTL.
+
+
+3 Block Schedule
+================
+
+3.1 Phases
+----------
+
+The buffers have fixed roles. A (``u_wb0``) holds the input, B (``u_wb1``)
+the replica and C (``u_wb2``) the product and the lags. The phases of one
+block are listed below with their cycle counts for two butterflies and
+averaging 5. A transform runs ten stages, and each stage ping-pongs between
+two buffers.
+
+===== ======================================================= ============== ============
+Phase Work                                                    Cycles         At *L* = 8
+===== ======================================================= ============== ============
+1     Capture into A, replica into B, accumulation of the     1,280          1,280
+      previous block from C
+2     Forward transform of the replica, B to C to B ... to B  10 (256 + *L*) 2,640
+3     Forward transform of the input, A to C to A ... to A    10 (256 + *L*) 2,640
+4     Product A x conj(B) into C                              512 + *L*      520
+5     Inverse transform, C to A to C ... to C                 10 (256 + *L*) 2,640
+Sum   Block                                                   9,472 + 31 *L* 9,720
+===== ======================================================= ============== ============
+
+A stage cannot start before the stage before it has written its last word,
+because both use every port of the same two single-port macros. Each stage
+therefore costs 256 + *L* cycles. Phase 2 cannot start before the
+accumulation has released C. A few cycles of hand-over between phases are not
+counted in the table.
+
+The length of phase 1 depends on the averaging factor *N*, as listed below.
+At *N* = 1 each beat spends two cycles in the middle stage, because capture
+writes two samples a cycle. The accumulation takes two cycles a lag on the
+single-port lag memory, so it sets the length of phase 1 below *N* = 5.
+
+===== ====== ============= =========== ============== =================
+*N*   Beats  Capture       Replica     Accumulation   Phase 1
+===== ====== ============= =========== ============== =================
+1     256    512           512         1,024          1,024
+2     512    512           512         1,024          1,024
+3     768    768           512         1,024          1,024
+4     1,024  1,024         512         1,024          1,024
+5     1,280  1,280         512         1,024          1,280
+===== ====== ============= =========== ============== =================
+
+The figures assume that the stream delivers one beat a cycle. Block 0 has
+no accumulation. For B3I, block 0's replica first steps the code registers
+from chip 0 to the start chip, which can take up to 10,229 cycles. After the
+last block, a final accumulation pass of 1,024 cycles feeds the peak unit.
+
+3.2 Block and transform budget
+------------------------------
+
+The specification's sizing allows 11,000 cycles a block at averaging 5, of
+which 7,700 are spent in transforms. The planned figures against these limits
+are given below.
+
+================================== ================ ============ ===========
+Figure                             Formula          At *L* = 8   Limit
+================================== ================ ============ ===========
+Block at *N* = 5                   9,472 + 31 *L*   9,720        11,000
+Block at *N* = 1 to 4              9,216 + 31 *L*   9,464        11,000
+Three transforms                   7,680 + 30 *L*   7,920        7,700
+Phases 2 to 5 (TRANSFORM_CYCLES)   8,192 + 31 *L*   8,440        n/a
+================================== ================ ============ ===========
+
+The block limit holds with 1,280 cycles (11.6%) of margin at *L* = 8, and
+still with 1,156 cycles at *L* = 12. The transform figure cannot be met with
+two butterflies on single-port buffers. It would need *L* below one cycle,
+while the SRAM read path alone takes three (Section 2.2). At *L* = 8 the
+transforms take 220 cycles (2.9%) more than the 7,700 given. Starting phase 3
+while the last stage of phase 2 drains, which is possible because the two use
+different buffers, would save *L* cycles but not close the gap, and the RTL
+does not do it. The miss is kept as such. The testbench reports
+BLOCK_CYCLES and TRANSFORM_CYCLES from its workload run, and the sign-off
+goal is the block figure.
+
+With one butterfly each stage takes 512 + *L* cycles and the product
+1,024 + *L*. A block at *N* = 5 then takes 17,664 + 31 *L* cycles (17,912 at
+*L* = 8), so a one-butterfly build does not meet the 11,000-cycle goal.
+
+3.3 Restart points
+------------------
+
+Each block after the first starts at input sample 512 *N* of the block before
+it. The Doppler NCO saves its phase at that sample and restarts the next
+block from it. The code NCO continues from the state that it reached after
+the block's 512 replica samples, which is the same code position because a
+block's replica covers exactly its first 512 averaged samples.
+
+
+4 Memories
+==========
+
+4.1 SRAMs
+---------
+
+The eight SRAMs are listed below. All are single-port, and read data is
+registered in the cycle in which it leaves the macro.
+
+================================ ===================================== ========================================== ================================
+Instance                         Macro                                 Contents                                   Users
+================================ ===================================== ========================================== ================================
+``u_lt``                         RM_IHPSG13_1P_512x64_c2_bm_bist       Legendre sequence and twiddles             Ring (boot), replica, engine
+``u_wb0_lo``, ``u_wb0_hi``       RM_IHPSG13_1P_256x64_c2_bm_bist       Buffer A                                   Capture, engine
+``u_wb1_lo``, ``u_wb1_hi``       RM_IHPSG13_1P_256x64_c2_bm_bist       Buffer B                                   Replica, engine
+``u_wb2_lo``, ``u_wb2_hi``       RM_IHPSG13_1P_256x64_c2_bm_bist       Buffer C                                   Engine, accumulation
+``u_acc``                        RM_IHPSG13_1P_512x64_c2_bm_bist       Coherent and non-coherent sums per lag     Accumulation
+================================ ===================================== ========================================== ================================
+
+The table memory's users never meet. The ring writes it only while no
+search runs, the replica reads it in phase 1 and the engine in phases 2, 3
+and 5. The port still gives the ring priority, then the replica, then the
+engine.
+
+4.2 Work-buffer layout
+----------------------
+
+A buffer holds 1,024 points of 32 bits (I in bits [15:0], Q in bits [31:16])
+in 512 words of 64 bits spread over two macros. The mapping below places every
+pair of words that one cycle touches in different macros.
+
+=========================== ===============================================
+Quantity                    Value
+=========================== ===============================================
+Word of point *p*           *w* = *p* mod 512
+Half of the word            low (bits [31:0]) for *p* < 512, high otherwise
+Macro of word *w*           *w*\ [0] XOR *w*\ [8] (0 ``_lo``, 1 ``_hi``)
+Row of word *w*             *w*\ [8:1]
+=========================== ===============================================
+
+4.3 Access patterns
+-------------------
+
+In cycle *i* (0 to 255) of a stage the two butterflies are *i* and
+*i* + 256. Each reads one whole word and writes one half of two words. The
+patterns are listed below. Words *i* and *i* + 256 differ in bit 8, and words
+2\ *i* and 2\ *i* + 1 differ in bit 0, so each cycle reads one word from each
+macro of the source buffer and writes one word to each macro of the
+destination.
+
+======================== ============================== ==============================================
+Access                   Reads in cycle *i*             Writes in cycle *i*
+======================== ============================== ==============================================
+Forward stage            Words *i* and *i* + 256        Word 2\ *i* (both *x'*) and 2\ *i* + 1 (both *y'*)
+Inverse stage            Words 2\ *i* and 2\ *i* + 1    Word *i* (butterfly *i*) and *i* + 256
+                                                        (butterfly *i* + 256)
+Product, cycle *k*       Word *k* of A and of B         Word *k* of C
+Capture, cycle *k*       n/a                            Points 2\ *k* and 2\ *k* + 1, half-word masks
+Replica, cycle *n*       n/a                            Word *n*, point *n* low, zero high
+Accumulation, lag *m*    Word *m* of C and of ``u_acc`` Word *m* of ``u_acc``, next cycle
+======================== ============================== ==============================================
+
+In a forward stage butterfly *j* reads points *j* and *j* + 512 (both halves
+of word *j*) and writes *x'* to point 2\ *j* and *y'* to point 2\ *j* + 1. An
+inverse stage is the mirror. Butterfly *j* reads points 2\ *j* and
+2\ *j* + 1, butterfly *i* taking the low halves and *i* + 256 the high halves,
+and writes points *j* and *j* + 512. The address-map script
+(``scripts/check_addrmap.py``) checks the points and twiddle of every
+butterfly in every stage of both transforms against a textbook radix-2
+transform, and checks the cycle schedule of a whole block for two accesses to
+one macro in one cycle. It was seen to fail on a broken map.
+
+4.4 Table memory
+----------------
+
+``u_lt`` is loaded once after power-up over the ring and holds the words
+below.
+
+=========== ===================================================================
+Words       Content
+=========== ===================================================================
+0 to 160    Legendre sequence, bit *k* of *L* in word *k* >> 6, bit *k* & 63
+161 to 255  Not read
+256 to 511  Twiddle *e* = word - 256: [15:0] *w*\ :sub:`r`, [31:16] *w*\ :sub:`i`,
+            [63:32] zero
+=========== ===================================================================
+
+The twiddle entries are quarter-wave, Q1.15::
+
+    wr(e) = min(round(32768 cos(2 pi e / 1024)), 32767)
+    wi(e) = round(-32768 sin(2 pi e / 1024))            e = 0 .. 255
+
+Rounding is to nearest. Q1.15 has no +1.0, so W\ :sup:`0` is stored as
+(32767, 0) and always multiplied, with no bypass. Exponents 256 to 511 use
+W\ :sup:`e+256` = -j W\ :sup:`e`, that is (*w*\ :sub:`i`, -*w*\ :sub:`r`) of
+entry *e*, so one entry serves both butterflies of a cycle.
+
+4.5 Lag memory
+--------------
+
+Word *m* of ``u_acc`` belongs to lag *m* and holds coherent I in bits
+[19:0], coherent Q in [39:20] and the non-coherent sum in [63:40]. The
+accumulation reads one lag and writes it back every two cycles. It writes
+instead of adding in the first block of a dump and the first dump of a search,
+so the memory needs no clearing and its power-up contents never reach a
+result.
+
+
+5 Arithmetic
+============
+
+The reference model is bit-exact to the rules below.
+
+5.1 Rounding and saturation
+---------------------------
+
+Round half up adds half an LSB of the result and then shifts right
+arithmetically (floor). sat16 and sat20 clamp to the signed range of 16 and 20
+bits. sat24 and sat32 clamp to the unsigned range of 24 and 32 bits.
+
+5.2 Doppler wipe-off and averaging
+----------------------------------
+
+Input sample *n* of the search (sample 0 being sample 0 of the first marked
+beat) is rotated by the phase::
+
+    phase(n) = DOPPLER_PHASE + n * DOPPLER_STEP   (mod 2^32)
+    i        = phase(n)[31:26]
+    S[i]     = round(127 sin(2 pi i / 64))         (ties away from zero)
+    C[i]     = S[(i + 16) mod 64]
+    I'       = I C + Q S
+    Q'       = Q C - I S
+
+The rotation removes e\ :sup:`+j phase` and is exact in 13 bits. Averaged
+sample *m* of a block is the exact sum of rotated samples *mN* to
+*mN* + *N* - 1 of the block, with no division, in 16 bits (at most 10,160 in
+magnitude). Block *b* starts at input sample 512 *N b*, so the phase of each
+sample follows from the same formula, and the NCO restarts each block from
+the phase saved at input sample 512 *N* of the block before. Averaged sample
+*m* (0 to 1,023) becomes point *m* of buffer A.
+
+5.3 Code NCO
+------------
+
+The code state is a chip index (0 to 10,229), a half-chip (B1C only) and a
+32-bit fraction *f*. Replica sample *n* (0 to 511) of a block uses the
+current state, and then *f* = *f* + CODE_STEP. A carry out of *f* toggles the
+half-chip for B1C, and the chip advances when the half-chip goes from 1 to 0.
+For B3I a carry advances the chip. The chip wraps from 10,229 to 0. A search
+starts from chip CODE_PHASE[13:0], half-chip CODE_PHASE[14] and *f* = 0, and
+each block continues from the state after the 512 samples of the block
+before.
+
+5.4 Code generators
+-------------------
+
+The B1C pilot primary code is built as in "Area-Efficient On-the-Fly Code
+Generator for BDS B1C Receivers", Section II (equations 3 to 5) and Section
+III (equation 6). The Legendre sequence *L* of length 10,243 has *L*\ (0) = 0,
+1 at the quadratic residues modulo 10,243 and 0 elsewhere. With phase
+difference *w* and truncation point *p* (register B1C_CODE), chip *n* is::
+
+    c(n) = L((n + p - 1) mod 10243) XOR L((n + w + p - 1) mod 10243)
+                                                        n = 0 .. 10229
+
+The replica keeps two read pointers into the stored sequence. Each moves by
+one position in one cycle with its wrap modulo 10,243, and both return to
+their start values when *n* wraps at 10,230. The BOC(1,1) subcarrier is +1
+in half-chip 0 and -1 in half-chip 1.
+
+The B3I code is the XOR of two 13-stage registers, as given in "BeiDou
+Navigation Satellite System Signal In Space Interface Control Document, Open
+Service Signal B3I", Section 5.2. That document is not available to the
+project, so the register order, the feedback, the G2 polynomial and the G1
+start state below are this specification's own definition and have not been
+checked against it. Both registers are of maximal length (period 8,191).
+
+==== ======================================================= =================
+Reg  Polynomial                                              Start state
+==== ======================================================= =================
+G1   1 + x + x\ :sup:`3` + x\ :sup:`4` + x\ :sup:`13`        1111111111111
+G2   1 + x + x\ :sup:`5` + x\ :sup:`6` + x\ :sup:`7` +        B3I_CODE[12:0]
+     x\ :sup:`9` + x\ :sup:`10` + x\ :sup:`12` +
+     x\ :sup:`13`
+==== ======================================================= =================
+
+Stage *k* (1 to 13) of a register is bit 13 - *k* of its state, so a start
+state written stage 1 first reads as a binary number (B3I_CODE[12] is stage 1
+and B3I_CODE[0] is stage 13). Each chip the output is stage 13, the feedback
+is the XOR of the stages named by the terms x\ :sup:`k` (*k* at least 1), and
+every stage moves up by one with the feedback entering stage 1. Chip *n* uses
+the outputs before the *n*-th shift. G1 returns to its start state for chip
+8,190, and both registers return to theirs for chip 0 after chip 10,229. A
+chip value of 0 gives +1 and 1 gives -1. At the start of a search the replica
+steps both registers from their start states to the start chip, one chip a
+cycle, before block 0's replica (Section 3.1).
+
+
+5.5 Replica
+-----------
+
+Replica point *n* (0 to 511) has I = 16384 (1 - 2 *c*) *s* and Q = 0, where
+*s* is the subcarrier for B1C and 1 for B3I. Points 512 to 1,023 are zero.
+The amplitude of 2\ :sup:`14` comes from the level budget (Section 6).
+
+5.6 Forward transform
+---------------------
+
+The forward transform runs ten constant-geometry DIF stages *s* = 0 to 9,
+natural order in and bit-reversed order out. Butterfly *j* (0 to 511) of a
+stage reads points *a* = *j* and *b* = *j* + 512 and computes, per component::
+
+    e     = (j >> s) << s
+    sum   = a + b,  diff = a - b                      (17 bits)
+    x'    = (sum + 1) >> 1
+    y'.re = sat16((diff.re wr - diff.im wi + 2^15) >> 16)
+    y'.im = sat16((diff.re wi + diff.im wr + 2^15) >> 16)
+
+with (*w*\ :sub:`r`, *w*\ :sub:`i`) = W\ :sup:`e`. In stage 9 every butterfly
+gets *e* = 0, so both butterflies of a cycle use W\ :sup:`0` and not
+-j W\ :sup:`0`.
+
+5.7 Product
+-----------
+
+Point *k* of C is computed from points *k* of A and B as::
+
+    re = A.re B.re + A.im B.im
+    im = A.im B.re - A.re B.im
+    C  = sat16((re + 1) >> 1),  sat16((im + 1) >> 1)
+
+The product shift of 1 comes from the level budget (Section 6).
+
+5.8 Inverse transform and lags
+------------------------------
+
+The inverse runs ten constant-geometry DIT stages *t* = 0 to 9, bit-reversed
+order in and natural order out. Butterfly *j* reads points *a* = 2\ *j* and
+*b* = 2\ *j* + 1 and writes points *j* and *j* + 512::
+
+    e     = (j >> (9 - t)) << (9 - t)
+    prod  = b (wr - j wi)                              (full precision)
+    x'    = sat16((a 2^15 + prod + 2^15) >> 16)
+    y'    = sat16((a 2^15 - prod + 2^15) >> 16)
+
+In stage 0 every butterfly uses W\ :sup:`0`. Lag *m* (0 to 511) is point *m*
+of C after the inverse, I in bits [15:0] and Q in [31:16]. The gain is
+2\ :sup:`-10` in each transform and 2\ :sup:`-1` in the product, so that to
+first order a lag is the correlation sum over the block's 512 replica samples
+divided by 128. The accumulation of the lags and the peak rules are given in
+the Aveiro-ACQ Interface, Section 6.4.
+
+
+6 Level Budget
+==============
+
+The product shift (1) and the replica amplitude (2\ :sup:`14`) are chosen so
+that noise never saturates the product, the lags keep several bits of noise
+above their LSB, and correlation peaks use the 20-bit coherent range. The
+derivation starts from input noise of 2.5 LSB rms per component at 4 bits,
+the level that the receiver's gain control is assumed to hold. The levels are listed
+below as rms per component unless noted.
+
+================================ ============================ ============= ============= ==================
+Point                            Rule                         *N* = 1       *N* = 5       Range
+================================ ============================ ============= ============= ==================
+Input sample                     given                        2.5           2.5           -8 to 7
+Rotated sample                   x 127                        318           318           ±2,032
+Averaged sample, σ\ :sub:`x`     x √\ *N*                     318           710           ±10,160
+Input spectrum *A*               σ\ :sub:`x` / 32             9.9           22.2          ±32,767
+Replica spectrum *B*, magnitude  2\ :sup:`14` √512 / 1024     362           362           at most 8,192
+Product *C*                      *A* x 181                    1,795         4,018         ±32,767
+Lag *y*                          σ\ :sub:`x` / √32            56            125           ±32,767
+Coherent sum, *K* blocks         *y* √\ *K*                   56 √\ *K*     125 √\ *K*    ±524,287
+Top 12 bits                      / 256                        0.22 √\ *K*   0.49 √\ *K*   -2,048 to 2,047
+================================ ============================ ============= ============= ==================
+
+The rules behind the table are these. The rotation multiplies by the table
+magnitude of 127. Averaging adds *N* independent samples. A forward
+transform with its 2\ :sup:`-10` gain divides white noise by √1024 = 32 and
+cannot overflow, because each stage halves. The replica's 512 samples of
+±2\ :sup:`14` give spectrum magnitudes of 362 rms, and at most 8,192 at a
+bin where every chip agrees. Halved, the product has 181 times the input
+spectrum's level per component, and its real and imaginary parts are close
+to Laplace-distributed. The 16-bit limit lies 8.2 standard deviations out at
+*N* = 5 and 18 at *N* = 1. At *N* = 5 a Laplace tail gives
+e\ :sup:`-8.2·√2` ≈ 10\ :sup:`-5` per component, about one saturated
+component in 50 blocks, each of which typically moves every lag by a few LSB. A
+product shift of 0 would put the limit at 4.1 standard deviations and clip
+several components in every block. A replica at 2\ :sup:`15` would do the
+same.
+
+The whole chain scales a lag to the correlation sum over 512 samples divided
+by 128, so noise comes out at σ\ :sub:`x` √512 / 128 and a signal of complex
+amplitude *a* (input LSB) at 4 x 127 *N a* = 508 *N a*. The rounding of the
+input transform adds about 0.4 LSB per component against 9.9 to 22.2 LSB of
+noise, and so about 2.3 LSB at a lag, which costs less than 0.01 dB. A signal
+20 dB below the noise per sample (*a* = 0.35) gives a lag peak of 180 at
+*N* = 1 and 900 at *N* = 5.
+
+The coherent sum grows by √\ *K* in noise and by *K* in signal. At *K* = 255
+and *N* = 5 the noise is about 2,000 against the 20-bit limit of 524,287, so
+noise never saturates it. A signal saturates it only when 508 *N a K*
+exceeds 524,287, for example *a* = 1 LSB with *K* above 206 at *N* = 5.
+
+The non-coherent stage keeps bits [19:8] of each coherent sum, so its LSB is
+256. With one coherent block the noise there is only 0.22 LSB (*N* = 1) to
+0.49 LSB (*N* = 5) and the truncated values are mostly 0 and -1. The noise
+reaches 1 LSB of the 12-bit value at *K* = 4 for *N* = 5 and *K* = 21 for
+*N* = 1, so searches for weak signals should use at least that many coherent
+blocks. This follows from the specification's 12-bit truncation and is a
+known weakness. A single square sum is at most 2 x 2048\ :sup:`2` =
+2\ :sup:`23`, so it always fits the 24-bit non-coherent sum. Noise alone
+adds up to about 31,000 after 255 dumps at *K* = 255, far from 2\ :sup:`24`.
+Strong signals saturate the non-coherent sum at their peak lags, which then
+compare equal and report the lowest lag. The window sum of 512 such values
+can reach 2\ :sup:`33` and saturates at 2\ :sup:`32` - 1.
+
+The figures above agree with those of the Reference Model, Section 3, which
+derives them with the quantization of the 4-bit input included (2.52 LSB) and
+measures them in the model's level-budget test, a B1C search of 16 coherent
+blocks with a signal 20 dB below the noise. The comparison is given below.
+The test holds the measured lag noise and signal within 15% of the derived
+values, and it passes.
+
+=============================== ================ ================ ================
+Quantity, *N* = 1 / *N* = 5     This section     Reference model  Measured
+=============================== ================ ================ ================
+Averaged noise per component    318 / 710        320 / 716        n/a
+Lag noise per block             56 / 125         57 / 126         56 / 133
+Lag signal per block            180 / 900        180 / 899        167 / 913
+Product per component           1,795 / 4,018    1,800 / 4,050    n/a
+Coherent peak, 16 blocks        2,880 / 14,400   2,880 / 14,400   2,669 / 14,606
+Clipped in 16 blocks            about 0 / 0.3    n/a              0 / 1
+=============================== ================ ================ ================
+
+The clipped figure counts product components. Strong signals do clip the
+product. The same document gives a noiseless full-scale B3I signal at
+*N* = 5, which clips about 440 of the 2,048 product components of a block and
+yields lags of about 12,600 per component instead of 17,800. The peak still stands on the right lag, and the testbench's
+``saturate`` run relies on that case.
+
+
+7 Floorplan
+===========
+
+7.1 Core size
+-------------
+
+The outline is a rectangle 1.5 times as tall as wide at 56% starting
+utilization, counted as standard-cell and macro area over the core area. The
+core follows from the areas below.
+
+=========================================== ================
+Item                                        Area (um2)
+=========================================== ================
+Six 256x64 macros, 784.48 x 118.78 um each  559,083
+Two 512x64 macros, 784.48 x 191.34 um each  300,205
+Standard cells, about 33,000 (planned)      560,000
+Total                                       1,419,288
+Core at 56%                                 2,534,443
+=========================================== ================
+
+With height 1.5 times width, the core is √(2,534,443 / 1.5) = 1,300 um wide
+and 1,950 um tall. The cell area is an estimate of about 17 um2 a cell, to
+be replaced by the first synthesis figure, which sets the outline at RTL
+freeze.
+
+7.2 SRAM column and channels
+----------------------------
+
+The SRAMs are 784.48 um wide, so they form one column flush with the east
+edge. That leaves a logic column of 1,300 - 784.48 = 515 um along the west
+edge. The SRAM pins lie on one long edge, so the macros face in pairs across
+pin channels, as listed below from north to south.
+
+===== ============================================= ==============================================
+Order Macros (orientation)                          Channel between them
+===== ============================================= ==============================================
+1     ``u_acc`` R0, ``u_lt`` MX                     Channel A, at least 130 um
+2     ``u_wb0_hi`` R0, ``u_wb0_lo`` MX              Channel W0 (buffer A port), at least 60 um
+3     Feedthrough band, full width                  Sample and ring stages, west and east pins
+4     ``u_wb1_hi`` R0, ``u_wb1_lo`` MX              Channel W1 (buffer B port), at least 60 um
+5     ``u_wb2_hi`` R0, ``u_wb2_lo`` MX              Channel W2 (buffer C port), at least 60 um
+===== ============================================= ==============================================
+
+Macros of different pairs abut back to back with a 10 um halo. The column
+takes 2 x 191.34 + 6 x 118.78 = 1,095 um of macro height, at least 310 um of
+channels, at least 60 um of feedthrough band and 20 um of halos. The
+remaining 465 um or so of the 1,950 um are shared equally by the channels and
+the band, which widens each of them by about 90 um.
+
+A pin channel holds only what faces its SRAMs: the read data, write data,
+mask and address registers, their hold delay cells and the BIST tie cells.
+The SRAMs need about 1.05 ns of hold on data and mask pins and about 0.9 ns on
+address pins at the slow corner (0.5 to 1.2 ns and 0.3 to 1.4 ns across the
+Liberty model's slew range), so every such pin gets delay cells next to its
+register. A 60 um channel offers 47,000 um2 for the 2 x 203 registers of one
+buffer and their delay cells. At 60 um with the accumulation and the peak unit
+inside, channel A would have to fit about 57,900 um2 of registers, logic, hold
+padding and ties into 47,000 um2. The accumulation and the peak unit
+therefore sit at the mouth of channel A, and the channel is at least 130 um
+(102,000 um2).
+
+7.3 Logic and pins
+------------------
+
+The FFT engine, its multipliers and the buffer multiplexers sit in the logic
+column between the mouths of W0, W1 and W2, which keeps every 128-bit buffer
+path short. Accumulation and the peak unit sit at the mouth of channel A, and
+the replica and control near it. The wipe-off and the ring decode sit beside
+the west pins. In the feedthrough band the stage-1 registers sit at the west
+pins, the stage-2 registers mid-width and the stage-3 registers at the east
+pins, so each stage crosses about 650 um in a cycle.
+
+The west and east pins lie in the feedthrough band on Metal3, at matching
+heights. Each edge carries 44 pins (43 forward and one ready). The 21 south
+pins lie under the logic column on Metal2 and Metal4.
+
+7.4 Power grid
+--------------
+
+Routing uses Metal1 to TopMetal1, and TopMetal2 is left to the chip's grid
+over the array. The grid has Metal1 rails along the rows, Metal5 straps across
+the rows and over the SRAMs, where they cross and connect the macros' Metal4
+``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins, and TopMetal1 straps over the whole
+macro as its ``VDD`` and ``VSS`` pins, where the chip's TopMetal2 grid lands.
+The static IR-drop limit of 3% per rail is shared as 2.0% in ``acq`` and
+1.0% in ``acq_quad``, because the drops of the two levels add.
+
+
+8 Clock, Modes and Test
+=======================
+
+8.1 Modes
+---------
+
+There is one clock, ``clk``, at 8.51 ns in mode ``func`` and 40 ns in mode
+``shift``. Uncertainty is 255 ps for setup and 50 ps for hold in both modes.
+``scan_en`` is 0 by case analysis in ``func`` and 1 in ``shift``. Reset is
+synchronous and the macro has one clock, so it has no reset synchronizer and
+no clock-domain crossing. The two reset registers (Aveiro-ACQ Interface,
+Section 2.2) are ordinary flops.
+
+8.2 Clock tree
+--------------
+
+The clock enters at a south pin under the logic column and runs on a trunk
+of upper metal, with a non-default rule, to a root in the middle of the logic
+column. From there it branches along the feedthrough band and each channel.
+The SRAM clock pins are balanced against the flops. Insertion delay must stay
+at or below 2.7 ns and skew within 0.6 ns, so that abutted copies stay
+aligned.
+
+The farthest sinks are at the east end of channel A. From a pin at about
+250 um from the west edge they are about 1,700 um north and 1,050 um east,
+about 2.7 mm of wire. A plain tree over that distance lands near 2.6 ns at
+the slow corner, which leaves 0.1 ns against the limit. The trunk is
+therefore planned to bring the tree to 2.3 ns, 0.4 ns under the limit.
+
+8.3 Paths between copies
+------------------------
+
+Every west and east port is registered next to its pin. A hop runs from a
+stage-3 register of one copy to a stage-1 register of the next, and each side
+gets 4.25 ns of the 8.51 ns period for setup. For hold, inputs must meet it
+with data at the mean clock arrival, and outputs change no earlier than
+0.15 ns after it. The 0.15 ns covers the difference between the clock
+arrivals of two abutted copies, about 0.13 ns from on-chip variation between
+their trees, which would otherwise make every forward bit miss hold at the
+fast corner. The macro's Liberty models must agree with flat timing of the
+four-copy top within 3% of the period (0.255 ns) on every hop path, for setup
+and hold.
+
+8.4 SRAM paths
+--------------
+
+SRAM read data is registered before any logic uses it. At the slow corner
+the 512x64 macro's access time is 6.42 to 6.56 ns over its load range, and
+the 256x64 macro's 5.15 to 5.29 ns. For the 512x64 macro the read budget is
+derived below.
+
+============================================== =========
+Item                                           ns
+============================================== =========
+Period                                         8.51
+Access time, 6.56 ns with 5% derate            -6.89
+Clock tree difference, 5% of 2.3 ns each way   -0.23
+Setup uncertainty                              -0.255
+Register setup, about                          -0.2
+Remaining for the wire to the register         0.94
+============================================== =========
+
+The same sum leaves about 2.3 ns for the 256x64 macros.
+
+8.5 Scan and clock gating
+-------------------------
+
+Every flop is a scan flop on one of eight chains of about equal length,
+stitched by placement and daisy-chained through the copies in ``acq_quad``.
+The RTL ties ``scan_out`` to 0 and leaves ``scan_in`` unread. The flow swaps
+and stitches the flops. Clock gates (``acq_clkgate``) sit on the engine
+pipeline, the wipe-off lanes, the replica and the configuration bank, each
+with ``scan_en`` on its test enable.
+
+
+9 Budgets
+=========
+
+The budgets are listed below with the check that holds each one.
+
+=================== ==================================================== ==================================
+Budget              Value                                                Checked by
+=================== ==================================================== ==================================
+Period              8.51 ns in ``func``, 40 ns in ``shift``              Sign-off timing
+West and east ports 4.25 ns in and out for setup. Hold with inputs at    Sign-off port budgets and timing
+                    the mean clock arrival and outputs no earlier than
+                    0.15 ns after it
+South ports         3.4 ns                                               Sign-off port budgets and timing
+SRAM read           About 0.94 ns left after access, derate, setup and   Sign-off timing
+                    uncertainty (Section 8.4)
+Cells               33,000 planned, sign-off ceiling 66,000              Sign-off size check
+Utilization         56% at the start                                     Project floorplan check
+Clock               Insertion at most 2.7 ns, skew within 0.6 ns,        Project clock script, every corner
+                    planned 2.3 ns
+IR drop             2.0% in ``acq``, 1.0% in ``acq_quad``, 3% in total   Sign-off IR drop
+Throughput          At most 11,000 cycles a block at averaging 5,        Testbench BLOCK_CYCLES and
+                    transforms 7,700 given, 7,920 planned                TRANSFORM_CYCLES, workload run
+Hop paths           Liberty against flat timing within 0.255 ns          Project flat-timing script
+=================== ==================================================== ==================================
+
+
+10 Status of the Figures
+========================
+
+All area, timing, clock and IR figures in this document are planned. No
+synthesis, placement, clock tree, routing or sign-off run has been recorded
+for them yet, and the cell area of Section 7.1 is an estimate until the first
+synthesis. The block and transform cycle counts of Section 3 are computed
+from the RTL's engine latency and have not yet been measured by the
+testbench's workload run. The SRAM access and hold figures are read from the
+macros' slow-corner Liberty models. The level budget of Section 6 is an
+analysis, checked by the reference model's level-budget test at *N* = 1 and
+5, which passes, as do the model's schedule test and the address-map script
+of Section 4.3. The B3I polynomials have not been checked against their
+interface control document (Section 5.4).
