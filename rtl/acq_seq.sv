@@ -222,13 +222,15 @@ module acq_seq (
     end
   end
 
-  // The first-block flag covers block 0's capture. The hold flag drops as
-  // the last block's capture starts, so that no beat is held after it.
+  // The hold flag rises with search_begin, so that a marked beat that
+  // reaches the tap before block 0's capture starts is held, not passed on.
+  // It drops as the last block's capture starts, so that no beat is held
+  // after it. The first-block flag covers block 0's capture.
   always_ff @(posedge clk) begin
     if (!rst_n || halt) begin
       capture_first <= 1'b0;
       capture_hold  <= 1'b0;
-    end else if (state == LAUNCH) begin
+    end else if (launch) begin
       capture_first <= 1'b1;
       capture_hold  <= 1'b1;
     end else begin

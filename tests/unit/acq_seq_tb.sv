@@ -153,6 +153,7 @@ module acq_seq_tb;
         begin_pulses++;
         begin_cycle <= cycle;
         if (!busy) fail("search_begin while not busy");
+        if (!capture_hold) fail("hold flag low at search_begin");
       end
       if (search_done) begin
         done_pulses++;
