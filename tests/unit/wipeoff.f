@@ -1,0 +1,6 @@
+tests/unit/wipeoff_tb.sv
+tests/unit/sg13g2_slgcp_1.sv
+rtl/acq_clkgate.sv
+rtl/acq_sine_table.sv
+rtl/acq_rotator.sv
+rtl/acq_wipeoff.sv
