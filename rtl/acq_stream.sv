@@ -66,8 +66,8 @@ module acq_stream (
   end
 
   // The entry at the write pointer is free whenever the stage is not full, so
-  // it is loaded every cycle. Only the count and pointers look at valid, which
-  // keeps the data pins on the flops' own input mux.
+  // it is loaded every cycle. Only the count and write pointer look at valid,
+  // through their input mux, which keeps the west pins next to their flops.
   always_ff @(posedge clk) begin
     if (west_count != 2'd3) begin
       west_entry[west_write] <= {w_smp_first, w_smp_data};
@@ -86,7 +86,7 @@ module acq_stream (
       if (west_leave) begin
         west_read <= (west_read == 2'd2) ? 2'd0 : west_read + 2'd1;
       end
-      west_count <= west_count + {1'b0, accept} - {1'b0, west_leave};
+      west_count <= accept ? west_remaining + 2'd1 : west_remaining;
     end
   end
 
