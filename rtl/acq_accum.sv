@@ -35,6 +35,29 @@ module acq_accum (
 );
 
   // =========================================================================
+  // Pass flags
+  // =========================================================================
+
+  logic pass_first_block;
+  logic pass_last_block;
+  logic pass_first_dump;
+  logic pass_final;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass_first_block <= 1'b0;
+      pass_last_block  <= 1'b0;
+      pass_first_dump  <= 1'b0;
+      pass_final       <= 1'b0;
+    end else if (start) begin
+      pass_first_block <= first_block;
+      pass_last_block  <= last_block;
+      pass_first_dump  <= first_dump;
+      pass_final       <= final_pass;
+    end
+  end
+
+  // =========================================================================
   // Read issue
   // =========================================================================
 
@@ -131,8 +154,8 @@ module acq_accum (
   // needed and nothing from an earlier search survives.
   always_comb begin
     lag_point = stage_macro[3] ? c_read_data[1][31:0] : c_read_data[0][31:0];
-    base_i    = first_block ? 20'd0 : stored[19:0];
-    base_q    = first_block ? 20'd0 : stored[39:20];
+    base_i    = pass_first_block ? 20'd0 : stored[19:0];
+    base_q    = pass_first_block ? 20'd0 : stored[39:20];
     sum_i     = {base_i[19], base_i} + {{5{lag_point[15]}}, lag_point[15:0]};
     sum_q     = {base_q[19], base_q} + {{5{lag_point[31]}}, lag_point[31:16]};
   end
@@ -158,7 +181,7 @@ module acq_accum (
     if (stage_valid[3]) begin
       coherent_i       <= next_i;
       coherent_q       <= next_q;
-      noncoherent_base <= first_dump ? 24'd0 : stored[63:40];
+      noncoherent_base <= pass_first_dump ? 24'd0 : stored[63:40];
     end
   end
 
@@ -228,7 +251,7 @@ module acq_accum (
     if (stage_valid[5]) begin
       acc_address       <= write_lag;
       acc_write_data    <= {noncoherent_next, coherent_word};
-      write_noncoherent <= last_block;
+      write_noncoherent <= pass_last_block;
     end else if (issue) begin
       acc_address <= read_lag;
     end
@@ -256,7 +279,7 @@ module acq_accum (
       nc_valid <= 1'b0;
     end else begin
       done     <= stage_valid[5] && write_lag == 9'd511;
-      nc_valid <= stage_valid[5] && final_pass;
+      nc_valid <= stage_valid[5] && pass_final;
     end
   end
 

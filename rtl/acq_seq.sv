@@ -69,7 +69,6 @@ module acq_seq (
   logic [7:0]  dump_index;
   logic        first_start;
   logic [1:0]  pass_q;
-  logic [3:0]  flags_q;
   logic        capture_pending;
   logic        replica_pending;
   logic        accum_pending;
@@ -274,25 +273,13 @@ module acq_seq (
     end
   end
 
-  // The flags describe the block that has just left the inverse transform
-  // and hold until the next accumulation starts.
+  // The flags describe the block that has just left the inverse transform.
+  // They are valid in the accum_start cycle, where accumulation takes them.
   always_comb begin
-    if (inverse_complete) begin
-      accum_first_block = coherent_index == 8'd0;
-      accum_last_block  = coherent_last;
-      accum_first_dump  = dump_index == 8'd0;
-      accum_final_pass  = search_last;
-    end else begin
-      {accum_final_pass, accum_first_dump, accum_last_block, accum_first_block} = flags_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      flags_q <= '0;
-    end else begin
-      flags_q <= {accum_final_pass, accum_first_dump, accum_last_block, accum_first_block};
-    end
+    accum_first_block = coherent_index == 8'd0;
+    accum_last_block  = coherent_last;
+    accum_first_dump  = dump_index == 8'd0;
+    accum_final_pass  = search_last;
   end
 
   always_ff @(posedge clk) begin

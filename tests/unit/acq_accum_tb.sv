@@ -104,6 +104,7 @@ module acq_accum_tb;
   int nc_count;
   int expected_c_word;
   logic [63:0] expected_words [LAGS];
+  logic [3:0]  pass_flags;
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -132,7 +133,7 @@ module acq_accum_tb;
         acc_reads++;
       end
       if (nc_valid) begin
-        if (!final_pass) begin
+        if (!pass_flags[3]) begin
           $error("non-coherent value sent outside the final pass");
           errors++;
         end else if (nc_lag != 9'(nc_count) || nc_value != expected_words[nc_count][63:40]) begin
@@ -163,7 +164,8 @@ module acq_accum_tb;
   endtask
 
   task automatic load_pass(int base);
-    {final_pass, first_dump, last_block, first_block} = cases[base][3:0];
+    pass_flags = cases[base][3:0];
+    {final_pass, first_dump, last_block, first_block} = pass_flags;
     for (int m = 0; m < LAGS; m++) begin
       lag_words[m]      = cases[base + 1 + m][31:0];
       expected_words[m] = cases[base + 1 + LAGS + m];
@@ -179,7 +181,9 @@ module acq_accum_tb;
     start = 1'b1;
     @(posedge clk);
     #1;
+    // the flags count only in the start cycle
     start      = 1'b0;
+    {final_pass, first_dump, last_block, first_block} = ~pass_flags;
     cycles     = 1;
     done_count = 0;
     while (done_count == 0 && cycles < PASS_LIMIT) begin
@@ -206,7 +210,7 @@ module acq_accum_tb;
              number, c_reads, acc_reads, acc_writes);
       errors++;
     end
-    if (final_pass && nc_count != LAGS) begin
+    if (pass_flags[3] && nc_count != LAGS) begin
       $error("pass %0d: %0d non-coherent values sent", number, nc_count);
       errors++;
     end
@@ -219,8 +223,7 @@ module acq_accum_tb;
         errors++;
       end
     end
-    $display("pass %0d flags %b: done after %0d cycles", number,
-             {final_pass, first_dump, last_block, first_block}, cycles);
+    $display("pass %0d flags %b: done after %0d cycles", number, pass_flags, cycles);
   endtask
 
   initial begin
