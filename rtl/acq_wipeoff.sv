@@ -107,13 +107,12 @@ module acq_wipeoff (
   assign last_beat = {average, 8'd0} - 11'd1;
   assign save_beat = {1'b0, average, 7'd0};
 
-  // The hold never looks at tap_valid. A marked beat is held from search_begin
-  // on, because hold_enable rises only with the first capture_start.
+  // The hold never looks at tap_valid. Before block 0 only a marked beat is held.
   always_comb begin
     case (state)
       SEEK:    tap_hold = 1'b0;
       CAPTURE: tap_hold = average_one & took;
-      default: tap_hold = (hold_enable | search_begin) & (block_seen | tap_first);
+      default: tap_hold = hold_enable & (block_seen | tap_first);
     endcase
   end
 

@@ -187,12 +187,24 @@ module wipeoff_tb;
       head = 0;
       gap_percent = (c % 3) * 20;
 
-      // the sequencer's order: begin, then start one cycle later
+      // the sequencer's order: begin with the hold raised, then start one cycle later
       search_begin = 1'b1;
-      idle(1);
-      search_begin = 1'b0;
       first_block = 1'b1;
       hold_enable = 1'b1;
+      idle(1);
+      search_begin = 1'b0;
+
+      // before block 0 the leading beats pass and the marked one is held
+      cycles = 0;
+      while (head < leading && cycles < 400) begin
+        idle(1);
+        cycles++;
+      end
+      idle(3);
+      if (head != leading) begin
+        $error("case %0d: %0d beats passed before block 0, %0d expected", c, head, leading);
+        errors++;
+      end
 
       for (int b = 0; b < blocks; b++) begin
         written = '0;
@@ -207,6 +219,9 @@ module wipeoff_tb;
         capture_start = 1'b1;
         idle(1);
         capture_start = 1'b0;
+        if (b == blocks - 1) begin
+          hold_enable = 1'b0;
+        end
         cycles = 1;
         while (!capture_done && !block_error && cycles < 20000) begin
           idle(1);
@@ -238,9 +253,6 @@ module wipeoff_tb;
           slowest = cycles;
         end
         first_block = 1'b0;
-        if (b == blocks - 1) begin
-          hold_enable = 1'b0;
-        end
         idle(1);
         if (capture_done) begin
           $error("case %0d block %0d: capture_done longer than one cycle", c, b);
