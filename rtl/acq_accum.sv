@@ -130,12 +130,13 @@ module acq_accum (
   // Stage 2: accumulator word
   // =========================================================================
 
+  // The read data register has no enable, to keep the SRAM access path
+  // free of a multiplexer. u_acc holds its output between reads, so the
+  // word stays in place through stage 3.
   logic [63:0] stored;
 
   always_ff @(posedge clk) begin
-    if (stage_valid[2]) begin
-      stored <= acc_read_data;
-    end
+    stored <= acc_read_data;
   end
 
   // =========================================================================
