@@ -29,25 +29,28 @@ module acq_butterfly (
   logic signed [15:0] factor_im;
   logic signed [16:0] first_delay_re;
   logic signed [16:0] first_delay_im;
-  logic signed [16:0] first_out_re;
-  logic signed [16:0] first_out_im;
+  logic signed [16:0] first_round_re;
+  logic signed [16:0] first_round_im;
 
   logic signed [32:0] product_re;
   logic signed [32:0] product_im;
-  logic signed [34:0] base_re;
-  logic signed [34:0] base_im;
-  logic signed [34:0] plus_re;
-  logic signed [34:0] plus_im;
-  logic signed [34:0] minus_re;
-  logic signed [34:0] minus_im;
-  logic signed [34:0] halved_re;
-  logic signed [34:0] halved_im;
+  logic               subtract;
+  logic signed [34:0] x_base_re;
+  logic signed [34:0] x_base_im;
+  logic signed [34:0] x_addend_re;
+  logic signed [34:0] x_addend_im;
+  logic signed [34:0] x_sum_re;
+  logic signed [34:0] x_sum_im;
+  logic signed [34:0] y_base_re;
+  logic signed [34:0] y_base_im;
+  logic signed [34:0] y_sum_re;
+  logic signed [34:0] y_sum_im;
 
   function automatic logic signed [15:0] sat16(input logic signed [34:0] value);
     if (value > 35'sd32767) begin
       return 16'sh7fff;
     end else if (value < -35'sd32768) begin
-      return -16'sh8000;
+      return 16'sh8000;
     end else begin
       return value[15:0];
     end
@@ -95,44 +98,52 @@ module acq_butterfly (
     .product_im (product_im)
   );
 
+  // First operand plus one, so that (first + 1) * 2^15 holds the rounding half
   always_ff @(posedge clk) begin
     first_delay_re <= first_re;
     first_delay_im <= first_im;
-    first_out_re   <= first_delay_re;
-    first_out_im   <= first_delay_im;
+    first_round_re <= first_delay_re + 17'sd1;
+    first_round_im <= first_delay_im + 17'sd1;
   end
 
-  // Output: round half up and saturate
-  always_comb begin
-    base_re   = (35'(first_out_re) <<< 15) + 35'sd32768;
-    base_im   = (35'(first_out_im) <<< 15) + 35'sd32768;
-    plus_re   = base_re + 35'(product_re);
-    plus_im   = base_im + 35'(product_im);
-    minus_re  = base_re - 35'(product_re);
-    minus_im  = base_im - 35'(product_im);
-    halved_re = (35'(product_re) + 35'sd1) >>> 1;
-    halved_im = (35'(product_im) + 35'sd1) >>> 1;
+  // Output: one adder for each of x and y, rounded half up and saturated.
+  // DIF: x = (first * 2^15 + 2^15) >> 16, y = (product + 2^15) >> 16.
+  // DIT: x, y = (first * 2^15 +/- product + 2^15) >> 16.
+  // Product: x = y = (product + 1) >> 1.
+  assign subtract = (mode == MODE_DIT);
 
-    case (mode)
-      MODE_DIF: begin
-        x_re = sat16(base_re >>> 16);
-        x_im = sat16(base_im >>> 16);
-        y_re = sat16((35'(product_re) + 35'sd32768) >>> 16);
-        y_im = sat16((35'(product_im) + 35'sd32768) >>> 16);
-      end
-      MODE_DIT: begin
-        x_re = sat16(plus_re >>> 16);
-        x_im = sat16(plus_im >>> 16);
-        y_re = sat16(minus_re >>> 16);
-        y_im = sat16(minus_im >>> 16);
-      end
-      default: begin
-        x_re = sat16(halved_re);
-        x_im = sat16(halved_im);
-        y_re = sat16(halved_re);
-        y_im = sat16(halved_im);
-      end
-    endcase
+  always_comb begin
+    x_base_re   = 35'(first_round_re) <<< 15;
+    x_base_im   = 35'(first_round_im) <<< 15;
+    x_addend_re = 35'(product_re);
+    x_addend_im = 35'(product_im);
+    y_base_re   = x_base_re;
+    y_base_im   = x_base_im;
+    if (mode == MODE_DIF) begin
+      x_addend_re = '0;
+      x_addend_im = '0;
+      y_base_re   = 35'sd32768;
+      y_base_im   = 35'sd32768;
+    end else if (mode != MODE_DIT) begin
+      x_base_re   = 35'sd1;
+      x_base_im   = 35'sd1;
+    end
+    x_sum_re    = x_base_re + x_addend_re;
+    x_sum_im    = x_base_im + x_addend_im;
+    y_sum_re    = subtract ? y_base_re - 35'(product_re) : y_base_re + 35'(product_re);
+    y_sum_im    = subtract ? y_base_im - 35'(product_im) : y_base_im + 35'(product_im);
+
+    if (mode == MODE_DIF || mode == MODE_DIT) begin
+      x_re = sat16(x_sum_re >>> 16);
+      x_im = sat16(x_sum_im >>> 16);
+      y_re = sat16(y_sum_re >>> 16);
+      y_im = sat16(y_sum_im >>> 16);
+    end else begin
+      x_re = sat16(x_sum_re >>> 1);
+      x_im = sat16(x_sum_im >>> 1);
+      y_re = x_re;
+      y_im = x_im;
+    end
   end
 
 endmodule
