@@ -61,7 +61,11 @@ module acq_stream (
 
   // West stage, three entries
   always_comb begin
-    west_beat  = west_entry[west_read];
+    case (west_read)
+      2'd0:    west_beat = west_entry[0];
+      2'd1:    west_beat = west_entry[1];
+      default: west_beat = west_entry[2];
+    endcase
     west_leave = (west_count != 2'd0) & !middle_skid_valid;
   end
 
@@ -69,8 +73,10 @@ module acq_stream (
   // it is loaded every cycle. Only the count and write pointer look at valid,
   // through their input mux, which keeps the west pins next to their flops.
   always_ff @(posedge clk) begin
-    if (west_count != 2'd3) begin
-      west_entry[west_write] <= {w_smp_first, w_smp_data};
+    for (int k = 0; k < 3; k++) begin
+      if (west_count != 2'd3 && west_write == 2'(k)) begin
+        west_entry[k] <= {w_smp_first, w_smp_data};
+      end
     end
   end
 
