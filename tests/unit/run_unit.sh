@@ -2,13 +2,13 @@
 # ---------------------------------------------------------------------------
 # run_unit.sh: unit testbenches under Verilator
 # ---------------------------------------------------------------------------
-# Usage: tests/unit/run_unit.sh [NAME ...]   (default: accum peak seq smoke)
+# Usage: tests/unit/run_unit.sh [NAME ...]   (default: accum peak seq smoke quad_smoke)
 # Run from the repository root. UNIT_BUILD sets the build folder.
 
 set -u
 
 build=${UNIT_BUILD:-build/unit}
-names=${*:-accum peak seq smoke}
+names=${*:-accum peak seq smoke quad_smoke}
 failed=0
 
 for name in $names; do
