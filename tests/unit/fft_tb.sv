@@ -226,6 +226,10 @@ module fft_tb #(
 
   always @(posedge clk) begin
     if (rst_n) begin
+      if ($isunknown({engine_enable, engine_write, twiddle_read, done})) begin
+        $display("ERROR: unknown engine control output");
+        monitor_errors++;
+      end
       for (int k = 0; k < 3; k++) begin
         for (int m = 0; m < 2; m++) begin
           if (engine_enable[k][m]) begin
