@@ -35,6 +35,7 @@ module acq_stream (
   logic             accept;
   logic [1:0]       west_remaining;
   logic [2:0]       west_promised;
+  logic [2:0]       west_limit;
 
   logic [32:0]      middle_head;
   logic [32:0]      middle_skid;
@@ -101,15 +102,19 @@ module acq_stream (
   // without counting on the stage draining: one more for copy 0, two more
   // for the other copies. Valid is assumed on each ready cycle still in
   // flight, so the promise does not depend on the valid pin.
+  // Copy 0 needs only two entries and keeps the third spare. A backlog left
+  // by a stall then drains at one ready gap in every copy, and later beats
+  // cross in three cycles again while the capture memory streams on.
   always_comb begin
     west_remaining = west_count - {1'b0, west_leave};
     west_promised  = {1'b0, west_remaining}
                    + {2'b0, w_smp_ready}
                    + {2'b0, ready_previous & !copy_zero};
+    west_limit     = copy_zero ? 3'd1 : 3'd2;
   end
 
   always_ff @(posedge clk) begin
-    w_smp_ready    <= ready_enable & (west_promised <= 3'd2);
+    w_smp_ready    <= ready_enable & (west_promised <= west_limit);
     ready_previous <= w_smp_ready;
   end
 

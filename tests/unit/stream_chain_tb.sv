@@ -202,6 +202,8 @@ module stream_chain_tb;
 
   // End to end: beats leave the chain in the order they entered it
   always @(posedge clk) begin
+    int entered;
+
     if (link_transfer[0]) begin
       source_beats.push_back({link_first[0], link_data[0]});
       source_cycle.push_back(cycle);
@@ -219,7 +221,8 @@ module stream_chain_tb;
         $error("chain: beat %h left the chain out of order", {link_first[COPIES], link_data[COPIES]});
       end else begin
         void'(source_beats.pop_front());
-        if (check_latency && cycle - source_cycle.pop_front() != 3 * COPIES) begin
+        entered = source_cycle.pop_front();
+        if (check_latency && cycle - entered != 3 * COPIES) begin
           errors++;
           $error("chain: beat crossed the chain in the wrong number of cycles");
         end
@@ -294,6 +297,13 @@ module stream_chain_tb;
     traffic(100, 60, 30, 4000);
     traffic(80, 20, 70, 4000);
     traffic(100, 40, 100, 2000);
+
+    // With valid held high, beats cross each copy in three cycles again once
+    // the stalls end
+    traffic(100, 0, 100, 40);
+    check_latency = 1'b1;
+    traffic(100, 0, 100, 200);
+    check_latency = 1'b0;
     drain("stalls");
     unstalled(100);
 

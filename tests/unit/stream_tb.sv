@@ -209,6 +209,16 @@ module stream_tb;
     check_empty("unstalled run");
   endtask
 
+  // Stalls with valid held high, then no stall while valid stays high: after
+  // a ready gap drains the stages, beats cross in three cycles again
+  task automatic recovery(input int hold, input int ready);
+    traffic(100, hold, ready, 300);
+    traffic(100, 0, 100, 20);
+    check_latency = 1'b1;
+    traffic(100, 0, 100, 100);
+    check_latency = 1'b0;
+  endtask
+
   // Reset in mid-traffic, then a beat offered in the first cycle after it
   task automatic reset_in_traffic(input int length);
     traffic(100, 25, 75, 20 + $urandom_range(15));
@@ -252,6 +262,11 @@ module stream_tb;
     traffic(0, 0, 100, 20);
     check_empty("random stalls");
     unstalled(100);
+    recovery(50, 50);
+    recovery(80, 100);
+    recovery(0, 20);
+    traffic(0, 0, 100, 20);
+    check_empty("recovery");
 
     // Resets of one to four cycles in mid-traffic (R8)
     for (int length = 1; length <= 4; length++) begin
