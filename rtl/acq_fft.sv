@@ -125,8 +125,7 @@ module acq_fft #(
   logic [31:0]             low_y;
   logic [31:0]             high_x;
   logic [31:0]             high_y;
-  logic [31:0]             hold_x;
-  logic [31:0]             hold_y;
+  logic [7:0]              twiddle_exponent;
 
   logic                    write_now;
   logic                    write_last;
@@ -291,8 +290,15 @@ module acq_fft #(
 
   always_ff @(posedge pipeline_clk) begin
     pipe_last <= {pipe_last[LATENCY-2:0], issue_last};
-    pipe_slot <= {pipe_slot[LATENCY-2:0], slot};
     pipe_swap <= {pipe_swap[2:0], read_swap};
+  end
+
+  if (SINGLE) begin : g_slot
+    always_ff @(posedge pipeline_clk) begin
+      pipe_slot <= {pipe_slot[LATENCY-2:0], slot};
+    end
+  end else begin : g_no_slot
+    assign pipe_slot = '0;
   end
 
   // ---------------------------------------------------------------------------
@@ -379,15 +385,24 @@ module acq_fft #(
   end
 
   // Results of the low butterfly wait one slot with one butterfly
-  always_ff @(posedge pipeline_clk) begin
-    if (!pipe_slot[LATENCY-1]) begin
-      hold_x <= result_x[0];
-      hold_y <= result_y[0];
+  if (SINGLE) begin : g_hold
+    logic [31:0] hold_x;
+    logic [31:0] hold_y;
+
+    always_ff @(posedge pipeline_clk) begin
+      if (!pipe_slot[LATENCY-1]) begin
+        hold_x <= result_x[0];
+        hold_y <= result_y[0];
+      end
     end
+
+    assign low_x = hold_x;
+    assign low_y = hold_y;
+  end else begin : g_no_hold
+    assign low_x = result_x[0];
+    assign low_y = result_y[0];
   end
 
-  assign low_x  = SINGLE ? hold_x : result_x[0];
-  assign low_y  = SINGLE ? hold_y : result_y[0];
   assign high_x = result_x[BUTTERFLIES-1];
   assign high_y = result_y[BUTTERFLIES-1];
 
@@ -457,12 +472,15 @@ module acq_fft #(
   end
 
   always_ff @(posedge pipeline_clk) begin
-    a_address       <= destination_a ? write_row : read_row;
-    b_address       <= destination_b ? write_row : read_row;
-    c_address       <= destination_c ? write_row : read_row;
-    twiddle_address <= {1'b1, exponent};
-    write_data_q    <= write_word;
+    a_address        <= destination_a ? write_row : read_row;
+    b_address        <= destination_b ? write_row : read_row;
+    c_address        <= destination_c ? write_row : read_row;
+    twiddle_exponent <= exponent;
+    write_data_q     <= write_word;
   end
+
+  // Twiddles start at u_lt word 256
+  assign twiddle_address = {1'b1, twiddle_exponent};
 
   // One write data register serves the three buffers
   assign a_write_data = write_data_q;
