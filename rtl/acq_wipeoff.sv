@@ -69,16 +69,15 @@ module acq_wipeoff (
   logic signed [12:0]     rotated_q [4];
 
   logic                   averager_active;
-  logic signed [12:0]     term_i [4];
-  logic signed [12:0]     term_q [4];
+  logic [3:0][12:0]       term_i;
+  logic [3:0][12:0]       term_q;
   logic [2:0]             group_position;
   logic [2:0]             next_group_position;
   logic [3:0]             group_end;
-  logic [3:0][1:0]        lane_group;
-  logic [3:0]             first_mask;
-  logic [3:0]             second_mask;
-  logic [3:0]             carry_mask;
   logic [1:0]             end_count;
+  logic [1:0]             first_end;
+  logic [1:0]             second_end;
+  logic [1:0]             last_end;
   logic signed [15:0]     carry_i;
   logic signed [15:0]     carry_q;
   logic signed [15:0]     first_sum_i;
@@ -243,6 +242,7 @@ module acq_wipeoff (
   // group ends within the beat
   always_comb begin
     logic [3:0] position;
+    position = 4'd0;
     group_end = 4'b0000;
     if (average_one) begin
       group_end = 4'b0011;
@@ -257,44 +257,48 @@ module acq_wipeoff (
     end
   end
 
-  // lanes of the first and second finished sums and of the new partial sum
+  // lanes that close the first and the second group
   always_comb begin
-    logic [1:0] group;
-    group = 2'd0;
-    for (int k = 0; k < 4; k++) begin
-      lane_group[k] = group;
-      group = group + 2'(group_end[k]);
+    end_count = 2'd0;
+    first_end = 2'd0;
+    second_end = 2'd0;
+    for (int k = 3; k >= 0; k--) begin
+      if (group_end[k]) begin
+        second_end = first_end;
+        first_end = 2'(k);
+      end
     end
-    end_count = group;
     for (int k = 0; k < 4; k++) begin
-      first_mask[k] = lane_group[k] == 2'd0;
-      second_mask[k] = lane_group[k] == 2'd1;
-      carry_mask[k] = !average_one & (lane_group[k] == end_count);
+      end_count = end_count + 2'(group_end[k]);
     end
+    last_end = (end_count == 2'd2) ? second_end : first_end;
   end
 
-  always_comb begin
-    first_sum_i = (end_count != 2'd0) ? carry_i : 16'sd0;
-    first_sum_q = (end_count != 2'd0) ? carry_q : 16'sd0;
-    second_sum_i = 16'sd0;
-    second_sum_q = 16'sd0;
-    next_carry_i = (end_count == 2'd0) ? carry_i : 16'sd0;
-    next_carry_q = (end_count == 2'd0) ? carry_q : 16'sd0;
-    for (int k = 0; k < 4; k++) begin
-      if (first_mask[k]) begin
-        first_sum_i = first_sum_i + 16'(term_i[k]);
-        first_sum_q = first_sum_q + 16'(term_q[k]);
-      end
-      if (second_mask[k]) begin
-        second_sum_i = second_sum_i + 16'(term_i[k]);
-        second_sum_q = second_sum_q + 16'(term_q[k]);
-      end
-      if (carry_mask[k]) begin
-        next_carry_i = next_carry_i + 16'(term_i[k]);
-        next_carry_q = next_carry_q + 16'(term_q[k]);
-      end
-    end
-  end
+  acq_group_sums u_sums_i (
+    .term       (term_i),
+    .carry      (carry_i),
+    .first_end  (first_end),
+    .second_end (second_end),
+    .last_end   (last_end),
+    .no_end     (end_count == 2'd0),
+    .drop_carry (average_one),
+    .first_sum  (first_sum_i),
+    .second_sum (second_sum_i),
+    .next_carry (next_carry_i)
+  );
+
+  acq_group_sums u_sums_q (
+    .term       (term_q),
+    .carry      (carry_q),
+    .first_end  (first_end),
+    .second_end (second_end),
+    .last_end   (last_end),
+    .no_end     (end_count == 2'd0),
+    .drop_carry (average_one),
+    .first_sum  (first_sum_q),
+    .second_sum (second_sum_q),
+    .next_carry (next_carry_q)
+  );
 
   always_comb begin
     case (average)
