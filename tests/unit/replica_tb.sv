@@ -81,6 +81,10 @@ module replica_tb;
 
   always @(posedge clk) begin
     if (rst_n) begin
+      if ($isunknown({done, table_read, b_enable}) || (table_read && $isunknown(table_address))) begin
+        $error("unknown control output");
+        errors++;
+      end
       if (b_enable[0] && b_enable[1]) begin
         $error("replica writes both macros in one cycle");
         errors++;

@@ -86,6 +86,10 @@ module wipeoff_tb;
 
   always @(posedge clk) begin
     if (rst_n) begin
+      if ($isunknown({capture_done, block_error, tap_hold, a_enable})) begin
+        $error("unknown control output");
+        errors++;
+      end
       if (a_enable == 2'b01 || a_enable == 2'b10) begin
         $error("capture writes one macro of a pair");
         errors++;
