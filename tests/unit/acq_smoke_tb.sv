@@ -184,47 +184,38 @@ module acq_smoke_tb;
     end
   endtask
 
-  initial begin
-    errors       = 0;
-    cycle        = 0;
-    rst_n        = 1'b0;
-    w_ring_valid = 1'b0;
-    w_ring_data  = 8'h00;
-    streaming    = 1'b0;
-    beat_index   = 0;
-    east_length  = 0;
-    east_packets = 0;
-    sent_packets = 0;
-    if (!$value$plusargs("case=%s", case_name)) begin
-      case_name = "avg1";
-    end
-    $readmemh("tests/cases/table.hex", table_words);
-    $readmemh({"tests/cases/", case_name, ".cfg.hex"}, config_words);
-    $readmemh({"tests/cases/", case_name, ".beats.hex"}, beats);
+  // One search of a case, optionally cut by STOP after stop_after cycles
+  task automatic run_case(string name, int stop_after);
+    $readmemh({"tests/cases/", name, ".cfg.hex"}, config_words);
+    $readmemh({"tests/cases/", name, ".beats.hex"}, beats);
+    streaming  = 1'b0;
+    beat_index = 0;
     beat_count = int'(config_words[7]);
-    repeat (5) @(posedge clk);
-    #1;
-    rst_n = 1'b1;
-    repeat (5) @(posedge clk);
-    #1;
-
-    // Identity and table load
-    expect_register("IDENT", 8'h0E, 32'hAC01_0000);
-    for (int w = 0; w < TABLE_WORDS; w++) begin
-      write_table(w, table_words[w]);
-    end
-    $display("table loaded at cycle %0d", cycle);
-
-    // Configuration and start
     for (int r = 0; r < 7; r++) begin
       write_register(8'(r + 1), config_words[r]);
     end
     expect_register("CONFIG", 8'h01, config_words[0]);
     write_register(8'h00, 32'h0000_0001);
     streaming = 1'b1;
-    $display("search started at cycle %0d", cycle);
+    $display("%s: search started at cycle %0d", name, cycle);
 
-    // Poll STATUS until DONE or an early end
+    if (stop_after > 0) begin
+      repeat (stop_after) @(posedge clk);
+      #1;
+      write_register(8'h00, 32'h0000_0002);
+      repeat (4) @(posedge clk);
+      #1;
+      read_register(8'h08, status);
+      $display("%s: STATUS %08h after STOP at cycle %0d", name, status, cycle);
+      if (status[5:0] != 6'h20) begin
+        $error("STATUS flags %02h after STOP, expected 20", status[5:0]);
+        errors++;
+      end
+      write_register(8'h00, 32'h0000_0004);
+      expect_register("STATUS after CLEAR", 8'h08, {status[31:16], 16'h0000});
+      return;
+    end
+
     waited = 0;
     status = 32'd1;
     while (status[0] && waited < RUN_LIMIT) begin
@@ -233,8 +224,8 @@ module acq_smoke_tb;
       waited += 500;
       read_register(8'h08, status);
     end
-    $display("search ended at cycle %0d: STATUS %08h, %0d of %0d beats sent",
-             cycle, status, beat_index, beat_count);
+    $display("%s: search ended at cycle %0d, STATUS %08h, %0d of %0d beats sent",
+             name, cycle, status, beat_index, beat_count);
     if (status[5:0] != config_words[14][5:0]) begin
       $error("STATUS flags %02h, expected %02h", status[5:0], config_words[14][5:0]);
       errors++;
@@ -244,7 +235,6 @@ module acq_smoke_tb;
       errors++;
     end
 
-    // Results
     expect_register("PEAK1_LAG", 8'h09, config_words[8]);
     expect_register("PEAK1_VALUE", 8'h0A, config_words[9]);
     expect_register("PEAK2_LAG", 8'h0B, config_words[10]);
@@ -254,6 +244,62 @@ module acq_smoke_tb;
     $display("BLOCK_CYCLES: %0d", value[15:0]);
     read_register(8'h10, value);
     $display("TRANSFORM_CYCLES: %0d", value[15:0]);
+  endtask
+
+  string second_name;
+  int    stop_after;
+
+  initial begin
+    errors       = 0;
+    cycle        = 0;
+    rst_n        = 1'b0;
+    w_ring_valid = 1'b0;
+    w_ring_data  = 8'h00;
+    streaming    = 1'b0;
+    beat_index   = 0;
+    beat_count   = 0;
+    east_length  = 0;
+    east_packets = 0;
+    sent_packets = 0;
+    if (!$value$plusargs("case=%s", case_name)) begin
+      case_name = "avg1";
+    end
+    if (!$value$plusargs("case2=%s", second_name)) begin
+      second_name = "";
+    end
+    if (!$value$plusargs("stop=%d", stop_after)) begin
+      stop_after = 0;
+    end
+    $readmemh("tests/cases/table.hex", table_words);
+    repeat (5) @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+    repeat (3) @(posedge clk);
+    #1;
+
+    // Edge outputs are known once reset has ended
+    if ($isunknown({w_smp_ready, e_smp_valid, e_ring_valid, scan_out})) begin
+      $error("unknown edge output after reset");
+      errors++;
+    end
+    repeat (2) @(posedge clk);
+    #1;
+
+    // Identity and table load
+    expect_register("IDENT", 8'h0E, 32'hAC01_0000);
+    for (int w = 0; w < TABLE_WORDS; w++) begin
+      write_table(w, table_words[w]);
+    end
+    $display("table loaded at cycle %0d", cycle);
+
+    // Searches
+    if (stop_after > 0) begin
+      run_case(case_name, stop_after);
+    end
+    run_case(case_name, 0);
+    if (second_name != "") begin
+      run_case(second_name, 0);
+    end
 
     if (errors == 0) begin
       $display("acq_smoke_tb PASS");
