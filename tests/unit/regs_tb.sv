@@ -85,6 +85,10 @@ module regs_tb;
 
   // Start and stop are single-cycle pulses
   always @(posedge clk) begin
+    if (rst_n === 1'b1 && $isunknown({start, stop, reg_read_data})) begin
+      errors++;
+      $error("control output unknown after reset");
+    end
     if (start === 1'b1) begin
       starts++;
     end

@@ -161,6 +161,11 @@ module ring_tb;
                table_write, load_refused, table_due[1], refuse_due[1]);
       end
 
+      if (cycle >= 4 && $isunknown({link_valid[copy+1], reg_write, table_write, load_refused})) begin
+        errors++;
+        $error("copy %0d: control output unknown after reset", copy);
+      end
+
       // A read samples the register in the cycle after its address byte
       if (read_pending) begin
         read_value = registers[copy][address];

@@ -159,6 +159,11 @@ module stream_tb;
         tap_queue.push_back({w_first, w_data});
       end
 
+      if (cycle >= 4 && $isunknown({w_ready, e_valid, tap_valid})) begin
+        errors++;
+        $error("copy %0d: control output unknown after reset", copy);
+      end
+
       if (check_rate && !(accept && sent && tap_take)) begin
         errors++;
         $error("copy %0d: unstalled stream lost a cycle", copy);
