@@ -354,7 +354,7 @@ module acq_seq (
     end else if (inverse_complete) begin
       block_timer  <= 16'd1;
       block_cycles <= block_timer;
-    end else if (block_timer != 16'hFFFF) begin
+    end else if (busy && block_timer != 16'hFFFF) begin
       block_timer <= block_timer + 16'd1;
     end
   end
@@ -367,7 +367,7 @@ module acq_seq (
       transform_timer <= 16'd1;
     end else if (inverse_complete) begin
       transform_cycles <= transform_timer;
-    end else if (transform_timer != 16'hFFFF) begin
+    end else if (busy && transform_timer != 16'hFFFF) begin
       transform_timer <= transform_timer + 16'd1;
     end
   end
