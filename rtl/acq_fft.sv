@@ -410,8 +410,8 @@ module acq_fft #(
   // Write address generator
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge pipeline_clk) begin
-    if (start) begin
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort || start) begin
       write_index <= '0;
     end else if (write_last) begin
       write_index <= '0;
@@ -495,16 +495,16 @@ module acq_fft #(
   // ---------------------------------------------------------------------------
 
   // One access a cycle on each single-port macro
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(|(read_enable & write_enable) && ((source_a && destination_a) || (source_b && destination_b) || (source_c && destination_c))))
     else $error("fft: read and write meet on one macro");
 
   // A stage reads only after the last write of the stage before it has left
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(issue && count == '0 && |pipe_valid))
     else $error("fft: stage starts while writes are in flight");
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(start && running))
     else $error("fft: start while a pass runs");
 

@@ -75,9 +75,9 @@ module acq_tableport (
   end
 
   // Requests never meet, by schedule
-  assert property (@(posedge clk) disable iff (!rst_n) !(ring_write && (replica_read || engine_read)))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(ring_write && (replica_read || engine_read)))
     else $error("table port: ring write meets a read");
-  assert property (@(posedge clk) disable iff (!rst_n) !(replica_read && engine_read))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(replica_read && engine_read))
     else $error("table port: replica read meets engine read");
 
 endmodule
