@@ -289,4 +289,18 @@ module acq_accum (
     nc_value = acc_write_data[63:40];
   end
 
+  // =========================================================================
+  // Checks
+  // =========================================================================
+
+  // The disable condition is written for four-state simulation, where the
+  // reset is unknown in the first cycle.
+  read_write_apart : assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1) !(stage_valid[5] && issue)
+  );
+
+  start_when_idle : assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1) start |-> !running && stage_valid == '0
+  );
+
 endmodule
