@@ -12,6 +12,7 @@ module acq_array_tb;
   localparam int QUEUE_SIZE  = 64;
   localparam int ERROR_LIMIT = 20;
   localparam int LOST_LIMIT  = 7;
+  localparam int QUIET       = 16;
 
   // register addresses
   localparam logic [7:0] CONTROL       = 8'h00;
@@ -276,9 +277,12 @@ module acq_array_tb;
   logic [4:0]        ready_last = '0;
   logic [4:0]        hold_last  = '0;
   logic [32:0]       hold_beat  [5];
+  logic              queue_empty [COPIES][QUEUE_SIZE];
   logic [COPIES-1:0] running    = '0;
-  int                watch_cycle [COPIES];
-  logic [32:0]       watch_beat  [COPIES];
+  int                ready_low_last [COPIES];
+  int                busy_last      [COPIES];
+  int                latency_last   [COPIES];
+  int                exact_crossings = 0;
 
   int hop_beats      [5];
   int lost_beats     [COPIES];
@@ -290,7 +294,9 @@ module acq_array_tb;
     for (int c = 0; c < COPIES; c++) begin
       queue_head[c]     = 0;
       queue_tail[c]     = 0;
-      watch_cycle[c]    = -1;
+      ready_low_last[c] = -100;
+      busy_last[c]      = -100;
+      latency_last[c]   = 0;
       lost_beats[c]     = 0;
       last_reset[c]     = -100;
       first_transfer[c] = -1;
@@ -353,6 +359,10 @@ module acq_array_tb;
     end
 
     for (int c = 0; c < COPIES; c++) begin
+      if (running[c] || reset_history[c] != '0) begin
+        busy_last[c] = cycle;
+      end
+
       // beats leaving copy c, in order
       if (transfer[c + 1]) begin
         hop_beats[c + 1]++;
@@ -369,21 +379,25 @@ module acq_array_tb;
           if (latency < 3) begin
             fail($sformatf("copy %0d: beat crossed in %0d cycles", c, latency));
           end
+
+          // A beat crosses a copy in exactly three cycles when no beat is
+          // held ahead of it. That holds when the copy was empty or the beat
+          // before crossed in three, with the copy idle and its east side
+          // ready since well before the beat came in.
+          if (busy_last[c] < queue_cycle[c][queue_head[c] % QUEUE_SIZE] - QUIET
+              && ready_low_last[c] < queue_cycle[c][queue_head[c] % QUEUE_SIZE] - QUIET
+              && (queue_empty[c][queue_head[c] % QUEUE_SIZE] || latency_last[c] == 3)) begin
+            exact_crossings++;
+            if (latency != 3) begin
+              fail($sformatf("copy %0d: unheld beat %h crossed in %0d cycles, not 3", c, beat, latency));
+            end
+          end
+          latency_last[c] = latency;
           if (latency > longest[c]) begin
             longest[c] = latency;
           end
           queue_head[c]++;
         end
-      end
-
-      // A beat that an idle copy accepts into empty stages is on its east
-      // wires three cycles later.
-      if (watch_cycle[c] == cycle) begin
-        if (!beat_on_hop(c + 1) || {smp_first[c + 1], smp_data[c + 1]} !== watch_beat[c]) begin
-          fail($sformatf("copy %0d: beat %h into empty stages not on the east side 3 cycles later",
-                         c, watch_beat[c]));
-        end
-        watch_cycle[c] = -1;
       end
 
       // beats entering copy c
@@ -392,15 +406,12 @@ module acq_array_tb;
         if (first_transfer[c] < 0) begin
           first_transfer[c] = cycle;
         end
-        if (queue_head[c] == queue_tail[c] && !running[c] && watch_cycle[c] < 0) begin
-          watch_cycle[c] = cycle + 3;
-          watch_beat[c]  = {smp_first[c], smp_data[c]};
-        end
         if (queue_tail[c] - queue_head[c] >= QUEUE_SIZE) begin
           fail($sformatf("copy %0d holds more than %0d beats", c, QUEUE_SIZE));
         end else begin
           queue_beat[c][queue_tail[c] % QUEUE_SIZE]  = {smp_first[c], smp_data[c]};
           queue_cycle[c][queue_tail[c] % QUEUE_SIZE] = cycle;
+          queue_empty[c][queue_tail[c] % QUEUE_SIZE] = queue_head[c] == queue_tail[c];
           queue_tail[c]++;
         end
       end
@@ -413,12 +424,16 @@ module acq_array_tb;
         end
         lost_beats[c] += count;
         queue_head[c]     = queue_tail[c];
-        watch_cycle[c]    = -1;
         last_reset[c]     = cycle;
         first_transfer[c] = -1;
       end
     end
 
+    for (int c = 0; c < COPIES; c++) begin
+      if (smp_ready[c + 1] !== 1'b1) begin
+        ready_low_last[c] = cycle;
+      end
+    end
     ready_last <= {sink_ready, smp_ready[3:0]};
   end
 
@@ -1061,9 +1076,9 @@ module acq_array_tb;
     if (chain_beats() != 0) begin
       fail($sformatf("%0d beats still in the chain at the end", chain_beats()));
     end
-    $display("bench: %0d cycles, %0d beats in, %0d out, %0d lost, longest crossings %0d %0d %0d %0d, %0d ring bytes",
-             cycle, hop_beats[0], hop_beats[4], total_lost(), longest[0], longest[1], longest[2],
-             longest[3], ring_bytes);
+    $display("bench: %0d cycles, %0d beats in, %0d out, %0d lost, %0d exact crossings, longest %0d %0d %0d %0d, %0d ring bytes",
+             cycle, hop_beats[0], hop_beats[4], total_lost(), exact_crossings, longest[0], longest[1],
+             longest[2], longest[3], ring_bytes);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
