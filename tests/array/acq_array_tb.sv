@@ -143,12 +143,14 @@ module acq_array_tb;
   // t - 1 - i, seen from a check made in cycle t. The windows below are the
   // cycles k to k + n - 1 of rst_n low moved by the delays of the interface
   // reset table.
+  // Checks start after the first edge at which the logic takes its reset
+  // state, so that nothing is judged from the start state of a netlist.
   logic [7:0]        reset_history [COPIES];
   logic [COPIES-1:0] checks_on = '0;
 
   initial begin
     for (int c = 0; c < COPIES; c++) begin
-      reset_history[c] = 8'hFF;
+      reset_history[c] = '0;
     end
   end
 
@@ -318,7 +320,8 @@ module acq_array_tb;
     int          count;
 
     for (int h = 0; h < 5; h++) begin
-      transfer[h] = beat_on_hop(h) && ((h == 0) ? (smp_ready[0] === 1'b1) : ready_last[h]);
+      transfer[h] = checks_on[(h == 0) ? 0 : h - 1] && beat_on_hop(h)
+                    && ((h == 0) ? (smp_ready[0] === 1'b1) : ready_last[h]);
     end
 
     // unknown values and reset windows
@@ -350,7 +353,7 @@ module acq_array_tb;
 
     // a sent-out beat stays on the wires until it is taken
     for (int h = 1; h < 5; h++) begin
-      if (hold_last[h] && !east_beat_blocked(h - 1)
+      if (checks_on[h - 1] && hold_last[h] && !east_beat_blocked(h - 1)
           && (!beat_on_hop(h) || {smp_first[h], smp_data[h]} !== hold_beat[h])) begin
         fail($sformatf("copy %0d: east beat changed or dropped before it was taken", h - 1));
       end
@@ -491,10 +494,10 @@ module acq_array_tb;
         fail($sformatf("copy %0d: e_ring_data %h, expected %h", c, ring_data[c + 1], stage_data[c][2]));
       end
     end
-    if (ring_valid[4] === 1'b1) begin
+    if (checks_on[3] && ring_valid[4] === 1'b1) begin
       ring_bytes <= ring_bytes + 1;
     end
-    if (ring_valid[4] === 1'b1 && stage_valid[3][2] && stage_from[3][2] >= 0) begin
+    if (checks_on[3] && ring_valid[4] === 1'b1 && stage_valid[3][2] && stage_from[3][2] >= 0) begin
       reply_value[8 * (stage_index[3][2] - 2) +: 8] <= ring_data[4];
       reply_copy  <= stage_from[3][2];
       reply_bytes <= reply_bytes + 1;
