@@ -1,0 +1,66 @@
+# -----------------------------------------------------------------------------
+# place.tcl: global placement, scan chains, repair and legal placement
+# -----------------------------------------------------------------------------
+
+source $::env(FLOW_SETTINGS)
+source flow/checks.tcl
+source flow/scan.tcl
+set_thread_count $threads
+
+read_liberty $std_lib_slow
+foreach lib $sram_libs_slow {
+    read_liberty $lib
+}
+read_db $::env(FLOW_INPUT)
+read_constraints $::env(FLOW_SDC)
+source $wire_rc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+
+# =============================================================================
+# Global placement
+# =============================================================================
+
+global_placement -timing_driven -density $place_density
+
+# Scan chains by location
+scan_stitch
+
+# =============================================================================
+# Repair
+# =============================================================================
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+# =============================================================================
+# Legal placement
+# =============================================================================
+
+detailed_placement
+global_connect
+
+# =============================================================================
+# Checks
+# =============================================================================
+
+check_placement
+check_macros
+check_supplies
+check_constraints
+
+# =============================================================================
+# Reports and save
+# =============================================================================
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 20 -format end
+report_checks -path_delay max -fields {slew capacitance fanout} -digits 3
+
+write_db      $::env(FLOW_OUTPUT).odb
+write_def     $::env(FLOW_OUTPUT).def
+write_verilog $::env(FLOW_OUTPUT).v

@@ -1,0 +1,139 @@
+# -----------------------------------------------------------------------------
+# scan.tcl: scan flop swap and chain stitching by location
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Swap, after the floorplan
+# =============================================================================
+
+# Every flop is remade as its scan twin of the same drive, under its own name
+# and with its own connections. The scan enable of each joins scan_en; its
+# scan data stays open until the chains are stitched.
+proc scan_swap {} {
+    global scan_twins
+    set db     [ord::get_db]
+    set block  [ord::get_db_block]
+    set enable [$block findNet scan_en]
+    if {$enable eq "NULL"} {
+        set enable [odb::dbNet_create $block scan_en]
+        [$block findBTerm scan_en] connect $enable
+    }
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![dict exists $scan_twins [$master getName]]} continue
+        set twin  [$db findMaster [dict get $scan_twins [$master getName]]]
+        set name  [$inst getName]
+        set nets  {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        set flop [odb::dbInst_create $block $twin $name]
+        dict for {pin net} $nets {
+            [$flop findITerm $pin] connect $net
+        }
+        [$flop findITerm SCE] connect $enable
+        incr swapped
+    }
+    puts "scan: $swapped flops swapped to scan flops"
+    return $swapped
+}
+
+# =============================================================================
+# Stitch, after a first global placement
+# =============================================================================
+
+# The core is cut into scan_chains strips of equal flop count from west to
+# east. Chain k runs from scan_in[k] north through the west half of strip k
+# and back south through its east half to scan_out[k], so both of its ends
+# lie near the south edge where the scan pins are.
+proc scan_stitch {} {
+    global scan_chains scan_out_buffer
+    set block [ord::get_db_block]
+
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm SCD] eq "NULL" || [$inst isFixed]} continue
+        lassign [$inst getLocation] x y
+        lappend flops [list $x $y $inst]
+    }
+    set count [llength $flops]
+    if {$count < $scan_chains} {
+        error "scan: $count scan flops for $scan_chains chains"
+    }
+    set flops [lsort -integer -index 0 $flops]
+
+    set lengths {}
+    for {set k 0} {$k < $scan_chains} {incr k} {
+        set first [expr {$k * $count / $scan_chains}]
+        set last  [expr {($k + 1) * $count / $scan_chains - 1}]
+        set strip [lrange $flops $first $last]
+        set half  [expr {[llength $strip] / 2}]
+        set north [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
+        set south [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
+        set chain [lmap flop [concat $north $south] { lindex $flop 2 }]
+
+        set source [scan_port_net scan_in\[$k\]]
+        foreach inst $chain {
+            [$inst findITerm SCD] connect $source
+            set source [scan_output_net $inst]
+        }
+        scan_drive_output $k $source [lindex $chain end]
+        lappend lengths [llength $chain]
+    }
+    puts "scan: $scan_chains chains of [join $lengths {, }] flops"
+    return $lengths
+}
+
+# The net of an input port, made if the netlist left the port open
+proc scan_port_net {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "scan: no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# The net on a flop's Q, made if Q is open
+proc scan_output_net {inst} {
+    set iterm [$inst findITerm Q]
+    set net   [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_scan_q]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# The RTL ties each scan output low. Its tie cell goes, and a buffer beside
+# the last flop of the chain drives the port, so the functional net on Q
+# carries no port load.
+proc scan_drive_output {k source last} {
+    global scan_out_buffer
+    set block [ord::get_db_block]
+    set name  scan_out\[$k\]
+    set net   [[$block findBTerm $name] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            if {[[$driver getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} {
+                error "scan: $name is driven by [$driver getName], not by a tie cell"
+            }
+            odb::dbInst_destroy $driver
+        }
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] scan_out_buffer_$k]
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $net
+    $buffer setLocation {*}[$last getLocation]
+    $buffer setPlacementStatus PLACED
+}

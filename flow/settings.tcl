@@ -1,0 +1,118 @@
+# -----------------------------------------------------------------------------
+# settings.tcl: layout settings of the macro, by stage
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Kit and design
+# =============================================================================
+
+# The kit's views as its layout flow ships them, which sign-off reads too
+set platform        $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef        $platform/lef/sg13g2_tech.lef
+set std_lef         $platform/lef/sg13g2_stdcell.lef
+set std_lib_slow    $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set std_lib_fast    $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+set sram_masters    {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+set sram_lefs       [lmap master $sram_masters { string cat $platform/lef/$master.lef }]
+set sram_libs_slow  [lmap master $sram_masters { string cat $platform/lib/${master}_slow_1p08V_125C.lib }]
+set sram_libs_fast  [lmap master $sram_masters { string cat $platform/lib/${master}_fast_1p32V_m55C.lib }]
+
+# Wire values of the kit's layout flow
+set wire_rc         $platform/setRC.tcl
+
+set top             acq
+set site            CoreSite
+set threads         8
+
+# Scan flops come from the scan swap alone, clock gates from the RTL alone
+set dont_use        {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# Signals and clocks route on Metal2 to TopMetal1; TopMetal2 is the chip's
+set signal_layers   Metal2-TopMetal1
+set clock_layers    Metal2-TopMetal1
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+set utilization     0.56
+set aspect_ratio    1.5
+set core_margin_x   7.68
+set core_margin_y   7.56
+
+# Metal1 to Metal5 tracks on the cells' grid
+set track_pitch_x   0.48
+set track_pitch_y   0.42
+
+# Keep-out round every macro, and the gap between back-to-back macros
+set macro_halo      10.0
+
+# SRAM column from north to south: macros by instance name and orientation,
+# gaps by name and least height in um. Pins of an R0 macro face south, those
+# of an MX macro north, so each pair faces across its channel.
+set sram_column {
+    {macro u_acc    R0}
+    {gap   A        130.0}
+    {macro u_lt     MX}
+    {halo}
+    {macro u_wb0_hi R0}
+    {gap   W0       60.0}
+    {macro u_wb0_lo MX}
+    {gap   band     60.0}
+    {macro u_wb1_hi R0}
+    {gap   W1       60.0}
+    {macro u_wb1_lo MX}
+    {halo}
+    {macro u_wb2_hi R0}
+    {gap   W2       60.0}
+    {macro u_wb2_lo MX}
+}
+
+# West and east pins in the feedthrough band, in tracks of track_pitch_y
+set edge_pin_layer  Metal3
+set edge_pin_tracks 4
+
+# South pins from west to east under the logic column, in tracks of
+# track_pitch_x
+set south_pin_sites 20
+set south_pins {
+    {scan_in*       Metal2}
+    {copy_id*       Metal4}
+    {rst_n          Metal4}
+    {clk            Metal4}
+    {scan_en        Metal4}
+    {scan_out*      Metal2}
+}
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+set scan_chains     8
+set scan_out_buffer sg13g2_buf_2
+set scan_twins {
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# =============================================================================
+# Power grid
+# =============================================================================
+
+set rail_width          0.44
+set top_width           3.0
+set top_pitch           60.0
+set top_offset          15.0
+set sram_metal5_width   2.0
+set sram_metal5_pitch   20.0
+set sram_metal5_offset  5.0
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+set place_density   0.60
+set setup_margin    0.0
