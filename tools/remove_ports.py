@@ -1,0 +1,42 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# remove_ports.py: drop output ports from a netlist's top module
+# -----------------------------------------------------------------------------
+"""Copy a flat Verilog netlist with the named outputs of its top module turned
+into plain wires, for an equivalence check against a reference without them."""
+
+import re
+import sys
+
+
+def remove_ports(text, top, ports):
+    header = re.compile(r"module\s+" + re.escape(top) + r"\s*\((.*?)\);", re.S)
+    found = header.search(text)
+    if not found:
+        sys.exit(f"remove_ports: no module {top}")
+    names = [name.strip() for name in found.group(1).split(",")]
+    missing = [port for port in ports if port not in names]
+    if missing:
+        sys.exit(f"remove_ports: {top} has no port {', '.join(missing)}")
+    kept = [name for name in names if name not in ports]
+    text = text[:found.start(1)] + ",\n    ".join(kept) + text[found.end(1):]
+    for port in ports:
+        declaration = re.compile(r"^(\s*)output(\s+(?:\[[^\]]+\]\s*)?)" + re.escape(port) + r"\s*;", re.M)
+        text, count = declaration.subn(r"\1wire\2" + port + ";", text, count=1)
+        if count != 1:
+            sys.exit(f"remove_ports: {port} is not an output of {top}")
+    return text
+
+
+def main():
+    if len(sys.argv) < 5:
+        sys.exit("usage: remove_ports.py NETLIST OUTPUT TOP PORT...")
+    source, target, top, ports = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4:]
+    with open(source) as handle:
+        text = handle.read()
+    with open(target, "w") as handle:
+        handle.write(remove_ports(text, top, ports))
+
+
+if __name__ == "__main__":
+    main()
