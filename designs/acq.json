@@ -52,7 +52,7 @@
       "+test=b3i",
       "+test=avg1",
       "+test=stalls +seed=1",
-      "+test=midblock",
+      "+test=midblock +gap_pct=15",
       "+test=back_to_back",
       "+test=reset",
       "+test=ring +copy_id=2 +seed=3",
