@@ -201,8 +201,10 @@ flow-ci: check-floorplan test-check-floorplan test-flow-checks eqcheck-place ear
 PICTURE      ?= runs/acq-place.png
 PICTURE_DEF  ?= $(ACQ)/3_place.def
 
+# Drawn by OpenROAD, then cut to 32 colours to keep the file small
 picture: $(ACQ)/3_place.odb
-	PICTURE_SETTINGS=flow/settings.tcl PICTURE_DEF=$(PICTURE_DEF) PICTURE_WIDTH=480 PICTURE_PNG=$(PICTURE) \
+	PICTURE_SETTINGS=flow/settings.tcl PICTURE_DEF=$(PICTURE_DEF) PICTURE_WIDTH=480 PICTURE_PNG=$(ACQ)/picture.png \
 	    $(VIEWER) scripts/layout_picture.tcl > $(ACQ)/picture.log 2>&1
+	magick $(ACQ)/picture.png -colors 32 PNG8:$(PICTURE)
 
 .DEFAULT_GOAL := $(tools_default_goal)
