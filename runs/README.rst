@@ -1,0 +1,41 @@
+Runs
+====
+
+Each run below was made by ``make`` from the commit named against it, and
+each has its record in this folder. Slacks are at the slow corner (1.08 V,
+125 C) in mode ``func``, with 5% derates and 0.255 ns of setup uncertainty;
+before the clock tree they rest on ideal clocks and on wires estimated from
+placement. Areas count the cells and the eight SRAMs.
+
+1. Table of runs
+----------------
+
+The table lists every run that decided something.
+
+===============  ========  ================  ========  ========  =========  ========  =====  ===========  =========
+Run              Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)   Cells
+===============  ========  ================  ========  ========  =========  ========  =====  ===========  =========
+synth-first b2   99a2e22   synthesis         +0.12 e   n/a       n/a        n/a       n/a    1,382,201    35,605
+synth-first b1   99a2e22   synthesis         +0.12 e   n/a       n/a        n/a       n/a    1,311,267    29,325
+place-first b2   99a2e22   legal placement   +0.669    0.000     -0.71      n/a       n/a    1,487,018    40,820
+place-first b1   99a2e22   legal placement   +0.774    0.000     -0.72      n/a       n/a    1,409,496    34,157
+===============  ========  ================  ========  ========  =========  ========  =====  ===========  =========
+
+``b2`` and ``b1`` are ``BUTTERFLIES`` = 2 and 1. Slacks marked ``e`` are
+synthesis's own estimate of the layout. Hold is read before any hold repair,
+with ideal clocks, and is dominated by the SRAMs' data and mask pins. Cells
+do not count the SRAMs; placed cells include the scan swap, tie cells and
+the buffers of placement and repair. No run has been routed yet, so there is
+no routing overflow or DRC count.
+
+2. Records
+----------
+
+The records below hold the reports and the decisions of each run.
+
+=====================  ===========================================================
+Record                 Runs
+=====================  ===========================================================
+``synth-first.rst``    synth-first b2, synth-first b1
+``place-first.rst``    place-first b2, place-first b1 (picture ``acq-place.png``)
+=====================  ===========================================================
