@@ -69,9 +69,9 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/acq_func.sdc"
+      "constraints/acq.sdc"
     ]
   },
   "goal": null,
