@@ -207,4 +207,7 @@ picture: $(ACQ)/3_place.odb
 	    $(VIEWER) scripts/layout_picture.tcl > $(ACQ)/picture.log 2>&1
 	magick $(ACQ)/picture.png -colors 32 PNG8:$(PICTURE)
 
+# Later stages, each in a file of its own
+include tools/route.mk tools/views.mk tools/quad.mk tools/checks.mk
+
 .DEFAULT_GOAL := $(tools_default_goal)
