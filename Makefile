@@ -32,10 +32,11 @@ array:
 # =============================================================================
 
 bench-signoff:
-	signoff run signoff/acq.toml -j $(CORES) --only lock,design,bench --out build/signoff/acq.bench
+	signoff run signoff/acq.toml -j $(CORES) --only lock,design,bench,mutants --out build/signoff/acq.bench
+	signoff run signoff/acq_quad.toml -j $(CORES) --only lock,design,bench --out build/signoff/acq_quad.bench
 
 # =============================================================================
 # Test command (CI)
 # =============================================================================
 
-test: check-model check-cases check-addrmap unit array bench-signoff
+test: check-model check-cases check-addrmap unit array bench-signoff flow-ci
