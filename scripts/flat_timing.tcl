@@ -1,0 +1,269 @@
+# -----------------------------------------------------------------------------
+# flat_timing.tcl: hop paths of acq_quad, flat against Liberty
+# -----------------------------------------------------------------------------
+
+set step $::env(FLAT_STEP)
+if {$step ni {flat model compare}} {
+    error "flat_timing: FLAT_STEP must be flat, model or compare, not '$step'"
+}
+
+# =============================================================================
+# Hop pins
+# =============================================================================
+
+# Each hop pin is named by the receiving copy and its port, with the copy
+# whose register launches into it. Forward signals enter copies 1 to 3 from
+# the west, and the ready enters copies 0 to 2 from the east.
+set forward_ports {w_smp_data 32 w_smp_valid 1 w_smp_first 1 w_ring_data 8 w_ring_valid 1}
+
+proc hop_pins {} {
+    set pins {}
+    foreach copy {1 2 3} {
+        foreach {port width} $::forward_ports {
+            if {$width == 1} {
+                lappend pins u_copy$copy/$port [expr {$copy - 1}]
+            } else {
+                for {set bit 0} {$bit < $width} {incr bit} {
+                    lappend pins "u_copy$copy/$port\[$bit\]" [expr {$copy - 1}]
+                }
+            }
+        }
+    }
+    foreach copy {0 1 2} {
+        lappend pins u_copy$copy/e_smp_ready [expr {$copy + 1}]
+    }
+    return $pins
+}
+
+proc require_file {path} {
+    if {![file isfile $path] || [file size $path] == 0} {
+        error "flat_timing: missing or empty file '$path'"
+    }
+}
+
+# =============================================================================
+# Comparison of the tables
+# =============================================================================
+
+# A table has one line a pin and check: pin, check, slack in ns, startpoint
+# and endpoint, separated by tabs, after header lines that start with '#'.
+proc read_table {path} {
+    require_file $path
+    set rows {}
+    set file [open $path]
+    set number 0
+    while {[gets $file line] >= 0} {
+        incr number
+        if {[string match "#*" $line]} continue
+        set fields [split $line "\t"]
+        if {[llength $fields] != 5 || [lindex $fields 1] ni {setup hold}
+            || ![string is double -strict [lindex $fields 2]]} {
+            close $file
+            error "flat_timing: $path line $number does not parse: '$line'"
+        }
+        lassign $fields pin check slack
+        if {[dict exists $rows $pin,$check]} {
+            close $file
+            error "flat_timing: $path line $number repeats $pin $check"
+        }
+        dict set rows $pin,$check $slack
+    }
+    close $file
+    return $rows
+}
+
+if {$step eq "compare"} {
+    set folder  $::env(FLAT_TABLES)
+    set limit   $::env(FLAT_LIMIT)
+    set summary [open $::env(FLAT_SUMMARY) w]
+    set misses  0
+    set worst   0.0
+    set rows    0
+    puts $summary [format "%-6s %-6s %-6s %6s %10s %10s %10s %9s  %s" \
+        corner mode check pins "flat (ns)" "model (ns)" "worst diff" "misses" "worst pin"]
+    foreach corner $::env(FLAT_CORNERS) {
+        foreach mode $::env(FLAT_MODES) {
+            set flat  [read_table $folder/${corner}_${mode}_flat.tsv]
+            set model [read_table $folder/${corner}_${mode}_model.tsv]
+            foreach check {setup hold} {
+                set group_worst  -1.0
+                set group_pin    ""
+                set group_misses 0
+                set flat_least   1e9
+                set model_least  1e9
+                set count        0
+                foreach {pin source} [hop_pins] {
+                    foreach {name table} [list flat $flat model $model] {
+                        if {![dict exists $table $pin,$check]} {
+                            error "flat_timing: no $check row for $pin in the $name table of $corner $mode"
+                        }
+                    }
+                    set flat_slack  [dict get $flat $pin,$check]
+                    set model_slack [dict get $model $pin,$check]
+                    set difference  [expr {abs($model_slack - $flat_slack)}]
+                    set flat_least  [expr {min($flat_least, $flat_slack)}]
+                    set model_least [expr {min($model_least, $model_slack)}]
+                    incr count
+                    if {$difference > $group_worst} {
+                        set group_worst $difference
+                        set group_pin   $pin
+                    }
+                    if {$difference > $limit} {
+                        incr group_misses
+                        puts "MISS $corner $mode $check $pin flat $flat_slack model $model_slack"
+                    }
+                }
+                incr misses $group_misses
+                incr rows $count
+                set worst [expr {max($worst, $group_worst)}]
+                puts $summary [format "%-6s %-6s %-6s %6d %10.3f %10.3f %10.3f %9d  %s" \
+                    $corner $mode $check $count $flat_least $model_least $group_worst $group_misses $group_pin]
+            }
+        }
+    }
+    close $summary
+    set file [open $::env(FLAT_SUMMARY)]
+    puts -nonewline [read $file]
+    close $file
+    if {$rows == 0} {
+        puts "flat_timing: FAIL, no hop path compared"
+        exit 1
+    }
+    if {$misses} {
+        puts "flat_timing: FAIL, $misses of $rows hop checks differ by more than $limit ns"
+        exit 1
+    }
+    puts [format "flat_timing: pass, %d hop checks within %s ns (worst %.3f ns)" $rows $limit $worst]
+    exit 0
+}
+
+# =============================================================================
+# Design of one corner and mode
+# =============================================================================
+
+set_thread_count $::env(FLOW_THREADS)
+set corner $::env(FLAT_CORNER)
+set mode   $::env(ACQ_MODE)
+set ::clock_tree_built [expr {$::env(FLAT_STAGE) eq "routed"}]
+
+foreach lib $::env(FLAT_LIBS) {
+    require_file $lib
+    read_liberty $lib
+}
+
+# Flat: every copy is the macro's own netlist with its own parasitics
+if {$step eq "flat"} {
+    require_file $::env(FLAT_MACRO_NETLIST)
+    require_file $::env(FLAT_MACRO_SPEF)
+    read_verilog $::env(FLAT_MACRO_NETLIST)
+} else {
+    require_file $::env(FLAT_MACRO_LIB)
+    read_liberty $::env(FLAT_MACRO_LIB)
+}
+require_file $::env(FLAT_TOP_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design acq_quad
+
+# =============================================================================
+# Parasitics
+# =============================================================================
+
+# Abutted pins meet with no wire between them, so a net of the top that only
+# joins copies and ports has no resistor in any extracted file. Each copy's
+# half of such a net then stays apart from the other, and its loads take no
+# wire delay. A milliohm between each pair of pins on the net joins them.
+proc write_abutment_spef {path} {
+    set file [open $path w]
+    foreach line {
+        {*SPEF "ieee 1481-1999"} {*DESIGN "acq_quad"} {*DATE ""} {*VENDOR ""} {*PROGRAM ""}
+        {*VERSION ""} {*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"} {*DIVIDER /} {*DELIMITER :}
+        {*BUS_DELIMITER [ ]} {*T_UNIT 1 NS} {*C_UNIT 1 PF} {*R_UNIT 1 OHM} {*L_UNIT 1 HENRY}
+    } {
+        puts $file $line
+    }
+    set count 0
+    foreach net [get_nets *] {
+        set nodes {}
+        set connections {}
+        foreach port [get_ports -quiet -of_objects $net] {
+            set name [get_full_name $port]
+            lappend nodes $name
+            lappend connections "*P $name [dict get {input I output O} [get_property $port direction]]"
+        }
+        foreach pin [get_pins -quiet -of_objects $net] {
+            set name [string map {/ :} [get_full_name $pin]]
+            lappend nodes $name
+            lappend connections "*I $name [dict get {input I output O} [get_property $pin direction]]"
+        }
+        if {[llength $nodes] < 2} continue
+        puts $file "\n*D_NET [get_full_name $net] 0\n*CONN\n[join $connections \n]\n*RES"
+        for {set index 1} {$index < [llength $nodes]} {incr index} {
+            puts $file "$index [lindex $nodes [expr {$index - 1}]] [lindex $nodes $index] 0.001"
+        }
+        puts $file "*END"
+        incr count
+    }
+    close $file
+    return $count
+}
+
+if {$step eq "flat"} {
+    foreach copy {0 1 2 3} {
+        read_spef -path u_copy$copy $::env(FLAT_MACRO_SPEF)
+    }
+}
+set abutment [file rootname $::env(FLAT_OUTPUT)]_abutment.spef
+puts "flat_timing: [write_abutment_spef $abutment] nets of the top joined at the copies' pins"
+read_spef $abutment
+
+# The top's extracted nets replace their abutment entries. Only before the
+# top is routed may they be left out, and only when asked for by name.
+if {$::env(FLAT_TOP_SPEF) ne "none"} {
+    require_file $::env(FLAT_TOP_SPEF)
+    read_spef $::env(FLAT_TOP_SPEF)
+}
+
+require_file $::env(FLAT_SDC)
+read_sdc $::env(FLAT_SDC)
+
+# =============================================================================
+# Hop slacks
+# =============================================================================
+
+# Flat paths are found through the copy's port, model paths end at the
+# macro's pin. Each must start in the neighbouring copy and be the one path
+# of its kind, so that a report that is empty or unparsed stops the check.
+set table [open $::env(FLAT_OUTPUT) w]
+puts $table "# corner $corner, mode $mode, $step, top parasitics $::env(FLAT_TOP_SPEF)"
+foreach {pin source} [hop_pins] {
+    if {[llength [get_pins -quiet $pin]] != 1} {
+        error "flat_timing: no pin $pin in the $step design"
+    }
+    foreach {check delay} {setup max hold min} {
+        set where [expr {$step eq "flat" ? "-through" : "-to"}]
+        utl::redirectStringBegin
+        report_checks $where [get_pins $pin] -path_delay $delay -format json -digits 6
+        set text [utl::redirectStringEnd]
+        set paths [regexp -all {"type": "check"} $text]
+        if {$paths != 1} {
+            error "flat_timing: $check report of $pin holds $paths paths"
+        }
+        foreach {key pattern} {start {"startpoint": "([^"]+)"} end {"endpoint": "([^"]+)"} slack {"slack": ([^,\s]+)}} {
+            if {![regexp $pattern $text -> $key]} {
+                error "flat_timing: $check report of $pin does not parse, no $key"
+            }
+        }
+        if {![string match "u_copy$source/*" $start]} {
+            error "flat_timing: $check path through $pin starts at $start, not in u_copy$source"
+        }
+        if {![string match "[lindex [split $pin /] 0]/*" $end]} {
+            error "flat_timing: $check path through $pin ends at $end, outside its copy"
+        }
+        if {![string is double -strict $slack]} {
+            error "flat_timing: $check slack of $pin is '$slack'"
+        }
+        puts $table [join [list $pin $check [format %.4f [expr {$slack * 1e9}]] $start $end] "\t"]
+    }
+}
+close $table
+puts "flat_timing: [expr {[llength [hop_pins]] / 2}] hop pins timed into $::env(FLAT_OUTPUT)"
