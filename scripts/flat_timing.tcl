@@ -35,6 +35,9 @@ proc hop_pins {} {
     return $pins
 }
 
+# A slack is a finite number, so an infinite or missing one fails to parse
+set slack_pattern {^-?[0-9]+(\.[0-9]*)?([eE][-+]?[0-9]+)?$}
+
 proc require_file {path} {
     if {![file isfile $path] || [file size $path] == 0} {
         error "flat_timing: missing or empty file '$path'"
@@ -51,20 +54,20 @@ proc read_table {path} {
     require_file $path
     set rows {}
     set file [open $path]
-    set number 0
+    set line_number 0
     while {[gets $file line] >= 0} {
-        incr number
+        incr line_number
         if {[string match "#*" $line]} continue
         set fields [split $line "\t"]
         if {[llength $fields] != 5 || [lindex $fields 1] ni {setup hold}
-            || ![string is double -strict [lindex $fields 2]]} {
+            || ![regexp $::slack_pattern [lindex $fields 2]]} {
             close $file
-            error "flat_timing: $path line $number does not parse: '$line'"
+            error "flat_timing: $path line $line_number does not parse: '$line'"
         }
         lassign $fields pin check slack
         if {[dict exists $rows $pin,$check]} {
             close $file
-            error "flat_timing: $path line $number repeats $pin $check"
+            error "flat_timing: $path line $line_number repeats $pin $check"
         }
         dict set rows $pin,$check $slack
     }
@@ -146,23 +149,30 @@ set corner $::env(FLAT_CORNER)
 set mode   $::env(ACQ_MODE)
 set ::clock_tree_built [expr {$::env(FLAT_STAGE) eq "routed"}]
 
-foreach lib $::env(FLAT_LIBS) {
-    require_file $lib
-    read_liberty $lib
-}
-
 # Flat: every copy is the macro's own netlist with its own parasitics
+set lefs $::env(FLAT_LEFS)
+set libs $::env(FLAT_LIBS)
 if {$step eq "flat"} {
     require_file $::env(FLAT_MACRO_NETLIST)
     require_file $::env(FLAT_MACRO_SPEF)
-    read_verilog $::env(FLAT_MACRO_NETLIST)
 } else {
-    require_file $::env(FLAT_MACRO_LIB)
-    read_liberty $::env(FLAT_MACRO_LIB)
+    lappend lefs $::env(FLAT_MACRO_LEF)
+    lappend libs $::env(FLAT_MACRO_LIB)
+}
+foreach lef $lefs {
+    require_file $lef
+    read_lef $lef
+}
+foreach lib $libs {
+    require_file $lib
+    read_liberty $lib
+}
+if {$step eq "flat"} {
+    read_verilog $::env(FLAT_MACRO_NETLIST)
 }
 require_file $::env(FLAT_TOP_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
-link_design acq_quad
+link_design -hier acq_quad
 
 # =============================================================================
 # Parasitics
@@ -259,7 +269,7 @@ foreach {pin source} [hop_pins] {
         if {![string match "[lindex [split $pin /] 0]/*" $end]} {
             error "flat_timing: $check path through $pin ends at $end, outside its copy"
         }
-        if {![string is double -strict $slack]} {
+        if {![regexp $::slack_pattern $slack]} {
             error "flat_timing: $check slack of $pin is '$slack'"
         }
         puts $table [join [list $pin $check [format %.4f [expr {$slack * 1e9}]] $start $end] "\t"]
