@@ -80,10 +80,14 @@ flat_libs_fast := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                   $(PLATFORM)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib \
                   $(PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
 
+flat_lefs      := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+                  $(PLATFORM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+                  $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+
 # $(call flat_session,VIEWS,TOP_NETLIST,TOP_SPEF,STAGE,OUTPUT,CORNER,MODE,STEP)
 define flat_session
 	$(call timed,FLAT_STEP=$(8) FLAT_CORNER=$(6) ACQ_MODE=$(7) FLAT_STAGE=$(4) FLOW_THREADS=$(VIEWS_THREADS) \
-	    FLAT_LIBS="$(flat_libs_$(6))" FLAT_MACRO_NETLIST=$(1)/acq.v FLAT_MACRO_SPEF=$(1)/acq_$(6).spef \
+	    FLAT_LEFS="$(flat_lefs)" FLAT_LIBS="$(flat_libs_$(6))" FLAT_MACRO_LEF=$(1)/acq.lef FLAT_MACRO_NETLIST=$(1)/acq.v FLAT_MACRO_SPEF=$(1)/acq_$(6).spef \
 	    FLAT_MACRO_LIB=$(1)/acq_$(6).lib FLAT_TOP_NETLIST=$(2) FLAT_TOP_SPEF=$(3) FLAT_SDC=$(QUAD_SDC) \
 	    FLAT_OUTPUT=$(5)/$(6)_$(7)_$(8).tsv \
 	    $(PNR) scripts/flat_timing.tcl > $(5)/$(6)_$(7)_$(8).log 2>&1 \
@@ -113,3 +117,10 @@ flat: $(VIEWS_OUT)/done $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF)
 # no extraction yet and only join at the pins
 flat-trial: $(VIEWS_TRIAL)/done
 	$(call flat_all,$(VIEWS_TRIAL),$(QUAD)/synth.v,none,placed,$(FLAT)/trial)
+
+# The comparison on broken copies of the trial's tables, and the model
+# session on a missing file and an unreported hop pin
+.PHONY: test-flat-timing
+
+test-flat-timing: flat-trial
+	$(call timed,python3 tests/flow/test_flat_timing.py,test-flat-timing)
