@@ -15,6 +15,9 @@ Section 5.
 1 Ports
 =======
 
+1.1 Port list
+-------------
+
 All ports are synchronous to the rising edge of ``clk``. The macro has the
 ports below. Each west and east port is registered next to its pin, and no
 path runs through the macro from one port to another.
@@ -42,11 +45,47 @@ Port             Dir  Width Edge  Function
 ``scan_out``     out  8     south Scan chain outputs
 ================ ==== ===== ===== ==========================================================
 
-The west and east pins of one signal sit at the same height, so that the
-pins of abutted copies meet without a gap. They lie in the feedthrough band
-on Metal3. The south pins lie under the logic column on Metal2 and Metal4.
 The macro has one parameter, ``BUTTERFLIES``, which is 2 in the hardened
 macro.
+
+1.2 Pin order
+-------------
+
+Each west pin sits at the same height as its east twin, so that the pins of
+abutted copies meet without a gap. The 44 pairs lie on Metal3 in the
+feedthrough band, four tracks (1.68 um) apart and centred in the band, in
+the order below from north to south. Bit *k* of a bus lies 1.68 um south of
+bit *k* - 1. The heights follow from the outline and are those of the run
+place-first b2, in which the band spans y = 786.56 um to 945.02 um.
+
+======== ======================= ======================= =====================
+Position West pin                East pin                Height y (um)
+======== ======================= ======================= =====================
+1 to 8   ``w_ring_data[0:7]``    ``e_ring_data[0:7]``    901.74 to 889.98
+9        ``w_ring_valid``        ``e_ring_valid``        888.30
+10 to 41 ``w_smp_data[0:31]``    ``e_smp_data[0:31]``    886.62 to 834.54
+42       ``w_smp_first``         ``e_smp_first``         832.86
+43       ``w_smp_ready``         ``e_smp_ready``         831.18
+44       ``w_smp_valid``         ``e_smp_valid``         829.50
+======== ======================= ======================= =====================
+
+The 21 south pins lie on the south edge under the logic column, 20 sites
+(9.6 um) apart and centred on the column, in the order below from west to
+east. Positions are again those of the run place-first b2.
+
+======== ======================= ========== =====================
+Position Pin                     Layer      Position x (um)
+======== ======================= ========== =====================
+1 to 8   ``scan_in[0:7]``        Metal2     154.56 to 221.76
+9 and 10 ``copy_id[0:1]``        Metal4     231.36 and 240.96
+11       ``rst_n``               Metal4     250.56
+12       ``clk``                 Metal4     260.16
+13       ``scan_en``             Metal4     269.76
+14 to 21 ``scan_out[0:7]``       Metal2     279.36 to 346.56
+======== ======================= ========== =====================
+
+1.3 Port timing
+---------------
 
 The port timing budgets are given below. West and east ports face another
 copy, so each side of a hop gets about half the period. A setup budget is the
@@ -171,23 +210,25 @@ transferred, although a copy always does. The copy decodes its rule from
 3.3 East side
 -------------
 
-``e_smp_ready`` is registered on entry. A beat on the east wires counts as sent
-in cycle *t* when ``e_smp_valid`` is 1 in cycle *t* and ``e_smp_ready`` was 1 in
-cycle *t* - 1. This is the rule by which a copy other than copy 0 accepts, so
-both ends of a hop agree. Once ``e_smp_valid`` is 1 it stays 1, with
-``e_smp_data`` and ``e_smp_first`` unchanged, until the beat is sent. At the
-east end of an array, ``e_smp_ready`` must be tied high or driven by a receiver
-that accepts by the same rule.
+``e_smp_ready`` is registered on entry. A beat on the east wires counts as
+sent in cycle *t* when ``e_smp_valid`` is 1 in cycle *t* and ``e_smp_ready``
+was 1 in cycle *t* - 1. This is the rule by which a copy other than copy 0
+accepts, so both ends of a hop agree. Once ``e_smp_valid`` is 1 it stays 1,
+with ``e_smp_data`` and ``e_smp_first`` unchanged, until the beat is sent. At
+the east end of an array, ``e_smp_ready`` must be tied high or driven by a
+receiver that accepts by the same rule.
 
 3.4 Crossing and stalls
 -----------------------
 
 The chain has three registered stages, west (three entries), middle (two
-entries) and east (two entries). A beat transferred at the west side in cycle
-*t* is on the east wires in cycle *t* + 3 when no beat is held ahead of it.
-The figure is the same in every copy. When the east side stalls, the stages
-fill and ``w_smp_ready`` falls, so a stall travels west to the capture
-memory. No beat is lost, doubled or reordered.
+entries) and east (two entries). Copy 0 fills at most two of its three west
+entries, because its sender sees ready in the same cycle, and keeps the third
+spare. A beat transferred at the west side in cycle *t* is on the east wires
+in cycle *t* + 3 when no beat is held ahead of it. The figure is the same in
+every copy. When the east side stalls, the stages fill and ``w_smp_ready``
+falls, so a stall travels west to the capture memory. No beat is lost, doubled
+or reordered.
 
 3.5 Local tap
 -------------
@@ -252,10 +293,13 @@ not running and passes beats on.
 
 The ring carries one byte a cycle and has no back-pressure. A byte on
 ``w_ring_data`` in cycle *t* is on ``e_ring_data`` in cycle *t* + 3 in every
-copy. A packet is a run of valid bytes in consecutive cycles, and it ends at
-the first cycle with ``w_ring_valid`` = 0. Packets are therefore separated by
-at least one idle cycle. Every packet is forwarded east, the payload of a read
-being replaced by the copy addressed (Section 4.4).
+copy. A byte is received by a copy when it is in the copy's west input
+register, which is in cycle *t* + 1. The times in this section count from the
+cycle in which a byte is on ``w_ring_data``. A packet is a run of valid bytes
+in consecutive cycles, and it ends at the first cycle with ``w_ring_valid`` =
+0. Packets are therefore separated by at least one idle cycle. Every packet is
+forwarded east, the payload of a read being replaced by the copy addressed
+(Section 4.4).
 
 4.2 Header
 ----------
@@ -289,7 +333,8 @@ Byte   Content
 2 to 5 Data, least significant byte first
 ====== ===============================================
 
-If byte 5 is on ``w_ring_data`` in cycle *t*, the register holds the new value
+If byte 5 is on ``w_ring_data`` in cycle *t*, the write is applied at the
+end of cycle *t* + 2, two cycles after, and the register holds the new value
 from cycle *t* + 3. Any read in a later packet therefore returns it. A packet
 that ends before byte 5 changes nothing, and bytes after byte 5 are forwarded
 and ignored.
@@ -307,11 +352,11 @@ Byte   Content
 2 to 5 Payload, replaced by the register value, least significant byte first
 ====== ======================================================================
 
-If the address byte is on ``w_ring_data`` in cycle *t*, the copy takes the
-register's value in cycle *t* + 1, all 32 bits at once, and puts it in bytes 2
-to 5 on their way east. The answer leaves the east end of the array with the
-rest of the packet. A read that is cut short keeps whatever bytes were
-already replaced. Bytes after byte 5 are forwarded unchanged.
+If the address byte is on ``w_ring_data`` in cycle *t*, the copy samples the
+register's value in cycle *t* + 1, one cycle after, all 32 bits at once, and
+puts it in bytes 2 to 5 on their way east. The answer leaves the east end of
+the array with the rest of the packet. A read that is cut short keeps whatever
+bytes were already replaced. Bytes after byte 5 are forwarded unchanged.
 
 4.5 Table write
 ---------------
@@ -414,15 +459,15 @@ DOPPLER_STEP         [31:0]   Phase step per input sample, modulo 2\ :sup:`32`
 DOPPLER_PHASE        [31:0]   Phase at input sample 0 of block 0
 CODE_STEP            [31:0]   Fraction step per averaged sample, a carry advances a
                               half-chip (B1C) or a chip (B3I)
-CODE_PHASE           [13:0]   Start chip, 0 to 10,229
-CODE_PHASE           [14]     Start half-chip (B1C only)
-B1C_CODE             [13:0]   Phase difference *w*, 1 to 10,242
-B1C_CODE             [29:16]  Truncation point *p*, 1 to 10,243
+CODE_PHASE           [13:0]   Start chip, 0 to 10,229, taken modulo 10,230
+CODE_PHASE           [14]     Start half-chip (B1C only, ignored for B3I)
+B1C_CODE             [13:0]   Phase difference *w*, taken modulo 10,243
+B1C_CODE             [29:16]  Truncation point *p*, taken modulo 10,243
 B3I_CODE             [12:0]   G2 start state, bit 13 - *k* holding stage *k*
 ==================== ======== ============================================================
 
-The copy does not check the ranges of the code registers. A value outside its
-range gives a replica that this document does not define.
+A value outside the range of a code field is taken modulo, so every value
+gives a defined replica and the copy does not flag it.
 
 5.3 Status
 ----------
@@ -434,16 +479,18 @@ of CONTROL.CLEAR.
 Bits      Field          Meaning
 ========= ============== ============================================================
 [0]       BUSY           A search is running
-[1]       DONE           The last search ended normally. Cleared by an accepted START
+[1]       DONE           The last search ended normally. Only an accepted START or a reset clears it
 [2]       BLOCK_ERROR    Sticky. A search ended on a framing error (Section 3.7)
 [3]       LOAD_REFUSED   Sticky. A table write came while BUSY was 1
 [4]       START_REFUSED  Sticky. A START came while BUSY was 1, or with an invalid CONFIG
 [5]       STOPPED        Sticky. A search ended by STOP
-[31:16]   BLOCKS         Blocks accumulated in the running or last search
+[31:16]   BLOCKS         Accumulation passes finished in the running or last search
 ========= ============== ============================================================
 
-BLOCKS is cleared when a START is accepted and counts up as each block's
-accumulation pass ends. After DONE it equals COHERENT times DUMPS.
+BLOCKS is cleared when a START is accepted and counts the accumulation
+passes as they end. A block's pass runs during the next block's phase 1, and
+the last block's pass is the final one, so after DONE BLOCKS equals COHERENT
+times DUMPS.
 
 5.4 Cycle counts
 ----------------
@@ -453,7 +500,8 @@ inverse transform. BLOCK_CYCLES counts from the start of the block's phase 1
 to the end of its inverse transform, and for block 0 it counts from the
 start of the search, so it includes the wait for the first marked beat.
 TRANSFORM_CYCLES counts phases 2 to 5, which are the three transforms and the
-product pass. Both saturate at 65,535, keep their value after a search and
+product pass, so BLOCK_CYCLES equals the block's phase 1 plus its
+TRANSFORM_CYCLES. Both saturate at 65,535, keep their value after a search and
 clear only in reset. The phases are defined in the Aveiro-ACQ Specification,
 Section 3.
 
@@ -466,7 +514,8 @@ Section 3.
 
 A write of CONTROL with START = 1 and STOP = 0 starts a search, unless one of
 the cases below holds. Then the START is refused, STATUS.START_REFUSED is set
-and nothing else changes.
+and nothing else changes. A write with START = 1 and STOP = 1 is a STOP
+(Section 6.3) and is never refused.
 
 - STATUS.BUSY is 1.
 - CONFIG.AVERAGE is outside 1 to 5, or CONFIG.COHERENT or CONFIG.DUMPS is 0.
@@ -476,8 +525,8 @@ shadow registers, which the search uses to its end. It clears DONE and
 BLOCKS. If byte 5 of the START write is on ``w_ring_data`` in cycle *t*, BUSY
 is 1 from cycle *t* + 4, so a read in any later packet sees it. Block 0
 starts with the first marked beat that the copy's west side transfers in
-cycle *t* + 16 or later, unless an earlier marked beat has started it.
-Whether a marked beat transferred before cycle *t* + 16 starts block 0 or is
+cycle *t* + 2 or later, unless an earlier marked beat has started it.
+Whether a marked beat transferred before cycle *t* + 2 starts block 0 or is
 passed on is free.
 
 6.2 Blocks and dumps
@@ -494,13 +543,13 @@ Section 3.
 6.3 Stop and error
 ------------------
 
-A write of CONTROL with STOP = 1 ends a running search at once. If byte 5 is
-on ``w_ring_data`` in cycle *t*, STOPPED is 1 and BUSY is 0 from cycle
-*t* + 5. The stream is no longer held, and the result registers keep their
-values from the last search that ended normally. A STOP while BUSY is 0 does
-nothing and sets no flag. A framing error ends the search in the same way and
-sets BLOCK_ERROR instead of STOPPED. Every search that ends sets exactly one
-of DONE, STOPPED and BLOCK_ERROR.
+A write of CONTROL with STOP = 1 ends a running search at once, whatever START
+holds. If byte 5 is on ``w_ring_data`` in cycle *t*, STOPPED is 1 and BUSY is
+0 from cycle *t* + 5. The stream is no longer held, and the result registers
+keep their values from the last search that ended normally. A STOP while BUSY
+is 0 does nothing and sets no flag, with or without START. A framing error
+ends the search in the same way and sets BLOCK_ERROR instead of STOPPED. Every
+search that ends sets exactly one of DONE, STOPPED and BLOCK_ERROR.
 
 6.4 Results
 -----------
@@ -595,7 +644,9 @@ memory or stream position is listed below.
 +--------------------------------+------------------------------------------------------------+
 | START while BUSY               | Ignored, START_REFUSED set                                 |
 +--------------------------------+------------------------------------------------------------+
-| START with STOP in one write   | STOP wins. The START is ignored and sets no flag           |
+| START with STOP in one write   | STOP wins and the START is never refused. While BUSY is 1  |
+|                                | the search stops and STOPPED is set. While BUSY is 0       |
+|                                | nothing changes                                            |
 +--------------------------------+------------------------------------------------------------+
 | START as a search ends         | BUSY in the cycle in which the write takes effect decides. |
 |                                | Whether the START is refused or starts a new search is     |
@@ -632,7 +683,7 @@ memory or stream position is listed below.
 | Reset of one copy in mid-block | Copies to the west stall. Copies to the east end with      |
 |                                | BLOCK_ERROR, with the exceptions of Section 7              |
 +--------------------------------+------------------------------------------------------------+
-| Marked beat close to START     | A marked beat transferred 16 or more cycles after byte 5   |
+| Marked beat close to START     | A marked beat transferred two or more cycles after byte 5  |
 |                                | of the START write starts block 0. For an earlier one it   |
 |                                | is free whether it does (Section 6.1)                      |
 +--------------------------------+------------------------------------------------------------+
