@@ -1,3 +1,81 @@
 # -----------------------------------------------------------------------------
 # checks.mk: scan flush and four-state simulations
 # -----------------------------------------------------------------------------
+
+.PHONY: scan-flush scan-flush-sim scan-flush-quad test-scan-flush
+
+SIM            := build/sim
+SIM_THREADS    := 3
+SIM_CELL_LIB   := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SIM_SRAM       := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SIM_SRAM_FILES := $(SIM_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+                  $(SIM_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+                  $(SIM_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SIM_CLOCK_GATE := tests/unit/sg13g2_slgcp_1.sv
+
+# =============================================================================
+# Cell models
+# =============================================================================
+
+# Functional models of the standard cells, made from the Liberty file at run
+# time. Yosys writes no model of the clock gates, whose function is a state
+# table, so those come from SIM_CLOCK_GATE.
+$(SIM)/cells/sg13g2_cells.v: $(SIM_CELL_LIB)
+	mkdir -p $(@D)
+	TMPDIR=/tmp yosys -q -l $(@D)/yosys.log \
+	    -p "read_liberty -ignore_miss_func $(SIM_CELL_LIB); write_verilog -noattr $@.new"
+	! grep -q 'module sg13g2_slgcp_1\b' $@.new
+	mv $@.new $@
+
+# =============================================================================
+# Scan flush
+# =============================================================================
+
+SCAN_NETLIST   ?= $(ACQ)/3_place.v
+SCAN_REPORT    ?= $(ACQ)/3_place.log
+SCAN_OUT       ?= $(SIM)/scan
+SCAN_SEED      ?= 7
+
+SCAN_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+                  --timescale 1ns/1ps --x-initial unique -j $(SIM_THREADS) +define+FUNCTIONAL
+
+# $(call scan_flush,OUT,NETLISTS,DEFINES,COPIES): build the flush bench on the
+# netlists in OUT and shift through every chain. The lengths come from the
+# stitch's own report, and the run passes only on its pass line.
+define scan_flush
+	@test -s $(SCAN_REPORT) || { echo "scan flush: no stitch report $(SCAN_REPORT)"; exit 1; }
+	@for file in $(2); do test -s $$file || { echo "scan flush: no netlist $$file"; exit 1; }; done
+	rm -rf $(1)/obj && mkdir -p $(1)
+	$(call timed,$(SCAN_VERILATOR) $(3) -Mdir $(1)/obj --top-module scan_flush_tb \
+	    $(SIM)/cells/sg13g2_cells.v $(SIM_CLOCK_GATE) $(addprefix -v ,$(SIM_SRAM_FILES)) \
+	    $(2) tests/scan/scan_flush_tb.sv > $(1)/build.log 2>&1 \
+	    || { tail -20 $(1)/build.log; exit 1; },$(notdir $(1))-build)
+	plusargs=$$(python3 tests/scan/scan_chains.py report $(SCAN_REPORT)) || exit 1; \
+	start=$$(date +%s.%N); \
+	$(1)/obj/Vscan_flush_tb $$plusargs +copies=$(4) +verilator+rand+reset+2 +verilator+seed+$(SCAN_SEED) \
+	    > $(1)/run.log 2>&1; status=$$?; \
+	awk -v start=$$start -v end=$$(date +%s.%N) \
+	    'BEGIN { printf "%-22s %8.1f s\n", "$(notdir $(1))-run", end - start }' >> $(ACQ)/times.txt; \
+	grep -E '^(chain|scan flush)|Error|error' $(1)/run.log; \
+	test $$status -eq 0 && grep -q '^scan flush: PASS' $(1)/run.log
+endef
+
+# Structure first, then the shift itself
+scan-flush: $(SIM)/cells/sg13g2_cells.v
+	mkdir -p $(SCAN_OUT)
+	python3 tests/scan/scan_chains.py trace $(SCAN_NETLIST) $(SCAN_REPORT) $(SCAN_OUT)/chains.txt
+	$(call scan_flush,$(SCAN_OUT),$(SCAN_NETLIST),,1)
+
+# The shift alone, for netlists that the trace already refuses
+scan-flush-sim: $(SIM)/cells/sg13g2_cells.v
+	$(call scan_flush,$(SCAN_OUT),$(SCAN_NETLIST),,1)
+
+# Four copies of the macro netlist under the test top, chains daisy-chained
+SCAN_QUAD_TOP  ?= rtl/acq_quad.sv
+
+scan-flush-quad: $(SIM)/cells/sg13g2_cells.v
+	$(call scan_flush,$(SIM)/scan-quad,$(SCAN_NETLIST) $(SCAN_QUAD_TOP),+define+SCAN_QUAD,4)
+
+# Broken netlists and reports, each of which must fail
+test-scan-flush: $(SIM)/cells/sg13g2_cells.v
+	$(call timed,python3 tests/scan/test_scan_flush.py,test-scan-flush)
