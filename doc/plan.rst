@@ -13,7 +13,7 @@ with flat timing on the paths between copies. Ports, packets, registers and
 reset behaviour are given in the Aveiro-ACQ Interface.
 
 Figures in this document are planned unless a run is named for them.
-Section 10 lists what has been run.
+Section 10 lists what has been run and what has not.
 
 
 1 Function
@@ -34,9 +34,10 @@ block the copy performs the steps below.
    squared magnitudes into the non-coherent sums.
 
 After the last block the peak unit reports the two largest non-coherent
-values and their sum over the window. The design is sized for two
-butterflies per cycle (``BUTTERFLIES`` = 2) and about 33,000 placed standard
-cells with eight SRAM macros.
+values and their sum over the window. The macro is built with two
+butterflies per cycle (``BUTTERFLIES`` = 2), because one butterfly misses the
+block budget (Section 3.2), and with eight SRAM macros. It was planned at
+about 33,000 placed standard cells and places at 40,820 (Section 7.1).
 
 
 2 Units and Pipeline
@@ -58,6 +59,7 @@ Module                    Role
 ``acq_seq``               Block sequencer, phases, buffer selects, dwell and cycle counts
 ``acq_wipeoff``           Doppler NCO, averager, block framing, capture into buffer A
 ``acq_rotator``           One wipe-off lane, 4-bit sample times the sine table
+``acq_group_sums``        Sums of the averaging groups that close within one beat
 ``acq_sine_table``        64-entry, 8-bit sine and cosine table
 ``acq_replica``           Code NCO, B1C Legendre pointers and BOC(1,1), B3I G1 and G2 registers
 ``acq_fft``               Address generator, twiddle fetch, product pass, ``BUTTERFLIES`` butterflies
@@ -102,30 +104,33 @@ The buffers have fixed roles. A (``u_wb0``) holds the input, B (``u_wb1``)
 the replica and C (``u_wb2``) the product and the lags. The phases of one
 block are listed below with their cycle counts for two butterflies and
 averaging 5. A transform runs ten stages, and each stage ping-pongs between
-two buffers.
+two buffers. The engine latency *L* is 8 cycles.
 
-===== ======================================================= ============== ============
-Phase Work                                                    Cycles         At *L* = 8
-===== ======================================================= ============== ============
-1     Capture into A, replica into B, accumulation of the     1,280          1,280
+===== ======================================================= ================== ============
+Phase Work                                                    Cycles             At *L* = 8
+===== ======================================================= ================== ============
+1     Capture into A, replica into B, accumulation of the     1,280 + 4          1,284
       previous block from C
-2     Forward transform of the replica, B to C to B ... to B  10 (256 + *L*) 2,640
-3     Forward transform of the input, A to C to A ... to A    10 (256 + *L*) 2,640
-4     Product A x conj(B) into C                              512 + *L*      520
-5     Inverse transform, C to A to C ... to C                 10 (256 + *L*) 2,640
-Sum   Block                                                   9,472 + 31 *L* 9,720
-===== ======================================================= ============== ============
+2     Forward transform of the replica, B to C to B ... to B  10 (256 + *L*) + 1 2,641
+3     Forward transform of the input, A to C to A ... to A    10 (256 + *L*) + 1 2,641
+4     Product A x conj(B) into C                              512 + *L* + 1      521
+5     Inverse transform, C to A to C ... to C                 10 (256 + *L*) + 1 2,641
+Sum   Block                                                   9,480 + 31 *L*     9,728
+===== ======================================================= ================== ============
 
 A stage cannot start before the stage before it has written its last word,
 because both use every port of the same two single-port macros. Each stage
-therefore costs 256 + *L* cycles. Phase 2 cannot start before the
-accumulation has released C. A few cycles of hand-over between phases are not
-counted in the table.
+therefore costs 256 + *L* cycles. A pass reports done one cycle after its
+last write, and the next pass starts in that cycle. Phase 1 ends four cycles
+after the last beat of the block is taken, which is the depth of the
+rotation, averaging and write pipeline. Phase 2 cannot start before the
+accumulation has released C.
 
 The length of phase 1 depends on the averaging factor *N*, as listed below.
 At *N* = 1 each beat spends two cycles in the middle stage, because capture
 writes two samples a cycle. The accumulation takes two cycles a lag on the
-single-port lag memory, so it sets the length of phase 1 below *N* = 5.
+single-port lag memory, so it sets the length of phase 1 below *N* = 5. The
+counts leave out the few cycles of hand-over.
 
 ===== ====== ============= =========== ============== =================
 *N*   Beats  Capture       Replica     Accumulation   Phase 1
@@ -138,40 +143,61 @@ single-port lag memory, so it sets the length of phase 1 below *N* = 5.
 ===== ====== ============= =========== ============== =================
 
 The figures assume that the stream delivers one beat a cycle. Block 0 has
-no accumulation. For B3I, block 0's replica first steps the code registers
-from chip 0 to the start chip, which can take up to 10,229 cycles. After the
-last block, a final accumulation pass of 1,024 cycles feeds the peak unit.
+no accumulation, and its count starts with the search, so it includes the
+wait for the first marked beat. For B3I, block 0's replica first steps the
+code registers from chip 0 to the start chip, one chip a cycle, which can
+take up to 10,229 cycles (Section 5.4). After the last block, a final
+accumulation pass of 1,024 cycles feeds the peak unit.
 
 3.2 Block and transform budget
 ------------------------------
 
 The specification's sizing allows 11,000 cycles a block at averaging 5, of
-which 7,700 are spent in transforms. The planned figures against these limits
-are given below.
+which 7,700 are spent in transforms. The block figure is a locked sign-off
+goal. The figures of the RTL are given below, computed from the pass lengths
+and measured by the testbench's workload run (three blocks at *N* = 5).
 
-================================== ================ ============ ===========
-Figure                             Formula          At *L* = 8   Limit
-================================== ================ ============ ===========
-Block at *N* = 5                   9,472 + 31 *L*   9,720        11,000
-Block at *N* = 1 to 4              9,216 + 31 *L*   9,464        11,000
-Three transforms                   7,680 + 30 *L*   7,920        7,700
-Phases 2 to 5 (TRANSFORM_CYCLES)   8,192 + 31 *L*   8,440        n/a
-================================== ================ ============ ===========
+================================== ======================= ========== ========== ========
+Figure                             Formula                 At *L* = 8 Measured   Limit
+================================== ======================= ========== ========== ========
+Block at *N* = 5 (BLOCK_CYCLES)    Phase 1 + phases 2 to 5 9,728      9,728      11,000
+Phases 2 to 5 (TRANSFORM_CYCLES)   8,196 + 31 *L*          8,444      8,444      7,700
+Three transforms                   7,683 + 30 *L*          7,923      n/a        7,700
+================================== ======================= ========== ========== ========
 
-The block limit holds with 1,280 cycles (11.6%) of margin at *L* = 8, and
-still with 1,156 cycles at *L* = 12. The transform figure cannot be met with
-two butterflies on single-port buffers. It would need *L* below one cycle,
-while the SRAM read path alone takes three (Section 2.2). At *L* = 8 the
-transforms take 220 cycles (2.9%) more than the 7,700 given. Starting phase 3
-while the last stage of phase 2 drains, which is possible because the two use
-different buffers, would save *L* cycles but not close the gap, and the RTL
-does not do it. The miss is kept as such. The testbench reports
-BLOCK_CYCLES and TRANSFORM_CYCLES from its workload run, and the sign-off
-goal is the block figure.
+The block goal is met with 1,272 cycles (11.6%) to spare. The transform
+figure is missed. The three transforms take 7,923 cycles, 223 (2.9%) more
+than the 7,700 given, and TRANSFORM_CYCLES, which also counts the product
+pass, reads 8,444, 744 (9.7%) more. The figure cannot be met with two
+butterflies on single-port buffers, because it would need *L* below one
+cycle, while the SRAM read path alone takes three (Section 2.2). Starting
+phase 3 while the last stage of phase 2 drains, which is possible because
+the two use different buffers, would save *L* cycles but not close the gap,
+and the RTL does not do it. The miss is kept as such.
 
-With one butterfly each stage takes 512 + *L* cycles and the product
-1,024 + *L*. A block at *N* = 5 then takes 17,664 + 31 *L* cycles (17,912 at
-*L* = 8), so a one-butterfly build does not meet the 11,000-cycle goal.
+The engine can be built with one butterfly or two. Both sizes were
+synthesized and placed at the slow corner from the same RTL, and the figures
+are compared below. The cell counts come from the runs synth-first and
+place-first (run records "First synthesis of the full macro", Section 2, and
+"First floorplan and placement of the full macro", Section 2).
+
+================================== =================== ===================
+Figure                             ``BUTTERFLIES`` = 1 ``BUTTERFLIES`` = 2
+================================== =================== ===================
+Forward or inverse pass, cycles    10 (512 + *L*) + 1  10 (256 + *L*) + 1
+Product pass, cycles               1,024 + *L* + 1     512 + *L* + 1
+Block at *N* = 5, cycles           17,920              9,728
+Cells after synthesis              29,325              35,605
+Cells after legal placement        34,157              40,820
+Die (um)                           1,262.40 x 1,893.78 1,296.00 x 1,946.70
+================================== =================== ===================
+
+One butterfly places nearest to the planned 33,000 cells (3.5% over), but a
+block then takes 17,920 cycles and misses the 11,000-cycle goal by 63%. Two
+butterflies meet the goal and place at 40,820 cells, 24% over the plan and
+well under the sign-off ceiling of 66,000. The macro is therefore built with
+``BUTTERFLIES`` = 2. The one-butterfly block figure is computed from its pass
+lengths and has not been measured by the testbench.
 
 3.3 Restart points
 ------------------
@@ -332,9 +358,9 @@ The code state is a chip index (0 to 10,229), a half-chip (B1C only) and a
 current state, and then *f* = *f* + CODE_STEP. A carry out of *f* toggles the
 half-chip for B1C, and the chip advances when the half-chip goes from 1 to 0.
 For B3I a carry advances the chip. The chip wraps from 10,229 to 0. A search
-starts from chip CODE_PHASE[13:0], half-chip CODE_PHASE[14] and *f* = 0, and
-each block continues from the state after the 512 samples of the block
-before.
+starts from chip CODE_PHASE[13:0] modulo 10,230, half-chip CODE_PHASE[14]
+(B1C only) and *f* = 0, and each block continues from the state after the
+512 samples of the block before.
 
 5.4 Code generators
 -------------------
@@ -348,17 +374,21 @@ difference *w* and truncation point *p* (register B1C_CODE), chip *n* is::
     c(n) = L((n + p - 1) mod 10243) XOR L((n + w + p - 1) mod 10243)
                                                         n = 0 .. 10229
 
-The replica keeps two read pointers into the stored sequence. Each moves by
-one position in one cycle with its wrap modulo 10,243, and both return to
-their start values when *n* wraps at 10,230. The BOC(1,1) subcarrier is +1
-in half-chip 0 and -1 in half-chip 1.
+The register values *w* and *p* are taken modulo 10,243, so every value gives
+a defined code. For the primary codes the same document gives *w* from 1 to
+5,121 and *p* from 1 to 10,243 (Section II). The replica keeps two read
+pointers into the stored sequence. Each moves by one position in one cycle
+with its wrap modulo 10,243, and both return to their start values when *n*
+wraps at 10,230. The BOC(1,1) subcarrier is +1 in half-chip 0 and -1 in
+half-chip 1.
 
 The B3I code is the XOR of two 13-stage registers, as given in "BeiDou
 Navigation Satellite System Signal In Space Interface Control Document, Open
 Service Signal B3I", Section 5.2. That document is not available to the
-project, so the register order, the feedback, the G2 polynomial and the G1
-start state below are this specification's own definition and have not been
-checked against it. Both registers are of maximal length (period 8,191).
+project, so the register order, the tap sets of both polynomials and the G1
+start state below are this specification's own definition. They have not
+yet been checked against that document. Both registers are of maximal length
+(period 8,191).
 
 ==== ======================================================= =================
 Reg  Polynomial                                              Start state
@@ -376,9 +406,11 @@ is the XOR of the stages named by the terms x\ :sup:`k` (*k* at least 1), and
 every stage moves up by one with the feedback entering stage 1. Chip *n* uses
 the outputs before the *n*-th shift. G1 returns to its start state for chip
 8,190, and both registers return to theirs for chip 0 after chip 10,229. A
-chip value of 0 gives +1 and 1 gives -1. At the start of a search the replica
-steps both registers from their start states to the start chip, one chip a
-cycle, before block 0's replica (Section 3.1).
+chip value of 0 gives +1 and 1 gives -1. A G2 start state of zero, which is
+the reset value of B3I_CODE, keeps G2 at zero, so the code is G1 alone. At
+the start of a search the replica steps both registers from their start
+states to the start chip, one chip a cycle, before block 0's replica. This
+takes up to 10,229 cycles (Section 3.1).
 
 
 5.5 Replica
@@ -442,9 +474,9 @@ the Aveiro-ACQ Interface, Section 6.4.
 The product shift (1) and the replica amplitude (2\ :sup:`14`) are chosen so
 that noise never saturates the product, the lags keep several bits of noise
 above their LSB, and correlation peaks use the 20-bit coherent range. The
-derivation starts from input noise of 2.5 LSB rms per component at 4 bits,
-the level that the receiver's gain control is assumed to hold. The levels are listed
-below as rms per component unless noted.
+derivation starts from input noise of 2.5 LSB rms per component at 4 bits, the
+level that the receiver's gain control is assumed to hold. The levels are
+listed below as rms per component unless noted.
 
 ================================ ============================ ============= ============= ==================
 Point                            Rule                         *N* = 1       *N* = 5       Range
@@ -534,46 +566,64 @@ yields lags of about 12,600 per component instead of 17,800. The peak still stan
 
 The outline is a rectangle 1.5 times as tall as wide at 56% starting
 utilization, counted as standard-cell and macro area over the core area. The
-core follows from the areas below.
+core follows from the synthesized areas below (run synth-first b2).
 
 =========================================== ================
 Item                                        Area (um2)
 =========================================== ================
 Six 256x64 macros, 784.48 x 118.78 um each  559,083
 Two 512x64 macros, 784.48 x 191.34 um each  300,205
-Standard cells, about 33,000 (planned)      560,000
-Total                                       1,419,288
-Core at 56%                                 2,534,443
+Standard cells, 35,605 after synthesis      522,913
+Total                                       1,382,201
+Core at 56%                                 2,468,216
 =========================================== ================
 
-With height 1.5 times width, the core is √(2,534,443 / 1.5) = 1,300 um wide
-and 1,950 um tall. The cell area is an estimate of about 17 um2 a cell, to
-be replaced by the first synthesis figure, which sets the outline at RTL
-freeze.
+The die width follows from that core area with a core margin of 7.68 um on
+the west and east and 7.56 um on the north and south, and the core is then
+rounded up to whole sites and rows. The outline of the run place-first b2 is
+listed below beside the plan, which assumed about 560,000 um2 of cells.
+
+=============================== =================== ===================
+Figure                          Planned             place-first b2
+=============================== =================== ===================
+Die (um)                        n/a                 1,296.00 x 1,946.70
+Die height over width           1.5                 1.502
+Core (um)                       1,300 x 1,950       1,280.64 x 1,931.58
+Utilization at the start        56%                 55.9%
+Logic column width (um)         515                 486.2
+=============================== =================== ===================
+
+The rounding up leaves the starting utilization just under 56%. After
+placement, with the scan flops, tie cells and the buffers of repair, the
+cells take 627,730 um2 and 40,820 instances, 24% more cells than the
+planned 33,000.
 
 7.2 SRAM column and channels
 ----------------------------
 
 The SRAMs are 784.48 um wide, so they form one column flush with the east
-edge. That leaves a logic column of 1,300 - 784.48 = 515 um along the west
-edge. The SRAM pins lie on one long edge, so the macros face in pairs across
-pin channels, as listed below from north to south.
+edge of the core. That leaves a logic column of 1,280.64 - 784.48 - 10 =
+486.2 um along the west edge, the 10 um being the halo. The SRAM pins lie on
+one long edge, so the macros face in pairs across pin channels, as listed
+below from north to south with the heights of the run place-first b2.
 
-===== ============================================= ==============================================
-Order Macros (orientation)                          Channel between them
-===== ============================================= ==============================================
-1     ``u_acc`` R0, ``u_lt`` MX                     Channel A, at least 130 um
-2     ``u_wb0_hi`` R0, ``u_wb0_lo`` MX              Channel W0 (buffer A port), at least 60 um
-3     Feedthrough band, full width                  Sample and ring stages, west and east pins
-4     ``u_wb1_hi`` R0, ``u_wb1_lo`` MX              Channel W1 (buffer B port), at least 60 um
-5     ``u_wb2_hi`` R0, ``u_wb2_lo`` MX              Channel W2 (buffer C port), at least 60 um
-===== ============================================= ==============================================
+===== ================================= ================================= ========= ========
+Order Macros (orientation)              Channel between them              Least     Built
+===== ================================= ================================= ========= ========
+1     ``u_acc`` R0, ``u_lt`` MX         Channel A                         130 um    216.9 um
+2     ``u_wb0_hi`` R0, ``u_wb0_lo`` MX  Channel W0 (buffer A port)        60 um     146.9 um
+3     Feedthrough band, full width      Sample and ring stages, pins      60 um     158.5 um
+4     ``u_wb1_hi`` R0, ``u_wb1_lo`` MX  Channel W1 (buffer B port)        60 um     146.9 um
+5     ``u_wb2_hi`` R0, ``u_wb2_lo`` MX  Channel W2 (buffer C port)        60 um     146.9 um
+===== ================================= ================================= ========= ========
 
-Macros of different pairs abut back to back with a 10 um halo. The column
-takes 2 x 191.34 + 6 x 118.78 = 1,095 um of macro height, at least 310 um of
-channels, at least 60 um of feedthrough band and 20 um of halos. The
-remaining 465 um or so of the 1,950 um are shared equally by the channels and
-the band, which widens each of them by about 90 um.
+Macros of different pairs abut back to back with a 10 um halo, between
+``u_lt`` and ``u_wb0_hi`` and between ``u_wb1_lo`` and ``u_wb2_hi``. The
+column takes 2 x 191.34 + 6 x 118.78 = 1,095.36 um of macro height, 370 um
+of least gap height and 20 um of halos, 1,485.36 um in all. The remaining
+446.22 um of the 1,931.58 um core are shared by the five gaps in whole rows
+of 3.78 um, 86.94 um each, and the band also takes the 11.52 um that the
+rounding leaves.
 
 A pin channel holds only what faces its SRAMs: the read data, write data,
 mask and address registers, their hold delay cells and the BIST tie cells.
@@ -584,8 +634,8 @@ register. A 60 um channel offers 47,000 um2 for the 2 x 203 registers of one
 buffer and their delay cells. At 60 um with the accumulation and the peak unit
 inside, channel A would have to fit about 57,900 um2 of registers, logic, hold
 padding and ties into 47,000 um2. The accumulation and the peak unit
-therefore sit at the mouth of channel A, and the channel is at least 130 um
-(102,000 um2).
+therefore sit at the mouth of channel A, and the channel has a least height
+of 130 um (102,000 um2). As built it is 216.9 um high.
 
 7.3 Logic and pins
 ------------------
@@ -598,20 +648,23 @@ the west pins. In the feedthrough band the stage-1 registers sit at the west
 pins, the stage-2 registers mid-width and the stage-3 registers at the east
 pins, so each stage crosses about 650 um in a cycle.
 
-The west and east pins lie in the feedthrough band on Metal3, at matching
-heights. Each edge carries 44 pins (43 forward and one ready). The 21 south
-pins lie under the logic column on Metal2 and Metal4.
+Each west and east edge carries 44 pins (43 forward and one ready) on
+Metal3, centred in the feedthrough band at matching heights. The 21 south
+pins lie under the logic column on Metal2 and Metal4. The pin order and
+positions are given in the Aveiro-ACQ Interface, Section 1.2.
 
 7.4 Power grid
 --------------
 
 Routing uses Metal1 to TopMetal1, and TopMetal2 is left to the chip's grid
-over the array. The grid has Metal1 rails along the rows, Metal5 straps across
-the rows and over the SRAMs, where they cross and connect the macros' Metal4
-``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins, and TopMetal1 straps over the whole
-macro as its ``VDD`` and ``VSS`` pins, where the chip's TopMetal2 grid lands.
-The static IR-drop limit of 3% per rail is shared as 2.0% in ``acq`` and
-1.0% in ``acq_quad``, because the drops of the two levels add.
+over the array. The grid has Metal1 rails along the rows and TopMetal1
+straps of 3.0 um at a 60 um pitch over the whole macro, joined to the rails
+by via stacks. The straps are the macro's ``VDD`` and ``VSS`` pins, where
+the chip's TopMetal2 grid lands. Over the SRAMs, Metal5 straps of 2.0 um at
+a 20 um pitch cross and connect the macros' Metal4 ``VDD!``, ``VDDARRAY!``
+and ``VSS!`` pins and join the TopMetal1 straps. The static IR-drop limit of
+3% per rail is shared as 2.0% in ``acq`` and 1.0% in ``acq_quad``, because
+the drops of the two levels add. No IR-drop analysis has been run yet.
 
 
 8 Clock, Modes and Test
@@ -630,18 +683,19 @@ Section 2.2) are ordinary flops.
 8.2 Clock tree
 --------------
 
-The clock enters at a south pin under the logic column and runs on a trunk
-of upper metal, with a non-default rule, to a root in the middle of the logic
-column. From there it branches along the feedthrough band and each channel.
-The SRAM clock pins are balanced against the flops. Insertion delay must stay
-at or below 2.7 ns and skew within 0.6 ns, so that abutted copies stay
-aligned.
+The clock enters at a south pin under the logic column and is planned to run
+on a trunk of upper metal, with a non-default rule, to a root in the middle
+of the logic column. From there it branches along the feedthrough band and
+each channel. The SRAM clock pins are balanced against the flops. Insertion
+delay must stay at or below 2.7 ns and skew within 0.6 ns, so that abutted
+copies stay aligned.
 
-The farthest sinks are at the east end of channel A. From a pin at about
-250 um from the west edge they are about 1,700 um north and 1,050 um east,
-about 2.7 mm of wire. A plain tree over that distance lands near 2.6 ns at
-the slow corner, which leaves 0.1 ns against the limit. The trunk is
-therefore planned to bring the tree to 2.3 ns, 0.4 ns under the limit.
+The farthest sinks are at the east end of channel A. From the ``clk`` pin at
+260.16 um from the west edge they are about 1,640 um north and 1,020 um
+east, about 2.7 mm of wire. A plain tree over that distance lands near
+2.6 ns at the slow corner, which leaves 0.1 ns against the limit. The trunk
+is therefore planned to bring the tree to 2.3 ns, 0.4 ns under the limit.
+The clock tree has not been built yet.
 
 8.3 Paths between copies
 ------------------------
@@ -681,51 +735,109 @@ The same sum leaves about 2.3 ns for the 256x64 macros.
 8.5 Scan and clock gating
 -------------------------
 
-Every flop is a scan flop on one of eight chains of about equal length,
-stitched by placement and daisy-chained through the copies in ``acq_quad``.
-The RTL ties ``scan_out`` to 0 and leaves ``scan_in`` unread. The flow swaps
-and stitches the flops. Clock gates (``acq_clkgate``) sit on the engine
-pipeline, the wipe-off lanes, the replica and the configuration bank, each
-with ``scan_en`` on its test enable.
+Every flop is a scan flop on one of eight chains, daisy-chained through the
+copies in ``acq_quad``. The RTL ties ``scan_out`` to 0 and leaves ``scan_in``
+unread. The flow swaps every flop for its scan twin after the floorplan and
+stitches the chains by location after global placement, in eight strips of
+equal flop count from west to east. In the run place-first b2 the 4,823
+flops form chains of 602 and 603 flops. Clock gates (``acq_clkgate``, four
+in all) sit on the engine pipeline, the wipe-off lanes, the replica and the
+configuration bank, each with ``scan_en`` on its test enable.
 
 
 9 Budgets
 =========
 
-The budgets are listed below with the check that holds each one.
+The budgets are listed below with the result so far and the check that
+holds each one. Results name their run.
 
-=================== ==================================================== ==================================
-Budget              Value                                                Checked by
-=================== ==================================================== ==================================
-Period              8.51 ns in ``func``, 40 ns in ``shift``              Sign-off timing
-West and east ports 4.25 ns in and out for setup. Hold with inputs at    Sign-off port budgets and timing
-                    the mean clock arrival and outputs no earlier than
-                    0.15 ns after it
-South ports         3.4 ns                                               Sign-off port budgets and timing
-SRAM read           About 0.94 ns left after access, derate, setup and   Sign-off timing
-                    uncertainty (Section 8.4)
-Cells               33,000 planned, sign-off ceiling 66,000              Sign-off size check
-Utilization         56% at the start                                     Project floorplan check
-Clock               Insertion at most 2.7 ns, skew within 0.6 ns,        Project clock script, every corner
-                    planned 2.3 ns
-IR drop             2.0% in ``acq``, 1.0% in ``acq_quad``, 3% in total   Sign-off IR drop
-Throughput          At most 11,000 cycles a block at averaging 5,        Testbench BLOCK_CYCLES and
-                    transforms 7,700 given, 7,920 planned                TRANSFORM_CYCLES, workload run
-Hop paths           Liberty against flat timing within 0.255 ns          Project flat-timing script
-=================== ==================================================== ==================================
+=================== ========================================== ================================ ==============================
+Budget              Value                                      Result so far                    Checked by
+=================== ========================================== ================================ ==============================
+Period              8.51 ns in ``func``, 40 ns in ``shift``    +0.669 ns after placement, ideal Sign-off timing
+                                                               clocks (place-first b2)
+West and east ports 4.25 ns in and out for setup. Hold with    Not yet run                      Sign-off port budgets and
+                    inputs at the mean clock arrival and                                        timing
+                    outputs no earlier than 0.15 ns after it
+South ports         3.4 ns                                     Not yet run                      Sign-off port budgets and
+                                                                                                timing
+Hold                0 ns or better at every corner             -0.71 ns before repair, ideal    Sign-off timing
+                                                               clocks (place-first b2)
+SRAM read           About 0.94 ns left after access, derate,   Not yet run                      Sign-off timing
+                    setup and uncertainty (Section 8.4)
+Cells               33,000 planned, sign-off ceiling 66,000    40,820 placed (place-first b2)   Sign-off size check
+Utilization         56% at the start                           55.9% (place-first b2)           Project floorplan check
+Clock               Insertion at most 2.7 ns, skew within      Not yet built                    Project clock script, every
+                    0.6 ns, planned 2.3 ns                                                      corner
+IR drop             2.0% in ``acq``, 1.0% in ``acq_quad``, 3%  Not yet run                      Sign-off IR drop
+                    in total
+Block time          At most 11,000 cycles a block at           9,728 (workload run)             Testbench BLOCK_CYCLES,
+                    averaging 5                                                                 workload run
+Transform time      7,700 cycles given                         8,444 phases 2 to 5, 7,923 three Testbench TRANSFORM_CYCLES,
+                                                               transforms (workload run),       workload run
+                                                               missed
+Hop paths           Liberty against flat timing within         Not yet run                      Project flat-timing script
+                    0.255 ns
+=================== ========================================== ================================ ==============================
 
 
-10 Status of the Figures
-========================
+10 Status
+=========
 
-All area, timing, clock and IR figures in this document are planned. No
-synthesis, placement, clock tree, routing or sign-off run has been recorded
-for them yet, and the cell area of Section 7.1 is an estimate until the first
-synthesis. The block and transform cycle counts of Section 3 are computed
-from the RTL's engine latency and have not yet been measured by the
-testbench's workload run. The SRAM access and hold figures are read from the
-macros' slow-corner Liberty models. The level budget of Section 6 is an
-analysis, checked by the reference model's level-budget test at *N* = 1 and
-5, which passes, as do the model's schedule test and the address-map script
-of Section 4.3. The B3I polynomials have not been checked against their
-interface control document (Section 5.4).
+10.1 What has been run
+----------------------
+
+The runs and checks that have been made are listed below. The RTL has not
+changed since commit 99a2e22, from which the synthesis and placement runs
+were made.
+
+====================================== ================================================== ==========
+Run or check                           Figures it gives                                   Result
+====================================== ================================================== ==========
+Synthesis, runs synth-first b1 and b2  Cell counts and areas of Sections 3.2 and 7.1      Done
+Placement, place-first b1 and b2       Outline, channels, scan chains, setup and hold     Done
+                                       before repair on ideal clocks (Sections 7 and 9)
+Project floorplan check                Utilization, macro order, keep-outs, pin sides,    Pass
+                                       chains, routing layers
+Testbench, twelve runs                 BLOCK_CYCLES and TRANSFORM_CYCLES (Section 3.2)    Pass
+Four-copy testbench, four runs         None                                               Pass
+Four-copy reset bench, two runs        None                                               Pass
+Unit testbenches                       Pass lengths of the engine (Section 3.1)           Pass
+Reference model tests                  Level budget (Section 6), schedule                 Pass
+Address-map script                     None (Section 4.3)                                 Pass
+====================================== ================================================== ==========
+
+The clock tree, routing, extraction, the hand-off views, flat timing of
+``acq_quad``, IR drop, the scan shift simulation, the four-state simulation
+after reset and sign-off have not been run, so every clock, routed timing
+and IR figure in this document is planned. The SRAM access and hold figures
+are read from the macros' slow-corner Liberty models. The level budget of
+Section 6 is an analysis, checked by the reference model's level-budget test
+at *N* = 1 and 5.
+
+10.2 Known weaknesses
+---------------------
+
+The weaknesses known so far are listed below.
+
+- The transforms take 7,923 cycles, and phases 2 to 5 take 8,444, against
+  the 7,700 that the specification gives (Section 3.2).
+- The macro places at 40,820 cells, 24% over the planned 33,000
+  (Section 7.1).
+- The B3I tap sets and G1 start state have not been checked against the B3I
+  interface control document (Section 5.4).
+- The non-coherent stage keeps only the top 12 bits of each coherent sum,
+  so weak signals need several coherent blocks (Section 6).
+- The assertions of the table port and of the accumulation are disabled
+  only while their reset input is unknown. From a random start state they
+  can fail at the first clock edge, before reset has acted. With a random
+  start state this stopped the testbench's ring run at the first edge in
+  two of six seeds. The design's function is not affected, but a simulation
+  from a random start state needs the assertions to wait for reset first.
+- Synthesis ignores the RTL's assertions, so they are checked in RTL
+  simulation only and in no simulation of a netlist.
+- The testbench sends the first marked beat at least 16 cycles after the
+  START write, so the two-cycle rule of the Aveiro-ACQ Interface,
+  Section 6.1, is read from the RTL and not exercised.
+- Two cases of a lost beat escape the framing check (Aveiro-ACQ Interface,
+  Section 7).
