@@ -33,10 +33,19 @@ set ::clock_tree_built [expr {$stage eq "routed"}]
 # Abstract and netlist
 # =============================================================================
 
+# Fill cells have no function and no timing, so the netlist leaves them out
 if {$step eq "abstract"} {
     read_db $::env(FLOW_INPUT)
+    set fillers {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[$master getType] eq "CORE_SPACER"} {
+                lappend fillers [$master getName]
+            }
+        }
+    }
     write_abstract_lef $output/acq.lef
-    write_verilog      $output/acq.v
+    write_verilog -remove_cells $fillers $output/acq.v
     exit
 }
 
