@@ -79,3 +79,39 @@ scan-flush-quad: $(SIM)/cells/sg13g2_cells.v
 # Broken netlists and reports, each of which must fail
 test-scan-flush: $(SIM)/cells/sg13g2_cells.v
 	$(call timed,python3 tests/scan/test_scan_flush.py,test-scan-flush)
+
+# =============================================================================
+# Four-state simulation after reset
+# =============================================================================
+
+.PHONY: xcheck test-xcheck
+
+XCHECK_OUT     := $(SIM)/xcheck
+KIT_CELLS      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+XCHECK_SOURCES := +define+FUNCTIONAL $(RTL) \
+                  $(addprefix -v ,$(SIM_SRAM_FILES) $(KIT_CELLS)/sg13g2_stdcell.v $(KIT_CELLS)/sg13g2_udp.v) \
+                  tests/xcheck/acq_xcheck_tb.sv
+
+# $(call xcheck_run,NAME,PLUSARGS): the RTL from unknown registers, in the
+# simulator's four states, with the kit's cell and SRAM models
+define xcheck_run
+	@mkdir -p $(XCHECK_OUT)
+	$(call timed,poppy sim $(XCHECK_SOURCES) --top acq_xcheck_tb --seed 1 --threads $(SIM_THREADS) $(2) \
+	    > $(XCHECK_OUT)/$(1).log 2>&1 || { grep -E 'ERROR|FATAL' -A1 $(XCHECK_OUT)/$(1).log | head -40; exit 1; },xcheck-$(1))
+	@grep -E '^(xcheck|note):' $(XCHECK_OUT)/$(1).log
+	@grep -q '^xcheck: PASS' $(XCHECK_OUT)/$(1).log
+endef
+
+# Copy 0 and copy 2, whose west sides follow different acceptance rules
+xcheck:
+	$(call xcheck_run,copy0,+copy_id=0)
+	$(call xcheck_run,copy2,+copy_id=2)
+
+# Without reset the control outputs stay unknown, and the run must say so
+test-xcheck:
+	@mkdir -p $(XCHECK_OUT)
+	! poppy sim $(XCHECK_SOURCES) --top acq_xcheck_tb --seed 1 --threads $(SIM_THREADS) +no_reset \
+	    > $(XCHECK_OUT)/no_reset.log 2>&1
+	grep -E 'cycle 4: (w_smp_ready|e_smp_valid) is x' $(XCHECK_OUT)/no_reset.log
+	grep -q '^FATAL: .*xcheck: FAIL' $(XCHECK_OUT)/no_reset.log
+	@echo "test-xcheck: the run without reset failed on unknown control outputs, as expected"
