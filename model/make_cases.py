@@ -93,6 +93,10 @@ B1C_SECOND = (3305, 811)
 B3I_FIRST = 0b1010111111111
 B3I_SECOND = 0b1111000101011
 
+# Truncation point 10,243 starts one Legendre pointer on the last bit, and
+# from chip 10,100 the other passes bit 10,242 before the code wraps.
+B1C_WRAP = (100, 10243)
+
 
 class Case:
     def __init__(self, name, signal, average, coherent, dumps, sample_rate, doppler, delay,
@@ -156,6 +160,10 @@ CASES = [
          code_phase=100, carrier_phase=3.927),
     Case("lead_in", 0, 3, 1, 1, 12.276e6, 300.0, 333, 2.0, 2.0, 110,
          code_phase=600, lead_in=301),
+    Case("saturate_high", 1, 5, 44, 1, 61.38e6, 0.0, 404, 12.0, 0.0, 111,
+         code_phase=3000, carrier_phase=0.785),
+    Case("b1c_wrap", 0, 2, 1, 2, 8.184e6, -900.0, 211, 2.0, 2.0, 112,
+         code=B1C_WRAP, code_phase=10100),
 ]
 
 
@@ -210,11 +218,16 @@ def check_case(case, result):
         floor = np.median(noncoherent)
         if result["peak1_value"] > 20 * max(floor, 1):
             faults.append("absent satellite shows a peak")
+    accumulator = result["accumulator"]
     if case.name == "saturate":
-        if result["accumulator"].noncoherent[case.delay] != (1 << 24) - 1:
+        if accumulator.noncoherent[case.delay] != (1 << 24) - 1:
             faults.append("non-coherent sum does not saturate")
         if statistics["accumulator_saturated"] < 2:
             faults.append("coherent sums do not saturate")
+    elif case.name == "saturate_high":
+        top = (1 << 19) - 1
+        if accumulator.coherent_i[case.delay] != top or accumulator.coherent_q[case.delay] != top:
+            faults.append("coherent sums of the peak lag do not saturate upwards")
     elif statistics["accumulator_saturated"]:
         faults.append("unexpected saturation")
     return faults
