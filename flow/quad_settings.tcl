@@ -1,0 +1,102 @@
+# -----------------------------------------------------------------------------
+# quad_settings.tcl: layout settings of the four-copy test top, by stage
+# -----------------------------------------------------------------------------
+
+# Kit, site, tracks, layers and cell choices are the macro's
+source flow/settings.tcl
+
+# =============================================================================
+# Design
+# =============================================================================
+
+set top             acq_quad
+set threads         4
+set copy_master     acq
+
+# The copy views: the hand-off views of the routed macro, or until then a trial
+# abstract and timing model of the placed one
+set copy_lef        $::env(QUAD_COPY_LEF)
+set copy_lib_slow   $::env(QUAD_COPY_LIB_SLOW)
+set copy_lib_fast   $::env(QUAD_COPY_LIB_FAST)
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+# The copies abut west to east in the order of their copy ID. The west, east
+# and south margins hold the port buffers, their hold cells, the ties, the
+# clock tree and the power straps of the top's own rows. Margins are whole
+# tracks, so that the copies' pins stay on the top's tracks.
+set margin_west     28.80
+set margin_east     28.80
+set margin_south    37.80
+set margin_north    1.26
+set copy_orient     R0
+
+# The rows keep this far inside the die, so that no rail crosses its edge
+set core_edge_x     0.96
+set core_edge_y     1.26
+
+# Rows stop short of the copies, whose abstracts close Metal1 up to the edge
+set row_halo        0.96
+
+# Every top port faces the copy pin that it feeds, on that pin's layer. Ports
+# of the whole array (reset, scan enable, clock) sit mid-die, south.
+set middle_pins {
+    {rst_n          Metal4}
+    {clk            Metal4}
+    {scan_en        Metal4}
+}
+set middle_pin_sites 20
+
+# =============================================================================
+# Power grid
+# =============================================================================
+
+# TopMetal2 straps run east to west over the whole die and land on the copies'
+# TopMetal1 straps. TopMetal1 straps of the top's own come down to the rails
+# in the margins only.
+set quad_rail_width     0.44
+set quad_tm2_width      6.0
+set quad_tm2_pitch      60.0
+set quad_tm2_offset     10.0
+set quad_tm1_width      3.0
+set quad_tm1_pitch      60.0
+set quad_tm1_offset     6.0
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+set quad_port_buffer    sg13g2_buf_4
+set quad_tie_high       {sg13g2_tiehi L_HI}
+set quad_tie_low        {sg13g2_tielo L_LO}
+set quad_density        0.50
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+set quad_clock_buffers  {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set quad_clock_root     sg13g2_buf_16
+set quad_max_skew       0.05
+set quad_hold_margin    0.05
+set quad_hold_buffer_percent 100
+set quad_hold_rounds    4
+set quad_setup_margin   0.0
+
+# =============================================================================
+# Routing and finish
+# =============================================================================
+
+set quad_antenna_diode  sg13g2_antennanp
+set quad_layer_adjust   {Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3 TopMetal1 0.3}
+set quad_fill_cells     {sg13g2_fill_1 sg13g2_fill_2}
+
+# =============================================================================
+# Picture
+# =============================================================================
+
+# The picture script reads block views from sram_lefs; the top's only blocks
+# are the copies
+set sram_lefs       [list $copy_lef]
