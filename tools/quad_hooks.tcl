@@ -1,0 +1,26 @@
+# -----------------------------------------------------------------------------
+# quad_hooks.tcl: laypnr's constraint check of the test top
+# -----------------------------------------------------------------------------
+
+# Over timing models laypnr's check_setup adds two notes, STA-3792 (pins that
+# a model cannot see switch as one: the scan hops) and STA-3793 (tied model
+# inputs: the copy IDs). Both are printed and passed over; any other line
+# stops the stage.
+proc check_quad_constraints {} {
+    utl::redirectStringBegin
+    check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay \
+        -no_clock -multiple_clock -loops -generated_clocks
+    set text [utl::redirectStringEnd]
+    set gaps 0
+    foreach line [split [string trim $text] "\n"] {
+        if {$line eq ""} continue
+        puts $line
+        if {![regexp {^\[WARNING STA-379[23]\]} $line]} {
+            incr gaps
+        }
+    }
+    if {$gaps} {
+        error "constraints: check_setup finds $gaps gaps"
+    }
+    puts "constraints: check_setup is clean but for the models' notes"
+}
