@@ -4,6 +4,7 @@
 
 source $::env(FLOW_SETTINGS)
 source flow/checks.tcl
+source flow/views_procs.tcl
 set_thread_count $::env(FLOW_THREADS)
 
 set step   $::env(VIEWS_STEP)
@@ -14,13 +15,6 @@ if {$stage ni {routed placed}} {
     error "views: VIEWS_STAGE must be routed or placed, not '$stage'"
 }
 
-# Kit corners: cell and SRAM Liberty suffixes and the scale on extracted
-# resistance and capacitance
-set corners {
-    slow {cells slow_1p08V_125C SRAMs slow_1p08V_125C rc 1.11}
-    typ  {cells typ_1p20V_25C   SRAMs typ_1p20V_25C   rc 1.00}
-    fast {cells fast_1p32V_m40C SRAMs fast_1p32V_m55C rc 0.89}
-}
 if {$step ni [list abstract sdc {*}[dict keys $corners]]} {
     error "views: unknown VIEWS_STEP '$step'"
 }
@@ -36,16 +30,8 @@ set ::clock_tree_built [expr {$stage eq "routed"}]
 # Fill cells have no function and no timing, so the netlist leaves them out
 if {$step eq "abstract"} {
     read_db $::env(FLOW_INPUT)
-    set fillers {}
-    foreach lib [[ord::get_db] getLibs] {
-        foreach master [$lib getMasters] {
-            if {[$master getType] eq "CORE_SPACER"} {
-                lappend fillers [$master getName]
-            }
-        }
-    }
     write_abstract_lef $output/acq.lef
-    write_verilog -remove_cells $fillers $output/acq.v
+    write_verilog -remove_cells [spacer_masters] $output/acq.v
     exit
 }
 
@@ -77,38 +63,9 @@ if {$step eq "sdc"} {
 # Parasitics
 # =============================================================================
 
-# The kit has one set of extraction rules, at nominal. The slow and fast
-# corners take a copy with every resistance and capacitance scaled to the
-# maximum and minimum RC, 11% from nominal as sign-off takes them.
-proc scaled_rules {source scale target} {
-    set in  [open $source]
-    set out [open $target w]
-    set resistance_only 0
-    while {[gets $in line] >= 0} {
-        if {[regexp {^Metal \d+ (\S+)} $line -> kind]} {
-            set resistance_only [expr {$kind eq "RESOVER"}]
-        }
-        set fields [split [string trim $line]]
-        if {[llength $fields] == 4 && [string is double -strict [lindex $fields 0]]} {
-            lassign $fields distance coupling fringe resistance
-            if {!$resistance_only} {
-                set coupling [expr {$coupling * $scale}]
-                set fringe   [expr {$fringe * $scale}]
-            }
-            set resistance [expr {$resistance * $scale}]
-            set line "$distance $coupling $fringe $resistance"
-        }
-        puts $out $line
-    }
-    close $in
-    close $out
-}
-
 set spef $output/acq_$corner.spef
 if {$stage eq "routed"} {
-    set rules $output/rules_$corner.rules
-    scaled_rules $platform/rcx_patterns.rules [dict get $kit rc] $rules
-    extract_parasitics -ext_model_file $rules
+    extract_parasitics -ext_model_file [corner_rules $platform/rcx_patterns.rules $corner $output]
     write_spef $spef
     read_spef $spef
 } else {

@@ -3,8 +3,8 @@
 # -----------------------------------------------------------------------------
 
 set step $::env(FLAT_STEP)
-if {$step ni {flat model compare}} {
-    error "flat_timing: FLAT_STEP must be flat, model or compare, not '$step'"
+if {$step ni {extract flat model compare}} {
+    error "flat_timing: FLAT_STEP must be extract, flat, model or compare, not '$step'"
 }
 
 # =============================================================================
@@ -138,6 +138,27 @@ if {$step eq "compare"} {
     }
     puts [format "flat_timing: pass, %d hop checks within %s ns (worst %.3f ns)" $rows $limit $worst]
     exit 0
+}
+
+# =============================================================================
+# Netlist and parasitics of the routed top
+# =============================================================================
+
+# The top's wires are extracted at every corner with the rules that the
+# macro's views were made with
+if {$step eq "extract"} {
+    source $::env(FLOW_SETTINGS)
+    source flow/views_procs.tcl
+    set_thread_count $::env(FLOW_THREADS)
+    require_file $::env(FLAT_TOP_DB)
+    read_db $::env(FLAT_TOP_DB)
+    set output $::env(FLAT_OUTPUT)
+    write_verilog -remove_cells [spacer_masters] $output.v
+    foreach corner [dict keys $corners] {
+        extract_parasitics -ext_model_file [corner_rules $platform/rcx_patterns.rules $corner [file dirname $output]]
+        write_spef ${output}_$corner.spef
+    }
+    exit
 }
 
 # =============================================================================
