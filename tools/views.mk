@@ -84,11 +84,12 @@ flat_lefs      := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell
                   $(PLATFORM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
                   $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
-# $(call flat_session,VIEWS,TOP_NETLIST,TOP_SPEF,STAGE,OUTPUT,CORNER,MODE,STEP)
+# $(call flat_session,VIEWS,TOP_NETLIST,TOP_SPEF,STAGE,OUTPUT,CORNER,MODE,STEP):
+# TOP_SPEF is the name of the top's SPEF files without _CORNER.spef, or none
 define flat_session
 	$(call timed,FLAT_STEP=$(8) FLAT_CORNER=$(6) ACQ_MODE=$(7) FLAT_STAGE=$(4) FLOW_THREADS=$(VIEWS_THREADS) \
 	    FLAT_LEFS="$(flat_lefs)" FLAT_LIBS="$(flat_libs_$(6))" FLAT_MACRO_LEF=$(1)/acq.lef FLAT_MACRO_NETLIST=$(1)/acq.v FLAT_MACRO_SPEF=$(1)/acq_$(6).spef \
-	    FLAT_MACRO_LIB=$(1)/acq_$(6).lib FLAT_TOP_NETLIST=$(2) FLAT_TOP_SPEF=$(3) FLAT_SDC=$(QUAD_SDC) \
+	    FLAT_MACRO_LIB=$(1)/acq_$(6).lib FLAT_TOP_NETLIST=$(2) FLAT_TOP_SPEF=$(if $(filter none,$(3)),none,$(3)_$(6).spef) FLAT_SDC=$(QUAD_SDC) \
 	    FLAT_OUTPUT=$(5)/$(6)_$(7)_$(8).tsv \
 	    $(PNR) scripts/flat_timing.tcl > $(5)/$(6)_$(7)_$(8).log 2>&1 \
 	    || { tail -20 $(5)/$(6)_$(7)_$(8).log; exit 1; },flat-$(6)-$(7)-$(8))
@@ -97,7 +98,7 @@ endef
 # $(call flat_all,VIEWS,TOP_NETLIST,TOP_SPEF,STAGE,OUTPUT): both designs at
 # every corner and mode, then the comparison, which fails on any miss
 define flat_all
-	rm -rf $(5) && mkdir -p $(5)
+	mkdir -p $(5)
 	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(FLAT_MODES),$(foreach step,flat model,\
 	    $(call flat_session,$(1),$(2),$(3),$(4),$(5),$(corner),$(mode),$(step))
 	)))
@@ -107,15 +108,21 @@ endef
 
 .PHONY: flat flat-trial
 
-FLAT_TOP_NETLIST ?= $(QUAD)/final.v
-FLAT_TOP_SPEF    ?= $(QUAD)/final.spef
+# The routed top's netlist and its SPEF of each corner
+FLAT_TOP_DB    ?= $(QUAD)/6_finish.odb
 
-flat: $(VIEWS_OUT)/done $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF)
-	$(call flat_all,$(VIEWS_OUT),$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),routed,$(FLAT)/routed)
+flat: $(VIEWS_OUT)/done $(FLAT_TOP_DB)
+	rm -rf $(FLAT)/routed && mkdir -p $(FLAT)/routed
+	$(call timed,FLAT_STEP=extract FLAT_TOP_DB=$(FLAT_TOP_DB) FLAT_OUTPUT=$(FLAT)/routed/acq_quad \
+	    FLOW_SETTINGS=flow/settings.tcl FLOW_THREADS=$(VIEWS_THREADS) \
+	    $(PNR) scripts/flat_timing.tcl > $(FLAT)/routed/extract.log 2>&1 \
+	    || { tail -20 $(FLAT)/routed/extract.log; exit 1; },flat-extract)
+	$(call flat_all,$(VIEWS_OUT),$(FLAT)/routed/acq_quad.v,$(FLAT)/routed/acq_quad,routed,$(FLAT)/routed)
 
 # Trial on the placed views and the synthesized top, whose abutted nets have
 # no extraction yet and only join at the pins
 flat-trial: $(VIEWS_TRIAL)/done
+	rm -rf $(FLAT)/trial && mkdir -p $(FLAT)/trial
 	$(call flat_all,$(VIEWS_TRIAL),$(QUAD)/synth.v,none,placed,$(FLAT)/trial)
 
 # The comparison on broken copies of the trial's tables, and the model
