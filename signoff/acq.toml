@@ -33,3 +33,24 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched into eight chains by the layout scripts"
+
+# Coverage ---------------------------------------------------------------------
+[[coverage.exclude]]
+module = "acq_seq"
+text   = ["default: begin"]
+reason = "the state has five codes in three bits and resets to IDLE, so no input reaches the other three"
+
+[[coverage.exclude]]
+module = "acq_regs"
+text   = ["end else if (reg_write) begin"]
+reason = "the bank clock gate opens only on a register write or in reset, so the bank never clocks with both low"
+
+[[coverage.exclude]]
+module = "acq_wipeoff"
+text   = ["pending_point <= pending_full ?"]
+reason = "at averaging 1 to 5 no beat closes two groups while a point is pending, so the held point is always the first sum"
+
+# Mutants ----------------------------------------------------------------------
+[[mutants.keep]]
+module = "acq_clkgate"
+reason = "holds only the kit's clock gate cell. An inverted clock pin moves each gated edge by half a period, which no port shows in a cycle-based bench, and faults of the enables are drawn in the logic that drives them"
