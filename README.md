@@ -11,8 +11,9 @@ travel on a byte ring through the copies. The chip abuts four copies, and
 
 ![Placed macro](runs/acq-place.png)
 
-The picture shows the placed macro: the column of eight SRAMs on the west,
-the logic column on the east. The specification is in `doc/plan.rst`, the
+The picture shows the placed macro: the logic column on the west and the
+column of eight SRAMs on the east, with the channels between the SRAMs
+holding the work-buffer logic and the feedthrough band. The specification is in `doc/plan.rst`, the
 ports and protocols in `doc/interface.rst`, and the design review in
 `doc/design_review.rst`.
 
