@@ -4,7 +4,6 @@
 
 source $::env(FLOW_SETTINGS)
 source flow/checks.tcl
-source flow/quad_procs.tcl
 set_thread_count $threads
 
 define_corners slow fast
@@ -20,13 +19,55 @@ set_dont_use $dont_use
 
 set block [ord::get_db_block]
 
+proc um {value} {
+    expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
 # =============================================================================
 # Clock tree
 # =============================================================================
 
-# The sinks are the copies' clk pins, 1,296 um apart along the south margin
-clock_tree_synthesis -buf_list $quad_clock_buffers -root_buf $quad_clock_root \
-    -max_skew $quad_max_skew
+# An H-tree on the middle row of the south margin: a root buffer above the
+# clock port, which lies at the mean offset of the copies' clk pins, drives a
+# branch buffer midway between copies 0 and 1 and one midway between copies 2
+# and 3, and each branch drives its two pins. Every copy is thus 1.5 copy
+# widths of wire and two buffers from the port.
+set sinks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $copy_master} continue
+    set box [[$inst findITerm clk] getBBox]
+    lappend sinks [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [$inst getName]/clk]
+}
+set sinks [lsort -real -index 0 $sinks]
+if {[llength $sinks] != 4} {
+    error "clock: [llength $sinks] copy clock pins, not 4"
+}
+
+set port   [[$block findBTerm clk] getBBox]
+set port_x [um [expr {([$port xMin] + [$port xMax]) / 2}]]
+set tree_y [expr {$margin_south / 2.0}]
+set tree {}
+lappend tree [insert_buffer -net clk -buffer_cell $quad_clock_cell -location [list $port_x $tree_y] \
+    -buffer_name clock_root -net_name clock_root]
+foreach {side first second} {west 0 1 east 2 3} {
+    set pins [list [lindex $sinks $first 1] [lindex $sinks $second 1]]
+    set x    [expr {([lindex $sinks $first 0] + [lindex $sinks $second 0]) / 2.0}]
+    lappend tree [insert_buffer -load_pins $pins -buffer_cell $quad_clock_cell -location [list $x $tree_y] \
+        -buffer_name clock_$side -net_name clock_$side]
+}
+detailed_placement
+
+# The tree's cells stay, and its nets get twice the width and spacing
+create_ndr -name clock_wide -width *2 -spacing *2
+foreach buffer $tree {
+    set inst [$block findInst [get_full_name $buffer]]
+    $inst setPlacementStatus FIRM
+    set_dont_touch [get_full_name $buffer]
+    set net [[$inst findITerm X] getNet]
+    assign_ndr -ndr clock_wide -net [$net getName]
+    puts [format "clock: %-14s at (%.2f, %.2f) drives %s" [$inst getName] \
+        {*}[lmap value [$inst getLocation] { um $value }] [$net getName]]
+}
 
 # Port delays now count from the tree, as sign-off reads them
 set ::clock_tree_built 1
@@ -42,8 +83,6 @@ set_opt_config -keep_port_buffers 1
 
 repair_design
 repair_timing -setup -setup_margin $quad_setup_margin
-
-repair_quad_hold
 
 detailed_placement
 global_connect
@@ -76,7 +115,6 @@ puts [format "clock: latency %.3f to %.3f ns, spread %.3f ns" $earliest $latest 
 # Reports and save
 # =============================================================================
 
-report_clock_skew
 report_design_area
 report_worst_slack -max
 report_worst_slack -min

@@ -120,50 +120,45 @@ cut_rows -halo_width_x $row_halo -halo_width_y $row_halo
 # Pins
 # =============================================================================
 
-# The middle ports feed all four copies and are centred on the die. Every
-# other port is placed on the die edge facing the one copy pin on its net, at
-# that pin's height or offset and on its layer.
-set middle [lmap item $middle_pins { lindex $item 0 }]
-set pitch  [expr {$middle_pin_sites * $track_pitch_x}]
-set x      [expr {$die_w / 2.0 - ([llength $middle_pins] - 1) * $pitch / 2.0}]
-set x      [expr {round($x / $track_pitch_x) * $track_pitch_x}]
-foreach item $middle_pins {
-    lassign $item port layer
-    place_pin -pin_name $port -layer $layer -location [list $x 0] -force_to_die_boundary
-    set x [expr {$x + $pitch}]
-}
-
-set placed [llength $middle]
+# A port that feeds one copy pin faces it on the die edge, at that pin's
+# height or offset and on its layer. A port that feeds a pin of every copy
+# (clock, reset, scan enable) sits on the south edge at the mean offset of its
+# pins, so that a tree from it can be balanced.
+set placed 0
 foreach bterm [$block getBTerms] {
-    set port [$bterm getName]
-    if {$port in $middle} continue
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set port   [$bterm getName]
     set facing {}
     foreach iterm [[$bterm getNet] getITerms] {
         if {[[$iterm getInst] getMaster] eq $master} {
             lappend facing $iterm
         }
     }
-    if {[llength $facing] != 1} {
-        error "floorplan: port $port reaches [llength $facing] copy pins, not one"
+    if {[llength $facing] ni [list 1 $count]} {
+        error "floorplan: port $port reaches [llength $facing] copy pins, not one or $count"
     }
-    set iterm [lindex $facing 0]
-    set box   [$iterm getBBox]
-    set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
-    set layer [$shape getTechLayer]
-    set x     [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
-    set y     [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
-    if {abs([um [$box yMin]] - $margin_south) < 1e-3} {
-        set location [list $x 0]
+    set xs {}
+    set ys {}
+    set layers {}
+    foreach iterm $facing {
+        set box [$iterm getBBox]
+        lappend xs [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
+        lappend ys [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
+        set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+        lappend layers [[$shape getTechLayer] getName]
+    }
+    set layer [lindex $layers 0]
+    set x     [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y     [lindex $ys 0]
+    if {[llength $facing] > 1 || abs([um [[[lindex $facing 0] getBBox] yMin]] - $margin_south) < 1e-3} {
+        set location [list [expr {round($x / $track_pitch_x) * $track_pitch_x}] 0]
     } elseif {$x < $die_w / 2.0} {
         set location [list 0 $y]
     } else {
         set location [list $die_w $y]
     }
-    place_pin -pin_name $port -layer [$layer getName] -location $location -force_to_die_boundary
+    place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
     incr placed
-}
-if {$placed != [llength [$block getBTerms]]} {
-    error "floorplan: $placed of [llength [$block getBTerms]] ports have a place"
 }
 puts "floorplan: $placed ports placed"
 

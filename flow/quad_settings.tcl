@@ -40,15 +40,6 @@ set core_edge_y     1.26
 # Rows stop short of the copies, whose abstracts close Metal1 up to the edge
 set row_halo        0.96
 
-# Every top port faces the copy pin that it feeds, on that pin's layer. Ports
-# of the whole array (reset, scan enable, clock) sit mid-die, south.
-set middle_pins {
-    {rst_n          Metal4}
-    {clk            Metal4}
-    {scan_en        Metal4}
-}
-set middle_pin_sites 20
-
 # =============================================================================
 # Power grid
 # =============================================================================
@@ -77,9 +68,7 @@ set quad_density        0.50
 # Clock tree
 # =============================================================================
 
-set quad_clock_buffers  {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set quad_clock_root     sg13g2_buf_16
-set quad_max_skew       0.05
+set quad_clock_cell     sg13g2_buf_16
 set quad_hold_margin    0.05
 set quad_hold_buffer_percent 100
 set quad_hold_rounds    4
