@@ -19,14 +19,21 @@ synth-first b2   99a2e22   synthesis         +0.12 e   n/a       n/a        n/a 
 synth-first b1   99a2e22   synthesis         +0.12 e   n/a       n/a        n/a       n/a    1,311,267    29,325
 place-first b2   99a2e22   legal placement   +0.669    0.000     -0.71      n/a       n/a    1,487,018    40,820
 place-first b1   99a2e22   legal placement   +0.774    0.000     -0.72      n/a       n/a    1,409,496    34,157
+quad ctree       af82bd4   fill              -0.231 t  -3.46 t   n/a        0         0      5,922        442
+quad htree       97c41da   fill              -0.052 t  -0.20 t   +0.115 t   0         0      5,474        409
 ===============  ========  ================  ========  ========  =========  ========  =====  ===========  =========
 
 ``b2`` and ``b1`` are ``BUTTERFLIES`` = 2 and 1. Slacks marked ``e`` are
 synthesis's own estimate of the layout. Hold is read before any hold repair,
 with ideal clocks, and is dominated by the SRAMs' data and mask pins. Cells
 do not count the SRAMs; placed cells include the scan swap, tie cells and
-the buffers of placement and repair. No run has been routed yet, so there is
-no routing overflow or DRC count.
+the buffers of placement and repair. No run of the macro has been routed
+yet, so there is no routing overflow or DRC count for it.
+
+The ``quad`` runs are the four-copy test top, routed and filled on
+trial views of the placed macro, so their slacks (marked ``t``) are
+estimates. Their slacks are sign-off's, hold at the fast corner; area and
+cells are the top's own cells, without fill and without the copies.
 
 2. Records
 ----------
@@ -38,4 +45,5 @@ Record                 Runs
 =====================  ===========================================================
 ``synth-first.rst``    synth-first b2, synth-first b1
 ``place-first.rst``    place-first b2, place-first b1 (picture ``acq-place.png``)
+``quad-first.rst``     quad ctree, quad htree (picture ``quad.png``)
 =====================  ===========================================================
