@@ -13,13 +13,20 @@ if {$step ni {extract flat model compare}} {
 
 # Each hop pin is named by the receiving copy and its port, with the copy
 # whose register launches into it. Forward signals enter copies 1 to 3 from
-# the west, and the ready enters copies 0 to 2 from the east.
+# the west, and the ready enters copies 0 to 2 from the east. In mode shift
+# the scan chains cross from each copy's scan_out into the next one's
+# scan_in too. In mode func scan_en holds them off, so they have no path.
 set forward_ports {w_smp_data 32 w_smp_valid 1 w_smp_first 1 w_ring_data 8 w_ring_valid 1}
+set shift_ports   {scan_in 8}
 
-proc hop_pins {} {
+proc hop_pins {mode} {
+    set ports $::forward_ports
+    if {$mode eq "shift"} {
+        lappend ports {*}$::shift_ports
+    }
     set pins {}
     foreach copy {1 2 3} {
-        foreach {port width} $::forward_ports {
+        foreach {port width} $ports {
             if {$width == 1} {
                 lappend pins u_copy$copy/$port [expr {$copy - 1}]
             } else {
@@ -95,7 +102,7 @@ if {$step eq "compare"} {
                 set flat_least   1e9
                 set model_least  1e9
                 set count        0
-                foreach {pin source} [hop_pins] {
+                foreach {pin source} [hop_pins $mode] {
                     foreach {name table} [list flat $flat model $model] {
                         if {![dict exists $table $pin,$check]} {
                             error "flat_timing: no $check row for $pin in the $name table of $corner $mode"
@@ -266,7 +273,7 @@ read_sdc $::env(FLAT_SDC)
 # of its kind, so that a report that is empty or unparsed stops the check.
 set table [open $::env(FLAT_OUTPUT) w]
 puts $table "# corner $corner, mode $mode, $step, top parasitics $::env(FLAT_TOP_SPEF)"
-foreach {pin source} [hop_pins] {
+foreach {pin source} [hop_pins $mode] {
     if {[llength [get_pins -quiet $pin]] != 1} {
         error "flat_timing: no pin $pin in the $step design"
     }
@@ -297,4 +304,4 @@ foreach {pin source} [hop_pins] {
     }
 }
 close $table
-puts "flat_timing: [expr {[llength [hop_pins]] / 2}] hop pins timed into $::env(FLAT_OUTPUT)"
+puts "flat_timing: [expr {[llength [hop_pins $mode]] / 2}] hop pins timed into $::env(FLAT_OUTPUT)"
