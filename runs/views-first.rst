@@ -2,9 +2,9 @@ First hand-off views of the macro and flat timing of the test top
 =================================================================
 
 The macro's hand-off views were written from the routed database, and the
-hop paths of the four-copy test top were timed flat and on the Liberty views
-at every corner and mode. The two agree within 0.030 ns, against the limit
-of 0.255 ns (3% of the 8.51 ns period).
+hop paths of the four-copy test top, laid out from those views, were timed
+flat and on the Liberty views at every corner and mode. The two agree within
+0.023 ns, against the limit of 0.255 ns (3% of the 8.51 ns period).
 
 1. Runs
 -------
@@ -12,9 +12,8 @@ of 0.255 ns (3% of the 8.51 ns period).
 The runs below were made with ``make`` from the commits named against them.
 The routed macro is ``build/acq/6_final.odb`` as the route stages left it at
 18:34 (content hash ``a14df2c4``), before those stages were committed. The
-test top is ``build/acq_quad/6_finish.odb`` of 18:31, whose copies were laid
-out from the trial views of the placed macro, since the routed views did not
-exist yet.
+test top is ``build/acq_quad/6_finish.odb`` of 18:37, laid out from the
+views of the run ``views`` below.
 
 ==================  ========  ==============================================  ========
 Run                 Commit    Command                                         Wall
@@ -23,7 +22,7 @@ views-trial         8783443   ``make views-trial`` on the placed macro        9 
 flat-trial          c040af0   ``make flat-trial`` (placed views, synthesized  25 s
                               top)
 views               c5c84ee   ``make views VIEWS_THREADS=4``                  23 s
-flat                c5c84ee   ``make flat VIEWS_THREADS=4``                   42 s
+flat                7eff49f   ``make flat VIEWS_THREADS=4``                   70 s
 ==================  ========  ==============================================  ========
 
 The first flat-trial, which failed, ran from the script as it stood before
@@ -79,9 +78,10 @@ the driving cell::
 
 ``scripts/flat_timing.tcl`` times 132 hop pins in each session: the 43
 forward bits into the west ports of copies 1 to 3, and ``e_smp_ready`` of
-copies 0 to 2. The flat session links the four copies' netlists under the
-top's netlist with ``link_design -hier`` and reads each copy's SPEF with
-``read_spef -path``. The model session links the same top with ``acq`` as
+copies 0 to 2. In mode ``shift`` the 24 ``scan_in`` pins of copies 1 to 3,
+fed by the previous copy's ``scan_out``, are timed too. The flat session
+links the four copies' netlists under the top's netlist with
+``link_design -hier`` and reads each copy's SPEF with ``read_spef -path``. The model session links the same top with ``acq`` as
 its Liberty cell. Both read the top's SPEF of the corner and
 ``constraints/acq_quad.sdc``. Every report must hold exactly one path, from
 a register of the neighbouring copy to a register of the receiving one.
@@ -101,43 +101,45 @@ wire delay in their arcs and were up to 0.27 ns slower. The script now
 writes one resistor of a milliohm between the pins of every top net and
 reads it before the top's own SPEF. The routed top's extraction joins
 abutted pins the same way (0.032 ohm between the pins at the slow corner),
-so its SPEF replaces those entries with nothing lost. The comparison before and after the fix is
-listed below.
+so its SPEF replaces those entries with nothing lost. The comparison before
+and after the fix is listed below.
 
 =============================  ===============  ======  ======
 Run                            Worst diff (ns)  Misses  Checks
 =============================  ===============  ======  ======
 flat-trial, halves apart       0.270            36      1,584
 flat-trial, pins joined        0.025            0       1,584
-flat, routed                   0.030            0       1,584
+flat, routed                   0.023            0       1,728
 =============================  ===============  ======  ======
 
-The summary of the routed run follows. Flat and model columns give the
-least slack over the 132 pins, and the difference is the largest over the
-pins.
+The summary of the routed run follows. The flat and model columns give the
+least slack over the row's pins, and the difference is the largest over
+them.
 
-======  ======  =====  =========  ==========  ===============  ======================
-Corner  Mode    Check  Flat (ns)  Model (ns)  Difference (ns)  Worst pin
-======  ======  =====  =========  ==========  ===============  ======================
-slow    func    setup  4.558      4.560       0.023            ``u_copy0/e_smp_ready``
-slow    func    hold   1.479      1.479       0.021            ``u_copy1/e_smp_ready``
-slow    shift   setup  36.050     36.050      0.030            ``u_copy1/e_smp_ready``
-slow    shift   hold   1.479      1.479       0.021            ``u_copy1/e_smp_ready``
-typ     func    setup  6.074      6.075       0.019            ``u_copy1/e_smp_ready``
-typ     func    hold   0.859      0.859       0.017            ``u_copy2/e_smp_ready``
-typ     shift   setup  37.560     37.570      0.020            ``u_copy0/e_smp_ready``
-typ     shift   hold   0.859      0.859       0.017            ``u_copy2/e_smp_ready``
-fast    func    setup  6.921      6.921       0.014            ``u_copy0/e_smp_ready``
-fast    func    hold   0.518      0.517       0.012            ``u_copy2/e_smp_ready``
-fast    shift   setup  38.410     38.410      0.020            ``u_copy1/e_smp_ready``
-fast    shift   hold   0.518      0.517       0.012            ``u_copy2/e_smp_ready``
-======  ======  =====  =========  ==========  ===============  ======================
+======  ======  =====  =====  =========  ==========  ===============  ======================
+Corner  Mode    Check  Pins   Flat (ns)  Model (ns)  Difference (ns)  Worst pin
+======  ======  =====  =====  =========  ==========  ===============  ======================
+slow    func    setup  132    4.580      4.581       0.023            ``u_copy1/e_smp_ready``
+slow    func    hold   132    1.457      1.456       0.021            ``u_copy0/e_smp_ready``
+slow    shift   setup  156    36.070     36.070      0.020            ``u_copy1/e_smp_ready``
+slow    shift   hold   156    1.457      1.456       0.021            ``u_copy0/e_smp_ready``
+typ     func    setup  132    6.089      6.090       0.018            ``u_copy0/e_smp_ready``
+typ     func    hold   132    0.844      0.844       0.017            ``u_copy0/e_smp_ready``
+typ     shift   setup  156    37.580     37.580      0.020            ``u_copy0/e_smp_ready``
+typ     shift   hold   156    0.844      0.844       0.017            ``u_copy0/e_smp_ready``
+fast    func    setup  132    6.930      6.930       0.014            ``u_copy0/e_smp_ready``
+fast    func    hold   132    0.509      0.508       0.012            ``u_copy0/e_smp_ready``
+fast    shift   setup  156    38.420     38.420      0.020            ``u_copy1/e_smp_ready``
+fast    shift   hold   156    0.509      0.508       0.012            ``u_copy0/e_smp_ready``
+======  ======  =====  =====  =========  ==========  ===============  ======================
 
 The forward bits agree within 2 ps. The ready path differs most, because
 ``w_smp_ready`` leaves the copy through a hold delay cell that drives the
 port at a slew of 1.23 ns, where the model's tables are coarse. The least
-hop slacks are 4.56 ns for setup (``w_smp_valid`` at the slow corner) and
-0.52 ns for hold (``w_smp_data[20]`` at the fast corner).
+hop slacks are 4.58 ns for setup (``u_copy2/w_smp_valid`` at the slow
+corner) and 0.51 ns for hold (``u_copy2/w_smp_data[20]`` at the fast
+corner). The least scan hop hold slack is 0.63 ns (``u_copy2/scan_in[6]``,
+fast corner).
 
 4. Checks of the check
 ----------------------
@@ -164,18 +166,16 @@ as a number, and failed only as a miss. Slacks must now be finite numbers.
 
 The items below were not run or rest on an assumption.
 
-- The test top was laid out from the placed macro's trial abstract, not from
-  these views, so ``make flat`` must run again on its next layout.
 - Sign-off of the test top with these views (the check ``levels`` and timing
   on the Liberty cell) was not run.
 - The RC scale of 1.11 and 0.89 follows sign-off's statement that its
   corners stand about 11% from nominal. Whether sign-off's own SPEF equals
   these was not compared.
-- The scan hops (``scan_out`` of one copy into ``scan_in`` of the next) are
-  not among the compared pins.
 - The models carry no case analysis on ``scan_en``, so each arc is the worse
-  of both modes. The hop pins do not pass through ``scan_en`` logic, and the
-  two modes gave equal hold slacks above.
+  of both modes. The forward hop pins do not pass through ``scan_en`` logic,
+  and the two modes gave equal hold slacks above. The timer warns that the
+  models cannot follow the tied ``copy_id`` pins (STA-3793), which feed no
+  hop path.
 - Slacks are read from the timer's JSON report at four significant digits,
   so a shift-mode slack near 38 ns is known to 0.01 ns.
 - The routed macro still misses hold inside (worst -0.49 ns in its own final
