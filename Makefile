@@ -40,3 +40,26 @@ bench-signoff:
 # =============================================================================
 
 test: check-model check-cases check-addrmap unit array bench-signoff flow-ci
+
+# =============================================================================
+# Whole sign-off of both levels (outside CI)
+# =============================================================================
+
+# Both levels are rebuilt to GDS with their views, the project's own checks
+# run on them, and then the sign-off command judges the macro and the top,
+# one whole run at a time. Every step runs, and the target fails at the end
+# if any of them failed.
+OWN_CHECKS := check-floorplan check-clock scan-flush scan-flush-quad xcheck flat
+
+.PHONY: signoff layouts
+layouts: final views quad
+
+signoff: layouts
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	signoff run signoff/acq.toml -j $(CORES) || failed="$$failed signoff:acq"; \
+	signoff run signoff/acq_quad.toml -j $(CORES) || failed="$$failed signoff:acq_quad"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
