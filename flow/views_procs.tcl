@@ -3,18 +3,19 @@
 # -----------------------------------------------------------------------------
 
 # Kit corners: cell and SRAM Liberty suffixes and the scale on extracted
-# resistance and capacitance
+# capacitance
 set corners {
-    slow {cells slow_1p08V_125C SRAMs slow_1p08V_125C rc 1.11}
-    typ  {cells typ_1p20V_25C   SRAMs typ_1p20V_25C   rc 1.00}
-    fast {cells fast_1p32V_m40C SRAMs fast_1p32V_m55C rc 0.89}
+    slow {cells slow_1p08V_125C SRAMs slow_1p08V_125C capacitance 1.12}
+    typ  {cells typ_1p20V_25C   SRAMs typ_1p20V_25C   capacitance 1.00}
+    fast {cells fast_1p32V_m40C SRAMs fast_1p32V_m55C capacitance 0.88}
 }
 
 # The kit has one set of extraction rules, at nominal. The slow and fast
-# corners take a copy with every resistance and capacitance scaled to the
-# maximum and minimum RC, 11% from nominal as sign-off takes them.
+# corners take a copy with every capacitance scaled by 1.12 and 0.88 and the
+# resistance kept, which is how sign-off makes maximum and minimum RC from
+# these rules.
 proc corner_rules {source corner folder} {
-    set scale  [dict get $::corners $corner rc]
+    set scale  [dict get $::corners $corner capacitance]
     set target $folder/rules_$corner.rules
     set in     [open $source]
     set out    [open $target w]
@@ -24,13 +25,10 @@ proc corner_rules {source corner folder} {
             set resistance_only [expr {$kind eq "RESOVER"}]
         }
         set fields [split [string trim $line]]
-        if {[llength $fields] == 4 && [string is double -strict [lindex $fields 0]]} {
+        if {!$resistance_only && [llength $fields] == 4 && [string is double -strict [lindex $fields 0]]} {
             lassign $fields distance coupling fringe resistance
-            if {!$resistance_only} {
-                set coupling [expr {$coupling * $scale}]
-                set fringe   [expr {$fringe * $scale}]
-            }
-            set resistance [expr {$resistance * $scale}]
+            set coupling [expr {$coupling * $scale}]
+            set fringe   [expr {$fringe * $scale}]
             set line "$distance $coupling $fringe $resistance"
         }
         puts $out $line
