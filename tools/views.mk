@@ -37,7 +37,7 @@ VIEWS_FILES    := acq.lef acq.v acq.sdc acq_shift.sdc $(foreach corner,$(VIEW_CO
 views: $(VIEWS_OUT)/done
 
 $(VIEWS_OUT)/done.hash: FORCE $(VIEWS_INPUT)
-	$(call content_stamp,$(VIEWS_INPUT) $(SDC) flow/settings.tcl flow/checks.tcl flow/views.tcl,$(VIEWS_THREADS))
+	$(call content_stamp,$(VIEWS_INPUT) $(SDC) flow/settings.tcl flow/checks.tcl flow/views.tcl flow/views_procs.tcl,$(VIEWS_THREADS))
 
 $(VIEWS_OUT)/done: $(VIEWS_OUT)/done.hash
 	$(call views_all,$(VIEWS_INPUT),$(VIEWS_OUT)/run,routed)
@@ -53,7 +53,7 @@ VIEWS_TRIAL    := $(ACQ)/views-trial
 views-trial: $(VIEWS_TRIAL)/done
 
 $(VIEWS_TRIAL)/done.hash: FORCE
-	$(call content_stamp,$(ACQ)/3_place.odb $(SDC) flow/settings.tcl flow/checks.tcl flow/views.tcl,$(VIEWS_THREADS))
+	$(call content_stamp,$(ACQ)/3_place.odb $(SDC) flow/settings.tcl flow/checks.tcl flow/views.tcl flow/views_procs.tcl,$(VIEWS_THREADS))
 
 $(VIEWS_TRIAL)/done: $(VIEWS_TRIAL)/done.hash
 	cp $(ACQ)/3_place.odb $(VIEWS_TRIAL)/3_place.odb
