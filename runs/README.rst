@@ -45,5 +45,7 @@ Record                 Runs
 =====================  ===========================================================
 ``synth-first.rst``    synth-first b2, synth-first b1
 ``place-first.rst``    place-first b2, place-first b1 (picture ``acq-place.png``)
+``scan-first.rst``     Scan flush of the placed macro and the four-copy top, and
+                       the four-state simulation after reset (commit 23536fb)
 ``quad-first.rst``     quad ctree, quad htree (picture ``quad.png``)
 =====================  ===========================================================
