@@ -4,7 +4,7 @@ First hand-off views of the macro and flat timing of the test top
 The macro's hand-off views were written from the routed database, and the
 hop paths of the four-copy test top, laid out from those views, were timed
 flat and on the Liberty views at every corner and mode. The two agree within
-0.023 ns, against the limit of 0.255 ns (3% of the 8.51 ns period).
+0.022 ns, against the limit of 0.255 ns (3% of the 8.51 ns period).
 
 1. Runs
 -------
@@ -13,7 +13,9 @@ The runs below were made with ``make`` from the commits named against them.
 The routed macro is ``build/acq/6_final.odb`` as the route stages left it at
 18:34 (content hash ``a14df2c4``), before those stages were committed. The
 test top is ``build/acq_quad/6_finish.odb`` of 18:37, laid out from the
-views of the run ``views`` below.
+views of an earlier run of ``make views``, whose LEF equals that of the run
+``views`` below. Its Liberty differed only by the RC scale of the slow and
+fast corners, which section 2 describes.
 
 ==================  ========  ==============================================  ========
 Run                 Commit    Command                                         Wall
@@ -21,8 +23,8 @@ Run                 Commit    Command                                         Wa
 views-trial         8783443   ``make views-trial`` on the placed macro        9 s
 flat-trial          c040af0   ``make flat-trial`` (placed views, synthesized  25 s
                               top)
-views               c5c84ee   ``make views VIEWS_THREADS=4``                  23 s
-flat                7eff49f   ``make flat VIEWS_THREADS=4``                   70 s
+views               6f9536b   ``make views VIEWS_THREADS=4``                  23 s
+flat                6f9536b   ``make flat VIEWS_THREADS=4``                   39 s
 ==================  ========  ==============================================  ========
 
 The first flat-trial, which failed, ran from the script as it stood before
@@ -51,16 +53,24 @@ File                     Contents
 =======================  ==========================================================
 
 The kit ships one set of extraction rules, at nominal. The slow and fast
-corners scale every resistance and capacitance of a run-time copy by 1.11
-and 0.89, so that they stand at maximum and minimum RC. The total net
-capacitance of the three files shows the scale.
+corners scale every capacitance of a run-time copy by 1.12 and 0.88 and keep
+the resistance, so that they stand at maximum and minimum RC as sign-off
+takes them. Its corner check on the test top says so::
+
+    note: IHP_rcx_patterns.rules is nominal only: max and min RC are its
+    capacitance times 1.12 and 0.88
+
+The first views had scaled resistance and capacitance by 1.11 and 0.89,
+from a rougher figure, and were made again. The least hop slacks moved by
+at most 0.012 ns. The total net capacitance of the three files shows the
+scale.
 
 ==========  ====================  ===========
 Corner      Net capacitance (pF)  To nominal
 ==========  ====================  ===========
-slow        563.9                 1.110
+slow        569.0                 1.120
 typ         508.0                 1.000
-fast        452.2                 0.890
+fast        447.1                 0.880
 ==========  ====================  ===========
 
 The models are made from ``constraints/acq.sdc`` without its
@@ -100,7 +110,7 @@ resistors), so the timer took the net as a lumped load. The models had the
 wire delay in their arcs and were up to 0.27 ns slower. The script now
 writes one resistor of a milliohm between the pins of every top net and
 reads it before the top's own SPEF. The routed top's extraction joins
-abutted pins the same way (0.032 ohm between the pins at the slow corner),
+abutted pins the same way (0.029 ohm between the pins),
 so its SPEF replaces those entries with nothing lost. The comparison before
 and after the fix is listed below.
 
@@ -109,7 +119,7 @@ Run                            Worst diff (ns)  Misses  Checks
 =============================  ===============  ======  ======
 flat-trial, halves apart       0.270            36      1,584
 flat-trial, pins joined        0.025            0       1,584
-flat, routed                   0.023            0       1,728
+flat, routed                   0.022            0       1,728
 =============================  ===============  ======  ======
 
 The summary of the routed run follows. The flat and model columns give the
@@ -119,25 +129,25 @@ them.
 ======  ======  =====  =====  =========  ==========  ===============  ======================
 Corner  Mode    Check  Pins   Flat (ns)  Model (ns)  Difference (ns)  Worst pin
 ======  ======  =====  =====  =========  ==========  ===============  ======================
-slow    func    setup  132    4.580      4.581       0.023            ``u_copy1/e_smp_ready``
-slow    func    hold   132    1.457      1.456       0.021            ``u_copy0/e_smp_ready``
-slow    shift   setup  156    36.070     36.070      0.020            ``u_copy1/e_smp_ready``
-slow    shift   hold   156    1.457      1.456       0.021            ``u_copy0/e_smp_ready``
+slow    func    setup  132    4.568      4.568       0.022            ``u_copy0/e_smp_ready``
+slow    func    hold   132    1.461      1.460       0.019            ``u_copy0/e_smp_ready``
+slow    shift   setup  156    36.060     36.060      0.020            ``u_copy0/e_smp_ready``
+slow    shift   hold   156    1.461      1.460       0.019            ``u_copy0/e_smp_ready``
 typ     func    setup  132    6.089      6.090       0.018            ``u_copy0/e_smp_ready``
 typ     func    hold   132    0.844      0.844       0.017            ``u_copy0/e_smp_ready``
 typ     shift   setup  156    37.580     37.580      0.020            ``u_copy0/e_smp_ready``
 typ     shift   hold   156    0.844      0.844       0.017            ``u_copy0/e_smp_ready``
-fast    func    setup  132    6.930      6.930       0.014            ``u_copy0/e_smp_ready``
-fast    func    hold   132    0.509      0.508       0.012            ``u_copy0/e_smp_ready``
-fast    shift   setup  156    38.420     38.420      0.020            ``u_copy1/e_smp_ready``
-fast    shift   hold   156    0.509      0.508       0.012            ``u_copy0/e_smp_ready``
+fast    func    setup  132    6.932      6.933       0.016            ``u_copy0/e_smp_ready``
+fast    func    hold   132    0.508      0.508       0.013            ``u_copy2/e_smp_ready``
+fast    shift   setup  156    38.420     38.420      0.020            ``u_copy0/e_smp_ready``
+fast    shift   hold   156    0.508      0.508       0.013            ``u_copy2/e_smp_ready``
 ======  ======  =====  =====  =========  ==========  ===============  ======================
 
 The forward bits agree within 2 ps. The ready path differs most, because
 ``w_smp_ready`` leaves the copy through a hold delay cell that drives the
 port at a slew of 1.23 ns, where the model's tables are coarse. The least
-hop slacks are 4.58 ns for setup (``u_copy2/w_smp_valid`` at the slow
-corner) and 0.51 ns for hold (``u_copy2/w_smp_data[20]`` at the fast
+hop slacks are 4.57 ns for setup (``u_copy2/w_smp_valid`` at the slow
+corner) and 0.51 ns for hold (``u_copy2/w_smp_data[0]`` at the fast
 corner). The least scan hop hold slack is 0.63 ns (``u_copy2/scan_in[6]``,
 fast corner).
 
@@ -166,11 +176,13 @@ as a number, and failed only as a miss. Slacks must now be finite numbers.
 
 The items below were not run or rest on an assumption.
 
-- Sign-off of the test top with these views (the check ``levels`` and timing
-  on the Liberty cell) was not run.
-- The RC scale of 1.11 and 0.89 follows sign-off's statement that its
-  corners stand about 11% from nominal. Whether sign-off's own SPEF equals
-  these was not compared.
+- Of the test top's sign-off with these views, only the checks ``macros``
+  and ``corners`` were run (``signoff run signoff/acq_quad.toml --only
+  macros`` and ``--only corners``, both PASS, under
+  ``build/signoff/acq_quad.views``). Its timing on the Liberty cell and the
+  check ``levels`` were not run here.
+- The capacitance scale follows sign-off's note. Whether sign-off's own SPEF
+  of the macro equals these files was not compared.
 - The models carry no case analysis on ``scan_en``, so each arc is the worse
   of both modes. The forward hop pins do not pass through ``scan_en`` logic,
   and the two modes gave equal hold slacks above. The timer warns that the
