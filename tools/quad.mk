@@ -21,20 +21,23 @@ endef
 # Copy views
 # =============================================================================
 
-# The routed macro's hand-off views once they exist, else the trial views
-# written from the placed macro
-ifneq ($(wildcard $(VIEWS)/acq.lef),)
-COPY_LEF       := $(VIEWS)/acq.lef
-COPY_LIB_SLOW  := $(VIEWS)/acq_slow.lib
-COPY_LIB_FAST  := $(VIEWS)/acq_fast.lib
-COPY_KIND      := views
-COPY_MADE_HERE :=
-else
+# The copies are the routed macro's hand-off views, or with QUAD_COPY=trial
+# the trial views written from the placed macro. The choice is made here and
+# not by which files exist, since a whole build makes the views in the same
+# call of make.
+QUAD_COPY      ?= views
+ifeq ($(QUAD_COPY),trial)
 COPY_LEF       := $(TRIAL)/acq.lef
 COPY_LIB_SLOW  := $(TRIAL)/acq_slow.lib
 COPY_LIB_FAST  := $(TRIAL)/acq_fast.lib
-COPY_KIND      := trial
 COPY_MADE_HERE := $(TRIAL)/acq.lef
+QUAD_GDS       := $(TRIAL)/final.gds
+else
+COPY_LEF       := $(VIEWS)/acq.lef
+COPY_LIB_SLOW  := $(VIEWS)/acq_slow.lib
+COPY_LIB_FAST  := $(VIEWS)/acq_fast.lib
+COPY_MADE_HERE :=
+QUAD_GDS       := $(QUAD)/final.gds
 endif
 COPY_VIEWS     := $(COPY_LEF) $(COPY_LIB_SLOW) $(COPY_LIB_FAST)
 COPY_GDS       := $(ACQ)/final.gds
@@ -82,7 +85,7 @@ quad-final:     $(QUAD)/final.def
 
 $(QUAD)/1_floorplan.hash: FORCE $(QUAD)/synth.v $(COPY_MADE_HERE)
 	$(call need_file,$(COPY_VIEWS))
-	$(call content_stamp,$(QUAD)/synth.v $(COPY_VIEWS) $(QUAD_SDC) $(QUAD_SETTINGS) flow/quad_floorplan.tcl,$(COPY_KIND))
+	$(call content_stamp,$(QUAD)/synth.v $(COPY_VIEWS) $(QUAD_SDC) $(QUAD_SETTINGS) flow/quad_floorplan.tcl,$(QUAD_COPY))
 
 $(QUAD)/1_floorplan.odb: $(QUAD)/1_floorplan.hash
 	$(call quad_stage,$(QUAD)/synth.v,$(QUAD)/1_floorplan,flow/quad_floorplan.tcl)
@@ -150,7 +153,7 @@ $(TRIAL)/final.gds: $(QUAD)/final.def
 	    $(QUAD_PLATFORM)/gds/sg13g2_stdcell.gds > $(TRIAL)/gds.log 2>&1 \
 	    || { cat $(TRIAL)/gds.log; exit 1; },trial-gds)
 
-quad: $(if $(wildcard $(COPY_GDS)),$(QUAD)/final.gds,$(TRIAL)/final.gds)
+quad: $(QUAD_GDS)
 
 # =============================================================================
 # Sign-off groups of the layout and picture
