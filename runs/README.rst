@@ -48,4 +48,7 @@ Record                 Runs
 ``scan-first.rst``     Scan flush of the placed macro and the four-copy top, and
                        the four-state simulation after reset (commit 23536fb)
 ``quad-first.rst``     quad ctree, quad htree (picture ``quad.png``)
+``views-first.rst``    views-trial, flat-trial, views, flat: hand-off views of
+                       the routed macro and the hop paths of the test top, flat
+                       against Liberty
 =====================  ===========================================================

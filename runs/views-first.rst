@@ -44,7 +44,9 @@ File                     Contents
 ``acq.lef``              Abstract of 1,296.00 x 1,946.70 um, 109 signal pins, and
                          ``VDD`` and ``VSS`` on the TopMetal1 straps
 ``acq.v``                Netlist without fill and decap cells
-``acq.sdc``              Constraints of mode ``func``, written flat after the tree
+``acq.sdc``              Constraints of mode ``func``, written flat after the
+                         tree, with the port delays referred to the clock pin
+                         of one register, chosen at the slow corner
 ``acq_shift.sdc``        Constraints of mode ``shift``
 ``acq_slow.lib``         Timing model at slow_1p08V_125C, on ``acq_slow.spef``
 ``acq_typ.lib``          Timing model at typ_1p20V_25C, on ``acq_typ.spef``
