@@ -41,7 +41,7 @@ $(VIEWS_OUT)/done.hash: FORCE $(VIEWS_INPUT)
 
 $(VIEWS_OUT)/done: $(VIEWS_OUT)/done.hash
 	$(call views_all,$(VIEWS_INPUT),$(VIEWS_OUT)/run,routed)
-	cp $(addprefix $(VIEWS_OUT)/run/,$(VIEWS_FILES)) $(VIEWS_OUT)/
+	mv $(addprefix $(VIEWS_OUT)/run/,$(VIEWS_FILES)) $(VIEWS_OUT)/
 	touch $@
 
 $(addprefix $(VIEWS_OUT)/,$(VIEWS_FILES)): $(VIEWS_OUT)/done ;
@@ -58,7 +58,7 @@ $(VIEWS_TRIAL)/done.hash: FORCE
 $(VIEWS_TRIAL)/done: $(VIEWS_TRIAL)/done.hash
 	cp $(ACQ)/3_place.odb $(VIEWS_TRIAL)/3_place.odb
 	$(call views_all,$(VIEWS_TRIAL)/3_place.odb,$(VIEWS_TRIAL)/run,placed)
-	cp $(addprefix $(VIEWS_TRIAL)/run/,$(VIEWS_FILES)) $(VIEWS_TRIAL)/
+	mv $(addprefix $(VIEWS_TRIAL)/run/,$(VIEWS_FILES)) $(VIEWS_TRIAL)/
 	touch $@
 
 # =============================================================================
