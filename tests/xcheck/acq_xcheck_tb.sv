@@ -69,6 +69,11 @@ module acq_xcheck_tb;
   int  failures;
   bit  judging;
 
+  // In a netlist scan_out comes from the last flop of each chain, which may
+  // hold unknown data, and it has no meaning in mode func. +scan_out_free
+  // leaves it unjudged there.
+  bit  scan_out_free;
+
   task automatic report_unknown(string port, logic [31:0] value);
     unknowns++;
     if (unknowns <= REPORT_LIMIT) begin
@@ -82,7 +87,9 @@ module acq_xcheck_tb;
       if ($isunknown(w_smp_ready))  report_unknown("w_smp_ready", 32'(w_smp_ready));
       if ($isunknown(e_smp_valid))  report_unknown("e_smp_valid", 32'(e_smp_valid));
       if ($isunknown(e_ring_valid)) report_unknown("e_ring_valid", 32'(e_ring_valid));
-      if ($isunknown(scan_out))     report_unknown("scan_out", 32'(scan_out));
+      if ($isunknown(scan_out) && !scan_out_free) begin
+        report_unknown("scan_out", 32'(scan_out));
+      end
       if (e_smp_valid === 1'b1 && $isunknown(e_smp_data)) begin
         report_unknown("e_smp_data", e_smp_data);
       end
@@ -195,7 +202,8 @@ module acq_xcheck_tb;
 
   initial begin
     bit no_reset;
-    no_reset     = $test$plusargs("no_reset");
+    no_reset      = $test$plusargs("no_reset");
+    scan_out_free = $test$plusargs("scan_out_free");
     copy_id      = 2'd2;
     void'($value$plusargs("copy_id=%d", copy_id));
     judging      = 1'b0;
@@ -217,6 +225,9 @@ module acq_xcheck_tb;
     repeat (RESET_CYCLES - 3) @(posedge clk);
     rst_n <= 1'b1;
     $display("judging from cycle 4%s", no_reset ? ", reset never applied" : "");
+    if (scan_out_free) begin
+      $display("note: scan_out not judged");
+    end
 
     repeat (IDLE_CYCLES) @(posedge clk);
 
