@@ -84,34 +84,47 @@ test-scan-flush: $(SIM)/cells/sg13g2_cells.v
 # Four-state simulation after reset
 # =============================================================================
 
-.PHONY: xcheck test-xcheck
+.PHONY: xcheck xcheck-netlist test-xcheck
 
 XCHECK_OUT     := $(SIM)/xcheck
+XCHECK_NETLIST ?= $(SCAN_NETLIST)
 KIT_CELLS      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-XCHECK_SOURCES := +define+FUNCTIONAL $(RTL) \
-                  $(addprefix -v ,$(SIM_SRAM_FILES) $(KIT_CELLS)/sg13g2_stdcell.v $(KIT_CELLS)/sg13g2_udp.v) \
-                  tests/xcheck/acq_xcheck_tb.sv
+XCHECK_MODELS  := +define+FUNCTIONAL \
+                  $(addprefix -v ,$(SIM_SRAM_FILES) $(KIT_CELLS)/sg13g2_stdcell.v $(KIT_CELLS)/sg13g2_udp.v)
+XCHECK_RTL     := $(XCHECK_MODELS) $(RTL) tests/xcheck/acq_xcheck_tb.sv
+XCHECK_GATES   := $(XCHECK_MODELS) -nospecify $(XCHECK_NETLIST) tests/xcheck/acq_xcheck_tb.sv
+XCHECK_SIM     := poppy sim --top acq_xcheck_tb --seed 1 --threads $(SIM_THREADS) --timescale 1ns/1ps
 
-# $(call xcheck_run,NAME,PLUSARGS): the RTL from unknown registers, in the
+# $(call xcheck_run,NAME,SOURCES,PLUSARGS): from unknown registers, in the
 # simulator's four states, with the kit's cell and SRAM models
 define xcheck_run
 	@mkdir -p $(XCHECK_OUT)
-	$(call timed,poppy sim $(XCHECK_SOURCES) --top acq_xcheck_tb --seed 1 --threads $(SIM_THREADS) $(2) \
-	    > $(XCHECK_OUT)/$(1).log 2>&1 || { grep -E 'ERROR|FATAL' -A1 $(XCHECK_OUT)/$(1).log | head -40; exit 1; },xcheck-$(1))
+	$(call timed,$(XCHECK_SIM) $(2) $(3) > $(XCHECK_OUT)/$(1).log 2>&1 \
+	    || { grep -E 'ERROR|FATAL' -A1 $(XCHECK_OUT)/$(1).log | head -40; exit 1; },xcheck-$(1))
 	@grep -E '^(xcheck|note):' $(XCHECK_OUT)/$(1).log
 	@grep -q '^xcheck: PASS' $(XCHECK_OUT)/$(1).log
 endef
 
 # Copy 0 and copy 2, whose west sides follow different acceptance rules
 xcheck:
-	$(call xcheck_run,copy0,+copy_id=0)
-	$(call xcheck_run,copy2,+copy_id=2)
+	$(call xcheck_run,copy0,$(XCHECK_RTL),+copy_id=0)
+	$(call xcheck_run,copy2,$(XCHECK_RTL),+copy_id=2)
 
-# Without reset the control outputs stay unknown, and the run must say so
-test-xcheck:
+# The same on a netlist, where scan_out shows the chains' last flops
+xcheck-netlist:
+	@test -s $(XCHECK_NETLIST) || { echo "xcheck: no netlist $(XCHECK_NETLIST)"; exit 1; }
+	$(call xcheck_run,netlist,$(XCHECK_GATES),+copy_id=2 +scan_out_free)
+
+# Without reset the control outputs stay unknown, and each run must say so
+# $(call xcheck_fails,NAME,SOURCES,PLUSARGS)
+define xcheck_fails
 	@mkdir -p $(XCHECK_OUT)
-	! poppy sim $(XCHECK_SOURCES) --top acq_xcheck_tb --seed 1 --threads $(SIM_THREADS) +no_reset \
-	    > $(XCHECK_OUT)/no_reset.log 2>&1
-	grep -E 'cycle 4: (w_smp_ready|e_smp_valid) is x' $(XCHECK_OUT)/no_reset.log
-	grep -q '^FATAL: .*xcheck: FAIL' $(XCHECK_OUT)/no_reset.log
-	@echo "test-xcheck: the run without reset failed on unknown control outputs, as expected"
+	! $(XCHECK_SIM) $(2) $(3) +no_reset > $(XCHECK_OUT)/$(1).log 2>&1
+	grep -E 'cycle 4: (w_smp_ready|e_smp_valid) is x' $(XCHECK_OUT)/$(1).log
+	grep -q '^FATAL: .*xcheck: FAIL' $(XCHECK_OUT)/$(1).log
+endef
+
+test-xcheck:
+	$(call xcheck_fails,no_reset,$(XCHECK_RTL),)
+	$(call xcheck_fails,netlist_no_reset,$(XCHECK_GATES),+scan_out_free)
+	@echo "test-xcheck: both runs without reset failed on unknown control outputs, as expected"
