@@ -21,6 +21,7 @@ place-first b2   99a2e22   legal placement   +0.669    0.000     -0.71      n/a 
 place-first b1   99a2e22   legal placement   +0.774    0.000     -0.72      n/a       n/a    1,409,496    34,157
 quad ctree       af82bd4   fill              -0.231 t  -3.46 t   n/a        0         0      5,922        442
 quad htree       97c41da   fill              -0.052 t  -0.20 t   +0.115 t   0         0      5,474        409
+quad views       9352397   GDS               -0.733    -15.09    +0.153     0         0      4,754        374
 ===============  ========  ================  ========  ========  =========  ========  =====  ===========  =========
 
 ``b2`` and ``b1`` are ``BUTTERFLIES`` = 2 and 1. Slacks marked ``e`` are
@@ -30,10 +31,11 @@ do not count the SRAMs; placed cells include the scan swap, tie cells and
 the buffers of placement and repair. No run of the macro has been routed
 yet, so there is no routing overflow or DRC count for it.
 
-The ``quad`` runs are the four-copy test top, routed and filled on
+The ``quad`` runs are the four-copy test top. The first two were routed on
 trial views of the placed macro, so their slacks (marked ``t``) are
-estimates. Their slacks are sign-off's, hold at the fast corner; area and
-cells are the top's own cells, without fill and without the copies.
+estimates, and quad views on the routed macro's hand-off views. Their slacks
+are sign-off's, hold at the fast corner. Area and cells are the top's own
+cells, without fill and without the copies.
 
 2. Records
 ----------
@@ -47,7 +49,7 @@ Record                 Runs
 ``place-first.rst``    place-first b2, place-first b1 (picture ``acq-place.png``)
 ``scan-first.rst``     Scan flush of the placed macro and the four-copy top, and
                        the four-state simulation after reset (commit 23536fb)
-``quad-first.rst``     quad ctree, quad htree (picture ``quad.png``)
+``quad-first.rst``     quad ctree, quad htree, quad views (picture ``quad.png``)
 ``views-first.rst``    views-trial, flat-trial, views, flat: hand-off views of
                        the routed macro and the hop paths of the test top, flat
                        against Liberty

@@ -4,7 +4,7 @@ First layout of the four-copy test top
 .. image:: quad.png
    :width: 640
 
-The picture shows the run quad htree (``make quad-picture``): the four
+The picture shows the run quad views (``make quad-picture``): the four
 copies abutted west to east, the TopMetal2 straps over the whole die, and
 the south margin with the clock tree, the ties and the scan and reset
 buffers. The hold cells of the west ports lie in the west margin.
@@ -13,20 +13,28 @@ buffers. The hold cells of the west ports lie in the west margin.
 ------
 
 The test top was taken from its netlist (``make synth-quad``) through
-floorplan, grid, placement, clock tree, routing and fill with ``make quad``.
-The routed macro's views do not exist yet, so every figure here rests on the
-trial views: a LEF abstract and slow and fast timing models written from the
-placed macro (``make quad-trial``), with a plain clock tree built in the
-model's session only. Figures that touch a copy are therefore estimates.
-The GDS is the trial file, in which the copies are empty cells.
+floorplan, grid, placement, clock tree, routing, fill and GDS with
+``make quad``. Three runs are recorded. The first two were made before the
+routed macro's views existed, on trial views (``QUAD_COPY=trial``): a LEF
+abstract and slow and fast timing models written from the placed macro,
+with a plain clock tree built in the model's session only. Their figures
+that touch a copy are estimates, and their GDS has empty copies.
 
-Two runs are recorded. quad ctree (commit af82bd4) built the clock
-with the tree builder's defaults, and quad htree (commit 97c41da)
-with the H-tree of ``flow/quad_cts.tcl``. Both were checked by
-``signoff run --only slack,electrical,clocks,placement,routing`` on a
-scratch copy of ``signoff/acq_quad.toml`` in which the copy's LEF and Liberty
-name the trial views. That copy gives the slow model for the typical corner
-too, so typical-corner figures of that run mean nothing and are left out.
+=============  ========  ==============================================
+Run            Commit    Copies and clock tree
+=============  ========  ==============================================
+quad ctree     af82bd4   trial views, the tree builder's own tree
+quad htree     97c41da   trial views, the H-tree of ``flow/quad_cts.tcl``
+quad views     9352397   hand-off views and GDS of the routed macro,
+                         H-tree
+=============  ========  ==============================================
+
+Each run was checked by ``signoff run --only
+slack,electrical,clocks,placement,routing``. quad views used
+``signoff/acq_quad.toml`` itself. The two trial runs used a scratch copy of
+it in which the copy's LEF and Liberty name the trial views. That copy gives
+the slow model for the typical corner too, so its typical-corner figures
+mean nothing and are left out.
 
 2. Floorplan
 ------------
@@ -162,9 +170,8 @@ Inside the chip the neighbour of an array edge is clocked like a copy, so
 the budgets were meant to count from the copies' clock arrival. Counting
 them from a copy's clk pin would change ``constraints/acq_quad.sdc`` and what
 sign-off's sdc check holds it to, and is left to a decision on the
-constraints. With the routed macro's views the copy's own insertion delay
-grows, and with it both the hold cells and the output miss; the cell limit
-of 500 may then be reached.
+constraints. On the routed macro's views (section 10) the output miss grew
+to 0.73 ns, while the hold cells fell to 216.
 
 9. Checks of the flow
 ---------------------
@@ -184,11 +191,52 @@ Copy LEF missing                       make: the file is missing, nothing rebuil
 Top GDS without the copies' layout     merge: cell acq has no layout
 =====================================  =====================================================
 
-10. Not checked
+10. Run on the hand-off views
+-----------------------------
+
+quad views laid the top out on the routed macro's LEF abstract and its slow
+and fast Liberty views, and merged its GDS (278 cells) with the macro's.
+The same flow, unchanged, gave the figures below, all from sign-off but the
+arrivals, which are the router's on extracted wires.
+
+====================================  ================
+Figure                                quad views
+====================================  ================
+Latest arrival at clk, slow (ns)      0.480 to 0.490
+Earliest arrival at clk, fast (ns)    0.194 to 0.200
+Setup WNS, func, slow (ns)            -0.733
+Setup endpoints that miss             39 of 52
+Minimum period at clk, slow (ns)      9.551 (-1.063)
+Hold WNS, func, fast (ns)             +0.153
+Cells (216 for hold, 13 diodes)       374
+Router violations, opens, shorts      0
+====================================  ================
+
+Three items fail, and none of them can be mended in the top.
+
+The east outputs of copy 3 miss by up to 0.73 ns. The copy's own
+clock-to-output is now 3.77 ns, with an output slew of 1.46 ns, and the
+top adds the tree's 0.49 ns and the port buffer's 0.42 ns, against the
+4.0 ns that an output budget counted from the ideal clock leaves (section 8).
+
+The copies' clk pins carry a minimum period of 9.551 ns in the macro's slow
+view, which misses the 8.51 ns clock by 1.06 ns. The figure belongs to the
+macro's own paths, not to the top.
+
+Twelve hop nets break the antenna rule, on bits w_ring_data[1],
+w_smp_data[22], w_smp_data[26] and w_smp_data[27] of copies 1, 2 and 3.
+The worst (copy 3, w_ring_data[1]) has a cumulative ratio of 279.5 on
+Metal5 against 200. A hop net has no wire in the top: it is the two copies'
+own metal, joined where their pins abut. The driving copy's LEF gives its
+diffusion area on TopMetal1 alone, so up to Metal5 the receiving gate sees
+both copies' metal with no diode. No row of the top reaches the joint, so
+the cure (a diode at those west inputs, or east outputs that reach their
+driver below TopMetal1) lies in the macro.
+
+11. Not checked
 ---------------
 
-Nothing here rests on the routed macro: its LEF, Liberty and GDS did not
-exist, so ``build/acq_quad/final.gds`` was not written and the sign-off run
-on ``signoff/acq_quad.toml`` itself was not made. The shift mode was timed
-only through the func-mode trial model. IR drop, antennas of the copies'
-inputs beyond what the trial abstract states, DRC and LVS were not run.
+The shift mode was timed only through func-mode views. IR drop, the antenna
+group, DRC and LVS of the top were not run, nor were the sign-off groups
+outside the five named in section 1. The macro's GDS and views were both
+made from its routed database as it stood at the time of quad views.
