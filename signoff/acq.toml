@@ -4,10 +4,14 @@
 include = "signoff/acq.limits.toml"
 design  = "designs/acq.json"
 
+# The build folder can be a frozen copy of a run (-D acq_build=FOLDER)
+[vars]
+acq_build = "build/acq"
+
 [files]
-synth = "build/acq/synth.v"
-def   = "build/acq/final.def"
-gds   = "build/acq/final.gds"
+synth = "$acq_build/synth.v"
+def   = "$acq_build/final.def"
+gds   = "$acq_build/final.gds"
 
 # Modes ------------------------------------------------------------------------
 [[mode]]
