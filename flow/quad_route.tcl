@@ -21,6 +21,57 @@ set_dont_use $dont_use
 set_opt_config -keep_port_buffers 1
 
 # =============================================================================
+# Diodes at the copies' inputs
+# =============================================================================
+
+# A copy's input reaches its gate only on Metal5, and the router, which sees
+# no gate below that layer, may leave a long wire of the top on the pin's
+# side of a bridge. Every copy input whose driver stands farther off than
+# quad_diode_reach gets a diode beside its pin, so that the wire never hangs
+# on the gate alone. Hop nets between abutted copies have no wire here.
+proc um {value} {
+    expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+set block  [ord::get_db_block]
+set diode  [[ord::get_db] findMaster $quad_antenna_diode]
+set placed 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $copy_master} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        set from {}
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set from [[$other getInst] getLocation]
+                if {[[[$other getInst] getMaster] getName] eq $copy_master} {
+                    set from abutted
+                }
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            set box  [$bterm getBBox]
+            set from [list [$box xMin] [$box yMin]]
+        }
+        if {$from eq "abutted" || $from eq ""} continue
+        set box [$iterm getBBox]
+        set x   [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y   [$box yMin]
+        if {[um [expr {abs($x - [lindex $from 0]) + abs($y - [lindex $from 1])}]] <= $quad_diode_reach} continue
+        set name [string map {/ _ [ _ ] _} "antenna_[$inst getName]_[[$iterm getMTerm] getName]"]
+        set cell [odb::dbInst_create $block $diode $name]
+        [$cell findITerm A] connect $net
+        $cell setLocation $x [expr {$y - 2 * [$diode getHeight]}]
+        $cell setPlacementStatus PLACED
+        incr placed
+    }
+}
+detailed_placement
+global_connect
+puts "antenna: $placed diodes beside copy inputs with far drivers"
+
+# =============================================================================
 # Global route
 # =============================================================================
 

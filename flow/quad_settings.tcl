@@ -79,6 +79,7 @@ set quad_setup_margin   0.0
 # =============================================================================
 
 set quad_antenna_diode  sg13g2_antennanp
+set quad_diode_reach   100.0
 set quad_layer_adjust   {Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3 TopMetal1 0.3}
 set quad_fill_cells     {sg13g2_fill_1 sg13g2_fill_2}
 
