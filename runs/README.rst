@@ -21,15 +21,15 @@ place-first b2   99a2e22   legal placement   +0.669    0.000     -0.71      n/a 
 place-first b1   99a2e22   legal placement   +0.774    0.000     -0.72      n/a       n/a    1,409,496    34,157
 quad ctree       af82bd4   fill              -0.231 t  -3.46 t   n/a        0         0      5,922        442
 quad htree       97c41da   fill              -0.052 t  -0.20 t   +0.115 t   0         0      5,474        409
-quad views       9352397   GDS               -0.733    -15.09    +0.153     0         0      4,754        374
+quad views       bb9e03e   GDS               -0.710    -14.19    +0.144     0         0      4,973        412
 ===============  ========  ================  ========  ========  =========  ========  =====  ===========  =========
 
 ``b2`` and ``b1`` are ``BUTTERFLIES`` = 2 and 1. Slacks marked ``e`` are
 synthesis's own estimate of the layout. Hold is read before any hold repair,
 with ideal clocks, and is dominated by the SRAMs' data and mask pins. Cells
 do not count the SRAMs; placed cells include the scan swap, tie cells and
-the buffers of placement and repair. No run of the macro has been routed
-yet, so there is no routing overflow or DRC count for it.
+the buffers of placement and repair. These runs of the macro stop before
+routing, so they have no routing overflow or DRC count.
 
 The ``quad`` runs are the four-copy test top. The first two were routed on
 trial views of the placed macro, so their slacks (marked ``t``) are

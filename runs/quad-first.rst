@@ -25,8 +25,8 @@ Run            Commit    Copies and clock tree
 =============  ========  ==============================================
 quad ctree     af82bd4   trial views, the tree builder's own tree
 quad htree     97c41da   trial views, the H-tree of ``flow/quad_cts.tcl``
-quad views     9352397   hand-off views and GDS of the routed macro,
-                         H-tree
+quad views     bb9e03e   hand-off views and GDS of the routed macro,
+                         H-tree, diodes at far-driven copy inputs
 =============  ========  ==============================================
 
 Each run was checked by ``signoff run --only
@@ -158,7 +158,7 @@ own 3.05 ns, whose output slew of 1.1 ns comes from the trial model.
 
 The top has no registers of its own, so the mean clock arrival that its
 port budgets count from is that of the ideal clock: ``at_mean_arrival clk``
-returns ``-clock clk`` in the sign-off tool's session as in the router's.
+returns ``-clock clk`` in an OpenROAD session as in the router.
 The copies' clk pins are reached later by the top's tree and then by each
 copy's own tree. Two things follow. An input must be held back by both
 insertion delays. In quad ctree, before repair, hold missed by up to
@@ -171,7 +171,7 @@ the budgets were meant to count from the copies' clock arrival. Counting
 them from a copy's clk pin would change ``constraints/acq_quad.sdc`` and what
 sign-off's sdc check holds it to, and is left to a decision on the
 constraints. On the routed macro's views (section 10) the output miss grew
-to 0.73 ns, while the hold cells fell to 216.
+to 0.71 ns, while the hold cells fell to 215.
 
 9. Checks of the flow
 ---------------------
@@ -196,47 +196,60 @@ Top GDS without the copies' layout     merge: cell acq has no layout
 
 quad views laid the top out on the routed macro's LEF abstract and its slow
 and fast Liberty views, and merged its GDS (278 cells) with the macro's.
-The same flow, unchanged, gave the figures below, all from sign-off but the
-arrivals, which are the router's on extracted wires.
+The figures below are sign-off's, but for the arrivals, which are the
+router's on extracted wires.
 
 ====================================  ================
 Figure                                quad views
 ====================================  ================
-Latest arrival at clk, slow (ns)      0.480 to 0.490
-Earliest arrival at clk, fast (ns)    0.194 to 0.200
-Setup WNS, func, slow (ns)            -0.733
-Setup endpoints that miss             39 of 52
-Minimum period at clk, slow (ns)      9.551 (-1.063)
-Hold WNS, func, fast (ns)             +0.153
-Cells (216 for hold, 13 diodes)       374
+Latest arrival at clk, slow (ns)      0.473 to 0.476
+Earliest arrival at clk, fast (ns)    0.192 to 0.193
+Setup WNS, func, slow (ns)            -0.710
+Setup endpoints that miss             38 of 52
+Minimum period at clk, slow (ns)      9.573 (-1.063)
+Hold WNS, func, fast (ns)             +0.144
+Cells (215 for hold, 50 diodes)       412
 Router violations, opens, shorts      0
 ====================================  ================
 
-Three items fail, and none of them can be mended in the top.
+The placement, electrical, routing, clocks, grid, macros and antenna groups
+pass. Two items of the slack group fail, and neither can be mended in the
+top.
 
-The east outputs of copy 3 miss by up to 0.73 ns. The copy's own
+The east outputs of copy 3 miss by up to 0.71 ns. The copy's own
 clock-to-output is now 3.77 ns, with an output slew of 1.46 ns, and the
-top adds the tree's 0.49 ns and the port buffer's 0.42 ns, against the
+top adds the tree's 0.47 ns and the port buffer's 0.42 ns, against the
 4.0 ns that an output budget counted from the ideal clock leaves (section 8).
+A scratch run with the port delays counted from ``u_copy1/clk`` instead (an
+uncommitted copy of the SDC) left -0.23 ns and needed 161 hold cells where
+the committed SDC needs 215. The rest is the copy's clock-to-output, counted from its clk
+pin, and the port buffer behind its slow edge.
 
-The copies' clk pins carry a minimum period of 9.551 ns in the macro's slow
+The copies' clk pins carry a minimum period of 9.573 ns in the macro's slow
 view, which misses the 8.51 ns clock by 1.06 ns. The figure belongs to the
 macro's own paths, not to the top.
 
-Twelve hop nets break the antenna rule, on bits w_ring_data[1],
-w_smp_data[22], w_smp_data[26] and w_smp_data[27] of copies 1, 2 and 3.
-The worst (copy 3, w_ring_data[1]) has a cumulative ratio of 279.5 on
-Metal5 against 200. A hop net has no wire in the top: it is the two copies'
-own metal, joined where their pins abut. The driving copy's LEF gives its
-diffusion area on TopMetal1 alone, so up to Metal5 the receiving gate sees
-both copies' metal with no diode. No row of the top reaches the joint, so
-the cure (a diode at those west inputs, or east outputs that reach their
-driver below TopMetal1) lies in the macro.
+The first layout on these views failed sign-off's antenna check on two
+scan hops (ratio 938 on Metal3 at ``u_copy3/scan_in[1]``, 799 at
+``u_copy1/scan_in[2]``). A copy input reaches its gate only on Metal5, so
+the router, which then sees no gate on the lower layers, had bridged those
+nets near their drivers and left 500 um of Metal3 on the pin's side. A
+diode beside every copy input whose driver stands over 100 um off (36 of
+them: the scan hops, clock, reset and scan enable) cured both.
+
+The router's own check still finds twelve hop nets over the rule, on bits
+w_ring_data[1], w_smp_data[22], w_smp_data[26] and w_smp_data[27] of
+copies 1, 2 and 3, with a cumulative ratio of up to 279.5 on Metal5 against
+200. The driving copy's LEF gives its diffusion on TopMetal1 alone, so by
+that count the receiving gate sees both copies' Metal5 with no diode.
+Sign-off's antenna check passes these nets. A hop net has no wire and no row
+in the top, so a cure, if the kit's deck confirms the fault, lies in the
+macro.
 
 11. Not checked
 ---------------
 
-The shift mode was timed only through func-mode views. IR drop, the antenna
-group, DRC and LVS of the top were not run, nor were the sign-off groups
-outside the five named in section 1. The macro's GDS and views were both
+The shift mode was timed only through func-mode views. IR drop, DRC, LVS
+and the kit's antenna deck were not run on the top, nor were the sign-off
+groups other than those named above. The macro's GDS and views were both
 made from its routed database as it stood at the time of quad views.
