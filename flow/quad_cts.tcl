@@ -4,6 +4,7 @@
 
 source $::env(FLOW_SETTINGS)
 source flow/checks.tcl
+source flow/quad_procs.tcl
 set_thread_count $threads
 
 define_corners slow fast
@@ -18,10 +19,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 
 set block [ord::get_db_block]
-
-proc um {value} {
-    expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
-}
 
 # =============================================================================
 # Clock tree

@@ -4,6 +4,7 @@
 
 source $::env(FLOW_SETTINGS)
 source flow/checks.tcl
+source flow/quad_procs.tcl
 source $::env(FLOW_HOOKS)
 set_thread_count $threads
 
@@ -18,10 +19,6 @@ read_constraints $::env(FLOW_SDC)
 check_quad_constraints
 
 set block [ord::get_db_block]
-
-proc um {value} {
-    expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
-}
 
 # =============================================================================
 # Copies in the order of their IDs

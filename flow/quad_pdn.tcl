@@ -4,6 +4,7 @@
 
 source $::env(FLOW_SETTINGS)
 source flow/checks.tcl
+source flow/quad_procs.tcl
 set_thread_count $threads
 
 read_liberty $std_lib_slow
@@ -12,10 +13,6 @@ read_db $::env(FLOW_INPUT)
 read_constraints $::env(FLOW_SDC)
 
 set block [ord::get_db_block]
-
-proc um {value} {
-    expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
-}
 
 # =============================================================================
 # Supplies

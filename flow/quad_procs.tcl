@@ -1,6 +1,11 @@
 # -----------------------------------------------------------------------------
-# quad_procs.tcl: hold repair of the test top
+# quad_procs.tcl: units and hold repair of the test top
 # -----------------------------------------------------------------------------
+
+# Database units to microns
+proc um {value} {
+    expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
 
 # The top's ports are timed against the ideal clock, so an input must be held
 # back by the whole insertion delay of the top's tree and the copy's own. Each

@@ -29,9 +29,6 @@ set_opt_config -keep_port_buffers 1
 # side of a bridge. Every copy input whose driver stands farther off than
 # quad_diode_reach gets a diode beside its pin, so that the wire never hangs
 # on the gate alone. Hop nets between abutted copies have no wire here.
-proc um {value} {
-    expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
-}
 
 set block  [ord::get_db_block]
 set diode  [[ord::get_db] findMaster $quad_antenna_diode]
