@@ -128,10 +128,10 @@ $(QUAD)/final.def: $(QUAD)/6_finish.odb
 # GDS
 # =============================================================================
 
-# KLayout merges the top's DEF with the cells' and the copies' layouts. Without
-# the routed macro's GDS only a trial file is written, with empty copies. The
-# LEF paths are whole, since KLayout takes relative ones from the DEF's folder.
-# The copies' SRAMs bring the bit-cell kit's empty cells (EMPTY_GDS).
+# KLayout merges the top's DEF with the cells' and the copies' layouts. On the
+# trial views only a trial file is written, with empty copies. The LEF paths
+# are whole, since KLayout takes relative ones from the DEF's folder. The
+# copies' SRAMs bring the bit-cell kit's empty cells (EMPTY_GDS).
 QUAD_PLATFORM  := $(FLOW_HOME)/platforms/ihp-sg13g2
 QUAD_GDS_ARGS   = --tech $(QUAD_PLATFORM)/sg13g2.lyt --lef $(QUAD_PLATFORM)/lef/sg13g2_tech.lef \
                   --lef $(QUAD_PLATFORM)/lef/sg13g2_stdcell.lef --lef $(abspath $(COPY_LEF)) \
@@ -161,7 +161,7 @@ quad: $(QUAD_GDS)
 
 # Slack and the layout groups only; the whole run is made by hand
 quad-part: $(QUAD)/final.gds
-	$(SIGNOFF) run signoff/acq_quad.toml --only slack,electrical,clocks,placement,routing \
+	$(SIGNOFF) run signoff/acq_quad.toml -j 4 --only slack,electrical,clocks,placement,routing \
 	    --out build/signoff/quad.part
 
 quad-picture: $(QUAD)/final.def
