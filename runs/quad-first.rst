@@ -237,6 +237,12 @@ nets near their drivers and left 500 um of Metal3 on the pin's side. A
 diode beside every copy input whose driver stands over 100 um off (36 of
 them: the scan hops, clock, reset and scan enable) cured both.
 
+A run of the power and ir groups passed with a drop of 0.034% (0.41 mV),
+but on 0.19 mW, the top's own cells alone: sign-off counts a copy's power
+from the macro's own sign-off run, which has not been made. The figure
+therefore says nothing yet about the TopMetal2 grid under the copies'
+current.
+
 The router's own check still finds twelve hop nets over the rule, on bits
 w_ring_data[1], w_smp_data[22], w_smp_data[26] and w_smp_data[27] of
 copies 1, 2 and 3, with a cumulative ratio of up to 279.5 on Metal5 against
@@ -249,7 +255,7 @@ macro.
 11. Not checked
 ---------------
 
-The shift mode was timed only through func-mode views. IR drop, DRC, LVS
-and the kit's antenna deck were not run on the top, nor were the sign-off
-groups other than those named above. The macro's GDS and views were both
+The shift mode was timed only through func-mode views. IR drop under the
+copies' power, DRC, LVS and the kit's antenna deck were not run on the top,
+nor were the sign-off groups other than those named above. The macro's GDS and views were both
 made from its routed database as it stood at the time of quad views.
