@@ -131,8 +131,9 @@ $(QUAD)/final.def: $(QUAD)/6_finish.odb
 # KLayout merges the top's DEF with the cells' and the copies' layouts. On the
 # trial views only a trial file is written, with empty copies. The LEF paths
 # are whole, since KLayout takes relative ones from the DEF's folder. The
-# copies' SRAMs bring the bit-cell kit's empty cells (EMPTY_GDS).
+# copies' SRAMs bring the cells of the kit's bit-cell set that have no layout.
 QUAD_PLATFORM  := $(FLOW_HOME)/platforms/ihp-sg13g2
+QUAD_EMPTY_GDS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 QUAD_GDS_ARGS   = --tech $(QUAD_PLATFORM)/sg13g2.lyt --lef $(QUAD_PLATFORM)/lef/sg13g2_tech.lef \
                   --lef $(QUAD_PLATFORM)/lef/sg13g2_stdcell.lef --lef $(abspath $(COPY_LEF)) \
                   --def $(QUAD)/final.def --top acq_quad
@@ -144,7 +145,7 @@ $(QUAD)/gds.hash: FORCE $(QUAD)/final.def
 	$(call content_stamp,$(QUAD)/final.def $(COPY_GDS) $(COPY_LEF) scripts/merge_gds.py,)
 
 $(QUAD)/final.gds: $(QUAD)/gds.hash
-	$(call quad_timed,$(PYTHON_EXE) scripts/merge_gds.py $(QUAD_GDS_ARGS) --allow-empty '$(EMPTY_GDS)' --out $@ \
+	$(call quad_timed,$(PYTHON_EXE) scripts/merge_gds.py $(QUAD_GDS_ARGS) --allow-empty '$(QUAD_EMPTY_GDS)' --out $@ \
 	    $(QUAD_PLATFORM)/gds/sg13g2_stdcell.gds $(COPY_GDS) > $(QUAD)/gds.log 2>&1 \
 	    || { cat $(QUAD)/gds.log; exit 1; },gds)
 
