@@ -195,7 +195,7 @@ Top GDS without the copies' layout     merge: cell acq has no layout
 -----------------------------
 
 quad views laid the top out on the routed macro's LEF abstract and its slow
-and fast Liberty views, and merged its GDS (278 cells) with the macro's.
+and fast Liberty views, and merged its GDS (277 cells) with the macro's.
 The figures below are sign-off's, but for the arrivals, which are the
 router's on extracted wires.
 
