@@ -48,7 +48,7 @@ Record                 Runs
 ``synth-first.rst``    synth-first b2, synth-first b1
 ``place-first.rst``    place-first b2, place-first b1 (picture ``acq-place.png``)
 ``scan-first.rst``     Scan flush of the placed macro and the four-copy top, and
-                       the four-state simulation after reset (commit 23536fb)
+                       the four-state simulations after reset (commit 83e87b7)
 ``quad-first.rst``     quad ctree, quad htree, quad views (picture ``quad.png``)
 ``views-first.rst``    views-trial, flat-trial, views, flat: hand-off views of
                        the routed macro and the hop paths of the test top, flat

@@ -4,23 +4,27 @@ First scan flush and four-state simulation
 1. Runs
 -------
 
-The macro was synthesized and placed from a clean checkout of commit 23536fb
+The macro was synthesized and placed from a clean checkout of commit 83e87b7
 (``make place``), which stitched eight chains. The scan flush and the
-four-state simulation then ran on that checkout. The runs are listed below.
+four-state simulations then ran on that checkout. The runs are listed below.
 
-=====================  ==========================================  =======  ========
-Run                    Input                                       Result   Wall (s)
-=====================  ==========================================  =======  ========
-``scan-flush``         Placed netlist ``3_place.v``                pass     51
-``test-scan-flush``    Five broken netlists and reports            7 of 7   118
-``scan-flush-quad``    RTL test top, four copies of ``3_place.v``  pass     295
-``xcheck``             RTL of the macro, copies 0 and 2            pass     0.3
-``test-xcheck``        The same RTL, reset never applied           fails    0.1
-=====================  ==========================================  =======  ========
+===================  ==========================================  ======  ========
+Run                  Input                                       Result  Wall (s)
+===================  ==========================================  ======  ========
+``scan-flush``       Placed netlist ``3_place.v``                pass    51
+``test-scan-flush``  Five broken netlists and reports            7 of 7  110
+``scan-flush-quad``  RTL test top, four copies of ``3_place.v``  pass    306
+``xcheck``           RTL of the macro, copies 0 and 2            pass    0.2
+``xcheck-netlist``   Placed netlist ``3_place.v``, copy 2        pass    0.4
+``test-xcheck``      RTL and placed netlist, without reset       2 of 2  0.8
+===================  ==========================================  ======  ========
 
-The routed netlist (``final.v``) did not exist yet, so the flush has not run
-on it. The trial layout of the test top was also flushed once (Section 3),
-from a working tree that no commit holds.
+For the two tests, the result counts the broken inputs that failed as they
+must. The routed netlist of a commit did not exist yet. A trial routed
+netlist (``final.v``, with the clock tree, from a working tree that no commit
+holds) passed ``scan-flush`` and ``xcheck-netlist`` once, and the trial
+routed netlist of the test top was flushed once as well (Section 3). These
+are recorded as trials only.
 
 2. Scan flush
 -------------
@@ -94,14 +98,22 @@ Netlist missing                        not run                                  
 ------------------------
 
 The RTL of the macro ran in the simulator's four states with the kit's cell
-and SRAM models, every register starting unknown. Reset is held low for four
+and SRAM models, every register starting unknown. The placed netlist ran the
+same bench with the kit's cell models and no delays. Reset is held low for four
 cycles, and from cycle 4, the first after the internal reset has acted,
 ``w_smp_ready``, ``e_smp_valid``, ``e_ring_valid`` and ``scan_out`` are
 judged in every cycle. ``e_smp_data``, ``e_smp_first`` and ``e_ring_data``
 are judged while their valid is 1. After 300 idle cycles the run reads IDENT,
 STATUS and CONFIG, writes CONFIG and reads it back, and sends eight beats,
-which must pass through unchanged. Both copies passed with no unknown output
-in 442 cycles, and no assertion of the RTL fired.
+which must pass through unchanged. Both copies of the RTL and the netlist
+passed with no unknown output in 442 cycles, and no assertion of the RTL
+fired.
+
+On the netlist ``scan_out`` is unknown in every cycle, because it comes from
+the last flop of each chain (``u_port_c.sram_write_mask`` and the
+multipliers' product registers), which have no reset. ``scan_out`` has no
+meaning in mode ``func``, so the netlist run leaves it unjudged
+(``+scan_out_free``). The RTL ties it low, and there it is judged.
 
 ``e_smp_first`` is unknown in cycles 4 to 6 while ``e_smp_valid`` is 0. It
 comes from the east head register of ``acq_stream``, which has no reset and
@@ -109,8 +121,9 @@ fills with the idle west input within three cycles. The interface gives
 ``e_smp_first`` no meaning while its valid is low, so the run shows these
 cycles as a note and does not fail on them.
 
-The run without reset failed as it must. ``w_smp_ready`` and ``e_smp_valid``
-are unknown from cycle 4 on (882 unknown values in all), and the RTL's own
+Both runs without reset failed as they must. ``w_smp_ready`` and
+``e_smp_valid`` are unknown from cycle 4 on (882 unknown values in all in
+the RTL), and the RTL's own
 assertions fire in every cycle from the second rising edge (12.8 ns), once
 the delayed copy of ``rst_n`` is 1 over unknown state::
 
@@ -128,4 +141,5 @@ unknown or low.
 
 The flush is a two-state simulation without delays, so it shows the chain
 order and connection only. Hold on the shift paths is left to sign-off. The
-four-state run covers the RTL alone, not a netlist, and starts no search.
+four-state runs start no search, reset only once and do not reset in
+mid-traffic.
