@@ -99,8 +99,8 @@ Netlist missing                        not run                                  
 
 The RTL of the macro ran in the simulator's four states with the kit's cell
 and SRAM models, every register starting unknown. The placed netlist ran the
-same bench with the kit's cell models and no delays. Reset is held low for four
-cycles, and from cycle 4, the first after the internal reset has acted,
+same bench with the kit's cell models and no delays. Reset is held low for
+four cycles, and from cycle 4, the first after the internal reset has acted,
 ``w_smp_ready``, ``e_smp_valid``, ``e_ring_valid`` and ``scan_out`` are
 judged in every cycle. ``e_smp_data``, ``e_smp_first`` and ``e_ring_data``
 are judged while their valid is 1. After 300 idle cycles the run reads IDENT,
@@ -121,16 +121,16 @@ fills with the idle west input within three cycles. The interface gives
 ``e_smp_first`` no meaning while its valid is low, so the run shows these
 cycles as a note and does not fail on them.
 
-Both runs without reset failed as they must. ``w_smp_ready`` and
-``e_smp_valid`` are unknown from cycle 4 on (882 unknown values in all in
-the RTL), and the RTL's own
-assertions fire in every cycle from the second rising edge (12.8 ns), once
-the delayed copy of ``rst_n`` is 1 over unknown state::
+Both runs without reset failed as they must, each with 882 unknown values
+of ``w_smp_ready`` and ``e_smp_valid`` from cycle 4 on. In the RTL run the
+design's own assertions fire as well, from the second rising edge (12.8 ns)
+on, once the delayed copy of ``rst_n`` is 1 over unknown state::
 
     ERROR: rtl/acq_accum.sv:298: [ProcAssertFail] concurrent assertion failed
     ERROR: rtl/acq_fft.sv:505: fft: stage starts while writes are in flight
+    ERROR: rtl/acq_tableport.sv:79: table port: ring write meets a read
     ERROR: rtl/acq_tableport.sv:81: table port: replica read meets engine read
-    ERROR: tests/xcheck/acq_xcheck_tb.sv:75: cycle 4: w_smp_ready is x
+    ERROR: tests/xcheck/acq_xcheck_tb.sv:80: cycle 4: w_smp_ready is x
 
 With reset applied from the first cycle, the table port's assertions did not
 fire at time 0 or later, because they are disabled while the delayed reset is
