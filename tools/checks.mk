@@ -31,7 +31,9 @@ $(SIM)/cells/sg13g2_cells.v: $(SIM_CELL_LIB)
 # Scan flush
 # =============================================================================
 
-SCAN_NETLIST   ?= $(ACQ)/3_place.v
+# The routed netlist, as make signoff runs it. The stitch's report stays in
+# the placement log, since no later stage reorders the chains.
+SCAN_NETLIST   ?= $(ACQ)/final.v
 SCAN_REPORT    ?= $(ACQ)/3_place.log
 SCAN_OUT       ?= $(SIM)/scan
 SCAN_SEED      ?= 7
@@ -70,8 +72,9 @@ scan-flush: $(SIM)/cells/sg13g2_cells.v
 scan-flush-sim: $(SIM)/cells/sg13g2_cells.v
 	$(call scan_flush,$(SCAN_OUT),$(SCAN_NETLIST),,1)
 
-# Four copies of the macro netlist under the test top, chains daisy-chained
-SCAN_QUAD_TOP  ?= rtl/acq_quad.sv
+# Four copies of the macro netlist under the routed test top (or the RTL
+# one, rtl/acq_quad.sv), chains daisy-chained
+SCAN_QUAD_TOP  ?= $(QUAD)/6_finish.v
 
 scan-flush-quad: $(SIM)/cells/sg13g2_cells.v
 	$(call scan_flush,$(SIM)/scan-quad,$(SCAN_NETLIST) $(SCAN_QUAD_TOP),+define+SCAN_QUAD,4)
