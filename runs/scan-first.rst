@@ -20,7 +20,10 @@ Run                  Input                                       Result  Wall (s
 ===================  ==========================================  ======  ========
 
 For the two tests, the result counts the broken inputs that failed as they
-must. The routed netlist of a commit did not exist yet. A trial routed
+must. At that commit ``SCAN_NETLIST`` and ``SCAN_QUAD_TOP`` defaulted to the
+placed netlist and the RTL test top. They now default to the routed ones, so
+these runs are repeated with ``SCAN_NETLIST=build/acq/3_place.v`` and
+``SCAN_QUAD_TOP=rtl/acq_quad.sv``. The routed netlist of a commit did not exist yet. A trial routed
 netlist (``final.v``, with the clock tree, from a working tree that no commit
 holds) passed ``scan-flush`` and ``xcheck-netlist`` once, and the trial
 routed netlist of the test top was flushed once as well (Section 3). These
