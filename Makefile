@@ -6,7 +6,7 @@ include tools/tools.mk
 
 CORES ?= 8
 
-.PHONY: test check-model check-cases check-addrmap unit array bench-signoff
+.PHONY: test check-model check-cases check-addrmap unit array bench-signoff xcheck-ci
 
 # =============================================================================
 # Own checks
@@ -39,7 +39,11 @@ bench-signoff:
 # Test command (CI)
 # =============================================================================
 
-test: check-model check-cases check-addrmap unit array bench-signoff flow-ci
+# The four-state runs take the placed netlist, since CI routes nothing
+xcheck-ci: place
+	$(MAKE) --no-print-directory xcheck xcheck-netlist test-xcheck XCHECK_NETLIST=build/acq/3_place.v
+
+test: check-model check-cases check-addrmap unit array bench-signoff flow-ci xcheck-ci
 
 # =============================================================================
 # Whole sign-off of both levels (outside CI)
@@ -49,7 +53,7 @@ test: check-model check-cases check-addrmap unit array bench-signoff flow-ci
 # run on them, and then the sign-off command judges the macro and the top,
 # one whole run at a time. Every step runs, and the target fails at the end
 # if any of them failed.
-OWN_CHECKS := check-floorplan check-clock scan-flush scan-flush-quad xcheck flat
+OWN_CHECKS := check-floorplan check-clock scan-flush scan-flush-quad xcheck xcheck-netlist flat
 
 .PHONY: signoff layouts
 layouts: final views quad
