@@ -116,3 +116,39 @@ set sram_metal5_offset  5.0
 
 set place_density   0.60
 set setup_margin    0.0
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+set port_buffer         sg13g2_buf_4
+
+# Trunk from the clock pin north to the root in the middle of the logic
+# column, in wires of twice the width and spacing
+set trunk_cell          sg13g2_buf_16
+set trunk_step          330.0
+
+# The kit's fanout limit of 8 binds the tree as it binds the data
+set tree_cluster_size   8
+set cluster_diameter    60.0
+set buffer_distance     160.0
+set tree_max_skew       0.25
+set tree_ndr            root_only
+set tree_cells          {sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_8 sg13g2_inv_16}
+
+# Limits of the routed tree at every corner, in ns
+set clock_insertion_max 2.7
+set clock_skew_max      0.6
+
+# =============================================================================
+# Repair after the tree
+# =============================================================================
+
+# The SRAMs' data and address pins need about 1 ns of hold, so hold is
+# repaired to 0.1 ns past its limit to absorb the step from estimated to
+# extracted wires
+set hold_margin         0.10
+
+# Percent of the slew and capacitance limits kept in hand
+set slew_margin         10
+set cap_margin          10
