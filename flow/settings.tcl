@@ -152,3 +152,23 @@ set hold_margin         0.10
 # Percent of the slew and capacitance limits kept in hand
 set slew_margin         10
 set cap_margin          10
+
+# =============================================================================
+# Global routing
+# =============================================================================
+
+# Share of each layer's tracks held back from global routing, so that
+# detailed routing finds room on crowded Metal2 and Metal3
+set layer_adjustments {
+    Metal2    0.65
+    Metal3    0.50
+    Metal4    0.15
+    Metal5    0.15
+    TopMetal1 0.15
+}
+
+set antenna_cell    sg13g2_antennanp
+set antenna_margin  10
+
+# Fill cells alone: the kit's decap cells break rule M1.b beside routed wires
+set fill_cells      {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
