@@ -8,38 +8,92 @@ if {$step ni {extract flat model compare}} {
 }
 
 # =============================================================================
-# Hop pins
+# Timed pins
 # =============================================================================
 
-# Each hop pin is named by the receiving copy and its port, with the copy
-# whose register launches into it. Forward signals enter copies 1 to 3 from
-# the west, and the ready enters copies 0 to 2 from the east. In mode shift
-# the scan chains cross from each copy's scan_out into the next one's
-# scan_in too. In mode func scan_en holds them off, so they have no path.
-set forward_ports {w_smp_data 32 w_smp_valid 1 w_smp_first 1 w_ring_data 8 w_ring_valid 1}
-set shift_ports   {scan_in 8}
+# Each timed pin of a copy is listed with the place where its path must start
+# and the place where it must end: a copy, or top for a port of the top.
+# Forward signals hop into copies 1 to 3 from the west, and the ready into
+# copies 0 to 2 from the east. In mode shift the scan chains hop from each
+# copy's scan_out into the next one's scan_in too.
+# The constraints set globals of their own (east_outputs and the like) when
+# they are read, so the port lists live in procs.
+proc forward_ports {} {
+    return {w_smp_data 32 w_smp_valid 1 w_smp_first 1 w_ring_data 8 w_ring_valid 1}
+}
 
-proc hop_pins {mode} {
-    set ports $::forward_ports
-    if {$mode eq "shift"} {
-        lappend ports {*}$::shift_ports
-    }
-    set pins {}
-    foreach copy {1 2 3} {
-        foreach {port width} $ports {
-            if {$width == 1} {
-                lappend pins u_copy$copy/$port [expr {$copy - 1}]
-            } else {
-                for {set bit 0} {$bit < $width} {incr bit} {
-                    lappend pins "u_copy$copy/$port\[$bit\]" [expr {$copy - 1}]
-                }
+proc east_ports {} {
+    return {e_smp_data 32 e_smp_valid 1 e_smp_first 1 e_ring_data 8 e_ring_valid 1}
+}
+
+proc port_bits {ports} {
+    set bits {}
+    foreach {port width} $ports {
+        if {![string is integer -strict $width]} {
+            error "flat_timing: port $port has width '$width'"
+        }
+        if {$width == 1} {
+            lappend bits $port
+        } else {
+            for {set bit 0} {$bit < $width} {incr bit} {
+                lappend bits "$port\[$bit\]"
             }
         }
     }
+    return $bits
+}
+
+proc hop_pins {mode} {
+    set ports [forward_ports]
+    if {$mode eq "shift"} {
+        lappend ports scan_in 8
+    }
+    set pins {}
+    foreach copy {1 2 3} {
+        foreach bit [port_bits $ports] {
+            lappend pins [list u_copy$copy/$bit u_copy[expr {$copy - 1}] u_copy$copy]
+        }
+    }
     foreach copy {0 1 2} {
-        lappend pins u_copy$copy/e_smp_ready [expr {$copy + 1}]
+        lappend pins [list u_copy$copy/e_smp_ready u_copy[expr {$copy + 1}] u_copy$copy]
     }
     return $pins
+}
+
+# Edge pins join a copy to the top's ports. They are timed and compared for
+# the record but not judged, because the top's port delays count from the
+# mean clock arrival at the registers, which the copies' models hide.
+# scan_en and copy_id are constant in both modes and have no path.
+proc edge_pins {mode} {
+    set pins {}
+    foreach bit [port_bits [forward_ports]] {
+        lappend pins [list u_copy0/$bit top u_copy0]
+    }
+    lappend pins {u_copy0/w_smp_ready u_copy0 top}
+    foreach bit [port_bits [east_ports]] {
+        lappend pins [list u_copy3/$bit u_copy3 top]
+    }
+    lappend pins {u_copy3/e_smp_ready top u_copy3}
+    foreach copy {0 1 2 3} {
+        lappend pins [list u_copy$copy/rst_n top u_copy$copy]
+    }
+    foreach bit [port_bits {scan_out 8}] {
+        lappend pins [list u_copy3/$bit u_copy3 top]
+    }
+    if {$mode eq "shift"} {
+        foreach bit [port_bits {scan_in 8}] {
+            lappend pins [list u_copy0/$bit top u_copy0]
+        }
+    }
+    return $pins
+}
+
+# A path point lies in a copy by its name, or at the top as a bare port name
+proc lies_in {point place} {
+    if {$place eq "top"} {
+        return [expr {[string first / $point] < 0}]
+    }
+    return [string match $place/* $point]
 }
 
 # A slack is a finite number, so an infinite or missing one fails to parse
@@ -82,59 +136,70 @@ proc read_table {path} {
     return $rows
 }
 
+# One line of the summary for each corner, mode and check: the least slack
+# of either design and the largest difference over the pins
+proc compare_group {corner mode check pins flat model} {
+    set worst  -1.0
+    set where  ""
+    set misses {}
+    set flat_least  1e9
+    set model_least 1e9
+    foreach entry $pins {
+        set pin [lindex $entry 0]
+        foreach {name table} [list flat $flat model $model] {
+            if {![dict exists $table $pin,$check]} {
+                error "flat_timing: no $check row for $pin in the $name table of $corner $mode"
+            }
+        }
+        set flat_slack  [dict get $flat $pin,$check]
+        set model_slack [dict get $model $pin,$check]
+        set difference  [expr {abs($model_slack - $flat_slack)}]
+        set flat_least  [expr {min($flat_least, $flat_slack)}]
+        set model_least [expr {min($model_least, $model_slack)}]
+        if {$difference > $worst} {
+            set worst $difference
+            set where $pin
+        }
+        if {$difference > $::env(FLAT_LIMIT)} {
+            lappend misses "$corner $mode $check $pin flat $flat_slack model $model_slack"
+        }
+    }
+    set line [format "%-6s %-6s %-6s %6d %10.3f %10.3f %10.3f %9d  %s" \
+        $corner $mode $check [llength $pins] $flat_least $model_least $worst [llength $misses] $where]
+    return [list $line $misses $worst]
+}
+
 if {$step eq "compare"} {
     set folder  $::env(FLAT_TABLES)
     set limit   $::env(FLAT_LIMIT)
-    set summary [open $::env(FLAT_SUMMARY) w]
+    set heading [format "%-6s %-6s %-6s %6s %10s %10s %10s %9s  %s" \
+        corner mode check pins "flat (ns)" "model (ns)" "worst diff" "over" "worst pin"]
+    set hop_lines  [list "Hop pins, judged within $limit ns" $heading]
+    set edge_lines [list "" "Edge pins, not judged" $heading]
     set misses  0
     set worst   0.0
     set rows    0
-    puts $summary [format "%-6s %-6s %-6s %6s %10s %10s %10s %9s  %s" \
-        corner mode check pins "flat (ns)" "model (ns)" "worst diff" "misses" "worst pin"]
     foreach corner $::env(FLAT_CORNERS) {
         foreach mode $::env(FLAT_MODES) {
             set flat  [read_table $folder/${corner}_${mode}_flat.tsv]
             set model [read_table $folder/${corner}_${mode}_model.tsv]
             foreach check {setup hold} {
-                set group_worst  -1.0
-                set group_pin    ""
-                set group_misses 0
-                set flat_least   1e9
-                set model_least  1e9
-                set count        0
-                foreach {pin source} [hop_pins $mode] {
-                    foreach {name table} [list flat $flat model $model] {
-                        if {![dict exists $table $pin,$check]} {
-                            error "flat_timing: no $check row for $pin in the $name table of $corner $mode"
-                        }
-                    }
-                    set flat_slack  [dict get $flat $pin,$check]
-                    set model_slack [dict get $model $pin,$check]
-                    set difference  [expr {abs($model_slack - $flat_slack)}]
-                    set flat_least  [expr {min($flat_least, $flat_slack)}]
-                    set model_least [expr {min($model_least, $model_slack)}]
-                    incr count
-                    if {$difference > $group_worst} {
-                        set group_worst $difference
-                        set group_pin   $pin
-                    }
-                    if {$difference > $limit} {
-                        incr group_misses
-                        puts "MISS $corner $mode $check $pin flat $flat_slack model $model_slack"
-                    }
+                lassign [compare_group $corner $mode $check [hop_pins $mode] $flat $model] line group_misses group_worst
+                lappend hop_lines $line
+                foreach miss $group_misses {
+                    puts "MISS $miss"
                 }
-                incr misses $group_misses
-                incr rows $count
+                incr misses [llength $group_misses]
+                incr rows [llength [hop_pins $mode]]
                 set worst [expr {max($worst, $group_worst)}]
-                puts $summary [format "%-6s %-6s %-6s %6d %10.3f %10.3f %10.3f %9d  %s" \
-                    $corner $mode $check $count $flat_least $model_least $group_worst $group_misses $group_pin]
+                lappend edge_lines [lindex [compare_group $corner $mode $check [edge_pins $mode] $flat $model] 0]
             }
         }
     }
+    set summary [open $::env(FLAT_SUMMARY) w]
+    puts $summary [join [concat $hop_lines $edge_lines] \n]
     close $summary
-    set file [open $::env(FLAT_SUMMARY)]
-    puts -nonewline [read $file]
-    close $file
+    puts [join [concat $hop_lines $edge_lines] \n]
     if {$rows == 0} {
         puts "flat_timing: FAIL, no hop path compared"
         exit 1
@@ -264,25 +329,32 @@ if {$::env(FLAT_TOP_SPEF) ne "none"} {
 require_file $::env(FLAT_SDC)
 read_sdc $::env(FLAT_SDC)
 
+# The constraints set globals of their own, so the session's names are set
+# again after them
+set step   $::env(FLAT_STEP)
+set corner $::env(FLAT_CORNER)
+set mode   $::env(ACQ_MODE)
+
 # =============================================================================
 # Hop slacks
 # =============================================================================
 
-# Flat paths are found through the copy's port, model paths end at the
-# macro's pin. Each must start in the neighbouring copy and be the one path
-# of its kind, so that a report that is empty or unparsed stops the check.
+# Every path is found through the copy's pin, and must start and end where
+# its entry says and be the one path of its kind, so that a report that is
+# empty or unparsed stops the check.
 set table [open $::env(FLAT_OUTPUT) w]
 puts $table "# corner $corner, mode $mode, $step, top parasitics $::env(FLAT_TOP_SPEF)"
-foreach {pin source} [hop_pins $mode] {
+set pins [concat [hop_pins $mode] [edge_pins $mode]]
+foreach entry $pins {
+    lassign $entry pin from to
     if {[llength [get_pins -quiet $pin]] != 1} {
         error "flat_timing: no pin $pin in the $step design"
     }
     foreach {check delay} {setup max hold min} {
-        set where [expr {$step eq "flat" ? "-through" : "-to"}]
         utl::redirectStringBegin
-        report_checks $where [get_pins $pin] -path_delay $delay -format json -digits 6
+        report_checks -through [get_pins $pin] -path_delay $delay -format json -digits 6
         set text [utl::redirectStringEnd]
-        set paths [regexp -all {"type": "check"} $text]
+        set paths [regexp -all {"type": "(check|output_delay)"} $text]
         if {$paths != 1} {
             error "flat_timing: $check report of $pin holds $paths paths"
         }
@@ -291,11 +363,11 @@ foreach {pin source} [hop_pins $mode] {
                 error "flat_timing: $check report of $pin does not parse, no $key"
             }
         }
-        if {![string match "u_copy$source/*" $start]} {
-            error "flat_timing: $check path through $pin starts at $start, not in u_copy$source"
+        if {![lies_in $start $from]} {
+            error "flat_timing: $check path through $pin starts at $start, not in $from"
         }
-        if {![string match "[lindex [split $pin /] 0]/*" $end]} {
-            error "flat_timing: $check path through $pin ends at $end, outside its copy"
+        if {![lies_in $end $to]} {
+            error "flat_timing: $check path through $pin ends at $end, not in $to"
         }
         if {![regexp $::slack_pattern $slack]} {
             error "flat_timing: $check slack of $pin is '$slack'"
@@ -304,4 +376,4 @@ foreach {pin source} [hop_pins $mode] {
     }
 }
 close $table
-puts "flat_timing: [expr {[llength [hop_pins $mode]] / 2}] hop pins timed into $::env(FLAT_OUTPUT)"
+puts "flat_timing: [llength $pins] pins timed into $::env(FLAT_OUTPUT)"
