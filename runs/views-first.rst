@@ -2,33 +2,33 @@ First hand-off views of the macro and flat timing of the test top
 =================================================================
 
 The macro's hand-off views were written from the routed database, and the
-hop paths of the four-copy test top, laid out from those views, were timed
-flat and on the Liberty views at every corner and mode. The two agree within
-0.022 ns, against the limit of 0.255 ns (3% of the 8.51 ns period).
+hop paths of the four-copy test top were timed flat and on the Liberty views
+at every corner and mode. The two agree within 0.010 ns, against the limit
+of 0.255 ns (3% of the 8.51 ns period). The paths between the copies and the
+top's own ports do not agree, by the copies' clock insertion delay, and the
+flat timing shows setup misses on the top's inputs that the Liberty views
+hide (section 4).
 
 1. Runs
 -------
 
 The runs below were made with ``make`` from the commits named against them.
-The routed macro is ``build/acq/6_final.odb`` as the route stages left it at
-18:34 (content hash ``a14df2c4``), before those stages were committed. The
-test top is ``build/acq_quad/6_finish.odb`` of 18:37, laid out from the
-views of an earlier run of ``make views``, whose LEF equals that of the run
-``views`` below. Its Liberty differed only by the RC scale of the slow and
-fast corners, which section 2 describes.
+The routed macro is ``build/acq/6_final.odb`` of 18:55 (content hash
+``02117e34``), made by the route stages of commit 1120f7b. The test top is
+``build/acq_quad/6_finish.odb`` of 18:51, laid out from the views of an
+earlier routed database of the same flow.
 
 ==================  ========  ==============================================  ========
 Run                 Commit    Command                                         Wall
 ==================  ========  ==============================================  ========
 views-trial         8783443   ``make views-trial`` on the placed macro        9 s
-flat-trial          c040af0   ``make flat-trial`` (placed views, synthesized  25 s
+flat-trial          0c5c92b   ``make flat-trial`` (placed views, synthesized  35 s
                               top)
-views               6f9536b   ``make views VIEWS_THREADS=4``                  23 s
-flat                6f9536b   ``make flat VIEWS_THREADS=4``                   39 s
+views               0c5c92b   ``make views VIEWS_THREADS=4``                  24 s
+flat                0c5c92b   ``make flat VIEWS_THREADS=4``                   67 s
 ==================  ========  ==============================================  ========
 
-The first flat-trial, which failed, ran from the script as it stood before
-its first commit. The trial runs took a copy of ``3_place.odb`` with wires estimated from the
+The trial runs took a copy of ``3_place.odb`` with wires estimated from the
 placement at nominal RC, and ideal clocks. The others took the routed
 database with clocks propagated through the built trees.
 
@@ -51,7 +51,7 @@ File                     Contents
 ``acq_slow.lib``         Timing model at slow_1p08V_125C, on ``acq_slow.spef``
 ``acq_typ.lib``          Timing model at typ_1p20V_25C, on ``acq_typ.spef``
 ``acq_fast.lib``         Timing model at fast_1p32V_m40C, on ``acq_fast.spef``
-``acq_CORNER.spef``      Extracted wires of each corner, 44,331 nets
+``acq_CORNER.spef``      Extracted wires of each corner, 46,202 nets
 =======================  ==========================================================
 
 The kit ships one set of extraction rules, at nominal. The slow and fast
@@ -70,9 +70,9 @@ scale.
 ==========  ====================  ===========
 Corner      Net capacitance (pF)  To nominal
 ==========  ====================  ===========
-slow        569.0                 1.120
-typ         508.0                 1.000
-fast        447.1                 0.880
+slow        573.8                 1.120
+typ         512.3                 1.000
+fast        450.8                 0.880
 ==========  ====================  ===========
 
 The models are made from ``constraints/acq.sdc`` without its
@@ -85,16 +85,22 @@ the driving cell::
     Error: views.tcl, 136 views: expected one set_driving_cell and one
     set_case_analysis line in /tmp/vh/bad/nodrive.sdc, found 1
 
-3. Flat timing
---------------
+Sign-off read the views in two checks of the test top, ``macros`` (the LEF
+against the layout, and the Liberty pins against the LEF) and ``corners``.
+Both passed (``signoff run signoff/acq_quad.toml --only macros`` and
+``--only corners``, under ``build/signoff/acq_quad.views``).
+
+3. Hop paths
+------------
 
 ``scripts/flat_timing.tcl`` times 132 hop pins in each session: the 43
 forward bits into the west ports of copies 1 to 3, and ``e_smp_ready`` of
 copies 0 to 2. In mode ``shift`` the 24 ``scan_in`` pins of copies 1 to 3,
 fed by the previous copy's ``scan_out``, are timed too. The flat session
 links the four copies' netlists under the top's netlist with
-``link_design -hier`` and reads each copy's SPEF with ``read_spef -path``. The model session links the same top with ``acq`` as
-its Liberty cell. Both read the top's SPEF of the corner and
+``link_design -hier`` and reads each copy's SPEF with ``read_spef -path``.
+The model session links the same top with ``acq`` as its Liberty cell. Both
+read the top's SPEF of the corner, extracted with the same rules, and
 ``constraints/acq_quad.sdc``. Every report must hold exactly one path, from
 a register of the neighbouring copy to a register of the receiving one.
 
@@ -112,48 +118,96 @@ resistors), so the timer took the net as a lumped load. The models had the
 wire delay in their arcs and were up to 0.27 ns slower. The script now
 writes one resistor of a milliohm between the pins of every top net and
 reads it before the top's own SPEF. The routed top's extraction joins
-abutted pins the same way (0.029 ohm between the pins),
-so its SPEF replaces those entries with nothing lost. The comparison before
-and after the fix is listed below.
+abutted pins the same way (0.029 ohm between the pins), so its SPEF replaces
+those entries with nothing lost. The runs before and after the fix are
+listed below.
 
-=============================  ===============  ======  ======
-Run                            Worst diff (ns)  Misses  Checks
-=============================  ===============  ======  ======
-flat-trial, halves apart       0.270            36      1,584
-flat-trial, pins joined        0.025            0       1,584
-flat, routed                   0.022            0       1,728
-=============================  ===============  ======  ======
+===================================  ===============  ======  ======
+Run                                  Worst diff (ns)  Misses  Checks
+===================================  ===============  ======  ======
+flat-trial, halves apart             0.270            36      1,584
+flat-trial, pins joined              0.025            0       1,728
+flat, an earlier routed database     0.022            0       1,728
+flat, routed database ``02117e34``   0.010            0       1,728
+===================================  ===============  ======  ======
 
-The summary of the routed run follows. The flat and model columns give the
-least slack over the row's pins, and the difference is the largest over
+The summary of the last routed run follows. The flat and model columns give
+the least slack over the row's pins, and the difference is the largest over
 them.
 
-======  ======  =====  =====  =========  ==========  ===============  ======================
+======  ======  =====  =====  =========  ==========  ===============  ==========================
 Corner  Mode    Check  Pins   Flat (ns)  Model (ns)  Difference (ns)  Worst pin
-======  ======  =====  =====  =========  ==========  ===============  ======================
-slow    func    setup  132    4.568      4.568       0.022            ``u_copy0/e_smp_ready``
-slow    func    hold   132    1.461      1.460       0.019            ``u_copy0/e_smp_ready``
-slow    shift   setup  156    36.060     36.060      0.020            ``u_copy0/e_smp_ready``
-slow    shift   hold   156    1.461      1.460       0.019            ``u_copy0/e_smp_ready``
-typ     func    setup  132    6.089      6.090       0.018            ``u_copy0/e_smp_ready``
-typ     func    hold   132    0.844      0.844       0.017            ``u_copy0/e_smp_ready``
-typ     shift   setup  156    37.580     37.580      0.020            ``u_copy0/e_smp_ready``
-typ     shift   hold   156    0.844      0.844       0.017            ``u_copy0/e_smp_ready``
-fast    func    setup  132    6.932      6.933       0.016            ``u_copy0/e_smp_ready``
-fast    func    hold   132    0.508      0.508       0.013            ``u_copy2/e_smp_ready``
-fast    shift   setup  156    38.420     38.420      0.020            ``u_copy0/e_smp_ready``
-fast    shift   hold   156    0.508      0.508       0.013            ``u_copy2/e_smp_ready``
-======  ======  =====  =====  =========  ==========  ===============  ======================
+======  ======  =====  =====  =========  ==========  ===============  ==========================
+slow    func    setup  132    4.545      4.544       0.003            ``u_copy0/e_smp_ready``
+slow    func    hold   132    1.650      1.650       0.001            ``u_copy1/w_smp_data[10]``
+slow    shift   setup  156    36.030     36.030      0.010            ``u_copy1/w_smp_data[7]``
+slow    shift   hold   156    1.650      1.650       0.002            ``u_copy2/scan_in[1]``
+typ     func    setup  132    6.064      6.063       0.002            ``u_copy0/e_smp_ready``
+typ     func    hold   132    0.969      0.968       0.001            ``u_copy1/w_smp_data[0]``
+typ     shift   setup  156    37.550     37.550      0.010            ``u_copy1/w_smp_data[8]``
+typ     shift   hold   156    0.969      0.968       0.001            ``u_copy1/w_smp_data[0]``
+fast    func    setup  132    6.906      6.906       0.001            ``u_copy1/w_smp_data[2]``
+fast    func    hold   132    0.584      0.584       0.000            ``u_copy1/w_smp_data[6]``
+fast    shift   setup  156    38.400     38.400      0.010            ``u_copy3/w_smp_data[17]``
+fast    shift   hold   156    0.584      0.584       0.001            ``u_copy1/scan_in[5]``
+======  ======  =====  =====  =========  ==========  ===============  ==========================
 
-The forward bits agree within 2 ps. The ready path differs most, because
-``w_smp_ready`` leaves the copy through a hold delay cell that drives the
-port at a slew of 1.23 ns, where the model's tables are coarse. The least
-hop slacks are 4.57 ns for setup (``u_copy2/w_smp_valid`` at the slow
-corner) and 0.51 ns for hold (``u_copy2/w_smp_data[0]`` at the fast
-corner). The least scan hop hold slack is 0.63 ns (``u_copy2/scan_in[6]``,
-fast corner).
+The differences of 0.010 ns in mode ``shift`` are the resolution of the
+timer's JSON report, which gives four significant digits. On the earlier
+routed database the ready path differed most (0.022 ns), where
+``w_smp_ready`` left the copy through a hold delay cell at a slew of
+1.23 ns. The least hop slacks are 4.55 ns for setup and 0.58 ns for hold,
+both at the forward bits.
 
-4. Checks of the check
+4. Edge pins
+------------
+
+The same sessions time the 100 pins (108 in mode ``shift``) that join a
+copy to the top's ports: the west inputs and ``w_smp_ready`` of copy 0, the
+east outputs and ``e_smp_ready`` of copy 3, ``rst_n`` of every copy,
+``scan_out`` of copy 3 and, in mode ``shift``, ``scan_in`` of copy 0. They
+are listed for the record and not judged. Their summary follows.
+
+======  ======  =====  =====  =========  ==========  ===============
+Corner  Mode    Check  Pins   Flat (ns)  Model (ns)  Difference (ns)
+======  ======  =====  =====  =========  ==========  ===============
+slow    func    setup  100    -0.694     -0.677      2.465
+slow    func    hold   100    0.543      0.554       2.442
+typ     func    setup  100    1.141      1.191       1.530
+typ     func    hold   100    0.320      0.331       1.517
+fast    func    setup  100    2.136      2.235       1.011
+fast    func    hold   100    0.170      0.228       1.002
+======  ======  =====  =====  =========  ==========  ===============
+
+Every edge pin differs by about the copies' internal clock insertion delay
+(2.46 ns at the slow corner). The top's port delays count from the mean
+clock arrival at the registers. Flat, the registers are inside the copies.
+On the models they are not seen, and the delays count from the copies'
+clock pins instead. The least slacks look alike only because they fall on
+different pins. Flat, 24 inputs miss setup at the slow corner in mode
+``func``, among them ``e_smp_ready`` into copy 3 by 0.694 ns, ``rst_n`` into
+copies 0 and 3 by 0.470 and 0.425 ns, and ``w_smp_data[19]`` into copy 0 by
+0.339 ns, and the models give them about 2 ns of slack. On the models the
+outputs miss setup (``e_ring_valid`` of copy 3 by 0.677 ns), and flat they
+have 1.5 ns and more. The flat path of ``e_smp_ready`` shows the cause of its miss::
+
+                 2.464    2.464   clock network delay (propagated)
+                 4.250    6.714 v input external delay
+    0.003  0.059  0.614   7.332 v hold150/X (sg13g2_dlygate4sd3_1)
+    0.003  0.058  0.631   7.963 v hold151/X (sg13g2_dlygate4sd3_1)
+    0.003  0.061  0.634   8.597 v hold152/X (sg13g2_dlygate4sd3_1)
+    0.003  0.061  0.637   9.234 v hold153/X (sg13g2_dlygate4sd3_1)
+    0.003  0.032  0.256   9.490 v hold154/X (sg13g2_dlygate4sd1_1)
+                        -0.694   slack (VIOLATED)
+
+The top's hold repair, which times the copies by their models, saw the
+input hold about 2.2 ns too early and put 2.77 ns of delay cells at the
+port, which flat timing does not need for hold and which break setup. Hold
+repair of the top's ports must be judged flat, or the models' port
+reference must carry the insertion delay. Both are for the test top's
+layout and constraints, and neither was changed here.
+
+5. Checks of the check
 ----------------------
 
 ``make test-flat-timing`` runs the comparison on broken copies of the
@@ -172,25 +226,29 @@ fault failed with the message of its check::
 
 The case ``unparsed_slack`` found a weakness first: a slack of ``INF`` read
 as a number, and failed only as a miss. Slacks must now be finite numbers.
+The first session with edge pins ran out of memory (a request of 64 GB),
+because the constraints set a global ``east_outputs`` of their own when read,
+which replaced the check's port list. The port lists now live in procedures,
+and a width that is not a number stops the check.
 
-5. Not checked
+6. Not checked
 --------------
 
 The items below were not run or rest on an assumption.
 
-- Of the test top's sign-off with these views, only the checks ``macros``
-  and ``corners`` were run (``signoff run signoff/acq_quad.toml --only
-  macros`` and ``--only corners``, both PASS, under
-  ``build/signoff/acq_quad.views``). Its timing on the Liberty cell and the
-  check ``levels`` were not run here.
-- The capacitance scale follows sign-off's note. Whether sign-off's own SPEF
-  of the macro equals these files was not compared.
+- The test top was laid out from the views of an earlier routed database.
+  The flat timing ran on the latest views. Their signal pin shapes equal
+  those of the placed macro's abstract, so the pins have not moved, but the
+  obstructions and the models have.
+- Of the test top's sign-off with these views only ``macros`` and
+  ``corners`` were run. Its timing on the Liberty cell and the check
+  ``levels`` were not run here.
+- Whether sign-off's own SPEF of the macro equals these files was not
+  compared.
 - The models carry no case analysis on ``scan_en``, so each arc is the worse
   of both modes. The forward hop pins do not pass through ``scan_en`` logic,
   and the two modes gave equal hold slacks above. The timer warns that the
   models cannot follow the tied ``copy_id`` pins (STA-3793), which feed no
-  hop path.
-- Slacks are read from the timer's JSON report at four significant digits,
-  so a shift-mode slack near 38 ns is known to 0.01 ns.
-- The routed macro still misses hold inside (worst -0.49 ns in its own final
-  report). No hop path is among those misses.
+  timed path.
+- The edge pins are not judged by the check, and their misses are not in
+  ``signoff/pending``.
