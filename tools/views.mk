@@ -7,6 +7,10 @@
 VIEWS_THREADS  ?= 2
 VIEW_CORNERS   := slow typ fast
 
+# Each session stops at 16 GB, far above the 0.6 GB that a flat session of
+# the four copies takes, so that a runaway one cannot starve the machine
+VIEWS_MEMORY   := ulimit -v 16000000 &&
+
 # =============================================================================
 # Hand-off views of the macro
 # =============================================================================
@@ -14,7 +18,7 @@ VIEW_CORNERS   := slow typ fast
 # $(call views_step,INPUT,OUTPUT,STAGE,STEP,MODE): one step of flow/views.tcl
 # in a session of its own, with its log beside the views
 define views_step
-	$(call timed,FLOW_INPUT=$(1) FLOW_OUTPUT=$(2) FLOW_SDC=$(SDC) FLOW_SETTINGS=flow/settings.tcl \
+	$(call timed,$(VIEWS_MEMORY) FLOW_INPUT=$(1) FLOW_OUTPUT=$(2) FLOW_SDC=$(SDC) FLOW_SETTINGS=flow/settings.tcl \
 	    FLOW_THREADS=$(VIEWS_THREADS) VIEWS_STAGE=$(3) VIEWS_STEP=$(4) ACQ_MODE=$(5) \
 	    $(PNR) flow/views.tcl > $(2)/$(4)_$(5).log 2>&1 || { tail -20 $(2)/$(4)_$(5).log; exit 1; },views-$(4)-$(5))
 endef
@@ -87,7 +91,7 @@ flat_lefs      := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell
 # $(call flat_session,VIEWS,TOP_NETLIST,TOP_SPEF,STAGE,OUTPUT,CORNER,MODE,STEP):
 # TOP_SPEF is the name of the top's SPEF files without _CORNER.spef, or none
 define flat_session
-	$(call timed,FLAT_STEP=$(8) FLAT_CORNER=$(6) ACQ_MODE=$(7) FLAT_STAGE=$(4) FLOW_THREADS=$(VIEWS_THREADS) \
+	$(call timed,$(VIEWS_MEMORY) FLAT_STEP=$(8) FLAT_CORNER=$(6) ACQ_MODE=$(7) FLAT_STAGE=$(4) FLOW_THREADS=$(VIEWS_THREADS) \
 	    FLAT_LEFS="$(flat_lefs)" FLAT_LIBS="$(flat_libs_$(6))" FLAT_MACRO_LEF=$(1)/acq.lef FLAT_MACRO_NETLIST=$(1)/acq.v FLAT_MACRO_SPEF=$(1)/acq_$(6).spef \
 	    FLAT_MACRO_LIB=$(1)/acq_$(6).lib FLAT_TOP_NETLIST=$(2) FLAT_TOP_SPEF=$(if $(filter none,$(3)),none,$(3)_$(6).spef) FLAT_SDC=$(QUAD_SDC) \
 	    FLAT_OUTPUT=$(5)/$(6)_$(7)_$(8).tsv \
@@ -113,7 +117,7 @@ FLAT_TOP_DB    ?= $(QUAD)/6_finish.odb
 
 flat: $(VIEWS_OUT)/done $(FLAT_TOP_DB)
 	rm -rf $(FLAT)/routed && mkdir -p $(FLAT)/routed
-	$(call timed,FLAT_STEP=extract FLAT_TOP_DB=$(FLAT_TOP_DB) FLAT_OUTPUT=$(FLAT)/routed/acq_quad \
+	$(call timed,$(VIEWS_MEMORY) FLAT_STEP=extract FLAT_TOP_DB=$(FLAT_TOP_DB) FLAT_OUTPUT=$(FLAT)/routed/acq_quad \
 	    FLOW_SETTINGS=flow/settings.tcl FLOW_THREADS=$(VIEWS_THREADS) \
 	    $(PNR) scripts/flat_timing.tcl > $(FLAT)/routed/extract.log 2>&1 \
 	    || { tail -20 $(FLAT)/routed/extract.log; exit 1; },flat-extract)
