@@ -24,9 +24,10 @@ set_dont_use $dont_use
 # Extracted timing
 # =============================================================================
 
-# Both corners take the wires of the routed layout as OpenROAD extracts them
-read_spef -corner slow $::env(FLOW_SPEF)
-read_spef -corner fast $::env(FLOW_SPEF)
+# Wires of the routed layout as OpenROAD extracts them, scaled for each corner
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(FLOW_PARASITICS)_$corner.spef
+}
 puts "eco: before repair"
 report_worst_slack -max
 report_worst_slack -min

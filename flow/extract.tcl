@@ -11,6 +11,11 @@ foreach lef $sram_lefs {
 }
 read_def $::env(FLOW_INPUT)
 
+# One file for each corner of the repair, from a fresh extraction each
 define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(FLOW_OUTPUT)
+foreach corner {slow fast} {
+    set factor [dict get $rc_factors $corner]
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+    write_spef $::env(FLOW_OUTPUT)_$corner.spef
+}

@@ -16,8 +16,9 @@ foreach slow $sram_libs_slow fast $sram_libs_fast {
 read_db $::env(FLOW_INPUT)
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
-read_spef -corner slow $::env(FLOW_SPEF)
-read_spef -corner fast $::env(FLOW_SPEF)
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(FLOW_PARASITICS)_$corner.spef
+}
 
 # =============================================================================
 # Reports

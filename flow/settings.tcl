@@ -172,3 +172,16 @@ set antenna_margin  10
 
 # Fill cells alone: the kit's decap cells break rule M1.b beside routed wires
 set fill_cells      {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# =============================================================================
+# Extraction and repair on extracted wires
+# =============================================================================
+
+# Sign-off times the slow corner on maximum and the fast corner on minimum
+# wires, about 12% above and below the nominal extraction. The repair rounds
+# and the clock check scale the extracted resistance and capacitance alike.
+set rc_factors {
+    slow 1.12
+    typ  1.00
+    fast 0.88
+}
