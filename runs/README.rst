@@ -19,6 +19,9 @@ synth-first b2   99a2e22   synthesis         +0.12 e   n/a       n/a        n/a 
 synth-first b1   99a2e22   synthesis         +0.12 e   n/a       n/a        n/a       n/a    1,311,267    29,325
 place-first b2   99a2e22   legal placement   +0.669    0.000     -0.71      n/a       n/a    1,487,018    40,820
 place-first b1   99a2e22   legal placement   +0.774    0.000     -0.72      n/a       n/a    1,409,496    34,157
+route-first a    none      GDS               -1.138 s  -11.47 s  +0.022 s   0 a       0      n/a          n/a
+route-first b    none      GDS               -0.087 s  -0.159 s  +0.122 s   0 a       0      n/a          n/a
+route-first c    8b992d5   GDS               +0.021 s  0.000     +0.134 s   0 a       0      1,558,485    45,909
 quad ctree       af82bd4   fill              -0.231 t  -3.46 t   n/a        0         0      5,922        442
 quad htree       97c41da   fill              -0.052 t  -0.20 t   +0.115 t   0         0      5,474        409
 quad views       bb9e03e   GDS               -0.710    -14.19    +0.144     0         0      4,973        412
@@ -30,6 +33,12 @@ with ideal clocks, and is dominated by the SRAMs' data and mask pins. Cells
 do not count the SRAMs; placed cells include the scan swap, tie cells and
 the buffers of placement and repair. These runs of the macro stop before
 routing, so they have no routing overflow or DRC count.
+
+The ``route-first`` runs are the routed macro. Slacks marked ``s`` are
+sign-off's on extracted wires, hold at the fast corner. Overflow marked ``a``
+is none against the full capacity, while demand passes the capacity that
+global routing holds back for detailed routing on 6% of the die. Their DRC
+count is the router's; cells leave out fill.
 
 The ``quad`` runs are the four-copy test top. The first two were routed on
 trial views of the placed macro, so their slacks (marked ``t``) are
@@ -49,6 +58,8 @@ Record                 Runs
 ``place-first.rst``    place-first b2, place-first b1 (picture ``acq-place.png``)
 ``scan-first.rst``     Scan flush of the placed macro and the four-copy top, and
                        the four-state simulations after reset (commit 83e87b7)
+``route-first.rst``    route-first a, b and c: clock tree, routing, repair rounds
+                       on extracted wires and GDS (picture ``acq-route.png``)
 ``quad-first.rst``     quad ctree, quad htree, quad views (picture ``quad.png``)
 ``views-first.rst``    views-trial, flat-trial, views, flat: hand-off views of
                        the routed macro and the hop paths of the test top, flat
