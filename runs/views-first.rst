@@ -13,10 +13,10 @@ hide (section 4).
 -------
 
 The runs below were made with ``make`` from the commits named against them.
-The routed macro is ``build/acq/6_final.odb`` of 18:55 (content hash
-``02117e34``), made by the route stages of commit 1120f7b. The test top is
-``build/acq_quad/6_finish.odb`` of 18:51, laid out from the views of an
-earlier routed database of the same flow.
+The routed macro is ``build/acq/6_final.odb`` of 19:32 (content hash
+``37c9abbe``), made by the route stages of commit 8b992d5. The test top is
+``build/acq_quad/6_finish.odb`` of 20:03, laid out from the views of the
+previous routed database (``02117e34``).
 
 ==================  ========  ==============================================  ========
 Run                 Commit    Command                                         Wall
@@ -24,8 +24,8 @@ Run                 Commit    Command                                         Wa
 views-trial         8783443   ``make views-trial`` on the placed macro        9 s
 flat-trial          0c5c92b   ``make flat-trial`` (placed views, synthesized  35 s
                               top)
-views               0c5c92b   ``make views VIEWS_THREADS=4``                  24 s
-flat                0c5c92b   ``make flat VIEWS_THREADS=4``                   67 s
+views               3dda25e   ``make views VIEWS_THREADS=4``                  22 s
+flat                3dda25e   ``make flat VIEWS_THREADS=4``                   70 s
 ==================  ========  ==============================================  ========
 
 The trial runs took a copy of ``3_place.odb`` with wires estimated from the
@@ -51,7 +51,7 @@ File                     Contents
 ``acq_slow.lib``         Timing model at slow_1p08V_125C, on ``acq_slow.spef``
 ``acq_typ.lib``          Timing model at typ_1p20V_25C, on ``acq_typ.spef``
 ``acq_fast.lib``         Timing model at fast_1p32V_m40C, on ``acq_fast.spef``
-``acq_CORNER.spef``      Extracted wires of each corner, 46,202 nets
+``acq_CORNER.spef``      Extracted wires of each corner, 46,465 nets
 =======================  ==========================================================
 
 The kit ships one set of extraction rules, at nominal. The slow and fast
@@ -70,9 +70,9 @@ scale.
 ==========  ====================  ===========
 Corner      Net capacitance (pF)  To nominal
 ==========  ====================  ===========
-slow        573.8                 1.120
-typ         512.3                 1.000
-fast        450.8                 0.880
+slow        575.4                 1.120
+typ         513.7                 1.000
+fast        452.1                 0.880
 ==========  ====================  ===========
 
 The models are made from ``constraints/acq.sdc`` without its
@@ -129,6 +129,7 @@ flat-trial, halves apart             0.270            36      1,584
 flat-trial, pins joined              0.025            0       1,728
 flat, an earlier routed database     0.022            0       1,728
 flat, routed database ``02117e34``   0.010            0       1,728
+flat, routed database ``37c9abbe``   0.010            0       1,728
 ===================================  ===============  ======  ======
 
 The summary of the last routed run follows. The flat and model columns give
@@ -138,26 +139,27 @@ them.
 ======  ======  =====  =====  =========  ==========  ===============  ==========================
 Corner  Mode    Check  Pins   Flat (ns)  Model (ns)  Difference (ns)  Worst pin
 ======  ======  =====  =====  =========  ==========  ===============  ==========================
-slow    func    setup  132    4.545      4.544       0.003            ``u_copy0/e_smp_ready``
-slow    func    hold   132    1.650      1.650       0.001            ``u_copy1/w_smp_data[10]``
-slow    shift   setup  156    36.030     36.030      0.010            ``u_copy1/w_smp_data[7]``
-slow    shift   hold   156    1.650      1.650       0.002            ``u_copy2/scan_in[1]``
-typ     func    setup  132    6.064      6.063       0.002            ``u_copy0/e_smp_ready``
-typ     func    hold   132    0.969      0.968       0.001            ``u_copy1/w_smp_data[0]``
-typ     shift   setup  156    37.550     37.550      0.010            ``u_copy1/w_smp_data[8]``
-typ     shift   hold   156    0.969      0.968       0.001            ``u_copy1/w_smp_data[0]``
-fast    func    setup  132    6.906      6.906       0.001            ``u_copy1/w_smp_data[2]``
-fast    func    hold   132    0.584      0.584       0.000            ``u_copy1/w_smp_data[6]``
-fast    shift   setup  156    38.400     38.400      0.010            ``u_copy3/w_smp_data[17]``
-fast    shift   hold   156    0.584      0.584       0.001            ``u_copy1/scan_in[5]``
+slow    func    setup  132    4.682      4.681       0.003            ``u_copy1/w_ring_data[0]``
+slow    func    hold   132    1.594      1.594       0.001            ``u_copy1/w_smp_data[30]``
+slow    shift   setup  156    36.170     36.170      0.010            ``u_copy1/w_ring_data[0]``
+slow    shift   hold   156    1.594      1.594       0.002            ``u_copy1/scan_in[3]``
+typ     func    setup  132    6.135      6.135       0.002            ``u_copy1/e_smp_ready``
+typ     func    hold   132    0.931      0.931       0.001            ``u_copy1/w_smp_data[25]``
+typ     shift   setup  156    37.630     37.620      0.010            ``u_copy2/w_smp_valid``
+typ     shift   hold   156    0.931      0.931       0.002            ``u_copy1/scan_in[6]``
+fast    func    setup  132    6.941      6.940       0.001            ``u_copy1/w_smp_data[4]``
+fast    func    hold   132    0.564      0.564       0.000            ``u_copy1/w_smp_data[8]``
+fast    shift   setup  156    38.430     38.430      0.010            ``u_copy3/scan_in[5]``
+fast    shift   hold   156    0.564      0.564       0.001            ``u_copy3/scan_in[3]``
 ======  ======  =====  =====  =========  ==========  ===============  ==========================
 
 The differences of 0.010 ns in mode ``shift`` are the resolution of the
 timer's JSON report, which gives four significant digits. On the earlier
 routed database the ready path differed most (0.022 ns), where
 ``w_smp_ready`` left the copy through a hold delay cell at a slew of
-1.23 ns. The least hop slacks are 4.55 ns for setup and 0.58 ns for hold,
-both at the forward bits.
+1.23 ns. The least hop slacks are 4.68 ns for setup
+(``u_copy2/w_smp_valid``, slow corner) and 0.56 ns for hold
+(``u_copy2/w_smp_data[22]``, fast corner).
 
 4. Edge pins
 ------------
@@ -171,41 +173,42 @@ are listed for the record and not judged. Their summary follows.
 ======  ======  =====  =====  =========  ==========  ===============
 Corner  Mode    Check  Pins   Flat (ns)  Model (ns)  Difference (ns)
 ======  ======  =====  =====  =========  ==========  ===============
-slow    func    setup  100    -0.694     -0.677      2.465
-slow    func    hold   100    0.543      0.554       2.442
-typ     func    setup  100    1.141      1.191       1.530
-typ     func    hold   100    0.320      0.331       1.517
-fast    func    setup  100    2.136      2.235       1.011
-fast    func    hold   100    0.170      0.228       1.002
+slow    func    setup  100    -0.137     -0.646      2.433
+slow    func    hold   100    0.549      0.314       2.412
+typ     func    setup  100    1.446      1.209       1.512
+typ     func    hold   100    0.323      0.178       1.499
+fast    func    setup  100    2.322      2.247       1.000
+fast    func    hold   100    0.206      0.127       0.991
 ======  ======  =====  =====  =========  ==========  ===============
 
 Every edge pin differs by about the copies' internal clock insertion delay
-(2.46 ns at the slow corner). The top's port delays count from the mean
+(2.43 ns at the slow corner). The top's port delays count from the mean
 clock arrival at the registers. Flat, the registers are inside the copies.
 On the models they are not seen, and the delays count from the copies'
-clock pins instead. The least slacks look alike only because they fall on
-different pins. Flat, 24 inputs miss setup at the slow corner in mode
-``func``, among them ``e_smp_ready`` into copy 3 by 0.694 ns, ``rst_n`` into
-copies 0 and 3 by 0.470 and 0.425 ns, and ``w_smp_data[19]`` into copy 0 by
-0.339 ns, and the models give them about 2 ns of slack. On the models the
-outputs miss setup (``e_ring_valid`` of copy 3 by 0.677 ns), and flat they
-have 1.5 ns and more. The flat path of ``e_smp_ready`` shows the cause of its miss::
+clock pins instead. Flat, nine inputs miss setup at the slow corner in mode
+``func``, all ``w_smp_data`` bits into copy 0 and the worst ``w_smp_data[8]``
+by 0.137 ns, and the models give them about 2.3 ns of slack. On the models
+38 outputs miss setup (``e_ring_valid`` of copy 3 by 0.646 ns), and flat
+they have 1.5 ns and more. The flat path of ``w_smp_data[8]`` shows the
+cause of its miss::
 
-                 2.464    2.464   clock network delay (propagated)
-                 4.250    6.714 v input external delay
-    0.003  0.059  0.614   7.332 v hold150/X (sg13g2_dlygate4sd3_1)
-    0.003  0.058  0.631   7.963 v hold151/X (sg13g2_dlygate4sd3_1)
-    0.003  0.061  0.634   8.597 v hold152/X (sg13g2_dlygate4sd3_1)
-    0.003  0.061  0.637   9.234 v hold153/X (sg13g2_dlygate4sd3_1)
-    0.003  0.032  0.256   9.490 v hold154/X (sg13g2_dlygate4sd1_1)
-                        -0.694   slack (VIOLATED)
+                 2.432    2.432   clock network delay (propagated)
+                 4.250    6.682 v input external delay
+    0.008  0.054  0.116   6.803 v input58/X (sg13g2_buf_1)
+    0.003  0.058  0.629   7.432 v hold268/X (sg13g2_dlygate4sd3_1)
+    0.005  0.069  0.646   8.078 v hold269/X (sg13g2_dlygate4sd3_1)
+    0.002  0.054  0.632   8.710 v hold270/X (sg13g2_dlygate4sd3_1)
+    0.017  0.129  0.710   9.420 v hold271/X (sg13g2_dlygate4sd3_1)
+                        -0.137   slack (VIOLATED)
 
 The top's hold repair, which times the copies by their models, saw the
-input hold about 2.2 ns too early and put 2.77 ns of delay cells at the
-port, which flat timing does not need for hold and which break setup. Hold
-repair of the top's ports must be judged flat, or the models' port
-reference must carry the insertion delay. Both are for the test top's
-layout and constraints, and neither was changed here.
+input hold about 2.2 ns too early and put 2.62 ns of delay cells at the
+port, which flat timing does not need for hold and which break setup. The
+previous layout of the top showed the same at ``e_smp_ready`` (2.77 ns of
+delay cells, setup missed by 0.694 ns). Hold repair of the top's ports must
+be judged flat, or the models' port reference must carry the insertion
+delay. Both are for the test top's layout and constraints, and neither was
+changed here.
 
 5. Checks of the check
 ----------------------
