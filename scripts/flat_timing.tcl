@@ -16,8 +16,9 @@ if {$step ni {extract flat model compare}} {
 # Forward signals hop into copies 1 to 3 from the west, and the ready into
 # copies 0 to 2 from the east. In mode shift the scan chains hop from each
 # copy's scan_out into the next one's scan_in too.
+
 # The constraints set globals of their own (east_outputs and the like) when
-# they are read, so the port lists live in procs.
+# they are read, so the port lists live in procs
 proc forward_ports {} {
     return {w_smp_data 32 w_smp_valid 1 w_smp_first 1 w_ring_data 8 w_ring_valid 1}
 }
