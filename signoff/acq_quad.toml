@@ -4,10 +4,16 @@
 include = "signoff/acq_quad.limits.toml"
 design  = "design.json"
 
+# The build folders can be frozen copies of a run
+# (-D acq_build=FOLDER -D quad_build=FOLDER)
+[vars]
+acq_build  = "build/acq"
+quad_build = "build/acq_quad"
+
 [files]
-synth = "build/acq_quad/synth.v"
-def   = "build/acq_quad/final.def"
-gds   = "build/acq_quad/final.gds"
+synth = "$quad_build/synth.v"
+def   = "$quad_build/final.def"
+gds   = "$quad_build/final.gds"
 
 # Modes ------------------------------------------------------------------------
 [[mode]]
@@ -23,9 +29,9 @@ vars = { ACQ_MODE = "shift" }
 # Hardened copies --------------------------------------------------------------
 [[macro]]
 name = "acq"
-lef  = "build/acq/views/acq.lef"
-gds  = "build/acq/final.gds"
-lib  = { slow = "build/acq/views/acq_slow.lib", typical = "build/acq/views/acq_typ.lib", fast = "build/acq/views/acq_fast.lib" }
+lef  = "$acq_build/views/acq.lef"
+gds  = "$acq_build/final.gds"
+lib  = { slow = "$acq_build/views/acq_slow.lib", typical = "$acq_build/views/acq_typ.lib", fast = "$acq_build/views/acq_fast.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
