@@ -85,8 +85,8 @@ channels, though every edge still has free tracks::
 
 Detailed routing closed with no violation in 236 s, with 2,979,829 um of
 wire (Metal2 551,492, Metal3 1,022,770, Metal4 585,852, Metal5 710,381,
-TopMetal1 109,332). Global routing found 120 antenna violations, which
-diodes mended, and ``check_antennas`` found none after detailed routing or
+TopMetal1 109,332). Global routing found 120 antenna violations. Diodes and
+the detailed router's own cure left none, and ``check_antennas`` found none
 after either repair round. Each repair round rerouted its nets to no
 violation.
 
@@ -159,6 +159,10 @@ factors, which makes its slow corner a little slower than sign-off's, and
 its figures agree with sign-off's to about 0.04 ns. The typical corner is
 checked but not repaired.
 
+The ``scan_en`` tree reaches all 4,827 scan enables of flops and clock gates
+at a fanout of 8 or less, but through up to 30 cells, and its delay is not
+timed, because both modes hold ``scan_en`` by case analysis.
+
 The router reads the SRAMs' limit on ``A_DOUT`` load (``6.4e-14`` in a
 library whose unit is 1 pF) as nearly zero, and each repair reports 512
 drivers over it. Sign-off reads it as 64 fF, and every ``A_DOUT`` pin meets
@@ -168,9 +172,11 @@ Besides slack, electrical limits and clocks, sign-off's placement, grid,
 macros, routing, antenna, parasitics and corners groups pass on run c
 (``build/signoff/acq.layout``). The routing group notes that the router's
 checker skips some LEF58_ENCLOSURE rules and holds the trunk's nets to the
-LEF's spacing rather than to their own rule. The kit's DRC and LVS decks,
-power, IR drop, gate-level simulation and equivalence have not run on run
-c. A whole sign-off run of route-first a failed only slack, clocks,
-electrical limits and the record, and passed all of those. ``A_DLY`` of
+LEF's spacing rather than to their own rule. The kit's DRC and LVS decks
+pass on run c as well (``build/signoff/acq.decks``, 2,206 s and 793 s),
+with the SRAMs as black boxes and without the density rules. Power, IR
+drop, gate-level simulation and equivalence have not run on run c. A whole
+sign-off run of route-first a failed only slack, clocks, electrical limits
+and the record, and passed all of those. ``A_DLY`` of
 every SRAM is tied high by a ``sg13g2_tiehi`` cell, as read from the placed
 database, and the macros have no ``B_DLY`` pin.
