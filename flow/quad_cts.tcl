@@ -24,11 +24,12 @@ set block [ord::get_db_block]
 # Clock tree
 # =============================================================================
 
-# An H-tree on the middle row of the south margin: a root buffer above the
-# clock port, which lies at the mean offset of the copies' clk pins, drives a
-# branch buffer midway between copies 0 and 1 and one midway between copies 2
-# and 3, and each branch drives its two pins. Every copy is thus 1.5 copy
-# widths of wire and two buffers from the port.
+# One buffer for each copy, all four beside the clock port on the middle row
+# of the south margin, which lies at the mean offset of the copies' clk pins.
+# Copies 0 and 3 are thus 1,944 um of wire and one buffer from the port.
+# Extraction takes a wire's resistance at its layer's default width, so the
+# long wires are split between drivers rather than widened. An H-tree of two
+# levels, a single root and a buffer at each pin were all slower at copy 3.
 set sinks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $copy_master} continue
@@ -44,13 +45,11 @@ set port   [[$block findBTerm clk] getBBox]
 set port_x [um [expr {([$port xMin] + [$port xMax]) / 2}]]
 set tree_y [expr {$margin_south / 2.0}]
 set tree {}
-lappend tree [insert_buffer -net clk -buffer_cell $quad_clock_cell -location [list $port_x $tree_y] \
-    -buffer_name clock_root -net_name clock_root]
-foreach {side first second} {west 0 1 east 2 3} {
-    set pins [list [lindex $sinks $first 1] [lindex $sinks $second 1]]
-    set x    [expr {([lindex $sinks $first 0] + [lindex $sinks $second 0]) / 2.0}]
-    lappend tree [insert_buffer -load_pins $pins -buffer_cell $quad_clock_cell -location [list $x $tree_y] \
-        -buffer_name clock_$side -net_name clock_$side]
+foreach sink $sinks {
+    lassign $sink x pin
+    set copy [lindex [split $pin /] 0]
+    lappend tree [insert_buffer -load_pins [list $pin] -buffer_cell $quad_clock_cell \
+        -location [list $port_x $tree_y] -buffer_name clock_$copy -net_name clock_$copy]
 }
 detailed_placement
 
