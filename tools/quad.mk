@@ -160,9 +160,9 @@ quad: $(QUAD_GDS)
 # Sign-off groups of the layout and picture
 # =============================================================================
 
-# Slack and the layout groups only; the whole run is made by hand
+# Slack, extraction and the layout groups only; the whole run is made by hand
 quad-part: $(QUAD)/final.gds
-	$(SIGNOFF) run signoff/acq_quad.toml -j 4 --only slack,electrical,clocks,placement,routing \
+	$(SIGNOFF) run signoff/acq_quad.toml -j 4 --only parasitics,slack,electrical,clocks,placement,routing,antenna \
 	    --out build/signoff/quad.part
 
 quad-picture: $(QUAD)/final.def
