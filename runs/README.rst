@@ -25,6 +25,8 @@ route-first c    8b992d5   GDS               +0.021 s  0.000     +0.134 s   0 a 
 quad ctree       af82bd4   fill              -0.231 t  -3.46 t   n/a        0         0      5,922        442
 quad htree       97c41da   fill              -0.052 t  -0.20 t   +0.115 t   0         0      5,474        409
 quad views       bb9e03e   GDS               -0.710    -14.19    +0.144     0         0      4,973        412
+quad htree2      0067d61   GDS               -0.649    -12.20    +0.108     0         0      4,496        345
+quad roots       c1f998d   GDS               -0.586    -10.00    +0.111     0         0      4,474        342
 ===============  ========  ================  ========  ========  =========  ========  =====  ===========  =========
 
 ``b2`` and ``b1`` are ``BUTTERFLIES`` = 2 and 1. Slacks marked ``e`` are
@@ -42,7 +44,7 @@ count is the router's; cells leave out fill.
 
 The ``quad`` runs are the four-copy test top. The first two were routed on
 trial views of the placed macro, so their slacks (marked ``t``) are
-estimates, and quad views on the routed macro's hand-off views. Their slacks
+estimates, and the others on the routed macro's hand-off views. Their slacks
 are sign-off's, hold at the fast corner. Area and cells are the top's own
 cells, without fill and without the copies.
 
@@ -61,6 +63,8 @@ Record                 Runs
 ``route-first.rst``    route-first a, b and c: clock tree, routing, repair rounds
                        on extracted wires and GDS (picture ``acq-route.png``)
 ``quad-first.rst``     quad ctree, quad htree, quad views (picture ``quad.png``)
+``quad-second.rst``    quad htree2, quad hops, quad roots: wires on the hop nets
+                       and one clock buffer for each copy (picture ``quad.png``)
 ``views-first.rst``    views-trial, flat-trial, views, flat: hand-off views of
                        the routed macro and the hop paths of the test top, flat
                        against Liberty
