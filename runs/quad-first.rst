@@ -5,10 +5,10 @@ First layout of the four-copy test top
    :width: 640
 
 The picture shows the latest layout (``make quad-picture``), now the run
-quad roots of the second layout's record: the four
-copies abutted west to east, the TopMetal2 straps over the whole die, and
-the south margin with the clock tree, the ties and the scan and reset
-buffers. The hold cells of the west ports lie in the west margin.
+quad roots of the second layout's record: the four copies abutted west to
+east, the TopMetal2 straps over the whole die, and the south margin with the
+clock tree, the ties and the scan and reset buffers. The hold cells of the
+west ports lie in the west margin.
 
 1. Run
 ------
