@@ -31,13 +31,19 @@
     "files": ["tb/acq_quad_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 3,
+    "seconds": 9,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=only_copy1",
       "+test=all_search_stalls +seed=1",
       "+test=restart",
-      "+test=ring +seed=2"
+      "+test=ring +seed=2",
+      "+test=averages",
+      "+test=codes",
+      "+test=saturate",
+      "+test=registers",
+      "+test=stop_each",
+      "+test=reset_search"
     ]
   },
   "spec": "doc/interface.rst",

@@ -118,12 +118,13 @@ SEARCHES = {
     "array_a2": (registers("a", 1, 2, doppler_offset=900.0), 0, SATELLITES["a"]["delay"]),
     "array_c1": (registers("a", 1, 1, code=ABSENT_CODE), 0, None),
     "array_b2_late": (registers("b", 2, 1, skip=1), 1, SATELLITES["b"]["delay"]),
+    "array_b1_last": (registers("b", 1, 1, skip=2), 2, SATELLITES["b"]["delay"]),
 }
 
 
 def search_words(beats, entry):
     config, first_block, _ = entry
-    start = LEAD_IN + first_block * 128 * AVERAGE
+    start = LEAD_IN + first_block * 256 * AVERAGE
     result = model.search(config, beats[start:])
     words = [config[name] for name in model.REGISTER_ORDER]
     words += [len(beats), result["peak1_lag"], result["peak1_value"], result["peak2_lag"],
