@@ -164,6 +164,7 @@ CASES = [
          code_phase=3000, carrier_phase=0.785),
     Case("b1c_wrap", 0, 2, 1, 2, 8.184e6, -900.0, 211, 2.0, 2.0, 112,
          code=B1C_WRAP, code_phase=10100),
+    Case("dumps2", 0, 1, 2, 2, 4.092e6, 600.0, 90, 8.0, 2.0, 113, code_phase=77),
 ]
 
 
