@@ -31,7 +31,7 @@
     "files": ["tb/acq_quad_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 9,
+    "seconds": 12,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=only_copy1",
@@ -43,7 +43,9 @@
       "+test=saturate",
       "+test=registers",
       "+test=stop_each",
-      "+test=reset_search"
+      "+test=reset_search",
+      "+test=stop_transform",
+      "+test=framing"
     ]
   },
   "spec": "doc/interface.rst",
