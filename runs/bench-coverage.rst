@@ -147,3 +147,140 @@ The points below are still not reached or not checked.
 - The gate-level simulation check repeats every run on the netlists, and
   the bench now simulates 38% more cycles there. Gate-level simulation was
   not run here.
+
+6. Four-copy test top
+---------------------
+
+6.1 Runs
+~~~~~~~~
+
+The bench of ``acq_quad`` was measured by the sign-off command's mutants
+check before and after it was extended. Every run used ``signoff run
+signoff/acq_quad.toml -j 3 --only CHECK`` with an output folder of its own,
+except quad.full1, which is the whole sign-off run of the test top on the
+bench of four runs and the RTL that 181df9a leaves unchanged. The runs are
+listed below.
+
+===========  ===============  ==============  ==============================================
+Run          Commit           Checks          Result
+===========  ===============  ==============  ==============================================
+quad.full1   before 181df9a   all             mutants fail, 22 of 30 and 13 of 20 caught
+quad.qb      181df9a          design, bench   pass, 10 of 10 runs
+quad.qb2     1b0b124          design, bench   pass, 12 of 12 runs, 11.7 s of simulation
+quad.mut     1b0b124          mutants         pass, 30 of 30 and 18 of 20 caught
+===========  ===============  ==============  ==============================================
+
+Commit 181df9a adds eight runs and the case ``array_b1_last`` of the array
+case generator, 159aa7d adds the case ``dumps2`` to the model's case
+generator, and 1b0b124 adds the last two runs. ``make_cases.py --check``,
+``make_array_cases.py --check`` and the model's pytest (35 tests) pass at
+1b0b124. Before quad.mut, each survivor of quad.full1 was repeated against
+every run of the new bench, with the bench rebuilt on the mutated RTL of
+quad.full1 and the same random start as the sign-off's repeat command.
+
+6.2 Runs added
+~~~~~~~~~~~~~~
+
+The bench had four runs, in which copy 2 never ran B3I, copy 3 never had a
+CONFIG other than one dump, and copy 0 was never stopped. Every new run
+drives all four copies and checks every copy's results against the model.
+The runs are described below.
+
+==============  ===============================================================
+Run             Content
+==============  ===============================================================
+averages        ``dumps2``, then ``avg4`` down to ``avg1`` on every copy. Copies
+                0 and 2 take CODE_PHASE plus 10,230 where it fits in 14 bits,
+                which the Aveiro-ACQ Interface, Section 5.2, reduces modulo the
+                code length. Peaks fall from search to search
+codes           ``b3i_delay``, ``b1c_wrap``, ``back_to_back_a`` and
+                ``back_to_back_b`` on every copy
+saturate        ``saturate_high`` (44 blocks) on every copy
+registers       Every configuration field of every copy written with all ones,
+                all zeros and random values and read back. START refused with
+                COHERENT, DUMPS or AVERAGE out of range, START with STOP while
+                idle, START while BUSY, STOP and CLEAR
+stop_each       Each copy in turn stopped in block 1 while the others run on,
+                its results kept, STOP while idle, then a search of block 2
+                alone (``array_b1_last``)
+reset_search    The shared reset in mid-search on every copy with the stream
+                flowing, reset values checked, then new searches on the table
+                loaded before
+stop_transform  Every copy stopped 300, 2,000, 4,000 and 6,500 cycles after its
+                only block was captured, then the same search again at once
+framing         Each copy alone with block 1 marked and unmarked, where the
+                beat that begins block 1 must be held until the copy captures
+                again. Then a marked beat inside block 0 on every copy
+==============  ===============================================================
+
+The test top has a single ``rst_n``, so a reset of one copy alone cannot be
+applied from its ports. The reset_search run resets all four in mid-search.
+
+6.3 Mutants
+~~~~~~~~~~~
+
+Both runs drew from the same RTL, so the same mutants came back. The results
+are given below.
+
+=========================  ==========  ========  =====
+Draw                       quad.full1  quad.mut  Bar
+=========================  ==========  ========  =====
+All modules                22 of 30    30 of 30  26
+Control logic              13 of 20    18 of 20  14
+=========================  ==========  ========  =====
+
+Each survivor of quad.full1 is listed below with the run that caught it in
+quad.mut. The local repeats found more runs that catch most of them.
+
+========  ==================================================  ===============
+Survivor  Change                                              Caught by
+========  ==================================================  ===============
+2         Start chip compare of copy 2 with CODE_PHASE bit 9  averages
+12        Second group sum of copy 2                          codes
+19        Non-coherent byte mask of copy 2's accumulator      averages
+20        Setup step 7 of copy 3's replica                    stop_transform
+23        STOPPED of copy 0                                   registers
+25        Peak clear of copy 1                                stop_transform
+29        Group end count of copy 3                           stop_transform
+30        Reset of copy 3's CONFIG.SIGNAL                     registers
+92        COHERENT 0 check of copy 2                          registers
+94        DUMPS write of copy 3                               registers
+98        Replica state after WALK in copy 0                  codes
+99        Block hold of copy 2's capture                      framing
+105       FFT ``running`` kept after the final stage, copy 1  survives
+106       FFT counters not cleared by reset or abort, copy 3  survives
+108       WALK state of copy 2's replica                      codes
+========  ==================================================  ===============
+
+Mutant 19 sets one bit of the non-coherent field's byte mask, so it shows
+only where a sum passes 1,024 within the second dump. ``dumps2`` was made
+strong enough for that, and the search read 0xA24 for PEAK1_VALUE where
+0x624 is expected. Mutant 99 changes only when a copy releases the unmarked
+beat that begins block 1, and is caught only with the copy searching alone.
+
+The two survivors were judged by reading the RTL, and no proof was run for
+them. Mutant 105 only keeps the FFT's clock gate open after its last stage,
+and every start loads the FFT's counters again. Mutant 106 lets a stopped
+transform run on, but the buffer ports pass to the clients when the next
+search launches, and that search's first transform start loads the counters
+before the engine owns them again. The STOP at four points of the
+transforms in stop_transform showed no difference.
+
+6.4 Bench
+~~~~~~~~~
+
+All twelve runs pass in quad.qb2 and together take 11.7 s of simulation, of
+which the saturate run takes 4.7 s, so the bench stays within its budget of
+40 s. The design file gives 12 s.
+
+6.5 Open points
+~~~~~~~~~~~~~~~
+
+The points below are not checked by the test top's bench.
+
+- A STOP in the same cycle as a framing error (Aveiro-ACQ Interface,
+  Section 8) is not applied, because the bench cannot place the STOP on the
+  cycle of the error from the ports.
+- The stop_transform run chooses its STOP times from the beat count. STATUS
+  shows that each search was still running, but not in which phase.
+- Coverage and gate-level simulation were not run on the new bench.
