@@ -148,8 +148,14 @@ placement, electrical, routing, clocks and antenna groups pass on quad roots.
 
 LVS of ``quad.full1`` passed (10 of 10 items), with the copies as black
 boxes checked in the macro's own run. DRC of ``quad.full1`` had not ended
-when this record was written. Its well and front-end results held no
-marker.
+when this record was written. Eight of its nine rule decks had finished
+with no marker (wells, front end, back end and five of the six decks of the
+extra rules). The sixth deck of the extra rules had run for an hour and was
+still running, so the DRC group has no verdict here.
+
+Neither DRC nor LVS was run on quad roots. Its hop wires lie inside the
+copies' pin shapes, but its clock nets were routed again, and only the
+router's own check (no violation) covers them.
 
 6. Checks of the flow
 ---------------------
