@@ -22,6 +22,7 @@ place-first b1   99a2e22   legal placement   +0.774    0.000     -0.72      n/a 
 route-first a    none      GDS               -1.138 s  -11.47 s  +0.022 s   0 a       0      n/a          n/a
 route-first b    none      GDS               -0.087 s  -0.159 s  +0.122 s   0 a       0      n/a          n/a
 route-first c    8b992d5   GDS               +0.021 s  0.000     +0.134 s   0 a       0      1,558,485    45,909
+route-second d   none      GDS               -0.039 s  -0.095 s  +0.138 s   0 a       0      n/a          n/a
 quad ctree       af82bd4   fill              -0.231 t  -3.46 t   n/a        0         0      5,922        442
 quad htree       97c41da   fill              -0.052 t  -0.20 t   +0.115 t   0         0      5,474        409
 quad views       bb9e03e   GDS               -0.710    -14.19    +0.144     0         0      4,973        412
@@ -62,6 +63,8 @@ Record                 Runs
                        the four-state simulations after reset (commit 83e87b7)
 ``route-first.rst``    route-first a, b and c: clock tree, routing, repair rounds
                        on extracted wires and GDS (picture ``acq-route.png``)
+``route-second.rst``   route-second a to e: setup margin and edge output budget
+                       in repair, none kept, and route-first c built again
 ``quad-first.rst``     quad ctree, quad htree, quad views (picture ``quad.png``)
 ``quad-second.rst``    quad htree2, quad hops, quad roots: wires on the hop nets
                        and one clock buffer for each copy (picture ``quad.png``)
