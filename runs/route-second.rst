@@ -122,7 +122,7 @@ figures to the last digit.
 5. State
 --------
 
-The layout in use is route-first c, built again at 21:31 from the committed
+The layout in use is route-first c, built again at 21:09 from the committed
 scripts. Its figures are listed below.
 
 ===========================================  ======================================
