@@ -141,9 +141,9 @@ the top as committed at 21:41 (``build/signoff/quad.slack``), reads::
 
     fail output_setup/func/slow_1p08V_125C: -0.58551 ns (at least 0), u_copy3/e_ring_valid to e_ring_valid; 30 of 52 endpoints miss, by 10 ns in all
     fail min_period/func/slow_1p08V_125C: -0.10516 ns (at least 0), u_copy0/clk; 4 of 4 endpoints miss, by 0.4206 ns in all
- The edge output budget is ready to be
-used once the internal paths of butterfly 1 keep their slack through
-routing. The Liberty views of runs a to e were not made, so the arcs that
+
+The edge output budget is ready to be used once the internal paths of
+butterfly 1 keep their slack through routing. The Liberty views of runs a to e were not made, so the arcs that
 the top would read from them are not known, only the flow's arrivals.
 Hold on the top's hop paths was not checked for the faster outputs. The
 clock insertion was not touched, and the trunk still lies on Metal4.
