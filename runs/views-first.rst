@@ -13,10 +13,11 @@ hide (section 4).
 -------
 
 The runs below were made with ``make`` from the commits named against them.
-The routed macro is ``build/acq/6_final.odb`` of 19:32 (content hash
-``37c9abbe``), made by the route stages of commit 8b992d5. The test top is
-``build/acq_quad/6_finish.odb`` of 20:03, laid out from the views of the
-previous routed database (``02117e34``).
+The routed macro is ``build/acq/6_final.odb`` of 21:09 (content hash
+``37c9abbe``, the database of 19:32 built again), made by the route stages
+of commit 8b992d5. The test top is ``build/acq_quad/6_finish.odb`` of 21:32,
+laid out from the views of a routed database of 21:11 that the route stages
+then replaced.
 
 ==================  ========  ==============================================  ========
 Run                 Commit    Command                                         Wall
@@ -24,8 +25,8 @@ Run                 Commit    Command                                         Wa
 views-trial         8783443   ``make views-trial`` on the placed macro        9 s
 flat-trial          0c5c92b   ``make flat-trial`` (placed views, synthesized  35 s
                               top)
-views               3dda25e   ``make views VIEWS_THREADS=4``                  22 s
-flat                3dda25e   ``make flat VIEWS_THREADS=4``                   70 s
+views               8a7f4f0   ``make views VIEWS_THREADS=4``                  22 s
+flat                8a7f4f0   ``make flat VIEWS_THREADS=4``                   62 s
 ==================  ========  ==============================================  ========
 
 The trial runs took a copy of ``3_place.odb`` with wires estimated from the
@@ -139,27 +140,27 @@ them.
 ======  ======  =====  =====  =========  ==========  ===============  ==========================
 Corner  Mode    Check  Pins   Flat (ns)  Model (ns)  Difference (ns)  Worst pin
 ======  ======  =====  =====  =========  ==========  ===============  ==========================
-slow    func    setup  132    4.682      4.681       0.003            ``u_copy1/w_ring_data[0]``
-slow    func    hold   132    1.594      1.594       0.001            ``u_copy1/w_smp_data[30]``
-slow    shift   setup  156    36.170     36.170      0.010            ``u_copy1/w_ring_data[0]``
-slow    shift   hold   156    1.594      1.594       0.002            ``u_copy1/scan_in[3]``
-typ     func    setup  132    6.135      6.135       0.002            ``u_copy1/e_smp_ready``
-typ     func    hold   132    0.931      0.931       0.001            ``u_copy1/w_smp_data[25]``
-typ     shift   setup  156    37.630     37.620      0.010            ``u_copy2/w_smp_valid``
-typ     shift   hold   156    0.931      0.931       0.002            ``u_copy1/scan_in[6]``
-fast    func    setup  132    6.941      6.940       0.001            ``u_copy1/w_smp_data[4]``
-fast    func    hold   132    0.564      0.564       0.000            ``u_copy1/w_smp_data[8]``
-fast    shift   setup  156    38.430     38.430      0.010            ``u_copy3/scan_in[5]``
-fast    shift   hold   156    0.564      0.564       0.001            ``u_copy3/scan_in[3]``
+slow    func    setup  132    4.560      4.559       0.003            ``u_copy2/w_ring_data[0]``
+slow    func    hold   132    1.490      1.490       0.001            ``u_copy1/w_smp_valid``
+slow    shift   setup  156    36.050     36.050      0.010            ``u_copy1/w_smp_data[28]``
+slow    shift   hold   156    1.490      1.490       0.003            ``u_copy1/scan_in[0]``
+typ     func    setup  132    6.047      6.046       0.001            ``u_copy1/w_smp_data[3]``
+typ     func    hold   132    0.855      0.855       0.001            ``u_copy1/w_smp_data[2]``
+typ     shift   setup  156    37.540     37.540      0.010            ``u_copy1/w_smp_data[1]``
+typ     shift   hold   156    0.855      0.855       0.002            ``u_copy1/scan_in[3]``
+fast    func    setup  132    6.875      6.875       0.001            ``u_copy1/w_smp_data[8]``
+fast    func    hold   132    0.507      0.507       0.000            ``u_copy3/w_smp_data[15]``
+fast    shift   setup  156    38.360     38.360      0.010            ``u_copy1/w_smp_data[21]``
+fast    shift   hold   156    0.507      0.507       0.001            ``u_copy1/scan_in[0]``
 ======  ======  =====  =====  =========  ==========  ===============  ==========================
 
 The differences of 0.010 ns in mode ``shift`` are the resolution of the
 timer's JSON report, which gives four significant digits. On the earlier
 routed database the ready path differed most (0.022 ns), where
 ``w_smp_ready`` left the copy through a hold delay cell at a slew of
-1.23 ns. The least hop slacks are 4.68 ns for setup
-(``u_copy2/w_smp_valid``, slow corner) and 0.56 ns for hold
-(``u_copy2/w_smp_data[22]``, fast corner).
+1.23 ns. The least hop slacks are 4.56 ns for setup
+(``u_copy1/w_smp_valid``, slow corner) and 0.51 ns for hold
+(``u_copy3/w_smp_data[22]``, fast corner).
 
 4. Edge pins
 ------------
@@ -173,42 +174,42 @@ are listed for the record and not judged. Their summary follows.
 ======  ======  =====  =====  =========  ==========  ===============
 Corner  Mode    Check  Pins   Flat (ns)  Model (ns)  Difference (ns)
 ======  ======  =====  =====  =========  ==========  ===============
-slow    func    setup  100    -0.137     -0.646      2.433
-slow    func    hold   100    0.549      0.314       2.412
-typ     func    setup  100    1.446      1.209       1.512
-typ     func    hold   100    0.323      0.178       1.499
-fast    func    setup  100    2.322      2.247       1.000
-fast    func    hold   100    0.206      0.127       0.991
+slow    func    setup  100    -0.112     -0.540      2.274
+slow    func    hold   100    0.591      0.456       2.273
+typ     func    setup  100    1.456      1.254       1.428
+typ     func    hold   100    0.417      0.250       1.427
+fast    func    setup  100    2.295      2.264       0.954
+fast    func    hold   100    0.190      0.160       0.954
 ======  ======  =====  =====  =========  ==========  ===============
 
 Every edge pin differs by about the copies' internal clock insertion delay
-(2.43 ns at the slow corner). The top's port delays count from the mean
+(2.27 ns at the slow corner). The top's port delays count from the mean
 clock arrival at the registers. Flat, the registers are inside the copies.
 On the models they are not seen, and the delays count from the copies'
-clock pins instead. Flat, nine inputs miss setup at the slow corner in mode
-``func``, all ``w_smp_data`` bits into copy 0 and the worst ``w_smp_data[8]``
-by 0.137 ns, and the models give them about 2.3 ns of slack. On the models
-38 outputs miss setup (``e_ring_valid`` of copy 3 by 0.646 ns), and flat
-they have 1.5 ns and more. The flat path of ``w_smp_data[8]`` shows the
-cause of its miss::
+clock pins instead. Flat, ``w_smp_valid`` into copy 0 misses setup by
+0.112 ns at the slow corner in mode ``func``, and the model gives it
+2.16 ns of slack. On the models 25 outputs miss setup (``e_ring_valid`` of
+copy 3 by 0.540 ns), and flat they have 1.5 ns and more. The flat path of
+``w_smp_valid`` shows the cause of its miss::
 
-                 2.432    2.432   clock network delay (propagated)
-                 4.250    6.682 v input external delay
-    0.008  0.054  0.116   6.803 v input58/X (sg13g2_buf_1)
-    0.003  0.058  0.629   7.432 v hold268/X (sg13g2_dlygate4sd3_1)
-    0.005  0.069  0.646   8.078 v hold269/X (sg13g2_dlygate4sd3_1)
-    0.002  0.054  0.632   8.710 v hold270/X (sg13g2_dlygate4sd3_1)
-    0.017  0.129  0.710   9.420 v hold271/X (sg13g2_dlygate4sd3_1)
-                        -0.137   slack (VIOLATED)
+                 2.273    2.273   clock network delay (propagated)
+                 4.250    6.523 ^ input external delay
+    0.005  0.047  0.106   6.633 ^ input61/X (sg13g2_buf_1)
+    0.002  0.054  0.591   7.224 ^ hold140/X (sg13g2_dlygate4sd3_1)
+    0.003  0.059  0.600   7.825 ^ hold141/X (sg13g2_dlygate4sd3_1)
+    0.003  0.058  0.602   8.427 ^ hold142/X (sg13g2_dlygate4sd3_1)
+    0.006  0.075  0.621   9.048 ^ hold143/X (sg13g2_dlygate4sd3_1)
 
 The top's hold repair, which times the copies by their models, saw the
-input hold about 2.2 ns too early and put 2.62 ns of delay cells at the
+input hold about 2.2 ns too early and put 2.41 ns of delay cells at the
 port, which flat timing does not need for hold and which break setup. The
-previous layout of the top showed the same at ``e_smp_ready`` (2.77 ns of
-delay cells, setup missed by 0.694 ns). Hold repair of the top's ports must
-be judged flat, or the models' port reference must carry the insertion
-delay. Both are for the test top's layout and constraints, and neither was
-changed here.
+earlier layouts of the top showed the same: nine ``w_smp_data`` inputs
+missed by up to 0.137 ns on the layout of 20:03, and ``e_smp_ready`` by
+0.694 ns behind 2.77 ns of delay cells on the layout of 18:51. Hold repair
+of the top's ports must be judged flat, or the models' port reference must
+carry the insertion delay. The models' output misses come from the same
+offset, and flat timing does not show them. Both are for the test top's
+layout and constraints, and neither was changed here.
 
 5. Checks of the check
 ----------------------
