@@ -68,6 +68,10 @@ Record                 Runs
 ``quad-first.rst``     quad ctree, quad htree, quad views (picture ``quad.png``)
 ``quad-second.rst``    quad htree2, quad hops, quad roots: wires on the hop nets
                        and one clock buffer for each copy (picture ``quad.png``)
+``signoff-first.rst``  Whole sign-off of the macro on route-first a and c, and of
+                       the test top, with the answers to the top's misses;
+                       ``signoff.csv`` holds the figures that sign-off's
+                       ``--record`` wrote for each level
 ``views-first.rst``    views-trial, flat-trial, views, flat: hand-off views of
                        the routed macro and the hop paths of the test top, flat
                        against Liberty
