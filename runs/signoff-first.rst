@@ -3,9 +3,9 @@ First whole sign-off of both levels
 
 The macro was signed off whole twice, on the first routed layout
 (route-first a) and on the layout in use (route-first c, scripts of commit
-8b992d5). The four-copy top was signed off whole once, on route-first c's
-views with the top's first layout, and its misses were then worked through
-in runs of single groups. Every run below is ``signoff run`` on the
+8b992d5). The four-copy top was signed off whole twice on route-first c's
+views: once before its misses were worked through in runs of single groups,
+and once after. Every run below is ``signoff run`` on the
 configuration named, and its folder under ``build/signoff`` is given.
 
 1. Macro
@@ -88,8 +88,26 @@ equiv, crossings, antenna, placement, grid, rtl, electrical, corners,
 clocks, constrained, exceptions, macros, bench, sdc, power, coverage, ir,
 routing and lvs.
 
-A second whole run of the test top, on the committed layout with the answers
-above, was started after the macro's run on route-first c.
+The second whole run, ``acq_quad`` (commit 1b0b124, layout of c1f998d, with
+``--record``), came after the macro's run on route-first c passed. Its
+summary reads::
+
+    OPEN  slack        34 of 36 items passed, 232 s
+    PASS  gatesim, mutants, parasitics, lvs, routing, ir and 21 more groups
+    ERROR drc          2 of 3 items passed, 2746 s
+            error run: klayout exited with -9: no output
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF FAIL acq_quad (not signed off): 27 passed; failed: drc; open: slack
+
+The slack items are the two rows of ``signoff/pending``: output setup
+-0.586 ns at ``e_ring_valid`` (30 of 52 outputs) and -0.105 ns of clock
+period at each copy's ``clk``. The check ``levels`` found the macro's run
+passing on the same GDS and RTL. The DRC has no verdict. Its two longest
+extra rule decks were stopped by hand after 26 minutes, by mistake, while a
+separate DRC-only run of the top was being stopped to free memory; in
+``quad.full1`` the same decks had been stopped after 59 minutes. The decks
+that ended found nothing, and the copies are judged inside their own run.
+A whole run that leaves the DRC at least 70 minutes is still to be made.
 
 3. Not run or not judged
 ------------------------

@@ -43,7 +43,7 @@ stated, with hold at the fast corner.
 | Clock period on the macro's view, four-copy top | 8.51 ns | 8.615 ns needed | quad roots | c1f998d | missed |
 | Scan chains | eight through every flop | 602 and 7 x 603 flops, flushed | scan flush | 8b992d5 | met |
 | Sign-off of `acq` | SIGNOFF PASS | SIGNOFF PASS, 29 groups passed | `signoff run signoff/acq.toml` | 8b992d5 | met |
-| Sign-off of `acq_quad` | SIGNOFF PASS | FAIL in the whole run `quad.full1` (slack, parasitics, gatesim, mutants); three of those pass alone since, slack stays open | `signoff run signoff/acq_quad.toml` | 0067d61, c1f998d | open |
+| Sign-off of `acq_quad` | SIGNOFF PASS | SIGNOFF FAIL: 27 groups pass, levels among them; slack open (two rows in `signoff/pending`); DRC not judged, since its longest two decks were stopped before they ended | `signoff run signoff/acq_quad.toml` | 1b0b124 | open |
 
 `BUTTERFLIES` is 2. With one butterfly the macro places at 34,157 cells,
 nearer the estimate, but a block then takes 17,920 cycles and misses the
@@ -71,6 +71,9 @@ Open, each in `signoff/pending` with its figure and cause:
   output paths, a shorter clock trunk on TopMetal1, and about 0.15 ns more
   setup slack in butterfly 1. Five layouts that tried it are recorded in
   `runs/route-second.rst`; none kept the macro's own setup slack at zero.
+- The DRC of the four-copy top has no verdict: its two longest rule decks
+  were stopped by hand before they ended, in both whole runs. Every other
+  deck passed, and the copies are DRC clean in their own run.
 - Transforms take 8,444 cycles per block against 7,700.
 - The macro places 45,909 cells against the estimate of about 33,000.
 
@@ -87,6 +90,8 @@ the clock trunk runs on Metal4 where the plan puts it on TopMetal1.
 The macro `acq` is signed off: its whole sign-off run on route-first c
 gave SIGNOFF PASS (`runs/signoff-first.rst`, figures in `runs/signoff.csv`).
 The four-copy top is not, so the design as a whole is not signed off.
+`make signoff` has not yet been run as one command from a clean checkout;
+its steps were run one by one on the same build.
 
 ## Using it
 
