@@ -180,14 +180,17 @@ test-flow-checks: $(ACQ)/synth.v
 # Early sign-off
 # =============================================================================
 
+# Each early run has a folder of its own, since a run empties its folder and
+# the whole runs of both levels keep theirs under build/signoff/NAME.
+
 EARLY_CONFIG      ?= signoff/acq.toml
 EARLY_QUAD_CONFIG ?= signoff/acq_quad.toml
 
 early: $(ACQ)/3_place.odb
-	$(call timed,$(SIGNOFF) run $(EARLY_CONFIG) --early $(ACQ)/3_place.def,early)
+	$(call timed,$(SIGNOFF) run $(EARLY_CONFIG) --early $(ACQ)/3_place.def --out build/signoff/acq.early,early)
 
 early-quad: $(QUAD)/synth.v
-	$(call timed,$(SIGNOFF) run $(EARLY_QUAD_CONFIG) --early $(QUAD)/synth.v,early-quad)
+	$(call timed,$(SIGNOFF) run $(EARLY_QUAD_CONFIG) --early $(QUAD)/synth.v --out build/signoff/acq_quad.early,early-quad)
 
 # =============================================================================
 # Continuous integration and pictures
