@@ -118,13 +118,15 @@ $(ACQ)/3_place.odb: $(ACQ)/3_place.hash
 
 # eqcheck refuses paths through links and inputs in its own folder, so it runs
 # in the real folder with its inputs one folder below. Scan is held off and
-# the scan outputs are taken off both sides.
+# the scan outputs are taken off both sides. The proof of the placed macro
+# has taken from under a minute to over 20 minutes on this machine, so it
+# gets an hour before it counts as undecided.
 PLATFORM     := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_LIBS     := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                 $(PLATFORM)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
                 $(PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 EQ           := $(ACQ)/eqcheck
-EQ_WALL      := 1800
+EQ_WALL      := 3600
 
 eqcheck-place: $(EQ)/pass
 
