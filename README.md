@@ -103,8 +103,9 @@ which runs the model's tests, the case and address-map checks, the unit and
 array benches, the sign-off groups that need only the sources (lock, design,
 bench and mutants of the macro, bench of the test top), the flow through
 placement with its checks, the equivalence check of the placed netlist, the
-early sign-off of both levels and the four-state simulations. It takes about
-ten minutes on an idle machine. `make signoff` rebuilds both levels to GDS
+early sign-off of both levels and the four-state simulations. It took 10
+and 26 minutes in two runs on a clean checkout, most of the difference in
+the equivalence proof. `make signoff` rebuilds both levels to GDS
 with the views, runs the project's own checks (floorplan, clock, scan flush
 of both levels, four-state, flat timing) and then the whole sign-off of the
 macro and of the test top.
