@@ -53,6 +53,8 @@ test: check-model check-cases check-addrmap unit array bench-signoff flow-ci xch
 # run on them, and then the sign-off command judges the macro and the top,
 # one whole run at a time. Every step runs, and the target fails at the end
 # if any of them failed.
+# SIGNOFF_FLAGS: extra options for the whole sign-off runs, e.g. --record
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-clock scan-flush scan-flush-quad xcheck xcheck-netlist flat
 
 .PHONY: signoff layouts
@@ -63,7 +65,7 @@ signoff: layouts
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	signoff run signoff/acq.toml -j $(CORES) || failed="$$failed signoff:acq"; \
-	signoff run signoff/acq_quad.toml -j $(CORES) || failed="$$failed signoff:acq_quad"; \
+	signoff run signoff/acq.toml -j $(CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff:acq"; \
+	signoff run signoff/acq_quad.toml -j $(CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff:acq_quad"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
