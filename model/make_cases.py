@@ -101,7 +101,8 @@ B1C_WRAP = (100, 10243)
 class Case:
     def __init__(self, name, signal, average, coherent, dumps, sample_rate, doppler, delay,
                  amplitude, noise, seed, code=None, search_code=None, code_phase=0,
-                 carrier_phase=0.0, doppler_phase=0, lead_in=0, present=True):
+                 carrier_phase=0.0, doppler_phase=0, lead_in=0, present=True,
+                 stream_blocks=None, passed_marks=0, stream_of=None):
         self.name = name
         self.signal = signal
         self.average = average
@@ -122,6 +123,9 @@ class Case:
         self.doppler_phase = doppler_phase
         self.lead_in = lead_in
         self.present = present
+        self.stream_blocks = self.blocks if stream_blocks is None else stream_blocks
+        self.passed_marks = passed_marks
+        self.stream_of = stream_of
 
     @property
     def blocks(self):
@@ -165,16 +169,30 @@ CASES = [
     Case("b1c_wrap", 0, 2, 1, 2, 8.184e6, -900.0, 211, 2.0, 2.0, 112,
          code=B1C_WRAP, code_phase=10100),
     Case("dumps2", 0, 1, 2, 2, 4.092e6, 600.0, 90, 8.0, 2.0, 113, code_phase=77),
+    Case("start_edge", 1, 2, 1, 1, 24.552e6, -1500.0, 222, 2.0, 2.0, 114,
+         code_phase=3210, lead_in=40, stream_blocks=2),
+    Case("start_late", 1, 2, 1, 1, 24.552e6, -1500.0, 222, 2.0, 2.0, 114,
+         code_phase=3210, lead_in=40, stream_blocks=2, passed_marks=1, stream_of="start_edge"),
 ]
+
+
+def after_marks(beats, count):
+    """The beats that follow the count-th marked beat."""
+    position = 0
+    for _ in range(count):
+        while not (beats[position] >> 32) & 1:
+            position += 1
+        position += 1
+    return beats[position:]
 
 
 def build(case):
     signal_config = model.Config(case.registers(case.code))
     registers = case.registers(case.search_code)
-    i, q = make_samples(signal_config, case.blocks, case.delay, case.amplitude, case.noise,
+    i, q = make_samples(signal_config, case.stream_blocks, case.delay, case.amplitude, case.noise,
                         case.carrier_phase, case.seed, case.lead_in, present=case.present)
-    beats = stream(signal_config, case.blocks, pack_beats(i, q), case.lead_in)
-    result = model.search(registers, beats)
+    beats = stream(signal_config, case.stream_blocks, pack_beats(i, q), case.lead_in)
+    result = model.search(registers, after_marks(beats, case.passed_marks))
     return registers, beats, result
 
 
@@ -194,8 +212,10 @@ def case_files(case):
               status_flags(result)]
     header = "// {}: {}\n".format(case.name, GENERATED)
     configuration = header + "".join("{:08x}\n".format(w & 0xFFFFFFFF) for w in words)
-    stream_text = header + "".join("{:09x}\n".format(b) for b in beats)
-    return {case.name + ".cfg.hex": configuration, case.name + ".beats.hex": stream_text}, result
+    written = {case.name + ".cfg.hex": configuration}
+    if case.stream_of is None:
+        written[case.name + ".beats.hex"] = header + "".join("{:09x}\n".format(b) for b in beats)
+    return written, result
 
 
 def table_file():
@@ -213,7 +233,7 @@ def check_case(case, result):
     noncoherent = result["accumulator"].noncoherent
     if result["status"] != model.DONE:
         faults.append("search did not finish")
-    if case.search_code == case.code and result["peak1_lag"] != case.delay:
+    if case.search_code == case.code and not case.passed_marks and result["peak1_lag"] != case.delay:
         faults.append("peak at lag {} instead of {}".format(result["peak1_lag"], case.delay))
     if case.search_code != case.code:
         floor = np.median(noncoherent)
@@ -246,10 +266,21 @@ def main():
     rows = []
     faults = []
     previous = None
+    built = {}
     for case in CASES:
         written, result = case_files(case)
         files.update(written)
         faults += ["{}: {}".format(case.name, fault) for fault in check_case(case, result)]
+
+        # A case that shares another's stream must see the same beats, and
+        # its results must tell the two starts apart.
+        built[case.name] = (build(case)[1], result)
+        if case.stream_of is not None:
+            beats, other = built[case.stream_of]
+            if built[case.name][0] != beats:
+                faults.append("{}: stream differs from {}".format(case.name, case.stream_of))
+            if all(other[key] == result[key] for key in RESULT_KEYS[:5]):
+                faults.append("{}: results equal those of {}".format(case.name, case.stream_of))
 
         # the second search of a pair runs on what the first left in u_acc
         if case.name == "back_to_back_b":
