@@ -284,3 +284,100 @@ The points below are not checked by the test top's bench.
 - The stop_transform run chooses its STOP times from the beat count. STATUS
   shows that each search was still running, but not in which phase.
 - Coverage and gate-level simulation were not run on the new bench.
+
+7. Marked beat close to START
+-----------------------------
+
+7.1 Test
+~~~~~~~~
+
+Every earlier search of the bench left at least 16 cycles between byte 5 of
+the START write and the first marked beat. The Aveiro-ACQ Interface, Section
+6.1, requires a marked beat that the west side transfers in cycle *t* + 2 or
+later to begin block 0, where *t* is the cycle of byte 5, and leaves an
+earlier one free. The midblock run now ends with two starts timed against a stream that
+flows without gaps, on the case ``start_edge`` (B3I, averaging 2, 40 unmarked
+beats and then two blocks, of which the search takes one). The bench takes
+both cycles from the ports and fails if their distance is not the one
+intended. The two starts are listed below.
+
+=====================  ============================  ===========================================
+First marked beat      Required                      Check
+=====================  ============================  ===========================================
+*t* + 2                begins block 0                Results of ``start_edge``
+*t* + 1                free                          Results of ``start_edge``, or of
+                                                     ``start_late`` where the beat is passed on
+                                                     and block 0 begins with the next marked
+                                                     beat. The run prints which
+=====================  ============================  ===========================================
+
+Commit eac0316 adds both cases to the model's case generator and 62b4771
+adds the timed starts to the bench. ``make_cases.py --check`` and the
+model's pytest (35 tests) pass at eac0316. Each check of the timed starts
+was seen to fail once on a bench changed to expect a wrong result or a
+wrong outcome, and the cycle check on starts timed 6 and 7 cycles ahead,
+where the stall of Section 7.2 delays the stream.
+
+7.2 Result
+~~~~~~~~~~
+
+The runs made for this section are listed below.
+
+===========  =========  =============  ====================================================
+Run          Commit     Checks         Result
+===========  =========  =============  ====================================================
+margin.b     4e5e600    design, bench  open, 11 of 12 runs pass, midblock fails
+margin.mut   4a9fe37    mutants        open, no mutant judged
+margin.mutv  see below  mutants        pass, 28 of 30 and 19 of 20 caught
+===========  =========  =============  ====================================================
+
+Both timed starts give the required results. The beat at *t* + 2 began block
+0, and the beat at *t* + 1 was passed on, so that the search ran on the
+second block, as ``start_late`` gives it. The midblock run fails all the
+same, on the crossing check that the bench applies to every beat with none
+ahead of it:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 30436: beat of west cycle 30431 with none ahead on the east wires after 5 cycles, not 3
+   bench: marked beat at START + 2 began block 0
+   BENCH FAIL cycle 43984: beat of west cycle 43980 with none ahead on the east wires after 4 cycles, not 3
+   bench: marked beat at START + 1 was passed on
+
+The Aveiro-ACQ Interface, Sections 3.4 and 3.5, holds no beat before block 0,
+but the copy stalls the chain when a START meets a flowing stream. In
+``acq_wipeoff.sv`` line 114 the hold flag rises one cycle after the START
+takes effect, and in that cycle a marked beat at the tap is held until
+block 0's capture starts, two cycles in all. A beat that is not marked is
+held for one cycle when the search before ended normally, because its
+``block_seen`` is cleared one cycle after the hold flag rises. A STOP or a
+framing error clears it, so the first timed start, which follows a framing
+error, shows only the first stall. No beat is lost. The earlier tests
+started every search with the stream idle, except the midblock run's first,
+which follows reset and so has ``block_seen`` clear. The run is listed as open until either the RTL or the
+interface is changed. Gate-level simulation repeats the run and will fail
+it in the same way.
+
+7.3 Mutants
+~~~~~~~~~~~
+
+The sign-off command judges no mutant while a run fails with no mutant on,
+so margin.mut gives no score. margin.mutv was run on a copy of 4a9fe37,
+not saved, whose crossing check skips the beats of the two timed starts and
+whose list of open items leaves out the two rows of Section 7.2. It drew
+the same 50 mutants as acq.mut2 and gave the same verdicts, as listed below.
+
+=========================  ===========  ===========  =====
+Draw                       acq.mut2     margin.mutv  Bar
+=========================  ===========  ===========  =====
+All modules                28 of 30     28 of 30     26
+Control logic              19 of 20     19 of 20     14
+=========================  ===========  ===========  =====
+
+The survivors are 22, 29 and 92 of Section 3, with no new one. The draw
+holds no mutant of the hold before block 0, so a hand-made one was
+simulated as well. With the marked beat left out of the hold in IDLE
+(``acq_wipeoff.sv`` line 114), all twelve runs of the bench of commit
+e4aecbb pass, and the bench of margin.mutv fails the midblock run with
+``marked beat at START + 2 not taken: PEAK1 28 value 5, expected 222 value 64``.
+With the new bench, seven of the twelve runs were run on this mutant.
