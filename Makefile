@@ -55,10 +55,26 @@ test: check-model check-cases check-addrmap unit array bench-signoff flow-ci xch
 # if any of them failed.
 # SIGNOFF_FLAGS: extra options for the whole sign-off runs, e.g. --record
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-floorplan check-clock scan-flush scan-flush-quad xcheck xcheck-netlist flat
+OWN_CHECKS := check-floorplan check-clock scan-flush scan-flush-quad xcheck xcheck-netlist flat \
+              check-antenna
 
-.PHONY: signoff layouts
+.PHONY: signoff layouts check-antenna test-check-antenna
 layouts: final views quad
+
+# Strict antenna rules on both GDS, the macro and the top side by side
+check-antenna:
+	@mkdir -p build/antenna; \
+	$(PYTHON_EXE) scripts/check_antenna.py --gds $(ACQ)/final.gds --top acq \
+	    --work build/antenna/acq > build/antenna-acq.out 2>&1 & acq=$$!; \
+	$(PYTHON_EXE) scripts/check_antenna.py --gds $(QUAD)/final.gds --top acq_quad \
+	    --work build/antenna/acq_quad > build/antenna-quad.out 2>&1 & quad=$$!; \
+	wait $$acq; first=$$?; wait $$quad; second=$$?; \
+	tail -n 1 build/antenna-acq.out build/antenna-quad.out; \
+	test $$first -eq 0 -a $$second -eq 0
+
+# Fast faults, and the macro without its diodes (about 20 minutes)
+test-check-antenna:
+	$(PYTHON_EXE) tests/antenna/test_check_antenna.py --gds $(ACQ)/final.gds --work build/antenna/bad
 
 signoff: layouts
 	@failed=""; \
