@@ -56,9 +56,9 @@ test: check-model check-cases check-addrmap unit array bench-signoff flow-ci xch
 # SIGNOFF_FLAGS: extra options for the whole sign-off runs, e.g. --record
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-clock scan-flush scan-flush-quad xcheck xcheck-netlist flat \
-              check-antenna
+              check-antenna check-scan-enable
 
-.PHONY: signoff layouts check-antenna test-check-antenna
+.PHONY: signoff layouts check-antenna test-check-antenna check-scan-enable test-check-scan-enable
 layouts: final views quad
 
 # Strict antenna rules on both GDS, the macro and the top side by side
@@ -75,6 +75,19 @@ check-antenna:
 # Fast faults, and the macro without its diodes (about 20 minutes)
 test-check-antenna:
 	$(PYTHON_EXE) tests/antenna/test_check_antenna.py --gds $(ACQ)/final.gds --work build/antenna/bad
+
+# scan_en released from case analysis and timed in the shift mode
+check-scan-enable: $(ACQ)/final.gds
+	@failed=0; for corner in slow typ fast; do \
+	    CHECK_DEF=$(ACQ)/final.def CHECK_SETTINGS=flow/settings.tcl CHECK_SDC=$(SDC) CHECK_CORNER=$$corner \
+	    $(VIEWER) -threads 2 scripts/check_scan_enable.tcl > $(ACQ)/check_scan_enable_$$corner.log 2>&1 \
+	    || failed=1; \
+	    grep -E '^(pass|FAIL) |^check_scan_enable' $(ACQ)/check_scan_enable_$$corner.log \
+	    || { tail -n 20 $(ACQ)/check_scan_enable_$$corner.log; failed=1; }; \
+	done; test $$failed -eq 0
+
+test-check-scan-enable: $(ACQ)/final.gds
+	python3 tests/flow/test_check_scan_enable.py
 
 signoff: layouts
 	@failed=""; \
