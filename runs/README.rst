@@ -75,4 +75,8 @@ Record                 Runs
 ``views-first.rst``    views-trial, flat-trial, views, flat: hand-off views of
                        the routed macro and the hop paths of the test top, flat
                        against Liberty
+``bench-coverage.rst`` Coverage and mutants of the macro's bench, and the timed
+                       starts close to START
+``checks-second.rst``  Strict antenna rules on both GDS, and ``scan_en`` timed in
+                       the shift mode
 =====================  ===========================================================
