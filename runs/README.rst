@@ -54,29 +54,29 @@ cells, without fill and without the copies.
 
 The records below hold the reports and the decisions of each run.
 
-=====================  ===========================================================
-Record                 Runs
-=====================  ===========================================================
-``synth-first.rst``    synth-first b2, synth-first b1
-``place-first.rst``    place-first b2, place-first b1 (picture ``acq-place.png``)
-``scan-first.rst``     Scan flush of the placed macro and the four-copy top, and
-                       the four-state simulations after reset (commit 83e87b7)
-``route-first.rst``    route-first a, b and c: clock tree, routing, repair rounds
-                       on extracted wires and GDS (picture ``acq-route.png``)
-``route-second.rst``   route-second a to e: setup margin and edge output budget
-                       in repair, none kept, and route-first c built again
-``quad-first.rst``     quad ctree, quad htree, quad views (picture ``quad.png``)
-``quad-second.rst``    quad htree2, quad hops, quad roots: wires on the hop nets
-                       and one clock buffer for each copy (picture ``quad.png``)
-``signoff-first.rst``  Whole sign-off of the macro on route-first a and c, and of
-                       the test top, with the answers to the top's misses;
-                       ``signoff.csv`` holds the figures that sign-off's
-                       ``--record`` wrote for each level
-``views-first.rst``    views-trial, flat-trial, views, flat: hand-off views of
-                       the routed macro and the hop paths of the test top, flat
-                       against Liberty
-``bench-coverage.rst`` Coverage and mutants of the macro's bench, and the timed
-                       starts close to START
-``checks-second.rst``  Strict antenna rules on both GDS, and ``scan_en`` timed in
-                       the shift mode
-=====================  ===========================================================
+=======================  ===========================================================
+Record                   Runs
+=======================  ===========================================================
+``synth-first.rst``      synth-first b2, synth-first b1
+``place-first.rst``      place-first b2, place-first b1 (picture ``acq-place.png``)
+``scan-first.rst``       Scan flush of the placed macro and the four-copy top, and
+                         the four-state simulations after reset (commit 83e87b7)
+``route-first.rst``      route-first a, b and c: clock tree, routing, repair rounds
+                         on extracted wires and GDS (picture ``acq-route.png``)
+``route-second.rst``     route-second a to e: setup margin and edge output budget
+                         in repair, none kept, and route-first c built again
+``quad-first.rst``       quad ctree, quad htree, quad views (picture ``quad.png``)
+``quad-second.rst``      quad htree2, quad hops, quad roots: wires on the hop nets
+                         and one clock buffer for each copy (picture ``quad.png``)
+``signoff-first.rst``    Whole sign-off of the macro on route-first a and c, and of
+                         the test top, with the answers to the top's misses;
+                         ``signoff.csv`` holds the figures that sign-off's
+                         ``--record`` wrote for each level
+``views-first.rst``      views-trial, flat-trial, views, flat: hand-off views of
+                         the routed macro and the hop paths of the test top, flat
+                         against Liberty
+``bench-coverage.rst``   Coverage and mutants of the macro's bench, and the timed
+                         starts close to START
+``checks-second.rst``    Strict antenna rules on both GDS, and ``scan_en`` timed in
+                         the shift mode
+=======================  ===========================================================
