@@ -5,33 +5,69 @@
 .PHONY: cts groute route eco final report check-clock test-check-clock slack picture-route
 
 # =============================================================================
+# Variants
+# =============================================================================
+
+# ROUTE_VARIANT=NAME builds the stages from the clock tree on into
+# build/acq.NAME, from the placement in build/acq, with flow/variant.tcl over
+# the settings and constraints/acq_repair.sdc in the repairs. The variables
+# below are its changes, each off when empty, and each goes into the stage
+# hashes. Without ROUTE_VARIANT the stages and their hashes are the
+# committed ones.
+ROUTE_VARIANT       ?=
+VARIANT_CLOCK_LAYERS ?=
+VARIANT_TRUNK_STEP  ?=
+VARIANT_BUFFER_DISTANCE ?=
+VARIANT_SIZE_FLOPS  ?=
+REPAIR_EDGE_DELAY   ?=
+ECO_SETUP_MARGIN    ?=
+
+ifeq ($(ROUTE_VARIANT),)
+ROUTE          := $(ACQ)
+route_inputs   := $(SDC) $(SETTINGS)
+route_words    :=
+route_stage     = $(call layout_stage,$(1),$(2),$(3))
+else
+ROUTE          := $(ACQ).$(ROUTE_VARIANT)
+route_inputs   := constraints/acq_repair.sdc $(SDC) $(SETTINGS) flow/variant.tcl
+route_words    := $(VARIANT_CLOCK_LAYERS)/$(VARIANT_TRUNK_STEP)/$(VARIANT_BUFFER_DISTANCE)/$(VARIANT_SIZE_FLOPS)/$(REPAIR_EDGE_DELAY)/$(ECO_SETUP_MARGIN)
+# $(call route_stage,INPUT,OUTPUT,SCRIPT[,SETUP_MARGIN[,SDC]])
+route_stage     = $(call timed,FLOW_INPUT=$(1) FLOW_OUTPUT=$(2) FLOW_SDC=$(or $(5),constraints/acq_repair.sdc) \
+                      FLOW_SETTINGS=flow/variant.tcl FLOW_THREADS=$(THREADS) ACQ_MODE=func \
+                      VARIANT_CLOCK_LAYERS=$(VARIANT_CLOCK_LAYERS) VARIANT_TRUNK_STEP=$(VARIANT_TRUNK_STEP) \
+                      VARIANT_BUFFER_DISTANCE=$(VARIANT_BUFFER_DISTANCE) \
+                      VARIANT_SIZE_FLOPS=$(VARIANT_SIZE_FLOPS) REPAIR_EDGE_DELAY=$(REPAIR_EDGE_DELAY) \
+                      REPAIR_SETUP_MARGIN=$(4) $(PNR) $(3) > $(2).log 2>&1,$(notdir $(2)))
+endif
+
+# =============================================================================
 # Layout stages
 # =============================================================================
 
-cts: $(ACQ)/4_cts.odb
-groute: $(ACQ)/5_1_grt.odb
-route: $(ACQ)/5_route.odb
-final: $(ACQ)/final.gds $(ACQ)/6_report.log
+cts: $(ROUTE)/4_cts.odb
+groute: $(ROUTE)/5_1_grt.odb
+route: $(ROUTE)/5_route.odb
+final: $(ROUTE)/final.gds $(ROUTE)/6_report.log
 
-$(ACQ)/4_cts.hash: FORCE $(ACQ)/3_place.odb
-	$(call content_stamp,$(ACQ)/3_place.def $(SDC) $(SETTINGS) flow/cts.tcl,)
+$(ROUTE)/4_cts.hash: FORCE $(ACQ)/3_place.odb
+	$(call content_stamp,$(ACQ)/3_place.def $(route_inputs) flow/cts.tcl,$(route_words))
 
-$(ACQ)/4_cts.odb: $(ACQ)/4_cts.hash
-	$(call layout_stage,$(ACQ)/3_place.odb,$(ACQ)/4_cts,flow/cts.tcl)
+$(ROUTE)/4_cts.odb: $(ROUTE)/4_cts.hash
+	$(call route_stage,$(ACQ)/3_place.odb,$(ROUTE)/4_cts,flow/cts.tcl)
 
-$(ACQ)/5_1_grt.hash: FORCE $(ACQ)/4_cts.odb
-	$(call content_stamp,$(ACQ)/4_cts.def $(SDC) $(SETTINGS) flow/global_route.tcl,)
+$(ROUTE)/5_1_grt.hash: FORCE $(ROUTE)/4_cts.odb
+	$(call content_stamp,$(ROUTE)/4_cts.def $(route_inputs) flow/global_route.tcl,$(route_words))
 
-$(ACQ)/5_1_grt.odb: $(ACQ)/5_1_grt.hash
-	$(call layout_stage,$(ACQ)/4_cts.odb,$(ACQ)/5_1_grt,flow/global_route.tcl)
+$(ROUTE)/5_1_grt.odb: $(ROUTE)/5_1_grt.hash
+	$(call route_stage,$(ROUTE)/4_cts.odb,$(ROUTE)/5_1_grt,flow/global_route.tcl)
 
 # Detailed routing takes most of the flow's time; its violations are left in
 # 5_route_drc.rpt
-$(ACQ)/5_route.hash: FORCE $(ACQ)/5_1_grt.odb
-	$(call content_stamp,$(ACQ)/5_1_grt.def $(SDC) $(SETTINGS) flow/route.tcl,)
+$(ROUTE)/5_route.hash: FORCE $(ROUTE)/5_1_grt.odb
+	$(call content_stamp,$(ROUTE)/5_1_grt.def $(route_inputs) flow/route.tcl,$(route_words))
 
-$(ACQ)/5_route.odb: $(ACQ)/5_route.hash
-	$(call layout_stage,$(ACQ)/5_1_grt.odb,$(ACQ)/5_route,flow/route.tcl)
+$(ROUTE)/5_route.odb: $(ROUTE)/5_route.hash
+	$(call route_stage,$(ROUTE)/5_1_grt.odb,$(ROUTE)/5_route,flow/route.tcl)
 
 # =============================================================================
 # Repair on extracted wires
@@ -39,41 +75,42 @@ $(ACQ)/5_route.odb: $(ACQ)/5_route.hash
 
 # OpenROAD extracts a stage's wires as sign-off will, into one file for each
 # corner
-$(ACQ)/%_slow.spef $(ACQ)/%_fast.spef: $(ACQ)/%.odb flow/extract.tcl
-	$(call timed,FLOW_INPUT=$(ACQ)/$*.def FLOW_OUTPUT=$(ACQ)/$* FLOW_SETTINGS=flow/settings.tcl \
-	    $(VIEWER) flow/extract.tcl > $(ACQ)/$*_extract.log 2>&1,$*-extract)
+$(ROUTE)/%_slow.spef $(ROUTE)/%_fast.spef: $(ROUTE)/%.odb flow/extract.tcl
+	$(call timed,FLOW_INPUT=$(ROUTE)/$*.def FLOW_OUTPUT=$(ROUTE)/$* FLOW_SETTINGS=flow/settings.tcl \
+	    $(VIEWER) flow/extract.tcl > $(ROUTE)/$*_extract.log 2>&1,$*-extract)
 
 # $(call eco_round,INPUT,OUTPUT): one round of repair on the input's extracted
 # wires, with incremental routing
 define eco_round
-$(ACQ)/$(2).hash: FORCE $(ACQ)/$(1)_slow.spef
-	$$(call content_stamp,$(ACQ)/$(1).def $(ACQ)/$(1)_slow.spef $(ACQ)/$(1)_fast.spef $(SDC) $(SETTINGS) flow/eco.tcl,)
+$(ROUTE)/$(2).hash: FORCE $(ROUTE)/$(1)_slow.spef
+	$$(call content_stamp,$(ROUTE)/$(1).def $(ROUTE)/$(1)_slow.spef $(ROUTE)/$(1)_fast.spef $(route_inputs) flow/eco.tcl,$(route_words))
 
-$(ACQ)/$(2).odb: export FLOW_PARASITICS = $(ACQ)/$(1)
-$(ACQ)/$(2).odb: $(ACQ)/$(2).hash
-	$$(call layout_stage,$(ACQ)/$(1).odb,$(ACQ)/$(2),flow/eco.tcl)
+$(ROUTE)/$(2).odb: export FLOW_PARASITICS = $(ROUTE)/$(1)
+$(ROUTE)/$(2).odb: $(ROUTE)/$(2).hash
+	$$(call route_stage,$(ROUTE)/$(1).odb,$(ROUTE)/$(2),flow/eco.tcl,$(ECO_SETUP_MARGIN))
 endef
 
 $(eval $(call eco_round,5_route,5_2_eco))
 $(eval $(call eco_round,5_2_eco,5_3_eco))
 
-eco: $(ACQ)/5_3_eco.odb
+eco: $(ROUTE)/5_3_eco.odb
 
 # =============================================================================
 # Final views and report
 # =============================================================================
 
-$(ACQ)/6_final.hash: FORCE $(ACQ)/5_3_eco.odb
-	$(call content_stamp,$(ACQ)/5_3_eco.def $(SDC) $(SETTINGS) flow/finish.tcl,)
+$(ROUTE)/6_final.hash: FORCE $(ROUTE)/5_3_eco.odb
+	$(call content_stamp,$(ROUTE)/5_3_eco.def $(route_inputs) flow/finish.tcl,$(route_words))
 
-$(ACQ)/6_final.odb: $(ACQ)/6_final.hash
-	$(call layout_stage,$(ACQ)/5_3_eco.odb,$(ACQ)/6_final,flow/finish.tcl)
+$(ROUTE)/6_final.odb: $(ROUTE)/6_final.hash
+	$(call route_stage,$(ROUTE)/5_3_eco.odb,$(ROUTE)/6_final,flow/finish.tcl)
 
-$(ACQ)/6_report.log: export FLOW_PARASITICS = $(ACQ)/6_final
-$(ACQ)/6_report.log: $(ACQ)/6_final_slow.spef flow/report.tcl
-	$(call layout_stage,$(ACQ)/6_final.odb,$(ACQ)/6_report,flow/report.tcl)
+# The final report reads the committed constraints, also in a variant
+$(ROUTE)/6_report.log: export FLOW_PARASITICS = $(ROUTE)/6_final
+$(ROUTE)/6_report.log: $(ROUTE)/6_final_slow.spef flow/report.tcl
+	$(call route_stage,$(ROUTE)/6_final.odb,$(ROUTE)/6_report,flow/report.tcl,,$(SDC))
 
-report: $(ACQ)/6_report.log
+report: $(ROUTE)/6_report.log
 
 # =============================================================================
 # GDS
@@ -87,10 +124,10 @@ KIT_LEFS   := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef
 KIT_GDS    := $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(PLATFORM)/gds/$(sram).gds)
 EMPTY_GDS  := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-$(ACQ)/final.gds: $(ACQ)/6_final.odb scripts/merge_gds.py
+$(ROUTE)/final.gds: $(ROUTE)/6_final.odb scripts/merge_gds.py
 	$(call timed,$(PYTHON_EXE) scripts/merge_gds.py --tech $(PLATFORM)/sg13g2.lyt $(addprefix --lef ,$(KIT_LEFS)) \
-	    --def $(ACQ)/final.def --top acq --allow-empty '$(EMPTY_GDS)' --out $@ $(KIT_GDS) \
-	    > $(ACQ)/final_gds.log 2>&1 || { cat $(ACQ)/final_gds.log; exit 1; },final-gds)
+	    --def $(ROUTE)/final.def --top acq --allow-empty '$(EMPTY_GDS)' --out $@ $(KIT_GDS) \
+	    > $(ROUTE)/final_gds.log 2>&1 || { cat $(ROUTE)/final_gds.log; exit 1; },final-gds)
 
 # =============================================================================
 # Checks of the routed macro
@@ -98,20 +135,25 @@ $(ACQ)/final.gds: $(ACQ)/6_final.odb scripts/merge_gds.py
 
 CLOCK_CORNERS := slow typ fast
 
-check-clock: $(ACQ)/final.gds
+check-clock: $(ROUTE)/final.gds
 	$(call timed,for corner in $(CLOCK_CORNERS); do \
-	    CHECK_DEF=$(ACQ)/final.def CHECK_SETTINGS=flow/settings.tcl CHECK_SDC=$(SDC) CHECK_CORNER=$$corner \
-	    $(VIEWER) scripts/check_clock.tcl > $(ACQ)/check_clock_$$corner.log 2>&1 \
-	    || { cat $(ACQ)/check_clock_$$corner.log; exit 1; }; \
-	    grep -E '^(pass|FAIL) ' $(ACQ)/check_clock_$$corner.log; done,check-clock)
+	    CHECK_DEF=$(ROUTE)/final.def CHECK_SETTINGS=flow/settings.tcl CHECK_SDC=$(SDC) CHECK_CORNER=$$corner \
+	    $(VIEWER) scripts/check_clock.tcl > $(ROUTE)/check_clock_$$corner.log 2>&1 \
+	    || { cat $(ROUTE)/check_clock_$$corner.log; exit 1; }; \
+	    grep -E '^(pass|FAIL) ' $(ROUTE)/check_clock_$$corner.log; done,check-clock)
 
 test-check-clock: $(ACQ)/final.gds
 	$(call timed,python3 tests/flow/test_check_clock.py,test-check-clock)
 
-# Slack, electrical limits and clocks between layouts, in a folder of their own
-slack: $(ACQ)/final.gds
-	$(call timed,$(SIGNOFF) run signoff/acq.toml --only slack$(comma)electrical$(comma)clocks \
-	    --out build/signoff/acq.slack,slack)
+# Slack, electrical limits and clocks between layouts, in a folder of their
+# own; a variant's run reads its own folder
+SLACK_OUT ?= build/signoff/acq.slack
 
-picture-route: $(ACQ)/final.gds
-	$(MAKE) picture PICTURE=runs/acq-route.png PICTURE_DEF=$(ACQ)/final.def
+slack: $(ROUTE)/final.gds
+	$(call timed,$(SIGNOFF) run signoff/acq.toml $(if $(ROUTE_VARIANT),-j $(THREADS) -D acq_build=$(ROUTE)) \
+	    --only slack$(comma)electrical$(comma)clocks --out $(SLACK_OUT),slack)
+
+ROUTE_PICTURE ?= runs/acq-route.png
+
+picture-route: $(ROUTE)/final.gds
+	$(MAKE) picture PICTURE=$(ROUTE_PICTURE) PICTURE_DEF=$(ROUTE)/final.def
