@@ -1,0 +1,252 @@
+# -----------------------------------------------------------------------------
+# eco_paths.tcl: slow drivers of the worst paths sized up or buffered
+# -----------------------------------------------------------------------------
+
+source $::env(FLOW_SETTINGS)
+source flow/checks.tcl
+set_thread_count $threads
+
+define_corners slow fast
+read_liberty -corner slow $std_lib_slow
+read_liberty -corner fast $std_lib_fast
+foreach slow $sram_libs_slow fast $sram_libs_fast {
+    read_liberty -corner slow $slow
+    read_liberty -corner fast $fast
+}
+read_db $::env(FLOW_INPUT)
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+source $wire_rc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(FLOW_PARASITICS)_$corner.spef
+}
+
+set block [ord::get_db_block]
+
+proc um {value} {
+    expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+# =============================================================================
+# Cell sizes
+# =============================================================================
+
+# Sizes of each cell family in the slow library, smallest first, without the
+# cells that repair may not use
+set families [dict create]
+foreach cell [get_lib_cells */sg13g2_*] {
+    set name [get_name $cell]
+    if {![regexp {^(.*)_([0-9]+)$} $name -> family size]} continue
+    set barred 0
+    foreach pattern $dont_use {
+        if {[string match $pattern $name]} {
+            set barred 1
+        }
+    }
+    if {!$barred} {
+        dict lappend families $family $size
+    }
+}
+dict for {family sizes} $families {
+    dict set families $family [lsort -integer -unique $sizes]
+}
+
+proc larger_cell {master} {
+    global families
+    if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} {
+        return ""
+    }
+    if {![dict exists $families $family]} {
+        return ""
+    }
+    foreach next [dict get $families $family] {
+        if {$next > $size} {
+            return ${family}_$next
+        }
+    }
+    return ""
+}
+
+# =============================================================================
+# Slack
+# =============================================================================
+
+# Worst and total negative setup slack, in ns
+proc setup_state {} {
+    list [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}]
+}
+
+proc path_slack {endpoint} {
+    set paths [find_timing_paths -path_delay max -to $endpoint]
+    get_property [lindex $paths 0] slack
+}
+
+# =============================================================================
+# Drivers to change
+# =============================================================================
+
+# On each path under the target, a driver whose own delay passes the limit
+# gets the next size of its cell, or where there is none a buffer of
+# eco_buffer beside it that takes its loads. The launching flop counts by the
+# capacitance of its output net. A change stays only if the worst of its
+# paths gains and the worst slack of the macro does not fall.
+proc slow_drivers {target stage_limit flop_cap} {
+    set drivers [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 2000 \
+            -endpoint_path_count 1 -slack_max $target] {
+        set endpoint [get_property $path endpoint]
+        set last_input ""
+        set first 1
+        foreach point [get_property $path points] {
+            set pin     [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {[get_property $pin direction] eq "input"} {
+                set last_input $arrival
+                set first 0
+                continue
+            }
+            if {[get_property $pin is_port]} {
+                continue
+            }
+            set inst [get_cells -of_objects $pin]
+            if {![string match sg13g2_* [get_property $inst ref_name]]} {
+                set first 0
+                continue
+            }
+            set net [get_nets -of_objects $pin]
+            if {$first} {
+                set cap [sta::Net_capacitance $net [sta::cmd_scene] max]
+                set slow [expr {$cap > $flop_cap}]
+            } else {
+                set slow [expr {$last_input ne "" && $arrival - $last_input > $stage_limit}]
+            }
+            set first 0
+            if {$slow} {
+                dict lappend drivers [get_full_name $pin] $endpoint
+            }
+        }
+    }
+    return $drivers
+}
+
+# =============================================================================
+# Passes
+# =============================================================================
+
+# Legal cells stay, and only the nets of new and changed cells are routed
+# again, as in the repair rounds
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
+
+# The target is zero under the variant's constraints, whose setup margin
+# stands in the clock uncertainty
+set target      0.0
+set sized       0
+set buffered    0
+set kept_back   0
+
+lassign [setup_state] wns tns
+puts [format "eco_paths: start, WNS %.3f ns, TNS %.3f ns" $wns $tns]
+
+for {set pass 1} {$pass <= $eco_passes} {incr pass} {
+    set drivers [slow_drivers $target $eco_stage_limit $eco_flop_cap]
+    set changes 0
+    dict for {pin_name endpoints} $drivers {
+        set pin    [get_pins $pin_name]
+        set inst   [get_cells -of_objects $pin]
+        set name   [get_full_name $inst]
+        set master [get_property $inst ref_name]
+        set before {}
+        foreach endpoint [lsort -unique $endpoints] {
+            lappend before [path_slack $endpoint]
+        }
+        set worst_before [tcl::mathfunc::min {*}$before]
+
+        set larger [larger_cell $master]
+        if {$larger ne ""} {
+            replace_cell $name $larger
+            set undo [list replace_cell $name $master]
+            set kind size
+        } else {
+            set net  [get_nets -of_objects $pin]
+            set box  [[$block findInst $name] getBBox]
+            set x    [um [$box xMin]]
+            set y    [um [$box yMin]]
+            set buffer [insert_buffer -buffer_cell $eco_buffer -net [get_full_name $net] \
+                -location [list $x $y] -buffer_name eco_path -net_name eco_path]
+            # remove_buffers without a name strips every buffer, the clock
+            # tree too, so the undo names the new buffer
+            set undo [list remove_buffers [get_full_name $buffer]]
+            set kind buffer
+        }
+
+        set after {}
+        foreach endpoint [lsort -unique $endpoints] {
+            lappend after [path_slack $endpoint]
+        }
+        set worst_after [tcl::mathfunc::min {*}$after]
+        lassign [setup_state] wns_now tns_now
+        if {$worst_after > $worst_before + 0.005 && $wns_now >= $wns - 0.001} {
+            incr changes
+            if {$kind eq "size"} {
+                incr sized
+            } else {
+                incr buffered
+            }
+            set wns $wns_now
+            set tns $tns_now
+        } else {
+            {*}$undo
+            incr kept_back
+        }
+    }
+    lassign [setup_state] wns tns
+    puts [format "eco_paths: pass %d, %d drivers, %d changed, WNS %.3f ns, TNS %.3f ns" \
+        $pass [dict size $drivers] $changes $wns $tns]
+    if {$changes == 0} {
+        break
+    }
+}
+puts "eco_paths: $sized cells sized up, $buffered buffers, $kept_back changes taken back"
+
+# =============================================================================
+# Hold, legal places and routes
+# =============================================================================
+
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+detailed_route -output_drc $::env(FLOW_OUTPUT)_drc.rpt
+
+filler_placement $fill_cells
+global_connect
+
+# =============================================================================
+# Checks
+# =============================================================================
+
+check_placement
+check_supplies
+check_antennas
+
+# =============================================================================
+# Reports and save
+# =============================================================================
+
+write_db  $::env(FLOW_OUTPUT).odb
+write_def $::env(FLOW_OUTPUT).def
+
+# Estimated wires; the next extraction gives the figures that count
+estimate_parasitics -global_routing
+puts "eco_paths: after repair"
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20
