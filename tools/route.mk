@@ -21,22 +21,31 @@ VARIANT_BUFFER_DISTANCE ?=
 VARIANT_SIZE_FLOPS  ?=
 REPAIR_EDGE_DELAY   ?=
 ECO_SETUP_MARGIN    ?=
+VARIANT_AREA_PER_PERIOD ?=
+VARIANT_FROM        ?= place
+ECO_PATHS           ?=
 
 ifeq ($(ROUTE_VARIANT),)
 ROUTE          := $(ACQ)
 route_inputs   := $(SDC) $(SETTINGS)
 route_words    :=
 route_stage     = $(call layout_stage,$(1),$(2),$(3))
+grt_input      := 4_cts
+final_input    := 5_3_eco
 else
 ROUTE          := $(ACQ).$(ROUTE_VARIANT)
 route_inputs   := constraints/acq_repair.sdc $(SDC) $(SETTINGS) flow/variant.tcl
-route_words    := $(VARIANT_CLOCK_LAYERS)/$(VARIANT_TRUNK_STEP)/$(VARIANT_BUFFER_DISTANCE)/$(VARIANT_SIZE_FLOPS)/$(REPAIR_EDGE_DELAY)/$(ECO_SETUP_MARGIN)
+route_words    := $(VARIANT_CLOCK_LAYERS)/$(VARIANT_TRUNK_STEP)/$(VARIANT_BUFFER_DISTANCE)/$(VARIANT_SIZE_FLOPS)/$(REPAIR_EDGE_DELAY)/$(ECO_SETUP_MARGIN)/$(VARIANT_AREA_PER_PERIOD)/$(VARIANT_FROM)/$(ECO_PATHS)
+grt_input      := 4_1_tune
+final_input    := $(word $(or $(ECO_PATHS),0),5_4_paths 5_5_paths)
+final_input    := $(or $(final_input),5_3_eco)
 # $(call route_stage,INPUT,OUTPUT,SCRIPT[,SETUP_MARGIN[,SDC]])
 route_stage     = $(call timed,FLOW_INPUT=$(1) FLOW_OUTPUT=$(2) FLOW_SDC=$(or $(5),constraints/acq_repair.sdc) \
                       FLOW_SETTINGS=flow/variant.tcl FLOW_THREADS=$(THREADS) ACQ_MODE=func \
                       VARIANT_CLOCK_LAYERS=$(VARIANT_CLOCK_LAYERS) VARIANT_TRUNK_STEP=$(VARIANT_TRUNK_STEP) \
                       VARIANT_BUFFER_DISTANCE=$(VARIANT_BUFFER_DISTANCE) \
                       VARIANT_SIZE_FLOPS=$(VARIANT_SIZE_FLOPS) REPAIR_EDGE_DELAY=$(REPAIR_EDGE_DELAY) \
+                      VARIANT_AREA_PER_PERIOD=$(VARIANT_AREA_PER_PERIOD) FLOW_HOOKS=tools/variant_hooks.tcl \
                       REPAIR_SETUP_MARGIN=$(4) $(PNR) $(3) > $(2).log 2>&1,$(notdir $(2)))
 endif
 
@@ -55,11 +64,18 @@ $(ROUTE)/4_cts.hash: FORCE $(ACQ)/3_place.odb
 $(ROUTE)/4_cts.odb: $(ROUTE)/4_cts.hash
 	$(call route_stage,$(ACQ)/3_place.odb,$(ROUTE)/4_cts,flow/cts.tcl)
 
-$(ROUTE)/5_1_grt.hash: FORCE $(ROUTE)/4_cts.odb
-	$(call content_stamp,$(ROUTE)/4_cts.def $(route_inputs) flow/global_route.tcl,$(route_words))
+# A variant's changes behind the tree, in a stage of their own
+$(ROUTE)/4_1_tune.hash: FORCE $(ROUTE)/4_cts.odb
+	$(call content_stamp,$(ROUTE)/4_cts.def $(route_inputs) flow/tree_tune.tcl tools/variant_hooks.tcl,$(route_words))
+
+$(ROUTE)/4_1_tune.odb: $(ROUTE)/4_1_tune.hash
+	$(call route_stage,$(ROUTE)/4_cts.odb,$(ROUTE)/4_1_tune,flow/tree_tune.tcl)
+
+$(ROUTE)/5_1_grt.hash: FORCE $(ROUTE)/$(grt_input).odb
+	$(call content_stamp,$(ROUTE)/$(grt_input).def $(route_inputs) flow/global_route.tcl,$(route_words))
 
 $(ROUTE)/5_1_grt.odb: $(ROUTE)/5_1_grt.hash
-	$(call route_stage,$(ROUTE)/4_cts.odb,$(ROUTE)/5_1_grt,flow/global_route.tcl)
+	$(call route_stage,$(ROUTE)/$(grt_input).odb,$(ROUTE)/5_1_grt,flow/global_route.tcl)
 
 # Detailed routing takes most of the flow's time; its violations are left in
 # 5_route_drc.rpt
@@ -96,14 +112,36 @@ $(eval $(call eco_round,5_2_eco,5_3_eco))
 eco: $(ROUTE)/5_3_eco.odb
 
 # =============================================================================
+# Path repair of a variant
+# =============================================================================
+
+# ECO_PATHS=1 or 2 rounds of flow/eco_paths.tcl follow the repair rounds, or
+# with VARIANT_FROM=final start from the committed final layout in build/acq
+
+# $(call paths_round,INPUT,OUTPUT): INPUT is a stage's path without suffix
+define paths_round
+$(ROUTE)/$(2).hash: FORCE $(1)_slow.spef
+	$$(call content_stamp,$(1).def $(1)_slow.spef $(1)_fast.spef $(route_inputs) flow/eco_paths.tcl,$(route_words))
+
+$(ROUTE)/$(2).odb: export FLOW_PARASITICS = $(1)
+$(ROUTE)/$(2).odb: $(ROUTE)/$(2).hash
+	$$(call route_stage,$(1).odb,$(ROUTE)/$(2),flow/eco_paths.tcl,$(ECO_SETUP_MARGIN))
+endef
+
+ifneq ($(ROUTE_VARIANT),)
+$(eval $(call paths_round,$(if $(filter final,$(VARIANT_FROM)),$(ACQ)/6_final,$(ROUTE)/5_3_eco),5_4_paths))
+$(eval $(call paths_round,$(ROUTE)/5_4_paths,5_5_paths))
+endif
+
+# =============================================================================
 # Final views and report
 # =============================================================================
 
-$(ROUTE)/6_final.hash: FORCE $(ROUTE)/5_3_eco.odb
-	$(call content_stamp,$(ROUTE)/5_3_eco.def $(route_inputs) flow/finish.tcl,$(route_words))
+$(ROUTE)/6_final.hash: FORCE $(ROUTE)/$(final_input).odb
+	$(call content_stamp,$(ROUTE)/$(final_input).def $(route_inputs) flow/finish.tcl,$(route_words))
 
 $(ROUTE)/6_final.odb: $(ROUTE)/6_final.hash
-	$(call route_stage,$(ROUTE)/5_3_eco.odb,$(ROUTE)/6_final,flow/finish.tcl)
+	$(call route_stage,$(ROUTE)/$(final_input).odb,$(ROUTE)/6_final,flow/finish.tcl)
 
 # The final report reads the committed constraints, also in a variant
 $(ROUTE)/6_report.log: export FLOW_PARASITICS = $(ROUTE)/6_final
