@@ -249,10 +249,11 @@ The following were not run or not judged:
   were not run. Its DRC count is the router's.
 - Sign-off was not run on runs b to d, nor were their views made.
 - The tree trials were judged on wires estimated from placement only.
-- The top's hold at ``scan_in[1]`` fell from the earlier worst of +0.111 ns
-  at ``w_ring_data[7]`` to +0.043 ns. The macro's own hold path from
-  ``scan_in[1]`` is unchanged at +0.210 ns, so the step comes with the top's
-  new layout, and it was not traced further.
+- The top's hold fell from +0.111 ns at ``w_ring_data[7]`` to +0.043 ns at
+  ``scan_in[1]``, where the top had +0.119 ns before. The macro asks for
+  0.457 ns of hold at that pin in the new fast view and 0.459 ns in the old
+  one, and the top's own hold repair put three delay cells on the input in
+  place of four. The top's hold margin was not raised.
 - The edge output budget of 6.90 ns asks for more than the top needs. A
   smaller budget was not tried.
 - The two open items of the test top would no longer fail on these views,
