@@ -65,6 +65,13 @@ The router's own setup repair, run in the same trial with a margin of
 0.25 ns, the flops free and a higher price of area against slack, took back
 every step and changed no cell.
 
+Useful skew was judged in the same way. An ``sg13g2_buf_2`` was put before
+the clock pins of the capture flops of the paths under +0.15 ns, one for
+each leaf net, 14 buffers for 24 flops. The worst slack rose from +0.008 to
++0.10 ns and hold at the fast corner stayed at +0.13 ns. The new clock nets
+had no extracted wires in this trial. Useful skew was not built, since the
+path repair alone reached the goal.
+
 2. Runs
 -------
 
@@ -249,6 +256,7 @@ The following were not run or not judged:
   were not run. Its DRC count is the router's.
 - Sign-off was not run on runs b to d, nor were their views made.
 - The tree trials were judged on wires estimated from placement only.
+- Useful skew was judged only in the trial of Section 1.2.
 - The top's hold fell from +0.111 ns at ``w_ring_data[7]`` to +0.043 ns at
   ``scan_in[1]``, where the top had +0.119 ns before. The macro asks for
   0.457 ns of hold at that pin in the new fast view and 0.459 ns in the old
