@@ -22,9 +22,9 @@ that is off unless named.
 The clock reaches the root at 0.530 ns, through the four ``sg13g2_buf_16``
 of the trunk, and the flop of ``e_ring_valid`` at 2.051 ns. The wires of the
 trunk cost 0.007 to 0.013 ns a segment, so the trunk is four buffer delays
-and little else. The other 1.5 ns are the tree below the root, whose far
-branches reach the east end of the SRAM channels through nine or more levels
-of ``sg13g2_buf_8``. The launch clock of the worst path reads, at the slow
+and little else. The other 1.5 ns are the tree below the root, whose
+branches reach the far flops through 9 to 17 cells, each of about 0.05 to
+0.2 ns. The launch clock of the worst path reads, at the slow
 corner on extracted wires::
 
      1    0.018    0.053    0.024    0.024 ^ clk (in)
@@ -56,10 +56,10 @@ scan flops from synthesis, and the same list bars them from every repair,
 so no flop is ever sized up after the scan swap. In a trial on the final
 layout and its extracted wires, the 10 launching flops of the paths within
 0.5 ns of the limit were replaced by ``sg13g2_sdfrbpq_2``, and the worst
-slack rose from +0.008 to +0.088 ns. The next limits are gates of one size
-on long nets, such as ``sg13g2_nand2_1`` driving 114 fF in 0.974 ns, or
-``sg13g2_a22oi_1``, ``sg13g2_o21ai_1`` and ``sg13g2_xnor2_1``, which the kit
-has in one size only.
+slack rose from +0.008 to +0.088 ns. The next limits are small gates on long
+nets, such as ``sg13g2_nand2_1`` driving 114 fF in 0.974 ns, and gates that
+the kit has in one size only (``sg13g2_a22oi_1``, ``sg13g2_o21ai_1``,
+``sg13g2_xnor2_1``).
 
 The router's own setup repair, run in the same trial with a margin of
 0.25 ns, the flops free and a higher price of area against slack, took back
@@ -214,7 +214,8 @@ of the edge flops instead.
 
 The setup paths of butterfly 1 are long because the FFT registers stand
 beside their SRAM pins in the channels, far from their logic, and are driven
-by scan flops of drive 1 and by gates of one size. Repair never sized the
+by scan flops of drive 1 and by small gates, some of which the kit has in
+one size only. Repair never sized the
 flops, since the list that keeps scan flops out of synthesis also bars them
 from repair. Freeing them from the tree on (runs b to d) changed the tree's
 repair, the global routes and the detailed routes, and the layouts came out
