@@ -229,9 +229,10 @@ at +0.227 ns against the +0.20 ns that it aimed for.
 5. State
 --------
 
-Route-first c stays the committed layout, built by the default targets,
-whose stage hashes are unchanged by these scripts. Run e is built by the
-committed scripts with::
+Route-first c stays the committed layout, built by the default targets.
+The ten stage hashes of the default build, from synthesis to ``6_final``,
+were computed again with the scripts of this record and equal those of the
+build of route-first c. Run e is built by the committed scripts with::
 
     make ROUTE_VARIANT=third-e VARIANT_FROM=final ECO_PATHS=2 VARIANT_SIZE_FLOPS=1 \
         REPAIR_EDGE_DELAY=6.90 ECO_SETUP_MARGIN=0.20 THREADS=4 final report
@@ -252,9 +253,11 @@ Top's output setup, minimum period slack       +0.365 ns, +0.114 ns
 
 The following were not run or not judged:
 
-- On run e, sign-off's placement group passed. Its DRC and LVS decks, the
-  equivalence proof, IR drop, the scan flush and the four-state simulations
-  were not run. Its DRC count is the router's.
+- On run e, sign-off's placement, routing, antenna, equivalence and LVS
+  groups passed, each run alone with ``--only``. The equivalence proof read
+  the synthesized netlist of route-first c, copied into the run's folder,
+  since a variant does not synthesize. IR drop, the scan flush and the
+  four-state simulations were not run.
 - Sign-off was not run on runs b to d, nor were their views made.
 - The tree trials were judged on wires estimated from placement only.
 - Useful skew was judged only in the trial of Section 1.2.
