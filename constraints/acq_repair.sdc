@@ -25,6 +25,6 @@ if {$margin ne ""} {
 # the east outputs and w_smp_ready against a larger external delay.
 set edge_delay [repair_value REPAIR_EDGE_DELAY]
 if {$edge_delay ne ""} {
-    set_output_delay {*}$outside -max $edge_delay [get_ports {w_smp_ready}]
+    set_output_delay {*}$outside -max $edge_delay $west_outputs
     set_output_delay {*}$outside -max $edge_delay $east_outputs
 }

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# eco_paths.tcl: slow drivers of the worst paths sized up or buffered
+# eco_paths.tcl: slow drivers of the worst paths sized or buffered
 # -----------------------------------------------------------------------------
 
 source $::env(FLOW_SETTINGS)
