@@ -80,7 +80,8 @@ own on 4 threads. Runs a to d start from the placement of route-first c, run
 e from its final layout. The tree trials stop after the tree. Runs a to d
 and the tree trials were made while the variant's make rules were being
 written, with the stage scripts and settings as committed. Run e was built
-again from commit be9db06 and gave the same final DEF.
+again from commits be9db06 and e39d0a8 and gave the same final DEF each
+time.
 
 ================  ===========================================================
 Run               Changes against route-first c
