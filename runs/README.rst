@@ -24,12 +24,14 @@ route-first b    none      GDS               -0.087 s  -0.159 s  +0.122 s   0 a 
 route-first c    8b992d5   GDS               +0.021 s  0.000     +0.134 s   0 a       0      1,558,485    45,909
 route-second d   none      GDS               -0.039 s  -0.095 s  +0.138 s   n/a       n/a    n/a          n/a
 route-third e    e39d0a8   GDS               +0.227 s  0.000     +0.116 s   n/a       0      1,559,641    45,942
+route-third f    e39d0a8   GDS               +0.274 s  0.000     +0.126 s   n/a       0      1,558,463    45,953
 quad ctree       af82bd4   fill              -0.231 t  -3.46 t   n/a        0         0      5,922        442
 quad htree       97c41da   fill              -0.052 t  -0.20 t   +0.115 t   0         0      5,474        409
 quad views       bb9e03e   GDS               -0.710    -14.19    +0.144     0         0      4,973        412
 quad htree2      0067d61   GDS               -0.649    -12.20    +0.108     0         0      4,496        345
 quad roots       c1f998d   GDS               -0.586    -10.00    +0.111     0         0      4,474        342
 quad third-e     e39d0a8   GDS               +0.365    0.000     +0.043     n/a       n/a    n/a          339
+quad third-f     e39d0a8   GDS               +0.226    0.000     +0.037     n/a       n/a    n/a          391
 ===============  ========  ================  ========  ========  =========  ========  =====  ===========  =========
 
 ``b2`` and ``b1`` are ``BUTTERFLIES`` = 2 and 1. Slacks marked ``e`` are
@@ -67,7 +69,7 @@ Record                 Runs
                        on extracted wires and GDS (picture ``acq-route.png``)
 ``route-second.rst``   route-second a to e: setup margin and edge output budget
                        in repair, none kept, and route-first c built again
-``route-third.rst``    route-third a to e and tree trials: the clock trunk on
+``route-third.rst``    route-third a to f and tree trials: the clock trunk on
                        the upper metals, flops free for repair, and a path
                        repair of route-first c that meets the test top's
                        output setup and period (quad third-e)

@@ -102,6 +102,7 @@ route-third d     As c, without the edge output budget
 route-third e     Final layout of route-first c, then two rounds of path
                   repair with the flops free, the edge output budget of
                   6.90 ns and a setup margin of 0.20 ns
+route-third f     As c, then two rounds of path repair as in e
 ================  ===========================================================
 
 The path repair (``flow/eco_paths.tcl``) reads the extracted wires of the
@@ -158,13 +159,20 @@ route-third b  -0.89    not run   +0.09    not run   2.23       3.610    not run
 route-third c  -0.52    not run   +0.09    not run   2.22       3.267    not run   not run
 route-third d  -0.34    not run   +0.14    not run   2.29       4.160    not run   not run
 route-third e  +0.22    +0.227    +0.08    +0.116    2.178      3.174    +0.365    +0.114
+route-third f  +0.26    +0.274    +0.09    +0.126    2.22       3.265    +0.226    +0.131
 =============  =======  ========  =======  ========  =========  =======  ========  ========
 
 Run a wrote a final DEF equal to that of route-first c byte for byte, so the
 figures marked ``f`` are those of route-first c's sign-off run. Its top
 figures come from the test top laid out again on route-first c's views,
 which gave a DEF equal to the committed top's. The insertion of runs a and e
-is from the clock check, the others from the flow's latency report.
+is from the clock check, the others from the flow's latency report. Run f
+was made after run e, from commit e39d0a8, to see whether the path repair
+holds on a layout that ends short. Its first round took the worst slack
+under the margin and the budget from -0.717 to -0.265 ns, and the second
+changed nothing. Sign-off's electrical and clocks groups passed on it. On
+its views the top's worst output is ``e_smp_data[11]`` of copy 3, and its
+hold is +0.037 ns at ``w_smp_valid`` of copy 0.
 
 Sign-off's slack group on run e reads::
 
@@ -225,7 +233,8 @@ the global routes of run d the router's setup repair took back its sizing
 and buffering steps, and ended at -0.768 ns. Repair on the extracted wires
 of a finished layout, driver by driver, moves only the nets it changes. On
 route-first c it kept its gains through routing, and the worst slack ended
-at +0.227 ns against the +0.20 ns that it aimed for.
+at +0.227 ns against the +0.20 ns that it aimed for. On run c, which ended
+0.52 ns short, the same two rounds ended at +0.274 ns (run f).
 
 5. State
 --------
@@ -259,7 +268,9 @@ The following were not run or not judged:
   the synthesized netlist of route-first c, copied into the run's folder,
   since a variant does not synthesize. IR drop, the scan flush and the
   four-state simulations were not run.
-- Sign-off was not run on runs b to d, nor were their views made.
+- Sign-off was not run on runs b to d, nor were their views made. On run f
+  only the slack, electrical and clocks groups of the macro and the slack
+  group of the top were run.
 - The tree trials were judged on wires estimated from placement only.
 - Useful skew was judged only in the trial of Section 1.2.
 - The top's hold fell from +0.111 ns at ``w_ring_data[7]`` to +0.043 ns at
