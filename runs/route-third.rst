@@ -263,8 +263,9 @@ Top's output setup, minimum period slack       +0.365 ns, +0.114 ns
 
 The following were not run or not judged:
 
-- On run e, sign-off's placement, routing, antenna, equivalence and LVS
-  groups passed, each run alone with ``--only``. The equivalence proof read
+- On run e, sign-off's placement, routing, antenna, equivalence, LVS and
+  DRC groups passed, each run alone with ``--only`` (DRC in 2,253 s, with
+  density not checked, as sign-off notes). The equivalence proof read
   the synthesized netlist of route-first c, copied into the run's folder,
   since a variant does not synthesize. IR drop, the scan flush and the
   four-state simulations were not run.
