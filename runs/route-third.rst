@@ -267,7 +267,8 @@ The following were not run or not judged:
   DRC groups passed, each run alone with ``--only`` (DRC in 2,253 s, with
   density not checked, as sign-off notes). The equivalence proof read
   the synthesized netlist of route-first c, copied into the run's folder,
-  since a variant does not synthesize. IR drop, the scan flush and the
+  since a variant does not synthesize. The scan flush of its final netlist
+  (``make scan-flush``) shifted all eight chains back. IR drop and the
   four-state simulations were not run.
 - Sign-off was not run on runs b to d, nor were their views made. On run f
   only the slack, electrical and clocks groups of the macro and the slack
