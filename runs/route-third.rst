@@ -268,8 +268,9 @@ The following were not run or not judged:
   density not checked, as sign-off notes). The equivalence proof read
   the synthesized netlist of route-first c, copied into the run's folder,
   since a variant does not synthesize. The scan flush of its final netlist
-  (``make scan-flush``) shifted all eight chains back. IR drop and the
-  four-state simulations were not run.
+  (``make scan-flush``) shifted all eight chains back, and sign-off's
+  static IR drop group passed. The four-state simulations and the other
+  groups of a whole sign-off were not run on it.
 - Sign-off was not run on runs b to d, nor were their views made. On run f
   only the slack, electrical and clocks groups of the macro and the slack
   group of the top were run.
