@@ -268,9 +268,10 @@ The following were not run or not judged:
   density not checked, as sign-off notes). The equivalence proof read
   the synthesized netlist of route-first c, copied into the run's folder,
   since a variant does not synthesize. The scan flush of its final netlist
-  (``make scan-flush``) shifted all eight chains back, and sign-off's
-  static IR drop group passed. The four-state simulations and the other
-  groups of a whole sign-off were not run on it.
+  (``make scan-flush``) shifted all eight chains back, its four-state run
+  from unknown registers (``make xcheck-netlist``) passed with no unknown
+  output in 442 cycles, and sign-off's static IR drop group passed. The
+  other groups of a whole sign-off were not run on it.
 - Sign-off was not run on runs b to d, nor were their views made. On run f
   only the slack, electrical and clocks groups of the macro and the slack
   group of the top were run.
