@@ -23,7 +23,12 @@ set wire_rc         $platform/setRC.tcl
 
 set top             acq
 set site            CoreSite
+
+# FLOW_THREADS pins the thread count where other runs share the machine
 set threads         8
+if {[info exists ::env(FLOW_THREADS)]} {
+  set threads       $::env(FLOW_THREADS)
+}
 
 # Scan flops come from the scan swap alone, clock gates from the RTL alone
 set dont_use        {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
