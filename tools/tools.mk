@@ -64,7 +64,7 @@ $(ACQ)/synth.v: $(ACQ)/synth.hash
 	rm -rf $(ACQ)/stages $(ACQ)/rtl
 	mkdir -p $(ACQ)/rtl
 	cp $(RTL) $(ACQ)/rtl/
-	$(call timed,SYNTH_TOP=acq SYNTH_OUT=$(ACQ) SYNTH_SDC=$(SDC) SYNTH_RTL="$(addprefix $(ACQ)/,$(RTL))" \
+	$(call timed,FLOW_THREADS=$(THREADS) SYNTH_TOP=acq SYNTH_OUT=$(ACQ) SYNTH_SDC=$(SDC) SYNTH_RTL="$(addprefix $(ACQ)/,$(RTL))" \
 	    SYNTH_PARAMETERS="BUTTERFLIES=$(BUTTERFLIES)" SYNTH_BLACKBOXES="" \
 	    $(SYNTH) tools/synth.tcl > $(ACQ)/synth.log 2>&1,synth)
 
@@ -87,7 +87,7 @@ $(QUAD)/synth.v: $(QUAD)/synth.hash
 # $(call layout_stage,INPUT,OUTPUT,SCRIPT): one stage in its own session,
 # which saves a database and a DEF under OUTPUT
 define layout_stage
-	$(call timed,FLOW_INPUT=$(1) FLOW_OUTPUT=$(2) FLOW_SDC=$(SDC) FLOW_SETTINGS=flow/settings.tcl ACQ_MODE=func \
+	$(call timed,FLOW_THREADS=$(THREADS) FLOW_INPUT=$(1) FLOW_OUTPUT=$(2) FLOW_SDC=$(SDC) FLOW_SETTINGS=flow/settings.tcl ACQ_MODE=func \
 	    $(PNR) $(3) > $(2).log 2>&1,$(notdir $(2)))
 endef
 
