@@ -23,6 +23,8 @@ route-first a    none      GDS               -1.138 s  -11.47 s  +0.022 s   0 a 
 route-first b    none      GDS               -0.087 s  -0.159 s  +0.122 s   0 a       0      n/a          n/a
 route-first c    8b992d5   GDS               +0.021 s  0.000     +0.134 s   0 a       0      1,558,485    45,909
 route-second d   none      GDS               -0.039 s  -0.095 s  +0.138 s   n/a       n/a    n/a          n/a
+rtl-fix a        none      global routing    n/a       n/a       n/a        fails     n/a    n/a          n/a
+rtl-fix b        e74952e   GDS               -0.441 s  -1.721 s  +0.140 s   0 a       0      1,560,993    46,093
 quad ctree       af82bd4   fill              -0.231 t  -3.46 t   n/a        0         0      5,922        442
 quad htree       97c41da   fill              -0.052 t  -0.20 t   +0.115 t   0         0      5,474        409
 quad views       bb9e03e   GDS               -0.710    -14.19    +0.144     0         0      4,973        412
@@ -42,6 +44,10 @@ sign-off's on extracted wires, hold at the fast corner. Overflow marked ``a``
 is none against the full capacity, while demand passes the capacity that
 global routing holds back for detailed routing on 6% of the die. Their DRC
 count is the router's; cells leave out fill.
+
+The ``rtl-fix`` runs are the routed macro with block 0's capture started in
+the launch cycle, built on four threads and read the same way. Run rtl-fix a
+stopped in global routing, with edges short of tracks.
 
 The ``quad`` runs are the four-copy test top. The first two were routed on
 trial views of the placed macro, so their slacks (marked ``t``) are
@@ -75,4 +81,6 @@ Record                 Runs
 ``views-first.rst``    views-trial, flat-trial, views, flat: hand-off views of
                        the routed macro and the hop paths of the test top, flat
                        against Liberty
+``rtl-fix-start.rst``  rtl-fix a and b: block 0's capture started in the launch
+                       cycle, so that no beat is held before block 0
 =====================  ===========================================================
