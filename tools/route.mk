@@ -31,7 +31,20 @@ route_inputs   := $(SDC) $(SETTINGS)
 route_words    :=
 route_stage     = $(call layout_stage,$(1),$(2),$(3))
 grt_input      := 4_cts
-final_input    := 5_3_eco
+final_input    := 5_5_paths
+# Two rounds of path repair follow the repair rounds. They may size the scan
+# flops, read the edge outputs against 6.90 ns of external delay and aim
+# 0.20 ns above zero (runs/route-third.rst).
+PATHS_SIZE_FLOPS := 1
+PATHS_EDGE_DELAY := 6.90
+PATHS_MARGIN     := 0.20
+paths_from     := $(ACQ)/5_3_eco
+paths_inputs   := constraints/acq_repair.sdc $(SDC) $(SETTINGS) flow/variant.tcl
+paths_words    := $(PATHS_SIZE_FLOPS)/$(PATHS_EDGE_DELAY)/$(PATHS_MARGIN)
+paths_stage     = $(call timed,FLOW_THREADS=$(THREADS) FLOW_INPUT=$(1) FLOW_OUTPUT=$(2) \
+                      FLOW_SDC=constraints/acq_repair.sdc FLOW_SETTINGS=flow/variant.tcl ACQ_MODE=func \
+                      VARIANT_SIZE_FLOPS=$(PATHS_SIZE_FLOPS) REPAIR_EDGE_DELAY=$(PATHS_EDGE_DELAY) \
+                      REPAIR_SETUP_MARGIN=$(PATHS_MARGIN) $(PNR) $(3) > $(2).log 2>&1,$(notdir $(2)))
 else
 ROUTE          := $(ACQ).$(ROUTE_VARIANT)
 route_inputs   := constraints/acq_repair.sdc $(SDC) $(SETTINGS) flow/variant.tcl
@@ -112,26 +125,31 @@ $(eval $(call eco_round,5_2_eco,5_3_eco))
 eco: $(ROUTE)/5_3_eco.odb
 
 # =============================================================================
-# Path repair of a variant
+# Path repair
 # =============================================================================
 
-# ECO_PATHS=1 or 2 rounds of flow/eco_paths.tcl follow the repair rounds, or
-# with VARIANT_FROM=final start from the committed final layout in build/acq
+# Two rounds of flow/eco_paths.tcl follow the repair rounds. A variant runs
+# ECO_PATHS=1 or 2 of them, or none, and with VARIANT_FROM=final starts them
+# from the final layout in build/acq
 
 # $(call paths_round,INPUT,OUTPUT): INPUT is a stage's path without suffix
 define paths_round
 $(ROUTE)/$(2).hash: FORCE $(1)_slow.spef
-	$$(call content_stamp,$(1).def $(1)_slow.spef $(1)_fast.spef $(route_inputs) flow/eco_paths.tcl,$(route_words))
+	$$(call content_stamp,$(1).def $(1)_slow.spef $(1)_fast.spef $(paths_inputs) flow/eco_paths.tcl,$(paths_words))
 
 $(ROUTE)/$(2).odb: export FLOW_PARASITICS = $(1)
 $(ROUTE)/$(2).odb: $(ROUTE)/$(2).hash
-	$$(call route_stage,$(1).odb,$(ROUTE)/$(2),flow/eco_paths.tcl,$(ECO_SETUP_MARGIN))
+	$$(call paths_stage,$(1).odb,$(ROUTE)/$(2),flow/eco_paths.tcl)
 endef
 
 ifneq ($(ROUTE_VARIANT),)
-$(eval $(call paths_round,$(if $(filter final,$(VARIANT_FROM)),$(ACQ)/6_final,$(ROUTE)/5_3_eco),5_4_paths))
-$(eval $(call paths_round,$(ROUTE)/5_4_paths,5_5_paths))
+paths_from     := $(if $(filter final,$(VARIANT_FROM)),$(ACQ)/6_final,$(ROUTE)/5_3_eco)
+paths_inputs   := $(route_inputs)
+paths_words    := $(route_words)
+paths_stage     = $(call route_stage,$(1),$(2),$(3),$(ECO_SETUP_MARGIN))
 endif
+$(eval $(call paths_round,$(paths_from),5_4_paths))
+$(eval $(call paths_round,$(ROUTE)/5_4_paths,5_5_paths))
 
 # =============================================================================
 # Final views and report
