@@ -2,7 +2,7 @@
 # route.mk: clock tree, routing and GDS of the macro
 # -----------------------------------------------------------------------------
 
-.PHONY: cts groute route eco final report check-clock test-check-clock slack picture-route
+.PHONY: cts groute route eco paths final report check-clock test-check-clock slack picture-route
 
 # =============================================================================
 # Variants
@@ -150,6 +150,8 @@ paths_stage     = $(call route_stage,$(1),$(2),$(3),$(ECO_SETUP_MARGIN))
 endif
 $(eval $(call paths_round,$(paths_from),5_4_paths))
 $(eval $(call paths_round,$(ROUTE)/5_4_paths,5_5_paths))
+
+paths: $(ROUTE)/5_5_paths.odb
 
 # =============================================================================
 # Final views and report
