@@ -1,5 +1,7 @@
 Launch stall at START
-=====================
+===================== The fix was
+taken out of the design again, because the layout built from it broke the
+clock limits (Section 5).
 
 The sequencer starts block 0's capture in the launch cycle, the cycle in
 which an accepted START reaches it. The capture unit begins its search in
@@ -151,10 +153,48 @@ routing, with 118 edges short of tracks between ``u_wb0_lo`` and
 reproduced the global routing of route-first c exactly, so the flow is
 repeatable and the layout has little room for any netlist change.
 
-5. Not run
+5. Layout on eight threads, and the fix taken out
+--------------------------------------------------
+
+The fix was merged and the macro built again on eight threads with the
+default flow, which by then held the two rounds of path repair of the third
+routing (commit 9f8e42d). The tree builder met its skew
+bound of 0.25 ns by a tree 43 levels deep, where route-first c has 23, and
+the layout's clock latency at the slow corner rose to between 2.82 and
+3.49 ns. Trees built on the same placement with other settings gave the
+figures below, each the tree builder's own estimate after the tree.
+
+=====================================  ======  ===================  ==========
+Tree                                   Levels  Latency (ns)         Skew (ns)
+=====================================  ======  ===================  ==========
+route-first c, skew bound 0.25 ns      23      about 1.6 to 2.0     0.271
+Fix, skew bound 0.25 ns                43      2.861 to 3.092       0.231
+Fix, skew bound 0.35 ns                42      3.026 to 3.340       0.314
+Fix, skew bound 0.45 ns                23      1.758 to 2.164       0.406
+Fix, 0.25 or 0.30 ns, sinks' own       36      1.854 to 3.604       1.750
+insertion delays ignored
+=====================================  ======  ===================  ==========
+
+The layout with the bound of 0.45 ns was routed and repaired. Sign-off's
+slack, electrical and clocks groups passed (``head.t``, setup +0.20 ns in
+the flow's report), but the clock check failed at the slow corner::
+
+    FAIL  insertion slow            2.708 ns at u_port_b.sram_write_data[121]$_SDFF_PP0_/CLK, limit 2.70
+    FAIL  skew slow                 0.715 ns from u_wb0_hi.u_macro/A_CLK (1.993), limit 0.60
+
+The fix therefore breaks the clock limits of the specification on this
+flow, through the tree builder and not through its own logic, and it was
+taken out of the RTL again (commit 7b84fe1), with its unit benches. The
+midblock run fails again and stands in ``signoff/pending`` with the rows
+that follow from it. The fix and its benches stay at commit e74952e. It
+needs a clock tree whose depth does not follow the skew bound so closely,
+for example a tree built to a fixed number of levels or with its leaf
+clusters placed first, before it can be taken in.
+
+6. Not run
 ----------
 
-The checks below were not run on the fixed RTL.
+The checks below were not run on the fixed RTL, besides those of Section 5.
 
 - A whole sign-off, and the lock, DRC, LVS, antenna, IR and power checks.
 - The four-copy layout and its timing, which still rest on the macro views
