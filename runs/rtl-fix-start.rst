@@ -1,14 +1,13 @@
 Launch stall at START
-===================== The fix was
-taken out of the design again, because the layout built from it broke the
-clock limits (Section 5).
+=====================
 
 The sequencer starts block 0's capture in the launch cycle, the cycle in
 which an accepted START reaches it. The capture unit begins its search in
 that same cycle and seeks from the next one, so a marked beat that reaches
 the tap after the launch is taken at once and no beat is held before block
 0. The replica begins one cycle after the launch and starts two cycles after
-it, as before.
+it, as before. The fix was taken out of the design again, because the
+layout built from it broke the clock limits (Section 5).
 
 1. Cause
 --------
