@@ -287,3 +287,16 @@ The following were not run or not judged:
 - The two open items of the test top would no longer fail on these views,
   and sign-off then fails their pending rows, which stay until run e is
   adopted.
+
+6. Adoption
+-----------
+
+The path repair rounds of run e became part of the default flow at commit
+640046b, between the repair rounds and the finish, with the scan flops free,
+the edge output budget of 6.90 ns and the setup margin of 0.20 ns. The
+default build on eight threads from commit 7b84fe1 wrote a final DEF equal
+to that of run e. On it, sign-off's slack, electrical and clocks groups
+gave setup +0.227 ns and hold +0.116 ns (``head.t``), and the clock check
+gave 2.178 ns of insertion and 0.420 ns of skew at the slow corner. The
+test top laid out on its views met its output setup by +0.365 ns and its
+period (``head.quad``).
