@@ -86,6 +86,9 @@ Record                   Runs
                          the test top, with the answers to the top's misses;
                          ``signoff.csv`` holds the figures that sign-off's
                          ``--record`` wrote for each level
+``signoff-second.rst``   ``make signoff`` from a clean checkout of commit e4aecbb:
+                         the macro passes, the test top's DRC is clean and its
+                         slack stays open
 ``views-first.rst``      views-trial, flat-trial, views, flat: hand-off views of
                          the routed macro and the hop paths of the test top, flat
                          against Liberty
