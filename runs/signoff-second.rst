@@ -125,3 +125,54 @@ signoff`` would give on the current commit.
   output setup and its period (``runs/route-third.rst``, Section 6).
 - The strict antenna check and the ``scan_en`` check joined the own checks.
   The second fails by 0.020 ns of hold at the fast corner.
+
+5. Current layout
+-----------------
+
+The layout that the default flow builds from commit 7b84fe1 on (route-third
+e) was judged as listed below. Its DEF equals that of run e of the third
+routing. The runs were made in the working tree.
+
+=================================  =============  ==============================================
+Run                                Folder         Result
+=================================  =============  ==============================================
+Own checks, one target at a time   n/a            floorplan, clock (2.178 ns, 0.420 ns), scan
+                                                  flush of both levels, four-state, flat timing
+                                                  (0.010 ns worst) and strict antenna rules
+                                                  pass; ``scan_en`` hold fails by 0.020 ns at
+                                                  the fast corner
+Whole sign-off of ``acq``          ``acq``        SIGNOFF FAIL: 25 groups pass (slack +0.227 ns,
+                                                  hold +0.116 ns, DRC and LVS clean); bench,
+                                                  coverage, mutants and gatesim open on the
+                                                  midblock run; record failed because the setup
+                                                  slack moved from the recorded +0.021 ns, and
+                                                  ``rec.acq`` then recorded the new slacks
+``acq_quad``, every group but DRC  ``head.quad``  25 groups pass; slack passes but for a stale
+                                                  row (output setup +0.365 ns, row since
+                                                  removed); LVS and levels wait for a whole run
+                                                  of the macro on the same GDS
+``acq_quad``, DRC alone            ``head.qdrc``  stopped after an hour: with no passed run of
+                                                  the macro on this GDS the copies were checked
+                                                  flat, and the back-end deck had not ended
+=================================  =============  ==============================================
+
+The summary of the macro's whole run reads::
+
+    OPEN  bench        14 of 15 items passed, 192 s
+        fail run/test=midblock,gap_pct=15: BENCH FAIL cycle 30436: beat of west cycle 30431 with none ahead on the east wires after 5 cycles, not 3
+    PASS  slack        30 of 30 items passed, 581 s
+    PASS  lvs          11 of 11 items passed, 1606 s
+    PASS  drc          3 of 3 items passed, 3627 s
+    FAIL  record       15 of 16 items passed, 0 s
+        fail setup_slack_ns: 0.227, recorded as 0.021157 (within 0.17)
+    SIGNOFF FAIL acq (not signed off): 25 passed; failed: record; open: bench, coverage, mutants, gatesim
+
+The macro's rows of ``runs/signoff.csv`` were written by e4aecbb's run, and
+``rec.acq`` (slack group with ``--record``) then wrote the setup and hold
+slacks of route-third e over them. With those figures the record group
+compares clean, and the macro's verdict on this layout is open on the
+midblock run alone.
+
+The test top was not signed off whole on this layout. Its DRC takes more
+than two hours even with the copies as black boxes, and it did not fit after
+the macro's whole run.
