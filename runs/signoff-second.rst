@@ -169,9 +169,9 @@ The summary of the macro's whole run reads::
 
 The macro's rows of ``runs/signoff.csv`` were written by e4aecbb's run, and
 ``rec.acq`` (slack group with ``--record``) then wrote the setup and hold
-slacks of route-third e over them. With those figures the record group
-compares clean, and the macro's verdict on this layout is open on the
-midblock run alone.
+slacks of route-third e over them. The whole run was not made again after
+that, so the record group was not seen to pass on the new figures. Every
+other failing group is open on the midblock run alone.
 
 The test top was not signed off whole on this layout. Its DRC takes more
 than two hours even with the copies as black boxes, and it did not fit after
