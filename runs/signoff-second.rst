@@ -149,8 +149,10 @@ Whole sign-off of ``acq``          ``acq``        SIGNOFF FAIL: 25 groups pass (
                                                   ``rec.acq`` then recorded the new slacks
 ``acq_quad``, every group but DRC  ``head.quad``  25 groups pass; slack passes but for a stale
                                                   row (output setup +0.365 ns, row since
-                                                  removed); LVS and levels wait for a whole run
-                                                  of the macro on the same GDS
+                                                  removed). After the macro's whole run,
+                                                  ``rec.quad`` passed slack, power and LVS and
+                                                  recorded the slacks; levels fails while the
+                                                  macro's verdict is not PASS
 ``acq_quad``, DRC alone            ``head.qdrc``  stopped after an hour: with no passed run of
                                                   the macro on this GDS the copies were checked
                                                   flat, and the back-end deck had not ended

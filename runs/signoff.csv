@@ -18,10 +18,10 @@ acq_quad,core_area_um2,1.03783e+07
 acq_quad,die_area_um2,1.04086e+07
 acq_quad,excepted_endpoints,0
 acq_quad,exceptions,1
-acq_quad,hold_slack_ns,0.111093
+acq_quad,hold_slack_ns,0.043008
 acq_quad,period_ns,8.51
-acq_quad,power_mw,227.554
-acq_quad,setup_slack_ns,-0.585506
+acq_quad,power_mw,227.639
+acq_quad,setup_slack_ns,0.364842
 acq_quad,synth_cells,2
 acq_quad,timed_endpoints,528
 acq_quad,wire_length_um,47553.7

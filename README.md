@@ -89,8 +89,8 @@ Open, each in `signoff/pending` with its figure and cause:
   through the tree builder, and it was taken out again
   (`runs/rtl-fix-start.rst`).
 - The four-copy top has not been signed off whole on the current layout.
-  Every group but DRC was run (`head.quad`): all pass except LVS and levels,
-  which need a passed whole run of the macro on the same GDS. Its DRC takes
+  Every group but DRC was run (`head.quad`, `rec.quad`): all pass except
+  levels, which needs the macro's whole run on the same GDS to say PASS. Its DRC takes
   over two hours and was not run on this layout. On route-first c, every
   deck of it was clean.
 - `scan_en`, timed in the shift mode with its case analysis released, misses
