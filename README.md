@@ -43,6 +43,7 @@ equals the one that `runs/route-third.rst` records.
 | Liberty views against flat timing, hop paths | within 0.255 ns | 0.010 ns worst of 1,728 checks | flat, clean checkout | e4aecbb | met |
 | Hop paths, setup and hold, four-copy top | 0 or better | setup +4.56 ns slow, hold +0.51 ns fast | flat, clean checkout | e4aecbb | met |
 | Output setup, four-copy top | 0 or better | +0.365 ns at `w_smp_ready` | sign-off groups (`head.quad`) | 7b84fe1 | met |
+| Hold slack, four-copy top, fast corner | 0 or better | +0.043 ns at `scan_in[1]` | sign-off groups (`rec.quad`) | 7b84fe1 | met, thin |
 | Clock period on the macro's view, four-copy top | 8.51 ns | 8.396 ns needed | sign-off groups (`head.quad`) | 7b84fe1 | met |
 | Scan chains | eight through every flop | 602 and 7 x 603 flops, flushed | scan flush, clean checkout | e4aecbb | met |
 | Strict antenna rules | no violation | 0 on both levels | antenna check | 40ce6f2 | met |
@@ -71,9 +72,9 @@ macro's RTL, on the bench before the timed starts were added).
 
 `make signoff` was run as one command from a clean checkout of commit
 e4aecbb (`runs/signoff-second.rst`). The macro gave SIGNOFF PASS on
-route-first c. The four-copy top gave SIGNOFF FAIL, only because its DRC
-was clean in every deck where the open list still called it unjudged, and
-its slack stayed open on route-first c's views. Later commits changed the
+route-first c. The four-copy top gave SIGNOFF FAIL for one stale row: its
+DRC was clean in every deck, while the open list still called it unjudged.
+Its slack stayed open on route-first c's views. Later commits changed the
 default layout to route-third e and added a stricter bench run, so that run
 does not stand for the current commit.
 
@@ -83,16 +84,16 @@ Open, each in `signoff/pending` with its figure and cause:
   stalls the chain for one or two cycles before block 0, against the
   Aveiro-ACQ Interface, Sections 3.4 and 3.5. No beat is lost. Mutants,
   gate-level simulation and coverage of the macro judge nothing while that
-  run fails, so the macro's sign-off is OPEN on the current commit. A fix of
+  run fails, so the macro's sign-off is open on the current commit. A fix of
   the sequencer passed the bench, mutants, coverage and gate-level
   simulation (commit e74952e), but its layout broke the clock limits
   through the tree builder, and it was taken out again
   (`runs/rtl-fix-start.rst`).
 - The four-copy top has not been signed off whole on the current layout.
-  Every group but DRC was run (`head.quad`, `rec.quad`): all pass except
-  levels, which needs the macro's whole run on the same GDS to say PASS. Its DRC takes
-  over two hours and was not run on this layout. On route-first c, every
-  deck of it was clean.
+  Every group but DRC was run (`head.quad`, `rec.quad`). All pass except
+  levels, which needs the macro's whole run on the same GDS to say PASS.
+  Its DRC takes over two hours and was not run to its end on this layout.
+  On route-first c, every deck of it was clean.
 - `scan_en`, timed in the shift mode with its case analysis released, misses
   hold by 0.020 ns at one flop at the fast corner. A hold buffer on that
   branch is needed.
