@@ -130,8 +130,8 @@ with the views, runs the project's own checks (floorplan, clock, scan flush
 of both levels, four-state, flat timing, strict antenna rules, `scan_en` in
 the shift mode) and then the whole sign-off of the macro and of the test
 top. `make signoff SIGNOFF_FLAGS=--record` also writes the figures of both
-runs to `runs/signoff.csv`. The run from a clean checkout took about three
-hours on eight cores, most of it in the DRC of the test top.
+runs to `runs/signoff.csv`. The run from a clean checkout took 3 h 34 min
+on eight cores, most of it in the DRC of the test top.
 
 The project needs the installed sign-off command `signoff`, OpenROAD,
 Verilator, Python 3 with pytest and NumPy, KLayout, ImageMagick for the
