@@ -255,11 +255,14 @@ module acq #(
   logic [1:0][63:0] capture_write_data;
   logic [1:0][63:0] capture_write_mask;
 
+  // The capture unit's search begins in the launch cycle, with block 0's
+  // capture and a cycle ahead of the replica's, so that the Doppler phase is
+  // loaded and the capture seeks before a marked beat can reach the tap.
   acq_wipeoff u_wipeoff (
     .clk           (clk),
     .rst_n         (rst_q2),
     .scan_en       (scan_en),
-    .search_begin  (search_begin),
+    .search_begin  (capture_first),
     .doppler_step  (doppler_step),
     .doppler_phase (doppler_phase),
     .average       (average),

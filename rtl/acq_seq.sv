@@ -221,24 +221,16 @@ module acq_seq (
     end
   end
 
-  // The hold flag rises with search_begin, so that a marked beat that
-  // reaches the tap before block 0's capture starts is held, not passed on.
-  // It drops as the last block's capture starts, so that no beat is held
-  // after it. The first-block flag covers block 0's capture.
+  // The hold flag keeps the beat that waits between blocks. It drops as the
+  // last block's capture starts, so that no beat is held after it, and a
+  // search of one block never raises it.
   always_ff @(posedge clk) begin
     if (!rst_n || halt) begin
-      capture_first <= 1'b0;
-      capture_hold  <= 1'b0;
+      capture_hold <= 1'b0;
     end else if (launch) begin
-      capture_first <= 1'b1;
-      capture_hold  <= 1'b1;
-    end else begin
-      if (capture_done) begin
-        capture_first <= 1'b0;
-      end
-      if ((first_start && search_last) || (block_next && next_last)) begin
-        capture_hold <= 1'b0;
-      end
+      capture_hold <= coherent != 8'd1 || dumps != 8'd1;
+    end else if (block_next && next_last) begin
+      capture_hold <= 1'b0;
     end
   end
 
@@ -247,8 +239,13 @@ module acq_seq (
   // =========================================================================
 
   // A phase starts in the cycle in which the one before it reports done.
+  // Block 0's capture starts with the launch instead, two cycles ahead of its
+  // replica, so that the capture seeks from the next cycle and a marked beat
+  // that reaches the tap then is taken without a hold. The shadow registers
+  // are loaded by the launch cycle.
   always_comb begin
-    capture_start = !halt && (first_start || block_next);
+    capture_start = !halt && (launch || block_next);
+    capture_first = launch;
     replica_start = !halt && (first_start || block_next);
     accum_start   = !halt && inverse_complete;
     peak_clear    = !halt && final_next;
@@ -316,7 +313,7 @@ module acq_seq (
       client_phase <= 1'b1;
     end else if (gather_complete) begin
       client_phase <= 1'b0;
-    end else if (inverse_complete || state == LAUNCH) begin
+    end else if (inverse_complete || launch) begin
       client_phase <= 1'b1;
     end
   end

@@ -63,6 +63,7 @@ module acq_seq_tb;
   int fft_left;
   int error_block;
   int captures;
+  int replicas;
 
   function automatic int delay(int low, int high);
     if ($urandom_range(3) == 0) begin
@@ -101,7 +102,7 @@ module acq_seq_tb;
 
   int errors;
   int cycle;
-  int begin_cycle;
+  int first_capture_cycle;
   int phase1_end_cycle;
   int fft_done_cycle;
   int fft_done_pass;
@@ -150,9 +151,10 @@ module acq_seq_tb;
       // Search begin and end
       if (search_begin) begin
         begin_pulses++;
-        begin_cycle <= cycle;
         if (!busy) fail("search_begin while not busy");
-        if (!capture_hold) fail("hold flag low at search_begin");
+        if (!capture_hold && int'(coherent) * int'(dumps) > 1) fail("hold flag low at search_begin");
+        if (capture_hold && int'(coherent) * int'(dumps) == 1) fail("hold flag raised for a search of one block");
+        if (first_capture_cycle != cycle - 1) fail("block 0's capture not started in the cycle before search_begin");
       end
       if (search_done) begin
         done_pulses++;
@@ -167,18 +169,28 @@ module acq_seq_tb;
       if (capture_hold && captures == int'(coherent) * int'(dumps) && capture_left > 0) fail("hold flag high during the last capture");
 
       // Phase 1 start
-      if (capture_start != replica_start) fail("capture and replica start apart");
+      // Block 0's capture starts with the launch and its replica two cycles
+      // later. Every later block starts both together.
+      if (capture_start && captures > 0 && !replica_start) fail("capture and replica start apart");
+      if (replica_start) begin
+        if (replicas == 0 && first_capture_cycle != cycle - 2) fail("block 0's replica not started two cycles after its capture");
+        if (replicas > 0 && !capture_start) fail("capture and replica start apart");
+        block_start_cycle <= cycle;
+        replicas++;
+      end
       if (capture_start) begin
-        if (captures == 0 && begin_cycle != cycle - 1) fail("block 0 not started after search_begin");
+        if (captures == 0 && !(start && !busy)) fail("block 0's capture not started with the launch");
         if (captures > 0 && !(fft_done_cycle == cycle && fft_done_pass == 3)) fail("block not started in the cycle the inverse transform ended");
         if (accum_start != (captures > 0)) fail("accumulation start wrong at phase 1");
         if (capture_first != (captures == 0)) fail("first-block flag wrong");
-        if (!capture_hold) fail("hold flag low during a search");
+        if (captures > 0 && !capture_hold) fail("hold flag low during a search");
         if (fft_left > 0) fail("phase 1 while the engine runs");
         if (captures > 0) begin
           measured_block = cycle - block_start_cycle;
         end
-        block_start_cycle <= cycle;
+        if (captures == 0) begin
+          first_capture_cycle <= cycle;
+        end
         captures++;
       end
 
@@ -239,6 +251,7 @@ module acq_seq_tb;
 
   task automatic reset_counts();
     captures       = 0;
+    replicas       = 0;
     accum_passes   = 0;
     peak_clears    = 0;
     done_pulses    = 0;

@@ -59,14 +59,23 @@ module wipeoff_tb;
   int          errors;
   int          leaves;
   int          back_to_back;
+  logic        streaming;
+  logic        seeking;
 
-  assign tap_valid = offered && (head < beat_total);
+  assign tap_valid = offered && streaming && (head < beat_total);
   assign tap_data = vectors[beat_base + head][31:0];
   assign tap_first = vectors[beat_base + head][32];
 
   always @(posedge clk) begin
     offered <= ($urandom % 100) >= gap_percent;
     left_before <= tap_valid && !tap_hold;
+    if (seeking && tap_valid && tap_hold) begin
+      $error("beat %0d held before block 0", head);
+      errors++;
+    end
+    if (tap_valid && !tap_hold && tap_first) begin
+      seeking <= 1'b0;
+    end
     if (tap_valid && !tap_hold) begin
       head <= head + 1;
       leaves <= leaves + 1;
@@ -147,6 +156,8 @@ module wipeoff_tb;
     $readmemh(path, vectors);
 
     scan_en = 1'b0;
+    streaming = 1'b0;
+    seeking = 1'b0;
     search_begin = 1'b0;
     capture_start = 1'b0;
     first_block = 1'b0;
@@ -191,23 +202,42 @@ module wipeoff_tb;
       head = 0;
       gap_percent = (c % 3) * 20;
 
-      // the sequencer's order: begin with the hold raised, then start one cycle later
-      search_begin = 1'b1;
-      first_block = 1'b1;
-      hold_enable = 1'b1;
-      idle(1);
-      search_begin = 1'b0;
-
-      // before block 0 the leading beats pass and the marked one is held
-      cycles = 0;
-      while (head < leading && cycles < 400) begin
+      // Even cases take the sequencer's order, which begins the search and
+      // block 0's capture in one cycle and raises the hold in the next. No
+      // beat may then be held before block 0. The beats start after that
+      // cycle, because a marked beat at the tap in it may be passed on.
+      streaming = 1'b0;
+      if (c % 2 == 0) begin
+        search_begin = 1'b1;
+        capture_start = 1'b1;
+        first_block = 1'b1;
         idle(1);
-        cycles++;
+        search_begin = 1'b0;
+        capture_start = 1'b0;
+        hold_enable = 1'b1;
+        streaming = 1'b1;
+        seeking = 1'b1;
       end
-      idle(3);
-      if (head != leading) begin
-        $error("case %0d: %0d beats passed before block 0, %0d expected", c, head, leading);
-        errors++;
+
+      // Odd cases begin with the hold raised and start block 0 later. The
+      // leading beats pass and the marked one is held.
+      if (c % 2 == 1) begin
+        search_begin = 1'b1;
+        first_block = 1'b1;
+        hold_enable = 1'b1;
+        streaming = 1'b1;
+        idle(1);
+        search_begin = 1'b0;
+        cycles = 0;
+        while (head < leading && cycles < 400) begin
+          idle(1);
+          cycles++;
+        end
+        idle(3);
+        if (head != leading) begin
+          $error("case %0d: %0d beats passed before block 0, %0d expected", c, head, leading);
+          errors++;
+        end
       end
 
       for (int b = 0; b < blocks; b++) begin
@@ -220,9 +250,11 @@ module wipeoff_tb;
             errors++;
           end
         end
-        capture_start = 1'b1;
-        idle(1);
-        capture_start = 1'b0;
+        if (b > 0 || c % 2 == 1) begin
+          capture_start = 1'b1;
+          idle(1);
+          capture_start = 1'b0;
+        end
         if (b == blocks - 1) begin
           hold_enable = 1'b0;
         end
