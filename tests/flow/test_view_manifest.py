@@ -1,0 +1,91 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# test_view_manifest.py: manifest of the views on fake folders
+# -----------------------------------------------------------------------------
+
+import hashlib
+import os
+import subprocess
+import sys
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+SCRIPT = os.path.join(ROOT, "scripts/view_manifest.py")
+COMMIT = "e6b5ab0"
+VIEW_FILES = ("acq.lef", "acq.v", "acq.sdc", "acq_shift.sdc",
+              "acq_slow.lib", "acq_typ.lib", "acq_fast.lib",
+              "acq_slow.spef", "acq_typ.spef", "acq_fast.spef")
+
+
+def manifest(views, *extra):
+    result = subprocess.run([sys.executable, SCRIPT, "--views", str(views), "--commit", COMMIT, *extra],
+                            capture_output=True, text=True, timeout=60)
+    return result.returncode, result.stdout, result.stderr
+
+
+@pytest.fixture
+def views(tmp_path):
+    folder = tmp_path / "acq" / "views"
+    folder.mkdir(parents=True)
+    for name in VIEW_FILES:
+        (folder / name).write_text(f"fake {name}\n")
+    (tmp_path / "acq" / "final.gds").write_bytes(b"fake gds\n")
+    return folder
+
+
+# Complete folder
+def test_complete_folder_passes(views):
+    status, table, messages = manifest(views)
+    assert status == 0, messages
+    for name in VIEW_FILES:
+        digest = hashlib.sha256(f"fake {name}\n".encode()).hexdigest()
+        row = next(line for line in table.splitlines() if f"{name}``" in line)
+        assert digest in row and COMMIT in row and "``make views``" in row
+    gds = next(line for line in table.splitlines() if "final.gds``" in line)
+    assert hashlib.sha256(b"fake gds\n").hexdigest() in gds and "``make final``" in gds
+
+
+def test_manifest_written_to_file(views, tmp_path):
+    target = tmp_path / "manifest.rst"
+    status, table, messages = manifest(views, "--out", str(target))
+    assert status == 0, messages
+    assert table == ""
+    assert target.read_text().startswith("Hand-off views of acq\n")
+
+
+# Broken folders
+@pytest.mark.parametrize("name", VIEW_FILES)
+def test_missing_view_fails(views, name):
+    (views / name).unlink()
+    status, table, messages = manifest(views)
+    assert status != 0
+    assert table == ""
+    assert f"{name} is missing" in messages
+
+
+def test_empty_view_fails(views):
+    (views / "acq_typ.spef").write_text("")
+    status, table, messages = manifest(views)
+    assert status != 0
+    assert "acq_typ.spef is empty" in messages
+
+
+def test_missing_gds_fails(views):
+    (views.parent / "final.gds").unlink()
+    status, table, messages = manifest(views)
+    assert status != 0
+    assert "final.gds is missing" in messages
+
+
+def test_missing_folder_fails(tmp_path):
+    status, table, messages = manifest(tmp_path / "none")
+    assert status != 0
+    assert "does not exist" in messages
+
+
+def test_bad_commit_fails(views):
+    result = subprocess.run([sys.executable, SCRIPT, "--views", str(views), "--commit", "HEAD~1"],
+                            capture_output=True, text=True, timeout=60)
+    assert result.returncode != 0
+    assert "not a hash" in result.stderr
