@@ -1,0 +1,752 @@
+=============================
+Aveiro-ACQ Integration Notes
+=============================
+
+The correlator is delivered as the hard macro ``acq``, a rectangle of
+1,296.00 x 1,946.70 um that uses Metal1 to TopMetal1 and leaves TopMetal2 to
+the chip. The chip places four copies in orientation R0, abutted west to east
+at a pitch of 1,296.00 um, with the copy IDs 0 to 3 strapped from west to
+east. Sample beats from the capture memory enter copy 0 at its west edge and
+cross every copy, and the byte ring follows the same path. Every stream and
+ring signal between two copies passes at the shared edge from pin to pin. The
+chip wires
+only the south edge of each copy (clock, reset, straps and scan), the west
+edge of copy 0, the east edge of copy 3 and the power grid. The four-copy
+test top ``acq_quad`` is this arrangement with its own ports, clock tree and
+grid, and most figures for the array below come from it.
+
+The views and figures describe the layout route-third e, which the default
+flow built from commit 7b84fe1. Its RTL holds block 0's capture start as
+it was before the launch fix. The current RTL starts block 0's capture in
+the launch cycle (run record "Launch stall at START", Section 2). It changes
+no port, pin, timing budget or interface rule, but it has not been laid out
+with a clock tree that meets the clock limits, so the clock figures of
+Section 4 will change with its layout. Each figure names the run that made
+it and the run record that holds the run, by the record's title and section.
+Section 10 lists the records. Figures that were never measured are marked
+so.
+
+
+1 Outline, Pins and Abutment
+============================
+
+1.1 Outline and layers
+----------------------
+
+The outline and the layers of one copy are listed below. The LEF abstract of
+route-third e was read for the pins and straps.
+
+=============================== ===================================================
+Item                            Value
+=============================== ===================================================
+Outline                         1,296.00 x 1,946.70 um, origin at the lower left
+Class                           Block, orientation R0 in the array
+Signal and clock layers         Metal2 to TopMetal1 inside the macro
+Supply pins                     ``VDD`` and ``VSS`` on TopMetal1 straps (Section 7)
+Layer left to the chip          TopMetal2, for the chip's grid over the array
+West and east pins              44 on each edge, Metal3
+South pins                      21, Metal2 and Metal4
+Obstructions                    Metal1 to TopMetal1, drawn shape by shape
+=============================== ===================================================
+
+The abstract obstructs each layer by its drawn shapes, so a router may see
+gaps between them. No signal of the chip is planned over a copy below
+TopMetal2, and routes through those gaps have not been checked.
+
+1.2 West and east pins
+----------------------
+
+Each west pin lies at exactly the height of its east twin, so the pins of
+abutted copies meet without a wire. The pins are listed below from north to
+south, as read from the LEF. Every pin is a Metal3 rectangle 0.72 um long
+(from the edge inward) and 0.20 um high, centred at the height given. Bit
+*k* of a bus lies 1.68 um (four tracks) south of bit *k* - 1. The heights
+equal those of the Aveiro-ACQ Interface, Section 1.2.
+
+======== ======================= ======================= ========= ==================
+Position West pin (x = 0)        East pin (x = 1,296.00) Direction Centre y (um)
+======== ======================= ======================= ========= ==================
+1 to 8   ``w_ring_data[0:7]``    ``e_ring_data[0:7]``    eastward  901.74 to 889.98
+9        ``w_ring_valid``        ``e_ring_valid``        eastward  888.30
+10 to 41 ``w_smp_data[0:31]``    ``e_smp_data[0:31]``    eastward  886.62 to 834.54
+42       ``w_smp_first``         ``e_smp_first``         eastward  832.86
+43       ``w_smp_ready``         ``e_smp_ready``         westward  831.18
+44       ``w_smp_valid``         ``e_smp_valid``         eastward  829.50
+======== ======================= ======================= ========= ==================
+
+Position 43 is the only signal that travels west, as the ready of copy
+*k* + 1 to copy *k*.
+
+1.3 South pins
+--------------
+
+The south pins are listed below from west to east. Each is a rectangle
+0.20 um wide and 0.72 um high from the south edge, 9.6 um from the next.
+
+======== ======================= ========== ==================
+Position Pin                     Layer      Centre x (um)
+======== ======================= ========== ==================
+1 to 8   ``scan_in[0:7]``        Metal2     154.56 to 221.76
+9 and 10 ``copy_id[0:1]``        Metal4     231.36 and 240.96
+11       ``rst_n``               Metal4     250.56
+12       ``clk``                 Metal4     260.16
+13       ``scan_en``             Metal4     269.76
+14 to 21 ``scan_out[0:7]``       Metal2     279.36 to 346.56
+======== ======================= ========== ==================
+
+``copy_id`` must be tied to the copy's place in the array, 0 at the west
+end, because it selects the acceptance rule of Section 2.2 and the address
+that the ring decodes. The test top ties each pin with a tie cell of its own.
+
+1.4 Abutment rule
+-----------------
+
+The west pins of copy *k* + 1 land on the east pins of copy *k*. With copy
+*k* at x = *x*\ :sub:`0` + 1,296.00 *k*, the east pin shape of copy *k*
+(x from 1,295.28 to 1,296.00 um within the copy) and the west pin shape of
+copy *k* + 1 (x from 0 to 0.72 um) touch along the shared edge at the same
+height. The rules below follow from the test top.
+
+- Place the copies on whole tracks of the chip, so that their pins stay on
+  its tracks. The test top puts copy 0 at x = 28.80 um and y = 37.80 um,
+  which are 60 steps of 0.48 um and 90 steps of 0.42 um (run record "First
+  layout of the four-copy test top", Section 2).
+- Give each of the 132 hop nets a wire of the chip. The router draws nothing
+  on two pins that already touch, and extraction then writes no parasitics
+  for the net, which made every corner of sign-off fail on the hop nets of
+  run quad htree2. The test top draws a Metal3 wire 0.20 um wide from the
+  centre of one pin shape to the centre of the other, inside both shapes,
+  which adds no metal (run quad hops, record "Second layout of the four-copy
+  test top", Section 2).
+- The router's own antenna check counts a hop net as both copies' metal with
+  no diode, and flags twelve of them on Metal5 (ratio up to 279.5 against
+  200). Sign-off's antenna group and the strict antenna check pass on the
+  same nets (run quad views, record "First layout of the four-copy test
+  top", Section 10, and record "Antenna rules and scan enable timing of the
+  routed layouts", Section 1).
+
+
+2 Hop Between Copies
+====================
+
+2.1 Latency
+-----------
+
+Every west and east port is registered next to its pin, and no path runs
+through a copy from one port to another. The crossing times are listed below
+in cycles of ``clk``. They are the same in every copy, so a byte crosses the
+four copies in 12 cycles, and so does a beat that meets no stall.
+
+=============================== ================================================================
+Transfer                        Cycles from the west pins to the east pins of the same copy
+=============================== ================================================================
+Ring byte                       3, always (the ring has no back-pressure)
+Sample beat                     3 when no beat is held ahead of it, more while the chain stalls
+=============================== ================================================================
+
+A beat is held in a copy's middle stage between two blocks of that copy's
+search, until its next capture starts, and the chain behind it stalls back to
+the capture memory (Aveiro-ACQ Interface, Section 3.5). The copies of an
+array therefore move from block to block at the pace of the slowest.
+
+The RTL of route-third e has one more case. A START that meets a flowing
+stream holds the beat ahead of block 0 for one or two cycles, so that beat
+crosses in 4 or 5 cycles (bench run midblock on commit db1e7d3, record
+"Launch stall at START", Section 1). No beat is lost. The current RTL crosses
+in 3 cycles in the same case (Section 2 of that record).
+
+2.2 Ready rules
+---------------
+
+Copy 0 faces the capture memory, and copies 1 to 3 face another copy, which
+sees their ready one cycle late through its ``e_smp_ready`` input register.
+The acceptance rules are given below. A beat is transferred in cycle *t* when
+the condition holds.
+
+============= ==========================================================================
+Copy          Beat transferred at the west edge in cycle *t* when
+============= ==========================================================================
+0             ``w_smp_valid`` is 1 and ``w_smp_ready`` is 1 in cycle *t*
+1, 2 and 3    ``w_smp_valid`` is 1 in cycle *t* and ``w_smp_ready`` was 1 in cycle *t* - 1
+============= ==========================================================================
+
+At its east edge a copy counts a beat as sent by the rule of copies 1 to 3.
+It keeps ``e_smp_valid``, ``e_smp_data`` and ``e_smp_first`` steady until
+the beat is sent. ``w_smp_ready`` comes from a register and promises room
+for every beat that may still arrive under the copy's rule (Aveiro-ACQ
+Interface, Sections 3.2 to 3.4).
+
+2.3 What the neighbours must meet
+---------------------------------
+
+The array has two outside neighbours, the capture memory and ring sender at
+the west edge of copy 0, and the receiver at the east edge of copy 3. They
+must meet the rules below.
+
+=========================== =====================================================================
+Neighbour                   Rule
+=========================== =====================================================================
+Capture memory (west)       Ordinary valid and ready, with ``w_smp_ready`` of the same cycle.
+                            Whole blocks of 256 *N* beats, overlapping by half, ``w_smp_first``
+                            on the first beat of every block and on no other
+                            (Aveiro-ACQ Interface, Section 3.6)
+Ring sender (west)          One byte a cycle on ``w_ring_data`` with ``w_ring_valid``, packets
+                            separated by at least one idle cycle, no back-pressure
+Stream receiver (east)      ``e_smp_ready`` tied high, or a receiver that accepts by the rule of
+                            copies 1 to 3 and drives ``e_smp_ready`` from a register
+Ring receiver (east)        Takes every byte, since the ring cannot stall. Read answers leave
+                            the array here
+Every neighbour             The port budgets of Section 3.1, counted from the copies' own
+                            clock arrival at their registers (Section 4.4)
+=========================== =====================================================================
+
+
+3 Port Timing and Views
+=======================
+
+3.1 Port budgets
+----------------
+
+The budgets below are those of ``constraints/acq.sdc`` and of the
+specification. Both modes use the same delays. The clock period is 8.51 ns
+in mode ``func`` and 40 ns in mode ``shift``. A delay counts from the mean
+clock arrival at the macro's registers. A setup budget is the delay outside
+the macro, and the minimum delays give the hold window.
+
+=================================== ============ ============ ============ ============
+Ports                               Input max    Input min    Output max   Output min
+=================================== ============ ============ ============ ============
+West and east inputs                4.25 ns      0.00 ns      n/a          n/a
+West and east outputs               n/a          n/a          4.25 ns      -0.15 ns
+``rst_n``, ``copy_id``,             3.40 ns      0.00 ns      n/a          n/a
+``scan_en``, ``scan_in``
+``scan_out``                        n/a          n/a          3.40 ns      0.00 ns
+=================================== ============ ============ ============ ============
+
+An output minimum of -0.15 ns means that an output changes no earlier than
+0.15 ns after the mean clock arrival, which covers about 0.13 ns of on-chip
+variation between the trees of two abutted copies (Aveiro-ACQ Specification,
+Section 8.3). Every input is assumed to be driven by ``sg13g2_buf_4`` and
+every output to carry 10 fF. ``scan_en`` is held at 0 in mode ``func`` and
+at 1 in mode ``shift`` by case analysis, so neither mode times it
+(Section 6.3).
+
+The hand-off SDC (``acq.sdc`` and ``acq_shift.sdc``) is written flat after
+the clock tree, with the port delays referred to the clock pin of one
+register near the mean arrival (``u_wipeoff.phase[14]``).
+
+3.2 Liberty views
+-----------------
+
+The timing views are listed below. Each was written from the routed
+database at its corner, on the wires extracted at that corner (run views,
+record "First hand-off views of the macro and flat timing of the test top",
+Section 2).
+
+================ ================ ===================================== =============
+File             Corner           Kit libraries of the corner           Capacitance
+================ ================ ===================================== =============
+``acq_slow.lib`` slow, 1.08 V,    cells ``slow_1p08V_125C``,            x 1.12
+                 125 C            SRAMs ``slow_1p08V_125C``
+``acq_typ.lib``  typical, 1.20 V, cells ``typ_1p20V_25C``,              x 1.00
+                 25 C             SRAMs ``typ_1p20V_25C``
+``acq_fast.lib`` fast, 1.32 V,    cells ``fast_1p32V_m40C``,            x 0.88
+                 -40 C            SRAMs ``fast_1p32V_m55C``
+================ ================ ===================================== =============
+
+The capacitance column is the scale on the kit's nominal extraction, which
+sign-off takes for maximum and minimum wires. Time the views with the
+derates and uncertainty below, which are those of the macro's own sign-off
+and of the flat comparison in Section 3.3.
+
+=============================== ==========================================
+Item                            Value
+=============================== ==========================================
+Derate on cells and nets        0.95 early, 1.05 late
+Clock uncertainty               0.255 ns setup, 0.050 ns hold, both modes
+Setup                           closed at the slow corner
+Hold                            met at every corner, worst at the fast one
+=============================== ==========================================
+
+The models were made without the SDC's ``set_driving_cell`` and
+``set_case_analysis`` lines. Each arc is therefore the worse of both modes,
+and the scan arcs are kept for the shift mode. The minimum period of ``clk``
+in the slow view is 8.396 ns against the 8.51 ns clock (route-third e, record
+"Third routing of the macro", Section 3.2).
+
+3.3 Agreement with flat timing
+------------------------------
+
+On the test top the hop paths were timed flat, with the copies' netlists and
+SPEF, and on the Liberty views, at every corner and in both modes. The worst
+difference over 1,728 checks was 0.010 ns against the specification's
+0.255 ns (3% of the period), on route-first c (run flat, record "First
+hand-off views of the macro and flat timing of the test top", Section 3) and
+again on route-third e (own checks, record "Sign-off from a clean checkout",
+Section 5).
+
+The paths between the array's edges and its outside neighbours do not
+agree. On the views they count from the copies' ``clk`` pins, and flat from
+the registers inside. The two differ by 2.27 ns at the slow corner, 1.43 ns
+at the typical and 0.95 ns at the fast one, about the clock's delay from the
+``clk`` pins to the registers (record "First hand-off views of the macro and
+flat timing of the test top", Section 4).
+Judged on the views, the test top's hold repair put 2.41 ns of delay cells
+on ``w_smp_valid`` that flat timing does not need, and flat timing then
+showed a setup miss of 0.112 ns there. The chip must therefore time its
+edge ports flat, or add the copies' insertion delay to the views' port
+reference, before it repairs hold at them.
+
+
+4 Clock
+=======
+
+4.1 Clock inside the macro
+--------------------------
+
+The clock enters at the ``clk`` pin (x = 260.16 um on the south edge) and
+runs north on a trunk of four ``sg13g2_buf_16`` on Metal4 to a root in the
+middle of the logic column, then through a tree that balances the SRAM
+clock pins against the flops (run record "First clock tree, routing and GDS
+of the macro", Section 2). Its figures are listed below. Insertion is the
+latest arrival at a flop or SRAM clock pin and skew the spread over all of
+them, from the project's clock check. The mean arrival and the skew of the
+177 port registers are sign-off's.
+
+====== =============== ========== ==================== =====================
+Corner Insertion (ns)  Skew (ns)  Mean arrival (ns)    Port-register skew
+                                                       (ns)
+====== =============== ========== ==================== =====================
+slow   2.178           0.420      1.912                0.088
+typ    1.364           0.259      1.217                0.062
+fast   0.933           0.190      0.834                0.049
+Limit  2.7             0.6        n/a                  n/a
+====== =============== ========== ==================== =====================
+
+The figures belong to the tree of route-first c, which route-third e keeps.
+They were measured on route-third e by the clock check and by the whole
+sign-off of ``acq`` (own checks and whole run, record "Sign-off from a clean
+checkout", Section 5). The same clock check gave the same figures on route-first c (record "First
+clock tree, routing and GDS of the macro", Section 2). These figures will
+change with the layout of the current RTL, whose clock tree is being
+designed again (record "Launch stall at START", Section 5). The capacitance
+of ``clk`` in the views is 0.0188 pF at the slow corner, 0.0196 pF at the
+typical and 0.0206 pF at the fast one.
+
+4.2 The chip's tree at the four clk pins
+----------------------------------------
+
+The ``clk`` pins of the four copies lie on the south edge, 1,296.00 um apart.
+The chip's tree must reach them so that the copies' registers are clocked
+alike, because the hop budgets leave only on-chip variation between the
+trees of two neighbours. The test top shows one way. Its clock port sits at
+the mean offset of the four pins, and each pin is driven by an
+``sg13g2_buf_16`` of its own beside the port, which brought the arrivals at
+the pins to 0.273 to 0.335 ns at the slow corner (run quad roots, record
+"Second layout of the four-copy test top", Sections 3 and 4). The points
+below follow from that record and from Section 4.3.
+
+- A difference between the arrivals at two neighbours comes off the hold
+  margin of the hop paths in one direction (Section 4.3). An east copy that
+  is clocked later eats the forward margin, and a west copy that is clocked
+  later eats the ready margin.
+- Keep the slew at the pins low. In the views a copy's clock-to-output grows
+  by about 0.4 ns for each nanosecond of slew at its ``clk`` pin.
+- Widening the clock wire did not help. Extraction takes a wire's resistance
+  at the layer's default width, and 1,296 um of Metal5 gives 570 ohm at
+  twice and at four times that width alike.
+- The shift mode uses the same pins and the same tree at 40 ns.
+
+4.3 Hold margin on hop paths
+----------------------------
+
+The least slacks of the hop paths in the test top, flat on extracted wires,
+are listed below. They include the test top's own difference of arrival at
+the copies' pins. The hop pins are the 43 forward bits into copies 1 to 3 and
+``e_smp_ready`` of copies 0 to 2, with the ``scan_in`` pins of copies 1 to 3
+added in mode ``shift``.
+
+====== ============== ============= ============= ============= =============
+Corner Check          route-first c route-third e route-third e route-third e
+                      func (ns)     func (ns)     ready hops    shift (ns)
+                                                  func (ns)
+====== ============== ============= ============= ============= =============
+slow   setup          4.560         5.119         5.119         36.370
+slow   hold           1.490         1.128         2.003         1.129
+typ    hold           0.855         0.654         1.146         0.654
+fast   hold           0.507         0.404         0.682         0.404
+====== ============== ============= ============= ============= =============
+
+The column route-first c comes from run flat (record "First hand-off views
+of the macro and flat timing of the test top", Section 3). The columns
+route-third e come from the flat timing of the own checks on route-third e
+(record "Sign-off from a clean checkout", Section 5), read from its summary
+and tables. The ready column is the least over the three ``e_smp_ready``
+hops, which bound a west copy that is clocked later. At the fast corner a
+copy's clock may therefore arrive less than 0.40 ns later than its west
+neighbour's, and less than 0.68 ns later than its east neighbour's, before a
+hop misses hold. The chip must keep its own margin inside those figures. Both rest on the present
+clock tree of the macro (Section 4.1).
+
+4.4 Clock at the array's edges
+------------------------------
+
+The port budgets count from the mean arrival at the copy's registers, which
+is the ``clk`` pin's arrival plus 1.912 ns at the slow corner, 1.217 ns at
+the typical and 0.834 ns at the fast one (Section 4.1). The capture memory,
+the ring sender and the east receiver must be clocked to match that arrival,
+as a fifth copy would be. Clocked from the ``clk`` pins' arrival instead,
+they lose that much of the output budget. The test top's ports showed this
+on the first views, where copy 3's east outputs missed by up to 0.71 ns (run
+quad views, record "First layout of the four-copy test top",
+Sections 8 and 10). On route-third e the test top meets its output budget
+by +0.365 ns with its ports counted from the ideal clock (run quad third-e,
+record "Third routing of the macro", Section 3.2).
+
+
+5 Reset
+=======
+
+5.1 Reset of one copy
+---------------------
+
+Each copy has its own ``rst_n``, synchronous and active low, with the
+south-input budget of Section 3.1. The logic resets from a copy of
+``rst_n`` delayed by two registers, and only the ``w_smp_ready`` register
+sees ``rst_n`` itself, so that the copy closes its west side one cycle
+before its logic enters reset (``rtl/acq.sv``). The cycle-by-cycle timing is
+given in the Aveiro-ACQ Interface, Sections 2.2 and 2.3. The points that
+matter to the chip are listed below for ``rst_n`` low in cycles *k* to
+*k* + *n* - 1.
+
+=================================== ===============================================================
+Item                                Behaviour
+=================================== ===============================================================
+``w_smp_ready``                     Low from cycle *k* + 1, high again from *k* + *n* + 3
+``e_smp_valid``, ``e_ring_valid``   Low from cycle *k* + 3
+First beat out after reset          Cycle *k* + *n* + 6 at the earliest
+Ring bytes in at the west edge      Lost from cycle *k* to *k* + *n* + 1. After reset the copy drops
+                                    bytes until it sees an idle cycle (``rtl/acq_ring.sv``)
+Registers                           Back to their reset values, searches lost
+SRAMs                               Unchanged. The table loaded at boot stays valid, so no reload
+                                    is needed after a reset
+=================================== ===============================================================
+
+No port accepts a transfer while the logic behind it is in reset.
+
+5.2 Reset of the array
+----------------------
+
+The test top drives the four ``rst_n`` pins from one port. The copies leave
+reset together when every copy's ``rst_n`` meets the south-input budget from
+the same launching edge. They then empty their stages and ring stages together. Copy 0 can accept
+a beat from cycle *k* + *n* + 3 and copies 1 to 3 from cycle *k* + *n* + 4.
+A packet may start at copy 0 in the first cycle after the internal reset if
+an idle cycle precedes it (Aveiro-ACQ Interface, Section 4.7).
+
+5.3 Reset of one copy in a running array
+----------------------------------------
+
+A reset of one copy while the others run affects the stream and the ring as
+listed below (Aveiro-ACQ Interface, Section 7).
+
+=============================== ===================================================================
+Part of the array               Effect
+=============================== ===================================================================
+Copies to the west              Stall while the copy holds ``w_smp_ready`` low, lose no beat and go
+                                on afterwards. A reset of copy 0 stalls the capture memory
+The copy's stages               The beats inside them at the first edge of the internal reset are
+                                lost, at most seven
+Copies to the east              Receive the stream without those beats. A running search ends with
+                                STATUS.BLOCK_ERROR, with the two exceptions below
+Ring                            A packet crossing the copy is cut. Its head reaches the copies to
+                                the east as a short packet and changes nothing, and its tail is
+                                dropped
+=============================== ===================================================================
+
+The framing check misses two cases. If the lost beats fall in a copy's last
+block and include the marked first beat of the next block, that copy
+completes the block with up to seven beats of the next one and ends with
+DONE. If the capture memory sends nothing after the damaged block, the copy
+waits for the missing beats and stays BUSY until it is stopped. The chip's
+software must therefore discard the results of every copy to the east of a
+copy that was reset during their search, and stop any that stay BUSY.
+
+
+6 Scan
+======
+
+6.1 Chains
+----------
+
+Every flop is a scan flop on one of eight chains, stitched by location in
+eight strips from west to east. In the array chain *k* runs from the chip's
+``scan_in[k]`` into copy 0, leaves it at ``scan_out[k]``, enters copy 1 at
+``scan_in[k]`` and so on to ``scan_out[k]`` of copy 3. The chip routes each
+hop along the south edge, from ``scan_out[k]`` of one copy to ``scan_in[k]``
+of the next, about 1,171 um away. The chains of route-third e are listed
+below (scan flush of the own checks, record "Sign-off from a clean
+checkout", Section 5, with the same lengths as run ``scan-flush`` in record
+"First scan flush and four-state simulation", Section 2).
+
+===== ========== =================== ===============================================================
+Chain Flops per  Flops through four  First register of a copy
+      copy       copies
+===== ========== =================== ===============================================================
+0     602        2,408               ``u_fft.g_butterfly[0].u_butterfly.u_cmul.im_im[24]``
+1     603        2,412               ``u_fft.g_butterfly[0].u_butterfly.u_cmul.re_re[27]``
+2     603        2,412               ``u_fft.g_butterfly[0].u_butterfly.u_cmul.product_re[29]``
+3     603        2,412               ``u_fft.g_butterfly[0].u_butterfly.u_cmul.product_im[31]``
+4     603        2,412               ``u_port_c.sram_write_mask[0]``
+5     603        2,412               ``u_port_c.sram_write_mask[13]``
+6     603        2,412               ``u_port_c.sram_write_mask[32]``
+7     603        2,412               ``u_port_c.sram_write_mask[43]``
+===== ========== =================== ===============================================================
+
+Every chain of the macro and of the four-copy arrangement returned its
+pattern after exactly its length in shifts. The macro holds 4,823 scan flops
+and four clock gates, whose test enable is ``scan_en``.
+
+6.2 Shift
+---------
+
+Chains shift at 25 MHz (40 ns) with ``scan_en`` at 1 and ``rst_n`` at 1. A
+full load of the array takes 2,412 shifts. The last flop of each chain has
+no reset, so ``scan_out`` is unknown after reset in mode ``func``, where it
+has no meaning (record "First scan flush and four-state simulation",
+Section 5). The scan hops between copies meet hold by 0.588 ns at the fast
+corner, in the flat timing of route-third e that gives Section 4.3 its
+figures. At the chip's own ``scan_in`` the test top meets hold by +0.043 ns
+at the fast corner, behind three delay cells (run quad third-e, record
+"Third routing of the macro", Section 5).
+
+6.3 Scan enable
+---------------
+
+Sign-off holds ``scan_en`` by case analysis, so the project's scan enable
+check times it in mode ``shift`` with the case analysis released (record
+"Antenna rules and scan enable timing of the routed layouts", Section 2,
+and on route-third e with the same figures in record "Sign-off from a clean
+checkout", Section 5). The results are listed below.
+
+====== ============ ============ =====================================================
+Corner Setup (ns)   Hold (ns)    Verdict
+====== ============ ============ =====================================================
+slow   +28.119      +0.115       pass
+typ    +31.314      +0.032       pass
+fast   +33.147      -0.020       fail, one flop (a listed miss, Section 8.1)
+====== ============ ============ =====================================================
+
+The setup slack at the slow corner means that ``scan_en`` settles at every
+flop about 8 ns after it changes at the pin. It cannot switch between two
+edges of the 8.51 ns clock, so launch-off-shift testing at speed is not
+supported. The tester must leave ``scan_en`` about 8 ns to settle before
+the edge that first uses its new value, and must not change it within
+0.1 ns of an active clock edge. Only the flush has been simulated, and no
+test patterns have been generated.
+
+
+7 Power
+=======
+
+7.1 Straps and the chip's grid
+------------------------------
+
+The macro's grid has Metal1 rails of 0.44 um along the rows, joined by via
+stacks to TopMetal1 straps that run north to south over the whole height.
+Over the SRAMs, Metal5 straps of 2.0 um at a 20 um pitch join the macros'
+Metal4 supply pins to the TopMetal1 straps. The TopMetal1 straps are the
+``VDD`` and ``VSS`` pins of the abstract, listed below.
+
+====== ======= ========= ============================ =====================
+Net    Straps  Width     Centre x (um)                Length
+====== ======= ========= ============================ =====================
+VSS    22      3.0 um    22.68 + 60 *i*, *i* = 0..21  0 to 1,946.70 um
+VDD    21      3.0 um    52.68 + 60 *i*, *i* = 0..20  0 to 1,946.70 um
+====== ======= ========= ============================ =====================
+
+VSS and VDD alternate every 30 um, and the outermost straps lie 22.68 um
+from the west edge and 13.32 um (VSS) from the east edge. The chip's
+TopMetal2 grid must run east to west across the straps and land on every
+strap of its net along its length, by TopMetal2 to TopMetal1 vias where they
+cross. The macro's IR drop was computed with every strap held at the supply
+over its whole length, so a grid that feeds a strap at few points falls
+outside the analysis. The test top lays TopMetal2 pairs of 6.0 um straps,
+4.0 um apart, at a pitch of 60 um over the whole die, which crosses every
+strap of a copy about 32 times (``flow/quad_pdn.tcl`` and
+``flow/quad_settings.tcl``). The straps of two abutted copies do not touch,
+and each copy is fed from TopMetal2 alone.
+
+7.2 IR-drop budget
+------------------
+
+The specification allows a static drop of 3% per rail in all. Because the
+drops of the levels add, the budget is shared as listed below, with the
+drops measured so far at the typical corner (1.20 V).
+
+=============================== ========= ======================= =======================
+Level                           Budget    VDD drop                VSS drop
+=============================== ========= ======================= =======================
+Macro, rails to its straps      2.0%      0.056% (0.669 mV)       0.068% (0.815 mV)
+Chip's grid, to the straps      1.0%      0.048% (0.574 mV)       0.047% (0.567 mV)
+Sum                             3.0%      not judged as one       not judged as one
+                                          figure                  figure
+=============================== ========= ======================= =======================
+
+The macro's figures come from sign-off's IR group on route-first c (whole
+sign-off of ``acq`` from a clean checkout, record "Sign-off from a clean
+checkout", Section 2) and were the same on route-third e (Section 5 of that
+record). The second row is the test top's TopMetal2 grid standing in for
+the chip's (whole run ``acq_quad`` on quad roots, record "First whole
+sign-off of both levels", Section 2), with supplies held ideal at its
+TopMetal2 pins. Its worst point lies at a clock buffer in the south margin,
+and whether that analysis draws the copies' current through the grid was
+not checked. The chip's grid must keep its own drop to the copies' straps
+within 1.0% (12 mV at 1.20 V) on each rail.
+
+7.3 Power per copy
+------------------
+
+Sign-off computes power at the typical corner only, on the activity of the
+testbench's workload run (three blocks at averaging 5), taken from a
+simulation without cell delays, so glitch power is left out. The figures are
+listed below.
+
+=============================== ================ ================ ================
+Figure                          slow corner      typical          fast corner
+=============================== ================ ================ ================
+One copy, route-first c         not measured     56.84 mW         not measured
+One copy, route-third e         not measured     56.86 mW         not measured
+Four copies and the test top's  not measured     227.6 mW         not measured
+own cells
+=============================== ================ ================ ================
+
+The first row is from the whole sign-off of ``acq`` from a clean checkout
+and the third from that of ``acq_quad`` (record "Sign-off from a clean
+checkout", Sections 2 and 3, which round the first to 56.8 mW). The second
+is from the whole run of ``acq`` on route-third e (Section 5 of that
+record), whose power group splits it into 42.54 mW internal, 14.31 mW
+switching and 0.011 mW leakage, with 12.57 mW in the clock network and
+14.84 mW in the SRAMs. At 1.20 V one copy draws about 47 mA. The test top
+counts each copy at its own run's figure, so its row adds only its own
+cells to four copies.
+
+
+8 Known Limitations and Listed Misses
+=====================================
+
+8.1 Listed misses
+-----------------
+
+The misses listed in ``signoff/pending`` are given below.
+
+===================== ======================================= ==================================================
+Key                   Figure                                  Meaning for integration
+===================== ======================================= ==================================================
+``transform_cycles``  8,444 cycles per block in transforms    None at the pins. A block still takes 9,728
+                      against the specification's 7,700       cycles against the limit of 11,000
+``placed_cells``      45,942 placed cells against about       None. The outline is the one fixed at RTL freeze
+                      33,000, with ``BUTTERFLIES`` = 2
+``scan_enable_hold``  -0.020 ns of hold at the fast corner,   ``scan_en`` must not change within 0.1 ns of an
+                      one flop                                active clock edge (Section 6.3)
+===================== ======================================= ==================================================
+
+8.2 Open items
+--------------
+
+The open items of the project's README are given below, as they stand for
+the views of route-third e.
+
+=========================================== =====================================================================
+Item                                        State
+=========================================== =====================================================================
+Design not signed off                       The whole sign-off of ``acq`` on route-third e gave SIGNOFF FAIL.
+                                            Its bench, coverage, mutants and gate-level simulation were open
+                                            on the bench's midblock run, and its record group failed on the
+                                            improved setup slack (record "Sign-off from a clean checkout",
+                                            Section 5)
+Launch stall at START                       In the views' RTL a START against a flowing stream holds one beat
+                                            for one or two cycles (Section 2.1). The current RTL removes it,
+                                            but its layout missed setup by 0.441 ns on four threads and broke
+                                            the clock limits on eight (record "Launch stall at START",
+                                            Sections 4 and 5)
+Test top not signed off whole on the        Every group but DRC was run, and all passed but levels, which
+current layout                              waits for the macro's PASS. Its DRC was not run to its end on
+                                            this layout. On route-first c every deck was clean
+``scan_en`` hold                            Section 8.1
+Transform cycles and placed cells           Section 8.1
+B3I codes                                   The tap sets and G1 start state are the specification's own and
+                                            have not been checked against the B3I interface document
+Clock trunk                                 Runs on Metal4, where the plan puts it on TopMetal1
+Capture unit's hold of a marked beat        Left without use by the launch fix
+Surviving mutants 22, 29 and 92             Judged equivalent by reading only
+=========================================== =====================================================================
+
+8.3 Limitations for the chip
+----------------------------
+
+The limitations below bear on the chip and are not listed as misses.
+
+- The Liberty views count the array's edge ports from the copies' ``clk``
+  pins, not from their registers, so they differ from flat timing by the
+  copies' insertion delay (Section 3.3). The edge paths are not judged by
+  any check.
+- The test top's hold margin at its own ``scan_in[1]`` is +0.043 ns at the
+  fast corner, the thinnest hold margin measured on the array (Section 6.2).
+- Power was measured at the typical corner only, and IR drop of the macro
+  and the grid above it was not judged as one sum (Section 7).
+- Two cases of lost beats after a reset of one copy escape the framing
+  check (Section 5.3).
+- The views carry no case analysis on ``scan_en`` (Section 3.2).
+- The router's antenna check flags twelve hop nets that sign-off passes
+  (Section 1.4).
+- The abstract's obstructions follow the drawn shapes, and routes of the
+  chip over a copy have not been checked (Section 1.1).
+
+
+9 Hand-off Files
+================
+
+The hand-off files of one copy are listed below with the make target that
+builds each. ``scripts/view_manifest.py`` lists them for a given commit with
+their SHA-256 as a table, and fails if any is missing or empty.
+
+======================================= ================================= =================
+File                                    Contents                          Target
+======================================= ================================= =================
+``build/acq/final.gds``                 Layout, merged with the kit's     ``make final``
+                                        cells and SRAMs
+``build/acq/views/acq.lef``             LEF abstract                      ``make views``
+``build/acq/views/acq_slow.lib``,       Timing models of the three        ``make views``
+``acq_typ.lib``, ``acq_fast.lib``       corners (Section 3.2)
+``build/acq/views/acq.v``               Netlist without fill and decap    ``make views``
+                                        cells
+``build/acq/views/acq_slow.spef``,      Extracted wires of each corner    ``make views``
+``acq_typ.spef``, ``acq_fast.spef``
+``build/acq/views/acq.sdc``,            Constraints of modes ``func`` and ``make views``
+``acq_shift.sdc``                       ``shift`` (Section 3.1)
+======================================= ================================= =================
+
+
+10 Run Records Cited
+====================
+
+The run records cited above are listed below by title, with the runs taken
+from each.
+
+================================================================== ==========================================
+Record                                                             Runs cited
+================================================================== ==========================================
+First clock tree, routing and GDS of the macro                     route-first c, clock check
+Third routing of the macro: clock trunk, flop drive and path       route-third e, quad third-e
+repair
+First hand-off views of the macro and flat timing of the test top  views, flat
+First layout of the four-copy test top                             quad views
+Second layout of the four-copy test top                            quad hops, quad roots
+First whole sign-off of both levels                                whole run ``acq_quad`` on quad roots
+Sign-off from a clean checkout                                     whole runs of commit e4aecbb, own checks
+                                                                   and whole run of ``acq`` on route-third e
+First scan flush and four-state simulation                         ``scan-flush``, ``xcheck-netlist``
+Antenna rules and scan enable timing of the routed layouts         antenna check, scan enable check
+Launch stall at START                                              rtl-fix b and the layout on eight threads
+================================================================== ==========================================
