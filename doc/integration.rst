@@ -193,7 +193,7 @@ Capture memory (west)       Ordinary valid and ready, with ``w_smp_ready`` of th
 Ring sender (west)          One byte a cycle on ``w_ring_data`` with ``w_ring_valid``, packets
                             separated by at least one idle cycle, no back-pressure
 Stream receiver (east)      ``e_smp_ready`` tied high, or a receiver that accepts by the rule of
-                            copies 1 to 3 and drives ``e_smp_ready`` from a register
+                            copies 1 to 3
 Ring receiver (east)        Takes every byte, since the ring cannot stall. Read answers leave
                             the array here
 Every neighbour             The port budgets of Section 3.1, counted from the copies' own
@@ -484,10 +484,14 @@ eight strips from west to east. In the array chain *k* runs from the chip's
 ``scan_in[k]`` into copy 0, leaves it at ``scan_out[k]``, enters copy 1 at
 ``scan_in[k]`` and so on to ``scan_out[k]`` of copy 3. The chip routes each
 hop along the south edge, from ``scan_out[k]`` of one copy to ``scan_in[k]``
-of the next, about 1,171 um away. The chains of route-third e are listed
-below (scan flush of the own checks, record "Sign-off from a clean
-checkout", Section 5, with the same lengths as run ``scan-flush`` in record
-"First scan flush and four-state simulation", Section 2).
+of the next, about 1,171 um away. A copy's input reaches its gate only on
+Metal5, so the test top puts an antenna diode beside every copy input whose
+driver stands more than 100 um away, the scan hops among them (run quad
+views, record "First layout of the four-copy test top", Section 10). The
+chains of route-third e are listed below (scan flush of the own checks,
+record "Sign-off from a clean checkout", Section 5, with the same lengths as
+run ``scan-flush`` in record "First scan flush and four-state simulation",
+Section 2).
 
 ===== ========== =================== ===============================================================
 Chain Flops per  Flops through four  First register of a copy
@@ -510,8 +514,9 @@ and four clock gates, whose test enable is ``scan_en``.
 6.2 Shift
 ---------
 
-Chains shift at 25 MHz (40 ns) with ``scan_en`` at 1 and ``rst_n`` at 1. A
-full load of the array takes 2,412 shifts. The last flop of each chain has
+Chains shift at 25 MHz (40 ns) with ``scan_en`` at 1. The flush was
+simulated with ``rst_n`` held at 1. A full load of the array takes 2,412
+shifts. The last flop of each chain has
 no reset, so ``scan_out`` is unknown after reset in mode ``func``, where it
 has no meaning (record "First scan flush and four-state simulation",
 Section 5). The scan hops between copies meet hold by 0.588 ns at the fast
