@@ -384,11 +384,12 @@ half-chip 1.
 
 The B3I code is the XOR of two 13-stage registers, as given in "BeiDou
 Navigation Satellite System Signal In Space Interface Control Document, Open
-Service Signal B3I", Section 5.2. That document is not available to the
-project, so the register order, the tap sets of both polynomials and the G1
-start state below are this specification's own definition. They have not
-yet been checked against that document. Both registers are of maximal length
-(period 8,191).
+Service Signal B3I", section Ranging Code Characteristics. The polynomials,
+the G1 start state and reset, and the G2 start states of PRN 1, 2 and 30 are
+typed from that section into the reference model's tests and a unit
+testbench of the replica, and both the model and the RTL match them over a
+full period (run record "B3I Code Against the Interface Control Document").
+Both registers are of maximal length (period 8,191).
 
 ==== ======================================================= =================
 Reg  Polynomial                                              Start state
@@ -824,8 +825,8 @@ The weaknesses known so far are listed below.
   the 7,700 that the specification gives (Section 3.2).
 - The macro places at 40,820 cells, 24% over the planned 33,000
   (Section 7.1).
-- The B3I tap sets and G1 start state have not been checked against the B3I
-  interface control document (Section 5.4).
+- Of the B3I G2 start states, only those of PRN 1, 2 and 30 are checked
+  against the B3I interface control document (Section 5.4).
 - The non-coherent stage keeps only the top 12 bits of each coherent sum,
   so weak signals need several coherent blocks (Section 6).
 - The assertions of the table port and of the accumulation are disabled

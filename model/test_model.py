@@ -262,6 +262,79 @@ def test_b3i_registers():
     assert not np.array_equal(code, model.b3i_code(0b0000000000001))
 
 
+# B3I figures as given in "BeiDou Navigation Satellite System Signal In Space
+# Interface Control Document, Open Service Signal B3I", section Ranging Code
+# Characteristics. Start states are written stage 1 first.
+ICD_G1_TERMS = (1, 3, 4, 13)
+ICD_G2_TERMS = (1, 5, 6, 7, 9, 10, 12, 13)
+ICD_G1_START = "1111111111111"
+ICD_G1_LAST_CHIP = 8189
+ICD_G2_START = {1: "1010111111111", 2: "1111000101011", 30: "0111111111111"}
+
+
+def icd_shift(stages, terms):
+    feedback = 0
+    for term in terms:
+        feedback ^= stages[term]
+    return [None, feedback] + stages[1:13]
+
+
+# Stages are kept as a list indexed 1 to 13, away from the model's bit order
+def icd_b3i_code(g2_start, chips=10230):
+    g1 = [None] + [int(bit) for bit in ICD_G1_START]
+    g2 = [None] + [int(bit) for bit in g2_start]
+    code = []
+    for chip in range(chips):
+        code.append(g1[13] ^ g2[13])
+        if chip % 10230 == ICD_G1_LAST_CHIP or chip % 10230 == 10229:
+            g1 = [None] + [int(bit) for bit in ICD_G1_START]
+        else:
+            g1 = icd_shift(g1, ICD_G1_TERMS)
+        if chip % 10230 == 10229:
+            g2 = [None] + [int(bit) for bit in g2_start]
+        else:
+            g2 = icd_shift(g2, ICD_G2_TERMS)
+    return code
+
+
+def b3i_code_register(start):
+    return sum(int(bit) << (13 - stage) for stage, bit in enumerate(start, 1))
+
+
+def test_icd_generator_shape():
+    g1_alone = icd_b3i_code("0000000000000")
+    assert g1_alone[8190:] == g1_alone[:10230 - 8190]
+    two_periods = icd_b3i_code(ICD_G2_START[2], 2 * 10230)
+    assert two_periods[10230:] == two_periods[:10230]
+    assert b3i_code_register(ICD_G2_START[1]) == 0b1010111111111
+    assert b3i_code_register("0000000000001") == 1
+
+
+@pytest.mark.parametrize("prn", sorted(ICD_G2_START))
+def test_b3i_code_against_icd(prn):
+    expected = icd_b3i_code(ICD_G2_START[prn])
+    config = model.Config(registers(signal=1, g2_init=b3i_code_register(ICD_G2_START[prn])))
+    assert model.b3i_code(config.g2_init).tolist() == expected
+
+
+# One chip a sample from chip 0 over 21 blocks, which passes the G1 reset and
+# the end of the period, through the registers and the replica blocks
+@pytest.mark.parametrize("prn", sorted(ICD_G2_START))
+def test_b3i_replica_against_icd(prn):
+    step = 0xFFFFFFFF
+    blocks = 21
+    expected = icd_b3i_code(ICD_G2_START[prn], 2 * 10230)
+    config = model.Config(registers(signal=1, code_step=step, code_phase=0,
+                                    g2_init=b3i_code_register(ICD_G2_START[prn])))
+    state = model.CodeState(0, 0, 0)
+    for block in range(blocks):
+        re, im, state = model.replica_block(state, config)
+        samples = block * 512 + np.arange(512)
+        chips = (samples * step) >> 32
+        assert np.array_equal(re[:512], 16384 * (1 - 2 * np.array(expected)[chips]))
+        assert not np.any(re[512:]) and not np.any(im)
+
+
 def test_code_nco_continues_across_blocks():
     config = model.Config(registers(signal=0, code_step=0x9C3A5F21, code_phase=10200 | (1 << 14)))
     state = model.CodeState(10200, 1, 0)

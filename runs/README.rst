@@ -98,4 +98,5 @@ Record                   Runs
                          starts close to START
 ``checks-second.rst``    Strict antenna rules on both GDS, and ``scan_en`` timed in
                          the shift mode
+``b3i-code.rst``         B3I code of the model and the RTL against the B3I ICD
 =======================  ===========================================================
