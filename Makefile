@@ -6,7 +6,7 @@ include tools/tools.mk
 
 CORES ?= 8
 
-.PHONY: test check-model check-cases check-addrmap unit array bench-signoff xcheck-ci
+.PHONY: test check-model check-cases check-addrmap unit array bench-signoff xcheck-ci cell-breakdown
 
 # =============================================================================
 # Own checks
@@ -26,6 +26,12 @@ unit:
 
 array:
 	tests/array/run.sh
+
+# Cell counts by origin at each stage of a build folder
+CELLS_BUILD ?= $(ACQ)
+
+cell-breakdown:
+	python3 scripts/cell_breakdown.py --build $(CELLS_BUILD)
 
 # =============================================================================
 # Sign-off groups that need only the sources

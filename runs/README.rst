@@ -99,4 +99,5 @@ Record                   Runs
 ``checks-second.rst``    Strict antenna rules on both GDS, and ``scan_en`` timed in
                          the shift mode
 ``b3i-code.rst``         B3I code of the model and the RTL against the B3I ICD
+``cell-count.rst``       Placed cells of route-third e by origin, stage by stage
 =======================  ===========================================================
