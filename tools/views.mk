@@ -2,7 +2,7 @@
 # views.mk: hand-off views and flat timing
 # -----------------------------------------------------------------------------
 
-.PHONY: views views-trial
+.PHONY: views views-trial view-manifest test-view-manifest
 
 VIEWS_THREADS  ?= 2
 VIEW_CORNERS   := slow typ fast
@@ -49,6 +49,13 @@ $(VIEWS_OUT)/done: $(VIEWS_OUT)/done.hash
 	touch $@
 
 $(addprefix $(VIEWS_OUT)/,$(VIEWS_FILES)): $(VIEWS_OUT)/done ;
+
+# Manifest of the views as they lie; it never rebuilds them
+view-manifest:
+	python3 scripts/view_manifest.py --views $(VIEWS_OUT) --gds $(ACQ)/final.gds --out $(VIEWS_OUT)/manifest.rst $(if $(VIEWS_COMMIT),--commit $(VIEWS_COMMIT))
+
+test-view-manifest:
+	python3 -m pytest -q -p no:cacheprovider tests/flow/test_view_manifest.py
 
 # Trial on a copy of the placed database, with wires estimated from placement.
 # It takes the database as it stands and never rebuilds the main stages.
