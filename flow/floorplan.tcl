@@ -31,10 +31,6 @@ proc um {value} {
 # Outline
 # =============================================================================
 
-# Cells and macros fill the starting utilization of the core, and the die is
-# aspect_ratio times as tall as it is wide. With the core margin m on every
-# side, the die width W solves
-#   a W^2 - 2 (m_y + a m_x) W + 4 m_x m_y - (cells + macros) / utilization = 0
 set cell_area  0.0
 set macro_area 0.0
 set macros     {}
@@ -48,24 +44,18 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set needed [expr {($cell_area + $macro_area) / $utilization}]
-set a      $aspect_ratio
-set b      [expr {-2.0 * ($core_margin_y + $a * $core_margin_x)}]
-set c      [expr {4.0 * $core_margin_x * $core_margin_y - $needed}]
-set die_w  [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set die_h  [expr {$a * $die_w}]
 
-# Core on whole sites and whole rows, rounded up
+# Core on whole sites and whole rows inside the fixed die
 foreach lib [[ord::get_db] getLibs] {
     set core_site [$lib findSite $site]
     if {$core_site ne "NULL"} break
 }
 set site_w [um [$core_site getWidth]]
 set row_h  [um [$core_site getHeight]]
-set core_w [expr {ceil(($die_w - 2.0 * $core_margin_x) / $site_w) * $site_w}]
-set core_h [expr {ceil(($die_h - 2.0 * $core_margin_y) / $row_h) * $row_h}]
-set die_w  [expr {$core_w + 2.0 * $core_margin_x}]
-set die_h  [expr {$core_h + 2.0 * $core_margin_y}]
+set die_w  $die_width
+set die_h  $die_height
+set core_w [expr {floor(($die_w - 2.0 * $core_margin_x) / $site_w + 1e-6) * $site_w}]
+set core_h [expr {floor(($die_h - 2.0 * $core_margin_y) / $row_h + 1e-6) * $row_h}]
 
 set core_x0 $core_margin_x
 set core_y0 $core_margin_y

@@ -41,8 +41,10 @@ set clock_layers    Metal2-TopMetal1
 # Floorplan
 # =============================================================================
 
-set utilization     0.56
-set aspect_ratio    1.5
+# Outline as fixed at RTL freeze, with the die's lower left corner at the
+# origin. It held 56% of the core at a height 1.5 times the width.
+set die_width       1296.00
+set die_height      1946.70
 set core_margin_x   7.68
 set core_margin_y   7.56
 

@@ -43,6 +43,12 @@ def move_west_pin(text):
                   text, count=1, flags=re.S)
 
 
+def stretch_die(text):
+    """The die is 5 um wider than the fixed outline."""
+    return re.sub(r"(DIEAREA \( 0 0 \) \( )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 5000),
+                  text, count=1)
+
+
 def cut_chain(text):
     """The scan data pin of one flop is taken off its net."""
     return re.sub(r" \( \S+ SCD \)", "", text, count=1)
@@ -57,19 +63,20 @@ def seven_chains(text):
     return re.sub(r"^set scan_chains\s+8$", "set scan_chains     7", text, count=1, flags=re.M)
 
 
-def wider_utilization(text):
-    return re.sub(r"^set utilization\s+0\.56$", "set utilization     0.60", text, count=1, flags=re.M)
+def wider_die(text):
+    return re.sub(r"^set die_width\s+1296\.00$", "set die_width       1320.00", text, count=1, flags=re.M)
 
 
 LAYOUT_FAULTS = [
     (turn_macro, "macro order, orientation"),
     (move_west_pin, "pin sides"),
+    (stretch_die, "outline"),
     (cut_chain, "scan chains"),
     (pin_on_chip_layer, "nothing on TopMetal2"),
 ]
 SETTINGS_FAULTS = [
     (seven_chains, "settings: scan"),
-    (wider_utilization, "settings: outline"),
+    (wider_die, "settings: outline"),
 ]
 
 
