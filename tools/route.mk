@@ -72,7 +72,7 @@ route: $(ROUTE)/5_route.odb
 final: $(ROUTE)/final.gds $(ROUTE)/6_report.log
 
 $(ROUTE)/4_cts.hash: FORCE $(ACQ)/3_place.odb
-	$(call content_stamp,$(ACQ)/3_place.def $(route_inputs) flow/cts.tcl,$(route_words))
+	$(call content_stamp,$(ACQ)/3_place.def $(route_inputs) flow/cts.tcl flow/clock_tree.tcl,$(route_words))
 
 $(ROUTE)/4_cts.odb: $(ROUTE)/4_cts.hash
 	$(call route_stage,$(ACQ)/3_place.odb,$(ROUTE)/4_cts,flow/cts.tcl)
@@ -85,7 +85,7 @@ $(ROUTE)/4_1_tune.odb: $(ROUTE)/4_1_tune.hash
 	$(call route_stage,$(ROUTE)/4_cts.odb,$(ROUTE)/4_1_tune,flow/tree_tune.tcl)
 
 $(ROUTE)/5_1_grt.hash: FORCE $(ROUTE)/$(grt_input).odb
-	$(call content_stamp,$(ROUTE)/$(grt_input).def $(route_inputs) flow/global_route.tcl,$(route_words))
+	$(call content_stamp,$(ROUTE)/$(grt_input).def $(route_inputs) flow/global_route.tcl flow/clock_tree.tcl,$(route_words))
 
 $(ROUTE)/5_1_grt.odb: $(ROUTE)/5_1_grt.hash
 	$(call route_stage,$(ROUTE)/$(grt_input).odb,$(ROUTE)/5_1_grt,flow/global_route.tcl)
