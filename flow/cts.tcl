@@ -87,22 +87,110 @@ foreach inst $trunk {
 # Tree
 # =============================================================================
 
-# Inverters and large buffers alone keep the tree shallow. The tree builder
-# balances the SRAM clock pins and the branches behind the clock gates
-# against the flops. A narrow cluster keeps each leaf net on one side of an
-# SRAM, since a leaf that spans one routes round it and its edges slow down.
-estimate_parasitics -placement
-clock_tree_synthesis -buf_list $tree_cells -sink_clustering_size $tree_cluster_size \
-    -sink_clustering_max_diameter $cluster_diameter -distance_between_buffers $buffer_distance \
-    -max_skew $tree_max_skew -apply_ndr $tree_ndr
-report_cts
+# Every register sits the same number of cells below the root: its clock
+# gate, or a stand-in for one, a delay cell and a head next to it, and
+# tree_levels levels that split the sinks in equal parts. The SRAM clock pins form a group of their
+# own with one pin to a leaf. Gates and heads go to the middle of their
+# loads, so that no branch starts far from its sinks.
+source flow/clock_tree.tcl
+tree_blocks $macro_halo
+
+set root_net [[[lindex $trunk end] findITerm X] getNet]
+set free  {}
+set srams {}
+set gates {}
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+        lappend srams $iterm
+    } elseif {[string match $clock_gate_cells [$master getName]]} {
+        lappend gates [$iterm getInst]
+    } else {
+        lappend free $iterm
+    }
+}
+
+foreach gate $gates {
+    set gated  [[$gate findITerm GCLK] getNet]
+    set loads  [lmap iterm [$gated getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+    set points [tree_points $loads]
+    set middle [tree_middle $points]
+    $gate setLocation {*}$middle
+    set name   clock_tree_[lindex [split [$gate getName] .] 0]
+    set delay  [tree_cell $gated $loads $tree_delay_cell ${name}_delay $middle delay]
+    set head   [tree_cell $delay $loads $tree_head_cell ${name}_head $middle 0]
+    set branching [tree_branching [llength $loads] $tree_cluster_size $tree_levels]
+    tree_levels $head $points $tree_levels $branching $name $tree_branch_cell $tree_leaf_cell
+    puts "tree: [$gate getName], [llength $loads] sinks, branching $branching"
+}
+
+foreach {group sinks cluster} [list free $free $tree_cluster_size sram $srams 1] {
+    set points [tree_points $sinks]
+    set middle [tree_middle $points]
+    set name   clock_tree_$group
+    set gate   [tree_cell $root_net $sinks $tree_gate_stand_in ${name}_gate $middle -1]
+    set delay  [tree_cell $gate $sinks $tree_delay_cell ${name}_delay $middle delay]
+    set head   [tree_cell $delay $sinks $tree_head_cell ${name}_head $middle 0]
+    set branching [tree_branching [llength $sinks] $cluster $tree_levels]
+    tree_levels $head $points $tree_levels $branching $name $tree_branch_cell $tree_leaf_cell
+    puts "tree: $group, [llength $sinks] sinks, branching $branching"
+}
+puts "tree: [llength $tree_made] cells"
+detailed_placement
+
+# Each group's delay cell and then each leaf is made slower where its sinks
+# are early, until they catch up with the latest sink. Delays come from
+# global routes, since the tree's nets detour round the SRAMs where
+# estimates from placement cross them.
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+dict for {layer share} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+}
+global_route
+set tree_estimate -global_routing
+estimate_parasitics -global_routing
+set sink_pins {}
+foreach node [dict get $tree_nodes 0] {
+    lappend sink_pins {*}[tree_sink_pins $node]
+}
+set latest [tree_latest $sink_pins]
+tree_balance_level delay $tree_delay_sizes $latest $tree_max_slew
+tree_balance_level $tree_levels $tree_leaf_sizes $latest $tree_max_slew
+
+foreach inst $tree_made {
+    $inst setPlacementStatus FIRM
+}
+
+# =============================================================================
+# Scan enable tree
+# =============================================================================
+
+# scan_en reaches every scan flop through a delay cell, a head and the same
+# four levels as the clock. The delay holds each flop's scan enable past the
+# clock's latest arrival at the fast corner, since both modes hold scan_en by
+# case analysis and hold repair never sees it.
+set scan_port   [$block findBTerm scan_en]
+set scan_net    [$scan_port getNet]
+set scan_loads  [tree_flatten $scan_net]
+set scan_points [tree_points $scan_loads]
+set port_box    [$scan_port getBBox]
+set port_point  [list [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [$port_box yMax]]
+set scan_delay  [tree_cell $scan_net $scan_loads $scan_tree_delay_cell scan_tree_delay $port_point -1]
+set scan_head   [tree_cell $scan_delay $scan_loads $scan_tree_head_cell scan_tree_head \
+                    [tree_middle $scan_points] 0]
+set branching   [tree_branching [llength $scan_loads] $tree_cluster_size $tree_levels]
+tree_levels $scan_head $scan_points $tree_levels $branching scan_tree $scan_tree_branch_cell \
+    $scan_tree_leaf_cell
+puts "scan tree: [llength $scan_loads] loads, branching $branching"
+detailed_placement
 
 # =============================================================================
 # Constraints behind the tree
 # =============================================================================
 
 # Port budgets count from the mean clock arrival, which only now is known
-set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 check_constraints
 
@@ -118,8 +206,8 @@ report_worst_slack -min
 # Repair
 # =============================================================================
 
-# scan_en is held by case analysis in both modes, so only -case_ports gives it
-# a buffer tree within the fanout limit
+# scan_en is held by case analysis in both modes, so only -case_ports repairs
+# the nets of its tree
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

@@ -135,13 +135,27 @@ set port_buffer         sg13g2_buf_4
 set trunk_cell          sg13g2_buf_16
 set trunk_step          330.0
 
-# The kit's fanout limit of 8 binds the tree as it binds the data
+# Tree of fixed depth below the root: the gate or its stand-in, a delay cell,
+# a head and four levels. The kit's fanout limit of 8 binds the leaves as it
+# binds the data.
+set clock_gate_cells    sg13g2_*lgcp_*
+set tree_levels         4
 set tree_cluster_size   8
-set cluster_diameter    60.0
-set buffer_distance     160.0
-set tree_max_skew       0.25
-set tree_ndr            root_only
-set tree_cells          {sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_8 sg13g2_inv_16}
+set tree_gate_stand_in  sg13g2_buf_1
+set tree_delay_cell     sg13g2_buf_16
+set tree_head_cell      sg13g2_buf_16
+set tree_branch_cell    sg13g2_buf_16
+set tree_leaf_cell      sg13g2_buf_8
+set tree_delay_sizes    {sg13g2_buf_16 sg13g2_buf_4 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
+                         sg13g2_dlygate4sd3_1}
+set tree_leaf_sizes     {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+set tree_max_slew       0.25
+
+# scan_en: a delay cell at the port, then a head and the clock's four levels
+set scan_tree_delay_cell  sg13g2_dlygate4sd3_1
+set scan_tree_head_cell   sg13g2_buf_8
+set scan_tree_branch_cell sg13g2_buf_4
+set scan_tree_leaf_cell   sg13g2_buf_2
 
 # Limits of the routed tree at every corner, in ns
 set clock_insertion_max 2.7

@@ -22,7 +22,6 @@ set threads         [variant_value FLOW_THREADS $threads]
 # Trunk and upper tree levels on the thick metals
 set clock_layers    [variant_value VARIANT_CLOCK_LAYERS $clock_layers]
 set trunk_step      [variant_value VARIANT_TRUNK_STEP $trunk_step]
-set buffer_distance [variant_value VARIANT_BUFFER_DISTANCE $buffer_distance]
 
 # =============================================================================
 # Repair

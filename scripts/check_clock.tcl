@@ -135,6 +135,59 @@ if {[llength $arrivals] == 0} {
     fail "no clock pin has an arrival"
 }
 
+# =============================================================================
+# Levels
+# =============================================================================
+
+# Cells between the clk port and each sink, counted up the drivers
+set block [ord::get_db_block]
+set depths [dict create]
+foreach pin $sinks {
+    set name  [get_full_name $pin]
+    set slash [string last / $name]
+    set instance [string range $name 0 [expr {$slash - 1}]]
+    set inst  [$block findInst $instance]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $instance]]
+    }
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$slash + 1}] end]]}]
+    if {$iterm eq "NULL"} {
+        fail "levels: no database pin for [get_full_name $pin]"
+    }
+    set cells 0
+    while {1} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            fail "levels: [get_full_name $pin] hangs on no net"
+        }
+        if {[$net getBTerms] ne {} && [[lindex [$net getBTerms] 0] getName] eq "clk"} {
+            break
+        }
+        set driver {}
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq {} || $cells > 100} {
+            fail "levels: no way from [get_full_name $pin] up to clk"
+        }
+        set inst  [$driver getInst]
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL"} {
+            set iterm [$inst findITerm A]
+        }
+        if {$iterm eq "NULL"} {
+            fail "levels: [$inst getName] drives the clock from neither CLK nor A"
+        }
+        incr cells
+    }
+    dict incr depths $cells
+}
+set levels [lsort -integer [dict keys $depths]]
+verdict "levels" [expr {[llength $levels] == 1}] \
+    "cells from clk to each sink: [join [lmap depth $levels { format "%d at %d" [dict get $depths $depth] $depth }] {, }]"
+
 set arrivals [lsort -real -index 0 $arrivals]
 lassign [lindex $arrivals 0]   earliest earliest_pin
 lassign [lindex $arrivals end] latest   latest_pin

@@ -35,7 +35,16 @@ def run_check(layout, settings, corner="slow"):
 
 def unclocked_flop(text):
     """One flop's clock pin is taken off its leaf net."""
-    return re.sub(r"(- clknet_leaf_\S+ .*?) \( \S+ CLK \)", r"\1", text, count=1, flags=re.S)
+    return re.sub(r"(- clock_tree_\S+ .*?) \( \S+ CLK \)", r"\1", text, count=1, flags=re.S)
+
+
+def shallower_flop(text):
+    """One flop's clock pin moves from its leaf net to the net above it."""
+    leaf = re.search(r"^ *- (clock_tree_free(?:_\d+){4}) .*?(\( \S+ CLK \))", text, re.M | re.S)
+    parent = leaf.group(1).rsplit("_", 1)[0]
+    text = text.replace(" " + leaf.group(2), "", 1)
+    return re.sub(r"(^ *- " + re.escape(parent) + r" )", r"\1" + leaf.group(2).replace("\\", "\\\\") + " ",
+                  text, count=1, flags=re.M)
 
 
 def tight_insertion(text):
@@ -53,6 +62,7 @@ def missing_library(text):
 
 LAYOUT_FAULTS = [
     (unclocked_flop, "sinks"),
+    (shallower_flop, "levels"),
 ]
 SETTINGS_FAULTS = [
     (tight_insertion, "insertion slow"),
