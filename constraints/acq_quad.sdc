@@ -37,7 +37,14 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # Electrical limits
+# Slews stay where the cells' delay tables are dense: data within 1.0 ns,
+# 12% of the functional period and short of the 1.263 ns table point, and
+# clock pins within 0.33 ns, the table point below which the registers'
+# clock-to-output and setup arcs are characterised. Left to the library's
+# 2.5 ns, one data net reached 2.14 ns.
 set_max_fanout 8 [current_design]
+set_max_transition 1.0 [current_design]
+set_max_transition -clock_path 0.33 [get_clocks clk]
 
 # =============================================================================
 # Ports: drivers and loads
