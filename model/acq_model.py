@@ -581,20 +581,26 @@ def capture_cycles(average):
 
 
 def transform_cycles(butterflies, latency):
-    stage = 256 * (2 // butterflies) + latency
-    return STAGES * stage
+    """One transform alone. With two butterflies only its last stage drains."""
+    drains = 1 if butterflies == 2 else STAGES
+    return STAGES * 256 * (2 // butterflies) + drains * latency
 
 
 def product_cycles(butterflies, latency):
     return 512 * (2 // butterflies) + latency
 
 
+def three_transform_cycles(butterflies, latency):
+    """The input transform starts at the replica transform's last read, which hides one drain."""
+    return 3 * transform_cycles(butterflies, latency) - latency
+
+
 def block_cycles(average, butterflies, latency):
     """Steady-state cycles of one block: phase 1, three transforms and the product."""
     phase1 = max(capture_cycles(average), 512, 1024)
-    return phase1 + 3 * transform_cycles(butterflies, latency) + product_cycles(butterflies, latency)
+    return phase1 + engine_cycles(butterflies, latency)
 
 
 def engine_cycles(butterflies, latency):
-    """Cycles of phases 2 to 5, as the bench reports transform_cycles."""
-    return 3 * transform_cycles(butterflies, latency) + product_cycles(butterflies, latency)
+    """Cycles of phases 2 to 5, without the cycles of hand-over."""
+    return three_transform_cycles(butterflies, latency) + product_cycles(butterflies, latency)

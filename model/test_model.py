@@ -393,10 +393,17 @@ def test_search_framing():
 # ---------------------------------------------------------------------------
 
 def test_block_cycles():
-    assert model.block_cycles(5, 2, 8) == 1280 + 3 * 2640 + 520
+    assert model.transform_cycles(2, 8) == 2568
+    assert model.three_transform_cycles(2, 8) == 2560 + 2 * 2568
+    assert model.block_cycles(5, 2, 8) == 1280 + 7696 + 520
     assert model.block_cycles(5, 2, 12) <= 11000
-    assert model.block_cycles(1, 2, 8) == 1024 + 3 * 2640 + 520
-    assert model.block_cycles(5, 1, 8) == 1280 + 3 * 5200 + 1032
+    assert model.block_cycles(1, 2, 8) == 1024 + 7696 + 520
+    assert model.block_cycles(5, 1, 8) == 1280 + 3 * 5200 - 8 + 1032
+
+
+def test_transform_budget():
+    # the input and inverse transforms each add one cycle of hand-over
+    assert model.three_transform_cycles(2, 8) + 2 <= 7700
 
 
 # ---------------------------------------------------------------------------
@@ -434,7 +441,7 @@ def test_address_map_passes():
 
 
 @pytest.mark.parametrize("broken", ["swap-macro", "last-stage-twiddle", "no-drain",
-                                    "inverse-exponent"])
+                                    "inverse-exponent", "natural-order", "swap-head"])
 def test_address_map_fails_on_broken_map(broken):
     run = run_script("scripts/check_addrmap.py", "--break", broken, "--latency", "8")
     assert run.returncode == 1, run.stdout + run.stderr

@@ -141,6 +141,7 @@ module acq #(
   logic [15:0] blocks_completed;
   logic [15:0] block_cycles;
   logic [15:0] transform_cycles;
+  logic [10:0] product_cycles;
   logic [8:0]  peak1_lag;
   logic [23:0] peak1_value;
   logic [8:0]  peak2_lag;
@@ -165,6 +166,7 @@ module acq #(
     .blocks_completed     (blocks_completed),
     .block_cycles         (block_cycles),
     .transform_cycles     (transform_cycles),
+    .product_cycles       (product_cycles),
     .peak1_lag            (peak1_lag),
     .peak1_value          (peak1_value),
     .peak2_lag            (peak2_lag),
@@ -202,6 +204,7 @@ module acq #(
   logic       peak_clear;
   logic       fft_start;
   logic [1:0] fft_pass;
+  logic       fft_reads_done;
   logic       fft_done;
   logic       select_a;
   logic       select_b;
@@ -236,13 +239,15 @@ module acq #(
     .peak_clear        (peak_clear),
     .fft_start         (fft_start),
     .fft_pass          (fft_pass),
+    .fft_reads_done    (fft_reads_done),
     .fft_done          (fft_done),
     .select_a          (select_a),
     .select_b          (select_b),
     .select_c          (select_c),
     .blocks_completed  (blocks_completed),
     .block_cycles      (block_cycles),
-    .transform_cycles  (transform_cycles)
+    .transform_cycles  (transform_cycles),
+    .product_cycles    (product_cycles)
   );
 
   // =========================================================================
@@ -409,6 +414,7 @@ module acq #(
     .pass            (fft_pass),
     .abort           (abort),
     .done            (fft_done),
+    .reads_done      (fft_reads_done),
     .a_enable        (engine_a_enable),
     .a_write         (engine_a_write),
     .a_address       (engine_a_address),

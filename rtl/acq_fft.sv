@@ -13,6 +13,7 @@ module acq_fft #(
   input  logic [1:0]       pass,
   input  logic             abort,
   output logic             done,
+  output logic             reads_done,
 
   output logic [1:0]       a_enable,
   output logic [1:0]       a_write,
@@ -53,8 +54,18 @@ module acq_fft #(
   localparam logic [1:0] MODE_DIT     = 2'd1;
   localparam logic [1:0] MODE_PRODUCT = 2'd2;
 
+  localparam logic [1:0] BUFFER_A = 2'd0;
+  localparam logic [1:0] BUFFER_B = 2'd1;
+  localparam logic [1:0] BUFFER_C = 2'd2;
+  localparam logic [1:0] BOTH_AB  = 2'd3;
+
   // With one butterfly each pair of butterflies takes two slots
   localparam bit SINGLE = (BUTTERFLIES == 1);
+
+  // With two butterflies a stage follows the one before it with no drain.
+  // Its first LATENCY slots read nothing and take their words from the
+  // results of the last LATENCY slots of the stage before.
+  localparam bit LINKED = !SINGLE;
 
   // Request on the bus to write request on the bus
   localparam int LATENCY = 8;
@@ -87,12 +98,17 @@ module acq_fft #(
   logic                    destination_a;
   logic                    destination_b;
   logic                    destination_c;
+  logic [1:0]              source;
+  logic [1:0]              destination;
 
   logic                    issue;
   logic                    issue_last;
+  logic                    issue_final;
   logic [8:0]              pair;
+  logic [7:0]              position;
   logic [7:0]              index;
   logic                    slot;
+  logic                    forwarded;
   logic [3:0]              mask_shift;
   logic [7:0]              exponent;
   logic [1:0]              read_enable;
@@ -101,13 +117,21 @@ module acq_fft #(
 
   logic [LATENCY-1:0]      pipe_valid;
   logic [LATENCY-1:0]      pipe_last;
+  logic [LATENCY-1:0]      pipe_final;
   logic [LATENCY-1:0]      pipe_slot;
   logic [3:0]              pipe_swap;
+  logic [3:0]              pipe_head;
+  logic [3:0][1:0]         pipe_source;
+  logic [4:0]              pipe_unity;
+  logic [LATENCY-1:0][8:0] pipe_index;
+  logic [LATENCY-1:0][1:0] pipe_destination;
 
   logic [63:0]             word0_next;
   logic [63:0]             word1_next;
   logic [63:0]             word0_q;
   logic [63:0]             word1_q;
+  logic [63:0]             forward_word0;
+  logic [63:0]             forward_word1;
   logic [31:0]             twiddle_q;
   logic                    load_words;
   logic                    load_twiddle;
@@ -129,9 +153,13 @@ module acq_fft #(
 
   logic                    write_now;
   logic                    write_last;
+  logic                    write_final;
   logic [8:0]              write_index;
   logic [7:0]              write_pair;
   logic                    write_macro;
+  logic                    write_a;
+  logic                    write_b;
+  logic                    write_c;
   logic [1:0]              write_enable;
   logic [1:0][7:0]         write_row;
   logic [1:0][63:0]        write_word;
@@ -157,13 +185,19 @@ module acq_fft #(
   assign forward     = !product && !inverse;
   assign final_stage = product || (stage == 4'd9);
 
-  assign issue      = issuing && !abort;
-  assign issue_last = issue && (count == (product ? LAST_PRODUCT : LAST_FFT));
-  assign write_now  = pipe_valid[LATENCY-1] && (!SINGLE || pipe_slot[LATENCY-1]) && !abort;
-  assign write_last = pipe_valid[LATENCY-1] && pipe_last[LATENCY-1] && !abort;
+  assign issue       = issuing && !abort;
+  assign issue_last  = issue && (count == (product ? LAST_PRODUCT : LAST_FFT));
+  assign issue_final = issue_last && final_stage;
+  assign reads_done  = issue_final;
+  assign write_now   = pipe_valid[LATENCY-1] && (!SINGLE || pipe_slot[LATENCY-1]) && !abort;
+  assign write_last  = pipe_valid[LATENCY-1] && pipe_last[LATENCY-1] && !abort;
+  assign write_final = pipe_valid[LATENCY-1] && pipe_final[LATENCY-1] && !abort;
 
-  // The next stage starts reading in the cycle after the last write of this
-  // one is on the bus, because both stages use every port of the same macros.
+  // A start in the reads_done cycle links the new pass to this one, which
+  // drains while the new pass reads. Only a pass on other buffers may be
+  // linked. With one butterfly a stage reads only after the last write of
+  // the stage before it is on the bus, because both use every port of the
+  // same macros.
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
       running <= 1'b0;
@@ -177,14 +211,18 @@ module acq_fft #(
       count   <= '0;
     end else begin
       if (issue_last) begin
-        issuing <= 1'b0;
-        count   <= '0;
+        count <= '0;
+        if (LINKED && !final_stage) begin
+          stage <= stage + 4'd1;
+        end else begin
+          issuing <= 1'b0;
+        end
       end else if (issue) begin
         count <= count + 10'd1;
       end
-      if (write_last && final_stage) begin
+      if (write_final) begin
         running <= 1'b0;
-      end else if (write_last) begin
+      end else if (SINGLE && write_last) begin
         issuing <= 1'b1;
         stage   <= stage + 4'd1;
       end
@@ -203,7 +241,7 @@ module acq_fft #(
     if (!rst_n) begin
       done <= 1'b0;
     end else begin
-      done <= write_last && final_stage;
+      done <= write_final;
     end
   end
 
@@ -242,13 +280,61 @@ module acq_fft #(
     endcase
   end
 
+  always_comb begin
+    if (product) begin
+      source = BOTH_AB;
+    end else if (source_a) begin
+      source = BUFFER_A;
+    end else if (source_b) begin
+      source = BUFFER_B;
+    end else begin
+      source = BUFFER_C;
+    end
+    if (destination_a) begin
+      destination = BUFFER_A;
+    end else if (destination_b) begin
+      destination = BUFFER_B;
+    end else begin
+      destination = BUFFER_C;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Slot order of a stage
+  // ---------------------------------------------------------------------------
+
+  // The first eight slots of a stage are the ones whose words the last eight
+  // slots of the stage before it write. In a forward stage slot i writes
+  // words 2i and 2i + 1, which slots 2i and 2i + 1 of the next stage read
+  // with words 2i + 256 and 2i + 257 from slot i + 128. So a forward stage
+  // ends with slots m and m + 128 and the next one starts with slots 2m and
+  // 2m + 1, for four m. The inverse is the mirror. Head and tail alternate
+  // between two sets with the stage parity, so that they never meet.
+  function automatic logic [7:0] slot_order(input logic [7:0] place, input logic odd, input logic dit);
+    logic [7:0] adjacent;
+    logic [7:0] split;
+    adjacent = {{5{!odd}}, place[2:0]};
+    split    = {place[0], {5{odd}}, place[2:1]};
+    if (place < 8'd8) begin
+      return dit ? split : adjacent;
+    end else if (place >= 8'd248) begin
+      return dit ? adjacent : split;
+    end else if (odd) begin
+      return (place < 8'd124) ? place : place + 8'd4;
+    end else begin
+      return (place < 8'd132) ? place - 8'd4 : place;
+    end
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Read address generator
   // ---------------------------------------------------------------------------
 
-  assign pair  = SINGLE ? count[9:1] : count[8:0];
-  assign slot  = SINGLE ? count[0] : 1'b0;
-  assign index = pair[7:0];
+  assign pair      = SINGLE ? count[9:1] : count[8:0];
+  assign slot      = SINGLE ? count[0] : 1'b0;
+  assign position  = pair[7:0];
+  assign index     = product ? pair[7:0] : slot_order(position, stage[0], inverse);
+  assign forwarded = LINKED && !product && stage != 4'd0 && position < 8'd8;
 
   always_comb begin
     read_enable = '0;
@@ -269,12 +355,15 @@ module acq_fft #(
       read_row                       = {pair[8:1], pair[8:1]};
       read_swap                      = pair[0] ^ pair[8];
     end
-    read_enable = read_enable & {2{issue}};
+    read_enable = read_enable & {2{issue && !forwarded}};
   end
 
   // Exponent of butterfly index: low bits cleared, stage dependent
   assign mask_shift = forward ? stage : 4'd9 - stage;
   assign exponent   = index & (8'hff << mask_shift);
+
+  // Stage in which every butterfly uses W^0
+  assign unity = forward ? (stage == 4'd9) : (stage == 4'd0);
 
   // ---------------------------------------------------------------------------
   // Control pipeline, one entry a cycle after the request
@@ -288,9 +377,27 @@ module acq_fft #(
     end
   end
 
+  // A linked start drops the end marks of the pass that drains, so that
+  // only the new pass reports done
   always_ff @(posedge pipeline_clk) begin
-    pipe_last <= {pipe_last[LATENCY-2:0], issue_last};
-    pipe_swap <= {pipe_swap[2:0], read_swap};
+    if (start) begin
+      pipe_last  <= '0;
+      pipe_final <= '0;
+    end else begin
+      pipe_last  <= {pipe_last[LATENCY-2:0], issue_last};
+      pipe_final <= {pipe_final[LATENCY-2:0], issue_final};
+    end
+  end
+
+  // Buffer roles travel with each slot, because a stage and the next, or
+  // two linked passes, share the pipeline
+  always_ff @(posedge pipeline_clk) begin
+    pipe_swap        <= {pipe_swap[2:0], read_swap};
+    pipe_head        <= {pipe_head[2:0], forwarded};
+    pipe_source      <= {pipe_source[2:0], source};
+    pipe_unity       <= {pipe_unity[3:0], unity};
+    pipe_index       <= {pipe_index[LATENCY-2:0], product ? pair : {1'b0, index}};
+    pipe_destination <= {pipe_destination[LATENCY-2:0], destination};
   end
 
   if (SINGLE) begin : g_slot
@@ -308,18 +415,27 @@ module acq_fft #(
   always_comb begin
     word0_next = '0;
     word1_next = '0;
-    if (product) begin
-      word0_next = a_read_data[pipe_swap[3]];
-      word1_next = b_read_data[pipe_swap[3]];
-    end else if (source_a) begin
-      word0_next = a_read_data[pipe_swap[3]];
-      word1_next = a_read_data[!pipe_swap[3]];
-    end else if (source_b) begin
-      word0_next = b_read_data[pipe_swap[3]];
-      word1_next = b_read_data[!pipe_swap[3]];
-    end else begin
-      word0_next = c_read_data[pipe_swap[3]];
-      word1_next = c_read_data[!pipe_swap[3]];
+    case (pipe_source[3])
+      BOTH_AB: begin
+        word0_next = a_read_data[pipe_swap[3]];
+        word1_next = b_read_data[pipe_swap[3]];
+      end
+      BUFFER_A: begin
+        word0_next = a_read_data[pipe_swap[3]];
+        word1_next = a_read_data[!pipe_swap[3]];
+      end
+      BUFFER_B: begin
+        word0_next = b_read_data[pipe_swap[3]];
+        word1_next = b_read_data[!pipe_swap[3]];
+      end
+      default: begin
+        word0_next = c_read_data[pipe_swap[3]];
+        word1_next = c_read_data[!pipe_swap[3]];
+      end
+    endcase
+    if (pipe_head[3]) begin
+      word0_next = forward_word0;
+      word1_next = forward_word1;
     end
   end
 
@@ -342,7 +458,6 @@ module acq_fft #(
   // Butterflies
   // ---------------------------------------------------------------------------
 
-  assign unity      = forward ? (stage == 4'd9) : (stage == 4'd0);
   assign mode       = forward ? MODE_DIF : (inverse ? MODE_DIT : MODE_PRODUCT);
   assign twiddle_re = twiddle_q[15:0];
   assign twiddle_im = twiddle_q[31:16];
@@ -359,7 +474,7 @@ module acq_fft #(
         operand_a[u] = high_half[u] ? word0_q[63:32] : word0_q[31:0];
         operand_b[u] = high_half[u] ? word1_q[63:32] : word1_q[31:0];
       end
-      if (high_half[u] && !unity) begin
+      if (high_half[u] && !pipe_unity[4]) begin
         operand_w[u] = {-twiddle_re, twiddle_im};
       end else begin
         operand_w[u] = {twiddle_im, twiddle_re};
@@ -410,18 +525,12 @@ module acq_fft #(
   // Write address generator
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || abort || start) begin
-      write_index <= '0;
-    end else if (write_last) begin
-      write_index <= '0;
-    end else if (write_now) begin
-      write_index <= write_index + 9'd1;
-    end
-  end
-
+  assign write_index = pipe_index[LATENCY-1];
   assign write_pair  = write_index[7:0];
   assign write_macro = write_index[0] ^ write_index[8];
+  assign write_a     = (pipe_destination[LATENCY-1] == BUFFER_A);
+  assign write_b     = (pipe_destination[LATENCY-1] == BUFFER_B);
+  assign write_c     = (pipe_destination[LATENCY-1] == BUFFER_C);
 
   always_comb begin
     write_enable = '0;
@@ -448,6 +557,41 @@ module acq_fft #(
   end
 
   // ---------------------------------------------------------------------------
+  // Forwarded words
+  // ---------------------------------------------------------------------------
+
+  // A slot's results form two words: word 0 (forward: both x, inverse: the
+  // low butterfly's) and word 1. Head slot 2j of the next stage takes word 0
+  // of tail slots 2j and 2j + 1, head slot 2j + 1 takes their word 1. A tail
+  // slot's results are written 8 + k - p cycles after they leave the
+  // butterflies for head slot k and tail slot p, which is 3 to 5 cycles, so
+  // the results wait in a short shift register behind the write data.
+  if (LINKED) begin : g_forward
+    logic             word0_macro;
+    logic             word0_macro_q;
+    logic [1:0][63:0] result_2;
+    logic [1:0][63:0] result_3;
+    logic [1:0][63:0] result_4;
+    logic [63:0]      result_5;
+
+    assign word0_macro = forward ? write_pair[7] : write_pair[0];
+
+    always_ff @(posedge pipeline_clk) begin
+      word0_macro_q <= word0_macro;
+      result_2      <= {write_data_q[!word0_macro_q], write_data_q[word0_macro_q]};
+      result_3      <= result_2;
+      result_4      <= result_3;
+      result_5      <= result_4[1];
+    end
+
+    assign forward_word0 = pipe_swap[3] ? result_5 : result_4[0];
+    assign forward_word1 = pipe_swap[3] ? result_4[1] : result_3[0];
+  end else begin : g_no_forward
+    assign forward_word0 = '0;
+    assign forward_word1 = '0;
+  end
+
+  // ---------------------------------------------------------------------------
   // Request registers
   // ---------------------------------------------------------------------------
 
@@ -461,20 +605,21 @@ module acq_fft #(
       c_write      <= '0;
       twiddle_read <= 1'b0;
     end else begin
-      a_enable     <= (read_enable & {2{source_a}}) | (write_enable & {2{destination_a}});
-      a_write      <= write_enable & {2{destination_a}};
-      b_enable     <= (read_enable & {2{source_b}}) | (write_enable & {2{destination_b}});
-      b_write      <= write_enable & {2{destination_b}};
-      c_enable     <= (read_enable & {2{source_c}}) | (write_enable & {2{destination_c}});
-      c_write      <= write_enable & {2{destination_c}};
+      a_enable     <= (read_enable & {2{source_a}}) | (write_enable & {2{write_a}});
+      a_write      <= write_enable & {2{write_a}};
+      b_enable     <= (read_enable & {2{source_b}}) | (write_enable & {2{write_b}});
+      b_write      <= write_enable & {2{write_b}};
+      c_enable     <= (read_enable & {2{source_c}}) | (write_enable & {2{write_c}});
+      c_write      <= write_enable & {2{write_c}};
       twiddle_read <= issue && !product && !slot;
     end
   end
 
+  // A buffer that is written in this cycle is not read in it
   always_ff @(posedge pipeline_clk) begin
-    a_address        <= destination_a ? write_row : read_row;
-    b_address        <= destination_b ? write_row : read_row;
-    c_address        <= destination_c ? write_row : read_row;
+    a_address        <= (write_now && write_a) ? write_row : read_row;
+    b_address        <= (write_now && write_b) ? write_row : read_row;
+    c_address        <= (write_now && write_c) ? write_row : read_row;
     twiddle_exponent <= exponent;
     write_data_q     <= write_word;
   end
@@ -496,16 +641,18 @@ module acq_fft #(
 
   // One access a cycle on each single-port macro
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(|(read_enable & write_enable) && ((source_a && destination_a) || (source_b && destination_b) || (source_c && destination_c))))
+    !(|(read_enable & write_enable) && ((source_a && write_a) || (source_b && write_b) || (source_c && write_c))))
     else $error("fft: read and write meet on one macro");
 
-  // A stage reads only after the last write of the stage before it has left
+  // Forwarding needs the last LATENCY slots of the stage before in flight
+  // without a gap. With one butterfly a stage reads only after the last
+  // write of the stage before it has left.
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(issue && count == '0 && |pipe_valid))
-    else $error("fft: stage starts while writes are in flight");
+    !(issue && count == '0 && stage != 4'd0 && (LINKED ? !(&pipe_valid) : |pipe_valid)))
+    else $error("fft: stage starts with the stage before it out of step");
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(start && running))
-    else $error("fft: start while a pass runs");
+    !(start && running && !reads_done))
+    else $error("fft: start while a pass reads");
 
 endmodule

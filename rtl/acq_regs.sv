@@ -24,6 +24,7 @@ module acq_regs (
   input  logic [15:0] blocks_completed,
   input  logic [15:0] block_cycles,
   input  logic [15:0] transform_cycles,
+  input  logic [10:0] product_cycles,
 
   // Peak unit
   input  logic [8:0]  peak1_lag,
@@ -71,6 +72,7 @@ module acq_regs (
   localparam logic [7:0] ADDRESS_IDENT            = 8'h0E;
   localparam logic [7:0] ADDRESS_BLOCK_CYCLES     = 8'h0F;
   localparam logic [7:0] ADDRESS_TRANSFORM_CYCLES = 8'h10;
+  localparam logic [7:0] ADDRESS_PRODUCT_CYCLES   = 8'h11;
 
   localparam logic [15:0] IDENT_CODE = 16'hAC01;
 
@@ -331,6 +333,9 @@ module acq_regs (
       end
       ADDRESS_TRANSFORM_CYCLES: begin
         reg_read_data[15:0] = transform_cycles;
+      end
+      ADDRESS_PRODUCT_CYCLES: begin
+        reg_read_data[10:0] = product_cycles;
       end
       default: begin
       end

@@ -41,6 +41,7 @@ module acq_seq (
   // Transforms
   output logic        fft_start,
   output logic [1:0]  fft_pass,
+  input  logic        fft_reads_done,
   input  logic        fft_done,
 
   // Buffer ports
@@ -51,7 +52,8 @@ module acq_seq (
   // Counters
   output logic [15:0] blocks_completed,
   output logic [15:0] block_cycles,
-  output logic [15:0] transform_cycles
+  output logic [15:0] transform_cycles,
+  output logic [10:0] product_cycles
 );
 
   typedef enum logic [2:0] {
@@ -62,7 +64,9 @@ module acq_seq (
     FINAL
   } state_t;
 
-  localparam logic [1:0] PASS_INVERSE = 2'd3;
+  localparam logic [1:0] PASS_FORWARD_B = 2'd0;
+  localparam logic [1:0] PASS_PRODUCT   = 2'd2;
+  localparam logic [1:0] PASS_INVERSE   = 2'd3;
 
   state_t      state;
   logic [7:0]  coherent_index;
@@ -75,6 +79,8 @@ module acq_seq (
   logic        client_phase;
   logic [15:0] block_timer;
   logic [15:0] transform_timer;
+  logic [10:0] product_timer;
+  logic        product_phase;
 
   // =========================================================================
   // Block position
@@ -107,6 +113,7 @@ module acq_seq (
   logic gather_complete;
   logic pass_complete;
   logic pass_next;
+  logic product_next;
   logic inverse_complete;
   logic block_next;
   logic final_next;
@@ -120,8 +127,10 @@ module acq_seq (
                     && (!capture_pending || capture_done)
                     && (!replica_pending || replica_done)
                     && (!accum_pending || accum_done);
-    pass_complete    = state == TRANSFORM && fft_done;
+    pass_complete    = state == TRANSFORM
+                    && (pass_q == PASS_FORWARD_B ? fft_reads_done : fft_done);
     pass_next        = pass_complete && pass_q != PASS_INVERSE;
+    product_next     = pass_complete && pass_q == PASS_PRODUCT;
     inverse_complete = pass_complete && pass_q == PASS_INVERSE;
     block_next       = inverse_complete && !search_last;
     final_next       = inverse_complete && search_last;
@@ -239,6 +248,8 @@ module acq_seq (
   // =========================================================================
 
   // A phase starts in the cycle in which the one before it reports done.
+  // The input transform starts as the replica transform issues its last
+  // read, because the two use other buffers.
   // Block 0's capture starts with the launch instead, two cycles ahead of its
   // replica, so that the capture seeks from the next cycle and a marked beat
   // that reaches the tap then is taken without a hold. The shadow registers
@@ -339,9 +350,11 @@ module acq_seq (
   end
 
   // A block runs from its phase 1 start to the next block's, or to the
-  // final pass. The transforms run from the phase 2 start to that same
-  // cycle, so block_cycles is phase 1 plus transform_cycles. Both timers
-  // saturate, because a stalled stream can stretch a block without limit.
+  // final pass. The product pass runs from its start to the inverse
+  // transform's start, and the three transforms take the rest of phases 2 to
+  // 5, so block_cycles is phase 1 plus transform_cycles plus product_cycles.
+  // The timers saturate, because a stalled stream can stretch a block
+  // without limit.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       block_timer  <= '0;
@@ -356,6 +369,8 @@ module acq_seq (
     end
   end
 
+  assign product_phase = state == TRANSFORM && pass_q == PASS_PRODUCT;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       transform_timer  <= '0;
@@ -364,8 +379,21 @@ module acq_seq (
       transform_timer <= 16'd1;
     end else if (inverse_complete) begin
       transform_cycles <= transform_timer;
-    end else if (busy && transform_timer != 16'hFFFF) begin
+    end else if (busy && transform_timer != 16'hFFFF && !product_phase) begin
       transform_timer <= transform_timer + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      product_timer  <= '0;
+      product_cycles <= '0;
+    end else if (pass_next && fft_pass == PASS_PRODUCT) begin
+      product_timer <= 11'd1;
+    end else if (product_next) begin
+      product_cycles <= product_timer;
+    end else if (product_phase) begin
+      product_timer <= product_timer + 11'd1;
     end
   end
 

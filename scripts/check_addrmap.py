@@ -15,7 +15,9 @@ import acq_model as model  # noqa: E402
 POINTS = 1024
 WORDS = 512
 STAGES = 10
-BREAKS = ("swap-macro", "last-stage-twiddle", "no-drain", "inverse-exponent")
+HEAD = 8
+BREAKS = ("swap-macro", "last-stage-twiddle", "no-drain", "inverse-exponent", "natural-order",
+          "swap-head")
 
 
 # ---------------------------------------------------------------------------
@@ -58,10 +60,35 @@ def hardware_twiddle(entry, rotate, table):
     return real, imaginary
 
 
+def slot_order(place, stage, kind, broken):
+    """Slot issued at place 0 to 255 of a stage.
+
+    The first eight places take the slots whose words the last eight places
+    of the stage before write, in pairs: forward slots m and m + 128 feed
+    slots 2m and 2m + 1, inverse slots 2k and 2k + 1 feed k and k + 128.
+    Head and tail sets alternate with the stage parity."""
+    if broken == "natural-order":
+        return place
+    odd = stage % 2
+    adjacent = (0 if odd else 248) + (place & 7)
+    split = ((place & 1) << 7) | (124 if odd else 0) | ((place >> 1) & 3)
+    if place < HEAD:
+        return split if kind == "inverse" else adjacent
+    if place >= 256 - HEAD:
+        return adjacent if kind == "inverse" else split
+    if odd:
+        return place if place < 124 else place + 4
+    return place - 4 if place < 132 else place
+
+
 def transform_stage(kind, stage, broken):
-    """Slots of one stage: words read, words written and the two butterflies."""
+    """Slots of one stage in issue order: words read, words written and the two butterflies.
+
+    Reads list word 0 and word 1 of the engine's read registers, writes list
+    word 0 and word 1 of a slot's results."""
     slots = []
-    for i in range(256):
+    for place in range(256):
+        i = slot_order(place, stage, kind, broken)
         if kind == "forward":
             reads = (i, i + 256)
             writes = (2 * i, 2 * i + 1)
@@ -157,6 +184,7 @@ class Schedule:
         self.broken = broken
         self.accesses = defaultdict(list)
         self.writes = {}
+        self.results = {}
         self.faults = []
 
     def buffer(self, cycle, name, word, operation, owner, points=None):
@@ -198,30 +226,68 @@ def phase_one(schedule):
     return 1024
 
 
-def run_transform(schedule, kind, source, other, start, butterflies, latency, hide_last_drain):
+def read_swap(kind, i):
+    """Macro of read word 0, as the engine registers it with each slot."""
+    return i & 1 if kind == "forward" else (i >> 7) & 1
+
+
+def forwarded_words(schedule, buffer, cycle, swap, broken):
+    """Words 0 and 1 that the forwarding registers give a head slot read in cycle.
+
+    A slot's results sit in the write data register in its write cycle and
+    then in three more registers. A head slot reading in cycle t takes word 0
+    of the results written in t and t + 1, or word 1 of those written in
+    t - 1 and t (swap 1)."""
+    if broken == "swap-head":
+        swap ^= 1
+    if swap:
+        picks = ((cycle - 1, 1), (cycle, 1))
+    else:
+        picks = ((cycle, 0), (cycle + 1, 0))
+    words = []
+    for when, half in picks:
+        written = schedule.results.get(when)
+        if written is None or written[0] != buffer:
+            words.append(None)
+        else:
+            words.append(written[1][half])
+    return tuple(words)
+
+
+def run_transform(schedule, kind, source, other, start, butterflies, latency):
+    """Lays out one transform from its first read cycle, and returns the cycle after
+    its last read and the cycle after its last write."""
     pace = 2 // butterflies
+    linked = butterflies == 2
     cycle = start
     names = (source, other)
     for stage in range(STAGES):
         reader, writer = names[stage % 2], names[(stage + 1) % 2]
         owner = "{} stage {}".format(kind, stage)
-        last_write = cycle
-        for slot, (reads, writes, _) in enumerate(transform_stage(kind, stage, schedule.broken)):
-            issue = cycle + slot * pace
-            for word in reads:
-                schedule.buffer(issue, reader, word, "read", owner)
+        for place, (reads, writes, _) in enumerate(transform_stage(kind, stage, schedule.broken)):
+            issue = cycle + place * pace
+            i = reads[0] if kind == "forward" else reads[0] // 2
+            if linked and stage > 0 and place < HEAD and schedule.broken != "no-drain":
+                words = forwarded_words(schedule, reader, issue, read_swap(kind, i), schedule.broken)
+                if words != tuple(reads):
+                    schedule.faults.append("{} place {}: forwarded words {}, slot {} needs {}".format(
+                        owner, place, words, i, reads))
+            else:
+                for word in reads:
+                    schedule.buffer(issue, reader, word, "read", owner)
             schedule.table(issue, owner)
+            # with one butterfly a pair writes from its second slot
+            written = issue + pace - 1 + latency
             for word in writes:
-                schedule.buffer(issue + latency, writer, word, "write", owner)
-            last_write = issue + latency
-        last_read = cycle + 255 * pace
-        if schedule.broken == "no-drain":
+                schedule.buffer(written, writer, word, "write", owner)
+            schedule.results[written] = (writer, writes)
+            last_write = written
+        last_read = cycle + 256 * pace - 1
+        if linked or schedule.broken == "no-drain":
             cycle = last_read + 1
         else:
             cycle = last_write + 1
-    if hide_last_drain:
-        return last_read + 1, last_write + 1
-    return cycle, cycle
+    return last_read + 1, last_write + 1
 
 
 def run_product(schedule, start, butterflies, latency):
@@ -230,23 +296,24 @@ def run_product(schedule, start, butterflies, latency):
         issue = start + word * pace
         schedule.buffer(issue, "A", word, "read", "product")
         schedule.buffer(issue, "B", word, "read", "product")
-        schedule.buffer(issue + latency, "C", word, "write", "product")
-    return start + (WORDS - 1) * pace + latency + 1
+        schedule.buffer(issue + pace - 1 + latency, "C", word, "write", "product")
+    return start + WORDS * pace - 1 + latency + 1
 
 
 def check_schedule(broken, butterflies, latency):
+    """Phases 2 to 5 of one block. Returns the faults, the cycles of the three
+    transforms and the cycles of the product pass, hand-over left out."""
     schedule = Schedule(broken)
     engine = phase_one(schedule)
 
-    # the drain of the replica transform is hidden, the input transform uses other buffers
-    input_start, replica_end = run_transform(schedule, "forward", "B", "C", engine,
-                                             butterflies, latency, True)
-    input_end, _ = run_transform(schedule, "forward", "A", "C", input_start,
-                                 butterflies, latency, False)
-    product_end = run_product(schedule, max(input_end, replica_end), butterflies, latency)
-    inverse_end, _ = run_transform(schedule, "inverse", "C", "A", product_end, butterflies, latency, False)
+    # the input transform reads while the replica transform drains, on other buffers
+    input_start, _ = run_transform(schedule, "forward", "B", "C", engine, butterflies, latency)
+    _, input_end = run_transform(schedule, "forward", "A", "C", input_start, butterflies, latency)
+    product_end = run_product(schedule, input_end, butterflies, latency)
+    _, inverse_end = run_transform(schedule, "inverse", "C", "A", product_end, butterflies, latency)
     schedule.conflicts()
-    return schedule.faults, inverse_end - engine
+    product = product_end - input_end
+    return schedule.faults, inverse_end - engine - product, product
 
 
 # ---------------------------------------------------------------------------
@@ -258,9 +325,9 @@ def main():
     parser.add_argument("--break", dest="broken", choices=BREAKS,
                         help="check a deliberately broken map instead")
     parser.add_argument("--latency", type=int, action="append",
-                        help="engine latency L (default 8 and 12)")
+                        help="engine latency L (default 8, the only one at which two butterflies forward)")
     arguments = parser.parse_args()
-    latencies = arguments.latency or [8, 12]
+    latencies = arguments.latency or [8]
 
     faults = []
     for kind in ("forward", "inverse"):
@@ -272,10 +339,16 @@ def main():
 
     for butterflies in (2, 1):
         for latency in latencies:
-            found, engine_cycles = check_schedule(arguments.broken, butterflies, latency)
-            print("schedule butterflies {} L {:>2}: phases 2 to 5 take {:>5} cycles, "
-                  "one access per macro and cycle: {}".format(
-                      butterflies, latency, engine_cycles, "FAIL" if found else "pass"))
+            found, transforms, product = check_schedule(arguments.broken, butterflies, latency)
+            if (transforms, product) != (model.three_transform_cycles(butterflies, latency),
+                                         model.product_cycles(butterflies, latency)):
+                found.append("butterflies {} L {}: schedule gives {} and {} cycles, the model {} and {}".format(
+                    butterflies, latency, transforms, product,
+                    model.three_transform_cycles(butterflies, latency),
+                    model.product_cycles(butterflies, latency)))
+            print("schedule butterflies {} L {:>2}: three transforms {:>5} cycles, product {:>4}, "
+                  "one access per macro and cycle, forwarded words: {}".format(
+                      butterflies, latency, transforms, product, "FAIL" if found else "pass"))
             faults += found
 
     for fault in faults[:40]:

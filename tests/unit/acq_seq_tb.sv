@@ -41,6 +41,7 @@ module acq_seq_tb;
   logic        peak_clear;
   logic        fft_start;
   logic [1:0]  fft_pass;
+  logic        fft_reads_done;
   logic        fft_done;
   logic        select_a;
   logic        select_b;
@@ -48,6 +49,7 @@ module acq_seq_tb;
   logic [15:0] blocks_completed;
   logic [15:0] block_cycles;
   logic [15:0] transform_cycles;
+  logic [10:0] product_cycles;
 
   acq_seq dut (.*);
 
@@ -57,10 +59,14 @@ module acq_seq_tb;
 
   // A stub answers its start with done after a random delay. The delays are
   // drawn from a short list now and then, so that dones meet in one cycle.
+  // The engine stub reports its last read nine cycles before done, and a
+  // start drops the done of the pass before it, as the engine does.
   int capture_left;
   int replica_left;
   int accum_left;
   int fft_left;
+  int reads_left;
+  int fft_draw;
   int error_block;
   int captures;
   int replicas;
@@ -78,6 +84,8 @@ module acq_seq_tb;
       replica_left <= 0;
       accum_left   <= 0;
       fft_left     <= 0;
+      reads_left   <= 0;
+      fft_reads_done <= 1'b0;
       capture_done <= 1'b0;
       replica_done <= 1'b0;
       accum_done   <= 1'b0;
@@ -89,10 +97,13 @@ module acq_seq_tb;
       replica_done <= replica_left == 1;
       accum_done   <= accum_left == 1;
       fft_done     <= fft_left == 1;
+      fft_reads_done <= reads_left == 1;
       capture_left <= capture_start ? delay(20, 90) : (capture_left > 0 ? capture_left - 1 : 0);
       replica_left <= replica_start ? delay(8, 60) : (replica_left > 0 ? replica_left - 1 : 0);
       accum_left   <= accum_start ? delay(8, 80) : (accum_left > 0 ? accum_left - 1 : 0);
-      fft_left     <= fft_start ? delay(4, 40) : (fft_left > 0 ? fft_left - 1 : 0);
+      fft_draw      = delay(4, 40);
+      fft_left     <= fft_start ? fft_draw + 9 : (fft_left > 0 ? fft_left - 1 : 0);
+      reads_left   <= fft_start ? fft_draw : (reads_left > 0 ? reads_left - 1 : 0);
     end
   end
 
@@ -106,6 +117,8 @@ module acq_seq_tb;
   int phase1_end_cycle;
   int fft_done_cycle;
   int fft_done_pass;
+  int reads_done_cycle;
+  int reads_done_pass;
   int running_pass;
   int accum_passes;
   int peak_clears;
@@ -119,6 +132,8 @@ module acq_seq_tb;
   int measured_block;
   int transform_start_cycle;
   int measured_transform;
+  int product_start_cycle;
+  int measured_product;
 
   task automatic fail(string message);
     if (errors < 30) begin
@@ -146,6 +161,10 @@ module acq_seq_tb;
       if (fft_done) begin
         fft_done_cycle = cycle;
         fft_done_pass  = running_pass;
+      end
+      if (fft_reads_done) begin
+        reads_done_cycle = cycle;
+        reads_done_pass  = running_pass;
       end
 
       // Search begin and end
@@ -198,16 +217,24 @@ module acq_seq_tb;
       if (fft_start) begin
         if (phase1_busy) fail("engine started during phase 1");
         if (fft_pass == 2'd0 && phase1_end_cycle != cycle) fail("phase 2 not started in the cycle phase 1 ended");
-        if (fft_pass != 2'd0 && !(fft_done_cycle == cycle && fft_done_pass == int'(fft_pass) - 1)) fail("engine pass out of order");
+        if (fft_pass == 2'd1 && !(reads_done_cycle == cycle && reads_done_pass == 0)) fail("input transform not started at the replica transform's last read");
+        if (fft_pass > 2'd1 && !(fft_done_cycle == cycle && fft_done_pass == int'(fft_pass) - 1)) fail("engine pass out of order");
         if (fft_pass == 2'd0) begin
           transform_start_cycle <= cycle;
+        end
+        if (fft_pass == 2'd2) begin
+          product_start_cycle <= cycle;
+        end
+        if (fft_pass == 2'd3) begin
+          measured_product = cycle - product_start_cycle;
         end
         running_pass <= int'(fft_pass);
       end
       if (fft_done && running_pass == 3) begin
-        measured_transform = cycle - transform_start_cycle;
+        measured_transform = cycle - transform_start_cycle - measured_product;
       end
-      if (fft_left > 0 && fft_pass != 2'(running_pass)) fail("pass changed while the engine runs");
+      if (fft_done && running_pass == 0) fail("done of a pass that the next one was linked to");
+      if (reads_left > 0 && fft_pass != 2'(running_pass)) fail("pass changed while the engine reads");
       if (fft_left > 0 && (select_a || select_b || select_c)) fail("buffer selected for a client while the engine runs");
       if (phase1_busy && !(select_a && select_b && select_c)) fail("buffer selected for the engine during phase 1");
 
@@ -295,9 +322,10 @@ module acq_seq_tb;
     if (int'(blocks_completed) != total) fail($sformatf("blocks_completed %0d", blocks_completed));
     if (int'(block_cycles) != measured_block) fail($sformatf("block_cycles %0d, measured %0d", block_cycles, measured_block));
     if (int'(transform_cycles) != measured_transform) fail($sformatf("transform_cycles %0d, measured %0d", transform_cycles, measured_transform));
+    if (int'(product_cycles) != measured_product) fail($sformatf("product_cycles %0d, measured %0d", product_cycles, measured_product));
     if (capture_hold || capture_first) fail("capture flags left high");
-    $display("search %0d x %0d: %0d blocks, block_cycles %0d, transform_cycles %0d",
-             coherent_blocks, dump_count, captures, block_cycles, transform_cycles);
+    $display("search %0d x %0d: %0d blocks, block_cycles %0d, transform_cycles %0d, product_cycles %0d",
+             coherent_blocks, dump_count, captures, block_cycles, transform_cycles, product_cycles);
   endtask
 
   task automatic run_stopped(int coherent_blocks, int dump_count, int stop_after, logic by_error);

@@ -19,9 +19,12 @@ module fft_tb #(
   localparam int BUFFER_B = 1;
   localparam int BUFFER_C = 2;
 
-  // Start to done: every stage drains before the next one reads
+  // Start to done. With one butterfly every stage drains before the next
+  // one reads, with two only the last stage drains.
   localparam int SLOTS          = 3 - BUTTERFLIES;
-  localparam int CYCLES_FFT     = 10 * (256 * SLOTS + LATENCY) + 1;
+  localparam int DRAINS         = (BUTTERFLIES == 1) ? 10 : 1;
+  localparam int CYCLES_FFT     = 10 * 256 * SLOTS + DRAINS * LATENCY + 1;
+  localparam int CYCLES_READS   = 10 * 256 * SLOTS + (DRAINS - 1) * LATENCY;
   localparam int CYCLES_PRODUCT = 512 * SLOTS + LATENCY + 1;
 
   // ---------------------------------------------------------------------------
@@ -33,6 +36,7 @@ module fft_tb #(
   logic start;
   logic abort;
   logic done;
+  logic reads_done;
   logic [1:0] pass;
 
   initial begin
@@ -169,6 +173,7 @@ module fft_tb #(
     .pass            (pass),
     .abort           (abort),
     .done            (done),
+    .reads_done      (reads_done),
     .a_enable        (engine_enable[BUFFER_A]),
     .a_write         (engine_write[BUFFER_A]),
     .a_address       (engine_address[BUFFER_A]),
@@ -200,6 +205,7 @@ module fft_tb #(
   logic       active;
   logic [2:0] may_read;
   logic [2:0] may_write;
+  logic [2:0] drain_write;
   int         monitor_errors;
   int         engine_accesses;
 
@@ -237,7 +243,7 @@ module fft_tb #(
             if (!active && !done) begin
               $display("ERROR: engine access to buffer %0d macro %0d outside a pass", k, m);
               monitor_errors++;
-            end else if (engine_write[k][m] && !may_write[k]) begin
+            end else if (engine_write[k][m] && !may_write[k] && !drain_write[k]) begin
               $display("ERROR: pass %0d writes buffer %0d", pass, k);
               monitor_errors++;
             end else if (!engine_write[k][m] && !may_read[k]) begin
@@ -392,6 +398,58 @@ module fft_tb #(
     end
   endtask
 
+  // Forward B, then forward A started in the cycle of B's last read, as the
+  // sequencer links them: A's reads overlap B's last writes
+  task automatic run_linked();
+    int cycles;
+    int errors_before;
+    errors_before = monitor_errors;
+    pass   = 2'd0;
+    active = 1'b1;
+    start  = 1'b1;
+    @(posedge clk);
+    #1;
+    start  = 1'b0;
+    cycles = 1;
+    while (!reads_done && cycles < 4 * CYCLES_FFT) begin
+      @(posedge clk);
+      #1;
+      cycles++;
+    end
+    $display("linked: forward B issues its last read %0d cycles after its start", cycles);
+    if (cycles != CYCLES_READS) begin
+      $display("ERROR: linked: last read of forward B after %0d cycles, expected %0d", cycles, CYCLES_READS);
+      monitor_errors++;
+    end
+
+    pass        = 2'd1;
+    drain_write = 3'b010;
+    start       = 1'b1;
+    @(posedge clk);
+    #1;
+    start  = 1'b0;
+    cycles = 1;
+    while (!done && cycles < 4 * CYCLES_FFT) begin
+      if (cycles > LATENCY + 1) begin
+        drain_write = '0;
+      end
+      @(posedge clk);
+      #1;
+      cycles++;
+    end
+    active = 1'b0;
+    repeat (5) @(posedge clk);
+    #1;
+    $display("linked: forward A done %0d cycles after its start", cycles);
+    if (cycles == CYCLES_FFT && monitor_errors == errors_before) begin
+      passed++;
+    end else begin
+      $display("ERROR: linked: forward A %0d cycles, expected %0d, %0d bus errors", cycles,
+               CYCLES_FFT, monitor_errors - errors_before);
+      failed++;
+    end
+  endtask
+
   // Abort in mid-pass: the engine must fall silent at once
   task automatic abort_pass(logic [1:0] number, int after);
     int accesses;
@@ -436,6 +494,7 @@ module fft_tb #(
     monitor_errors  = 0;
     engine_accesses = 0;
     active          = 1'b0;
+    drain_write     = '0;
     rst_n           = 1'b0;
     start           = 1'b0;
     abort           = 1'b0;
@@ -472,6 +531,13 @@ module fft_tb #(
     check_buffer(BUFFER_C, 4, "chain product");
     run_pass(2'd3, CYCLES_FFT, "inverse");
     check_buffer(BUFFER_C, 5, "chain inverse");
+
+    // Both forward transforms linked
+    load_buffer(BUFFER_A, 0);
+    load_buffer(BUFFER_B, 1);
+    run_linked();
+    check_buffer(BUFFER_B, 2, "linked B forward");
+    check_buffer(BUFFER_A, 3, "linked A forward");
 
     // Each pass on full-scale inputs
     load_buffer(BUFFER_B, 6);

@@ -21,6 +21,7 @@ module regs_tb;
   logic [15:0] blocks_completed;
   logic [15:0] block_cycles;
   logic [15:0] transform_cycles;
+  logic [10:0] product_cycles;
   logic [8:0]  peak1_lag;
   logic [23:0] peak1_value;
   logic [8:0]  peak2_lag;
@@ -63,6 +64,7 @@ module regs_tb;
     .blocks_completed     (blocks_completed),
     .block_cycles         (block_cycles),
     .transform_cycles     (transform_cycles),
+    .product_cycles       (product_cycles),
     .peak1_lag            (peak1_lag),
     .peak1_value          (peak1_value),
     .peak2_lag            (peak2_lag),
@@ -197,6 +199,7 @@ module regs_tb;
     blocks_completed = 16'h1234;
     block_cycles     = 16'h2345;
     transform_cycles = 16'h3456;
+    product_cycles   = 11'h567;
     peak1_lag        = 9'h1AA;
     peak1_value      = 24'hABCDEF;
     peak2_lag        = 9'h055;
@@ -219,6 +222,7 @@ module regs_tb;
     check_read(8'h0E, 32'hAC01_0002, "reset");
     check_read(8'h0F, 32'h0000_2345, "reset");
     check_read(8'h10, 32'h0000_3456, "reset");
+    check_read(8'h11, 32'h0000_0567, "reset");
     check_reset_shadow("reset");
 
     // Field masks; unlisted and read-only addresses ignore writes
@@ -239,7 +243,8 @@ module regs_tb;
     check_read(8'h09, 32'h0, "all ones");
     check_read(8'h0E, 32'hAC01_0002, "all ones");
     check_read(8'h0F, 32'h0000_2345, "all ones");
-    for (int address = 17; address < 256; address++) begin
+    check_read(8'h11, 32'h0000_0567, "all ones");
+    for (int address = 18; address < 256; address++) begin
       check_read(8'(address), 32'h0, "unlisted");
     end
     check_reset_shadow("writes without START");
