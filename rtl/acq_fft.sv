@@ -123,6 +123,7 @@ module acq_fft #(
   logic [3:0]              pipe_head;
   logic [3:0][1:0]         pipe_source;
   logic [4:0]              pipe_unity;
+  logic [LATENCY-1:0][8:0] pipe_index;
   logic [LATENCY-1:0][1:0] pipe_destination;
 
   logic [63:0]             word0_next;
@@ -153,8 +154,6 @@ module acq_fft #(
   logic                    write_now;
   logic                    write_last;
   logic                    write_final;
-  logic [8:0]              write_count;
-  logic                    write_odd;
   logic [8:0]              write_index;
   logic [7:0]              write_pair;
   logic                    write_macro;
@@ -397,6 +396,7 @@ module acq_fft #(
     pipe_head        <= {pipe_head[2:0], forwarded};
     pipe_source      <= {pipe_source[2:0], source};
     pipe_unity       <= {pipe_unity[3:0], unity};
+    pipe_index       <= {pipe_index[LATENCY-2:0], product ? pair : {1'b0, index}};
     pipe_destination <= {pipe_destination[LATENCY-2:0], destination};
   end
 
@@ -525,24 +525,7 @@ module acq_fft #(
   // Write address generator
   // ---------------------------------------------------------------------------
 
-  // The writes follow the reads in the same order, so a count of writes and
-  // the parity of their stage give the slot. A linked start leaves both
-  // running, since the pass that drains ends on an odd stage.
-  always_ff @(posedge clk) begin
-    if (!rst_n || abort || (start && !running)) begin
-      write_count <= '0;
-      write_odd   <= 1'b0;
-    end else if (write_now) begin
-      if (write_count == (product ? 9'd511 : 9'd255)) begin
-        write_count <= '0;
-        write_odd   <= !write_odd;
-      end else begin
-        write_count <= write_count + 9'd1;
-      end
-    end
-  end
-
-  assign write_index = product ? write_count : {1'b0, slot_order(write_count[7:0], write_odd, inverse)};
+  assign write_index = pipe_index[LATENCY-1];
   assign write_pair  = write_index[7:0];
   assign write_macro = write_index[0] ^ write_index[8];
   assign write_a     = (pipe_destination[LATENCY-1] == BUFFER_A);
@@ -584,6 +567,7 @@ module acq_fft #(
   // butterflies for head slot k and tail slot p, which is 3 to 5 cycles, so
   // the results wait in a short shift register behind the write data.
   if (LINKED) begin : g_forward
+    logic             forward_clk;
     logic             word0_macro;
     logic             word0_macro_q;
     logic [1:0][63:0] result_2;
@@ -591,10 +575,23 @@ module acq_fft #(
     logic [1:0][63:0] result_4;
     logic [63:0]      result_5;
 
+    // The shift register is clocked only from the first tail write to the
+    // last head load, 11 cycles of each 256. Head slots are in the pipeline
+    // exactly then.
+    acq_clkgate u_forward_clkgate (
+      .clk         (clk),
+      .enable      (|pipe_head),
+      .test_enable (scan_en),
+      .gated_clk   (forward_clk)
+    );
+
     assign word0_macro = forward ? write_pair[7] : write_pair[0];
 
     always_ff @(posedge pipeline_clk) begin
       word0_macro_q <= word0_macro;
+    end
+
+    always_ff @(posedge forward_clk) begin
       result_2      <= {write_data_q[!word0_macro_q], write_data_q[word0_macro_q]};
       result_3      <= result_2;
       result_4      <= result_3;
