@@ -89,16 +89,18 @@ below.
 |      | but capture writes two a cycle, so half  |          | averaging 1.                       | stream always valid. Passes.       |
 |      | would be dropped.                        |          |                                    |                                    |
 +------+------------------------------------------+----------+------------------------------------+------------------------------------+
-| R10  | Stage drains cannot overlap on           | medium   | No fix meets 7,700, which would    | Testbench run ``workload``         |
-|      | single-port buffers, so the transforms   |          | need L below one cycle. L is 8 and | (BLOCK_CYCLES 9,728,               |
-|      | take 7,680 + 30 L cycles (7,920 at L =   |          | each pass starts in the cycle in   | TRANSFORM_CYCLES 8,444). FFT       |
-|      | 8) against the 7,700 given in the        |          | which the one before reports done. | engine unit test of every pass     |
-|      | sizing.                                  |          | The three transforms take 7,923    | length. Model schedule test. All   |
-|      |                                          |          | cycles and phases 2 to 5 take      | pass.                              |
-|      |                                          |          | 8,444, a listed miss. A block      |                                    |
-|      |                                          |          | takes 9,728 cycles against the     |                                    |
-|      |                                          |          | goal of 11,000 (Specification,     |                                    |
-|      |                                          |          | Section 3.2).                      |                                    |
+| R10  | Stage drains cannot overlap on           | medium   | Each stage ends with the slots     | Testbench run ``workload``         |
+|      | single-port buffers, so the transforms   |          | whose words the next stage's first | (BLOCK_CYCLES 9,503,               |
+|      | take 7,680 + 30 L cycles (7,920 at L =   |          | eight read, and those eight take   | TRANSFORM_CYCLES 7,698,            |
+|      | 8) against the 7,700 given in the        |          | them from the engine's pipeline,   | PRODUCT_CYCLES 521). FFT engine    |
+|      | sizing.                                  |          | so only the last stage of a pass   | unit test of every pass length and |
+|      |                                          |          | drains. The input transform starts | of the linked forward passes.      |
+|      |                                          |          | at the replica transform's last    | Address-map script with the slot   |
+|      |                                          |          | read. The three transforms take    | order and the forwarded words.     |
+|      |                                          |          | 7,682 + 2 L cycles, 7,698 at L =   | Model schedule test. All pass.     |
+|      |                                          |          | 8, and a block takes 9,503 against |                                    |
+|      |                                          |          | the goal of 11,000 (Specification, |                                    |
+|      |                                          |          | Sections 3.2 and 4.3).             |                                    |
 +------+------------------------------------------+----------+------------------------------------+------------------------------------+
 | R11  | Channel A at 60 um (47,000 um2) would    | medium   | Channels hold only SRAM-facing     | Project floorplan check of the run |
 |      | have to hold about 57,900 um2 of         |          | registers, delay cells and ties.   | place-first b2 (channel heights,   |

@@ -429,7 +429,8 @@ Address Name               Access Reset       Content
 0x0D    WINDOW_SUM         R      0           Sum of the 512 non-coherent values
 0x0E    IDENT              R      n/a         [31:16] 0xAC01, [1:0] ``copy_id``
 0x0F    BLOCK_CYCLES       R      0           [15:0] cycles of the last block
-0x10    TRANSFORM_CYCLES   R      0           [15:0] cycles of its phases 2 to 5
+0x10    TRANSFORM_CYCLES   R      0           [15:0] cycles of its three transforms
+0x11    PRODUCT_CYCLES     R      0           [10:0] cycles of its product pass
 ======= ================== ====== =========== ========================================
 
 5.2 Control and configuration
@@ -495,15 +496,17 @@ times DUMPS.
 5.4 Cycle counts
 ----------------
 
-BLOCK_CYCLES and TRANSFORM_CYCLES are written as each block finishes its
-inverse transform. BLOCK_CYCLES counts from the start of the block's phase 1
-to the end of its inverse transform, and for block 0 it counts from the
-start of the search, so it includes the wait for the first marked beat.
-TRANSFORM_CYCLES counts phases 2 to 5, which are the three transforms and the
-product pass, so BLOCK_CYCLES equals the block's phase 1 plus its
-TRANSFORM_CYCLES. Both saturate at 65,535, keep their value after a search and
-clear only in reset. The phases are defined in the Aveiro-ACQ Specification,
-Section 3.
+BLOCK_CYCLES, TRANSFORM_CYCLES and PRODUCT_CYCLES are written as each block
+finishes its inverse transform. BLOCK_CYCLES counts from the start of the
+block's phase 1 to the end of its inverse transform, and for block 0 it
+counts from the start of the search, so it includes the wait for the first
+marked beat. PRODUCT_CYCLES counts the product pass, from its start to the
+start of the inverse transform. TRANSFORM_CYCLES counts the rest of phases
+2 to 5, which is the three transforms, so BLOCK_CYCLES equals the block's
+phase 1 plus its TRANSFORM_CYCLES and PRODUCT_CYCLES. BLOCK_CYCLES and
+TRANSFORM_CYCLES saturate at 65,535. All three keep their value after a
+search and clear only in reset. The phases are defined in the Aveiro-ACQ
+Specification, Section 3.
 
 
 6 Search

@@ -111,20 +111,30 @@ Phase Work                                                    Cycles            
 ===== ======================================================= ================== ============
 1     Capture into A, replica into B, accumulation of the     1,280 + 4          1,284
       previous block from C
-2     Forward transform of the replica, B to C to B ... to B  10 (256 + *L*) + 1 2,641
-3     Forward transform of the input, A to C to A ... to A    10 (256 + *L*) + 1 2,641
+2     Forward transform of the replica, B to C to B ... to B  10 x 256           2,560
+3     Forward transform of the input, A to C to A ... to A    10 x 256 + *L* + 1 2,569
 4     Product A x conj(B) into C                              512 + *L* + 1      521
-5     Inverse transform, C to A to C ... to C                 10 (256 + *L*) + 1 2,641
-Sum   Block                                                   9,480 + 31 *L*     9,728
+5     Inverse transform, C to A to C ... to C                 10 x 256 + *L* + 1 2,569
+Sum   Block                                                   9,479 + 3 *L*      9,503
 ===== ======================================================= ================== ============
 
-A stage cannot start before the stage before it has written its last word,
-because both use every port of the same two single-port macros. Each stage
-therefore costs 256 + *L* cycles. A pass reports done one cycle after its
-last write, and the next pass starts in that cycle. Phase 1 ends four cycles
-after the last beat of the block is taken, which is the depth of the
-rotation, averaging and write pipeline. Phase 2 cannot start before the
-accumulation has released C.
+Each stage issues 256 slots, one a cycle, and the next stage issues its
+first slot in the cycle after the last one. The stage that follows needs the
+words of the stage before it, and its reads would meet the last *L* writes of
+that stage on the same two single-port macros. Its first eight slots are
+therefore the ones whose words the last eight slots of the stage before it
+write, and they take those words from the engine's pipeline instead of the
+buffer (Section 4.3). Only the last stage of a pass drains.
+
+Phase 3 starts in the cycle in which phase 2 issues its last read, because
+the input transform reads A and writes C while the replica transform's last
+stage reads C and writes B. Its first write to C comes *L* + 1 cycles after
+phase 2's last read of C. The product and the inverse transform read what
+the pass before them wrote, so each of them starts in the cycle after the
+pass before it has its last write on the bus, which is when that pass
+reports done. Phase 1 ends four cycles after the last beat of the block is
+taken, which is the depth of the rotation, averaging and write pipeline.
+Phase 2 cannot start before the accumulation has released C.
 
 The length of phase 1 depends on the averaging factor *N*, as listed below.
 At *N* = 1 each beat spends two cycles in the middle stage, because capture
@@ -154,50 +164,53 @@ accumulation pass of 1,024 cycles feeds the peak unit.
 
 The specification's sizing allows 11,000 cycles a block at averaging 5, of
 which 7,700 are spent in transforms. The block figure is a locked sign-off
-goal. The figures of the RTL are given below, computed from the pass lengths
-and measured by the testbench's workload run (three blocks at *N* = 5).
+goal. The three transforms are phases 2, 3 and 5, and the product pass of
+phase 4 is counted beside them. The figures of the RTL are given below,
+computed from the pass lengths and measured by the testbench's workload run,
+three blocks at *N* = 5 (run record "Transform time", Section 3).
 
-================================== ======================= ========== ========== ========
-Figure                             Formula                 At *L* = 8 Measured   Limit
-================================== ======================= ========== ========== ========
-Block at *N* = 5 (BLOCK_CYCLES)    Phase 1 + phases 2 to 5 9,728      9,728      11,000
-Phases 2 to 5 (TRANSFORM_CYCLES)   8,196 + 31 *L*          8,444      8,444      7,700
-Three transforms                   7,683 + 30 *L*          7,923      n/a        7,700
-================================== ======================= ========== ========== ========
+======================================= ======================= ========== ========== ========
+Figure                                  Formula                 At *L* = 8 Measured   Limit
+======================================= ======================= ========== ========== ========
+Block at *N* = 5 (BLOCK_CYCLES)         Phase 1 + phases 2 to 5 9,503      9,503      11,000
+Three transforms (TRANSFORM_CYCLES)     7,682 + 2 *L*           7,698      7,698      7,700
+Product pass (PRODUCT_CYCLES)           513 + *L*               521        521        n/a
+======================================= ======================= ========== ========== ========
 
-The block goal is met with 1,272 cycles (11.6%) to spare. The transform
-figure is missed. The three transforms take 7,923 cycles, 223 (2.9%) more
-than the 7,700 given, and TRANSFORM_CYCLES, which also counts the product
-pass, reads 8,444, 744 (9.7%) more. The figure cannot be met with two
-butterflies on single-port buffers, because it would need *L* below one
-cycle, while the SRAM read path alone takes three (Section 2.2). Starting
-phase 3 while the last stage of phase 2 drains, which is possible because
-the two use different buffers, would save *L* cycles but not close the gap,
-and the RTL does not do it. The miss is kept as such.
+The block goal is met with 1,497 cycles (13.6%) to spare, and the transform
+figure with 2 cycles. Ten stages of 256 slots take 2,560 cycles in each
+transform, so 7,680 cycles is the floor for three. The two drains that
+remain, of phase 3 and of phase 5, and one cycle of hand-over after each
+make up the rest. Each cycle added to *L* adds two cycles to the figure,
+so *L* must not grow beyond 8.
 
 The engine can be built with one butterfly or two. Both sizes were
-synthesized and placed at the slow corner from the same RTL, and the figures
-are compared below. The cell counts come from the runs synth-first and
-place-first (run records "First synthesis of the full macro", Section 2, and
-"First floorplan and placement of the full macro", Section 2).
+synthesized and placed at the slow corner from the RTL of commit 99a2e22,
+before the stages were linked, and the figures are compared below. The cell
+counts come from the runs synth-first and place-first (run records "First
+synthesis of the full macro", Section 2, and "First floorplan and placement
+of the full macro", Section 2). The cycle counts are those of the current
+RTL, in which one butterfly still drains every stage.
 
 ================================== =================== ===================
 Figure                             ``BUTTERFLIES`` = 1 ``BUTTERFLIES`` = 2
 ================================== =================== ===================
-Forward or inverse pass, cycles    10 (512 + *L*) + 1  10 (256 + *L*) + 1
+Forward or inverse pass, cycles    10 (512 + *L*) + 1  10 x 256 + *L* + 1
 Product pass, cycles               1,024 + *L* + 1     512 + *L* + 1
-Block at *N* = 5, cycles           17,920              9,728
+Block at *N* = 5, cycles           17,911              9,503
 Cells after synthesis              29,325              35,605
 Cells after legal placement        34,157              40,820
 Die (um)                           1,262.40 x 1,893.78 1,296.00 x 1,946.70
 ================================== =================== ===================
 
 One butterfly places nearest to the planned 33,000 cells (3.5% over), but a
-block then takes 17,920 cycles and misses the 11,000-cycle goal by 63%. Two
-butterflies meet the goal and place at 40,820 cells, 24% over the plan and
+block then takes 17,911 cycles and misses the 11,000-cycle goal by 63%. Two
+butterflies meet the goal and placed at 40,820 cells, 24% over the plan and
 well under the sign-off ceiling of 66,000. The macro is therefore built with
-``BUTTERFLIES`` = 2. The one-butterfly block figure is computed from its pass
-lengths and has not been measured by the testbench.
+``BUTTERFLIES`` = 2. The linked stages add registers for the forwarded words,
+and the two-butterfly macro now synthesizes to 36,572 cells and places at
+41,938 (run transform a3). The one-butterfly block figure is computed
+from its pass lengths and has not been measured by the testbench.
 
 3.3 Restart points
 ------------------
@@ -252,20 +265,21 @@ Row of word *w*             *w*\ [8:1]
 4.3 Access patterns
 -------------------
 
-In cycle *i* (0 to 255) of a stage the two butterflies are *i* and
+In slot *i* (0 to 255) of a stage the two butterflies are *i* and
 *i* + 256. Each reads one whole word and writes one half of two words. The
-patterns are listed below. Words *i* and *i* + 256 differ in bit 8, and words
-2\ *i* and 2\ *i* + 1 differ in bit 0, so each cycle reads one word from each
+patterns are listed below, and the order in which a stage issues its slots
+follows from them. Words *i* and *i* + 256 differ in bit 8, and words
+2\ *i* and 2\ *i* + 1 differ in bit 0, so each slot reads one word from each
 macro of the source buffer and writes one word to each macro of the
 destination.
 
 ======================== ============================== ==============================================
-Access                   Reads in cycle *i*             Writes in cycle *i*
+Access                   Reads in slot *i*              Writes in slot *i*
 ======================== ============================== ==============================================
 Forward stage            Words *i* and *i* + 256        Word 2\ *i* (both *x'*) and 2\ *i* + 1 (both *y'*)
 Inverse stage            Words 2\ *i* and 2\ *i* + 1    Word *i* (butterfly *i*) and *i* + 256
                                                         (butterfly *i* + 256)
-Product, cycle *k*       Word *k* of A and of B         Word *k* of C
+Product, slot *k*        Word *k* of A and of B         Word *k* of C
 Capture, cycle *k*       n/a                            Points 2\ *k* and 2\ *k* + 1, half-word masks
 Replica, cycle *n*       n/a                            Word *n*, point *n* low, zero high
 Accumulation, lag *m*    Word *m* of C and of ``u_acc`` Word *m* of ``u_acc``, next cycle
@@ -275,11 +289,48 @@ In a forward stage butterfly *j* reads points *j* and *j* + 512 (both halves
 of word *j*) and writes *x'* to point 2\ *j* and *y'* to point 2\ *j* + 1. An
 inverse stage is the mirror. Butterfly *j* reads points 2\ *j* and
 2\ *j* + 1, butterfly *i* taking the low halves and *i* + 256 the high halves,
-and writes points *j* and *j* + 512. The address-map script
-(``scripts/check_addrmap.py``) checks the points and twiddle of every
-butterfly in every stage of both transforms against a textbook radix-2
-transform, and checks the cycle schedule of a whole block for two accesses to
-one macro in one cycle. It was seen to fail on a broken map.
+and writes points *j* and *j* + 512.
+
+A forward slot *m* writes words 2\ *m* and 2\ *m* + 1, and slot *m* + 128
+writes words 2\ *m* + 256 and 2\ *m* + 257, which are all the words that
+slots 2\ *m* and 2\ *m* + 1 of the next stage read. An inverse stage is the
+mirror, with slots 2\ *k* and 2\ *k* + 1 feeding slots *k* and *k* + 128.
+With two butterflies each stage therefore ends with four such pairs, its
+tail, and the next stage starts with the eight slots that they feed, its
+head. A stage's head and tail must not share slots, so the two sets
+alternate with the stage parity. The order of each stage is listed below by
+place *c*, the count of slots issued (0 to 255).
+
+========================= ================================ ================================
+Places                    Even stage (0, 2 ... 8)          Odd stage (1, 3 ... 9)
+========================= ================================ ================================
+Forward head, *c* < 8     248 + *c*                        *c*
+Forward tail, *c* >= 248  *c*\ [2:1] + 128 *c*\ [0]        124 + *c*\ [2:1] + 128 *c*\ [0]
+Inverse head, *c* < 8     *c*\ [2:1] + 128 *c*\ [0]        124 + *c*\ [2:1] + 128 *c*\ [0]
+Inverse tail, *c* >= 248  *c*                              *c* - 248
+Body, 8 <= *c* < 248      *c* - 4 below 132, else *c*      *c* below 124, else *c* + 4
+========================= ================================ ================================
+
+Each of the 256 slots of a stage is issued once. A slot's own accesses hit
+the two macros of one buffer, so no order of the slots within a stage adds
+a conflict. The head of every stage but the first reads nothing. Its slot at
+place 2\ *j* + *y* (*y* = 0 or 1) takes word *y* of the results of tail places
+248 + 2\ *j* and 249 + 2\ *j*. Word 0 holds both *x'* of a forward slot, or
+the low butterfly's results of an inverse slot, and word 1 the rest. A tail
+slot's results leave the butterflies 3 to 5 cycles before a head slot needs
+them, so the engine keeps them in three 128-bit registers and one 64-bit
+register behind its write data register. The tail's writes still go to the
+buffer, and no read meets them there. With one butterfly the order is the
+same, but every stage drains before the next one reads, and the head reads
+the buffer.
+
+The address-map script (``scripts/check_addrmap.py``) checks the points and
+twiddle of every butterfly in every stage of both transforms, in the order
+above, against a textbook radix-2 transform. It then lays out the cycle
+schedule of a whole block and checks it for two accesses to one macro in
+one cycle, for a read of a point before it is written, and for each head
+slot's forwarded words against the words that its butterflies need. It was
+seen to fail on six broken maps and orders.
 
 4.4 Table memory
 ----------------
@@ -740,9 +791,10 @@ copies in ``acq_quad``. The RTL ties ``scan_out`` to 0 and leaves ``scan_in``
 unread. The flow swaps every flop for its scan twin after the floorplan and
 stitches the chains by location after global placement, in eight strips of
 equal flop count from west to east. In the run place-first b2 the 4,823
-flops form chains of 602 and 603 flops. Clock gates (``acq_clkgate``, four
-in all) sit on the engine pipeline, the wipe-off lanes, the replica and the
-configuration bank, each with ``scan_en`` on its test enable.
+flops form chains of 602 and 603 flops. Clock gates (``acq_clkgate``, five
+in all) sit on the engine pipeline, the engine's forwarding registers, the
+wipe-off lanes, the replica and the configuration bank, each with
+``scan_en`` on its test enable.
 
 
 9 Budgets
@@ -771,11 +823,11 @@ Clock               Insertion at most 2.7 ns, skew within      Not yet built    
                     0.6 ns, planned 2.3 ns                                                      corner
 IR drop             2.0% in ``acq``, 1.0% in ``acq_quad``, 3%  Not yet run                      Sign-off IR drop
                     in total
-Block time          At most 11,000 cycles a block at           9,728 (workload run)             Testbench BLOCK_CYCLES,
+Block time          At most 11,000 cycles a block at           9,503 (workload run)             Testbench BLOCK_CYCLES,
                     averaging 5                                                                 workload run
-Transform time      7,700 cycles given                         8,444 phases 2 to 5, 7,923 three Testbench TRANSFORM_CYCLES,
-                                                               transforms (workload run),       workload run
-                                                               missed
+Transform time      7,700 cycles given                         7,698 three transforms, product  Testbench TRANSFORM_CYCLES
+                                                               pass 521 beside them (workload   and PRODUCT_CYCLES,
+                                                               run)                             workload run
 Hop paths           Liberty against flat timing within         Not yet run                      Project flat-timing script
                     0.255 ns
 =================== ========================================== ================================ ==============================
@@ -787,9 +839,10 @@ Hop paths           Liberty against flat timing within         Not yet run      
 10.1 What has been run
 ----------------------
 
-The runs and checks that have been made are listed below. The RTL has not
-changed since commit 99a2e22, from which the synthesis and placement runs
-were made.
+The runs and checks that have been made are listed below. The synthesis and
+placement runs synth-first and place-first were made from commit 99a2e22.
+The engine's linked stages came later and were synthesized and placed in the
+runs transform a1 to a3 (run record "Transform time").
 
 ====================================== ================================================== ==========
 Run or check                           Figures it gives                                   Result
@@ -799,7 +852,8 @@ Placement, place-first b1 and b2       Outline, channels, scan chains, setup and
                                        before repair on ideal clocks (Sections 7 and 9)
 Project floorplan check                Utilization, macro order, keep-outs, pin sides,    Pass
                                        chains, routing layers
-Testbench, twelve runs                 BLOCK_CYCLES and TRANSFORM_CYCLES (Section 3.2)    Pass
+Testbench, twelve runs                 BLOCK_CYCLES, TRANSFORM_CYCLES and PRODUCT_CYCLES  Pass
+                                       (Section 3.2)
 Four-copy testbench, four runs         None                                               Pass
 Four-copy reset bench, two runs        None                                               Pass
 Unit testbenches                       Pass lengths of the engine (Section 3.1)           Pass
@@ -820,8 +874,11 @@ at *N* = 1 and 5.
 
 The weaknesses known so far are listed below.
 
-- The transforms take 7,923 cycles, and phases 2 to 5 take 8,444, against
-  the 7,700 that the specification gives (Section 3.2).
+- The three transforms take 7,698 cycles against the 7,700 that the
+  specification gives, so an engine latency *L* above 8 would miss it. The
+  forwarding registers are sized for *L* = 8 alone (Sections 3.2 and 4.3).
+- The linked stage schedule of Section 4.3 has not had a design review of
+  its own.
 - The macro places at 40,820 cells, 24% over the planned 33,000
   (Section 7.1).
 - The B3I tap sets and G1 start state have not been checked against the B3I
