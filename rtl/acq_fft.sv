@@ -562,10 +562,10 @@ module acq_fft #(
 
   // A slot's results form two words: word 0 (forward: both x, inverse: the
   // low butterfly's) and word 1. Head slot 2j of the next stage takes word 0
-  // of tail slots 2j and 2j + 1, head slot 2j + 1 takes their word 1. A tail
-  // slot's results are written 8 + k - p cycles after they leave the
-  // butterflies for head slot k and tail slot p, which is 3 to 5 cycles, so
-  // the results wait in a short shift register behind the write data.
+  // of tail slots 2j and 2j + 1, head slot 2j + 1 takes their word 1. Head
+  // slot k loads the results of tail slot p k + 4 - p cycles after they
+  // leave the butterflies, which is 3 to 5 cycles, so the results wait in a
+  // short shift register behind the write data.
   if (LINKED) begin : g_forward
     logic             forward_clk;
     logic             word0_macro;
