@@ -130,9 +130,9 @@ Phase 3 starts in the cycle in which phase 2 issues its last read, because
 the input transform reads A and writes C while the replica transform's last
 stage reads C and writes B. Its first write to C comes *L* + 1 cycles after
 phase 2's last read of C. The product and the inverse transform read what
-the pass before them wrote, so each of them starts in the cycle after the
-pass before it has its last write on the bus, which is when that pass
-reports done. Phase 1 ends four cycles after the last beat of the block is
+the pass before them wrote. Each of them starts in the cycle in which the
+last write of the pass before it is on the bus, when that pass reports
+done, and its first read follows one cycle later. Phase 1 ends four cycles after the last beat of the block is
 taken, which is the depth of the rotation, averaging and write pipeline.
 Phase 2 cannot start before the accumulation has released C.
 
