@@ -113,7 +113,6 @@ module acq_seq (
   logic gather_complete;
   logic pass_complete;
   logic pass_next;
-  logic product_next;
   logic inverse_complete;
   logic block_next;
   logic final_next;
@@ -130,7 +129,6 @@ module acq_seq (
     pass_complete    = state == TRANSFORM
                     && (pass_q == PASS_FORWARD_B ? fft_reads_done : fft_done);
     pass_next        = pass_complete && pass_q != PASS_INVERSE;
-    product_next     = pass_complete && pass_q == PASS_PRODUCT;
     inverse_complete = pass_complete && pass_q == PASS_INVERSE;
     block_next       = inverse_complete && !search_last;
     final_next       = inverse_complete && search_last;
@@ -388,12 +386,15 @@ module acq_seq (
     if (!rst_n) begin
       product_timer  <= '0;
       product_cycles <= '0;
-    end else if (pass_next && fft_pass == PASS_PRODUCT) begin
-      product_timer <= 11'd1;
-    end else if (product_next) begin
-      product_cycles <= product_timer;
-    end else if (product_phase) begin
-      product_timer <= product_timer + 11'd1;
+    end else begin
+      if (pass_next && fft_pass == PASS_PRODUCT) begin
+        product_timer <= '0;
+      end else if (product_phase) begin
+        product_timer <= product_timer + 11'd1;
+      end
+      if (inverse_complete) begin
+        product_cycles <= product_timer;
+      end
     end
   end
 
