@@ -208,8 +208,8 @@ block then takes 17,911 cycles and misses the 11,000-cycle goal by 63%. Two
 butterflies meet the goal and placed at 40,820 cells, 24% over the plan and
 well under the sign-off ceiling of 66,000. The macro is therefore built with
 ``BUTTERFLIES`` = 2. The linked stages add registers for the forwarded words,
-and the two-butterfly macro now synthesizes to 36,572 cells and places at
-41,938 (run transform a3). The one-butterfly block figure is computed
+and the two-butterfly macro now synthesizes to 37,408 cells and places at
+41,673 (run transform a3b). The one-butterfly block figure is computed
 from its pass lengths and has not been measured by the testbench.
 
 3.3 Restart points
@@ -842,7 +842,7 @@ Hop paths           Liberty against flat timing within         Not yet run      
 The runs and checks that have been made are listed below. The synthesis and
 placement runs synth-first and place-first were made from commit 99a2e22.
 The engine's linked stages came later and were synthesized and placed in the
-runs transform a1 to a3 (run record "Transform time").
+runs transform a1 to a3b (run record "Transform time").
 
 ====================================== ================================================== ==========
 Run or check                           Figures it gives                                   Result

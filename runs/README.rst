@@ -31,6 +31,7 @@ transform base   e6b5ab0   legal placement   +0.64     0.000     -0.71      n/a 
 transform a1     0b8902a   legal placement   +0.71     0.000     -0.72      n/a       n/a    1,525,450    41,709
 transform a2     a8e6947   legal placement   +0.62     0.000     -0.72      n/a       n/a    1,526,566    42,129
 transform a3     13984eb   legal placement   +0.77     0.000     -0.71      n/a       n/a    1,527,238    41,938
+transform a3b    448e34f   legal placement   +0.81     0.000     -0.72      n/a       n/a    1,525,634    41,673
 quad ctree       af82bd4   fill              -0.231 t  -3.46 t   n/a        0         0      5,922        442
 quad htree       97c41da   fill              -0.052 t  -0.20 t   +0.115 t   0         0      5,474        409
 quad views       bb9e03e   GDS               -0.710    -14.19    +0.144     0         0      4,973        412
@@ -58,7 +59,7 @@ the launch cycle, built on four threads and read the same way. Run rtl-fix a
 stopped in global routing, with edges short of tracks.
 
 The ``transform`` runs are the macro placed on four threads with the
-engine's linked stages (a1 to a3), and the RTL before them placed the same
+engine's linked stages (a1 to a3b), and the RTL before them placed the same
 way (base). They are read like place-first b2.
 
 The ``quad`` runs are the four-copy test top. The first two were routed on
@@ -106,6 +107,6 @@ Record                   Runs
                          starts close to START
 ``checks-second.rst``    Strict antenna rules on both GDS, and ``scan_en`` timed in
                          the shift mode
-``transform-time.rst``   transform base, a1, a2 and a3: linked transform stages with
+``transform-time.rst``   transform base and a1 to a3b: linked transform stages with
                          forwarded words, three transforms in 7,698 cycles
 =======================  ===========================================================

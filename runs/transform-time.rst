@@ -68,8 +68,9 @@ late (77 errors).
 3. Attempts
 -----------
 
-Three versions of the engine were built. All three give the same cycle
-counts and results, and they differ only in registers.
+Three versions of the engine were built, and the third was corrected once
+after its mutants run (a3b, Section 4). All give the same cycle counts and
+results, and they differ only in registers.
 
 ======= ======== ===========================================================
 Attempt Commit   Engine
@@ -81,15 +82,18 @@ a2      a8e6947  As a1, with the write address taken from a count of writes
 a3      13984eb  As a1, with the forwarding registers on a clock gate that
                  opens only while head slots are in the pipeline (11 cycles
                  of each 256)
+a3b     448e34f  As a3, with PRODUCT_CYCLES written as the inverse
+                 transform ends, as the interface gives (Section 4)
 ======= ======== ===========================================================
 
 Each attempt was judged by the bench and then by synthesis and placement
 with the project's flow on four threads, in a build folder of its own. The
 bench figures before and after are listed below. Before is commit e6b5ab0,
-after is each of a1, a2 and a3, which print the same lines.
+built and run the same way, and after is each of a1 to a3b, which print the
+same lines.
 
 =========================================  ================  ================
-Figure (workload run)                      e6b5ab0           a1, a2, a3
+Figure (workload run)                      e6b5ab0           a1 to a3b
 =========================================  ================  ================
 FIGURE block_cycles                        9,728             9,503
 Three transforms                           7,923 (computed)  7,698
@@ -99,7 +103,7 @@ FIGURE product_cycles                      n/a               521
 Bench runs passing                         12 of 12          12 of 12
 =========================================  ================  ================
 
-The workload run of a3 printed::
+The workload run of a3b printed::
 
     bench: marked beats 9503 and 9503 cycles apart, BLOCK_CYCLES 9503, TRANSFORM_CYCLES 7698, PRODUCT_CYCLES 521
     FIGURE block_cycles 9503
@@ -112,22 +116,22 @@ commit e6b5ab0 placed the same way. Placed cells leave out the eight SRAMs.
 The routing estimate is global placement's share of the routing target at
 its busiest 1% and 5% of the die.
 
-=====================================  ==============  ==============  ==============  ==============
-Figure                                 e6b5ab0         a1              a2              a3
-=====================================  ==============  ==============  ==============  ==============
-Cells after synthesis                  35,609          37,363          36,592          36,572
-Registers after synthesis              4,822           5,389           5,327           5,389
-Area after synthesis (um2)             1,382,078       1,417,868       1,411,828       1,413,376
-Placed cells                           40,553          41,709          42,129          41,938
-Area after placement (um2)             1,485,675       1,525,450       1,526,566       1,527,238
-Utilization after placement            60.7%           60.8%           61.1%           61.1%
-Worst setup slack, ideal clocks (ns)   +0.64           +0.71           +0.62           +0.77
-Total negative slack (ns)              0.00            0.00            0.00            0.00
-Hold before repair (ns)                -0.713          -0.720          -0.716          -0.714
-Routing estimate, top 1%               1.123           1.253           1.292           1.206
-Routing estimate, top 5% (H / V)       0.931 / 0.880   0.922 / 0.905   0.953 / 0.944   0.938 / 0.907
-Wire estimate (m)                      2.272           2.365           2.447           2.468
-=====================================  ==============  ==============  ==============  ==============
+=====================================  ==============  ==============  ==============  ==============  ==============
+Figure                                 e6b5ab0         a1              a2              a3              a3b
+=====================================  ==============  ==============  ==============  ==============  ==============
+Cells after synthesis                  35,609          37,363          36,592          36,572          37,408
+Registers after synthesis              4,822           5,389           5,327           5,389           5,389
+Area after synthesis (um2)             1,382,078       1,417,868       1,411,828       1,413,376       1,418,707
+Placed cells                           40,553          41,709          42,129          41,938          41,673
+Area after placement (um2)             1,485,675       1,525,450       1,526,566       1,527,238       1,525,634
+Utilization after placement            60.7%           60.8%           61.1%           61.1%           60.8%
+Worst setup slack, ideal clocks (ns)   +0.64           +0.71           +0.62           +0.77           +0.81
+Total negative slack (ns)              0.00            0.00            0.00            0.00            0.00
+Hold before repair (ns)                -0.713          -0.720          -0.716          -0.714          -0.717
+Routing estimate, top 1%               1.123           1.253           1.292           1.206           1.215
+Routing estimate, top 5% (H / V)       0.931 / 0.880   0.922 / 0.905   0.953 / 0.944   0.938 / 0.907   0.906 / 0.917
+Wire estimate (m)                      2.272           2.365           2.447           2.468           2.383
+=====================================  ==============  ==============  ==============  ==============  ==============
 
 The worst setup endpoints of every attempt are the table port's read data,
 the butterflies' multipliers and the wipe-off, as before the change. No path
@@ -141,30 +145,71 @@ The same stage on e6b5ab0 gave latencies of 2,861 to 3,092 ps and a skew
 of 231 ps. These are the tree builder's figures before repair, and the
 project's clock check was not run on either.
 
-4. Choice
----------
-
-a3 is kept. Its synthesized netlist is 791 cells smaller than a1's, and at
-placement it has the best setup slack and the lowest busiest 1% of the
-routing estimate of the three. It places 229 cells more than a1 (0.5%),
-less than the spread seen between netlists of nearly the same size (a2
-synthesizes 771 cells below a1 and places 420 above it). A placement of the
-same netlist repeats exactly, also on three threads, so that spread comes
-from the netlist alone. The clock gate also stops 448 registers in all but
-11 cycles of each stage, which no figure above measures.
-
-Against the baseline, a3 adds 963 cells after synthesis (2.7%) and 1,385
-after placement (3.4%), most of them the 567 registers of the forwarding
-path and the pipelined slot attributes. The main build's placement of the
-frozen RTL (``build/acq/3_place.log``) read 40,563 placed cells and +0.71 ns
-when this work began and 41,686 cells and +0.65 ns after the main build was
-run again during it, so the baseline above was placed in a folder of its
-own.
-
-5. Not run or open
+4. Sign-off groups
 ------------------
 
-- The macro with a3 was not routed, so routed timing, the clock check,
+The groups bench, coverage and mutants of ``signoff run`` were run on a3b
+(commit 448e34f), each with an output folder of its own. The first mutants
+run, on a3 with the comment change of commit a4f9831, kept two survivors of
+the new code: bit 7 of ``product_timer`` stuck at 0 (mutant 94) and the
+product pass's end mark stuck at 1 in the store of PRODUCT_CYCLES (mutant
+99). The workload run now checks PRODUCT_CYCLES against the product pass
+of 521 cycles and BLOCK_CYCLES against phase 1 (1,284 cycles) plus both
+counts, and PRODUCT_CYCLES is written as the inverse transform ends, as the
+Aveiro-ACQ Interface, Section 5.4, gives for all three counts. A product
+timer started at 1 instead of 0 fails the new checks with
+``PRODUCT_CYCLES 522, the product pass takes 521``. The results are listed
+below beside those of the runs acq.cov3 and acq.mut2 (run record "Coverage
+and mutants of the macro testbench").
+
+=======================  ==================  ==========================
+Group                    Before              a3b
+=======================  ==================  ==========================
+Bench, 12 runs           12 pass (e6b5ab0)   15 of 15 items pass
+Coverage, lines          1,315 of 1,315      1,368 of 1,368
+Coverage, branches       585 of 587          614 of 616
+Mutants, all modules     28 of 30 (bar 26)   28 of 30
+Mutants, control logic   19 of 20 (bar 14)   19 of 20
+=======================  ==================  ==========================
+
+The survivors are 22, 29 and 92, as before, with no new one. The two
+branches left are those of acq.cov3, in ``acq_peak.sv`` line 37 and
+``acq_replica.sv`` line 201. The bench group of the four-copy top, whose
+bench now probes address 0x12 as an unlisted one, passed 15 of 15 items on
+a3b. All twelve unit benches, the model tests, the case check and the
+address-map script pass. The macro's bench group printed::
+
+    PASS  bench        15 of 15 items passed, 47 s
+    figures: bench_block_cycles=9503 bench_transform_cycles=7698 bench_product_cycles=521
+
+5. Choice
+---------
+
+a3, in its form a3b, is kept. The attempts differ by fewer cells than the
+flow's own spread. a3b changes only the product timer of a3, 22 registers
+that are the same in both, yet it synthesizes to 836 more cells and places
+265 fewer. a2 has 62 registers fewer than a1, synthesizes 771 cells below
+it and places 420 above it. A placement of one netlist repeats exactly, also
+on three threads, so the spread comes from synthesis and placement of
+slightly different netlists. The register count is the firm figure, and it
+is the same for a1 and a3. Within that spread a3 and a3b placed with the
+best setup slack (+0.77 and +0.81 ns) and a busiest 1% of the routing
+estimate below a1's and a2's. a2's saving of 62 registers did not show at
+placement. The clock gate of a3 stops 448 registers in all but 11 cycles of
+each stage, which no figure above measures.
+
+Against the baseline, a3b adds 567 registers, most of them the forwarding
+registers and the slot attributes that travel down the pipeline, and
+1,799 cells after synthesis (5.1%) and 1,120 after placement (2.8%). The
+main build's placement of the frozen RTL (``build/acq/3_place.log``) read
+40,563 placed cells and +0.71 ns when this work began and 41,686 cells and
++0.65 ns after the main build was run again during it, so the baseline above
+was placed in a folder of its own.
+
+6. Not run or open
+------------------
+
+- The macro with a3b was not routed, so routed timing, the clock check,
   equivalence, gate-level simulation and the four-copy top's views were not
   run on it. The clock tree was built once and not checked.
 - The RTL change comes after the RTL freeze, so it needs the freeze lifted
