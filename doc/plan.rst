@@ -209,7 +209,10 @@ butterflies meet the goal and placed at 40,820 cells, 24% over the plan and
 well under the sign-off ceiling of 66,000. The macro is therefore built with
 ``BUTTERFLIES`` = 2. The linked stages add registers for the forwarded words,
 and the two-butterfly macro now synthesizes to 37,408 cells and places at
-41,673 (run transform a3b). The one-butterfly block figure is computed
+41,673 (run transform a3b). At 56% starting utilization its outline grows
+to 1,312.80 x 1,969.38 um, past the outline frozen with the RTL. In the
+frozen outline it starts at 57.4% and places at 41,583 cells with +0.73 ns
+of setup slack on ideal clocks (run transform fit). The one-butterfly block figure is computed
 from its pass lengths and has not been measured by the testbench.
 
 3.3 Restart points
@@ -879,6 +882,9 @@ The weaknesses known so far are listed below.
   forwarding registers are sized for *L* = 8 alone (Sections 3.2 and 4.3).
 - The linked stage schedule of Section 4.3 has not had a design review of
   its own.
+- The registers of the linked stages raise the cell area by 2.7%, so the
+  macro either outgrows the outline frozen with the RTL or starts at 57.4%
+  utilization in it, against the 56% of Section 7 (Section 3.2).
 - The macro places at 40,820 cells, 24% over the planned 33,000
   (Section 7.1).
 - The B3I tap sets and G1 start state have not been checked against the B3I

@@ -32,6 +32,7 @@ transform a1     0b8902a   legal placement   +0.71     0.000     -0.72      n/a 
 transform a2     a8e6947   legal placement   +0.62     0.000     -0.72      n/a       n/a    1,526,566    42,129
 transform a3     13984eb   legal placement   +0.77     0.000     -0.71      n/a       n/a    1,527,238    41,938
 transform a3b    448e34f   legal placement   +0.81     0.000     -0.72      n/a       n/a    1,525,634    41,673
+transform fit    448e34f   legal placement   +0.73     0.000     -0.72      n/a       n/a    1,524,485    41,583
 quad ctree       af82bd4   fill              -0.231 t  -3.46 t   n/a        0         0      5,922        442
 quad htree       97c41da   fill              -0.052 t  -0.20 t   +0.115 t   0         0      5,474        409
 quad views       bb9e03e   GDS               -0.710    -14.19    +0.144     0         0      4,973        412
@@ -60,7 +61,8 @@ stopped in global routing, with edges short of tracks.
 
 The ``transform`` runs are the macro placed on four threads with the
 engine's linked stages (a1 to a3b), and the RTL before them placed the same
-way (base). They are read like place-first b2.
+way (base). They are read like place-first b2. The run fit is a3b placed in
+the outline frozen with the RTL, at a starting utilization of 57.4%.
 
 The ``quad`` runs are the four-copy test top. The first two were routed on
 trial views of the placed macro, so their slacks (marked ``t``) are

@@ -133,6 +133,43 @@ Routing estimate, top 5% (H / V)       0.931 / 0.880   0.922 / 0.905   0.953 / 0
 Wire estimate (m)                      2.272           2.365           2.447           2.468           2.383
 =====================================  ==============  ==============  ==============  ==============  ==============
 
+The floorplan sizes the die from the synthesized area at 56% starting
+utilization, so the added cells grow the outline. a1 placed on a die of
+1,312.32 x 1,969.38 um and a3b on one of 1,312.80 x 1,969.38 um
+(2,585,402 um2), where e6b5ab0 gives 1,295.52 x 1,946.70 um (2,521,988 um2).
+The outline frozen with the RTL holds the die to 2,523,000 um2, and later
+changes must fit inside it. a3b was therefore also placed in the frozen
+outline (run transform fit), with the starting utilization set to
+57.49% in a copy of the settings outside the repository so that the
+floorplan gives the frozen die. The figures are listed below.
+
+====================================  ===================  ===================
+Figure                                a3b, own outline     a3b, frozen outline
+====================================  ===================  ===================
+Die (um)                              1,312.80 x 1,969.38  1,295.52 x 1,946.70
+Starting utilization                  56.0%                57.4%
+Placed cells                          41,673               41,583
+Area after placement (um2)            1,525,634            1,524,485
+Utilization after placement           60.8%                62.3%
+Worst setup slack, ideal clocks (ns)  +0.81                +0.73
+Hold before repair (ns)               -0.717               -0.715
+Routing estimate, top 1%              1.215                1.217
+Routing estimate, top 5% (H / V)      0.906 / 0.917        0.921 / 0.911
+Wire estimate (m)                     2.383                2.369
+====================================  ===================  ===================
+
+In the frozen outline the project floorplan check fails one item and passes
+the others::
+
+    FAIL  utilization at start      57.38% (37408 cells and macros, 1418894 um2 over 2472731 um2)
+
+The linked stages therefore meet the transform figure at the cost of either
+the frozen outline or the 56% starting utilization that the specification
+sets. The forwarding registers alone hold about 22,000 um2 of the 36,629 um2
+that synthesis adds, and no version with less storage meets 7,700, since
+every stage boundary that drains costs *L* cycles and the three transforms
+have 2 cycles to spare.
+
 The worst setup endpoints of every attempt are the table port's read data,
 the butterflies' multipliers and the wipe-off, as before the change. No path
 through the slot order, the forwarding registers or the address multiplexers
@@ -214,6 +251,10 @@ was placed in a folder of its own.
   run on it. The clock tree was built once and not checked.
 - The RTL change comes after the RTL freeze, so it needs the freeze lifted
   or an ECO before it can land.
+- With the flow's own outline rule the die grows to 2,585,402 um2, past the
+  frozen outline's 2,523,000 um2. In the frozen outline the starting
+  utilization is 57.4% against the specification's 56%, and the project
+  floorplan check fails on it (Section 3). One of the two has to give.
 - The three transforms leave 2 cycles to the specification's figure. Each
   cycle added to *L* adds two, and the forwarding registers fit *L* = 8
   alone.
