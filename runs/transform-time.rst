@@ -213,8 +213,10 @@ The survivors are 22, 29 and 92, as before, with no new one. The two
 branches left are those of acq.cov3, in ``acq_peak.sv`` line 37 and
 ``acq_replica.sv`` line 201. The bench group of the four-copy top, whose
 bench now probes address 0x12 as an unlisted one, passed 15 of 15 items on
-a3b. All twelve unit benches, the model tests, the case check and the
-address-map script pass. The macro's bench group printed::
+a3b. The groups design of both levels, and the early run on a3b's placed
+DEF (exceptions, constrained, sdc), pass. All twelve unit benches, the model
+tests, the case check and the address-map script pass. The macro's bench
+group printed::
 
     PASS  bench        15 of 15 items passed, 47 s
     figures: bench_block_cycles=9503 bench_transform_cycles=7698 bench_product_cycles=521
