@@ -214,7 +214,10 @@ branches left are those of acq.cov3, in ``acq_peak.sv`` line 37 and
 ``acq_replica.sv`` line 201. The bench group of the four-copy top, whose
 bench now probes address 0x12 as an unlisted one, passed 15 of 15 items on
 a3b. The groups design of both levels, and the early run on a3b's placed
-DEF (exceptions, constrained, sdc), pass. All twelve unit benches, the model
+DEF (exceptions, constrained, sdc), pass. The equivalence checker proved
+a3b's placed netlist equal to the RTL in 50 s (``make eqcheck-place``)::
+
+    No difference was found. All twelve unit benches, the model
 tests, the case check and the address-map script pass. The macro's bench
 group printed::
 
@@ -249,8 +252,9 @@ was placed in a folder of its own.
 ------------------
 
 - The macro with a3b was not routed, so routed timing, the clock check,
-  equivalence, gate-level simulation and the four-copy top's views were not
-  run on it. The clock tree was built once and not checked.
+  equivalence of the routed netlist, gate-level simulation and the four-copy
+  top's views were not run on it. The clock tree was built once and not
+  checked.
 - The RTL change comes after the RTL freeze, so it needs the freeze lifted
   or an ECO before it can land.
 - With the flow's own outline rule the die grows to 2,585,402 um2, past the
