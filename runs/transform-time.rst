@@ -217,9 +217,10 @@ a3b. The groups design of both levels, and the early run on a3b's placed
 DEF (exceptions, constrained, sdc), pass. The equivalence checker proved
 a3b's placed netlist equal to the RTL in 50 s (``make eqcheck-place``)::
 
-    No difference was found. All twelve unit benches, the model
-tests, the case check and the address-map script pass. The macro's bench
-group printed::
+    No difference was found.
+
+All twelve unit benches, the model tests, the case check and the
+address-map script pass. The macro's bench group printed::
 
     PASS  bench        15 of 15 items passed, 47 s
     figures: bench_block_cycles=9503 bench_transform_cycles=7698 bench_product_cycles=521
