@@ -27,6 +27,12 @@ route-third e    e39d0a8   GDS               +0.227 s  0.000     +0.116 s   n/a 
 route-third f    e39d0a8   GDS               +0.274 s  0.000     +0.126 s   n/a       0      1,558,463    45,953
 rtl-fix a        none      global routing    n/a       n/a       n/a        fails     n/a    n/a          n/a
 rtl-fix b        e74952e   GDS               -0.441 s  -1.721 s  +0.140 s   0 a       0      1,560,993    46,093
+transform base   e6b5ab0   legal placement   +0.64     0.000     -0.71      n/a       n/a    1,485,675    40,553
+transform a1     0b8902a   legal placement   +0.71     0.000     -0.72      n/a       n/a    1,525,450    41,709
+transform a2     a8e6947   legal placement   +0.62     0.000     -0.72      n/a       n/a    1,526,566    42,129
+transform a3     13984eb   legal placement   +0.77     0.000     -0.71      n/a       n/a    1,527,238    41,938
+transform a3b    448e34f   legal placement   +0.81     0.000     -0.72      n/a       n/a    1,525,634    41,673
+transform fit    448e34f   legal placement   +0.73     0.000     -0.72      n/a       n/a    1,524,485    41,583
 quad ctree       af82bd4   fill              -0.231 t  -3.46 t   n/a        0         0      5,922        442
 quad htree       97c41da   fill              -0.052 t  -0.20 t   +0.115 t   0         0      5,474        409
 quad views       bb9e03e   GDS               -0.710    -14.19    +0.144     0         0      4,973        412
@@ -52,6 +58,11 @@ count is the router's; cells leave out fill.
 The ``rtl-fix`` runs are the routed macro with block 0's capture started in
 the launch cycle, built on four threads and read the same way. Run rtl-fix a
 stopped in global routing, with edges short of tracks.
+
+The ``transform`` runs are the macro placed on four threads with the
+engine's linked stages (a1 to a3b), and the RTL before them placed the same
+way (base). They are read like place-first b2. The run fit is a3b placed in
+the outline frozen with the RTL, at a starting utilization of 57.4%.
 
 The ``quad`` runs are the four-copy test top. The first two were routed on
 trial views of the placed macro, so their slacks (marked ``t``) are
@@ -100,4 +111,6 @@ Record                   Runs
                          the shift mode
 ``b3i-code.rst``         B3I code of the model and the RTL against the B3I ICD
 ``cell-count.rst``       Placed cells of route-third e by origin, stage by stage
+``transform-time.rst``   transform base and a1 to a3b: linked transform stages with
+                         forwarded words, three transforms in 7,698 cycles
 =======================  ===========================================================
