@@ -5,6 +5,7 @@
 source $::env(FLOW_SETTINGS)
 source flow/checks.tcl
 source flow/scan.tcl
+source flow/guides.tcl
 set_thread_count $threads
 
 read_liberty $std_lib_slow
@@ -21,7 +22,9 @@ set_dont_use $dont_use
 # Global placement
 # =============================================================================
 
+create_place_regions
 global_placement -timing_driven -density $place_density
+remove_place_regions
 
 # Scan chains by location
 scan_stitch

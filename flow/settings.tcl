@@ -122,6 +122,18 @@ set sram_metal5_offset  5.0
 set place_density   0.60
 set setup_margin    0.0
 
+# Regions of global placement: a name, the instances whose unit it takes,
+# the gaps of the SRAM column whose span it covers, and channel or the west
+# edge in um of its part of the logic column. Each buffer port keeps to its
+# own channel and the engine to the logic column between the channels' mouths.
+set place_regions {
+    {port_a  {u_port_a.* u_wb0_*}  W0  W0  channel}
+    {port_b  {u_port_b.* u_wb1_*}  W1  W1  channel}
+    {port_c  {u_port_c.* u_wb2_*}  W2  W2  channel}
+    {engine  {u_fft.*}             W2  W0  150.0}
+}
+set region_net_limit 64
+
 # =============================================================================
 # Clock tree
 # =============================================================================
