@@ -27,6 +27,8 @@ route-third e    e39d0a8   GDS               +0.227 s  0.000     +0.116 s   n/a 
 route-third f    e39d0a8   GDS               +0.274 s  0.000     +0.126 s   n/a       0      1,558,463    45,953
 rtl-fix a        none      global routing    n/a       n/a       n/a        fails     n/a    n/a          n/a
 rtl-fix b        e74952e   GDS               -0.441 s  -1.721 s  +0.140 s   0 a       0      1,560,993    46,093
+fp unchanged     e6b5ab0   global routing    -0.65 g   -2.24 g   n/a        4,034 g   n/a    1,548,624    44,456
+fp regions       7a62de3   global routing    +0.31 g   0.000     n/a        531 g     n/a    1,543,770    44,250
 quad ctree       af82bd4   fill              -0.231 t  -3.46 t   n/a        0         0      5,922        442
 quad htree       97c41da   fill              -0.052 t  -0.20 t   +0.115 t   0         0      5,474        409
 quad views       bb9e03e   GDS               -0.710    -14.19    +0.144     0         0      4,973        412
@@ -52,6 +54,14 @@ count is the router's; cells leave out fill.
 The ``rtl-fix`` runs are the routed macro with block 0's capture started in
 the launch cycle, built on four threads and read the same way. Run rtl-fix a
 stopped in global routing, with edges short of tracks.
+
+The ``fp`` runs are the macro with the launch fix, built on four threads to
+the end of the global-route stage, without and with the placement regions.
+Figures marked ``g`` are from that stage: the slacks are the flow's after
+the global-route repair, on wires estimated from the global routes, and the
+overflow counts the tracks over the adjusted capacity after the first
+global route. Neither run has an edge short of tracks. Their record is
+``floorplan-demand.rst``, with the pictures ``floorplan-*.png``.
 
 The ``quad`` runs are the four-copy test top. The first two were routed on
 trial views of the placed macro, so their slacks (marked ``t``) are
