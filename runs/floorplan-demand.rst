@@ -287,6 +287,8 @@ Regions and heights          +0.51      2,682,936  2.94 to 3.16  878, 655      3
 Regions and heights, seed 2  +0.68      2,714,995  1.73 to 1.98  475, 366      4,038,642  -0.16, +0.50   0.00
 Heights alone                +0.72      2,134,039  1.75 to 1.99  2,764, 1,807  3,650,036  -0.26, -0.05   -0.07
 Heights alone, seed 2        +0.75      2,133,044  1.77 to 1.99  2,589, 1,779  3,642,719  -0.46, +0.47   0.00
+Engine from 100 um           +0.50      2,734,384  2.94 to 3.21  1,059, 781    4,019,586  -1.29, +0.38   0.00
+Engine from 100 um to band   +0.69      2,520,779  2.45 to 2.71  987, 678      3,998,918  +0.47, +0.74   0.00
 ===========================  =========  =========  ============  ============  =========  =============  =====
 
 No run left a gcell edge short of tracks. The regions cut the overflow by
@@ -300,7 +302,11 @@ The channels and the band of run regions overflow on Metal3 by 4 tracks
 grows by 1.9 to 5.5% after global routing and the HPWL by 24% at
 placement, since the engine's logic is drawn together west of the channels
 and the other units make room for it. The heights on top of the regions did
-not lower the overflow further, 878 and 475 tracks against 531 and 512. Heights alone cut it by a
+not lower the overflow further, 878 and 475 tracks against 531 and 512.
+An engine box from x = 100 um, and one from x = 100 um that ends at the
+head of the band and leaves the mouth of W0 free, raised it to 1,059 and
+987 tracks. The second met setup by +0.74 ns with 5% less HPWL than run
+regions, and overflowed the band by 116 Metal3 tracks. Heights alone cut it by a
 third and lowered the wire by 4 to 6%, but W1, at 185 um, drew more cells
 and overflowed on Metal3 by 980 tracks.
 
@@ -337,8 +343,8 @@ The following were not run or not judged:
 - Detailed routing, the repair rounds on extracted wires, the path repair,
   hold at the fast corner on extracted wires, and every sign-off group.
 - The clock limits. The tree builder's own estimate of latency passes
-  2.7 ns in three of the eight runs, with and without regions, and is left
-  to the clock tree's own work.
+  2.7 ns in five of the ten runs, with and without regions, and is left to
+  the clock tree's own work.
 - Main's netlist was not placed with regions.
 - A region for the stream or the wipe-off, and the order of the logic
   column as a whole. A region keeps every other cell out, so each region
@@ -347,7 +353,8 @@ The following were not run or not judged:
 - The count of gcells short of tracks in each region is an estimate, which
   takes the tracks held back as the layer's share of the gcell's tracks; it
   agrees with the router's count of none on every build read.
-- Two seeds were tried of each form, not more.
+- Two seeds were tried of each of the first four forms, and one of the
+  two other engine boxes.
 - The runs have an outline 1,295.52 um wide. The regions follow the macros'
   places, but another outline was not tried.
 - The register distances are read at placement, before the clock tree and
