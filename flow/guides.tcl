@@ -101,6 +101,11 @@ proc region_box {first last span} {
     }
     set logic_x1 [expr {$column_x0 - round($macro_halo * $dbu)}]
 
+    foreach gap [list $first $last] {
+        if {![dict exists $gaps $gap]} {
+            error "guides: the SRAM column has no gap $gap"
+        }
+    }
     set y0 [lindex [dict get $gaps $first] 0]
     set y1 [lindex [dict get $gaps $last] 1]
     if {$span eq "channel"} {

@@ -37,6 +37,10 @@ launch fix    Run rtl-fix b: the RTL of commit e74952e, which equals that of
               byte, so it is the unchanged flow on this netlist.
 ============  ==============================================================
 
+The demand script stops on a layout without global routes where the
+global-route stage is read, and the picture script on a table that is not a
+gcell table. Each was seen to stop on such an input.
+
 The launch-fix layouts of this record have a die of 1,295.52 x 1,946.70 um,
 because the outline still follows the synthesized area at commit e6b5ab0.
 
@@ -336,7 +340,10 @@ taken into the default flow for a full layout, on the condition that
 detailed routing, the repair rounds and sign-off then pass on them, since
 none of those has been run. The channel heights stay as they are. An empty
 ``place_regions`` gives the unchanged placement. The project's floorplan
-check (``make check-floorplan``) passes on run regions.
+check (``make check-floorplan``) and its test on broken layouts (``make
+test-check-floorplan``) pass on run regions. The regions stop placement on
+a pattern that takes no cell and on a gap that the column lacks, and were
+seen to do so.
 
 The following were not run or not judged:
 
