@@ -107,7 +107,7 @@ $(ACQ)/2_pdn.odb: $(ACQ)/2_pdn.hash
 	$(call layout_stage,$(ACQ)/1_floorplan.odb,$(ACQ)/2_pdn,flow/pdn.tcl)
 
 $(ACQ)/3_place.hash: FORCE $(ACQ)/2_pdn.odb
-	$(call content_stamp,$(ACQ)/2_pdn.def $(SDC) $(SETTINGS) flow/place.tcl flow/scan.tcl,)
+	$(call content_stamp,$(ACQ)/2_pdn.def $(SDC) $(SETTINGS) flow/place.tcl flow/scan.tcl flow/guides.tcl,)
 
 $(ACQ)/3_place.odb: $(ACQ)/3_place.hash
 	$(call layout_stage,$(ACQ)/2_pdn.odb,$(ACQ)/3_place,flow/place.tcl)
@@ -213,6 +213,6 @@ picture: $(ACQ)/3_place.odb
 	magick $(ACQ)/picture.png -colors 32 PNG8:$(PICTURE)
 
 # Later stages, each in a file of its own
-include tools/route.mk tools/views.mk tools/quad.mk tools/checks.mk
+include tools/route.mk tools/views.mk tools/quad.mk tools/checks.mk tools/floorplan.mk
 
 .DEFAULT_GOAL := $(tools_default_goal)
