@@ -49,7 +49,11 @@ bench-signoff:
 xcheck-ci: place
 	$(MAKE) --no-print-directory xcheck xcheck-netlist test-xcheck XCHECK_NETLIST=build/acq/3_place.v
 
-test: check-model check-cases check-addrmap unit array bench-signoff flow-ci xcheck-ci
+# Scripts that read made-up inputs only
+test-scripts:
+	python3 -m pytest -q -p no:cacheprovider tests/flow/test_tree_compare.py tests/flow/test_view_manifest.py
+
+test: check-model check-cases check-addrmap test-scripts unit array bench-signoff flow-ci xcheck-ci
 
 # =============================================================================
 # Whole sign-off of both levels (outside CI)

@@ -117,7 +117,7 @@ foreach gate $gates {
     set points [tree_points $loads]
     set middle [tree_middle $points]
     $gate setLocation {*}$middle
-    set name   clock_tree_[lindex [split [$gate getName] .] 0]
+    set name   clock_tree_[string map {. _ [ _ ] _ \\ {}} [regsub {\.u_cell$} [$gate getName] {}]]
     set delay  [tree_cell $gated $loads $tree_delay_cell ${name}_delay $middle delay]
     set head   [tree_cell $delay $loads $tree_head_cell ${name}_head $middle 0]
     set branching [tree_branching [llength $loads] $tree_cluster_size $tree_levels]
