@@ -22,6 +22,14 @@ set_dont_use $dont_use
 # Global placement
 # =============================================================================
 
+# One tie cell for each load, before placement buffers the ties. A shared
+# tie grows a buffer tree across the die, whose slews break the limit at the
+# reset pins that it holds, while the flow's timer takes the constant net
+# for a quiet one.
+foreach tie [list $tie_high $tie_low] {
+    repair_tie_fanout -separation 2.0 [join $tie /]
+}
+
 create_place_regions
 global_placement -timing_driven -density $place_density
 remove_place_regions
