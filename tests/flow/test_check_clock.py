@@ -40,11 +40,13 @@ def unclocked_flop(text):
 
 def shallower_flop(text):
     """One flop's clock pin moves from its leaf net to the net above it."""
-    leaf = re.search(r"^ *- (clock_tree_free(?:_\d+){4}) .*?(\( \S+ CLK \))", text, re.M | re.S)
+    head, nets = text.split("\nNETS ", 1)
+    leaf = re.search(r"^ *- (clock_tree_free(?:_\d+){4}) .*?(\( \S+ CLK \))", nets, re.M | re.S)
     parent = leaf.group(1).rsplit("_", 1)[0]
-    text = text.replace(" " + leaf.group(2), "", 1)
-    return re.sub(r"(^ *- " + re.escape(parent) + r" )", r"\1" + leaf.group(2).replace("\\", "\\\\") + " ",
-                  text, count=1, flags=re.M)
+    nets = nets.replace(" " + leaf.group(2), "", 1)
+    nets = re.sub(r"(^ *- " + re.escape(parent) + r" )", lambda match: match.group(1) + leaf.group(2) + " ",
+                  nets, count=1, flags=re.M)
+    return head + "\nNETS " + nets
 
 
 def tight_insertion(text):
