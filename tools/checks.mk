@@ -131,3 +131,19 @@ test-xcheck:
 	$(call xcheck_fails,no_reset,$(XCHECK_RTL),)
 	$(call xcheck_fails,netlist_no_reset,$(XCHECK_GATES),+scan_out_free)
 	@echo "test-xcheck: both runs without reset failed on unknown control outputs, as expected"
+
+# =============================================================================
+# Surviving mutants
+# =============================================================================
+
+.PHONY: mutant-proofs mutant-benches
+
+# Proofs of the equivalent survivors and of two mutants that must differ
+# (over an hour), and the bench runs that must catch the others
+MUTANT_OUT ?= build/mutants
+
+mutant-proofs:
+	tests/mutants/run.sh proofs $(MUTANT_OUT)/proofs
+
+mutant-benches:
+	tests/mutants/run.sh benches $(MUTANT_OUT)/benches

@@ -1,0 +1,652 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# mutant_proof.py: proof of one RTL mutant against the design
+# ---------------------------------------------------------------------------
+
+import argparse
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import tomllib
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+GATE_CELL = "sg13g2_slgcp_1"
+MEMORY_PREFIX = "RM_IHPSG13_1P_"
+FLOP_TYPES = ("$dff", "$dffe")
+
+# Pins of the kit's single-port memories
+MEMORY_PINS = {
+    "RM_IHPSG13_1P_256x64_c2_bm_bist": 8,
+    "RM_IHPSG13_1P_512x64_c2_bm_bist": 9,
+}
+
+BOXES = """(* blackbox *)
+module sg13g2_slgcp_1(output GCLK, input CLK, input GATE, input SCE);
+endmodule
+"""
+
+MEMORY_BOX = """(* blackbox *)
+module {name}(input A_CLK, input A_MEN, input A_WEN, input A_REN, input [{top}:0] A_ADDR,
+  input [63:0] A_DIN, input A_DLY, output [63:0] A_DOUT, input [63:0] A_BM, input A_BIST_CLK,
+  input A_BIST_EN, input A_BIST_MEN, input A_BIST_WEN, input A_BIST_REN,
+  input [{top}:0] A_BIST_ADDR, input [63:0] A_BIST_DIN, input [63:0] A_BIST_BM);
+endmodule
+"""
+
+
+def fail(message):
+    print(f"mutant proof: ERROR: {message}")
+    sys.exit(3)
+
+
+def binary(value):
+    return format(value, "032b")
+
+
+def number(value):
+    return int(value, 2) if isinstance(value, str) else int(value)
+
+
+def run(command, log, cwd=None, timeout=None):
+    with open(log, "w") as handle:
+        handle.write("$ " + " ".join(command) + "\n")
+        handle.flush()
+        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=cwd,
+                                timeout=timeout, env=dict(os.environ, TMPDIR="/tmp"))
+    return result.returncode
+
+
+# ---------------------------------------------------------------------------
+# Mutated copy of the RTL
+# ---------------------------------------------------------------------------
+
+def write_mutant(spec, files, folder):
+    os.makedirs(folder, exist_ok=True)
+    copied = []
+    for name in files:
+        target = os.path.join(folder, os.path.basename(name))
+        shutil.copyfile(os.path.join(ROOT, name), target)
+        copied.append(target)
+
+    target = os.path.join(folder, os.path.basename(spec["file"]))
+    with open(target) as handle:
+        lines = handle.read().split("\n")
+    index = spec["line"] - 1
+    if index >= len(lines) or lines[index].count(spec["text"]) != 1:
+        fail(f"{spec['file']} line {spec['line']} does not hold '{spec['text']}' exactly once")
+    lines[index] = lines[index].replace(spec["text"], spec["mutant"])
+    with open(target, "w") as handle:
+        handle.write("\n".join(lines))
+    return copied
+
+
+def elaborate(sources, top, boxes, json_out, log):
+    script = (f"read_verilog -sv -lib {boxes}; "
+              f"read_slang --top {top} --single-unit --ignore-timing --ignore-assertions "
+              + " ".join(sources) + "; "
+              f"hierarchy -top {top}; proc -norom; flatten; memory_map; opt_expr -mux_undef -mux_bool; opt_clean; check -assert; "
+              f"write_json {json_out}")
+    if run(["yosys", "-q", "-p", script], log) != 0:
+        fail(f"elaboration failed, see {log}")
+
+
+# ---------------------------------------------------------------------------
+# Clock gates to enables, memories to ports
+# ---------------------------------------------------------------------------
+
+class Netlist:
+    def __init__(self, path, top):
+        with open(path) as handle:
+            self.data = json.load(handle)
+        self.module = self.data["modules"][top]
+        self.cells = self.module["cells"]
+        self.ports = self.module["ports"]
+        self.next_bit = 1 + max(bit for net in self.module["netnames"].values()
+                                for bit in net["bits"] if isinstance(bit, int))
+
+    def new_bit(self, name):
+        bit = self.next_bit
+        self.next_bit += 1
+        self.module["netnames"][name] = {"hide_name": 0, "bits": [bit], "attributes": {}}
+        return bit
+
+    def add_cell(self, name, kind, a, b, y):
+        self.cells[name] = {
+            "hide_name": 0, "type": kind, "attributes": {},
+            "parameters": {"A_SIGNED": binary(0), "B_SIGNED": binary(0), "A_WIDTH": binary(1),
+                           "B_WIDTH": binary(1), "Y_WIDTH": binary(1)},
+            "port_directions": {"A": "input", "B": "input", "Y": "output"},
+            "connections": {"A": [a], "B": [b], "Y": [y]},
+        }
+
+    def save(self, path):
+        with open(path, "w") as handle:
+            json.dump(self.data, handle)
+
+
+def flatten_gates(netlist, clock_bit):
+    gates = {}
+    for name, cell in list(netlist.cells.items()):
+        if cell["type"] != GATE_CELL:
+            continue
+        pins = cell["connections"]
+        if pins["CLK"] != [clock_bit]:
+            fail(f"clock gate {name} is not on the top clock")
+        enable = netlist.new_bit(f"proof_gate_enable.{name}")
+        netlist.add_cell(f"proof_gate_or.{name}", "$or", pins["GATE"][0], pins["SCE"][0], enable)
+        gates[pins["GCLK"][0]] = enable
+        del netlist.cells[name]
+
+    flops = 0
+    for name, cell in list(netlist.cells.items()):
+        kind = cell["type"]
+        if "CLK" not in cell["connections"] or kind.startswith(MEMORY_PREFIX):
+            continue
+        if kind not in FLOP_TYPES or number(cell["parameters"]["CLK_POLARITY"]) != 1:
+            fail(f"cell {name} of type {kind} is not a rising-edge flop")
+        clock = cell["connections"]["CLK"]
+        if clock == [clock_bit]:
+            flops += 1
+            continue
+        if len(clock) != 1 or clock[0] not in gates:
+            fail(f"flop {name} has a clock that is neither the top clock nor a gated one")
+        enable = gates[clock[0]]
+        cell["connections"]["CLK"] = [clock_bit]
+        if kind == "$dff":
+            cell["type"] = "$dffe"
+            cell["parameters"]["EN_POLARITY"] = binary(1)
+            cell["port_directions"]["EN"] = "input"
+            cell["connections"]["EN"] = [enable]
+        else:
+            if number(cell["parameters"]["EN_POLARITY"]) != 1:
+                fail(f"flop {name} has an active-low enable")
+            both = netlist.new_bit(f"proof_gate_and.{name}")
+            netlist.add_cell(f"proof_gate_and_cell.{name}", "$and", cell["connections"]["EN"][0], enable, both)
+            cell["connections"]["EN"] = [both]
+        flops += 1
+    return len(gates), flops
+
+
+def safe(name):
+    return re.sub(r"[^A-Za-z0-9_]", "_", name)
+
+
+def expose_memories(netlist, clock_bit):
+    memories = {}
+    for name, cell in list(netlist.cells.items()):
+        if not cell["type"].startswith(MEMORY_PREFIX):
+            continue
+        if cell["type"] not in MEMORY_PINS:
+            fail(f"memory {name} of type {cell['type']} is unknown")
+        if cell["connections"]["A_CLK"] != [clock_bit]:
+            fail(f"memory {name} is not on the top clock")
+        label = safe(name)
+        pins = {}
+        for pin, bits in cell["connections"].items():
+            if pin == "A_CLK":
+                continue
+            port = f"mem_{label}_{pin}"
+            if cell["port_directions"][pin] == "output":
+                netlist.ports[port] = {"direction": "input", "bits": bits}
+            else:
+                netlist.ports[port] = {"direction": "output", "bits": bits}
+            pins[pin] = len(bits)
+        memories[label] = pins
+        del netlist.cells[name]
+    return memories
+
+
+# ---------------------------------------------------------------------------
+# Shared structure
+# ---------------------------------------------------------------------------
+
+# The two gate-level copies are joined into one module. Flops of the same
+# name are first taken as equal, the mutant's gates are hashed onto the
+# design's, and a pair whose next states do not hash together is split
+# again, until no pair splits. Every pair left starts at zero and has the
+# same next-state gates, so it is equal in every cycle, and only the
+# mutant's own cone is left to the search.
+
+def bit_names(module):
+    names = {}
+    for name, net in sorted(module["netnames"].items(), key=lambda item: item[1].get("hide_name", 0)):
+        for index, bit in enumerate(net["bits"]):
+            if isinstance(bit, int) and bit not in names:
+                names[bit] = f"{name}[{index}]"
+    return names
+
+
+def combinational_order(cells):
+    drivers = {}
+    for name, cell in cells.items():
+        if cell["type"] == "$_DFF_P_":
+            continue
+        for pin, direction in cell["port_directions"].items():
+            if direction == "output":
+                for bit in cell["connections"][pin]:
+                    drivers[bit] = name
+    order = []
+    state = {}
+    for start in cells:
+        if cell_is_flop(cells[start]) or start in state:
+            continue
+        stack = [(start, False)]
+        while stack:
+            name, done = stack.pop()
+            if done:
+                state[name] = 2
+                order.append(name)
+                continue
+            if state.get(name):
+                continue
+            state[name] = 1
+            stack.append((name, True))
+            cell = cells[name]
+            for pin, direction in cell["port_directions"].items():
+                if direction != "input":
+                    continue
+                for bit in cell["connections"][pin]:
+                    driver = drivers.get(bit)
+                    if driver is not None and not state.get(driver):
+                        stack.append((driver, False))
+    return order
+
+
+def cell_is_flop(cell):
+    return cell["type"] == "$_DFF_P_"
+
+
+def key_of(cell, inputs):
+    parameters = tuple(sorted((k, str(v)) for k, v in cell["parameters"].items()))
+    return (cell["type"], parameters, inputs)
+
+
+def join(design, mutant, offset):
+    design_cells = design["cells"]
+    mutant_cells = mutant["cells"]
+    design_names = bit_names(design)
+    mutant_names = bit_names(mutant)
+
+    design_flops = {}
+    for name, cell in design_cells.items():
+        if cell_is_flop(cell):
+            design_flops[design_names[cell["connections"]["Q"][0]]] = name
+    pairs = {}
+    for name, cell in mutant_cells.items():
+        if cell_is_flop(cell):
+            label = mutant_names[cell["connections"]["Q"][0]]
+            if label in design_flops:
+                pairs[name] = design_flops[label]
+
+    # Hash of the design's gates by their inputs, with its own duplicates
+    # folded, so that a mutant gate always finds the one that is used
+    canonical = {}
+
+    def canon(bit):
+        return canonical.get(bit, bit)
+
+    table = {}
+    for name in combinational_order(design_cells):
+        cell = design_cells[name]
+        inputs = tuple((pin, tuple(canon(bit) for bit in cell["connections"][pin]))
+                       for pin in sorted(cell["port_directions"]) if cell["port_directions"][pin] == "input")
+        key = key_of(cell, inputs)
+        if key in table:
+            first = design_cells[table[key]]
+            for pin, direction in cell["port_directions"].items():
+                if direction == "output":
+                    for bit, kept in zip(cell["connections"][pin], first["connections"][pin]):
+                        canonical[bit] = canon(kept)
+        else:
+            table[key] = name
+
+    inputs_map = {}
+    for port, data in mutant["ports"].items():
+        if data["direction"] == "input":
+            for bit, design_bit in zip(data["bits"], design["ports"][port]["bits"]):
+                inputs_map[bit] = design_bit
+
+    order = combinational_order(mutant_cells)
+    rounds = 0
+    while True:
+        rounds += 1
+        mapping = dict(inputs_map)
+        for name, partner in pairs.items():
+            mapping[mutant_cells[name]["connections"]["Q"][0]] = design_cells[partner]["connections"]["Q"][0]
+        merged = set()
+        for name in order:
+            cell = mutant_cells[name]
+            inputs = []
+            known = True
+            for pin in sorted(cell["port_directions"]):
+                if cell["port_directions"][pin] != "input":
+                    continue
+                bits = []
+                for bit in cell["connections"][pin]:
+                    if isinstance(bit, str):
+                        bits.append(bit)
+                    elif bit in mapping:
+                        bits.append(mapping[bit])
+                    else:
+                        known = False
+                        break
+                if not known:
+                    break
+                inputs.append((pin, tuple(bits)))
+            if not known:
+                continue
+            partner = table.get(key_of(cell, tuple(inputs)))
+            if partner is None:
+                continue
+            for pin, direction in cell["port_directions"].items():
+                if direction == "output":
+                    for bit, design_bit in zip(cell["connections"][pin], design_cells[partner]["connections"][pin]):
+                        mapping[bit] = design_bit
+            merged.add(name)
+        split = [name for name, partner in pairs.items()
+                 if mapping.get(mutant_cells[name]["connections"]["D"][0])
+                 != canon(design_cells[partner]["connections"]["D"][0])]
+        if not split:
+            break
+        for name in split:
+            del pairs[name]
+
+    # Mutant gates and flops that stay, on the design's bits where shared
+    def place(bit):
+        if isinstance(bit, str):
+            return bit
+        return mapping.get(bit, bit + offset)
+
+    kept = {}
+    for name, cell in mutant_cells.items():
+        if name in merged or name in pairs:
+            continue
+        copy = json.loads(json.dumps(cell))
+        for pin in copy["connections"]:
+            copy["connections"][pin] = [place(bit) for bit in copy["connections"][pin]]
+        kept[f"mutant.{name}"] = copy
+    outputs = {port: [place(bit) for bit in data["bits"]]
+               for port, data in mutant["ports"].items() if data["direction"] == "output"}
+    split_flops = sorted(mutant_names[mutant_cells[name]["connections"]["Q"][0]]
+                         for name, cell in mutant_cells.items() if cell_is_flop(cell) and name not in pairs)
+
+    # Flops of one name that did not stay shared, and the mutant's own nets
+    split_pairs = []
+    for name, cell in mutant_cells.items():
+        if cell_is_flop(cell) and name not in pairs:
+            label = mutant_names[cell["connections"]["Q"][0]]
+            if label in design_flops:
+                design_bit = design_cells[design_flops[label]]["connections"]["Q"][0]
+                split_pairs.append((label, design_bit, place(cell["connections"]["Q"][0])))
+    mutant_nets = {name: [place(bit) for bit in net["bits"]]
+                   for name, net in mutant["netnames"].items() if not net.get("hide_name")}
+    return kept, outputs, split_flops, rounds, sorted(split_pairs), mutant_nets
+
+
+def joined_module(design_path, mutant_path, top, out_path, cuts, probes, unequal):
+    with open(design_path) as handle:
+        design_data = json.load(handle)
+    with open(mutant_path) as handle:
+        mutant_data = json.load(handle)
+    design = design_data["modules"][f"{top}_design"]
+    mutant = mutant_data["modules"][f"{top}_mutant"]
+    offset = 1 + max(bit for module in (design, mutant) for net in module["netnames"].values()
+                     for bit in net["bits"] if isinstance(bit, int))
+    kept, outputs, split_flops, rounds, split_pairs, mutant_nets = join(design, mutant, offset)
+
+    module = {"attributes": {}, "ports": {}, "cells": dict(design["cells"]), "netnames": {}}
+    module["cells"].update(kept)
+    for port, data in design["ports"].items():
+        if data["direction"] == "input":
+            module["ports"][port] = data
+        else:
+            module["ports"][f"design_{port}"] = data
+            module["ports"][f"mutant_{port}"] = {"direction": "output", "bits": outputs[port]}
+    for name, net in design["netnames"].items():
+        if not net.get("hide_name"):
+            module["netnames"][name] = {"hide_name": 0, "bits": net["bits"], "attributes": {}}
+
+    # A cut net becomes a free input that both copies read. Any proof then
+    # holds for its real values too, but a difference found may be false.
+    free = {}
+    next_bit = offset * 2
+    for name in cuts:
+        if name not in design["netnames"]:
+            fail(f"cut net {name} is not in the design")
+        bits = []
+        for bit in design["netnames"][name]["bits"]:
+            if not isinstance(bit, int):
+                fail(f"cut net {name} holds a constant")
+            free[bit] = next_bit
+            bits.append(next_bit)
+            next_bit += 1
+        module["ports"][f"cut_{safe(name)}"] = {"direction": "input", "bits": bits}
+    for cell in module["cells"].values():
+        for pin, direction in cell["port_directions"].items():
+            if direction == "input":
+                cell["connections"][pin] = [free.get(bit, bit) for bit in cell["connections"][pin]]
+    for name, port in module["ports"].items():
+        if port["direction"] == "output":
+            port["bits"] = [free.get(bit, bit) for bit in port["bits"]]
+    cut_ports = {f"cut_{safe(name)}": len(design["netnames"][name]["bits"]) for name in cuts}
+
+    # Nets that an invariant reads, the design's by name and the mutant's
+    # as mutant.NAME, and the split flops that the invariant holds equal
+    extra_ports = {}
+    for name in probes:
+        if name.startswith("mutant."):
+            bits = mutant_nets.get(name[len("mutant."):])
+        else:
+            bits = design["netnames"].get(name, {}).get("bits")
+        if bits is None:
+            fail(f"probe {name} is not a net of the design or the mutant")
+        port = f"probe_{safe(name)}"
+        module["ports"][port] = {"direction": "output", "bits": [free.get(bit, bit) for bit in bits]}
+        extra_ports[port] = len(bits)
+    skipped = set()
+    for name in unequal:
+        if name not in design["netnames"]:
+            fail(f"net {name} is not in the design")
+        skipped.update(design["netnames"][name]["bits"])
+    held = [(design_bit, mutant_bit) for _, design_bit, mutant_bit in split_pairs if design_bit not in skipped]
+    if held:
+        module["ports"]["split_design"] = {"direction": "output", "bits": [bit for bit, _ in held]}
+        module["ports"]["split_mutant"] = {"direction": "output", "bits": [bit for _, bit in held]}
+        extra_ports["split_design"] = len(held)
+        extra_ports["split_mutant"] = len(held)
+
+    with open(out_path, "w") as handle:
+        json.dump({"creator": "mutant_proof.py", "modules": {f"{top}_pair": module}}, handle)
+    return split_flops, rounds, len(kept), cut_ports, extra_ports
+
+
+# ---------------------------------------------------------------------------
+# Miter
+# ---------------------------------------------------------------------------
+
+def miter_source(ports, memories, top, cut_ports, extra_ports, invariant, held):
+    inputs = [(name, port) for name, port in ports.items() if port["direction"] == "input"]
+    inputs += [(name, {"bits": [0] * width}) for name, width in cut_ports.items()]
+    for name in held:
+        if name not in ports or ports[name]["direction"] != "input":
+            fail(f"held input {name} is not an input of the design")
+    outputs = [(name, port) for name, port in ports.items() if port["direction"] == "output"]
+    lines = ["module proof_miter("]
+    lines.append(",\n".join(f"  input [{len(port['bits']) - 1}:0] {name}" for name, port in inputs
+                             if name not in held)
+                 + ",\n  output bad);")
+    for name, value in held.items():
+        width = len(ports[name]["bits"])
+        lines.append(f"  wire [{width - 1}:0] {name} = {width}'d{value};")
+    for name, port in outputs:
+        width = len(port["bits"])
+        lines.append(f"  wire [{width - 1}:0] design_{name}, mutant_{name};")
+    connections = [f".{name}({name})" for name, _ in inputs]
+    for design in ("design", "mutant"):
+        connections += [f".{design}_{name}({design}_{name})" for name, _ in outputs]
+    for name, width in extra_ports.items():
+        short = name[len("probe_"):] if name.startswith("probe_") else name
+        lines.append(f"  wire [{width - 1}:0] p_{short};")
+        connections.append(f".{name}(p_{short})")
+    lines.append(f"  {top}_pair u_pair (" + ", ".join(connections) + ");")
+
+    terms = []
+    memory_ports = set()
+    for label, pins in memories.items():
+        prefix = f"mem_{label}_"
+        memory_ports.update(prefix + pin for pin in pins)
+
+        def pair(pin):
+            return f"design_{prefix}{pin}", f"mutant_{prefix}{pin}"
+
+        enable, enable_mutant = pair("A_MEN")
+        write, write_mutant = pair("A_WEN")
+        read, read_mutant = pair("A_REN")
+        address, address_mutant = pair("A_ADDR")
+        mask, mask_mutant = pair("A_BM")
+        data, data_mutant = pair("A_DIN")
+        terms.append(f"({enable} != {enable_mutant})")
+        terms.append(f"({enable} & ({write} != {write_mutant}))")
+        terms.append(f"({enable} & ({read} != {read_mutant}))")
+        terms.append(f"({enable} & ({write} | {read}) & ({address} != {address_mutant}))")
+        terms.append(f"({enable} & {write} & ({mask} != {mask_mutant}))")
+        terms.append(f"({enable} & {write} & |(({data} ^ {data_mutant}) & {mask}))")
+        for pin in pins:
+            if pin.startswith("A_BIST") or pin == "A_DLY":
+                first, second = pair(pin)
+                terms.append(f"({first} != {second})")
+    for name, _ in outputs:
+        if name not in memory_ports:
+            terms.append(f"(design_{name} != mutant_{name})")
+    if "split_design" in extra_ports:
+        terms.append("(p_split_design != p_split_mutant)")
+    if invariant:
+        terms.append(f"!({invariant})")
+    lines.append("  assign bad = " + "\n    | ".join(terms) + ";")
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n"
+
+
+# ---------------------------------------------------------------------------
+# Proof
+# ---------------------------------------------------------------------------
+
+VERDICTS = (
+    (re.compile(r"Property proved"), "equivalent", 0),
+    (re.compile(r"was asserted in frame (\d+)"), "not equivalent", 1),
+)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Prove one RTL mutant equal to the design at its ports.")
+    parser.add_argument("mutant", help="mutant description (TOML) under tests/mutants")
+    parser.add_argument("--work", required=True, help="build folder, emptied first")
+    parser.add_argument("--budget", type=int, default=1800, help="seconds for the search")
+    args = parser.parse_args()
+
+    with open(args.mutant, "rb") as handle:
+        spec = tomllib.load(handle)
+    with open(os.path.join(ROOT, spec["design"])) as handle:
+        design = json.load(handle)
+    top = spec.get("top", design["top"])
+    files = design["files"]
+    if spec["file"] not in files:
+        fail(f"{spec['file']} is not a file of {spec['design']}")
+
+    work = os.path.abspath(args.work)
+    shutil.rmtree(work, ignore_errors=True)
+    os.makedirs(work)
+    boxes = os.path.join(work, "boxes.v")
+    with open(boxes, "w") as handle:
+        handle.write(BOXES)
+        for name, address_bits in MEMORY_PINS.items():
+            handle.write(MEMORY_BOX.format(name=name, top=address_bits - 1))
+
+    # Both versions from the same reading
+    versions = {
+        "design": [os.path.join(ROOT, name) for name in files],
+        "mutant": write_mutant(spec, files, os.path.join(work, "rtl")),
+    }
+    ports = None
+    memories = None
+    for version, sources in versions.items():
+        raw = os.path.join(work, f"{version}_raw.json")
+        elaborate(sources, top, boxes, raw, os.path.join(work, f"{version}_read.log"))
+        netlist = Netlist(raw, top)
+        clock = design["clocks"][0]["port"]
+        clock_bit = netlist.ports[clock]["bits"][0]
+        gates, flops = flatten_gates(netlist, clock_bit)
+        found = expose_memories(netlist, clock_bit)
+        netlist.data["modules"] = {f"{top}_{version}": netlist.module}
+        netlist.save(os.path.join(work, f"{version}_words.json"))
+        print(f"mutant proof: {version}: {flops} flops, {gates} clock gates turned into enables, "
+              f"{len(found)} memories compared at their pins")
+        if ports is None:
+            ports, memories = netlist.ports, found
+        elif set(ports) != set(netlist.ports):
+            fail("the mutant's ports differ from the design's")
+
+        # Gates and single-bit flops, with nothing optimised, for the join
+        script = (f"read_json {work}/{version}_words.json; setundef -undriven -zero; techmap; "
+                  f"dffunmap; setundef -zero; opt_clean; check -assert; write_json {work}/{version}.json")
+        if run(["yosys", "-q", "-p", script], os.path.join(work, f"{version}_gates.log")) != 0:
+            fail(f"gate mapping failed, see {work}/{version}_gates.log")
+
+    cuts = spec.get("cut", [])
+    invariant = " ".join(spec.get("invariant", "").split())
+    unequal = spec.get("unequal", []) if invariant else []
+    split_flops, rounds, kept, cut_ports, extra_ports = joined_module(
+        os.path.join(work, "design.json"), os.path.join(work, "mutant.json"), top,
+        os.path.join(work, "pair.json"), cuts, spec.get("probe", []), unequal)
+    with open(os.path.join(work, "split_flops.txt"), "w") as handle:
+        handle.write("\n".join(split_flops) + "\n")
+    print(f"mutant proof: joined in {rounds} rounds, {kept} mutant cells kept, "
+          f"{len(split_flops)} mutant flop bits not shared (split_flops.txt)")
+    if cuts:
+        print(f"mutant proof: cut into free inputs: {', '.join(cuts)}")
+    if spec.get("hold"):
+        print("mutant proof: inputs held: " + ", ".join(f"{k} = {v}" for k, v in spec["hold"].items()))
+    if invariant:
+        print(f"mutant proof: invariant proved with the miter: {invariant}")
+
+    with open(os.path.join(work, "miter.v"), "w") as handle:
+        handle.write(miter_source(ports, memories, top, cut_ports, extra_ports if invariant else {}, invariant,
+                                  spec.get("hold", {})))
+
+    # Every flop starts at zero, as in the sign-off's own proof
+    script = (f"read_json {work}/pair.json; read_verilog -sv {work}/miter.v; hierarchy -top proof_miter; flatten; "
+              "setundef -undriven -zero; setundef -zero; techmap; opt -fast; dffunmap; setundef -zero; "
+              "setundef -zero -init; aigmap; opt_clean -purge; check -assert; "
+              f"write_aiger -zinit {work}/miter.aig")
+    if run(["yosys", "-q", "-p", script], os.path.join(work, "miter.log")) != 0:
+        fail(f"miter build failed, see {work}/miter.log")
+
+    commands = ("read_aiger miter.aig; print_stats; &get; &scorr; &put; print_stats; "
+                f"pdr -T {args.budget}; write_cex -n cex.txt")
+    log = os.path.join(work, "abc.log")
+    try:
+        run(["yosys-abc", "-c", commands], log, cwd=work, timeout=args.budget + 300)
+    except subprocess.TimeoutExpired:
+        print(f"mutant proof: {spec['name']}: no answer within {args.budget} s (undecided)")
+        sys.exit(2)
+    with open(log) as handle:
+        text = handle.read()
+    for pattern, verdict, status in VERDICTS:
+        match = pattern.search(text)
+        if match:
+            line = next(line for line in text.splitlines() if pattern.search(line))
+            if status == 1 and cuts:
+                print(f"mutant proof: {spec['name']}: undecided, a difference through the cut nets "
+                      f"may be false ({line.strip()})")
+                sys.exit(2)
+            print(f"mutant proof: {spec['name']}: {verdict} ({line.strip()})")
+            sys.exit(status)
+    print(f"mutant proof: {spec['name']}: undecided, see {log}")
+    sys.exit(2)
+
+
+if __name__ == "__main__":
+    main()
