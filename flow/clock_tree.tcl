@@ -97,7 +97,7 @@ proc tree_branching {sinks cluster levels} {
 proc tree_cell {parent loads master name location level} {
     set block [ord::get_db_block]
     set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set net   [odb::dbNet_create $block $name]
+    set net   [odb::dbNet_create $block ${name}_net]
     $net setSigType [$parent getSigType]
     foreach iterm $loads {
         $iterm disconnect

@@ -41,8 +41,8 @@ def unclocked_flop(text):
 def shallower_flop(text):
     """One flop's clock pin moves from its leaf net to the net above it."""
     head, nets = text.split("\nNETS ", 1)
-    leaf = re.search(r"^ *- (clock_tree_free(?:_\d+){4}) .*?(\( \S+ CLK \))", nets, re.M | re.S)
-    parent = leaf.group(1).rsplit("_", 1)[0]
+    leaf = re.search(r"^ *- (clock_tree_free(?:_\d+){4})_net .*?(\( \S+ CLK \))", nets, re.M | re.S)
+    parent = leaf.group(1).rsplit("_", 1)[0] + "_net"
     nets = nets.replace(" " + leaf.group(2), "", 1)
     nets = re.sub(r"(^ *- " + re.escape(parent) + r" )", lambda match: match.group(1) + leaf.group(2) + " ",
                   nets, count=1, flags=re.M)
