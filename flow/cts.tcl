@@ -167,8 +167,8 @@ foreach inst $tree_made {
 # Scan enable tree
 # =============================================================================
 
-# scan_en reaches every scan flop through a delay cell, a head and the same
-# four levels as the clock. The delay holds each flop's scan enable past the
+# scan_en reaches every scan flop through a delay cell and a head at its
+# pin, and the same four levels as the clock. The delay holds each flop's scan enable past the
 # clock's latest arrival at the fast corner, since both modes hold scan_en by
 # case analysis and hold repair never sees it.
 set scan_port   [$block findBTerm scan_en]
@@ -178,8 +178,7 @@ set scan_points [tree_points $scan_loads]
 set port_box    [$scan_port getBBox]
 set port_point  [list [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [$port_box yMax]]
 set scan_delay  [tree_cell $scan_net $scan_loads $scan_tree_delay_cell scan_tree_delay $port_point -1]
-set scan_head   [tree_cell $scan_delay $scan_loads $scan_tree_head_cell scan_tree_head \
-                    [tree_middle $scan_points] 0]
+set scan_head   [tree_cell $scan_delay $scan_loads $scan_tree_head_cell scan_tree_head $port_point 0]
 set branching   [tree_branching [llength $scan_loads] $tree_cluster_size $tree_levels]
 tree_levels $scan_head $scan_points $tree_levels $branching scan_tree $scan_tree_branch_cell \
     $scan_tree_leaf_cell

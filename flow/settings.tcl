@@ -166,9 +166,9 @@ set tree_delay_sizes    {sg13g2_buf_16 sg13g2_buf_4 sg13g2_buf_1 sg13g2_dlygate4
 set tree_leaf_sizes     {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 set tree_max_slew       0.25
 
-# scan_en: a delay cell at the port, then a head and the clock's four levels
+# scan_en: a delay cell and a head at the port, then the clock's four levels
 set scan_tree_delay_cell  sg13g2_dlygate4sd3_1
-set scan_tree_head_cell   sg13g2_buf_8
+set scan_tree_head_cell   sg13g2_buf_16
 set scan_tree_branch_cell sg13g2_buf_4
 set scan_tree_leaf_cell   sg13g2_buf_2
 
