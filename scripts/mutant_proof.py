@@ -264,7 +264,7 @@ def key_of(cell, inputs):
     return (cell["type"], parameters, inputs)
 
 
-def join(design, mutant, offset):
+def join(design, mutant, offset, forced=None):
     design_cells = design["cells"]
     mutant_cells = mutant["cells"]
     design_names = bit_names(design)
@@ -302,6 +302,13 @@ def join(design, mutant, offset):
                         canonical[bit] = canon(kept)
         else:
             table[key] = name
+
+    # Forced join: every pair outside the listed flops is taken as equal
+    # once and for all, and each pair whose next states then differ becomes
+    # an obligation that the search must show never to differ
+    if forced is not None:
+        pairs = {name: partner for name, partner in pairs.items()
+                 if design_cells[partner]["connections"]["Q"][0] not in forced}
 
     inputs_map = {}
     for port, data in mutant["ports"].items():
@@ -349,7 +356,7 @@ def join(design, mutant, offset):
         split = [name for name, partner in pairs.items()
                  if mapping.get(mutant_cells[name]["connections"]["D"][0])
                  != canon(design_cells[partner]["connections"]["D"][0])]
-        if not split:
+        if not split or forced is not None:
             break
         for name in split:
             del pairs[name]
@@ -383,10 +390,33 @@ def join(design, mutant, offset):
                 split_pairs.append((label, design_bit, place(cell["connections"]["Q"][0])))
     mutant_nets = {name: [place(bit) for bit in net["bits"]]
                    for name, net in mutant["netnames"].items() if not net.get("hide_name")}
-    return kept, outputs, split_flops, rounds, sorted(split_pairs), mutant_nets
+    obligations = []
+    if forced is not None:
+        for name in split:
+            partner = design_cells[pairs[name]]
+            obligations.append((mutant_names[mutant_cells[name]["connections"]["Q"][0]],
+                                canon(partner["connections"]["D"][0]),
+                                place(mutant_cells[name]["connections"]["D"][0])))
+    return kept, outputs, split_flops, rounds, sorted(split_pairs), mutant_nets, obligations
 
 
-def joined_module(design_path, mutant_path, top, out_path, cuts, probes, unequal):
+def expand_names(module, names):
+    found = []
+    for name in names:
+        if name.endswith("*"):
+            matches = [net for net, data in module["netnames"].items()
+                       if net.startswith(name[:-1]) and not data.get("hide_name")]
+            if not matches:
+                fail(f"no net of the design starts with {name[:-1]}")
+            found += matches
+        elif name in module["netnames"]:
+            found.append(name)
+        else:
+            fail(f"net {name} is not in the design")
+    return found
+
+
+def joined_module(design_path, mutant_path, top, out_path, cuts, probes, unequal, force):
     with open(design_path) as handle:
         design_data = json.load(handle)
     with open(mutant_path) as handle:
@@ -395,7 +425,13 @@ def joined_module(design_path, mutant_path, top, out_path, cuts, probes, unequal
     mutant = mutant_data["modules"][f"{top}_mutant"]
     offset = 1 + max(bit for module in (design, mutant) for net in module["netnames"].values()
                      for bit in net["bits"] if isinstance(bit, int))
-    kept, outputs, split_flops, rounds, split_pairs, mutant_nets = join(design, mutant, offset)
+    unequal = expand_names(design, unequal)
+    forced = None
+    if force:
+        forced = set()
+        for name in unequal:
+            forced.update(design["netnames"][name]["bits"])
+    kept, outputs, split_flops, rounds, split_pairs, mutant_nets, obligations = join(design, mutant, offset, forced)
 
     module = {"attributes": {}, "ports": {}, "cells": dict(design["cells"]), "netnames": {}}
     module["cells"].update(kept)
@@ -452,6 +488,7 @@ def joined_module(design_path, mutant_path, top, out_path, cuts, probes, unequal
             fail(f"net {name} is not in the design")
         skipped.update(design["netnames"][name]["bits"])
     held = [(design_bit, mutant_bit) for _, design_bit, mutant_bit in split_pairs if design_bit not in skipped]
+    held += [(design_bit, mutant_bit) for _, design_bit, mutant_bit in obligations]
     if held:
         module["ports"]["split_design"] = {"direction": "output", "bits": [bit for bit, _ in held]}
         module["ports"]["split_mutant"] = {"direction": "output", "bits": [bit for _, bit in held]}
@@ -460,7 +497,7 @@ def joined_module(design_path, mutant_path, top, out_path, cuts, probes, unequal
 
     with open(out_path, "w") as handle:
         json.dump({"creator": "mutant_proof.py", "modules": {f"{top}_pair": module}}, handle)
-    return split_flops, rounds, len(kept), cut_ports, extra_ports
+    return split_flops, rounds, len(kept), cut_ports, extra_ports, [label for label, _, _ in obligations]
 
 
 # ---------------------------------------------------------------------------
@@ -597,14 +634,20 @@ def main():
 
     cuts = spec.get("cut", [])
     invariant = " ".join(spec.get("invariant", "").split())
-    unequal = spec.get("unequal", []) if invariant else []
-    split_flops, rounds, kept, cut_ports, extra_ports = joined_module(
+    unequal = spec.get("unequal", []) if invariant or spec.get("force") else []
+    force = bool(spec.get("force", False))
+    split_flops, rounds, kept, cut_ports, extra_ports, obligations = joined_module(
         os.path.join(work, "design.json"), os.path.join(work, "mutant.json"), top,
-        os.path.join(work, "pair.json"), cuts, spec.get("probe", []), unequal)
+        os.path.join(work, "pair.json"), cuts, spec.get("probe", []), unequal, force)
     with open(os.path.join(work, "split_flops.txt"), "w") as handle:
         handle.write("\n".join(split_flops) + "\n")
     print(f"mutant proof: joined in {rounds} rounds, {kept} mutant cells kept, "
           f"{len(split_flops)} mutant flop bits not shared (split_flops.txt)")
+    if force:
+        with open(os.path.join(work, "obligations.txt"), "w") as handle:
+            handle.write("\n".join(obligations) + "\n")
+        print(f"mutant proof: forced join, {len(obligations)} flop bits whose next states must be shown "
+              f"equal (obligations.txt)")
     if cuts:
         print(f"mutant proof: cut into free inputs: {', '.join(cuts)}")
     if spec.get("hold"):
@@ -613,8 +656,8 @@ def main():
         print(f"mutant proof: invariant proved with the miter: {invariant}")
 
     with open(os.path.join(work, "miter.v"), "w") as handle:
-        handle.write(miter_source(ports, memories, top, cut_ports, extra_ports if invariant else {}, invariant,
-                                  spec.get("hold", {})))
+        handle.write(miter_source(ports, memories, top, cut_ports,
+                                  extra_ports if invariant or force else {}, invariant, spec.get("hold", {})))
 
     # Every flop starts at zero, as in the sign-off's own proof
     script = (f"read_json {work}/pair.json; read_verilog -sv {work}/miter.v; hierarchy -top proof_miter; flatten; "
@@ -638,9 +681,9 @@ def main():
         match = pattern.search(text)
         if match:
             line = next(line for line in text.splitlines() if pattern.search(line))
-            if status == 1 and cuts:
-                print(f"mutant proof: {spec['name']}: undecided, a difference through the cut nets "
-                      f"may be false ({line.strip()})")
+            if status == 1 and (cuts or force):
+                print(f"mutant proof: {spec['name']}: undecided, a difference through cut nets or "
+                      f"forced pairs may be false ({line.strip()})")
                 sys.exit(2)
             print(f"mutant proof: {spec['name']}: {verdict} ({line.strip()})")
             sys.exit(status)
