@@ -35,6 +35,8 @@ NAMED = [
     (re.compile(r"hold\d+"), "hold"),
     (re.compile(r"clock_trunk\d+"), "trunk"),
     (re.compile(r"clkbuf_\S+"), "tree"),
+    (re.compile(r"clock_tree_\S+"), "tree"),
+    (re.compile(r"scan_tree_\S+"), "scan_enable"),
     (re.compile(r"scan_out_buffer_\d+"), "scan_out"),
     (re.compile(r"ANTENNA_\d+"), "diode"),
     (re.compile(r"FILLER_\S+"), "fill"),
@@ -154,8 +156,9 @@ def by_master_and_name(name, master, synthesized):
                     return "hold_delay"
                 if BUFFER_MASTER.fullmatch(master):
                     return "hold_buffer"
-            elif kind in ("trunk", "tree"):
-                if BUFFER_MASTER.fullmatch(master):
+            elif kind in ("trunk", "tree", "scan_enable"):
+                # The trees' delay stages are delay cells
+                if BUFFER_MASTER.fullmatch(master) or (kind != "trunk" and DELAY_MASTER.fullmatch(master)):
                     return kind
             elif kind in ("repair", "port", "scan_out"):
                 # Hold repair may size a repair buffer up into a delay cell
@@ -188,19 +191,24 @@ def scan_enable_tree(components, nets, pins):
         for instance, pin in nets[pending.pop()]["pins"]:
             if instance == "PIN" or pin != "A" or instance in tree:
                 continue
-            if not BUFFER_MASTER.fullmatch(components[instance]):
+            if not (BUFFER_MASTER.fullmatch(components[instance]) or DELAY_MASTER.fullmatch(components[instance])):
                 continue
             tree.add(instance)
             pending += [net for out, net in pins[instance].items() if out in ("X", "Y")]
     return tree
 
 
-# Every buffer or inverter pin on a clock net belongs to the trunk or the tree
-def check_clock_nets(classes, nets):
+# Every buffer or inverter pin on a clock net belongs to the trunk or the tree.
+# A clock net is marked as one, holds the clk port, or is driven by a trunk,
+# tree or clock gate cell.
+def check_clock_nets(classes, nets, components):
     tree_cells = {name for name, kind in classes.items() if kind in ("trunk", "tree")}
+    drivers = tree_cells | {name for name, master in components.items() if CLOCK_GATE_MASTER.fullmatch(master)}
     on_clock = set()
     for name, net in nets.items():
-        if not net["clock"]:
+        clock = net["clock"] or ("PIN", "clk") in net["pins"] or any(
+            instance in drivers and pin in ("X", "Y", "GCLK") for instance, pin in net["pins"])
+        if not clock:
             continue
         for instance, pin in net["pins"]:
             if instance == "PIN" or pin not in ("A", "X", "Y"):
@@ -244,10 +252,10 @@ def classify_stage(path, synthesized):
     classes = {name: by_master_and_name(name, master, synthesized) for name, master in components.items()}
     pins = pins_of(nets)
     for instance in scan_enable_tree(components, nets, pins):
-        if classes[instance] != "repair":
-            raise InputError(f"{instance} ({classes[instance]}) in the scan_en tree is no repair buffer")
+        if classes[instance] not in ("repair", "scan_enable"):
+            raise InputError(f"{instance} ({classes[instance]}) in the scan_en tree is no repair or scan tree buffer")
         classes[instance] = "scan_enable"
-    check_clock_nets(classes, nets)
+    check_clock_nets(classes, nets, components)
     counts = Counter(classes.values())
     extra = {
         "scan_flops": sum(1 for master in components.values() if SCAN_FLOP_MASTER.fullmatch(master)),
