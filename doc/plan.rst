@@ -37,8 +37,8 @@ After the last block the peak unit reports the two largest non-coherent
 values and their sum over the window. The macro is built with two
 butterflies per cycle (``BUTTERFLIES`` = 2), because one butterfly misses the
 block budget (Section 3.2), and with eight SRAM macros. The requirements
-estimated about 33,000 placed standard cells. The planned size is the 45,942
-cells that the routed macro places (run route-third e), 39% over that
+estimated about 33,000 placed standard cells. The planned size is the 53,339
+cells that the routed macro places (run closure-first), 62% over that
 estimate (Section 7.1).
 
 
@@ -620,9 +620,11 @@ yields lags of about 12,600 per component instead of 17,800. The peak still stan
 7.1 Core size
 -------------
 
-The outline is a rectangle 1.5 times as tall as wide at 56% starting
-utilization, counted as standard-cell and macro area over the core area. The
-core follows from the synthesized areas below (run synth-first b2).
+The outline is fixed at 1,296.00 x 1,946.70 um, with the die's lower left
+corner at the origin. It was sized at RTL freeze as a rectangle 1.5 times as
+tall as wide at 56% starting utilization, counted as standard-cell and
+macro area over the core area, from the synthesized areas below (run
+synth-first b2). Later changes fit inside it.
 
 =========================================== ================
 Item                                        Area (um2)
@@ -634,61 +636,59 @@ Total                                       1,382,201
 Core at 56%                                 2,468,216
 =========================================== ================
 
-The die width follows from that core area with a core margin of 7.68 um on
-the west and east and 7.56 um on the north and south, and the core is then
-rounded up to whole sites and rows. The outline of the run place-first b2 is
-listed below beside the plan, which assumed about 560,000 um2 of cells.
+The core keeps a margin of 7.68 um on the west and east and 7.56 um on the
+north and south, in whole sites and rows. The table below gives the outline
+against the plan and the utilization that it now holds.
 
 =============================== =================== ===================
-Figure                          Planned             place-first b2
+Figure                          Planned             closure-first
 =============================== =================== ===================
-Die (um)                        n/a                 1,296.00 x 1,946.70
+Die (um)                        1,296.00 x 1,946.70 1,296.00 x 1,946.70
+Die area (um2)                  at most 2,523,000   2,522,923
 Die height over width           1.5                 1.502
-Core (um)                       1,300 x 1,950       1,280.64 x 1,931.58
-Utilization at the start        56%                 55.9%
-Logic column width (um)         515                 486.2
+Core (um)                       1,280.64 x 1,931.58 1,280.64 x 1,931.58
+Utilization at the start        56% at freeze       57.4%
+Logic column width (um)         486.2               486.2
 =============================== =================== ===================
 
-The rounding up leaves the starting utilization just under 56%. After
-placement, with the scan flops, tie cells and the buffers of repair, the
-cells take 627,730 um2 and 40,820 instances, 24% more cells than the
-estimate of 33,000.
+The registers of the linked transform stages (Section 4.3) raise the
+starting utilization from 55.9% to 57.4%.
 
-The planned size is the measured count of the routed macro, 45,942 standard
-cells without fill cells and SRAMs, 39% over the requirements' estimate of
+The planned size is the measured count of the routed macro, 53,339 standard
+cells without fill cells and SRAMs, 62% over the requirements' estimate of
 about 33,000. The table below gives the count by origin after synthesis,
 legal placement, the clock tree and the final layout, as ``make
 cell-breakdown`` prints it from a build's netlist and stage DEFs. Cells are
 classed by the instance names and masters that the flow gives them, and by
 their nets for the scan enable and clock trees. The figures are those of
-run route-third e, the layout of commit 7b84fe1 with ``BUTTERFLIES`` = 2
-(run record "Cell Count by Origin"), and will change with the next layout.
+run closure-first with ``BUTTERFLIES`` = 2.
 
 ============================  =========  =========  ==========  ======
 Origin                        Synthesis  Placement  Clock tree  Final
 ============================  =========  =========  ==========  ======
-Logic from synthesis          35,595     32,916     32,546      32,546
-Logic remapped by repair      0          687        984         984
-Tie cells                     10         1,243      1,243       1,243
+Logic from synthesis          37,390     34,713     34,512      34,512
+Tie cells                     10         6,759      6,759       6,759
 Scan output buffers           0          8          8           8
-Scan enable tree              0          899        836         838
+Scan enable tree              0          924        1,123       1,124
 Port buffers                  0          0          107         107
-Repair buffers and inverters  0          5,062      5,005       5,402
-Clock trunk and tree          0          0          1,464       1,464
-Hold delay cells              0          3          1,303       1,355
-Hold buffers                  0          2          452         1,982
-Antenna diodes                0          0          0           13
-Standard cells placed         35,605     40,820     43,948      45,942
+Repair buffers and inverters  0          5,178      5,097       5,344
+Clock trunk                   0          0          4           4
+Clock tree                    0          0          1,638       1,638
+Hold delay cells              0          2          2,002       2,128
+Hold buffers                  0          0          404         1,714
+Antenna diodes                0          0          0           1
+Standard cells placed         37,400     47,584     51,654      53,339
 ============================  =========  =========  ==========  ======
 
-Synthesis alone gives 35,605 cells. The layout removes 3,058 of them, mostly
-buffers that repair replaces and logic that it remaps into 984 new cells,
-and adds 13,395. The largest additions are the 5,402 buffers and inverters
-of repair, the 3,337 hold cells, of which 2,648 sit in front of SRAM pins
-(Section 7.2), the 1,464 cells of the clock trunk and tree, the 1,243 tie
-cells, nearly all at the SRAMs' tied pins, and the 838 buffers and
-inverters of the scan enable tree. Hold repair has sized 93 of the repair buffers into delay
-cells. The 4,823 flops become scan flops in place and add no cells.
+Synthesis gives 37,400 cells. The layout removes 2,888 of them, mostly
+buffers that repair replaces, and adds 18,827. The largest additions are
+the 6,759 tie cells, one for each tied pin, the 5,344 buffers and
+inverters of repair, the 3,842 hold cells, of which 3,188 sit in front of
+SRAM pins (Section 7.2), the 1,642 cells of the clock trunk and tree, and
+the 1,124 cells of the scan enable tree. The 5,389 flops become scan flops
+in place and add no cells. A tie cell for each pin costs about 5,500 cells
+against shared ties, and keeps every tied pin's slew within its limit
+(Section 8.2).
 
 7.2 SRAM column and channels
 ----------------------------
@@ -775,19 +775,35 @@ Section 2.2) are ordinary flops.
 8.2 Clock tree
 --------------
 
-The clock enters at a south pin under the logic column and is planned to run
-on a trunk of upper metal, with a non-default rule, to a root in the middle
-of the logic column. From there it branches along the feedthrough band and
-each channel. The SRAM clock pins are balanced against the flops. Insertion
-delay must stay at or below 2.7 ns and skew within 0.6 ns, so that abutted
-copies stay aligned.
+The clock enters at a south pin under the logic column and runs on a trunk
+of four buffers, with wires of twice the width and spacing, to a root in the
+middle of the logic column. Insertion delay must stay at or below 2.7 ns and
+skew within 0.6 ns at every corner, so that abutted copies stay aligned.
 
-The farthest sinks are at the east end of channel A. From the ``clk`` pin at
-260.16 um from the west edge they are about 1,640 um north and 1,020 um
-east, about 2.7 mm of wire. A plain tree over that distance lands near
-2.6 ns at the slow corner, which leaves 0.1 ns against the limit. The trunk
-is therefore planned to bring the tree to 2.3 ns, 0.4 ns under the limit.
-The clock tree has not been built yet.
+Below the root the sinks fall into groups: one for each clock gate's
+registers, one for the registers without a gate and one for the eight SRAM
+clock pins. Each group has its clock gate, or a buffer standing in for one,
+then a delay cell and a head at the middle of its sinks, and four levels
+that split the sinks in equal parts across the longer side of their
+bounding box. A leaf drives at most eight registers or one SRAM pin, so
+every sink sits 11 cells below ``clk`` whatever the netlist. The delay
+cells and the leaves are sized from global routes, each the weakest that
+keeps its sinks within the latest arrival and the slew at its loads within
+0.25 ns. The table below gives the routed tree (run closure-first).
+
+======  ==========  ==============  =========
+Corner  Levels      Insertion (ns)  Skew (ns)
+======  ==========  ==============  =========
+slow    11          2.161           0.267
+typ     11          1.366           0.155
+fast    11          0.901           0.089
+======  ==========  ==============  =========
+
+The farthest sinks are at the east end of channel A, about 2.7 mm of wire
+from the ``clk`` pin. The plan allowed 2.3 ns at the slow corner for them,
+and the tree lands 0.14 ns under that. ``scan_en`` reaches every scan flop
+through a tree of the same shape behind a delay cell, which holds the scan
+enable past the clock's latest arrival at the fast corner.
 
 8.3 Paths between copies
 ------------------------
@@ -858,11 +874,11 @@ Hold                0 ns or better at every corner             -0.71 ns before r
                                                                clocks (place-first b2)
 SRAM read           About 0.94 ns left after access, derate,   Not yet run                      Sign-off timing
                     setup and uncertainty (Section 8.4)
-Cells               45,942 planned (about 33,000 estimated),   45,942 placed without fill       Sign-off size check
-                    sign-off ceiling 66,000                    (route-third e)
-Utilization         56% at the start                           55.9% (place-first b2)           Project floorplan check
-Clock               Insertion at most 2.7 ns, skew within      Not yet built                    Project clock script, every
-                    0.6 ns, planned 2.3 ns                                                      corner
+Cells               53,339 planned (about 33,000 estimated),   53,339 placed without fill       Sign-off size check
+                    sign-off ceiling 66,000                    (closure-first)
+Utilization         56% at the start at freeze, fixed outline  57.4% (closure-first)            Project floorplan check
+Clock               Insertion at most 2.7 ns, skew within      2.161 ns and 0.267 ns slow, 11   Project clock script, every
+                    0.6 ns, planned 2.3 ns                     levels (closure-first)           corner
 IR drop             2.0% in ``acq``, 1.0% in ``acq_quad``, 3%  Not yet run                      Sign-off IR drop
                     in total
 Block time          At most 11,000 cycles a block at           9,503 (workload run)             Testbench BLOCK_CYCLES,
