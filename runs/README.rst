@@ -122,4 +122,5 @@ Record                   Runs
 ``cell-count.rst``       Placed cells of route-third e by origin, stage by stage
 ``transform-time.rst``   transform base and a1 to a3b: linked transform stages with
                          forwarded words, three transforms in 7,698 cycles
+mutants-survivors.rst    Survivors of the mutants group with their tests and proofs
 =======================  ===========================================================

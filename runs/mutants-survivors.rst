@@ -1,0 +1,318 @@
+Surviving mutants
+=================
+
+The mutants group of the sign-off draws 30 mutants over all modules and 20
+in control logic, from the macro's RTL for ``acq`` and from the test top's
+for ``acq_quad``, and runs the bench against each. This record takes the
+survivors of both draws on the RTL of main and answers each one with a bench
+check that catches it or with a proof that it changes no output. A survivor
+that has neither is listed in Section 5 as open.
+
+1. Runs
+-------
+
+Every sign-off run used ``signoff run signoff/NAME.toml --only GROUP`` with
+an output folder of its own and at most four cores. The runs are listed
+below. The suffix "+ bench" means the bench checks of Section 3, which
+change no RTL. The RTL of main changed from e6b5ab0 to c59ccf2 during the
+work (linked transform stages in ``acq_fft.sv``, PRODUCT_CYCLES), so the
+draw was taken again on c59ccf2.
+
+==========  ================  ==============  =============================================
+Run         RTL               Groups          Result
+==========  ================  ==============  =============================================
+mut.acq     e6b5ab0           mutants         pass, 28 of 30 and 19 of 20 caught,
+                                              survivors 22, 29 and 92
+mut.quad    e6b5ab0           mutants         pass, 30 of 30 (one proved equivalent by the
+                                              sign-off) and 18 of 20, survivors 105 and 106
+mut.bench   e6b5ab0 + bench   bench           pass, 15 of 15 bench items, 5.4 s of
+                                              simulation
+mut.acq2    e6b5ab0 + bench   mutants         pass, 28 of 30 and 20 of 20 caught,
+                                              survivors 22 and 29
+mut.quad2   e6b5ab0 + bench   bench, mutants  pass, 15 of 15 bench items, 30 of 30 and
+                                              18 of 20, survivors 105 and 106
+mut.acq3    c59ccf2 + bench   bench, mutants  pass, 15 of 15 bench items, 6.5 s of
+                                              simulation, 28 of 30 and 20 of 20 caught,
+                                              survivors 22 and 29
+mut.quad3   c59ccf2 + bench   bench, mutants  pass, 15 of 15 bench items, 14.0 s of
+                                              simulation, 30 of 30 (one proved equivalent
+                                              by the sign-off) and 18 of 20, survivors 106
+                                              and 107
+mut.bench4  c59ccf2 + bench   bench           pass, 15 of 15 bench items, 5.1 s of
+                                              simulation, on the committed macro bench
+==========  ================  ==============  =============================================
+
+The RTL changed in the working tree while mut.quad2 ran. Its draw and its
+builds came before the change, as the survivors' line numbers show, but its
+report lists the hashes of the later files. The bars are 26 of 30 and 14 of
+20 at both levels, so every run passes. On
+c59ccf2 the test top's draw numbers the two engine survivors 106 and 107,
+which were 105 and 106 on e6b5ab0. Mutant numbers below are those of
+c59ccf2.
+
+2. Survivors
+------------
+
+The survivors of mut.acq and mut.quad3 and their answers are listed below.
+Lines are those of c59ccf2, in which ``acq_accum.sv``, ``acq_wipeoff.sv``
+and ``acq_replica.sv`` are the same as in e6b5ab0.
+
+========  =========================  ==================================================  =================
+Mutant    Place                      Change                                              Answer
+========  =========================  ==================================================  =================
+acq 22    ``acq_accum.sv`` 283       ``pass_final`` stuck at 1 in the valid of the       proved equivalent
+                                     peak stream, so every accumulation pass feeds
+                                     the peak unit
+acq 29    ``acq_wipeoff.sv`` 374     Bit 17 of ``write_point[0]`` inverted on its hold   open, proof
+                                     path, so it toggles on every gated clock edge       undecided
+                                     while the averager is idle
+acq 92    ``acq_replica.sv`` 295     ``jump_changes_word[0]`` stuck at 1, so pointer 0   caught by the
+                                     leaves its word at every code wrap                  b1c run
+quad 106  ``acq_fft.sv`` 224,        ``running`` kept high after the last write of a     open, proof
+          ``u_copy1``                pass, so the engine's clock gate stays open         undecided
+quad 107  ``acq_fft.sv`` 202,        The reset and abort condition stuck at 0 in the     open, proof
+          ``u_copy3``                logic of ``stage`` alone, so reset and abort leave  undecided
+                                     ``stage`` as it runs on
+========  =========================  ==================================================  =================
+
+Every change was written as a one-line edit of a copy of the RTL in
+``tests/mutants/NAME.toml``, from the sign-off's description of the mutant.
+The sign-off's own mutated netlist was not used.
+
+3. Bench checks added
+---------------------
+
+3.1 Code wrap inside one Legendre word
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The earlier reading of mutant 92 held that the word loaded at a wrap is the
+same word whenever the restart and last bits share one. That is true of the
+data but not of the timing. The mutant treats the wrap as a change of word,
+so it prefetches the restart word, which is the same word, in place of the
+following one, and asks for the following word only at the wrap. Where the
+restart bit is bit 63 of its word, pointer 0 leaves the word one chip after
+the wrap, before that fetch returns, and the replica stalls.
+
+The b1c run now ends with two single-block B1C searches on the stream of the
+case ``start_edge``, started against a steady stream as the midblock run's
+timed starts are, so that the replica ends phase 1 of block 0. CODE_STEP is
+0xF0000000 and the start chip 10,129, so the code wraps inside the block.
+The truncation point is 3,200 in the first search (restart bit 3,199, the
+last bit of word 49, with the last bit 3,185 in the same word) and 3,168 in
+the second (restart bit in mid-word). Both searches must give the same
+BLOCK_CYCLES. The figures below come from ``scripts/mutant_bench.py``, which
+builds the bench on a copy of the RTL with the mutant's one-line change, and
+from the run on the unchanged copy of e6b5ab0. On c59ccf2 the design's run
+was made by the sign-off's bench group alone, which passed.
+
+==========================  =====================  =====================
+Run b1c                     BLOCK_CYCLES at 3,200  BLOCK_CYCLES at 3,168
+==========================  =====================  =====================
+Design, e6b5ab0             8,973                  8,973
+Mutant 92, e6b5ab0          8,977                  8,973
+Mutant 92, c59ccf2 (make)   8,752                  8,748
+==========================  =====================  =====================
+
+The mutant fails the run with ``code wrap with the restart bit at the word
+end took BLOCK_CYCLES 8977, 8973 without``. The sign-off reports mutant 92
+caught by the b1c run in mut.acq2 and mut.acq3, and ``make mutant-benches``
+passed on c59ccf2 with the run failing on the mutant as above.
+
+3.2 Restart after a STOP in a transform
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macro bench's back_to_back run and the test top's stop_transform run now
+end with six STOPs 300 cycles into the first forward transform, each
+followed by the same search again 100 to 850 cycles after the STOP, in steps
+of 150 cycles. Every new search must give the model's results on every copy.
+Before, only the test top's stop_transform run restarted after a STOP, and
+only after reading every copy's status and results.
+
+The check was written for an engine that reset and abort do not stop at
+all, which was a misreading of the survivor. With reset and abort taken
+from all four registers ``running``, ``issuing``, ``stage`` and ``count``,
+the back_to_back run of e6b5ab0 failed in each of the four restarts that
+ran before the bench stopped at 20 errors (``avg1 PEAK1_VALUE: register 0a
+reads 00000019, expected 00000024``). On c59ccf2 the stop_transform run
+fails on that change at its first, older restart, before the sweep. The
+sign-off's mutant 107 takes reset and abort from ``stage`` alone and
+survives the sweep (mut.quad3), because reset and abort still stop the
+engine and every start clears ``stage``. The sweep therefore answers no
+survivor. It stays in both benches as a check of restarts after a STOP.
+
+The bench runs stay within their budget. The macro's twelve runs take 6.5 s
+of simulation in mut.acq3 and the test top's 14.0 s in mut.quad3, against
+5.4 s and 15.9 s for the same checks on e6b5ab0.
+
+4. Proofs
+---------
+
+4.1 Method
+~~~~~~~~~~
+
+``scripts/mutant_proof.py`` proves a mutant equal to the design at the
+macro's ports, from a start of all zeros and under every input sequence, as
+the sign-off's own proof does. It reads the RTL and the mutated copy with
+Yosys and takes both to gates and single-bit flops. Each clock gate becomes
+an enable of the flops that it clocks (its enable OR its test enable, as the
+kit's cell latches them), and each SRAM macro is cut out. Both copies then
+read the same free data at every macro output, and the miter compares every
+port and, at each macro, the pins that act: the enable always, write and
+read enables while enabled, the address on a read or a write, the bit mask
+on a write and each data bit that the mask writes. Equal acting pins keep
+both copies' memory contents equal, so the shared read data stands for the
+real one. Inputs are free unless the mutant's description holds one.
+
+The two copies are joined into one netlist before the search. Flops of the
+same name are taken as equal, the mutant's gates are hashed onto the
+design's, and every pair whose next states do not hash together is split,
+until none splits. What stays shared is equal in every cycle by induction,
+so only the mutant's own cone is duplicated. ABC's signal correspondence and
+then its property-directed reachability (``pdr``) search the miter. The
+script passes only on ABC's ``Property proved``. A difference is reported
+with the frame in which ABC found it, and anything else is undecided.
+
+A description may also list
+
+- nets to cut. Both copies then read a free input in place of each cut net,
+  so a proof holds for the real values as well, but a difference found
+  through a cut may be false and is reported as undecided.
+- an invariant over named nets of either copy. It is proved together with
+  the miter, as part of the same property, and every split flop pair outside
+  a list of nets it names must stay equal in every cycle.
+- inputs to hold, such as ``scan_en`` at 0, as the sign-off holds it in mode
+  func. A proof then covers only that mode.
+- a forced join. Every flop pair outside the listed nets is then shared
+  from the start, and each pair whose next states no longer hash together
+  becomes part of the property, which must show them equal in every cycle.
+  This is sound by induction over the cycles, and a difference found under
+  it may be false, so it is reported as undecided.
+
+4.2 Results
+~~~~~~~~~~~
+
+The proofs of the survivors on c59ccf2 are listed below with their
+options, the flops of the joined miter and ABC's verdict line. Each ran with
+``python3 scripts/mutant_proof.py tests/mutants/NAME.toml --work DIR
+--budget SECONDS`` on one core.
+
+========  ===========================  ======  =======  ==============================================
+Mutant    Options                      Flops   Budget   Result
+========  ===========================  ======  =======  ==============================================
+acq 22    seven nets cut, invariant    906     1,500 s  equivalent, ``Property proved.  Time =
+                                                        27.70 sec``
+acq 29    nine nets cut                214     600 s    undecided, ``Reached timeout (600 seconds)
+                                                        in frame 928``
+quad 106  none                         9,332   900 s    undecided, ``Reached timeout (900 seconds)
+                                                        in frame 15``
+quad 107  ``scan_en`` at 0, invariant  9,332   900 s    undecided, ``Reached timeout (900 seconds)
+                                                        in frame 11``
+========  ===========================  ======  =======  ==============================================
+
+``make mutant-proofs`` repeated every proof of the table and both mutants of
+Section 4.3 on c59ccf2, with 900 s for each (``MUTANT_BUDGET=900``). Mutant
+22 was proved again in 27 s and both changed designs were found different,
+while mutants 29, 106 and 107 ended undecided, so the target failed with
+``mutants: 6 checked in mode proofs, FAILED``, as it must while those three
+are open.
+
+A pdr frame *k* that is reached without a difference shows that no input
+sequence of *k* cycles from the zero start tells the two apart. That is a
+bounded result and not a proof.
+
+Mutant 22 was undecided without the invariant. On e6b5ab0 the plain miter
+held 1,556 flops after the join and pdr stopped at frame 52 after 1,200 s,
+and with the cuts alone (884 flops) it was still at frame 429 after 670 s,
+when it was stopped. The invariant states what pdr did not find. The two
+lag counts of ``u_accum`` differ by the lags in flight, a busy ``u_accum``
+belongs to a gather with a pass pending, to FINAL or to the cycle of an
+abort, FINAL runs the final pass, and both peak units agree in FINAL and at
+``search_done``. With it the property is proved in 28 s. The cut nets are
+the capture, replica and transform ends, the framing error and the peak
+stream's lag and value, which this argument does not need.
+
+Mutant 29 needs a fact about the capture unit that the proof did not reach:
+a block's capture never starts in a cycle in which the averager issues a
+pair, so a held point is always reloaded before it is written. Showing it
+takes the count of issued pairs against the beats taken at every averaging
+factor, which was not written as an invariant. Without cuts, pdr reached
+frame 921 in 1,200 s on e6b5ab0 (2,015 flops).
+
+Mutants 106 and 107 change the engine, whose every later result depends on
+its stage and its clock gate, so the join leaves both copies whole (about
+4,600 flops each) and pdr gets no further than a few frames. The invariant
+given for mutant 107 (a stage of its own only in an idle engine) is not
+enough, because the pipeline registers that a start takes from the stage
+differ for the engine's latency after the start. A forced join that left
+the stage, the engine's pipeline and butterfly registers and the buffer
+ports' address and data registers apart (5,298 flops after ABC's signal
+correspondence, 691 flop bits to be shown equal) was still at frame 17
+after 650 s, when ABC ended without a verdict. Both mutants need an
+invariant that ties each pipeline register, in the engine and in the
+butterflies, to the valid bit of its slot.
+
+4.3 The flow on mutants that differ
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two mutants that change the design were run through the same flow, one
+visible at a port and one only at a memory's pins. Both were found, as
+listed below.
+
+============  ===========================================  =================================
+Mutant        Change                                       Result
+============  ===========================================  =================================
+bad_ready     ``acq.sv`` 52, ``w_smp_ready`` raised one    not equivalent, frame 2 (0.6 s)
+              cycle early after reset
+bad_table     ``acq_tableport.sv`` 55, bit 0 of every      not equivalent, frame 26 (0.1 s)
+              table write inverted
+============  ===========================================  =================================
+
+ABC's lines were ``Output 0 of miter "miter" was asserted in frame 2`` and
+``... in frame 26``, and the script exits 1 on both, which
+``tests/mutants/run.sh`` requires of a mutant described as different.
+
+4.4 Make targets
+~~~~~~~~~~~~~~~~
+
+``make mutant-proofs`` runs every description in ``tests/mutants`` whose
+result is a proof or a difference, and fails unless each ends as described.
+``make mutant-benches`` builds the bench on each mutant that a bench run
+must catch and fails unless that run fails. Both write under
+``build/mutants`` (``MUTANT_OUT``). Neither is part of ``make test``, since
+the proofs take far longer than three minutes.
+
+5. Open points
+--------------
+
+The points below are open or were not checked.
+
+- Mutants 29, 106 and 107 have neither a bench run that catches them nor a
+  proof. By reading, each changes no port. Mutant 29 changes only a held
+  point that is reloaded before every write. Mutant 106 lets the engine's
+  pipeline registers take new values while it is idle, in slots whose valid
+  bits are low, and a start refills the pipeline before any write. Mutant
+  107 leaves a stage value in an idle engine, which the next start clears,
+  and the values that the start takes from it fill slots that are not
+  valid. The reading is not a proof, and ``make mutant-proofs`` fails on
+  these three until one is found.
+- Every proof starts from all zeros, as the sign-off's own does, with reset
+  free in every cycle. A power-up state other than zeros is not covered,
+  which matters most for mutant 107, since reset leaves its ``stage`` as it
+  is.
+- The miter stands the SRAM macros in by the kit's behavioral model: a write
+  takes the data bits that the mask selects, a read needs REN without WEN,
+  and both together write through. The macros' timing is not modelled.
+- Undefined values of the RTL (for example an unassigned case) are resolved
+  the same way in both copies, first towards the other multiplexer input and
+  then to 0, so a mutant whose only effect is on such a value is not judged.
+- The one-line edits follow the sign-off's description of each mutant and
+  were not compared with the sign-off's mutated netlist.
+- The test top's bench took 14.0 s of simulation in mut.quad3, over the
+  12 s that its design file gives. The sign-off's bench group passed.
+- The restart sweep of Section 3.2 catches no survivor. The test top's
+  stop_transform run took 69,986 cycles in mut.quad and 144,600 in
+  mut.quad3. Its cost in the macro bench was not measured apart.
+- The records "Coverage and mutants of the macro testbench", Section 3 and
+  Section 6.3, still give the earlier readings of mutants 92, 105 and 106,
+  and the README still calls survivors 22, 29 and 92 equivalent by reading.
+  Neither was changed here.
