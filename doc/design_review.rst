@@ -146,3 +146,54 @@ requirements found the two faults below.
 |      |                                          |          | past, which are listed in the      | until stopped). Both pass. The     |
 |      |                                          |          | Interface, Section 7.              | case that ends DONE has no run.    |
 +------+------------------------------------------+----------+------------------------------------+------------------------------------+
+
+
+3 Review of the First Full Pass
+===============================
+
+A reading of the records of the first full pass to GDS, before closure,
+found the eight items below. Each names the run or test that now covers it.
+
++------+------------------------------------------+----------+------------------------------------+------------------------------------+
+| Item | Failing case                             | Severity | Fix, or reason for none            | Covered by                         |
++======+==========================================+==========+====================================+====================================+
+| C1   | The tree builder's stock tree was 23     | high     | Own tree of fixed depth: gate or   | Clock check levels item at every   |
+|      | levels deep on the frozen netlist and 43 |          | stand-in, delay cell, head and     | corner, and ``tree_compare.sh`` on |
+|      | on the launch fix's, one flop fewer, at  |          | four levels of equal splits, 11    | the frozen RTL against the current |
+|      | 2.9 to 3.3 ns of latency against the     |          | cells below ``clk`` for every sink | one (Clock tree of fixed depth,    |
+|      | 2.7 ns limit.                            |          | (Specification, Section 8.2).      | Section 3). Both pass.             |
++------+------------------------------------------+----------+------------------------------------+------------------------------------+
+| C2   | The launch fix's first netlist failed    | high     | Placement regions that keep each   | Floorplan demand and placement     |
+|      | global routing between ``u_wb0_lo`` and  |          | buffer port in its channel and the | regions, and the clock tree stage: |
+|      | ``u_wb1_hi``, and FFT registers sat 400  |          | engine in the logic column during  | without the regions the current    |
+|      | to 700 um from the logic that reads      |          | global placement. Channel heights  | netlist fails global routing       |
+|      | them.                                    |          | unchanged, since measured demand   | (GRT-0116), with them it routes.   |
+|      |                                          |          | gave no gain.                      |                                    |
++------+------------------------------------------+----------+------------------------------------+------------------------------------+
+| C3   | No maximum transition was set, so the    | medium   | ``set_max_transition`` of 1.0 ns   | Sign-off electrical group, and the |
+|      | library's 2.5 ns applied and one data    |          | on data and 0.33 ns on clock pins  | flow's report at each stage. One   |
+|      | net reached 2.14 ns.                     |          | in both modes. Tie cells are no    | tie cell for each load, since a    |
+|      |                                          |          | longer shared, since a shared      | shared tie's buffer tree reached   |
+|      |                                          |          | tie's buffers broke the limit.     | 1.6 ns at reset pins.              |
++------+------------------------------------------+----------+------------------------------------+------------------------------------+
+| C4   | The transforms took 7,923 cycles against | medium   | Linked stages: each stage ends     | Bench workload run (FIGURE         |
+|      | 7,700, on the reasoning that the next    |          | with the slots whose results the   | ``transform_cycles`` 7,698), the   |
+|      | stage reads every input from the SRAM.   |          | next stage's first slots read,     | address-map check on every slot    |
+|      |                                          |          | which take them from the pipeline  | order (Transform time, attempt     |
+|      |                                          |          | (Specification, Section 4.3).      | a3b).                              |
++------+------------------------------------------+----------+------------------------------------+------------------------------------+
+| C5   | The bench's midblock run failed: a START | high     | Block 0's capture starts in the    | Bench run ``midblock``, mutants,   |
+|      | against a flowing stream stalled the     |          | launch cycle (Launch stall at      | coverage and gate-level simulation |
+|      | chain for one or two cycles.             |          | START).                            | of the sign-off run.               |
++------+------------------------------------------+----------+------------------------------------+------------------------------------+
+| C6   | ``scan_en`` missed hold by 0.020 ns at   | medium   | A tree of the clock's depth behind | Scan enable check, all corners:    |
+|      | the fast corner through a repair tree    |          | a delay cell at the pin.           | hold +0.334 ns at the fast corner  |
+|      | up to 30 cells deep.                     |          |                                    | (Clock tree of fixed depth).       |
++------+------------------------------------------+----------+------------------------------------+------------------------------------+
+| C7   | Five surviving mutants were judged       | medium   | Each gets a bench run that catches | Surviving mutants record.          |
+|      | equivalent by reading only.              |          | it or a proof of equivalence.      |                                    |
++------+------------------------------------------+----------+------------------------------------+------------------------------------+
+| C8   | The planned size was still the estimate  | low      | Planned size set from the measured | ``make cell-breakdown`` (Placed    |
+|      | of about 33,000 cells.                   |          | counts with their breakdown        | cells by origin).                  |
+|      |                                          |          | (Specification, Section 7.1).      |                                    |
++------+------------------------------------------+----------+------------------------------------+------------------------------------+

@@ -123,4 +123,8 @@ Record                   Runs
 ``transform-time.rst``   transform base and a1 to a3b: linked transform stages with
                          forwarded words, three transforms in 7,698 cycles
 mutants-survivors.rst    Survivors of the mutants group with their tests and proofs
+``clock-tree.rst``       Clock tree of fixed depth: stock trees, trials, and the
+                         frozen RTL against the current one (tree-frozen)
+``closure-first.rst``    closure-first: the layout of the closure changes, its own
+                         checks and the whole sign-off of both levels
 =======================  ===========================================================
