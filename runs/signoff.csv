@@ -1,18 +1,19 @@
 name,figure,value
-acq,bench_block_cycles,9728
-acq,bench_transform_cycles,8444
-acq,cell_area_um2,699197
+acq,bench_block_cycles,9503
+acq,bench_product_cycles,521
+acq,bench_transform_cycles,7698
+acq,cell_area_um2,791314
 acq,core_area_um2,2.47366e+06
 acq,die_area_um2,2.52292e+06
 acq,excepted_endpoints,0
 acq,exceptions,1
-acq,hold_slack_ns,0.115649
+acq,hold_slack_ns,0.142484
 acq,period_ns,8.51
-acq,power_mw,56.8425
-acq,setup_slack_ns,0.227
-acq,synth_cells,35605
-acq,timed_endpoints,21168
-acq,wire_length_um,3.00226e+06
+acq,power_mw,54.7246
+acq,setup_slack_ns,0.398916
+acq,synth_cells,37400
+acq,timed_endpoints,23434
+acq,wire_length_um,2.93276e+06
 acq_quad,cell_area_um2,4474.31
 acq_quad,core_area_um2,1.03783e+07
 acq_quad,die_area_um2,1.04086e+07
