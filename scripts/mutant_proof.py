@@ -667,6 +667,22 @@ def main():
     if run(["yosys", "-q", "-p", script], os.path.join(work, "miter.log")) != 0:
         fail(f"miter build failed, see {work}/miter.log")
 
+    # Induction over one cycle first, on top of a bounded check from the
+    # zero start. An invariant that closes is proved at once this way.
+    commands = "read_aiger miter.aig; print_stats; bmc3 -F 4; read_aiger miter.aig; ind -F 2 -T 300"
+    log = os.path.join(work, "abc_ind.log")
+    try:
+        run(["yosys-abc", "-c", commands], log, cwd=work, timeout=900)
+    except subprocess.TimeoutExpired:
+        pass
+    with open(log) as handle:
+        text = handle.read()
+    if re.search(r"No output asserted in 4 frames", text) and re.search(r"Networks are equivalent", text):
+        line = next(line for line in text.splitlines() if "Networks are equivalent" in line)
+        print(f"mutant proof: {spec['name']}: equivalent by induction (bmc3: no difference in 4 frames; "
+              f"ind: {line.strip()})")
+        sys.exit(0)
+
     commands = ("read_aiger miter.aig; print_stats; &get; &scorr; &put; print_stats; "
                 f"pdr -T {args.budget}; write_cex -n cex.txt")
     log = os.path.join(work, "abc.log")
