@@ -9,22 +9,23 @@ at a pitch of 1,296.00 um, with the copy IDs 0 to 3 strapped from west to
 east. Sample beats from the capture memory enter copy 0 at its west edge and
 cross every copy, and the byte ring follows the same path. Every stream and
 ring signal between two copies passes at the shared edge from pin to pin. The
-chip wires
-only the south edge of each copy (clock, reset, straps and scan), the west
-edge of copy 0, the east edge of copy 3 and the power grid. The four-copy
+chip wires only the south edge of each copy (clock, reset, straps and scan),
+the west edge of copy 0, the east edge of copy 3 and the power grid. The four-copy
 test top ``acq_quad`` is this arrangement with its own ports, clock tree and
 grid, and most figures for the array below come from it.
 
-The views and figures describe the layout route-third e, which the default
-flow built from commit 7b84fe1. Its RTL holds block 0's capture start as
-it was before the launch fix. The current RTL starts block 0's capture in
-the launch cycle (run record "Launch stall at START", Section 2). It changes
-no port, pin, timing budget or interface rule, but it has not been laid out
-with a clock tree that meets the clock limits, so the clock figures of
-Section 4 will change with its layout. Each figure names the run that made
-it and the run record that holds the run, by the record's title and section.
-Section 10 lists the records. Figures that were never measured are marked
-so.
+The views and figures describe the layout closure-first, which the default
+flow built from commit 6687e95. Its RTL holds the launch fix, which starts
+block 0's capture in the launch cycle, and the linked transform stages. The
+layout places the logic in regions that follow the data flow, gives every
+tied pin a tie cell of its own, builds the clock and ``scan_en`` trees to a
+fixed depth, and keeps slews within 1.0 ns on data pins and 0.33 ns on
+clock pins (run record "Closure, first pass", Section 1). None of these
+changes moves a port, a pin, a timing budget or an interface rule. Each
+figure names the run that made it and the run record that holds the run,
+by the record's title and section. A figure that was not measured on
+closure-first names the earlier run it comes from. Section 10 lists the
+records. Figures that were never measured are marked so.
 
 
 1 Outline, Pins and Abutment
@@ -34,7 +35,8 @@ so.
 ----------------------
 
 The outline and the layers of one copy are listed below. The LEF abstract of
-route-third e was read for the pins and straps.
+closure-first was read for the pins, straps and obstructions, which are the
+same as on route-third e.
 
 =============================== ===================================================
 Item                            Value
@@ -118,12 +120,16 @@ height. The rules below follow from the test top.
   centre of one pin shape to the centre of the other, inside both shapes,
   which adds no metal (run quad hops, record "Second layout of the four-copy
   test top", Section 2).
-- The router's own antenna check counts a hop net as both copies' metal with
-  no diode, and flags twelve of them on Metal5 (ratio up to 279.5 against
-  200). Sign-off's antenna group and the strict antenna check pass on the
-  same nets (run quad views, record "First layout of the four-copy test
-  top", Section 10, and record "Antenna rules and scan enable timing of the
-  routed layouts", Section 1).
+- The router's own antenna check may count a hop net as both copies' metal
+  with no diode. On run quad views it flagged twelve hop nets on Metal5
+  (ratio up to 279.5 against 200), while sign-off's antenna group and the
+  strict antenna check passed on the same nets (record "First layout of the
+  four-copy test top", Section 10, and record "Antenna rules and scan
+  enable timing of the routed layouts", Section 1). On the test top of
+  closure-first the router's final check found no violation (run
+  closure-first, record "Closure, first pass", opening paragraph), and the
+  strict antenna check passed all 31 rules on the macro and on the test top
+  (Section 4 of that record).
 
 
 2 Hop Between Copies
@@ -149,11 +155,13 @@ search, until its next capture starts, and the chain behind it stalls back to
 the capture memory (Aveiro-ACQ Interface, Section 3.5). The copies of an
 array therefore move from block to block at the pace of the slowest.
 
-The RTL of route-third e has one more case. A START that meets a flowing
-stream holds the beat ahead of block 0 for one or two cycles, so that beat
-crosses in 4 or 5 cycles (bench run midblock on commit db1e7d3, record
-"Launch stall at START", Section 1). No beat is lost. The current RTL crosses
-in 3 cycles in the same case (Section 2 of that record).
+A START that meets a flowing stream holds no beat, because block 0's
+capture starts in the launch cycle (record "Launch stall at START",
+Section 2). The bench's midblock run times such starts and passed in the
+whole sign-off of ``acq``, run closure-first, with 5,637 beats checked for
+the 3-cycle crossing (record "Closure, first pass", Section 3). The RTL of
+route-third e, which came before the fix, held the beat ahead of block 0
+for one or two cycles in that case.
 
 2.2 Ready rules
 ---------------
@@ -232,16 +240,18 @@ at 1 in mode ``shift`` by case analysis, so neither mode times it
 (Section 6.3).
 
 The hand-off SDC (``acq.sdc`` and ``acq_shift.sdc``) is written flat after
-the clock tree, with the port delays referred to the clock pin of one
-register near the mean arrival (``u_wipeoff.phase[14]``).
+the clock tree, with the port delays referred to the clock pin nearest the
+mean arrival at the slow corner. On closure-first that pin is the SRAM
+clock pin ``u_acc.u_macro/A_CLK``.
 
 3.2 Liberty views
 -----------------
 
 The timing views are listed below. Each was written from the routed
-database at its corner, on the wires extracted at that corner (run views,
-record "First hand-off views of the macro and flat timing of the test top",
-Section 2).
+database at its corner, on the wires extracted at that corner, as on the
+first views (record "First hand-off views of the macro and flat timing of
+the test top", Section 2). The views of closure-first were written the same
+way (record "Closure, first pass", opening paragraph).
 
 ================ ================ ===================================== =============
 File             Corner           Kit libraries of the corner           Capacitance
@@ -271,8 +281,9 @@ Hold                            met at every corner, worst at the fast one
 The models were made without the SDC's ``set_driving_cell`` and
 ``set_case_analysis`` lines. Each arc is therefore the worse of both modes,
 and the scan arcs are kept for the shift mode. The minimum period of ``clk``
-in the slow view is 8.396 ns against the 8.51 ns clock (route-third e, record
-"Third routing of the macro", Section 3.2).
+in the slow view of closure-first is 8.218 ns against the 8.51 ns clock,
+where route-third e gave 8.396 ns (record "Third routing of the macro",
+Section 3.2).
 
 3.3 Agreement with flat timing
 ------------------------------
@@ -280,20 +291,22 @@ in the slow view is 8.396 ns against the 8.51 ns clock (route-third e, record
 On the test top the hop paths were timed flat, with the copies' netlists and
 SPEF, and on the Liberty views, at every corner and in both modes. The worst
 difference over 1,728 checks was 0.010 ns against the specification's
-0.255 ns (3% of the period), on route-first c (run flat, record "First
-hand-off views of the macro and flat timing of the test top", Section 3) and
-again on route-third e (own checks, record "Sign-off from a clean checkout",
-Section 5).
+0.255 ns (3% of the period), on closure-first (flat timing of run
+closure-first, record "Closure, first pass", Section 4). Route-first c and
+route-third e gave the same worst difference (record "First hand-off views
+of the macro and flat timing of the test top", Section 3, and record
+"Sign-off from a clean checkout", Section 5).
 
 The paths between the array's edges and its outside neighbours do not
 agree. On the views they count from the copies' ``clk`` pins, and flat from
-the registers inside. The two differ by 2.27 ns at the slow corner, 1.43 ns
-at the typical and 0.95 ns at the fast one, about the clock's delay from the
-``clk`` pins to the registers (record "First hand-off views of the macro and
-flat timing of the test top", Section 4).
-Judged on the views, the test top's hold repair put 2.41 ns of delay cells
-on ``w_smp_valid`` that flat timing does not need, and flat timing then
-showed a setup miss of 0.112 ns there. The chip must therefore time its
+the registers inside. On closure-first the two differ by up to 2.29 ns at
+the slow corner, 1.45 ns at the typical and 0.96 ns at the fast one, about
+the clock's delay from the ``clk`` pins to the registers (same run). On the
+first views, judged on the views, the test top's hold repair put 2.41 ns of
+delay cells on ``w_smp_valid`` that flat timing does not need, and flat
+timing then showed a setup miss of 0.112 ns there (record "First hand-off
+views of the macro and flat timing of the test top", Section 4). The chip
+must therefore time its
 edge ports flat, or add the copies' insertion delay to the views' port
 reference, before it repairs hold at them.
 
@@ -306,32 +319,41 @@ reference, before it repairs hold at them.
 
 The clock enters at the ``clk`` pin (x = 260.16 um on the south edge) and
 runs north on a trunk of four ``sg13g2_buf_16`` on Metal4 to a root in the
-middle of the logic column, then through a tree that balances the SRAM
-clock pins against the flops (run record "First clock tree, routing and GDS
-of the macro", Section 2). Its figures are listed below. Insertion is the
-latest arrival at a flop or SRAM clock pin and skew the spread over all of
-them, from the project's clock check. The mean arrival and the skew of the
-177 port registers are sign-off's.
+middle of the logic column. Below the root the sinks fall into groups, one
+for the registers of each of the five clock gates, one for the registers
+without a gate and one for the eight SRAM clock pins. Each group has its
+gate or a buffer in place of one, then a delay cell, a head at the middle
+of its sinks and four levels that split the sinks in equal parts. A leaf
+drives at most eight registers or one SRAM clock pin, so every one of the
+5,397 sinks sits exactly 11 cells below ``clk`` (record "Clock tree of
+fixed depth", opening paragraph). The figures are listed below. Insertion
+is the latest arrival at a flop or SRAM clock pin and skew the spread over
+all of them, from the project's clock check. The mean arrival and the skew
+of the 174 port registers are sign-off's.
 
 ====== =============== ========== ==================== =====================
 Corner Insertion (ns)  Skew (ns)  Mean arrival (ns)    Port-register skew
                                                        (ns)
 ====== =============== ========== ==================== =====================
-slow   2.178           0.420      1.912                0.088
-typ    1.364           0.259      1.217                0.062
-fast   0.933           0.190      0.834                0.049
+slow   2.161           0.267      1.896                0.145
+typ    1.366           0.155      1.211                0.090
+fast   0.901           0.089      0.821                0.057
 Limit  2.7             0.6        n/a                  n/a
 ====== =============== ========== ==================== =====================
 
-The figures belong to the tree of route-first c, which route-third e keeps.
-They were measured on route-third e by the clock check and by the whole
-sign-off of ``acq`` (own checks and whole run, record "Sign-off from a clean
-checkout", Section 5). The same clock check gave the same figures on route-first c (record "First
-clock tree, routing and GDS of the macro", Section 2). These figures will
-change with the layout of the current RTL, whose clock tree is being
-designed again (record "Launch stall at START", Section 5). The capacitance
-of ``clk`` in the views is 0.0188 pF at the slow corner, 0.0196 pF at the
-typical and 0.0206 pF at the fast one.
+The clock check figures are those of run closure-first (record "Closure,
+first pass", Section 2). The mean arrival and the port-register skew come
+from sign-off's slack group on the same layout (run slack of that record,
+Section 2). The stock tree of route-third e gave an insertion of 2.178 ns
+and a skew of 0.420 ns at the slow corner. The depth no longer follows the
+netlist, and the same flow held the trees of the current RTL and of the
+first freeze within 0.082 ns of each other. The insertion is less steady
+than the depth, because the global routes that size the delay cells and
+leaves change with the order of the nets. Two builds of the same netlist
+gave 1.864 ns and 2.161 ns at the slow corner (record "Clock tree of fixed
+depth", Section 3). The capacitance of ``clk`` in the views of closure-first is
+0.0184 pF at the slow corner, 0.0193 pF at the typical and 0.0204 pF at
+the fast one.
 
 4.2 The chip's tree at the four clk pins
 ----------------------------------------
@@ -341,10 +363,12 @@ The chip's tree must reach them so that the copies' registers are clocked
 alike, because the hop budgets leave only on-chip variation between the
 trees of two neighbours. The test top shows one way. Its clock port sits at
 the mean offset of the four pins, and each pin is driven by an
-``sg13g2_buf_16`` of its own beside the port, which brought the arrivals at
-the pins to 0.273 to 0.335 ns at the slow corner (run quad roots, record
-"Second layout of the four-copy test top", Sections 3 and 4). The points
-below follow from that record and from Section 4.3.
+``sg13g2_buf_16`` of its own beside the port (run quad roots, record
+"Second layout of the four-copy test top", Sections 3 and 4). On the test
+top of closure-first the latest arrivals at the four pins lie between
+0.274 and 0.369 ns at the slow corner (record "Closure, first pass",
+opening paragraph). The points below follow from the record of quad roots
+and from Section 4.3.
 
 - A difference between the arrivals at two neighbours comes off the hold
   margin of the hop paths in one direction (Section 4.3). An east copy that
@@ -366,42 +390,48 @@ the copies' pins. The hop pins are the 43 forward bits into copies 1 to 3 and
 ``e_smp_ready`` of copies 0 to 2, with the ``scan_in`` pins of copies 1 to 3
 added in mode ``shift``.
 
-====== ============== ============= ============= ============= =============
-Corner Check          route-first c route-third e route-third e route-third e
-                      func (ns)     func (ns)     ready hops    shift (ns)
-                                                  func (ns)
-====== ============== ============= ============= ============= =============
-slow   setup          4.560         5.119         5.119         36.370
-slow   hold           1.490         1.128         2.003         1.129
-typ    hold           0.855         0.654         1.146         0.654
-fast   hold           0.507         0.404         0.682         0.404
-====== ============== ============= ============= ============= =============
+====== ======= ============= ============= ============= =============
+Corner Check   route-third e closure-first closure-first closure-first
+               every hop,    forward hops, ready hops,   scan hops,
+               func (ns)     func (ns)     func (ns)     shift (ns)
+====== ======= ============= ============= ============= =============
+slow   setup   5.119         4.855         5.720         36.040
+slow   hold    1.128         1.453         1.465         1.889
+typ    hold    0.654         0.853         0.872         1.085
+fast   hold    0.404         0.532         0.537         0.649
+====== ======= ============= ============= ============= =============
 
-The column route-first c comes from run flat (record "First hand-off views
-of the macro and flat timing of the test top", Section 3). The columns
-route-third e come from the flat timing of the own checks on route-third e
-(record "Sign-off from a clean checkout", Section 5), read from its summary
-and tables. The ready column is the least over the three ``e_smp_ready``
+The columns closure-first come from the flat timing of run closure-first
+(record "Closure, first pass", Section 4), read from its report tables. In
+mode ``shift`` the forward and ready hops hold within 0.001 ns of their
+margins in mode ``func``. The column route-third e comes from the flat timing of the
+own checks on route-third e (record "Sign-off from a clean checkout",
+Section 5). The ready column is the least over the three ``e_smp_ready``
 hops, which bound a west copy that is clocked later. At the fast corner a
-copy's clock may therefore arrive less than 0.40 ns later than its west
-neighbour's, and less than 0.68 ns later than its east neighbour's, before a
-hop misses hold. The chip must keep its own margin inside those figures. Both rest on the present
-clock tree of the macro (Section 4.1).
+copy's clock may therefore arrive less than 0.53 ns later than its west
+neighbour's, and less than 0.54 ns later than its east neighbour's, before
+a hop misses hold. The chip must keep its own difference inside those
+figures. Both rest on the clock tree of closure-first (Section 4.1).
 
 4.4 Clock at the array's edges
 ------------------------------
 
 The port budgets count from the mean arrival at the copy's registers, which
-is the ``clk`` pin's arrival plus 1.912 ns at the slow corner, 1.217 ns at
-the typical and 0.834 ns at the fast one (Section 4.1). The capture memory,
+is the ``clk`` pin's arrival plus 1.896 ns at the slow corner, 1.211 ns at
+the typical and 0.821 ns at the fast one (Section 4.1). The capture memory,
 the ring sender and the east receiver must be clocked to match that arrival,
 as a fifth copy would be. Clocked from the ``clk`` pins' arrival instead,
 they lose that much of the output budget. The test top's ports showed this
 on the first views, where copy 3's east outputs missed by up to 0.71 ns (run
 quad views, record "First layout of the four-copy test top",
-Sections 8 and 10). On route-third e the test top meets its output budget
-by +0.365 ns with its ports counted from the ideal clock (run quad third-e,
-record "Third routing of the macro", Section 3.2).
+Sections 8 and 10). On closure-first, with its ports counted from the
+ideal clock, the test top's own layout flow meets its output budget by
++0.058 ns at copy 3's ``e_ring_data[1]`` at the slow corner (record
+"Closure, first pass", opening paragraph). Sign-off's slack group on the
+same layout misses it there by 0.011 ns (run quad.part, not yet in a run
+record). Route-third e met it by +0.365 ns (run quad third-e, record
+"Third routing of the macro", Section 3.2). An east receiver clocked
+earlier than the copies' registers loses more.
 
 
 5 Reset
@@ -439,8 +469,9 @@ No port accepts a transfer while the logic behind it is in reset.
 
 The test top drives the four ``rst_n`` pins from one port. The copies leave
 reset together when every copy's ``rst_n`` meets the south-input budget from
-the same launching edge. They then empty their stages and ring stages together. Copy 0 can accept
-a beat from cycle *k* + *n* + 3 and copies 1 to 3 from cycle *k* + *n* + 4.
+the same launching edge. They then empty their stages and ring stages
+together. Copy 0 can accept a beat from cycle *k* + *n* + 3 and copies 1
+to 3 from cycle *k* + *n* + 4.
 A packet may start at copy 0 in the first cycle after the internal reset if
 an idle cycle precedes it (Aveiro-ACQ Interface, Section 4.7).
 
@@ -488,67 +519,73 @@ of the next, about 1,171 um away. A copy's input reaches its gate only on
 Metal5, so the test top puts an antenna diode beside every copy input whose
 driver stands more than 100 um away, the scan hops among them (run quad
 views, record "First layout of the four-copy test top", Section 10). The
-chains of route-third e are listed below (scan flush of the own checks,
-record "Sign-off from a clean checkout", Section 5, with the same lengths as
-run ``scan-flush`` in record "First scan flush and four-state simulation",
-Section 2).
+chains of closure-first are listed below, from the scan flush of one copy
+and of four copies in run closure-first (record "Closure, first pass",
+Section 4).
 
 ===== ========== =================== ===============================================================
 Chain Flops per  Flops through four  First register of a copy
       copy       copies
 ===== ========== =================== ===============================================================
-0     602        2,408               ``u_fft.g_butterfly[0].u_butterfly.u_cmul.im_im[24]``
-1     603        2,412               ``u_fft.g_butterfly[0].u_butterfly.u_cmul.re_re[27]``
-2     603        2,412               ``u_fft.g_butterfly[0].u_butterfly.u_cmul.product_re[29]``
-3     603        2,412               ``u_fft.g_butterfly[0].u_butterfly.u_cmul.product_im[31]``
-4     603        2,412               ``u_port_c.sram_write_mask[0]``
-5     603        2,412               ``u_port_c.sram_write_mask[13]``
-6     603        2,412               ``u_port_c.sram_write_mask[32]``
-7     603        2,412               ``u_port_c.sram_write_mask[43]``
+0     673        2,692               ``u_stream.west_entry[16]``
+1     674        2,696               ``u_fft.g_butterfly[1].u_butterfly.u_cmul.im_im[24]``
+2     673        2,692               ``copy_id_q[1]``
+3     674        2,696               ``u_fft.g_butterfly[1].u_butterfly.u_cmul.re_im[9]``
+4     674        2,696               ``u_fft.g_butterfly[1].u_butterfly.u_cmul.re_im[21]``
+5     673        2,692               ``u_fft.g_butterfly[1].u_butterfly.u_cmul.re_im[31]``
+6     674        2,696               ``u_port_c.sram_write_mask[18]``
+7     674        2,696               ``u_port_c.sram_write_mask[32]``
 ===== ========== =================== ===============================================================
 
 Every chain of the macro and of the four-copy arrangement returned its
-pattern after exactly its length in shifts. The macro holds 4,823 scan flops
-and four clock gates, whose test enable is ``scan_en``.
+pattern after exactly its length in shifts. The macro holds 5,389 scan flops
+and five clock gates, whose test enable is ``scan_en``.
 
 6.2 Shift
 ---------
 
 Chains shift at 25 MHz (40 ns) with ``scan_en`` at 1. The flush was
-simulated with ``rst_n`` held at 1. A full load of the array takes 2,412
-shifts. The last flop of each chain has
-no reset, so ``scan_out`` is unknown after reset in mode ``func``, where it
-has no meaning (record "First scan flush and four-state simulation",
-Section 5). The scan hops between copies meet hold by 0.588 ns at the fast
-corner, in the flat timing of route-third e that gives Section 4.3 its
-figures. At the chip's own ``scan_in`` the test top meets hold by +0.043 ns
-at the fast corner, behind three delay cells (run quad third-e, record
-"Third routing of the macro", Section 5).
+simulated with ``rst_n`` held at 1. A full load of the array takes 2,696
+shifts. The last flop of each chain has no reset, so ``scan_out`` is
+unknown after reset in mode ``func``, where it has no meaning (record
+"First scan flush and four-state simulation", Section 5). The scan hops
+between copies meet hold by 0.649 ns at the fast corner, in the flat timing
+of closure-first that gives Section 4.3 its figures. At the test top's own
+inputs sign-off's slack group finds the least hold slack at the fast corner
+on copy 0's ``w_ring_data[7]``, +0.022 ns (run quad.part). The test top's
+own layout flow lists no ``scan_in`` pin among its ten least hold slacks
+there (record "Closure, first pass", opening paragraph). On route-third e
+the test top's ``scan_in[1]`` held by +0.043 ns at the fast corner (run
+quad third-e, record "Third routing of the macro", Section 5).
 
 6.3 Scan enable
 ---------------
 
 Sign-off holds ``scan_en`` by case analysis, so the project's scan enable
 check times it in mode ``shift`` with the case analysis released (record
-"Antenna rules and scan enable timing of the routed layouts", Section 2,
-and on route-third e with the same figures in record "Sign-off from a clean
-checkout", Section 5). The results are listed below.
+"Antenna rules and scan enable timing of the routed layouts", Section 2).
+The results on closure-first are listed below (record "Closure, first
+pass", Section 4).
 
-====== ============ ============ =====================================================
+====== ============ ============ ============
 Corner Setup (ns)   Hold (ns)    Verdict
-====== ============ ============ =====================================================
-slow   +28.119      +0.115       pass
-typ    +31.314      +0.032       pass
-fast   +33.147      -0.020       fail, one flop (a listed miss, Section 8.1)
-====== ============ ============ =====================================================
+====== ============ ============ ============
+slow   +29.044      +0.986       pass
+typ    +31.817      +0.608       pass
+fast   +33.450      +0.391       pass
+====== ============ ============ ============
 
-The setup slack at the slow corner means that ``scan_en`` settles at every
-flop about 8 ns after it changes at the pin. It cannot switch between two
-edges of the 8.51 ns clock, so launch-off-shift testing at speed is not
-supported. The tester must leave ``scan_en`` about 8 ns to settle before
-the edge that first uses its new value, and must not change it within
-0.1 ns of an active clock edge. Only the flush has been simulated, and no
-test patterns have been generated.
+Of the 40 ns period, the slow-corner setup slack leaves about 7.3 ns from
+the pin to the latest flop, setup time included, once the input budget of
+3.40 ns and the uncertainty of 0.255 ns are taken off. The same path in one
+cycle of the 8.51 ns clock would need about 11 ns, so launch-off-shift
+testing at speed is not supported. The tester must leave ``scan_en`` about
+8 ns to settle before the edge that first uses its new value. Hold is met
+with the input minimum of Section 3.1. The earlier layouts, with the tree
+builder's repair buffers on ``scan_en``, missed hold by 0.020 ns at one
+flop at the fast corner (record "Sign-off from a clean checkout",
+Section 5). Only the flush has been simulated, and no test patterns have
+been generated.
 
 
 7 Power
@@ -592,22 +629,23 @@ drops measured so far at the typical corner (1.20 V).
 =============================== ========= ======================= =======================
 Level                           Budget    VDD drop                VSS drop
 =============================== ========= ======================= =======================
-Macro, rails to its straps      2.0%      0.056% (0.669 mV)       0.068% (0.815 mV)
+Macro, rails to its straps      2.0%      0.059% (0.707 mV)       0.061% (0.734 mV)
 Chip's grid, to the straps      1.0%      0.048% (0.574 mV)       0.047% (0.567 mV)
 Sum                             3.0%      not judged as one       not judged as one
                                           figure                  figure
 =============================== ========= ======================= =======================
 
-The macro's figures come from sign-off's IR group on route-first c (whole
-sign-off of ``acq`` from a clean checkout, record "Sign-off from a clean
-checkout", Section 2) and were the same on route-third e (Section 5 of that
-record). The second row is the test top's TopMetal2 grid standing in for
-the chip's (whole run ``acq_quad`` on quad roots, record "First whole
-sign-off of both levels", Section 2), with supplies held ideal at its
-TopMetal2 pins. Its worst point lies at a clock buffer in the south margin,
-and whether that analysis draws the copies' current through the grid was
-not checked. The chip's grid must keep its own drop to the copies' straps
-within 1.0% (12 mV at 1.20 V) on each rail.
+The macro's figures come from sign-off's IR group in the whole sign-off of
+``acq``, run closure-first (record "Closure, first pass", Section 3). On
+route-first c and route-third e the same group gave 0.056% on VDD and
+0.068% on VSS (record "Sign-off from a clean checkout", Sections 2 and 5).
+The second row is the test top's TopMetal2 grid standing in for the chip's
+(whole run ``acq_quad`` on quad roots, record "First whole sign-off of both
+levels", Section 2), with supplies held ideal at its TopMetal2 pins. Its
+worst point lies at a clock buffer in the south margin, and whether that
+analysis draws the copies' current through the grid was not checked. This
+row was not measured on closure-first. The chip's grid must keep its own
+drop to the copies' straps within 1.0% (12 mV at 1.20 V) on each rail.
 
 7.3 Power per copy
 ------------------
@@ -620,21 +658,22 @@ listed below.
 =============================== ================ ================ ================
 Figure                          slow corner      typical          fast corner
 =============================== ================ ================ ================
-One copy, route-first c         not measured     56.84 mW         not measured
 One copy, route-third e         not measured     56.86 mW         not measured
+One copy, closure-first         not measured     54.72 mW         not measured
 Four copies and the test top's  not measured     227.6 mW         not measured
-own cells
+own cells, route-first c
 =============================== ================ ================ ================
 
-The first row is from the whole sign-off of ``acq`` from a clean checkout
-and the third from that of ``acq_quad`` (record "Sign-off from a clean
-checkout", Sections 2 and 3, which round the first to 56.8 mW). The second
-is from the whole run of ``acq`` on route-third e (Section 5 of that
-record), whose power group splits it into 42.54 mW internal, 14.31 mW
-switching and 0.011 mW leakage, with 12.57 mW in the clock network and
-14.84 mW in the SRAMs. At 1.20 V one copy draws about 47 mA. The test top
-counts each copy at its own run's figure, so its row adds only its own
-cells to four copies.
+The row of closure-first comes from the power group of the whole sign-off
+of ``acq``, run closure-first (record "Closure, first pass", Section 3).
+The group splits it into 42.52 mW internal, 12.19 mW switching and
+0.012 mW leakage, with 10.30 mW in the clock network and 15.06 mW in the
+SRAMs. At 1.20 V one copy draws about 46 mA. The row of route-third e is from the whole run of ``acq`` on that
+layout, with 12.57 mW in the clock network (record "Sign-off from a clean
+checkout", Section 5). The row of four copies is from the whole sign-off of
+``acq_quad`` from a clean checkout (Section 3 of that record) and was not
+measured on closure-first. The test top counts each copy at its own run's
+figure, so its row adds only its own cells to four copies.
 
 
 8 Known Limitations and Listed Misses
@@ -643,48 +682,49 @@ cells to four copies.
 8.1 Listed misses
 -----------------
 
-The misses listed in ``signoff/pending`` are given below.
+The one miss listed in ``signoff/pending`` is given below.
 
 ===================== ======================================= ==================================================
 Key                   Figure                                  Meaning for integration
 ===================== ======================================= ==================================================
-``transform_cycles``  8,444 cycles per block in transforms    None at the pins. A block still takes 9,728
-                      against the specification's 7,700       cycles against the limit of 11,000
-``placed_cells``      45,942 placed cells against about       None. The outline is the one fixed at RTL freeze
-                      33,000, with ``BUTTERFLIES`` = 2
-``scan_enable_hold``  -0.020 ns of hold at the fast corner,   ``scan_en`` must not change within 0.1 ns of an
-                      one flop                                active clock edge (Section 6.3)
+``placed_cells``      53,339 placed cells against about       None. The outline is the one fixed at RTL freeze,
+                      33,000, with ``BUTTERFLIES`` = 2        57.4% full at the start (run closure-first)
 ===================== ======================================= ==================================================
+
+The rows of the transform cycles and of the hold of ``scan_en`` have left
+the list. On closure-first the transforms take 7,698 cycles per block
+against the specification's 7,700, and a block takes 9,503 cycles against
+the limit of 11,000 (bench group of the whole sign-off of ``acq``, run
+closure-first, record "Closure, first pass", Section 3). The hold of
+``scan_en`` is given in Section 6.3.
 
 8.2 Open items
 --------------
 
-The open items of the project's README are given below, as they stand for
-the views of route-third e.
+The open items that bear on these notes are given below, as they stand for
+the views of closure-first.
 
 =========================================== =====================================================================
 Item                                        State
 =========================================== =====================================================================
-Design not signed off                       The whole sign-off of ``acq`` on route-third e gave SIGNOFF FAIL.
-                                            Its bench, coverage, mutants and gate-level simulation were open
-                                            on the bench's midblock run, and its record group failed on the
-                                            improved setup slack (record "Sign-off from a clean checkout",
-                                            Section 5)
-Launch stall at START                       In the views' RTL a START against a flowing stream holds one beat
-                                            for one or two cycles (Section 2.1). The current RTL removes it,
-                                            but its layout missed setup by 0.441 ns on four threads and broke
-                                            the clock limits on eight (record "Launch stall at START",
-                                            Sections 4 and 5)
-Test top not signed off whole on the        Every group but DRC was run, and all passed but levels, which
-current layout                              waits for the macro's PASS. Its DRC was not run to its end on
-                                            this layout. On route-first c every deck was clean
-``scan_en`` hold                            Section 8.1
-Transform cycles and placed cells           Section 8.1
-B3I codes                                   The tap sets and G1 start state are the specification's own and
-                                            have not been checked against the B3I interface document
-Clock trunk                                 Runs on Metal4, where the plan puts it on TopMetal1
-Capture unit's hold of a marked beat        Left without use by the launch fix
-Surviving mutants 22, 29 and 92             Judged equivalent by reading only
+Test top not signed off on closure-first    The whole sign-off of ``acq``, run closure-first, gave PASS, with
+                                            29 groups passed and 5 not applicable (record "Closure, first pass",
+                                            Section 3). On the test top sign-off's slack group misses the output
+                                            budget by 0.011 ns at copy 3's ``e_ring_data[1]`` at the slow
+                                            corner (run quad.part, Section 4.4). No whole sign-off of the test
+                                            top has been completed on closure-first
+Placed cells                                Section 8.1
+Launch-off-shift at speed                   Not supported, because ``scan_en`` needs more than one cycle to
+                                            settle (Section 6.3)
+Clock trunk                                 Runs on Metal4, where the plan puts it on TopMetal1 (record "Clock
+                                            tree of fixed depth", Section 4)
+Capture unit's hold of a marked beat        Left without use by the launch fix (record "Launch stall at START",
+                                            Section 2)
+Surviving mutants                           The whole sign-off of ``acq``, run closure-first, caught 28 of 30
+                                            mutants and 20 of 20 in control logic. Of its survivors, mutant 22
+                                            is proved equivalent and mutant 29 is open, its proof undecided.
+                                            Mutants 106 and 107 of the test top's draw are open in the same way
+                                            (record "Surviving mutants", Section 2)
 =========================================== =====================================================================
 
 8.3 Limitations for the chip
@@ -696,15 +736,14 @@ The limitations below bear on the chip and are not listed as misses.
   pins, not from their registers, so they differ from flat timing by the
   copies' insertion delay (Section 3.3). The edge paths are not judged by
   any check.
-- The test top's hold margin at its own ``scan_in[1]`` is +0.043 ns at the
-  fast corner, the thinnest hold margin measured on the array (Section 6.2).
+- The test top's least hold margin at its own inputs is +0.022 ns at the
+  fast corner, the thinnest hold margin measured on the array
+  (Section 6.2).
 - Power was measured at the typical corner only, and IR drop of the macro
   and the grid above it was not judged as one sum (Section 7).
 - Two cases of lost beats after a reset of one copy escape the framing
   check (Section 5.3).
 - The views carry no case analysis on ``scan_en`` (Section 3.2).
-- The router's antenna check flags twelve hop nets that sign-off passes
-  (Section 1.4).
 - The abstract's obstructions follow the drawn shapes, and routes of the
   chip over a copy have not been checked (Section 1.1).
 
@@ -742,7 +781,11 @@ from each.
 ================================================================== ==========================================
 Record                                                             Runs cited
 ================================================================== ==========================================
-First clock tree, routing and GDS of the macro                     route-first c, clock check
+Closure, first pass                                                closure-first with its views, test top,
+                                                                   own checks and slack run, and the whole
+                                                                   sign-off of ``acq`` on it
+Clock tree of fixed depth                                          tree comparison, scan enable check on the
+                                                                   trees of fixed depth
 Third routing of the macro: clock trunk, flop drive and path       route-third e, quad third-e
 repair
 First hand-off views of the macro and flat timing of the test top  views, flat
@@ -753,5 +796,7 @@ Sign-off from a clean checkout                                     whole runs of
                                                                    and whole run of ``acq`` on route-third e
 First scan flush and four-state simulation                         ``scan-flush``, ``xcheck-netlist``
 Antenna rules and scan enable timing of the routed layouts         antenna check, scan enable check
-Launch stall at START                                              rtl-fix b and the layout on eight threads
+Launch stall at START                                              none, cited for the launch fix
+Surviving mutants                                                  mutant draws, bench checks and proofs on
+                                                                   commit c59ccf2
 ================================================================== ==========================================
