@@ -63,8 +63,8 @@ Mutant    Place                      Change                                     
 acq 22    ``acq_accum.sv`` 283       ``pass_final`` stuck at 1 in the valid of the       proved equivalent
                                      peak stream, so every accumulation pass feeds
                                      the peak unit
-acq 29    ``acq_wipeoff.sv`` 374     Bit 17 of ``write_point[0]`` inverted on its hold   open, proof
-                                     path, so it toggles on every gated clock edge       undecided
+acq 29    ``acq_wipeoff.sv`` 374     Bit 17 of ``write_point[0]`` inverted on its hold   proved equivalent
+                                     path, so it toggles on every gated clock edge
                                      while the averager is idle
 acq 92    ``acq_replica.sv`` 295     ``jump_changes_word[0]`` stuck at 1, so pointer 0   caught by the
                                      leaves its word at every code wrap                  b1c run
@@ -167,9 +167,12 @@ The two copies are joined into one netlist before the search. Flops of the
 same name are taken as equal, the mutant's gates are hashed onto the
 design's, and every pair whose next states do not hash together is split,
 until none splits. What stays shared is equal in every cycle by induction,
-so only the mutant's own cone is duplicated. ABC's signal correspondence and
-then its property-directed reachability (``pdr``) search the miter. The
-script passes only on ABC's ``Property proved``. A difference is reported
+so only the mutant's own cone is duplicated. ABC first checks the miter for
+four cycles from the zero start (``bmc3``) and tries induction over one
+cycle (``ind``), and where that does not close, its signal correspondence
+and then its property-directed reachability (``pdr``) search the miter. The
+script passes only on ``Networks are equivalent`` from ``ind`` after a clean
+``bmc3``, or on ``Property proved`` from ``pdr``. A difference is reported
 with the frame in which ABC found it, and anything else is undecided.
 
 A description may also list
@@ -200,21 +203,31 @@ options, the flops of the joined miter and ABC's verdict line. Each ran with
 Mutant    Options                      Flops   Budget   Result
 ========  ===========================  ======  =======  ==============================================
 acq 22    seven nets cut, invariant    906     1,500 s  equivalent, ``Property proved.  Time =
-                                                        27.70 sec``
-acq 29    nine nets cut                214     600 s    undecided, ``Reached timeout (600 seconds)
-                                                        in frame 928``
+                                                        27.70 sec`` (pdr), and by induction,
+                                                        ``Networks are equivalent.  Time =
+                                                        0.40 sec``
+acq 29    ten nets cut, invariant      197     600 s    equivalent by induction, ``Networks are
+                                                        equivalent.  Time =     2.31 sec``
 quad 106  none                         9,332   900 s    undecided, ``Reached timeout (900 seconds)
                                                         in frame 15``
 quad 107  ``scan_en`` at 0, invariant  9,332   900 s    undecided, ``Reached timeout (900 seconds)
                                                         in frame 11``
 ========  ===========================  ======  =======  ==============================================
 
+The rows of mutants 106 and 107 come from runs made before the induction
+step was added, which cannot close without an invariant that holds for one
+cycle.
+
 ``make mutant-proofs`` repeated every proof of the table and both mutants of
-Section 4.3 on c59ccf2, with 900 s for each (``MUTANT_BUDGET=900``). Mutant
-22 was proved again in 27 s and both changed designs were found different,
-while mutants 29, 106 and 107 ended undecided, so the target failed with
-``mutants: 6 checked in mode proofs, FAILED``, as it must while those three
-are open.
+Section 4.3 on c59ccf2, with 900 s for each (``MUTANT_BUDGET=900``), before
+the invariant of mutant 29 and the induction step were added. Mutant 22 was
+proved again in 27 s and both changed designs were found different, while
+mutants 29, 106 and 107 ended undecided, so the target failed with
+``mutants: 6 checked in mode proofs, FAILED``. Afterwards
+``tests/mutants/run.sh proofs`` on acq_22, acq_29, bad_ready and bad_table
+ended ``mutants: 4 checked in mode proofs, all as expected``, with mutants
+22 and 29 proved by induction in 0.3 s and 2.2 s. The whole target was not
+run again, as mutants 106 and 107 would still fail it.
 
 A pdr frame *k* that is reached without a difference shows that no input
 sequence of *k* cycles from the zero start tells the two apart. That is a
@@ -231,12 +244,23 @@ abort, FINAL runs the final pass, and both peak units agree in FINAL and at
 the capture, replica and transform ends, the framing error and the peak
 stream's lag and value, which this argument does not need.
 
-Mutant 29 needs a fact about the capture unit that the proof did not reach:
-a block's capture never starts in a cycle in which the averager issues a
-pair, so a held point is always reloaded before it is written. Showing it
-takes the count of issued pairs against the beats taken at every averaging
-factor, which was not written as an invariant. Without cuts, pdr reached
-frame 921 in 1,200 s on e6b5ab0 (2,015 flops).
+Mutant 29 rests on a fact about the capture unit: a block's capture never
+starts in a cycle in which the averager issues a pair, so a held point that
+differs is always reloaded before it is written. Without an invariant pdr
+did not reach it (frame 921 after 1,200 s on e6b5ab0 without cuts, frame
+928 after 600 s on c59ccf2 with them). The invariant counts the samples
+that the averager has taken in while a search runs (four a beat, two in
+each half at averaging 1). They fix the group position, the points made and
+the pairs issued, and the pair being written, so the last pair of a block
+comes only with every beat taken and the pipeline empty. A capture that is
+done, a transform, the final pass and an idle copy then leave the capture
+unit empty, so no capture starts beside a pair. It also states the
+sequencer's own bounds (state codes, an abort only while busy, valid
+averaging at a start). The counterexamples to induction that Yosys's
+``sat -tempinduct`` gave on the miter were used to find these terms, and
+the proof itself is ABC's. The cut nets of mutant 29 are the replica,
+transform and accumulation ends, the averaged points and the engine's side
+of port A.
 
 Mutants 106 and 107 change the engine, whose every later result depends on
 its stage and its clock gate, so the join leaves both copies whole (about
@@ -286,15 +310,14 @@ the proofs take far longer than three minutes.
 
 The points below are open or were not checked.
 
-- Mutants 29, 106 and 107 have neither a bench run that catches them nor a
-  proof. By reading, each changes no port. Mutant 29 changes only a held
-  point that is reloaded before every write. Mutant 106 lets the engine's
-  pipeline registers take new values while it is idle, in slots whose valid
-  bits are low, and a start refills the pipeline before any write. Mutant
-  107 leaves a stage value in an idle engine, which the next start clears,
-  and the values that the start takes from it fill slots that are not
-  valid. The reading is not a proof, and ``make mutant-proofs`` fails on
-  these three until one is found.
+- Mutants 106 and 107 of the test top have neither a bench run that
+  catches them nor a proof. By reading, neither changes a port. Mutant 106
+  lets the engine's pipeline registers take new values while it is idle,
+  in slots whose valid bits are low, and a start refills the pipeline
+  before any write. Mutant 107 leaves a stage value in an idle engine,
+  which the next start clears, and the values that the start takes from it
+  fill slots that are not valid. The reading is not a proof, and
+  ``make mutant-proofs`` fails on these two until one is found.
 - Every proof starts from all zeros, as the sign-off's own does, with reset
   free in every cycle. A power-up state other than zeros is not covered,
   which matters most for mutant 107, since reset leaves its ``stage`` as it
