@@ -116,6 +116,11 @@ acq.mut2 29            ``acq_wipeoff.sv`` line 374, bit 17 of the held   Survive
                                                                          before every write
 =====================  ================================================  ====================================================
 
+The readings of mutants 22, 29 and 92 above were made by reading only. They
+were later answered by test or proof, and the reading of 92 was wrong: it
+stalls the replica, which a later check of the ``b1c`` run catches (record
+"Surviving mutants").
+
 The three survivors of acq.mut2 were judged by reading the RTL. No proof
 was run for them, and the sign-off command's own proof did not decide them
 within its time.
