@@ -170,13 +170,20 @@ Top as built                                           -0.0116 ns
 Setup repair of the top aiming 0.05 ns and 0.15 ns      -0.0116, -0.0111
 Output port buffers of the top sized to ``buf_8``       -0.0587 ns
 Macro's port registers held at the mean arrival         -0.268 ns
+Macro's output buffers joined to their registers        -0.082 ns, 3 ends
 =====================================================  ================
 
-The last trial, a separate build of the macro, gave the port registers a
-clock group of their own at the mean arrival. The earlier clock brought
-more hold buffers onto the outputs and a longer arc (3.756 ns). None of the
-trials was kept, and the miss is listed in ``signoff/pending`` with this
-cause.
+The last two trials were separate builds of the macro. The first gave the
+port registers a clock group of their own at the mean arrival; the earlier
+clock brought more hold buffers onto the outputs and a longer arc
+(3.756 ns). The second joined each output buffer to its register's output
+past the repair inverters (18 outputs); the macro's path repair then ended
+0.586 ns short of its edge aim and three outputs missed, the worst
+``e_smp_first``. None of the trials was kept, and the miss is listed in
+``signoff/pending`` with this cause. Hold repair on the outputs, which must
+change no earlier than 0.15 ns after the mean clock arrival, and setup at
+the top pull the same paths both ways, and a fix needs both judged
+together.
 
 A whole sign-off of the top (``signoff run signoff/acq_quad.toml -j 8
 --record``) was started on the same layouts with the miss listed. The groups
