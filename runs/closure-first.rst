@@ -106,6 +106,17 @@ Cells after synthesis     37,400
 Timed endpoints           23,434
 ========================  ===========
 
+The worst setup path is the 512x64 SRAM read of the Legendre table into
+its read register, as the specification's Section 8.4 plans, and the worst
+hold path lies inside butterfly 1::
+
+    Startpoint: u_lt.u_macro          A_CLK at 1.939 ns, A_DOUT[30] at 8.712 ns
+    Endpoint:   u_table.read_data[30]$_DFFE_PP_/D, arrival 9.424 ns
+                                      0.3989   slack (MET), slow, setup
+    Startpoint: u_fft.g_butterfly[1].u_butterfly.first_re[13]$_DFF_P_
+    Endpoint:   u_fft.g_butterfly[1].u_butterfly.first_delay_re[13]$_DFF_P_
+                                      0.1425   slack (MET), fast, hold
+
 The clock group's slew at the typical corner is 142.96 ps against its
 limit of 150 ps, the thinnest margin of the run. The leaves that the
 balance makes weakest drive it.
