@@ -1,9 +1,12 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# remove_ports.py: drop output ports from a netlist's top module
+# remove_ports.py: netlist copy for the equivalence check
 # -----------------------------------------------------------------------------
 """Copy a flat Verilog netlist with the named outputs of its top module turned
-into plain wires, for an equivalence check against a reference without them."""
+into plain wires, for an equivalence check against a reference without them.
+Tie cells become constant assignments, since the layout gives every tied pin
+a tie of its own, named after its load, and the checker's register pairing
+reads those names."""
 
 import re
 import sys
@@ -28,6 +31,15 @@ def remove_ports(text, top, ports):
     return text
 
 
+TIE = re.compile(r"^\s*sg13g2_tie(hi|lo)\s+\S+\s*\(\s*\.L_(?:HI|LO)\((.*?)\)\s*\)\s*;", re.M | re.S)
+
+
+def tie_constants(text):
+    def constant(match):
+        return f" assign {match.group(2).strip()} = 1'b{1 if match.group(1) == 'hi' else 0};"
+    return TIE.sub(constant, text)
+
+
 def main():
     if len(sys.argv) < 5:
         sys.exit("usage: remove_ports.py NETLIST OUTPUT TOP PORT...")
@@ -35,7 +47,7 @@ def main():
     with open(source) as handle:
         text = handle.read()
     with open(target, "w") as handle:
-        handle.write(remove_ports(text, top, ports))
+        handle.write(tie_constants(remove_ports(text, top, ports)))
 
 
 if __name__ == "__main__":
