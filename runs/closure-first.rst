@@ -197,9 +197,10 @@ the top pull the same paths both ways, and a fix needs both judged
 together.
 
 A whole sign-off of the top (``signoff run signoff/acq_quad.toml -j 8
---record``) was started on the same layouts with the miss listed. The groups
-that had reported when this record was written are below; DRC of the top
-takes over two hours::
+--record``) was started on the same layouts with the miss listed. When this
+record was written, 26 groups had reported, DRC was still running (it takes
+over two hours on the top) and ``levels``, ``goals`` and ``record`` were
+still to come::
 
     OPEN  slack        35 of 36 items passed, 20 s
     PASS  electrical   19 of 19 items passed, 20 s
@@ -207,12 +208,14 @@ takes over two hours::
     PASS  bench        15 of 15 items passed, 190 s
     PASS  power        3 of 3 items passed, 367 s
     PASS  gatesim      24 of 24 items passed, 367 s
-    PASS  coverage     3 of 3 items passed, 375 s
     PASS  ir           2 of 2 items passed, 387 s
+    PASS  lvs          10 of 10 items passed, 1229 s
+    PASS  mutants      2 of 2 items passed, 1406 s
 
-Every other group that had reported passed: lock, size, design, structure,
+The other groups that reported passed: lock, size, design, structure,
 equiv, rtl, crossings, parasitics, antenna, placement, constrained,
-exceptions, grid, sdc and corners.
+exceptions, grid, sdc, corners, macros, coverage and routing. The run's
+verdict is not recorded here.
 
 7. Views
 --------

@@ -47,7 +47,7 @@ closure-first (`runs/closure-first.rst`).
 | Sign-off of `acq` | SIGNOFF PASS | SIGNOFF PASS, 29 groups passed, 52 min | whole run `acq` | 6687e95 | met |
 | Output setup, four-copy top | 0 or better | -0.012 ns at copy 3's `e_ring_data[1]` | sign-off slack group (`quad-part`) | 6687e95 | missed, listed |
 | Hold slack, four-copy top, fast corner | 0 or better | +0.022 ns at copy 0's `w_ring_data[7]` | sign-off slack group (`quad-part`) | 6687e95 | met, thin |
-| Sign-off of `acq_quad` | SIGNOFF PASS | whole run started; slack OPEN on the listed row, every other group that reported passed, DRC not finished | whole run `acq_quad` | 6687e95 | open |
+| Sign-off of `acq_quad` | SIGNOFF PASS | whole run not finished: slack OPEN on the listed row, the 25 other groups that reported passed (LVS, gate-level simulation, mutants among them), DRC still running | whole run `acq_quad` | 6687e95 | open |
 
 ## What is closed and what is open
 
@@ -103,7 +103,8 @@ of the project's scripts, the unit and array benches, the sign-off groups
 that need only the sources (lock, design, bench and mutants of the macro,
 bench of the test top), the flow through placement with its checks, the
 equivalence check of the placed netlist, the early sign-off of both levels
-and the four-state simulations.
+and the four-state simulations. It passed on a clean clone of commit
+6624169 with an empty home folder in 8 min 39 s.
 
 `make signoff` rebuilds both levels to GDS with the views, runs the
 project's own checks (floorplan, clock, scan flush of both levels,
