@@ -80,7 +80,10 @@ fast    11 (5,397)   11 (4,831)   0.901 / 0.951    0.089 / 0.143
 ======  ===========  ===========  ===============  ===============
 
 Insertion and skew differ by 0.082 ns at most, against the 0.1 ns allowed,
-and every sink of both netlists sits 11 cells below ``clk``. The stock tree
+and every sink of both netlists sits 11 cells below ``clk``. The clock
+check's levels item fails, as its test shows (``make test-check-clock``, 8
+of 8 passed on closure-first), on a copy of the layout with one register's
+clock pin moved from its leaf to the net above it. The stock tree
 on route-third e gave 2.178 ns and 0.420 ns at the slow corner.
 
 The insertion delay is less steady than the depth. Two builds of the same
