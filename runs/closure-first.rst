@@ -149,8 +149,7 @@ Section 3).
 5. Not done
 -----------
 
-The four-copy top's whole sign-off is recorded in Section 6 as far as it
-had run when this record was written. The one-butterfly macro was not built with this flow. The tie cells
+The four-copy top's whole sign-off is recorded in Section 6. The one-butterfly macro was not built with this flow. The tie cells
 add about 5,500 cells, one for each tied pin, where a tie shared by a few
 neighbouring pins would do. The placement regions hold only through global
 placement.
@@ -196,26 +195,24 @@ change no earlier than 0.15 ns after the mean clock arrival, and setup at
 the top pull the same paths both ways, and a fix needs both judged
 together.
 
-A whole sign-off of the top (``signoff run signoff/acq_quad.toml -j 8
---record``) was started on the same layouts with the miss listed. When this
-record was written, 26 groups had reported, DRC was still running (it takes
-over two hours on the top) and ``levels``, ``goals`` and ``record`` were
-still to come::
+The whole sign-off of the top (``signoff run signoff/acq_quad.toml -j 8
+--record``) ran on the same layouts with the miss listed, in 2 h 3 min, most
+of it in DRC. It gave SIGNOFF OPEN: every group passed but slack, which is
+open on the listed row alone::
 
     OPEN  slack        35 of 36 items passed, 20 s
     PASS  electrical   19 of 19 items passed, 20 s
-    PASS  clocks       2 of 2 items passed, 171 s
-    PASS  bench        15 of 15 items passed, 190 s
-    PASS  power        3 of 3 items passed, 367 s
     PASS  gatesim      24 of 24 items passed, 367 s
-    PASS  ir           2 of 2 items passed, 387 s
     PASS  lvs          10 of 10 items passed, 1229 s
     PASS  mutants      2 of 2 items passed, 1406 s
+    PASS  drc          3 of 3 items passed, 7371 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF OPEN acq_quad (not signed off): 29 passed; open: slack;
+        not applicable: frozen, rebuilt, faults, record
 
-The other groups that reported passed: lock, size, design, structure,
-equiv, rtl, crossings, parasitics, antenna, placement, constrained,
-exceptions, grid, sdc, corners, macros, coverage and routing. The run's
-verdict is not recorded here.
+``levels`` passed on the macro's whole run of the same GDS. The figures
+were written to ``runs/signoff.csv``: output setup -0.0116 ns, hold
++0.0216 ns, 219.1 mW for four copies at the typical corner.
 
 7. Views
 --------

@@ -14,15 +14,15 @@ acq,setup_slack_ns,0.398916
 acq,synth_cells,37400
 acq,timed_endpoints,23434
 acq,wire_length_um,2.93276e+06
-acq_quad,cell_area_um2,4474.31
+acq_quad,cell_area_um2,4909.77
 acq_quad,core_area_um2,1.03783e+07
 acq_quad,die_area_um2,1.04086e+07
 acq_quad,excepted_endpoints,0
 acq_quad,exceptions,1
-acq_quad,hold_slack_ns,0.043008
+acq_quad,hold_slack_ns,0.021551
 acq_quad,period_ns,8.51
-acq_quad,power_mw,227.639
-acq_quad,setup_slack_ns,0.364842
+acq_quad,power_mw,219.101
+acq_quad,setup_slack_ns,-0.011637
 acq_quad,synth_cells,2
 acq_quad,timed_endpoints,528
-acq_quad,wire_length_um,47553.7
+acq_quad,wire_length_um,48491.3

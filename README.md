@@ -47,7 +47,7 @@ closure-first (`runs/closure-first.rst`).
 | Sign-off of `acq` | SIGNOFF PASS | SIGNOFF PASS, 29 groups passed, 52 min | whole run `acq` | 6687e95 | met |
 | Output setup, four-copy top | 0 or better | -0.012 ns at copy 3's `e_ring_data[1]` | sign-off slack group (`quad-part`) | 6687e95 | missed, listed |
 | Hold slack, four-copy top, fast corner | 0 or better | +0.022 ns at copy 0's `w_ring_data[7]` | sign-off slack group (`quad-part`) | 6687e95 | met, thin |
-| Sign-off of `acq_quad` | SIGNOFF PASS | whole run not finished: slack OPEN on the listed row, the 25 other groups that reported passed (LVS, gate-level simulation, mutants among them), DRC still running | whole run `acq_quad` | 6687e95 | open |
+| Sign-off of `acq_quad` | SIGNOFF PASS | SIGNOFF OPEN: 29 groups passed, DRC and LVS clean, slack open on the listed output row | whole run `acq_quad` | 6687e95 | open |
 
 ## What is closed and what is open
 
@@ -76,10 +76,9 @@ Open, each in `signoff/pending` with its figure and cause:
 - The macro places 53,339 cells against the estimate of about 33,000. The
   breakdown is in the specification, Section 7.1.
 
-The whole sign-off of `acq_quad` on this layout had not ended when these
-figures were written. A `make signoff` from a clean checkout has not been
-run on this commit, so neither level is signed off from a clean checkout
-yet. The macro's whole run in the working tree gave SIGNOFF PASS.
+In the working tree the macro's whole run gave SIGNOFF PASS and the test
+top's SIGNOFF OPEN on that one row. A `make signoff` from a clean checkout
+has not been run on this commit.
 
 Of the surviving mutants, 92 is caught by the bench and 22 and 29 of the
 macro's draw are proved equivalent. The test top's survivors 106 and 107
