@@ -218,6 +218,64 @@ puts "eco_paths: $sized cells sized up, $buffered buffers, $kept_back changes ta
 # =============================================================================
 
 repair_timing -hold -hold_margin $hold_margin
+
+# =============================================================================
+# Hold buffers left over on the edge outputs
+# =============================================================================
+
+# Hold buffers put on an edge output in an earlier round stay there when a
+# later round slows the path ahead of them, and they then cost the four-copy
+# top's output budget, which counts the macro's clock-to-output in full. A
+# hold buffer on the setup path to an edge output goes when the output's hold
+# slack at the fast corner, less the buffer's delay on the hold path, stays
+# at the hold margin or above. Setup at the output is read before and after.
+proc path_arrivals {path} {
+    set arrivals [dict create]
+    foreach point [get_property $path points] {
+        dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+    }
+    return $arrivals
+}
+
+set edge_outputs [get_ports -filter "direction == output" {e_* w_*}]
+set removed 0
+foreach port $edge_outputs {
+    set name [get_full_name $port]
+    set setup_path [lindex [find_timing_paths -path_delay max -to $port] 0]
+    set setup_before [get_property $setup_path slack]
+    set holds {}
+    foreach point [get_property $setup_path points] {
+        set pin_name [get_full_name [get_property $point pin]]
+        if {[regexp {^(hold[0-9]+)/X$} $pin_name -> inst]} {
+            lappend holds $inst
+        }
+    }
+    if {$holds eq {}} continue
+    # Nearest the port first, so that each test reads the path as it is
+    foreach inst [lreverse $holds] {
+        set hold_path [lindex [find_timing_paths -path_delay min -corner fast -to $port] 0]
+        set hold_slack [get_property $hold_path slack]
+        set arrivals [path_arrivals $hold_path]
+        if {![dict exists $arrivals $inst/A] || ![dict exists $arrivals $inst/X]} {
+            continue
+        }
+        set delay [expr {[dict get $arrivals $inst/X] - [dict get $arrivals $inst/A]}]
+        if {$hold_slack - $delay < $hold_margin} {
+            continue
+        }
+        remove_buffers $inst
+        incr removed
+    }
+    set setup_after [path_slack $port]
+    set hold_after [get_property [lindex [find_timing_paths -path_delay min -corner fast -to $port] 0] slack]
+    puts [format "eco_paths: %-16s setup %.3f to %.3f ns, hold %.3f ns at the fast corner" \
+        $name $setup_before $setup_after $hold_after]
+    if {$hold_after < 0} {
+        error "eco_paths: $name misses hold by [format %.3f $hold_after] ns after its hold buffers went"
+    }
+}
+puts "eco_paths: $removed hold buffers taken off the edge outputs"
+
 detailed_placement
 global_route -end_incremental
 repair_antennas $antenna_cell -ratio_margin $antenna_margin

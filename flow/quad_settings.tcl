@@ -69,7 +69,11 @@ set quad_density        0.50
 # =============================================================================
 
 set quad_clock_cell     sg13g2_buf_16
-set quad_hold_margin    0.05
+# Hold is repaired on global-route estimates to 0.15 ns. Sign-off's
+# extracted wires read the inputs of copy 0 about 0.11 ns worse than the
+# estimate (0.13 ns in the flow, 0.022 ns in sign-off at the fast corner with
+# a margin of 0.05 ns); the inputs have over 2 ns of setup slack to give.
+set quad_hold_margin    0.15
 set quad_hold_buffer_percent 100
 set quad_hold_rounds    4
 set quad_setup_margin   0.0
