@@ -42,6 +42,10 @@ quad htree2      0067d61   GDS               -0.649    -12.20    +0.108     0   
 quad roots       c1f998d   GDS               -0.586    -10.00    +0.111     0         0      4,474        342
 quad third-e     e39d0a8   GDS               +0.365    0.000     +0.043     n/a       n/a    n/a          339
 quad third-f     e39d0a8   GDS               +0.226    0.000     +0.037     n/a       n/a    n/a          391
+closure-first    6687e95   GDS               +0.399 s  0.000     +0.142 s   n/a       0      n/a          53,339
+quad closure-1   6687e95   GDS               -0.012 s  -0.012 s  +0.022 s   n/a       0      n/a          n/a
+edge-outputs     e04c0ee   GDS               +0.399 s  0.000     +0.142 s   n/a       n/a    n/a          53,332
+quad edge-out    e04c0ee   GDS               +0.087 s  0.000     +0.074 s   n/a       n/a    n/a          n/a
 ===============  ========  ================  ========  ========  =========  ========  =====  ===========  =========
 
 ``b2`` and ``b1`` are ``BUTTERFLIES`` = 2 and 1. Slacks marked ``e`` are
@@ -127,4 +131,6 @@ mutants-survivors.rst    Survivors of the mutants group with their tests and pro
                          frozen RTL against the current one (tree-frozen)
 ``closure-first.rst``    closure-first: the layout of the closure changes, its own
                          checks and the whole sign-off of both levels
+``edge-outputs.rst``     Surplus hold buffers taken off the macro's edge outputs and
+                         the test top's hold margin (commit e04c0ee)
 =======================  ===========================================================
