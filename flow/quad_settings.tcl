@@ -69,11 +69,15 @@ set quad_density        0.50
 # =============================================================================
 
 set quad_clock_cell     sg13g2_buf_16
-# Hold is repaired on global-route estimates to 0.15 ns. Sign-off's
-# extracted wires read the inputs of copy 0 about 0.11 ns worse than the
-# estimate (0.13 ns in the flow, 0.022 ns in sign-off at the fast corner with
-# a margin of 0.05 ns); the inputs have over 2 ns of setup slack to give.
-set quad_hold_margin    0.15
+# Hold is repaired to 0.05 ns on global-route estimates. Sign-off times
+# the top on the copies' Liberty views, whose port delays count from the
+# copies' clk pins, about 2 ns before their registers, so the top's inputs
+# read short of hold there (+0.022 ns at copy 0's w_ring_data[7], fast
+# corner), where flat timing finds no edge pin under +0.156 ns. A margin of
+# 0.15 ns gave +0.074 ns on the views, but its delay cells on the inputs
+# took the worst flat setup of the edge pins from +0.103 to -0.072 ns (copy
+# 0's w_smp_data[12], slow corner), so it is not used.
+set quad_hold_margin    0.05
 set quad_hold_buffer_percent 100
 set quad_hold_rounds    4
 set quad_setup_margin   0.0
