@@ -2,8 +2,8 @@ Edge outputs and the test top's hold
 ====================================
 
 This record covers the layout change of commit e04c0ee, which closed the
-four-copy top's output setup miss of run closure-first and widened its thin
-hold. Figures are from the working tree's build at that commit: the macro
+four-copy top's output setup miss of run closure-first, and a trial on the
+top's thin hold that was not kept. Figures are from the working tree's build at that commit: the macro
 rebuilt from its repair rounds on (``make final``), its views and the top
 rebuilt (``make views quad``), and the top judged by ``make quad-part`` and
 the macro by ``make slack``. The whole sign-off of both levels on that
@@ -61,31 +61,43 @@ found nothing more to take off. The macro now places 53,332 standard cells
 3. Hold of the test top
 -----------------------
 
-The top's flow repaired hold to 0.05 ns on global-route estimates and read
-0.13 ns after repair, but sign-off's extracted wires gave 0.022 ns at copy
-0's ``w_ring_data[7]``, fast corner. The margin is now 0.15 ns
-(``flow/quad_settings.tcl``); the inputs have more than 2 ns of setup slack
-to give.
+The top's flow repairs hold to 0.05 ns on global-route estimates and read
+0.13 ns after repair, but sign-off's slack group gives +0.022 ns at copy
+0's ``w_ring_data[7]``, fast corner. Sign-off times the top on the copies'
+Liberty views, whose port delays count from the copies' ``clk`` pins, about
+2 ns before their registers at the slow corner and 0.8 ns at the fast one.
+The project's flat timing, which counts from the registers, finds no edge
+pin of a copy under +0.156 ns of hold at the fast corner.
+
+A margin of 0.15 ns was tried (working tree of e04c0ee). Sign-off's hold
+then read +0.074 ns (+0.148 ns at the typical corner), but the delay cells
+it put on the inputs took the worst flat setup of the copies' edge pins at
+the slow corner from +0.103 ns to -0.072 ns, at copy 0's
+``w_smp_data[12]``. Flat timing does not judge the edge pins, but it is the
+timing that counts the ports from the registers, as the constraints mean
+them. The margin went back to 0.05 ns (commit 26586d6), and the thin hold
+on the views stays listed.
 
 4. Results
 ----------
 
-=========================================  ======================  ======================
-Figure                                     closure-first           e04c0ee
-=========================================  ======================  ======================
-Top, output setup, slow corner             -0.0116 ns              +0.0871 ns
-Top, worst output                          copy 3 ``e_ring_data[1]``  copy 3 ``e_smp_valid``
-Top, ``e_ring_data[1]``                    -0.0116 ns              +0.158 ns
-Top, hold, fast corner                     +0.0216 ns              +0.0742 ns (``scan_in[5]``)
-Top, hold, typical corner                  +0.050 ns               +0.148 ns
-Macro, setup (``make slack``)              +0.399 ns               +0.399 ns
-Macro, hold (``make slack``)               +0.142 ns               +0.142 ns
-=========================================  ======================  ======================
+=========================================  ========================  =========================  =========================
+Figure                                     closure-first             e04c0ee, margin 0.15 ns    26586d6, margin 0.05 ns
+=========================================  ========================  =========================  =========================
+Top, output setup, slow corner             -0.0116 ns                +0.0871 ns                 +0.0875 ns
+Top, worst output                          copy 3 ``e_ring_data[1]``  copy 3 ``e_smp_valid``     copy 3 ``e_smp_valid``
+Top, ``e_ring_data[1]``                    -0.0116 ns                +0.158 ns                  not read
+Top, hold on the views, fast corner        +0.0216 ns                +0.0742 ns                 +0.0216 ns
+Flat setup of the edge pins, slow corner   +0.103 ns                 -0.072 ns                  +0.103 ns
+Macro, setup (``make slack``)              +0.399 ns                 +0.399 ns                  same layout
+Macro, hold (``make slack``)               +0.142 ns                 +0.142 ns                  same layout
+=========================================  ========================  =========================  =========================
 
-``make quad-part`` then passed its seven groups (parasitics, slack,
-electrical, clocks, placement, routing, antenna); its slack group first
-failed on the now empty pending row of the output miss, which was taken
-out of ``signoff/pending``. The top's worst output is now 0.087 ns, which
-is thin: the east edge's outputs leave the macro between 3.1 and 3.4 ns
-after ``clk`` at the slow corner, most of it the macro's 2.0 ns clock
-insertion.
+``make quad-part`` passed its seven groups (parasitics, slack, electrical,
+clocks, placement, routing, antenna) on both builds of the top; its slack
+group had first failed on the now empty pending row of the output miss,
+which was taken out of ``signoff/pending``. The top's worst output is now
+0.087 ns, which is thin: the east edge's outputs leave the macro between
+3.1 and 3.4 ns after ``clk`` at the slow corner, most of it the macro's
+2.0 ns clock insertion. The flat figures come from ``make flat`` on each
+build; that of closure-first from its own checks.
