@@ -37,8 +37,8 @@ After the last block the peak unit reports the two largest non-coherent
 values and their sum over the window. The macro is built with two
 butterflies per cycle (``BUTTERFLIES`` = 2), because one butterfly misses the
 block budget (Section 3.2), and with eight SRAM macros. The requirements
-estimated about 33,000 placed standard cells. The planned size is the 53,339
-cells that the routed macro places (run closure-first), 62% over that
+estimated about 33,000 placed standard cells. The planned size is the 53,332
+cells that the routed macro places (release 1.0), 62% over that
 estimate (Section 7.1).
 
 
@@ -654,14 +654,14 @@ Logic column width (um)         486.2               486.2
 The registers of the linked transform stages (Section 4.3) raise the
 starting utilization from 55.9% to 57.4%.
 
-The planned size is the measured count of the routed macro, 53,339 standard
+The planned size is the measured count of the routed macro, 53,332 standard
 cells without fill cells and SRAMs, 62% over the requirements' estimate of
 about 33,000. The table below gives the count by origin after synthesis,
 legal placement, the clock tree and the final layout, as ``make
 cell-breakdown`` prints it from a build's netlist and stage DEFs. Cells are
 classed by the instance names and masters that the flow gives them, and by
 their nets for the scan enable and clock trees. The figures are those of
-run closure-first with ``BUTTERFLIES`` = 2.
+release 1.0 (commit e04c0ee) with ``BUTTERFLIES`` = 2.
 
 ============================  =========  =========  ==========  ======
 Origin                        Synthesis  Placement  Clock tree  Final
@@ -675,15 +675,15 @@ Repair buffers and inverters  0          5,178      5,097       5,344
 Clock trunk                   0          0          4           4
 Clock tree                    0          0          1,638       1,638
 Hold delay cells              0          2          2,002       2,128
-Hold buffers                  0          0          404         1,714
+Hold buffers                  0          0          404         1,707
 Antenna diodes                0          0          0           1
-Standard cells placed         37,400     47,584     51,654      53,339
+Standard cells placed         37,400     47,584     51,654      53,332
 ============================  =========  =========  ==========  ======
 
 Synthesis gives 37,400 cells. The layout removes 2,888 of them, mostly
-buffers that repair replaces, and adds 18,827. The largest additions are
+buffers that repair replaces, and adds 18,820. The largest additions are
 the 6,759 tie cells, one for each tied pin, the 5,344 buffers and
-inverters of repair, the 3,842 hold cells, of which 3,188 sit in front of
+inverters of repair, the 3,835 hold cells, of which 3,188 sit in front of
 SRAM pins (Section 7.2), the 1,642 cells of the clock trunk and tree, and
 the 1,124 cells of the scan enable tree. The 5,389 flops become scan flops
 in place and add no cells. A tie cell for each pin costs about 5,500 cells
@@ -874,7 +874,7 @@ Hold                0 ns or better at every corner             -0.71 ns before r
                                                                clocks (place-first b2)
 SRAM read           About 0.94 ns left after access, derate,   Not yet run                      Sign-off timing
                     setup and uncertainty (Section 8.4)
-Cells               53,339 planned (about 33,000 estimated),   53,339 placed without fill       Sign-off size check
+Cells               53,332 planned (about 33,000 estimated),   53,332 placed without fill       Sign-off size check
                     sign-off ceiling 66,000                    (closure-first)
 Utilization         56% at the start at freeze, fixed outline  57.4% (closure-first)            Project floorplan check
 Clock               Insertion at most 2.7 ns, skew within      2.161 ns and 0.267 ns slow, 11   Project clock script, every

@@ -45,7 +45,7 @@ quad third-f     e39d0a8   GDS               +0.226    0.000     +0.037     n/a 
 closure-first    6687e95   GDS               +0.399 s  0.000     +0.142 s   n/a       0      n/a          53,339
 quad closure-1   6687e95   GDS               -0.012 s  -0.012 s  +0.022 s   n/a       0      n/a          n/a
 edge-outputs     e04c0ee   GDS               +0.399 s  0.000     +0.142 s   n/a       n/a    n/a          53,332
-quad edge-out    e04c0ee   GDS               +0.087 s  0.000     +0.074 s   n/a       n/a    n/a          n/a
+quad edge-out    26586d6   GDS               +0.087 s  0.000     +0.022 s   n/a       n/a    n/a          n/a
 ===============  ========  ================  ========  ========  =========  ========  =====  ===========  =========
 
 ``b2`` and ``b1`` are ``BUTTERFLIES`` = 2 and 1. Slacks marked ``e`` are
