@@ -44,14 +44,14 @@ output's setup slack before and after and its hold slack, and stops with an
 error if a hold slack falls below zero. The first round took off seven
 buffers:
 
-=================  ===================  ====================
-Output             Setup, repair aim    Hold, fast corner
-=================  ===================  ====================
+==================  ===================  ====================
+Output              Setup, repair aim    Hold, fast corner
+==================  ===================  ====================
 ``e_ring_data[1]``  -0.507 to -0.317 ns  0.148 ns
 ``e_smp_data[20]``  -0.262 to -0.166 ns  0.151 ns
 ``e_smp_data[28]``  -0.303 to -0.101 ns  0.124 ns
 ``w_smp_ready``     -0.261 to -0.069 ns  0.114 ns
-=================  ===================  ====================
+==================  ===================  ====================
 
 The setup figures are against the repair aim (external delay 6.90 ns and a
 margin of 0.20 ns), not against sign-off's constraints. The second round
@@ -81,17 +81,17 @@ on the views stays listed.
 4. Results
 ----------
 
-=========================================  ========================  =========================  =========================
-Figure                                     closure-first             e04c0ee, margin 0.15 ns    26586d6, margin 0.05 ns
-=========================================  ========================  =========================  =========================
-Top, output setup, slow corner             -0.0116 ns                +0.0871 ns                 +0.0875 ns
-Top, worst output                          copy 3 ``e_ring_data[1]``  copy 3 ``e_smp_valid``     copy 3 ``e_smp_valid``
-Top, ``e_ring_data[1]``                    -0.0116 ns                +0.158 ns                  not read
-Top, hold on the views, fast corner        +0.0216 ns                +0.0742 ns                 +0.0216 ns
-Flat setup of the edge pins, slow corner   +0.103 ns                 -0.072 ns                  +0.103 ns
-Macro, setup (``make slack``)              +0.399 ns                 +0.399 ns                  same layout
-Macro, hold (``make slack``)               +0.142 ns                 +0.142 ns                  same layout
-=========================================  ========================  =========================  =========================
+=========================================  ==========================  =========================  =========================
+Figure                                     closure-first               e04c0ee, margin 0.15 ns    26586d6, margin 0.05 ns
+=========================================  ==========================  =========================  =========================
+Top, output setup, slow corner             -0.0116 ns                  +0.0871 ns                 +0.0875 ns
+Top, worst output                          copy 3 ``e_ring_data[1]``   copy 3 ``e_smp_valid``     copy 3 ``e_smp_valid``
+Top, ``e_ring_data[1]``                    -0.0116 ns                  +0.158 ns                  not read
+Top, hold on the views, fast corner        +0.0216 ns                  +0.0742 ns                 +0.0216 ns
+Flat setup of the edge pins, slow corner   +0.103 ns                   -0.072 ns                  +0.103 ns
+Macro, setup (``make slack``)              +0.399 ns                   +0.399 ns                  same layout
+Macro, hold (``make slack``)               +0.142 ns                   +0.142 ns                  same layout
+=========================================  ==========================  =========================  =========================
 
 ``make quad-part`` passed its seven groups (parasitics, slack, electrical,
 clocks, placement, routing, antenna) on both builds of the top; its slack
