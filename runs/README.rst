@@ -46,6 +46,8 @@ closure-first    6687e95   GDS               +0.399 s  0.000     +0.142 s   n/a 
 quad closure-1   6687e95   GDS               -0.012 s  -0.012 s  +0.022 s   n/a       0      n/a          n/a
 edge-outputs     e04c0ee   GDS               +0.399 s  0.000     +0.142 s   n/a       n/a    n/a          53,332
 quad edge-out    26586d6   GDS               +0.087 s  0.000     +0.022 s   n/a       n/a    n/a          n/a
+release 1.0      26586d6   GDS               +0.399 s  0.000     +0.142 s   n/a       0      n/a          53,332
+quad release     26586d6   GDS               +0.087 s  0.000     +0.022 s   n/a       0      n/a          n/a
 ===============  ========  ================  ========  ========  =========  ========  =====  ===========  =========
 
 ``b2`` and ``b1`` are ``BUTTERFLIES`` = 2 and 1. Slacks marked ``e`` are
@@ -96,16 +98,16 @@ Record                   Runs
 ``scan-first.rst``       Scan flush of the placed macro and the four-copy top, and
                          the four-state simulations after reset (commit 83e87b7)
 ``route-first.rst``      route-first a, b and c: clock tree, routing, repair rounds
-                         on extracted wires and GDS (picture ``acq-route.png``)
+                         on extracted wires and GDS
 ``route-second.rst``     route-second a to e: setup margin and edge output budget
                          in repair, none kept, and route-first c built again
 ``route-third.rst``      route-third a to f and tree trials: the clock trunk on
                          the upper metals, flops free for repair, and a path
                          repair of route-first c that meets the test top's
                          output setup and period (quad third-e)
-``quad-first.rst``       quad ctree, quad htree, quad views (picture ``quad.png``)
+``quad-first.rst``       quad ctree, quad htree, quad views
 ``quad-second.rst``      quad htree2, quad hops, quad roots: wires on the hop nets
-                         and one clock buffer for each copy (picture ``quad.png``)
+                         and one clock buffer for each copy
 ``signoff-first.rst``    Whole sign-off of the macro on route-first a and c, and of
                          the test top, with the answers to the top's misses;
                          ``signoff.csv`` holds the figures that sign-off's
@@ -133,4 +135,8 @@ mutants-survivors.rst    Survivors of the mutants group with their tests and pro
                          checks and the whole sign-off of both levels
 ``edge-outputs.rst``     Surplus hold buffers taken off the macro's edge outputs and
                          the test top's hold margin (commit e04c0ee)
+``release-1.0.rst``      release 1.0, quad release: ``make signoff`` from a clean
+                         checkout of commit 26586d6, SIGNOFF PASS at both levels,
+                         with the views' manifest (pictures ``acq-route.png`` and
+                         ``quad.png``)
 =======================  ===========================================================
