@@ -14,18 +14,25 @@ the west edge of copy 0, the east edge of copy 3 and the power grid. The four-co
 test top ``acq_quad`` is this arrangement with its own ports, clock tree and
 grid, and most figures for the array below come from it.
 
-The views and figures describe the layout closure-first, which the default
-flow built from commit 6687e95. Its RTL holds the launch fix, which starts
-block 0's capture in the launch cycle, and the linked transform stages. The
-layout places the logic in regions that follow the data flow, gives every
-tied pin a tie cell of its own, builds the clock and ``scan_en`` trees to a
-fixed depth, and keeps slews within 1.0 ns on data pins and 0.33 ns on
-clock pins (run record "Closure, first pass", Section 1). None of these
-changes moves a port, a pin, a timing budget or an interface rule. Each
-figure names the run that made it and the run record that holds the run,
-by the record's title and section. A figure that was not measured on
-closure-first names the earlier run it comes from. Section 10 lists the
-records. Figures that were never measured are marked so.
+The views and figures describe release 1.0, which ``make signoff`` built
+and judged from a clean checkout of commit 26586d6, with SIGNOFF PASS for
+``acq`` and for ``acq_quad`` and every one of the project's own checks
+passing (record "Release 1.0", Section 1).
+Its RTL holds the launch fix, which starts block 0's capture in the launch
+cycle, and the linked transform stages. The layout places the logic in
+regions that follow the data flow, gives every tied pin a tie cell of its
+own, builds the clock and ``scan_en`` trees to a fixed depth, and keeps
+slews within 1.0 ns on data pins and 0.33 ns on clock pins (run record
+"Closure, first pass", Section 1). It is the layout of run closure-first
+with seven hold buffers taken off the edge outputs, where later repair had
+left them surplus (record "Edge outputs and the test top's hold",
+Section 2). None of these changes moves a port, a pin, a timing budget or
+an interface rule. Each figure names the run that made it and the run
+record that holds the run, by the record's title and section. A figure
+that was not measured on release 1.0 names the earlier run it comes from;
+figures of closure-first hold for release 1.0 where the change cannot reach
+them, and are marked so. Section 10 lists the records. Figures that were
+never measured are marked so.
 
 
 1 Outline, Pins and Abutment
@@ -36,7 +43,8 @@ records. Figures that were never measured are marked so.
 
 The outline and the layers of one copy are listed below. The LEF abstract of
 closure-first was read for the pins, straps and obstructions, which are the
-same as on route-third e.
+same as on route-third e; the change of release 1.0 moves no pin, strap or
+obstruction.
 
 =============================== ===================================================
 Item                            Value
@@ -126,10 +134,10 @@ height. The rules below follow from the test top.
   strict antenna check passed on the same nets (record "First layout of the
   four-copy test top", Section 10, and record "Antenna rules and scan
   enable timing of the routed layouts", Section 1). On the test top of
-  closure-first the router's final check found no violation (run
-  closure-first, record "Closure, first pass", opening paragraph), and the
-  strict antenna check passed all 31 rules on the macro and on the test top
-  (Section 4 of that record).
+  release 1.0 the router's final antenna check found no net and no pin in
+  violation, its detailed routing ended with no violation, and the strict
+  antenna check passed all 31 rules on the macro and on the test top
+  (record "Release 1.0", Sections 3 and 4).
 
 
 2 Hop Between Copies
@@ -158,8 +166,9 @@ array therefore move from block to block at the pace of the slowest.
 A START that meets a flowing stream holds no beat, because block 0's
 capture starts in the launch cycle (record "Launch stall at START",
 Section 2). The bench's midblock run times such starts and passed in the
-whole sign-off of ``acq``, run closure-first, with 5,637 beats checked for
-the 3-cycle crossing (record "Closure, first pass", Section 3). The RTL of
+whole sign-off of ``acq`` of release 1.0, with 5,637 beats checked for
+the 3-cycle crossing, as on closure-first (record "Closure, first pass",
+Section 3). The RTL of
 route-third e, which came before the fix, held the beat ahead of block 0
 for one or two cycles in that case.
 
@@ -241,7 +250,7 @@ at 1 in mode ``shift`` by case analysis, so neither mode times it
 
 The hand-off SDC (``acq.sdc`` and ``acq_shift.sdc``) is written flat after
 the clock tree, with the port delays referred to the clock pin nearest the
-mean arrival at the slow corner. On closure-first that pin is the SRAM
+mean arrival at the slow corner. On release 1.0 that pin is the SRAM
 clock pin ``u_acc.u_macro/A_CLK``.
 
 3.2 Liberty views
@@ -250,8 +259,9 @@ clock pin ``u_acc.u_macro/A_CLK``.
 The timing views are listed below. Each was written from the routed
 database at its corner, on the wires extracted at that corner, as on the
 first views (record "First hand-off views of the macro and flat timing of
-the test top", Section 2). The views of closure-first were written the same
-way (record "Closure, first pass", opening paragraph).
+the test top", Section 2). The views of release 1.0 were written the same
+way by ``make views`` in its clean-checkout run (record "Release 1.0",
+Section 6).
 
 ================ ================ ===================================== =============
 File             Corner           Kit libraries of the corner           Capacitance
@@ -281,7 +291,7 @@ Hold                            met at every corner, worst at the fast one
 The models were made without the SDC's ``set_driving_cell`` and
 ``set_case_analysis`` lines. Each arc is therefore the worse of both modes,
 and the scan arcs are kept for the shift mode. The minimum period of ``clk``
-in the slow view of closure-first is 8.218 ns against the 8.51 ns clock,
+in the slow view of release 1.0 is 8.218 ns against the 8.51 ns clock,
 where route-third e gave 8.396 ns (record "Third routing of the macro",
 Section 3.2).
 
@@ -291,17 +301,20 @@ Section 3.2).
 On the test top the hop paths were timed flat, with the copies' netlists and
 SPEF, and on the Liberty views, at every corner and in both modes. The worst
 difference over 1,728 checks was 0.010 ns against the specification's
-0.255 ns (3% of the period), on closure-first (flat timing of run
-closure-first, record "Closure, first pass", Section 4). Route-first c and
+0.255 ns (3% of the period), on release 1.0 (flat timing of its own checks,
+record "Release 1.0", Section 4). Closure-first, route-first c and
 route-third e gave the same worst difference (record "First hand-off views
 of the macro and flat timing of the test top", Section 3, and record
 "Sign-off from a clean checkout", Section 5).
 
 The paths between the array's edges and its outside neighbours do not
 agree. On the views they count from the copies' ``clk`` pins, and flat from
-the registers inside. On closure-first the two differ by up to 2.29 ns at
+the registers inside. On release 1.0 the two differ by up to 2.29 ns at
 the slow corner, 1.45 ns at the typical and 0.96 ns at the fast one, about
-the clock's delay from the ``clk`` pins to the registers (same run). On the
+the clock's delay from the ``clk`` pins to the registers (same run). Flat,
+the worst setup of a copy's edge pin is +0.103 ns at the slow corner, at
+copy 0's ``w_smp_data[15]``, and the worst hold +0.156 ns at the fast
+corner, at copy 0's ``w_smp_ready``. On the
 first views, judged on the views, the test top's hold repair put 2.41 ns of
 delay cells on ``w_smp_valid`` that flat timing does not need, and flat
 timing then showed a setup miss of 0.112 ns there (record "First hand-off
@@ -341,17 +354,18 @@ fast   0.901           0.089      0.821                0.057
 Limit  2.7             0.6        n/a                  n/a
 ====== =============== ========== ==================== =====================
 
-The clock check figures are those of run closure-first (record "Closure,
-first pass", Section 2). The mean arrival and the port-register skew come
-from sign-off's slack group on the same layout (run slack of that record,
-Section 2). The stock tree of route-third e gave an insertion of 2.178 ns
+The clock check figures are those of the own checks of release 1.0
+(record "Release 1.0", Section 4), the same as on closure-first. The mean
+arrival and the port-register skew come from sign-off's slack group on
+closure-first (run slack of record "Closure, first pass", Section 2); the
+change of release 1.0 touches no clock net. The stock tree of route-third e gave an insertion of 2.178 ns
 and a skew of 0.420 ns at the slow corner. The depth no longer follows the
 netlist, and the same flow held the trees of the current RTL and of the
 first freeze within 0.082 ns of each other. The insertion is less steady
 than the depth, because the global routes that size the delay cells and
 leaves change with the order of the nets. Two builds of the same netlist
 gave 1.864 ns and 2.161 ns at the slow corner (record "Clock tree of fixed
-depth", Section 3). The capacitance of ``clk`` in the views of closure-first is
+depth", Section 3). The capacitance of ``clk`` in the views of release 1.0 is
 0.0184 pF at the slow corner, 0.0193 pF at the typical and 0.0204 pF at
 the fast one.
 
@@ -365,9 +379,10 @@ trees of two neighbours. The test top shows one way. Its clock port sits at
 the mean offset of the four pins, and each pin is driven by an
 ``sg13g2_buf_16`` of its own beside the port (run quad roots, record
 "Second layout of the four-copy test top", Sections 3 and 4). On the test
-top of closure-first the latest arrivals at the four pins lie between
-0.274 and 0.369 ns at the slow corner (record "Closure, first pass",
-opening paragraph). The points below follow from the record of quad roots
+top of release 1.0 the latest arrivals at the four pins lie between
+0.274 and 0.369 ns at the slow corner on the layout flow's estimated wires,
+as on closure-first (record "Closure, first pass", opening paragraph); on
+extracted wires sign-off reads 0.382 ns at copy 3. The points below follow from the record of quad roots
 and from Section 4.3.
 
 - A difference between the arrivals at two neighbours comes off the hold
@@ -390,28 +405,31 @@ the copies' pins. The hop pins are the 43 forward bits into copies 1 to 3 and
 ``e_smp_ready`` of copies 0 to 2, with the ``scan_in`` pins of copies 1 to 3
 added in mode ``shift``.
 
-====== ======= ============= ============= ============= =============
-Corner Check   route-third e closure-first closure-first closure-first
-               every hop,    forward hops, ready hops,   scan hops,
-               func (ns)     func (ns)     func (ns)     shift (ns)
-====== ======= ============= ============= ============= =============
-slow   setup   5.119         4.855         5.720         36.040
-slow   hold    1.128         1.453         1.465         1.889
-typ    hold    0.654         0.853         0.872         1.085
-fast   hold    0.404         0.532         0.537         0.649
-====== ======= ============= ============= ============= =============
+====== ======= ============= ============= ============= ============= =============
+Corner Check   route-third e closure-first release 1.0   release 1.0   release 1.0
+               every hop,    ready hops,   forward hops, ready hops,   scan hops,
+               func (ns)     func (ns)     func (ns)     func (ns)     shift (ns)
+====== ======= ============= ============= ============= ============= =============
+slow   setup   5.119         5.720         4.856         5.918         36.040
+slow   hold    1.128         1.465         1.453         1.286         1.889
+typ    hold    0.654         0.872         0.851         0.761         1.085
+fast   hold    0.404         0.537         0.509         0.463         0.650
+====== ======= ============= ============= ============= ============= =============
 
-The columns closure-first come from the flat timing of run closure-first
-(record "Closure, first pass", Section 4), read from its report tables. In
-mode ``shift`` the forward and ready hops hold within 0.001 ns of their
-margins in mode ``func``. The column route-third e comes from the flat timing of the
-own checks on route-third e (record "Sign-off from a clean checkout",
+The columns release 1.0 come from the flat timing of its own checks (record
+"Release 1.0", Section 4), read from the tables that the flat timing
+script writes for each corner and mode. In mode ``shift`` the forward and
+ready hops hold as in mode ``func``. The ready hops lost about 0.07 ns of
+hold against closure-first, because hold buffers left surplus on
+``w_smp_ready`` were taken off (record "Edge outputs and the test top's
+hold", Section 2). The column route-third e comes from the flat timing of
+the own checks on route-third e (record "Sign-off from a clean checkout",
 Section 5). The ready column is the least over the three ``e_smp_ready``
 hops, which bound a west copy that is clocked later. At the fast corner a
-copy's clock may therefore arrive less than 0.53 ns later than its west
-neighbour's, and less than 0.54 ns later than its east neighbour's, before
+copy's clock may therefore arrive less than 0.50 ns later than its west
+neighbour's, and less than 0.46 ns later than its east neighbour's, before
 a hop misses hold. The chip must keep its own difference inside those
-figures. Both rest on the clock tree of closure-first (Section 4.1).
+figures. Both rest on the clock tree of Section 4.1.
 
 4.4 Clock at the array's edges
 ------------------------------
@@ -424,14 +442,17 @@ as a fifth copy would be. Clocked from the ``clk`` pins' arrival instead,
 they lose that much of the output budget. The test top's ports showed this
 on the first views, where copy 3's east outputs missed by up to 0.71 ns (run
 quad views, record "First layout of the four-copy test top",
-Sections 8 and 10). On closure-first, with its ports counted from the
-ideal clock, the test top's own layout flow meets its output budget by
-+0.058 ns at copy 3's ``e_ring_data[1]`` at the slow corner (record
-"Closure, first pass", opening paragraph). Sign-off's slack group on the
-same layout misses it there by 0.011 ns (run quad.part, not yet in a run
-record). Route-third e met it by +0.365 ns (run quad third-e, record
-"Third routing of the macro", Section 3.2). An east receiver clocked
-earlier than the copies' registers loses more.
+Sections 8 and 10). The test top counts its ports from its ideal clock, so
+its outputs carry the macro's whole clock-to-output. On release 1.0
+sign-off's slack group meets the top's output budget by +0.087 ns at copy
+3's ``e_smp_valid`` at the slow corner (record "Release 1.0", Section 3).
+On closure-first it missed by 0.012 ns at copy 3's ``e_ring_data[1]``,
+whose path carried two hold buffers that later repair had left surplus;
+taking them off gave that pin 0.17 ns (record "Edge outputs and the test
+top's hold", Sections 1 and 4). The macro's east outputs leave it between
+3.1 and 3.4 ns after ``clk`` at the slow corner, 2.0 ns of it the clock's
+insertion. An east receiver clocked earlier than the copies' registers
+loses the difference.
 
 
 5 Reset
@@ -519,9 +540,8 @@ of the next, about 1,171 um away. A copy's input reaches its gate only on
 Metal5, so the test top puts an antenna diode beside every copy input whose
 driver stands more than 100 um away, the scan hops among them (run quad
 views, record "First layout of the four-copy test top", Section 10). The
-chains of closure-first are listed below, from the scan flush of one copy
-and of four copies in run closure-first (record "Closure, first pass",
-Section 4).
+chains of release 1.0 are listed below, from the scan flush of one copy
+and of four copies in its own checks (record "Release 1.0", Section 4).
 
 ===== ========== =================== ===============================================================
 Chain Flops per  Flops through four  First register of a copy
@@ -549,14 +569,19 @@ simulated with ``rst_n`` held at 1. A full load of the array takes 2,696
 shifts. The last flop of each chain has no reset, so ``scan_out`` is
 unknown after reset in mode ``func``, where it has no meaning (record
 "First scan flush and four-state simulation", Section 5). The scan hops
-between copies meet hold by 0.649 ns at the fast corner, in the flat timing
-of closure-first that gives Section 4.3 its figures. At the test top's own
+between copies meet hold by 0.650 ns at the fast corner, in the flat timing
+of release 1.0 that gives Section 4.3 its figures. At the test top's own
 inputs sign-off's slack group finds the least hold slack at the fast corner
-on copy 0's ``w_ring_data[7]``, +0.022 ns (run quad.part). The test top's
-own layout flow lists no ``scan_in`` pin among its ten least hold slacks
-there (record "Closure, first pass", opening paragraph). On route-third e
-the test top's ``scan_in[1]`` held by +0.043 ns at the fast corner (run
-quad third-e, record "Third routing of the macro", Section 5).
+on copy 0's ``w_ring_data[7]``, +0.022 ns (record "Release 1.0",
+Section 3). Sign-off reads it on the copies' views, which count the ports
+from the copies' ``clk`` pins; flat timing, which counts from the
+registers, finds no edge pin of a copy under +0.156 ns at the fast corner
+(Section 3.3). A hold margin of 0.15 ns in the top's repair raised the
+figure on the views to +0.074 ns but took the flat setup of the edge pins
+to -0.072 ns, and was not kept (record "Edge outputs and the test top's
+hold", Section 3). On route-third e the test top's ``scan_in[1]`` held by
++0.043 ns at the fast corner (run quad third-e, record "Third routing of
+the macro", Section 5).
 
 6.3 Scan enable
 ---------------
@@ -564,8 +589,8 @@ quad third-e, record "Third routing of the macro", Section 5).
 Sign-off holds ``scan_en`` by case analysis, so the project's scan enable
 check times it in mode ``shift`` with the case analysis released (record
 "Antenna rules and scan enable timing of the routed layouts", Section 2).
-The results on closure-first are listed below (record "Closure, first
-pass", Section 4).
+The results on release 1.0 are listed below (record "Release 1.0",
+Section 4); closure-first gave the same.
 
 ====== ============ ============ ============
 Corner Setup (ns)   Hold (ns)    Verdict
@@ -630,22 +655,25 @@ drops measured so far at the typical corner (1.20 V).
 Level                           Budget    VDD drop                VSS drop
 =============================== ========= ======================= =======================
 Macro, rails to its straps      2.0%      0.059% (0.707 mV)       0.061% (0.734 mV)
-Chip's grid, to the straps      1.0%      0.048% (0.574 mV)       0.047% (0.567 mV)
+Chip's grid, to the straps      1.0%      0.054% (0.653 mV)       0.050% (0.594 mV)
 Sum                             3.0%      not judged as one       not judged as one
                                           figure                  figure
 =============================== ========= ======================= =======================
 
 The macro's figures come from sign-off's IR group in the whole sign-off of
-``acq``, run closure-first (record "Closure, first pass", Section 3). On
+``acq`` of release 1.0 (record "Release 1.0", Section 2); closure-first
+gave the same (record "Closure, first pass", Section 3). On
 route-first c and route-third e the same group gave 0.056% on VDD and
 0.068% on VSS (record "Sign-off from a clean checkout", Sections 2 and 5).
 The second row is the test top's TopMetal2 grid standing in for the chip's
-(whole run ``acq_quad`` on quad roots, record "First whole sign-off of both
-levels", Section 2), with supplies held ideal at its TopMetal2 pins. Its
-worst point lies at a clock buffer in the south margin, and whether that
-analysis draws the copies' current through the grid was not checked. This
-row was not measured on closure-first. The chip's grid must keep its own
-drop to the copies' straps within 1.0% (12 mV at 1.20 V) on each rail.
+(whole run ``acq_quad`` of release 1.0, record "Release 1.0", Section 3),
+with supplies held ideal at its 99 TopMetal2 pin shapes of each rail. On
+quad roots the same group gave 0.048% and 0.047% (record "First whole
+sign-off of both levels", Section 2). Its
+worst point lies in the south margin, among the top's own cells (x =
+2,225.28 um, y = 22.68 um on VDD), and whether that analysis draws the
+copies' current through the grid was not checked. The chip's grid must
+keep its own drop to the copies' straps within 1.0% (12 mV at 1.20 V) on each rail.
 
 7.3 Power per copy
 ------------------
@@ -659,14 +687,14 @@ listed below.
 Figure                          slow corner      typical          fast corner
 =============================== ================ ================ ================
 One copy, route-third e         not measured     56.86 mW         not measured
-One copy, closure-first         not measured     54.72 mW         not measured
+One copy, release 1.0           not measured     54.72 mW         not measured
 Four copies and the test top's  not measured     227.6 mW         not measured
 own cells, route-first c
 =============================== ================ ================ ================
 
-The row of closure-first comes from the power group of the whole sign-off
-of ``acq``, run closure-first (record "Closure, first pass", Section 3).
-The group splits it into 42.52 mW internal, 12.19 mW switching and
+The row of release 1.0 comes from the power group of the whole sign-off
+of ``acq`` of release 1.0 (record "Release 1.0", Section 2), the same
+figure as on closure-first. The group splits it into 42.52 mW internal, 12.19 mW switching and
 0.012 mW leakage, with 10.30 mW in the clock network and 15.06 mW in the
 SRAMs. At 1.20 V one copy draws about 46 mA. The row of route-third e is from the whole run of ``acq`` on that
 layout, with 12.57 mW in the clock network (record "Sign-off from a clean
@@ -687,32 +715,26 @@ The one miss listed in ``signoff/pending`` is given below.
 ===================== ======================================= ==================================================
 Key                   Figure                                  Meaning for integration
 ===================== ======================================= ==================================================
-``placed_cells``      53,339 placed cells against about       None. The outline is the one fixed at RTL freeze,
-                      33,000, with ``BUTTERFLIES`` = 2        57.4% full at the start (run closure-first)
+``placed_cells``      53,332 placed cells against about       None. The outline is the one fixed at RTL freeze,
+                      33,000, with ``BUTTERFLIES`` = 2        57.4% full at the start (release 1.0)
 ===================== ======================================= ==================================================
 
 The rows of the transform cycles and of the hold of ``scan_en`` have left
-the list. On closure-first the transforms take 7,698 cycles per block
-against the specification's 7,700, and a block takes 9,503 cycles against
-the limit of 11,000 (bench group of the whole sign-off of ``acq``, run
-closure-first, record "Closure, first pass", Section 3). The hold of
-``scan_en`` is given in Section 6.3.
+the list, and so has the test top's output setup, which release 1.0 meets
+(Section 4.4). The transforms take 7,698 cycles per block against the
+specification's 7,700, and a block takes 9,503 cycles against the limit of
+11,000 (bench group of the whole sign-off of ``acq``, record "Release 1.0",
+Section 2). The hold of ``scan_en`` is given in Section 6.3.
 
 8.2 Open items
 --------------
 
 The open items that bear on these notes are given below, as they stand for
-the views of closure-first.
+the views of release 1.0.
 
 =========================================== =====================================================================
 Item                                        State
 =========================================== =====================================================================
-Test top not signed off on closure-first    The whole sign-off of ``acq``, run closure-first, gave PASS, with
-                                            29 groups passed and 5 not applicable (record "Closure, first pass",
-                                            Section 3). On the test top sign-off's slack group misses the output
-                                            budget by 0.011 ns at copy 3's ``e_ring_data[1]`` at the slow
-                                            corner (run quad.part, Section 4.4). No whole sign-off of the test
-                                            top has been completed on closure-first
 Placed cells                                Section 8.1
 Launch-off-shift at speed                   Not supported, because ``scan_en`` needs more than one cycle to
                                             settle (Section 6.3)
@@ -720,11 +742,10 @@ Clock trunk                                 Runs on Metal4, where the plan puts 
                                             tree of fixed depth", Section 4)
 Capture unit's hold of a marked beat        Left without use by the launch fix (record "Launch stall at START",
                                             Section 2)
-Surviving mutants                           The whole sign-off of ``acq``, run closure-first, caught 28 of 30
-                                            mutants and 20 of 20 in control logic. Of its survivors, mutant 22
-                                            is proved equivalent and mutant 29 is open, its proof undecided.
-                                            Mutants 106 and 107 of the test top's draw are open in the same way
-                                            (record "Surviving mutants", Section 2)
+Surviving mutants                           The whole sign-off of ``acq`` caught 28 of 30 mutants and 20 of 20
+                                            in control logic. Its survivors 22 and 29 are proved equivalent.
+                                            Mutants 106 and 107 of the test top's draw are open, their proofs
+                                            undecided (record "Surviving mutants", Sections 2 and 4)
 =========================================== =====================================================================
 
 8.3 Limitations for the chip
@@ -737,8 +758,10 @@ The limitations below bear on the chip and are not listed as misses.
   copies' insertion delay (Section 3.3). The edge paths are not judged by
   any check.
 - The test top's least hold margin at its own inputs is +0.022 ns at the
-  fast corner, the thinnest hold margin measured on the array
-  (Section 6.2).
+  fast corner on the views, the thinnest hold margin measured on the array;
+  flat timing gives those pins +0.156 ns or more (Section 6.2).
+- The test top's least output setup margin is +0.087 ns at the slow
+  corner, because its ports count from its ideal clock (Section 4.4).
 - Power was measured at the typical corner only, and IR drop of the macro
   and the grid above it was not judged as one sum (Section 7).
 - Two cases of lost beats after a reset of one copy escape the framing
@@ -781,6 +804,11 @@ from each.
 ================================================================== ==========================================
 Record                                                             Runs cited
 ================================================================== ==========================================
+Release 1.0                                                        ``make signoff`` from a clean checkout of
+                                                                   commit 26586d6: layouts, views, own
+                                                                   checks and whole runs of both levels
+Edge outputs and the test top's hold                               surplus hold buffers on the edge outputs,
+                                                                   hold margin trial of the test top
 Closure, first pass                                                closure-first with its views, test top,
                                                                    own checks and slack run, and the whole
                                                                    sign-off of ``acq`` on it

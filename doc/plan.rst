@@ -661,7 +661,7 @@ legal placement, the clock tree and the final layout, as ``make
 cell-breakdown`` prints it from a build's netlist and stage DEFs. Cells are
 classed by the instance names and masters that the flow gives them, and by
 their nets for the scan enable and clock trees. The figures are those of
-release 1.0 (commit e04c0ee) with ``BUTTERFLIES`` = 2.
+release 1.0 (commit 26586d6) with ``BUTTERFLIES`` = 2.
 
 ============================  =========  =========  ==========  ======
 Origin                        Synthesis  Placement  Clock tree  Final
@@ -863,31 +863,35 @@ holds each one. Results name their run.
 =================== ========================================== ================================ ==============================
 Budget              Value                                      Result so far                    Checked by
 =================== ========================================== ================================ ==============================
-Period              8.51 ns in ``func``, 40 ns in ``shift``    +0.669 ns after placement, ideal Sign-off timing
-                                                               clocks (place-first b2)
-West and east ports 4.25 ns in and out for setup. Hold with    Not yet run                      Sign-off port budgets and
-                    inputs at the mean clock arrival and                                        timing
-                    outputs no earlier than 0.15 ns after it
-South ports         3.4 ns                                     Not yet run                      Sign-off port budgets and
-                                                                                                timing
-Hold                0 ns or better at every corner             -0.71 ns before repair, ideal    Sign-off timing
-                                                               clocks (place-first b2)
-SRAM read           About 0.94 ns left after access, derate,   Not yet run                      Sign-off timing
-                    setup and uncertainty (Section 8.4)
+Period              8.51 ns in ``func``, 40 ns in ``shift``    +0.399 ns setup at the slow      Sign-off timing
+                                                               corner (release 1.0)
+West and east ports 4.25 ns in and out for setup. Hold with    Setup +2.195 ns in, +2.610 ns    Sign-off port budgets and
+                    inputs at the mean clock arrival and       out (slow); hold +0.205 ns in,   timing
+                    outputs no earlier than 0.15 ns after it   +0.161 ns out (fast), release
+                                                               1.0
+South ports         3.4 ns                                     Setup +3.142 ns in, +3.391 ns    Sign-off port budgets and
+                                                               out (slow); hold +0.196 ns in    timing
+                                                               (fast), release 1.0
+Hold                0 ns or better at every corner             +0.142 ns at the fast corner     Sign-off timing
+                                                               (release 1.0)
+SRAM read           About 0.94 ns left after access, derate,   +0.399 ns, the worst path of the Sign-off timing
+                    setup and uncertainty (Section 8.4)        macro: ``u_lt`` read data to
+                                                               ``u_table`` (release 1.0)
 Cells               53,332 planned (about 33,000 estimated),   53,332 placed without fill       Sign-off size check
-                    sign-off ceiling 66,000                    (closure-first)
-Utilization         56% at the start at freeze, fixed outline  57.4% (closure-first)            Project floorplan check
+                    sign-off ceiling 66,000                    (release 1.0)
+Utilization         56% at the start at freeze, fixed outline  57.4% (release 1.0)              Project floorplan check
 Clock               Insertion at most 2.7 ns, skew within      2.161 ns and 0.267 ns slow, 11   Project clock script, every
-                    0.6 ns, planned 2.3 ns                     levels (closure-first)           corner
-IR drop             2.0% in ``acq``, 1.0% in ``acq_quad``, 3%  Not yet run                      Sign-off IR drop
-                    in total
+                    0.6 ns, planned 2.3 ns                     levels (release 1.0)             corner
+IR drop             2.0% in ``acq``, 1.0% in ``acq_quad``, 3%  0.061% in ``acq``, 0.054% on     Sign-off IR group, both
+                    in total                                   the test top's grid (release     levels
+                                                               1.0)
 Block time          At most 11,000 cycles a block at           9,503 (workload run)             Testbench BLOCK_CYCLES,
                     averaging 5                                                                 workload run
 Transform time      7,700 cycles given                         7,698 three transforms, product  Testbench TRANSFORM_CYCLES
                                                                pass 521 beside them (workload   and PRODUCT_CYCLES,
                                                                run)                             workload run
-Hop paths           Liberty against flat timing within         Not yet run                      Project flat-timing script
-                    0.255 ns
+Hop paths           Liberty against flat timing within         0.010 ns worst of 1,728 checks   Project flat-timing script
+                    0.255 ns                                   (release 1.0)
 =================== ========================================== ================================ ==============================
 
 
@@ -919,11 +923,17 @@ Reference model tests                  Level budget (Section 6), schedule       
 Address-map script                     None (Section 4.3)                                 Pass
 ====================================== ================================================== ==========
 
-The clock tree, routing, extraction, the hand-off views, flat timing of
-``acq_quad``, IR drop, the scan shift simulation, the four-state simulation
-after reset and sign-off have not been run, so every clock, routed timing
-and IR figure in this document is planned. The SRAM access and hold figures
-are read from the macros' slow-corner Liberty models. The level budget of
+The layout of both levels, the hand-off views and the sign-off of both
+levels were run by ``make signoff`` from a clean checkout of commit
+26586d6, release 1.0, with the project's own checks: floorplan, clock tree
+at three corners, scan flush of one copy and of four, four-state simulation
+after reset, flat timing of the hop paths, strict antenna rules and
+``scan_en`` in the shift mode. Every own check passed, and the sign-off
+of ``acq`` and of ``acq_quad`` each gave SIGNOFF PASS. Its figures, given
+in Section 9 and in Section 7.1 for the cell count, are listed in the run
+record "Release 1.0".
+The SRAM access and hold figures of Section 8.4 are read from the macros'
+slow-corner Liberty models. The level budget of
 Section 6 is an analysis, checked by the reference model's level-budget test
 at *N* = 1 and 5.
 
