@@ -68,8 +68,11 @@ acq 29    ``acq_wipeoff.sv`` 374     Bit 17 of ``write_point[0]`` inverted on it
                                      while the averager is idle
 acq 92    ``acq_replica.sv`` 295     ``jump_changes_word[0]`` stuck at 1, so pointer 0   caught by the
                                      leaves its word at every code wrap                  b1c run
-quad 106  ``acq_fft.sv`` 224,        ``running`` kept high after the last write of a     open, proof
-          ``u_copy1``                pass, so the engine's clock gate stays open         undecided
+quad 106  ``acq_fft.sv`` 224,        ``running`` kept high after the last write of a     caught by the
+          ``u_copy1``                pass, so the engine's clock gate stays open         engine's
+                                                                                         assertion
+                                                                                         (3.3), proof
+                                                                                         undecided
 quad 107  ``acq_fft.sv`` 202,        The reset and abort condition stuck at 0 in the     open, proof
           ``u_copy3``                logic of ``stage`` alone, so reset and abort leave  undecided
                                      ``stage`` as it runs on
@@ -143,6 +146,44 @@ survivor. It stays in both benches as a check of restarts after a STOP.
 The bench runs stay within their budget. The macro's twelve runs take 6.5 s
 of simulation in mut.acq3 and the test top's 14.0 s in mut.quad3, against
 5.4 s and 15.9 s for the same checks on e6b5ab0.
+
+3.3 Engine assertions on mutant 106
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's bench, and ``scripts/mutant_bench.py`` by default, run
+without the RTL's assertions. The engine checks that no start meets a pass
+that still reads (``fft: start while a pass reads``). Mutant 106 keeps
+``running`` high after the last write of a pass, so the next start that is
+not linked at the end of the reads meets it. ``scripts/mutant_bench.py
+--assertions`` (``assertions = true`` in a description) keeps the
+assertions and starts from all zeros, since the assertions are armed while
+the synchronized reset is high and the all-ones start of the bench holds it
+high at the first edge, before any reset has reached the logic. With the
+all-ones start the unchanged design's back_to_back run stopped at the first
+edge on ``table port: replica read meets engine read``.
+
+The runs below were made on the RTL of release 1.0 (the RTL of 6ca55b8),
+each with ``python3 scripts/mutant_bench.py`` and the options shown.
+
+=====================================  ==========================  =====================================================
+Run                                    Options                     Result
+=====================================  ==========================  =====================================================
+Design, the twelve runs of the bench   ``--assertions``            ``BENCH PASS`` in all twelve
+Mutant 106, back_to_back               ``quad_106_assert.toml``    FAIL, ``fft: start while a pass reads`` at 108,668 ns
+Mutant 107, back_to_back               ``--assertions``            ``BENCH PASS``: not caught
+Unchanged line as a mutant             mutant text = original      ``nochange_assert: the bench run +test=back_to_back
+                                                                   did not catch it``, so ``run.sh`` fails
+=====================================  ==========================  =====================================================
+
+``make mutant-benches`` then ended ``mutants: 2 checked in mode benches, all
+as expected``, with mutant 92 failing the b1c run and
+``quad_106_assert`` failing the back_to_back run with assertions. The
+description ``tests/mutants/quad_106_assert.toml`` holds the same one-line
+change as ``quad_106.toml``, whose port-level proof stays undecided and
+stays in ``make mutant-proofs``. The sign-off's mutants group still reports
+106 as a survivor, since its bench keeps no assertion of the RTL.
+Mutant 107 leaves ``stage`` set in an idle engine, which no assertion of the
+RTL judges, and stays open.
 
 4. Proofs
 ---------
@@ -310,8 +351,11 @@ the proofs take far longer than three minutes.
 
 The points below are open or were not checked.
 
-- Mutants 106 and 107 of the test top have neither a bench run that
-  catches them nor a proof. By reading, neither changes a port. Mutant 106
+- Mutant 107 of the test top has neither a bench run that catches it nor
+  a proof. Mutant 106 is caught only by the bench with the RTL's
+  assertions kept (Section 3.3); its port-level proof is undecided, and
+  the sign-off's mutants group, whose bench keeps no assertion, lists it as
+  a survivor. Before Section 3.3 both were open. By reading, neither changes a port. Mutant 106
   lets the engine's pipeline registers take new values while it is idle,
   in slots whose valid bits are low, and a start refills the pipeline
   before any write. Mutant 107 leaves a stage value in an idle engine,

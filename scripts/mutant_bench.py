@@ -50,6 +50,8 @@ def main():
     parser.add_argument("--work", required=True, help="build folder, emptied first")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--show", default="BENCH", help="print the log lines that hold this text")
+    parser.add_argument("--assertions", action="store_true",
+                        help="keep the RTL's assertions, as a description's 'assertions = true' does")
     parser.add_argument("plusargs", nargs="+", help="the run's plusargs, e.g. +test=b1c")
     args = parser.parse_args()
 
@@ -62,11 +64,17 @@ def main():
     bench = design["bench"]
     period = design["clocks"][0]["period_ns"]
 
+    # The sign-off's bench runs without the RTL's assertions, and so does
+    # this one unless asked. With them kept, the run starts from all zeros:
+    # the assertions are armed while the synchronized reset is high, and an
+    # all-ones start holds it high at the first edge, before the first reset
+    # has reached the logic, so they would fire on the start state itself.
+    assertions = args.assertions or bool(spec and spec.get("assertions", False))
     work = os.path.abspath(args.work)
     shutil.rmtree(work, ignore_errors=True)
     sources = mutate(spec, design["files"], os.path.join(work, "rtl"))
     command = (["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-                "--no-assert", "+define+FUNCTIONAL", "--timescale", bench.get("timescale", "1ns/1ps"),
+                *([] if assertions else ["--no-assert"]), "+define+FUNCTIONAL", "--timescale", bench.get("timescale", "1ns/1ps"),
                 "--x-initial", "unique", "--x-assign", "unique",
                 "--top-module", bench["top"], "-Mdir", os.path.join(work, "obj")]
                + MODELS + sources
@@ -77,7 +85,8 @@ def main():
             sys.exit(3)
 
     binary = os.path.join(work, "obj", f"V{bench['top']}")
-    run = [binary, f"+verilator+seed+{args.seed}", "+verilator+rand+reset+1"] + args.plusargs + [f"+period_ns={period}"]
+    start = "+verilator+rand+reset+0" if assertions else "+verilator+rand+reset+1"
+    run = [binary, f"+verilator+seed+{args.seed}", start] + args.plusargs + [f"+period_ns={period}"]
     with open(os.path.join(work, "run.log"), "w") as log:
         status = subprocess.run(run, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT, timeout=600).returncode
     with open(os.path.join(work, "run.log")) as log:
@@ -88,7 +97,8 @@ def main():
     for line in lines:
         if args.show in line or "BENCH" in line:
             print(f"  {line}")
-    print(f"mutant bench: {label} {' '.join(args.plusargs)}: {'PASS' if passed else 'FAIL'}")
+    kept = " with assertions" if assertions else ""
+    print(f"mutant bench: {label} {' '.join(args.plusargs)}{kept}: {'PASS' if passed else 'FAIL'}")
     sys.exit(0 if passed else 1)
 
 
