@@ -744,8 +744,9 @@ Capture unit's hold of a marked beat        Left without use by the launch fix (
                                             Section 2)
 Surviving mutants                           The whole sign-off of ``acq`` caught 28 of 30 mutants and 20 of 20
                                             in control logic. Its survivors 22 and 29 are proved equivalent.
-                                            Mutants 106 and 107 of the test top's draw are open, their proofs
-                                            undecided (record "Surviving mutants", Sections 2 and 4)
+                                            Mutant 106 of the test top's draw is caught by the bench with the
+                                            RTL's assertions kept; mutant 107 is open, its proof undecided
+                                            (record "Surviving mutants", Sections 3.3 and 4)
 =========================================== =====================================================================
 
 8.3 Limitations for the chip

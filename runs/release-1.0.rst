@@ -314,9 +314,11 @@ Test top's output setup            +0.087 ns at the slow corner, copy 3's ``e_sm
                                    top's ports count from its ideal clock, so the copies'
                                    insertion delay counts against the output budget.
 Surviving mutants 106 and 107      Survive the test top's control draw; their equivalence
-                                   proofs are undecided and no test catches them (record
-                                   "Surviving mutants", Section 4). They are not judged
-                                   equivalent.
+                                   proofs are undecided (record "Surviving mutants",
+                                   Section 4). They are not judged equivalent. After the
+                                   release, the bench with the RTL's assertions kept was
+                                   found to catch 106 (same record, Section 3.3); 107 has
+                                   no catching test.
 Clock slew, typical corner         143 ps against sign-off's 150 ps, at the tree's leaves
                                    that the balance makes weakest (record "Closure, first
                                    pass", Section 3).

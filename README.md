@@ -88,8 +88,11 @@ figure and cause):
   `w_ring_data[7]`, and its output setup margin is +0.087 ns at copy 3's `e_smp_valid`; flat timing
   gives those pins +0.156 ns of hold or more.
 - Of the surviving mutants, 92 is caught by the bench and 22 and 29 of the
-  macro's draw are proved equivalent. The test top's survivors 106 and 107
-  have undecided proofs and no catching test (`runs/mutants-survivors.rst`).
+  macro's draw are proved equivalent. The test top's survivor 106 is caught
+  by the bench with the RTL's assertions kept (`make mutant-benches`),
+  though sign-off's mutants group, whose bench keeps none, still lists it;
+  107 has an undecided proof and no catching test
+  (`runs/mutants-survivors.rst`, Sections 3.3 and 4).
 - The clock slew at the typical corner is 143 ps against sign-off's 150 ps.
 - The clock tree's insertion delay moved by 0.3 ns between two builds of
   one netlist, while its depth stays at 11 (`runs/clock-tree.rst`,
