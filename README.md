@@ -118,7 +118,7 @@ that need only the sources (lock, design, bench and mutants of the macro,
 bench of the test top), the flow through placement with its checks, the
 equivalence check of the placed netlist, the early sign-off of both levels
 and the four-state simulations. It passed on a clean clone of commit
-7e74dd9 with an empty home folder in 6 min 5 s.
+bbc683e with an empty home folder in 5 min 58 s.
 
 `make signoff` rebuilds both levels to GDS with the views, runs the
 project's own checks (floorplan, clock, scan flush of both levels,
