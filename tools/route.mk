@@ -72,7 +72,7 @@ route: $(ROUTE)/5_route.odb
 final: $(ROUTE)/final.gds $(ROUTE)/6_report.log
 
 $(ROUTE)/4_cts.hash: FORCE $(ACQ)/3_place.odb
-	$(call content_stamp,$(ACQ)/3_place.def $(route_inputs) flow/cts.tcl flow/clock_tree.tcl,$(route_words))
+	$(call content_stamp,$(ACQ)/3_place.def $(route_inputs) flow/cts.tcl flow/clock_tree.tcl flow/hold.tcl,$(route_words))
 
 $(ROUTE)/4_cts.odb: $(ROUTE)/4_cts.hash
 	$(call route_stage,$(ACQ)/3_place.odb,$(ROUTE)/4_cts,flow/cts.tcl)
@@ -85,7 +85,7 @@ $(ROUTE)/4_1_tune.odb: $(ROUTE)/4_1_tune.hash
 	$(call route_stage,$(ROUTE)/4_cts.odb,$(ROUTE)/4_1_tune,flow/tree_tune.tcl)
 
 $(ROUTE)/5_1_grt.hash: FORCE $(ROUTE)/$(grt_input).odb
-	$(call content_stamp,$(ROUTE)/$(grt_input).def $(route_inputs) flow/global_route.tcl flow/clock_tree.tcl,$(route_words))
+	$(call content_stamp,$(ROUTE)/$(grt_input).def $(route_inputs) flow/global_route.tcl flow/clock_tree.tcl flow/hold.tcl,$(route_words))
 
 $(ROUTE)/5_1_grt.odb: $(ROUTE)/5_1_grt.hash
 	$(call route_stage,$(ROUTE)/$(grt_input).odb,$(ROUTE)/5_1_grt,flow/global_route.tcl)
@@ -112,7 +112,7 @@ $(ROUTE)/%_slow.spef $(ROUTE)/%_fast.spef: $(ROUTE)/%.odb flow/extract.tcl
 # wires, with incremental routing
 define eco_round
 $(ROUTE)/$(2).hash: FORCE $(ROUTE)/$(1)_slow.spef
-	$$(call content_stamp,$(ROUTE)/$(1).def $(ROUTE)/$(1)_slow.spef $(ROUTE)/$(1)_fast.spef $(route_inputs) flow/eco.tcl,$(route_words))
+	$$(call content_stamp,$(ROUTE)/$(1).def $(ROUTE)/$(1)_slow.spef $(ROUTE)/$(1)_fast.spef $(route_inputs) flow/eco.tcl flow/hold.tcl,$(route_words))
 
 $(ROUTE)/$(2).odb: export FLOW_PARASITICS = $(ROUTE)/$(1)
 $(ROUTE)/$(2).odb: $(ROUTE)/$(2).hash
@@ -135,7 +135,7 @@ eco: $(ROUTE)/5_3_eco.odb
 # $(call paths_round,INPUT,OUTPUT): INPUT is a stage's path without suffix
 define paths_round
 $(ROUTE)/$(2).hash: FORCE $(1)_slow.spef
-	$$(call content_stamp,$(1).def $(1)_slow.spef $(1)_fast.spef $(paths_inputs) flow/eco_paths.tcl,$(paths_words))
+	$$(call content_stamp,$(1).def $(1)_slow.spef $(1)_fast.spef $(paths_inputs) flow/eco_paths.tcl flow/hold.tcl,$(paths_words))
 
 $(ROUTE)/$(2).odb: export FLOW_PARASITICS = $(1)
 $(ROUTE)/$(2).odb: $(ROUTE)/$(2).hash

@@ -30,8 +30,12 @@ foreach lef $sram_lefs {
 # =============================================================================
 
 # Scan flops are swapped in by the layout scripts, so synthesis maps to plain
-# flops. Clock gates come only from the RTL's acq_clkgate wrappers.
-set_dont_use $dont_use
+# flops. Beside the RTL's acq_clkgate wrappers, each register enable shared
+# by at least tree_cluster_size bits becomes clock gates of at most that many
+# registers each, which the layout's clock tree takes in place of a leaf; the
+# layout joins their test enables to scan_en.
+set_dont_use [lsearch -all -inline -not $dont_use sg13g2_slgcp_1]
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits $tree_cluster_size -max_bits $tree_cluster_size
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 
 # =============================================================================

@@ -107,7 +107,7 @@ $(ACQ)/2_pdn.odb: $(ACQ)/2_pdn.hash
 	$(call layout_stage,$(ACQ)/1_floorplan.odb,$(ACQ)/2_pdn,flow/pdn.tcl)
 
 $(ACQ)/3_place.hash: FORCE $(ACQ)/2_pdn.odb
-	$(call content_stamp,$(ACQ)/2_pdn.def $(SDC) $(SETTINGS) flow/place.tcl flow/scan.tcl flow/guides.tcl,)
+	$(call content_stamp,$(ACQ)/2_pdn.def $(SDC) $(SETTINGS) flow/place.tcl flow/scan.tcl flow/guides.tcl flow/ties.tcl,)
 
 $(ACQ)/3_place.odb: $(ACQ)/3_place.hash
 	$(call layout_stage,$(ACQ)/2_pdn.odb,$(ACQ)/3_place,flow/place.tcl)
