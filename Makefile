@@ -6,7 +6,8 @@ include tools/tools.mk
 
 CORES ?= 8
 
-.PHONY: test check-model check-cases check-addrmap unit array bench-signoff xcheck-ci cell-breakdown
+.PHONY: test check-model check-cases check-addrmap unit array bench-signoff xcheck-ci cell-breakdown tie-nets \
+        power-by-unit
 
 # =============================================================================
 # Own checks
@@ -32,6 +33,22 @@ CELLS_BUILD ?= $(ACQ)
 
 cell-breakdown:
 	python3 scripts/cell_breakdown.py --build $(CELLS_BUILD)
+
+# Tie nets of the routed macro: count, fanout, and the widest, most loaded
+# and slowest net with its capacitance and slew (a report)
+tie-nets: $(ACQ)/final.gds
+	TIE_SETTINGS=flow/settings.tcl TIE_DEF=$(ACQ)/final.def TIE_SPEF=$(ACQ)/6_final_slow.spef TIE_SDC=$(SDC) \
+	    $(VIEWER) scripts/tie_nets.tcl > $(ACQ)/tie_nets.log 2>&1 || { tail -n 5 $(ACQ)/tie_nets.log; exit 1; }
+	@grep '^tie_nets:' $(ACQ)/tie_nets.log
+
+# Cells, gated registers and power by unit of two builds (a report):
+# POWER_BEFORE and POWER_AFTER each name a synthesized netlist and the
+# power/instances.tsv of a whole or power-only sign-off run of its layout
+POWER_BEFORE ?=
+POWER_AFTER  ?= $(ACQ)/synth.v build/signoff/acq/power/instances.tsv
+
+power-by-unit:
+	python3 scripts/power_by_unit.py --before $(POWER_BEFORE) --after $(POWER_AFTER)
 
 # =============================================================================
 # Sign-off groups that need only the sources

@@ -4,6 +4,7 @@
 
 source $::env(FLOW_SETTINGS)
 source flow/checks.tcl
+source flow/hold.tcl
 set_thread_count $threads
 
 define_corners slow fast
@@ -89,11 +90,15 @@ foreach inst $trunk {
 
 # Every register sits the same number of cells below the root: its clock
 # gate, or a stand-in for one, a delay cell and a head next to it, and
-# tree_levels levels that split the sinks in equal parts. The SRAM clock pins form a group of their
-# own with one pin to a leaf. Gates and heads go to the middle of their
-# loads, so that no branch starts far from its sinks.
+# tree_levels levels of full nodes built from the sinks up, at most
+# tree_cluster_size loads to a node. A clock gate that synthesis put in for
+# a few registers takes the place of a node just above the leaves and drives
+# a leaf of its own. The SRAM clock pins form a group of their own with one
+# pin to a leaf. Gates and heads go to the middle of their loads, so that no
+# branch starts far from its sinks.
 source flow/clock_tree.tcl
 tree_blocks $macro_halo
+tree_regroup_gates $tree_leaf_span
 
 set root_net [[[lindex $trunk end] findITerm X] getNet]
 set free  {}
@@ -104,7 +109,7 @@ foreach iterm [$root_net getITerms] {
     set master [[$iterm getInst] getMaster]
     if {[$master isBlock]} {
         lappend srams $iterm
-    } elseif {[string match $clock_gate_cells [$master getName]]} {
+    } elseif {[string match $clock_gate_cells [$master getName]] && ![tree_leaf_gate $iterm]} {
         lappend gates [$iterm getInst]
     } else {
         lappend free $iterm
@@ -120,21 +125,34 @@ foreach gate $gates {
     set name   clock_tree_[string map {. _ [ _ ] _ \\ {}} [regsub {\.u_cell$} [$gate getName] {}]]
     set delay  [tree_cell $gated $loads $tree_delay_cell ${name}_delay $middle delay]
     set head   [tree_cell $delay $loads $tree_head_cell ${name}_head $middle 0]
-    set branching [tree_branching [llength $loads] $tree_cluster_size $tree_levels]
-    tree_levels $head $points $tree_levels $branching $name $tree_branch_cell $tree_leaf_cell
-    puts "tree: [$gate getName], [llength $loads] sinks, branching $branching"
+    set counts [tree_build $head $loads $tree_levels $tree_cluster_size $name $tree_branch_cell $tree_leaf_cell]
+    puts "tree: [$gate getName], [llength $loads] loads, [llength [tree_expand $loads]] sinks, nodes by level $counts"
 }
 
-foreach {group sinks cluster} [list free $free $tree_cluster_size sram $srams 1] {
+# Free sinks and leaf gates in as many groups as keep each node's fanout
+# within tree_cluster_size, cut across the longer side. A leaf gate stands
+# one level above the leaves.
+set gate_count [llength [lmap iterm $free { if {![tree_leaf_gate $iterm]} continue; set iterm }]]
+set above      [expr {$gate_count + int(ceil(([llength $free] - $gate_count) / pow($tree_cluster_size, 2)))}]
+set groups     [expr {max(1, int(ceil($above / pow($tree_cluster_size, $tree_levels - 1))))}]
+set parts      [tree_split [tree_points $free] $groups]
+set trees      {}
+set k 0
+foreach part $parts {
+    lappend trees [expr {$groups == 1 ? "free" : "free_$k"}] [lmap point $part { lindex $point 2 }] $tree_cluster_size
+    incr k
+}
+lappend trees sram $srams 1
+
+foreach {group sinks cluster} $trees {
     set points [tree_points $sinks]
     set middle [tree_middle $points]
     set name   clock_tree_$group
     set gate   [tree_cell $root_net $sinks $tree_gate_stand_in ${name}_gate $middle -1]
     set delay  [tree_cell $gate $sinks $tree_delay_cell ${name}_delay $middle delay]
     set head   [tree_cell $delay $sinks $tree_head_cell ${name}_head $middle 0]
-    set branching [tree_branching [llength $sinks] $cluster $tree_levels]
-    tree_levels $head $points $tree_levels $branching $name $tree_branch_cell $tree_leaf_cell
-    puts "tree: $group, [llength $sinks] sinks, branching $branching"
+    set counts [tree_build $head $sinks $tree_levels $cluster $name $tree_branch_cell $tree_leaf_cell]
+    puts "tree: $group, [llength $sinks] loads, [llength [tree_expand $sinks]] sinks, nodes by level $counts"
 }
 puts "tree: [llength $tree_made] cells"
 detailed_placement
@@ -157,6 +175,9 @@ foreach node [dict get $tree_nodes 0] {
 }
 set latest [tree_latest $sink_pins]
 tree_balance_level delay $tree_delay_sizes $latest $tree_max_slew
+for {set level 1} {$level < $tree_levels} {incr level} {
+    tree_balance_level $level $tree_branch_sizes $latest $tree_max_slew
+}
 tree_balance_level $tree_levels $tree_leaf_sizes $latest $tree_max_slew
 
 foreach inst $tree_made {
@@ -167,8 +188,9 @@ foreach inst $tree_made {
 # Scan enable tree
 # =============================================================================
 
-# scan_en reaches every scan flop through a delay cell and a head at its
-# pin, and the same four levels as the clock. The delay holds each flop's scan enable past the
+# scan_en reaches every scan flop and clock gate through a delay cell and a
+# head at its pin, and levels of full nodes below, at most
+# tree_cluster_size loads to a cell. The delay holds each flop's scan enable past the
 # clock's latest arrival at the fast corner, since both modes hold scan_en by
 # case analysis and hold repair never sees it.
 set scan_port   [$block findBTerm scan_en]
@@ -179,10 +201,8 @@ set port_box    [$scan_port getBBox]
 set port_point  [list [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [$port_box yMax]]
 set scan_delay  [tree_cell $scan_net $scan_loads $scan_tree_delay_cell scan_tree_delay $port_point -1]
 set scan_head   [tree_cell $scan_delay $scan_loads $scan_tree_head_cell scan_tree_head $port_point 0]
-set branching   [tree_branching [llength $scan_loads] $tree_cluster_size $tree_levels]
-tree_levels $scan_head $scan_points $tree_levels $branching scan_tree $scan_tree_branch_cell \
-    $scan_tree_leaf_cell
-puts "scan tree: [llength $scan_loads] loads, branching $branching"
+set depth       [tree_packed $scan_head $scan_loads $tree_cluster_size scan_tree $scan_tree_cells $tree_leaf_span]
+puts "scan tree: [llength $scan_loads] loads, $depth levels of full nodes"
 detailed_placement
 
 # =============================================================================
@@ -209,7 +229,7 @@ report_worst_slack -min
 # the nets of its tree
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_connect
 

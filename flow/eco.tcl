@@ -4,6 +4,7 @@
 
 source $::env(FLOW_SETTINGS)
 source flow/checks.tcl
+source flow/hold.tcl
 set_thread_count $threads
 
 define_corners slow fast
@@ -42,12 +43,14 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 
 # Legal cells stay, and only the nets of new and changed cells are routed
 # again. Hold goes first, and setup repair then changes a few cells at a
 # time, because on a layout that meets setup a full repair resizes it
-# wholesale.
+# wholesale. It aims eco_setup_margin above zero, since the same placement
+# has met setup by anything from -0.05 to +0.28 ns at sign-off as the
+# trees and repairs before it changed.
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
-repair_timing -hold -hold_margin $hold_margin
-repair_timing -setup -few_cells
+repair_hold $hold_margin
+repair_timing -setup -few_cells -setup_margin $eco_setup_margin
 detailed_placement
 global_route -end_incremental
 repair_antennas $antenna_cell -ratio_margin $antenna_margin

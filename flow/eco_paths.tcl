@@ -4,6 +4,7 @@
 
 source $::env(FLOW_SETTINGS)
 source flow/checks.tcl
+source flow/hold.tcl
 set_thread_count $threads
 
 define_corners slow fast
@@ -217,7 +218,7 @@ puts "eco_paths: $sized cells sized up, $buffered buffers, $kept_back changes ta
 # Hold, legal places and routes
 # =============================================================================
 
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 # =============================================================================
 # Hold buffers left over on the edge outputs

@@ -4,6 +4,7 @@
 
 source $::env(FLOW_SETTINGS)
 source flow/checks.tcl
+source flow/hold.tcl
 set_thread_count $threads
 
 define_corners slow fast
@@ -46,7 +47,7 @@ report_tns
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_OUTPUT)_congestion.rpt
 

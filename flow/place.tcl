@@ -6,6 +6,7 @@ source $::env(FLOW_SETTINGS)
 source flow/checks.tcl
 source flow/scan.tcl
 source flow/guides.tcl
+source flow/ties.tcl
 set_thread_count $threads
 
 read_liberty $std_lib_slow
@@ -22,20 +23,28 @@ set_dont_use $dont_use
 # Global placement
 # =============================================================================
 
-# One tie cell for each load, before placement buffers the ties. A shared
-# tie grows a buffer tree across the die, whose slews break the limit at the
-# reset pins that it holds, while the flow's timer takes the constant net
-# for a quiet one.
+# One tie cell for each load while the cells are spread, shared among nearby
+# loads once they have their places
 foreach tie [list $tie_high $tie_low] {
     repair_tie_fanout -separation 2.0 [join $tie /]
 }
 
+# Placement buffers nothing: repair below buffers and sizes only what a
+# limit or the clock asks for
 create_place_regions
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow $place_resize
 remove_place_regions
 
 # Scan chains by location
 scan_stitch
+
+# Shared ties, kept from repair
+set tie_nets {}
+foreach tie [list $tie_high $tie_low] {
+    lappend tie_nets {*}[tie_share {*}$tie $tie_fanout $tie_band $tie_span]
+}
+tie_keep $tie_nets
+tie_report $tie_nets
 
 # =============================================================================
 # Repair

@@ -39,6 +39,21 @@ proc scan_swap {} {
         incr swapped
     }
     puts "scan: $swapped flops swapped to scan flops"
+
+    # Clock gates that synthesis put in for register enables come with their
+    # test enable tied off: each joins scan_en, so that shift clocks every
+    # flop behind it
+    global clock_gate_cells
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {![string match $clock_gate_cells [[$inst getMaster] getName]]} continue
+        set pin [$inst findITerm SCE]
+        if {[$pin getNet] eq $enable} continue
+        $pin disconnect
+        $pin connect $enable
+        incr joined
+    }
+    puts "scan: $joined clock gates take scan_en on their test enable"
     return $swapped
 }
 

@@ -139,6 +139,16 @@ set region_net_limit 64
 set tie_high        {sg13g2_tiehi L_HI}
 set tie_low         {sg13g2_tielo L_LO}
 
+# Shared ties: at most tie_fanout pins, the kit's fanout limit, within a
+# half perimeter of tie_span um, taken along bands of tie_band um
+set tie_fanout      8
+set tie_band        20.0
+set tie_span        60.0
+
+# Share of density overflow up to which global placement may buffer and size
+# for timing; 0 leaves that to repair
+set place_resize    0
+
 # =============================================================================
 # Clock tree
 # =============================================================================
@@ -164,13 +174,24 @@ set tree_leaf_cell      sg13g2_buf_8
 set tree_delay_sizes    {sg13g2_buf_16 sg13g2_buf_4 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
                          sg13g2_dlygate4sd3_1}
 set tree_leaf_sizes     {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
-set tree_max_slew       0.25
+set tree_max_slew       0.20
 
-# scan_en: a delay cell and a head at the port, then the clock's four levels
+# Half perimeter in um within which a leaf's sinks lie, where their places
+# allow; leaf gates on one enable share their registers out by it as well
+set tree_leaf_span      150.0
+
+# Branches take the weakest of these that keeps their sinks within the
+# latest arrival and their loads' slew within tree_max_slew, from the root
+# down, before the leaves do
+set tree_branch_sizes   {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+
+# scan_en: a delay cell and a head at the port, then full nodes of at most
+# tree_cluster_size loads, with the cells of scan_tree_cells from the loads
+# up (the last for every higher level). It switches only between the modes,
+# and shift runs at 25 MHz, so small cells serve where the wires are short.
 set scan_tree_delay_cell  sg13g2_dlygate4sd3_1
 set scan_tree_head_cell   sg13g2_buf_16
-set scan_tree_branch_cell sg13g2_buf_4
-set scan_tree_leaf_cell   sg13g2_buf_2
+set scan_tree_cells       {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8}
 
 # Limits of the routed tree at every corner, in ns
 set clock_insertion_max 2.7
@@ -184,6 +205,13 @@ set clock_skew_max      0.6
 # repaired to 0.1 ns past its limit to absorb the step from estimated to
 # extracted wires
 set hold_margin         0.10
+
+# Hold cells: the kit's slowest delay cell gives the most delay for its
+# area and power
+set hold_cells          {sg13g2_dlygate4sd3_1}
+
+# Setup slack that repair on extracted wires aims at
+set eco_setup_margin    0.15
 
 # Percent of the slew and capacitance limits kept in hand
 set slew_margin         10

@@ -22,6 +22,7 @@ ROWS = [
     ("repair", "Repair buffers and inverters"),
     ("trunk", "Clock trunk"),
     ("tree", "Clock tree"),
+    ("gate_copy", "Clock gate copies"),
     ("hold_delay", "Hold delay cells"),
     ("hold_buffer", "Hold buffers"),
     ("diode", "Antenna diodes"),
@@ -39,6 +40,7 @@ NAMED = [
     (re.compile(r"scan_tree_\S+"), "scan_enable"),
     (re.compile(r"scan_out_buffer_\d+"), "scan_out"),
     (re.compile(r"ANTENNA_\d+"), "diode"),
+    (re.compile(r"clockgate\$_\d+_\d+"), "gate_copy"),
     (re.compile(r"FILLER_\S+"), "fill"),
 ]
 
@@ -166,6 +168,10 @@ def by_master_and_name(name, master, synthesized):
                     return kind
             elif kind == "remap":
                 return kind
+            elif kind == "gate_copy":
+                # The clock tree shares a leaf gate's registers out among copies of it
+                if CLOCK_GATE_MASTER.fullmatch(master):
+                    return kind
             raise InputError(f"instance {name} of master {master} fits no class")
     if name in synthesized:
         return "synthesis"
@@ -259,6 +265,7 @@ def classify_stage(path, synthesized):
     counts = Counter(classes.values())
     extra = {
         "scan_flops": sum(1 for master in components.values() if SCAN_FLOP_MASTER.fullmatch(master)),
+        "clock_gates": sum(1 for master in components.values() if CLOCK_GATE_MASTER.fullmatch(master)),
         "hold_at_srams": hold_at_srams(components, classes, nets, pins),
         "synthesis_gone": sum(1 for name in synthesized if name not in components),
     }
@@ -275,6 +282,7 @@ def classify_netlist(cells):
         else:
             counts["synthesis"] += 1
     extra = {"scan_flops": sum(1 for master in cells.values() if SCAN_FLOP_MASTER.fullmatch(master)),
+             "clock_gates": sum(1 for master in cells.values() if CLOCK_GATE_MASTER.fullmatch(master)),
              "hold_at_srams": 0, "synthesis_gone": 0}
     return counts, extra
 
@@ -299,6 +307,7 @@ def table(columns):
     row("SRAM macros", [counts["sram"] for _, counts, _ in columns])
     row("Fill cells, not counted", [counts["fill"] for _, counts, _ in columns])
     row("Scan flops among the logic", [extra["scan_flops"] for _, _, extra in columns])
+    row("Clock gates, copies included", [extra["clock_gates"] for _, _, extra in columns])
     row("Hold cells before SRAM pins", [extra["hold_at_srams"] for _, _, extra in columns])
     row("Synthesis cells removed", [extra["synthesis_gone"] for _, _, extra in columns])
     return "\n".join(lines)
