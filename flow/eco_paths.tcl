@@ -229,7 +229,9 @@ repair_hold $hold_margin
 # top's output budget, which counts the macro's clock-to-output in full. A
 # hold buffer on the setup path to an edge output goes when the output's hold
 # slack at the fast corner, less the buffer's delay on the hold path, stays
-# at the hold margin or above. Setup at the output is read before and after.
+# at the hold margin or above; so does the delay of a repair buffer that hold
+# repair sized into a delay cell, which becomes a buffer again. Setup at the
+# output is read before and after.
 proc path_arrivals {path} {
     set arrivals [dict create]
     foreach point [get_property $path points] {
@@ -249,6 +251,9 @@ foreach port $edge_outputs {
         set pin_name [get_full_name [get_property $point pin]]
         if {[regexp {^(hold[0-9]+)/X$} $pin_name -> inst]} {
             lappend holds $inst
+        } elseif {[regexp {^(\S+)/X$} $pin_name -> inst] &&
+                  [string match sg13g2_dlygate* [get_property [get_cells $inst] ref_name]]} {
+            lappend holds $inst
         }
     }
     if {$holds eq {}} continue
@@ -264,7 +269,13 @@ foreach port $edge_outputs {
         if {$hold_slack - $delay < $hold_margin} {
             continue
         }
-        remove_buffers $inst
+        if {[string match hold* $inst]} {
+            remove_buffers $inst
+        } else {
+            # A repair buffer that hold repair sized into a delay cell
+            # becomes a buffer again
+            replace_cell $inst $eco_buffer
+        }
         incr removed
     }
     set setup_after [path_slack $port]
@@ -275,7 +286,44 @@ foreach port $edge_outputs {
         error "eco_paths: $name misses hold by [format %.3f $hold_after] ns after its hold buffers went"
     }
 }
-puts "eco_paths: $removed hold buffers taken off the edge outputs"
+puts "eco_paths: $removed hold buffers and delay cells taken off the edge outputs"
+
+# A delay cell gives more delay at the slow corner, for the same delay at the
+# fast one, than buffers do, and the top's output budget reads the slow
+# corner. Every delay cell left on the setup path to an edge output goes, a
+# hold cell by removal and a repair or port buffer by a buffer in its place,
+# and hold is then repaired with buffers alone, which touches only the ends
+# that now miss its margin.
+set swapped 0
+foreach port $edge_outputs {
+    set setup_path [lindex [find_timing_paths -path_delay max -to $port] 0]
+    foreach point [get_property $setup_path points] {
+        set pin_name [get_full_name [get_property $point pin]]
+        if {![regexp {^(\S+)/X$} $pin_name -> inst] ||
+            ![string match sg13g2_dlygate* [get_property [get_cells $inst] ref_name]]} {
+            continue
+        }
+        if {[string match hold* $inst]} {
+            remove_buffers $inst
+        } else {
+            replace_cell $inst $eco_buffer
+        }
+        incr swapped
+    }
+}
+set_dont_use {sg13g2_dlygate*}
+repair_timing -hold -hold_margin $hold_margin
+unset_dont_use {sg13g2_dlygate*}
+set_dont_use $dont_use
+foreach port $edge_outputs {
+    set setup_after [path_slack $port]
+    set hold_after [get_property [lindex [find_timing_paths -path_delay min -corner fast -to $port] 0] slack]
+    if {$setup_after < 0 || $hold_after < $hold_margin} {
+        puts [format "eco_paths: %-16s setup %.3f ns, hold %.3f ns at the fast corner, after buffers for hold" \
+            [get_full_name $port] $setup_after $hold_after]
+    }
+}
+puts "eco_paths: $swapped delay cells on the edge outputs swapped for buffers, hold repaired with buffers"
 
 detailed_placement
 global_route -end_incremental

@@ -159,3 +159,51 @@ proc remove_place_regions {} {
         odb::dbRegion_destroy $region
     }
 }
+
+# =============================================================================
+# Edge registers
+# =============================================================================
+
+# The four-copy top reads each edge output against its own budget, which
+# counts the macro's clock-to-output in full, while the register that drives
+# the output has a whole cycle for its own inputs. So every register that
+# drives a west or east output directly goes to its port, inset um inside
+# the core from the edge, for legal placement to settle.
+proc place_edge_registers {patterns inset} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set core  [$block getCoreArea]
+    set step  [expr {round($inset * $dbu)}]
+    set moved 0
+    set ports 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT"} continue
+        set name [$bterm getName]
+        if {![llength [lmap pattern $patterns { if {![string match $pattern $name]} continue; set pattern }]]} continue
+        incr ports
+        set driver ""
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [$driver findITerm SCD] eq "NULL"} {
+            puts "guides: $name is driven by no register, left where it is"
+            continue
+        }
+        set box [$bterm getBBox]
+        set x   [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y   [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {2 * $x > [$core xMin] + [$core xMax]} {
+            set x [expr {[$core xMax] - $step}]
+        } else {
+            set x [expr {[$core xMin] + $step}]
+        }
+        $driver setLocation $x $y
+        incr moved
+    }
+    if {$ports == 0} {
+        error "guides: no output port matches $patterns"
+    }
+    puts "guides: $moved of $ports edge output registers moved to their ports"
+}

@@ -34,6 +34,7 @@ foreach tie [list $tie_high $tie_low] {
 create_place_regions
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow $place_resize
 remove_place_regions
+place_edge_registers {w_* e_*} $edge_register_inset
 
 # Scan chains by location
 scan_stitch

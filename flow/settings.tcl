@@ -136,6 +136,10 @@ set place_regions {
 }
 set region_net_limit 64
 
+# Registers that drive a west or east output sit this far inside the core
+# from their port
+set edge_register_inset 10.0
+
 set tie_high        {sg13g2_tiehi L_HI}
 set tie_low         {sg13g2_tielo L_LO}
 
