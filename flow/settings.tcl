@@ -178,7 +178,7 @@ set tree_leaf_cell      sg13g2_buf_8
 set tree_delay_sizes    {sg13g2_buf_16 sg13g2_buf_4 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
                          sg13g2_dlygate4sd3_1}
 set tree_leaf_sizes     {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
-set tree_max_slew       0.20
+set tree_max_slew       0.18
 
 # Half perimeter in um within which a leaf's sinks lie, where their places
 # allow; leaf gates on one enable share their registers out by it as well
