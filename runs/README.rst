@@ -48,6 +48,19 @@ edge-outputs     e04c0ee   GDS               +0.399 s  0.000     +0.142 s   n/a 
 quad edge-out    26586d6   GDS               +0.087 s  0.000     +0.022 s   n/a       n/a    n/a          n/a
 release 1.0      26586d6   GDS               +0.399 s  0.000     +0.142 s   n/a       0      n/a          53,332
 quad release     26586d6   GDS               +0.087 s  0.000     +0.022 s   n/a       0      n/a          n/a
+recovery-1       none      GDS               +0.252 s  0.000     +0.132 s   n/a       n/a    n/a          47,355
+recovery-2       none      GDS               n/a       n/a       n/a        n/a       n/a    n/a          44,541
+recovery-3       none      GDS               +0.291 s  0.000     +0.137 s   n/a       n/a    n/a          42,245
+recovery-4       none      GDS               +0.117 s  0.000     +0.126 s   n/a       n/a    n/a          41,320
+recovery-5       none      GDS               +0.278 s  0.000     +0.131 s   n/a       n/a    n/a          41,189
+recovery-6       none      GDS               -0.051 s  -0.051 s  +0.132 s   n/a       n/a    n/a          41,374
+recovery-7       8609e49   GDS               +0.154 s  0.000     +0.132 s   n/a       n/a    n/a          41,371
+quad recovery-7  8609e49   GDS               -0.575 s  -2.57 s   +0.031 s   n/a       n/a    n/a          n/a
+quad recovery-8  none      GDS               -0.262 s  -0.907 s  +0.053 s   n/a       n/a    n/a          n/a
+recovery-9       620e4dd   GDS               +0.328 s  0.000     +0.118 s   n/a       0      n/a          41,269
+quad recovery-9  620e4dd   GDS               +0.111 s  0.000     +0.022 s   n/a       n/a    n/a          n/a
+release 1.1      4b39d5b   GDS               +0.333 s  0.000     +0.127 s   n/a       0      n/a          40,678
+quad 1.1         4b39d5b   GDS               +0.264 s  0.000     +0.039 s   n/a       0      n/a          n/a
 ===============  ========  ================  ========  ========  =========  ========  =====  ===========  =========
 
 ``b2`` and ``b1`` are ``BUTTERFLIES`` = 2 and 1. Slacks marked ``e`` are
@@ -78,6 +91,13 @@ the global-route repair, on wires estimated from the global routes, and the
 overflow counts the tracks over the adjusted capacity after the first
 global route. Neither run has an edge short of tracks. Their record is
 ``floorplan-demand.rst``, with the pictures ``floorplan-*.png``.
+
+The ``recovery`` runs and release 1.1 are the routed macro of the power and
+area recovery, on eight threads, read like route-first; recovery-2 stopped
+at the clock check and was not run through sign-off, and the runs named
+``none`` were builds of the working tree between the commits named in their
+record. Their quad rows are the test top's slack group on the views of the
+macro of the same run.
 
 The ``quad`` runs are the four-copy test top. The first two were routed on
 trial views of the placed macro, so their slacks (marked ``t``) are
@@ -137,6 +157,12 @@ mutants-survivors.rst    Survivors of the mutants group with their tests and pro
                          the test top's hold margin (commit e04c0ee)
 ``release-1.0.rst``      release 1.0, quad release: ``make signoff`` from a clean
                          checkout of commit 26586d6, SIGNOFF PASS at both levels,
-                         with the views' manifest (pictures ``acq-route.png`` and
-                         ``quad.png``)
+                         with the views' manifest
+``power-area-recovery``  recovery-1 to recovery-9 and release 1.1: shared ties,
+``.rst``                 repair, clock gating, trees of full nodes, hold cells;
+                         cells and power against release 1.0
+``release-1.1.rst``      release 1.1, quad 1.1: ``make signoff`` from a
+                         clean checkout of commit 4b39d5b, SIGNOFF PASS at both
+                         levels, with the views' manifest (pictures
+                         ``acq-route.png`` and ``quad.png``)
 =======================  ===========================================================
