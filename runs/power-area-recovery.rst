@@ -118,6 +118,37 @@ Hold cells before SRAM pins   3,188        1,960
 Synthesis gives 31,834 cells against 37,400, since 2,660 register bits now
 sit behind 357 clock gates in place of their enable multiplexers.
 
+Each run's final layout by origin, from ``scripts/cell_breakdown.py`` on
+its build folder (r-1 to r-9 are recovery-1 to recovery-9; recovery-8 was a
+change of path repair on recovery-7's layout whose build was not kept):
+
+==============================  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+Origin                          1.0     r-1     r-2     r-3     r-4     r-5     r-6     r-7     r-9     1.1
+==============================  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+Logic from synthesis            34,512  35,219  30,686  30,660  30,849  31,149  31,145  31,145  30,843  30,780
+Logic remapped by repair        0       265     850     483     319     0       0       0       261     289
+Tie cells                       6,759   1,156   1,109   1,109   1,109   1,109   1,109   1,109   1,112   1,112
+Scan output buffers             8       7       8       8       8       8       8       8       8       8
+Scan enable tree                1,124   1,045   1,093   1,066   1,078   840     1,066   1,066   1,026   1,024
+Port buffers                    107     107     107     107     107     107     107     107     107     107
+Repair buffers and inverters    5,344   4,331   3,758   3,692   4,001   3,891   4,137   4,136   3,894   3,567
+Clock trunk                     4       4       4       4       4       4       4       4       4       4
+Clock tree                      1,638   1,638   1,249   836     836     973     973     973     968     968
+Clock gate copies               0       0       0       0       0       34      34      34      34      34
+Hold delay cells                2,128   2,287   3,614   2,224   2,961   3,057   2,769   2,767   2,892   2,662
+Hold buffers                    1,707   1,295   2,063   2,056   47      16      20      20      119     122
+Antenna diodes                  1       1       0       0       1       1       2       2       1       1
+Standard cells placed           53,332  47,355  44,541  42,245  41,320  41,189  41,374  41,371  41,269  40,678
+Scan flops among the logic      5,389   5,389   5,389   5,389   5,389   5,389   5,389   5,389   5,389   5,389
+Clock gates, copies included    5       5       362     362     362     396     396     396     396     396
+Hold cells before SRAM pins     3,188   2,988   3,962   2,908   1,963   2,288   2,040   2,038   2,125   1,960
+==============================  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+In recovery-1 repair took out one of the eight scan output buffers, which
+placement's buffering had kept in release 1.0. In the later runs each
+``scan_out`` port keeps its buffer, but nothing holds it there: the scan
+output buffers are not set ``dont_touch`` (Section 5).
+
 Sign-off's power group, typical corner, workload run of 308,224 ns:
 
 ====================  ===========  ===========  ======
@@ -369,3 +400,6 @@ that commit from a clean checkout is in the run record "Release 1.1".
   input wires.
 - The ``scan_en`` tree and the clock tree keep their 11 levels; useful skew
   is not used, and the trunk stays on Metal4.
+- The scan output buffers are not held against repair, which took one out
+  in recovery-1; sign-off's electrical group checks that every port has a
+  buffer.
