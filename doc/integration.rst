@@ -14,25 +14,25 @@ the west edge of copy 0, the east edge of copy 3 and the power grid. The four-co
 test top ``acq_quad`` is this arrangement with its own ports, clock tree and
 grid, and most figures for the array below come from it.
 
-The views and figures describe release 1.0, which ``make signoff`` built
-and judged from a clean checkout of commit 26586d6, with SIGNOFF PASS for
+The views and figures describe release 1.1, which ``make signoff`` built
+and judged from a clean checkout of commit 4b39d5b, with SIGNOFF PASS for
 ``acq`` and for ``acq_quad`` and every one of the project's own checks
-passing (record "Release 1.0", Section 1).
-Its RTL holds the launch fix, which starts block 0's capture in the launch
-cycle, and the linked transform stages. The layout places the logic in
-regions that follow the data flow, gives every tied pin a tie cell of its
-own, builds the clock and ``scan_en`` trees to a fixed depth, and keeps
-slews within 1.0 ns on data pins and 0.33 ns on clock pins (run record
-"Closure, first pass", Section 1). It is the layout of run closure-first
-with seven hold buffers taken off the edge outputs, where later repair had
-left them surplus (record "Edge outputs and the test top's hold",
-Section 2). None of these changes moves a port, a pin, a timing budget or
-an interface rule. Each figure names the run that made it and the run
-record that holds the run, by the record's title and section. A figure
-that was not measured on release 1.0 names the earlier run it comes from;
-figures of closure-first hold for release 1.0 where the change cannot reach
-them, and are marked so. Section 10 lists the records. Figures that were
-never measured are marked so.
+passing (record "Release 1.1", Section 1). Its RTL is that of release 1.0:
+the launch fix, which starts block 0's capture in the launch cycle, and the
+linked transform stages. Release 1.1 changes synthesis and the layout to
+save cells and power (record "Power and area recovery"): synthesis puts in
+clock gates for register enables of eight bits or more; the layout shares
+tie cells among nearby pins, lets placement add no buffers, builds the clock
+and ``scan_en`` trees of fixed depth from full nodes, with each clock gate
+of synthesis in place of a node above the leaves, repairs hold with delay
+cells, and places the registers of the west and east outputs at their
+ports. It keeps slews within 1.0 ns on data pins and 0.33 ns on clock pins.
+None of these changes moves a port, a pin, a strap, a timing budget or an
+interface rule. Each figure names the run that made it and the run record
+that holds the run, by the record's title and section. A figure that was
+not measured on release 1.1 names the earlier run it comes from and is
+marked so. Section 10 lists the records. Figures that were never measured
+are marked so.
 
 
 1 Outline, Pins and Abutment
@@ -43,8 +43,9 @@ never measured are marked so.
 
 The outline and the layers of one copy are listed below. The LEF abstract of
 closure-first was read for the pins, straps and obstructions, which are the
-same as on route-third e; the change of release 1.0 moves no pin, strap or
-obstruction.
+same as on route-third e. Every pin and strap of release 1.1's abstract has
+the shapes of release 1.0's; only the pins' antenna figures and the
+obstructions over the logic, which follow the drawn shapes, differ.
 
 =============================== ===================================================
 Item                            Value
@@ -134,10 +135,10 @@ height. The rules below follow from the test top.
   strict antenna check passed on the same nets (record "First layout of the
   four-copy test top", Section 10, and record "Antenna rules and scan
   enable timing of the routed layouts", Section 1). On the test top of
-  release 1.0 the router's final antenna check found no net and no pin in
+  release 1.1 the router's final antenna check found no net and no pin in
   violation, its detailed routing ended with no violation, and the strict
   antenna check passed all 31 rules on the macro and on the test top
-  (record "Release 1.0", Sections 3 and 4).
+  (record "Release 1.1", Sections 3 and 4).
 
 
 2 Hop Between Copies
@@ -166,9 +167,9 @@ array therefore move from block to block at the pace of the slowest.
 A START that meets a flowing stream holds no beat, because block 0's
 capture starts in the launch cycle (record "Launch stall at START",
 Section 2). The bench's midblock run times such starts and passed in the
-whole sign-off of ``acq`` of release 1.0, with 5,637 beats checked for
-the 3-cycle crossing, as on closure-first (record "Closure, first pass",
-Section 3). The RTL of
+whole sign-off of ``acq`` of release 1.1, with 5,637 beats checked for
+the 3-cycle crossing, as on release 1.0 and closure-first (record "Release
+1.1", Section 2, and record "Closure, first pass", Section 3). The RTL of
 route-third e, which came before the fix, held the beat ahead of block 0
 for one or two cycles in that case.
 
@@ -250,8 +251,9 @@ at 1 in mode ``shift`` by case analysis, so neither mode times it
 
 The hand-off SDC (``acq.sdc`` and ``acq_shift.sdc``) is written flat after
 the clock tree, with the port delays referred to the clock pin nearest the
-mean arrival at the slow corner. On release 1.0 that pin is the SRAM
-clock pin ``u_acc.u_macro/A_CLK``.
+mean arrival at the slow corner. On release 1.1 that pin is the clock pin
+of the register ``u_wipeoff.write_row[5]`` (on release 1.0 it was the SRAM
+clock pin ``u_acc.u_macro/A_CLK``).
 
 3.2 Liberty views
 -----------------
@@ -259,9 +261,9 @@ clock pin ``u_acc.u_macro/A_CLK``.
 The timing views are listed below. Each was written from the routed
 database at its corner, on the wires extracted at that corner, as on the
 first views (record "First hand-off views of the macro and flat timing of
-the test top", Section 2). The views of release 1.0 were written the same
-way by ``make views`` in its clean-checkout run (record "Release 1.0",
-Section 6).
+the test top", Section 2). The views of release 1.1 were written the same
+way by ``make views`` in its clean-checkout run, each corner in a session
+of its own (record "Release 1.1", Section 6).
 
 ================ ================ ===================================== =============
 File             Corner           Kit libraries of the corner           Capacitance
@@ -291,9 +293,9 @@ Hold                            met at every corner, worst at the fast one
 The models were made without the SDC's ``set_driving_cell`` and
 ``set_case_analysis`` lines. Each arc is therefore the worse of both modes,
 and the scan arcs are kept for the shift mode. The minimum period of ``clk``
-in the slow view of release 1.0 is 8.218 ns against the 8.51 ns clock,
-where route-third e gave 8.396 ns (record "Third routing of the macro",
-Section 3.2).
+in the slow view of release 1.1 is 8.232 ns against the 8.51 ns clock
+(release 1.0: 8.218 ns; route-third e: 8.396 ns, record "Third routing of
+the macro", Section 3.2).
 
 3.3 Agreement with flat timing
 ------------------------------
@@ -301,20 +303,27 @@ Section 3.2).
 On the test top the hop paths were timed flat, with the copies' netlists and
 SPEF, and on the Liberty views, at every corner and in both modes. The worst
 difference over 1,728 checks was 0.010 ns against the specification's
-0.255 ns (3% of the period), on release 1.0 (flat timing of its own checks,
-record "Release 1.0", Section 4). Closure-first, route-first c and
-route-third e gave the same worst difference (record "First hand-off views
-of the macro and flat timing of the test top", Section 3, and record
-"Sign-off from a clean checkout", Section 5).
+0.255 ns (3% of the period), on release 1.1 (flat timing of its own checks,
+record "Release 1.1", Section 4). Release 1.0, closure-first, route-first c
+and route-third e gave the same worst difference (record "Release 1.0",
+Section 4, record "First hand-off views of the macro and flat timing of the
+test top", Section 3, and record "Sign-off from a clean checkout",
+Section 5).
 
 The paths between the array's edges and its outside neighbours do not
 agree. On the views they count from the copies' ``clk`` pins, and flat from
-the registers inside. On release 1.0 the two differ by up to 2.29 ns at
-the slow corner, 1.45 ns at the typical and 0.96 ns at the fast one, about
+the registers inside. On release 1.1 the two differ by up to 2.49 ns at
+the slow corner, 1.56 ns at the typical and 1.03 ns at the fast one, about
 the clock's delay from the ``clk`` pins to the registers (same run). Flat,
-the worst setup of a copy's edge pin is +0.103 ns at the slow corner, at
-copy 0's ``w_smp_data[15]``, and the worst hold +0.156 ns at the fast
-corner, at copy 0's ``w_smp_ready``. On the
+against the test top's own port budgets, which count from its ideal clock,
+the worst setup of a copy's edge pin is -0.134 ns at the slow corner, at
+copy 0's ``w_smp_valid``, and the worst hold +0.111 ns at the fast corner,
+at copy 0's ``w_smp_ready`` (release 1.0: +0.103 ns at copy 0's
+``w_smp_data[15]`` and +0.156 ns at the same ``w_smp_ready``). The west
+inputs of release 1.1 carry delay cells and buffers that hold repair put
+on them against the input minimum at the mean clock arrival, with the
+clock's skew over the registers at 0.433 ns (release 1.0: 0.267 ns); no
+check judges these edge paths (Section 8.3). On the
 first views, judged on the views, the test top's hold repair put 2.41 ns of
 delay cells on ``w_smp_valid`` that flat timing does not need, and flat
 timing then showed a setup miss of 0.112 ns there (record "First hand-off
@@ -333,41 +342,42 @@ reference, before it repairs hold at them.
 The clock enters at the ``clk`` pin (x = 260.16 um on the south edge) and
 runs north on a trunk of four ``sg13g2_buf_16`` on Metal4 to a root in the
 middle of the logic column. Below the root the sinks fall into groups, one
-for the registers of each of the five clock gates, one for the registers
-without a gate and one for the eight SRAM clock pins. Each group has its
-gate or a buffer in place of one, then a delay cell, a head at the middle
-of its sinks and four levels that split the sinks in equal parts. A leaf
-drives at most eight registers or one SRAM clock pin, so every one of the
-5,397 sinks sits exactly 11 cells below ``clk`` (record "Clock tree of
-fixed depth", opening paragraph). The figures are listed below. Insertion
-is the latest arrival at a flop or SRAM clock pin and skew the spread over
-all of them, from the project's clock check. The mean arrival and the skew
-of the 174 port registers are sign-off's.
+for the registers of each of the RTL's five clock gates, one for the
+registers without such a gate and one for the eight SRAM clock pins. Each
+group has its gate or a buffer in place of one, then a delay cell, a head
+at the middle of its sinks and four levels of full nodes built from the
+sinks up: leaves of at most eight registers or one SRAM clock pin, then
+nodes of at most eight. Each of the 391 clock gates that synthesis put in
+for register enables, and that the tree shares out by place, stands one
+level above the leaves and drives a leaf of its own. So every one of the
+5,397 sinks sits exactly 11 cells below ``clk`` (Aveiro-ACQ Specification,
+Section 8.2). The figures are listed below. Insertion is the latest arrival
+at a flop or SRAM clock pin and skew the spread over all of them, from the
+project's clock check. The mean arrival and the skew of the 175 port
+registers are sign-off's.
 
 ====== =============== ========== ==================== =====================
 Corner Insertion (ns)  Skew (ns)  Mean arrival (ns)    Port-register skew
                                                        (ns)
 ====== =============== ========== ==================== =====================
-slow   2.161           0.267      1.896                0.145
-typ    1.366           0.155      1.211                0.090
-fast   0.901           0.089      0.821                0.057
+slow   2.440           0.433      2.083                0.111
+typ    1.542           0.273      1.329                0.082
+fast   1.027           0.180      0.904                0.070
 Limit  2.7             0.6        n/a                  n/a
 ====== =============== ========== ==================== =====================
 
-The clock check figures are those of the own checks of release 1.0
-(record "Release 1.0", Section 4), the same as on closure-first. The mean
-arrival and the port-register skew come from sign-off's slack group on
-closure-first (run slack of record "Closure, first pass", Section 2); the
-change of release 1.0 touches no clock net. The stock tree of route-third e gave an insertion of 2.178 ns
-and a skew of 0.420 ns at the slow corner. The depth no longer follows the
-netlist, and the same flow held the trees of the current RTL and of the
-first freeze within 0.082 ns of each other. The insertion is less steady
-than the depth, because the global routes that size the delay cells and
-leaves change with the order of the nets. Two builds of the same netlist
-gave 1.864 ns and 2.161 ns at the slow corner (record "Clock tree of fixed
-depth", Section 3). The capacitance of ``clk`` in the views of release 1.0 is
-0.0184 pF at the slow corner, 0.0193 pF at the typical and 0.0204 pF at
-the fast one.
+The clock check figures are those of the own checks of release 1.1, and
+the mean arrival and the port-register skew those of sign-off's clocks
+group in its whole run of ``acq`` (record "Release 1.1", Sections 2 and
+4). Release 1.0's tree gave 2.161, 1.366 and 0.901 ns of insertion and
+0.267, 0.155 and 0.089 ns of skew; the tree of full nodes drives more load
+per node over longer wires, for 42% less clock power (record "Power and
+area recovery", Section 3.4). Two builds of one netlist whose trees' nets
+bore other names gave the same insertion and skew to the picosecond at
+every corner (``scripts/tree_names.sh``, same record, Sections 3.4 and 4),
+where release 1.0's tree moved by 0.3 ns between two such builds. The
+capacitance of ``clk`` in the views of release 1.1 is 0.0185 pF at the
+slow corner, 0.0193 pF at the typical and 0.0204 pF at the fast one.
 
 4.2 The chip's tree at the four clk pins
 ----------------------------------------
@@ -379,10 +389,10 @@ trees of two neighbours. The test top shows one way. Its clock port sits at
 the mean offset of the four pins, and each pin is driven by an
 ``sg13g2_buf_16`` of its own beside the port (run quad roots, record
 "Second layout of the four-copy test top", Sections 3 and 4). On the test
-top of release 1.0 the latest arrivals at the four pins lie between
-0.274 and 0.369 ns at the slow corner on the layout flow's estimated wires,
-as on closure-first (record "Closure, first pass", opening paragraph); on
-extracted wires sign-off reads 0.382 ns at copy 3. The points below follow from the record of quad roots
+top of release 1.1 the latest arrivals at the four pins lie between
+0.274 and 0.361 ns at the slow corner on the layout flow's estimated wires
+(release 1.0: 0.274 to 0.369 ns); on extracted wires sign-off reads
+0.382 ns at copy 3 (release 1.0: 0.382 ns). The points below follow from the record of quad roots
 and from Section 4.3.
 
 - A difference between the arrivals at two neighbours comes off the hold
@@ -405,52 +415,54 @@ the copies' pins. The hop pins are the 43 forward bits into copies 1 to 3 and
 ``e_smp_ready`` of copies 0 to 2, with the ``scan_in`` pins of copies 1 to 3
 added in mode ``shift``.
 
-====== ======= ============= ============= ============= ============= =============
-Corner Check   route-third e closure-first release 1.0   release 1.0   release 1.0
-               every hop,    ready hops,   forward hops, ready hops,   scan hops,
-               func (ns)     func (ns)     func (ns)     func (ns)     shift (ns)
-====== ======= ============= ============= ============= ============= =============
-slow   setup   5.119         5.720         4.856         5.918         36.040
-slow   hold    1.128         1.465         1.453         1.286         1.889
-typ    hold    0.654         0.872         0.851         0.761         1.085
-fast   hold    0.404         0.537         0.509         0.463         0.650
-====== ======= ============= ============= ============= ============= =============
+====== ======= ============ ============ ============ ============ ============
+Corner Check   Forward      Forward      Ready hops,  Ready hops,  Scan hops,
+               hops, 1.0    hops, 1.1    1.0          1.1          shift, 1.1
+               (ns)         (ns)         (ns)         (ns)         (ns)
+====== ======= ============ ============ ============ ============ ============
+slow   setup   4.856        4.871        5.918        5.422        35.560
+slow   hold    1.453        1.258        1.286        1.702        1.957
+typ    hold    0.851        0.742        0.761        1.017        1.144
+fast   hold    0.509        0.458        0.463        0.656        0.696
+====== ======= ============ ============ ============ ============ ============
 
-The columns release 1.0 come from the flat timing of its own checks (record
-"Release 1.0", Section 4), read from the tables that the flat timing
-script writes for each corner and mode. In mode ``shift`` the forward and
-ready hops hold as in mode ``func``. The ready hops lost about 0.07 ns of
-hold against closure-first, because hold buffers left surplus on
-``w_smp_ready`` were taken off (record "Edge outputs and the test top's
-hold", Section 2). The column route-third e comes from the flat timing of
-the own checks on route-third e (record "Sign-off from a clean checkout",
-Section 5). The ready column is the least over the three ``e_smp_ready``
-hops, which bound a west copy that is clocked later. At the fast corner a
-copy's clock may therefore arrive less than 0.50 ns later than its west
-neighbour's, and less than 0.46 ns later than its east neighbour's, before
-a hop misses hold. The chip must keep its own difference inside those
-figures. Both rest on the clock tree of Section 4.1.
+The columns 1.1 come from the flat timing of the own checks of release 1.1
+(record "Release 1.1", Section 4), read from the tables that the flat
+timing script writes for each corner and mode, and the columns 1.0 from
+those of release 1.0 (record "Release 1.0", Section 4). Forward and ready
+hops are in mode ``func``; in mode ``shift`` they hold as in ``func``. The
+ready column is the least over the three ``e_smp_ready`` hops, which bound
+a west copy that is clocked later. At the fast corner a copy's clock may
+therefore arrive less than 0.45 ns later than its west neighbour's, and
+less than 0.65 ns later than its east neighbour's, before a hop misses
+hold. The chip must keep its own difference inside those figures. Both
+rest on the clock tree of Section 4.1: the forward margin fell by 0.05 ns
+and the ready margin rose by 0.19 ns against release 1.0 as the tree
+changed.
 
 4.4 Clock at the array's edges
 ------------------------------
 
 The port budgets count from the mean arrival at the copy's registers, which
-is the ``clk`` pin's arrival plus 1.896 ns at the slow corner, 1.211 ns at
-the typical and 0.821 ns at the fast one (Section 4.1). The capture memory,
+is the ``clk`` pin's arrival plus 2.083 ns at the slow corner, 1.329 ns at
+the typical and 0.904 ns at the fast one (Section 4.1; release 1.0: 1.896,
+1.211 and 0.821 ns). The capture memory,
 the ring sender and the east receiver must be clocked to match that arrival,
 as a fifth copy would be. Clocked from the ``clk`` pins' arrival instead,
 they lose that much of the output budget. The test top's ports showed this
 on the first views, where copy 3's east outputs missed by up to 0.71 ns (run
 quad views, record "First layout of the four-copy test top",
 Sections 8 and 10). The test top counts its ports from its ideal clock, so
-its outputs carry the macro's whole clock-to-output. On release 1.0
-sign-off's slack group meets the top's output budget by +0.087 ns at copy
-3's ``e_smp_valid`` at the slow corner (record "Release 1.0", Section 3).
-On closure-first it missed by 0.012 ns at copy 3's ``e_ring_data[1]``,
-whose path carried two hold buffers that later repair had left surplus;
-taking them off gave that pin 0.17 ns (record "Edge outputs and the test
-top's hold", Sections 1 and 4). The macro's east outputs leave it between
-3.1 and 3.4 ns after ``clk`` at the slow corner, 2.0 ns of it the clock's
+its outputs carry the macro's whole clock-to-output. On release 1.1
+sign-off's slack group meets the top's output budget by +0.264 ns
+at copy 0's ``w_smp_ready`` at the slow corner (record "Release 1.1", Section 3; release 1.0: +0.087 ns
+at copy 3's ``e_smp_valid``). The registers of the west and east outputs
+are placed at their ports, and their paths carry buffers, not delay cells,
+for hold: without that, the first build of the recovered macro missed the
+top's budget by 0.575 ns (record "Power and area recovery", Sections 1 and
+3.5). The macro's east outputs leave it between 2.99 and 3.11 ns after
+``clk`` at the slow corner (sign-off's output setup of the macro, with the
+port delays counted from the mean arrival), about 2.2 ns of it the clock's
 insertion. An east receiver clocked earlier than the copies' registers
 loses the difference.
 
@@ -540,26 +552,28 @@ of the next, about 1,171 um away. A copy's input reaches its gate only on
 Metal5, so the test top puts an antenna diode beside every copy input whose
 driver stands more than 100 um away, the scan hops among them (run quad
 views, record "First layout of the four-copy test top", Section 10). The
-chains of release 1.0 are listed below, from the scan flush of one copy
-and of four copies in its own checks (record "Release 1.0", Section 4).
+chains of release 1.1 are listed below, from the scan flush of one copy
+and of four copies in its own checks (record "Release 1.1", Section 4).
 
 ===== ========== =================== ===============================================================
 Chain Flops per  Flops through four  First register of a copy
       copy       copies
 ===== ========== =================== ===============================================================
-0     673        2,692               ``u_stream.west_entry[16]``
-1     674        2,696               ``u_fft.g_butterfly[1].u_butterfly.u_cmul.im_im[24]``
-2     673        2,692               ``copy_id_q[1]``
-3     674        2,696               ``u_fft.g_butterfly[1].u_butterfly.u_cmul.re_im[9]``
-4     674        2,696               ``u_fft.g_butterfly[1].u_butterfly.u_cmul.re_im[21]``
-5     673        2,692               ``u_fft.g_butterfly[1].u_butterfly.u_cmul.re_im[31]``
-6     674        2,696               ``u_port_c.sram_write_mask[18]``
+0     673        2,692               ``u_stream.west_entry[59]``
+1     674        2,696               ``u_fft.g_butterfly[1].u_butterfly.u_cmul.im_im[23]``
+2     673        2,692               ``u_fft.g_butterfly[1].u_butterfly.u_cmul.product_im[18]``
+3     674        2,696               ``u_fft.g_butterfly[1].u_butterfly.u_cmul.im_im[16]``
+4     674        2,696               ``u_fft.g_butterfly[1].u_butterfly.u_cmul.product_im[17]``
+5     673        2,692               ``u_port_c.sram_write_mask[0]``
+6     674        2,696               ``u_port_c.sram_write_mask[21]``
 7     674        2,696               ``u_port_c.sram_write_mask[32]``
 ===== ========== =================== ===============================================================
 
 Every chain of the macro and of the four-copy arrangement returned its
 pattern after exactly its length in shifts. The macro holds 5,389 scan flops
-and five clock gates, whose test enable is ``scan_en``.
+and 396 clock gates, the RTL's five and 391 that synthesis put in and the
+clock tree shared out; the test enable of every gate is ``scan_en``, so
+every flop shifts.
 
 6.2 Shift
 ---------
@@ -569,14 +583,14 @@ simulated with ``rst_n`` held at 1. A full load of the array takes 2,696
 shifts. The last flop of each chain has no reset, so ``scan_out`` is
 unknown after reset in mode ``func``, where it has no meaning (record
 "First scan flush and four-state simulation", Section 5). The scan hops
-between copies meet hold by 0.650 ns at the fast corner, in the flat timing
-of release 1.0 that gives Section 4.3 its figures. At the test top's own
+between copies meet hold by 0.696 ns at the fast corner, in the flat timing
+of release 1.1 that gives Section 4.3 its figures. At the test top's own
 inputs sign-off's slack group finds the least hold slack at the fast corner
-on copy 0's ``w_ring_data[7]``, +0.022 ns (record "Release 1.0",
-Section 3). Sign-off reads it on the copies' views, which count the ports
-from the copies' ``clk`` pins; flat timing, which counts from the
-registers, finds no edge pin of a copy under +0.156 ns at the fast corner
-(Section 3.3). A hold margin of 0.15 ns in the top's repair raised the
+on copy 0's ``w_smp_data[23]``, +0.039 ns (record "Release 1.1", Section 3; release 1.0: +0.022 ns on
+copy 0's ``w_ring_data[7]``). Sign-off reads it on the copies' views, which
+count the ports from the copies' ``clk`` pins; flat timing, which counts
+from the registers, finds no edge pin of a copy under +0.111 ns at the fast
+corner (Section 3.3). A hold margin of 0.15 ns in the top's repair raised the
 figure on the views to +0.074 ns but took the flat setup of the edge pins
 to -0.072 ns, and was not kept (record "Edge outputs and the test top's
 hold", Section 3). On route-third e the test top's ``scan_in[1]`` held by
@@ -589,23 +603,25 @@ the macro", Section 5).
 Sign-off holds ``scan_en`` by case analysis, so the project's scan enable
 check times it in mode ``shift`` with the case analysis released (record
 "Antenna rules and scan enable timing of the routed layouts", Section 2).
-The results on release 1.0 are listed below (record "Release 1.0",
-Section 4); closure-first gave the same.
+The results on release 1.1 are listed below (record "Release 1.1",
+Section 4), with release 1.0's beside them. The check now times the 5,785
+loads of ``scan_en``: the test enables of the clock gates beside the 5,389
+scan flops.
 
-====== ============ ============ ============
-Corner Setup (ns)   Hold (ns)    Verdict
-====== ============ ============ ============
-slow   +29.044      +0.986       pass
-typ    +31.817      +0.608       pass
-fast   +33.450      +0.391       pass
-====== ============ ============ ============
+====== ============ ============ ============ ==========================
+Corner Setup (ns)   Hold (ns)    Verdict      Release 1.0 (setup, hold)
+====== ============ ============ ============ ==========================
+slow   +30.293      +1.669       pass         +29.044, +0.986
+typ    +32.644      +0.974       pass         +31.817, +0.608
+fast   +33.912      +0.666       pass         +33.450, +0.391
+====== ============ ============ ============ ==========================
 
-Of the 40 ns period, the slow-corner setup slack leaves about 7.3 ns from
+Of the 40 ns period, the slow-corner setup slack leaves about 6.1 ns from
 the pin to the latest flop, setup time included, once the input budget of
 3.40 ns and the uncertainty of 0.255 ns are taken off. The same path in one
-cycle of the 8.51 ns clock would need about 11 ns, so launch-off-shift
+cycle of the 8.51 ns clock would need about 9.7 ns, so launch-off-shift
 testing at speed is not supported. The tester must leave ``scan_en`` about
-8 ns to settle before the edge that first uses its new value. Hold is met
+7 ns to settle before the edge that first uses its new value. Hold is met
 with the input minimum of Section 3.1. The earlier layouts, with the tree
 builder's repair buffers on ``scan_en``, missed hold by 0.020 ns at one
 flop at the fast corner (record "Sign-off from a clean checkout",
@@ -654,24 +670,25 @@ drops measured so far at the typical corner (1.20 V).
 =============================== ========= ======================= =======================
 Level                           Budget    VDD drop                VSS drop
 =============================== ========= ======================= =======================
-Macro, rails to its straps      2.0%      0.059% (0.707 mV)       0.061% (0.734 mV)
-Chip's grid, to the straps      1.0%      0.054% (0.653 mV)       0.050% (0.594 mV)
+Macro, rails to its straps      2.0%      0.060% (0.720 mV)       0.059% (0.703 mV)
+Chip's grid, to the straps      1.0%      0.053% (0.637 mV)       0.050% (0.594 mV)
 Sum                             3.0%      not judged as one       not judged as one
                                           figure                  figure
 =============================== ========= ======================= =======================
 
 The macro's figures come from sign-off's IR group in the whole sign-off of
-``acq`` of release 1.0 (record "Release 1.0", Section 2); closure-first
-gave the same (record "Closure, first pass", Section 3). On
+``acq`` of release 1.1 (record "Release 1.1", Section 2); release 1.0 gave
+0.059% and 0.061% (record "Release 1.0", Section 2). On
 route-first c and route-third e the same group gave 0.056% on VDD and
 0.068% on VSS (record "Sign-off from a clean checkout", Sections 2 and 5).
 The second row is the test top's TopMetal2 grid standing in for the chip's
-(whole run ``acq_quad`` of release 1.0, record "Release 1.0", Section 3),
+(whole run ``acq_quad`` of release 1.1, record "Release 1.1", Section 3),
 with supplies held ideal at its 99 TopMetal2 pin shapes of each rail. On
 quad roots the same group gave 0.048% and 0.047% (record "First whole
-sign-off of both levels", Section 2). Its
-worst point lies in the south margin, among the top's own cells (x =
-2,225.28 um, y = 22.68 um on VDD), and whether that analysis draws the
+sign-off of both levels", Section 2), and release 1.0 0.054% and
+0.050%. Its worst point lies in the south margin, among the top's own
+cells (x = 2,238.96 um, y = 23.19 um on VDD, at the clock buffer of copy
+0), and whether that analysis draws the
 copies' current through the grid was not checked. The chip's grid must
 keep its own drop to the copies' straps within 1.0% (12 mV at 1.20 V) on each rail.
 
@@ -686,22 +703,24 @@ listed below.
 =============================== ================ ================ ================
 Figure                          slow corner      typical          fast corner
 =============================== ================ ================ ================
-One copy, route-third e         not measured     56.86 mW         not measured
 One copy, release 1.0           not measured     54.72 mW         not measured
-Four copies and the test top's  not measured     227.6 mW         not measured
-own cells, route-first c
+One copy, release 1.1           not measured     45.20 mW         not measured
+Four copies and the test top's  not measured     219.1 mW         not measured
+own cells, release 1.0
+Four copies and the test top's  not measured     181.0 mW         not measured
+own cells, release 1.1
 =============================== ================ ================ ================
 
-The row of release 1.0 comes from the power group of the whole sign-off
-of ``acq`` of release 1.0 (record "Release 1.0", Section 2), the same
-figure as on closure-first. The group splits it into 42.52 mW internal, 12.19 mW switching and
-0.012 mW leakage, with 10.30 mW in the clock network and 15.06 mW in the
-SRAMs. At 1.20 V one copy draws about 46 mA. The row of route-third e is from the whole run of ``acq`` on that
-layout, with 12.57 mW in the clock network (record "Sign-off from a clean
-checkout", Section 5). The row of four copies is from the whole sign-off of
-``acq_quad`` from a clean checkout (Section 3 of that record) and was not
-measured on closure-first. The test top counts each copy at its own run's
-figure, so its row adds only its own cells to four copies.
+The rows of one copy come from the power group of the whole sign-off of
+``acq`` of each release (record "Release 1.1", Section 2, and record
+"Release 1.0", Section 2). The group splits release 1.1's figure into
+34.44 mW internal, 10.75 mW switching and 0.011 mW leakage, with 5.95 mW
+in the clock network, 15.59 mW in the registers and 15.06 mW in the SRAMs
+(release 1.0: 10.30 mW in the clock network and 20.56 mW in the
+registers). At 1.20 V one copy draws about 38 mA. The rows of four copies
+are from the whole sign-off of ``acq_quad`` of each release (Section 3 of
+each record). The test top counts each copy at its own run's figure, so
+its row adds only its own cells to four copies.
 
 
 8 Known Limitations and Listed Misses
@@ -715,22 +734,22 @@ The one miss listed in ``signoff/pending`` is given below.
 ===================== ======================================= ==================================================
 Key                   Figure                                  Meaning for integration
 ===================== ======================================= ==================================================
-``placed_cells``      53,332 placed cells against about       None. The outline is the one fixed at RTL freeze,
-                      33,000, with ``BUTTERFLIES`` = 2        57.4% full at the start (release 1.0)
+``placed_cells``      40,678 placed cells against about       None. The outline is the one fixed at RTL freeze,
+                      33,000, with ``BUTTERFLIES`` = 2        55.8% full at the start (release 1.1)
 ===================== ======================================= ==================================================
 
-The rows of the transform cycles and of the hold of ``scan_en`` have left
-the list, and so has the test top's output setup, which release 1.0 meets
-(Section 4.4). The transforms take 7,698 cycles per block against the
-specification's 7,700, and a block takes 9,503 cycles against the limit of
-11,000 (bench group of the whole sign-off of ``acq``, record "Release 1.0",
-Section 2). The hold of ``scan_en`` is given in Section 6.3.
+Release 1.0 placed 53,332 cells; release 1.1 places 40,678, within the
+44,000 it set itself (record "Power and area recovery"). The transforms
+take 7,698 cycles per block against the specification's 7,700, and a block
+takes 9,503 cycles against the limit of 11,000 (bench group of the whole
+sign-off of ``acq``, record "Release 1.1", Section 2). The hold of
+``scan_en`` is given in Section 6.3.
 
 8.2 Open items
 --------------
 
 The open items that bear on these notes are given below, as they stand for
-the views of release 1.0.
+the views of release 1.1.
 
 =========================================== =====================================================================
 Item                                        State
@@ -742,8 +761,9 @@ Clock trunk                                 Runs on Metal4, where the plan puts 
                                             tree of fixed depth", Section 4)
 Capture unit's hold of a marked beat        Left without use by the launch fix (record "Launch stall at START",
                                             Section 2)
-Surviving mutants                           The whole sign-off of ``acq`` caught 28 of 30 mutants and 20 of 20
-                                            in control logic. Its survivors 22 and 29 are proved equivalent.
+Surviving mutants                           The whole sign-off of ``acq`` catches 28 of 30 mutants and 20 of 20
+                                            in control logic, as on release 1.0, whose RTL release 1.1 keeps.
+                                            Its survivors 22 and 29 are proved equivalent.
                                             Mutant 106 of the test top's draw is caught by the bench with the
                                             RTL's assertions kept; mutant 107 is open, its proof undecided
                                             (record "Surviving mutants", Sections 3.3 and 4)
@@ -758,11 +778,14 @@ The limitations below bear on the chip and are not listed as misses.
   pins, not from their registers, so they differ from flat timing by the
   copies' insertion delay (Section 3.3). The edge paths are not judged by
   any check.
-- The test top's least hold margin at its own inputs is +0.022 ns at the
+- The test top's least hold margin at its own inputs is +0.039 ns at the
   fast corner on the views, the thinnest hold margin measured on the array;
-  flat timing gives those pins +0.156 ns or more (Section 6.2).
-- The test top's least output setup margin is +0.087 ns at the slow
+  flat timing gives those pins +0.111 ns or more (Section 6.2).
+- The test top's least output setup margin is +0.264 ns at the slow
   corner, because its ports count from its ideal clock (Section 4.4).
+- Flat timing of the test top's own edge inputs gives -0.134 ns of setup at
+  copy 0's ``w_smp_valid`` against the top's ideal clock (Section 3.3). A
+  neighbour clocked as a fifth copy would be (Section 4.4) does not see it.
 - Power was measured at the typical corner only, and IR drop of the macro
   and the grid above it was not judged as one sum (Section 7).
 - Two cases of lost beats after a reset of one copy escape the framing
@@ -805,6 +828,11 @@ from each.
 ================================================================== ==========================================
 Record                                                             Runs cited
 ================================================================== ==========================================
+Release 1.1                                                        ``make signoff`` from a clean checkout of
+                                                                   commit 4b39d5b: layouts, views, own
+                                                                   checks and whole runs of both levels
+Power and area recovery                                            recovery-1 to recovery-9 and release 1.1:
+                                                                   cells, power and trees by step
 Release 1.0                                                        ``make signoff`` from a clean checkout of
                                                                    commit 26586d6: layouts, views, own
                                                                    checks and whole runs of both levels

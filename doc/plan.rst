@@ -37,9 +37,9 @@ After the last block the peak unit reports the two largest non-coherent
 values and their sum over the window. The macro is built with two
 butterflies per cycle (``BUTTERFLIES`` = 2), because one butterfly misses the
 block budget (Section 3.2), and with eight SRAM macros. The requirements
-estimated about 33,000 placed standard cells. The planned size is the 53,332
-cells that the routed macro places (release 1.0), 62% over that
-estimate (Section 7.1).
+estimated about 33,000 placed standard cells. The planned size is the 40,678
+cells that the routed macro places (release 1.1), 23% over that
+estimate; release 1.0 placed 53,332 (Section 7.1).
 
 
 2 Units and Pipeline
@@ -212,7 +212,7 @@ Two butterflies meet the goal and are well under the sign-off ceiling of
 stages add registers for the forwarded words, and the two-butterfly macro
 synthesizes to 37,408 cells and places at 41,673 (run transform a3b). The
 outline is fixed as frozen with the RTL (Section 7), where it starts at
-57.4% utilization. The routed cell count is given with its breakdown in
+55.8% utilization in release 1.1. The routed cell count is given with its breakdown in
 Section 7.1. The one-butterfly block figure is computed from its pass
 lengths and has not been measured by the testbench.
 
@@ -640,55 +640,63 @@ The core keeps a margin of 7.68 um on the west and east and 7.56 um on the
 north and south, in whole sites and rows. The table below gives the outline
 against the plan and the utilization that it now holds.
 
-=============================== =================== ===================
-Figure                          Planned             closure-first
-=============================== =================== ===================
-Die (um)                        1,296.00 x 1,946.70 1,296.00 x 1,946.70
-Die area (um2)                  at most 2,523,000   2,522,923
-Die height over width           1.5                 1.502
-Core (um)                       1,280.64 x 1,931.58 1,280.64 x 1,931.58
-Utilization at the start        56% at freeze       57.4%
-Logic column width (um)         486.2               486.2
-=============================== =================== ===================
+=============================== =================== =================== ===================
+Figure                          Planned             closure-first       release 1.1
+=============================== =================== =================== ===================
+Die (um)                        1,296.00 x 1,946.70 1,296.00 x 1,946.70 1,296.00 x 1,946.70
+Die area (um2)                  at most 2,523,000   2,522,923           2,522,923
+Die height over width           1.5                 1.502               1.502
+Core (um)                       1,280.64 x 1,931.58 1,280.64 x 1,931.58 1,280.64 x 1,931.58
+Utilization at the start        56% at freeze       57.4%               55.8%
+Logic column width (um)         486.2               486.2               486.2
+=============================== =================== =================== ===================
 
-The registers of the linked transform stages (Section 4.3) raise the
-starting utilization from 55.9% to 57.4%.
+The registers of the linked transform stages (Section 4.3) raised the
+starting utilization from 55.9% to 57.4%; the clock gates of synthesis,
+which take the place of the enable multiplexers, bring it to 55.8% in
+release 1.1 (floorplan check of its clean-checkout run).
 
-The planned size is the measured count of the routed macro, 53,332 standard
-cells without fill cells and SRAMs, 62% over the requirements' estimate of
-about 33,000. The table below gives the count by origin after synthesis,
-legal placement, the clock tree and the final layout, as ``make
-cell-breakdown`` prints it from a build's netlist and stage DEFs. Cells are
-classed by the instance names and masters that the flow gives them, and by
-their nets for the scan enable and clock trees. The figures are those of
-release 1.0 (commit 26586d6) with ``BUTTERFLIES`` = 2.
+The planned size is the measured count of the routed macro, 40,678 standard
+cells without fill cells and SRAMs, 23% over the requirements' estimate of
+about 33,000 and within the 44,000 that release 1.1 set itself. The table
+below gives the count by origin after synthesis, legal placement, the clock
+tree and the final layout, as ``make cell-breakdown`` prints it from a
+build's netlist and stage DEFs, with release 1.0's final count beside it.
+Cells are classed by the instance names and masters that the flow gives
+them, and by their nets for the scan enable and clock trees. The figures
+are those of release 1.1 (commit 4b39d5b) with ``BUTTERFLIES`` = 2; run
+record "Power and area recovery" follows each change.
 
-============================  =========  =========  ==========  ======
-Origin                        Synthesis  Placement  Clock tree  Final
-============================  =========  =========  ==========  ======
-Logic from synthesis          37,390     34,713     34,512      34,512
-Tie cells                     10         6,759      6,759       6,759
-Scan output buffers           0          8          8           8
-Scan enable tree              0          924        1,123       1,124
-Port buffers                  0          0          107         107
-Repair buffers and inverters  0          5,178      5,097       5,344
-Clock trunk                   0          0          4           4
-Clock tree                    0          0          1,638       1,638
-Hold delay cells              0          2          2,002       2,128
-Hold buffers                  0          0          404         1,707
-Antenna diodes                0          0          0           1
-Standard cells placed         37,400     47,584     51,654      53,332
-============================  =========  =========  ==========  ======
+============================  =========  =========  ==========  ======  ===========
+Origin                        Synthesis  Placement  Clock tree  Final   Release 1.0
+============================  =========  =========  ==========  ======  ===========
+Logic from synthesis          31,824     31,412     30,780      30,780  34,512
+Logic remapped by repair      0          0          289         289     0
+Tie cells                     10         1,112      1,112       1,112   6,759
+Scan output buffers           0          8          8           8       8
+Scan enable tree              0          981        1,021       1,024   1,124
+Port buffers                  0          0          107         107     107
+Repair buffers and inverters  0          3,053      3,331       3,567   5,344
+Clock trunk                   0          0          4           4       4
+Clock tree                    0          0          968         968     1,638
+Clock gate copies             0          0          34          34      0
+Hold delay cells              0          2          2,105       2,662   2,128
+Hold buffers                  0          0          0           122     1,707
+Antenna diodes                0          0          0           1       1
+Standard cells placed         31,834     36,568     39,759      40,678  53,332
+============================  =========  =========  ==========  ======  ===========
 
-Synthesis gives 37,400 cells. The layout removes 2,888 of them, mostly
-buffers that repair replaces, and adds 18,820. The largest additions are
-the 6,759 tie cells, one for each tied pin, the 5,344 buffers and
-inverters of repair, the 3,835 hold cells, of which 3,188 sit in front of
-SRAM pins (Section 7.2), the 1,642 cells of the clock trunk and tree, and
-the 1,124 cells of the scan enable tree. The 5,389 flops become scan flops
-in place and add no cells. A tie cell for each pin costs about 5,500 cells
-against shared ties, and keeps every tied pin's slew within its limit
-(Section 8.2).
+Synthesis gives 31,834 cells, among them 362 clock gates: 357 that
+synthesis puts in for register enables shared by eight bits or more, at
+most eight registers a gate, in place of the enable multiplexers, and the
+five of the RTL. The layout removes 1,054 cells of synthesis, mostly
+buffers that repair replaces, and adds 9,898. The largest additions are the
+3,567 buffers and inverters of repair, the 2,784 hold cells, of which 1,960
+sit in front of SRAM pins (Section 7.2), the 1,112 tie cells, each shared by
+at most eight nearby pins, the 972 cells of the clock trunk and tree and
+the 34 copies of clock gates that the tree makes, and the 1,024 cells of
+the scan enable tree. The 5,389 flops become scan flops in place and add no
+cells.
 
 7.2 SRAM column and channels
 ----------------------------
@@ -780,30 +788,40 @@ of four buffers, with wires of twice the width and spacing, to a root in the
 middle of the logic column. Insertion delay must stay at or below 2.7 ns and
 skew within 0.6 ns at every corner, so that abutted copies stay aligned.
 
-Below the root the sinks fall into groups: one for each clock gate's
-registers, one for the registers without a gate and one for the eight SRAM
-clock pins. Each group has its clock gate, or a buffer standing in for one,
-then a delay cell and a head at the middle of its sinks, and four levels
-that split the sinks in equal parts across the longer side of their
-bounding box. A leaf drives at most eight registers or one SRAM pin, so
-every sink sits 11 cells below ``clk`` whatever the netlist. The delay
-cells and the leaves are sized from global routes, each the weakest that
-keeps its sinks within the latest arrival and the slew at its loads within
-0.25 ns. The table below gives the routed tree (run closure-first).
+Below the root the sinks fall into groups: one for each of the RTL's five
+clock gates, one for the registers without such a gate and one for the
+eight SRAM clock pins. Each group has its clock gate, or a buffer standing
+in for one, then a delay cell and a head at the middle of its sinks, and
+four levels built from the sinks up: leaves of at most eight registers (or
+one SRAM pin) whose pins lie within a half perimeter of 150 um where their
+places allow, then nodes of at most eight below them. A clock gate that
+synthesis put in for a register enable drives at most eight registers
+through a leaf of its own and stands one level above the leaves, at the
+middle of its registers; the gates that open on one enable and hang on one
+clock net share their registers out by place. So every sink sits 11 cells
+below ``clk`` whatever the netlist. The kit's Liberty limits every net,
+clock nets too, to a fanout of eight. The delay cells, the branches and the
+leaves are sized from global routes, from the root down, each the weakest
+that keeps its sinks within the latest arrival and the slew at its loads
+within 0.18 ns. The table below gives the routed tree of release 1.1 (own
+checks of its clean-checkout run), with release 1.0 beside it.
 
-======  ==========  ==============  =========
-Corner  Levels      Insertion (ns)  Skew (ns)
-======  ==========  ==============  =========
-slow    11          2.161           0.267
-typ     11          1.366           0.155
-fast    11          0.901           0.089
-======  ==========  ==============  =========
+======  ==========  ==============  =========  =====================
+Corner  Levels      Insertion (ns)  Skew (ns)  Release 1.0 (ns)
+======  ==========  ==============  =========  =====================
+slow    11          2.440           0.433      2.161 and 0.267
+typ     11          1.542           0.273      1.366 and 0.155
+fast    11          1.027           0.180      0.901 and 0.089
+======  ==========  ==============  =========  =====================
 
 The farthest sinks are at the east end of channel A, about 2.7 mm of wire
-from the ``clk`` pin. The plan allowed 2.3 ns at the slow corner for them,
-and the tree lands 0.14 ns under that. ``scan_en`` reaches every scan flop
-through a tree of the same shape behind a delay cell, which holds the scan
-enable past the clock's latest arrival at the fast corner.
+from the ``clk`` pin. The plan allowed 2.3 ns at the slow corner for them;
+the tree of full nodes, whose upper levels drive more load over longer
+wires than the equal splits of release 1.0 did, lands 0.14 ns over that and
+0.26 ns under the limit, for 42% less clock power. ``scan_en`` reaches every
+scan flop and clock gate through a tree of full nodes of its own behind a
+delay cell, which holds the scan enable past the clock's latest arrival at
+the fast corner.
 
 8.3 Paths between copies
 ------------------------
@@ -847,11 +865,14 @@ Every flop is a scan flop on one of eight chains, daisy-chained through the
 copies in ``acq_quad``. The RTL ties ``scan_out`` to 0 and leaves ``scan_in``
 unread. The flow swaps every flop for its scan twin after the floorplan and
 stitches the chains by location after global placement, in eight strips of
-equal flop count from west to east. In the run place-first b2 the 4,823
-flops form chains of 602 and 603 flops. Clock gates (``acq_clkgate``, five
+equal flop count from west to east. In release 1.1 the 5,389 flops form
+chains of 673 and 674 flops. Clock gates of the RTL (``acq_clkgate``, five
 in all) sit on the engine pipeline, the engine's forwarding registers, the
-wipe-off lanes, the replica and the configuration bank, each with
-``scan_en`` on its test enable.
+wipe-off lanes, the replica and the configuration bank. Synthesis adds a
+gate for each set of at most eight registers that share an enable of eight
+bits or more (357 gates for 2,660 bits), and the clock tree copies some of
+them where their registers lie apart (391 in all). Every gate has
+``scan_en`` on its test enable, so shift clocks every flop.
 
 
 9 Budgets
@@ -863,36 +884,47 @@ holds each one. Results name their run.
 =================== ========================================== ================================ ==============================
 Budget              Value                                      Result so far                    Checked by
 =================== ========================================== ================================ ==============================
-Period              8.51 ns in ``func``, 40 ns in ``shift``    +0.399 ns setup at the slow      Sign-off timing
-                                                               corner (release 1.0)
-West and east ports 4.25 ns in and out for setup. Hold with    Setup +2.195 ns in, +2.610 ns    Sign-off port budgets and
-                    inputs at the mean clock arrival and       out (slow); hold +0.205 ns in,   timing
-                    outputs no earlier than 0.15 ns after it   +0.161 ns out (fast), release
-                                                               1.0
-South ports         3.4 ns                                     Setup +3.142 ns in, +3.391 ns    Sign-off port budgets and
-                                                               out (slow); hold +0.196 ns in    timing
-                                                               (fast), release 1.0
-Hold                0 ns or better at every corner             +0.142 ns at the fast corner     Sign-off timing
-                                                               (release 1.0)
-SRAM read           About 0.94 ns left after access, derate,   +0.399 ns, the worst path of the Sign-off timing
-                    setup and uncertainty (Section 8.4)        macro: ``u_lt`` read data to
-                                                               ``u_table`` (release 1.0)
-Cells               53,332 planned (about 33,000 estimated),   53,332 placed without fill       Sign-off size check
-                    sign-off ceiling 66,000                    (release 1.0)
-Utilization         56% at the start at freeze, fixed outline  57.4% (release 1.0)              Project floorplan check
-Clock               Insertion at most 2.7 ns, skew within      2.161 ns and 0.267 ns slow, 11   Project clock script, every
-                    0.6 ns, planned 2.3 ns                     levels (release 1.0)             corner
-IR drop             2.0% in ``acq``, 1.0% in ``acq_quad``, 3%  0.061% in ``acq``, 0.054% on     Sign-off IR group, both
-                    in total                                   the test top's grid (release     levels
-                                                               1.0)
+Period              8.51 ns in ``func``, 40 ns in ``shift``    +0.333 ns setup at the slow      Sign-off timing
+                                                               corner (release 1.1)
+West and east ports 4.25 ns in and out for setup. Hold with    Setup +1.824 ns in, +2.982 ns    Sign-off port budgets and
+                    inputs at the mean clock arrival and       out (slow); hold +0.198 ns in,   timing
+                    outputs no earlier than 0.15 ns after it   +0.127 ns out (fast), release
+                                                               1.1
+South ports         3.4 ns                                     Setup +2.840 ns in, +3.214 ns    Sign-off port budgets and
+                                                               out (slow); hold +0.216 ns in    timing
+                                                               (fast), release 1.1
+Hold                0 ns or better at every corner             +0.127 ns at the fast corner     Sign-off timing
+                                                               (release 1.1)
+SRAM read           About 0.94 ns left after access, derate,   +1.071 ns, the worst read path:  Sign-off timing
+                    setup and uncertainty (Section 8.4)        ``u_acc`` read data to
+                                                               ``u_accum`` (release 1.1)
+Cells               40,678 planned (about 33,000 estimated;    40,678 placed without fill       Sign-off size check
+                    at most 44,000 for release 1.1), sign-off  (release 1.1)
+                    ceiling 66,000
+Power               At most 50.0 mW at the typical corner on   45.20 mW (release 1.1)           Sign-off power group
+                    the workload run, for release 1.1
+Utilization         56% at the start at freeze, fixed outline  55.8% (release 1.1)              Project floorplan check
+Clock               Insertion at most 2.7 ns, skew within      2.440 ns and 0.433 ns slow, 11   Project clock script, every
+                    0.6 ns, planned 2.3 ns                     levels (release 1.1)             corner
+IR drop             2.0% in ``acq``, 1.0% in ``acq_quad``, 3%  0.060% in ``acq``,               Sign-off IR group, both
+                    in total                                   0.053% on the test top's         levels
+                                                               grid (release 1.1)
 Block time          At most 11,000 cycles a block at           9,503 (workload run)             Testbench BLOCK_CYCLES,
                     averaging 5                                                                 workload run
 Transform time      7,700 cycles given                         7,698 three transforms, product  Testbench TRANSFORM_CYCLES
                                                                pass 521 beside them (workload   and PRODUCT_CYCLES,
                                                                run)                             workload run
 Hop paths           Liberty against flat timing within         0.010 ns worst of 1,728 checks   Project flat-timing script
-                    0.255 ns                                   (release 1.0)
+                    0.255 ns                                   (release 1.1)
 =================== ========================================== ================================ ==============================
+
+The SRAM read budget of Section 8.4 holds, and in release 1.1 the worst
+read path no longer bounds the period: the worst setup path is a carry of
+the wipe-off unit (``u_regs.average[1]`` to ``u_wipeoff.carry_q[15]``),
+and the least hold margin is the output hold of ``e_smp_data[30]``. The
+figures of this table come from the whole sign-off of ``acq`` and
+``acq_quad`` and the own checks of release 1.1 (run record "Release 1.1",
+Sections 2 to 4).
 
 
 10 Status
@@ -925,13 +957,15 @@ Address-map script                     None (Section 4.3)                       
 
 The layout of both levels, the hand-off views and the sign-off of both
 levels were run by ``make signoff`` from a clean checkout of commit
-26586d6, release 1.0, with the project's own checks: floorplan, clock tree
+4b39d5b, release 1.1, with the project's own checks: floorplan, clock tree
 at three corners, scan flush of one copy and of four, four-state simulation
 after reset, flat timing of the hop paths, strict antenna rules and
 ``scan_en`` in the shift mode. Every own check passed, and the sign-off
 of ``acq`` and of ``acq_quad`` each gave SIGNOFF PASS. Its figures, given
-in Section 9 and in Section 7.1 for the cell count, are listed in the run
-record "Release 1.0".
+in Section 9 and in Sections 7.1 and 8.2 for the cell count and the clock
+tree, are listed in the run record "Release 1.1"; those of release 1.0,
+commit 26586d6, in the run record "Release 1.0". The steps between them
+are in the run record "Power and area recovery".
 The SRAM access and hold figures of Section 8.4 are read from the macros'
 slow-corner Liberty models. The level budget of
 Section 6 is an analysis, checked by the reference model's level-budget test
@@ -947,11 +981,18 @@ The weaknesses known so far are listed below.
   forwarding registers are sized for *L* = 8 alone (Sections 3.2 and 4.3).
 - The linked stage schedule of Section 4.3 has not had a design review of
   its own.
-- The registers of the linked stages raise the cell area by 2.7%, so the
-  macro starts at 57.4% utilization in the fixed outline, against the 56%
-  at which the outline was sized (Section 7).
-- The routed macro places well over the requirements' estimate of about
-  33,000 cells (Section 7.1).
+- The registers of the linked stages raised the cell area by 2.7%, to a
+  start at 57.4% utilization in the fixed outline against the 56% at which
+  the outline was sized; the clock gates of release 1.1 bring it back to
+  55.8% (Section 7).
+- The routed macro places 40,678 cells, 23% over the requirements'
+  estimate of about 33,000 (Section 7.1).
+- The clock tree of full nodes lands 0.14 ns over the planned insertion of
+  2.3 ns at the slow corner, with 0.433 ns of skew against release 1.0's
+  0.267 ns, within the limits of 2.7 and 0.6 ns (Section 8.2).
+- Write-mask pins of the SRAMs that always carry one value are still
+  driven one register a pin, each with its own hold cells (run record
+  "Power and area recovery", Section 3.5).
 - Of the B3I G2 start states, only those of PRN 1, 2 and 30 are checked
   against the B3I interface control document (Section 5.4).
 - The non-coherent stage keeps only the top 12 bits of each coherent sum,
