@@ -24,9 +24,11 @@ frozen copy of the build) and by the project's clock check. Runs recovery-1
 to recovery-6 and recovery-8 were builds of the working tree between
 commits 8d6d1e1 and 8609e49 and between 8609e49 and 620e4dd, with the
 changes named; their flow states were not committed one by one. The
-release 1.0 column is a build of commit 8d6d1e1 at the start of this work,
-whose build inputs are those of ``v1.0`` (its final DEF has the SHA-256 of
-release 1.0's, ``fb5d736b``), with a power-only sign-off run.
+release 1.0 row gives the figures of release 1.0 (run record "Release
+1.0"). A build of commit 8d6d1e1 at the start of this work, whose build
+inputs are those of ``v1.0``, gave the same final DEF (SHA-256
+``fb5d736b``); its power-only sign-off run gave the power per group and per
+instance that Sections 2 and 3.3 set beside release 1.1's.
 
 ===========  ======================================================  =========
 Run          Change over the run before                              Commit
@@ -61,8 +63,8 @@ Run          Cells   Power    Setup     Hold      Insertion,  Clock      Groups 
 release 1.0  53,332  54.724   +0.399    +0.142    2.161,      143        none
                                                   0.267
 recovery-1   47,355  55.232   +0.252    +0.132    -           170.7      clocks: 23 pins over 150 ps; electrical:
-                                                                         ``scan_en`` slew 1.174 ns, since placement
-                                                                         no longer buffered its tree
+                                                                         ``scan_en`` slew 1.174 ns at six pins, on
+                                                                         release 1.0's trees
 recovery-2   44,541  -        -         -         3.016,      -          clock check: one clock gate drives eight
                                                   0.975                  registers at 0.56 ns of slew
 recovery-3   42,245  45.001   +0.291    +0.137    2.482,      170.8      clocks: 403 pins over 150 ps; electrical:
@@ -191,7 +193,7 @@ extracted wires at the slow corner the widest net spans 74 um and holds
 0.020 pF, the most loaded 0.062 pF, against the kit's 0.3 pF, and the worst
 slew that the timer gives at a tied pin is 0.012 ns; a tie cell has no
 timing arc, so that slew is the wire's alone.
-Saved: 5,647 cells (recovery-1).
+Saved: 5,647 tie cells in release 1.1 (5,603 in recovery-1).
 
 3.2 P2: repair buffers
 ~~~~~~~~~~~~~~~~~~~~~~
