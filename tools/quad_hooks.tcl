@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# quad_hooks.tcl: laypnr's constraint check of the test top
+# quad_hooks.tcl: laypnr's constraint check and repair of the test top
 # -----------------------------------------------------------------------------
 
 # Over timing models laypnr's check_setup adds two notes, STA-3792 (pins that
@@ -23,4 +23,14 @@ proc check_quad_constraints {} {
         error "constraints: check_setup finds $gaps gaps"
     }
     puts "constraints: check_setup is clean but for the models' notes"
+}
+
+# laypnr's repair_design leaves the net of a port under case analysis with
+# all its loads (RSZ-9702) unless it gets -case_ports. scan_en is such a
+# port in both modes, and its one buffer drove all four copies to 1.115 ns
+# of slew at the slow corner on sign-off's wires, where the estimate read
+# no miss, so its wire is cut by length too.
+proc repair_quad_design {} {
+    global quad_slew_margin quad_max_wire_length
+    repair_design -case_ports -slew_margin $quad_slew_margin -max_wire_length $quad_max_wire_length
 }

@@ -106,15 +106,16 @@ define flat_session
 	    || { tail -20 $(5)/$(6)_$(7)_$(8).log; exit 1; },flat-$(6)-$(7)-$(8))
 endef
 
-# $(call flat_all,VIEWS,TOP_NETLIST,TOP_SPEF,STAGE,OUTPUT): both designs at
-# every corner and mode, then the comparison, which fails on any miss
+# $(call flat_all,VIEWS,TOP_NETLIST,TOP_SPEF,STAGE,OUTPUT,SLACK_JUDGED): both
+# designs at every corner and mode, then the comparison, which fails on any
+# miss; SLACK_JUDGED is 1 where the top is repaired and its flat slack counts
 define flat_all
 	mkdir -p $(5)
 	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(FLAT_MODES),$(foreach step,flat model,\
 	    $(call flat_session,$(1),$(2),$(3),$(4),$(5),$(corner),$(mode),$(step))
 	)))
 	FLAT_STEP=compare FLAT_TABLES=$(5) FLAT_CORNERS="$(VIEW_CORNERS)" FLAT_MODES="$(FLAT_MODES)" \
-	    FLAT_LIMIT=$(FLAT_LIMIT) FLAT_SUMMARY=$(5)/summary.txt tclsh scripts/flat_timing.tcl
+	    FLAT_LIMIT=$(FLAT_LIMIT) FLAT_SLACK_JUDGED=$(6) FLAT_SUMMARY=$(5)/summary.txt tclsh scripts/flat_timing.tcl
 endef
 
 .PHONY: flat flat-trial
@@ -128,13 +129,14 @@ flat: $(VIEWS_OUT)/done $(FLAT_TOP_DB)
 	    FLOW_SETTINGS=flow/settings.tcl FLOW_THREADS=$(VIEWS_THREADS) \
 	    $(PNR) scripts/flat_timing.tcl > $(FLAT)/routed/extract.log 2>&1 \
 	    || { tail -20 $(FLAT)/routed/extract.log; exit 1; },flat-extract)
-	$(call flat_all,$(VIEWS_OUT),$(FLAT)/routed/acq_quad.v,$(FLAT)/routed/acq_quad,routed,$(FLAT)/routed)
+	$(call flat_all,$(VIEWS_OUT),$(FLAT)/routed/acq_quad.v,$(FLAT)/routed/acq_quad,routed,$(FLAT)/routed,1)
 
 # Trial on the placed views and the synthesized top, whose abutted nets have
-# no extraction yet and only join at the pins
+# no extraction yet and only join at the pins, and whose ports have no hold
+# repair
 flat-trial: $(VIEWS_TRIAL)/done
 	rm -rf $(FLAT)/trial && mkdir -p $(FLAT)/trial
-	$(call flat_all,$(VIEWS_TRIAL),$(QUAD)/synth.v,none,placed,$(FLAT)/trial)
+	$(call flat_all,$(VIEWS_TRIAL),$(QUAD)/synth.v,none,placed,$(FLAT)/trial,0)
 
 # The comparison on broken copies of the trial's tables, and the model
 # session on a missing file and an unreported hop pin
