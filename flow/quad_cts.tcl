@@ -4,6 +4,7 @@
 
 source $::env(FLOW_SETTINGS)
 source flow/checks.tcl
+source $::env(FLOW_HOOKS)
 source flow/quad_procs.tcl
 set_thread_count $threads
 
@@ -77,7 +78,7 @@ estimate_parasitics -placement
 # Port buffers stay, one for each port, through every repair
 set_opt_config -keep_port_buffers 1
 
-repair_design
+repair_quad_design
 repair_timing -setup -setup_margin $quad_setup_margin
 
 detailed_placement

@@ -4,6 +4,7 @@
 
 source $::env(FLOW_SETTINGS)
 source flow/checks.tcl
+source $::env(FLOW_HOOKS)
 set_thread_count $threads
 
 read_liberty $std_lib_slow
@@ -60,7 +61,7 @@ puts "buffers: $ports ports buffered"
 global_placement -density $quad_density
 
 estimate_parasitics -placement
-repair_design
+repair_quad_design
 repair_timing -setup -setup_margin $quad_setup_margin
 
 detailed_placement

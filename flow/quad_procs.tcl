@@ -7,10 +7,9 @@ proc um {value} {
     expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
 }
 
-# The top's ports are timed against the ideal clock, so an input must be held
-# back by the whole insertion delay of the top's tree and the copy's own. Each
-# round of hold repair is capped at the count of cells already placed, so it
-# takes a few rounds.
+# The top's ports are timed from copy 1's clk pin, so an input must be held
+# back by the copy's own insertion. Each round of hold repair is capped at
+# the count of cells already placed, so it takes a few rounds.
 proc repair_quad_hold {} {
     global quad_hold_margin quad_hold_buffer_percent quad_hold_rounds
     for {set round 1} {$round <= $quad_hold_rounds} {incr round} {

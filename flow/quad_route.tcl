@@ -4,6 +4,7 @@
 
 source $::env(FLOW_SETTINGS)
 source flow/checks.tcl
+source $::env(FLOW_HOOKS)
 source flow/quad_procs.tcl
 set_thread_count $threads
 
@@ -80,7 +81,7 @@ global_route -verbose -congestion_report_file $::env(FLOW_OUTPUT)_congestion.rpt
 # Repair on the global routes, whose edits are routed again at the end
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_quad_design
 repair_timing -setup -setup_margin $quad_setup_margin
 repair_quad_hold
 detailed_placement

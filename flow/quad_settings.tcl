@@ -69,18 +69,23 @@ set quad_density        0.50
 # =============================================================================
 
 set quad_clock_cell     sg13g2_buf_16
-# Hold is repaired to 0.05 ns on global-route estimates. Sign-off times
-# the top on the copies' Liberty views, whose port delays count from the
-# copies' clk pins, about 2 ns before their registers, so the top's inputs
-# read short of hold there (+0.022 ns at copy 0's w_ring_data[7], fast
-# corner), where flat timing finds no edge pin under +0.156 ns. A margin of
-# 0.15 ns gave +0.074 ns on the views, but its delay cells on the inputs
-# took the worst flat setup of the edge pins from +0.103 to -0.072 ns (copy
-# 0's w_smp_data[12], slow corner), so it is not used.
-set quad_hold_margin    0.05
+# Hold is repaired to 0.10 ns on global-route estimates, with wires of
+# nominal RC. Sign-off's fast corner takes its wires at the smaller RC of
+# the fast rules, and at 0.05 ns it found rst_n into copy 0 0.052 ns short.
+# Sign-off times the top on the copies' Liberty views with the port delays
+# counted from copy 1's clk pin, about 2 ns before the copies' registers at
+# the slow corner, so the edge inputs need delay cells there that flat
+# timing does not need.
+set quad_hold_margin    0.10
 set quad_hold_buffer_percent 100
 set quad_hold_rounds    4
 set quad_setup_margin   0.0
+
+# Repair keeps a fifth of each slew limit in hand and cuts wires longer than
+# 1,000 um, for the south ports' nets along the whole die, whose slew the
+# estimates read short of sign-off's extraction
+set quad_slew_margin    20
+set quad_max_wire_length 1000
 
 # =============================================================================
 # Routing and finish

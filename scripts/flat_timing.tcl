@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# flat_timing.tcl: hop paths of acq_quad, flat against Liberty
+# flat_timing.tcl: hop and edge paths of acq_quad, flat against Liberty
 # -----------------------------------------------------------------------------
 
 set step $::env(FLAT_STEP)
@@ -61,10 +61,9 @@ proc hop_pins {mode} {
     return $pins
 }
 
-# Edge pins join a copy to the top's ports. They are timed and compared for
-# the record but not judged, because the top's port delays count from the
-# mean clock arrival at the registers, which the copies' models hide.
-# scan_en and copy_id are constant in both modes and have no path.
+# Edge pins join a copy to the top's ports, whose delays count from the mean
+# clock arrival at the copies' registers in both designs. scan_en and
+# copy_id are constant in both modes and have no path.
 proc edge_pins {mode} {
     set pins {}
     foreach bit [port_bits [forward_ports]] {
@@ -138,7 +137,9 @@ proc read_table {path} {
 }
 
 # One line of the summary for each corner, mode and check: the least slack
-# of either design and the largest difference over the pins
+# of either design and the largest difference over the pins. A pin misses
+# where the designs differ by more than the limit, or on a repaired layout
+# where the flat slack is negative.
 proc compare_group {corner mode check pins flat model} {
     set worst  -1.0
     set where  ""
@@ -161,7 +162,7 @@ proc compare_group {corner mode check pins flat model} {
             set worst $difference
             set where $pin
         }
-        if {$difference > $::env(FLAT_LIMIT)} {
+        if {$difference > $::env(FLAT_LIMIT) || ($::slack_judged && $flat_slack < 0)} {
             lappend misses "$corner $mode $check $pin flat $flat_slack model $model_slack"
         }
     }
@@ -173,43 +174,54 @@ proc compare_group {corner mode check pins flat model} {
 if {$step eq "compare"} {
     set folder  $::env(FLAT_TABLES)
     set limit   $::env(FLAT_LIMIT)
+    if {![info exists ::env(FLAT_SLACK_JUDGED)] || $::env(FLAT_SLACK_JUDGED) ni {0 1}} {
+        error "flat_timing: FLAT_SLACK_JUDGED must be 0 or 1"
+    }
+    set slack_judged $::env(FLAT_SLACK_JUDGED)
     set heading [format "%-6s %-6s %-6s %6s %10s %10s %10s %9s  %s" \
         corner mode check pins "flat (ns)" "model (ns)" "worst diff" "over" "worst pin"]
-    set hop_lines  [list "Hop pins, judged within $limit ns" $heading]
-    set edge_lines [list "" "Edge pins, not judged" $heading]
+    set judged  "judged within $limit ns"
+    if {$slack_judged} {
+        append judged " and on flat slack of 0 or better"
+    }
+    set lines   [dict create hop [list "Hop pins, $judged" $heading] edge [list "" "Edge pins, $judged" $heading]]
     set misses  0
     set worst   0.0
-    set rows    0
+    set rows    [dict create hop 0 edge 0]
     foreach corner $::env(FLAT_CORNERS) {
         foreach mode $::env(FLAT_MODES) {
             set flat  [read_table $folder/${corner}_${mode}_flat.tsv]
             set model [read_table $folder/${corner}_${mode}_model.tsv]
             foreach check {setup hold} {
-                lassign [compare_group $corner $mode $check [hop_pins $mode] $flat $model] line group_misses group_worst
-                lappend hop_lines $line
-                foreach miss $group_misses {
-                    puts "MISS $miss"
+                foreach {kind pins} [list hop [hop_pins $mode] edge [edge_pins $mode]] {
+                    lassign [compare_group $corner $mode $check $pins $flat $model] line group_misses group_worst
+                    dict lappend lines $kind $line
+                    foreach miss $group_misses {
+                        puts "MISS $kind $miss"
+                    }
+                    incr misses [llength $group_misses]
+                    dict incr rows $kind [llength $pins]
+                    set worst [expr {max($worst, $group_worst)}]
                 }
-                incr misses [llength $group_misses]
-                incr rows [llength [hop_pins $mode]]
-                set worst [expr {max($worst, $group_worst)}]
-                lappend edge_lines [lindex [compare_group $corner $mode $check [edge_pins $mode] $flat $model] 0]
             }
         }
     }
+    set text [join [concat [dict get $lines hop] [dict get $lines edge]] \n]
     set summary [open $::env(FLAT_SUMMARY) w]
-    puts $summary [join [concat $hop_lines $edge_lines] \n]
+    puts $summary $text
     close $summary
-    puts [join [concat $hop_lines $edge_lines] \n]
-    if {$rows == 0} {
-        puts "flat_timing: FAIL, no hop path compared"
+    puts $text
+    set total [expr {[dict get $rows hop] + [dict get $rows edge]}]
+    if {[dict get $rows hop] == 0 || [dict get $rows edge] == 0} {
+        puts "flat_timing: FAIL, no hop or no edge path compared"
         exit 1
     }
     if {$misses} {
-        puts "flat_timing: FAIL, $misses of $rows hop checks differ by more than $limit ns"
+        puts "flat_timing: FAIL, $misses of $total checks differ by more than $limit ns[expr {$slack_judged ? { or miss flat} : {}}]"
         exit 1
     }
-    puts [format "flat_timing: pass, %d hop checks within %s ns (worst %.3f ns)" $rows $limit $worst]
+    puts [format "flat_timing: pass, %d hop and %d edge checks within %s ns%s (worst difference %.3f ns)" \
+        [dict get $rows hop] [dict get $rows edge] $limit [expr {$slack_judged ? " and met flat" : ""}] $worst]
     exit 0
 }
 
@@ -327,7 +339,10 @@ if {$::env(FLAT_TOP_SPEF) ne "none"} {
     read_spef $::env(FLAT_TOP_SPEF)
 }
 
+# The copies' views count the port delays from the copies' registers, as
+# the flat design does
 require_file $::env(FLAT_SDC)
+set ::acq_quad_reference registers
 read_sdc $::env(FLAT_SDC)
 
 # The constraints set globals of their own, so the session's names are set

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# test_flat_timing.py: hop-path check against broken tables and inputs
+# test_flat_timing.py: hop and edge check against broken tables
 # -----------------------------------------------------------------------------
 """Runs the comparison of scripts/flat_timing.tcl on the tables of the last
 flat-trial run, once as they are and once with each fault, and the model
@@ -25,9 +25,9 @@ CORNERS = "slow typ fast"
 MODES = "func shift"
 
 
-def compare(folder):
+def compare(folder, slack_judged="0"):
     environment = dict(os.environ, FLAT_STEP="compare", FLAT_TABLES=folder, FLAT_CORNERS=CORNERS,
-                       FLAT_MODES=MODES, FLAT_LIMIT="0.255",
+                       FLAT_MODES=MODES, FLAT_LIMIT="0.255", FLAT_SLACK_JUDGED=slack_judged,
                        FLAT_SUMMARY=os.path.join(folder, "summary.txt"))
     result = subprocess.run(["tclsh", SCRIPT], cwd=ROOT, env=environment,
                             capture_output=True, text=True, timeout=120)
@@ -84,6 +84,38 @@ def shifted_pin(folder):
     edit(path, r"^(u_copy2/w_ring_valid\thold\t)-?[0-9.]+", r"\g<1>" + shifted)
 
 
+def shifted_edge_pin(folder):
+    """One edge pin's model setup slack is 0.3 ns off."""
+    path = os.path.join(folder, "slow_func_model.tsv")
+    with open(path) as file:
+        text = file.read()
+    match = re.search(r"^(u_copy0/w_smp_valid\tsetup\t)(-?[0-9.]+)", text, flags=re.M)
+    if not match:
+        sys.exit("test_flat_timing: no setup row of u_copy0/w_smp_valid")
+    shifted = f"{float(match.group(2)) - 0.3:.4f}"
+    edit(path, r"^(u_copy0/w_smp_valid\tsetup\t)-?[0-9.]+", r"\g<1>" + shifted)
+
+
+def repaired(folder):
+    """Every slack under 0 of the unrepaired trial is lifted to 0.5 ns in both designs."""
+    for name in os.listdir(folder):
+        if name.endswith(".tsv"):
+            path = os.path.join(folder, name)
+            with open(path) as file:
+                text = file.read()
+            text = re.sub(r"^([^#\t][^\t]*\t(?:setup|hold)\t)-[0-9.]+", r"\g<1>0.5000", text, flags=re.M)
+            with open(path, "w") as file:
+                file.write(text)
+
+
+def missed_edge_pin(folder):
+    """On a repaired top, one edge pin misses hold flat by 10 ps, and its model agrees."""
+    repaired(folder)
+    for design in ("flat", "model"):
+        edit(os.path.join(folder, f"fast_func_{design}.tsv"),
+             r"^(u_copy3/e_smp_data\[5\]\thold\t)-?[0-9.]+", r"\g<1>-0.0100")
+
+
 def missing_table(folder):
     """The fast shift flat table was never written."""
     os.remove(os.path.join(folder, "fast_shift_flat.tsv"))
@@ -100,8 +132,10 @@ def unparsed_slack(folder):
 
 
 TABLE_FAULTS = [
-    (wrong_corner, r"MISS slow func"),
-    (shifted_pin, r"MISS typ shift hold u_copy2/w_ring_valid"),
+    (wrong_corner, r"MISS (hop|edge) slow func"),
+    (shifted_pin, r"MISS hop typ shift hold u_copy2/w_ring_valid"),
+    (shifted_edge_pin, r"MISS edge slow func setup u_copy0/w_smp_valid"),
+
     (missing_table, r"missing or empty file .*fast_shift_flat\.tsv"),
     (missing_row, r"no setup row for u_copy3/w_smp_data\[31\]"),
     (unparsed_slack, r"typ_func_flat\.tsv line \d+ does not parse"),
@@ -141,6 +175,23 @@ def main():
             fault(folder)
             code, output = compare(folder)
             judge(fault.__name__, code, output, expected)
+
+        # Flat slack, judged as on the routed top
+        folder = os.path.join(scratch, "repaired")
+        shutil.copytree(clean, folder)
+        repaired(folder)
+        code, output = compare(folder, slack_judged="1")
+        judge("repaired tables with flat slack judged", code, output, None)
+
+        folder = os.path.join(scratch, "missed_edge_pin")
+        shutil.copytree(clean, folder)
+        missed_edge_pin(folder)
+        code, output = compare(folder, slack_judged="1")
+        judge("missed_edge_pin", code, output,
+              r"MISS edge fast func hold u_copy3/e_smp_data\[5\] flat -0.01[^\n]*\n(?:.*\n)*flat_timing: FAIL, 1 of")
+
+        code, output = compare(clean, slack_judged="")
+        judge("slack judgement not given", code, output, r"FLAT_SLACK_JUDGED must be 0 or 1")
 
         # Model sessions in OpenROAD, on the synthesized top and the trial model
         folder = os.path.join(scratch, "sessions")
