@@ -29,6 +29,13 @@ VIEWS = (
 )
 
 
+# Liberty views whose clk pin must carry the insertion to the registers
+CORNERS = (("slow", "acq_slow.lib"), ("typical", "acq_typ.lib"), ("fast", "acq_fast.lib"))
+
+# Input slew at clk at which the insertion is given, in ns
+CLOCK_SLEW = 0.1
+
+
 def fail(message):
     print(f"view_manifest: {message}", file=sys.stderr)
     sys.exit(1)
@@ -56,6 +63,42 @@ def sha256(path):
 def shown(path):
     relative = os.path.relpath(path, ROOT)
     return path if relative.startswith("..") else relative
+
+
+def interpolate(points, values, at):
+    for index in range(1, len(points)):
+        if at <= points[index] or index == len(points) - 1:
+            low, high = points[index - 1], points[index]
+            return values[index - 1] + (values[index] - values[index - 1]) * (at - low) / (high - low)
+    return values[0]
+
+
+def numbers(text):
+    return [float(value) for value in re.split(r"[,\s]+", text.replace('"', "").replace("\\", "").strip()) if value]
+
+
+def insertion(path):
+    """Rising min and max clock tree path of pin clk at CLOCK_SLEW, in ns."""
+    with open(path) as file:
+        text = file.read()
+    templates = {name: numbers(index) for name, index in
+                 re.findall(r"lu_table_template\((\w+)\)\s*\{[^}]*?index_1\(([^)]*)\)", text)}
+    pin = re.search(r'pin\("?clk"?\)\s*\{', text)
+    if not pin:
+        return None, "has no pin clk"
+    found = {}
+    for kind in ("min", "max"):
+        arc = re.search(r"timing_type\s*:\s*%s_clock_tree_path\s*;\s*cell_rise\((\w+)\)\s*\{\s*values\(([^)]*)\)" % kind,
+                        text[pin.end():])
+        if not arc:
+            return None, f"has no {kind}_clock_tree_path arc on clk"
+        points, values = templates.get(arc.group(1)), numbers(arc.group(2))
+        if not points or len(points) != len(values):
+            return None, f"has a {kind}_clock_tree_path table that does not parse"
+        found[kind] = interpolate(points, values, CLOCK_SLEW)
+    if not 0 < found["min"] <= found["max"]:
+        return None, f"gives clk an insertion of {found['min']:.3f} to {found['max']:.3f} ns"
+    return found, None
 
 
 def table(rows, header):
@@ -104,12 +147,29 @@ def main():
             print(f"view_manifest: {problem}", file=sys.stderr)
         fail(f"{len(problems)} of {len(VIEWS)} views missing or empty, no manifest written")
 
+    # Clock insertion that each corner's Liberty gives clk
+    clock_rows = []
+    for corner, name in CORNERS:
+        found, problem = insertion(os.path.join(views, name))
+        if problem:
+            problems.append(f"{name} {problem}")
+            continue
+        clock_rows.append((corner, f"{found['min']:.3f}", f"{found['max']:.3f}",
+                           f"{(found['min'] + found['max']) / 2:.3f}"))
+    if problems:
+        for problem in problems:
+            print(f"view_manifest: {problem}", file=sys.stderr)
+        fail("a Liberty view carries no usable clock insertion, no manifest written")
+
     # Manifest
     title = "Hand-off views of acq"
     lines = [title, "=" * len(title), "",
              f"Written by ``scripts/view_manifest.py`` from ``{shown(views)}`` for commit {commit}.",
              "The table gives each view, the make target that builds it and its SHA-256.", ""]
     lines += table(rows, ("View", "File", "Built by", "Commit", "SHA-256"))
+    lines += ["", f"Each Liberty view gives the insertion from ``clk`` to the registers as its rising",
+              f"min and max clock tree path, here at an input slew of {CLOCK_SLEW} ns.", ""]
+    lines += table(clock_rows, ("Corner", "Min (ns)", "Max (ns)", "Midpoint (ns)"))
     text = "\n".join(lines) + "\n"
 
     if args.out:

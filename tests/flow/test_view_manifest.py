@@ -24,12 +24,37 @@ def manifest(views, *extra):
     return result.returncode, result.stdout, result.stderr
 
 
+# A Liberty view reduced to its clk pin's insertion arcs
+def liberty(minimum, maximum):
+    arcs = "".join(f"""
+      timing() {{
+        timing_type : {kind}_clock_tree_path;
+        cell_rise(template_2) {{
+ values("{values}");
+        }}
+      }}""" for kind, values in (("min", minimum), ("max", maximum)))
+    return f"""library (acq) {{
+  lu_table_template(template_2) {{
+    variable_1 : input_net_transition;
+    index_1("0,0.0966,0.3294");
+  }}
+  cell ("acq") {{
+    pin("clk") {{
+      direction : input;{arcs}
+    }}
+  }}
+}}
+"""
+
+
 @pytest.fixture
 def views(tmp_path):
     folder = tmp_path / "acq" / "views"
     folder.mkdir(parents=True)
     for name in VIEW_FILES:
         (folder / name).write_text(f"fake {name}\n")
+    for name in ("acq_slow.lib", "acq_typ.lib", "acq_fast.lib"):
+        (folder / name).write_text(liberty("1.80,1.90,2.00", "2.20,2.30,2.40"))
     (tmp_path / "acq" / "final.gds").write_bytes(b"fake gds\n")
     return folder
 
@@ -39,9 +64,11 @@ def test_complete_folder_passes(views):
     status, table, messages = manifest(views)
     assert status == 0, messages
     for name in VIEW_FILES:
-        digest = hashlib.sha256(f"fake {name}\n".encode()).hexdigest()
+        digest = hashlib.sha256((views / name).read_bytes()).hexdigest()
         row = next(line for line in table.splitlines() if f"{name}``" in line)
         assert digest in row and COMMIT in row and "``make views``" in row
+    slow = next(line for line in table.splitlines() if line.startswith("slow "))
+    assert slow.split()[1:] == ["1.901", "2.301", "2.101"]
     gds = next(line for line in table.splitlines() if "final.gds``" in line)
     assert hashlib.sha256(b"fake gds\n").hexdigest() in gds and "``make final``" in gds
 
@@ -89,3 +116,18 @@ def test_bad_commit_fails(views):
                             capture_output=True, text=True, timeout=60)
     assert result.returncode != 0
     assert "not a hash" in result.stderr
+
+
+def test_view_without_insertion_fails(views):
+    (views / "acq_fast.lib").write_text(liberty("1.80,1.90,2.00", "2.20,2.30,2.40").replace("max_clock", "other_clock"))
+    status, table, messages = manifest(views)
+    assert status != 0
+    assert table == ""
+    assert "acq_fast.lib has no max_clock_tree_path arc on clk" in messages
+
+
+def test_reversed_insertion_fails(views):
+    (views / "acq_typ.lib").write_text(liberty("2.80,2.90,3.00", "2.20,2.30,2.40"))
+    status, table, messages = manifest(views)
+    assert status != 0
+    assert "acq_typ.lib gives clk an insertion of" in messages
