@@ -7,7 +7,7 @@ include tools/tools.mk
 CORES ?= 8
 
 .PHONY: test check-model check-cases check-addrmap unit array bench-signoff xcheck-ci cell-breakdown tie-nets \
-        power-by-unit
+        power-by-unit quad-cells
 
 # =============================================================================
 # Own checks
@@ -33,6 +33,13 @@ CELLS_BUILD ?= $(ACQ)
 
 cell-breakdown:
 	python3 scripts/cell_breakdown.py --build $(CELLS_BUILD)
+
+# The test top's own cells by origin (a report); QUAD_CELLS_BEFORE may name
+# the netlist of an earlier layout for a column beside it
+QUAD_CELLS_BEFORE ?=
+
+quad-cells:
+	python3 scripts/quad_cells.py $(QUAD_CELLS_BEFORE) $(QUAD)/6_finish.v
 
 # Tie nets of the routed macro: count, fanout, and the widest, most loaded
 # and slowest net with its capacitance and slew (a report)
