@@ -784,9 +784,19 @@ Section 2.2) are ordinary flops.
 --------------
 
 The clock enters at a south pin under the logic column and runs on a trunk
-of four buffers, with wires of twice the width and spacing, to a root in the
-middle of the logic column. Insertion delay must stay at or below 2.7 ns and
+of four ``sg13g2_buf_16``, 330 um apart, with wires of twice the width and
+spacing, to a root in the middle of the logic column. The trunk is routed on
+Metal4, the layer of the ``clk`` pin, and not on TopMetal1, which carries
+the supply straps that form the macro's ``VDD`` and ``VSS`` pins every
+30 um. With a buffer every 330 um its wires add little to the buffers' own
+delay. Each stage between two trunk buffers takes 0.128 to 0.131 ns at the
+slow corner, and the trunk takes 0.620 ns from the pin to the root at the
+slow corner, 0.377 ns at the typical and 0.246 ns at the fast one (views of
+release 1.1, timed alone with the macro's constraints). A trunk on
+TopMetal1 was not tried. Insertion delay must stay at or below 2.7 ns and
 skew within 0.6 ns at every corner, so that abutted copies stay aligned.
+The tree is specified at the insertion that the layout gives, 2.44 ns at
+the slow corner, and no longer at the 2.3 ns first planned.
 
 Below the root the sinks fall into groups: one for each of the RTL's five
 clock gates, one for the registers without such a gate and one for the
@@ -815,10 +825,11 @@ fast    11          1.027           0.180      0.901 and 0.089
 ======  ==========  ==============  =========  =====================
 
 The farthest sinks are at the east end of channel A, about 2.7 mm of wire
-from the ``clk`` pin. The plan allowed 2.3 ns at the slow corner for them;
-the tree of full nodes, whose upper levels drive more load over longer
-wires than the equal splits of release 1.0 did, lands 0.14 ns over that and
-0.26 ns under the limit, for 42% less clock power. ``scan_en`` reaches every
+from the ``clk`` pin. The first plan allowed 2.3 ns at the slow corner for
+them. The tree of full nodes, whose upper levels drive more load over
+longer wires than the equal splits of release 1.0 did, takes 0.14 ns more
+than that and stays 0.26 ns under the limit, for 42% less clock power, so
+its 2.44 ns is the figure specified. ``scan_en`` reaches every
 scan flop and clock gate through a tree of full nodes of its own behind a
 delay cell, which holds the scan enable past the clock's latest arrival at
 the fast corner.
@@ -850,10 +861,10 @@ Item                                           ns
 ============================================== =========
 Period                                         8.51
 Access time, 6.56 ns with 5% derate            -6.89
-Clock tree difference, 5% of 2.3 ns each way   -0.23
+Clock tree difference, 5% of 2.44 ns each way  -0.24
 Setup uncertainty                              -0.255
 Register setup, about                          -0.2
-Remaining for the wire to the register         0.94
+Remaining for the wire to the register         0.92
 ============================================== =========
 
 The same sum leaves about 2.3 ns for the 256x64 macros.
@@ -905,7 +916,7 @@ Power               At most 50.0 mW at the typical corner on   45.20 mW (release
                     the workload run, for release 1.1
 Utilization         56% at the start at freeze, fixed outline  55.8% (release 1.1)              Project floorplan check
 Clock               Insertion at most 2.7 ns, skew within      2.440 ns and 0.433 ns slow, 11   Project clock script, every
-                    0.6 ns, planned 2.3 ns                     levels (release 1.1)             corner
+                    0.6 ns, specified at 2.44 ns               levels (release 1.1)             corner
 IR drop             2.0% in ``acq``, 1.0% in ``acq_quad``, 3%  0.060% in ``acq``,               Sign-off IR group, both
                     in total                                   0.053% on the test top's         levels
                                                                grid (release 1.1)
@@ -987,9 +998,11 @@ The weaknesses known so far are listed below.
   55.8% (Section 7).
 - The routed macro places 40,678 cells, 23% over the requirements'
   estimate of about 33,000 (Section 7.1).
-- The clock tree of full nodes lands 0.14 ns over the planned insertion of
-  2.3 ns at the slow corner, with 0.433 ns of skew against release 1.0's
-  0.267 ns, within the limits of 2.7 and 0.6 ns (Section 8.2).
+- The clock tree of full nodes takes 0.14 ns more insertion than the
+  2.3 ns first planned at the slow corner, with 0.433 ns of skew against
+  release 1.0's 0.267 ns, within the limits of 2.7 and 0.6 ns. The
+  specification now states its 2.44 ns and its trunk on Metal4
+  (Section 8.2).
 - Write-mask pins of the SRAMs that always carry one value are still
   driven one register a pin, each with its own hold cells (run record
   "Power and area recovery", Section 3.5).
