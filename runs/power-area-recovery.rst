@@ -26,7 +26,7 @@ commits 8d6d1e1 and 8609e49 and between 8609e49 and 620e4dd, with the
 changes named; their flow states were not committed one by one. The
 release 1.0 row gives the figures of release 1.0 (run record "Release
 1.0"). A build of commit 8d6d1e1 at the start of this work, whose build
-inputs are those of ``v1.0``, gave the same final DEF (SHA-256
+inputs are those of commit 26586d6 (release 1.0), gave the same final DEF (SHA-256
 ``fb5d736b``); its power-only sign-off run gave the power per group and per
 instance that Sections 2 and 3.3 set beside release 1.1's.
 

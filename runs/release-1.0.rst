@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 26586d6, tagged ``v1.0``. Its layout is that of run
+Release 1.0 is commit 26586d6. Its layout is that of run
 edge-outputs (record "Edge outputs and the test top's hold"): run
 closure-first with seven hold buffers taken off the macro's edge outputs
 and the test top's hold repair margin at 0.05 ns. This record holds the

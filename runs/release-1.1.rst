@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit 4b39d5b, tagged ``v1.1``. It is release 1.0's RTL
+Release 1.1 is commit 4b39d5b. It is release 1.0's RTL
 with the power and area recovery of synthesis and layout (run record "Power
 and area recovery"). This record holds the run that judged it: ``make
 signoff SIGNOFF_FLAGS=--record`` on a fresh clone of that commit, with an
@@ -257,7 +257,7 @@ SDC, mode func        ``build/acq/views/acq.sdc``        ``make views``  4b39d5b
 SDC, mode shift       ``build/acq/views/acq_shift.sdc``  ``make views``  4b39d5b  4eb0dc106f26f924649eb996f0c113f67491c896e56014eef5d26804c16f8b66
 ====================  =================================  ==============  =======  ================================================================
 
-Release 1.0 still builds from its tag ``v1.0`` (commit 26586d6): the build
+Release 1.0 still builds from its commit 26586d6: the build
 at the start of this work, from commit 8d6d1e1, which changes no file that
 the build reads against 26586d6 (only the CI script, records, documents and
 the mutant bench script), gave a final DEF with the SHA-256 of release
