@@ -400,6 +400,295 @@ def join(design, mutant, offset, forced=None):
     return kept, outputs, split_flops, rounds, sorted(split_pairs), mutant_nets, obligations
 
 
+# Guarded join. A listed net, a flop or a gate output, may differ between
+# the copies, but must be equal whenever its condition holds, and the miter
+# proves that with the rest. A mutant flop whose next state hashes onto the
+# design's, once every listed net in its cone is read as the design's, takes the design's next
+# state while the conditions of those flops hold, and its own otherwise.
+# Under the proved conditions that choice changes no value, so the proof
+# stays sound, while equal data paths such as multipliers are no longer
+# compared by the search. Where a flop's next state is its enable mux, the
+# enable and the data are chosen apart.
+
+def join_guarded(design, mutant, offset, guard_of, next_bit):
+    design_cells = design["cells"]
+    mutant_cells = mutant["cells"]
+    design_names = bit_names(design)
+    mutant_names = bit_names(mutant)
+
+    design_flops = {}
+    for name, cell in design_cells.items():
+        if cell_is_flop(cell):
+            design_flops[design_names[cell["connections"]["Q"][0]]] = name
+    pairs = {}
+    for name, cell in mutant_cells.items():
+        if cell_is_flop(cell):
+            label = mutant_names[cell["connections"]["Q"][0]]
+            if label in design_flops:
+                pairs[name] = design_flops[label]
+
+    canonical = {}
+
+    def canon(bit):
+        return canonical.get(bit, bit)
+
+    table = {}
+    design_drivers = {}
+    for name in combinational_order(design_cells):
+        cell = design_cells[name]
+        inputs = tuple((pin, tuple(canon(bit) for bit in cell["connections"][pin]))
+                       for pin in sorted(cell["port_directions"]) if cell["port_directions"][pin] == "input")
+        key = key_of(cell, inputs)
+        if key in table:
+            first = design_cells[table[key]]
+            for pin, direction in cell["port_directions"].items():
+                if direction == "output":
+                    for bit, kept in zip(cell["connections"][pin], first["connections"][pin]):
+                        canonical[bit] = canon(kept)
+        else:
+            table[key] = name
+    for name, cell in design_cells.items():
+        if cell["type"] == "$_MUX_":
+            design_drivers[cell["connections"]["Y"][0]] = cell
+    mutant_drivers = {}
+    for name, cell in mutant_cells.items():
+        if cell["type"] == "$_MUX_":
+            mutant_drivers[cell["connections"]["Y"][0]] = cell
+
+    inputs_map = {}
+    for port, data in mutant["ports"].items():
+        if data["direction"] == "input":
+            for bit, design_bit in zip(data["bits"], design["ports"][port]["bits"]):
+                inputs_map[bit] = design_bit
+
+    def q_of(cells, name):
+        return cells[name]["connections"]["Q"][0]
+
+    guarded = {}
+    for name, partner in pairs.items():
+        gid = guard_of.get(q_of(design_cells, partner))
+        if gid is not None:
+            guarded[name] = gid
+
+    # Listed gate outputs, by name, on the design's bits
+    flop_bits = {q_of(mutant_cells, name) for name in pairs}
+    guarded_nets = {}
+    for name, net in design["netnames"].items():
+        if name not in mutant["netnames"]:
+            continue
+        for design_bit, mutant_bit in zip(net["bits"], mutant["netnames"][name]["bits"]):
+            if (isinstance(design_bit, int) and isinstance(mutant_bit, int) and design_bit in guard_of
+                    and mutant_bit not in flop_bits and mutant_bit not in inputs_map):
+                guarded_nets[mutant_bit] = (design_bit, guard_of[design_bit])
+
+    # One hashing pass. With assumed set, listed flops that are split are
+    # read as the design's, and each bit carries the set of conditions
+    # (bit k for condition k) under which that reading holds.
+    order = combinational_order(mutant_cells)
+
+    def hash_pass(shared, assumed):
+        mapping = dict(inputs_map)
+        masks = {}
+        for name, partner in shared.items():
+            mapping[q_of(mutant_cells, name)] = q_of(design_cells, partner)
+        fixed = set()
+        if assumed:
+            for name, gid in guarded.items():
+                if name not in shared:
+                    bit = q_of(mutant_cells, name)
+                    mapping[bit] = q_of(design_cells, pairs[name])
+                    masks[bit] = (1 << gid) if gid else 0
+            for bit, (design_bit, gid) in guarded_nets.items():
+                mapping[bit] = canon(design_bit)
+                masks[bit] = (1 << gid) if gid else 0
+                fixed.add(bit)
+        merged = set()
+        for name in order:
+            cell = mutant_cells[name]
+            inputs = []
+            mask = 0
+            known = True
+            for pin in sorted(cell["port_directions"]):
+                if cell["port_directions"][pin] != "input":
+                    continue
+                bits = []
+                for bit in cell["connections"][pin]:
+                    if isinstance(bit, str):
+                        bits.append(bit)
+                    elif bit in mapping:
+                        bits.append(mapping[bit])
+                        mask |= masks.get(bit, 0)
+                    else:
+                        known = False
+                        break
+                if not known:
+                    break
+                inputs.append((pin, tuple(bits)))
+            if not known:
+                continue
+            partner = table.get(key_of(cell, tuple(inputs)))
+            if partner is None:
+                continue
+            for pin, direction in cell["port_directions"].items():
+                if direction == "output":
+                    for bit, design_bit in zip(cell["connections"][pin], design_cells[partner]["connections"][pin]):
+                        if bit in fixed:
+                            continue
+                        mapping[bit] = design_bit
+                        if mask:
+                            masks[bit] = mask
+            merged.add(name)
+        return mapping, masks, merged
+
+    def mapped(mapping, bit):
+        return bit if isinstance(bit, str) else mapping.get(bit)
+
+    def design_bit(bit):
+        return bit if isinstance(bit, str) else canon(bit)
+
+    # Pairs stay shared while their next states hash together with no
+    # condition, the listed flops being read as the design's
+    shared = dict(pairs)
+    rounds = 0
+    while True:
+        rounds += 1
+        mapping, masks, _ = hash_pass(shared, True)
+        split = []
+        for name, partner in shared.items():
+            data = mutant_cells[name]["connections"]["D"][0]
+            if (mapped(mapping, data) != design_bit(design_cells[partner]["connections"]["D"][0])
+                    or masks.get(data, 0)):
+                split.append(name)
+        if not split:
+            break
+        for name in split:
+            del shared[name]
+
+    real, _, merged = hash_pass(shared, False)
+    assumed, masks, _ = hash_pass(shared, True)
+
+    def place(bit):
+        if isinstance(bit, str):
+            return bit
+        return real.get(bit, bit + offset)
+
+    # Choice cells, on new bits
+    added = {}
+    counter = [next_bit]
+    guard_bits = {}
+    and_bits = {}
+
+    def new_bit():
+        counter[0] += 1
+        return counter[0] - 1
+
+    def guard_bit(gid):
+        if gid not in guard_bits:
+            guard_bits[gid] = new_bit()
+        return guard_bits[gid]
+
+    def condition(mask):
+        if mask not in and_bits:
+            ids = [k for k in range(mask.bit_length()) if mask >> k & 1]
+            bit = guard_bit(ids[0])
+            for gid in ids[1:]:
+                out = new_bit()
+                added[f"proof_guard_and.{len(added)}"] = gate("$_AND_", {"A": bit, "B": guard_bit(gid)}, out)
+                bit = out
+            and_bits[mask] = bit
+        return and_bits[mask]
+
+    def choose(mutant_bit, design_value):
+        # design_value when the conditions of the cone hold, else the mutant's own
+        if mapped(assumed, mutant_bit) != design_value:
+            return place(mutant_bit), False
+        mask = masks.get(mutant_bit, 0) if not isinstance(mutant_bit, str) else 0
+        if not mask:
+            return design_value, True
+        out = new_bit()
+        added[f"proof_guard_mux.{len(added)}"] = gate(
+            "$_MUX_", {"A": place(mutant_bit), "B": design_value, "S": condition(mask)}, out)
+        return out, True
+
+    chosen = {}
+    whole = 0
+    apart = 0
+    unresolved = []
+    for name, cell in mutant_cells.items():
+        if not cell_is_flop(cell) or name in shared or name not in pairs:
+            continue
+        partner = design_cells[pairs[name]]
+        data = cell["connections"]["D"][0]
+        own = cell["connections"]["Q"][0]
+        mutant_mux = mutant_drivers.get(data)
+        design_mux = design_drivers.get(partner["connections"]["D"][0])
+        if (mutant_mux is not None and design_mux is not None
+                and mutant_mux["connections"]["A"] == [own]
+                and design_mux["connections"]["A"] == partner["connections"]["Q"]):
+            enable, enable_done = choose(mutant_mux["connections"]["S"][0],
+                                         design_bit(design_mux["connections"]["S"][0]))
+            value, value_done = choose(mutant_mux["connections"]["B"][0],
+                                       design_bit(design_mux["connections"]["B"][0]))
+            if enable_done or value_done:
+                out = new_bit()
+                added[f"proof_guard_mux.{len(added)}"] = gate(
+                    "$_MUX_", {"A": place(own), "B": value, "S": enable}, out)
+                chosen[name] = out
+                apart += 1
+                continue
+        value, done = choose(data, design_bit(partner["connections"]["D"][0]))
+        if done:
+            chosen[name] = value
+            whole += 1
+        else:
+            unresolved.append(mutant_names[own])
+
+    kept = {}
+    for name, cell in mutant_cells.items():
+        if name in merged or name in shared:
+            continue
+        copy = json.loads(json.dumps(cell))
+        for pin in copy["connections"]:
+            copy["connections"][pin] = [place(bit) for bit in copy["connections"][pin]]
+        if name in chosen:
+            copy["connections"]["D"] = [chosen[name]]
+        kept[f"mutant.{name}"] = copy
+    kept.update(added)
+    outputs = {port: [place(bit) for bit in data["bits"]]
+               for port, data in mutant["ports"].items() if data["direction"] == "output"}
+
+    # Split pairs, with their condition where listed
+    split_pairs = []
+    conditional = []
+    for name, cell in mutant_cells.items():
+        if cell_is_flop(cell) and name in pairs and name not in shared:
+            label = mutant_names[cell["connections"]["Q"][0]]
+            entry = (label, q_of(design_cells, pairs[name]), place(cell["connections"]["Q"][0]))
+            if name in guarded:
+                conditional.append((guarded[name],) + entry)
+            else:
+                split_pairs.append(entry)
+    for bit, (design_bit, gid) in guarded_nets.items():
+        if bit not in real:
+            conditional.append((gid, mutant_names.get(bit, str(bit)), design_bit, place(bit)))
+    split_flops = sorted(mutant_names[cell["connections"]["Q"][0]] for name, cell in mutant_cells.items()
+                         if cell_is_flop(cell) and name not in shared)
+    mutant_nets = {name: [place(bit) for bit in net["bits"]]
+                   for name, net in mutant["netnames"].items() if not net.get("hide_name")}
+    report = {"rounds": rounds, "whole": whole, "apart": apart, "unresolved": sorted(unresolved),
+              "guard_bits": guard_bits, "next_bit": counter[0]}
+    return kept, outputs, split_flops, sorted(split_pairs), sorted(conditional), mutant_nets, report
+
+
+def gate(kind, inputs, out):
+    directions = {pin: "input" for pin in inputs}
+    directions["Y"] = "output"
+    connections = {pin: [bit] for pin, bit in inputs.items()}
+    connections["Y"] = [out]
+    return {"hide_name": 0, "type": kind, "attributes": {}, "parameters": {},
+            "port_directions": directions, "connections": connections}
+
+
 def expand_names(module, names):
     found = []
     for name in names:
@@ -416,7 +705,30 @@ def expand_names(module, names):
     return found
 
 
-def joined_module(design_path, mutant_path, top, out_path, cuts, probes, unequal, force):
+def guard_table(design, entries):
+    # Each listed net, or each entry of it, with the index of its condition.
+    # Condition 0 is "always".
+    conditions = ["1'b1"]
+    guard_of = {}
+    for entry in entries:
+        width = entry.get("width")
+        when = " ".join(entry.get("when", "1'b1").split())
+        for name in expand_names(design, entry["nets"]):
+            bits = design["netnames"][name]["bits"]
+            step = width or len(bits)
+            if len(bits) % step:
+                fail(f"net {name} of {len(bits)} bits is not a whole number of entries of {step}")
+            for index in range(len(bits) // step):
+                text = when.replace("{entry}", str(index))
+                if text not in conditions:
+                    conditions.append(text)
+                for bit in bits[index * step:(index + 1) * step]:
+                    if isinstance(bit, int):
+                        guard_of[bit] = conditions.index(text)
+    return conditions, guard_of
+
+
+def joined_module(design_path, mutant_path, top, out_path, cuts, probes, unequal, force, guards=None):
     with open(design_path) as handle:
         design_data = json.load(handle)
     with open(mutant_path) as handle:
@@ -431,7 +743,17 @@ def joined_module(design_path, mutant_path, top, out_path, cuts, probes, unequal
         forced = set()
         for name in unequal:
             forced.update(design["netnames"][name]["bits"])
-    kept, outputs, split_flops, rounds, split_pairs, mutant_nets, obligations = join(design, mutant, offset, forced)
+    conditional = []
+    report = None
+    if guards:
+        conditions, guard_of = guard_table(design, guards)
+        kept, outputs, split_flops, split_pairs, conditional, mutant_nets, report = join_guarded(
+            design, mutant, offset, guard_of, offset * 3)
+        rounds = report["rounds"]
+        obligations = []
+        report["conditions"] = conditions
+    else:
+        kept, outputs, split_flops, rounds, split_pairs, mutant_nets, obligations = join(design, mutant, offset, forced)
 
     module = {"attributes": {}, "ports": {}, "cells": dict(design["cells"]), "netnames": {}}
     module["cells"].update(kept)
@@ -495,16 +817,29 @@ def joined_module(design_path, mutant_path, top, out_path, cuts, probes, unequal
         extra_ports["split_design"] = len(held)
         extra_ports["split_mutant"] = len(held)
 
+    # Listed pairs, equal whenever their condition holds, and the
+    # conditions that choose the design's next state
+    if report is not None:
+        for gid, bit in report["guard_bits"].items():
+            module["ports"][f"guard_{gid}"] = {"direction": "input", "bits": [bit]}
+        for gid in sorted({gid for gid, _, _, _ in conditional}):
+            design_bits = [free.get(d, d) for g, _, d, _ in conditional if g == gid]
+            mutant_bits = [free.get(m, m) for g, _, _, m in conditional if g == gid]
+            module["ports"][f"guarded_design_{gid}"] = {"direction": "output", "bits": design_bits}
+            module["ports"][f"guarded_mutant_{gid}"] = {"direction": "output", "bits": mutant_bits}
+            extra_ports[f"guarded_design_{gid}"] = len(design_bits)
+            extra_ports[f"guarded_mutant_{gid}"] = len(mutant_bits)
+
     with open(out_path, "w") as handle:
         json.dump({"creator": "mutant_proof.py", "modules": {f"{top}_pair": module}}, handle)
-    return split_flops, rounds, len(kept), cut_ports, extra_ports, [label for label, _, _ in obligations]
+    return split_flops, rounds, len(kept), cut_ports, extra_ports, [label for label, _, _ in obligations], report
 
 
 # ---------------------------------------------------------------------------
 # Miter
 # ---------------------------------------------------------------------------
 
-def miter_source(ports, memories, top, cut_ports, extra_ports, invariant, held):
+def miter_source(ports, memories, top, cut_ports, extra_ports, invariant, held, report=None):
     inputs = [(name, port) for name, port in ports.items() if port["direction"] == "input"]
     inputs += [(name, {"bits": [0] * width}) for name, width in cut_ports.items()]
     for name in held:
@@ -528,6 +863,10 @@ def miter_source(ports, memories, top, cut_ports, extra_ports, invariant, held):
         short = name[len("probe_"):] if name.startswith("probe_") else name
         lines.append(f"  wire [{width - 1}:0] p_{short};")
         connections.append(f".{name}(p_{short})")
+    if report is not None:
+        for gid, text in enumerate(report["conditions"]):
+            lines.append(f"  wire g_{gid} = {text};")
+        connections += [f".guard_{gid}(g_{gid})" for gid in report["guard_bits"]]
     lines.append(f"  {top}_pair u_pair (" + ", ".join(connections) + ");")
 
     terms = []
@@ -560,6 +899,10 @@ def miter_source(ports, memories, top, cut_ports, extra_ports, invariant, held):
             terms.append(f"(design_{name} != mutant_{name})")
     if "split_design" in extra_ports:
         terms.append("(p_split_design != p_split_mutant)")
+    for name in extra_ports:
+        if name.startswith("guarded_design_"):
+            gid = name[len("guarded_design_"):]
+            terms.append(f"(g_{gid} & (p_guarded_design_{gid} != p_guarded_mutant_{gid}))")
     if invariant:
         terms.append(f"!({invariant})")
     lines.append("  assign bad = " + "\n    | ".join(terms) + ";")
@@ -634,15 +977,23 @@ def main():
 
     cuts = spec.get("cut", [])
     invariant = " ".join(spec.get("invariant", "").split())
-    unequal = spec.get("unequal", []) if invariant or spec.get("force") else []
+    unequal = spec.get("unequal", []) if invariant or spec.get("force") or spec.get("equal_when") else []
     force = bool(spec.get("force", False))
-    split_flops, rounds, kept, cut_ports, extra_ports, obligations = joined_module(
+    guards = spec.get("equal_when", [])
+    split_flops, rounds, kept, cut_ports, extra_ports, obligations, report = joined_module(
         os.path.join(work, "design.json"), os.path.join(work, "mutant.json"), top,
-        os.path.join(work, "pair.json"), cuts, spec.get("probe", []), unequal, force)
+        os.path.join(work, "pair.json"), cuts, spec.get("probe", []), unequal, force, guards)
     with open(os.path.join(work, "split_flops.txt"), "w") as handle:
         handle.write("\n".join(split_flops) + "\n")
     print(f"mutant proof: joined in {rounds} rounds, {kept} mutant cells kept, "
           f"{len(split_flops)} mutant flop bits not shared (split_flops.txt)")
+    if report is not None:
+        with open(os.path.join(work, "unresolved_flops.txt"), "w") as handle:
+            handle.write("\n".join(report["unresolved"]) + "\n")
+        print(f"mutant proof: guarded join, {len(report['conditions']) - 1} conditions, "
+              f"{report['whole'] + report['apart']} split flop bits take the design's next state under them "
+              f"({report['apart']} with enable and data apart), {len(report['unresolved'])} do not "
+              f"(unresolved_flops.txt)")
     if force:
         with open(os.path.join(work, "obligations.txt"), "w") as handle:
             handle.write("\n".join(obligations) + "\n")
@@ -657,7 +1008,8 @@ def main():
 
     with open(os.path.join(work, "miter.v"), "w") as handle:
         handle.write(miter_source(ports, memories, top, cut_ports,
-                                  extra_ports if invariant or force else {}, invariant, spec.get("hold", {})))
+                                  extra_ports if invariant or force or guards else {}, invariant,
+                                  spec.get("hold", {}), report))
 
     # Every flop starts at zero, as in the sign-off's own proof
     script = (f"read_json {work}/pair.json; read_verilog -sv {work}/miter.v; hierarchy -top proof_miter; flatten; "
@@ -697,9 +1049,9 @@ def main():
         match = pattern.search(text)
         if match:
             line = next(line for line in text.splitlines() if pattern.search(line))
-            if status == 1 and (cuts or force):
-                print(f"mutant proof: {spec['name']}: undecided, a difference through cut nets or "
-                      f"forced pairs may be false ({line.strip()})")
+            if status == 1 and (cuts or force or invariant or guards):
+                print(f"mutant proof: {spec['name']}: undecided, a difference through cut nets, "
+                      f"forced pairs, an invariant or a condition may be false ({line.strip()})")
                 sys.exit(2)
             print(f"mutant proof: {spec['name']}: {verdict} ({line.strip()})")
             sys.exit(status)
