@@ -73,9 +73,9 @@ quad 106  ``acq_fft.sv`` 224,        ``running`` kept high after the last write 
                                                                                          assertion
                                                                                          (3.3), proof
                                                                                          undecided
-quad 107  ``acq_fft.sv`` 202,        The reset and abort condition stuck at 0 in the     open, proof
-          ``u_copy3``                logic of ``stage`` alone, so reset and abort leave  undecided
-                                     ``stage`` as it runs on
+quad 107  ``acq_fft.sv`` 202,        The reset and abort condition stuck at 0 in the     proved
+          ``u_copy3``                logic of ``stage`` alone, so reset and abort leave  equivalent
+                                     ``stage`` as it runs on                             (4.5)
 ========  =========================  ==================================================  =================
 
 Every change was written as a one-line edit of a copy of the RTL in
@@ -183,7 +183,7 @@ change as ``quad_106.toml``, whose port-level proof stays undecided and
 stays in ``make mutant-proofs``. The sign-off's mutants group still reports
 106 as a survivor, since its bench keeps no assertion of the RTL.
 Mutant 107 leaves ``stage`` set in an idle engine, which no assertion of the
-RTL judges, and stays open.
+RTL judges. It is answered by the proof of Section 4.5.
 
 4. Proofs
 ---------
@@ -231,6 +231,20 @@ A description may also list
   becomes part of the property, which must show them equal in every cycle.
   This is sound by induction over the cycles, and a difference found under
   it may be false, so it is reported as undecided.
+- nets that may differ, each with a condition under which it must equal
+  the design's (``equal_when``). A condition is a Verilog expression over
+  probed nets, and a net of several entries may take one condition per
+  entry. Each listed pair, flop or gate output, is proved equal under its
+  condition as part of the property. A split mutant flop whose next state
+  hashes onto the design's, once every listed net in its cone is read as
+  the design's, takes the design's next state while the conditions of
+  those nets hold, and its own next state otherwise. Where the next state
+  is the flop's enable multiplexer, the enable and the data are chosen
+  apart. The choice changes no value in a cycle in which the property
+  holds, so a proof stays sound, but logic that is equal only under a
+  condition, such as a multiplier fed by a valid slot, is then shared and
+  not compared by the search. A difference found with conditions or an
+  invariant may be false and is reported as undecided.
 
 4.2 Results
 ~~~~~~~~~~~
@@ -314,7 +328,8 @@ ports' address and data registers apart (5,298 flops after ABC's signal
 correspondence, 691 flop bits to be shown equal) was still at frame 17
 after 650 s, when ABC ended without a verdict. Both mutants need an
 invariant that ties each pipeline register, in the engine and in the
-butterflies, to the valid bit of its slot.
+butterflies, to the valid bit of its slot. Section 4.5 gives that argument
+for mutant 107.
 
 4.3 The flow on mutants that differ
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -346,22 +361,135 @@ must catch and fails unless that run fails. Both write under
 ``build/mutants`` (``MUTANT_OUT``). Neither is part of ``make test``, since
 the proofs take far longer than three minutes.
 
+4.5 Mutant 107 under slot conditions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The proof below ran on the RTL of 487f924, in which the changed line of
+``acq_fft.sv`` is line 205. Reset and abort still clear ``running``,
+``issuing``, ``count`` and the valid bits in the mutant, so its ``stage``
+can differ from the design's only in an idle engine, and every start
+clears it. No module other than the engine reads ``stage``, and no status
+or debug register holds it. The readers inside the engine are listed
+below with what each does with the stage of an idle engine.
+
+======================  =============================  =============================================
+Reader                  Use                            In an idle engine and at a start from idle
+======================  =============================  =============================================
+``final_stage``         end of a stage and of a pass   read only with ``issue``, which is low
+``source``,             buffer roles of reads and      read enables need ``issue``, and the roles
+``destination``         writes                         reach only the start's pipeline slot
+``index``,              read row and word order        the address is loaded at the start with its
+``read_swap``                                          enable low, and the slot is not valid
+``forwarded``           head slot mark                 ``pipe_head`` of the start's slot, which
+                                                       opens the forwarding clock gate for four
+                                                       cycles
+``exponent``            twiddle index                  loaded at the start with ``twiddle_read`` low
+``unity``               stage that uses W^0            ``pipe_unity`` of the start's slot
+Assertions              checks                         not in the netlist
+======================  =============================  =============================================
+
+The start's slot then passes through the word registers, both butterflies
+and the write data register with its write enable low. The forwarding
+registers that its head mark clocks are reloaded before any valid head
+slot reads them, since the first head slot comes one stage, 256 cycles,
+after a start from idle. By this reading no port changes, so the answer is
+a proof, and no bench test was written.
+
+The description ``tests/mutants/quad_107.toml`` gives that reading as
+conditions (Section 4.1) and an invariant. The conditions are listed below.
+
+==================================================  ===================================================
+Registers                                           Equal to the design's when
+==================================================  ===================================================
+``running``, ``issuing``, ``pipe_final``, engine    always
+enables and writes, ``reads_done`` (a gate output)
+``stage``                                           the engine runs or issues
+Entry k of ``pipe_index``, ``pipe_destination``,    ``pipe_valid[k]``
+``pipe_source``, ``pipe_swap``, ``pipe_head``,
+``pipe_unity``
+``word0_q``, ``word1_q``                            ``pipe_valid[4]``
+First butterfly stage (sum, difference, factor)     ``pipe_valid[5]``
+Delayed sum and partial products                    ``pipe_valid[6]``
+Rounded sum and products                            ``pipe_valid[7]``
+``write_data_q``, ``word0_macro_q``                 the engine writes a buffer in that cycle
+``result_2``, ``result_3``, ``result_4``            a valid head slot in ``pipe_head[3:1]``,
+                                                    ``[3:2]`` and ``[3]``
+``result_5``                                        a valid head slot in ``pipe_head[3]`` whose word
+                                                    order is swapped
+Engine and buffer port addresses, port write data   the port's enable, or its write
+Table port address                                  the table port's enable
+==================================================  ===================================================
+
+The invariant holds in the design's copy. An idle engine holds no valid
+slot and does not issue, and the count stays within 255 outside the
+product pass. While the engine issues, every slot issued since the pass
+began is valid, and after the first stage all eight are. A valid head
+slot belongs to a full pipeline no more than twelve slots into a stage,
+follows a write, and a swapped one follows another head slot. An odd
+slot early in a later stage follows a head slot. A valid final slot has
+no valid slot behind it and ends the issue, and every destination is a
+buffer code.
+
+The runs are listed below, all on the files of 67856da. Each ran on one
+core, since Yosys and ABC use one thread here, and no more than three ran
+at a time.
+
+==========================================================  ===========================================================
+Command                                                     Result
+==========================================================  ===========================================================
+``python3 scripts/mutant_proof.py                           ``quad_107: equivalent by induction (bmc3: no difference in
+tests/mutants/quad_107.toml --work DIR --budget 900``       4 frames; ind: Networks are equivalent.  Time =
+                                                            13.73 sec)``, exit 0, 70 s in all
+``MUTANT_BUDGET=900 tests/mutants/run.sh proofs OUT         ``mutants: 5 checked in mode proofs, all as expected``,
+acq_22 acq_29 bad_ready bad_table quad_107``                215 s in all, with mutant 107 proved in ``ind`` in
+                                                            13.01 s, mutants 22 and 29 in 0.18 s and 0.91 s, and
+                                                            ``bad_ready`` and ``bad_table`` different in frames 2
+                                                            and 26
+The description of mutant 107 with line 205 changed to      ``undecided, a difference through cut nets, forced pairs,
+``stage <= '0; issuing <= 1'b1;``                           an invariant or a condition may be false (Output 0 of
+                                                            miter "miter" was asserted in frame 1 ...)``, exit 2
+The same conditions on ``acq_butterfly.sv`` line 105 with   ``ind``: ``Networks are UNDECIDED``, then ``Reached
+the rounding constant 3 in place of 1                       timeout (300 seconds) in frame 9``, exit 2, 366 s with
+                                                            ``--budget 300``
+==========================================================  ===========================================================
+
+The joined miter holds 5,870 flops (2,043 mutant flop bits split), and
+2,039 of the split bits take the design's next state under their
+conditions. Only ``stage`` keeps its own logic. The last two rows are
+changes that the conditions must not hide, one at a port after reset and
+one in every butterfly result, and neither is proved. Both descriptions
+were kept out of ``tests/mutants``, because ``run.sh`` has no outcome for
+a run that must end undecided. The conditions share the butterflies
+instead of leaving them to the search, because ABC's one-step induction
+on a small circuit written for the purpose outside the project, two
+17 x 16 multipliers whose inputs are equal only under a condition, did not
+finish in 300 s.
+
+The following were not run. The sign-off's mutants group was not run.
+Its own proof is not changed by this one, so it will go on listing mutant
+107 as a survivor, as it lists mutant 106. ``make mutant-proofs`` was not
+run as a whole, because mutant 106 still ends undecided and fails it. No
+bench test was added, and the bench was not run, since neither the RTL nor
+the testbench changed. The proof holds at the ports of the macro ``acq``,
+in mode func and from the zero start, so it covers the test top's copy
+that the mutant changes, whose ports are the macro's. A power-up state
+other than zeros is not covered.
+
 5. Open points
 --------------
 
 The points below are open or were not checked.
 
-- Mutant 107 of the test top has neither a bench run that catches it nor
-  a proof. Mutant 106 is caught only by the bench with the RTL's
-  assertions kept (Section 3.3); its port-level proof is undecided, and
-  the sign-off's mutants group, whose bench keeps no assertion, lists it as
-  a survivor. Before Section 3.3 both were open. By reading, neither changes a port. Mutant 106
-  lets the engine's pipeline registers take new values while it is idle,
-  in slots whose valid bits are low, and a start refills the pipeline
-  before any write. Mutant 107 leaves a stage value in an idle engine,
-  which the next start clears, and the values that the start takes from it
-  fill slots that are not valid. The reading is not a proof, and
-  ``make mutant-proofs`` fails on these two until one is found.
+- Mutant 107 of the test top is proved equivalent at the macro's ports
+  (Section 4.5), but the sign-off's mutants group was not run after it.
+  Mutant 106 is caught only by the bench with the RTL's assertions kept
+  (Section 3.3). Its port-level proof is undecided, and the sign-off's
+  mutants group, whose bench keeps no assertion, lists it as a survivor.
+  By reading, it changes no port, since it lets the engine's pipeline
+  registers take new values while it is idle, in slots whose valid bits
+  are low, and a start refills the pipeline before any write. The reading
+  is not a proof, and ``make mutant-proofs`` fails on mutant 106 until one
+  is found.
 - Every proof starts from all zeros, as the sign-off's own does, with reset
   free in every cycle. A power-up state other than zeros is not covered,
   which matters most for mutant 107, since reset leaves its ``stage`` as it
