@@ -71,8 +71,9 @@ acq 92    ``acq_replica.sv`` 295     ``jump_changes_word[0]`` stuck at 1, so poi
 quad 106  ``acq_fft.sv`` 224,        ``running`` kept high after the last write of a     caught by the
           ``u_copy1``                pass, so the engine's clock gate stays open         engine's
                                                                                          assertion
-                                                                                         (3.3), proof
-                                                                                         undecided
+                                                                                         (3.3), proved
+                                                                                         equivalent
+                                                                                         (4.6)
 quad 107  ``acq_fft.sv`` 202,        The reset and abort condition stuck at 0 in the     proved
           ``u_copy3``                logic of ``stage`` alone, so reset and abort leave  equivalent
                                      ``stage`` as it runs on                             (4.5)
@@ -179,8 +180,8 @@ Unchanged line as a mutant             mutant text = original      ``nochange_as
 as expected``, with mutant 92 failing the b1c run and
 ``quad_106_assert`` failing the back_to_back run with assertions. The
 description ``tests/mutants/quad_106_assert.toml`` holds the same one-line
-change as ``quad_106.toml``, whose port-level proof stays undecided and
-stays in ``make mutant-proofs``. The sign-off's mutants group still reports
+change as ``quad_106.toml``, whose port-level proof was undecided then and
+is decided in Section 4.6. The sign-off's mutants group still reports
 106 as a survivor, since its bench keeps no assertion of the RTL.
 Mutant 107 leaves ``stage`` set in an idle engine, which no assertion of the
 RTL judges. It is answered by the proof of Section 4.5.
@@ -328,8 +329,8 @@ ports' address and data registers apart (5,298 flops after ABC's signal
 correspondence, 691 flop bits to be shown equal) was still at frame 17
 after 650 s, when ABC ended without a verdict. Both mutants need an
 invariant that ties each pipeline register, in the engine and in the
-butterflies, to the valid bit of its slot. Section 4.5 gives that argument
-for mutant 107.
+butterflies, to the valid bit of its slot. Sections 4.5 and 4.6 give that
+argument for both.
 
 4.3 The flow on mutants that differ
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -463,33 +464,74 @@ a run that must end undecided. The conditions share the butterflies
 instead of leaving them to the search, because ABC's one-step induction
 on a small circuit written for the purpose outside the project, two
 17 x 16 multipliers whose inputs are equal only under a condition, did not
-finish in 300 s.
+finish in 300 s. ABC's pdr alone on the miter of mutant 107 reached frame
+9 in 600 s without a verdict, so the proof rests on the induction.
 
 The following were not run. The sign-off's mutants group was not run.
 Its own proof is not changed by this one, so it will go on listing mutant
-107 as a survivor, as it lists mutant 106. ``make mutant-proofs`` was not
-run as a whole, because mutant 106 still ends undecided and fails it. No
-bench test was added, and the bench was not run, since neither the RTL nor
+107 as a survivor, as it lists mutant 106. ``make mutant-proofs`` was run
+as a whole only after the proof of mutant 106 (Section 4.6). No bench test
+was added, and the bench was not run, since neither the RTL nor
 the testbench changed. The proof holds at the ports of the macro ``acq``,
 in mode func and from the zero start, so it covers the test top's copy
 that the mutant changes, whose ports are the macro's. A power-up state
 other than zeros is not covered.
+
+4.6 Mutant 106 under the same conditions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 106 keeps ``running`` high after the final write of a pass, until
+the next start, abort or reset. Nothing but the pipeline clock gate reads
+``running``, so the idle engine's pipeline goes on taking in slots whose
+valid bits are low, and the forwarding clock gate opens for the head marks
+that they carry. A start then refills the pipeline, and no invalid slot is
+written. The description ``tests/mutants/quad_106.toml`` holds the
+conditions and invariant of mutant 107, with the changes listed below.
+
+======================================================  =====================================
+Registers                                               Equal to the design's when
+======================================================  =====================================
+``running``                                             a slot is issued or valid
+Entry k of ``pipe_final``                               ``pipe_valid[k]``
+``twiddle_q``                                           ``pipe_valid[4]``
+``conjugate_q`` of both multipliers                     ``pipe_valid[6]``
+``done``                                                always
+``stage``                                               not listed, since it is not split
+======================================================  =====================================
+
+The runs below were made on the files of bec405a, one core each.
+
+==========================================================  ===========================================================
+Command                                                     Result
+==========================================================  ===========================================================
+``python3 scripts/mutant_proof.py                           ``quad_106: equivalent by induction (bmc3: no difference in
+tests/mutants/quad_106.toml --work DIR --budget 900``       4 frames; ind: Networks are equivalent.  Time =
+                                                            11.36 sec)``, exit 0, 58 s in all
+``make mutant-proofs``                                      ``mutants: 6 checked in mode proofs, all as expected``,
+                                                            284 s in all, with mutants 106 and 107 proved in ``ind``
+                                                            in 12.76 s and 13.87 s
+==========================================================  ===========================================================
+
+The joined miter holds 5,920 flops (2,090 mutant flop bits split), and
+only ``running`` keeps its own logic. Two earlier runs of the same
+description without the ``twiddle_q`` and ``conjugate_q`` conditions
+failed the induction step, and Yosys's ``sat -tempinduct`` named those
+split pairs, which the description had left to be equal in every cycle.
+The negative checks of Section 4.5 were not repeated on this description.
+The sign-off's mutants group was not run, and it will go on listing
+mutant 106 as a survivor. The comment above ``mutant-proofs`` in
+``tools/checks.mk`` still gives over an hour for the target.
 
 5. Open points
 --------------
 
 The points below are open or were not checked.
 
-- Mutant 107 of the test top is proved equivalent at the macro's ports
-  (Section 4.5), but the sign-off's mutants group was not run after it.
-  Mutant 106 is caught only by the bench with the RTL's assertions kept
-  (Section 3.3). Its port-level proof is undecided, and the sign-off's
-  mutants group, whose bench keeps no assertion, lists it as a survivor.
-  By reading, it changes no port, since it lets the engine's pipeline
-  registers take new values while it is idle, in slots whose valid bits
-  are low, and a start refills the pipeline before any write. The reading
-  is not a proof, and ``make mutant-proofs`` fails on mutant 106 until one
-  is found.
+- Mutants 106 and 107 of the test top are proved equivalent at the
+  macro's ports (Sections 4.5 and 4.6) by the project's own proof. The
+  sign-off's mutants group was not run after these proofs, and its own
+  proof and its bench, which keeps no assertion, leave both listed as
+  survivors.
 - Every proof starts from all zeros, as the sign-off's own does, with reset
   free in every cycle. A power-up state other than zeros is not covered,
   which matters most for mutant 107, since reset leaves its ``stage`` as it
@@ -511,3 +553,6 @@ The points below are open or were not checked.
   Section 6.3, still give the earlier readings of mutants 92, 105 and 106,
   and the README still calls survivors 22, 29 and 92 equivalent by reading.
   Neither was changed here.
+- The README, the integration notes and the record of release 1.1 still
+  give mutant 107 as open with an undecided proof. They were not changed
+  here.
