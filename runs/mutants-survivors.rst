@@ -373,21 +373,21 @@ clears it. No module other than the engine reads ``stage``, and no status
 or debug register holds it. The readers inside the engine are listed
 below with what each does with the stage of an idle engine.
 
-======================  =============================  =============================================
-Reader                  Use                            In an idle engine and at a start from idle
-======================  =============================  =============================================
-``final_stage``         end of a stage and of a pass   read only with ``issue``, which is low
-``source``,             buffer roles of reads and      read enables need ``issue``, and the roles
-``destination``         writes                         reach only the start's pipeline slot
-``index``,              read row and word order        the address is loaded at the start with its
-``read_swap``                                          enable low, and the slot is not valid
-``forwarded``           head slot mark                 ``pipe_head`` of the start's slot, which
-                                                       opens the forwarding clock gate for four
-                                                       cycles
-``exponent``            twiddle index                  loaded at the start with ``twiddle_read`` low
-``unity``               stage that uses W^0            ``pipe_unity`` of the start's slot
-Assertions              checks                         not in the netlist
-======================  =============================  =============================================
+================================  ==============================  =============================================
+Reader                            Use                             In an idle engine and at a start from idle
+================================  ==============================  =============================================
+``final_stage``                   end of a stage and of a pass    read only with ``issue``, which is low
+``source``, ``destination``       buffer roles of reads and       read enables need ``issue``, and the roles
+                                  writes                          reach only the start's pipeline slot
+``index``, ``read_swap``          read row and word order         the address is loaded at the start with its
+                                                                  enable low, and the slot is not valid
+``forwarded``                     head slot mark                  ``pipe_head`` of the start's slot, which
+                                                                  opens the forwarding clock gate for four
+                                                                  cycles
+``exponent``                      twiddle index                   loaded at the start with ``twiddle_read`` low
+``unity``                         stage that uses W^0             ``pipe_unity`` of the start's slot
+Assertions                        checks                          not in the netlist
+================================  ==============================  =============================================
 
 The start's slot then passes through the word registers, both butterflies
 and the write data register with its write enable low. The forwarding
@@ -399,27 +399,27 @@ a proof, and no bench test was written.
 The description ``tests/mutants/quad_107.toml`` gives that reading as
 conditions (Section 4.1) and an invariant. The conditions are listed below.
 
-==================================================  ===================================================
-Registers                                           Equal to the design's when
-==================================================  ===================================================
-``running``, ``issuing``, ``pipe_final``, engine    always
-enables and writes, ``reads_done`` (a gate output)
-``stage``                                           the engine runs or issues
-Entry k of ``pipe_index``, ``pipe_destination``,    ``pipe_valid[k]``
-``pipe_source``, ``pipe_swap``, ``pipe_head``,
-``pipe_unity``
-``word0_q``, ``word1_q``                            ``pipe_valid[4]``
-First butterfly stage (sum, difference, factor)     ``pipe_valid[5]``
-Delayed sum and partial products                    ``pipe_valid[6]``
-Rounded sum and products                            ``pipe_valid[7]``
-``write_data_q``, ``word0_macro_q``                 the engine writes a buffer in that cycle
-``result_2``, ``result_3``, ``result_4``            a valid head slot in ``pipe_head[3:1]``,
-                                                    ``[3:2]`` and ``[3]``
-``result_5``                                        a valid head slot in ``pipe_head[3]`` whose word
-                                                    order is swapped
-Engine and buffer port addresses, port write data   the port's enable, or its write
-Table port address                                  the table port's enable
-==================================================  ===================================================
+=====================================  ==================================================================
+Registers                              Equal to the design's when
+=====================================  ==================================================================
+Engine control                         always, for ``running``, ``issuing``, ``pipe_final``, the engine's
+                                       enables and writes, and ``reads_done`` (a gate output)
+``stage``                              the engine runs or issues
+Pipeline entry k                       ``pipe_valid[k]``, for ``pipe_index``, ``pipe_destination``,
+                                       ``pipe_source``, ``pipe_swap``, ``pipe_head`` and ``pipe_unity``
+``word0_q``, ``word1_q``               ``pipe_valid[4]``
+Butterfly stage 1                      ``pipe_valid[5]``, for the sum, difference and factor
+Butterfly stage 2                      ``pipe_valid[6]``, for the delayed sum and partial products
+Butterfly stage 3                      ``pipe_valid[7]``, for the rounded sum and products
+``write_data_q``, ``word0_macro_q``    the engine writes a buffer in that cycle
+``result_2``                           a valid head slot in ``pipe_head[3:1]``
+``result_3``                           a valid head slot in ``pipe_head[3:2]``
+``result_4``                           a valid head slot in ``pipe_head[3]``
+``result_5``                           a valid head slot in ``pipe_head[3]`` whose word order is swapped
+Port addresses and write data          the port's enable, or its write, for the engine's and the buffer
+                                       ports' addresses and the buffer ports' write data
+Table port address                     the table port's enable
+=====================================  ==================================================================
 
 The invariant holds in the design's copy. An idle engine holds no valid
 slot and does not issue, and the count stays within 255 outside the
@@ -435,47 +435,52 @@ The runs are listed below, all on the files of 67856da. Each ran on one
 core, since Yosys and ABC use one thread here, and no more than three ran
 at a time.
 
-==========================================================  ===========================================================
-Command                                                     Result
-==========================================================  ===========================================================
-``python3 scripts/mutant_proof.py                           ``quad_107: equivalent by induction (bmc3: no difference in
-tests/mutants/quad_107.toml --work DIR --budget 900``       4 frames; ind: Networks are equivalent.  Time =
-                                                            13.73 sec)``, exit 0, 70 s in all
-``MUTANT_BUDGET=900 tests/mutants/run.sh proofs OUT         ``mutants: 5 checked in mode proofs, all as expected``,
-acq_22 acq_29 bad_ready bad_table quad_107``                215 s in all, with mutant 107 proved in ``ind`` in
-                                                            13.01 s, mutants 22 and 29 in 0.18 s and 0.91 s, and
-                                                            ``bad_ready`` and ``bad_table`` different in frames 2
-                                                            and 26
-The description of mutant 107 with line 205 changed to      ``undecided, a difference through cut nets, forced pairs,
-``stage <= '0; issuing <= 1'b1;``                           an invariant or a condition may be false (Output 0 of
-                                                            miter "miter" was asserted in frame 1 ...)``, exit 2
-The same conditions on ``acq_butterfly.sv`` line 105 with   ``ind``: ``Networks are UNDECIDED``, then ``Reached
-the rounding constant 3 in place of 1                       timeout (300 seconds) in frame 9``, exit 2, 366 s with
-                                                            ``--budget 300``
-==========================================================  ===========================================================
+================  ==========================================  ==========================================================
+Run               Command or change                           Result
+================  ==========================================  ==========================================================
+Proof             ``python3 scripts/mutant_proof.py           ``quad_107: equivalent by induction (bmc3: no difference
+                  tests/mutants/quad_107.toml --work DIR      in 4 frames; ind: Networks are equivalent.  Time =
+                  --budget 900``                              13.73 sec)``, exit 0, 70 s in all
+Regression        ``MUTANT_BUDGET=900 tests/mutants/run.sh    ``mutants: 5 checked in mode proofs, all as expected``,
+                  proofs OUT acq_22 acq_29 bad_ready          215 s in all, with mutant 107 proved in ``ind`` in
+                  bad_table quad_107``                        13.01 s, mutants 22 and 29 in 0.18 s and 0.91 s, and
+                                                              ``bad_ready`` and ``bad_table`` different in frames 2
+                                                              and 26
+Wrong mutant 1    the description of mutant 107 with line     ``undecided, a difference through cut nets, forced
+                  205 changed to ``stage <= '0; issuing <=    pairs, an invariant or a condition may be false (Output
+                  1'b1;``                                     0 of miter "miter" was asserted in frame 1 ...)``,
+                                                              exit 2
+Wrong mutant 2    the same conditions, on                     ``ind``: ``Networks are UNDECIDED``, then ``Reached
+                  ``acq_butterfly.sv`` line 105 with the      timeout (300 seconds) in frame 9``, exit 2, 366 s with
+                  rounding constant 3 in place of 1           ``--budget 300``
+Wrong condition   the description of mutant 107 with          ``ind``: ``Networks are UNDECIDED``, then ``Reached
+                  ``stage`` listed as always equal            timeout (300 seconds) in frame 142``, exit 2, 329 s
+                                                              with ``--budget 300``
+================  ==========================================  ==========================================================
 
 The joined miter holds 5,870 flops (2,043 mutant flop bits split), and
 2,039 of the split bits take the design's next state under their
-conditions. Only ``stage`` keeps its own logic. The last two rows are
-changes that the conditions must not hide, one at a port after reset and
-one in every butterfly result, and neither is proved. Both descriptions
-were kept out of ``tests/mutants``, because ``run.sh`` has no outcome for
-a run that must end undecided. The conditions share the butterflies
-instead of leaving them to the search, because ABC's one-step induction
-on a small circuit written for the purpose outside the project, two
-17 x 16 multipliers whose inputs are equal only under a condition, did not
-finish in 300 s. ABC's pdr alone on the miter of mutant 107 reached frame
-9 in 600 s without a verdict, so the proof rests on the induction.
+conditions. Only ``stage`` keeps its own logic. The last three rows are
+inputs that the conditions must not pass: a change in the engine's control
+at reset, a change in every butterfly result, and a condition that is
+false after an abort. None of them is proved. Their descriptions were kept
+out of ``tests/mutants``, because ``run.sh`` has no outcome for a run that
+must end undecided. The conditions share the butterflies instead of
+leaving them to the search, because ABC's one-step induction on a small
+circuit written for the purpose outside the project, two 17 x 16
+multipliers whose inputs are equal only under a condition, did not finish
+in 300 s. ABC's pdr alone on the miter of mutant 107 reached frame 9 in
+600 s without a verdict, so the proof rests on the induction.
 
 The following were not run. The sign-off's mutants group was not run.
 Its own proof is not changed by this one, so it will go on listing mutant
 107 as a survivor, as it lists mutant 106. ``make mutant-proofs`` was run
 as a whole only after the proof of mutant 106 (Section 4.6). No bench test
-was added, and the bench was not run, since neither the RTL nor
-the testbench changed. The proof holds at the ports of the macro ``acq``,
-in mode func and from the zero start, so it covers the test top's copy
-that the mutant changes, whose ports are the macro's. A power-up state
-other than zeros is not covered.
+was added, and the bench was not run, since neither the RTL nor the
+testbench changed. The proof holds at the ports of the macro ``acq``, in
+mode func and from the zero start, so it covers the test top's copy that
+the mutant changes, whose ports are the macro's. A power-up state other
+than zeros is not covered.
 
 4.6 Mutant 106 under the same conditions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -488,29 +493,29 @@ that they carry. A start then refills the pipeline, and no invalid slot is
 written. The description ``tests/mutants/quad_106.toml`` holds the
 conditions and invariant of mutant 107, with the changes listed below.
 
-======================================================  =====================================
-Registers                                               Equal to the design's when
-======================================================  =====================================
-``running``                                             a slot is issued or valid
-Entry k of ``pipe_final``                               ``pipe_valid[k]``
-``twiddle_q``                                           ``pipe_valid[4]``
-``conjugate_q`` of both multipliers                     ``pipe_valid[6]``
-``done``                                                always
-``stage``                                               not listed, since it is not split
-======================================================  =====================================
+=====================================  =====================================
+Registers                              Equal to the design's when
+=====================================  =====================================
+``running``                            a slot is issued or valid
+Entry k of ``pipe_final``              ``pipe_valid[k]``
+``twiddle_q``                          ``pipe_valid[4]``
+``conjugate_q`` of both multipliers    ``pipe_valid[6]``
+``done``                               always
+``stage``                              not listed, since it is not split
+=====================================  =====================================
 
 The runs below were made on the files of bec405a, one core each.
 
-==========================================================  ===========================================================
-Command                                                     Result
-==========================================================  ===========================================================
-``python3 scripts/mutant_proof.py                           ``quad_106: equivalent by induction (bmc3: no difference in
-tests/mutants/quad_106.toml --work DIR --budget 900``       4 frames; ind: Networks are equivalent.  Time =
-                                                            11.36 sec)``, exit 0, 58 s in all
-``make mutant-proofs``                                      ``mutants: 6 checked in mode proofs, all as expected``,
-                                                            284 s in all, with mutants 106 and 107 proved in ``ind``
-                                                            in 12.76 s and 13.87 s
-==========================================================  ===========================================================
+================  ==========================================  ==========================================================
+Run               Command                                     Result
+================  ==========================================  ==========================================================
+Proof             ``python3 scripts/mutant_proof.py           ``quad_106: equivalent by induction (bmc3: no difference
+                  tests/mutants/quad_106.toml --work DIR      in 4 frames; ind: Networks are equivalent.  Time =
+                  --budget 900``                              11.36 sec)``, exit 0, 58 s in all
+Make target       ``make mutant-proofs``                      ``mutants: 6 checked in mode proofs, all as expected``,
+                                                              284 s in all, with mutants 106 and 107 proved in ``ind``
+                                                              in 12.76 s and 13.87 s
+================  ==========================================  ==========================================================
 
 The joined miter holds 5,920 flops (2,090 mutant flop bits split), and
 only ``running`` keeps its own logic. Two earlier runs of the same
