@@ -139,7 +139,7 @@ test-xcheck:
 .PHONY: mutant-proofs mutant-benches
 
 # Proofs of the equivalent survivors and of two mutants that must differ
-# (over an hour), and the bench runs that must catch the others
+# (about five minutes), and the bench runs that must catch the others
 MUTANT_OUT ?= build/mutants
 
 mutant-proofs:
