@@ -360,7 +360,7 @@ result is a proof or a difference, and fails unless each ends as described.
 ``make mutant-benches`` builds the bench on each mutant that a bench run
 must catch and fails unless that run fails. Both write under
 ``build/mutants`` (``MUTANT_OUT``). Neither is part of ``make test``, since
-the proofs take far longer than three minutes.
+the proofs take longer than three minutes (284 s in Section 4.6).
 
 4.5 Mutant 107 under slot conditions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -524,8 +524,7 @@ failed the induction step, and Yosys's ``sat -tempinduct`` named those
 split pairs, which the description had left to be equal in every cycle.
 The negative checks of Section 4.5 were not repeated on this description.
 The sign-off's mutants group was not run, and it will go on listing
-mutant 106 as a survivor. The comment above ``mutant-proofs`` in
-``tools/checks.mk`` still gives over an hour for the target.
+mutant 106 as a survivor.
 
 5. Open points
 --------------
