@@ -431,7 +431,7 @@ slot early in a later stage follows a head slot. A valid final slot has
 no valid slot behind it and ends the issue, and every destination is a
 buffer code.
 
-The runs are listed below, all on the files of 67856da. Each ran on one
+The runs are listed below, all on the files of 57db7ab. Each ran on one
 core, since Yosys and ABC use one thread here, and no more than three ran
 at a time.
 
@@ -504,7 +504,7 @@ Entry k of ``pipe_final``              ``pipe_valid[k]``
 ``stage``                              not listed, since it is not split
 =====================================  =====================================
 
-The runs below were made on the files of bec405a, one core each.
+The runs below were made on the files of 6721479, one core each.
 
 ================  ==========================================  ==========================================================
 Run               Command                                     Result
