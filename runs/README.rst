@@ -60,7 +60,13 @@ quad recovery-8  none      GDS               -0.262 s  -0.907 s  +0.053 s   n/a 
 recovery-9       620e4dd   GDS               +0.328 s  0.000     +0.118 s   n/a       0      n/a          41,269
 quad recovery-9  620e4dd   GDS               +0.111 s  0.000     +0.022 s   n/a       n/a    n/a          n/a
 release 1.1      4b39d5b   GDS               +0.333 s  0.000     +0.127 s   n/a       0      n/a          40,678
-quad 1.1         4b39d5b   GDS               +0.264 s  0.000     +0.039 s   n/a       0      n/a          n/a
+quad 1.1         4b39d5b   GDS               +0.264 s  0.000     +0.039 s   n/a       0      n/a          388
+quad edge-1      none      GDS               +1.971 s  0.000     +0.138 s   n/a       n/a    n/a          182
+quad edge-2      none      GDS               +0.555 s  0.000     -0.052 s   n/a       n/a    n/a          350
+quad edge-3      none      GDS               +0.575 s  0.000     +0.062 s   n/a       n/a    n/a          n/a
+quad edge-4      da95d4c   GDS               +0.576 s  0.000     +0.077 s   n/a       n/a    n/a          345
+release 1.2      14909f6   GDS               +0.333 s  0.000     +0.127 s   n/a       0      n/a          40,678
+quad 1.2         14909f6   GDS               +0.576 s  0.000     +0.077 s   n/a       0      n/a          345
 ===============  ========  ================  ========  ========  =========  ========  =====  ===========  =========
 
 ``b2`` and ``b1`` are ``BUTTERFLIES`` = 2 and 1. Slacks marked ``e`` are
@@ -98,6 +104,13 @@ at the clock check and was not run through sign-off, and the runs named
 ``none`` were builds of the working tree between the commits named in their
 record. Their quad rows are the test top's slack group on the views of the
 macro of the same run.
+
+The ``quad edge`` runs and quad 1.2 are the test top of the edge timing
+work, each rebuilt on release 1.1's macro views and judged by sign-off's
+sdc, slack, electrical and clocks groups among others; edge-1 counted the
+port delays from the copies' registers in sign-off too, which its sdc
+group refused. The cells of quad 1.1 and of the edge runs are counted by
+``make quad-cells``.
 
 The ``quad`` runs are the four-copy test top. The first two were routed on
 trial views of the placed macro, so their slacks (marked ``t``) are
@@ -163,6 +176,11 @@ mutants-survivors.rst    Survivors of the mutants group with their tests and pro
                          cells and power against release 1.0
 ``release-1.1.rst``      release 1.1, quad 1.1: ``make signoff`` from a
                          clean checkout of commit 4b39d5b, SIGNOFF PASS at both
+                         levels, with the views' manifest
+``edge-timing.rst``      quad edge-1 to edge-4: the test top's port reference, the
+                         flat check of its edge pins and its hold cells
+``release-1.2.rst``      release 1.2, quad 1.2: ``make signoff`` from a
+                         clean checkout of commit 14909f6, SIGNOFF PASS at both
                          levels, with the views' manifest (pictures
                          ``acq-route.png`` and ``quad.png``)
 =======================  ===========================================================

@@ -14,15 +14,15 @@ acq,setup_slack_ns,0.333117
 acq,synth_cells,31834
 acq,timed_endpoints,24210
 acq,wire_length_um,2.84618e+06
-acq_quad,cell_area_um2,4949.68
+acq_quad,cell_area_um2,4291.06
 acq_quad,core_area_um2,1.03783e+07
 acq_quad,die_area_um2,1.04086e+07
 acq_quad,excepted_endpoints,0
 acq_quad,exceptions,1
-acq_quad,hold_slack_ns,0.039429
+acq_quad,hold_slack_ns,0.076985
 acq_quad,period_ns,8.51
-acq_quad,power_mw,180.987
-acq_quad,setup_slack_ns,0.263795
+acq_quad,power_mw,180.968
+acq_quad,setup_slack_ns,0.575652
 acq_quad,synth_cells,2
 acq_quad,timed_endpoints,528
-acq_quad,wire_length_um,48641.5
+acq_quad,wire_length_um,47624.1
