@@ -14,10 +14,15 @@ the west edge of copy 0, the east edge of copy 3 and the power grid. The four-co
 test top ``acq_quad`` is this arrangement with its own ports, clock tree and
 grid, and most figures for the array below come from it.
 
-The views and figures describe release 1.1, which ``make signoff`` built
-and judged from a clean checkout of commit 4b39d5b, with SIGNOFF PASS for
+The views and figures describe release 1.2, which ``make signoff`` built
+and judged from a clean checkout of commit 14909f6, with SIGNOFF PASS for
 ``acq`` and for ``acq_quad`` and every one of the project's own checks
-passing (record "Release 1.1", Section 1). Its RTL is that of release 1.0:
+passing (record "Release 1.2", Section 1). Release 1.2 changes only the
+test top's constraints and layout and the checks of its edge ports (record
+"Edge timing of the test top"). Its macro is built from the same sources
+as release 1.1's and gave the same final DEF and the same figures, so the
+macro's figures below name release 1.1, where they were first measured
+(record "Release 1.2", Section 2). Its RTL is that of release 1.0:
 the launch fix, which starts block 0's capture in the launch cycle, and the
 linked transform stages. Release 1.1 changes synthesis and the layout to
 save cells and power (record "Power and area recovery"): synthesis puts in
@@ -261,9 +266,10 @@ clock pin ``u_acc.u_macro/A_CLK``).
 The timing views are listed below. Each was written from the routed
 database at its corner, on the wires extracted at that corner, as on the
 first views (record "First hand-off views of the macro and flat timing of
-the test top", Section 2). The views of release 1.1 were written the same
+the test top", Section 2). The views of release 1.2 were written the same
 way by ``make views`` in its clean-checkout run, each corner in a session
-of its own (record "Release 1.1", Section 6).
+of its own, and every one has the SHA-256 of release 1.1's (record
+"Release 1.2", Section 6).
 
 ================ ================ ===================================== =============
 File             Corner           Kit libraries of the corner           Capacitance
@@ -290,6 +296,31 @@ Setup                           closed at the slow corner
 Hold                            met at every corner, worst at the fast one
 =============================== ==========================================
 
+Each view gives ``clk`` the delay from the pin to the macro's registers as
+its rising and falling ``min_clock_tree_path`` and ``max_clock_tree_path``,
+measured on the same database and wires as the rest of the view. The data
+arcs already hold the insertion of their own registers, so a timer adds
+nothing to them, and ``report_clock_latency -include_internal_latency``
+adds the insertion to the latency at the pin. The view manifest lists the
+rising arcs at an input slew of 0.1 ns, given below for release 1.2 (view
+manifest of its clean-checkout run).
+
+====== ============= ============= ===============
+Corner Min (ns)      Max (ns)      Midpoint (ns)
+====== ============= ============= ===============
+slow   1.876         2.276         2.076
+typ    1.186         1.425         1.305
+fast   0.791         0.936         0.863
+====== ============= ============= ===============
+
+A chip's tree that balances the copies against its own registers must
+deliver the clock to a copy's ``clk`` pin earlier than to those registers
+by the midpoint, 2.08 ns at the slow corner, so that both are clocked
+together (Section 4.4). The layout flow's tree builder counts a sink's
+insertion from such arcs unless told to ignore it. That was not tried on a
+chip here, since the test top drives its four ``clk`` pins by hand
+(Section 4.2).
+
 The models were made without the SDC's ``set_driving_cell`` and
 ``set_case_analysis`` lines. Each arc is therefore the worse of both modes,
 and the scan arcs are kept for the shift mode. The minimum period of ``clk``
@@ -300,38 +331,42 @@ the macro", Section 3.2).
 3.3 Agreement with flat timing
 ------------------------------
 
-On the test top the hop paths were timed flat, with the copies' netlists and
-SPEF, and on the Liberty views, at every corner and in both modes. The worst
-difference over 1,728 checks was 0.010 ns against the specification's
-0.255 ns (3% of the period), on release 1.1 (flat timing of its own checks,
-record "Release 1.1", Section 4). Release 1.0, closure-first, route-first c
-and route-third e gave the same worst difference (record "Release 1.0",
-Section 4, record "First hand-off views of the macro and flat timing of the
-test top", Section 3, and record "Sign-off from a clean checkout",
-Section 5).
+On the test top the 132 hop pins (156 in mode ``shift``) and the 100 edge
+pins (108) of the copies were timed flat, with the copies' netlists and
+SPEF, and on the Liberty views, at every corner and in both modes. Both
+count the port delays from the mean clock arrival at the copies' registers.
+Flat, the reference is the register nearest that mean. On the views it is
+copy 1's ``clk`` pin plus the midpoint of the insertion of Section 3.2,
+which the constraints take from ``report_clock_latency`` with and without
+its insertion (``constraints/acq_quad.sdc`` with ``acq_quad_reference`` set
+to ``registers``, in a session of one corner). The results of release 1.2
+are listed below (flat timing of its own checks).
 
-The paths between the array's edges and its outside neighbours do not
-agree. On the views they count from the copies' ``clk`` pins, and flat from
-the registers inside. On release 1.1 the two differ by up to 2.49 ns at
-the slow corner, 1.56 ns at the typical and 1.03 ns at the fast one, about
-the clock's delay from the ``clk`` pins to the registers (same run). Flat,
-against the test top's own port budgets, which count from its ideal clock,
-the worst setup of a copy's edge pin is -0.134 ns at the slow corner, at
-copy 0's ``w_smp_valid``, and the worst hold +0.111 ns at the fast corner,
-at copy 0's ``w_smp_ready`` (release 1.0: +0.103 ns at copy 0's
-``w_smp_data[15]`` and +0.156 ns at the same ``w_smp_ready``). The west
-inputs of release 1.1 carry delay cells and buffers that hold repair put
-on them against the input minimum at the mean clock arrival, with the
-clock's skew over the registers at 0.433 ns (release 1.0: 0.267 ns); no
-check judges these edge paths (Section 8.3). On the
-first views, judged on the views, the test top's hold repair put 2.41 ns of
-delay cells on ``w_smp_valid`` that flat timing does not need, and flat
-timing then showed a setup miss of 0.112 ns there (record "First hand-off
-views of the macro and flat timing of the test top", Section 4). The chip
-must therefore time its
-edge ports flat, or add the copies' insertion delay to the views' port
-reference, before it repairs hold at them.
+======== ======= ================ ================== =================
+Pins     Checks  Worst difference Least flat setup   Least flat hold
+                 (ns)             (ns)               (ns)
+======== ======= ================ ================== =================
+Hop      1,728   0.010            +4.901, slow       +0.461, fast
+Edge     1,248   0.120            +0.185, slow       +0.086, fast
+Limit            0.255            0                  0
+======== ======= ================ ================== =================
 
+The least edge setup is at copy 0's ``w_smp_data[24]`` and the least edge
+hold at copy 3's ``e_smp_data[30]``. A chip times its edges on the views in
+the same way: it counts the budgets of Section 3.1 from a copy's ``clk`` pin
+and adds the midpoint of that copy's insertion at the corner being timed.
+
+The test top's sign-off run cannot count from the copies' registers
+(``signoff/pending``, ``quad_edge_reference``). It reads the budgets of the
+top as written and counts them from the top's own registers, of which the
+test top has none, so it times the edge ports from copy 1's ``clk`` pin,
+about 2.08 ns before the registers at the slow corner and 0.86 ns at the
+fast one. On that reference the edge inputs need hold cells that flat
+timing does not need, and the test top keeps them: 153 delay cells against
+197 on release 1.1 (run record "Edge timing of the test top"). They cost
+the west inputs' flat setup, which is +0.185 ns at copy 0's
+``w_smp_data[24]`` (release 1.1: -0.134 ns at copy 0's ``w_smp_valid``). A
+chip that counts from the registers needs none of them.
 
 4 Clock
 =======
@@ -389,10 +424,11 @@ trees of two neighbours. The test top shows one way. Its clock port sits at
 the mean offset of the four pins, and each pin is driven by an
 ``sg13g2_buf_16`` of its own beside the port (run quad roots, record
 "Second layout of the four-copy test top", Sections 3 and 4). On the test
-top of release 1.1 the latest arrivals at the four pins lie between
-0.274 and 0.361 ns at the slow corner on the layout flow's estimated wires
-(release 1.0: 0.274 to 0.369 ns); on extracted wires sign-off reads
-0.382 ns at copy 3 (release 1.0: 0.382 ns). The points below follow from the record of quad roots
+top of release 1.2 the latest arrivals at the four pins lie between
+0.273 and 0.343 ns at the slow corner on the layout flow's estimated wires
+(release 1.1: 0.274 to 0.361 ns); on extracted wires sign-off reads
+0.371 ns at copy 3 (release 1.1: 0.382 ns; record "Release 1.2",
+Section 3). The points below follow from the record of quad roots
 and from Section 4.3.
 
 - A difference between the arrivals at two neighbours comes off the hold
@@ -417,27 +453,29 @@ added in mode ``shift``.
 
 ====== ======= ============ ============ ============ ============ ============
 Corner Check   Forward      Forward      Ready hops,  Ready hops,  Scan hops,
-               hops, 1.0    hops, 1.1    1.0          1.1          shift, 1.1
+               hops, 1.0    hops, 1.2    1.0          1.2          shift, 1.2
                (ns)         (ns)         (ns)         (ns)         (ns)
 ====== ======= ============ ============ ============ ============ ============
-slow   setup   4.856        4.871        5.918        5.422        35.560
-slow   hold    1.453        1.258        1.286        1.702        1.957
-typ    hold    0.851        0.742        0.761        1.017        1.144
-fast   hold    0.509        0.458        0.463        0.656        0.696
+slow   setup   4.856        4.901        5.918        5.430        35.570
+slow   hold    1.453        1.265        1.286        1.732        2.037
+typ    hold    0.851        0.746        0.761        1.037        1.184
+fast   hold    0.509        0.461        0.463        0.670        0.721
 ====== ======= ============ ============ ============ ============ ============
 
-The columns 1.1 come from the flat timing of the own checks of release 1.1
-(record "Release 1.1", Section 4), read from the tables that the flat
+The columns 1.2 come from the flat timing of the own checks of release 1.2
+(record "Release 1.2", Section 4), read from the tables that the flat
 timing script writes for each corner and mode, and the columns 1.0 from
-those of release 1.0 (record "Release 1.0", Section 4). Forward and ready
+those of release 1.0 (record "Release 1.0", Section 4). Release 1.1's
+macro is the same as release 1.2's, and its test top gave 0.458 ns for
+the forward and 0.656 ns for the ready hops at the fast corner. Forward and ready
 hops are in mode ``func``; in mode ``shift`` they hold as in ``func``. The
 ready column is the least over the three ``e_smp_ready`` hops, which bound
 a west copy that is clocked later. At the fast corner a copy's clock may
-therefore arrive less than 0.45 ns later than its west neighbour's, and
-less than 0.65 ns later than its east neighbour's, before a hop misses
+therefore arrive less than 0.46 ns later than its west neighbour's, and
+less than 0.67 ns later than its east neighbour's, before a hop misses
 hold. The chip must keep its own difference inside those figures. Both
 rest on the clock tree of Section 4.1: the forward margin fell by 0.05 ns
-and the ready margin rose by 0.19 ns against release 1.0 as the tree
+and the ready margin rose by 0.21 ns against release 1.0 as the tree
 changed.
 
 4.4 Clock at the array's edges
@@ -446,26 +484,27 @@ changed.
 The port budgets count from the mean arrival at the copy's registers, which
 is the ``clk`` pin's arrival plus 2.083 ns at the slow corner, 1.329 ns at
 the typical and 0.904 ns at the fast one (Section 4.1; release 1.0: 1.896,
-1.211 and 0.821 ns). The capture memory,
-the ring sender and the east receiver must be clocked to match that arrival,
-as a fifth copy would be. Clocked from the ``clk`` pins' arrival instead,
-they lose that much of the output budget. The test top's ports showed this
-on the first views, where copy 3's east outputs missed by up to 0.71 ns (run
-quad views, record "First layout of the four-copy test top",
-Sections 8 and 10). The test top counts its ports from its ideal clock, so
-its outputs carry the macro's whole clock-to-output. On release 1.1
-sign-off's slack group meets the top's output budget by +0.264 ns
-at copy 0's ``w_smp_ready`` at the slow corner (record "Release 1.1", Section 3; release 1.0: +0.087 ns
-at copy 3's ``e_smp_valid``). The registers of the west and east outputs
-are placed at their ports, and their paths carry buffers, not delay cells,
-for hold: without that, the first build of the recovered macro missed the
-top's budget by 0.575 ns (record "Power and area recovery", Sections 1 and
-3.5). The macro's east outputs leave it between 2.99 and 3.11 ns after
-``clk`` at the slow corner (sign-off's output setup of the macro, with the
-port delays counted from the mean arrival), about 2.2 ns of it the clock's
-insertion. An east receiver clocked earlier than the copies' registers
-loses the difference.
+1.211 and 0.821 ns). The views' midpoint of Section 3.2 lies within 0.05 ns
+of these. The capture memory, the ring sender and the east receiver must be
+clocked to match that arrival, as a fifth copy would be. Clocked from the
+``clk`` pins' arrival instead, they lose that much of the output budget.
+The test top's ports showed this on the first views, where copy 3's east
+outputs missed by up to 0.71 ns (run quad views, record "First layout of
+the four-copy test top", Sections 8 and 10).
 
+The test top's sign-off counts its ports from copy 1's ``clk`` pin
+(Section 3.3), so its outputs carry the macro's whole clock-to-output. On
+release 1.2 its slack group meets the output budget by +0.576 ns at the
+slow corner (release 1.1: +0.264 ns, counted from the ideal clock edge,
+about 0.27 ns before copy 1's ``clk`` pin at that corner). The registers of the west and east outputs are placed at their
+ports, and their paths carry buffers, not delay cells, for hold: without
+that, the first build of the recovered macro missed the top's budget by
+0.575 ns (record "Power and area recovery", Sections 1 and 3.5). The
+macro's east outputs leave it between 2.99 and 3.11 ns after ``clk`` at the
+slow corner (sign-off's output setup of the macro, with the port delays
+counted from the mean arrival), about 2.2 ns of it the clock's insertion.
+An east receiver clocked earlier than the copies' registers loses the
+difference.
 
 5 Reset
 =======
@@ -583,17 +622,20 @@ simulated with ``rst_n`` held at 1. A full load of the array takes 2,696
 shifts. The last flop of each chain has no reset, so ``scan_out`` is
 unknown after reset in mode ``func``, where it has no meaning (record
 "First scan flush and four-state simulation", Section 5). The scan hops
-between copies meet hold by 0.696 ns at the fast corner, in the flat timing
-of release 1.1 that gives Section 4.3 its figures. At the test top's own
+between copies meet hold by 0.721 ns at the fast corner, in the flat timing
+of release 1.2 that gives Section 4.3 its figures. At the test top's own
 inputs sign-off's slack group finds the least hold slack at the fast corner
-on copy 0's ``w_smp_data[23]``, +0.039 ns (record "Release 1.1", Section 3; release 1.0: +0.022 ns on
-copy 0's ``w_ring_data[7]``). Sign-off reads it on the copies' views, which
-count the ports from the copies' ``clk`` pins; flat timing, which counts
-from the registers, finds no edge pin of a copy under +0.111 ns at the fast
-corner (Section 3.3). A hold margin of 0.15 ns in the top's repair raised the
-figure on the views to +0.074 ns but took the flat setup of the edge pins
-to -0.072 ns, and was not kept (record "Edge outputs and the test top's
-hold", Section 3). On route-third e the test top's ``scan_in[1]`` held by
+on the views, +0.077 ns on release 1.2 (record "Release 1.2", Section 3;
+release 1.1: +0.039 ns on copy 0's ``w_smp_data[23]``). Sign-off counts
+those ports from copy 1's ``clk`` pin, and flat timing, which counts from
+the registers, finds no edge pin of a copy under +0.086 ns at the fast
+corner (Section 3.3). The top's hold repair aims at 0.10 ns on estimated
+wires, since at 0.05 ns sign-off found ``rst_n`` into copy 0 0.052 ns
+short on its wires of the fast corner (record "Edge timing of the test
+top", Section 2.4). An earlier trial of 0.15 ns, against the ideal clock,
+took the flat setup of the edge pins to -0.072 ns (record "Edge outputs and
+the test top's hold", Section 3). On route-third e the test top's
+``scan_in[1]`` held by
 +0.043 ns at the fast corner (run quad third-e, record "Third routing of
 the macro", Section 5).
 
@@ -671,7 +713,7 @@ drops measured so far at the typical corner (1.20 V).
 Level                           Budget    VDD drop                VSS drop
 =============================== ========= ======================= =======================
 Macro, rails to its straps      2.0%      0.060% (0.720 mV)       0.059% (0.703 mV)
-Chip's grid, to the straps      1.0%      0.053% (0.637 mV)       0.050% (0.594 mV)
+Chip's grid, to the straps      1.0%      0.047% (0.569 mV)       0.047% (0.558 mV)
 Sum                             3.0%      not judged as one       not judged as one
                                           figure                  figure
 =============================== ========= ======================= =======================
@@ -682,13 +724,13 @@ The macro's figures come from sign-off's IR group in the whole sign-off of
 route-first c and route-third e the same group gave 0.056% on VDD and
 0.068% on VSS (record "Sign-off from a clean checkout", Sections 2 and 5).
 The second row is the test top's TopMetal2 grid standing in for the chip's
-(whole run ``acq_quad`` of release 1.1, record "Release 1.1", Section 3),
+(whole run ``acq_quad`` of release 1.2, record "Release 1.2", Section 3),
 with supplies held ideal at its 99 TopMetal2 pin shapes of each rail. On
 quad roots the same group gave 0.048% and 0.047% (record "First whole
-sign-off of both levels", Section 2), and release 1.0 0.054% and
-0.050%. Its worst point lies in the south margin, among the top's own
-cells (x = 2,238.96 um, y = 23.19 um on VDD, at the clock buffer of copy
-0), and whether that analysis draws the
+sign-off of both levels", Section 2), release 1.0 0.054% and 0.050%, and
+release 1.1 0.053% and 0.050%. Its worst point lies in the south margin,
+among the top's own cells (x = 2,238.96 um, y = 23.19 um on VDD, at the
+clock buffer of copy 0), and whether that analysis draws the
 copies' current through the grid was not checked. The chip's grid must
 keep its own drop to the copies' straps within 1.0% (12 mV at 1.20 V) on each rail.
 
@@ -709,6 +751,8 @@ Four copies and the test top's  not measured     219.1 mW         not measured
 own cells, release 1.0
 Four copies and the test top's  not measured     181.0 mW         not measured
 own cells, release 1.1
+Four copies and the test top's  not measured     181.0 mW         not measured
+own cells, release 1.2
 =============================== ================ ================ ================
 
 The rows of one copy come from the power group of the whole sign-off of
@@ -719,7 +763,8 @@ in the clock network, 15.59 mW in the registers and 15.06 mW in the SRAMs
 (release 1.0: 10.30 mW in the clock network and 20.56 mW in the
 registers). At 1.20 V one copy draws about 38 mA. The rows of four copies
 are from the whole sign-off of ``acq_quad`` of each release (Section 3 of
-each record). The test top counts each copy at its own run's figure, so
+each record). Release 1.2's macro is release 1.1's, and its whole run of
+``acq`` gave the same 45.20 mW (record "Release 1.2", Section 2). The test top counts each copy at its own run's figure, so
 its row adds only its own cells to four copies.
 
 
@@ -729,17 +774,22 @@ its row adds only its own cells to four copies.
 8.1 Listed misses
 -----------------
 
-The one miss listed in ``signoff/pending`` is given below.
+The two rows of ``signoff/pending`` are given below.
 
-===================== ======================================= ==================================================
-Key                   Figure                                  Meaning for integration
-===================== ======================================= ==================================================
-``placed_cells``      40,678 placed cells against about       None. The outline is the one fixed at RTL freeze,
-                      33,000, with ``BUTTERFLIES`` = 2        55.8% full at the start (release 1.1)
-===================== ======================================= ==================================================
+========================= ======================================= ==================================================
+Key                       Figure                                  Meaning for integration
+========================= ======================================= ==================================================
+``placed_cells``          40,678 placed cells against about       None. The outline is the one fixed at RTL freeze,
+                          33,000, with ``BUTTERFLIES`` = 2        55.8% full at the start (release 1.2)
+``quad_edge_reference``   Sign-off times the test top's edge      Time the edges on the views from the copies'
+                          ports from copy 1's ``clk`` pin, about  registers as Section 3.3 gives, where they agree
+                          2.08 ns before the copies' registers    with flat timing within 0.120 ns. The test top's
+                          at the slow corner                      153 delay cells at its edge inputs are its own
+========================= ======================================= ==================================================
 
-Release 1.0 placed 53,332 cells; release 1.1 places 40,678, within the
-44,000 it set itself (record "Power and area recovery"). The transforms
+Release 1.0 placed 53,332 cells; releases 1.1 and 1.2 place 40,678,
+within the 44,000 that release 1.1 set itself (record "Power and area
+recovery"). The transforms
 take 7,698 cycles per block against the specification's 7,700, and a block
 takes 9,503 cycles against the limit of 11,000 (bench group of the whole
 sign-off of ``acq``, record "Release 1.1", Section 2). The hold of
@@ -749,7 +799,7 @@ sign-off of ``acq``, record "Release 1.1", Section 2). The hold of
 --------------
 
 The open items that bear on these notes are given below, as they stand for
-the views of release 1.1.
+the views of release 1.2.
 
 =========================================== =====================================================================
 Item                                        State
@@ -757,16 +807,15 @@ Item                                        State
 Placed cells                                Section 8.1
 Launch-off-shift at speed                   Not supported, because ``scan_en`` needs more than one cycle to
                                             settle (Section 6.3)
-Clock trunk                                 Runs on Metal4, where the plan puts it on TopMetal1 (record "Clock
-                                            tree of fixed depth", Section 4)
 Capture unit's hold of a marked beat        Left without use by the launch fix (record "Launch stall at START",
                                             Section 2)
 Surviving mutants                           The whole sign-off of ``acq`` catches 28 of 30 mutants and 20 of 20
-                                            in control logic, as on release 1.0, whose RTL release 1.1 keeps.
-                                            Its survivors 22 and 29 are proved equivalent.
-                                            Mutant 106 of the test top's draw is caught by the bench with the
-                                            RTL's assertions kept; mutant 107 is open, its proof undecided
-                                            (record "Surviving mutants", Sections 3.3 and 4)
+                                            in control logic, as on release 1.0, whose RTL releases 1.1 and 1.2
+                                            keep. Its survivors 22 and 29 are proved equivalent. Mutants 106
+                                            and 107 of the test top's draw are proved equivalent at the macro's
+                                            ports from an all-zero start with ``scan_en`` at 0; other start
+                                            states are not covered (record "Surviving mutants", Sections 4.5
+                                            and 4.6)
 =========================================== =====================================================================
 
 8.3 Limitations for the chip
@@ -774,18 +823,15 @@ Surviving mutants                           The whole sign-off of ``acq`` catche
 
 The limitations below bear on the chip and are not listed as misses.
 
-- The Liberty views count the array's edge ports from the copies' ``clk``
-  pins, not from their registers, so they differ from flat timing by the
-  copies' insertion delay (Section 3.3). The edge paths are not judged by
-  any check.
-- The test top's least hold margin at its own inputs is +0.039 ns at the
-  fast corner on the views, the thinnest hold margin measured on the array;
-  flat timing gives those pins +0.111 ns or more (Section 6.2).
-- The test top's least output setup margin is +0.264 ns at the slow
-  corner, because its ports count from its ideal clock (Section 4.4).
-- Flat timing of the test top's own edge inputs gives -0.134 ns of setup at
-  copy 0's ``w_smp_valid`` against the top's ideal clock (Section 3.3). A
-  neighbour clocked as a fifth copy would be (Section 4.4) does not see it.
+- Sign-off times the test top's edge ports on the views from copy 1's
+  ``clk`` pin, before the copies' registers by their insertion, and the top
+  keeps the hold cells that this reference asks for at its edge inputs
+  (Section 3.3).
+- The test top's least hold margin on the views is +0.077 ns at the fast
+  corner, and flat timing gives the edge pins +0.086 ns or more, at copy 3's
+  ``e_smp_data[30]`` (Section 3.3).
+- The least flat setup of an edge pin is +0.185 ns at the slow corner, at
+  copy 0's ``w_smp_data[24]``, behind the hold cells above (Section 3.3).
 - Power was measured at the typical corner only, and IR drop of the macro
   and the grid above it was not judged as one sum (Section 7).
 - Two cases of lost beats after a reset of one copy escape the framing
@@ -800,7 +846,9 @@ The limitations below bear on the chip and are not listed as misses.
 
 The hand-off files of one copy are listed below with the make target that
 builds each. ``scripts/view_manifest.py`` lists them for a given commit with
-their SHA-256 as a table, and fails if any is missing or empty.
+their SHA-256 as a table, with the clock insertion that each Liberty view
+gives ``clk`` (Section 3.2), and fails if any is missing or empty or a
+view carries no insertion.
 
 ======================================= ================================= =================
 File                                    Contents                          Target
@@ -828,6 +876,12 @@ from each.
 ================================================================== ==========================================
 Record                                                             Runs cited
 ================================================================== ==========================================
+Release 1.2                                                        ``make signoff`` from a clean checkout of
+                                                                   commit 14909f6: layouts, views, own
+                                                                   checks and whole runs of both levels
+Edge timing of the test top                                        edge-1 to edge-4: the edge ports'
+                                                                   reference, their flat check and the top's
+                                                                   hold cells
 Release 1.1                                                        ``make signoff`` from a clean checkout of
                                                                    commit 4b39d5b: layouts, views, own
                                                                    checks and whole runs of both levels
@@ -855,5 +909,5 @@ First scan flush and four-state simulation                         ``scan-flush`
 Antenna rules and scan enable timing of the routed layouts         antenna check, scan enable check
 Launch stall at START                                              none, cited for the launch fix
 Surviving mutants                                                  mutant draws, bench checks and proofs on
-                                                                   commit c59ccf2
+                                                                   commit c59ccf2, proofs of 106 and 107
 ================================================================== ==========================================

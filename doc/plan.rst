@@ -926,7 +926,10 @@ Transform time      7,700 cycles given                         7,698 three trans
                                                                pass 521 beside them (workload   and PRODUCT_CYCLES,
                                                                run)                             workload run
 Hop paths           Liberty against flat timing within         0.010 ns worst of 1,728 checks   Project flat-timing script
-                    0.255 ns                                   (release 1.1)
+                    0.255 ns                                   (release 1.2)
+Edge pins of the    Liberty, counted from the copies'          0.120 ns worst of 1,248 checks;  Project flat-timing script
+test top            registers, against flat timing within      flat +0.185 ns setup, +0.086 ns
+                    0.255 ns; flat slack 0 or better           hold (release 1.2)
 =================== ========================================== ================================ ==============================
 
 The SRAM read budget of Section 8.4 holds, and in release 1.1 the worst
@@ -935,7 +938,8 @@ the wipe-off unit (``u_regs.average[1]`` to ``u_wipeoff.carry_q[15]``),
 and the least hold margin is the output hold of ``e_smp_data[30]``. The
 figures of this table come from the whole sign-off of ``acq`` and
 ``acq_quad`` and the own checks of release 1.1 (run record "Release 1.1",
-Sections 2 to 4).
+Sections 2 to 4), and those marked release 1.2 from its own (run record
+"Release 1.2", Section 4), whose macro gave release 1.1's figures.
 
 
 10 Status
@@ -968,15 +972,16 @@ Address-map script                     None (Section 4.3)                       
 
 The layout of both levels, the hand-off views and the sign-off of both
 levels were run by ``make signoff`` from a clean checkout of commit
-4b39d5b, release 1.1, with the project's own checks: floorplan, clock tree
+14909f6, release 1.2, with the project's own checks: floorplan, clock tree
 at three corners, scan flush of one copy and of four, four-state simulation
-after reset, flat timing of the hop paths, strict antenna rules and
+after reset, flat timing of the hop and edge pins, strict antenna rules and
 ``scan_en`` in the shift mode. Every own check passed, and the sign-off
-of ``acq`` and of ``acq_quad`` each gave SIGNOFF PASS. Its figures, given
-in Section 9 and in Sections 7.1 and 8.2 for the cell count and the clock
-tree, are listed in the run record "Release 1.1"; those of release 1.0,
-commit 26586d6, in the run record "Release 1.0". The steps between them
-are in the run record "Power and area recovery".
+of ``acq`` and of ``acq_quad`` each gave SIGNOFF PASS (run record "Release
+1.2"). Its macro gave the same final DEF and figures as release 1.1,
+commit 4b39d5b, whose figures Section 9 and Sections 7.1 and 8.2 give
+(run record "Release 1.1"); those of release 1.0, commit 26586d6, are in
+the run record "Release 1.0". The steps between them are in the run
+records "Power and area recovery" and "Edge timing of the test top".
 The SRAM access and hold figures of Section 8.4 are read from the macros'
 slow-corner Liberty models. The level budget of
 Section 6 is an analysis, checked by the reference model's level-budget test
