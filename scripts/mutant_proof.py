@@ -264,25 +264,27 @@ def key_of(cell, inputs):
     return (cell["type"], parameters, inputs)
 
 
-def join(design, mutant, offset, forced=None):
-    design_cells = design["cells"]
-    mutant_cells = mutant["cells"]
+# Mutant flops paired with the design's by the name of their output, and
+# the design's flops by that name
+def flop_pairs(design, mutant):
     design_names = bit_names(design)
     mutant_names = bit_names(mutant)
-
     design_flops = {}
-    for name, cell in design_cells.items():
+    for name, cell in design["cells"].items():
         if cell_is_flop(cell):
             design_flops[design_names[cell["connections"]["Q"][0]]] = name
     pairs = {}
-    for name, cell in mutant_cells.items():
+    for name, cell in mutant["cells"].items():
         if cell_is_flop(cell):
             label = mutant_names[cell["connections"]["Q"][0]]
             if label in design_flops:
                 pairs[name] = design_flops[label]
+    return pairs, design_flops
 
-    # Hash of the design's gates by their inputs, with its own duplicates
-    # folded, so that a mutant gate always finds the one that is used
+
+# Hash of the design's gates by their inputs, with its own duplicates
+# folded, so that a mutant gate always finds the one that is used
+def gate_table(design_cells):
     canonical = {}
 
     def canon(bit):
@@ -302,6 +304,18 @@ def join(design, mutant, offset, forced=None):
                         canonical[bit] = canon(kept)
         else:
             table[key] = name
+    return table, canonical
+
+
+def join(design, mutant, offset, forced=None):
+    design_cells = design["cells"]
+    mutant_cells = mutant["cells"]
+    mutant_names = bit_names(mutant)
+    pairs, design_flops = flop_pairs(design, mutant)
+    table, canonical = gate_table(design_cells)
+
+    def canon(bit):
+        return canonical.get(bit, bit)
 
     # Forced join: every pair outside the listed flops is taken as equal
     # once and for all, and each pair whose next states then differ becomes
@@ -413,40 +427,14 @@ def join(design, mutant, offset, forced=None):
 def join_guarded(design, mutant, offset, guard_of, next_bit):
     design_cells = design["cells"]
     mutant_cells = mutant["cells"]
-    design_names = bit_names(design)
     mutant_names = bit_names(mutant)
-
-    design_flops = {}
-    for name, cell in design_cells.items():
-        if cell_is_flop(cell):
-            design_flops[design_names[cell["connections"]["Q"][0]]] = name
-    pairs = {}
-    for name, cell in mutant_cells.items():
-        if cell_is_flop(cell):
-            label = mutant_names[cell["connections"]["Q"][0]]
-            if label in design_flops:
-                pairs[name] = design_flops[label]
-
-    canonical = {}
+    pairs, _ = flop_pairs(design, mutant)
+    table, canonical = gate_table(design_cells)
 
     def canon(bit):
         return canonical.get(bit, bit)
 
-    table = {}
     design_drivers = {}
-    for name in combinational_order(design_cells):
-        cell = design_cells[name]
-        inputs = tuple((pin, tuple(canon(bit) for bit in cell["connections"][pin]))
-                       for pin in sorted(cell["port_directions"]) if cell["port_directions"][pin] == "input")
-        key = key_of(cell, inputs)
-        if key in table:
-            first = design_cells[table[key]]
-            for pin, direction in cell["port_directions"].items():
-                if direction == "output":
-                    for bit, kept in zip(cell["connections"][pin], first["connections"][pin]):
-                        canonical[bit] = canon(kept)
-        else:
-            table[key] = name
     for name, cell in design_cells.items():
         if cell["type"] == "$_MUX_":
             design_drivers[cell["connections"]["Y"][0]] = cell

@@ -72,28 +72,24 @@ def wrong_corner(folder):
     shutil.copy(os.path.join(folder, "fast_func_model.tsv"), os.path.join(folder, "slow_func_model.tsv"))
 
 
-def shifted_pin(folder):
-    """One hop pin's model hold slack is 0.3 ns off."""
-    path = os.path.join(folder, "typ_shift_model.tsv")
+def shift_slack(path, pin, check, amount):
     with open(path) as file:
         text = file.read()
-    match = re.search(r"^(u_copy2/w_ring_valid\thold\t)(-?[0-9.]+)", text, flags=re.M)
+    row = rf"^({re.escape(pin)}\t{check}\t)"
+    match = re.search(row + r"(-?[0-9.]+)", text, flags=re.M)
     if not match:
-        sys.exit("test_flat_timing: no hold row of u_copy2/w_ring_valid")
-    shifted = f"{float(match.group(2)) + 0.3:.4f}"
-    edit(path, r"^(u_copy2/w_ring_valid\thold\t)-?[0-9.]+", r"\g<1>" + shifted)
+        sys.exit(f"test_flat_timing: no {check} row of {pin}")
+    edit(path, row + r"-?[0-9.]+", r"\g<1>" + f"{float(match.group(2)) + amount:.4f}")
+
+
+def shifted_pin(folder):
+    """One hop pin's model hold slack is 0.3 ns off."""
+    shift_slack(os.path.join(folder, "typ_shift_model.tsv"), "u_copy2/w_ring_valid", "hold", 0.3)
 
 
 def shifted_edge_pin(folder):
     """One edge pin's model setup slack is 0.3 ns off."""
-    path = os.path.join(folder, "slow_func_model.tsv")
-    with open(path) as file:
-        text = file.read()
-    match = re.search(r"^(u_copy0/w_smp_valid\tsetup\t)(-?[0-9.]+)", text, flags=re.M)
-    if not match:
-        sys.exit("test_flat_timing: no setup row of u_copy0/w_smp_valid")
-    shifted = f"{float(match.group(2)) - 0.3:.4f}"
-    edit(path, r"^(u_copy0/w_smp_valid\tsetup\t)-?[0-9.]+", r"\g<1>" + shifted)
+    shift_slack(os.path.join(folder, "slow_func_model.tsv"), "u_copy0/w_smp_valid", "setup", -0.3)
 
 
 def repaired(folder):
