@@ -58,6 +58,38 @@ power-by-unit:
 	python3 scripts/power_by_unit.py --before $(POWER_BEFORE) --after $(POWER_AFTER)
 
 # =============================================================================
+# Functional ECO sources
+# =============================================================================
+
+# rtl/ and the bench stay as frozen at release 1.2, so that make rebuilds its
+# layout. An ECO's changes are patches in its folder under eco/, which make
+# applies to a copy; the ECO's sign-off reads that copy through the design
+# files that the copy holds.
+ECO_CHANGE  := eco/saturation
+ECO_SOURCES := build/eco
+ECO_FROZEN  := $(shell find rtl tb model tests/cases designs -type f 2>/dev/null | sort) design.json
+
+.PHONY: eco-sources eco-edit eco-save
+
+eco-sources: $(ECO_SOURCES)/acq.json
+
+$(ECO_SOURCES)/sources.hash: FORCE
+	$(call content_stamp,$(ECO_FROZEN) $(wildcard $(ECO_CHANGE)/*.patch) scripts/eco_sources.py,)
+
+$(ECO_SOURCES)/acq.json: $(ECO_SOURCES)/sources.hash
+	python3 scripts/eco_sources.py --eco $(ECO_CHANGE) --out $(ECO_SOURCES)/patched > $(ECO_SOURCES)/sources.log 2>&1 \
+	    || { cat $(ECO_SOURCES)/sources.log; exit 1; }
+	cp $(ECO_SOURCES)/patched/acq.json $(ECO_SOURCES)/patched/design.json $(ECO_SOURCES)/
+
+# Work on the change in place: edit applies the patches to the tree, save
+# writes them back and restores the frozen files
+eco-edit:
+	scripts/eco_patch.sh edit $(ECO_CHANGE)
+
+eco-save:
+	scripts/eco_patch.sh save $(ECO_CHANGE)
+
+# =============================================================================
 # Sign-off groups that need only the sources
 # =============================================================================
 

@@ -1,0 +1,74 @@
+#!/usr/bin/env python3
+# =============================================================================
+# eco_sources.py: frozen sources with an ECO's patches applied
+# =============================================================================
+
+import argparse
+import json
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+COPIED = ["rtl", "tb", "model", "tests/cases", "designs", "design.json"]
+
+
+def remap(value, out):
+    """Points a design file's paths at the patched copy."""
+    if isinstance(value, list):
+        return [remap(item, out) for item in value]
+    if isinstance(value, dict):
+        return {key: remap(item, out) for key, item in value.items()}
+    if isinstance(value, str):
+        for root in COPIED[:-1]:
+            if value == root or value.startswith(root + "/"):
+                return str(out / value)
+    return value
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--eco", required=True, help="folder of the ECO's patches")
+    parser.add_argument("--out", required=True, help="folder for the patched copy")
+    args = parser.parse_args()
+
+    eco = Path(args.eco)
+    out = Path(args.out)
+    source = out / "src"
+    patches = sorted(eco.glob("*.patch"))
+    if not patches:
+        sys.exit(f"eco_sources: no patch in {eco}")
+
+    if out.exists():
+        shutil.rmtree(out)
+    source.mkdir(parents=True)
+    for item in COPIED:
+        path = Path(item)
+        if path.is_dir():
+            shutil.copytree(path, source / path)
+        else:
+            (source / path).parent.mkdir(parents=True, exist_ok=True)
+            shutil.copy2(path, source / path)
+
+    # Patches apply in name order and must apply exactly
+    for patch in patches:
+        result = subprocess.run(
+            ["patch", "-p1", "--forward", "--no-backup-if-mismatch", "--fuzz=0",
+             "-d", str(source), "-i", str(patch.resolve())],
+            capture_output=True, text=True)
+        print(result.stdout, end="")
+        if result.returncode != 0:
+            print(result.stderr, end="", file=sys.stderr)
+            sys.exit(f"eco_sources: {patch} does not apply")
+        rejects = list(source.rglob("*.rej"))
+        if rejects:
+            sys.exit(f"eco_sources: {patch} left {rejects[0]}")
+
+    for name, design in [("acq.json", "designs/acq.json"), ("design.json", "design.json")]:
+        data = json.loads((source / design).read_text())
+        (out / name).write_text(json.dumps(remap(data, source), indent=2) + "\n")
+    print(f"eco_sources: {len(patches)} patches applied in {out}")
+
+
+if __name__ == "__main__":
+    main()
