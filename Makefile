@@ -2,6 +2,11 @@
 # Makefile: correlator macro build, tests and sign-off
 # =============================================================================
 
+# Functional ECO: its patches, and the folder of its patched sources and layout
+ECO_CHANGE  := eco/saturation
+ECO_SOURCES := build/eco
+ECO_FROZEN  := $(shell find rtl tb model tests/cases designs -type f 2>/dev/null | sort) design.json
+
 include tools/tools.mk
 
 CORES ?= 8
@@ -65,9 +70,6 @@ power-by-unit:
 # layout. An ECO's changes are patches in its folder under eco/, which make
 # applies to a copy; the ECO's sign-off reads that copy through the design
 # files that the copy holds.
-ECO_CHANGE  := eco/saturation
-ECO_SOURCES := build/eco
-ECO_FROZEN  := $(shell find rtl tb model tests/cases designs -type f 2>/dev/null | sort) design.json
 
 .PHONY: eco-sources eco-edit eco-save
 
