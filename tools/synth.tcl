@@ -74,7 +74,14 @@ if {[llength $gates]} {
 # Build and write
 # =============================================================================
 
-synthesize -stages $out/stages
+# An ECO's synthesis follows the operator choices of the release's run, so
+# that its netlist differs from the release's only where the RTL does
+set like_options {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+    set like_options [list -like $::env(SYNTH_LIKE)]
+}
+synthesize -stages $out/stages {*}$like_options
+report_choices              > $out/choices.txt
 report_results              > $out/results.txt
 report_cell_usage -flat     > $out/cells.txt
 report_estimate             > $out/estimate.txt

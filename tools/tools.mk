@@ -213,6 +213,6 @@ picture: $(ACQ)/3_place.odb
 	magick $(ACQ)/picture.png -colors 32 PNG8:$(PICTURE)
 
 # Later stages, each in a file of its own
-include tools/route.mk tools/views.mk tools/quad.mk tools/checks.mk tools/floorplan.mk
+include tools/route.mk tools/eco.mk tools/views.mk tools/quad.mk tools/checks.mk tools/floorplan.mk
 
 .DEFAULT_GOAL := $(tools_default_goal)
