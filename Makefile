@@ -48,10 +48,10 @@ quad-cells:
 
 # Tie nets of the routed macro: count, fanout, and the widest, most loaded
 # and slowest net with its capacitance and slew (a report)
-tie-nets: $(ACQ)/final.gds
-	TIE_SETTINGS=flow/settings.tcl TIE_DEF=$(ACQ)/final.def TIE_SPEF=$(ACQ)/6_final_slow.spef TIE_SDC=$(SDC) \
-	    $(VIEWER) scripts/tie_nets.tcl > $(ACQ)/tie_nets.log 2>&1 || { tail -n 5 $(ACQ)/tie_nets.log; exit 1; }
-	@grep '^tie_nets:' $(ACQ)/tie_nets.log
+tie-nets: $(MACRO)/final.gds
+	TIE_SETTINGS=flow/settings.tcl TIE_DEF=$(MACRO)/final.def TIE_SPEF=$(MACRO)/6_final_slow.spef TIE_SDC=$(SDC) \
+	    $(VIEWER) scripts/tie_nets.tcl > $(MACRO)/tie_nets.log 2>&1 || { tail -n 5 $(MACRO)/tie_nets.log; exit 1; }
+	@grep '^tie_nets:' $(MACRO)/tie_nets.log
 
 # Cells, gated registers and power by unit of two builds (a report):
 # POWER_BEFORE and POWER_AFTER each name a synthesized netlist and the
@@ -95,7 +95,7 @@ eco-save:
 # Sign-off groups that need only the sources
 # =============================================================================
 
-bench-signoff:
+bench-signoff: eco-sources
 	signoff run signoff/acq.toml -j $(CORES) --only lock,design,bench,mutants --out build/signoff/acq.bench
 	signoff run signoff/acq_quad.toml -j $(CORES) --only lock,design,bench --out build/signoff/acq_quad.bench
 
@@ -127,12 +127,12 @@ OWN_CHECKS := check-floorplan check-clock scan-flush scan-flush-quad xcheck xche
               check-antenna check-scan-enable
 
 .PHONY: signoff layouts check-antenna test-check-antenna check-scan-enable test-check-scan-enable
-layouts: final views quad
+layouts: final eco-change views quad
 
 # Strict antenna rules on both GDS, the macro and the top side by side
 check-antenna:
 	@mkdir -p build/antenna; \
-	$(PYTHON_EXE) scripts/check_antenna.py --gds $(ACQ)/final.gds --top acq \
+	$(PYTHON_EXE) scripts/check_antenna.py --gds $(MACRO)/final.gds --top acq \
 	    --work build/antenna/acq > build/antenna-acq.out 2>&1 & acq=$$!; \
 	$(PYTHON_EXE) scripts/check_antenna.py --gds $(QUAD)/final.gds --top acq_quad \
 	    --work build/antenna/acq_quad > build/antenna-quad.out 2>&1 & quad=$$!; \
@@ -142,19 +142,19 @@ check-antenna:
 
 # Fast faults, and the macro without its diodes (about 20 minutes)
 test-check-antenna:
-	$(PYTHON_EXE) tests/antenna/test_check_antenna.py --gds $(ACQ)/final.gds --work build/antenna/bad
+	$(PYTHON_EXE) tests/antenna/test_check_antenna.py --gds $(MACRO)/final.gds --work build/antenna/bad
 
 # scan_en released from case analysis and timed in the shift mode
-check-scan-enable: $(ACQ)/final.gds
+check-scan-enable: $(MACRO)/final.gds
 	@failed=0; for corner in slow typ fast; do \
-	    CHECK_DEF=$(ACQ)/final.def CHECK_SETTINGS=flow/settings.tcl CHECK_SDC=$(SDC) CHECK_CORNER=$$corner \
-	    $(VIEWER) -threads 2 scripts/check_scan_enable.tcl > $(ACQ)/check_scan_enable_$$corner.log 2>&1 \
+	    CHECK_DEF=$(MACRO)/final.def CHECK_SETTINGS=flow/settings.tcl CHECK_SDC=$(SDC) CHECK_CORNER=$$corner \
+	    $(VIEWER) -threads 2 scripts/check_scan_enable.tcl > $(MACRO)/check_scan_enable_$$corner.log 2>&1 \
 	    || failed=1; \
-	    grep -E '^(pass|FAIL) |^check_scan_enable' $(ACQ)/check_scan_enable_$$corner.log \
-	    || { tail -n 20 $(ACQ)/check_scan_enable_$$corner.log; failed=1; }; \
+	    grep -E '^(pass|FAIL) |^check_scan_enable' $(MACRO)/check_scan_enable_$$corner.log \
+	    || { tail -n 20 $(MACRO)/check_scan_enable_$$corner.log; failed=1; }; \
 	done; test $$failed -eq 0
 
-test-check-scan-enable: $(ACQ)/final.gds
+test-check-scan-enable: $(MACRO)/final.gds
 	python3 tests/flow/test_check_scan_enable.py
 
 signoff: layouts

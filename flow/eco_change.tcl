@@ -381,10 +381,26 @@ foreach flop $eco_registers_made {
         error "eco: no leaf of the free tree has room for [$flop getName]"
     }
     [$flop findITerm CLK] connect $best
+
+    # The flop moves into its leaf's cluster, since a long clock wire would
+    # slow the edge at every sink of the leaf
+    set x 0
+    set y 0
+    set sinks 0
+    foreach iterm [$best getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && $inst ne $flop && [[$inst getMaster] isSequential]} {
+            lassign [$inst getLocation] sink_x sink_y
+            set x [expr {$x + $sink_x}]
+            set y [expr {$y + $sink_y}]
+            incr sinks
+        }
+    }
+    $flop setLocation [expr {$x / $sinks}] [expr {$y / $sinks}]
     set index [lsearch -index 0 -exact $leaves $best]
     lset leaves $index 1 [expr {[lindex $leaves $index 1] + 1}]
     lappend eco_clock_pins [$flop getName]/CLK
-    puts [format "eco: %s clocked by leaf %s, %.1f um away" [$flop getName] [$best getName] \
+    puts [format "eco: %s clocked by leaf %s, %.1f um from its logic" [$flop getName] [$best getName] \
         [expr {$best_distance / 1000.0}]]
 }
 

@@ -202,6 +202,14 @@ verdict "insertion $corner" [expr {$latest <= $clock_insertion_max}] \
 verdict "skew $corner" [expr {$skew <= $clock_skew_max}] \
     [format "%.3f ns from %s (%.3f), limit %.2f" $skew $earliest_pin $earliest $clock_skew_max]
 
+# An ECO keeps the insertion of the layout that it starts from
+if {[info exists ::env(CHECK_INSERTION_REFERENCE)] && $::env(CHECK_INSERTION_REFERENCE) ne ""} {
+    set reference $::env(CHECK_INSERTION_REFERENCE)
+    set tolerance $::env(CHECK_INSERTION_TOLERANCE)
+    verdict "insertion against start" [expr {abs($latest - $reference) <= $tolerance}] \
+        [format "%.3f ns against %.3f, within %.3f" $latest $reference $tolerance]
+}
+
 # =============================================================================
 # Verdict
 # =============================================================================

@@ -2,12 +2,12 @@
 # acq_quad.toml: sign-off configuration of the four-copy test top
 # =============================================================================
 include = "signoff/acq_quad.limits.toml"
-design  = "design.json"
+design  = "build/eco/design.json"
 
 # The build folders can be frozen copies of a run
 # (-D acq_build=FOLDER -D quad_build=FOLDER)
 [vars]
-acq_build  = "build/acq"
+acq_build  = "build/eco/acq"
 quad_build = "build/acq_quad"
 
 [files]

@@ -19,9 +19,10 @@ SETTINGS = os.path.join(ROOT, "flow/settings.tcl")
 SDC = os.path.join(ROOT, "constraints/acq.sdc")
 
 
-def run_check(layout, settings, corner="slow"):
+def run_check(layout, settings, corner="slow", reference=""):
     environment = dict(os.environ, CHECK_DEF=layout, CHECK_SETTINGS=settings, CHECK_SDC=SDC,
-                       CHECK_CORNER=corner, QT_QPA_PLATFORM="offscreen")
+                       CHECK_CORNER=corner, QT_QPA_PLATFORM="offscreen",
+                       CHECK_INSERTION_REFERENCE=reference, CHECK_INSERTION_TOLERANCE="0.020")
     result = subprocess.run(
         ["openroad", "-no_init", "-no_splash", "-exit", "scripts/check_clock.tcl"],
         cwd=ROOT, env=environment, capture_output=True, text=True, timeout=900)
@@ -131,6 +132,13 @@ def main():
     # The layout before detailed routing has no wires to extract
     status, failures, log = run_check(GLOBAL, SETTINGS)
     expect("global routes only", status, failures, "5_1_grt.def has no routed wires", log)
+
+    # Release 1.2's slow insertion holds on its own layout, and one 0.03 ns
+    # off does not
+    status, failures, log = run_check(ROUTED, SETTINGS, reference="2.440")
+    expect("insertion of the start", status, failures, None, log)
+    status, failures, log = run_check(ROUTED, SETTINGS, reference="2.470")
+    expect("insertion 0.03 ns off the start", status, failures, "insertion against start", log)
 
     for corner, wanted in CORNER_FAULTS:
         status, failures, log = run_check(ROUTED, SETTINGS, corner)
