@@ -6,9 +6,13 @@
 
 # The ECO starts from the release's routed database, which make rebuilds
 # from the frozen sources. Its final DEF must be the release's, byte for byte.
-ECO_BUILD      := build/eco/acq
 ECO_START_SUM  := $(ECO_CHANGE)/start.sha256
 ECO_LIBS       := $(KIT_LIBS)
+
+# Insertion of the start layout at each corner (release 1.2), which the
+# ECO's tree must keep
+CLOCK_REFERENCE           := slow=2.440 typ=1.542 fast=1.027
+CLOCK_REFERENCE_TOLERANCE := 0.020
 
 eco-start: $(ACQ)/final.gds
 	@expected=$$(awk '{ print $$1 }' $(ECO_START_SUM)); \

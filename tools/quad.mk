@@ -8,7 +8,7 @@
 QUAD_SETTINGS  := flow/quad_settings.tcl flow/settings.tcl flow/checks.tcl flow/quad_procs.tcl \
                   tools/quad_hooks.tcl
 TRIAL          := $(QUAD)/trial
-VIEWS          := $(ACQ)/views
+VIEWS          := $(MACRO)/views
 
 # Each step leaves its wall time beside the top's results
 define quad_timed
@@ -40,7 +40,7 @@ COPY_MADE_HERE :=
 QUAD_GDS       := $(QUAD)/final.gds
 endif
 COPY_VIEWS     := $(COPY_LEF) $(COPY_LIB_SLOW) $(COPY_LIB_FAST)
-COPY_GDS       := $(ACQ)/final.gds
+COPY_GDS       := $(MACRO)/final.gds
 
 quad-trial: $(TRIAL)/acq.lef
 

@@ -193,14 +193,16 @@ $(ROUTE)/final.gds: $(ROUTE)/6_final.odb scripts/merge_gds.py
 
 CLOCK_CORNERS := slow typ fast
 
-check-clock: $(ROUTE)/final.gds
+check-clock: $(MACRO)/final.gds
 	$(call timed,for corner in $(CLOCK_CORNERS); do \
-	    CHECK_DEF=$(ROUTE)/final.def CHECK_SETTINGS=flow/settings.tcl CHECK_SDC=$(SDC) CHECK_CORNER=$$corner \
-	    $(VIEWER) scripts/check_clock.tcl > $(ROUTE)/check_clock_$$corner.log 2>&1 \
-	    || { cat $(ROUTE)/check_clock_$$corner.log; exit 1; }; \
-	    grep -E '^(pass|FAIL) ' $(ROUTE)/check_clock_$$corner.log; done,check-clock)
+	    CHECK_DEF=$(MACRO)/final.def CHECK_SETTINGS=flow/settings.tcl CHECK_SDC=$(SDC) CHECK_CORNER=$$corner \
+	    CHECK_INSERTION_REFERENCE=$$(echo "$(CLOCK_REFERENCE)" | tr ' ' '\n' | sed -n "s/^$$corner=//p") \
+	    CHECK_INSERTION_TOLERANCE=$(CLOCK_REFERENCE_TOLERANCE) \
+	    $(VIEWER) scripts/check_clock.tcl > $(MACRO)/check_clock_$$corner.log 2>&1 \
+	    || { cat $(MACRO)/check_clock_$$corner.log; exit 1; }; \
+	    grep -E '^(pass|FAIL) ' $(MACRO)/check_clock_$$corner.log; done,check-clock)
 
-test-check-clock: $(ACQ)/final.gds
+test-check-clock: $(MACRO)/final.gds
 	$(call timed,python3 tests/flow/test_check_clock.py,test-check-clock)
 
 # Slack, electrical limits and clocks between layouts, in a folder of their

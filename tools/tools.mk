@@ -10,6 +10,10 @@ BUTTERFLIES  ?= 2
 ACQ          := build/acq
 QUAD         := build/acq_quad
 
+# The released macro: the functional ECO on the routed database in $(ACQ)
+ECO_BUILD    := build/eco/acq
+MACRO        := $(ECO_BUILD)
+
 SYNTH        := gatesyn
 PNR          := laypnr -exit
 EQCHECK      := eqcheck
@@ -188,7 +192,7 @@ test-flow-checks: $(ACQ)/synth.v
 EARLY_CONFIG      ?= signoff/acq.toml
 EARLY_QUAD_CONFIG ?= signoff/acq_quad.toml
 
-early: $(ACQ)/3_place.odb
+early: $(ACQ)/3_place.odb eco-sources
 	$(call timed,$(SIGNOFF) run $(EARLY_CONFIG) --early $(ACQ)/3_place.def --out build/signoff/acq.early,early)
 
 early-quad: $(QUAD)/synth.v

@@ -34,8 +34,8 @@ define views_all
 	)
 endef
 
-VIEWS_OUT      := $(ACQ)/views
-VIEWS_INPUT    ?= $(ACQ)/6_final.odb
+VIEWS_OUT      := $(MACRO)/views
+VIEWS_INPUT    ?= $(MACRO)/6_final.odb
 VIEWS_FILES    := acq.lef acq.v acq.sdc acq_shift.sdc $(foreach corner,$(VIEW_CORNERS),acq_$(corner).lib acq_$(corner).spef)
 
 views: $(VIEWS_OUT)/done
@@ -52,7 +52,7 @@ $(addprefix $(VIEWS_OUT)/,$(VIEWS_FILES)): $(VIEWS_OUT)/done ;
 
 # Manifest of the views as they lie; it never rebuilds them
 view-manifest:
-	python3 scripts/view_manifest.py --views $(VIEWS_OUT) --gds $(ACQ)/final.gds --out $(VIEWS_OUT)/manifest.rst $(if $(VIEWS_COMMIT),--commit $(VIEWS_COMMIT))
+	python3 scripts/view_manifest.py --views $(VIEWS_OUT) --gds $(MACRO)/final.gds --out $(VIEWS_OUT)/manifest.rst $(if $(VIEWS_COMMIT),--commit $(VIEWS_COMMIT))
 
 test-view-manifest:
 	python3 -m pytest -q -p no:cacheprovider tests/flow/test_view_manifest.py
