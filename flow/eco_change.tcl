@@ -143,9 +143,10 @@ proc eco_room {net} {
     if {[eco_loads $net] < $eco_fanout} {
         return $net
     }
+    # A register's pin moves, rather than a buffer that leads a subtree
     set moved ""
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
+        if {[$iterm isInputSignal] && ($moved eq "" || [[[$iterm getInst] getMaster] isSequential])} {
             set moved $iterm
         }
     }
@@ -363,6 +364,7 @@ proc eco_distance {inst net} {
     error "eco: leaf [$net getName] has no driver"
 }
 
+# Each new flop takes a leaf of its own
 set leaves [eco_free_leaves]
 puts "eco: [llength $leaves] leaves of the free tree"
 set eco_clock_pins {}
@@ -382,23 +384,15 @@ foreach flop $eco_registers_made {
     }
     [$flop findITerm CLK] connect $best
 
-    # The flop moves into its leaf's cluster, since a long clock wire would
+    # The flop moves beside its leaf's buffer, since a long clock wire would
     # slow the edge at every sink of the leaf
-    set x 0
-    set y 0
-    set sinks 0
     foreach iterm [$best getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && $inst ne $flop && [[$inst getMaster] isSequential]} {
-            lassign [$inst getLocation] sink_x sink_y
-            set x [expr {$x + $sink_x}]
-            set y [expr {$y + $sink_y}]
-            incr sinks
+        if {[$iterm isOutputSignal]} {
+            $flop setLocation {*}[[$iterm getInst] getLocation]
         }
     }
-    $flop setLocation [expr {$x / $sinks}] [expr {$y / $sinks}]
     set index [lsearch -index 0 -exact $leaves $best]
-    lset leaves $index 1 [expr {[lindex $leaves $index 1] + 1}]
+    lset leaves $index 1 $eco_fanout
     lappend eco_clock_pins [$flop getName]/CLK
     puts [format "eco: %s clocked by leaf %s, %.1f um from its logic" [$flop getName] [$best getName] \
         [expr {$best_distance / 1000.0}]]

@@ -40,12 +40,19 @@ def unclocked_flop(text):
 
 
 def shallower_flop(text):
-    """One flop's clock pin moves from its leaf net to the net above it."""
+    """One flop's clock pin moves from its leaf net to the net that drives the
+    leaf's buffer."""
     head, nets = text.split("\nNETS ", 1)
-    leaf = re.search(r"^ *- (clock_tree_free(?:_\d+){4})_net .*?(\( \S+ CLK \))", nets, re.M | re.S)
-    parent = leaf.group(1).rsplit("_", 1)[0] + "_net"
-    nets = nets.replace(" " + leaf.group(2), "", 1)
-    nets = re.sub(r"(^ *- " + re.escape(parent) + r" )", lambda match: match.group(1) + leaf.group(2) + " ",
+    for leaf in re.finditer(r"^ *- (clock_tree_free\S*_net) (.*?);", nets, re.M | re.S):
+        pins = re.findall(r"\( (\S+) (\S+) \)", leaf.group(2))
+        sinks = [f"( {inst} {pin} )" for inst, pin in pins if pin == "CLK"]
+        if sinks:
+            break
+    sink = sinks[0]
+    driver = next(inst for inst, pin in pins if pin in ("X", "Y"))
+    parent = re.search(r"^ *- (\S+) [^;]*?\( " + re.escape(driver) + r" A \)", nets, re.M | re.S).group(1)
+    nets = nets.replace(" " + sink, "", 1)
+    nets = re.sub(r"(^ *- " + re.escape(parent) + r" )", lambda match: match.group(1) + sink + " ",
                   nets, count=1, flags=re.M)
     return head + "\nNETS " + nets
 
