@@ -2,7 +2,7 @@
 # eco.mk: functional ECO on the released macro's routed database
 # -----------------------------------------------------------------------------
 
-.PHONY: eco-start eco-change eco-cells
+.PHONY: eco-start eco-change eco-cells picture-eco
 
 # The ECO starts from the release's routed database, which make rebuilds
 # from the frozen sources. Its final DEF must be the release's, byte for byte.
@@ -110,3 +110,12 @@ eco-cells: $(ECO_BUILD)/7_eco.odb
 	@head -1 $(ECO_BUILD)/7_eco_cells.txt
 	@awk '$$1 != "clock" && NR > 1 { count[$$1 " " $$3]++ } END { for (k in count) print k, count[k] }' \
 	    $(ECO_BUILD)/7_eco_cells.txt | sort
+
+# The macro with the ECO's cells marked: flops in red, other cells in yellow
+ECO_PICTURE ?= runs/eco-saturation.png
+
+picture-eco: $(ECO_BUILD)/final.gds
+	PICTURE_SETTINGS=flow/settings.tcl PICTURE_DEF=$(ECO_BUILD)/final.def PICTURE_WIDTH=480 \
+	    PICTURE_PNG=$(ECO_BUILD)/picture.png $(VIEWER) scripts/layout_picture.tcl > $(ECO_BUILD)/picture.log 2>&1
+	python3 scripts/eco_picture.py --picture $(ECO_BUILD)/picture.png --def $(ECO_BUILD)/final.def \
+	    --cells $(ECO_BUILD)/7_eco_cells.txt --out $(ECO_PICTURE)
