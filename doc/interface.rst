@@ -421,7 +421,7 @@ Address Name               Access Reset       Content
 0x05    CODE_PHASE         RW     0           Code phase at the start of the search
 0x06    B1C_CODE           RW     0           B1C phase difference and truncation point
 0x07    B3I_CODE           RW     0           B3I G2 initial state
-0x08    STATUS             R      0           Search state and flags
+0x08    STATUS             R      0           [6:0] state and flags, [31:16] BLOCKS
 0x09    PEAK1_LAG          R      0           [8:0] lag of the largest value
 0x0A    PEAK1_VALUE        R      0           [23:0] largest value
 0x0B    PEAK2_LAG          R      0           [8:0] lag of the second largest value
@@ -443,7 +443,7 @@ Field            Bits    Meaning
 ================ ======= ==============================================================
 CONTROL.START    [0]     1 starts a search (Section 6.1)
 CONTROL.STOP     [1]     1 ends a running search at once
-CONTROL.CLEAR    [2]     1 clears the sticky flags STATUS [5:2]
+CONTROL.CLEAR    [2]     1 clears the sticky flags STATUS [6:2]
 CONFIG.SIGNAL    [0]     0 B1C pilot, 1 B3I
 CONFIG.AVERAGE   [3:1]   Averaging factor *N*, 1 to 5
 CONFIG.COHERENT  [15:8]  Blocks per dump, 1 to 255
@@ -474,7 +474,7 @@ gives a defined replica and the copy does not flag it.
 ----------
 
 STATUS has the fields below. The flags marked sticky stay set until a write
-of CONTROL.CLEAR.
+of CONTROL.CLEAR or a reset, and an accepted START does not clear them.
 
 ========= ============== ============================================================
 Bits      Field          Meaning
@@ -485,6 +485,7 @@ Bits      Field          Meaning
 [3]       LOAD_REFUSED   Sticky. A table write came while BUSY was 1
 [4]       START_REFUSED  Sticky. A START came while BUSY was 1, or with an invalid CONFIG
 [5]       STOPPED        Sticky. A search ended by STOP
+[6]       SATURATED      Sticky. An accumulation pass clamped a lag's sum
 [31:16]   BLOCKS         Accumulation passes finished in the running or last search
 ========= ============== ============================================================
 
@@ -492,6 +493,20 @@ BLOCKS is cleared when a START is accepted and counts the accumulation
 passes as they end. A block's pass runs during the next block's phase 1, and
 the last block's pass is the final one, so after DONE BLOCKS equals COHERENT
 times DUMPS.
+
+SATURATED is set when an accumulation pass writes a lag whose coherent sum
+*S* was clamped by sat20, in I or Q, or whose non-coherent sum *P* was clamped
+by sat24 (Section 6.4). A sum is clamped when its exact value lies outside the
+range of the result. A sum that lands on a limit does not set the flag, and
+neither does saturation in the transforms, the product or WINDOW_SUM. The flag
+takes a clamp no later than the edge at which BLOCKS counts the pass, so a
+read of STATUS whose BLOCKS counts a pass shows every clamp of that pass. A
+CLEAR applied at the edge at which the flag takes a clamp leaves it set
+(Section 8). A STOP or framing error in the middle of a pass ends it with the
+lags written so far, which set the flag as above. The lags still in the
+accumulation pipeline are not written and do not set it. The flag takes the
+last clamp of such a search no later than the edge at which STOPPED or
+BLOCK_ERROR is set.
 
 5.4 Cycle counts
 ----------------
@@ -566,7 +581,8 @@ Section 5. To first order
 where *x* are the block's averaged samples after Doppler wipe-off and *c* is
 the ±1 replica. The accumulation keeps, for each lag, a coherent sum *S* of
 20-bit I and Q and a non-coherent sum *P* of 24 bits. The rules below apply
-for each lag in each block. Saturation clamps to the range of the result.
+for each lag in each block. Saturation clamps to the range of the result,
+and a clamp is reported in STATUS.SATURATED (Section 5.3).
 
 =============================== ============================================================
 Block                           Update
