@@ -371,6 +371,16 @@ instead of adding in the first block of a dump and the first dump of a search,
 so the memory needs no clearing and its power-up contents never reach a
 result.
 
+A lag passes five pipeline stages after its read is issued, and its write
+request to ``u_acc`` is registered at the end of stage 5. A clamp of a
+coherent sum is detected in stage 3 and carried with the lag through stages
+4 and 5. In the last block of a dump, the only pass that writes the
+non-coherent field, the carry out of stage 5's 25-bit sum marks a clamp of
+the non-coherent sum. Either clamp gives a one-cycle pulse that sets
+STATUS.SATURATED (Aveiro-ACQ Interface, Section 5.3). The pulse is registered
+at the same edge as the write request and is cleared with it by reset and by
+a STOP or framing error.
+
 
 5 Arithmetic
 ============
@@ -587,7 +597,11 @@ known weakness. A single square sum is at most 2 x 2048\ :sup:`2` =
 adds up to about 31,000 after 255 dumps at *K* = 255, far from 2\ :sup:`24`.
 Strong signals saturate the non-coherent sum at their peak lags, which then
 compare equal and report the lowest lag. The window sum of 512 such values
-can reach 2\ :sup:`33` and saturates at 2\ :sup:`32` - 1.
+can reach 2\ :sup:`33` and saturates at 2\ :sup:`32` - 1. With many blocks
+per dump (COHERENT) the coherent sum clamps at 20 bits as well, as shown
+above. Software that reads PEAK1 cannot tell either result from a clean one,
+so a clamp of either sum sets STATUS.SATURATED (Aveiro-ACQ Interface,
+Section 5.3).
 
 The figures above agree with those of the Reference Model, Section 3, which
 derives them with the quantization of the 4-bit input included (2.52 LSB) and
@@ -982,6 +996,9 @@ commit 4b39d5b, whose figures Section 9 and Sections 7.1 and 8.2 give
 (run record "Release 1.1"); those of release 1.0, commit 26586d6, are in
 the run record "Release 1.0". The steps between them are in the run
 records "Power and area recovery" and "Edge timing of the test top".
+Release 1.3 adds STATUS.SATURATED (Sections 4.5 and 6) as a functional ECO
+on the layout of release 1.2, after the runs above, and the runs of that
+change are listed in the run record "Functional ECO: the saturation flag".
 The SRAM access and hold figures of Section 8.4 are read from the macros'
 slow-corner Liberty models. The level budget of
 Section 6 is an analysis, checked by the reference model's level-budget test
