@@ -78,12 +78,12 @@ foreach {layer adjust} $quad_layer_adjust {
 }
 global_route -verbose -congestion_report_file $::env(FLOW_OUTPUT)_congestion.rpt
 
-# Repair on the global routes, whose edits are routed again at the end
+# Repair on the global routes, whose edits are routed again at the end.
+# Hold waits for the extracted wires of the routed top.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_quad_design
 repair_timing -setup -setup_margin $quad_setup_margin
-repair_quad_hold
 detailed_placement
 global_route -end_incremental -verbose
 

@@ -69,16 +69,6 @@ set quad_density        0.50
 # =============================================================================
 
 set quad_clock_cell     sg13g2_buf_16
-# Hold is repaired to 0.10 ns on global-route estimates, with wires of
-# nominal RC. Sign-off's fast corner takes its wires at the smaller RC of
-# the fast rules, and at 0.05 ns it found rst_n into copy 0 0.052 ns short.
-# Sign-off times the top on the copies' Liberty views with the port delays
-# counted from copy 1's clk pin, about 2 ns before the copies' registers at
-# the slow corner, so the edge inputs need delay cells there that flat
-# timing does not need.
-set quad_hold_margin    0.10
-set quad_hold_buffer_percent 100
-set quad_hold_rounds    4
 set quad_setup_margin   0.0
 
 # Repair keeps a fifth of each slew limit in hand and cuts wires longer than
@@ -88,12 +78,36 @@ set quad_slew_margin    20
 set quad_max_wire_length 1000
 
 # =============================================================================
-# Routing and finish
+# Routing
 # =============================================================================
 
 set quad_antenna_diode  sg13g2_antennanp
 set quad_diode_reach   100.0
 set quad_layer_adjust   {Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3 TopMetal1 0.3}
+
+# =============================================================================
+# Hold repair on extracted wires
+# =============================================================================
+
+# Hold is repaired on the routed top, on the wires that OpenROAD extracts at
+# each corner as sign-off does. On release 1.2's layout the flow's hold on
+# those wires read at most 0.0003 ns more than sign-off's at any of the 264
+# endpoints of the fast corner. The nets that repair adds are timed on
+# estimates, which read up to 0.027 ns more hold than sign-off finds once
+# they are routed. The margin is the sum of the two, rounded up.
+#
+# Sign-off times the top on the copies' Liberty views with the port delays
+# counted from copy 1's clk pin, about 2 ns before the copies' registers at
+# the slow corner, so the edge inputs need delay cells there that flat
+# timing does not need.
+set quad_hold_margin    0.03
+set quad_hold_buffer_percent 100
+set quad_hold_rounds    4
+
+# =============================================================================
+# Finish
+# =============================================================================
+
 set quad_fill_cells     {sg13g2_fill_1 sg13g2_fill_2}
 
 # =============================================================================
