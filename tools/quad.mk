@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 .PHONY: quad quad-trial quad-floorplan quad-place quad-cts quad-route quad-final quad-gds \
-        quad-part quad-picture
+        quad-part quad-picture quad-eco
 
 QUAD_SETTINGS  := flow/quad_settings.tcl flow/settings.tcl flow/checks.tcl flow/quad_procs.tcl \
                   tools/quad_hooks.tcl
@@ -81,6 +81,7 @@ quad-floorplan: $(QUAD)/2_pdn.odb
 quad-place:     $(QUAD)/3_place.odb
 quad-cts:       $(QUAD)/4_cts.odb
 quad-route:     $(QUAD)/5_route.odb
+quad-eco:       $(QUAD)/5_1_eco.odb
 quad-final:     $(QUAD)/final.def
 
 $(QUAD)/1_floorplan.hash: FORCE $(QUAD)/synth.v $(COPY_MADE_HERE)
@@ -114,11 +115,28 @@ $(QUAD)/5_route.hash: FORCE $(QUAD)/4_cts.odb
 $(QUAD)/5_route.odb: $(QUAD)/5_route.hash
 	$(call quad_stage,$(QUAD)/4_cts.odb,$(QUAD)/5_route,flow/quad_route.tcl)
 
-$(QUAD)/6_finish.hash: FORCE $(QUAD)/5_route.odb
-	$(call content_stamp,$(QUAD)/5_route.def $(QUAD_SDC) $(QUAD_SETTINGS) flow/quad_finish.tcl $(COPY_VIEWS),)
+# OpenROAD extracts the routed top as sign-off does, one file for each corner
+$(QUAD)/5_route_extract.hash: FORCE $(QUAD)/5_route.odb
+	$(call content_stamp,$(QUAD)/5_route.def $(COPY_LEF) $(QUAD_SETTINGS) flow/quad_extract.tcl flow/views_procs.tcl,)
+
+$(QUAD)/5_route_slow.spef $(QUAD)/5_route_fast.spef &: $(QUAD)/5_route_extract.hash
+	$(call quad_timed,FLOW_INPUT=$(QUAD)/5_route.def FLOW_OUTPUT=$(QUAD)/5_route FLOW_SETTINGS=flow/quad_settings.tcl \
+	    QUAD_COPY_LEF=$(COPY_LEF) QUAD_COPY_LIB_SLOW=$(COPY_LIB_SLOW) QUAD_COPY_LIB_FAST=$(COPY_LIB_FAST) \
+	    $(VIEWER) flow/quad_extract.tcl > $(QUAD)/5_route_extract.log 2>&1 \
+	    || { tail -20 $(QUAD)/5_route_extract.log; exit 1; },5_route-extract)
+
+$(QUAD)/5_1_eco.hash: FORCE $(QUAD)/5_route_slow.spef
+	$(call content_stamp,$(QUAD)/5_route.def $(QUAD)/5_route_slow.spef $(QUAD)/5_route_fast.spef $(QUAD_SDC) $(QUAD_SETTINGS) flow/quad_eco.tcl $(COPY_VIEWS),)
+
+$(QUAD)/5_1_eco.odb: export FLOW_PARASITICS = $(QUAD)/5_route
+$(QUAD)/5_1_eco.odb: $(QUAD)/5_1_eco.hash
+	$(call quad_stage,$(QUAD)/5_route.odb,$(QUAD)/5_1_eco,flow/quad_eco.tcl)
+
+$(QUAD)/6_finish.hash: FORCE $(QUAD)/5_1_eco.odb
+	$(call content_stamp,$(QUAD)/5_1_eco.def $(QUAD_SDC) $(QUAD_SETTINGS) flow/quad_finish.tcl $(COPY_VIEWS),)
 
 $(QUAD)/6_finish.odb: $(QUAD)/6_finish.hash
-	$(call quad_stage,$(QUAD)/5_route.odb,$(QUAD)/6_finish,flow/quad_finish.tcl)
+	$(call quad_stage,$(QUAD)/5_1_eco.odb,$(QUAD)/6_finish,flow/quad_finish.tcl)
 
 # Sign-off reads the DEF
 $(QUAD)/final.def: $(QUAD)/6_finish.odb

@@ -34,3 +34,19 @@ proc repair_quad_design {} {
     global quad_slew_margin quad_max_wire_length
     repair_design -case_ports -slew_margin $quad_slew_margin -max_wire_length $quad_max_wire_length
 }
+
+# The top's ports are timed from copy 1's clk pin, so each input must be held
+# back by the copy's own insertion. Each round of hold repair is capped at
+# the count of cells already placed, so it takes a few rounds.
+# laypnr's repair keeps slack in hand at ends that meet the margin narrowly,
+# which put 23 more hold cells (6 of them delay cells) on the top at a margin
+# of 0.03 ns; -hold_missed_only leaves those ends as they are, since the
+# margin already covers the step from the repair's wires to sign-off's.
+proc repair_quad_hold {} {
+    global quad_hold_margin quad_hold_buffer_percent quad_hold_rounds
+    for {set round 1} {$round <= $quad_hold_rounds} {incr round} {
+        if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= $quad_hold_margin} break
+        repair_timing -hold -hold_margin $quad_hold_margin -hold_missed_only \
+            -max_buffer_percent $quad_hold_buffer_percent -warn_on_max_buffer_count
+    }
+}
