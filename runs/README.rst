@@ -67,6 +67,11 @@ quad edge-3      none      GDS               +0.575 s  0.000     +0.062 s   n/a 
 quad edge-4      da95d4c   GDS               +0.576 s  0.000     +0.077 s   n/a       n/a    n/a          345
 release 1.2      14909f6   GDS               +0.333 s  0.000     +0.127 s   n/a       0      n/a          40,678
 quad 1.2         14909f6   GDS               +0.576 s  0.000     +0.077 s   n/a       0      n/a          345
+quad hold-1      none      GDS               +0.576 s  0.000     +0.053 s   n/a       n/a    n/a          343
+quad hold-2      none      GDS               +0.576 s  0.000     +0.104 s   n/a       n/a    n/a          368
+quad hold-3      none      GDS               +0.576 s  0.000     +0.068 s   n/a       n/a    n/a          345
+quad hold-4      none      GDS               +0.576 s  0.000     +0.093 s   n/a       n/a    n/a          368
+quad hold        cddc0d1   GDS               +0.576 s  0.000     +0.068 s   n/a       n/a    n/a          345
 ===============  ========  ================  ========  ========  =========  ========  =====  ===========  =========
 
 ``b2`` and ``b1`` are ``BUTTERFLIES`` = 2 and 1. Slacks marked ``e`` are
@@ -111,6 +116,11 @@ sdc, slack, electrical and clocks groups among others; edge-1 counted the
 port delays from the copies' registers in sign-off too, which its sdc
 group refused. The cells of quad 1.1 and of the edge runs are counted by
 ``make quad-cells``.
+
+The ``quad hold`` runs are the test top with its hold repaired on the
+extracted wires of its routed layout, each rebuilt on four threads on
+release 1.2's macro views and read like the quad edge runs. Runs hold-1 to
+hold-4 were builds of the working tree.
 
 The ``quad`` runs are the four-copy test top. The first two were routed on
 trial views of the placed macro, so their slacks (marked ``t``) are
@@ -183,4 +193,7 @@ mutants-survivors.rst    Survivors of the mutants group with their tests and pro
                          clean checkout of commit 14909f6, SIGNOFF PASS at both
                          levels, with the views' manifest (pictures
                          ``acq-route.png`` and ``quad.png``)
+``quad-hold-extracted``  quad hold-1 to hold-4 and quad hold: the test top's hold
+``.rst``                 repaired on the extracted wires of its routed layout,
+                         and the figures that set its margin of 0.03 ns
 =======================  ===========================================================
