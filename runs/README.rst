@@ -71,6 +71,7 @@ quad hold-1      none      GDS               +0.576 s  0.000     +0.053 s   n/a 
 quad hold-2      none      GDS               +0.576 s  0.000     +0.104 s   n/a       n/a    n/a          368
 quad hold-3      none      GDS               +0.576 s  0.000     +0.068 s   n/a       n/a    n/a          345
 quad hold-4      none      GDS               +0.576 s  0.000     +0.093 s   n/a       n/a    n/a          368
+quad hold-5      none      GDS               +0.576 s  0.000     +0.032 s   n/a       n/a    n/a          336
 quad hold        cddc0d1   GDS               +0.576 s  0.000     +0.068 s   n/a       n/a    n/a          345
 ===============  ========  ================  ========  ========  =========  ========  =====  ===========  =========
 
@@ -120,7 +121,7 @@ group refused. The cells of quad 1.1 and of the edge runs are counted by
 The ``quad hold`` runs are the test top with its hold repaired on the
 extracted wires of its routed layout, each rebuilt on four threads on
 release 1.2's macro views and read like the quad edge runs. Runs hold-1 to
-hold-4 were builds of the working tree.
+hold-5 were builds of the working tree.
 
 The ``quad`` runs are the four-copy test top. The first two were routed on
 trial views of the placed macro, so their slacks (marked ``t``) are
@@ -193,7 +194,7 @@ mutants-survivors.rst    Survivors of the mutants group with their tests and pro
                          clean checkout of commit 14909f6, SIGNOFF PASS at both
                          levels, with the views' manifest (pictures
                          ``acq-route.png`` and ``quad.png``)
-``quad-hold-extracted``  quad hold-1 to hold-4 and quad hold: the test top's hold
+``quad-hold-extracted``  quad hold-1 to hold-5 and quad hold: the test top's hold
 ``.rst``                 repaired on the extracted wires of its routed layout,
                          and the figures that set its margin of 0.03 ns
 =======================  ===========================================================

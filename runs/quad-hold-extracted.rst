@@ -51,8 +51,7 @@ rebuilt here with the same final DEF as the release (SHA-256 ``d25681e5``),
 was extracted by the new step and timed with the stage's own commands. At
 the 212 copy input pins the flow and sign-off agree within 0.0003 ns. The
 52 output ports read up to 0.012 ns less in the flow, which is on the safe
-side.
-The least slack is the same pin in both::
+side. The least slack is the same pin in both::
 
     flow      u_copy0/w_ring_data[0] (acq)   0.5792   0.6562   0.0770 (MET)
     sign-off  u_copy0/w_ring_data[0]          0.076985
@@ -204,8 +203,12 @@ counted again. The wire length of the top is 47,597 um (release 1.2:
 - The added nets are still timed on estimated wires in the repair. A second
   extraction and round after the detailed route would replace 0.027 ns of
   the margin by the figure of the first effect, 0.0003 ns. It was not
-  tried.
+  built. Run hold-5 repaired hold in the one round to 0.001 ns, a margin
+  that only such a second round would justify: it placed 154 hold cells, 9
+  buffers fewer than quad hold and the same 153 delay cells, and sign-off
+  gave +0.032 ns (quad.6), with the added nets again up to 0.020 ns short
+  of the repair's estimate.
 - ``make flat`` ran on hold-0, hold-3 and quad hold only, and the power
   group on hold-0 and quad hold only.
-- Runs hold-1 to hold-4 were builds of the working tree between the
+- Runs hold-1 to hold-5 were builds of the working tree between the
   commits.
