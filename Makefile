@@ -91,6 +91,25 @@ eco-edit:
 eco-save:
 	scripts/eco_patch.sh save $(ECO_CHANGE)
 
+# Mutants drawn from the added lines of rtl.patch, run on the patched sources
+# in one build that picks each at run time. Every one must fail a bench run
+# and the no-op mutant must pass them all (about three minutes).
+ECO_JOBS ?= 4
+
+.PHONY: eco-mutants test-eco-mutants
+
+eco-mutants: $(ECO_SOURCES)/acq.json
+	python3 scripts/eco_mutants.py --patch $(ECO_CHANGE)/rtl.patch --design $(ECO_SOURCES)/acq.json \
+	    --work $(ECO_SOURCES)/mutants --jobs $(ECO_JOBS)
+
+# Counted as a real mutant, the no-op one must fail the check
+test-eco-mutants: eco-mutants
+	! python3 scripts/eco_mutants.py --patch $(ECO_CHANGE)/rtl.patch --design $(ECO_SOURCES)/acq.json \
+	    --work $(ECO_SOURCES)/mutants --jobs $(ECO_JOBS) --reuse --noop-counts > $(ECO_SOURCES)/mutants-noop.log 2>&1
+	grep -q 'no-op .*: NOT CAUGHT' $(ECO_SOURCES)/mutants-noop.log
+	grep -q '^eco mutants: the no-op mutant alone, .*: FAIL$$' $(ECO_SOURCES)/mutants-noop.log
+	@echo "test-eco-mutants: the no-op mutant counted as real failed the check, as expected"
+
 # =============================================================================
 # Sign-off groups that need only the sources
 # =============================================================================
@@ -111,7 +130,8 @@ xcheck-ci: place
 test-scripts:
 	python3 -m pytest -q -p no:cacheprovider tests/flow/test_tree_compare.py tests/flow/test_view_manifest.py
 
-test: check-model check-cases check-addrmap test-scripts unit array bench-signoff flow-ci xcheck-ci
+test: check-model check-cases check-addrmap test-scripts eco-mutants test-eco-mutants unit array bench-signoff flow-ci \
+      xcheck-ci
 
 # =============================================================================
 # Whole sign-off of both levels (outside CI)
