@@ -241,6 +241,109 @@ def write_tcl(patch, path):
         stream.write(f"set eco_reconnect {{{tcl_list(reconnect)}}}\n")
 
 
+def verilog_name(name):
+    """A net or cell name as Verilog writes it."""
+    if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name):
+        return name
+    return "\\" + name.lstrip("\\") + " "
+
+
+def write_netlist(released, patch, source, path):
+    """The released netlist with the patch: new cells and registers, the
+    changed registers' data pins moved, and logic left unread removed."""
+    prefix = "eco_"
+    new_nets = set()
+    constants = set()
+
+    def net_of(ref):
+        if "constant" in ref:
+            constants.add(ref["constant"])
+            return f"{prefix}tie_{ref['constant']}"
+        if "new" in ref:
+            name = prefix + ref["new"].lstrip("\\")
+            new_nets.add(name)
+            return name
+        return ref["released"]
+
+    cells = []
+    for name, cell in sorted(patch["cells"].items()):
+        pins = {pin: net_of(ref) for pin, ref in cell["pins"].items()}
+        cells.append((prefix + name.lstrip("\\"), cell["master"], pins))
+    for entry in patch["new_registers"]:
+        output = net_of({"new": entry["output"]})
+        data = net_of(entry["data"])
+        if "enable" in entry:
+            hold = f"{prefix}hold_{entry['name'].lstrip(chr(92))}_net"
+            new_nets.add(hold)
+            cells.append((f"{prefix}hold_{entry['name'].lstrip(chr(92))}", "sg13g2_mux2_1",
+                          {"A0": output, "A1": data, "S": net_of(entry["enable"]), "X": hold}))
+            data = hold
+        cells.append((entry["name"].lstrip("\\"), entry["master"],
+                      {"Q": output, "CLK": entry["clock"], "D": data, "RESET_B": net_of(entry["reset"])}))
+    for value in sorted(constants):
+        master, pin = ("sg13g2_tiehi", "L_HI") if value else ("sg13g2_tielo", "L_LO")
+        cells.append((f"{prefix}tie_cell_{value}", master, {pin: f"{prefix}tie_{value}"}))
+        new_nets.add(f"{prefix}tie_{value}")
+
+    # Data pins that move, and the cells that then drive nothing
+    moved = {}
+    for entry in patch["reconnect"]:
+        moved[(entry["register"], entry["pin"])] = net_of(entry["net"])
+    loads = {net: list(pins) for net, pins in released.loads.items()}
+    orphans = []
+    for (name, pin), _ in moved.items():
+        old = released.inputs[name][pin]
+        loads[old] = [load for load in loads[old] if load != (name, pin)]
+        orphans.append(old)
+    removed = set()
+    while orphans:
+        net = orphans.pop()
+        if loads.get(net) or net not in released.driver:
+            continue
+        name, _ = released.driver[net]
+        if name in removed or released.kind(name) != "logic":
+            continue
+        removed.add(name)
+        for input_pin, input_net in released.inputs[name].items():
+            loads[input_net] = [load for load in loads[input_net] if load[0] != name]
+            orphans.append(input_net)
+    gone_nets = {net for net, (name, _) in released.driver.items() if name in removed}
+
+    text = open(source).read()
+    pattern = r'^\s+(\w+)\s+(\\\S+|[\w$\[\]]+)\s*\((.*?)\);\n'
+    pieces = []
+    last = 0
+    for match in re.finditer(pattern, text, re.M | re.S):
+        master, name = match.group(1), match.group(2)
+        if master in ("module", "input", "output", "wire", "assign", "inout"):
+            continue
+        pieces.append(text[last:match.start()])
+        block = match.group(0)
+        if name in removed:
+            block = ""
+        for (register, pin), net in moved.items():
+            if register == name:
+                block, count = re.subn(rf"\.{pin}\([^()]*\)", f".{pin}({verilog_name(net)})", block)
+                if count != 1:
+                    raise SystemExit(f"eco_cones: {name}/{pin} not found in {source}")
+        pieces.append(block)
+        last = match.end()
+    body = "".join(pieces) + text[last:]
+    for net in gone_nets:
+        body = body.replace(f"  wire {verilog_name(net)};\n", "")
+
+    lines = [f"  wire {verilog_name(net)};" for net in sorted(new_nets)]
+    for name, master, pins in cells:
+        connections = ",\n".join(f"    .{pin}({verilog_name(net)})" for pin, net in sorted(pins.items()))
+        lines.append(f"  {master} {verilog_name(name)}(\n{connections}\n  );")
+    end = body.rindex("endmodule")
+    body = body[:end] + "\n".join(lines) + "\n" + body[end:]
+    header = "/* released netlist with the ECO's patch, written by scripts/eco_cones.py */\n"
+    with open(path, "w") as stream:
+        stream.write(header + body)
+    print(f"eco_cones: netlist with {len(cells)} new cells, {len(removed)} removed")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--released", required=True, help="netlist of the released layout's synthesis")
@@ -250,6 +353,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True, help="patch as JSON")
     parser.add_argument("--tcl", required=True, help="patch as Tcl lists for the layout")
+    parser.add_argument("--netlist", required=True,
+                        help="the released netlist with the patch, in the changed netlist's cells")
     args = parser.parse_args()
 
     library = read_liberty(args.liberty)
@@ -393,6 +498,7 @@ def main():
     with open(args.out, "w") as stream:
         json.dump(plain(patch), stream, indent=1, sort_keys=True)
     write_tcl(plain(patch), args.tcl)
+    write_netlist(released, patch, args.released, args.netlist)
     kinds = defaultdict(int)
     for cell in cells.values():
         kinds[cell["master"]] += 1

@@ -12,8 +12,10 @@ design  = "build/eco/acq.json"
 acq_build   = "build/eco/acq"
 start_build = "build/acq"
 
+# synth_patched.v is the release's synthesized netlist with the ECO's patch,
+# whose cones come from the patched RTL's synthesis (synth.v)
 [files]
-synth = "$acq_build/synth.v"
+synth = "$acq_build/synth_patched.v"
 def   = "$acq_build/final.def"
 gds   = "$acq_build/final.gds"
 
