@@ -44,12 +44,17 @@ $(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.hash
 # Logic patch
 # =============================================================================
 
+# The patch, as Tcl lists for the layout and as JSON, and the release's
+# netlist with the patch (synth_patched.v), which sign-off's equivalence
+# check holds the final netlist to
+
 $(ECO_BUILD)/patch.hash: FORCE $(ECO_BUILD)/synth.v
 	$(call content_stamp,$(ACQ)/synth.v $(ECO_BUILD)/synth.v scripts/eco_cones.py,)
 
 $(ECO_BUILD)/patch.tcl: $(ECO_BUILD)/patch.hash
 	$(call timed,python3 scripts/eco_cones.py --released $(ACQ)/synth.v --changed $(ECO_BUILD)/synth.v \
-	    --liberty $(ECO_LIBS) --out $(ECO_BUILD)/patch.json --tcl $@ > $(ECO_BUILD)/patch.log 2>&1 \
+	    --liberty $(ECO_LIBS) --out $(ECO_BUILD)/patch.json --tcl $@ --netlist $(ECO_BUILD)/synth_patched.v \
+	    > $(ECO_BUILD)/patch.log 2>&1 \
 	    || { cat $(ECO_BUILD)/patch.log; exit 1; },eco-patch)
 	@cat $(ECO_BUILD)/patch.log
 
