@@ -113,7 +113,7 @@ eco-change: $(ECO_BUILD)/final.gds $(ECO_BUILD)/6_report.log
 # Added and removed cells by kind, and the new flops' clock pins
 eco-cells: $(ECO_BUILD)/7_eco.odb
 	@head -1 $(ECO_BUILD)/7_eco_cells.txt
-	@awk '$$1 != "clock" && NR > 1 { count[$$1 " " $$3]++ } END { for (k in count) print k, count[k] }' \
+	@awk '($$1 == "added" || $$1 == "removed") && NR > 1 { count[$$1 " " $$3]++ } END { for (k in count) print k, count[k] }' \
 	    $(ECO_BUILD)/7_eco_cells.txt | sort
 
 # The macro with the ECO's cells marked: flops in red, other cells in yellow
