@@ -15,7 +15,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 # View, file, make target. The GDS lies beside the views folder, in the
 # macro's build folder, because the final stage writes it and not the views.
 VIEWS = (
-    ("GDS",                   "../final.gds",   "make final"),
+    ("GDS",                   "../final.gds",   "make eco-change"),
     ("LEF abstract",          "acq.lef",        "make views"),
     ("Liberty, slow corner",  "acq_slow.lib",   "make views"),
     ("Liberty, typical",      "acq_typ.lib",    "make views"),

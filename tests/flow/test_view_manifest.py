@@ -70,7 +70,7 @@ def test_complete_folder_passes(views):
     slow = next(line for line in table.splitlines() if line.startswith("slow "))
     assert slow.split()[1:] == ["1.901", "2.301", "2.101"]
     gds = next(line for line in table.splitlines() if "final.gds``" in line)
-    assert hashlib.sha256(b"fake gds\n").hexdigest() in gds and "``make final``" in gds
+    assert hashlib.sha256(b"fake gds\n").hexdigest() in gds and "``make eco-change``" in gds
 
 
 def test_manifest_written_to_file(views, tmp_path):
