@@ -123,4 +123,4 @@ picture-eco: $(ECO_BUILD)/final.gds
 	PICTURE_SETTINGS=flow/settings.tcl PICTURE_DEF=$(ECO_BUILD)/final.def PICTURE_WIDTH=480 \
 	    PICTURE_PNG=$(ECO_BUILD)/picture.png $(VIEWER) scripts/layout_picture.tcl > $(ECO_BUILD)/picture.log 2>&1
 	python3 scripts/eco_picture.py --picture $(ECO_BUILD)/picture.png --def $(ECO_BUILD)/final.def \
-	    --cells $(ECO_BUILD)/7_eco_cells.txt --out $(ECO_PICTURE)
+	    --start $(ACQ)/final.def --out $(ECO_PICTURE)
