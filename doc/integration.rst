@@ -14,30 +14,44 @@ the west edge of copy 0, the east edge of copy 3 and the power grid. The four-co
 test top ``acq_quad`` is this arrangement with its own ports, clock tree and
 grid, and most figures for the array below come from it.
 
-The views and figures describe release 1.2, which ``make signoff`` built
-and judged from a clean checkout of commit 14909f6, with SIGNOFF PASS for
-``acq`` and for ``acq_quad`` and every one of the project's own checks
-passing (record "Release 1.2", Section 1). Release 1.2 changes only the
-test top's constraints and layout and the checks of its edge ports (record
-"Edge timing of the test top"). Its macro is built from the same sources
-as release 1.1's and gave the same final DEF and the same figures, so the
-macro's figures below name release 1.1, where they were first measured
-(record "Release 1.2", Section 2). Its RTL is that of release 1.0:
-the launch fix, which starts block 0's capture in the launch cycle, and the
-linked transform stages. Release 1.1 changes synthesis and the layout to
-save cells and power (record "Power and area recovery"): synthesis puts in
-clock gates for register enables of eight bits or more; the layout shares
-tie cells among nearby pins, lets placement add no buffers, builds the clock
-and ``scan_en`` trees of fixed depth from full nodes, with each clock gate
-of synthesis in place of a node above the leaves, repairs hold with delay
+The views and figures describe release 1.3, commit 9a9e9d5. Its macro is
+release 1.2's routed layout with a functional ECO that adds STATUS[6]
+SATURATED (Section 5.4). The ECO added 40 cells and removed 11, and it
+moved none. The pins, the pin order, the outline and the sinks of the
+clock tree are those of release 1.2, but for the four new flops, which
+hang on leaves of the existing tree (record "Functional ECO: the
+saturation flag", Sections 3 and 4). A chip that was floorplanned with
+release 1.2's LEF therefore keeps its floorplan. Sign-off of ``acq`` gave
+SIGNOFF PASS with 31 groups passed on a build of that commit, among them
+the frozen group, which holds the layout to release 1.2's, and the
+equivalence and RTL checks (same record, Section 6). The
+macro's figures of release 1.3 come from that sign-off and from the
+project's own checks on the same build, and the clean-checkout run of
+``make signoff`` that makes the release is in the record "Release 1.3".
+The four-copy test top was built again on the new views, with its hold
+now repaired on the fast corner's extracted wires (record "Hold of the
+test top on extracted wires"). Its figures below come from sign-off's
+timing groups and the project's flat timing on that build. Figures of its
+whole sign-off run (power, IR drop and DRC) are given as release 1.2's and
+marked so.
+
+Release 1.2 changed only the test top's constraints and layout and the
+checks of its edge ports (record "Edge timing of the test top"), and its
+macro gave release 1.1's final DEF and figures (record "Release 1.2",
+Section 2). Release 1.1 changed synthesis and the layout to save cells and
+power (record "Power and area recovery"). Synthesis puts in clock gates for
+register enables of eight bits or more. The layout shares tie cells among
+nearby pins, lets placement add no buffers, builds the clock and
+``scan_en`` trees of fixed depth from full nodes, repairs hold with delay
 cells, and places the registers of the west and east outputs at their
 ports. It keeps slews within 1.0 ns on data pins and 0.33 ns on clock pins.
-None of these changes moves a port, a pin, a strap, a timing budget or an
-interface rule. Each figure names the run that made it and the run record
-that holds the run, by the record's title and section. A figure that was
-not measured on release 1.1 names the earlier run it comes from and is
-marked so. Section 10 lists the records. Figures that were never measured
-are marked so.
+The RTL is that of release 1.0, with the launch fix and the linked
+transform stages, plus the ECO's patch. None of these changes moves a port,
+a pin, a timing budget or an interface rule. Each figure names the run
+that made it and the run record that holds the run, by the record's title
+and section. A figure that was not measured on release 1.3 names the
+release or run it comes from. Section 10 lists the records, and figures
+that were never measured are marked so.
 
 
 1 Outline, Pins and Abutment
@@ -51,6 +65,10 @@ closure-first was read for the pins, straps and obstructions, which are the
 same as on route-third e. Every pin and strap of release 1.1's abstract has
 the shapes of release 1.0's; only the pins' antenna figures and the
 obstructions over the logic, which follow the drawn shapes, differ.
+Release 1.2's abstract is release 1.1's. Release 1.3 keeps release 1.2's
+ports, pins, pin order and outline, as sign-off's frozen group checks
+(record "Functional ECO: the saturation flag", Section 4). The SHA-256 of
+its LEF is listed in the record "Release 1.3", Section 6.
 
 =============================== ===================================================
 Item                            Value
@@ -256,9 +274,10 @@ at 1 in mode ``shift`` by case analysis, so neither mode times it
 
 The hand-off SDC (``acq.sdc`` and ``acq_shift.sdc``) is written flat after
 the clock tree, with the port delays referred to the clock pin nearest the
-mean arrival at the slow corner. On release 1.1 that pin is the clock pin
-of the register ``u_wipeoff.write_row[5]`` (on release 1.0 it was the SRAM
-clock pin ``u_acc.u_macro/A_CLK``).
+mean arrival at the slow corner. On releases 1.1 and 1.2 that pin is the
+clock pin of the register ``u_wipeoff.write_row[5]`` (on release 1.0 it was
+the SRAM clock pin ``u_acc.u_macro/A_CLK``). The pin that release 1.3's SDC
+names is not given in these notes.
 
 3.2 Liberty views
 -----------------
@@ -266,10 +285,11 @@ clock pin ``u_acc.u_macro/A_CLK``).
 The timing views are listed below. Each was written from the routed
 database at its corner, on the wires extracted at that corner, as on the
 first views (record "First hand-off views of the macro and flat timing of
-the test top", Section 2). The views of release 1.2 were written the same
-way by ``make views`` in its clean-checkout run, each corner in a session
-of its own, and every one has the SHA-256 of release 1.1's (record
-"Release 1.2", Section 6).
+the test top", Section 2). The views of release 1.3 are written the same
+way by ``make views``, from the routed database of the ECO, and their
+SHA-256 sums are listed in the record "Release 1.3", Section 6. The views
+of release 1.2 had the SHA-256 of release 1.1's (record "Release 1.2",
+Section 6).
 
 ================ ================ ===================================== =============
 File             Corner           Kit libraries of the corner           Capacitance
@@ -302,16 +322,17 @@ measured on the same database and wires as the rest of the view. The data
 arcs already hold the insertion of their own registers, so a timer adds
 nothing to them, and ``report_clock_latency -include_internal_latency``
 adds the insertion to the latency at the pin. The view manifest lists the
-rising arcs at an input slew of 0.1 ns, given below for release 1.2 (view
-manifest of its clean-checkout run).
+rising arcs at an input slew of 0.1 ns, given below for release 1.3 with
+release 1.2's midpoint beside them (view manifest, record "Release 1.3",
+Section 6, and record "Release 1.2", Section 6).
 
-====== ============= ============= ===============
-Corner Min (ns)      Max (ns)      Midpoint (ns)
-====== ============= ============= ===============
-slow   1.876         2.276         2.076
-typ    1.186         1.425         1.305
-fast   0.791         0.936         0.863
-====== ============= ============= ===============
+====== ============= ============= =============== ===================
+Corner Min (ns)      Max (ns)      Midpoint (ns)   Midpoint, 1.2 (ns)
+====== ============= ============= =============== ===================
+slow   1.876         2.276         2.076           2.076
+typ    1.186         1.424         1.305           1.305
+fast   0.791         0.938         0.864           0.863
+====== ============= ============= =============== ===================
 
 A chip's tree that balances the copies against its own registers must
 deliver the clock to a copy's ``clk`` pin earlier than to those registers
@@ -324,9 +345,10 @@ chip here, since the test top drives its four ``clk`` pins by hand
 The models were made without the SDC's ``set_driving_cell`` and
 ``set_case_analysis`` lines. Each arc is therefore the worse of both modes,
 and the scan arcs are kept for the shift mode. The minimum period of ``clk``
-in the slow view of release 1.1 is 8.232 ns against the 8.51 ns clock
-(release 1.0: 8.218 ns; route-third e: 8.396 ns, record "Third routing of
-the macro", Section 3.2).
+in the slow view of releases 1.1 and 1.2 is 8.232 ns against the 8.51 ns
+clock (release 1.0: 8.218 ns; route-third e: 8.396 ns, record "Third
+routing of the macro", Section 3.2). Release 1.3's figure is not given in
+these notes.
 
 3.3 Agreement with flat timing
 ------------------------------
@@ -339,17 +361,26 @@ Flat, the reference is the register nearest that mean. On the views it is
 copy 1's ``clk`` pin plus the midpoint of the insertion of Section 3.2,
 which the constraints take from ``report_clock_latency`` with and without
 its insertion (``constraints/acq_quad.sdc`` with ``acq_quad_reference`` set
-to ``registers``, in a session of one corner). The results of release 1.2
-are listed below (flat timing of its own checks).
+to ``registers``, in a session of one corner). The results of release 1.3
+are listed below (flat timing of its own checks, record "Release 1.3",
+Section 4, and record "Functional ECO: the saturation flag", Section 7).
+The hop pins' least flat slacks of release 1.3 are not given in these
+notes, and the table gives release 1.2's, marked so (record "Release 1.2",
+Section 4).
 
-======== ======= ================ ================== =================
+======== ======= ================ ================== ==================
 Pins     Checks  Worst difference Least flat setup   Least flat hold
                  (ns)             (ns)               (ns)
-======== ======= ================ ================== =================
-Hop      1,728   0.010            +4.901, slow       +0.461, fast
-Edge     1,248   0.120            +0.185, slow       +0.086, fast
+======== ======= ================ ================== ==================
+Hop      1,728   0.010            +4.901, slow (1.2) +0.461, fast (1.2)
+Edge     1,248   0.130            +0.172, slow       +0.086, fast
 Limit            0.255            0                  0
-======== ======= ================ ================== =================
+======== ======= ================ ================== ==================
+
+Release 1.2 gave the edge pins a worst difference of 0.120 ns and a least
+flat setup of +0.185 ns. On release 1.2's macro, the test top with its new
+hold repair gave the hop pins +4.895 ns of setup and +0.462 ns of hold
+(record "Hold of the test top on extracted wires", Section 4).
 
 The least edge setup is at copy 0's ``w_smp_data[24]`` and the least edge
 hold at copy 3's ``e_smp_data[30]``. A chip times its edges on the views in
@@ -362,11 +393,13 @@ top as written and counts them from the top's own registers, of which the
 test top has none, so it times the edge ports from copy 1's ``clk`` pin,
 about 2.08 ns before the registers at the slow corner and 0.86 ns at the
 fast one. On that reference the edge inputs need hold cells that flat
-timing does not need, and the test top keeps them: 153 delay cells against
-197 on release 1.1 (run record "Edge timing of the test top"). They cost
-the west inputs' flat setup, which is +0.185 ns at copy 0's
-``w_smp_data[24]`` (release 1.1: -0.134 ns at copy 0's ``w_smp_valid``). A
-chip that counts from the registers needs none of them.
+timing does not need, and the test top keeps them: 163 hold cells, 153 of
+them delay cells, on release 1.3 as on release 1.2, against 197 delay
+cells on release 1.1 (run record "Edge timing of the test top"). They cost
+the west inputs' flat setup, which is +0.172 ns at copy 0's
+``w_smp_data[24]`` on release 1.3 (release 1.2: +0.185 ns; release 1.1:
+-0.134 ns at copy 0's ``w_smp_valid``). A chip that counts from the
+registers needs none of them.
 
 4 Clock
 =======
@@ -384,35 +417,49 @@ at the middle of its sinks and four levels of full nodes built from the
 sinks up: leaves of at most eight registers or one SRAM clock pin, then
 nodes of at most eight. Each of the 391 clock gates that synthesis put in
 for register enables, and that the tree shares out by place, stands one
-level above the leaves and drives a leaf of its own. So every one of the
-5,397 sinks sits exactly 11 cells below ``clk`` (Aveiro-ACQ Specification,
-Section 8.2). The figures are listed below. Insertion is the latest arrival
-at a flop or SRAM clock pin and skew the spread over all of them, from the
-project's clock check. The mean arrival and the skew of the 175 port
-registers are sign-off's.
+level above the leaves and drives a leaf of its own. The ECO of release
+1.3 hangs each of its four new flops on a leaf of the free tree that had
+room for a load. Every one of the 5,401 sinks of release 1.3 (release 1.2:
+5,397) therefore sits 11 cells below ``clk`` (Aveiro-ACQ Specification,
+Section 8.2). The figures of release 1.3 are listed below. Insertion is
+the latest arrival at a flop or SRAM clock pin and skew the spread over all
+of them, from the project's clock check. The mean arrival and the skew of
+the 175 port registers are sign-off's. Release 1.3's port-register skew is
+given here for the slow corner only, and the typical and fast entries are
+release 1.2's, marked so.
 
 ====== =============== ========== ==================== =====================
 Corner Insertion (ns)  Skew (ns)  Mean arrival (ns)    Port-register skew
                                                        (ns)
 ====== =============== ========== ==================== =====================
-slow   2.440           0.433      2.083                0.111
-typ    1.542           0.273      1.329                0.082
-fast   1.027           0.180      0.904                0.070
+slow   2.448           0.440      2.082                0.110
+typ    1.547           0.277      1.329                0.082 (1.2)
+fast   1.028           0.181      0.903                0.070 (1.2)
 Limit  2.7             0.6        n/a                  n/a
 ====== =============== ========== ==================== =====================
 
-The clock check figures are those of the own checks of release 1.1, and
-the mean arrival and the port-register skew those of sign-off's clocks
-group in its whole run of ``acq`` (record "Release 1.1", Sections 2 and
-4). Release 1.0's tree gave 2.161, 1.366 and 0.901 ns of insertion and
-0.267, 0.155 and 0.089 ns of skew; the tree of full nodes drives more load
+The clock check figures come from the own checks on the build of release
+1.3, and the mean arrival and the port-register skew from sign-off's
+clocks group in its run of ``acq`` (record "Functional ECO: the saturation
+flag", Sections 5 and 6, and record "Release 1.3", Sections 2 and 4).
+Release 1.2's tree, which is release 1.1's, gave 2.440, 1.542 and
+1.027 ns of insertion and 0.433, 0.273 and 0.180 ns of skew, a mean
+arrival of 2.083, 1.329 and 0.904 ns and a port-register skew of 0.111 ns
+at the slow corner (record "Release 1.2", Sections 2 and 4). The clock
+check holds the insertion of release 1.3 within 0.020 ns of release 1.2's
+at every corner. Sign-off's clocks group reads a clock slew of 135.8 ps at
+the typical corner against its limit of 150 ps.
+
+Release 1.0's tree gave 2.161, 1.366 and 0.901 ns of insertion and 0.267,
+0.155 and 0.089 ns of skew. The tree of full nodes drives more load
 per node over longer wires, for 42% less clock power (record "Power and
 area recovery", Section 3.4). Two builds of one netlist whose trees' nets
 bore other names gave the same insertion and skew to the picosecond at
 every corner (``scripts/tree_names.sh``, same record, Sections 3.4 and 4),
 where release 1.0's tree moved by 0.3 ns between two such builds. The
-capacitance of ``clk`` in the views of release 1.1 is 0.0185 pF at the
-slow corner, 0.0193 pF at the typical and 0.0204 pF at the fast one.
+capacitance of ``clk`` in the views of releases 1.1 and 1.2 is 0.0185 pF
+at the slow corner, 0.0193 pF at the typical and 0.0204 pF at the fast
+one. Release 1.3's figures are not given in these notes.
 
 4.2 The chip's tree at the four clk pins
 ----------------------------------------
@@ -428,8 +475,9 @@ top of release 1.2 the latest arrivals at the four pins lie between
 0.273 and 0.343 ns at the slow corner on the layout flow's estimated wires
 (release 1.1: 0.274 to 0.361 ns); on extracted wires sign-off reads
 0.371 ns at copy 3 (release 1.1: 0.382 ns; record "Release 1.2",
-Section 3). The points below follow from the record of quad roots
-and from Section 4.3.
+Section 3). The arrivals on the test top of release 1.3 are not given in
+these notes. The points below follow from the record of quad roots and
+from Section 4.3.
 
 - A difference between the arrivals at two neighbours comes off the hold
   margin of the hop paths in one direction (Section 4.3). An east copy that
@@ -446,7 +494,9 @@ and from Section 4.3.
 ----------------------------
 
 The least slacks of the hop paths in the test top, flat on extracted wires,
-are listed below. They include the test top's own difference of arrival at
+are listed below for releases 1.0 and 1.2. Release 1.3's hop slacks by
+direction are not given in these notes, and Section 3.3 gives what is
+known of them. They include the test top's own difference of arrival at
 the copies' pins. The hop pins are the 43 forward bits into copies 1 to 3 and
 ``e_smp_ready`` of copies 0 to 2, with the ``scan_in`` pins of copies 1 to 3
 added in mode ``shift``.
@@ -482,9 +532,10 @@ changed.
 ------------------------------
 
 The port budgets count from the mean arrival at the copy's registers, which
-is the ``clk`` pin's arrival plus 2.083 ns at the slow corner, 1.329 ns at
-the typical and 0.904 ns at the fast one (Section 4.1; release 1.0: 1.896,
-1.211 and 0.821 ns). The views' midpoint of Section 3.2 lies within 0.05 ns
+is the ``clk`` pin's arrival plus 2.082 ns at the slow corner, 1.329 ns at
+the typical and 0.903 ns at the fast one on release 1.3 (Section 4.1;
+release 1.2: 2.083, 1.329 and 0.904 ns; release 1.0: 1.896, 1.211 and
+0.821 ns). The views' midpoint of Section 3.2 lies within 0.05 ns
 of these. The capture memory, the ring sender and the east receiver must be
 clocked to match that arrival, as a fifth copy would be. Clocked from the
 ``clk`` pins' arrival instead, they lose that much of the output budget.
@@ -494,20 +545,23 @@ the four-copy test top", Sections 8 and 10).
 
 The test top's sign-off counts its ports from copy 1's ``clk`` pin
 (Section 3.3), so its outputs carry the macro's whole clock-to-output. On
-release 1.2 its slack group meets the output budget by +0.576 ns at the
-slow corner (release 1.1: +0.264 ns, counted from the ideal clock edge,
-about 0.27 ns before copy 1's ``clk`` pin at that corner). The registers of the west and east outputs are placed at their
-ports, and their paths carry buffers, not delay cells, for hold: without
+release 1.3 its slack group meets the output budget by +0.577 ns at the
+slow corner, at copy 3's output ``e_ring_data[1]`` (record "Release 1.3",
+Section 3; release 1.2: +0.576 ns; release 1.1: +0.264 ns, counted from
+the ideal clock edge, about 0.27 ns before copy 1's ``clk`` pin at that
+corner). The registers of the west and east outputs are placed at their
+ports, and their paths carry buffers, not delay cells, for hold. Without
 that, the first build of the recovered macro missed the top's budget by
-0.575 ns (record "Power and area recovery", Sections 1 and 3.5). The
-macro's east outputs leave it between 2.99 and 3.11 ns after ``clk`` at the
-slow corner (sign-off's output setup of the macro, with the port delays
-counted from the mean arrival), about 2.2 ns of it the clock's insertion.
+0.575 ns (record "Power and area recovery", Sections 1 and 3.5). On
+release 1.2 the macro's east outputs leave it between 2.99 and 3.11 ns
+after ``clk`` at the slow corner (sign-off's output setup of the macro,
+with the port delays counted from the mean arrival), about 2.2 ns of it
+the clock's insertion. Release 1.3's figures are not given in these notes.
 An east receiver clocked earlier than the copies' registers loses the
 difference.
 
-5 Reset
-=======
+5 Reset and Results
+===================
 
 5.1 Reset of one copy
 ---------------------
@@ -575,6 +629,34 @@ waits for the missing beats and stays BUSY until it is stopped. The chip's
 software must therefore discard the results of every copy to the east of a
 copy that was reset during their search, and stop any that stay BUSY.
 
+5.4 Saturated results
+---------------------
+
+Release 1.3 adds the flag STATUS[6] SATURATED to each copy (Aveiro-ACQ
+Interface, Section 5.3). It is set when an accumulation pass writes a lag
+whose coherent sum was clamped at 20 bits, in I or Q, or whose
+non-coherent sum was clamped at 24 bits. Strong signals saturate the
+non-coherent sum at their peak lags, which then compare equal, and
+PEAK1_LAG reports the lowest of them. With many blocks per dump the
+coherent sum clamps as well (Aveiro-ACQ Specification, Section 6).
+Nothing in PEAK1_LAG or PEAK1_VALUE shows that a clamp occurred, so
+software must read STATUS with the results and treat the peaks of a
+search that ends with SATURATED set as clamped. Such a search can be
+repeated with fewer blocks per dump or fewer dumps.
+
+The flag is sticky. It stays set until a write of CONTROL.CLEAR or a
+reset, and an accepted START does not clear it. CLEAR also clears the
+other sticky flags, STATUS[5:2]. Software must therefore write CLEAR
+before it starts a search, so that the flag that it reads afterwards
+belongs to that search alone. A read of STATUS whose BLOCKS
+counts a pass shows every clamp of that pass. Each copy has its own flag,
+read over the ring like the rest of its registers.
+
+In release 1.2 bit 6 of STATUS read 0. Software that compares STATUS with
+whole values must now mask bit 6 or expect it. The flag changes no other
+register, port, cycle count or timing rule (record "Functional ECO: the
+saturation flag").
+
 
 6 Scan
 ======
@@ -591,53 +673,68 @@ of the next, about 1,171 um away. A copy's input reaches its gate only on
 Metal5, so the test top puts an antenna diode beside every copy input whose
 driver stands more than 100 um away, the scan hops among them (run quad
 views, record "First layout of the four-copy test top", Section 10). The
-chains of release 1.1 are listed below, from the scan flush of one copy
-and of four copies in its own checks (record "Release 1.1", Section 4).
+chains of release 1.3 are listed below, from the scan flush of one copy
+and of four copies in the own checks on its build (record "Release 1.3",
+Section 4), with release 1.2's length per copy beside them. The ECO put
+each of its four new flops into the chain of its nearest flop, just ahead
+of it (record "Functional ECO: the saturation flag", Section 3), and the
+first register of every chain is that of release 1.2.
 
-===== ========== =================== ===============================================================
-Chain Flops per  Flops through four  First register of a copy
-      copy       copies
-===== ========== =================== ===============================================================
-0     673        2,692               ``u_stream.west_entry[59]``
-1     674        2,696               ``u_fft.g_butterfly[1].u_butterfly.u_cmul.im_im[23]``
-2     673        2,692               ``u_fft.g_butterfly[1].u_butterfly.u_cmul.product_im[18]``
-3     674        2,696               ``u_fft.g_butterfly[1].u_butterfly.u_cmul.im_im[16]``
-4     674        2,696               ``u_fft.g_butterfly[1].u_butterfly.u_cmul.product_im[17]``
-5     673        2,692               ``u_port_c.sram_write_mask[0]``
-6     674        2,696               ``u_port_c.sram_write_mask[21]``
-7     674        2,696               ``u_port_c.sram_write_mask[32]``
-===== ========== =================== ===============================================================
+===== ========= ========= =========== ===============================================================
+Chain Flops per Flops per Flops       First register of a copy
+      copy      copy, 1.2 through
+                          four copies
+===== ========= ========= =========== ===============================================================
+0     673       673       2,692       ``u_stream.west_entry[59]``
+1     674       674       2,696       ``u_fft.g_butterfly[1].u_butterfly.u_cmul.im_im[23]``
+2     674       673       2,696       ``u_fft.g_butterfly[1].u_butterfly.u_cmul.product_im[18]``
+3     674       674       2,696       ``u_fft.g_butterfly[1].u_butterfly.u_cmul.im_im[16]``
+4     675       674       2,700       ``u_fft.g_butterfly[1].u_butterfly.u_cmul.product_im[17]``
+5     675       673       2,700       ``u_port_c.sram_write_mask[0]``
+6     674       674       2,696       ``u_port_c.sram_write_mask[21]``
+7     674       674       2,696       ``u_port_c.sram_write_mask[32]``
+===== ========= ========= =========== ===============================================================
 
-Every chain of the macro and of the four-copy arrangement returned its
-pattern after exactly its length in shifts. The macro holds 5,389 scan flops
-and 396 clock gates, the RTL's five and 391 that synthesis put in and the
-clock tree shared out; the test enable of every gate is ``scan_en``, so
-every flop shifts.
+Every chain of the macro and of the four-copy arrangement was flushed and
+returned its pattern after its length in shifts. The macro holds 5,393
+scan flops (release 1.2: 5,389) and 396 clock gates, the RTL's five and 391
+that synthesis put in and the clock tree shared out. The ECO added no
+clock gate, so the count stands from release 1.2's clock tree. The test
+enable of every gate is ``scan_en``, so every flop shifts.
 
 6.2 Shift
 ---------
 
 Chains shift at 25 MHz (40 ns) with ``scan_en`` at 1. The flush was
-simulated with ``rst_n`` held at 1. A full load of the array takes 2,696
-shifts. The last flop of each chain has no reset, so ``scan_out`` is
-unknown after reset in mode ``func``, where it has no meaning (record
-"First scan flush and four-state simulation", Section 5). The scan hops
-between copies meet hold by 0.721 ns at the fast corner, in the flat timing
-of release 1.2 that gives Section 4.3 its figures. At the test top's own
-inputs sign-off's slack group finds the least hold slack at the fast corner
-on the views, +0.077 ns on release 1.2 (record "Release 1.2", Section 3;
-release 1.1: +0.039 ns on copy 0's ``w_smp_data[23]``). Sign-off counts
-those ports from copy 1's ``clk`` pin, and flat timing, which counts from
-the registers, finds no edge pin of a copy under +0.086 ns at the fast
-corner (Section 3.3). The top's hold repair aims at 0.10 ns on estimated
-wires, since at 0.05 ns sign-off found ``rst_n`` into copy 0 0.052 ns
-short on its wires of the fast corner (record "Edge timing of the test
-top", Section 2.4). An earlier trial of 0.15 ns, against the ideal clock,
-took the flat setup of the edge pins to -0.072 ns (record "Edge outputs and
-the test top's hold", Section 3). On route-third e the test top's
-``scan_in[1]`` held by
-+0.043 ns at the fast corner (run quad third-e, record "Third routing of
-the macro", Section 5).
+simulated with ``rst_n`` held at 1. A full load of the array takes 2,700
+shifts on release 1.3 (release 1.2: 2,696). The last flop of each chain has
+no reset, so ``scan_out`` is unknown after reset in mode ``func``, where it
+has no meaning (record "First scan flush and four-state simulation",
+Section 5). The scan hops between copies met hold by 0.721 ns at the fast
+corner in the flat timing of release 1.2 that gives Section 4.3 its
+figures. Release 1.3's figure is not given in these notes.
+
+At the test top's own inputs sign-off's slack group finds the least hold
+slack at the fast corner on the views, +0.066 ns on release 1.3 at the
+input ``w_ring_data[0]`` into copy 0 (record "Release 1.3", Section 3;
+release 1.2: +0.077 ns at the same pin; release 1.1: +0.039 ns on copy 0's
+``w_smp_data[23]``). Sign-off counts those ports from copy 1's ``clk``
+pin, and flat timing, which counts from the registers, finds no edge pin
+of a copy under +0.086 ns at the fast corner (Section 3.3). The top's hold
+is now repaired after routing, on the wires extracted at the fast corner
+as sign-off extracts them, to a margin of 0.03 ns. That margin covers the
+two differences measured between the repair's view and sign-off's: at most
+0.0003 ns on the nets that the repair leaves alone, and at most 0.027 ns
+on the nets that it adds, which it times on estimated wires (record "Hold
+of the test top on extracted wires", Sections 1 and 2). Up to release 1.2
+the repair worked on estimated wires during global routing, to a margin of
+0.10 ns, since at 0.05 ns sign-off had found ``rst_n`` into copy 0
+0.052 ns short on its wires of the fast corner (record "Edge timing of the
+test top", Section 2.4). An earlier trial of 0.15 ns, against the ideal
+clock, took the flat setup of the edge pins to -0.072 ns (record "Edge
+outputs and the test top's hold", Section 3). On route-third e the test
+top's ``scan_in[1]`` held by +0.043 ns at the fast corner (run quad
+third-e, record "Third routing of the macro", Section 5).
 
 6.3 Scan enable
 ---------------
@@ -645,20 +742,25 @@ the macro", Section 5).
 Sign-off holds ``scan_en`` by case analysis, so the project's scan enable
 check times it in mode ``shift`` with the case analysis released (record
 "Antenna rules and scan enable timing of the routed layouts", Section 2).
-The results on release 1.1 are listed below (record "Release 1.1",
-Section 4), with release 1.0's beside them. The check now times the 5,785
-loads of ``scan_en``: the test enables of the clock gates beside the 5,389
-scan flops.
+The results are listed below. Release 1.3's figures come from the own
+checks on its build (record "Release 1.3", Section 4), which are given
+here for the slow corner's setup and the fast corner's hold only. Release
+1.2's figures, equal to release 1.1's, and release 1.0's stand beside them
+(record "Release 1.2", Section 4, and record "Release 1.0", Section 4). In
+release 1.2 the check timed the 5,785 loads of ``scan_en``, the test
+enables of the clock gates beside the 5,389 scan flops, and every corner
+passed.
 
-====== ============ ============ ============ ==========================
-Corner Setup (ns)   Hold (ns)    Verdict      Release 1.0 (setup, hold)
-====== ============ ============ ============ ==========================
-slow   +30.293      +1.669       pass         +29.044, +0.986
-typ    +32.644      +0.974       pass         +31.817, +0.608
-fast   +33.912      +0.666       pass         +33.450, +0.391
-====== ============ ============ ============ ==========================
+====== ============ ============ ========================== ==========================
+Corner Setup, 1.3   Hold, 1.3    Release 1.2 (setup, hold)  Release 1.0 (setup, hold)
+       (ns)         (ns)         (ns)                       (ns)
+====== ============ ============ ========================== ==========================
+slow   +30.296      not given    +30.293, +1.669            +29.044, +0.986
+typ    not given    not given    +32.644, +0.974            +31.817, +0.608
+fast   not given    +0.666       +33.912, +0.666            +33.450, +0.391
+====== ============ ============ ========================== ==========================
 
-Of the 40 ns period, the slow-corner setup slack leaves about 6.1 ns from
+Of the 40 ns period, the slow-corner setup slack leaves about 6.05 ns from
 the pin to the latest flop, setup time included, once the input budget of
 3.40 ns and the uncertainty of 0.255 ns are taken off. The same path in one
 cycle of the 8.51 ns clock would need about 9.7 ns, so launch-off-shift
@@ -707,24 +809,32 @@ and each copy is fed from TopMetal2 alone.
 
 The specification allows a static drop of 3% per rail in all. Because the
 drops of the levels add, the budget is shared as listed below, with the
-drops measured so far at the typical corner (1.20 V).
+drops measured so far at the typical corner (1.20 V). Entries from an
+earlier release are marked with it.
 
 =============================== ========= ======================= =======================
 Level                           Budget    VDD drop                VSS drop
 =============================== ========= ======================= =======================
-Macro, rails to its straps      2.0%      0.060% (0.720 mV)       0.059% (0.703 mV)
-Chip's grid, to the straps      1.0%      0.047% (0.569 mV)       0.047% (0.558 mV)
+Macro, rails to its straps      2.0%      0.060%                  0.059% (0.703 mV),
+                                                                  release 1.2
+Chip's grid, to the straps      1.0%      0.047% (0.569 mV),      0.047% (0.558 mV),
+                                          release 1.2             release 1.2
 Sum                             3.0%      not judged as one       not judged as one
                                           figure                  figure
 =============================== ========= ======================= =======================
 
-The macro's figures come from sign-off's IR group in the whole sign-off of
-``acq`` of release 1.1 (record "Release 1.1", Section 2); release 1.0 gave
-0.059% and 0.061% (record "Release 1.0", Section 2). On
+The macro's VDD figure of release 1.3 comes from sign-off's IR group in
+its run of ``acq`` (record "Functional ECO: the saturation flag",
+Sections 5 and 6), and release 1.2 gave the same 0.060% (0.720 mV). Its
+VSS figure is release 1.2's, from the whole sign-off of ``acq``, which
+gave release 1.1's figures (record "Release 1.2", Section 2, and record
+"Release 1.1", Section 2). Release 1.0 gave 0.059% and 0.061% (record
+"Release 1.0", Section 2). On
 route-first c and route-third e the same group gave 0.056% on VDD and
 0.068% on VSS (record "Sign-off from a clean checkout", Sections 2 and 5).
 The second row is the test top's TopMetal2 grid standing in for the chip's
-(whole run ``acq_quad`` of release 1.2, record "Release 1.2", Section 3),
+(whole run ``acq_quad`` of release 1.2, record "Release 1.2", Section 3;
+the whole run of release 1.3 is in the record "Release 1.3", Section 3),
 with supplies held ideal at its 99 TopMetal2 pin shapes of each rail. On
 quad roots the same group gave 0.048% and 0.047% (record "First whole
 sign-off of both levels", Section 2), release 1.0 0.054% and 0.050%, and
@@ -746,7 +856,8 @@ listed below.
 Figure                          slow corner      typical          fast corner
 =============================== ================ ================ ================
 One copy, release 1.0           not measured     54.72 mW         not measured
-One copy, release 1.1           not measured     45.20 mW         not measured
+One copy, releases 1.1 and 1.2  not measured     45.20 mW         not measured
+One copy, release 1.3           not measured     45.23 mW         not measured
 Four copies and the test top's  not measured     219.1 mW         not measured
 own cells, release 1.0
 Four copies and the test top's  not measured     181.0 mW         not measured
@@ -755,17 +866,20 @@ Four copies and the test top's  not measured     181.0 mW         not measured
 own cells, release 1.2
 =============================== ================ ================ ================
 
-The rows of one copy come from the power group of the whole sign-off of
-``acq`` of each release (record "Release 1.1", Section 2, and record
-"Release 1.0", Section 2). The group splits release 1.1's figure into
-34.44 mW internal, 10.75 mW switching and 0.011 mW leakage, with 5.95 mW
-in the clock network, 15.59 mW in the registers and 15.06 mW in the SRAMs
-(release 1.0: 10.30 mW in the clock network and 20.56 mW in the
-registers). At 1.20 V one copy draws about 38 mA. The rows of four copies
-are from the whole sign-off of ``acq_quad`` of each release (Section 3 of
-each record). Release 1.2's macro is release 1.1's, and its whole run of
-``acq`` gave the same 45.20 mW (record "Release 1.2", Section 2). The test top counts each copy at its own run's figure, so
-its row adds only its own cells to four copies.
+The rows of one copy come from the power group of sign-off's run of
+``acq`` of each release (record "Functional ECO: the saturation flag",
+Sections 5 and 6, record "Release 1.2", Section 2, and record "Release
+1.0", Section 2). Release 1.2's macro is release 1.1's and gave the same
+45.20 mW. The group splits that figure into 34.44 mW internal, 10.75 mW
+switching and 0.011 mW leakage, with 5.95 mW in the clock network,
+15.59 mW in the registers and 15.06 mW in the SRAMs (release 1.0:
+10.30 mW in the clock network and 20.56 mW in the registers). The split
+of release 1.3's 45.23 mW is not given in these notes. At 1.20 V one copy
+draws about 38 mA. The rows of four copies are from the whole sign-off of
+``acq_quad`` of each release (Section 3 of each record). The whole run of
+``acq_quad`` of release 1.3 is in the record "Release 1.3", Section 3, and
+its figure is not given here. The test top counts each copy at its own
+run's figure, so its row adds only its own cells to four copies.
 
 
 8 Known Limitations and Listed Misses
@@ -779,27 +893,32 @@ The two rows of ``signoff/pending`` are given below.
 ========================= ======================================= ==================================================
 Key                       Figure                                  Meaning for integration
 ========================= ======================================= ==================================================
-``placed_cells``          40,678 placed cells against about       None. The outline is the one fixed at RTL freeze,
-                          33,000, with ``BUTTERFLIES`` = 2        55.8% full at the start (release 1.2)
+``placed_cells``          40,707 placed cells against about       None. The outline is the one fixed at RTL freeze,
+                          33,000, with ``BUTTERFLIES`` = 2        55.8% full at the start of release 1.2's layout,
+                                                                  which release 1.3 keeps
 ``quad_edge_reference``   Sign-off times the test top's edge      Time the edges on the views from the copies'
                           ports from copy 1's ``clk`` pin, about  registers as Section 3.3 gives, where they agree
-                          2.08 ns before the copies' registers    with flat timing within 0.120 ns. The test top's
+                          2.08 ns before the copies' registers    with flat timing within 0.130 ns. The test top's
                           at the slow corner                      153 delay cells at its edge inputs are its own
 ========================= ======================================= ==================================================
 
-Release 1.0 placed 53,332 cells; releases 1.1 and 1.2 place 40,678,
+Release 1.0 placed 53,332 cells, and releases 1.1 and 1.2 place 40,678,
 within the 44,000 that release 1.1 set itself (record "Power and area
-recovery"). The transforms
-take 7,698 cycles per block against the specification's 7,700, and a block
-takes 9,503 cycles against the limit of 11,000 (bench group of the whole
-sign-off of ``acq``, record "Release 1.1", Section 2). The hold of
-``scan_en`` is given in Section 6.3.
+recovery"). Release 1.3 places 40,707, release 1.2's cells with the 40
+that its ECO added and without the 11 that it removed. Its sign-off holds
+the ECO to at most 150 added cells and 40,900 placed cells (record
+"Functional ECO: the saturation flag", Sections 3 and 4). The transforms
+take 7,698 cycles per block against the specification's 7,700, and a
+block takes 9,503 cycles against the limit of 11,000 (bench group of the
+whole sign-off of ``acq``, record "Release 1.2", Section 2). The ECO
+changes neither figure, and the sign-off of release 1.3 holds the block to
+9,503 cycles. The hold of ``scan_en`` is given in Section 6.3.
 
 8.2 Open items
 --------------
 
 The open items that bear on these notes are given below, as they stand for
-the views of release 1.2.
+the views of release 1.3.
 
 =========================================== =====================================================================
 Item                                        State
@@ -809,13 +928,22 @@ Launch-off-shift at speed                   Not supported, because ``scan_en`` n
                                             settle (Section 6.3)
 Capture unit's hold of a marked beat        Left without use by the launch fix (record "Launch stall at START",
                                             Section 2)
-Surviving mutants                           The whole sign-off of ``acq`` catches 28 of 30 mutants and 20 of 20
-                                            in control logic, as on release 1.0, whose RTL releases 1.1 and 1.2
-                                            keep. Its survivors 22 and 29 are proved equivalent. Mutants 106
-                                            and 107 of the test top's draw are proved equivalent at the macro's
-                                            ports from an all-zero start with ``scan_en`` at 0; other start
-                                            states are not covered (record "Surviving mutants", Sections 4.5
-                                            and 4.6)
+Surviving mutants                           The whole sign-off of ``acq`` of release 1.2 catches 28 of 30 mutants
+                                            and 20 of 20 in control logic, as on release 1.0, whose RTL releases
+                                            1.1 and 1.2 keep. Its survivors 22 and 29 are proved equivalent.
+                                            Mutants 106 and 107 of the test top's draw are proved equivalent at
+                                            the macro's ports from an all-zero start with ``scan_en`` at 0; other
+                                            start states are not covered (record "Surviving mutants", Sections
+                                            4.5 and 4.6). Release 1.3's mutant counts in sign-off are not given
+                                            in these notes. The 73 mutants drawn from the lines that its ECO
+                                            adds are all caught by the testbench (record "Functional ECO: the
+                                            saturation flag", Section 2)
+Equivalence of the ECO                      Sign-off proves the final netlist equal to release 1.2's synthesized
+                                            netlist with the ECO's patch, and to the patched RTL but for 346
+                                            compare points of the accumulator's squares, which rest on 20,000
+                                            random cycles as at release 1.2. The patched RTL's own synthesis is
+                                            not proved equal to the final netlist (record "Functional ECO: the
+                                            saturation flag", Section 6)
 =========================================== =====================================================================
 
 8.3 Limitations for the chip
@@ -827,10 +955,10 @@ The limitations below bear on the chip and are not listed as misses.
   ``clk`` pin, before the copies' registers by their insertion, and the top
   keeps the hold cells that this reference asks for at its edge inputs
   (Section 3.3).
-- The test top's least hold margin on the views is +0.077 ns at the fast
+- The test top's least hold margin on the views is +0.066 ns at the fast
   corner, and flat timing gives the edge pins +0.086 ns or more, at copy 3's
-  ``e_smp_data[30]`` (Section 3.3).
-- The least flat setup of an edge pin is +0.185 ns at the slow corner, at
+  ``e_smp_data[30]`` (Sections 3.3 and 6.2).
+- The least flat setup of an edge pin is +0.172 ns at the slow corner, at
   copy 0's ``w_smp_data[24]``, behind the hold cells above (Section 3.3).
 - Power was measured at the typical corner only, and IR drop of the macro
   and the grid above it was not judged as one sum (Section 7).
@@ -839,32 +967,39 @@ The limitations below bear on the chip and are not listed as misses.
 - The views carry no case analysis on ``scan_en`` (Section 3.2).
 - The abstract's obstructions follow the drawn shapes, and routes of the
   chip over a copy have not been checked (Section 1.1).
+- The macro holds no spare cells, so a later change to its logic, like the
+  ECO of release 1.3, changes base layers as well as metal (record
+  "Functional ECO: the saturation flag").
 
 
 9 Hand-off Files
 ================
 
 The hand-off files of one copy are listed below with the make target that
-builds each. ``scripts/view_manifest.py`` lists them for a given commit with
-their SHA-256 as a table, with the clock insertion that each Liberty view
-gives ``clk`` (Section 3.2), and fails if any is missing or empty or a
-view carries no insertion.
+builds each. Release 1.3's files are those of the ECO's build, under
+``build/eco/acq``. ``make`` still rebuilds release 1.2's layout under
+``build/acq``, which ``make eco-change`` takes as its start.
+``scripts/view_manifest.py`` lists the files for a given commit with their
+SHA-256 as a table, with the clock insertion that each Liberty view gives
+``clk`` (Section 3.2), and fails if any is missing or empty or a view
+carries no insertion. The sums of release 1.3 are listed in the record
+"Release 1.3", Section 6.
 
-======================================= ================================= =================
-File                                    Contents                          Target
-======================================= ================================= =================
-``build/acq/final.gds``                 Layout, merged with the kit's     ``make final``
-                                        cells and SRAMs
-``build/acq/views/acq.lef``             LEF abstract                      ``make views``
-``build/acq/views/acq_slow.lib``,       Timing models of the three        ``make views``
-``acq_typ.lib``, ``acq_fast.lib``       corners (Section 3.2)
-``build/acq/views/acq.v``               Netlist without fill and decap    ``make views``
-                                        cells
-``build/acq/views/acq_slow.spef``,      Extracted wires of each corner    ``make views``
+=========================================== ================================= ===================
+File                                        Contents                          Target
+=========================================== ================================= ===================
+``build/eco/acq/final.gds``                 Layout, merged with the kit's     ``make eco-change``
+                                            cells and SRAMs
+``build/eco/acq/views/acq.lef``             LEF abstract                      ``make views``
+``build/eco/acq/views/acq_slow.lib``,       Timing models of the three        ``make views``
+``acq_typ.lib``, ``acq_fast.lib``           corners (Section 3.2)
+``build/eco/acq/views/acq.v``               Netlist without fill and decap    ``make views``
+                                            cells
+``build/eco/acq/views/acq_slow.spef``,      Extracted wires of each corner    ``make views``
 ``acq_typ.spef``, ``acq_fast.spef``
-``build/acq/views/acq.sdc``,            Constraints of modes ``func`` and ``make views``
-``acq_shift.sdc``                       ``shift`` (Section 3.1)
-======================================= ================================= =================
+``build/eco/acq/views/acq.sdc``,            Constraints of modes ``func`` and ``make views``
+``acq_shift.sdc``                           ``shift`` (Section 3.1)
+=========================================== ================================= ===================
 
 
 10 Run Records Cited
@@ -876,6 +1011,16 @@ from each.
 ================================================================== ==========================================
 Record                                                             Runs cited
 ================================================================== ==========================================
+Release 1.3                                                        ``make signoff`` from a clean checkout of
+                                                                   commit 9a9e9d5: layouts, views and their
+                                                                   sums, own checks and sign-off of both
+                                                                   levels
+Functional ECO: the saturation flag                                the ECO stage, its cells and frozen
+                                                                   figures, sign-off of ``acq`` and flat
+                                                                   timing of the test top on a build of
+                                                                   commit 9a9e9d5
+Hold of the test top on extracted wires                            hold-0 to hold-5 and quad hold: the top's
+                                                                   hold repair after routing and its margin
 Release 1.2                                                        ``make signoff`` from a clean checkout of
                                                                    commit 14909f6: layouts, views, own
                                                                    checks and whole runs of both levels
