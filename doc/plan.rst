@@ -37,9 +37,10 @@ After the last block the peak unit reports the two largest non-coherent
 values and their sum over the window. The macro is built with two
 butterflies per cycle (``BUTTERFLIES`` = 2), because one butterfly misses the
 block budget (Section 3.2), and with eight SRAM macros. The requirements
-estimated about 33,000 placed standard cells. The planned size is the 40,678
-cells that the routed macro places (release 1.1), 23% over that
-estimate; release 1.0 placed 53,332 (Section 7.1).
+estimated about 33,000 placed standard cells. The planned size is the 40,707
+cells that the routed macro places (release 1.3), 23% over that
+estimate; releases 1.1 and 1.2 placed 40,678 and release 1.0 53,332
+(Section 7.1).
 
 
 2 Units and Pipeline
@@ -212,8 +213,9 @@ Two butterflies meet the goal and are well under the sign-off ceiling of
 stages add registers for the forwarded words, and the two-butterfly macro
 synthesizes to 37,408 cells and places at 41,673 (run transform a3b). The
 outline is fixed as frozen with the RTL (Section 7), where it starts at
-55.8% utilization in release 1.1. The routed cell count is given with its breakdown in
-Section 7.1. The one-butterfly block figure is computed from its pass
+55.8% utilization in releases 1.1 and 1.2, whose layout release 1.3 keeps.
+The routed cell count is given with its breakdown in Section 7.1. The
+one-butterfly block figure is computed from its pass
 lengths and has not been measured by the testbench.
 
 3.3 Restart points
@@ -652,10 +654,14 @@ Core at 56%                                 2,468,216
 
 The core keeps a margin of 7.68 um on the west and east and 7.56 um on the
 north and south, in whole sites and rows. The table below gives the outline
-against the plan and the utilization that it now holds.
+against the plan and the utilization that it now holds. Releases 1.2 and
+1.3 keep release 1.1's floorplan. Release 1.3 is a functional ECO on
+release 1.2's routed layout, and sign-off's frozen group holds its ports,
+pins, outline, placement and clock tree to release 1.2's (run record
+"Functional ECO: the saturation flag", Section 4).
 
 =============================== =================== =================== ===================
-Figure                          Planned             closure-first       release 1.1
+Figure                          Planned             closure-first       releases 1.1 to 1.3
 =============================== =================== =================== ===================
 Die (um)                        1,296.00 x 1,946.70 1,296.00 x 1,946.70 1,296.00 x 1,946.70
 Die area (um2)                  at most 2,523,000   2,522,923           2,522,923
@@ -670,16 +676,22 @@ starting utilization from 55.9% to 57.4%; the clock gates of synthesis,
 which take the place of the enable multiplexers, bring it to 55.8% in
 release 1.1 (floorplan check of its clean-checkout run).
 
-The planned size is the measured count of the routed macro, 40,678 standard
-cells without fill cells and SRAMs, 23% over the requirements' estimate of
-about 33,000 and within the 44,000 that release 1.1 set itself. The table
-below gives the count by origin after synthesis, legal placement, the clock
-tree and the final layout, as ``make cell-breakdown`` prints it from a
-build's netlist and stage DEFs, with release 1.0's final count beside it.
-Cells are classed by the instance names and masters that the flow gives
-them, and by their nets for the scan enable and clock trees. The figures
-are those of release 1.1 (commit 4b39d5b) with ``BUTTERFLIES`` = 2; run
-record "Power and area recovery" follows each change.
+The planned size is the measured count of the routed macro, 40,707
+standard cells without fill cells and SRAMs in release 1.3, 23% over the
+requirements' estimate of about 33,000. Release 1.2 placed 40,678, within
+the 44,000 that release 1.1 set itself, and the ECO of release 1.3 added
+40 cells and removed 11, against its own targets of at most 150 added cells
+and 40,900 placed cells (run record "Functional ECO: the saturation flag",
+Sections 3 and 4). The table below gives the count by origin after
+synthesis, legal placement, the clock tree and the final layout, as ``make
+cell-breakdown`` prints it from a build's netlist and stage DEFs, with
+release 1.0's final count beside it. Cells are classed by the instance
+names and masters that the flow gives them, and by their nets for the scan
+enable and clock trees. The figures are those of release 1.1 (commit
+4b39d5b) with ``BUTTERFLIES`` = 2, whose layout release 1.2 gave again.
+Run record "Power and area recovery" follows each change. The ECO's cells
+are not broken down by this table, and run record "Functional ECO: the
+saturation flag", Section 3, lists them by kind.
 
 ============================  =========  =========  ==========  ======  ===========
 Origin                        Synthesis  Placement  Clock tree  Final   Release 1.0
@@ -710,7 +722,8 @@ sit in front of SRAM pins (Section 7.2), the 1,112 tie cells, each shared by
 at most eight nearby pins, the 972 cells of the clock trunk and tree and
 the 34 copies of clock gates that the tree makes, and the 1,024 cells of
 the scan enable tree. The 5,389 flops become scan flops in place and add no
-cells.
+cells. Release 1.3's ECO adds four flops, placed as scan flops, for 5,393
+in all.
 
 7.2 SRAM column and channels
 ----------------------------
@@ -778,7 +791,8 @@ the chip's TopMetal2 grid lands. Over the SRAMs, Metal5 straps of 2.0 um at
 a 20 um pitch cross and connect the macros' Metal4 ``VDD!``, ``VDDARRAY!``
 and ``VSS!`` pins and join the TopMetal1 straps. The static IR-drop limit of
 3% per rail is shared as 2.0% in ``acq`` and 1.0% in ``acq_quad``, because
-the drops of the two levels add. No IR-drop analysis has been run yet.
+the drops of the two levels add. The drops measured so far are given in
+Section 9.
 
 
 8 Clock, Modes and Test
@@ -809,8 +823,10 @@ slow corner, 0.377 ns at the typical and 0.246 ns at the fast one (views of
 release 1.1, timed alone with the macro's constraints). A trunk on
 TopMetal1 was not tried. Insertion delay must stay at or below 2.7 ns and
 skew within 0.6 ns at every corner, so that abutted copies stay aligned.
-The tree is specified at the insertion that the layout gives, 2.44 ns at
-the slow corner, and no longer at the 2.3 ns first planned.
+The tree is specified at the insertion that the layout of release 1.2
+gives, 2.44 ns at the slow corner, and no longer at the 2.3 ns first
+planned. The ECO of release 1.3 must keep every corner's insertion within
+0.020 ns of release 1.2's, which the project's clock check holds.
 
 Below the root the sinks fall into groups: one for each of the RTL's five
 clock gates, one for the registers without such a gate and one for the
@@ -827,23 +843,29 @@ below ``clk`` whatever the netlist. The kit's Liberty limits every net,
 clock nets too, to a fanout of eight. The delay cells, the branches and the
 leaves are sized from global routes, from the root down, each the weakest
 that keeps its sinks within the latest arrival and the slew at its loads
-within 0.18 ns. The table below gives the routed tree of release 1.1 (own
-checks of its clean-checkout run), with release 1.0 beside it.
+within 0.18 ns. The ECO of release 1.3 hangs each of its four new flops
+on a leaf of the free tree that has room for a load, so the tree keeps its
+11 levels with 5,401 sinks (release 1.2: 5,397). The table below gives the
+routed tree of release 1.3 (clock check on the build of commit 9a9e9d5,
+run record "Functional ECO: the saturation flag", Section 5, and run
+record "Release 1.3"), with release 1.2, whose tree is release 1.1's, and
+release 1.0 beside it, each as insertion and skew.
 
-======  ==========  ==============  =========  =====================
-Corner  Levels      Insertion (ns)  Skew (ns)  Release 1.0 (ns)
-======  ==========  ==============  =========  =====================
-slow    11          2.440           0.433      2.161 and 0.267
-typ     11          1.542           0.273      1.366 and 0.155
-fast    11          1.027           0.180      0.901 and 0.089
-======  ==========  ==============  =========  =====================
+======  ======  ==============  =========  ================  ================
+Corner  Levels  Insertion (ns)  Skew (ns)  Release 1.2 (ns)  Release 1.0 (ns)
+======  ======  ==============  =========  ================  ================
+slow    11      2.448           0.440      2.440 and 0.433   2.161 and 0.267
+typ     11      1.547           0.277      1.542 and 0.273   1.366 and 0.155
+fast    11      1.028           0.181      1.027 and 0.180   0.901 and 0.089
+======  ======  ==============  =========  ================  ================
 
 The farthest sinks are at the east end of channel A, about 2.7 mm of wire
 from the ``clk`` pin. The first plan allowed 2.3 ns at the slow corner for
 them. The tree of full nodes, whose upper levels drive more load over
-longer wires than the equal splits of release 1.0 did, takes 0.14 ns more
-than that and stays 0.26 ns under the limit, for 42% less clock power, so
-its 2.44 ns is the figure specified. ``scan_en`` reaches every
+longer wires than the equal splits of release 1.0 did, took 0.14 ns more
+than that in release 1.1 and stayed 0.26 ns under the limit, for 42% less
+clock power, so its 2.44 ns is the figure specified. Release 1.3's tree
+takes 2.448 ns, 0.25 ns under the limit. ``scan_en`` reaches every
 scan flop and clock gate through a tree of full nodes of its own behind a
 delay cell, which holds the scan enable past the clock's latest arrival at
 the fast corner.
@@ -890,14 +912,19 @@ Every flop is a scan flop on one of eight chains, daisy-chained through the
 copies in ``acq_quad``. The RTL ties ``scan_out`` to 0 and leaves ``scan_in``
 unread. The flow swaps every flop for its scan twin after the floorplan and
 stitches the chains by location after global placement, in eight strips of
-equal flop count from west to east. In release 1.1 the 5,389 flops form
-chains of 673 and 674 flops. Clock gates of the RTL (``acq_clkgate``, five
+equal flop count from west to east. In release 1.3 the 5,393 flops form
+chains of 673 to 675 flops (release 1.2: 5,389 flops in chains of 673 and
+674). The ECO put each of its four new flops into the chain of its nearest
+flop, and the first register of every chain is that of release 1.2 (run
+record "Release 1.3"). Clock gates of the RTL (``acq_clkgate``, five
 in all) sit on the engine pipeline, the engine's forwarding registers, the
 wipe-off lanes, the replica and the configuration bank. Synthesis adds a
 gate for each set of at most eight registers that share an enable of eight
 bits or more (357 gates for 2,660 bits), and the clock tree copies some of
-them where their registers lie apart (391 in all). Every gate has
-``scan_en`` on its test enable, so shift clocks every flop.
+them where their registers lie apart (391 in all). The ECO of release 1.3
+adds no clock gate, so the 396 gates of release 1.2's tree, the RTL's five
+among them, stand. Every
+gate has ``scan_en`` on its test enable, so shift clocks every flop.
 
 
 9 Budgets
@@ -909,51 +936,65 @@ holds each one. Results name their run.
 =================== ========================================== ================================ ==============================
 Budget              Value                                      Result so far                    Checked by
 =================== ========================================== ================================ ==============================
-Period              8.51 ns in ``func``, 40 ns in ``shift``    +0.333 ns setup at the slow      Sign-off timing
-                                                               corner (release 1.1)
+Period              8.51 ns in ``func``, 40 ns in ``shift``    +0.307 ns setup at the slow      Sign-off timing
+                                                               corner (release 1.3)
 West and east ports 4.25 ns in and out for setup. Hold with    Setup +1.824 ns in, +2.982 ns    Sign-off port budgets and
-                    inputs at the mean clock arrival and       out (slow); hold +0.198 ns in,   timing
-                    outputs no earlier than 0.15 ns after it   +0.127 ns out (fast), release
-                                                               1.1
+                    inputs at the mean clock arrival and       out (slow), hold +0.198 ns in    timing
+                    outputs no earlier than 0.15 ns after it   (fast), releases 1.1 and 1.2.
+                                                               Hold +0.127 ns out (fast),
+                                                               release 1.3
 South ports         3.4 ns                                     Setup +2.840 ns in, +3.214 ns    Sign-off port budgets and
-                                                               out (slow); hold +0.216 ns in    timing
-                                                               (fast), release 1.1
+                                                               out (slow), hold +0.216 ns in    timing
+                                                               (fast), releases 1.1 and 1.2
 Hold                0 ns or better at every corner             +0.127 ns at the fast corner     Sign-off timing
-                                                               (release 1.1)
+                                                               (release 1.3)
 SRAM read           About 0.94 ns left after access, derate,   +1.071 ns, the worst read path:  Sign-off timing
                     setup and uncertainty (Section 8.4)        ``u_acc`` read data to
-                                                               ``u_accum`` (release 1.1)
-Cells               40,678 planned (about 33,000 estimated;    40,678 placed without fill       Sign-off size check
-                    at most 44,000 for release 1.1), sign-off  (release 1.1)
-                    ceiling 66,000
-Power               At most 50.0 mW at the typical corner on   45.20 mW (release 1.1)           Sign-off power group
-                    the workload run, for release 1.1
-Utilization         56% at the start at freeze, fixed outline  55.8% (release 1.1)              Project floorplan check
-Clock               Insertion at most 2.7 ns, skew within      2.440 ns and 0.433 ns slow, 11   Project clock script, every
-                    0.6 ns, specified at 2.44 ns               levels (release 1.1)             corner
-IR drop             2.0% in ``acq``, 1.0% in ``acq_quad``, 3%  0.060% in ``acq``,               Sign-off IR group, both
-                    in total                                   0.053% on the test top's         levels
-                                                               grid (release 1.1)
+                                                               ``u_accum`` (releases 1.1 and
+                                                               1.2)
+Cells               40,707 planned (about 33,000 estimated;    40,707 placed without fill       Sign-off size check and goals
+                    at most 40,900 after the ECO of release    (release 1.3)
+                    1.3), sign-off ceiling 66,000
+ECO of release 1.3  No start cell moved, at most 150 cells     0 moved, 40 added, 11 removed    Sign-off frozen group and
+                    added                                      (release 1.3)                    goals
+Power               At most 45.5 mW at the typical corner on   45.23 mW (release 1.3)           Sign-off power group and goals
+                    the workload run, for release 1.3
+Utilization         56% at the start at freeze, fixed outline  55.8% (release 1.2, whose        Project floorplan check
+                                                               floorplan release 1.3 keeps)
+Clock               Insertion at most 2.7 ns, skew within      2.448 ns and 0.440 ns slow, 11   Project clock script, every
+                    0.6 ns, specified at 2.44 ns, and within   levels (release 1.3)             corner
+                    0.020 ns of release 1.2 for the ECO
+IR drop             2.0% in ``acq``, 1.0% in ``acq_quad``, 3%  0.060% in ``acq`` (release       Sign-off IR group, both
+                    in total                                   1.3), 0.047% on the test top's   levels
+                                                               grid (release 1.2)
 Block time          At most 11,000 cycles a block at           9,503 (workload run)             Testbench BLOCK_CYCLES,
                     averaging 5                                                                 workload run
 Transform time      7,700 cycles given                         7,698 three transforms, product  Testbench TRANSFORM_CYCLES
                                                                pass 521 beside them (workload   and PRODUCT_CYCLES,
                                                                run)                             workload run
 Hop paths           Liberty against flat timing within         0.010 ns worst of 1,728 checks   Project flat-timing script
-                    0.255 ns                                   (release 1.2)
-Edge pins of the    Liberty, counted from the copies'          0.120 ns worst of 1,248 checks;  Project flat-timing script
-test top            registers, against flat timing within      flat +0.185 ns setup, +0.086 ns
-                    0.255 ns; flat slack 0 or better           hold (release 1.2)
+                    0.255 ns                                   (release 1.3)
+Edge pins of the    Liberty, counted from the copies'          0.130 ns worst of 1,248 checks;  Project flat-timing script
+test top            registers, against flat timing within      flat +0.172 ns setup, +0.086 ns
+                    0.255 ns; flat slack 0 or better           hold (release 1.3)
 =================== ========================================== ================================ ==============================
 
-The SRAM read budget of Section 8.4 holds, and in release 1.1 the worst
-read path no longer bounds the period: the worst setup path is a carry of
-the wipe-off unit (``u_regs.average[1]`` to ``u_wipeoff.carry_q[15]``),
-and the least hold margin is the output hold of ``e_smp_data[30]``. The
-figures of this table come from the whole sign-off of ``acq`` and
-``acq_quad`` and the own checks of release 1.1 (run record "Release 1.1",
-Sections 2 to 4), and those marked release 1.2 from its own (run record
-"Release 1.2", Section 4), whose macro gave release 1.1's figures.
+The SRAM read budget of Section 8.4 holds. Since release 1.1 the worst read
+path no longer bounds the period. In release 1.3 the worst setup path runs
+from ``u_port_c.read_data[16]`` to the ECO's new flop
+``u_accum.coherent_clamped``, 0.026 ns under the worst path of releases
+1.1 and 1.2, a carry of the wipe-off unit (``u_regs.average[1]`` to
+``u_wipeoff.carry_q[15]``), which keeps its +0.333 ns. The least hold
+margin is the output hold of ``e_smp_data[30]``. The figures marked
+release 1.3 come from the sign-off of ``acq`` and the own checks on the
+build of commit 9a9e9d5 (run record "Functional ECO: the saturation flag",
+Sections 4 to 7, and run record "Release 1.3"). Those marked releases 1.1
+and 1.2 come from the whole sign-off of ``acq`` and the own checks of
+release 1.1 (run record "Release 1.1", Sections 2 to 4), which release
+1.2's macro gave again, and the test top's grid from the whole sign-off of
+``acq_quad`` of release 1.2 (run record "Release 1.2", Section 3). The port
+budgets' slacks of release 1.3, but for the output hold, and its SRAM read
+slack are not given in this document.
 
 
 10 Status
@@ -982,23 +1023,39 @@ Four-copy reset bench, two runs        None                                     
 Unit testbenches                       Pass lengths of the engine (Section 3.1)           Pass
 Reference model tests                  Level budget (Section 6), schedule                 Pass
 Address-map script                     None (Section 4.3)                                 Pass
+Saturation flag cases, inside the      STATUS.SATURATED against the reference model       Pass
+``saturate`` runs of both testbenches  (Section 4.5)
+Mutants of the ECO's added lines       None                                               73 of 73
+                                                                                          caught
 ====================================== ================================================== ==========
 
-The layout of both levels, the hand-off views and the sign-off of both
-levels were run by ``make signoff`` from a clean checkout of commit
-14909f6, release 1.2, with the project's own checks: floorplan, clock tree
-at three corners, scan flush of one copy and of four, four-state simulation
-after reset, flat timing of the hop and edge pins, strict antenna rules and
-``scan_en`` in the shift mode. Every own check passed, and the sign-off
-of ``acq`` and of ``acq_quad`` each gave SIGNOFF PASS (run record "Release
-1.2"). Its macro gave the same final DEF and figures as release 1.1,
-commit 4b39d5b, whose figures Section 9 and Sections 7.1 and 8.2 give
-(run record "Release 1.1"); those of release 1.0, commit 26586d6, are in
-the run record "Release 1.0". The steps between them are in the run
-records "Power and area recovery" and "Edge timing of the test top".
-Release 1.3 adds STATUS.SATURATED (Sections 4.5 and 6) as a functional ECO
-on the layout of release 1.2, after the runs above, and the runs of that
-change are listed in the run record "Functional ECO: the saturation flag".
+Release 1.3, commit 9a9e9d5, adds STATUS.SATURATED (Sections 4.5 and 6)
+as a functional ECO on the routed layout of release 1.2. The flag's cases
+and the mutants of the ECO are in the run record "Functional ECO: the
+saturation flag", Section 2. The sign-off of ``acq`` on a build of that
+commit gave SIGNOFF PASS with 31 groups passed, among them the frozen
+group and the equivalence and RTL checks, and the project's own checks ran
+on the same build: clock tree at three corners, scan flush of one copy and
+of four, flat timing of the hop and edge pins and ``scan_en`` in the shift
+mode. The figures of Sections 7 to 9 marked release 1.3 come from these
+runs (same record, Sections 4 to 7, and run record "Release 1.3"). The
+four-state simulation, the strict antenna check and the floorplan check
+of release 1.3 are not reported in this document. The four-copy test top was built
+again on the ECO's views, with its hold repaired on extracted wires (run
+record "Hold of the test top on extracted wires"), and sign-off's timing
+groups were run on it. The release itself is the run of ``make signoff``
+from a clean checkout of commit 9a9e9d5, which builds the layout of both
+levels and the hand-off views and runs the sign-off of both levels with
+the own checks. That run is in the run record "Release 1.3", and the
+figures of its whole run of ``acq_quad`` are not given in this document.
+
+Release 1.2, commit 14909f6, was built and judged the same way. Every own
+check passed, and the sign-off of ``acq`` and of ``acq_quad`` each gave
+SIGNOFF PASS (run record "Release 1.2"). Its macro gave the same final DEF
+and figures as release 1.1, commit 4b39d5b (run record "Release 1.1").
+Those of release 1.0, commit 26586d6, are in the run record "Release 1.0".
+The steps between them are in the run records "Power and area recovery"
+and "Edge timing of the test top".
 The SRAM access and hold figures of Section 8.4 are read from the macros'
 slow-corner Liberty models. The level budget of
 Section 6 is an analysis, checked by the reference model's level-budget test
@@ -1018,13 +1075,23 @@ The weaknesses known so far are listed below.
   start at 57.4% utilization in the fixed outline against the 56% at which
   the outline was sized; the clock gates of release 1.1 bring it back to
   55.8% (Section 7).
-- The routed macro places 40,678 cells, 23% over the requirements'
-  estimate of about 33,000 (Section 7.1).
-- The clock tree of full nodes takes 0.14 ns more insertion than the
-  2.3 ns first planned at the slow corner, with 0.433 ns of skew against
-  release 1.0's 0.267 ns, within the limits of 2.7 and 0.6 ns. The
-  specification now states its 2.44 ns and its trunk on Metal4
-  (Section 8.2).
+- The routed macro of release 1.3 places 40,707 cells, 23% over the
+  requirements' estimate of about 33,000 (Section 7.1).
+- The clock tree of full nodes takes 0.15 ns more insertion than the
+  2.3 ns first planned at the slow corner in release 1.3, with 0.440 ns
+  of skew against release 1.0's 0.267 ns, within the limits of 2.7 and
+  0.6 ns. The specification states release 1.2's 2.44 ns and its trunk
+  on Metal4 (Section 8.2).
+- The macro holds no spare cells, so the ECO of release 1.3 changed base
+  layers, and a later change would too. Each of the ECO's new flops takes
+  the nearest leaf of the clock tree with room for a load, and two of them
+  stand 83 and 111 um from their logic, which costs the new worst setup
+  path 0.026 ns (run record "Functional ECO: the saturation flag",
+  Section 9).
+- Sign-off proves the final netlist of release 1.3 equal to release 1.2's
+  synthesized netlist with the ECO's patch and to the patched RTL. The
+  patched RTL's own synthesis is not proved equal to it (same record,
+  Section 6).
 - Write-mask pins of the SRAMs that always carry one value are still
   driven one register a pin, each with its own hold cells (run record
   "Power and area recovery", Section 3.5).
