@@ -432,9 +432,9 @@ release 1.2's, marked so.
 Corner Insertion (ns)  Skew (ns)  Mean arrival (ns)    Port-register skew
                                                        (ns)
 ====== =============== ========== ==================== =====================
-slow   2.448           0.440      2.082                0.110
-typ    1.547           0.277      1.329                0.082 (1.2)
-fast   1.028           0.181      0.903                0.070 (1.2)
+slow   2.440           0.432      2.082                0.110
+typ    1.541           0.272      1.329                0.082 (1.2)
+fast   1.027           0.180      0.903                0.070 (1.2)
 Limit  2.7             0.6        n/a                  n/a
 ====== =============== ========== ==================== =====================
 

@@ -854,9 +854,9 @@ release 1.0 beside it, each as insertion and skew.
 ======  ======  ==============  =========  ================  ================
 Corner  Levels  Insertion (ns)  Skew (ns)  Release 1.2 (ns)  Release 1.0 (ns)
 ======  ======  ==============  =========  ================  ================
-slow    11      2.448           0.440      2.440 and 0.433   2.161 and 0.267
-typ     11      1.547           0.277      1.542 and 0.273   1.366 and 0.155
-fast    11      1.028           0.181      1.027 and 0.180   0.901 and 0.089
+slow    11      2.440           0.432      2.440 and 0.433   2.161 and 0.267
+typ     11      1.541           0.272      1.542 and 0.273   1.366 and 0.155
+fast    11      1.027           0.180      1.027 and 0.180   0.901 and 0.089
 ======  ======  ==============  =========  ================  ================
 
 The farthest sinks are at the east end of channel A, about 2.7 mm of wire
@@ -865,7 +865,7 @@ them. The tree of full nodes, whose upper levels drive more load over
 longer wires than the equal splits of release 1.0 did, took 0.14 ns more
 than that in release 1.1 and stayed 0.26 ns under the limit, for 42% less
 clock power, so its 2.44 ns is the figure specified. Release 1.3's tree
-takes 2.448 ns, 0.25 ns under the limit. ``scan_en`` reaches every
+takes 2.440 ns, 0.26 ns under the limit, as release 1.2's did. ``scan_en`` reaches every
 scan flop and clock gate through a tree of full nodes of its own behind a
 delay cell, which holds the scan enable past the clock's latest arrival at
 the fast corner.
@@ -961,7 +961,7 @@ Power               At most 45.5 mW at the typical corner on   45.23 mW (release
                     the workload run, for release 1.3
 Utilization         56% at the start at freeze, fixed outline  55.8% (release 1.2, whose        Project floorplan check
                                                                floorplan release 1.3 keeps)
-Clock               Insertion at most 2.7 ns, skew within      2.448 ns and 0.440 ns slow, 11   Project clock script, every
+Clock               Insertion at most 2.7 ns, skew within      2.440 ns and 0.432 ns slow, 11   Project clock script, every
                     0.6 ns, specified at 2.44 ns, and within   levels (release 1.3)             corner
                     0.020 ns of release 1.2 for the ECO
 IR drop             2.0% in ``acq``, 1.0% in ``acq_quad``, 3%  0.060% in ``acq`` (release       Sign-off IR group, both
@@ -1077,8 +1077,8 @@ The weaknesses known so far are listed below.
   55.8% (Section 7).
 - The routed macro of release 1.3 places 40,707 cells, 23% over the
   requirements' estimate of about 33,000 (Section 7.1).
-- The clock tree of full nodes takes 0.15 ns more insertion than the
-  2.3 ns first planned at the slow corner in release 1.3, with 0.440 ns
+- The clock tree of full nodes takes 0.14 ns more insertion than the
+  2.3 ns first planned at the slow corner in release 1.3, with 0.432 ns
   of skew against release 1.0's 0.267 ns, within the limits of 2.7 and
   0.6 ns. The specification states release 1.2's 2.44 ns and its trunk
   on Metal4 (Section 8.2).

@@ -120,7 +120,7 @@ Total                 40     11
 final DEF and keeps ports, pins, pin order, outline, placement and clock
 tree. Its ``except`` names the four new flops, whose clock pins are new
 sinks of the tree, and the eleven removed cells. The figures below come
-from the sign-off run of Section 6.
+from the release run (Section 6).
 
 =================  ======  ==========================
 Figure             Value   Target
@@ -136,8 +136,10 @@ nets_rerouted      139     as the change needs
 -------------------
 
 Release 1.2's figures come from its release run (record "Release 1.2"),
-those of release 1.3 from the run of Section 6. Slack is sign-off's on
-extracted wires. Insertion and skew come from the clock check.
+those of release 1.3 from its own (Section 6). Slack is sign-off's on
+extracted wires. Insertion and skew come from the clock check. The new
+flops stand beside their leaves' buffers and leave the insertion where it
+was.
 
 =======  ======  ==============  ==============  ==============  ==============
 Corner   Mode    Setup 1.2 (ns)  Setup 1.3 (ns)  Hold 1.2 (ns)   Hold 1.3 (ns)
@@ -157,9 +159,9 @@ which keeps its +0.333 ns.
 =======  ==================  ==================  =============  =============
 Corner   Insertion 1.2 (ns)  Insertion 1.3 (ns)  Skew 1.2 (ns)  Skew 1.3 (ns)
 =======  ==================  ==================  =============  =============
-slow     2.440               2.448               0.433          0.440
-typical  1.542               1.547               0.273          0.277
-fast     1.027               1.028               0.180          0.181
+slow     2.440               2.440               0.433          0.432
+typical  1.542               1.541               0.273          0.272
+fast     1.027               1.027               0.180          0.180
 =======  ==================  ==================  =============  =============
 
 The clock check holds each corner's insertion within 0.020 ns of release
@@ -178,10 +180,11 @@ Scan chains (flops)      673 to 674    673 to 675
 6. Sign-off
 -----------
 
-The figures above were read from a whole sign-off of ``acq`` on the
-working build of commit 9a9e9d5, which gave SIGNOFF PASS with 31 groups,
-among them ``frozen``, ``equiv`` and ``rtl``. The release run is in the
-record "Release 1.3".
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
+9a9e9d5, the release run of record "Release 1.3", gave SIGNOFF PASS for
+``acq`` with 29 groups, among them ``frozen``, ``equiv`` and ``rtl``, and
+for ``acq_quad``. Its final DEF of the macro has the SHA-256 of the
+working build on which the ECO was developed (``4ccf465700db1bdc``).
 
 Sign-off's ``equiv`` holds the final netlist to ``synth_patched.v``, the
 release's synthesized netlist with the patch, and ``rtl`` holds it to the
@@ -220,8 +223,9 @@ and the sticky flag sit in the north of the logic column.
 - The patched RTL's own synthesis is not proved equal to the final netlist
   (Section 6).
 - Each new flop takes the nearest leaf with room rather than the nearest
-  leaf. Two of them hang 83 and 111 um from their logic, which costs the
-  new setup path 0.026 ns.
+  leaf. Three of them stand 83, 86 and 111 um from their logic, and the
+  farthest, ``u_accum.coherent_clamped``, ends the new worst setup path,
+  0.026 ns under release 1.2's.
 - The reference model works per pass, so the bench computes the expected
   flag for a STOP or framing error in mid-pass itself.
 - The eco mutants run on the macro's bench alone.
