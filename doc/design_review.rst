@@ -204,21 +204,23 @@ found the eight items below. Each names the run or test that now covers it.
 
 Release 1.3 adds one function to the design of release 1.2, made as a
 functional ECO on its layout. The change is listed below with the failing
-case that calls for it. Its tests are planned and have not yet run.
+case that calls for it and the tests that cover it. The bench passed them
+in the release run (run record "Release 1.3", Section 2), and the mutants
+of the new lines run in continuous integration.
 
 +------+------------------------------------------+----------+------------------------------------+------------------------------------+
 | Item | Failing case                             | Severity | Fix, or reason for none            | Covered by                         |
 +======+==========================================+==========+====================================+====================================+
-| E1   | A strong signal clamps the non-coherent  | medium   | Sticky flag STATUS[6] SATURATED,   | Not yet run. Planned testbench     |
+| E1   | A strong signal clamps the non-coherent  | medium   | Sticky flag STATUS[6] SATURATED,   | Testbench cases in the saturate    |
 |      | sum at its peak lags, which then compare |          | set when a lag is written with a   | runs: a clamp of the coherent sum  |
-|      | equal, and PEAK1 reports the lowest of   |          | clamped coherent or non-coherent   | alone, a clamp of the non-coherent |
-|      | them. With many blocks per dump the      |          | sum, and cleared by CLEAR, which   | sum alone, a search on noise that  |
-|      | coherent sum clamps at 20 bits (for      |          | now clears STATUS[6:2], and by     | leaves the flag 0, a CLEAR at the  |
-|      | example a signal of 1 input LSB with     |          | reset (Interface, Section 5.3,     | edge of a clamp, and a STOP in     |
-|      | COHERENT above 206 at *N* = 5). Software |          | Specification, Sections 4.5 and    | mid-pass. A four-copy run in which |
-|      | reading PEAK1 cannot tell either result  |          | 6). Made as a functional ECO on    | one copy saturates and the others  |
-|      | from a clean one.                        |          | the layout of release 1.2. It adds | do not. Mutants of the new lines.  |
-|      |                                          |          | four flops and leaves the cycle    |                                    |
-|      |                                          |          | counts and every other register as |                                    |
-|      |                                          |          | they were.                         |                                    |
+|      | equal, and PEAK1 reports the lowest of   |          | clamped coherent or non-coherent   | alone, of the non-coherent sum     |
+|      | them. With many blocks per dump the      |          | sum, and cleared by CLEAR, which   | alone, a CLEAR around the clamp's  |
+|      | coherent sum clamps at 20 bits (for      |          | now clears STATUS[6:2], and by     | cycle, a STOP, framing error and   |
+|      | example a signal of 1 input LSB with     |          | reset (Interface, Section 5.3,     | reset around the clamped write;    |
+|      | COHERENT above 206 at *N* = 5). Software |          | Specification, Sections 4.5 and    | the noise runs read the flag 0. A  |
+|      | reading PEAK1 cannot tell either result  |          | 6). Made as a functional ECO on    | four-copy case in which one copy   |
+|      | from a clean one.                        |          | the layout of release 1.2. It adds | saturates. 73 of 73 mutants of the |
+|      |                                          |          | four flops and leaves the cycle    | new lines caught. All pass (run    |
+|      |                                          |          | counts and every other register as | record "Functional ECO: the        |
+|      |                                          |          | they were.                         | saturation flag", Section 2).      |
 +------+------------------------------------------+----------+------------------------------------+------------------------------------+
