@@ -75,6 +75,8 @@ quad hold-5      none      GDS               +0.576 s  0.000     +0.032 s   n/a 
 quad hold        cddc0d1   GDS               +0.576 s  0.000     +0.068 s   n/a       n/a    n/a          345
 eco saturation   9a9e9d5   GDS               +0.307 s  0.000     +0.127 s   n/a       0      n/a          40,707
 quad eco         9a9e9d5   GDS               +0.577 s  0.000     +0.066 s   n/a       n/a    n/a          345
+release 1.3      9a9e9d5   GDS               +0.307 s  0.000     +0.127 s   n/a       0      n/a          40,707
+quad 1.3         9a9e9d5   GDS               +0.577 s  0.000     +0.066 s   n/a       0      n/a          345
 ===============  ========  ================  ========  ========  =========  ========  =====  ===========  =========
 
 ``b2`` and ``b1`` are ``BUTTERFLIES`` = 2 and 1. Slacks marked ``e`` are
@@ -129,7 +131,8 @@ The ``eco`` runs are the functional ECO of the saturation flag on release
 1.2's routed macro, built on eight threads from commit 9a9e9d5 in a working
 build and read like route-first, and the test top built again on its views
 and read like the quad hold runs. The ECO row's cells are the macro's
-placed cells after the ECO.
+placed cells after the ECO. Release 1.3 and quad 1.3 are the same layouts
+from a clean checkout, whose final DEFs have the working build's SHA-256.
 
 The ``quad`` runs are the four-copy test top. The first two were routed on
 trial views of the placed macro, so their slacks (marked ``t``) are
@@ -205,6 +208,9 @@ mutants-survivors.rst    Survivors of the mutants group with their tests and pro
 ``quad-hold-extracted``  quad hold-1 to hold-5 and quad hold: the test top's hold
 ``.rst``                 repaired on the extracted wires of its routed layout,
                          and the figures that set its margin of 0.03 ns
+``release-1.3.rst``      release 1.3, quad 1.3: ``make signoff`` from a clean
+                         checkout of commit 9a9e9d5, SIGNOFF PASS at both
+                         levels, with the views' manifest
 ``eco-saturation.rst``   eco saturation, quad eco: STATUS[6] SATURATED as a
                          functional ECO on release 1.2's routed database, the
                          patch, the frozen figures and the figures before and

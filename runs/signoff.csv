@@ -2,27 +2,27 @@ name,figure,value
 acq,bench_block_cycles,9503
 acq,bench_product_cycles,521
 acq,bench_transform_cycles,7698
-acq,cell_area_um2,698021
+acq,cell_area_um2,698493
 acq,core_area_um2,2.47366e+06
 acq,die_area_um2,2.52292e+06
 acq,excepted_endpoints,0
 acq,exceptions,1
-acq,hold_slack_ns,0.12711
+acq,hold_slack_ns,0.126708
 acq,period_ns,8.51
-acq,power_mw,45.1967
-acq,setup_slack_ns,0.333117
-acq,synth_cells,31834
-acq,timed_endpoints,24210
-acq,wire_length_um,2.84618e+06
-acq_quad,cell_area_um2,4291.06
+acq,power_mw,45.2261
+acq,setup_slack_ns,0.307329
+acq,synth_cells,31856
+acq,timed_endpoints,24226
+acq,wire_length_um,2.85207e+06
+acq_quad,cell_area_um2,4287.43
 acq_quad,core_area_um2,1.03783e+07
 acq_quad,die_area_um2,1.04086e+07
 acq_quad,excepted_endpoints,0
 acq_quad,exceptions,1
-acq_quad,hold_slack_ns,0.076985
+acq_quad,hold_slack_ns,0.066094
 acq_quad,period_ns,8.51
-acq_quad,power_mw,180.968
-acq_quad,setup_slack_ns,0.575652
+acq_quad,power_mw,181.09
+acq_quad,setup_slack_ns,0.576841
 acq_quad,synth_cells,2
 acq_quad,timed_endpoints,528
-acq_quad,wire_length_um,47624.1
+acq_quad,wire_length_um,47596.8
