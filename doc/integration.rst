@@ -21,19 +21,20 @@ moved none. The pins, the pin order, the outline and the sinks of the
 clock tree are those of release 1.2, but for the four new flops, which
 hang on leaves of the existing tree (record "Functional ECO: the
 saturation flag", Sections 3 and 4). A chip that was floorplanned with
-release 1.2's LEF therefore keeps its floorplan. Sign-off of ``acq`` gave
-SIGNOFF PASS with 31 groups passed on a build of that commit, among them
-the frozen group, which holds the layout to release 1.2's, and the
-equivalence and RTL checks (same record, Section 6). The
-macro's figures of release 1.3 come from that sign-off and from the
-project's own checks on the same build, and the clean-checkout run of
-``make signoff`` that makes the release is in the record "Release 1.3".
-The four-copy test top was built again on the new views, with its hold
-now repaired on the fast corner's extracted wires (record "Hold of the
-test top on extracted wires"). Its figures below come from sign-off's
-timing groups and the project's flat timing on that build. Figures of its
-whole sign-off run (power, IR drop and DRC) are given as release 1.2's and
-marked so.
+release 1.2's LEF therefore keeps its floorplan. The four-copy test top
+was built again on the new views, with its hold now repaired on the fast
+corner's extracted wires (record "Hold of the test top on extracted
+wires"). The release is the run of ``make signoff`` on a clean clone of
+commit 9a9e9d5, which built the macro, its views and the test top, ran
+the project's own checks on them and ran the whole sign-off of both
+levels (record "Release 1.3"). Every step passed. The sign-off of ``acq``
+gave SIGNOFF PASS with 29 groups passed, among them the frozen group,
+which holds the layout to release 1.2's, and the equivalence and RTL
+checks, and that of ``acq_quad`` gave SIGNOFF PASS with 29 groups passed
+(same record, Sections 1 to 3). The lock group, which needs the locked
+limits beside the checkout, passed at both levels in a run of its own
+(same record, Section 5). The figures of release 1.3 below come from this
+run, from its record or from its reports.
 
 Release 1.2 changed only the test top's constraints and layout and the
 checks of its edge ports (record "Edge timing of the test top"), and its
@@ -161,7 +162,9 @@ height. The rules below follow from the test top.
   release 1.1 the router's final antenna check found no net and no pin in
   violation, its detailed routing ended with no violation, and the strict
   antenna check passed all 31 rules on the macro and on the test top
-  (record "Release 1.1", Sections 3 and 4).
+  (record "Release 1.1", Sections 3 and 4). On release 1.3 the strict
+  antenna check again passed all 31 rules on both, and sign-off's antenna
+  group passed at both levels (record "Release 1.3", Sections 2 to 4).
 
 
 2 Hop Between Copies
@@ -190,9 +193,10 @@ array therefore move from block to block at the pace of the slowest.
 A START that meets a flowing stream holds no beat, because block 0's
 capture starts in the launch cycle (record "Launch stall at START",
 Section 2). The bench's midblock run times such starts and passed in the
-whole sign-off of ``acq`` of release 1.1, with 5,637 beats checked for
-the 3-cycle crossing, as on release 1.0 and closure-first (record "Release
-1.1", Section 2, and record "Closure, first pass", Section 3). The RTL of
+whole sign-off of ``acq`` of release 1.3, with 5,637 beats checked for
+the 3-cycle crossing (bench group, record "Release 1.3", Section 2), as on
+release 1.1, release 1.0 and closure-first (record "Release 1.1",
+Section 2, and record "Closure, first pass", Section 3). The RTL of
 route-third e, which came before the fix, held the beat ahead of block 0
 for one or two cycles in that case.
 
@@ -274,10 +278,10 @@ at 1 in mode ``shift`` by case analysis, so neither mode times it
 
 The hand-off SDC (``acq.sdc`` and ``acq_shift.sdc``) is written flat after
 the clock tree, with the port delays referred to the clock pin nearest the
-mean arrival at the slow corner. On releases 1.1 and 1.2 that pin is the
-clock pin of the register ``u_wipeoff.write_row[5]`` (on release 1.0 it was
-the SRAM clock pin ``u_acc.u_macro/A_CLK``). The pin that release 1.3's SDC
-names is not given in these notes.
+mean arrival at the slow corner. On releases 1.1 to 1.3 that pin is the
+clock pin of the register ``u_wipeoff.write_row[5]``, which the hand-off
+SDC of both modes names in the run of release 1.3 (on release 1.0 it was
+the SRAM clock pin ``u_acc.u_macro/A_CLK``).
 
 3.2 Liberty views
 -----------------
@@ -345,10 +349,11 @@ chip here, since the test top drives its four ``clk`` pins by hand
 The models were made without the SDC's ``set_driving_cell`` and
 ``set_case_analysis`` lines. Each arc is therefore the worse of both modes,
 and the scan arcs are kept for the shift mode. The minimum period of ``clk``
-in the slow view of releases 1.1 and 1.2 is 8.232 ns against the 8.51 ns
-clock (release 1.0: 8.218 ns; route-third e: 8.396 ns, record "Third
-routing of the macro", Section 3.2). Release 1.3's figure is not given in
-these notes.
+in the slow view of release 1.3 is 8.394 ns against the 8.51 ns clock, as
+read from the view that the release run wrote (releases 1.1 and 1.2:
+8.232 ns; release 1.0: 8.218 ns; route-third e: 8.396 ns, record "Third
+routing of the macro", Section 3.2). In the same run the test top's
+sign-off meets that minimum period by 0.116 ns at the slow corner.
 
 3.3 Agreement with flat timing
 ------------------------------
@@ -362,25 +367,24 @@ copy 1's ``clk`` pin plus the midpoint of the insertion of Section 3.2,
 which the constraints take from ``report_clock_latency`` with and without
 its insertion (``constraints/acq_quad.sdc`` with ``acq_quad_reference`` set
 to ``registers``, in a session of one corner). The results of release 1.3
-are listed below (flat timing of its own checks, record "Release 1.3",
-Section 4, and record "Functional ECO: the saturation flag", Section 7).
-The hop pins' least flat slacks of release 1.3 are not given in these
-notes, and the table gives release 1.2's, marked so (record "Release 1.2",
-Section 4).
+are listed below, from the flat timing of its own checks (record "Release
+1.3", Section 4, and the summary of that flat timing).
 
 ======== ======= ================ ================== ==================
 Pins     Checks  Worst difference Least flat setup   Least flat hold
                  (ns)             (ns)               (ns)
 ======== ======= ================ ================== ==================
-Hop      1,728   0.010            +4.901, slow (1.2) +0.461, fast (1.2)
+Hop      1,728   0.010            +4.895, slow       +0.462, fast
 Edge     1,248   0.130            +0.172, slow       +0.086, fast
 Limit            0.255            0                  0
 ======== ======= ================ ================== ==================
 
 Release 1.2 gave the edge pins a worst difference of 0.120 ns and a least
-flat setup of +0.185 ns. On release 1.2's macro, the test top with its new
-hold repair gave the hop pins +4.895 ns of setup and +0.462 ns of hold
-(record "Hold of the test top on extracted wires", Section 4).
+flat setup of +0.185 ns, and the hop pins +4.901 ns of setup and +0.461 ns
+of hold (record "Release 1.2", Section 4). On release 1.2's macro, the
+test top with its new hold repair gave the hop pins the +4.895 ns and
++0.462 ns that release 1.3 gives (record "Hold of the test top on
+extracted wires", Section 4).
 
 The least edge setup is at copy 0's ``w_smp_data[24]`` and the least edge
 hold at copy 3's ``e_smp_data[30]``. A chip times its edges on the views in
@@ -424,24 +428,22 @@ room for a load. Every one of the 5,401 sinks of release 1.3 (release 1.2:
 Section 8.2). The figures of release 1.3 are listed below. Insertion is
 the latest arrival at a flop or SRAM clock pin and skew the spread over all
 of them, from the project's clock check. The mean arrival and the skew of
-the 175 port registers are sign-off's. Release 1.3's port-register skew is
-given here for the slow corner only, and the typical and fast entries are
-release 1.2's, marked so.
+the 175 port registers are sign-off's.
 
 ====== =============== ========== ==================== =====================
 Corner Insertion (ns)  Skew (ns)  Mean arrival (ns)    Port-register skew
                                                        (ns)
 ====== =============== ========== ==================== =====================
 slow   2.440           0.432      2.082                0.110
-typ    1.541           0.272      1.329                0.082 (1.2)
-fast   1.027           0.180      0.903                0.070 (1.2)
+typ    1.541           0.272      1.329                0.082
+fast   1.027           0.180      0.903                0.070
 Limit  2.7             0.6        n/a                  n/a
 ====== =============== ========== ==================== =====================
 
-The clock check figures come from the own checks on the build of release
-1.3, and the mean arrival and the port-register skew from sign-off's
-clocks group in its run of ``acq`` (record "Functional ECO: the saturation
-flag", Sections 5 and 6, and record "Release 1.3", Sections 2 and 4).
+The clock check figures come from the own checks of the release run, and
+the mean arrival and the port-register skew from sign-off's clocks group
+in its run of ``acq`` (record "Release 1.3", Sections 2 and 4, and that
+group's report for the typical and fast corners).
 Release 1.2's tree, which is release 1.1's, gave 2.440, 1.542 and
 1.027 ns of insertion and 0.433, 0.273 and 0.180 ns of skew, a mean
 arrival of 2.083, 1.329 and 0.904 ns and a port-register skew of 0.111 ns
@@ -457,9 +459,9 @@ area recovery", Section 3.4). Two builds of one netlist whose trees' nets
 bore other names gave the same insertion and skew to the picosecond at
 every corner (``scripts/tree_names.sh``, same record, Sections 3.4 and 4),
 where release 1.0's tree moved by 0.3 ns between two such builds. The
-capacitance of ``clk`` in the views of releases 1.1 and 1.2 is 0.0185 pF
-at the slow corner, 0.0193 pF at the typical and 0.0204 pF at the fast
-one. Release 1.3's figures are not given in these notes.
+capacitance of ``clk`` in the views of release 1.3 is 0.0185 pF at the
+slow corner, 0.0193 pF at the typical and 0.0204 pF at the fast one, as
+in those of releases 1.1 and 1.2.
 
 4.2 The chip's tree at the four clk pins
 ----------------------------------------
@@ -471,13 +473,15 @@ trees of two neighbours. The test top shows one way. Its clock port sits at
 the mean offset of the four pins, and each pin is driven by an
 ``sg13g2_buf_16`` of its own beside the port (run quad roots, record
 "Second layout of the four-copy test top", Sections 3 and 4). On the test
-top of release 1.2 the latest arrivals at the four pins lie between
-0.273 and 0.343 ns at the slow corner on the layout flow's estimated wires
-(release 1.1: 0.274 to 0.361 ns); on extracted wires sign-off reads
-0.371 ns at copy 3 (release 1.1: 0.382 ns; record "Release 1.2",
-Section 3). The arrivals on the test top of release 1.3 are not given in
-these notes. The points below follow from the record of quad roots and
-from Section 4.3.
+top of release 1.3 sign-off reads the latest arrival at copy 3's pin,
+0.371 ns at the slow corner on extracted wires (setup report of the slow
+corner in the release run), as on release 1.2 (release 1.1: 0.382 ns;
+record "Release 1.2", Section 3). On the layout flow's estimated wires
+release 1.2's latest arrivals at the four pins lay between 0.273 and
+0.343 ns at the slow corner (release 1.1: 0.274 to 0.361 ns). The
+arrivals on estimated wires were not read from the layout of release 1.3.
+The points below follow from the record of quad roots and from
+Section 4.3.
 
 - A difference between the arrivals at two neighbours comes off the hold
   margin of the hop paths in one direction (Section 4.3). An east copy that
@@ -494,30 +498,30 @@ from Section 4.3.
 ----------------------------
 
 The least slacks of the hop paths in the test top, flat on extracted wires,
-are listed below for releases 1.0 and 1.2. Release 1.3's hop slacks by
-direction are not given in these notes, and Section 3.3 gives what is
-known of them. They include the test top's own difference of arrival at
-the copies' pins. The hop pins are the 43 forward bits into copies 1 to 3 and
-``e_smp_ready`` of copies 0 to 2, with the ``scan_in`` pins of copies 1 to 3
-added in mode ``shift``.
+are listed below for release 1.3, with release 1.0's beside them. They
+include the test top's own difference of arrival at the copies' pins. The
+hop pins are the 43 forward bits into copies 1 to 3 and ``e_smp_ready`` of
+copies 0 to 2, with the ``scan_in`` pins of copies 1 to 3 added in mode
+``shift``.
 
 ====== ======= ============ ============ ============ ============ ============
 Corner Check   Forward      Forward      Ready hops,  Ready hops,  Scan hops,
-               hops, 1.0    hops, 1.2    1.0          1.2          shift, 1.2
+               hops, 1.0    hops, 1.3    1.0          1.3          shift, 1.3
                (ns)         (ns)         (ns)         (ns)         (ns)
 ====== ======= ============ ============ ============ ============ ============
-slow   setup   4.856        4.901        5.918        5.430        35.570
-slow   hold    1.453        1.265        1.286        1.732        2.037
-typ    hold    0.851        0.746        0.761        1.037        1.184
-fast   hold    0.509        0.461        0.463        0.670        0.721
+slow   setup   4.856        4.895        5.918        5.432        35.560
+slow   hold    1.453        1.268        1.286        1.726        2.042
+typ    hold    0.851        0.748        0.761        1.034        1.186
+fast   hold    0.509        0.462        0.463        0.667        0.722
 ====== ======= ============ ============ ============ ============ ============
 
-The columns 1.2 come from the flat timing of the own checks of release 1.2
-(record "Release 1.2", Section 4), read from the tables that the flat
+The columns 1.3 come from the flat timing of the own checks of the release
+run (record "Release 1.3", Section 4), read from the tables that the flat
 timing script writes for each corner and mode, and the columns 1.0 from
-those of release 1.0 (record "Release 1.0", Section 4). Release 1.1's
-macro is the same as release 1.2's, and its test top gave 0.458 ns for
-the forward and 0.656 ns for the ready hops at the fast corner. Forward and ready
+those of release 1.0 (record "Release 1.0", Section 4). Release 1.2's
+test top gave 0.461 ns for the forward and 0.670 ns for the ready hops at
+the fast corner (record "Release 1.2", Section 4), and release 1.1's
+0.458 and 0.656 ns. Forward and ready
 hops are in mode ``func``; in mode ``shift`` they hold as in ``func``. The
 ready column is the least over the three ``e_smp_ready`` hops, which bound
 a west copy that is clocked later. At the fast corner a copy's clock may
@@ -525,7 +529,7 @@ therefore arrive less than 0.46 ns later than its west neighbour's, and
 less than 0.67 ns later than its east neighbour's, before a hop misses
 hold. The chip must keep its own difference inside those figures. Both
 rest on the clock tree of Section 4.1: the forward margin fell by 0.05 ns
-and the ready margin rose by 0.21 ns against release 1.0 as the tree
+and the ready margin rose by 0.20 ns against release 1.0 as the tree
 changed.
 
 4.4 Clock at the array's edges
@@ -553,10 +557,12 @@ corner). The registers of the west and east outputs are placed at their
 ports, and their paths carry buffers, not delay cells, for hold. Without
 that, the first build of the recovered macro missed the top's budget by
 0.575 ns (record "Power and area recovery", Sections 1 and 3.5). On
-release 1.2 the macro's east outputs leave it between 2.99 and 3.11 ns
-after ``clk`` at the slow corner (sign-off's output setup of the macro,
-with the port delays counted from the mean arrival), about 2.2 ns of it
-the clock's insertion. Release 1.3's figures are not given in these notes.
+release 1.3 the macro's east outputs leave it between 2.99 and 3.10 ns
+after ``clk`` at the slow corner, about 2.2 ns of it the clock's
+insertion. These times follow from the output setup slacks of +2.983 to
++3.100 ns that sign-off's slack group reads on the 43 east outputs in the
+release run, with the port delays counted from the mean arrival of
+2.082 ns (release 1.2: 2.99 to 3.11 ns).
 An east receiver clocked earlier than the copies' registers loses the
 difference.
 
@@ -710,9 +716,9 @@ simulated with ``rst_n`` held at 1. A full load of the array takes 2,700
 shifts on release 1.3 (release 1.2: 2,696). The last flop of each chain has
 no reset, so ``scan_out`` is unknown after reset in mode ``func``, where it
 has no meaning (record "First scan flush and four-state simulation",
-Section 5). The scan hops between copies met hold by 0.721 ns at the fast
-corner in the flat timing of release 1.2 that gives Section 4.3 its
-figures. Release 1.3's figure is not given in these notes.
+Section 5). The scan hops between copies met hold by 0.722 ns at the fast
+corner in the flat timing of release 1.3 that gives Section 4.3 its
+figures (release 1.2: 0.721 ns).
 
 At the test top's own inputs sign-off's slack group finds the least hold
 slack at the fast corner on the views, +0.066 ns on release 1.3 at the
@@ -743,21 +749,20 @@ Sign-off holds ``scan_en`` by case analysis, so the project's scan enable
 check times it in mode ``shift`` with the case analysis released (record
 "Antenna rules and scan enable timing of the routed layouts", Section 2).
 The results are listed below. Release 1.3's figures come from the own
-checks on its build (record "Release 1.3", Section 4), which are given
-here for the slow corner's setup and the fast corner's hold only. Release
+checks of the release run (record "Release 1.3", Section 4). Release
 1.2's figures, equal to release 1.1's, and release 1.0's stand beside them
 (record "Release 1.2", Section 4, and record "Release 1.0", Section 4). In
-release 1.2 the check timed the 5,785 loads of ``scan_en``, the test
-enables of the clock gates beside the 5,389 scan flops, and every corner
-passed.
+release 1.3 the check timed the 5,789 loads of ``scan_en``, the test
+enables of the 396 clock gates beside the 5,393 scan flops, and every
+corner passed (release 1.2: 5,785 loads beside 5,389 scan flops).
 
 ====== ============ ============ ========================== ==========================
 Corner Setup, 1.3   Hold, 1.3    Release 1.2 (setup, hold)  Release 1.0 (setup, hold)
        (ns)         (ns)         (ns)                       (ns)
 ====== ============ ============ ========================== ==========================
-slow   +30.296      not given    +30.293, +1.669            +29.044, +0.986
-typ    not given    not given    +32.644, +0.974            +31.817, +0.608
-fast   not given    +0.666       +33.912, +0.666            +33.450, +0.391
+slow   +30.296      +1.669       +30.293, +1.669            +29.044, +0.986
+typ    +32.646      +0.974       +32.644, +0.974            +31.817, +0.608
+fast   +33.913      +0.666       +33.912, +0.666            +33.450, +0.391
 ====== ============ ============ ========================== ==========================
 
 Of the 40 ns period, the slow-corner setup slack leaves about 6.05 ns from
@@ -809,39 +814,35 @@ and each copy is fed from TopMetal2 alone.
 
 The specification allows a static drop of 3% per rail in all. Because the
 drops of the levels add, the budget is shared as listed below, with the
-drops measured so far at the typical corner (1.20 V). Entries from an
-earlier release are marked with it.
+drops of release 1.3 at the typical corner (1.20 V).
 
 =============================== ========= ======================= =======================
 Level                           Budget    VDD drop                VSS drop
 =============================== ========= ======================= =======================
-Macro, rails to its straps      2.0%      0.060%                  0.059% (0.703 mV),
-                                                                  release 1.2
-Chip's grid, to the straps      1.0%      0.047% (0.569 mV),      0.047% (0.558 mV),
-                                          release 1.2             release 1.2
+Macro, rails to its straps      2.0%      0.060% (0.720 mV)       0.059% (0.703 mV)
+Chip's grid, to the straps      1.0%      0.049% (0.588 mV)       0.047% (0.568 mV)
 Sum                             3.0%      not judged as one       not judged as one
                                           figure                  figure
 =============================== ========= ======================= =======================
 
-The macro's VDD figure of release 1.3 comes from sign-off's IR group in
-its run of ``acq`` (record "Functional ECO: the saturation flag",
-Sections 5 and 6), and release 1.2 gave the same 0.060% (0.720 mV). Its
-VSS figure is release 1.2's, from the whole sign-off of ``acq``, which
-gave release 1.1's figures (record "Release 1.2", Section 2, and record
-"Release 1.1", Section 2). Release 1.0 gave 0.059% and 0.061% (record
-"Release 1.0", Section 2). On
+The macro's figures come from sign-off's IR group in the run of ``acq`` of
+release 1.3 (record "Release 1.3", Section 2, and that group's report for
+VSS), and release 1.2 gave the same figures, which were release 1.1's
+(record "Release 1.2", Section 2). Release 1.0 gave 0.059% and 0.061%
+(record "Release 1.0", Section 2). On
 route-first c and route-third e the same group gave 0.056% on VDD and
 0.068% on VSS (record "Sign-off from a clean checkout", Sections 2 and 5).
 The second row is the test top's TopMetal2 grid standing in for the chip's
-(whole run ``acq_quad`` of release 1.2, record "Release 1.2", Section 3;
-the whole run of release 1.3 is in the record "Release 1.3", Section 3),
-with supplies held ideal at its 99 TopMetal2 pin shapes of each rail. On
-quad roots the same group gave 0.048% and 0.047% (record "First whole
-sign-off of both levels", Section 2), release 1.0 0.054% and 0.050%, and
-release 1.1 0.053% and 0.050%. Its worst point lies in the south margin,
-among the top's own cells (x = 2,238.96 um, y = 23.19 um on VDD, at the
-clock buffer of copy 0), and whether that analysis draws the
-copies' current through the grid was not checked. The chip's grid must
+(whole run ``acq_quad`` of release 1.3, record "Release 1.3", Section 3),
+with supplies held ideal at its 99 TopMetal2 pin shapes of each rail.
+Release 1.2 gave 0.047% (0.569 mV) and 0.047% (0.558 mV) (record "Release
+1.2", Section 3). On quad roots the same group gave 0.048% and 0.047%
+(record "First whole sign-off of both levels", Section 2), release 1.0
+0.054% and 0.050%, and release 1.1 0.053% and 0.050%. In the run of
+release 1.3 its worst point lies in the south margin, among the top's own
+cells (x = 2,238.96 um, y = 23.19 um on VDD, at the clock buffer of
+copy 0), and whether that analysis draws the copies' current through the
+grid was not checked. The chip's grid must
 keep its own drop to the copies' straps within 1.0% (12 mV at 1.20 V) on each rail.
 
 7.3 Power per copy
@@ -864,22 +865,25 @@ Four copies and the test top's  not measured     181.0 mW         not measured
 own cells, release 1.1
 Four copies and the test top's  not measured     181.0 mW         not measured
 own cells, release 1.2
+Four copies and the test top's  not measured     181.09 mW        not measured
+own cells, release 1.3
 =============================== ================ ================ ================
 
 The rows of one copy come from the power group of sign-off's run of
-``acq`` of each release (record "Functional ECO: the saturation flag",
-Sections 5 and 6, record "Release 1.2", Section 2, and record "Release
-1.0", Section 2). Release 1.2's macro is release 1.1's and gave the same
-45.20 mW. The group splits that figure into 34.44 mW internal, 10.75 mW
-switching and 0.011 mW leakage, with 5.95 mW in the clock network,
+``acq`` of each release (record "Release 1.3", Section 2, record "Release
+1.2", Section 2, and record "Release 1.0", Section 2). The group splits
+release 1.3's 45.23 mW into 34.46 mW internal, 10.76 mW switching and
+0.011 mW leakage, with 5.96 mW in the clock network, 15.61 mW in the
+registers, 8.60 mW in the logic and 15.06 mW in the SRAMs. Release 1.2's
+macro is release 1.1's and gave 45.20 mW, split into 34.44 mW internal,
+10.75 mW switching and 0.011 mW leakage, with 5.95 mW in the clock network,
 15.59 mW in the registers and 15.06 mW in the SRAMs (release 1.0:
-10.30 mW in the clock network and 20.56 mW in the registers). The split
-of release 1.3's 45.23 mW is not given in these notes. At 1.20 V one copy
-draws about 38 mA. The rows of four copies are from the whole sign-off of
-``acq_quad`` of each release (Section 3 of each record). The whole run of
-``acq_quad`` of release 1.3 is in the record "Release 1.3", Section 3, and
-its figure is not given here. The test top counts each copy at its own
-run's figure, so its row adds only its own cells to four copies.
+10.30 mW in the clock network and 20.56 mW in the registers). At 1.20 V
+one copy draws about 38 mA. The rows of four copies are from the whole
+sign-off of ``acq_quad`` of each release (Section 3 of each record). The
+test top counts each copy at its own run's figure, so its row adds only
+its own cells to four copies, and release 1.3's 181.09 mW counts each copy
+at 45.23 mW.
 
 
 8 Known Limitations and Listed Misses
@@ -904,15 +908,16 @@ Key                       Figure                                  Meaning for in
 
 Release 1.0 placed 53,332 cells, and releases 1.1 and 1.2 place 40,678,
 within the 44,000 that release 1.1 set itself (record "Power and area
-recovery"). Release 1.3 places 40,707, release 1.2's cells with the 40
-that its ECO added and without the 11 that it removed. Its sign-off holds
-the ECO to at most 150 added cells and 40,900 placed cells (record
-"Functional ECO: the saturation flag", Sections 3 and 4). The transforms
-take 7,698 cycles per block against the specification's 7,700, and a
-block takes 9,503 cycles against the limit of 11,000 (bench group of the
-whole sign-off of ``acq``, record "Release 1.2", Section 2). The ECO
-changes neither figure, and the sign-off of release 1.3 holds the block to
-9,503 cycles. The hold of ``scan_en`` is given in Section 6.3.
+recovery"). Release 1.3 places 40,707 in its release run (record
+"Release 1.3", Section 2), release 1.2's cells with the 40 that its ECO
+added and without the 11 that it removed. Its sign-off holds the ECO to at
+most 150 added cells and 40,900 placed cells (record "Functional ECO: the
+saturation flag", Sections 3 and 4). The transforms take
+7,698 cycles per block against the specification's 7,700, and a block
+takes 9,503 cycles against the limit of 11,000 (bench group of the whole
+sign-off of ``acq``, record "Release 1.3", Section 2). Release 1.2 gave
+the same two figures (record "Release 1.2", Section 2). The hold of
+``scan_en`` is given in Section 6.3.
 
 8.2 Open items
 --------------
@@ -928,22 +933,24 @@ Launch-off-shift at speed                   Not supported, because ``scan_en`` n
                                             settle (Section 6.3)
 Capture unit's hold of a marked beat        Left without use by the launch fix (record "Launch stall at START",
                                             Section 2)
-Surviving mutants                           The whole sign-off of ``acq`` of release 1.2 catches 28 of 30 mutants
-                                            and 20 of 20 in control logic, as on release 1.0, whose RTL releases
-                                            1.1 and 1.2 keep. Its survivors 22 and 29 are proved equivalent.
-                                            Mutants 106 and 107 of the test top's draw are proved equivalent at
-                                            the macro's ports from an all-zero start with ``scan_en`` at 0; other
-                                            start states are not covered (record "Surviving mutants", Sections
-                                            4.5 and 4.6). Release 1.3's mutant counts in sign-off are not given
-                                            in these notes. The 73 mutants drawn from the lines that its ECO
-                                            adds are all caught by the testbench (record "Functional ECO: the
-                                            saturation flag", Section 2)
+Surviving mutants                           The whole sign-off of ``acq`` of release 1.3 catches 28 of 30 mutants
+                                            and 20 of 20 in control logic, as on releases 1.0 to 1.2, and its
+                                            survivors are again 22 and 29, which are proved equivalent (record
+                                            "Release 1.3", Section 2, and record "Surviving mutants"). That of
+                                            ``acq_quad`` catches 30 of 30, with one more proved equivalent, and 18
+                                            of 20 in control logic, whose survivors are 106 and 107 (report of
+                                            its mutants group). These two are proved equivalent at the macro's
+                                            ports from an all-zero start with ``scan_en`` at 0; other start
+                                            states are not covered (record "Surviving mutants", Sections 4.5 and
+                                            4.6). The 73 mutants drawn from the lines that the ECO adds are all
+                                            caught by the testbench (record "Functional ECO: the saturation
+                                            flag", Section 2)
 Equivalence of the ECO                      Sign-off proves the final netlist equal to release 1.2's synthesized
                                             netlist with the ECO's patch, and to the patched RTL but for 346
                                             compare points of the accumulator's squares, which rest on 20,000
-                                            random cycles as at release 1.2. The patched RTL's own synthesis is
-                                            not proved equal to the final netlist (record "Functional ECO: the
-                                            saturation flag", Section 6)
+                                            random cycles as at release 1.2 (record "Release 1.3", Section 2).
+                                            The patched RTL's own synthesis is not proved equal to the final
+                                            netlist (record "Functional ECO: the saturation flag", Section 6)
 =========================================== =====================================================================
 
 8.3 Limitations for the chip
@@ -1011,14 +1018,14 @@ from each.
 ================================================================== ==========================================
 Record                                                             Runs cited
 ================================================================== ==========================================
-Release 1.3                                                        ``make signoff`` from a clean checkout of
+Release 1.3                                                        ``make signoff`` on a clean clone of
                                                                    commit 9a9e9d5: layouts, views and their
-                                                                   sums, own checks and sign-off of both
-                                                                   levels
+                                                                   sums, own checks and whole runs of both
+                                                                   levels, and the lock group by itself
 Functional ECO: the saturation flag                                the ECO stage, its cells and frozen
-                                                                   figures, sign-off of ``acq`` and flat
-                                                                   timing of the test top on a build of
-                                                                   commit 9a9e9d5
+                                                                   figures, the flag's tests and mutants,
+                                                                   and the equivalence checks of sign-off
+                                                                   of ``acq`` on a build of commit 9a9e9d5
 Hold of the test top on extracted wires                            hold-0 to hold-5 and quad hold: the top's
                                                                    hold repair after routing and its margin
 Release 1.2                                                        ``make signoff`` from a clean checkout of

@@ -820,7 +820,8 @@ the supply straps that form the macro's ``VDD`` and ``VSS`` pins every
 delay. Each stage between two trunk buffers takes 0.128 to 0.131 ns at the
 slow corner, and the trunk takes 0.620 ns from the pin to the root at the
 slow corner, 0.377 ns at the typical and 0.246 ns at the fast one (views of
-release 1.1, timed alone with the macro's constraints). A trunk on
+release 1.1, timed alone with the macro's constraints, and not re-measured
+on release 1.3). A trunk on
 TopMetal1 was not tried. Insertion delay must stay at or below 2.7 ns and
 skew within 0.6 ns at every corner, so that abutted copies stay aligned.
 The tree is specified at the insertion that the layout of release 1.2
@@ -846,10 +847,9 @@ that keeps its sinks within the latest arrival and the slew at its loads
 within 0.18 ns. The ECO of release 1.3 hangs each of its four new flops
 on a leaf of the free tree that has room for a load, so the tree keeps its
 11 levels with 5,401 sinks (release 1.2: 5,397). The table below gives the
-routed tree of release 1.3 (clock check on the build of commit 9a9e9d5,
-run record "Functional ECO: the saturation flag", Section 5, and run
-record "Release 1.3"), with release 1.2, whose tree is release 1.1's, and
-release 1.0 beside it, each as insertion and skew.
+routed tree of release 1.3 (clock check of its release run, run record
+"Release 1.3", Section 4), with release 1.2, whose tree is release 1.1's,
+and release 1.0 beside it, each as insertion and skew.
 
 ======  ======  ==============  =========  ================  ================
 Corner  Levels  Insertion (ns)  Skew (ns)  Release 1.2 (ns)  Release 1.0 (ns)
@@ -916,8 +916,8 @@ equal flop count from west to east. In release 1.3 the 5,393 flops form
 chains of 673 to 675 flops (release 1.2: 5,389 flops in chains of 673 and
 674). The ECO put each of its four new flops into the chain of its nearest
 flop, and the first register of every chain is that of release 1.2 (run
-record "Release 1.3"). Clock gates of the RTL (``acq_clkgate``, five
-in all) sit on the engine pipeline, the engine's forwarding registers, the
+record "Release 1.3", Section 4). Clock gates of the RTL (``acq_clkgate``,
+five in all) sit on the engine pipeline, the engine's forwarding registers, the
 wipe-off lanes, the replica and the configuration bank. Synthesis adds a
 gate for each set of at most eight registers that share an enable of eight
 bits or more (357 gates for 2,660 bits), and the clock tree copies some of
@@ -938,20 +938,18 @@ Budget              Value                                      Result so far    
 =================== ========================================== ================================ ==============================
 Period              8.51 ns in ``func``, 40 ns in ``shift``    +0.307 ns setup at the slow      Sign-off timing
                                                                corner (release 1.3)
-West and east ports 4.25 ns in and out for setup. Hold with    Setup +1.824 ns in, +2.982 ns    Sign-off port budgets and
-                    inputs at the mean clock arrival and       out (slow), hold +0.198 ns in    timing
-                    outputs no earlier than 0.15 ns after it   (fast), releases 1.1 and 1.2.
-                                                               Hold +0.127 ns out (fast),
-                                                               release 1.3
-South ports         3.4 ns                                     Setup +2.840 ns in, +3.214 ns    Sign-off port budgets and
-                                                               out (slow), hold +0.216 ns in    timing
-                                                               (fast), releases 1.1 and 1.2
+West and east ports 4.25 ns in and out for setup. Hold with    Setup +1.823 ns in, +2.983 ns    Sign-off port budgets and
+                    inputs at the mean clock arrival and       out (slow), hold +0.199 ns in,   timing
+                    outputs no earlier than 0.15 ns after it   +0.127 ns out (fast), release
+                                                               1.3
+South ports         3.4 ns                                     Setup +2.839 ns in, +3.215 ns    Sign-off port budgets and
+                                                               out (slow), hold +0.217 ns in    timing
+                                                               (fast), release 1.3
 Hold                0 ns or better at every corner             +0.127 ns at the fast corner     Sign-off timing
                                                                (release 1.3)
-SRAM read           About 0.94 ns left after access, derate,   +1.071 ns, the worst read path:  Sign-off timing
+SRAM read           About 0.94 ns left after access, derate,   +1.072 ns, the worst read path:  Sign-off timing
                     setup and uncertainty (Section 8.4)        ``u_acc`` read data to
-                                                               ``u_accum`` (releases 1.1 and
-                                                               1.2)
+                                                               ``u_accum`` (release 1.3)
 Cells               40,707 planned (about 33,000 estimated;    40,707 placed without fill       Sign-off size check and goals
                     at most 40,900 after the ECO of release    (release 1.3)
                     1.3), sign-off ceiling 66,000
@@ -959,14 +957,15 @@ ECO of release 1.3  No start cell moved, at most 150 cells     0 moved, 40 added
                     added                                      (release 1.3)                    goals
 Power               At most 45.5 mW at the typical corner on   45.23 mW (release 1.3)           Sign-off power group and goals
                     the workload run, for release 1.3
-Utilization         56% at the start at freeze, fixed outline  55.8% (release 1.2, whose        Project floorplan check
-                                                               floorplan release 1.3 keeps)
+Utilization         56% at the start at freeze, fixed outline  55.8% on release 1.2's           Project floorplan check
+                                                               placement, which the ECO starts
+                                                               from (release 1.3)
 Clock               Insertion at most 2.7 ns, skew within      2.440 ns and 0.432 ns slow, 11   Project clock script, every
                     0.6 ns, specified at 2.44 ns, and within   levels (release 1.3)             corner
                     0.020 ns of release 1.2 for the ECO
 IR drop             2.0% in ``acq``, 1.0% in ``acq_quad``, 3%  0.060% in ``acq`` (release       Sign-off IR group, both
-                    in total                                   1.3), 0.047% on the test top's   levels
-                                                               grid (release 1.2)
+                    in total                                   1.3), 0.049% on the test top's   levels
+                                                               grid (release 1.3)
 Block time          At most 11,000 cycles a block at           9,503 (workload run)             Testbench BLOCK_CYCLES,
                     averaging 5                                                                 workload run
 Transform time      7,700 cycles given                         7,698 three transforms, product  Testbench TRANSFORM_CYCLES
@@ -985,16 +984,12 @@ from ``u_port_c.read_data[16]`` to the ECO's new flop
 ``u_accum.coherent_clamped``, 0.026 ns under the worst path of releases
 1.1 and 1.2, a carry of the wipe-off unit (``u_regs.average[1]`` to
 ``u_wipeoff.carry_q[15]``), which keeps its +0.333 ns. The least hold
-margin is the output hold of ``e_smp_data[30]``. The figures marked
-release 1.3 come from the sign-off of ``acq`` and the own checks on the
-build of commit 9a9e9d5 (run record "Functional ECO: the saturation flag",
-Sections 4 to 7, and run record "Release 1.3"). Those marked releases 1.1
-and 1.2 come from the whole sign-off of ``acq`` and the own checks of
-release 1.1 (run record "Release 1.1", Sections 2 to 4), which release
-1.2's macro gave again, and the test top's grid from the whole sign-off of
-``acq_quad`` of release 1.2 (run record "Release 1.2", Section 3). The port
-budgets' slacks of release 1.3, but for the output hold, and its SRAM read
-slack are not given in this document.
+margin is the output hold of ``e_smp_data[30]``. Every result in the
+table comes from the run of ``make signoff`` on a clean clone of commit
+9a9e9d5 that makes release 1.3, its whole sign-off of ``acq`` and of
+``acq_quad`` and its own checks (run record "Release 1.3", Sections 2
+to 4). The port budgets' slacks and the SRAM read slack are read from the
+timing reports of its run of ``acq``.
 
 
 10 Status
@@ -1032,22 +1027,25 @@ Mutants of the ECO's added lines       None                                     
 Release 1.3, commit 9a9e9d5, adds STATUS.SATURATED (Sections 4.5 and 6)
 as a functional ECO on the routed layout of release 1.2. The flag's cases
 and the mutants of the ECO are in the run record "Functional ECO: the
-saturation flag", Section 2. The sign-off of ``acq`` on a build of that
-commit gave SIGNOFF PASS with 31 groups passed, among them the frozen
-group and the equivalence and RTL checks, and the project's own checks ran
-on the same build: clock tree at three corners, scan flush of one copy and
-of four, flat timing of the hop and edge pins and ``scan_en`` in the shift
-mode. The figures of Sections 7 to 9 marked release 1.3 come from these
-runs (same record, Sections 4 to 7, and run record "Release 1.3"). The
-four-state simulation, the strict antenna check and the floorplan check
-of release 1.3 are not reported in this document. The four-copy test top was built
-again on the ECO's views, with its hold repaired on extracted wires (run
-record "Hold of the test top on extracted wires"), and sign-off's timing
-groups were run on it. The release itself is the run of ``make signoff``
-from a clean checkout of commit 9a9e9d5, which builds the layout of both
-levels and the hand-off views and runs the sign-off of both levels with
-the own checks. That run is in the run record "Release 1.3", and the
-figures of its whole run of ``acq_quad`` are not given in this document.
+saturation flag", Section 2. The four-copy test top was built again on
+the ECO's views, with its hold repaired on extracted wires (run record
+"Hold of the test top on extracted wires"). The release is the run of
+``make signoff`` on a clean clone of commit 9a9e9d5, which built release
+1.2's macro, the ECO, the hand-off views and the test top, ran the
+project's own checks and ran the whole sign-off of both levels. It took
+82 min 17 s, and every step passed (run record "Release 1.3", Section 1).
+The own checks were the floorplan check, the clock tree at three corners,
+the scan flush of one copy and of four, the four-state simulation on the
+patched RTL and on the routed netlist, flat timing of the hop and edge
+pins, the strict antenna check on the macro and on the test top, and
+``scan_en`` in the shift mode (same record, Section 4). The sign-off of
+``acq`` gave SIGNOFF PASS with 29 groups passed, among them the frozen
+group and the equivalence and RTL checks, and that of ``acq_quad`` gave
+SIGNOFF PASS with 29 groups passed (same record, Sections 2 and 3). The
+lock group, which needs the locked limits beside the checkout, passed at
+both levels in a run of its own on a checkout of that commit (same
+record, Section 5). The figures of Sections 7 to 9 marked release 1.3
+come from this run.
 
 Release 1.2, commit 14909f6, was built and judged the same way. Every own
 check passed, and the sign-off of ``acq`` and of ``acq_quad`` each gave
