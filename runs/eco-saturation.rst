@@ -226,6 +226,13 @@ and the sticky flag sit in the north of the logic column.
   leaf. Three of them stand 83, 86 and 111 um from their logic, and the
   farthest, ``u_accum.coherent_clamped``, ends the new worst setup path,
   0.026 ns under release 1.2's.
+- The slow Liberty view's minimum period rose from release 1.2's 8.232 ns
+  to 8.394 ns. Its worst path ends at the new flop
+  ``u_accum.coherent_clamped``, whose leaf clocks it 0.22 ns before its
+  launching register, and the view's own extraction gives that path
+  +0.116 ns where sign-off gives +0.307 ns. The leaf was chosen by
+  distance and room alone; choosing by arrival as well would recover the
+  margin. The test top meets the view's period by 0.116 ns.
 - The reference model works per pass, so the bench computes the expected
   flag for a STOP or framing error in mid-pass itself.
 - The eco mutants run on the macro's bench alone.

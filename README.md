@@ -153,7 +153,9 @@ cause):
   the equivalence checks prove the result.
 - Three of the four new flops stand 83 to 111 um from their logic, beside
   the nearest leaf with room, and the farthest ends the new worst setup
-  path, 0.026 ns under release 1.2's.
+  path, 0.026 ns under release 1.2's. Its leaf clocks it 0.22 ns before
+  its launching register, so the slow Liberty view's minimum period rose
+  from 8.232 to 8.394 ns, which the test top meets by 0.116 ns.
 - The layout holds no spare cells, so the ECO changed base layers; a
   metal-only ECO would need spares designed in.
 
@@ -204,7 +206,7 @@ bench of the test top, on the sources with the ECO's patches), the
 mutants of the ECO's new RTL lines, the flow through placement with its
 checks, the equivalence check of the placed netlist, the early sign-off of
 both levels and the four-state simulations. It passed on a clean clone of
-commit b16c008 with an empty home folder in 9 min 11 s.
+commit 63f98d2 with an empty home folder in 9 min 20 s.
 
 `make signoff` rebuilds release 1.2's macro, puts the ECO into it (`make
 eco-change`), builds the test top on its views, runs the
