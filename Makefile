@@ -2,11 +2,6 @@
 # Makefile: correlator macro build, tests and sign-off
 # =============================================================================
 
-# Functional ECO: its patches, and the folder of its patched sources and layout
-ECO_CHANGE  := eco/saturation
-ECO_SOURCES := build/eco
-ECO_FROZEN  := $(shell find rtl tb model tests/cases designs -type f 2>/dev/null | sort) design.json
-
 include tools/tools.mk
 
 CORES ?= 8
@@ -63,58 +58,34 @@ power-by-unit:
 	python3 scripts/power_by_unit.py --before $(POWER_BEFORE) --after $(POWER_AFTER)
 
 # =============================================================================
-# Functional ECO sources
+# Mutants of the saturation flag
 # =============================================================================
 
-# rtl/ and the bench stay as frozen at release 1.2, so that make rebuilds its
-# layout. An ECO's changes are patches in its folder under eco/, which make
-# applies to a copy; the ECO's sign-off reads that copy through the design
-# files that the copy holds.
+# Mutants drawn from the flag's lines in rtl/, listed in tests/mutants, run in
+# one build that picks each at run time. Every one must fail a bench run and
+# the no-op mutant must pass them all (about three minutes).
+FLAG_JOBS  ?= 4
+FLAG_LINES := tests/mutants/saturation.lines
+FLAG_WORK  := build/flag-mutants
 
-.PHONY: eco-sources eco-edit eco-save
+.PHONY: flag-mutants test-flag-mutants
 
-eco-sources: $(ECO_SOURCES)/acq.json
-
-$(ECO_SOURCES)/sources.hash: FORCE
-	$(call content_stamp,$(ECO_FROZEN) $(wildcard $(ECO_CHANGE)/*.patch) scripts/eco_sources.py,)
-
-$(ECO_SOURCES)/acq.json: $(ECO_SOURCES)/sources.hash
-	python3 scripts/eco_sources.py --eco $(ECO_CHANGE) --out $(ECO_SOURCES)/patched > $(ECO_SOURCES)/sources.log 2>&1 \
-	    || { cat $(ECO_SOURCES)/sources.log; exit 1; }
-	cp $(ECO_SOURCES)/patched/acq.json $(ECO_SOURCES)/patched/design.json $(ECO_SOURCES)/
-
-# Work on the change in place: edit applies the patches to the tree, save
-# writes them back and restores the frozen files
-eco-edit:
-	scripts/eco_patch.sh edit $(ECO_CHANGE)
-
-eco-save:
-	scripts/eco_patch.sh save $(ECO_CHANGE)
-
-# Mutants drawn from the added lines of rtl.patch, run on the patched sources
-# in one build that picks each at run time. Every one must fail a bench run
-# and the no-op mutant must pass them all (about three minutes).
-ECO_JOBS ?= 4
-
-.PHONY: eco-mutants test-eco-mutants
-
-eco-mutants: $(ECO_SOURCES)/acq.json
-	python3 scripts/eco_mutants.py --patch $(ECO_CHANGE)/rtl.patch --design $(ECO_SOURCES)/acq.json \
-	    --work $(ECO_SOURCES)/mutants --jobs $(ECO_JOBS)
+flag-mutants:
+	python3 scripts/flag_mutants.py --lines $(FLAG_LINES) --work $(FLAG_WORK) --jobs $(FLAG_JOBS)
 
 # Counted as a real mutant, the no-op one must fail the check
-test-eco-mutants: eco-mutants
-	! python3 scripts/eco_mutants.py --patch $(ECO_CHANGE)/rtl.patch --design $(ECO_SOURCES)/acq.json \
-	    --work $(ECO_SOURCES)/mutants --jobs $(ECO_JOBS) --reuse --noop-counts > $(ECO_SOURCES)/mutants-noop.log 2>&1
-	grep -q 'no-op .*: NOT CAUGHT' $(ECO_SOURCES)/mutants-noop.log
-	grep -q '^eco mutants: the no-op mutant alone, .*: FAIL$$' $(ECO_SOURCES)/mutants-noop.log
-	@echo "test-eco-mutants: the no-op mutant counted as real failed the check, as expected"
+test-flag-mutants: flag-mutants
+	! python3 scripts/flag_mutants.py --lines $(FLAG_LINES) --work $(FLAG_WORK) --jobs $(FLAG_JOBS) \
+	    --reuse --noop-counts > $(FLAG_WORK)/noop.log 2>&1
+	grep -q 'no-op .*: NOT CAUGHT' $(FLAG_WORK)/noop.log
+	grep -q '^flag mutants: the no-op mutant alone, .*: FAIL$$' $(FLAG_WORK)/noop.log
+	@echo "test-flag-mutants: the no-op mutant counted as real failed the check, as expected"
 
 # =============================================================================
 # Sign-off groups that need only the sources
 # =============================================================================
 
-bench-signoff: eco-sources
+bench-signoff:
 	signoff run signoff/acq.toml -j $(CORES) --only lock,design,bench,mutants --out build/signoff/acq.bench
 	signoff run signoff/acq_quad.toml -j $(CORES) --only lock,design,bench --out build/signoff/acq_quad.bench
 
@@ -130,7 +101,7 @@ xcheck-ci: place
 test-scripts:
 	python3 -m pytest -q -p no:cacheprovider tests/flow/test_tree_compare.py tests/flow/test_view_manifest.py
 
-test: check-model check-cases check-addrmap test-scripts eco-mutants test-eco-mutants unit array bench-signoff flow-ci \
+test: check-model check-cases check-addrmap test-scripts flag-mutants test-flag-mutants unit array bench-signoff flow-ci \
       xcheck-ci
 
 # =============================================================================
@@ -147,7 +118,7 @@ OWN_CHECKS := check-floorplan check-clock scan-flush scan-flush-quad xcheck xche
               check-antenna check-scan-enable
 
 .PHONY: signoff layouts check-antenna test-check-antenna check-scan-enable test-check-scan-enable
-layouts: final eco-change views quad
+layouts: final views quad
 
 # Strict antenna rules on both GDS, the macro and the top side by side
 check-antenna:

@@ -34,6 +34,7 @@ BLOCK_ERROR = 0x04
 LOAD_REFUSED = 0x08
 START_REFUSED = 0x10
 STOPPED = 0x20
+SATURATED = 0x40
 
 
 # ---------------------------------------------------------------------------
@@ -433,11 +434,17 @@ class Accumulator:
                 for ci, cq, nc in zip(self.coherent_i, self.coherent_q, self.noncoherent)]
 
 
-def accumulate(accumulator, lag_i, lag_q, first_block, last_block, first_dump):
-    """One accumulation pass over lags 0..511; returns the count of saturated sums."""
+def accumulate(accumulator, lag_i, lag_q, first_block, last_block, first_dump, clamped=None):
+    """One accumulation pass over lags 0..511; returns the count of saturated sums.
+
+    clamped, a boolean array of 512, is set for each lag whose written sum
+    was clamped in this pass.
+    """
     lag_i = np.asarray(lag_i, dtype=np.int64)[:HALF]
     lag_q = np.asarray(lag_q, dtype=np.int64)[:HALF]
     saturated = 0
+    if clamped is None:
+        clamped = np.zeros(HALF, dtype=bool)
     if first_block:
         accumulator.coherent_i = lag_i.copy()
         accumulator.coherent_q = lag_q.copy()
@@ -448,6 +455,7 @@ def accumulate(accumulator, lag_i, lag_q, first_block, last_block, first_dump):
         accumulator.coherent_q = np.clip(total_q, -(1 << 19), (1 << 19) - 1)
         saturated += int(np.count_nonzero(accumulator.coherent_i != total_i))
         saturated += int(np.count_nonzero(accumulator.coherent_q != total_q))
+        clamped |= (accumulator.coherent_i != total_i) | (accumulator.coherent_q != total_q)
     if last_block:
         top_i = accumulator.coherent_i >> 8
         top_q = accumulator.coherent_q >> 8
@@ -458,6 +466,7 @@ def accumulate(accumulator, lag_i, lag_q, first_block, last_block, first_dump):
             total = accumulator.noncoherent + square
             accumulator.noncoherent = np.minimum(total, (1 << 24) - 1)
             saturated += int(np.count_nonzero(accumulator.noncoherent != total))
+            clamped |= accumulator.noncoherent != total
     return saturated
 
 
@@ -520,7 +529,7 @@ def search(config, beats, accumulator=None):
     statistics = {"product_saturated": 0, "accumulator_saturated": 0,
                   "input_peak": 0, "lag_peak": 0, "coherent_peak": 0}
     result = {"status": 0, "blocks_completed": 0, "accumulator": accumulator,
-              "statistics": statistics, "beats_taken": 0,
+              "statistics": statistics, "beats_taken": 0, "clamped_passes": {},
               "peak1_lag": 0, "peak1_value": 0, "peak2_lag": 0, "peak2_value": 0,
               "window_sum": 0}
     if not config.valid():
@@ -539,11 +548,11 @@ def search(config, beats, accumulator=None):
     for block in range(total_blocks):
         chunk = beats[position:position + block_beats]
         if len(chunk) < block_beats:
-            result["status"] = BUSY
+            result["status"] = BUSY | _saturated_flag(result)
             return result
         firsts = [(beat >> 32) & 1 for beat in chunk]
         if firsts[0] != 1 or any(firsts[1:]):
-            result["status"] = BLOCK_ERROR
+            result["status"] = BLOCK_ERROR | _saturated_flag(result)
             return result
         position += block_beats
         result["beats_taken"] = position
@@ -556,19 +565,36 @@ def search(config, beats, accumulator=None):
 
         coherent_index = block % config.coherent
         dump_index = block // config.coherent
+        clamped = np.zeros(HALF, dtype=bool)
         statistics["accumulator_saturated"] += accumulate(
             accumulator, lag_i, lag_q,
             first_block=coherent_index == 0,
             last_block=coherent_index == config.coherent - 1,
-            first_dump=dump_index == 0)
+            first_dump=dump_index == 0,
+            clamped=clamped)
+        if clamped.any():
+            result["clamped_passes"][block] = [int(lag) for lag in np.flatnonzero(clamped)]
         statistics["coherent_peak"] = max(statistics["coherent_peak"],
                                           int(np.max(np.abs(accumulator.coherent_i))),
                                           int(np.max(np.abs(accumulator.coherent_q))))
         result["blocks_completed"] = block + 1
 
     result.update(peak(accumulator.noncoherent))
-    result["status"] = DONE
+    result["status"] = DONE | _saturated_flag(result)
     return result
+
+
+def _saturated_flag(result):
+    """STATUS.SATURATED after the passes that the search finished."""
+    return SATURATED if result["clamped_passes"] else 0
+
+
+def first_clamp(result):
+    """(pass, lag) of the first clamped sum of a search, or None."""
+    if not result["clamped_passes"]:
+        return None
+    block = min(result["clamped_passes"])
+    return block, result["clamped_passes"][block][0]
 
 
 # ---------------------------------------------------------------------------

@@ -102,7 +102,8 @@ class Case:
     def __init__(self, name, signal, average, coherent, dumps, sample_rate, doppler, delay,
                  amplitude, noise, seed, code=None, search_code=None, code_phase=0,
                  carrier_phase=0.0, doppler_phase=0, lead_in=0, present=True,
-                 stream_blocks=None, passed_marks=0, stream_of=None):
+                 stream_blocks=None, passed_marks=0, stream_of=None, search_code_phase=None,
+                 search_doppler_phase=None):
         self.name = name
         self.signal = signal
         self.average = average
@@ -126,12 +127,14 @@ class Case:
         self.stream_blocks = self.blocks if stream_blocks is None else stream_blocks
         self.passed_marks = passed_marks
         self.stream_of = stream_of
+        self.search_code_phase = code_phase if search_code_phase is None else search_code_phase
+        self.search_doppler_phase = doppler_phase if search_doppler_phase is None else search_doppler_phase
 
     @property
     def blocks(self):
         return self.coherent * self.dumps
 
-    def registers(self, code):
+    def registers(self, code, code_phase=None, doppler_phase=None):
         carrier = B1C_CARRIER if self.signal == 0 else B3I_CARRIER
         rate = B1C_HALF_CHIP_RATE if self.signal == 0 else B3I_CHIP_RATE
         rate *= 1 + self.doppler / carrier
@@ -140,9 +143,9 @@ class Case:
         b3i = code if self.signal == 1 else B3I_FIRST
         return {"CONFIG": model.config_word(self.signal, self.average, self.coherent, self.dumps),
                 "DOPPLER_STEP": round(2 ** 32 * self.doppler / self.sample_rate) & 0xFFFFFFFF,
-                "DOPPLER_PHASE": self.doppler_phase,
+                "DOPPLER_PHASE": self.doppler_phase if doppler_phase is None else doppler_phase,
                 "CODE_STEP": round(2 ** 32 * rate / averaged_rate),
-                "CODE_PHASE": self.code_phase,
+                "CODE_PHASE": self.code_phase if code_phase is None else code_phase,
                 "B1C_CODE": b1c[0] | (b1c[1] << 16),
                 "B3I_CODE": b3i}
 
@@ -173,7 +176,39 @@ CASES = [
          code_phase=3210, lead_in=40, stream_blocks=2),
     Case("start_late", 1, 2, 1, 1, 24.552e6, -1500.0, 222, 2.0, 2.0, 114,
          code_phase=3210, lead_in=40, stream_blocks=2, passed_marks=1, stream_of="start_edge"),
+    Case("sat_noncoherent", 1, 5, 36, 3, 61.38e6, 0.0, 511, 12.0, 0.0, 115,
+         code_phase=3000, carrier_phase=3.927, search_code_phase=2600),
+    Case("sat_coherent_i", 1, 5, 32, 1, 61.38e6, 0.0, 511, 12.0, 0.0, 115,
+         code_phase=3000, carrier_phase=3.927, search_code_phase=2795,
+         search_doppler_phase=0x2000_0000, stream_blocks=108, stream_of="sat_noncoherent"),
+    Case("sat_coherent_q", 1, 5, 32, 1, 61.38e6, 0.0, 511, 12.0, 0.0, 115,
+         code_phase=3000, carrier_phase=3.927, search_code_phase=2795,
+         search_doppler_phase=0x6000_0000, stream_blocks=108, stream_of="sat_noncoherent"),
+    Case("sat_edge", 1, 5, 32, 1, 61.38e6, 0.0, 511, 12.0, 0.0, 115,
+         code_phase=3000, carrier_phase=3.927, search_doppler_phase=0xA000_0000,
+         stream_blocks=108, stream_of="sat_noncoherent"),
+    Case("sat_mid", 1, 5, 32, 1, 61.38e6, 0.0, 511, 12.0, 0.0, 115,
+         code_phase=3000, carrier_phase=3.927, search_code_phase=2790,
+         search_doppler_phase=0xE000_0000, stream_blocks=108, stream_of="sat_noncoherent"),
+    Case("sat_first_dump", 1, 5, 36, 1, 61.38e6, 0.0, 511, 12.0, 0.0, 115,
+         code_phase=3000, carrier_phase=3.927, search_code_phase=2600,
+         stream_blocks=108, stream_of="sat_noncoherent"),
+    Case("high_below", 1, 5, 42, 1, 61.38e6, 0.0, 404, 12.0, 0.0, 111,
+         code_phase=3000, carrier_phase=0.785, stream_blocks=44, stream_of="saturate_high"),
 ]
+
+# Cases of the saturation flag: which sums may clamp, the lag of the first
+# clamp and, where the bench times a STOP or CLEAR against it, that it is
+# the only clamp of its pass
+FLAG_CASES = {
+    "saturate":        {"coherent": True,  "noncoherent": True},
+    "saturate_high":   {"coherent": True,  "noncoherent": False},
+    "sat_noncoherent": {"coherent": False, "noncoherent": True,  "pass": 107},
+    "sat_coherent_i":  {"coherent": True,  "noncoherent": False, "pass": 30, "lag": 265, "part": "I"},
+    "sat_coherent_q":  {"coherent": True,  "noncoherent": False, "pass": 30, "lag": 265, "part": "Q"},
+    "sat_edge":        {"coherent": True,  "noncoherent": False, "pass": 29, "lag": 511, "alone": True},
+    "sat_mid":         {"coherent": True,  "noncoherent": False, "pass": 30, "lag": 259, "alone": True},
+}
 
 
 def after_marks(beats, count):
@@ -188,7 +223,7 @@ def after_marks(beats, count):
 
 def build(case):
     signal_config = model.Config(case.registers(case.code))
-    registers = case.registers(case.search_code)
+    registers = case.registers(case.search_code, case.search_code_phase, case.search_doppler_phase)
     i, q = make_samples(signal_config, case.stream_blocks, case.delay, case.amplitude, case.noise,
                         case.carrier_phase, case.seed, case.lead_in, present=case.present)
     beats = stream(signal_config, case.stream_blocks, pack_beats(i, q), case.lead_in)
@@ -201,7 +236,16 @@ RESULT_KEYS = ("peak1_lag", "peak1_value", "peak2_lag", "peak2_value", "window_s
 
 
 def status_flags(result):
-    return result["status"] & 0x3F
+    """STATUS [6:0], then the lag and the pass count of the first clamp.
+
+    Bits [15:7] hold the lag of the first clamped sum and [31:16] the
+    BLOCKS value from which STATUS.SATURATED must show, 0 without a clamp.
+    """
+    flags = result["status"] & 0x7F
+    first = model.first_clamp(result)
+    if first is None:
+        return flags
+    return flags | (first[1] << 7) | ((first[0] + 1) << 16)
 
 
 def case_files(case):
@@ -231,9 +275,10 @@ def check_case(case, result):
     faults = []
     statistics = result["statistics"]
     noncoherent = result["accumulator"].noncoherent
-    if result["status"] != model.DONE:
+    if result["status"] & ~model.SATURATED != model.DONE:
         faults.append("search did not finish")
-    if case.search_code == case.code and not case.passed_marks and result["peak1_lag"] != case.delay:
+    if (case.search_code == case.code and case.search_code_phase == case.code_phase
+            and not case.passed_marks and result["peak1_lag"] != case.delay):
         faults.append("peak at lag {} instead of {}".format(result["peak1_lag"], case.delay))
     if case.search_code != case.code:
         floor = np.median(noncoherent)
@@ -249,8 +294,44 @@ def check_case(case, result):
         top = (1 << 19) - 1
         if accumulator.coherent_i[case.delay] != top or accumulator.coherent_q[case.delay] != top:
             faults.append("coherent sums of the peak lag do not saturate upwards")
-    elif statistics["accumulator_saturated"]:
+    elif case.name not in FLAG_CASES and statistics["accumulator_saturated"]:
         faults.append("unexpected saturation")
+    faults += check_flag_case(case, result)
+    return faults
+
+
+def check_flag_case(case, result):
+    faults = []
+    claim = FLAG_CASES.get(case.name)
+    first = model.first_clamp(result)
+    if claim is None:
+        if result["status"] & model.SATURATED or first is not None:
+            faults.append("SATURATED set without a clamp claimed")
+        return faults
+
+    # only the last block of a later dump can clamp a non-coherent sum
+    coherent = (case.registers(case.search_code)["CONFIG"] >> 8) & 0xFF
+    noncoherent_passes = [block for block in result["clamped_passes"]
+                          if block % coherent == coherent - 1 and block >= coherent]
+    coherent_peak = result["statistics"]["coherent_peak"]
+    if claim["coherent"] != (coherent_peak >= (1 << 19) - 1):
+        faults.append("coherent sums {} clamp".format("do not" if claim["coherent"] else "also"))
+    if claim["noncoherent"] and not noncoherent_passes:
+        faults.append("non-coherent sums do not clamp")
+    if not result["status"] & model.SATURATED:
+        faults.append("SATURATED not set")
+    if "pass" in claim and (first is None or first[0] != claim["pass"]):
+        faults.append("first clamp in pass {}, expected {}".format(first and first[0], claim["pass"]))
+    if "lag" in claim and (first is None or first[1] != claim["lag"]):
+        faults.append("first clamp at lag {}, expected {}".format(first and first[1], claim["lag"]))
+    if "part" in claim and first is not None:
+        sums = {"I": result["accumulator"].coherent_i, "Q": result["accumulator"].coherent_q}
+        for part, values in sums.items():
+            if (abs(int(values[first[1]])) >= (1 << 19) - 1) != (part == claim["part"]):
+                faults.append("coherent {} of lag {} {}".format(
+                    part, first[1], "does not clamp" if part == claim["part"] else "clamps too"))
+    if claim.get("alone") and first is not None and len(result["clamped_passes"][first[0]]) != 1:
+        faults.append("pass {} clamps more than one lag".format(first[0]))
     return faults
 
 
@@ -290,7 +371,8 @@ def main():
                 faults.append("back_to_back_b: result depends on the earlier search")
         previous = result
         noncoherent = result["accumulator"].noncoherent
-        floor = np.delete(noncoherent, range(max(0, case.delay - 3), case.delay + 4))
+        centre = case.delay if case.search_code_phase == case.code_phase else result["peak1_lag"]
+        floor = np.delete(noncoherent, range(max(0, centre - 3), min(model.HALF, centre + 4)))
         rows.append((case.name, "B1C" if case.signal == 0 else "B3I", case.average,
                      "{} x {}".format(case.coherent, case.dumps), case.delay,
                      result["peak1_lag"], result["peak1_value"], result["peak2_lag"],

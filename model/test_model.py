@@ -462,6 +462,104 @@ def test_search_framing():
 
 
 # ---------------------------------------------------------------------------
+# Saturation flag
+# ---------------------------------------------------------------------------
+
+def clamped_pass(accumulator, lags_i, lags_q, first_block, last_block, first_dump):
+    clamped = np.zeros(512, dtype=bool)
+    count = model.accumulate(accumulator, lags_i, lags_q, first_block, last_block, first_dump, clamped)
+    return count, list(np.flatnonzero(clamped))
+
+
+def test_clamps_that_count():
+    # stale sums near both limits are written over, never added to
+    stale = model.Accumulator([(1 << 19) - 1] * 512, [-(1 << 19)] * 512, [(1 << 24) - 1] * 512)
+    lags = np.zeros(512, dtype=np.int64)
+    lags[7] = 30000
+    assert clamped_pass(stale, lags, -lags, True, True, True) == (0, [])
+
+    # lag 7 alone leaves the 20-bit range, in I and Q in the same pass
+    for _ in range(16):
+        assert clamped_pass(stale, lags, -lags, False, False, True) == (0, [])
+    assert stale.coherent_i[7] == 17 * 30000
+    assert clamped_pass(stale, lags, -lags, False, False, True) == (2, [7])
+
+    # a sum that ends exactly on a limit is not a clamp
+    edge = model.Accumulator([(1 << 19) - 1 - 300] * 512, [-(1 << 19) + 300] * 512, [0] * 512)
+    step = np.full(512, 300)
+    assert clamped_pass(edge, step, -step, False, False, True) == (0, [])
+    assert clamped_pass(edge, step * 0 + 1, -step * 0 - 1, False, False, True) == (1024, list(range(512)))
+
+
+def test_noncoherent_clamps_only_in_later_dumps():
+    lags = np.full(512, 2048 * 256 - 1)
+    full = model.Accumulator([-(1 << 19)] * 512, [-(1 << 19)] * 512, [(1 << 24) - 1] * 512)
+    zero = np.zeros(512, dtype=np.int64)
+
+    # the first dump writes its square, whatever the memory held
+    assert clamped_pass(full, zero, zero, False, True, True) == (0, [])
+    assert full.noncoherent[0] == 1 << 23
+
+    # a later dump adds, and only its last block does
+    assert clamped_pass(full, zero, zero, False, False, False) == (0, [])
+    assert clamped_pass(full, zero, zero, False, True, False) == (512, list(range(512)))
+    assert full.noncoherent[0] == (1 << 24) - 1
+    # a sum that ends exactly on 2^24 - 1 is not a clamp
+    exact = model.Accumulator(lags // 16, zero, [(1 << 24) - 1 - 127 ** 2] * 512)
+    assert clamped_pass(exact, zero, zero, False, True, False) == (0, [])
+    assert exact.noncoherent[0] == (1 << 24) - 1
+
+
+def flag_case(name):
+    case = next(case for case in make_cases.CASES if case.name == name)
+    return make_cases.build(case)
+
+
+def test_search_flag_and_first_clamp():
+    _, beats, below = flag_case("high_below")
+    registers, _, clamped = flag_case("saturate_high")
+    assert below["status"] == model.DONE and model.first_clamp(below) is None
+    assert clamped["status"] == model.DONE | model.SATURATED
+    assert model.first_clamp(clamped) == (42, 404)
+    assert make_cases.status_flags(clamped) == 0x42 | (404 << 7) | (43 << 16)
+    assert make_cases.status_flags(below) == model.DONE
+
+    # an earlier search's clamps never reach the next one
+    again = model.search(registers, beats, clamped["accumulator"])
+    assert again["clamped_passes"] == clamped["clamped_passes"]
+    _, _, noise = flag_case("b1c_delay")
+    assert noise["status"] == model.DONE and not noise["clamped_passes"]
+
+
+def test_flag_outlives_a_framing_error():
+    registers, beats, clamped = flag_case("saturate_high")
+    broken = list(beats)
+    broken[43 * 1280] &= ~(1 << 32)
+    result = model.search(registers, broken)
+    assert result["status"] == model.BLOCK_ERROR | model.SATURATED
+    assert result["blocks_completed"] == 43
+    broken = list(beats)
+    broken[42 * 1280] &= ~(1 << 32)
+    assert model.search(registers, broken)["status"] == model.BLOCK_ERROR
+
+
+def test_flag_cases_hold_their_claims(monkeypatch):
+    for case in make_cases.CASES:
+        if case.name in make_cases.FLAG_CASES:
+            _, _, result = make_cases.build(case)
+            assert make_cases.check_flag_case(case, result) == [], case.name
+
+    # wrong claims are found
+    case = next(case for case in make_cases.CASES if case.name == "sat_edge")
+    _, _, result = make_cases.build(case)
+    wrong = {"coherent": False, "noncoherent": True, "pass": 30, "lag": 510, "alone": True}
+    monkeypatch.setitem(make_cases.FLAG_CASES, "sat_edge", wrong)
+    assert len(make_cases.check_flag_case(case, result)) == 4
+    monkeypatch.delitem(make_cases.FLAG_CASES, "sat_edge")
+    assert make_cases.check_flag_case(case, result) == ["SATURATED set without a clamp claimed"]
+
+
+# ---------------------------------------------------------------------------
 # Schedule
 # ---------------------------------------------------------------------------
 

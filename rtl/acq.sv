@@ -139,6 +139,7 @@ module acq #(
   logic        search_stopped;
   logic        search_error;
   logic [15:0] blocks_completed;
+  logic        accum_saturated;
   logic [15:0] block_cycles;
   logic [15:0] transform_cycles;
   logic [10:0] product_cycles;
@@ -163,6 +164,7 @@ module acq #(
     .search_stopped       (search_stopped),
     .search_error         (search_error),
     .load_refused         (load_refused),
+    .saturated            (accum_saturated),
     .blocks_completed     (blocks_completed),
     .block_cycles         (block_cycles),
     .transform_cycles     (transform_cycles),
@@ -363,7 +365,8 @@ module acq #(
     .acc_read_data  (acc_read_data),
     .nc_valid       (nc_valid),
     .nc_lag         (nc_lag),
-    .nc_value       (nc_value)
+    .nc_value       (nc_value),
+    .saturated      (accum_saturated)
   );
 
   acq_peak u_peak (

@@ -31,7 +31,8 @@ module acq_accum (
 
   output logic             nc_valid,
   output logic [8:0]       nc_lag,
-  output logic [23:0]      nc_value
+  output logic [23:0]      nc_value,
+  output logic             saturated
 );
 
   // =========================================================================
@@ -177,12 +178,14 @@ module acq_accum (
   logic [19:0] coherent_i;
   logic [19:0] coherent_q;
   logic [23:0] noncoherent_base;
+  logic        coherent_clamped;
 
   always_ff @(posedge clk) begin
     if (stage_valid[3]) begin
       coherent_i       <= next_i;
       coherent_q       <= next_q;
       noncoherent_base <= pass_first_dump ? 24'd0 : stored[63:40];
+      coherent_clamped <= (sum_i[20] != sum_i[19]) || (sum_q[20] != sum_q[19]);
     end
   end
 
@@ -206,6 +209,7 @@ module acq_accum (
   logic [22:0] square_q;
   logic [39:0] coherent_word;
   logic [23:0] noncoherent_old;
+  logic        word_clamped;
 
   always_ff @(posedge clk) begin
     if (stage_valid[4]) begin
@@ -213,6 +217,7 @@ module acq_accum (
       square_q        <= product_q[22:0];
       coherent_word   <= {coherent_q, coherent_i};
       noncoherent_old <= noncoherent_base;
+      word_clamped    <= coherent_clamped;
     end
   end
 
@@ -232,7 +237,9 @@ module acq_accum (
   // u_acc request register
   // =========================================================================
 
-  // Only the last block of a dump writes the non-coherent field.
+  // Only the last block of a dump writes the non-coherent field. saturated
+  // pulses with the write of a word whose coherent sum was clamped, or whose
+  // written non-coherent sum was.
   logic [8:0] write_lag;
   logic       write_noncoherent;
 
@@ -241,10 +248,12 @@ module acq_accum (
       acc_enable <= 1'b0;
       acc_write  <= 1'b0;
       acc_read   <= 1'b0;
+      saturated  <= 1'b0;
     end else begin
       acc_enable <= stage_valid[5] || issue;
       acc_write  <= stage_valid[5];
       acc_read   <= issue;
+      saturated  <= stage_valid[5] && (word_clamped || (pass_last_block && noncoherent_total[24]));
     end
   end
 

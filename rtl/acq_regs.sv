@@ -21,6 +21,7 @@ module acq_regs (
   input  logic        search_stopped,
   input  logic        search_error,
   input  logic        load_refused,
+  input  logic        saturated,
   input  logic [15:0] blocks_completed,
   input  logic [15:0] block_cycles,
   input  logic [15:0] transform_cycles,
@@ -95,6 +96,7 @@ module acq_regs (
   logic        status_load_refused;
   logic        status_start_refused;
   logic        status_stopped;
+  logic        status_saturated;
   logic [8:0]  result_peak1_lag;
   logic [23:0] result_peak1_value;
   logic [8:0]  result_peak2_lag;
@@ -239,12 +241,14 @@ module acq_regs (
       status_load_refused  <= 1'b0;
       status_start_refused <= 1'b0;
       status_stopped       <= 1'b0;
+      status_saturated     <= 1'b0;
     end else begin
       status_done          <= search_done | (status_done & !start_accepted);
       status_block_error   <= search_error | (status_block_error & !clear_request);
       status_load_refused  <= load_refused | (status_load_refused & !clear_request);
       status_start_refused <= start_refused | (status_start_refused & !clear_request);
       status_stopped       <= search_stopped | (status_stopped & !clear_request);
+      status_saturated     <= saturated | (status_saturated & !clear_request);
     end
   end
 
@@ -307,6 +311,7 @@ module acq_regs (
         reg_read_data[3]     = status_load_refused;
         reg_read_data[4]     = status_start_refused;
         reg_read_data[5]     = status_stopped;
+        reg_read_data[6]     = status_saturated;
         reg_read_data[31:16] = blocks_completed;
       end
       ADDRESS_PEAK1_LAG: begin

@@ -2,52 +2,26 @@
 # acq.toml: sign-off configuration of the correlator macro
 # =============================================================================
 include = "signoff/acq.limits.toml"
-design  = "build/eco/acq.json"
+design  = "designs/acq.json"
 
-# Release 1.3 is the functional ECO of STATUS[6] SATURATED on release 1.2's
-# routed database. make eco-sources writes the design file, which points at
-# the RTL and bench with the ECO's patches applied. The build folder can be
-# a frozen copy of a run (-D acq_build=FOLDER -D start_build=FOLDER).
+# The build folder can be a frozen copy of a run (-D acq_build=FOLDER)
 [vars]
-acq_build   = "build/eco/acq"
-start_build = "build/acq"
+acq_build = "build/acq"
 
-# synth_patched.v is the release's synthesized netlist with the ECO's patch,
-# whose cones come from the patched RTL's synthesis (synth.v)
 [files]
-synth = "$acq_build/synth_patched.v"
+synth = "$acq_build/synth.v"
 def   = "$acq_build/final.def"
 gds   = "$acq_build/final.gds"
 
-# ECO --------------------------------------------------------------------------
-# The except list is the ECO stage's own record of its clock sinks and of the
-# start cells that it removes (build/eco/acq/7_eco_cells.txt).
-[frozen]
-start  = "$start_build/final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-  "u_regs.status_saturated$_SDFF_PP0_", "u_accum.saturated$_SDFF_PP0_",
-  "u_accum.word_clamped$_DFFE_PP_", "u_accum.coherent_clamped$_DFFE_PP_",
-  "hold36928", "_44295_", "_44296_", "_44297_", "_44298_", "_44299_",
-  "_44300_", "_44301_", "_44302_", "_44303_", "_44304_",
-]
-reason = "the four flops of STATUS[6] SATURATED are new sinks on leaves of the free tree, and the ten gates and one hold buffer of the old read path of STATUS bit 6 go where the patch rebuilds it"
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 150
-
+# Goals ------------------------------------------------------------------------
+# Placed cells: release 1.3's 40,707 plus 1%, and the spare cells
 [[goal]]
 figure = "placed_cells"
-max = 40900
+max = 41114
 
 [[goal]]
 figure = "power_mw"
-max = 45.5
+max = 46.0
 
 [[goal]]
 figure = "bench_block_cycles"

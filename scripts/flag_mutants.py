@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# eco_mutants.py: mutants of an ECO patch's added RTL lines
+# flag_mutants.py: mutants of listed RTL lines
 # ---------------------------------------------------------------------------
 
 import argparse
@@ -17,32 +17,38 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "scripts"))
 from mutant_bench import MODELS  # noqa: E402
 
-SELECT = "eco_mutant"
+SELECT = "flag_mutant"
 ATOM = re.compile(r"[A-Za-z_][A-Za-z0-9_]*(\[[0-9]+(:[0-9]+)?\])?|[0-9]+'[bdh][0-9a-fA-F]+|'[01]")
 KEYWORDS = {"begin", "end", "if", "else"}
 
 
 # ===========================================================================
-# Added lines of the patch
+# Listed lines
 # ===========================================================================
 
-def added_lines(patch):
-    """(file, line number in the patched file, text) of every added line."""
+def listed_lines(listing):
+    """(file, line number, text) of every listed line, found in rtl/ in order."""
     lines = []
-    name = None
-    number = 0
-    with open(patch) as handle:
-        for line in handle.read().splitlines():
-            if line.startswith("+++ "):
-                name = line[4:].split("/", 1)[1] if line[4:].startswith("b/") else line[4:]
-            elif line.startswith("@@"):
-                number = int(re.match(r"@@ -\d+(?:,\d+)? \+(\d+)", line).group(1))
-            elif line.startswith("+") and name:
-                lines.append((name, number, line[1:]))
-                number += 1
-            elif line.startswith(" "):
-                number += 1
-    return lines
+    sources = {}
+    after = {}
+    with open(listing) as handle:
+        entries = [line.rstrip("\n") for line in handle if line.strip() and not line.startswith("#")]
+    for entry in entries:
+        if "\t" not in entry:
+            sys.exit("flag mutants: no tab in line '{}' of {}".format(entry, listing))
+        name, text = entry.split("\t", 1)
+        if name not in sources:
+            with open(os.path.join(ROOT, name)) as handle:
+                sources[name] = handle.read().split("\n")
+        start = after.get(name, 0)
+        for index in range(start, len(sources[name])):
+            if sources[name][index] == text:
+                lines.append((name, index + 1, text))
+                after[name] = index + 1
+                break
+        else:
+            sys.exit("flag mutants: '{}' not found in {} after line {}".format(text.strip(), name, start))
+    return lines, sources
 
 
 # ===========================================================================
@@ -171,10 +177,10 @@ def branch_split(source_lines, number, register):
             for term in terms]
 
 
-def draw(patch, sources=None):
-    """Mutants of every added assignment; each keeps its line's value as it was when not selected."""
+def draw(lines, sources=None):
+    """Mutants of every listed assignment; each keeps its line's value as it was when not selected."""
     mutants = []
-    for name, number, text in added_lines(patch):
+    for name, number, text in lines:
         parts = split_assignment(text)
         if parts is None:
             continue
@@ -197,7 +203,7 @@ def draw(patch, sources=None):
 # ===========================================================================
 
 def schema(sources, mutants, folder, noop):
-    """Copies the sources with each mutated line chosen by +eco_mutant=ID."""
+    """Copies the sources with each mutated line chosen by +flag_mutant=ID."""
     os.makedirs(folder, exist_ok=True)
     copies = []
     by_file = {}
@@ -238,7 +244,7 @@ def build(design, mutants, work, noop, threads):
                + MODELS + copies + [os.path.join(ROOT, name) for name in bench["files"]])
     with open(os.path.join(work, "build.log"), "w") as log:
         if subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
-            sys.exit(f"eco mutants: build failed, see {work}/build.log")
+            sys.exit(f"flag mutants: build failed, see {work}/build.log")
     return os.path.join(work, "obj", f"V{bench['top']}")
 
 
@@ -262,7 +268,7 @@ def run(binary, plusargs, mutant, period, log_path, timeout):
             if line.strip() == "BENCH PASS":
                 passed = True
             if time.time() - start > timeout:
-                log.write("eco mutants: run stopped after {} s\n".format(timeout))
+                log.write("flag mutants: run stopped after {} s\n".format(timeout))
                 process.kill()
                 break
         status = process.wait()
@@ -279,10 +285,10 @@ def judge(binary, plusargs_list, mutant, period, work, timeout):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Mutate the added RTL lines of an ECO patch and run the bench on each.")
-    parser.add_argument("--patch", default="eco/saturation/rtl.patch")
-    parser.add_argument("--design", default="build/eco/acq.json", help="design file of the patched sources")
-    parser.add_argument("--work", default="build/eco/mutants")
+    parser = argparse.ArgumentParser(description="Mutate listed RTL lines and run the bench on each.")
+    parser.add_argument("--lines", default="tests/mutants/saturation.lines")
+    parser.add_argument("--design", default="designs/acq.json")
+    parser.add_argument("--work", default="build/flag-mutants")
     parser.add_argument("--runs", nargs="+", help="plusargs of the runs, in the order tried; default the design's")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=120, help="seconds for one run")
@@ -294,15 +300,10 @@ def main():
 
     with open(os.path.join(ROOT, args.design)) as handle:
         design = json.load(handle)
-    sources = {}
-    for name in {entry[0] for entry in added_lines(os.path.join(ROOT, args.patch))}:
-        for path in design["files"]:
-            if path.endswith("/" + name) or path == name:
-                with open(os.path.join(ROOT, path)) as handle:
-                    sources[name] = handle.read().split("\n")
-    mutants = draw(os.path.join(ROOT, args.patch), sources)
+    lines, sources = listed_lines(os.path.join(ROOT, args.lines))
+    mutants = draw(lines, sources)
     if not mutants:
-        sys.exit("eco mutants: no mutable added line in " + args.patch)
+        sys.exit("flag mutants: no mutable line in " + args.lines)
     first = mutants[0]
     noop = dict(first, id=len(mutants) + 1, change="no-op (expression in parentheses)",
                 mutant="(" + split_assignment(first["text"])[1] + ")")
@@ -320,9 +321,9 @@ def main():
         try:
             with open(os.path.join(work, "schema.json")) as handle:
                 if json.load(handle) != drawn:
-                    sys.exit("eco mutants: the build in {} holds other mutants".format(work))
+                    sys.exit("flag mutants: the build in {} holds other mutants".format(work))
         except FileNotFoundError:
-            sys.exit("eco mutants: no build in {} to reuse".format(work))
+            sys.exit("flag mutants: no build in {} to reuse".format(work))
         binary = os.path.join(work, "obj", "V{}".format(design["bench"]["top"]))
         shutil.rmtree(os.path.join(work, "runs"), ignore_errors=True)
         os.makedirs(os.path.join(work, "runs"))
@@ -348,7 +349,7 @@ def main():
     failed = False
     for plusargs, passed in zip(plusargs_list, design_runs):
         if not passed:
-            print("eco mutants: FAIL the design without a mutant fails {}".format(plusargs))
+            print("flag mutants: FAIL the design without a mutant fails {}".format(plusargs))
             failed = True
     rows = []
     for mutant, caught in zip(mutants + [noop], verdicts):
@@ -357,7 +358,7 @@ def main():
         verdict = "caught by {}".format(caught) if caught else "NOT CAUGHT"
         print("mutant {:3d}  {}:{}  {}: {}".format(mutant["id"], mutant["file"], mutant["line"], mutant["change"], verdict))
         if is_noop and caught and not args.noop_counts:
-            print("eco mutants: FAIL the no-op mutant was caught, so the runs fail without a real change")
+            print("flag mutants: FAIL the no-op mutant was caught, so the runs fail without a real change")
             failed = True
         elif not caught and (not is_noop or args.noop_counts):
             failed = True
@@ -366,10 +367,10 @@ def main():
 
     caught = sum(1 for verdict in verdicts[:-1] if verdict)
     if args.noop_counts:
-        print("eco mutants: the no-op mutant alone, counted as real, {}: {}".format(
+        print("flag mutants: the no-op mutant alone, counted as real, {}: {}".format(
             "caught" if verdicts[-1] else "not caught", "FAIL" if failed else "PASS"))
         return 1 if failed else 0
-    print("eco mutants: {} drawn from {} added lines, {} caught, no-op {}, build {:.0f} s, {:.0f} s in all: {}".format(
+    print("flag mutants: {} drawn from {} listed lines, {} caught, no-op {}, build {:.0f} s, {:.0f} s in all: {}".format(
         len(drawn) - 1, len({(m["file"], m["line"]) for m in mutants}) if mutants else "the", caught,
         "caught" if verdicts[-1] else "not caught", built, time.time() - start, "FAIL" if failed else "PASS"))
     return 1 if failed else 0
