@@ -34,7 +34,7 @@ $(SIM)/cells/sg13g2_cells.v: $(SIM_CELL_LIB)
 # The routed netlist, as make signoff runs it. The stitch's report stays in
 # the placement log, since no later stage reorders the chains.
 SCAN_NETLIST   ?= $(MACRO)/final.v
-SCAN_REPORT    ?= $(MACRO)/7_eco.log
+SCAN_REPORT    ?= $(MACRO)/3_place.log
 SCAN_OUT       ?= $(SIM)/scan
 SCAN_SEED      ?= 7
 
@@ -94,7 +94,7 @@ XCHECK_NETLIST ?= $(SCAN_NETLIST)
 KIT_CELLS      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 XCHECK_MODELS  := +define+FUNCTIONAL \
                   $(addprefix -v ,$(SIM_SRAM_FILES) $(KIT_CELLS)/sg13g2_stdcell.v $(KIT_CELLS)/sg13g2_udp.v)
-XCHECK_RTL     := $(XCHECK_MODELS) $(addprefix $(ECO_SOURCES)/patched/src/,$(RTL)) tests/xcheck/acq_xcheck_tb.sv
+XCHECK_RTL     := $(XCHECK_MODELS) $(RTL) tests/xcheck/acq_xcheck_tb.sv
 XCHECK_GATES   := $(XCHECK_MODELS) -nospecify $(XCHECK_NETLIST) tests/xcheck/acq_xcheck_tb.sv
 XCHECK_SIM     := poppy sim --top acq_xcheck_tb --seed 1 --threads $(SIM_THREADS) --timescale 1ns/1ps
 
@@ -109,7 +109,7 @@ define xcheck_run
 endef
 
 # Copy 0 and copy 2, whose west sides follow different acceptance rules
-xcheck: eco-sources
+xcheck:
 	$(call xcheck_run,copy0,$(XCHECK_RTL),+copy_id=0)
 	$(call xcheck_run,copy2,$(XCHECK_RTL),+copy_id=2)
 
@@ -127,7 +127,7 @@ define xcheck_fails
 	grep -q '^FATAL: .*xcheck: FAIL' $(XCHECK_OUT)/$(1).log
 endef
 
-test-xcheck: eco-sources
+test-xcheck:
 	$(call xcheck_fails,no_reset,$(XCHECK_RTL),)
 	$(call xcheck_fails,netlist_no_reset,$(XCHECK_GATES),+scan_out_free)
 	@echo "test-xcheck: both runs without reset failed on unknown control outputs, as expected"

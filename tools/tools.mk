@@ -10,9 +10,8 @@ BUTTERFLIES  ?= 2
 ACQ          := build/acq
 QUAD         := build/acq_quad
 
-# The released macro: the functional ECO on the routed database in $(ACQ)
-ECO_BUILD    := build/eco/acq
-MACRO        := $(ECO_BUILD)
+# The released macro
+MACRO        := $(ACQ)
 
 SYNTH        := gatesyn
 PNR          := laypnr -exit
@@ -192,7 +191,7 @@ test-flow-checks: $(ACQ)/synth.v
 EARLY_CONFIG      ?= signoff/acq.toml
 EARLY_QUAD_CONFIG ?= signoff/acq_quad.toml
 
-early: $(ACQ)/3_place.odb eco-sources
+early: $(ACQ)/3_place.odb
 	$(call timed,$(SIGNOFF) run $(EARLY_CONFIG) --early $(ACQ)/3_place.def --out build/signoff/acq.early,early)
 
 early-quad: $(QUAD)/synth.v
@@ -217,6 +216,6 @@ picture: $(ACQ)/3_place.odb
 	magick $(ACQ)/picture.png -colors 32 PNG8:$(PICTURE)
 
 # Later stages, each in a file of its own
-include tools/route.mk tools/eco.mk tools/views.mk tools/quad.mk tools/checks.mk tools/floorplan.mk
+include tools/route.mk tools/views.mk tools/quad.mk tools/checks.mk tools/floorplan.mk
 
 .DEFAULT_GOAL := $(tools_default_goal)
