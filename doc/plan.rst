@@ -795,6 +795,108 @@ the drops of the two levels add. The drops measured so far are given in
 Section 9.
 
 
+7.5 Spare cells
+---------------
+
+Release 2.0 carries spare cells, so that a fix after tape-out can be made in
+the metal layers alone. The spares stand in groups. Every group holds every
+kind, with its own tie cells, and every standard cell of the macro lies
+within 150 um of the centre of a group, measured as a straight line from
+the centre of the cell.
+
+The kinds and their counts follow the change of release 1.3, which took 25
+gates, four flops, two enable multiplexers and four buffers (run record
+"Functional ECO: the saturation flag", Section 3), and the usual metal
+fixes: an inverted signal, a gated or forced enable, a compare bit, a select
+and a new register. Mapped onto the kinds below, release 1.3's gates need
+six AOI21, six AOI22, nine NOR2, ten NAND2 and twelve inverters (an a221oi
+as an AOI22, an inverter and a NOR2, a NAND4 as three NAND2 and two
+inverters, an OR2 as a NOR2 and an inverter). Four groups hold that change
+with its flops, multiplexers and buffers. One group is listed below.
+
+=========== ===================== ====== ========== ======================
+Kind        Cell                  Count  Area (um2) Inputs on the low ties
+=========== ===================== ====== ========== ======================
+Scan flop   ``sg13g2_sdfrbpq_1``  1      63.50      D (``RESET_B`` high)
+Inverter    ``sg13g2_inv_1``      3      16.33      3
+Buffer      ``sg13g2_buf_2``      2      18.14      2
+NAND2       ``sg13g2_nand2_1``    3      21.77      6
+NOR2        ``sg13g2_nor2_1``     3      21.77      6
+AOI21       ``sg13g2_a21oi_1``    2      18.14      6
+OAI21       ``sg13g2_o21ai_1``    1      9.07       3
+AOI22       ``sg13g2_a22oi_1``    2      21.77      8
+XOR2        ``sg13g2_xor2_1``     1      14.52      2
+MUX2        ``sg13g2_mux2_1``     1      18.14      3
+Tie low     ``sg13g2_tielo``      5      36.29      n/a
+Tie high    ``sg13g2_tiehi``      1      7.26       n/a
+Group                             25     266.70     40
+=========== ===================== ====== ========== ======================
+
+Each tie-low cell drives at most eight spare inputs, the kit's fanout limit,
+and the tie-high cell drives the flop's ``RESET_B``. No spare output has a
+load, apart from the flop's ``Q``, which drives the next scan data pin of
+its chain. Cutting a spare input off its tie net so leaves every other
+spare as it was. All inputs sit low, so a spare combinational cell does not
+switch.
+
+The groups stand in the regions listed below. The logic column has three
+columns of groups and ten rows, and each pin channel and the feedthrough
+band has a row of groups along its middle. The logic column holds 65% of the
+standard-cell area of release 1.3 and gets 30 of the 51 groups (59%). The
+channels, each 147 um to 217 um high and 784 um wide, need four groups each
+to meet the distance rule on their own, and channel A, the tallest, five.
+The largest distance in the table is that of a cell at a corner of the
+region's share of a group, before the groups snap to rows and sites.
+
+=============== ======================== ====== ============= ==============
+Region          Groups                   Count  Area share,   Largest
+                                                release 1.3   distance (um)
+=============== ======================== ====== ============= ==============
+Logic column    3 across, 10 up          30     65%           126
+Channel A       5 along its middle       5      8%            134
+Channel W0      4 along its middle       4      6%            123
+Feedthrough     4 along its middle       4      9%            126
+band
+Channel W1      4 along its middle       4      6%            123
+Channel W2      4 along its middle       4      6%            123
+All                                      51     100%          134
+=============== ======================== ====== ============= ==============
+
+The 51 groups hold 1,275 cells and 13,602 um2, 1.9% of the 698,493 um2 of
+standard cells in release 1.3's final layout, or 1.6% without their tie
+cells. Placed cells other than spares stay within 1% of release 1.3's
+40,707.
+
+The spare flops hang on leaves of the clock tree and sit in the scan chains
+from the start. A flop that a fix takes over then needs only new wires to
+``D`` and ``Q``. Its clock, scan enable and scan data are already in place,
+and scan still reaches it. A flop left off the tree would need a clock wire
+from a leaf in the fix, and every leaf is at the kit's fanout limit of
+eight, so the fix would need a new buffer in the base layers. The cost is 51
+more clock sinks (0.9% of 5,393 registers), about six more leaves, clock
+power for 51 flops of about 0.05 mW at the typical corner, and 51 more bits
+of shift, about six in each chain. The tree balances the spare flops with
+every other register, so they add no skew. A register with an enable takes
+the group's MUX2 as its hold path, as release 1.3's enabled flops did. The
+design's resets are synchronous, so ``RESET_B`` stays high.
+
+Every spare and its tie nets carry the prefix ``spare_``. A cell is named
+``spare_gNN_KIND_K``, with NN the group from 00, KIND the kind's short name
+(``sdff``, ``inv``, ``buf``, ``nand2``, ``nor2``, ``a21oi``, ``o21ai``,
+``a22oi``, ``xor2``, ``mux2``, ``tielo`` or ``tiehi``) and K its index in
+the group, and a tie net ``spare_gNN_low_K`` or ``spare_gNN_high``. The
+flow, sign-off's ``[[allow]]`` entries and a later fix find the spares by
+this prefix, and ``make views`` lists each with its group, region, cell and
+place. The spares are placed fixed in their own stage, after the power grid
+and before global placement, so the placer, legalization and repair build
+around them. Every spare but the flop is kept from repair at once (dont
+touch), and the flop once the clock tree has been built, because the tree
+builder cannot hang a sink that it may not touch. Tie sharing, hold repair,
+path repair and fill leave them alone. The floorplan check finds every
+group, kind, tie net and open output in the placed and in the final layout,
+and the final layout's spares must keep the placed layout's cells and
+places.
+
 8 Clock, Modes and Test
 =======================
 
