@@ -205,6 +205,17 @@ set depth       [tree_packed $scan_head $scan_loads $tree_cluster_size scan_tree
 puts "scan tree: [llength $scan_loads] loads, $depth levels of full nodes"
 detailed_placement
 
+# The spare flops hang on their leaves and scan tree by now, and are kept
+# from repair as every other spare is
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}* [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        incr spare_flops
+    }
+}
+puts "spares: $spare_flops flops kept from repair"
+
 # =============================================================================
 # Constraints behind the tree
 # =============================================================================

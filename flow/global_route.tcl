@@ -46,7 +46,15 @@ report_tns
 
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
-repair_timing -setup
+
+# Setup is repaired here only if it is missed. On a design that met it,
+# repair once sized a path 0.014 ns short and then buffered 900 nets far
+# past zero; the rounds on extracted wires aim at the margin instead.
+set setup_before [sta::worst_slack -max]
+puts [format "global route: setup %.3f ns after design repair" $setup_before]
+if {$setup_before < 0.0} {
+    repair_timing -setup
+}
 repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_OUTPUT)_congestion.rpt

@@ -66,12 +66,14 @@ proc scan_swap {} {
 # and back south through its east half to scan_out[k], so both of its ends
 # lie near the south edge where the scan pins are.
 proc scan_stitch {} {
-    global scan_chains scan_out_buffer
+    global scan_chains scan_out_buffer spare_prefix
     set block [ord::get_db_block]
 
+    # Spare flops stand fixed in their groups and join the chains
     set flops {}
     foreach inst [$block getInsts] {
-        if {[$inst findITerm SCD] eq "NULL" || [$inst isFixed]} continue
+        if {[$inst findITerm SCD] eq "NULL"} continue
+        if {[$inst isFixed] && ![string match ${spare_prefix}* [$inst getName]]} continue
         lassign [$inst getLocation] x y
         lappend flops [list $x $y $inst]
     }

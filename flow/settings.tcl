@@ -118,6 +118,40 @@ set sram_metal5_pitch   20.0
 set sram_metal5_offset  5.0
 
 # =============================================================================
+# Spare cells
+# =============================================================================
+
+# One group: kind, cell and count. Every group holds every kind, its tie
+# cells among them, and takes spare_group_rows rows.
+set spare_prefix     spare_
+set spare_group {
+    {sdff   sg13g2_sdfrbpq_1  1}
+    {inv    sg13g2_inv_1      3}
+    {buf    sg13g2_buf_2      2}
+    {nand2  sg13g2_nand2_1    3}
+    {nor2   sg13g2_nor2_1     3}
+    {a21oi  sg13g2_a21oi_1    2}
+    {o21ai  sg13g2_o21ai_1    1}
+    {a22oi  sg13g2_a22oi_1    2}
+    {xor2   sg13g2_xor2_1     1}
+    {mux2   sg13g2_mux2_1     1}
+    {tielo  sg13g2_tielo      5}
+    {tiehi  sg13g2_tiehi      1}
+}
+set spare_group_rows 3
+
+# Groups by region: the logic column, then the gaps of the SRAM column by
+# name, each with its groups across and up
+set spare_regions {
+    {logic  3  10}
+    {A      5  1}
+    {W0     4  1}
+    {band   4  1}
+    {W1     4  1}
+    {W2     4  1}
+}
+
+# =============================================================================
 # Placement
 # =============================================================================
 
@@ -218,7 +252,7 @@ set hold_cells          {sg13g2_dlygate4sd3_1}
 set eco_setup_margin    0.15
 
 # Percent of the slew and capacitance limits kept in hand
-set slew_margin         10
+set slew_margin         20
 set cap_margin          10
 
 # =============================================================================

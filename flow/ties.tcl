@@ -19,8 +19,10 @@ proc tie_share {master pin fanout band_um span_um} {
     # Loads of every tie cell of the master
     set ties   {}
     set points {}
+    global spare_prefix
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $master} continue
+        if {[string match ${spare_prefix}* [$inst getName]]} continue
         lappend ties $inst
         set net [[$inst findITerm $pin] getNet]
         if {$net eq "NULL"} continue

@@ -26,6 +26,7 @@ ROWS = [
     ("hold_delay", "Hold delay cells"),
     ("hold_buffer", "Hold buffers"),
     ("diode", "Antenna diodes"),
+    ("spare", "Spare cells"),
 ]
 
 # Instance names that the layout scripts and the repair steps give
@@ -52,6 +53,8 @@ SCAN_FLOP_MASTER = re.compile(r"sg13g2_sdf\w+")
 DIODE_MASTER = "sg13g2_antennanp"
 SRAM_MASTER = re.compile(r"RM_IHPSG13_\w+")
 CLOCK_GATE_MASTER = re.compile(r"sg13g2_\w*lgcp_\d+")
+
+SPARE_NAME = re.compile(r"spare_g\d+_[a-z0-9]+_\d+")
 
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
@@ -147,6 +150,8 @@ def by_master_and_name(name, master, synthesized):
         return "fill"
     if SRAM_MASTER.fullmatch(master):
         return "sram"
+    if SPARE_NAME.fullmatch(name):
+        return "spare"
     if master == DIODE_MASTER:
         return "diode"
     if TIE_MASTER.fullmatch(master):
@@ -304,6 +309,7 @@ def table(columns):
         row(label, [counts[key] for _, counts, _ in columns])
     totals = [sum(counts[key] for key, _ in ROWS) for _, counts, _ in columns]
     row("Standard cells placed", totals)
+    row("Placed without spare cells", [total - counts["spare"] for total, (_, counts, _) in zip(totals, columns)])
     row("SRAM macros", [counts["sram"] for _, counts, _ in columns])
     row("Fill cells, not counted", [counts["fill"] for _, counts, _ in columns])
     row("Scan flops among the logic", [extra["scan_flops"] for _, _, extra in columns])
