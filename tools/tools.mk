@@ -48,7 +48,7 @@ define timed
 	    >> $(ACQ)/times.txt; exit $$status
 endef
 
-.PHONY: FORCE synth synth-quad floorplan place check-floorplan test-check-floorplan \
+.PHONY: FORCE synth synth-quad floorplan spares place check-floorplan test-check-floorplan \
         test-flow-checks eqcheck-place early early-quad flow-ci picture
 
 # =============================================================================
@@ -95,6 +95,7 @@ define layout_stage
 endef
 
 floorplan: $(ACQ)/2_pdn.odb
+spares: $(ACQ)/2_1_spares.odb
 place: $(ACQ)/3_place.odb
 
 $(ACQ)/1_floorplan.hash: FORCE $(ACQ)/synth.v
@@ -109,11 +110,17 @@ $(ACQ)/2_pdn.hash: FORCE $(ACQ)/1_floorplan.odb
 $(ACQ)/2_pdn.odb: $(ACQ)/2_pdn.hash
 	$(call layout_stage,$(ACQ)/1_floorplan.odb,$(ACQ)/2_pdn,flow/pdn.tcl)
 
-$(ACQ)/3_place.hash: FORCE $(ACQ)/2_pdn.odb
-	$(call content_stamp,$(ACQ)/2_pdn.def $(SDC) $(SETTINGS) flow/place.tcl flow/scan.tcl flow/guides.tcl flow/ties.tcl,)
+$(ACQ)/2_1_spares.hash: FORCE $(ACQ)/2_pdn.odb
+	$(call content_stamp,$(ACQ)/2_pdn.def $(SDC) $(SETTINGS) flow/spares.tcl,)
+
+$(ACQ)/2_1_spares.odb: $(ACQ)/2_1_spares.hash
+	$(call layout_stage,$(ACQ)/2_pdn.odb,$(ACQ)/2_1_spares,flow/spares.tcl)
+
+$(ACQ)/3_place.hash: FORCE $(ACQ)/2_1_spares.odb
+	$(call content_stamp,$(ACQ)/2_1_spares.def $(SDC) $(SETTINGS) flow/place.tcl flow/scan.tcl flow/guides.tcl flow/ties.tcl,)
 
 $(ACQ)/3_place.odb: $(ACQ)/3_place.hash
-	$(call layout_stage,$(ACQ)/2_pdn.odb,$(ACQ)/3_place,flow/place.tcl)
+	$(call layout_stage,$(ACQ)/2_1_spares.odb,$(ACQ)/3_place,flow/place.tcl)
 
 # =============================================================================
 # Equivalence of the placed netlist
