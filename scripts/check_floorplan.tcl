@@ -13,6 +13,9 @@ set target_chains        8
 set least_channel        {A 130.0 W0 60.0 W1 60.0 W2 60.0}
 set top_layer            TopMetal1
 set chip_layer           TopMetal2
+set spare_reach          150.0
+set clock_port           clk
+set scan_enable_port     scan_en
 
 # SRAMs from north to south with their orientation; the feedthrough band
 # lies between the second and the third pair
@@ -368,6 +371,614 @@ set supply_layers [lsort -unique $supply_layers]
 verdict "supply pins" [expr {[llength $supply_names] == 2 && $supply_layers eq $top_layer}] \
     "[join [lsort $supply_names] {, }] on [join $supply_layers {, }]"
 verdict "nothing on $chip_layer" [expr {$on_chip_layer == 0}] "$on_chip_layer pin and grid shapes"
+
+# =============================================================================
+# Spare cells
+# =============================================================================
+
+# An error in this section fails every spare check that has not reported
+set spare_checks {"spare count by kind" "spare placement" "spare distance" "spare tie nets" "spare open outputs"}
+set spare_reference ""
+if {[info exists ::env(CHECK_SPARES_REFERENCE)]} {
+    set spare_reference $::env(CHECK_SPARES_REFERENCE)
+    lappend spare_checks "spares unchanged"
+}
+set spare_reported {}
+proc spare_verdict {name passed detail} {
+    global spare_reported
+    lappend spare_reported $name
+    verdict $name $passed $detail
+}
+
+proc first_of {items} {
+    expr {[llength $items] ? [join [lrange $items 0 3] ", "] : "none"}
+}
+
+# Squared distance from a point to the nearest of the group centres
+proc nearest_group {x y centres} {
+    set best 1e300
+    foreach {gx gy} $centres {
+        set dx [expr {$x - $gx}]
+        set dy [expr {$y - $gy}]
+        set d [expr {$dx * $dx + $dy * $dy}]
+        if {$d < $best} {
+            set best $d
+        }
+    }
+    return $best
+}
+
+# Back from a net through the input A or CLK of each driver to a port
+proc driven_from {net port} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $port} {
+                return 1
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                break
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        set net NULL
+        foreach pin {A CLK} {
+            set input [$driver findITerm $pin]
+            if {$input ne "NULL"} {
+                set net [$input getNet]
+                break
+            }
+        }
+    }
+    return 0
+}
+
+# The pins and ports that a net reaches through buffers, inverters and delay
+# cells, as scan (SCD or a scan output) or functional
+proc scan_loads {net} {
+    set scan 0
+    set functional {}
+    set todo [list $net]
+    set seen [dict create]
+    while {[llength $todo]} {
+        set todo [lassign $todo net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                incr scan
+            } else {
+                lappend functional [$bterm getName]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set pin  [[$iterm getMTerm] getName]
+            if {$pin eq "SCD"} {
+                incr scan
+            } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend todo [$out getNet]
+                    }
+                }
+            } else {
+                lappend functional "[$inst getName] $pin"
+            }
+        }
+    }
+    return [list $scan $functional]
+}
+
+# Placements of a DEF's COMPONENTS section, read as text: name to master,
+# status, x, y and orientation in OpenDB's terms
+proc read_components {path} {
+    set orients {N R0 W R90 S R180 E R270 FN MY FE MYR90 FS MX FW MXR90}
+    set file [open $path]
+    set units ""
+    set declared ""
+    set state before
+    set statement ""
+    set parts [dict create]
+    set unparsed {}
+    while {[gets $file line] >= 0} {
+        set line [string trim $line]
+        if {$state eq "before"} {
+            regexp {^UNITS\s+DISTANCE\s+MICRONS\s+([0-9]+)\s*;$} $line -> units
+            if {[regexp {^COMPONENTS\s+([0-9]+)\s*;$} $line -> declared]} {
+                set state inside
+            }
+            continue
+        }
+        if {$statement eq "" && [regexp {^END\s+COMPONENTS$} $line]} {
+            set state after
+            break
+        }
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        append statement " " $line
+        if {[string index $line end] ne ";"} continue
+
+        # One component: its name, master and attributes
+        set good [regexp {^\s*-\s+(\S+)\s+(\S+)\s*(.*);$} $statement -> name master rest]
+        set place {UNPLACED {} {} {}}
+        if {$good} {
+            foreach attribute [lrange [split $rest +] 1 end] {
+                set attribute [string trim $attribute]
+                if {[regexp {^(PLACED|FIXED|COVER)\s+\(\s*(-?[0-9]+)\s+(-?[0-9]+)\s*\)\s+(\S+)$} \
+                        $attribute -> status x y orient] && [dict exists $orients $orient]} {
+                    set place [list $status $x $y [dict get $orients $orient]]
+                } elseif {$attribute ne "UNPLACED"
+                          && ![regexp {^(SOURCE|WEIGHT|REGION|HALO|ROUTEHALO|PROPERTY|EEQMASTER)\s} $attribute]} {
+                    set good 0
+                }
+            }
+            if {[string trim [lindex [split $rest +] 0]] ne ""} {
+                set good 0
+            }
+        }
+        if {$good} {
+            dict set parts $name [list $master {*}$place]
+        } else {
+            lappend unparsed [string trim $statement]
+        }
+        set statement ""
+    }
+    close $file
+    if {$state ne "after"} {
+        error "no whole COMPONENTS section in $path"
+    }
+    if {$units eq ""} {
+        error "no UNITS DISTANCE MICRONS in $path"
+    }
+    if {[llength $unparsed]} {
+        error "[llength $unparsed] unparsed components in $path, first: [lindex $unparsed 0]"
+    }
+    if {[dict size $parts] != $declared} {
+        error "$path declares $declared components and holds [dict size $parts]"
+    }
+    return [list $units $parts]
+}
+
+if {[catch {
+
+    # Settings
+    set missing {}
+    foreach name {spare_prefix spare_group spare_group_rows spare_regions tie_fanout tie_low tie_high sram_column macro_halo} {
+        if {![info exists $name]} {
+            lappend missing $name
+        }
+    }
+    if {[llength $missing]} {
+        spare_verdict "settings: spare cells" 0 "no [join $missing {, }] in $::env(CHECK_SETTINGS)"
+        error "no spare settings"
+    }
+    set expected [dict create]
+    set group_width 0
+    set group_cells 0
+    foreach entry $spare_group {
+        lassign $entry kind cell count
+        set master [$db findMaster $cell]
+        if {[llength $entry] != 3 || ![string is integer -strict $count] || $count < 1 || $master eq "NULL"
+            || [dict exists $expected $kind]} {
+            spare_verdict "settings: spare cells" 0 "spare_group entry {$entry}"
+            error "bad spare group"
+        }
+        dict set expected $kind [list $cell $count]
+        incr group_width [expr {$count * [$master getWidth]}]
+        incr group_cells $count
+    }
+    set group_count 0
+    set region_groups [dict create]
+    foreach plan $spare_regions {
+        lassign $plan name across up
+        if {[llength $plan] != 3 || ![string is integer -strict $across] || ![string is integer -strict $up]
+            || $across < 1 || $up < 1} {
+            spare_verdict "settings: spare cells" 0 "spare_regions entry {$plan}"
+            error "bad spare region"
+        }
+        dict set region_groups $name [expr {$across * $up}]
+        incr group_count [expr {$across * $up}]
+    }
+    spare_verdict "settings: spare cells" [expr {$group_count > 0 && $tie_fanout > 0}] \
+        "$group_count groups of $group_cells cells, [dict size $expected] kinds, tie fanout $tie_fanout"
+
+    # Regions: the logic column and the named gaps of the SRAM column
+    set dbu [$block getDbUnitsPerMicron]
+    set macro_of [dict create]
+    foreach inst $macros {
+        dict set macro_of [lindex [split [$inst getName] .] 0] $inst
+    }
+    set column_x0 [$core xMax]
+    set gaps      [dict create]
+    set above     [$core yMax]
+    set pending   ""
+    foreach item $sram_column {
+        lassign $item kind name
+        if {$kind eq "gap"} {
+            set pending $name
+        }
+        if {$kind ne "macro"} continue
+        if {![dict exists $macro_of $name]} {
+            error "no SRAM $name in the layout"
+        }
+        set box [[dict get $macro_of $name] getBBox]
+        set column_x0 [expr {min($column_x0, [$box xMin])}]
+        if {$pending ne ""} {
+            dict set gaps $pending [list [$box yMax] $above]
+            set pending ""
+        }
+        set above [$box yMin]
+    }
+    set region_boxes [dict create]
+    dict for {name count} $region_groups {
+        if {$name eq "logic"} {
+            dict set region_boxes $name [list [$core xMin] [$core yMin] \
+                [expr {$column_x0 - round($macro_halo * $dbu)}] [$core yMax]]
+        } elseif {[dict exists $gaps $name]} {
+            lassign [dict get $gaps $name] y0 y1
+            dict set region_boxes $name [list $column_x0 $y0 [$core xMax] $y1]
+        } else {
+            error "no region $name in the SRAM column"
+        }
+    }
+
+    # The region that holds a point, or with nearest set, the region nearest
+    # to it, since cells also stand in the halo's strip west of each gap
+    proc region_of {x y {nearest 0}} {
+        global region_boxes
+        set best other
+        set best_distance 1e300
+        dict for {name box} $region_boxes {
+            lassign $box x0 y0 x1 y1
+            set dx [expr {max($x0 - $x, 0, $x - $x1)}]
+            set dy [expr {max($y0 - $y, 0, $y - $y1)}]
+            set distance [expr {$dx * $dx + $dy * $dy}]
+            if {$distance == 0} {
+                return $name
+            }
+            if {$nearest && $distance < $best_distance} {
+                set best $name
+                set best_distance $distance
+            }
+        }
+        return $best
+    }
+
+    # Spares by group, kind and index
+    set spares {}
+    set members [dict create]
+    set unparsed {}
+    set unfixed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match ${spare_prefix}* $name]} continue
+        lappend spares $inst
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            lappend unfixed $name
+        }
+        set rest [string range $name [string length $spare_prefix] end]
+        if {![regexp {^g([0-9]{2,})_([A-Za-z0-9]+)_(0|[1-9][0-9]*)$} $rest -> number kind index]
+            || [format %02d [scan $number %d]] ne $number} {
+            lappend unparsed $name
+            continue
+        }
+        dict set members [scan $number %d] "$kind $index" $inst
+    }
+
+    # Count by kind
+    set wrong {}
+    set full {}
+    for {set number 0} {$number < $group_count} {incr number} {
+        set group [format %sg%02d $spare_prefix $number]
+        if {![dict exists $members $number]} {
+            lappend wrong "$group missing"
+            continue
+        }
+        set have [dict get $members $number]
+        set good 1
+        dict for {kind plan} $expected {
+            lassign $plan cell count
+            for {set k 0} {$k < $count} {incr k} {
+                if {![dict exists $have "$kind $k"]} {
+                    lappend wrong "${group}_${kind}_$k missing"
+                    set good 0
+                } elseif {[set master [[[dict get $have "$kind $k"] getMaster] getName]] ne $cell} {
+                    lappend wrong "${group}_${kind}_$k is $master"
+                    set good 0
+                }
+            }
+        }
+        dict for {key inst} $have {
+            lassign $key kind k
+            if {![dict exists $expected $kind] || $k >= [lindex [dict get $expected $kind] 1]} {
+                lappend wrong "[$inst getName] extra"
+                set good 0
+            }
+        }
+        if {$good} {
+            lappend full $number
+        }
+    }
+    foreach number [dict keys $members] {
+        if {$number >= $group_count} {
+            lappend wrong "group $number beyond $group_count"
+        }
+    }
+    set by_kind [dict create]
+    dict for {number have} $members {
+        dict for {key inst} $have {
+            dict incr by_kind [lindex $key 0]
+        }
+    }
+    set kinds_found [lmap kind [dict keys $expected] {
+        format "%s %d" $kind [expr {[dict exists $by_kind $kind] ? [dict get $by_kind $kind] : 0}]
+    }]
+    if {![llength $spares]} {
+        spare_verdict "spare count by kind" 0 "no instance named ${spare_prefix}*"
+    } else {
+        spare_verdict "spare count by kind" \
+            [expr {![llength $wrong] && ![llength $unparsed] && [llength $full] == $group_count}] \
+            [expr {[llength $wrong] || [llength $unparsed] ?
+                "[llength $wrong] faults ([first_of $wrong]), unparsed names: [first_of $unparsed]" :
+                "[llength $full] of $group_count groups full, [llength $spares] spares ([join $kinds_found {, }])"}]
+    }
+
+    # Placement: fixed, each group within its rows, groups by region
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set spread {}
+    set centres {}
+    set counted [dict create]
+    dict for {name count} $region_groups {
+        dict set counted $name 0
+    }
+    dict set counted other 0
+    dict for {number have} $members {
+        set x0 1e300
+        set y0 1e300
+        set x1 -1e300
+        set y1 -1e300
+        dict for {key inst} $have {
+            set box [$inst getBBox]
+            set x0 [expr {min($x0, [$box xMin])}]
+            set y0 [expr {min($y0, [$box yMin])}]
+            set x1 [expr {max($x1, [$box xMax])}]
+            set y1 [expr {max($y1, [$box yMax])}]
+        }
+        set group [format %sg%02d $spare_prefix $number]
+        if {$y1 - $y0 > $spare_group_rows * $row_height || $x1 - $x0 > $group_width} {
+            lappend spread [format "%s spans %.1f x %.1f um" $group [um [expr {$x1 - $x0}]] [um [expr {$y1 - $y0}]]]
+        }
+        set x [expr {($x0 + $x1) / 2.0}]
+        set y [expr {($y0 + $y1) / 2.0}]
+        dict incr counted [region_of $x $y]
+        if {$number in $full} {
+            lappend centres $x $y
+        }
+    }
+    set short {}
+    dict for {name count} $counted {
+        if {$name eq "other" ? $count > 0 : $count != [dict get $region_groups $name]} {
+            lappend short "$name $count"
+        }
+    }
+    set by_region [join [lmap {name count} $counted { format "%s %d" $name $count }] ", "]
+    spare_verdict "spare placement" [expr {[llength $spares] && ![llength $unfixed] && ![llength $spread] && ![llength $short]}] \
+        [expr {[llength $unfixed] || [llength $spread] || [llength $short] || ![llength $spares] ?
+            "[llength $unfixed] not fixed ([first_of $unfixed]), [llength $spread] groups spread ([first_of $spread]), groups by region $by_region" :
+            "[llength $spares] spares fixed, every group within $spare_group_rows rows and its cells' width, groups by region $by_region"}]
+
+    # Distance from every standard cell to the centre of the nearest full group
+    set reach [expr {($spare_reach * $dbu) ** 2}]
+    set farthest [dict create]
+    set cells 0
+    set far {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] eq "CORE_SPACER"
+            || [string match ${spare_prefix}* [$inst getName]]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set distance [nearest_group $x $y $centres]
+        set region [region_of $x $y 1]
+        if {![dict exists $farthest $region] || $distance > [lindex [dict get $farthest $region] 0]} {
+            dict set farthest $region [list $distance [$inst getName]]
+        }
+        if {$distance > $reach} {
+            lappend far [$inst getName]
+        }
+        incr cells
+    }
+    set figures {}
+    foreach name [concat [dict keys $region_boxes] other] {
+        if {[dict exists $farthest $name]} {
+            lassign [dict get $farthest $name] distance inst
+            lappend figures [format "%s %.1f" $name [um [expr {sqrt($distance)}]]]
+            puts [format "note  spare distance %-6s  largest %.1f um at %s" $name [um [expr {sqrt($distance)}]] $inst]
+        }
+    }
+    spare_verdict "spare distance" [expr {[llength $centres] && $cells && ![llength $far]}] \
+        [format "%d cells to %d full groups, largest (um) %s, limit %.0f um, %d farther (%s)" \
+            $cells [expr {[llength $centres] / 2}] [join $figures ", "] $spare_reach [llength $far] [first_of $far]]
+
+    # Tie nets: each driven by its own group's tie cell, loads in the group
+    lassign $tie_low  low_cell  low_pin
+    lassign $tie_high high_cell high_pin
+    set faults {}
+    set tie_nets 0
+    set tied 0
+    set high_of [dict create]
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![string match ${spare_prefix}* $name]} continue
+        if {![regexp {^g([0-9]+)_(low_[0-9]+|high)$} [string range $name [string length $spare_prefix] end] -> number which]} continue
+        incr tie_nets
+        set group [format %sg%s $spare_prefix $number]
+        set drivers {}
+        set loads 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                lappend drivers "[$inst getName] [[$iterm getMTerm] getName]"
+                if {![string match ${group}_* [$inst getName]]
+                    || [[$inst getMaster] getName] ne [expr {$which eq "high" ? $high_cell : $low_cell}]} {
+                    lappend faults "$name driven by [$inst getName]"
+                }
+            } elseif {[$iterm isInputSignal]} {
+                incr loads
+                if {![string match ${group}_* [$inst getName]]} {
+                    lappend faults "$name reaches [$inst getName]"
+                }
+            }
+        }
+        if {[llength $drivers] != 1} {
+            lappend faults "$name has [llength $drivers] drivers"
+        }
+        if {[llength [$net getBTerms]]} {
+            lappend faults "$name reaches a port"
+        }
+        if {$loads > $tie_fanout} {
+            lappend faults "$name has $loads loads"
+        }
+    }
+
+    # Inputs of each spare on its own group's tie nets, the flop's clock and
+    # scan enable on their trees
+    dict for {number have} $members {
+        set group [format %sg%02d $spare_prefix $number]
+        dict for {key inst} $have {
+            set cell [[$inst getMaster] getName]
+            foreach iterm [$inst getITerms] {
+                set mterm [$iterm getMTerm]
+                if {[$mterm getSigType] in {POWER GROUND}} continue
+                set pin [$mterm getName]
+                set net [$iterm getNet]
+                set on [expr {$net eq "NULL" ? "" : [$net getName]}]
+                if {$cell in [list $low_cell $high_cell]} {
+                    if {$pin eq $low_pin && $on ne "${group}_low_[lindex $key 1]"
+                        || $pin eq $high_pin && $on ne "${group}_high"} {
+                        lappend faults "[$inst getName] drives [expr {$on eq {} ? {no net} : $on}]"
+                    }
+                    continue
+                }
+                if {[$mterm getIoType] ne "INPUT"} continue
+                switch $pin {
+                    SCD {
+                        continue
+                    }
+                    CLK {
+                        set good [expr {$on ne "" && ![string match ${spare_prefix}* $on] && [driven_from $net $clock_port]}]
+                    }
+                    SCE {
+                        set good [expr {$on ne "" && [driven_from $net $scan_enable_port]}]
+                    }
+                    RESET_B {
+                        set good [expr {$on eq "${group}_high"}]
+                    }
+                    default {
+                        set good [regexp "^[string map {. \\.} $group]_low_\[0-9\]+\$" $on]
+                        incr tied $good
+                    }
+                }
+                if {!$good} {
+                    lappend faults "[$inst getName] $pin on [expr {$on eq {} ? {no net} : $on}]"
+                }
+            }
+        }
+    }
+    spare_verdict "spare tie nets" [expr {[llength $spares] && $tie_nets && ![llength $faults]}] \
+        [expr {[llength $faults] ? "[llength $faults] faults: [first_of $faults]" :
+            "$tie_nets tie nets, $tied tied inputs, every net of its own group and at most $tie_fanout loads"}]
+
+    # Open outputs; the flop's Q drives scan data pins or a scan output only
+    set loaded {}
+    set flops 0
+    dict for {number have} $members {
+        dict for {key inst} $have {
+            set cell [[$inst getMaster] getName]
+            if {$cell in [list $low_cell $high_cell]} continue
+            set flop [expr {[$inst findITerm SCD] ne "NULL"}]
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set pin [[$iterm getMTerm] getName]
+                set net [$iterm getNet]
+                if {$flop && $pin eq "Q"} {
+                    incr flops
+                    lassign [expr {$net eq "NULL" ? {0 {}} : [scan_loads $net]}] scan functional
+                    if {$scan == 0 || [llength $functional]} {
+                        lappend loaded "[$inst getName] Q: scan $scan, other [first_of $functional]"
+                    }
+                    continue
+                }
+                if {$net eq "NULL"} continue
+                set loads [llength [$net getBTerms]]
+                foreach other [$net getITerms] {
+                    incr loads [$other isInputSignal]
+                }
+                if {$loads} {
+                    lappend loaded "[$inst getName] $pin has $loads loads"
+                }
+            }
+        }
+    }
+    spare_verdict "spare open outputs" [expr {[llength $spares] && $flops && ![llength $loaded]}] \
+        [expr {[llength $loaded] ? "[llength $loaded] faults: [first_of $loaded]" :
+            "[expr {[llength $spares] - $flops}] cells without a load on their outputs, $flops flops in the scan chains only"}]
+
+    # Spares as the reference layout placed them
+    if {$spare_reference ne ""} {
+        lassign [read_components $spare_reference] units parts
+        if {$units != $dbu} {
+            error "$spare_reference has $units units to the micron, the layout $dbu"
+        }
+        set def_status {NONE UNPLACED UNPLACED UNPLACED SUGGESTED PLACED PLACED PLACED
+                        LOCKED FIXED FIRM FIXED COVER COVER}
+        set changed {}
+        set kept 0
+        dict for {name part} $parts {
+            if {![string match ${spare_prefix}* $name]} continue
+            lassign $part master status x y orient
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                lappend changed "$name gone"
+                continue
+            }
+            set now [list [[$inst getMaster] getName] [dict get $def_status [$inst getPlacementStatus]] \
+                {*}[$inst getLocation] [$inst getOrient]]
+            if {$status ne "FIXED" || $now ne $part} {
+                lappend changed "$name was {$part}, is {$now}"
+            } else {
+                incr kept
+            }
+        }
+        foreach inst $spares {
+            if {![dict exists $parts [$inst getName]]} {
+                lappend changed "[$inst getName] added"
+            }
+        }
+        spare_verdict "spares unchanged" [expr {$kept && ![llength $changed]}] \
+            [expr {[llength $changed] ? "[llength $changed] changes: [first_of $changed]" :
+                "$kept spares of [file tail $spare_reference] with their cells, places and orientations"}]
+    }
+
+} message]} {
+    set message [lindex [split $message \n] 0]
+    foreach name $spare_checks {
+        if {$name ni $spare_reported} {
+            verdict $name 0 "not run: $message"
+        }
+    }
+    verdict "spare checks complete" 0 "stopped: $message"
+}
+if {$spare_reference eq ""} {
+    puts [format "note  %-24s  %s" "spares unchanged" "not run, no CHECK_SPARES_REFERENCE"]
+}
 
 # =============================================================================
 # Verdict
