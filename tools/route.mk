@@ -2,7 +2,8 @@
 # route.mk: clock tree, routing and GDS of the macro
 # -----------------------------------------------------------------------------
 
-.PHONY: cts groute route eco paths final report check-clock test-check-clock slack picture-route
+.PHONY: cts groute route eco paths final report check-clock test-check-clock check-spares-final slack \
+        picture-route
 
 # =============================================================================
 # Variants
@@ -204,6 +205,15 @@ check-clock: $(MACRO)/final.gds
 
 test-check-clock: $(MACRO)/final.gds
 	$(call timed,python3 tests/flow/test_check_clock.py,test-check-clock)
+
+# The floorplan check on the final layout, whose spares must keep the
+# placement's cells, places and orientations
+check-spares-final: $(MACRO)/final.gds $(ACQ)/3_place.odb
+	$(call timed,CHECK_DEF=$(MACRO)/final.def CHECK_NETLIST=$(ACQ)/synth.v CHECK_SETTINGS=flow/settings.tcl \
+	    CHECK_SPARES_REFERENCE=$(ACQ)/3_place.def \
+	    $(VIEWER) scripts/check_floorplan.tcl > $(MACRO)/check_spares_final.log 2>&1 \
+	    || { cat $(MACRO)/check_spares_final.log; exit 1; },check-spares-final)
+	@grep -E '^(pass|FAIL|note) |^check_floorplan' $(MACRO)/check_spares_final.log
 
 # Slack, electrical limits and clocks between layouts, in a folder of their
 # own; a variant's run reads its own folder
