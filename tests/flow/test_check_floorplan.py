@@ -166,6 +166,11 @@ def drop_group(text):
     return recount(components, "COMPONENTS", -dropped) + recount(nets, "NETS", -dropped_nets)
 
 
+def misname_spare(text):
+    """An inverter's name has no index."""
+    return re.sub(rf"\b{GROUP}_inv_0\b", f"{GROUP}_inverter", text)
+
+
 def no_spares(text):
     """Every spare and tie net carries another prefix."""
     return text.replace("spare_", "extra_")
@@ -206,6 +211,7 @@ LAYOUT_FAULTS = [
     (load_spare_flop, "spare open outputs"),
     (overload_tie, "spare tie nets"),
     (drop_group, "spare distance"),
+    (misname_spare, "spare count by kind"),
     (no_spares, "spare count by kind"),
 ]
 SETTINGS_FAULTS = [
