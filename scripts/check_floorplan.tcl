@@ -899,11 +899,13 @@ if {[catch {
     # Open outputs; the flop's Q drives scan data pins or a scan output only
     set loaded {}
     set flops 0
+    set open 0
     dict for {number have} $members {
         dict for {key inst} $have {
             set cell [[$inst getMaster] getName]
             if {$cell in [list $low_cell $high_cell]} continue
             set flop [expr {[$inst findITerm SCD] ne "NULL"}]
+            incr open [expr {!$flop}]
             foreach iterm [$inst getITerms] {
                 if {![$iterm isOutputSignal]} continue
                 set pin [[$iterm getMTerm] getName]
@@ -929,7 +931,7 @@ if {[catch {
     }
     spare_verdict "spare open outputs" [expr {[llength $spares] && $flops && ![llength $loaded]}] \
         [expr {[llength $loaded] ? "[llength $loaded] faults: [first_of $loaded]" :
-            "[expr {[llength $spares] - $flops}] cells without a load on their outputs, $flops flops in the scan chains only"}]
+            "$open cells without a load on their outputs, $flops flops in the scan chains only"}]
 
     # Spares as the reference layout placed them
     if {$spare_reference ne ""} {
