@@ -224,3 +224,141 @@ of the new lines run in continuous integration.
 |      |                                          |          | counts and every other register as | record "Functional ECO: the        |
 |      |                                          |          | they were.                         | saturation flag", Section 2).      |
 +------+------------------------------------------+----------+------------------------------------+------------------------------------+
+
+5 Review of the Spare Plan
+==========================
+
+The spare-cell plan of release 2.0 (Specification, Section 7.5) was
+reviewed before its flow was run, against the requirements and Sections 7
+and 8.1 to 8.2 of the specification only. The cases worked were a change of
+release 1.3's size in each region, a new register with and without an
+enable, an inverted signal at the far corner of a region, a gated SRAM
+write enable, mask or address bit in a pin channel, and the kit's limits at
+build and after a fix. Each fault that could be shown is listed below. No
+case showed a kind of fix that could not be made in metal alone.
+
++--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
+| Item   | Failing case                               | Severity   | Fix, or reason for none              | Covered by                           |
++========+============================================+============+======================================+======================================+
+| P1     | A change of release 1.3's size in channel  | medium     | Two groups at each place of the      | Floorplan check: groups by region,   |
+|        | W0, W1, W2 or the band takes all four      |            | channels and the band, so the two    | count by kind, distance rule; its    |
+|        | groups of the region (one flop each), with |            | nearest places hold such a change    | test removes a group. Run record     |
+|        | wires of up to 690 um (about 1.2 ns at the |            | within about 305 um of any cell      | "Release 2.0: spare cells".          |
+|        | slow corner), and leaves the channel       |            | (Specification, Section 7.5).        |                                      |
+|        | without a spare flop.                      |            |                                      |                                      |
++--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
+| P2     | A tie net routed through one spare input's | medium     | A fix reroutes the rest of every tie | Not yet run: the first fix in metal. |
+|        | pin on Metal1 leaves the inputs beyond it  |            | net that it cuts, as it does every   |                                      |
+|        | floating when a fix cuts that input off    |            | net that it touches, so the other    |                                      |
+|        | the net.                                   |            | inputs stay tied whatever path the   |                                      |
+|        |                                            |            | router took (Section 7.5).           |                                      |
++--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
+| P3     | Once a fix uses a spare, its output has    | medium     | A fix keeps the list of the spares   | Not yet run: the first fix in metal. |
+|        | loads and its inputs leave the tie nets,   |            | that it uses, and the open-output    |                                      |
+|        | so the spare checks fail on a correct fix, |            | and tie-net checks must leave those  |                                      |
+|        | while name-prefix allowances still excuse  |            | out while their cells and places     |                                      |
+|        | it.                                        |            | stay held (Section 7.5).             |                                      |
++--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
+| P4     | The plan put the spare flops' clock power  | medium     | Figure corrected, and the measured   | Sign-off power of release 2.0 (run   |
+|        | at 0.05 mW, which leaves out their         |            | share given in the run record.       | record "Release 2.0: spare cells").  |
+|        | internal power: about 3.6 uW a flop at the |            |                                      |                                      |
+|        | typical corner.                            |            |                                      |                                      |
++--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
+| P5     | Four groups in channel A already meet the  | medium     | The reason is the snap margin: four  | Floorplan check: largest distance    |
+|        | distance rule (146 um), so the stated      |            | places would leave 4 um between the  | per region.                          |
+|        | reason for five was wrong.                 |            | corners' 146 um and the rule once    |                                      |
+|        |                                            |            | groups snap to rows.                 |                                      |
++--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
+| P6     | The plan said every clock leaf is at the   | low        | Text corrected: a leaf with room     | Clock check and cell breakdown of    |
+|        | fanout limit, against Section 8.2, and     |            | cannot be counted on near every      | release 2.0.                         |
+|        | counted about six new leaves and no scan-  |            | group; at least nine clock leaves    |                                      |
+|        | enable leaves for the spare flops.         |            | and about nine scan-enable leaves    |                                      |
+|        |                                            |            | for 72 flops.                        |                                      |
++--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
+| P7     | The mapping of release 1.3's gates left    | low        | Mapping table for every gate kind of | Text only.                           |
+|        | out nor2b and nand3, so the counts of each |            | release 1.3, with the stand-ins once |                                      |
+|        | kind could not be rebuilt from the plan.   |            | the inverters are used.              |                                      |
++--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
+| P8     | The plan did not say what holds a spare    | low        | Its fixed place and dont-touch tie   | Floorplan check on the final layout: |
+|        | flop before the tree, or whether hold      |            | nets hold it until the tree is       | every spare keeps its cell and       |
+|        | repair may pad the net into its scan data  |            | built; hold repair may pad nets into | place.                               |
+|        | pin.                                       |            | its scan data pin, which belong to   |                                      |
+|        |                                            |            | the chain.                           |                                      |
++--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
+| P9     | The starting utilization with spares was   | low        | 55.9% without and 56.7% with the     | Text only.                           |
+|        | not stated.                                |            | spares (Section 7.5).                |                                      |
++--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
+| P10    | Section 7.2 says a pin channel holds only  | low        | Section 7.2 lists the spare groups.  | Text only.                           |
+|        | what faces its SRAMs, against the spare    |            |                                      |                                      |
+|        | groups of Section 7.5.                     |            |                                      |                                      |
++--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
+| P11    | The distance rule bounds neither a group's | low        | A group takes three rows and about   | Floorplan check: each group within   |
+|        | extent nor the routed length to it.        |            | 24 um, so each of its cells lies     | its rows.                            |
+|        |                                            |            | within 15 um of its centre; the      |                                      |
+|        |                                            |            | fourth-nearest distances are given   |                                      |
+|        |                                            |            | for fix timing.                      |                                      |
++--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
+
+6 Review of the Linked Stage Schedule
+=====================================
+
+The linked transform stage schedule (Specification, Sections 3.1 to 3.3 and
+4.1 to 4.3) was reviewed against the requirements, those sections and the
+Aveiro-ACQ Interface's sections on reset, framing, status and the search,
+without the RTL. The cases worked were both slot orders of every stage of
+every pass with their hand-overs, the drain, the product pass and the
+overlap of phases 2 and 3, buffer rotation over two blocks and the final
+pass, the forwarding registers at engine latencies 7 to 9, the one-butterfly
+build, and a STOP, framing error or reset in every phase, head, tail and
+hand-over of a block. Normal operation showed no fault. The faults that
+could be shown are listed below.
+
++--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
+| Item   | Failing case                               | Severity   | Fix, or reason for none              | Covered by                           |
++========+============================================+============+======================================+======================================+
+| T1     | A STOP in an odd stage of phase 2 just     | medium     | Interface, Section 6.3, and          | Testbench run back_to_back: six      |
+|        | after a slot issues, with a START in the   |            | Specification, Section 4.3, now      | restarts 100 to 850 cycles after a   |
+|        | next ring packet: if the engine finished   |            | state that a STOP, framing error or  | STOP in a transform, and 16 restarts |
+|        | its issued slots, their writes to buffer B |            | reset drops every issued slot and    | in the packet after a STOP at        |
+|        | would meet the new search's first replica  |            | restarts the engine, which the RTL   | successive cycles of a stage, all    |
+|        | writes and leave a stale word 0.           |            | already does (the engine's write     | against the model. A mutant that     |
+|        |                                            |            | strobe is gated by the abort and its | keeps the issued slots also passes   |
+|        |                                            |            | pipeline cleared). No RTL change.    | these runs, so the bench does not    |
+|        |                                            |            |                                      | reach the collision; the RTL lines   |
+|        |                                            |            |                                      | were read.                           |
++--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
+| T2     | The schedule holds only for an engine      | low        | Section 4.3 states *L* = 8 exactly,  | Address-map script fails at          |
+|        | latency of exactly 8: at 7 a head word is  |            | head and tail of *L* slots, and the  | latencies 7 and 9. Testbench figures |
+|        | older than the registers keep, at 9 the    |            | cycle in which a head slot uses its  | 7,698 and 521 in every run.          |
+|        | tail's last write meets the next stage's   |            | words.                               |                                      |
+|        | first read. Section 3.2 only said *L* must |            |                                      |                                      |
+|        | not grow beyond 8.                         |            |                                      |                                      |
++--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
+| T3     | Whether BLOCKS counts an accumulation pass | low        | Interface, Section 6.3: such a pass  | Not yet run: no bench case reads     |
+|        | that a STOP or framing error cuts short    |            | is not counted, as the RTL counts a  | BLOCKS after a STOP cuts a pass      |
+|        | was not stated.                            |            | pass only at its last lag.           | short.                               |
++--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
+| T4     | "On the bus" was not defined, and no rule  | low        | Section 3.1 defines the term and     | Workload run: 9,503 cycles a block,  |
+|        | said when the next block's phase 1 may     |            | states that phase 1 starts no        | as the model's count.                |
+|        | read C. One cycle early, its first read    |            | earlier than the inverse transform's |                                      |
+|        | meets the inverse transform's last write   |            | last write on the bus.               |                                      |
+|        | on C.                                      |            |                                      |                                      |
++--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
+| T5     | A STOP as a block finishes its inverse     | low        | Interface, Section 5.4: a block      | Not yet run: no bench case stops in  |
+|        | transform left open which block's figures  |            | whose inverse transform is cut short | the last cycles of an inverse        |
+|        | the cycle counts hold.                     |            | writes none of them.                 | transform.                           |
++--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
+| T6     | For one butterfly the block figure of      | low        | Section 3.2 gives phase 2 a row of   | Text only; the one-butterfly build   |
+|        | 17,911 needs phase 2 at 10 x 512 + 9 *L*,  |            | its own.                             | is not measured by the bench.        |
+|        | not the table's pass formula.              |            |                                      |                                      |
++--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
+| T7     | Section 4.3 said the address-map script    | low        | The sentence now lists what the      | Text only.                           |
+|        | checks the cycle schedule of a whole       |            | script checks and what it leaves     |                                      |
+|        | block, but it does not model the           |            | out.                                 |                                      |
+|        | forwarding registers, the block hand-over, |            |                                      |                                      |
+|        | the hand-over cycles or a STOP.            |            |                                      |                                      |
++--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
+| T8     | Interface 6.3 said every search that ends  | low        | "other than by a reset" added.       | Testbench run reset: STATUS reads 0  |
+|        | sets one of DONE, STOPPED and BLOCK_ERROR, |            |                                      | after a reset in mid-search.         |
+|        | which a reset in mid-search contradicts.   |            |                                      |                                      |
++--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+

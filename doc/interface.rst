@@ -512,7 +512,9 @@ BLOCK_ERROR is set.
 ----------------
 
 BLOCK_CYCLES, TRANSFORM_CYCLES and PRODUCT_CYCLES are written as each block
-finishes its inverse transform. BLOCK_CYCLES counts from the start of the
+finishes its inverse transform. A block whose inverse transform a STOP or
+framing error cuts short writes none of them, so they keep the last whole
+block's figures. BLOCK_CYCLES counts from the start of the
 block's phase 1 to the end of its inverse transform, and for block 0 it
 counts from the start of the search, so it includes the wait for the first
 marked beat. PRODUCT_CYCLES counts the product pass, from its start to the
@@ -567,7 +569,11 @@ holds. If byte 5 is on ``w_ring_data`` in cycle *t*, STOPPED is 1 and BUSY is
 keep their values from the last search that ended normally. A STOP while BUSY
 is 0 does nothing and sets no flag, with or without START. A framing error
 ends the search in the same way and sets BLOCK_ERROR instead of STOPPED. Every
-search that ends sets exactly one of DONE, STOPPED and BLOCK_ERROR.
+search that ends, other than by a reset, sets exactly one of DONE, STOPPED and
+BLOCK_ERROR. A STOP or framing error drops every slot that the FFT engine has
+issued and not yet written, as it drops the lags in the accumulation
+pipeline, and the next search starts the engine afresh. An accumulation pass
+that it cuts short is not counted in BLOCKS.
 
 6.4 Results
 -----------

@@ -135,7 +135,11 @@ stage reads C and writes B. Its first write to C comes *L* + 1 cycles after
 phase 2's last read of C. The product and the inverse transform read what
 the pass before them wrote. Each of them starts in the cycle in which the
 last write of the pass before it is on the bus, when that pass reports
-done, and its first read follows one cycle later. Phase 1 ends four cycles after the last beat of the block is
+done, and its first read follows one cycle later. A write is on the bus
+in the cycle after its request. The next block's phase 1, and its first read
+of C, start no earlier than the cycle in which the inverse transform's last
+write is on the bus, because that stage's tail writes lags 0 to 7, the first
+that the accumulation reads. Phase 1 ends four cycles after the last beat of the block is
 taken, which is the depth of the rotation, averaging and write pipeline.
 Phase 2 cannot start before the accumulation has released C.
 
@@ -198,7 +202,8 @@ RTL, in which one butterfly still drains every stage.
 ================================== =================== ===================
 Figure                             ``BUTTERFLIES`` = 1 ``BUTTERFLIES`` = 2
 ================================== =================== ===================
-Forward or inverse pass, cycles    10 (512 + *L*) + 1  10 x 256 + *L* + 1
+Replica transform (phase 2)        10 x 512 + 9 *L*    10 x 256
+Input or inverse pass, cycles      10 (512 + *L*) + 1  10 x 256 + *L* + 1
 Product pass, cycles               1,024 + *L* + 1     512 + *L* + 1
 Block at *N* = 5, cycles           17,911              9,503
 Cells after synthesis              29,325              35,605
@@ -330,13 +335,28 @@ buffer, and no read meets them there. With one butterfly the order is the
 same, but every stage drains before the next one reads, and the head reads
 the buffer.
 
+The schedule holds for an engine latency *L* of exactly 8. The head and the
+tail are *L* slots long, and a head slot uses its forwarded words three
+cycles after it issues, when its read data would have returned. A longer
+latency makes the tail's last write meet the next stage's first body read,
+and a shorter one leaves a head word older than the registers keep. A
+STOP, a framing error or a reset drops every slot that the engine has
+issued and not yet written (Aveiro-ACQ Interface, Section 6.3), and the next
+search starts at stage 0 with the buffers, which it writes whole before it
+reads them, so no stale forwarded word or half-written buffer reaches it.
+
 The address-map script (``scripts/check_addrmap.py``) checks the points and
 twiddle of every butterfly in every stage of both transforms, in the order
-above, against a textbook radix-2 transform. It then lays out the cycle
-schedule of a whole block and checks it for two accesses to one macro in
-one cycle, for a read of a point before it is written, and for each head
-slot's forwarded words against the words that its butterflies need. It was
-seen to fail on six broken maps and orders.
+above, against a textbook radix-2 transform. It then lays out the stages of
+one block and checks them for two accesses to one macro in one cycle, for a
+read of a point before it is written, and for each head slot's forwarded
+words against the words that its butterflies need. It was seen to fail on
+six broken maps and orders. It does not model the forwarding registers
+themselves, the hand-over from one block's inverse transform to the next
+block's phase 1, the hand-over cycles of Section 3.1, which put its pass
+figures one cycle under the measured 7,698 and 521, or a STOP, error or
+reset. The one-butterfly build's slots read and write both words in one
+cycle each there, not butterfly by butterfly.
 
 4.4 Table memory
 ----------------
@@ -753,7 +773,8 @@ of 3.78 um, 86.94 um each, and the band also takes the 11.52 um that the
 rounding leaves.
 
 A pin channel holds only what faces its SRAMs: the read data, write data,
-mask and address registers, their hold delay cells and the BIST tie cells.
+mask and address registers, their hold delay cells and the BIST tie cells,
+and from release 2.0 its spare groups (Section 7.5).
 The SRAMs need about 1.05 ns of hold on data and mask pins and about 0.9 ns on
 address pins at the slow corner (0.5 to 1.2 ns and 0.3 to 1.4 ns across the
 Liberty model's slew range), so every such pin gets delay cells next to its
@@ -802,17 +823,36 @@ Release 2.0 carries spare cells, so that a fix after tape-out can be made in
 the metal layers alone. The spares stand in groups. Every group holds every
 kind, with its own tie cells, and every standard cell of the macro lies
 within 150 um of the centre of a group, measured as a straight line from
-the centre of the cell.
+the centre of the cell. A group takes three rows and about 24 um, so each
+of its cells lies within 15 um of its centre.
 
-The kinds and their counts follow the change of release 1.3, which took 25
-gates, four flops, two enable multiplexers and four buffers (run record
-"Functional ECO: the saturation flag", Section 3), and the usual metal
-fixes: an inverted signal, a gated or forced enable, a compare bit, a select
-and a new register. Mapped onto the kinds below, release 1.3's gates need
-six AOI21, six AOI22, nine NOR2, ten NAND2 and twelve inverters (an a221oi
-as an AOI22, an inverter and a NOR2, a NAND4 as three NAND2 and two
-inverters, an OR2 as a NOR2 and an inverter). Four groups hold that change
-with its flops, multiplexers and buffers. One group is listed below.
+The kinds and their counts follow the change of release 1.3 and the usual
+metal fixes: an inverted signal, a gated or forced enable, a compare bit, a
+select and a new register. Release 1.3 took four flops, two MUX2 for the
+enables of two of them, four buffers that split loads, and 25 gates (run
+record "Functional ECO: the saturation flag", Section 3). The gates map onto
+the spare kinds as listed below.
+
+================== ===== ==================================================
+Release 1.3 gate   Count Spare cells for each
+================== ===== ==================================================
+a21oi              6     one AOI21
+a22oi              4     one AOI22
+a221oi             2     one AOI22, one inverter and one NOR2
+nor2               3     one NOR2
+nor2b              2     one NOR2 and one inverter
+or2                2     one NOR2 and one inverter
+nand2              2     one NAND2
+nand3              1     two NAND2 and one inverter
+nand4              2     three NAND2 and two inverters
+inv                1     one inverter
+================== ===== ==================================================
+
+The change so needs six AOI21, six AOI22, nine NOR2, ten NAND2 and twelve
+inverters with its four flops, two MUX2 and four buffers, which four groups
+hold. Four groups have no inverter to spare after such a change, and a NAND2
+or NOR2 with its inputs joined, or an XOR2 with one input high, stands in
+for one. One group is listed below.
 
 =========== ===================== ====== ========== ======================
 Kind        Cell                  Count  Area (um2) Inputs on the low ties
@@ -835,50 +875,62 @@ Group                             25     266.70     40
 Each tie-low cell drives at most eight spare inputs, the kit's fanout limit,
 and the tie-high cell drives the flop's ``RESET_B``. No spare output has a
 load, apart from the flop's ``Q``, which drives the next scan data pin of
-its chain. Cutting a spare input off its tie net so leaves every other
-spare as it was. All inputs sit low, so a spare combinational cell does not
-switch.
+its chain. All inputs sit low, so a spare combinational cell does not
+switch. A fix that takes one input off a tie net reroutes the rest of that
+net, as it reroutes every net that it touches, so the other inputs of the
+group stay tied whatever path the router took through their pins.
 
-The groups stand in the regions listed below. The logic column has three
-columns of groups and ten rows, and each pin channel and the feedthrough
-band has a row of groups along its middle. The logic column holds 65% of the
-standard-cell area of release 1.3 and gets 30 of the 51 groups (59%). The
-channels, each 147 um to 217 um high and 784 um wide, need four groups each
-to meet the distance rule on their own, and channel A, the tallest, five.
-The largest distance in the table is that of a cell at a corner of the
-region's share of a group, before the groups snap to rows and sites.
+The groups stand at places spread over the regions listed below. The logic
+column has three columns of places and ten rows, one group at each, and
+each pin channel and the feedthrough band has a row of places along its
+middle with two groups at each, a few rows apart. The places alone meet the
+distance rule, with four in each channel and the band. Channel A gets five,
+because four would leave only 4 um between the 146 um of its corners and the
+rule once the groups snap to rows. The second group at each place of a
+channel serves a change of release 1.3's size there, whose four flops the
+two nearest places then hold. With one group a place, such a change would
+take every group of a W channel and wires of up to 690 um (about 1.2 ns at
+the slow corner). The logic column, with 65% of release 1.3's
+standard-cell area, so holds 30 of the 72 groups. The table gives, for each
+region, the largest distance from a cell to the nearest group and to the
+fourth nearest, computed at a corner of a place's share before the groups
+snap to rows and sites.
 
-=============== ======================== ====== ============= ==============
-Region          Groups                   Count  Area share,   Largest
-                                                release 1.3   distance (um)
-=============== ======================== ====== ============= ==============
-Logic column    3 across, 10 up          30     65%           126
-Channel A       5 along its middle       5      8%            134
-Channel W0      4 along its middle       4      6%            123
-Feedthrough     4 along its middle       4      9%            126
+=============== ======================= ====== ============ ========== ===========
+Region          Places                  Groups Area share,  Nearest    Fourth
+                                               release 1.3  group (um) group (um)
+=============== ======================= ====== ============ ========== ===========
+Logic column    3 across, 10 up         30     65%          126        378
+Channel A       5 along its middle      10     8%           134        259
+Channel W0      4 along its middle      8      6%           123        303
+Feedthrough     4 along its middle      8      9%           126        305
 band
-Channel W1      4 along its middle       4      6%            123
-Channel W2      4 along its middle       4      6%            123
-All                                      51     100%          134
-=============== ======================== ====== ============= ==============
+Channel W1      4 along its middle      8      6%           123        303
+Channel W2      4 along its middle      8      6%           123        303
+All             51                      72     100%         134        378
+=============== ======================= ====== ============ ========== ===========
 
-The 51 groups hold 1,275 cells and 13,602 um2, 1.9% of the 698,493 um2 of
-standard cells in release 1.3's final layout, or 1.6% without their tie
-cells. Placed cells other than spares stay within 1% of release 1.3's
+The 72 groups hold 1,800 cells and 19,202 um2, 2.7% of the 698,493 um2 of
+standard cells in release 1.3's final layout, or 2.3% without their tie
+cells. The starting utilization of the outline rises from 55.9% to 56.7%
+with them. Placed cells other than spares stay within 1% of release 1.3's
 40,707.
 
 The spare flops hang on leaves of the clock tree and sit in the scan chains
 from the start. A flop that a fix takes over then needs only new wires to
 ``D`` and ``Q``. Its clock, scan enable and scan data are already in place,
 and scan still reaches it. A flop left off the tree would need a clock wire
-from a leaf in the fix, and every leaf is at the kit's fanout limit of
-eight, so the fix would need a new buffer in the base layers. The cost is 51
-more clock sinks (0.9% of 5,393 registers), about six more leaves, clock
-power for 51 flops of about 0.05 mW at the typical corner, and 51 more bits
-of shift, about six in each chain. The tree balances the spare flops with
-every other register, so they add no skew. A register with an enable takes
-the group's MUX2 as its hold path, as release 1.3's enabled flops did. The
-design's resets are synchronous, so ``RESET_B`` stays high.
+from a leaf in the fix, and a leaf with room for one more load cannot be
+counted on near every group, because the kit limits a leaf to eight loads.
+Through a spare buffer from a farther leaf, the clock would arrive about
+0.28 ns late at the slow corner. The cost is 72 more clock sinks (1.3% of
+5,393 registers) and at least nine more leaves, about nine more leaves of
+the scan enable tree, clock power of about 3.6 uW a flop at the typical
+corner (0.26 mW for 72, two thirds of it inside the flops), and 72 more bits
+of shift, nine in each chain. The tree balances the spare flops with every
+other register. A register with an enable takes the group's MUX2 as its
+hold path, as release 1.3's enabled flops did. The design's resets are
+synchronous, so ``RESET_B`` stays high.
 
 Every spare and its tie nets carry the prefix ``spare_``. A cell is named
 ``spare_gNN_KIND_K``, with NN the group from 00, KIND the kind's short name
@@ -886,16 +938,24 @@ Every spare and its tie nets carry the prefix ``spare_``. A cell is named
 ``a22oi``, ``xor2``, ``mux2``, ``tielo`` or ``tiehi``) and K its index in
 the group, and a tie net ``spare_gNN_low_K`` or ``spare_gNN_high``. The
 flow, sign-off's ``[[allow]]`` entries and a later fix find the spares by
-this prefix, and ``make views`` lists each with its group, region, cell and
-place. The spares are placed fixed in their own stage, after the power grid
-and before global placement, so the placer, legalization and repair build
-around them. Every spare but the flop is kept from repair at once (dont
-touch), and the flop once the clock tree has been built, because the tree
-builder cannot hang a sink that it may not touch. Tie sharing, hold repair,
-path repair and fill leave them alone. The floorplan check finds every
-group, kind, tie net and open output in the placed and in the final layout,
-and the final layout's spares must keep the placed layout's cells and
-places.
+this prefix, and ``make views`` lists each with its group, region, cell,
+place and pins. A fix keeps the list of the spares that it uses beside its
+script. The checks that hold spares to this section (open outputs, tie
+nets) must then leave those out, while their cells and places stay held.
+
+The spares are placed fixed in their own stage, after the power grid and
+before global placement, so the placer, legalization and repair build
+around them, and no later stage moves them. Every spare but the flop is
+kept from repair at once (dont touch), with its tie nets, so tie sharing
+and tie repair leave the spare ties alone from the start. The flop is kept
+from repair once the clock tree has been built, because the tree builder
+cannot hang a sink that it may not touch, and until then only its fixed
+place and its tie nets hold it. Hold repair may still pad the nets that
+reach a spare flop's scan data pin, which belong to the chain and not to
+the spare. Path repair and fill leave the spares alone. The floorplan
+check finds every group, kind, tie net and open output in the placed and in
+the final layout, and the final layout's spares must keep the placed
+layout's cells and places.
 
 8 Clock, Modes and Test
 =======================
