@@ -84,3 +84,13 @@ proc check_supplies {} {
     }
     puts "supplies: every supply pin is connected"
 }
+
+# Sign-off holds the slew, capacitance and fanout limits on every net, also
+# on those that case analysis holds constant. Repair reads no slew on such
+# a net, so scan_en's tree is repaired with its case analysis lifted, and
+# the constraints are read again after.
+proc repair_limits {slew_margin cap_margin} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    read_constraints $::env(FLOW_SDC)
+}

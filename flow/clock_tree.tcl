@@ -482,12 +482,22 @@ proc tree_balance_level {level sizes target slew_limit} {
         }
     }
 
+    # The SRAM clock pins aim early: their data, mask and address pins need
+    # about 1 ns of hold, which an early clock shortens, and their read
+    # paths bind, which an early clock relieves
     set chosen [dict create]
     set swaps  {}
     foreach node $nodes {
+        set node_target $target
+        foreach iterm [dict get $::tree_sinks $node] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set node_target [expr {$target - $::tree_sram_advance}]
+                break
+            }
+        }
         set best [lindex $sizes 0]
         foreach master $sizes {
-            if {[dict get $latest $node $master] <= $target && [dict get $slew $node $master] <= $slew_limit} {
+            if {[dict get $latest $node $master] <= $node_target && [dict get $slew $node $master] <= $slew_limit} {
                 set best $master
             }
         }

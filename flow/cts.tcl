@@ -5,6 +5,7 @@
 source $::env(FLOW_SETTINGS)
 source flow/checks.tcl
 source flow/hold.tcl
+source flow/scan.tcl
 set_thread_count $threads
 
 define_corners slow fast
@@ -184,6 +185,9 @@ foreach inst $tree_made {
     $inst setPlacementStatus FIRM
 }
 
+# Chains again, leaf by leaf, now that every flop has its leaf
+scan_reorder
+
 # =============================================================================
 # Scan enable tree
 # =============================================================================
@@ -239,7 +243,15 @@ report_worst_slack -min
 # scan_en is held by case analysis in both modes, so only -case_ports repairs
 # the nets of its tree
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
-repair_timing -setup
+
+# As on the global routes, setup is repaired here only if it is missed: on
+# a tree that met it by 0.58 ns, repair still swapped a thousand buffers
+# and added 236
+set setup_before [sta::worst_slack -max]
+puts [format "tree: setup %.3f ns after design repair" $setup_before]
+if {$setup_before < 0.0} {
+    repair_timing -setup
+}
 repair_hold $hold_margin
 detailed_placement
 global_connect

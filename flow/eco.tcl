@@ -48,7 +48,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 
 # trees and repairs before it changed.
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
+repair_limits $eco_slew_margin $cap_margin
 repair_hold $hold_margin
 repair_timing -setup -few_cells -setup_margin $eco_setup_margin
 detailed_placement

@@ -141,7 +141,7 @@ proc slow_drivers {target stage_limit flop_cap} {
 # again, as in the repair rounds
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
+repair_limits $eco_slew_margin $cap_margin
 
 # The target is zero under the variant's constraints, whose setup margin
 # stands in the clock uncertainty

@@ -141,14 +141,16 @@ set spare_group {
 set spare_group_rows 3
 
 # Groups by region: the logic column, then the gaps of the SRAM column by
-# name, each with its groups across and up
+# name, each with its places across and up and the groups at each place.
+# The channels and the band hold two groups a place, so that a change of
+# release 1.3's size there finds its four flops in the two nearest places.
 set spare_regions {
-    {logic  3  10}
-    {A      5  1}
-    {W0     4  1}
-    {band   4  1}
-    {W1     4  1}
-    {W2     4  1}
+    {logic  3  10  1}
+    {A      5  1   2}
+    {W0     4  1   2}
+    {band   4  1   2}
+    {W1     4  1   2}
+    {W2     4  1   2}
 }
 
 # =============================================================================
@@ -214,6 +216,9 @@ set tree_delay_sizes    {sg13g2_buf_16 sg13g2_buf_4 sg13g2_buf_1 sg13g2_dlygate4
 set tree_leaf_sizes     {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 set tree_max_slew       0.18
 
+# The SRAM clock pins' branch aims this far ahead of the latest register
+set tree_sram_advance   0.20
+
 # Half perimeter in um within which a leaf's sinks lie, where their places
 # allow; leaf gates on one enable share their registers out by it as well
 set tree_leaf_span      150.0
@@ -251,8 +256,11 @@ set hold_cells          {sg13g2_dlygate4sd3_1}
 # Setup slack that repair on extracted wires aims at
 set eco_setup_margin    0.15
 
-# Percent of the slew and capacitance limits kept in hand
-set slew_margin         20
+# Percent of the slew and capacitance limits kept in hand. Repair on
+# extracted wires keeps more slew in hand, since a net that it buffers may
+# take a detour round the SRAMs when it is routed again.
+set slew_margin         10
+set eco_slew_margin     20
 set cap_margin          10
 
 # =============================================================================

@@ -62,7 +62,7 @@ foreach item $sram_column {
 
 set regions [dict create]
 foreach plan $spare_regions {
-    lassign $plan name across up
+    lassign $plan name across up copies
     if {$name eq "logic"} {
         set box [list [$core xMin] [$core yMin] [expr {$column_x0 - round($macro_halo * $dbu)}] [$core yMax]]
     } elseif {[dict exists $gaps $name]} {
@@ -71,7 +71,7 @@ foreach plan $spare_regions {
     } else {
         error "spares: no region $name in the layout"
     }
-    dict set regions $name [list $box $across $up]
+    dict set regions $name [list $box $across $up $copies]
 }
 
 # =============================================================================
@@ -195,11 +195,12 @@ set area  0.0
 set flops 0
 foreach plan $spare_regions {
     set name [lindex $plan 0]
-    lassign [dict get $regions $name] box across up
+    lassign [dict get $regions $name] box across up copies
     lassign $box rx0 ry0 rx1 ry1
     for {set j 0} {$j < $up} {incr j} {
-        for {set i 0} {$i < $across} {incr i} {
-            set target_x [expr {round($rx0 + ($i + 0.5) * ($rx1 - $rx0) / double($across))}]
+        for {set i 0} {$i < $across * $copies} {incr i} {
+            set place [expr {$i / $copies}]
+            set target_x [expr {round($rx0 + ($place + 0.5) * ($rx1 - $rx0) / double($across))}]
             set target_y [expr {round($ry0 + ($j + 0.5) * ($ry1 - $ry0) / double($up))}]
             set placements [group_rows $target_x $target_y]
             if {![llength $placements]} {

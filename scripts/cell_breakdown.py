@@ -224,7 +224,7 @@ def check_clock_nets(classes, nets, components):
         for instance, pin in net["pins"]:
             if instance == "PIN" or pin not in ("A", "X", "Y"):
                 continue
-            if instance not in tree_cells:
+            if instance not in tree_cells and classes.get(instance) != "diode":
                 raise InputError(f"{instance} ({classes.get(instance)}) on clock net {name} is no clock tree cell")
             on_clock.add(instance)
     missing = tree_cells - on_clock

@@ -576,14 +576,14 @@ if {[catch {
     set group_count 0
     set region_groups [dict create]
     foreach plan $spare_regions {
-        lassign $plan name across up
-        if {[llength $plan] != 3 || ![string is integer -strict $across] || ![string is integer -strict $up]
-            || $across < 1 || $up < 1} {
+        lassign $plan name across up copies
+        if {[llength $plan] != 4 || ![string is integer -strict $across] || ![string is integer -strict $up]
+            || ![string is integer -strict $copies] || $across < 1 || $up < 1 || $copies < 1} {
             spare_verdict "settings: spare cells" 0 "spare_regions entry {$plan}"
             error "bad spare region"
         }
-        dict set region_groups $name [expr {$across * $up}]
-        incr group_count [expr {$across * $up}]
+        dict set region_groups $name [expr {$across * $up * $copies}]
+        incr group_count [expr {$across * $up * $copies}]
     }
     spare_verdict "settings: spare cells" [expr {$group_count > 0 && $tie_fanout > 0}] \
         "$group_count groups of $group_cells cells, [dict size $expected] kinds, tie fanout $tie_fanout"

@@ -15,7 +15,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 # View, file, make target. The GDS lies beside the views folder, in the
 # macro's build folder, because the final stage writes it and not the views.
 VIEWS = (
-    ("GDS",                   "../final.gds",   "make eco-change"),
+    ("GDS",                   "../final.gds",   "make final"),
     ("LEF abstract",          "acq.lef",        "make views"),
     ("Liberty, slow corner",  "acq_slow.lib",   "make views"),
     ("Liberty, typical",      "acq_typ.lib",    "make views"),
@@ -26,6 +26,7 @@ VIEWS = (
     ("SPEF, fast corner",     "acq_fast.spef",  "make views"),
     ("SDC, mode func",        "acq.sdc",        "make views"),
     ("SDC, mode shift",       "acq_shift.sdc",  "make views"),
+    ("Spare cells",           "acq_spares.csv", "make views"),
 )
 
 

@@ -15,7 +15,7 @@ SCRIPT = os.path.join(ROOT, "scripts/view_manifest.py")
 COMMIT = "e6b5ab0"
 VIEW_FILES = ("acq.lef", "acq.v", "acq.sdc", "acq_shift.sdc",
               "acq_slow.lib", "acq_typ.lib", "acq_fast.lib",
-              "acq_slow.spef", "acq_typ.spef", "acq_fast.spef")
+              "acq_slow.spef", "acq_typ.spef", "acq_fast.spef", "acq_spares.csv")
 
 
 def manifest(views, *extra):
@@ -70,7 +70,7 @@ def test_complete_folder_passes(views):
     slow = next(line for line in table.splitlines() if line.startswith("slow "))
     assert slow.split()[1:] == ["1.901", "2.301", "2.101"]
     gds = next(line for line in table.splitlines() if "final.gds``" in line)
-    assert hashlib.sha256(b"fake gds\n").hexdigest() in gds and "``make eco-change``" in gds
+    assert hashlib.sha256(b"fake gds\n").hexdigest() in gds and "``make final``" in gds
 
 
 def test_manifest_written_to_file(views, tmp_path):

@@ -12,7 +12,7 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 NETLIST = os.environ.get("SCAN_NETLIST", "build/acq/3_place.v")
-REPORT = os.environ.get("SCAN_REPORT", "build/acq/3_place.log")
+REPORT = os.environ.get("SCAN_REPORT", "build/acq/4_cts.log")
 FAULTS = "build/sim/scan-faults"
 
 sys.path.insert(0, os.path.join(ROOT, "tests/scan"))
