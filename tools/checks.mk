@@ -31,10 +31,10 @@ $(SIM)/cells/sg13g2_cells.v: $(SIM_CELL_LIB)
 # Scan flush
 # =============================================================================
 
-# The routed netlist, as make signoff runs it. The stitch's report stays in
-# the placement log, since no later stage reorders the chains.
+# The routed netlist, as make signoff runs it. The chains' report is the
+# clock tree stage's, which orders them again leaf by leaf.
 SCAN_NETLIST   ?= $(MACRO)/final.v
-SCAN_REPORT    ?= $(MACRO)/3_place.log
+SCAN_REPORT    ?= $(MACRO)/4_cts.log
 SCAN_OUT       ?= $(SIM)/scan
 SCAN_SEED      ?= 7
 

@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 .PHONY: cts groute route eco paths final report check-clock test-check-clock check-spares-final slack \
-        picture-route
+        picture-route picture-spares
 
 # =============================================================================
 # Variants
@@ -73,7 +73,7 @@ route: $(ROUTE)/5_route.odb
 final: $(ROUTE)/final.gds $(ROUTE)/6_report.log
 
 $(ROUTE)/4_cts.hash: FORCE $(ACQ)/3_place.odb
-	$(call content_stamp,$(ACQ)/3_place.def $(route_inputs) flow/cts.tcl flow/clock_tree.tcl flow/hold.tcl,$(route_words))
+	$(call content_stamp,$(ACQ)/3_place.def $(route_inputs) flow/cts.tcl flow/clock_tree.tcl flow/hold.tcl flow/scan.tcl,$(route_words))
 
 $(ROUTE)/4_cts.odb: $(ROUTE)/4_cts.hash
 	$(call route_stage,$(ACQ)/3_place.odb,$(ROUTE)/4_cts,flow/cts.tcl)
@@ -227,3 +227,11 @@ ROUTE_PICTURE ?= runs/acq-route.png
 
 picture-route: $(ROUTE)/final.gds
 	$(MAKE) picture PICTURE=$(ROUTE_PICTURE) PICTURE_DEF=$(ROUTE)/final.def
+
+# The routed macro with a ring at the middle of each spare group
+SPARE_PICTURE ?= runs/acq-spares.png
+
+picture-spares: $(MACRO)/final.gds
+	PICTURE_SETTINGS=flow/settings.tcl PICTURE_DEF=$(MACRO)/final.def PICTURE_WIDTH=480 \
+	    PICTURE_PNG=$(MACRO)/picture.png $(VIEWER) scripts/layout_picture.tcl > $(MACRO)/picture.log 2>&1
+	python3 scripts/spare_picture.py --picture $(MACRO)/picture.png --def $(MACRO)/final.def --out $(SPARE_PICTURE)

@@ -50,6 +50,13 @@ $(VIEWS_OUT)/done: $(VIEWS_OUT)/done.hash
 
 $(addprefix $(VIEWS_OUT)/,$(VIEWS_FILES)): $(VIEWS_OUT)/done ;
 
+# The spare cells of the final layout, by group, for a later fix in metal
+views: $(VIEWS_OUT)/acq_spares.csv
+
+$(VIEWS_OUT)/acq_spares.csv: $(MACRO)/final.gds $(ACQ)/2_1_spares.odb scripts/spare_list.py
+	@mkdir -p $(VIEWS_OUT)
+	python3 scripts/spare_list.py --def $(MACRO)/final.def --groups $(ACQ)/2_1_spares_groups.tsv --out $@
+
 # Manifest of the views as they lie; it never rebuilds them
 view-manifest:
 	python3 scripts/view_manifest.py --views $(VIEWS_OUT) --gds $(MACRO)/final.gds --out $(VIEWS_OUT)/manifest.rst $(if $(VIEWS_COMMIT),--commit $(VIEWS_COMMIT))
