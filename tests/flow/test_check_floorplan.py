@@ -186,9 +186,9 @@ def shift_spare(text):
 
 
 def add_spare(text):
-    """A spare of a group 51 appears on top of group 7's inverter."""
+    """A spare of a group 99, beyond the plan, appears on top of group 7's inverter."""
     line = re.search(rf"^ *- {GROUP}_inv_0 .*?;\n", text, re.M | re.S).group(0)
-    text = text.replace(line, line + line.replace(f"{GROUP}_inv_0", "spare_g51_inv_0"), 1)
+    text = text.replace(line, line + line.replace(f"{GROUP}_inv_0", "spare_g99_inv_0"), 1)
     return recount(text, "COMPONENTS", 1)
 
 
