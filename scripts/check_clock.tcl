@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source $::env(CHECK_SETTINGS)
+source scripts/annotation.tcl
 
 set failures 0
 proc verdict {name passed detail} {
@@ -93,34 +94,10 @@ if {[catch {
 }
 file delete $spef
 
-# An output with no net, such as a spare cell's, has nothing to annotate
-utl::redirectStringBegin
-report_parasitic_annotation -report_unannotated
-set annotation [utl::redirectStringEnd]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
-    fail "parasitics: no annotation report"
+if {[catch {unannotated_drivers} counts]} {
+    fail "parasitics: $counts"
 }
-set unannotated 0
-set open_outputs 0
-set lines [split [lindex [regexp -inline {Found \d+ unannotated drivers.*} $annotation] 0] \n]
-foreach line [lrange $lines 1 end] {
-    set name [string trim $line]
-    if {$name eq "" || [string match "Found *" $name]} break
-    set slash [string last / $name]
-    set inst  [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
-    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$slash + 1}] end]]}]
-    if {$iterm eq "NULL" || $iterm eq ""} {
-        fail "parasitics: unparsed line '$name'"
-    }
-    if {[$iterm getNet] eq "NULL"} {
-        incr open_outputs
-    } else {
-        incr unannotated
-    }
-}
-if {$unannotated + $open_outputs != $listed} {
-    fail "parasitics: $listed drivers reported, [expr {$unannotated + $open_outputs}] read"
-}
+lassign $counts unannotated open_outputs
 verdict "parasitics" [expr {$unannotated == 0}] \
     "$unannotated drivers without extracted parasitics, $open_outputs open outputs left out"
 

@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source $::env(CHECK_SETTINGS)
+source scripts/annotation.tcl
 
 set failures 0
 proc verdict {name passed detail} {
@@ -93,13 +94,12 @@ if {[catch {
 }
 file delete $spef
 
-utl::redirectStringBegin
-report_parasitic_annotation
-set annotation [utl::redirectStringEnd]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-    fail "parasitics: no annotation report"
+if {[catch {unannotated_drivers} counts]} {
+    fail "parasitics: $counts"
 }
-verdict "parasitics" [expr {$unannotated == 0}] "$unannotated drivers without extracted parasitics"
+lassign $counts unannotated open_outputs
+verdict "parasitics" [expr {$unannotated == 0}] \
+    "$unannotated drivers without extracted parasitics, $open_outputs open outputs left out"
 
 # =============================================================================
 # Scan enable

@@ -70,9 +70,17 @@ def missing_library(text):
     return re.sub(r"^set platform\s+.*$", "set platform        /nonexistent/ihp-sg13g2", text, count=1, flags=re.M)
 
 
+def unrouted_net(text):
+    """One signal net of a flop's output loses its wires, so extraction gives
+    its driver no parasitics, while the spares' open outputs stay left out."""
+    pattern = r"(^ *- \S+ \( \S+\$\S+ Q \)[^;+]*\+ USE SIGNAL)\s*\+ ROUTED [^;]*;"
+    return re.sub(pattern, lambda match: match.group(1) + " ;", text, count=1, flags=re.M)
+
+
 LAYOUT_FAULTS = [
     (unclocked_flop, "sinks"),
     (shallower_flop, "levels"),
+    (unrouted_net, "parasitics"),
 ]
 SETTINGS_FAULTS = [
     (tight_insertion, "insertion slow"),
@@ -114,6 +122,7 @@ def main():
 
     status, failures, log = run_check(ROUTED, SETTINGS)
     expect("routed macro", status, failures, None, log)
+    routed_log = log
 
     with tempfile.TemporaryDirectory() as folder:
         for fault, wanted in LAYOUT_FAULTS:
@@ -140,11 +149,15 @@ def main():
     status, failures, log = run_check(GLOBAL, SETTINGS)
     expect("global routes only", status, failures, "5_1_grt.def has no routed wires", log)
 
-    # Release 1.2's slow insertion holds on its own layout, and one 0.03 ns
+    # The layout's own slow insertion holds as a reference, and one 0.03 ns
     # off does not
-    status, failures, log = run_check(ROUTED, SETTINGS, reference="2.440")
+    found = re.search(r"^pass\s+insertion slow\s+(\d+\.\d+) ns", routed_log, re.M)
+    if not found:
+        sys.exit("test_check_clock: no slow insertion in the check's log")
+    insertion = float(found.group(1))
+    status, failures, log = run_check(ROUTED, SETTINGS, reference=f"{insertion:.3f}")
     expect("insertion of the start", status, failures, None, log)
-    status, failures, log = run_check(ROUTED, SETTINGS, reference="2.470")
+    status, failures, log = run_check(ROUTED, SETTINGS, reference=f"{insertion + 0.030:.3f}")
     expect("insertion 0.03 ns off the start", status, failures, "insertion against start", log)
 
     for corner, wanted in CORNER_FAULTS:
