@@ -37,10 +37,10 @@ After the last block the peak unit reports the two largest non-coherent
 values and their sum over the window. The macro is built with two
 butterflies per cycle (``BUTTERFLIES`` = 2), because one butterfly misses the
 block budget (Section 3.2), and with eight SRAM macros. The requirements
-estimated about 33,000 placed standard cells. The planned size is the 40,707
-cells that the routed macro places (release 1.3), 23% over that
-estimate; releases 1.1 and 1.2 placed 40,678 and release 1.0 53,332
-(Section 7.1).
+estimated about 33,000 placed standard cells. The planned size is the 40,774
+cells other than spares that the routed macro places (release 2.0), 24%
+over that estimate, with 1,800 spare cells beside them (Section 7.5);
+release 1.3 placed 40,707 and release 1.0 53,332 (Section 7.1).
 
 
 2 Units and Pipeline
@@ -218,7 +218,8 @@ Two butterflies meet the goal and are well under the sign-off ceiling of
 stages add registers for the forwarded words, and the two-butterfly macro
 synthesizes to 37,408 cells and places at 41,673 (run transform a3b). The
 outline is fixed as frozen with the RTL (Section 7), where it starts at
-55.8% utilization in releases 1.1 and 1.2, whose layout release 1.3 keeps.
+55.8% utilization in releases 1.1 to 1.3 and at 55.9% in release 2.0,
+56.7% with its spare cells.
 The routed cell count is given with its breakdown in Section 7.1. The
 one-butterfly block figure is computed from its pass
 lengths and has not been measured by the testbench.
@@ -674,65 +675,79 @@ Core at 56%                                 2,468,216
 
 The core keeps a margin of 7.68 um on the west and east and 7.56 um on the
 north and south, in whole sites and rows. The table below gives the outline
-against the plan and the utilization that it now holds. Releases 1.2 and
-1.3 keep release 1.1's floorplan. Release 1.3 is a functional ECO on
-release 1.2's routed layout, and sign-off's frozen group holds its ports,
-pins, outline, placement and clock tree to release 1.2's (run record
-"Functional ECO: the saturation flag", Section 4).
+against the plan and the utilization that it now holds. Every release since
+1.1 keeps the same outline, SRAM column and pins. Release 2.0 is built again
+from its RTL, with its spare cells (Section 7.5), and its LEF gives the same
+outline, pins and pin order as release 1.3's (run record "Release 2.0:
+spare cells", Section 2).
 
 =============================== =================== =================== ===================
-Figure                          Planned             closure-first       releases 1.1 to 1.3
+Figure                          Planned             closure-first       releases 1.1 to 2.0
 =============================== =================== =================== ===================
 Die (um)                        1,296.00 x 1,946.70 1,296.00 x 1,946.70 1,296.00 x 1,946.70
 Die area (um2)                  at most 2,523,000   2,522,923           2,522,923
 Die height over width           1.5                 1.502               1.502
 Core (um)                       1,280.64 x 1,931.58 1,280.64 x 1,931.58 1,280.64 x 1,931.58
-Utilization at the start        56% at freeze       57.4%               55.8%
+Utilization at the start        56% at freeze       57.4%               55.9%, 56.7% with
+                                                                        the spares (2.0)
 Logic column width (um)         486.2               486.2               486.2
 =============================== =================== =================== ===================
 
 The registers of the linked transform stages (Section 4.3) raised the
 starting utilization from 55.9% to 57.4%; the clock gates of synthesis,
 which take the place of the enable multiplexers, bring it to 55.8% in
-release 1.1 (floorplan check of its clean-checkout run).
+release 1.1 (floorplan check of its clean-checkout run). The saturation
+flag brings it to 55.9% in release 2.0, and its spare cells to 56.7%.
 
-The planned size is the measured count of the routed macro, 40,707
-standard cells without fill cells and SRAMs in release 1.3, 23% over the
-requirements' estimate of about 33,000. Release 1.2 placed 40,678, within
-the 44,000 that release 1.1 set itself, and the ECO of release 1.3 added
-40 cells and removed 11, against its own targets of at most 150 added cells
-and 40,900 placed cells (run record "Functional ECO: the saturation flag",
-Sections 3 and 4). The table below gives the count by origin after
-synthesis, legal placement, the clock tree and the final layout, as ``make
-cell-breakdown`` prints it from a build's netlist and stage DEFs, with
-release 1.0's final count beside it. Cells are classed by the instance
-names and masters that the flow gives them, and by their nets for the scan
-enable and clock trees. The figures are those of release 1.1 (commit
-4b39d5b) with ``BUTTERFLIES`` = 2, whose layout release 1.2 gave again.
-Run record "Power and area recovery" follows each change. The ECO's cells
-are not broken down by this table, and run record "Functional ECO: the
-saturation flag", Section 3, lists them by kind.
+The planned size is the measured count of the routed macro. Release 2.0
+places 42,574 standard cells without fill cells and SRAMs: 40,774 cells
+other than spares, 0.16% over release 1.3's 40,707 and 24% over the
+requirements' estimate of about 33,000, and 1,800 spare cells. Release 1.2
+placed 40,678, and the ECO of release 1.3 added 40 cells and removed 11.
+The table below gives the count by origin after synthesis, legal
+placement, the clock tree and the final layout, as ``make cell-breakdown``
+prints it from a build's netlist and stage DEFs, with release 1.2's final
+count beside it. Cells are classed by the instance names and masters that
+the flow gives them, and by their nets for the scan enable and clock
+trees. The figures are those of release 2.0 with ``BUTTERFLIES`` = 2 (run
+record "Release 2.0: spare cells", Section 2).
 
 ============================  =========  =========  ==========  ======  ===========
-Origin                        Synthesis  Placement  Clock tree  Final   Release 1.0
+Origin                        Synthesis  Placement  Clock tree  Final   Release 1.2
 ============================  =========  =========  ==========  ======  ===========
-Logic from synthesis          31,824     31,412     30,780      30,780  34,512
-Logic remapped by repair      0          0          289         289     0
-Tie cells                     10         1,112      1,112       1,112   6,759
+Logic from synthesis          32,037     31,546     31,546      31,546  30,780
+Logic remapped by repair      0          0          0           0       289
+Tie cells                     10         1,120      1,120       1,120   1,112
 Scan output buffers           0          8          8           8       8
-Scan enable tree              0          981        1,021       1,024   1,124
+Scan enable tree              0          1,024      907         917     1,024
 Port buffers                  0          0          107         107     107
-Repair buffers and inverters  0          3,053      3,331       3,567   5,344
+Repair buffers and inverters  0          3,207      3,269       3,509   3,567
 Clock trunk                   0          0          4           4       4
-Clock tree                    0          0          968         968     1,638
-Clock gate copies             0          0          34          34      0
-Hold delay cells              0          2          2,105       2,662   2,128
-Hold buffers                  0          0          0           122     1,707
-Antenna diodes                0          0          0           1       1
-Standard cells placed         31,834     36,568     39,759      40,678  53,332
+Clock tree                    0          0          1,032       1,032   968
+Clock gate copies             0          0          64          64      34
+Hold delay cells              0          0          1,876       2,370   2,662
+Hold buffers                  0          7          5           95      122
+Antenna diodes                0          0          0           2       1
+Spare cells                   0          1,800      1,800       1,800   0
+Standard cells placed         32,047     38,712     41,738      42,574  40,678
+Placed without spare cells    32,047     36,912     39,938      40,774  40,678
 ============================  =========  =========  ==========  ======  ===========
 
-Synthesis gives 31,834 cells, among them 362 clock gates: 357 that
+Synthesis of release 2.0 gives 32,047 cells, 213 more than release 1.2's
+31,834 with the saturation flag's four flops and its logic, among them 363
+clock gates. The layout removes 501 cells of synthesis, and the largest
+additions are the 3,509 buffers and inverters of repair, the 2,465 hold
+cells, of which 1,932 sit in front of SRAM pins, the 1,120 tie cells and
+the 1,800 spares. Four changes of the flow, each measured on working builds
+of release 2.0 between one step and the next, kept the cells other than
+spares within 1% of release 1.3. Setup repair on the global routes only on
+a miss took 572 cells off, and on the clock tree 111. The SRAM clock branch
+0.20 ns early (Section 8.2) cut the hold cells before SRAM pins from 2,853
+to 1,901, and the chains taken again leaf by leaf after the tree
+(Section 8.5) took 641 cells off, most of them hold cells on scan paths.
+Release 1.2's figures are explained below.
+
+In release 1.2, synthesis gave 31,834 cells, among them 362 clock gates: 357 that
 synthesis puts in for register enables shared by eight bits or more, at
 most eight registers a gate, in place of the enable multiplexers, and the
 five of the RTL. The layout removes 1,054 cells of synthesis, mostly
@@ -986,10 +1001,9 @@ release 1.1, timed alone with the macro's constraints, and not re-measured
 on release 1.3). A trunk on
 TopMetal1 was not tried. Insertion delay must stay at or below 2.7 ns and
 skew within 0.6 ns at every corner, so that abutted copies stay aligned.
-The tree is specified at the insertion that the layout of release 1.2
-gives, 2.44 ns at the slow corner, and no longer at the 2.3 ns first
-planned. The ECO of release 1.3 must keep every corner's insertion within
-0.020 ns of release 1.2's, which the project's clock check holds.
+The tree is specified at the insertion that the layout of release 2.0
+gives, 2.51 ns at the slow corner, and no longer at the 2.3 ns first
+planned.
 
 Below the root the sinks fall into groups: one for each of the RTL's five
 clock gates, one for the registers without such a gate and one for the
@@ -1006,19 +1020,24 @@ below ``clk`` whatever the netlist. The kit's Liberty limits every net,
 clock nets too, to a fanout of eight. The delay cells, the branches and the
 leaves are sized from global routes, from the root down, each the weakest
 that keeps its sinks within the latest arrival and the slew at its loads
-within 0.18 ns. The ECO of release 1.3 hangs each of its four new flops
-on a leaf of the free tree that has room for a load, so the tree keeps its
-11 levels with 5,401 sinks (release 1.2: 5,397). The table below gives the
-routed tree of release 1.3 (clock check of its release run, run record
-"Release 1.3", Section 4), with release 1.2, whose tree is release 1.1's,
+within 0.18 ns. The branch of the SRAM clock pins aims 0.20 ns ahead of
+the latest register. The SRAMs' data, mask and address pins need about
+1 ns of hold, which an early clock shortens, and their read paths bind,
+which it relieves. In a working build whose SRAM clock pins came last,
+2,853 hold cells stood before SRAM pins, and 1,901 with the branch early.
+The 72 spare flops of release 2.0 (Section 7.5) are sinks like any
+register, so the tree keeps its 11 levels with 5,473 sinks: 5,393
+registers, the 72 spare flops and the eight SRAM clock pins. The table
+below gives the routed tree of release 2.0 (clock check of its release
+run, run record "Release 2.0: spare cells", Section 4), with release 1.3
 and release 1.0 beside it, each as insertion and skew.
 
 ======  ======  ==============  =========  ================  ================
-Corner  Levels  Insertion (ns)  Skew (ns)  Release 1.2 (ns)  Release 1.0 (ns)
+Corner  Levels  Insertion (ns)  Skew (ns)  Release 1.3 (ns)  Release 1.0 (ns)
 ======  ======  ==============  =========  ================  ================
-slow    11      2.440           0.432      2.440 and 0.433   2.161 and 0.267
-typ     11      1.541           0.272      1.542 and 0.273   1.366 and 0.155
-fast    11      1.027           0.180      1.027 and 0.180   0.901 and 0.089
+slow    11      2.507           0.463      2.440 and 0.432   2.161 and 0.267
+typ     11      1.598           0.303      1.541 and 0.272   1.366 and 0.155
+fast    11      1.058           0.198      1.027 and 0.180   0.901 and 0.089
 ======  ======  ==============  =========  ================  ================
 
 The farthest sinks are at the east end of channel A, about 2.7 mm of wire
@@ -1026,8 +1045,9 @@ from the ``clk`` pin. The first plan allowed 2.3 ns at the slow corner for
 them. The tree of full nodes, whose upper levels drive more load over
 longer wires than the equal splits of release 1.0 did, took 0.14 ns more
 than that in release 1.1 and stayed 0.26 ns under the limit, for 42% less
-clock power, so its 2.44 ns is the figure specified. Release 1.3's tree
-takes 2.440 ns, 0.26 ns under the limit, as release 1.2's did. ``scan_en`` reaches every
+clock power. Release 2.0's tree takes 2.507 ns, 0.19 ns under the limit
+and 0.067 ns over release 1.3's, with the SRAM branch early and 72 more
+sinks, and its 2.51 ns is the figure specified. ``scan_en`` reaches every
 scan flop and clock gate through a tree of full nodes of its own behind a
 delay cell, which holds the scan enable past the clock's latest arrival at
 the fast corner.
@@ -1059,13 +1079,17 @@ Item                                           ns
 ============================================== =========
 Period                                         8.51
 Access time, 6.56 ns with 5% derate            -6.89
-Clock tree difference, 5% of 2.44 ns each way  -0.24
+Clock tree difference, 5% of 2.51 ns each way  -0.25
 Setup uncertainty                              -0.255
 Register setup, about                          -0.2
-Remaining for the wire to the register         0.92
+Remaining for the wire to the register         0.91
 ============================================== =========
 
-The same sum leaves about 2.3 ns for the 256x64 macros.
+The same sum leaves about 2.3 ns for the 256x64 macros. The SRAM clock
+branch, which aims 0.20 ns ahead of the latest register (Section 8.2),
+adds up to that much to both. In release 2.0 the worst read path, from
+``u_lt`` to ``u_table.read_data[0]``, keeps +1.048 ns at the slow corner
+(run record "Release 2.0: spare cells", Section 2).
 
 8.5 Scan and clock gating
 -------------------------
@@ -1074,18 +1098,18 @@ Every flop is a scan flop on one of eight chains, daisy-chained through the
 copies in ``acq_quad``. The RTL ties ``scan_out`` to 0 and leaves ``scan_in``
 unread. The flow swaps every flop for its scan twin after the floorplan and
 stitches the chains by location after global placement, in eight strips of
-equal flop count from west to east. In release 1.3 the 5,393 flops form
-chains of 673 to 675 flops (release 1.2: 5,389 flops in chains of 673 and
-674). The ECO put each of its four new flops into the chain of its nearest
-flop, and the first register of every chain is that of release 1.2 (run
-record "Release 1.3", Section 4). Clock gates of the RTL (``acq_clkgate``,
-five in all) sit on the engine pipeline, the engine's forwarding registers, the
-wipe-off lanes, the replica and the configuration bank. Synthesis adds a
-gate for each set of at most eight registers that share an enable of eight
-bits or more (357 gates for 2,660 bits), and the clock tree copies some of
-them where their registers lie apart (391 in all). The ECO of release 1.3
-adds no clock gate, so the 396 gates of release 1.2's tree, the RTL's five
-among them, stand. Every
+equal flop count from west to east. Once the clock tree stands, each chain
+keeps its flops and its ends and takes them again leaf by leaf: flops on
+one leaf follow each other, and each leaf follows the nearest one from the
+scan input on. A scan path between two flops of one leaf then sees no
+skew, which saved most of the hold cells on the chains (788 to 224 in the
+runs of release 2.0's flow). In release 2.0 the 5,393 flops and the 72
+spare flops form chains of 683 and 684 flops. Clock gates of the RTL
+(``acq_clkgate``, five in all) sit on the engine pipeline, the engine's
+forwarding registers, the wipe-off lanes, the replica and the configuration
+bank. Synthesis adds a gate for each set of at most eight registers that
+share an enable of eight bits or more, and the clock tree copies some of
+them where their registers lie apart (427 gates in release 2.0). Every
 gate has ``scan_en`` on its test enable, so shift clocks every flop.
 
 
@@ -1098,60 +1122,56 @@ holds each one. Results name their run.
 =================== ========================================== ================================ ==============================
 Budget              Value                                      Result so far                    Checked by
 =================== ========================================== ================================ ==============================
-Period              8.51 ns in ``func``, 40 ns in ``shift``    +0.307 ns setup at the slow      Sign-off timing
-                                                               corner (release 1.3)
-West and east ports 4.25 ns in and out for setup. Hold with    Setup +1.823 ns in, +2.983 ns    Sign-off port budgets and
-                    inputs at the mean clock arrival and       out (slow), hold +0.199 ns in,   timing
-                    outputs no earlier than 0.15 ns after it   +0.127 ns out (fast), release
-                                                               1.3
-South ports         3.4 ns                                     Setup +2.839 ns in, +3.215 ns    Sign-off port budgets and
-                                                               out (slow), hold +0.217 ns in    timing
-                                                               (fast), release 1.3
-Hold                0 ns or better at every corner             +0.127 ns at the fast corner     Sign-off timing
-                                                               (release 1.3)
-SRAM read           About 0.94 ns left after access, derate,   +1.072 ns, the worst read path:  Sign-off timing
-                    setup and uncertainty (Section 8.4)        ``u_acc`` read data to
-                                                               ``u_accum`` (release 1.3)
-Cells               40,707 planned (about 33,000 estimated;    40,707 placed without fill       Sign-off size check and goals
-                    at most 40,900 after the ECO of release    (release 1.3)
-                    1.3), sign-off ceiling 66,000
-ECO of release 1.3  No start cell moved, at most 150 cells     0 moved, 40 added, 11 removed    Sign-off frozen group and
-                    added                                      (release 1.3)                    goals
-Power               At most 45.5 mW at the typical corner on   45.23 mW (release 1.3)           Sign-off power group and goals
-                    the workload run, for release 1.3
-Utilization         56% at the start at freeze, fixed outline  55.8% on release 1.2's           Project floorplan check
-                                                               placement, which the ECO starts
-                                                               from (release 1.3)
-Clock               Insertion at most 2.7 ns, skew within      2.440 ns and 0.432 ns slow, 11   Project clock script, every
-                    0.6 ns, specified at 2.44 ns, and within   levels (release 1.3)             corner
-                    0.020 ns of release 1.2 for the ECO
-IR drop             2.0% in ``acq``, 1.0% in ``acq_quad``, 3%  0.060% in ``acq`` (release       Sign-off IR group, both
-                    in total                                   1.3), 0.049% on the test top's   levels
-                                                               grid (release 1.3)
+Period              8.51 ns in ``func``, 40 ns in ``shift``;   +0.255 ns setup at the slow      Sign-off timing
+                    release 2.0 aims at +0.15 ns               corner
+West and east ports 4.25 ns in and out for setup. Hold with    Setup +1.618 ns in, +3.016 ns    Sign-off port budgets and
+                    inputs at the mean clock arrival and       out (slow), hold +0.218 ns in,   timing
+                    outputs no earlier than 0.15 ns after it   +0.120 ns out (fast)
+South ports         3.4 ns                                     Setup +2.863 ns in, +2.588 ns    Sign-off port budgets and
+                                                               out (slow), hold +0.203 ns in    timing
+                                                               (fast)
+Hold                0 ns or better at every corner             +0.120 ns at the fast corner     Sign-off timing
+SRAM read           About 0.91 ns left after access, derate,   +1.048 ns, the worst read path:  Sign-off timing
+                    setup and uncertainty (Section 8.4)        ``u_lt`` read data to
+                                                               ``u_table``
+Cells               Within 1% of release 1.3's 40,707 without  40,774 without the spares,       Sign-off size check and goals,
+                    the spares (about 33,000 estimated),       42,574 with them                 cell breakdown
+                    sign-off ceiling 66,000
+Spare cells         72 groups of every kind, every cell within 72 full groups, 1,800 cells,     Project floorplan check, on
+                    150 um of a group, inputs on their own     largest distance 127.1 um, 432   the placed and the final
+                    ties, open outputs (Section 7.5)           tie nets, unchanged to the end   layout
+Power               At most 46.0 mW at the typical corner on   46.13 mW, of it 0.38 mW the      Sign-off power group and goals
+                    the workload run, for release 2.0          spares' (missed, listed)
+Utilization         56% at the start at freeze, fixed outline  55.9%, 56.7% with the spares     Project floorplan check
+Clock               Insertion at most 2.7 ns, skew within      2.507 ns and 0.463 ns slow, 11   Project clock script, every
+                    0.6 ns, specified at 2.51 ns               levels                           corner
+IR drop             2.0% in ``acq``, 1.0% in ``acq_quad``, 3%  0.104% in ``acq`` (VSS; VDD      Sign-off IR group, both
+                    in total                                   0.052%), test top's grid in the  levels
+                                                               run record
 Block time          At most 11,000 cycles a block at           9,503 (workload run)             Testbench BLOCK_CYCLES,
                     averaging 5                                                                 workload run
 Transform time      7,700 cycles given                         7,698 three transforms, product  Testbench TRANSFORM_CYCLES
                                                                pass 521 beside them (workload   and PRODUCT_CYCLES,
                                                                run)                             workload run
-Hop paths           Liberty against flat timing within         0.010 ns worst of 1,728 checks   Project flat-timing script
-                    0.255 ns                                   (release 1.3)
-Edge pins of the    Liberty, counted from the copies'          0.130 ns worst of 1,248 checks;  Project flat-timing script
-test top            registers, against flat timing within      flat +0.172 ns setup, +0.086 ns
-                    0.255 ns; flat slack 0 or better           hold (release 1.3)
+Slow view           Minimum period at most 8.36 ns, and its    8.356 ns; the view times the     Liberty view of the release
+                    worst internal path within 0.1 ns of       worst path 0.102 ns below        run against sign-off
+                    sign-off's                                 sign-off (cause in the record)
+Hop paths           Liberty against flat timing within         see the run record               Project flat-timing script
+                    0.255 ns
+Edge pins of the    Liberty, counted from the copies'          see the run record               Project flat-timing script
+test top            registers, against flat timing within
+                    0.255 ns; flat slack 0 or better
 =================== ========================================== ================================ ==============================
 
-The SRAM read budget of Section 8.4 holds. Since release 1.1 the worst read
-path no longer bounds the period. In release 1.3 the worst setup path runs
-from ``u_port_c.read_data[16]`` to the ECO's new flop
-``u_accum.coherent_clamped``, 0.026 ns under the worst path of releases
-1.1 and 1.2, a carry of the wipe-off unit (``u_regs.average[1]`` to
-``u_wipeoff.carry_q[15]``), which keeps its +0.333 ns. The least hold
-margin is the output hold of ``e_smp_data[30]``. Every result in the
-table comes from the run of ``make signoff`` on a clean clone of commit
-9a9e9d5 that makes release 1.3, its whole sign-off of ``acq`` and of
-``acq_quad`` and its own checks (run record "Release 1.3", Sections 2
-to 4). The port budgets' slacks and the SRAM read slack are read from the
-timing reports of its run of ``acq``.
+The SRAM read budget of Section 8.4 holds. The worst setup path runs from
+``u_wipeoff.group_position[0]`` to ``u_wipeoff.carry_i[15]``, a carry of
+the wipe-off unit, and the least hold margin is the output hold of
+``e_ring_data[1]``. Every result in the table comes from the run of ``make
+signoff`` on a clean clone of the commit that makes release 2.0, its whole
+sign-off of ``acq`` and of ``acq_quad`` and its own checks (run record
+"Release 2.0: spare cells", Sections 2 to 4). The port budgets' slacks and
+the SRAM read slack are read from the timing reports of its run of
+``acq``.
 
 
 10 Status
@@ -1182,32 +1202,29 @@ Reference model tests                  Level budget (Section 6), schedule       
 Address-map script                     None (Section 4.3)                                 Pass
 Saturation flag cases, inside the      STATUS.SATURATED against the reference model       Pass
 ``saturate`` runs of both testbenches  (Section 4.5)
-Mutants of the ECO's added lines       None                                               73 of 73
-                                                                                          caught
+Mutants of the flag's lines in         None                                               73 of 73
+``rtl/``                                                                                  caught
+Restarts in the packet after a STOP,   None (Aveiro-ACQ Interface, Section 6.3)           Pass
+``back_to_back`` run
+Spare plan in the floorplan check,     Count by kind, distance per region, tie nets,      Pass
+placed and final layout                open outputs, spares unchanged (Section 7.5)
 ====================================== ================================================== ==========
 
-Release 1.3, commit 9a9e9d5, adds STATUS.SATURATED (Sections 4.5 and 6)
-as a functional ECO on the routed layout of release 1.2. The flag's cases
-and the mutants of the ECO are in the run record "Functional ECO: the
-saturation flag", Section 2. The four-copy test top was built again on
-the ECO's views, with its hold repaired on extracted wires (run record
-"Hold of the test top on extracted wires"). The release is the run of
-``make signoff`` on a clean clone of commit 9a9e9d5, which built release
-1.2's macro, the ECO, the hand-off views and the test top, ran the
-project's own checks and ran the whole sign-off of both levels. It took
-82 min 17 s, and every step passed (run record "Release 1.3", Section 1).
-The own checks were the floorplan check, the clock tree at three corners,
-the scan flush of one copy and of four, the four-state simulation on the
-patched RTL and on the routed netlist, flat timing of the hop and edge
-pins, the strict antenna check on the macro and on the test top, and
-``scan_en`` in the shift mode (same record, Section 4). The sign-off of
-``acq`` gave SIGNOFF PASS with 29 groups passed, among them the frozen
-group and the equivalence and RTL checks, and that of ``acq_quad`` gave
-SIGNOFF PASS with 29 groups passed (same record, Sections 2 and 3). The
-lock group, which needs the locked limits beside the checkout, passed at
-both levels in a run of its own on a checkout of that commit (same
-record, Section 5). The figures of Sections 7 to 9 marked release 1.3
-come from this run.
+Release 2.0 is the base layout of the next tape-out. Its RTL is release
+1.3's with the saturation flag folded in, file by file equal to the patched
+copy of release 1.3, and its layout is built again from that RTL with the
+spare cells of Section 7.5. The spare plan and the linked stage schedule
+were reviewed before the flow ran (Aveiro-ACQ Design Review, Sections 5 and
+6). The release is the run of ``make signoff`` on a clean clone of its
+commit, which built the macro, the hand-off views and the test top, ran
+the project's own checks and ran the whole sign-off of both levels (run
+record "Release 2.0: spare cells", Section 1). The figures of Sections 7
+to 9 come from this run unless they name another.
+
+Release 1.3, commit 9a9e9d5, added STATUS.SATURATED (Sections 4.5 and 6)
+as a functional ECO on the routed layout of release 1.2, and passed the
+same way with sign-off's frozen group (run records "Functional ECO: the
+saturation flag" and "Release 1.3").
 
 Release 1.2, commit 14909f6, was built and judged the same way. Every own
 check passed, and the sign-off of ``acq`` and of ``acq_quad`` each gave
@@ -1229,29 +1246,33 @@ The weaknesses known so far are listed below.
 - The three transforms take 7,698 cycles against the 7,700 that the
   specification gives, so an engine latency *L* above 8 would miss it. The
   forwarding registers are sized for *L* = 8 alone (Sections 3.2 and 4.3).
-- The linked stage schedule of Section 4.3 has not had a design review of
-  its own.
+- The restarts in the packet after a STOP pass, but so does a mutant that
+  keeps the engine's issued slots, so the bench does not reach the
+  collision that review item T1 shows; the RTL's dropping of the slots
+  rests on reading it (Aveiro-ACQ Design Review, Section 6).
 - The registers of the linked stages raised the cell area by 2.7%, to a
   start at 57.4% utilization in the fixed outline against the 56% at which
   the outline was sized; the clock gates of release 1.1 bring it back to
   55.8% (Section 7).
-- The routed macro of release 1.3 places 40,707 cells, 23% over the
-  requirements' estimate of about 33,000 (Section 7.1).
-- The clock tree of full nodes takes 0.14 ns more insertion than the
-  2.3 ns first planned at the slow corner in release 1.3, with 0.432 ns
-  of skew against release 1.0's 0.267 ns, within the limits of 2.7 and
-  0.6 ns. The specification states release 1.2's 2.44 ns and its trunk
-  on Metal4 (Section 8.2).
-- The macro holds no spare cells, so the ECO of release 1.3 changed base
-  layers, and a later change would too. Each of the ECO's new flops takes
-  the nearest leaf of the clock tree with room for a load, and two of them
-  stand 83 and 111 um from their logic, which costs the new worst setup
-  path 0.026 ns (run record "Functional ECO: the saturation flag",
-  Section 9).
-- Sign-off proves the final netlist of release 1.3 equal to release 1.2's
-  synthesized netlist with the ECO's patch and to the patched RTL. The
-  patched RTL's own synthesis is not proved equal to it (same record,
-  Section 6).
+- The routed macro of release 2.0 places 40,774 cells other than its
+  1,800 spares, 24% over the requirements' estimate of about 33,000
+  (Section 7.1).
+- Power on the workload is 46.13 mW at the typical corner, 0.13 mW over
+  release 2.0's target of 46.0 mW. The spares take 0.38 mW, nearly all of
+  it the clock pins of their 72 flops, and the free clock tree took 36 more
+  leaves for them (Section 7.5).
+- The clock tree takes 2.507 ns of insertion and 0.463 ns of skew at the
+  slow corner, within the limits of 2.7 and 0.6 ns but 0.21 ns and
+  0.20 ns over the 2.3 ns first planned and release 1.0's 0.267 ns
+  (Section 8.2).
+- The slow Liberty view times the macro's worst internal path 0.102 ns
+  below sign-off, because the view's extraction and sign-off's time the
+  launching free tree and the capturing wipe-off gate's branch apart;
+  the data arrival is equal in both (run record "Release 2.0: spare
+  cells", Section 6).
+- A fix in metal alone has not been made on release 2.0, so the spare
+  plan's use rests on the review's worked cases (Aveiro-ACQ Design
+  Review, Section 5).
 - Write-mask pins of the SRAMs that always carry one value are still
   driven one register a pin, each with its own hold cells (run record
   "Power and area recovery", Section 3.5).
