@@ -99,7 +99,8 @@ xcheck-ci: place
 
 # Scripts that read made-up inputs only
 test-scripts:
-	python3 -m pytest -q -p no:cacheprovider tests/flow/test_tree_compare.py tests/flow/test_view_manifest.py
+	python3 -m pytest -q -p no:cacheprovider tests/flow/test_tree_compare.py tests/flow/test_view_manifest.py \
+	    tests/flow/test_lef_compare.py
 
 test: check-model check-cases check-addrmap test-scripts flag-mutants test-flag-mutants unit array bench-signoff flow-ci \
       xcheck-ci
