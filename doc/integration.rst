@@ -14,45 +14,41 @@ the west edge of copy 0, the east edge of copy 3 and the power grid. The four-co
 test top ``acq_quad`` is this arrangement with its own ports, clock tree and
 grid, and most figures for the array below come from it.
 
-The views and figures describe release 1.3, commit 9a9e9d5. Its macro is
-release 1.2's routed layout with a functional ECO that adds STATUS[6]
-SATURATED (Section 5.4). The ECO added 40 cells and removed 11, and it
-moved none. The pins, the pin order, the outline and the sinks of the
-clock tree are those of release 1.2, but for the four new flops, which
-hang on leaves of the existing tree (record "Functional ECO: the
-saturation flag", Sections 3 and 4). A chip that was floorplanned with
-release 1.2's LEF therefore keeps its floorplan. The four-copy test top
-was built again on the new views, with its hold now repaired on the fast
-corner's extracted wires (record "Hold of the test top on extracted
-wires"). The release is the run of ``make signoff`` on a clean clone of
-commit 9a9e9d5, which built the macro, its views and the test top, ran
-the project's own checks on them and ran the whole sign-off of both
-levels (record "Release 1.3"). Every step passed. The sign-off of ``acq``
-gave SIGNOFF PASS with 29 groups passed, among them the frozen group,
-which holds the layout to release 1.2's, and the equivalence and RTL
-checks, and that of ``acq_quad`` gave SIGNOFF PASS with 29 groups passed
-(same record, Sections 1 to 3). The lock group, which needs the locked
-limits beside the checkout, passed at both levels in a run of its own
-(same record, Section 5). The figures of release 1.3 below come from this
-run, from its record or from its reports.
+The views and figures describe release 2.0, the base layout of the next
+tape-out. It was built again from the RTL, which now holds STATUS[6]
+SATURATED (Section 5.4), and it carries 1,800 spare cells in 72 groups, so
+that a later fix can be made in the metal layers alone (Sections 9.2 and
+9.3). The outline, the pins and the pin order are those of release 1.3, so
+a chip that was floorplanned with release 1.3's LEF keeps its floorplan
+(record "Release 2.0: spare cells", Section 6). The placement, the clock
+tree, the scan chains and the timing are new. The release is the run of
+``make signoff`` on a clean clone of its commit, which built the macro,
+its views and the test top, ran the project's own checks on them and ran
+the whole sign-off of both levels. The same record gives the commit and
+the verdicts in its Section 1. The figures of release 2.0 below come from
+this run, from its record or from its reports.
 
-Release 1.2 changed only the test top's constraints and layout and the
-checks of its edge ports (record "Edge timing of the test top"), and its
-macro gave release 1.1's final DEF and figures (record "Release 1.2",
-Section 2). Release 1.1 changed synthesis and the layout to save cells and
-power (record "Power and area recovery"). Synthesis puts in clock gates for
-register enables of eight bits or more. The layout shares tie cells among
-nearby pins, lets placement add no buffers, builds the clock and
-``scan_en`` trees of fixed depth from full nodes, repairs hold with delay
-cells, and places the registers of the west and east outputs at their
-ports. It keeps slews within 1.0 ns on data pins and 0.33 ns on clock pins.
-The RTL is that of release 1.0, with the launch fix and the linked
-transform stages, plus the ECO's patch. None of these changes moves a port,
-a pin, a timing budget or an interface rule. Each figure names the run
-that made it and the run record that holds the run, by the record's title
-and section. A figure that was not measured on release 1.3 names the
-release or run it comes from. Section 10 lists the records, and figures
-that were never measured are marked so.
+Release 1.3 added the saturation flag as a functional ECO that put 40 cells
+into release 1.2's routed layout (record "Functional ECO: the saturation
+flag"). Release 1.2 changed only the test top's constraints and layout and
+the checks of its edge ports (record "Edge timing of the test top").
+Release 1.1 changed synthesis and the layout to save cells and power
+(record "Power and area recovery").
+
+Synthesis puts in clock gates for register enables of eight bits or more.
+The layout places the spare groups fixed before global placement, shares
+tie cells among nearby pins, lets placement add no buffers, builds the
+clock and ``scan_en`` trees of fixed depth from full nodes, aims the clock
+branch of the SRAMs 0.20 ns ahead of the latest register, takes the scan
+chains again leaf by leaf once the clock tree stands, repairs hold with
+delay cells, and places the registers of the west and east outputs at
+their ports. It keeps slews within 1.0 ns on data pins and 0.33 ns on
+clock pins. None of these steps moves a port, a pin, a timing budget or an
+interface rule. Each figure names the run that made it and the run record
+that holds the run, by the record's title and section. A figure that was
+not measured on release 2.0 names the release or run it comes from.
+Section 10 lists the records, and figures that were never measured are
+marked so.
 
 
 1 Outline, Pins and Abutment
@@ -61,15 +57,13 @@ that were never measured are marked so.
 1.1 Outline and layers
 ----------------------
 
-The outline and the layers of one copy are listed below. The LEF abstract of
-closure-first was read for the pins, straps and obstructions, which are the
-same as on route-third e. Every pin and strap of release 1.1's abstract has
-the shapes of release 1.0's; only the pins' antenna figures and the
-obstructions over the logic, which follow the drawn shapes, differ.
-Release 1.2's abstract is release 1.1's. Release 1.3 keeps release 1.2's
-ports, pins, pin order and outline, as sign-off's frozen group checks
-(record "Functional ECO: the saturation flag", Section 4). The SHA-256 of
-its LEF is listed in the record "Release 1.3", Section 6.
+The outline and the layers of one copy are listed below. Release 2.0's LEF
+abstract has the outline, pins, pin order and supply straps of release
+1.3's, whose pins and straps have kept the shapes of release 1.0's (record
+"Release 2.0: spare cells", Section 6, which also lists the SHA-256 of the
+LEF). The obstructions over the logic follow the drawn shapes and the
+pins' antenna figures follow the routes, so both can differ from release
+1.3's.
 
 =============================== ===================================================
 Item                            Value
@@ -158,13 +152,10 @@ height. The rules below follow from the test top.
   (ratio up to 279.5 against 200), while sign-off's antenna group and the
   strict antenna check passed on the same nets (record "First layout of the
   four-copy test top", Section 10, and record "Antenna rules and scan
-  enable timing of the routed layouts", Section 1). On the test top of
-  release 1.1 the router's final antenna check found no net and no pin in
-  violation, its detailed routing ended with no violation, and the strict
-  antenna check passed all 31 rules on the macro and on the test top
-  (record "Release 1.1", Sections 3 and 4). On release 1.3 the strict
-  antenna check again passed all 31 rules on both, and sign-off's antenna
-  group passed at both levels (record "Release 1.3", Sections 2 to 4).
+  enable timing of the routed layouts", Section 1). On release 2.0 the
+  strict antenna check passed all 31 rules on the macro and on the test
+  top, and sign-off's antenna group passed at both levels (record "Release
+  2.0: spare cells", Sections 2 to 4).
 
 
 2 Hop Between Copies
@@ -191,14 +182,12 @@ the capture memory (Aveiro-ACQ Interface, Section 3.5). The copies of an
 array therefore move from block to block at the pace of the slowest.
 
 A START that meets a flowing stream holds no beat, because block 0's
-capture starts in the launch cycle (record "Launch stall at START",
-Section 2). The bench's midblock run times such starts and passed in the
-whole sign-off of ``acq`` of release 1.3, with 5,637 beats checked for
-the 3-cycle crossing (bench group, record "Release 1.3", Section 2), as on
-release 1.1, release 1.0 and closure-first (record "Release 1.1",
-Section 2, and record "Closure, first pass", Section 3). The RTL of
-route-third e, which came before the fix, held the beat ahead of block 0
-for one or two cycles in that case.
+capture starts in the launch cycle (record "Launch stall at START", Section
+2). The bench's midblock run times such starts and passed in the whole
+sign-off of ``acq`` of release 2.0, with 5,637 beats checked for the
+3-cycle crossing (bench group, record "Release 2.0: spare cells", Section
+2). The RTL of route-third e, which came before the fix, held the beat
+ahead of block 0 for one or two cycles in that case.
 
 2.2 Ready rules
 ---------------
@@ -278,10 +267,10 @@ at 1 in mode ``shift`` by case analysis, so neither mode times it
 
 The hand-off SDC (``acq.sdc`` and ``acq_shift.sdc``) is written flat after
 the clock tree, with the port delays referred to the clock pin nearest the
-mean arrival at the slow corner. On releases 1.1 to 1.3 that pin is the
-clock pin of the register ``u_wipeoff.write_row[5]``, which the hand-off
-SDC of both modes names in the run of release 1.3 (on release 1.0 it was
-the SRAM clock pin ``u_acc.u_macro/A_CLK``).
+mean arrival at the slow corner. On release 2.0 that pin is the clock pin
+of the register ``u_fft.g_butterfly[0].u_butterfly.factor_im[0]``, which
+the hand-off SDC of both modes names in the release run. Releases 1.1 to
+1.3 referred to the register ``u_wipeoff.write_row[5]``.
 
 3.2 Liberty views
 -----------------
@@ -289,11 +278,10 @@ the SRAM clock pin ``u_acc.u_macro/A_CLK``).
 The timing views are listed below. Each was written from the routed
 database at its corner, on the wires extracted at that corner, as on the
 first views (record "First hand-off views of the macro and flat timing of
-the test top", Section 2). The views of release 1.3 are written the same
-way by ``make views``, from the routed database of the ECO, and their
-SHA-256 sums are listed in the record "Release 1.3", Section 6. The views
-of release 1.2 had the SHA-256 of release 1.1's (record "Release 1.2",
-Section 6).
+the test top", Section 2). The views of release 2.0 are written the same
+way by ``make views``, from the routed database of the macro, and their
+SHA-256 sums are listed in the record "Release 2.0: spare cells",
+Section 6.
 
 ================ ================ ===================================== =============
 File             Corner           Kit libraries of the corner           Capacitance
@@ -326,21 +314,21 @@ measured on the same database and wires as the rest of the view. The data
 arcs already hold the insertion of their own registers, so a timer adds
 nothing to them, and ``report_clock_latency -include_internal_latency``
 adds the insertion to the latency at the pin. The view manifest lists the
-rising arcs at an input slew of 0.1 ns, given below for release 1.3 with
-release 1.2's midpoint beside them (view manifest, record "Release 1.3",
-Section 6, and record "Release 1.2", Section 6).
+rising arcs at an input slew of 0.1 ns, given below for release 2.0 with
+release 1.3's midpoint beside them (view manifest, record "Release 2.0:
+spare cells", Section 6, and record "Release 1.3", Section 6).
 
 ====== ============= ============= =============== ===================
-Corner Min (ns)      Max (ns)      Midpoint (ns)   Midpoint, 1.2 (ns)
+Corner Min (ns)      Max (ns)      Midpoint (ns)   Midpoint, 1.3 (ns)
 ====== ============= ============= =============== ===================
-slow   1.876         2.276         2.076           2.076
-typ    1.186         1.424         1.305           1.305
-fast   0.791         0.938         0.864           0.863
+slow   1.908         2.333         2.120           2.076
+typ    1.205         1.462         1.334           1.305
+fast   0.799         0.961         0.880           0.864
 ====== ============= ============= =============== ===================
 
 A chip's tree that balances the copies against its own registers must
 deliver the clock to a copy's ``clk`` pin earlier than to those registers
-by the midpoint, 2.08 ns at the slow corner, so that both are clocked
+by the midpoint, 2.12 ns at the slow corner, so that both are clocked
 together (Section 4.4). The layout flow's tree builder counts a sink's
 insertion from such arcs unless told to ignore it. That was not tried on a
 chip here, since the test top drives its four ``clk`` pins by hand
@@ -349,11 +337,16 @@ chip here, since the test top drives its four ``clk`` pins by hand
 The models were made without the SDC's ``set_driving_cell`` and
 ``set_case_analysis`` lines. Each arc is therefore the worse of both modes,
 and the scan arcs are kept for the shift mode. The minimum period of ``clk``
-in the slow view of release 1.3 is 8.394 ns against the 8.51 ns clock, as
-read from the view that the release run wrote (releases 1.1 and 1.2:
-8.232 ns; release 1.0: 8.218 ns; route-third e: 8.396 ns, record "Third
-routing of the macro", Section 3.2). In the same run the test top's
-sign-off meets that minimum period by 0.116 ns at the slow corner.
+in the slow view of release 2.0 is 8.356 ns against the 8.51 ns clock, as
+read from the view that the release run wrote (release 1.3: 8.394 ns,
+releases 1.1 and 1.2: 8.232 ns). The view leaves the worst internal path
+0.102 ns less margin than the macro's sign-off does, which finds it
++0.255 ns from ``u_wipeoff.group_position[0]`` to
+``u_wipeoff.carry_i[15]``, although the data arrives at 9.845 ns in both.
+That path is launched on the free clock tree and captured behind the
+wipe-off unit's clock gate, and the view and sign-off time these two
+branches of the tree differently. In the same run the test top's sign-off
+meets the view's minimum period by 0.154 ns at the slow corner.
 
 3.3 Agreement with flat timing
 ------------------------------
@@ -366,44 +359,44 @@ Flat, the reference is the register nearest that mean. On the views it is
 copy 1's ``clk`` pin plus the midpoint of the insertion of Section 3.2,
 which the constraints take from ``report_clock_latency`` with and without
 its insertion (``constraints/acq_quad.sdc`` with ``acq_quad_reference`` set
-to ``registers``, in a session of one corner). The results of release 1.3
+to ``registers``, in a session of one corner). The results of release 2.0
 are listed below, from the flat timing of its own checks (record "Release
-1.3", Section 4, and the summary of that flat timing).
+2.0: spare cells", Section 4, and the summary of that flat timing).
 
 ======== ======= ================ ================== ==================
 Pins     Checks  Worst difference Least flat setup   Least flat hold
                  (ns)             (ns)               (ns)
 ======== ======= ================ ================== ==================
-Hop      1,728   0.010            +4.895, slow       +0.462, fast
-Edge     1,248   0.130            +0.172, slow       +0.086, fast
+Hop      1,728   0.010            +4.844, slow       +0.493, fast
+Edge     1,248   0.120            +0.132, slow       +0.071, fast
 Limit            0.255            0                  0
 ======== ======= ================ ================== ==================
 
-Release 1.2 gave the edge pins a worst difference of 0.120 ns and a least
-flat setup of +0.185 ns, and the hop pins +4.901 ns of setup and +0.461 ns
-of hold (record "Release 1.2", Section 4). On release 1.2's macro, the
-test top with its new hold repair gave the hop pins the +4.895 ns and
-+0.462 ns that release 1.3 gives (record "Hold of the test top on
-extracted wires", Section 4).
+Release 1.3 gave the edge pins a worst difference of 0.130 ns, a least
+flat setup of +0.172 ns and a least flat hold of +0.086 ns, and the hop
+pins +4.895 ns of setup and +0.462 ns of hold (record "Release 1.3",
+Section 4).
 
-The least edge setup is at copy 0's ``w_smp_data[24]`` and the least edge
-hold at copy 3's ``e_smp_data[30]``. A chip times its edges on the views in
-the same way: it counts the budgets of Section 3.1 from a copy's ``clk`` pin
-and adds the midpoint of that copy's insertion at the corner being timed.
+The least edge setup is at copy 0's input ``w_smp_valid`` and the least
+edge hold at copy 0's output ``w_smp_ready``. A chip times its edges on the
+views in the same way, counting the budgets of Section 3.1 from a copy's
+``clk`` pin and adding the midpoint of that copy's insertion at the corner
+being timed.
 
 The test top's sign-off run cannot count from the copies' registers
 (``signoff/pending``, ``quad_edge_reference``). It reads the budgets of the
 top as written and counts them from the top's own registers, of which the
 test top has none, so it times the edge ports from copy 1's ``clk`` pin,
-about 2.08 ns before the registers at the slow corner and 0.86 ns at the
+about 2.12 ns before the registers at the slow corner and 0.88 ns at the
 fast one. On that reference the edge inputs need hold cells that flat
-timing does not need, and the test top keeps them: 163 hold cells, 153 of
-them delay cells, on release 1.3 as on release 1.2, against 197 delay
-cells on release 1.1 (run record "Edge timing of the test top"). They cost
-the west inputs' flat setup, which is +0.172 ns at copy 0's
-``w_smp_data[24]`` on release 1.3 (release 1.2: +0.185 ns; release 1.1:
--0.134 ns at copy 0's ``w_smp_valid``). A chip that counts from the
-registers needs none of them.
+timing does not need, and the test top keeps them. Its layout of release
+2.0 holds 159 hold cells, 152 of them delay cells (release 1.3: 163 and
+153), and run record "Edge timing of the test top" gives their cause. They
+cost
+the west inputs' flat setup, which is +0.132 ns at copy 0's
+``w_smp_valid`` on release 2.0 (release 1.3: +0.172 ns at copy 0's
+``w_smp_data[24]``). A chip that counts from the registers needs none of
+them.
 
 4 Clock
 =======
@@ -415,53 +408,53 @@ The clock enters at the ``clk`` pin (x = 260.16 um on the south edge) and
 runs north on a trunk of four ``sg13g2_buf_16`` on Metal4 to a root in the
 middle of the logic column. Below the root the sinks fall into groups, one
 for the registers of each of the RTL's five clock gates, one for the
-registers without such a gate and one for the eight SRAM clock pins. Each
-group has its gate or a buffer in place of one, then a delay cell, a head
-at the middle of its sinks and four levels of full nodes built from the
-sinks up: leaves of at most eight registers or one SRAM clock pin, then
-nodes of at most eight. Each of the 391 clock gates that synthesis put in
-for register enables, and that the tree shares out by place, stands one
-level above the leaves and drives a leaf of its own. The ECO of release
-1.3 hangs each of its four new flops on a leaf of the free tree that had
-room for a load. Every one of the 5,401 sinks of release 1.3 (release 1.2:
-5,397) therefore sits 11 cells below ``clk`` (Aveiro-ACQ Specification,
-Section 8.2). The figures of release 1.3 are listed below. Insertion is
-the latest arrival at a flop or SRAM clock pin and skew the spread over all
-of them, from the project's clock check. The mean arrival and the skew of
-the 175 port registers are sign-off's.
+registers without such a gate (the free tree) and one for the eight SRAM
+clock pins. Each group has its gate or a buffer in place of one, then a
+delay cell, a head at the middle of its sinks and four levels of full nodes
+built from the sinks up: leaves of at most eight registers or one SRAM
+clock pin, then nodes of at most eight. Each of the 422 clock gates on
+register enables, the 358 that synthesis put in and 64 copies that the
+tree made to share their registers out by place, stands one level above
+the leaves and drives a leaf of its own. The 72 spare flops hang on leaves
+of the free tree (Section 9.2). Every one of the 5,473 sinks (5,393
+registers, 72 spare flops and 8 SRAM clock pins) therefore sits 11 cells
+below ``clk`` (Aveiro-ACQ Specification, Section 8.2). The branch of the
+SRAM clock pins aims 0.20 ns ahead of the latest register, which saves hold
+cells in front of the SRAM pins, so the SRAM clock pins are the earliest
+sinks. The figures of release 2.0 are listed below. Insertion is the latest
+arrival at a flop or SRAM clock pin and skew the spread over all of them,
+from the project's clock check. The mean arrival and the skew of the 176
+port registers are sign-off's.
 
 ====== =============== ========== ==================== =====================
 Corner Insertion (ns)  Skew (ns)  Mean arrival (ns)    Port-register skew
                                                        (ns)
 ====== =============== ========== ==================== =====================
-slow   2.440           0.432      2.082                0.110
-typ    1.541           0.272      1.329                0.082
-fast   1.027           0.180      0.903                0.070
+slow   2.507           0.463      2.142                0.159
+typ    1.598           0.303      1.377                0.115
+fast   1.058           0.198      0.936                0.090
 Limit  2.7             0.6        n/a                  n/a
 ====== =============== ========== ==================== =====================
 
 The clock check figures come from the own checks of the release run, and
 the mean arrival and the port-register skew from sign-off's clocks group
-in its run of ``acq`` (record "Release 1.3", Sections 2 and 4, and that
-group's report for the typical and fast corners).
-Release 1.2's tree, which is release 1.1's, gave 2.440, 1.542 and
-1.027 ns of insertion and 0.433, 0.273 and 0.180 ns of skew, a mean
-arrival of 2.083, 1.329 and 0.904 ns and a port-register skew of 0.111 ns
-at the slow corner (record "Release 1.2", Sections 2 and 4). The clock
-check holds the insertion of release 1.3 within 0.020 ns of release 1.2's
-at every corner. Sign-off's clocks group reads a clock slew of 135.8 ps at
-the typical corner against its limit of 150 ps.
+in its run of ``acq`` (record "Release 2.0: spare cells", Sections 2 and
+4). The latest sink at every corner is the register
+``u_port_a.sram_write_data[96]`` and the earliest the clock pin of
+``u_wb0_lo``. Release 1.3's tree gave 2.440, 1.541 and 1.027 ns of
+insertion and 0.432, 0.272 and 0.180 ns of skew, a mean arrival of
+2.082 ns and a port-register skew of 0.110 ns at the slow corner (record
+"Release 1.3", Sections 2 and 4). Sign-off's clocks group reads a clock
+slew of 123.8 ps at the typical corner against its limit of 150 ps, at the
+clock pin of the spare flop ``spare_g22_sdff_0``.
 
-Release 1.0's tree gave 2.161, 1.366 and 0.901 ns of insertion and 0.267,
-0.155 and 0.089 ns of skew. The tree of full nodes drives more load
-per node over longer wires, for 42% less clock power (record "Power and
-area recovery", Section 3.4). Two builds of one netlist whose trees' nets
-bore other names gave the same insertion and skew to the picosecond at
-every corner (``scripts/tree_names.sh``, same record, Sections 3.4 and 4),
-where release 1.0's tree moved by 0.3 ns between two such builds. The
-capacitance of ``clk`` in the views of release 1.3 is 0.0185 pF at the
-slow corner, 0.0193 pF at the typical and 0.0204 pF at the fast one, as
-in those of releases 1.1 and 1.2.
+Release 1.0's tree, of equal splits, gave 2.161, 1.366 and 0.901 ns of
+insertion and 0.267, 0.155 and 0.089 ns of skew. The tree of full nodes
+drives more load per node over longer wires, for 42% less clock power
+(record "Power and area recovery", Section 3.4). The capacitance of
+``clk`` in the views of release 2.0 is 0.0187 pF at the slow corner,
+0.0196 pF at the typical and 0.0206 pF at the fast one (release 1.3:
+0.0185, 0.0193 and 0.0204 pF).
 
 4.2 The chip's tree at the four clk pins
 ----------------------------------------
@@ -473,15 +466,12 @@ trees of two neighbours. The test top shows one way. Its clock port sits at
 the mean offset of the four pins, and each pin is driven by an
 ``sg13g2_buf_16`` of its own beside the port (run quad roots, record
 "Second layout of the four-copy test top", Sections 3 and 4). On the test
-top of release 1.3 sign-off reads the latest arrival at copy 3's pin,
-0.371 ns at the slow corner on extracted wires (setup report of the slow
-corner in the release run), as on release 1.2 (release 1.1: 0.382 ns;
-record "Release 1.2", Section 3). On the layout flow's estimated wires
-release 1.2's latest arrivals at the four pins lay between 0.273 and
-0.343 ns at the slow corner (release 1.1: 0.274 to 0.361 ns). The
-arrivals on estimated wires were not read from the layout of release 1.3.
-The points below follow from the record of quad roots and from
-Section 4.3.
+top of release 2.0 sign-off reads an arrival of 0.390 ns at copy 3's pin
+and 0.378 ns at copy 0's, against 0.276 ns at copy 1's, at the slow corner
+on extracted wires (timing reports of the slow corner in the release run,
+release 1.3: 0.371 ns at copy 3's pin). Copy 2's arrival and the arrivals
+on the layout flow's estimated wires were not read from release 2.0. The
+points below follow from the record of quad roots and from Section 4.3.
 
 - A difference between the arrivals at two neighbours comes off the hold
   margin of the hop paths in one direction (Section 4.3). An east copy that
@@ -498,7 +488,7 @@ Section 4.3.
 ----------------------------
 
 The least slacks of the hop paths in the test top, flat on extracted wires,
-are listed below for release 1.3, with release 1.0's beside them. They
+are listed below for release 2.0, with release 1.3's beside them. They
 include the test top's own difference of arrival at the copies' pins. The
 hop pins are the 43 forward bits into copies 1 to 3 and ``e_smp_ready`` of
 copies 0 to 2, with the ``scan_in`` pins of copies 1 to 3 added in mode
@@ -506,65 +496,61 @@ copies 0 to 2, with the ``scan_in`` pins of copies 1 to 3 added in mode
 
 ====== ======= ============ ============ ============ ============ ============
 Corner Check   Forward      Forward      Ready hops,  Ready hops,  Scan hops,
-               hops, 1.0    hops, 1.3    1.0          1.3          shift, 1.3
+               hops, 1.3    hops, 2.0    1.3          2.0          shift, 2.0
                (ns)         (ns)         (ns)         (ns)         (ns)
 ====== ======= ============ ============ ============ ============ ============
-slow   setup   4.856        4.895        5.918        5.432        35.560
-slow   hold    1.453        1.268        1.286        1.726        2.042
-typ    hold    0.851        0.748        0.761        1.034        1.186
-fast   hold    0.509        0.462        0.463        0.667        0.722
+slow   setup   4.895        4.844        5.432        5.399        35.410
+slow   hold    1.268        1.345        1.726        1.785        2.174
+typ    hold    0.748        0.795        1.034        1.070        1.231
+fast   hold    0.462        0.493        0.667        0.672        0.740
 ====== ======= ============ ============ ============ ============ ============
 
-The columns 1.3 come from the flat timing of the own checks of the release
-run (record "Release 1.3", Section 4), read from the tables that the flat
-timing script writes for each corner and mode, and the columns 1.0 from
-those of release 1.0 (record "Release 1.0", Section 4). Release 1.2's
-test top gave 0.461 ns for the forward and 0.670 ns for the ready hops at
-the fast corner (record "Release 1.2", Section 4), and release 1.1's
-0.458 and 0.656 ns. Forward and ready
-hops are in mode ``func``; in mode ``shift`` they hold as in ``func``. The
-ready column is the least over the three ``e_smp_ready`` hops, which bound
-a west copy that is clocked later. At the fast corner a copy's clock may
-therefore arrive less than 0.46 ns later than its west neighbour's, and
-less than 0.67 ns later than its east neighbour's, before a hop misses
-hold. The chip must keep its own difference inside those figures. Both
-rest on the clock tree of Section 4.1: the forward margin fell by 0.05 ns
-and the ready margin rose by 0.20 ns against release 1.0 as the tree
-changed.
+The columns 2.0 come from the flat timing of the own checks of the release
+run (record "Release 2.0: spare cells", Section 4), read from the tables
+that the flat timing script writes for each corner and mode, and the
+columns 1.3 from those of release 1.3 (record "Release 1.3", Section 4).
+Release 1.0's test top gave 0.509 ns for the forward and 0.463 ns for the
+ready hops at the fast corner (record "Release 1.0", Section 4). Forward
+and ready hops are in mode ``func``, and in mode ``shift`` they hold as in
+``func``. The ready column is the least over the three ``e_smp_ready``
+hops, which bound a west copy that is clocked later. At the fast corner a
+copy's clock may therefore arrive less than 0.49 ns later than its west
+neighbour's, and less than 0.67 ns later than its east neighbour's,
+before a hop misses hold. The chip must keep its own difference inside
+those figures. Both rest on the clock tree of Section 4.1, and both rose
+by less than 0.04 ns against release 1.3.
 
 4.4 Clock at the array's edges
 ------------------------------
 
 The port budgets count from the mean arrival at the copy's registers, which
-is the ``clk`` pin's arrival plus 2.082 ns at the slow corner, 1.329 ns at
-the typical and 0.903 ns at the fast one on release 1.3 (Section 4.1;
-release 1.2: 2.083, 1.329 and 0.904 ns; release 1.0: 1.896, 1.211 and
-0.821 ns). The views' midpoint of Section 3.2 lies within 0.05 ns
-of these. The capture memory, the ring sender and the east receiver must be
-clocked to match that arrival, as a fifth copy would be. Clocked from the
-``clk`` pins' arrival instead, they lose that much of the output budget.
-The test top's ports showed this on the first views, where copy 3's east
-outputs missed by up to 0.71 ns (run quad views, record "First layout of
-the four-copy test top", Sections 8 and 10).
+is the ``clk`` pin's arrival plus 2.142 ns at the slow corner, 1.377 ns at
+the typical and 0.936 ns at the fast one on release 2.0 (Section 4.1,
+release 1.3: 2.082, 1.329 and 0.903 ns). The views' midpoint of Section
+3.2 lies within 0.06 ns of these. The capture memory, the ring sender and
+the east receiver must be clocked to match that arrival, as a fifth copy
+would be. Clocked from the ``clk`` pins' arrival instead, they lose that
+much of the output budget. The test top's ports showed this on the first
+views, where copy 3's east outputs missed by up to 0.71 ns (run quad
+views, record "First layout of the four-copy test top", Sections 8 and
+10).
 
 The test top's sign-off counts its ports from copy 1's ``clk`` pin
 (Section 3.3), so its outputs carry the macro's whole clock-to-output. On
-release 1.3 its slack group meets the output budget by +0.577 ns at the
-slow corner, at copy 3's output ``e_ring_data[1]`` (record "Release 1.3",
-Section 3; release 1.2: +0.576 ns; release 1.1: +0.264 ns, counted from
-the ideal clock edge, about 0.27 ns before copy 1's ``clk`` pin at that
-corner). The registers of the west and east outputs are placed at their
-ports, and their paths carry buffers, not delay cells, for hold. Without
-that, the first build of the recovered macro missed the top's budget by
-0.575 ns (record "Power and area recovery", Sections 1 and 3.5). On
-release 1.3 the macro's east outputs leave it between 2.99 and 3.10 ns
-after ``clk`` at the slow corner, about 2.2 ns of it the clock's
-insertion. These times follow from the output setup slacks of +2.983 to
-+3.100 ns that sign-off's slack group reads on the 43 east outputs in the
-release run, with the port delays counted from the mean arrival of
-2.082 ns (release 1.2: 2.99 to 3.11 ns).
-An east receiver clocked earlier than the copies' registers loses the
-difference.
+release 2.0 its slack group meets the budget of the west and east outputs
+by +0.505 ns at the slow corner, at copy 3's output ``e_smp_data[1]``
+(record "Release 2.0: spare cells", Section 3, release 1.3: +0.577 ns at
+copy 3's ``e_ring_data[1]``). The registers of the west and east outputs
+are placed at their ports, and their paths carry buffers, not delay
+cells, for hold. Without that, the first build of the recovered macro
+missed the top's budget by 0.575 ns (record "Power and area recovery",
+Sections 1 and 3.5). On release 2.0 the macro's east outputs leave it
+between 3.00 and 3.13 ns after ``clk`` at the slow corner, about 2.3 ns of
+it the clock's insertion. These times follow from the output setup slacks
+of +3.016 to +3.147 ns that sign-off's slack group reads on the 43 east
+outputs in the release run, with the port delays counted from the mean
+arrival of 2.142 ns (release 1.3: 2.99 to 3.10 ns). An east receiver
+clocked earlier than the copies' registers loses the difference.
 
 5 Reset and Results
 ===================
@@ -638,17 +624,16 @@ copy that was reset during their search, and stop any that stay BUSY.
 5.4 Saturated results
 ---------------------
 
-Release 1.3 adds the flag STATUS[6] SATURATED to each copy (Aveiro-ACQ
-Interface, Section 5.3). It is set when an accumulation pass writes a lag
-whose coherent sum was clamped at 20 bits, in I or Q, or whose
-non-coherent sum was clamped at 24 bits. Strong signals saturate the
-non-coherent sum at their peak lags, which then compare equal, and
-PEAK1_LAG reports the lowest of them. With many blocks per dump the
-coherent sum clamps as well (Aveiro-ACQ Specification, Section 6).
-Nothing in PEAK1_LAG or PEAK1_VALUE shows that a clamp occurred, so
-software must read STATUS with the results and treat the peaks of a
-search that ends with SATURATED set as clamped. Such a search can be
-repeated with fewer blocks per dump or fewer dumps.
+Each copy has the flag STATUS[6] SATURATED (Aveiro-ACQ Interface, Section
+5.3). It is set when an accumulation pass writes a lag whose coherent sum
+was clamped at 20 bits, in I or Q, or whose non-coherent sum was clamped at
+24 bits. Strong signals saturate the non-coherent sum at their peak lags,
+which then compare equal, and PEAK1_LAG reports the lowest of them. With
+many blocks per dump the coherent sum clamps as well (Aveiro-ACQ
+Specification, Section 6). Nothing in PEAK1_LAG or PEAK1_VALUE shows that a
+clamp occurred, so software must read STATUS with the results and treat the
+peaks of a search that ends with SATURATED set as clamped. Such a search
+can be repeated with fewer blocks per dump or fewer dumps.
 
 The flag is sticky. It stays set until a write of CONTROL.CLEAR or a
 reset, and an accepted START does not clear it. CLEAR also clears the
@@ -658,10 +643,12 @@ belongs to that search alone. A read of STATUS whose BLOCKS
 counts a pass shows every clamp of that pass. Each copy has its own flag,
 read over the ring like the rest of its registers.
 
-In release 1.2 bit 6 of STATUS read 0. Software that compares STATUS with
-whole values must now mask bit 6 or expect it. The flag changes no other
-register, port, cycle count or timing rule (record "Functional ECO: the
-saturation flag").
+Release 1.3 added the flag as a functional ECO, and release 2.0 holds it in
+the RTL and the base layout. In release 1.2 bit 6 of STATUS read 0, so
+software that compares STATUS with whole values must mask bit 6 or expect
+it. The flag changes no other register, port or timing rule. A block still
+takes 9,503 cycles, 7,698 of them in the transforms (bench group of the
+whole sign-off of ``acq``, record "Release 2.0: spare cells", Section 2).
 
 
 6 Scan
@@ -678,69 +665,76 @@ hop along the south edge, from ``scan_out[k]`` of one copy to ``scan_in[k]``
 of the next, about 1,171 um away. A copy's input reaches its gate only on
 Metal5, so the test top puts an antenna diode beside every copy input whose
 driver stands more than 100 um away, the scan hops among them (run quad
-views, record "First layout of the four-copy test top", Section 10). The
-chains of release 1.3 are listed below, from the scan flush of one copy
-and of four copies in the own checks on its build (record "Release 1.3",
-Section 4), with release 1.2's length per copy beside them. The ECO put
-each of its four new flops into the chain of its nearest flop, just ahead
-of it (record "Functional ECO: the saturation flag", Section 3), and the
-first register of every chain is that of release 1.2.
+views, record "First layout of the four-copy test top", Section 10).
 
-===== ========= ========= =========== ===============================================================
-Chain Flops per Flops per Flops       First register of a copy
-      copy      copy, 1.2 through
-                          four copies
-===== ========= ========= =========== ===============================================================
-0     673       673       2,692       ``u_stream.west_entry[59]``
-1     674       674       2,696       ``u_fft.g_butterfly[1].u_butterfly.u_cmul.im_im[23]``
-2     674       673       2,696       ``u_fft.g_butterfly[1].u_butterfly.u_cmul.product_im[18]``
-3     674       674       2,696       ``u_fft.g_butterfly[1].u_butterfly.u_cmul.im_im[16]``
-4     675       674       2,700       ``u_fft.g_butterfly[1].u_butterfly.u_cmul.product_im[17]``
-5     675       673       2,700       ``u_port_c.sram_write_mask[0]``
-6     674       674       2,696       ``u_port_c.sram_write_mask[21]``
-7     674       674       2,696       ``u_port_c.sram_write_mask[32]``
-===== ========= ========= =========== ===============================================================
+Once the clock tree stands, each chain keeps its set of flops and takes
+them again in the order of their clock leaves, so that a scan path between
+two flops of one leaf sees no skew. The chains of release 2.0 are listed
+below, from the scan flush of one copy and of four copies in the own checks
+of the release run (record "Release 2.0: spare cells", Section 4), with
+release 1.3's length per copy and the spare flops of each chain beside
+them.
+
+===== ========= ========= ====== =========== ==================================================
+Chain Flops per Flops per Spare  Flops       First register of a copy
+      copy      copy, 1.3 flops  through
+                                 four copies
+===== ========= ========= ====== =========== ==================================================
+0     683       673       10     2,732       ``u_fft.g_butterfly[0].u_butterfly.u_cmul.im_im[30]``
+1     683       674       10     2,732       ``copy_id_q[0]``
+2     683       674       0      2,732       ``u_fft.g_butterfly[0].u_butterfly.u_cmul.im_im[24]``
+3     683       674       10     2,732       ``u_fft.g_butterfly[0].u_butterfly.u_cmul.im_im[19]``
+4     683       675       0      2,732       ``u_fft.pipe_index[0]``
+5     683       675       10     2,732       ``u_port_c.sram_write_mask[0]``
+6     683       674       12     2,732       ``u_port_c.sram_write_mask[18]``
+7     684       674       20     2,736       ``u_port_c.sram_write_mask[35]``
+===== ========= ========= ====== =========== ==================================================
 
 Every chain of the macro and of the four-copy arrangement was flushed and
-returned its pattern after its length in shifts. The macro holds 5,393
-scan flops (release 1.2: 5,389) and 396 clock gates, the RTL's five and 391
-that synthesis put in and the clock tree shared out. The ECO added no
-clock gate, so the count stands from release 1.2's clock tree. The test
-enable of every gate is ``scan_en``, so every flop shifts.
+returned its pattern after its length in shifts. The macro holds 5,465
+scan flops (5,393 registers and 72 spare flops) and 427 clock gates (the
+RTL's five and the 422 of Section 4.1). The test enable of every gate is
+``scan_en``, so every flop shifts. The chains are cut by place
+from west to east, so the 30 spare flops of the logic column fall into
+chains 0, 1 and 3, and the 42 of the channels and the band into chains 5
+to 7.
 
 6.2 Shift
 ---------
 
 Chains shift at 25 MHz (40 ns) with ``scan_en`` at 1. The flush was
-simulated with ``rst_n`` held at 1. A full load of the array takes 2,700
-shifts on release 1.3 (release 1.2: 2,696). The last flop of each chain has
-no reset, so ``scan_out`` is unknown after reset in mode ``func``, where it
-has no meaning (record "First scan flush and four-state simulation",
-Section 5). The scan hops between copies met hold by 0.722 ns at the fast
-corner in the flat timing of release 1.3 that gives Section 4.3 its
-figures (release 1.2: 0.721 ns).
+simulated with ``rst_n`` held at 1. A full load of the array takes 2,736
+shifts on release 2.0 (release 1.3: 2,700). The last flops of most chains
+have no reset, so ``scan_out`` can be unknown after reset in mode
+``func``, where it has no meaning (record "First scan flush and
+four-state simulation", Section 5). The scan hops between copies met hold
+by 0.740 ns at the fast corner in the flat timing of release 2.0 that
+gives Section 4.3 its figures (release 1.3: 0.722 ns).
+
+Sign-off also times ``scan_out`` in mode ``func`` against the south
+budget of Section 3.1. On release 2.0 chain 5 ends at
+``u_accum.stage_valid[4]``, so the macro's least output setup is +2.588 ns
+at ``scan_out[5]`` at the slow corner, and the test top's is +0.131 ns at
+copy 3's ``scan_out[5]`` (record "Release 2.0: spare cells", Sections 2
+and 3). Release 1.3 gave the macro's south outputs +3.215 ns in the
+timing reports of its release run. The path is met, and ``scan_out``
+carries no data in mode ``func``.
 
 At the test top's own inputs sign-off's slack group finds the least hold
-slack at the fast corner on the views, +0.066 ns on release 1.3 at the
-input ``w_ring_data[0]`` into copy 0 (record "Release 1.3", Section 3;
-release 1.2: +0.077 ns at the same pin; release 1.1: +0.039 ns on copy 0's
-``w_smp_data[23]``). Sign-off counts those ports from copy 1's ``clk``
-pin, and flat timing, which counts from the registers, finds no edge pin
-of a copy under +0.086 ns at the fast corner (Section 3.3). The top's hold
-is now repaired after routing, on the wires extracted at the fast corner
-as sign-off extracts them, to a margin of 0.03 ns. That margin covers the
-two differences measured between the repair's view and sign-off's: at most
-0.0003 ns on the nets that the repair leaves alone, and at most 0.027 ns
+slack at the fast corner on the views, +0.060 ns on release 2.0 at the
+input ``e_smp_ready`` into copy 3 (record "Release 2.0: spare cells",
+Section 3, release 1.3: +0.066 ns at ``w_ring_data[0]`` into copy 0).
+Sign-off counts those ports from copy 1's ``clk`` pin, and flat timing,
+which counts from the registers, finds no edge pin of a copy under
++0.071 ns at the fast corner (Section 3.3). The top's hold is repaired
+after routing, on the wires extracted at the fast corner as sign-off
+extracts them, to a margin of 0.03 ns. That margin covers the two
+differences measured between the repair's view and sign-off's, at most
+0.0003 ns on the nets that the repair leaves alone and at most 0.027 ns
 on the nets that it adds, which it times on estimated wires (record "Hold
 of the test top on extracted wires", Sections 1 and 2). Up to release 1.2
-the repair worked on estimated wires during global routing, to a margin of
-0.10 ns, since at 0.05 ns sign-off had found ``rst_n`` into copy 0
-0.052 ns short on its wires of the fast corner (record "Edge timing of the
-test top", Section 2.4). An earlier trial of 0.15 ns, against the ideal
-clock, took the flat setup of the edge pins to -0.072 ns (record "Edge
-outputs and the test top's hold", Section 3). On route-third e the test
-top's ``scan_in[1]`` held by +0.043 ns at the fast corner (run quad
-third-e, record "Third routing of the macro", Section 5).
+the repair worked on estimated wires during global routing, to a margin
+of 0.10 ns (record "Edge timing of the test top", Section 2.4).
 
 6.3 Scan enable
 ---------------
@@ -748,34 +742,37 @@ third-e, record "Third routing of the macro", Section 5).
 Sign-off holds ``scan_en`` by case analysis, so the project's scan enable
 check times it in mode ``shift`` with the case analysis released (record
 "Antenna rules and scan enable timing of the routed layouts", Section 2).
-The results are listed below. Release 1.3's figures come from the own
-checks of the release run (record "Release 1.3", Section 4). Release
-1.2's figures, equal to release 1.1's, and release 1.0's stand beside them
-(record "Release 1.2", Section 4, and record "Release 1.0", Section 4). In
-release 1.3 the check timed the 5,789 loads of ``scan_en``, the test
-enables of the 396 clock gates beside the 5,393 scan flops, and every
-corner passed (release 1.2: 5,785 loads beside 5,389 scan flops).
+The results are listed below. Release 2.0's figures come from the own
+checks of the release run (record "Release 2.0: spare cells", Section 4),
+and release 1.3's stand beside them (record "Release 1.3", Section 4). In
+release 2.0 the check timed the 5,892 loads of ``scan_en``, the test
+enables of the 427 clock gates beside the 5,465 scan flops, and no
+endpoint missed at any corner (release 1.3: 5,789 loads beside 5,393 scan
+flops).
 
-====== ============ ============ ========================== ==========================
-Corner Setup, 1.3   Hold, 1.3    Release 1.2 (setup, hold)  Release 1.0 (setup, hold)
-       (ns)         (ns)         (ns)                       (ns)
-====== ============ ============ ========================== ==========================
-slow   +30.296      +1.669       +30.293, +1.669            +29.044, +0.986
-typ    +32.646      +0.974       +32.644, +0.974            +31.817, +0.608
-fast   +33.913      +0.666       +33.912, +0.666            +33.450, +0.391
-====== ============ ============ ========================== ==========================
+====== ============ ============ ==========================
+Corner Setup, 2.0   Hold, 2.0    Release 1.3 (setup, hold)
+       (ns)         (ns)         (ns)
+====== ============ ============ ==========================
+slow   +31.758      +1.929       +30.296, +1.669
+typ    +33.436      +1.150       +32.646, +0.974
+fast   +34.427      +0.716       +33.913, +0.666
+====== ============ ============ ==========================
 
-Of the 40 ns period, the slow-corner setup slack leaves about 6.05 ns from
+Of the 40 ns period, the slow-corner setup slack leaves about 4.59 ns from
 the pin to the latest flop, setup time included, once the input budget of
-3.40 ns and the uncertainty of 0.255 ns are taken off. The same path in one
-cycle of the 8.51 ns clock would need about 9.7 ns, so launch-off-shift
-testing at speed is not supported. The tester must leave ``scan_en`` about
-7 ns to settle before the edge that first uses its new value. Hold is met
-with the input minimum of Section 3.1. The earlier layouts, with the tree
-builder's repair buffers on ``scan_en``, missed hold by 0.020 ns at one
-flop at the fast corner (record "Sign-off from a clean checkout",
-Section 5). Only the flush has been simulated, and no test patterns have
-been generated.
+3.40 ns and the uncertainty of 0.255 ns are taken off (release 1.3:
+6.05 ns). Release 2.0's layout repairs the ``scan_en`` tree on extracted
+wires with its case analysis released, and its setup slack at the slow
+corner is 1.46 ns larger than release 1.3's. The same path in one cycle
+of the 8.51 ns clock would need about 8.24 ns, 0.27 ns inside the
+period.
+Launch-off-shift testing at speed is still not supported, because that
+path has not been timed in mode ``func`` and no such pattern has been
+simulated. The tester must leave ``scan_en`` about 5 ns to settle before
+the edge that first uses its new value. Hold is met with the input
+minimum of Section 3.1. Only the flush has been simulated, and no test
+patterns have been generated.
 
 
 7 Power
@@ -814,36 +811,35 @@ and each copy is fed from TopMetal2 alone.
 
 The specification allows a static drop of 3% per rail in all. Because the
 drops of the levels add, the budget is shared as listed below, with the
-drops of release 1.3 at the typical corner (1.20 V).
+drops of release 2.0 at the typical corner (1.20 V).
 
 =============================== ========= ======================= =======================
 Level                           Budget    VDD drop                VSS drop
 =============================== ========= ======================= =======================
-Macro, rails to its straps      2.0%      0.060% (0.720 mV)       0.059% (0.703 mV)
-Chip's grid, to the straps      1.0%      0.049% (0.588 mV)       0.047% (0.568 mV)
+Macro, rails to its straps      2.0%      0.052% (0.621 mV)       0.104% (1.251 mV)
+Chip's grid, to the straps      1.0%      0.049% (0.592 mV)       0.050% (0.604 mV)
 Sum                             3.0%      not judged as one       not judged as one
                                           figure                  figure
 =============================== ========= ======================= =======================
 
 The macro's figures come from sign-off's IR group in the run of ``acq`` of
-release 1.3 (record "Release 1.3", Section 2, and that group's report for
-VSS), and release 1.2 gave the same figures, which were release 1.1's
-(record "Release 1.2", Section 2). Release 1.0 gave 0.059% and 0.061%
-(record "Release 1.0", Section 2). On
-route-first c and route-third e the same group gave 0.056% on VDD and
-0.068% on VSS (record "Sign-off from a clean checkout", Sections 2 and 5).
-The second row is the test top's TopMetal2 grid standing in for the chip's
-(whole run ``acq_quad`` of release 1.3, record "Release 1.3", Section 3),
-with supplies held ideal at its 99 TopMetal2 pin shapes of each rail.
-Release 1.2 gave 0.047% (0.569 mV) and 0.047% (0.558 mV) (record "Release
-1.2", Section 3). On quad roots the same group gave 0.048% and 0.047%
-(record "First whole sign-off of both levels", Section 2), release 1.0
-0.054% and 0.050%, and release 1.1 0.053% and 0.050%. In the run of
-release 1.3 its worst point lies in the south margin, among the top's own
-cells (x = 2,238.96 um, y = 23.19 um on VDD, at the clock buffer of
-copy 0), and whether that analysis draws the copies' current through the
-grid was not checked. The chip's grid must
-keep its own drop to the copies' straps within 1.0% (12 mV at 1.20 V) on each rail.
+release 2.0 (record "Release 2.0: spare cells", Section 2), with every
+strap held at the supply over its whole length. The worst points lie at
+buffers of the free clock tree at the mouth of channel W0,
+``clock_tree_free_1_1`` at (594.00, 1,077.81) um on VDD and
+``clock_tree_free_3_15`` at (482.64, 1,035.33) um on VSS. Release 1.3 gave
+0.060% on VDD and 0.059% on VSS (record "Release 1.3", Section 2), so the
+VSS drop of release 2.0 is higher but stays at about a twentieth of its
+budget. The second row is the test top's TopMetal2 grid standing in for the
+chip's (whole run ``acq_quad`` of release 2.0, record "Release 2.0: spare
+cells", Section 3), with supplies held ideal at its 99 TopMetal2 pin shapes
+of each rail. Its worst points lie in the south margin among the top's own
+cells, at the clock buffer of copy 0 (x = 2,238.96 um, y = 23.19 um) on VDD
+and at that of copy 1 (x = 2,232.72 um, y = 19.29 um) on VSS. Release 1.3
+gave 0.049% (0.588 mV) and 0.047% (0.568 mV). Whether that analysis draws
+the copies' current through the grid was not checked. The chip's grid must
+keep its own drop to the copies' straps within 1.0% (12 mV at 1.20 V) on
+each rail.
 
 7.3 Power per copy
 ------------------
@@ -859,31 +855,31 @@ Figure                          slow corner      typical          fast corner
 One copy, release 1.0           not measured     54.72 mW         not measured
 One copy, releases 1.1 and 1.2  not measured     45.20 mW         not measured
 One copy, release 1.3           not measured     45.23 mW         not measured
+One copy, release 2.0           not measured     46.13 mW         not measured
 Four copies and the test top's  not measured     219.1 mW         not measured
 own cells, release 1.0
 Four copies and the test top's  not measured     181.0 mW         not measured
-own cells, release 1.1
-Four copies and the test top's  not measured     181.0 mW         not measured
-own cells, release 1.2
+own cells, releases 1.1 and 1.2
 Four copies and the test top's  not measured     181.09 mW        not measured
 own cells, release 1.3
+Four copies and the test top's  not measured     184.72 mW        not measured
+own cells, release 2.0
 =============================== ================ ================ ================
 
 The rows of one copy come from the power group of sign-off's run of
-``acq`` of each release (record "Release 1.3", Section 2, record "Release
-1.2", Section 2, and record "Release 1.0", Section 2). The group splits
-release 1.3's 45.23 mW into 34.46 mW internal, 10.76 mW switching and
-0.011 mW leakage, with 5.96 mW in the clock network, 15.61 mW in the
-registers, 8.60 mW in the logic and 15.06 mW in the SRAMs. Release 1.2's
-macro is release 1.1's and gave 45.20 mW, split into 34.44 mW internal,
-10.75 mW switching and 0.011 mW leakage, with 5.95 mW in the clock network,
-15.59 mW in the registers and 15.06 mW in the SRAMs (release 1.0:
-10.30 mW in the clock network and 20.56 mW in the registers). At 1.20 V
-one copy draws about 38 mA. The rows of four copies are from the whole
-sign-off of ``acq_quad`` of each release (Section 3 of each record). The
-test top counts each copy at its own run's figure, so its row adds only
-its own cells to four copies, and release 1.3's 181.09 mW counts each copy
-at 45.23 mW.
+``acq`` of each release (Section 2 of each release's record). The group
+splits release 2.0's 46.13 mW into 35.00 mW internal, 11.12 mW switching
+and 0.011 mW leakage, with 6.35 mW in the clock network, 16.02 mW in the
+registers, 8.70 mW in the logic and 15.06 mW in the SRAMs. The spare cells
+take 0.377 mW of it, nearly all in the clock pins of the 72 spare flops
+(Section 9.2). Release 1.3 split its 45.23 mW into 34.46 mW internal,
+10.76 mW switching and 0.011 mW leakage, with 5.96 mW in the clock
+network, 15.61 mW in the registers, 8.60 mW in the logic and 15.06 mW in
+the SRAMs. At 1.20 V one copy draws about 38 mA. The rows of four copies
+are from the whole sign-off of ``acq_quad`` of each release (Section 3 of
+each record). The test top counts each copy at its own run's figure, so
+its row adds only its own cells to four copies, and release 2.0's
+184.72 mW counts each copy at 46.13 mW.
 
 
 8 Known Limitations and Listed Misses
@@ -892,65 +888,69 @@ at 45.23 mW.
 8.1 Listed misses
 -----------------
 
-The two rows of ``signoff/pending`` are given below.
+The three rows of ``signoff/pending`` are given below.
 
 ========================= ======================================= ==================================================
 Key                       Figure                                  Meaning for integration
 ========================= ======================================= ==================================================
-``placed_cells``          40,707 placed cells against about       None. The outline is the one fixed at RTL freeze,
-                          33,000, with ``BUTTERFLIES`` = 2        55.8% full at the start of release 1.2's layout,
-                                                                  which release 1.3 keeps
+``placed_cells``          42,574 placed cells, 40,774 of them     None. The outline is the one fixed at RTL freeze,
+                          other than spares, against about        55.9% full at the start of release 2.0's layout
+                          33,000, with ``BUTTERFLIES`` = 2        before the spares are placed
 ``quad_edge_reference``   Sign-off times the test top's edge      Time the edges on the views from the copies'
                           ports from copy 1's ``clk`` pin, about  registers as Section 3.3 gives, where they agree
-                          2.08 ns before the copies' registers    with flat timing within 0.130 ns. The test top's
-                          at the slow corner                      153 delay cells at its edge inputs are its own
+                          2.12 ns before the copies' registers    with flat timing within 0.120 ns. The test top's
+                          at the slow corner                      152 delay cells at its edge inputs are its own
+``power_mw``              46.13 mW a copy at the typical corner   Budget 46.13 mW a copy. The spares take 0.377 mW
+                          on the workload, against the release's  of it, nearly all in the clock pins of their 72
+                          target of 46.0 mW                       flops (Section 9.2)
 ========================= ======================================= ==================================================
 
-Release 1.0 placed 53,332 cells, and releases 1.1 and 1.2 place 40,678,
-within the 44,000 that release 1.1 set itself (record "Power and area
-recovery"). Release 1.3 places 40,707 in its release run (record
-"Release 1.3", Section 2), release 1.2's cells with the 40 that its ECO
-added and without the 11 that it removed. Its sign-off holds the ECO to at
-most 150 added cells and 40,900 placed cells (record "Functional ECO: the
-saturation flag", Sections 3 and 4). The transforms take
-7,698 cycles per block against the specification's 7,700, and a block
-takes 9,503 cycles against the limit of 11,000 (bench group of the whole
-sign-off of ``acq``, record "Release 1.3", Section 2). Release 1.2 gave
-the same two figures (record "Release 1.2", Section 2). The hold of
-``scan_en`` is given in Section 6.3.
+Release 1.0 placed 53,332 cells, releases 1.1 and 1.2 placed 40,678 and
+release 1.3 placed 40,707 (record "Release 1.3", Section 2). Release 2.0
+places 42,574 in its release run, 40,774 of them other than the 1,800
+spares, which is 0.16% over release 1.3 (record "Release 2.0: spare
+cells", Section 2). Its sign-off holds the release to at most 42,914
+placed cells, release 1.3's count plus 1% and the spares, and to at most
+46.2 mW. The transforms take 7,698 cycles per block against the
+specification's 7,700, and a block takes 9,503 cycles against the limit of
+11,000 (bench group of the whole sign-off of ``acq``, same record,
+Section 2). The hold of ``scan_en`` is given in Section 6.3.
 
 8.2 Open items
 --------------
 
 The open items that bear on these notes are given below, as they stand for
-the views of release 1.3.
+the views of release 2.0.
 
 =========================================== =====================================================================
 Item                                        State
 =========================================== =====================================================================
-Placed cells                                Section 8.1
-Launch-off-shift at speed                   Not supported, because ``scan_en`` needs more than one cycle to
-                                            settle (Section 6.3)
+Placed cells and power                      Section 8.1
+Launch-off-shift at speed                   Not supported. The ``scan_en`` path fits one cycle by only 0.27 ns
+                                            at the slow corner, and it has not been timed in mode ``func`` nor
+                                            simulated at speed (Section 6.3)
 Capture unit's hold of a marked beat        Left without use by the launch fix (record "Launch stall at START",
                                             Section 2)
-Surviving mutants                           The whole sign-off of ``acq`` of release 1.3 catches 28 of 30 mutants
-                                            and 20 of 20 in control logic, as on releases 1.0 to 1.2, and its
+Surviving mutants                           The whole sign-off of ``acq`` of release 2.0 catches 28 of 30 mutants
+                                            and 20 of 20 in control logic, as on releases 1.0 to 1.3, and its
                                             survivors are again 22 and 29, which are proved equivalent (record
-                                            "Release 1.3", Section 2, and record "Surviving mutants"). That of
-                                            ``acq_quad`` catches 30 of 30, with one more proved equivalent, and 18
-                                            of 20 in control logic, whose survivors are 106 and 107 (report of
-                                            its mutants group). These two are proved equivalent at the macro's
-                                            ports from an all-zero start with ``scan_en`` at 0; other start
-                                            states are not covered (record "Surviving mutants", Sections 4.5 and
-                                            4.6). The 73 mutants drawn from the lines that the ECO adds are all
-                                            caught by the testbench (record "Functional ECO: the saturation
-                                            flag", Section 2)
-Equivalence of the ECO                      Sign-off proves the final netlist equal to release 1.2's synthesized
-                                            netlist with the ECO's patch, and to the patched RTL but for 346
-                                            compare points of the accumulator's squares, which rest on 20,000
-                                            random cycles as at release 1.2 (record "Release 1.3", Section 2).
-                                            The patched RTL's own synthesis is not proved equal to the final
-                                            netlist (record "Functional ECO: the saturation flag", Section 6)
+                                            "Release 2.0: spare cells", Section 2, and record "Surviving
+                                            mutants"). That of ``acq_quad`` catches 30 of 30, with one more
+                                            proved equivalent, and 18 of 20 in control logic, whose survivors
+                                            are again 106 and 107 (same record, Section 3). These two are
+                                            proved equivalent at the macro's ports from an all-zero start with
+                                            ``scan_en`` at 0, and other start states are not covered (record
+                                            "Surviving mutants", Sections 4.5 and 4.6)
+Equivalence                                 Sign-off proves the final netlist equal to the synthesized netlist
+                                            at every output, register and SRAM input, and equal to the RTL but
+                                            for 344 compare points of the accumulator's squares, which rest on
+                                            20,000 random cycles in each of 64 runs. Both proofs hold
+                                            ``scan_en`` at 0 and leave ``scan_out`` out (record "Release 2.0:
+                                            spare cells", Section 2)
+Fixes in metal alone                        No fix has used the spares yet. Rerouting a cut tie net and leaving
+                                            used spares out of the spare checks are rules for the first fix,
+                                            not yet run (Section 9.3, and Aveiro-ACQ Design Review, Section 5,
+                                            items P2 and P3)
 =========================================== =====================================================================
 
 8.3 Limitations for the chip
@@ -962,11 +962,12 @@ The limitations below bear on the chip and are not listed as misses.
   ``clk`` pin, before the copies' registers by their insertion, and the top
   keeps the hold cells that this reference asks for at its edge inputs
   (Section 3.3).
-- The test top's least hold margin on the views is +0.066 ns at the fast
-  corner, and flat timing gives the edge pins +0.086 ns or more, at copy 3's
-  ``e_smp_data[30]`` (Sections 3.3 and 6.2).
-- The least flat setup of an edge pin is +0.172 ns at the slow corner, at
-  copy 0's ``w_smp_data[24]``, behind the hold cells above (Section 3.3).
+- The test top's least hold margin on the views is +0.060 ns at the fast
+  corner, at copy 3's input ``e_smp_ready``, and flat timing gives the edge
+  pins +0.071 ns or more, at copy 0's ``w_smp_ready`` (Sections 3.3 and
+  6.2).
+- The least flat setup of an edge pin is +0.132 ns at the slow corner, at
+  copy 0's ``w_smp_valid``, behind the hold cells above (Section 3.3).
 - Power was measured at the typical corner only, and IR drop of the macro
   and the grid above it was not judged as one sum (Section 7).
 - Two cases of lost beats after a reset of one copy escape the framing
@@ -974,39 +975,180 @@ The limitations below bear on the chip and are not listed as misses.
 - The views carry no case analysis on ``scan_en`` (Section 3.2).
 - The abstract's obstructions follow the drawn shapes, and routes of the
   chip over a copy have not been checked (Section 1.1).
-- The macro holds no spare cells, so a later change to its logic, like the
-  ECO of release 1.3, changes base layers as well as metal (record
-  "Functional ECO: the saturation flag").
+- A fix in the metal layers alone has the spare kinds and counts of
+  Section 9.2 to work with. A change of release 1.3's size finds its four
+  flops in the two nearest places, and a larger one must reach farther
+  groups, with longer wires and later arrivals (Section 9.3).
 
 
-9 Hand-off Files
-================
+9 Hand-off Files and Spare Cells
+================================
+
+9.1 Files
+---------
 
 The hand-off files of one copy are listed below with the make target that
-builds each. Release 1.3's files are those of the ECO's build, under
-``build/eco/acq``. ``make`` still rebuilds release 1.2's layout under
-``build/acq``, which ``make eco-change`` takes as its start.
-``scripts/view_manifest.py`` lists the files for a given commit with their
-SHA-256 as a table, with the clock insertion that each Liberty view gives
-``clk`` (Section 3.2), and fails if any is missing or empty or a view
-carries no insertion. The sums of release 1.3 are listed in the record
-"Release 1.3", Section 6.
+builds each, all under ``build/acq``. ``scripts/view_manifest.py`` lists
+the files for a given commit with their SHA-256 as a table, with the clock
+insertion that each Liberty view gives ``clk`` (Section 3.2), and fails if
+any is missing or empty or a view carries no insertion. The sums of
+release 2.0 are listed in the record "Release 2.0: spare cells", Section 6.
 
 =========================================== ================================= ===================
 File                                        Contents                          Target
 =========================================== ================================= ===================
-``build/eco/acq/final.gds``                 Layout, merged with the kit's     ``make eco-change``
+``build/acq/final.gds``                     Layout, merged with the kit's     ``make final``
                                             cells and SRAMs
-``build/eco/acq/views/acq.lef``             LEF abstract                      ``make views``
-``build/eco/acq/views/acq_slow.lib``,       Timing models of the three        ``make views``
+``build/acq/views/acq.lef``                 LEF abstract                      ``make views``
+``build/acq/views/acq_slow.lib``,           Timing models of the three        ``make views``
 ``acq_typ.lib``, ``acq_fast.lib``           corners (Section 3.2)
-``build/eco/acq/views/acq.v``               Netlist without fill and decap    ``make views``
+``build/acq/views/acq.v``                   Netlist without fill and decap    ``make views``
                                             cells
-``build/eco/acq/views/acq_slow.spef``,      Extracted wires of each corner    ``make views``
+``build/acq/views/acq_slow.spef``,          Extracted wires of each corner    ``make views``
 ``acq_typ.spef``, ``acq_fast.spef``
-``build/eco/acq/views/acq.sdc``,            Constraints of modes ``func`` and ``make views``
+``build/acq/views/acq.sdc``,                Constraints of modes ``func`` and ``make views``
 ``acq_shift.sdc``                           ``shift`` (Section 3.1)
+``build/acq/views/acq_spares.csv``          Spare list, one line a spare cell ``make views``
+                                            (Section 9.2)
 =========================================== ================================= ===================
+
+9.2 Spare cells
+---------------
+
+Release 2.0 holds 1,800 spare cells in 72 groups of 25, with 19,202 um2 of
+cell area. That is 2.7% of the 720,836 um2 of standard cells that the
+placement group of the macro's sign-off reads (record "Release 2.0: spare
+cells", Section 2). Every group holds the kinds listed below, with tie
+cells of its own (Aveiro-ACQ Specification, Section 7.5).
+
+=========== ===================== ========= ======= ===========
+Kind        Cell                  Per group In all  Name part
+=========== ===================== ========= ======= ===========
+Scan flop   ``sg13g2_sdfrbpq_1``  1         72      ``sdff``
+Inverter    ``sg13g2_inv_1``      3         216     ``inv``
+Buffer      ``sg13g2_buf_2``      2         144     ``buf``
+NAND2       ``sg13g2_nand2_1``    3         216     ``nand2``
+NOR2        ``sg13g2_nor2_1``     3         216     ``nor2``
+AOI21       ``sg13g2_a21oi_1``    2         144     ``a21oi``
+OAI21       ``sg13g2_o21ai_1``    1         72      ``o21ai``
+AOI22       ``sg13g2_a22oi_1``    2         144     ``a22oi``
+XOR2        ``sg13g2_xor2_1``     1         72      ``xor2``
+MUX2        ``sg13g2_mux2_1``     1         72      ``mux2``
+Tie low     ``sg13g2_tielo``      5         360     ``tielo``
+Tie high    ``sg13g2_tiehi``      1         72      ``tiehi``
+Group                             25        1,800
+=========== ===================== ========= ======= ===========
+
+A group takes three rows and about 24 um of width. The groups stand at
+places spread over the regions listed below. The logic column has three
+columns of places and ten rows, one group at each. Each pin channel and
+the feedthrough band has a row of places along its middle, with two
+groups at each place a few rows apart. The last column gives the largest
+distance from any standard cell of the region to the centre of its
+nearest group, which the floorplan check measured on the final layout
+against a limit of 150 um (own checks of the release run, record
+"Release 2.0: spare cells", Section 4).
+
+=================== ========== ================= ====== ========= =============
+Region              Name in    Places            Groups Group     Largest
+                    the list                            numbers   distance (um)
+=================== ========== ================= ====== ========= =============
+Logic column        ``logic``  3 across, 10 up   30     00 to 29  127.1
+Channel A           ``A``      5 along it        10     30 to 39  122.7
+Channel W0          ``W0``     4 along it        8      40 to 47  112.3
+Feedthrough band    ``band``   4 along it        8      48 to 55  116.5
+Channel W1          ``W1``     4 along it        8      56 to 63  114.3
+Channel W2          ``W2``     4 along it        8      64 to 71  112.5
+=================== ========== ================= ====== ========= =============
+
+Every spare and every tie net of a group carries the prefix ``spare_``. A
+cell is named ``spare_gNN_KIND_K``, with NN the group, KIND the name part
+of the table above and K its index within the group from 0, for example
+``spare_g07_nand2_2``. The low tie nets of group NN are
+``spare_gNN_low_0`` to ``spare_gNN_low_4``, its high tie net is
+``spare_gNN_high``, and the flop's ``Q`` drives ``spare_gNN_sdff_0_scan_q``.
+
+The spares are connected as follows.
+
+- Every input of a spare, the flop's ``D`` among them, sits on a low tie
+  net of its own group, at most eight inputs a net (2,880 inputs on 360
+  nets), so no combinational spare switches.
+- The tie-high cell drives only the flop's ``RESET_B``, which stays high
+  because the design's resets are synchronous.
+- No spare output has a load, but for the flop's ``Q``, which drives the
+  next scan data pin of its chain.
+- The flop's ``CLK`` hangs on a leaf of the free clock tree and its
+  ``SCE`` on the ``scan_en`` tree, so it is clocked with the registers,
+  balanced with them and shifted like any other flop (Sections 4.1 and
+  6.1).
+- Every spare is placed FIXED in a stage of its own before global
+  placement and kept from repair (``dont_touch``), and the floorplan check
+  holds the final layout's spares to the cells, places and orientations of
+  the placed layout.
+
+The spare list ``acq_spares.csv`` is written from the final DEF by
+``make views``. After a comment line that names its source, it holds a
+header and one line for each of the 1,800 spares, with the columns listed
+below.
+
+=============== ===============================================================
+Column          Contents
+=============== ===============================================================
+``cell``        Instance name, ``spare_gNN_KIND_K``
+``group``       Group number, 0 to 71
+``region``      Region name of the table above
+``kind``        Name part of the kind, ``sdff`` to ``tiehi``
+``index``       K, the index within the group
+``master``      Cell of the kit, for example ``sg13g2_a21oi_1``
+``x_um``,       Place of the cell as in the DEF, in um
+``y_um``
+``orientation`` Orientation in the DEF (``N`` or ``FS``)
+``status``      ``FIXED`` for every spare
+``pins``        Each connected pin with its net, as ``PIN=NET`` separated by
+                spaces, for example ``A=spare_g07_low_4``
+=============== ===============================================================
+
+The spares cost 0.377 mW of the macro's 46.13 mW on the workload, nearly
+all of it the clock pins of the 72 flops, which switch every cycle
+(Section 7.3). The flops add 72 sinks to the clock tree, which has 5,473
+with the 5,393 registers and the 8 SRAM clock pins, 72 loads to the
+``scan_en`` tree and 72 bits to the chains, so a full load of the array
+takes 2,736 shifts (Sections 4.1 and 6).
+
+9.3 Fixes in the metal layers
+-----------------------------
+
+A later fix in the metal layers alone takes spares near the logic that it
+changes and wires them in. A change of release 1.3's size (four flops,
+two MUX2 for enables, four buffers and 25 gates) fits the four groups of
+the two nearest places in a channel or the band. The gates of release
+1.3's change map onto the spare kinds as the Aveiro-ACQ Specification,
+Section 7.5, gives. A NAND2 or NOR2 with its inputs joined, or an XOR2
+with one input high, can stand in for an inverter. A fix follows the rules
+below.
+
+- Take a spare input off its tie net by cutting it there, and reroute the
+  rest of that tie net as every other net that the fix touches, so that
+  the other inputs of the group stay tied whatever path the router had
+  taken through their pins.
+- Use a spare flop by wiring its ``D`` and ``Q`` alone. Its clock, scan
+  enable and scan data are already in place, and scan still reaches it. A
+  register with an enable takes the group's MUX2 as its hold path.
+- Keep the list of the spares that the fix uses beside its script. The
+  floorplan check's open-output and tie-net checks must leave those spares
+  out, while their cells and places stay held. No fix has run this way yet
+  (Section 8.2).
+- Time the fix again at every corner. A group can stand up to about
+  127 um from the logic that it serves, and a change that needs more than
+  one place's groups reaches farther.
+
+A fix must not do the following.
+
+- Move, add, remove or resize a cell, since that changes base layers.
+- Take a spare flop off its clock leaf, its ``scan_en`` net or its chain,
+  or drive its ``RESET_B`` low.
+- Leave a spare input floating, or load a tie net with more than eight
+  inputs.
 
 
 10 Run Records Cited
@@ -1018,45 +1160,39 @@ from each.
 ================================================================== ==========================================
 Record                                                             Runs cited
 ================================================================== ==========================================
+Release 2.0: spare cells                                           ``make signoff`` on a clean clone of the
+                                                                   release commit: layouts with the spare
+                                                                   cells, views with their sums and the
+                                                                   spare list, own checks with the spare
+                                                                   check on the final layout, and whole runs
+                                                                   of both levels
 Release 1.3                                                        ``make signoff`` on a clean clone of
                                                                    commit 9a9e9d5: layouts, views and their
                                                                    sums, own checks and whole runs of both
-                                                                   levels, and the lock group by itself
-Functional ECO: the saturation flag                                the ECO stage, its cells and frozen
-                                                                   figures, the flag's tests and mutants,
-                                                                   and the equivalence checks of sign-off
-                                                                   of ``acq`` on a build of commit 9a9e9d5
-Hold of the test top on extracted wires                            hold-0 to hold-5 and quad hold: the top's
-                                                                   hold repair after routing and its margin
+                                                                   levels
+Functional ECO: the saturation flag                                the ECO stage of release 1.3 and its cells
 Release 1.2                                                        ``make signoff`` from a clean checkout of
                                                                    commit 14909f6: layouts, views, own
                                                                    checks and whole runs of both levels
-Edge timing of the test top                                        edge-1 to edge-4: the edge ports'
-                                                                   reference, their flat check and the top's
-                                                                   hold cells
 Release 1.1                                                        ``make signoff`` from a clean checkout of
                                                                    commit 4b39d5b: layouts, views, own
                                                                    checks and whole runs of both levels
+Hold of the test top on extracted wires                            hold-0 to hold-5 and quad hold: the top's
+                                                                   hold repair after routing and its margin
+Edge timing of the test top                                        edge-1 to edge-4: the edge ports'
+                                                                   reference, their flat check and the top's
+                                                                   hold cells
 Power and area recovery                                            recovery-1 to recovery-9 and release 1.1:
                                                                    cells, power and trees by step
 Release 1.0                                                        ``make signoff`` from a clean checkout of
                                                                    commit 26586d6: layouts, views, own
                                                                    checks and whole runs of both levels
-Edge outputs and the test top's hold                               surplus hold buffers on the edge outputs,
-                                                                   hold margin trial of the test top
 Closure, first pass                                                closure-first with its views, test top,
                                                                    own checks and slack run, and the whole
                                                                    sign-off of ``acq`` on it
-Clock tree of fixed depth                                          tree comparison, scan enable check on the
-                                                                   trees of fixed depth
-Third routing of the macro: clock trunk, flop drive and path       route-third e, quad third-e
-repair
 First hand-off views of the macro and flat timing of the test top  views, flat
 First layout of the four-copy test top                             quad views
 Second layout of the four-copy test top                            quad hops, quad roots
-First whole sign-off of both levels                                whole run ``acq_quad`` on quad roots
-Sign-off from a clean checkout                                     whole runs of commit e4aecbb, own checks
-                                                                   and whole run of ``acq`` on route-third e
 First scan flush and four-state simulation                         ``scan-flush``, ``xcheck-netlist``
 Antenna rules and scan enable timing of the routed layouts         antenna check, scan enable check
 Launch stall at START                                              none, cited for the launch fix
