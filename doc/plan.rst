@@ -925,7 +925,7 @@ Channel W2      4 along its middle      8      6%           123        303
 All             51                      72     100%         134        378
 =============== ======================= ====== ============ ========== ===========
 
-The 72 groups hold 1,800 cells and 19,202 um2, 2.7% of the 698,493 um2 of
+The 72 groups hold 1,800 cells and 19,204 um2, 2.7% of the 698,493 um2 of
 standard cells in release 1.3's final layout, or 2.3% without their tie
 cells. The starting utilization of the outline rises from 55.9% to 56.7%
 with them. Placed cells other than spares stay within 1% of release 1.3's
@@ -941,9 +941,12 @@ Through a spare buffer from a farther leaf, the clock would arrive about
 0.28 ns late at the slow corner. The cost is 72 more clock sinks (1.3% of
 5,393 registers) and at least nine more leaves, about nine more leaves of
 the scan enable tree, clock power of about 3.6 uW a flop at the typical
-corner (0.26 mW for 72, two thirds of it inside the flops), and 72 more bits
-of shift, nine in each chain. The tree balances the spare flops with every
-other register. A register with an enable takes the group's MUX2 as its
+corner by the Liberty model (0.26 mW for 72, two thirds of it inside the
+flops), and 72 more bits of shift, nine in each chain. As built, sign-off's
+power run gives the spares 0.377 mW, 5.2 uW a spare flop and next to
+nothing for the other spares, and the free tree took 36 more leaves
+(run record "Release 2.0: spare cells", Section 2). The tree balances the
+spare flops with every other register. A register with an enable takes the group's MUX2 as its
 hold path, as release 1.3's enabled flops did. The design's resets are
 synchronous, so ``RESET_B`` stays high.
 
@@ -1102,9 +1105,9 @@ equal flop count from west to east. Once the clock tree stands, each chain
 keeps its flops and its ends and takes them again leaf by leaf: flops on
 one leaf follow each other, and each leaf follows the nearest one from the
 scan input on. A scan path between two flops of one leaf then sees no
-skew, which saved most of the hold cells on the chains (788 to 224 in the
-runs of release 2.0's flow). In release 2.0 the 5,393 flops and the 72
-spare flops form chains of 683 and 684 flops. Clock gates of the RTL
+skew, which saved most of the hold cells on the chains: release 2.0 has
+224 hold cells on scan paths, against 788 in an earlier working build. In
+release 2.0 the 5,393 flops and the 72 spare flops form chains of 683 and 684 flops. Clock gates of the RTL
 (``acq_clkgate``, five in all) sit on the engine pipeline, the engine's
 forwarding registers, the wipe-off lanes, the replica and the configuration
 bank. Synthesis adds a gate for each set of at most eight registers that

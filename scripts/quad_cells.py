@@ -16,6 +16,7 @@ ORIGINS = (
     ("Hold cells",            r"^hold\d+$"),
     ("Slew and load repair",  r"^load_slew\d+$"),
     ("Wire length repair",    r"^max_length\d+$"),
+    ("Setup repair",          r"^rebuffer\d+$"),
 )
 
 SPACERS = r"^sg13g2_(fill|decap)_"
