@@ -42,6 +42,10 @@ module acq_accum_tb;
   logic             nc_valid;
   logic [8:0]       nc_lag;
   logic [23:0]      nc_value;
+  // STATUS[6] SATURATED: connected here only; the block bench compares it
+  // with the model on every STATUS read, and the flag's mutants are drawn
+  // from its lines
+  logic             saturated;
 
   acq_accum dut (.*);
 
