@@ -77,6 +77,17 @@ eco saturation   9a9e9d5   GDS               +0.307 s  0.000     +0.127 s   n/a 
 quad eco         9a9e9d5   GDS               +0.577 s  0.000     +0.066 s   n/a       n/a    n/a          345
 release 1.3      9a9e9d5   GDS               +0.307 s  0.000     +0.127 s   n/a       0      n/a          40,707
 quad 1.3         9a9e9d5   GDS               +0.577 s  0.000     +0.066 s   n/a       0      n/a          345
+spares a         none      GDS               +0.436 s  0.000     +0.121 s   n/a       n/a    n/a          41,556
+spares b         none      GDS               +0.208 s  0.000     +0.125 s   n/a       n/a    n/a          40,984
+spares c         none      GDS               +0.235 s  0.000     +0.124 s   n/a       n/a    n/a          41,016
+spares d         none      GDS               +0.605 s  0.000     +0.086 s   n/a       n/a    n/a          42,487
+spares e         none      GDS               +0.196 s  0.000     +0.079 s   n/a       n/a    n/a          41,499
+spares f         none      GDS               +0.237 s  0.000     +0.077 s   n/a       n/a    n/a          41,516
+spares g         none      GDS               +0.649 s  0.000     +0.080 s   n/a       n/a    n/a          41,405
+spares h         none      GDS               +0.255 s  0.000     +0.089 s   n/a       n/a    n/a          40,764
+spares i         none      GDS               +0.180 s  0.000     +0.133 s   n/a       n/a    n/a          41,306
+release 2.0      55505f2   GDS               +0.255 s  0.000     +0.120 s   n/a       0      n/a          40,774
+quad 2.0         55505f2   GDS               +0.131 s  0.000     +0.060 s   n/a       0      n/a          353
 ===============  ========  ================  ========  ========  =========  ========  =====  ===========  =========
 
 ``b2`` and ``b1`` are ``BUTTERFLIES`` = 2 and 1. Slacks marked ``e`` are
@@ -133,6 +144,20 @@ build and read like route-first, and the test top built again on its views
 and read like the quad hold runs. The ECO row's cells are the macro's
 placed cells after the ECO. Release 1.3 and quad 1.3 are the same layouts
 from a clean checkout, whose final DEFs have the working build's SHA-256.
+
+The ``spares`` runs are working builds of release 2.0's flow on eight
+threads, from the folded RTL to GDS, read like route-first, with the cells
+other than spares in the last column. Run a placed 51 single groups, b ran
+setup repair on the global routes only on a miss, c kept 20% of the slew
+limit in hand, d placed two groups at each place of the channels, e sent
+the SRAM clock branch 0.20 ns early, f kept the 20% for the rounds on
+extracted wires alone, g ran setup repair at the clock tree only on a miss,
+h took the chains again leaf by leaf after the tree, and i lifted
+``scan_en``'s case analysis for design repair at every stage. Runs b and h
+left one and four pins over the slew limit, and release 2.0 lifts the case
+analysis in the rounds on extracted wires alone. Release 2.0 and quad 2.0
+are the release run on a clean checkout, whose final DEFs have the last
+working build's SHA-256 (record "Release 2.0: spare cells").
 
 The ``quad`` runs are the four-copy test top. The first two were routed on
 trial views of the placed macro, so their slacks (marked ``t``) are
@@ -211,6 +236,10 @@ mutants-survivors.rst    Survivors of the mutants group with their tests and pro
 ``release-1.3.rst``      release 1.3, quad 1.3: ``make signoff`` from a clean
                          checkout of commit 9a9e9d5, SIGNOFF PASS at both
                          levels, with the views' manifest
+``release-2.0.rst``      release 2.0, quad 2.0: the spare cells as built and
+                         ``make signoff`` from a clean checkout of commit
+                         55505f2, with the views' manifest (pictures
+                         ``acq-spares.png`` and ``quad.png``)
 ``eco-saturation.rst``   eco saturation, quad eco: STATUS[6] SATURATED as a
                          functional ECO on release 1.2's routed database, the
                          patch, the frozen figures and the figures before and

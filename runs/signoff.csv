@@ -2,27 +2,27 @@ name,figure,value
 acq,bench_block_cycles,9503
 acq,bench_product_cycles,521
 acq,bench_transform_cycles,7698
-acq,cell_area_um2,698493
+acq,cell_area_um2,720836
 acq,core_area_um2,2.47366e+06
 acq,die_area_um2,2.52292e+06
 acq,excepted_endpoints,0
 acq,exceptions,1
-acq,hold_slack_ns,0.126708
+acq,hold_slack_ns,0.120232
 acq,period_ns,8.51
-acq,power_mw,45.2261
-acq,setup_slack_ns,0.307329
-acq,synth_cells,31856
-acq,timed_endpoints,24226
-acq,wire_length_um,2.85207e+06
-acq_quad,cell_area_um2,4287.43
+acq,power_mw,46.1327
+acq,setup_slack_ns,0.255419
+acq,synth_cells,32047
+acq,timed_endpoints,24432
+acq,wire_length_um,2.95691e+06
+acq_quad,cell_area_um2,4180.38
 acq_quad,core_area_um2,1.03783e+07
 acq_quad,die_area_um2,1.04086e+07
 acq_quad,excepted_endpoints,0
 acq_quad,exceptions,1
-acq_quad,hold_slack_ns,0.066094
+acq_quad,hold_slack_ns,0.059583
 acq_quad,period_ns,8.51
-acq_quad,power_mw,181.09
-acq_quad,setup_slack_ns,0.576841
+acq_quad,power_mw,184.717
+acq_quad,setup_slack_ns,0.130648
 acq_quad,synth_cells,2
 acq_quad,timed_endpoints,528
-acq_quad,wire_length_um,47596.8
+acq_quad,wire_length_um,47249.5
