@@ -383,6 +383,12 @@ if {[info exists ::env(CHECK_SPARES_REFERENCE)]} {
     set spare_reference $::env(CHECK_SPARES_REFERENCE)
     lappend spare_checks "spares unchanged"
 }
+set used_list ""
+if {[info exists ::env(CHECK_USED_SPARES)] && $::env(CHECK_USED_SPARES) ne ""} {
+    set used_list $::env(CHECK_USED_SPARES)
+    set spare_checks [linsert $spare_checks 0 "used-spare list"]
+    lappend spare_checks "used spares"
+}
 set spare_reported {}
 proc spare_verdict {name passed detail} {
     global spare_reported
@@ -545,6 +551,107 @@ proc read_components {path} {
     return [list $units $parts]
 }
 
+# Fields of one CSV line, with quoted fields as RFC 4180 writes them;
+# an error for a quote out of place
+proc csv_fields {line} {
+    set fields {}
+    set field ""
+    set state start
+    set length [string length $line]
+    for {set i 0} {$i < $length} {incr i} {
+        set char [string index $line $i]
+        switch $state {
+            start {
+                if {$char eq "\""} {
+                    set state quoted
+                } elseif {$char eq ","} {
+                    lappend fields $field
+                } else {
+                    append field $char
+                    set state plain
+                }
+            }
+            plain {
+                if {$char eq ","} {
+                    lappend fields $field
+                    set field ""
+                    set state start
+                } elseif {$char eq "\""} {
+                    error "quote inside an unquoted field"
+                } else {
+                    append field $char
+                }
+            }
+            quoted {
+                if {$char ne "\""} {
+                    append field $char
+                } elseif {[string index $line [expr {$i + 1}]] eq "\""} {
+                    append field $char
+                    incr i
+                } else {
+                    set state closed
+                }
+            }
+            closed {
+                if {$char ne ","} {
+                    error "text after a closing quote"
+                }
+                lappend fields $field
+                set field ""
+                set state start
+            }
+        }
+    }
+    if {$state eq "quoted"} {
+        error "unterminated quote"
+    }
+    lappend fields $field
+    return $fields
+}
+
+# Instance names of a used-spare list: a header line that holds an
+# instance column, then one spare on each line
+proc read_used_spares {path} {
+    if {![file isfile $path] || ![file readable $path]} {
+        error "no used-spare list $path"
+    }
+    set file [open $path]
+    set lines [split [read $file] \n]
+    close $file
+    set lines [lmap line $lines { string trimright $line \r }]
+    while {[llength $lines] && [lindex $lines end] eq ""} {
+        set lines [lrange $lines 0 end-1]
+    }
+    if {![llength $lines]} {
+        error "$path is empty"
+    }
+    if {[catch {csv_fields [string trimleft [lindex $lines 0] \uFEFF]} header]} {
+        error "$path line 1: $header"
+    }
+    set header [lmap name $header { string trim $name }]
+    set column [lsearch -all -exact $header instance]
+    if {[llength $column] != 1} {
+        error "$path has [llength $column] instance columns in its header ([join $header {, }])"
+    }
+    set names {}
+    set number 1
+    foreach line [lrange $lines 1 end] {
+        incr number
+        if {[catch {csv_fields $line} fields]} {
+            error "$path line $number: $fields"
+        }
+        if {[llength $fields] != [llength $header]} {
+            error "$path line $number has [llength $fields] fields, the header [llength $header]"
+        }
+        set name [string trim [lindex $fields $column]]
+        if {$name eq ""} {
+            error "$path line $number names no instance"
+        }
+        lappend names $name $number
+    }
+    return $names
+}
+
 if {[catch {
 
     # Settings
@@ -655,6 +762,7 @@ if {[catch {
     set members [dict create]
     set unparsed {}
     set unfixed {}
+    set spare_key [dict create]
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![string match ${spare_prefix}* $name]} continue
@@ -669,6 +777,49 @@ if {[catch {
             continue
         }
         dict set members [scan $number %d] "$kind $index" $inst
+        dict set spare_key $name [list [scan $number %d] $kind]
+    }
+
+    # Used spares: each a logic spare of the plan, named once
+    set used [dict create]
+    if {$used_list ne ""} {
+        if {[catch {read_used_spares $used_list} listed]} {
+            spare_verdict "used-spare list" 0 $listed
+            error "used-spare list $used_list not accepted"
+        }
+        set problems {}
+        foreach {name line} $listed {
+            set inst [$block findInst $name]
+            if {[dict exists $used $name]} {
+                lappend problems "$name again on line $line"
+            } elseif {$inst eq "NULL"} {
+                lappend problems "no instance $name (line $line)"
+            } elseif {![dict exists $spare_key $name]} {
+                lappend problems "$name is not a spare (line $line)"
+            } elseif {[[$inst getMaster] getName] in [list [lindex $tie_low 0] [lindex $tie_high 0]]} {
+                lappend problems "$name is a tie cell (line $line)"
+            } else {
+                lassign [dict get $spare_key $name] number kind
+                dict set used $name [list [format %sg%02d $spare_prefix $number] $kind]
+            }
+        }
+        if {[llength $problems]} {
+            spare_verdict "used-spare list" 0 "[llength $problems] faults: [first_of $problems]"
+            error "used-spare list $used_list not accepted"
+        }
+        set by_group [dict create]
+        dict for {name place} [lsort -stride 2 -index 0 $used] {
+            lassign $place group kind
+            dict update by_group $group kinds {
+                dict incr kinds $kind
+            }
+        }
+        set summary [lmap {group kinds} $by_group {
+            format "%s %s" $group [join [lmap {kind count} $kinds { format "%s %d" $kind $count }] ", "]
+        }]
+        spare_verdict "used-spare list" 1 "[dict size $used] spares of [file tail $used_list], each named once"
+        puts [format "note  %-24s  %s" "used spares" \
+            [expr {[dict size $used] ? "[dict size $used] in [dict size $by_group] groups: [join $summary {; }]" : "none"}]]
     }
 
     # Count by kind
@@ -849,11 +1000,17 @@ if {[catch {
     }
 
     # Inputs of each spare on its own group's tie nets, the flop's clock and
-    # scan enable on their trees
+    # scan enable on their trees. A used spare keeps only the flop's clock
+    # and scan enable where they were; its other inputs need a net.
+    set still_tied [dict create]
     dict for {number have} $members {
         set group [format %sg%02d $spare_prefix $number]
+        set own_tie "^[string map {. \\.} $group]_(low_\[0-9\]+|high)\$"
         dict for {key inst} $have {
             set cell [[$inst getMaster] getName]
+            set name [$inst getName]
+            set is_used [dict exists $used $name]
+            set all_tied 1
             foreach iterm [$inst getITerms] {
                 set mterm [$iterm getMTerm]
                 if {[$mterm getSigType] in {POWER GROUND}} continue
@@ -863,7 +1020,7 @@ if {[catch {
                 if {$cell in [list $low_cell $high_cell]} {
                     if {$pin eq $low_pin && $on ne "${group}_low_[lindex $key 1]"
                         || $pin eq $high_pin && $on ne "${group}_high"} {
-                        lappend faults "[$inst getName] drives [expr {$on eq {} ? {no net} : $on}]"
+                        lappend faults "$name drives [expr {$on eq {} ? {no net} : $on}]"
                     }
                     continue
                 }
@@ -879,42 +1036,67 @@ if {[catch {
                         set good [expr {$on ne "" && [driven_from $net $scan_enable_port]}]
                     }
                     RESET_B {
-                        set good [expr {$on eq "${group}_high"}]
+                        set all_tied [expr {$all_tied && [regexp $own_tie $on]}]
+                        set good [expr {$is_used ? $on ne "" : $on eq "${group}_high"}]
                     }
                     default {
-                        set good [regexp "^[string map {. \\.} $group]_low_\[0-9\]+\$" $on]
-                        incr tied $good
+                        set all_tied [expr {$all_tied && [regexp $own_tie $on]}]
+                        if {$is_used} {
+                            set good [expr {$on ne ""}]
+                        } else {
+                            set good [regexp "^[string map {. \\.} $group]_low_\[0-9\]+\$" $on]
+                            incr tied $good
+                        }
                     }
                 }
                 if {!$good} {
-                    lappend faults "[$inst getName] $pin on [expr {$on eq {} ? {no net} : $on}]"
+                    lappend faults "$name $pin on [expr {$on eq {} ? {no net} : $on}]"
                 }
+            }
+            if {$is_used && $all_tied} {
+                dict set still_tied $name 1
             }
         }
     }
+    set left_out ""
+    if {$used_list ne ""} {
+        set left_out ", [dict size $used] used spares left out but for clock and scan enable"
+    }
     spare_verdict "spare tie nets" [expr {[llength $spares] && $tie_nets && ![llength $faults]}] \
-        [expr {[llength $faults] ? "[llength $faults] faults: [first_of $faults]" :
-            "$tie_nets tie nets, $tied tied inputs, every net of its own group and at most $tie_fanout loads"}]
+        [expr {[llength $faults] ? "[llength $faults] faults: [first_of $faults]$left_out" :
+            "$tie_nets tie nets, $tied tied inputs, every net of its own group and at most $tie_fanout loads$left_out"}]
 
-    # Open outputs; the flop's Q drives scan data pins or a scan output only
+    # Open outputs; the flop's Q drives scan data pins or a scan output only,
+    # and a used flop's Q still reaches its chain
     set loaded {}
+    set in_use [dict create]
     set flops 0
+    set used_flops 0
     set open 0
     dict for {number have} $members {
         dict for {key inst} $have {
             set cell [[$inst getMaster] getName]
             if {$cell in [list $low_cell $high_cell]} continue
+            set name [$inst getName]
+            set is_used [dict exists $used $name]
             set flop [expr {[$inst findITerm SCD] ne "NULL"}]
-            incr open [expr {!$flop}]
+            incr open [expr {!$flop && !$is_used}]
             foreach iterm [$inst getITerms] {
                 if {![$iterm isOutputSignal]} continue
                 set pin [[$iterm getMTerm] getName]
                 set net [$iterm getNet]
                 if {$flop && $pin eq "Q"} {
-                    incr flops
+                    if {$is_used} {
+                        incr used_flops
+                    } else {
+                        incr flops
+                    }
                     lassign [expr {$net eq "NULL" ? {0 {}} : [scan_loads $net]}] scan functional
-                    if {$scan == 0 || [llength $functional]} {
-                        lappend loaded "[$inst getName] Q: scan $scan, other [first_of $functional]"
+                    if {[llength $functional]} {
+                        dict set in_use $name 1
+                    }
+                    if {$scan == 0 || [llength $functional] && !$is_used} {
+                        lappend loaded "$name Q: scan $scan, other [first_of $functional]"
                     }
                     continue
                 }
@@ -924,14 +1106,35 @@ if {[catch {
                     incr loads [$other isInputSignal]
                 }
                 if {$loads} {
-                    lappend loaded "[$inst getName] $pin has $loads loads"
+                    dict set in_use $name 1
+                    if {!$is_used} {
+                        lappend loaded "$name $pin has $loads loads"
+                    }
                 }
             }
         }
     }
-    spare_verdict "spare open outputs" [expr {[llength $spares] && $flops && ![llength $loaded]}] \
-        [expr {[llength $loaded] ? "[llength $loaded] faults: [first_of $loaded]" :
-            "$open cells without a load on their outputs, $flops flops in the scan chains only"}]
+    set left_out ""
+    if {$used_list ne ""} {
+        set left_out ", [dict size $used] used spares left out, $used_flops used flops in their chains"
+    }
+    spare_verdict "spare open outputs" [expr {[llength $spares] && $flops + $used_flops && ![llength $loaded]}] \
+        [expr {[llength $loaded] ? "[llength $loaded] faults: [first_of $loaded]$left_out" :
+            "$open cells without a load on their outputs, $flops flops in the scan chains only$left_out"}]
+
+    # Each listed spare wired in: an input off its group's tie nets or a
+    # loaded output
+    if {$used_list ne ""} {
+        set idle {}
+        foreach name [lsort [dict keys $used]] {
+            if {[dict exists $still_tied $name] && ![dict exists $in_use $name]} {
+                lappend idle $name
+            }
+        }
+        spare_verdict "used spares" [expr {![llength $idle]}] \
+            [expr {[llength $idle] ? "[llength $idle] listed but tied and open: [first_of $idle]" :
+                "[dict size $used] listed, each with an input off its tie nets or a loaded output"}]
+    }
 
     # Spares as the reference layout placed them
     if {$spare_reference ne ""} {
@@ -980,6 +1183,9 @@ if {[catch {
 }
 if {$spare_reference eq ""} {
     puts [format "note  %-24s  %s" "spares unchanged" "not run, no CHECK_SPARES_REFERENCE"]
+}
+if {$used_list eq ""} {
+    puts [format "note  %-24s  %s" "used spares" "none listed, no CHECK_USED_SPARES"]
 }
 
 # =============================================================================

@@ -23,6 +23,7 @@ def run_check(layout, settings, reference=None):
     environment = dict(os.environ, CHECK_DEF=layout, CHECK_NETLIST=NETLIST,
                        CHECK_SETTINGS=settings, QT_QPA_PLATFORM="offscreen")
     environment.pop("CHECK_SPARES_REFERENCE", None)
+    environment.pop("CHECK_USED_SPARES", None)
     if reference is not None:
         environment["CHECK_SPARES_REFERENCE"] = reference
     result = subprocess.run(
