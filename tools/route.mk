@@ -2,8 +2,8 @@
 # route.mk: clock tree, routing and GDS of the macro
 # -----------------------------------------------------------------------------
 
-.PHONY: cts groute route eco paths final report check-clock test-check-clock check-spares-final slack \
-        picture-route picture-spares
+.PHONY: cts groute route eco paths final report check-clock test-check-clock check-spares-final \
+        test-check-used-spares slack picture-route picture-spares
 
 # =============================================================================
 # Variants
@@ -207,13 +207,21 @@ test-check-clock: $(MACRO)/final.gds
 	$(call timed,python3 tests/flow/test_check_clock.py,test-check-clock)
 
 # The floorplan check on the final layout, whose spares must keep the
-# placement's cells, places and orientations
+# placement's cells, places and orientations. USED_SPARES names the CSV of
+# the spares that a metal fix wired in, which the tie-net and open-output
+# items leave out; empty for a layout without such a fix.
+USED_SPARES ?=
+
 check-spares-final: $(MACRO)/final.gds $(ACQ)/3_place.odb
 	$(call timed,CHECK_DEF=$(MACRO)/final.def CHECK_NETLIST=$(ACQ)/synth.v CHECK_SETTINGS=flow/settings.tcl \
-	    CHECK_SPARES_REFERENCE=$(ACQ)/3_place.def \
+	    CHECK_SPARES_REFERENCE=$(ACQ)/3_place.def $(if $(USED_SPARES),CHECK_USED_SPARES=$(USED_SPARES)) \
 	    $(VIEWER) scripts/check_floorplan.tcl > $(MACRO)/check_spares_final.log 2>&1 \
 	    || { cat $(MACRO)/check_spares_final.log; exit 1; },check-spares-final)
 	@grep -E '^(pass|FAIL|note) |^check_floorplan' $(MACRO)/check_spares_final.log
+
+# Spares wired into copies of the final layout, with good and broken lists
+test-check-used-spares: $(MACRO)/final.gds $(ACQ)/3_place.odb
+	$(call timed,python3 tests/flow/test_check_used_spares.py,test-check-used-spares)
 
 # Slack, electrical limits and clocks between layouts, in a folder of their
 # own; a variant's run reads its own folder
