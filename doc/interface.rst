@@ -421,13 +421,13 @@ Address Name               Access Reset       Content
 0x05    CODE_PHASE         RW     0           Code phase at the start of the search
 0x06    B1C_CODE           RW     0           B1C phase difference and truncation point
 0x07    B3I_CODE           RW     0           B3I G2 initial state
-0x08    STATUS             R      0           [6:0] state and flags, [31:16] BLOCKS
+0x08    STATUS             R      0           [7:0] state and flags, [31:16] BLOCKS
 0x09    PEAK1_LAG          R      0           [8:0] lag of the largest value
 0x0A    PEAK1_VALUE        R      0           [23:0] largest value
 0x0B    PEAK2_LAG          R      0           [8:0] lag of the second largest value
 0x0C    PEAK2_VALUE        R      0           [23:0] second largest value
 0x0D    WINDOW_SUM         R      0           Sum of the 512 non-coherent values
-0x0E    IDENT              R      n/a         [31:16] 0xAC01, [1:0] ``copy_id``
+0x0E    IDENT              R      n/a         [31:16] 0xAC01, [15:8] REVISION, [1:0] ``copy_id``
 0x0F    BLOCK_CYCLES       R      0           [15:0] cycles of the last block
 0x10    TRANSFORM_CYCLES   R      0           [15:0] cycles of its three transforms
 0x11    PRODUCT_CYCLES     R      0           [10:0] cycles of its product pass
@@ -443,7 +443,7 @@ Field            Bits    Meaning
 ================ ======= ==============================================================
 CONTROL.START    [0]     1 starts a search (Section 6.1)
 CONTROL.STOP     [1]     1 ends a running search at once
-CONTROL.CLEAR    [2]     1 clears the sticky flags STATUS [6:2]
+CONTROL.CLEAR    [2]     1 clears the sticky flags STATUS [7:2]
 CONFIG.SIGNAL    [0]     0 B1C pilot, 1 B3I
 CONFIG.AVERAGE   [3:1]   Averaging factor *N*, 1 to 5
 CONFIG.COHERENT  [15:8]  Blocks per dump, 1 to 255
@@ -476,18 +476,19 @@ gives a defined replica and the copy does not flag it.
 STATUS has the fields below. The flags marked sticky stay set until a write
 of CONTROL.CLEAR or a reset, and an accepted START does not clear them.
 
-========= ============== ============================================================
-Bits      Field          Meaning
-========= ============== ============================================================
-[0]       BUSY           A search is running
-[1]       DONE           The last search ended normally. Only an accepted START or a reset clears it
-[2]       BLOCK_ERROR    Sticky. A search ended on a framing error (Section 3.7)
-[3]       LOAD_REFUSED   Sticky. A table write came while BUSY was 1
-[4]       START_REFUSED  Sticky. A START came while BUSY was 1, or with an invalid CONFIG
-[5]       STOPPED        Sticky. A search ended by STOP
-[6]       SATURATED      Sticky. An accumulation pass clamped a lag's sum
-[31:16]   BLOCKS         Accumulation passes finished in the running or last search
-========= ============== ============================================================
+========= ================ ============================================================
+Bits      Field            Meaning
+========= ================ ============================================================
+[0]       BUSY             A search is running
+[1]       DONE             The last search ended normally. Only an accepted START or a reset clears it
+[2]       BLOCK_ERROR      Sticky. A search ended on a framing error (Section 3.7)
+[3]       LOAD_REFUSED     Sticky. A table write came while BUSY was 1
+[4]       START_REFUSED    Sticky. A START came while BUSY was 1, or with an invalid CONFIG
+[5]       STOPPED          Sticky. A search ended by STOP
+[6]       SATURATED        Sticky. An accumulation pass clamped a lag's sum
+[7]       POWER_SATURATED  Sticky. An accumulation pass clamped a lag's non-coherent sum
+[31:16]   BLOCKS           Accumulation passes finished in the running or last search
+========= ================ ============================================================
 
 BLOCKS is cleared when a START is accepted and counts the accumulation
 passes as they end. A block's pass runs during the next block's phase 1, and
@@ -508,6 +509,17 @@ accumulation pipeline are not written and do not set it. The flag takes the
 last clamp of such a search no later than the edge at which STOPPED or
 BLOCK_ERROR is set.
 
+POWER_SATURATED is set when an accumulation pass writes a lag whose
+non-coherent sum *P* was clamped by sat24. Such a pass also sets SATURATED,
+which keeps the meaning given above, so a search that clamped only coherent
+sums ends with SATURATED = 1 and POWER_SATURATED = 0. The two kinds of clamp
+call for different changes to the next search. A clamp of *S* asks for fewer
+blocks per dump (CONFIG.COHERENT), and a clamp of *P* for fewer dumps
+(CONFIG.DUMPS). Every rule above on the timing of SATURATED, on a CLEAR at
+the edge of a clamp and on a STOP or framing error in the middle of a pass
+applies to POWER_SATURATED in the same way. CLEAR and reset clear both
+flags. Release 2.0 reads bit 7 as 0.
+
 5.4 Cycle counts
 ----------------
 
@@ -524,6 +536,26 @@ phase 1 plus its TRANSFORM_CYCLES and PRODUCT_CYCLES. BLOCK_CYCLES and
 TRANSFORM_CYCLES saturate at 65,535. All three keep their value after a
 search and clear only in reset. The phases are defined in the Aveiro-ACQ
 Specification, Section 3.
+
+5.5 Identification
+------------------
+
+IDENT holds the fields below. It ignores writes and has no reset value,
+because every field is fixed in the layout or strapped.
+
+========= ================ ============================================================
+Bits      Field            Value
+========= ================ ============================================================
+[1:0]     COPY_ID          ``copy_id`` as strapped
+[15:8]    REVISION         Metal revision of the layout: 0x00 in release 2.0, 0x01 in
+                           release 2.1
+[31:16]   CODE             0xAC01 in every release
+========= ================ ============================================================
+
+Release 2.1 is a revision of release 2.0 made in the metal and via layers
+alone, and it adds STATUS[7]. REVISION lets software tell the revision from
+its base and rely on STATUS[7] only where a copy has it. The other bits of
+IDENT read 0 in both releases.
 
 
 6 Search
@@ -587,8 +619,9 @@ Section 5. To first order
 where *x* are the block's averaged samples after Doppler wipe-off and *c* is
 the ±1 replica. The accumulation keeps, for each lag, a coherent sum *S* of
 20-bit I and Q and a non-coherent sum *P* of 24 bits. The rules below apply
-for each lag in each block. Saturation clamps to the range of the result,
-and a clamp is reported in STATUS.SATURATED (Section 5.3).
+for each lag in each block. Saturation clamps to the range of the result.
+A clamp of either sum is reported in STATUS.SATURATED, and a clamp of *P*
+also in STATUS.POWER_SATURATED (Section 5.3).
 
 =============================== ============================================================
 Block                           Update
