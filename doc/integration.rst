@@ -28,6 +28,12 @@ the whole sign-off of both levels. The same record gives the commit and
 the verdicts in its Section 1. The figures of release 2.0 below come from
 this run, from its record or from its reports.
 
+Release 2.1 adds the flag STATUS[7] POWER_SATURATED and the field
+IDENT[15:8] REVISION to release 2.0 as a revision in the metal and via
+layers alone, made with the spare cells (Section 5.4). Its layout and
+views have not been built yet, so every view and figure below is still
+release 2.0's.
+
 Release 1.3 added the saturation flag as a functional ECO that put 40 cells
 into release 1.2's routed layout (record "Functional ECO: the saturation
 flag"). Release 1.2 changed only the test top's constraints and layout and
@@ -632,21 +638,30 @@ which then compare equal, and PEAK1_LAG reports the lowest of them. With
 many blocks per dump the coherent sum clamps as well (Aveiro-ACQ
 Specification, Section 6). Nothing in PEAK1_LAG or PEAK1_VALUE shows that a
 clamp occurred, so software must read STATUS with the results and treat the
-peaks of a search that ends with SATURATED set as clamped. Such a search
-can be repeated with fewer blocks per dump or fewer dumps.
+peaks of a search that ends with SATURATED set as clamped.
 
-The flag is sticky. It stays set until a write of CONTROL.CLEAR or a
-reset, and an accepted START does not clear it. CLEAR also clears the
-other sticky flags, STATUS[5:2]. Software must therefore write CLEAR
-before it starts a search, so that the flag that it reads afterwards
-belongs to that search alone. A read of STATUS whose BLOCKS
-counts a pass shows every clamp of that pass. Each copy has its own flag,
-read over the ring like the rest of its registers.
+From release 2.1 the flag STATUS[7] POWER_SATURATED tells which sum
+clamped. It is set with SATURATED when a written lag's non-coherent sum
+was clamped, and stays 0 when only coherent sums were. A search that ends
+with both flags set can be repeated with fewer dumps (CONFIG.DUMPS), and
+one with SATURATED alone with fewer blocks per dump (CONFIG.COHERENT).
 
-Release 1.3 added the flag as a functional ECO, and release 2.0 holds it in
-the RTL and the base layout. In release 1.2 bit 6 of STATUS read 0, so
-software that compares STATUS with whole values must mask bit 6 or expect
-it. The flag changes no other register, port or timing rule. A block still
+Both flags are sticky. They stay set until a write of CONTROL.CLEAR or a
+reset, and an accepted START does not clear them. CLEAR also clears the
+other sticky flags, so it clears STATUS[7:2]. Software must therefore
+write CLEAR before it starts a search, so that the flags that it reads
+afterwards belong to that search alone. A read of STATUS whose BLOCKS
+counts a pass shows every clamp of that pass in both flags. Each copy has
+its own flags, read over the ring like the rest of its registers.
+
+Release 1.3 added SATURATED as a functional ECO, and release 2.0 holds it
+in the RTL and the base layout. In release 1.2 bit 6 of STATUS read 0, and
+in release 2.0 bit 7 reads 0, so software that compares STATUS with whole
+values must mask these bits or expect them. Software tells release 2.1
+from release 2.0 by IDENT[15:8] REVISION, which reads 0x01 in release 2.1
+and 0x00 in release 2.0 (Aveiro-ACQ Interface, Section 5.5), and uses
+STATUS[7] only where REVISION reads 0x01. The flags change no other
+register, port or timing rule. A block still
 takes 9,503 cycles, 7,698 of them in the transforms (bench group of the
 whole sign-off of ``acq``, record "Release 2.0: spare cells", Section 2).
 
