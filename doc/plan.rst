@@ -402,7 +402,10 @@ non-coherent field, the carry out of stage 5's 25-bit sum marks a clamp of
 the non-coherent sum. Either clamp gives a one-cycle pulse that sets
 STATUS.SATURATED (Aveiro-ACQ Interface, Section 5.3). The pulse is registered
 at the same edge as the write request and is cleared with it by reset and by
-a STOP or framing error.
+a STOP or framing error. From release 2.1 a second pulse, registered and
+cleared in the same way, follows the carry alone and sets
+STATUS.POWER_SATURATED, so the two flags take their clamps at the same
+edges.
 
 
 5 Arithmetic
@@ -624,7 +627,10 @@ can reach 2\ :sup:`33` and saturates at 2\ :sup:`32` - 1. With many blocks
 per dump (COHERENT) the coherent sum clamps at 20 bits as well, as shown
 above. Software that reads PEAK1 cannot tell either result from a clean one,
 so a clamp of either sum sets STATUS.SATURATED (Aveiro-ACQ Interface,
-Section 5.3).
+Section 5.3). The two clamps call for different searches: a clamped
+coherent sum for fewer blocks per dump, a clamped non-coherent sum for fewer
+dumps. From release 2.1 a clamp of the non-coherent sum therefore also sets
+STATUS.POWER_SATURATED.
 
 The figures above agree with those of the Reference Model, Section 3, which
 derives them with the quantization of the 4-bit input included (2.52 LSB) and
@@ -975,6 +981,39 @@ check finds every group, kind, tie net and open output in the placed and in
 the final layout, and the final layout's spares must keep the placed
 layout's cells and places.
 
+7.6 Metal revision
+------------------
+
+Release 2.1 changes the function of release 2.0 after tape-out in the metal
+and via layers alone, so that a respin replaces only the masks of those
+layers. It adds STATUS[7] POWER_SATURATED (Section 4.5) and IDENT[15:8]
+REVISION, which counts the metal revisions of one base layout: 0x00 in
+release 2.0 and 0x01 in release 2.1 (Aveiro-ACQ Interface, Sections 5.3 and
+5.5). Every other register, port, pin and timing stays as in release 2.0,
+and a block still takes 9,503 cycles, 7,698 of them in the transforms.
+
+Release 2.0's RTL is kept as it is and the change stands beside it as a
+patch, so that make still builds release 2.0. The revision starts from
+release 2.0's routed database, built again from the tree, and keeps to the
+rules below.
+
+- Only metal and via layers may differ from release 2.0. The run of the ECO
+  stage decides which of them do, and its record names them as the masks
+  of the respin.
+- No cell is added, removed, moved or resized, fill and tie cells
+  included. The new logic takes spare cells (Section 7.5), chosen by their
+  distance to the nets that each joins, and only the touched nets are
+  routed again.
+- A hold or slew fix uses spare buffers and inverters alone. An antenna is
+  fixed by routing, because no diode can be added.
+- The stage lists the spares that it uses. The floorplan check leaves them
+  out of its open-output and tie-net checks and still holds every spare to
+  its cell and place.
+
+The change takes two spare flops and about seven gates. The Aveiro-ACQ
+Design Review, Section 7, works it through the spare plan: which groups,
+kinds and distances, and what the clock tree and scan chains see.
+
 8 Clock, Modes and Test
 =======================
 
@@ -1223,6 +1262,11 @@ commit, which built the macro, the hand-off views and the test top, ran
 the project's own checks and ran the whole sign-off of both levels (run
 record "Release 2.0: spare cells", Section 1). The figures of Sections 7
 to 9 come from this run unless they name another.
+
+Release 2.1 (Section 7.6) is specified, and its change has been worked
+through the spare plan on release 2.0's final layout (Aveiro-ACQ Design
+Review, Section 7). Its ECO stage has not run, so none of its figures
+exists yet.
 
 Release 1.3, commit 9a9e9d5, added STATUS.SATURATED (Sections 4.5 and 6)
 as a functional ECO on the routed layout of release 1.2, and passed the
