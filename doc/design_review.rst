@@ -362,3 +362,250 @@ could be shown are listed below.
 |        | sets one of DONE, STOPPED and BLOCK_ERROR, |            |                                      | after a reset in mid-search.         |
 |        | which a reset in mid-search contradicts.   |            |                                      |                                      |
 +--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
+
+7 Review of the Change of Release 2.1
+=====================================
+
+The change of release 2.1 (Specification, Section 7.6) was worked through
+the spare plan before its ECO stage was written. The cases worked were the
+lines of the RTL patch, the logic of release 2.0 that they touch, the free
+spares nearest to each net that the change joins, the clock leaves and
+scan chains of the spare flops, and the timing of the touched paths in
+release 2.0. The review read the patch, the RTL of the accumulation, the
+register bank and the ring, release 2.0's final netlist, its final DEF
+(SHA-256 beginning ``2db54508dd5322cc``), its slow and fast parasitics,
+the spare stage's group table and the flop's slow Liberty model, and it
+ran the two scripts named in Sections 7.2 and 7.3 on that build. Neither
+the ECO stage, nor a synthesis of the patch restricted to the spare
+kinds, nor routing, equivalence, sign-off or the testbench on the patched
+RTL has been run, so the gate counts below are estimates and every row's
+coverage is still to come.
+
+7.1 Logic that the change touches
+---------------------------------
+
+The terms of the patch were found in release 2.0's netlist by tracing the
+input cones of ``u_accum.saturated``, ``u_regs.status_saturated`` and bits
+0, 6, 7 and 8 of ``u_ring.read_value``, and by reading each gate's
+function. For example, bit 6 of the read value takes
+``u_regs.status_saturated`` through a NOR2B whose other input is
+``_18413_``, so ``_18413_`` is the inverted select of STATUS. The nets and
+their drivers are listed below, with the centre of each cell in the final
+DEF.
+
+=================================== ============================ ============================= ================
+Term of the patch                   Release 2.0 net              Driver                        Centre (um)
+=================================== ============================ ============================= ================
+``stage_valid[5]``, reset and abort ``_17643_``                  AND3 ``_43926_``              514.3, 1608.4
+``pass_last_block``                 ``net29983``                 BUF2 ``load_slew29991``       444.2, 1665.1
+``noncoherent_total[24]``, inverted ``_18110_``                  NAND2 ``_44393_``             938.4, 1672.7
+SATURATED's pulse                   ``u_accum.saturated``        Scan flop                     878.2, 1657.5
+Internal reset                      ``_01190_``                  BUF1 ``_27473_``              392.2, 1702.9
+CLEAR request, inverted             ``_17610_``                  NAND2 ``_43893_``             360.0, 1563.0
+SATURATED's sticky flag             ``u_regs.status_saturated``  Scan flop                     375.6, 1653.8
+STATUS read, inverted               ``_18413_``                  OR2 ``_44696_``               276.2, 1650.0
+IDENT read                          ``_18445_``                  NOR2B ``_44728_``             269.5, 1642.4
+Bit 7 of release 2.0's read data    ``_18545_``                  NAND4 ``_44828_``             268.3, 1691.6
+Bit 8 of release 2.0's read data    ``_18560_``                  NAND3 ``_44843_``             278.6, 1665.1
+Read value, bit 7                   ``u_ring.read_value[7]``     Scan flop                     279.1, 1608.4
+Read value, bit 8                   ``u_ring.read_value[8]``     Scan flop                     302.2, 1650.0
+=================================== ============================ ============================= ================
+
+The read data reaches bit 7's flop through the delay cell ``hold36027``
+and bit 8's through ``hold36009`` and ``hold36010``. ``net29983`` also
+reaches the AOI21 ``_44395_`` beside the carry, at 932.9, 1668.9 um, so
+the accumulation's terms meet within 75 um of ``u_accum.saturated``. The
+register terms lie between x = 268 and 392 um, about 500 um west of the
+accumulation's.
+
+7.2 Spares for each part
+------------------------
+
+The change maps onto the spare kinds as below. The reach of a part is the
+Manhattan distance from the spare's centre to the nearest pin of each net
+that it joins, which bounds the new wire to that net's route apart from
+detours. The spares were ranked by ``scripts/spare_reach.py`` on the final
+DEF, and the table takes the nearest free spare of each kind.
+
+========================= ================================================ ===================== ======== =====================
+Part                      Function on release 2.0's nets                   Spare cells           Group    Reach (um)
+========================= ================================================ ===================== ======== =====================
+Pulse AND                 ``_17643_`` and ``net29983`` and not ``_18110_`` ``nand2_1``,          35 (A)   49.0, 32.2, 56.3
+                                                                           ``nor2_0``
+Pulse flop                ``u_accum.power_saturated``                      ``sdff_0``            35 (A)   485 to group 26
+Sticky OR and AND-NOT     Not reset, and the pulse or the flag without     ``a21oi_1``,          26       33.1, 41.3
+                          CLEAR                                            ``nor2_1``            (logic)
+Sticky flag               ``u_regs.status_power_saturated``                ``sdff_0``            26       172 to group 25
+                                                                                                 (logic)
+Read bit 7                The flag while ``_18413_`` is low, else          ``mux2_0``            25       68.9, 35.3, and 69.2
+                          ``_18545_``                                                            (logic)  to ``hold36027``
+Read bit 8                ``_18560_`` or ``_18445_``                       ``nor2_0``, ``inv_0`` 25       34.1, 25.0, and 34.6
+                                                                                                 (logic)  to ``hold36009``
+========================= ================================================ ===================== ======== =====================
+
+The change takes two flops and seven gates: one NAND2, three NOR2, one
+AOI21, one MUX2 and one inverter, in three groups. The next groups of each
+kind are farther: 34 for the pulse (84.1 um), 25 for the sticky flag
+(135.8 um), and 26 for bit 7 (176.2 um) and bit 8 (150.7 um). The single
+MUX2 of bit 7 relies on bit 7 of release 2.0's read data being 0 whenever
+STATUS is read, which holds because release 2.0's STATUS has no bit 7.
+Without that, bit 7 takes an inverter, an AOI21 and another inverter, for
+nine gates in all. The pulse flop is loaded at the edge at which
+``u_accum.saturated`` is, from the same clock leaf, and the sticky flag at
+the edge at which ``u_regs.status_saturated`` is, so the timing of the
+Aveiro-ACQ Interface, Section 5.3, holds for both flags. The ranking was
+made with the command below.
+
+::
+
+    scripts/spare_reach.py --def final.def --lef sg13g2_stdcell.lef \
+        --element pulse_and:nand2:net29983,_17643_ \
+        --element pulse_carry:nor2:_18110_ \
+        --element pulse:sdff:net29983,_17643_,_18110_ \
+        --element sticky:sdff:_17610_,_01190_ \
+        --element sticky_or:a21oi:_17610_ \
+        --element sticky_reset:nor2:_01190_ \
+        --element bit7:mux2:_18545_,_18413_ \
+        --element bit8:nor2:_18560_,_18445_ \
+        --element bit8_invert:inv:_18560_
+
+7.3 Margins of the touched paths
+--------------------------------
+
+The table gives the setup slack at the slow corner and the hold slack at
+the fast corner at the pins that the change joins, in release 2.0 before
+the change. They were read with ``scripts/pin_margins.tcl`` in OpenSTA on
+the final netlist, its parasitics and the macro's constraints. The same
+session gives the whole macro +0.242 ns of setup and +0.136 ns of hold,
+against sign-off's +0.255 ns and +0.120 ns (run record "Release 2.0: spare
+cells"), so the margins below are estimates within about 0.02 ns.
+
+================================= ====================================== ============== ==============
+Pin                               Role                                   Setup (ns)     Hold (ns)
+================================= ====================================== ============== ==============
+``u_accum.saturated`` D           SATURATED's pulse                      +1.644         +0.252
+``_44393_`` Y                     Carry, inverted (arrives 8.044 ns)     +1.644         +0.422
+``_43926_`` X                     Stage-5 valid, reset and abort         +4.610         +0.346
+``load_slew29991`` X              ``pass_last_block``                    +6.479         +0.297
+``u_regs.status_saturated`` D     SATURATED's flag                       +5.153         +0.266
+``_43893_`` Y                     CLEAR request, inverted                +4.519         +0.425
+``_27473_`` X                     Internal reset                         +4.180         +0.722
+``_44696_`` X                     STATUS read, inverted                  +1.585         +1.069
+``_44728_`` Y                     IDENT read                             +3.517         +0.861
+``u_ring.read_value[7]`` D        Read bit 7                             +2.752         +0.435
+``u_ring.read_value[8]`` D        Read bit 8                             +1.645         +0.663
+================================= ====================================== ============== ==============
+
+7.4 Findings
+------------
+
+The cases above gave the findings below. Rows of severity "none" are cases
+that showed no fault and are listed because a metal fix must account for
+them.
+
++--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
+| Item   | Failing case                               | Severity   | Fix, or reason for none              | Covered by                           |
++========+============================================+============+======================================+======================================+
+| E2     | STATUS[6] SATURATED shows that a lag's sum | medium     | STATUS[7] POWER_SATURATED, sticky,   | Not yet run: testbench cases of a    |
+|        | clamped, not which sum. A clamp of the     |            | set by a written lag whose           | clamp of the non-coherent sum alone  |
+|        | coherent sum asks for fewer blocks per     |            | non-coherent sum clamped, with       | and of the coherent sum alone, the   |
+|        | dump and one of the non-coherent sum for   |            | SATURATED's timing and CLEAR rules,  | noise run, a CLEAR at the edge of a  |
+|        | fewer dumps, so software cannot choose its |            | and IDENT[15:8] REVISION, 0x01 in    | clamp, a STOP in a clamping pass,    |
+|        | next search from the flag, and it cannot   |            | release 2.1 (Aveiro-ACQ Interface,   | four copies of which one clamps,     |
+|        | tell a metal revision of the macro from    |            | Sections 5.3 and 5.5). Made in metal | IDENT in every copy, and the mutants |
+|        | its base.                                  |            | on release 2.0's layout with the     | of the patched lines.                |
+|        |                                            |            | spares of Section 7.2.               |                                      |
++--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
+| F1     | Six terms of the patch have no named net   | medium     | The stage joins the existing nets    | Not yet run: the ECO stage and its   |
+|        | in release 2.0's netlist: the carry of     |            | that equal these terms (Section      | equivalence check.                   |
+|        | stage 5's 25-bit sum, the stage-5 valid    |            | 7.1), found by proof and not by      |                                      |
+|        | with reset and abort, the internal reset,  |            | name, and the equivalence check      |                                      |
+|        | the CLEAR request and the STATUS and IDENT |            | holds the result to the patched RTL. |                                      |
+|        | read selects. A mapping that joins only    |            | With them the change takes seven     |                                      |
+|        | named nets must rebuild the carry (a       |            | gates.                               |                                      |
+|        | 25-bit adder, which no group holds) and    |            |                                      |                                      |
+|        | decode addresses 0x08 and 0x0E again from  |            |                                      |                                      |
+|        | the ring's stage-1 registers, which sit in |            |                                      |                                      |
+|        | the band about 700 um away.                |            |                                      |                                      |
++--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
+| F2     | Each spare group holds one flop, so the    | medium     | None needed. The net carries a       | Not yet run: sign-off timing and     |
+|        | pulse flop and the sticky flag take two    |            | registered pulse with a whole cycle. | electrical groups of the ECO run.    |
+|        | groups: 35 at the accumulator's carry and  |            | At about 0.065 pF (0.11 fF/um, as on |                                      |
+|        | 26 at the status registers. The pulse then |            | the route of SATURATED's pulse) the  |                                      |
+|        | crosses about 485 um, from x = 892 um to x |            | flop's slow Liberty table gives a    |                                      |
+|        | = 405 um.                                  |            | slew of about 0.42 ns against the    |                                      |
+|        |                                            |            | 1.0 ns limit. Release 2.0 routes     |                                      |
+|        |                                            |            | SATURATED's pulse over the same span |                                      |
+|        |                                            |            | with 5.153 ns of setup slack. A      |                                      |
+|        |                                            |            | spare BUF2 of group 32 or 33 (x =    |                                      |
+|        |                                            |            | 735 um) is the repeater if a run     |                                      |
+|        |                                            |            | shows one is needed.                 |                                      |
++--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
+| F3     | Bits 7 and 8 of the read value keep their  | medium     | The new gates take the outputs of    | Not yet run: hold at the fast corner |
+|        | hold margin (0.435 and 0.663 ns at the     |            | ``_44828_`` and ``_44843_`` and      | in the ECO run.                      |
+|        | fast corner) through delay cells in front  |            | drive the first delay cell           |                                      |
+|        | of their flops. A gate joined between      |            | (``hold36027``, ``hold36009``), so   |                                      |
+|        | those cells and the flop leaves the new    |            | every new path to the two flops      |                                      |
+|        | paths from the sticky flag and the IDENT   |            | passes the delay cells that release  |                                      |
+|        | select with none, and the fix cannot add a |            | 2.0 placed.                          |                                      |
+|        | delay cell.                                |            |                                      |                                      |
++--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
+| F4     | The two used flops keep their spare names  | low        | The used-spare list gives the RTL    | Not yet run: the equivalence group   |
+|        | (``spare_g35_sdff_0``,                     |            | register that each spare flop takes, | of the ECO run.                      |
+|        | ``spare_g26_sdff_0``), while the patched   |            | and the equivalence set-up maps the  |                                      |
+|        | RTL names ``u_accum.power_saturated`` and  |            | two by it.                           |                                      |
+|        | ``u_regs.status_power_saturated``.         |            |                                      |                                      |
+|        | Registers matched by name leave both       |            |                                      |                                      |
+|        | unmatched.                                 |            |                                      |                                      |
++--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
+| F5     | A spare flop's ``Q`` already drives the    | low        | For each spare in the used-spare     | Not yet run: the floorplan check's   |
+|        | next scan data pin, so the open-output     |            | list, the floorplan check requires   | used-spare items and their failing   |
+|        | check cannot tell a used flop from an      |            | every input off the spare tie nets   | case.                                |
+|        | unused one, and only ``D`` leaving its tie |            | and a load other than the chain on   |                                      |
+|        | net shows the use.                         |            | the output. A used spare missing     |                                      |
+|        |                                            |            | from the list fails it.              |                                      |
++--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
+| F6     | Seven tie nets are cut:                    | low        | Each cut net is routed again as a    | Not yet run: floorplan check's       |
+|        | ``spare_g35_low_3`` (flop ``D`` and NOR2), |            | touched net (finding P2). Every      | tie-net items and LVS of the ECO     |
+|        | ``spare_g35_low_0`` (NAND2),               |            | input of each used gate is used, so  | run.                                 |
+|        | ``spare_g26_low_3`` (flop ``D``),          |            | no used gate keeps a tied input.     |                                      |
+|        | ``spare_g26_low_2`` (AOI21),               |            | ``RESET_B`` of both flops stays on   |                                      |
+|        | ``spare_g26_low_0`` (NOR2),                |            | its group's tie-high net.            |                                      |
+|        | ``spare_g25_low_4`` (MUX2 and inverter)    |            |                                      |                                      |
+|        | and ``spare_g25_low_3`` (NOR2). Four to    |            |                                      |                                      |
+|        | seven inputs of other spares stay on each. |            |                                      |                                      |
++--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
+| F7     | Clock tree. The pulse flop hangs on        | none       | No sink or leaf is added and no      | Not yet run: clock check at every    |
+|        | ``clock_tree_free_4_220``, the leaf of     |            | clock pin load changes, so insertion | corner, within 0.02 ns of release    |
+|        | ``u_accum.saturated`` (four sinks), and    |            | and skew move only by the coupling   | 2.0.                                 |
+|        | the sticky flag on                         |            | of new routes. The two pulses launch |                                      |
+|        | ``clock_tree_free_4_168``, a leaf of its   |            | from one leaf, as the flags' common  |                                      |
+|        | own.                                       |            | timing asks.                         |                                      |
++--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
+| F8     | Scan. The pulse flop is flop 637 of chain  | none       | Scan data and scan enable stay as    | Not yet run: scan flush in one copy  |
+|        | 6, between the spare flop of group 34 and  |            | wired, and shift does not read       | and in four.                         |
+|        | ``u_accum.saturated``. The sticky flag is  |            | ``D``, so the chains keep 683 and    |                                      |
+|        | flop 582 of chain 3.                       |            | 684 flops and their order.           |                                      |
++--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
+| F9     | Timing. The latest input is the            | none       | The touched paths keep more than 1   | Not yet run: sign-off timing of the  |
+|        | accumulator's carry (8.044 ns at the slow  |            | ns against the +0.15 ns goal. The    | ECO run.                             |
+|        | corner, 1.644 ns of slack to               |            | extra load on ``_18110_`` is         |                                      |
+|        | ``u_accum.saturated``), and the least      |            | expected to slow SATURATED's path by |                                      |
+|        | margin on the read path is bit 8's 1.645   |            | a few tens of ps.                    |                                      |
+|        | ns. One or two gates add about 0.1 to 0.3  |            |                                      |                                      |
+|        | ns each.                                   |            |                                      |                                      |
++--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
+| F10    | The 485 um pulse route ends on gate inputs | low        | Antennas are fixed by the router's   | Not yet run: the strict antenna      |
+|        | of group 26, and no diode can be added.    |            | layer changes.                       | check of the ECO run.                |
++--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
+| F11    | Power. Release 2.0 draws 46.13 mW against  | low        | None needed. The two spare flops are | Not yet run: sign-off power of the   |
+|        | the 46.2 mW that the ECO run may not       |            | clocked already. The pulse and the   | ECO run.                             |
+|        | exceed.                                    |            | flag switch only on a clamp or       |                                      |
+|        |                                            |            | CLEAR, and the read-path gates only  |                                      |
+|        |                                            |            | on register reads.                   |                                      |
++--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
+| F12    | Capacity. Group 25 gives up its one MUX2,  | low        | A later fix at the status registers  | ECO run record: spare capacity left  |
+|        | and groups 26 and 35 their one flop.       |            | takes its flop from group 25 (136    | by group and region.                 |
+|        | Channel A keeps 9 of its 10 spare flops    |            | um) or 23 (173 um).                  |                                      |
+|        | and the logic column 29 of 30.             |            |                                      |                                      |
++--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
