@@ -215,7 +215,7 @@ of the new lines run in continuous integration.
 |      | sum at its peak lags, which then compare |          | set when a lag is written with a   | runs: a clamp of the coherent sum  |
 |      | equal, and PEAK1 reports the lowest of   |          | clamped coherent or non-coherent   | alone, of the non-coherent sum     |
 |      | them. With many blocks per dump the      |          | sum, and cleared by CLEAR, which   | alone, a CLEAR around the clamp's  |
-|      | coherent sum clamps at 20 bits (for      |          | now clears STATUS[6:2], and by     | cycle, a STOP, framing error and   |
+|      | coherent sum clamps at 20 bits (for      |          | cleared STATUS[6:2] in 1.3, and by | cycle, a STOP, framing error and   |
 |      | example a signal of 1 input LSB with     |          | reset (Interface, Section 5.3,     | reset around the clamped write;    |
 |      | COHERENT above 206 at *N* = 5). Software |          | Specification, Sections 4.5 and    | the noise runs read the flag 0. A  |
 |      | reading PEAK1 cannot tell either result  |          | 6). Made as a functional ECO on    | four-copy case in which one copy   |

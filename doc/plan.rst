@@ -1319,7 +1319,7 @@ The weaknesses known so far are listed below.
   cells", Section 6).
 - A fix in metal alone has not been made on release 2.0, so the spare
   plan's use rests on the review's worked cases (Aveiro-ACQ Design
-  Review, Section 5).
+  Review, Sections 5 and 7).
 - Write-mask pins of the SRAMs that always carry one value are still
   driven one register a pin, each with its own hold cells (run record
   "Power and area recovery", Section 3.5).
