@@ -487,6 +487,8 @@ Pin                               Role                                   Setup (
 ``_44393_`` Y                     Carry, inverted (arrives 8.044 ns)     +1.644         +0.422
 ``_43926_`` X                     Stage-5 valid, reset and abort         +4.610         +0.346
 ``load_slew29991`` X              ``pass_last_block``                    +6.479         +0.297
+``rebuffer33653`` X               SATURATED's pulse, 140 um from its     +6.677         +0.392
+                                  flop on the way to the flag
 ``u_regs.status_saturated`` D     SATURATED's flag                       +5.153         +0.266
 ``_43893_`` Y                     CLEAR request, inverted                +4.519         +0.425
 ``_27473_`` X                     Internal reset                         +4.180         +0.722
@@ -536,7 +538,7 @@ them.
 |        | = 405 um.                                  |            | slew of about 0.42 ns against the    |                                      |
 |        |                                            |            | 1.0 ns limit. Release 2.0 routes     |                                      |
 |        |                                            |            | SATURATED's pulse over the same span |                                      |
-|        |                                            |            | with 5.153 ns of setup slack. A      |                                      |
+|        |                                            |            | with 6.677 ns of setup slack. A      |                                      |
 |        |                                            |            | spare BUF2 of group 32 or 33 (x =    |                                      |
 |        |                                            |            | 735 um) is the repeater if a run     |                                      |
 |        |                                            |            | shows one is needed.                 |                                      |
