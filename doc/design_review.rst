@@ -425,14 +425,16 @@ The change maps onto the spare kinds as below. The reach of a part is the
 Manhattan distance from the spare's centre to the nearest pin of each net
 that it joins, which bounds the new wire to that net's route apart from
 detours. The spares were ranked by ``scripts/spare_reach.py`` on the final
-DEF, and the table takes the nearest free spare of each kind.
+DEF, and the table takes the nearest free spare of each kind. A distance
+between two cells, such as the pulse flop's to the AOI21 of group 26, is
+taken between the centres that the script prints for ``--cell``.
 
 ========================= ================================================ ===================== ======== =====================
 Part                      Function on release 2.0's nets                   Spare cells           Group    Reach (um)
 ========================= ================================================ ===================== ======== =====================
 Pulse AND                 ``_17643_`` and ``net29983`` and not ``_18110_`` ``nand2_1``,          35 (A)   49.0, 32.2, 56.3
                                                                            ``nor2_0``
-Pulse flop                ``u_accum.power_saturated``                      ``sdff_0``            35 (A)   485 to group 26
+Pulse flop                ``u_accum.power_saturated``                      ``sdff_0``            35 (A)   484 to group 26
 Sticky OR and AND-NOT     Not reset, and the pulse or the flag without     ``a21oi_1``,          26       33.1, 41.3
                           CLEAR                                            ``nor2_1``            (logic)
 Sticky flag               ``u_regs.status_power_saturated``                ``sdff_0``            26       172 to group 25
