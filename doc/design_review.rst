@@ -441,7 +441,7 @@ Sticky flag               ``u_regs.status_power_saturated``                ``sdf
                                                                                                  (logic)
 Read bit 7                The flag while ``_18413_`` is low, else          ``mux2_0``            25       68.9, 35.3, and 69.2
                           ``_18545_``                                                            (logic)  to ``hold36027``
-Read bit 8                ``_18560_`` or ``_18445_``                       ``nor2_0``, ``inv_0`` 25       34.1, 25.0, and 34.6
+Read bit 8                ``_18560_`` or ``_18445_``                       ``nor2_0``, ``inv_0`` 25       34.1, 25.0, and 34.5
                                                                                                  (logic)  to ``hold36009``
 ========================= ================================================ ===================== ======== =====================
 
