@@ -220,7 +220,7 @@ check-spares-final: $(MACRO)/final.gds $(ACQ)/3_place.odb
 	@grep -E '^(pass|FAIL|note) |^check_floorplan' $(MACRO)/check_spares_final.log
 
 # Spares wired into copies of the final layout, with good and broken lists
-test-check-used-spares: $(MACRO)/final.gds $(ACQ)/3_place.odb
+test-check-used-spares: $(ACQ)/final.gds $(ACQ)/3_place.odb
 	$(call timed,python3 tests/flow/test_check_used_spares.py,test-check-used-spares)
 
 # Slack, electrical limits and clocks between layouts, in a folder of their
@@ -236,10 +236,10 @@ ROUTE_PICTURE ?= runs/acq-route.png
 picture-route: $(ROUTE)/final.gds
 	$(MAKE) picture PICTURE=$(ROUTE_PICTURE) PICTURE_DEF=$(ROUTE)/final.def
 
-# The routed macro with a ring at the middle of each spare group
+# Release 2.0's routed macro with a ring at the middle of each spare group
 SPARE_PICTURE ?= runs/acq-spares.png
 
-picture-spares: $(MACRO)/final.gds
-	PICTURE_SETTINGS=flow/settings.tcl PICTURE_DEF=$(MACRO)/final.def PICTURE_WIDTH=480 \
-	    PICTURE_PNG=$(MACRO)/picture.png $(VIEWER) scripts/layout_picture.tcl > $(MACRO)/picture.log 2>&1
-	python3 scripts/spare_picture.py --picture $(MACRO)/picture.png --def $(MACRO)/final.def --out $(SPARE_PICTURE)
+picture-spares: $(ACQ)/final.gds
+	PICTURE_SETTINGS=flow/settings.tcl PICTURE_DEF=$(ACQ)/final.def PICTURE_WIDTH=480 \
+	    PICTURE_PNG=$(ACQ)/picture.png $(VIEWER) scripts/layout_picture.tcl > $(ACQ)/picture.log 2>&1
+	python3 scripts/spare_picture.py --picture $(ACQ)/picture.png --def $(ACQ)/final.def --out $(SPARE_PICTURE)

@@ -10,8 +10,13 @@ BUTTERFLIES  ?= 2
 ACQ          := build/acq
 QUAD         := build/acq_quad
 
-# The released macro
-MACRO        := $(ACQ)
+# The released macro: release 2.0's routed database in $(ACQ) with the
+# metal-only ECO of release 2.1 on its spare cells
+ECO_CHANGE   := eco/power_saturation
+ECO_SOURCES  := build/eco
+ECO_BUILD    := build/eco/acq
+MACRO        := $(ECO_BUILD)
+USED_SPARES  := $(ECO_BUILD)/used_spares.csv
 
 SYNTH        := gatesyn
 PNR          := laypnr -exit
@@ -223,6 +228,6 @@ picture: $(ACQ)/3_place.odb
 	magick $(ACQ)/picture.png -colors 32 PNG8:$(PICTURE)
 
 # Later stages, each in a file of its own
-include tools/route.mk tools/views.mk tools/quad.mk tools/checks.mk tools/floorplan.mk
+include tools/route.mk tools/eco.mk tools/views.mk tools/quad.mk tools/checks.mk tools/floorplan.mk
 
 .DEFAULT_GOAL := $(tools_default_goal)
