@@ -119,7 +119,7 @@ OWN_CHECKS := check-floorplan check-spares-final check-clock scan-flush scan-flu
               check-antenna check-scan-enable
 
 .PHONY: signoff layouts check-antenna test-check-antenna check-scan-enable test-check-scan-enable
-layouts: final views quad
+layouts: final eco-change views quad
 
 # Strict antenna rules on both GDS, the macro and the top side by side
 check-antenna:

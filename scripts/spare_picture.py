@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import csv
 import re
 import subprocess
 import sys
@@ -15,6 +16,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--picture", required=True, help="PNG of the whole die")
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--used", help="used-spare list (CSV with instance), marked apart")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -25,10 +27,19 @@ def main():
     x0, y0, x1, y1 = (int(value) for value in die.groups())
 
     groups = {}
+    cells = {}
     pattern = r"^\s*- (spare_\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)"
     for match in re.finditer(pattern, text, re.M):
         group = int(SPARE.match(match.group(1)).group(1))
         groups.setdefault(group, []).append((int(match.group(3)), int(match.group(4))))
+        cells[match.group(1)] = (int(match.group(3)), int(match.group(4)))
+    used = []
+    if args.used:
+        with open(args.used, newline="") as stream:
+            used = [row["instance"] for row in csv.DictReader(stream)]
+        missing = [name for name in used if name not in cells]
+        if not used or missing:
+            sys.exit(f"spare_picture: {args.used} lists no spare or spares not in the layout: {missing[:3]}")
     if not groups:
         sys.exit(f"spare_picture: no spare cell in {args.def_file}")
 
@@ -45,8 +56,15 @@ def main():
         py = height - (y - y0) / (y1 - y0) * height
         draws += ["-stroke", "red", "-strokewidth", "3", "-fill", "none",
                   "-draw", f"circle {px:.1f},{py:.1f} {px + 7:.1f},{py:.1f}"]
+    # A filled dot on each used spare
+    for name in used:
+        x, y = cells[name]
+        px = (x - x0) / (x1 - x0) * width
+        py = height - (y - y0) / (y1 - y0) * height
+        draws += ["-stroke", "black", "-strokewidth", "1", "-fill", "yellow",
+                  "-draw", f"circle {px:.1f},{py:.1f} {px + 3.5:.1f},{py:.1f}"]
     subprocess.run(["magick", args.picture] + draws + ["-colors", "32", f"PNG8:{args.out}"], check=True)
-    print(f"spare_picture: {len(groups)} groups marked in {args.out}")
+    print(f"spare_picture: {len(groups)} groups and {len(used)} used spares marked in {args.out}")
 
 
 if __name__ == "__main__":
