@@ -14,6 +14,12 @@ SPARE_FLOP     := sg13g2_sdfrbpq_1
 SPARE_KINDS    := sg13g2_inv_1 sg13g2_buf_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 \
                   sg13g2_a22oi_1 sg13g2_xor2_1 sg13g2_mux2_1
 
+# Insertion and skew of release 2.0 at each corner (run record 'Release 2.0:
+# spare cells'), which the ECO's tree must keep within 0.02 ns
+CLOCK_REFERENCE           := slow=2.507 typ=1.598 fast=1.058
+CLOCK_SKEW_REFERENCE      := slow=0.463 typ=0.303 fast=0.198
+CLOCK_REFERENCE_TOLERANCE := 0.020
+
 eco-start: $(ACQ)/final.gds
 	@expected=$$(awk '{ print $$1 }' $(ECO_START_SUM)); \
 	actual=$$(sha256sum $(ACQ)/final.def | awk '{ print $$1 }'); \

@@ -199,6 +199,7 @@ check-clock: $(MACRO)/final.gds
 	    CHECK_DEF=$(MACRO)/final.def CHECK_SETTINGS=flow/settings.tcl CHECK_SDC=$(SDC) CHECK_CORNER=$$corner \
 	    CHECK_INSERTION_REFERENCE=$$(echo "$(CLOCK_REFERENCE)" | tr ' ' '\n' | sed -n "s/^$$corner=//p") \
 	    CHECK_INSERTION_TOLERANCE=$(CLOCK_REFERENCE_TOLERANCE) \
+	    CHECK_SKEW_REFERENCE=$$(echo "$(CLOCK_SKEW_REFERENCE)" | tr ' ' '\n' | sed -n "s/^$$corner=//p") \
 	    $(VIEWER) scripts/check_clock.tcl > $(MACRO)/check_clock_$$corner.log 2>&1 \
 	    || { cat $(MACRO)/check_clock_$$corner.log; exit 1; }; \
 	    grep -E '^(pass|FAIL) ' $(MACRO)/check_clock_$$corner.log; done,check-clock)
