@@ -115,7 +115,7 @@ test: check-model check-cases check-addrmap test-scripts flag-mutants test-flag-
 # if any of them failed.
 # SIGNOFF_FLAGS: extra options for the whole sign-off runs, e.g. --record
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-floorplan check-spares-final check-clock scan-flush scan-flush-quad xcheck xcheck-netlist flat \
+OWN_CHECKS := check-floorplan check-spares-final check-clock lef-compare scan-flush scan-flush-quad xcheck xcheck-netlist flat \
               check-antenna check-scan-enable
 
 .PHONY: signoff layouts check-antenna test-check-antenna check-scan-enable test-check-scan-enable

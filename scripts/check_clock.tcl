@@ -209,6 +209,12 @@ if {[info exists ::env(CHECK_INSERTION_REFERENCE)] && $::env(CHECK_INSERTION_REF
     verdict "insertion against start" [expr {abs($latest - $reference) <= $tolerance}] \
         [format "%.3f ns against %.3f, within %.3f" $latest $reference $tolerance]
 }
+if {[info exists ::env(CHECK_SKEW_REFERENCE)] && $::env(CHECK_SKEW_REFERENCE) ne ""} {
+    set reference $::env(CHECK_SKEW_REFERENCE)
+    set tolerance $::env(CHECK_INSERTION_TOLERANCE)
+    verdict "skew against start" [expr {abs($skew - $reference) <= $tolerance}] \
+        [format "%.3f ns against %.3f, within %.3f" $skew $reference $tolerance]
+}
 
 # =============================================================================
 # Verdict

@@ -56,6 +56,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--groups", required=True, help="group table of the spare stage")
+    parser.add_argument("--used", help="used-spare list of a metal fix (CSV with instance and function)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -64,6 +65,14 @@ def main():
     if not cells:
         sys.exit(f"spare_list: no spare cell in {args.def_file}")
 
+    used = {}
+    if args.used:
+        with open(args.used, newline="") as handle:
+            used = {row["instance"]: row["function"] for row in csv.DictReader(handle)}
+        unknown = [name for name in used if name not in cells]
+        if not used or unknown:
+            sys.exit(f"spare_list: {args.used} lists no spare or spares not in the layout: {unknown[:3]}")
+
     rows = []
     for name, cell in cells.items():
         group, kind, index = SPARE.match(name).groups()
@@ -71,16 +80,18 @@ def main():
             sys.exit(f"spare_list: {name} belongs to no group of {args.groups}")
         pins = " ".join(f"{pin}={net}" for pin, net in sorted(cell["pins"].items()))
         rows.append([name, int(group), groups[int(group)], kind, int(index), cell["master"],
-                     f"{cell['x']:.2f}", f"{cell['y']:.2f}", cell["orientation"], cell["status"], pins])
+                     f"{cell['x']:.2f}", f"{cell['y']:.2f}", cell["orientation"], cell["status"],
+                     used.get(name, ""), pins])
     rows.sort(key=lambda row: (row[1], row[3], row[4]))
 
     with open(args.out, "w", newline="") as handle:
         handle.write(f"# Spare cells of {args.def_file}, written by scripts/spare_list.py\n")
         writer = csv.writer(handle)
         writer.writerow(["cell", "group", "region", "kind", "index", "master", "x_um", "y_um",
-                         "orientation", "status", "pins"])
+                         "orientation", "status", "used_for", "pins"])
         writer.writerows(rows)
-    print(f"spare_list: {len(rows)} cells in {len(set(row[1] for row in rows))} groups to {args.out}")
+    print(f"spare_list: {len(rows)} cells in {len(set(row[1] for row in rows))} groups, {len(used)} used, "
+          f"to {args.out}")
 
 
 if __name__ == "__main__":

@@ -19,10 +19,11 @@ SETTINGS = os.path.join(ROOT, "flow/settings.tcl")
 SDC = os.path.join(ROOT, "constraints/acq.sdc")
 
 
-def run_check(layout, settings, corner="slow", reference=""):
+def run_check(layout, settings, corner="slow", reference="", skew=""):
     environment = dict(os.environ, CHECK_DEF=layout, CHECK_SETTINGS=settings, CHECK_SDC=SDC,
                        CHECK_CORNER=corner, QT_QPA_PLATFORM="offscreen",
-                       CHECK_INSERTION_REFERENCE=reference, CHECK_INSERTION_TOLERANCE="0.020")
+                       CHECK_INSERTION_REFERENCE=reference, CHECK_INSERTION_TOLERANCE="0.020",
+                       CHECK_SKEW_REFERENCE=skew)
     result = subprocess.run(
         ["openroad", "-no_init", "-no_splash", "-exit", "scripts/check_clock.tcl"],
         cwd=ROOT, env=environment, capture_output=True, text=True, timeout=900)
@@ -159,6 +160,16 @@ def main():
     expect("insertion of the start", status, failures, None, log)
     status, failures, log = run_check(ROUTED, SETTINGS, reference=f"{insertion + 0.030:.3f}")
     expect("insertion 0.03 ns off the start", status, failures, "insertion against start", log)
+
+    # The same for the skew
+    found = re.search(r"^pass\s+skew slow\s+(\d+\.\d+) ns", routed_log, re.M)
+    if not found:
+        sys.exit("test_check_clock: no slow skew in the check's log")
+    skew = float(found.group(1))
+    status, failures, log = run_check(ROUTED, SETTINGS, skew=f"{skew:.3f}")
+    expect("skew of the start", status, failures, None, log)
+    status, failures, log = run_check(ROUTED, SETTINGS, skew=f"{skew - 0.030:.3f}")
+    expect("skew 0.03 ns off the start", status, failures, "skew against start", log)
 
     for corner, wanted in CORNER_FAULTS:
         status, failures, log = run_check(ROUTED, SETTINGS, corner)
