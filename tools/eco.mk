@@ -2,11 +2,11 @@
 # eco.mk: metal-only ECO on the released macro's spare cells
 # -----------------------------------------------------------------------------
 
-.PHONY: eco-start eco-patch eco-change eco-spares picture-eco
+.PHONY: eco-start test-eco-start eco-patch test-eco-logic eco-change eco-wires picture-eco
 
 # The ECO starts from release 2.0's routed database, which make rebuilds from
 # the frozen sources; its final DEF must be the release's, byte for byte.
-ECO_START_SUM  := $(ECO_CHANGE)/start.sha256
+ECO_START_SUM  ?= $(ECO_CHANGE)/start.sha256
 ECO_RTL         = $(sort $(wildcard $(ECO_SOURCES)/patched/src/rtl/*.sv))
 
 # Spare kinds as Specification 7.5 places them in each group
@@ -27,6 +27,13 @@ eco-start: $(ACQ)/final.gds
 	    echo "eco-start: $(ACQ)/final.def is $$actual, not the release's $$expected"; exit 1; \
 	fi; \
 	echo "eco-start: $(ACQ)/final.def is release 2.0's ($$actual)"
+
+# A sum of another layout must stop the ECO
+test-eco-start: $(ACQ)/final.gds
+	@mkdir -p $(ECO_BUILD)
+	sha256sum $(ACQ)/3_place.def > $(ECO_BUILD)/wrong_start.sha256
+	! $(MAKE) --no-print-directory eco-start ECO_START_SUM=$(ECO_BUILD)/wrong_start.sha256
+	@echo "test-eco-start: a start sum of another layout stopped the ECO, as expected"
 
 # =============================================================================
 # Synthesis of the changed RTL
@@ -82,6 +89,11 @@ $(ECO_BUILD)/connections.tcl: $(ECO_BUILD)/patch_mapped.v $(ACQ)/final.gds scrip
 	mv $@.new $@
 
 eco-patch: $(ECO_BUILD)/connections.tcl
+
+# A mapped gate of a kind that no group holds, and a run without the solver,
+# must stop the patch
+test-eco-logic: $(ECO_BUILD)/connections.tcl
+	python3 tests/eco/test_eco_logic.py
 
 # =============================================================================
 # Layout
