@@ -248,7 +248,11 @@ class Formula:
 def satisfiable(lines, claim, timeout):
     """z3's answer for the claim; anything but sat or unsat stops the run."""
     text = "\n".join(lines + [f"(assert {claim})", "(check-sat)"]) + "\n"
-    result = subprocess.run(["z3", "-smt2", f"-T:{timeout}", "-in"], input=text, capture_output=True, text=True)
+    try:
+        result = subprocess.run(["z3", "-smt2", f"-T:{timeout}", "-in"], input=text, capture_output=True,
+                                text=True)
+    except FileNotFoundError:
+        sys.exit("eco_logic: the solver z3 is not on PATH, so nothing is decided")
     answer = result.stdout.strip().splitlines()[-1] if result.stdout.strip() else ""
     if answer not in ("sat", "unsat"):
         sys.exit(f"eco_logic: the solver gave {answer or result.stderr.strip()!r}, so nothing is decided")
