@@ -82,6 +82,25 @@ test-flag-mutants: flag-mutants
 	@echo "test-flag-mutants: the no-op mutant counted as real failed the check, as expected"
 
 # =============================================================================
+# Stops at stage and pass ends
+# =============================================================================
+
+# Engine mutant that keeps its issued slots after an abort. The engine's unit
+# bench must catch it, and the macro's back_to_back run, which cannot see it
+# at the ports, must pass on it (about four minutes, most of it the macro
+# bench's build).
+.PHONY: t1-mutant stop-pass-end
+
+t1-mutant:
+	tests/mutants/run.sh benches build/t1-mutant t1_slots
+
+# A STOP in the cycle of an accumulation pass's last write leaves BLOCKS one
+# short (Aveiro-ACQ Design Review, Section 6, item T9). The run fails on the
+# released RTL, so it stands outside the sign-off runs until the fix.
+stop-pass-end:
+	python3 scripts/mutant_bench.py --work build/stop-pass-end +test=stop_pass_end
+
+# =============================================================================
 # Sign-off groups that need only the sources
 # =============================================================================
 

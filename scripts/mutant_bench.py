@@ -6,6 +6,7 @@
 import argparse
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -30,17 +31,53 @@ def mutate(spec, files, folder):
         sources.append(target)
     if spec is None:
         return sources
-    target = os.path.join(folder, os.path.basename(spec["file"]))
-    with open(target) as handle:
-        lines = handle.read().split("\n")
-    index = spec["line"] - 1
-    if index >= len(lines) or lines[index].count(spec["text"]) != 1:
-        print(f"mutant bench: {spec['file']} line {spec['line']} does not hold '{spec['text']}' exactly once")
-        sys.exit(3)
-    lines[index] = lines[index].replace(spec["text"], spec["mutant"])
-    with open(target, "w") as handle:
-        handle.write("\n".join(lines))
+    # A mutant of several lines lists the others under [[also]]
+    for edit in [spec] + spec.get("also", []):
+        name = edit.get("file", spec["file"])
+        target = os.path.join(folder, os.path.basename(name))
+        with open(target) as handle:
+            lines = handle.read().split("\n")
+        index = edit["line"] - 1
+        if index >= len(lines) or lines[index].count(edit["text"]) != 1:
+            print(f"mutant bench: {name} line {edit['line']} does not hold '{edit['text']}' exactly once")
+            sys.exit(3)
+        lines[index] = lines[index].replace(edit["text"], edit["mutant"])
+        with open(target, "w") as handle:
+            handle.write("\n".join(lines))
     return sources
+
+
+# A unit bench of tests/unit on the mutated sources, judged as run_unit.sh
+# judges it
+def unit_bench(name, sources, work, label):
+    mutated = {os.path.relpath(path, work).split(os.sep, 1)[1]: path for path in sources}
+    listing = []
+    with open(os.path.join(ROOT, "tests/unit", f"{name}.f")) as handle:
+        for line in handle.read().splitlines():
+            word = line.strip()
+            found = [path for file, path in mutated.items() if word == f"rtl/{file}"]
+            listing.append(found[0] if found else line)
+    with open(os.path.join(work, f"{name}.f"), "w") as handle:
+        handle.write("\n".join(listing) + "\n")
+    top = f"{name}_tb"
+    command = ["verilator", "--binary", "--timing", "--assert", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "-f", os.path.join(work, f"{name}.f"), "--top-module", top, "-Mdir", os.path.join(work, "obj")]
+    with open(os.path.join(work, "build.log"), "w") as log:
+        if subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
+            print(f"mutant bench: build failed, see {work}/build.log")
+            sys.exit(3)
+    with open(os.path.join(work, "run.log"), "w") as log:
+        status = subprocess.run([os.path.join(work, "obj", f"V{top}")], cwd=ROOT, stdout=log,
+                                stderr=subprocess.STDOUT, timeout=600).returncode
+    with open(os.path.join(work, "run.log")) as log:
+        lines = log.read().splitlines()
+    verdict = re.compile(rf"{top}:? PASS|{top}: [0-9]+ passed, 0 failed")
+    passed = status == 0 and not any("FAIL" in line for line in lines) and any(verdict.search(line) for line in lines)
+    for line in lines:
+        if "ERROR" in line or "FAIL" in line or line.startswith(f"{top}: "):
+            print(f"  {line}")
+    print(f"mutant bench: {label} unit bench {name}: {'PASS' if passed else 'FAIL'}")
+    sys.exit(0 if passed else 1)
 
 
 def main():
@@ -52,7 +89,8 @@ def main():
     parser.add_argument("--show", default="BENCH", help="print the log lines that hold this text")
     parser.add_argument("--assertions", action="store_true",
                         help="keep the RTL's assertions, as a description's 'assertions = true' does")
-    parser.add_argument("plusargs", nargs="+", help="the run's plusargs, e.g. +test=b1c")
+    parser.add_argument("--unit", help="run this unit bench of tests/unit instead, e.g. fft")
+    parser.add_argument("plusargs", nargs="*", help="the run's plusargs, e.g. +test=b1c")
     args = parser.parse_args()
 
     spec = None
@@ -73,6 +111,10 @@ def main():
     work = os.path.abspath(args.work)
     shutil.rmtree(work, ignore_errors=True)
     sources = mutate(spec, design["files"], os.path.join(work, "rtl"))
+    if args.unit:
+        unit_bench(args.unit, sources, work, spec["name"] if spec else "design")
+    if not args.plusargs:
+        parser.error("a macro bench run needs its plusargs")
     command = (["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                 *([] if assertions else ["--no-assert"]), "+define+FUNCTIONAL", "--timescale", bench.get("timescale", "1ns/1ps"),
                 "--x-initial", "unique", "--x-assign", "unique",
