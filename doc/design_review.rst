@@ -311,21 +311,34 @@ overlap of phases 2 and 3, buffer rotation over two blocks and the final
 pass, the forwarding registers at engine latencies 7 to 9, the one-butterfly
 build, and a STOP, framing error or reset in every phase, head, tail and
 hand-over of a block. Normal operation showed no fault. The faults that
-could be shown are listed below.
+could be shown are listed below. Item T9 was found later, by a testbench
+case of item T3 on release 2.0's RTL.
 
 +--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
 | Item   | Failing case                               | Severity   | Fix, or reason for none              | Covered by                           |
 +========+============================================+============+======================================+======================================+
 | T1     | A STOP in an odd stage of phase 2 just     | medium     | Interface, Section 6.3, and          | Testbench run back_to_back: six      |
 |        | after a slot issues, with a START in the   |            | Specification, Section 4.3, now      | restarts 100 to 850 cycles after a   |
-|        | next ring packet: if the engine finished   |            | state that a STOP, framing error or  | STOP in a transform, and 16 restarts |
-|        | its issued slots, their writes to buffer B |            | reset drops every issued slot and    | in the packet after a STOP at        |
-|        | would meet the new search's first replica  |            | restarts the engine, which the RTL   | successive cycles of a stage, all    |
-|        | writes and leave a stale word 0.           |            | already does (the engine's write     | against the model. A mutant that     |
-|        |                                            |            | strobe is gated by the abort and its | keeps the issued slots also passes   |
-|        |                                            |            | pipeline cleared). No RTL change.    | these runs, so the bench does not    |
-|        |                                            |            |                                      | reach the collision; the RTL lines   |
-|        |                                            |            |                                      | were read.                           |
+|        | next ring packet: if the engine finished   |            | state that a STOP, framing error or  | STOP in a transform, 16 in the       |
+|        | its issued slots, their writes to buffer B |            | reset drops every issued slot and    | packet after a STOP at successive    |
+|        | would meet the new search's first replica  |            | restarts the engine, which the RTL   | cycles of a stage, and 24 in the     |
+|        | writes and leave a stale word 0.           |            | already does (the engine's write     | packet after a STOP at places 248 to |
+|        |                                            |            | strobe is gated by the abort and its | 259 of stages 1 and 9 of phase 2,    |
+|        |                                            |            | pipeline cleared). No RTL change.    | placed from the block's counts, all  |
+|        |                                            |            |                                      | against the model. The collision     |
+|        |                                            |            |                                      | cannot be reached at the ports: the  |
+|        |                                            |            |                                      | START's launch hands every buffer    |
+|        |                                            |            |                                      | port to capture and replica 7 cycles |
+|        |                                            |            |                                      | after the STOP acts, before the last |
+|        |                                            |            |                                      | two writes of kept slots, and the    |
+|        |                                            |            |                                      | others land earlier, in buffers that |
+|        |                                            |            |                                      | the new search writes whole before   |
+|        |                                            |            |                                      | it reads them. A mutant that keeps   |
+|        |                                            |            |                                      | the issued slots therefore passes    |
+|        |                                            |            |                                      | these runs. The engine's unit bench  |
+|        |                                            |            |                                      | catches it (16 engine accesses after |
+|        |                                            |            |                                      | the abort), and make t1-mutant       |
+|        |                                            |            |                                      | checks both.                         |
 +--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
 | T2     | The schedule holds only for an engine      | low        | Section 4.3 states *L* = 8 exactly,  | Address-map script fails at          |
 |        | latency of exactly 8: at 7 a head word is  |            | head and tail of *L* slots, and the  | latencies 7 and 9. Testbench figures |
@@ -334,9 +347,18 @@ could be shown are listed below.
 |        | first read. Section 3.2 only said *L* must |            |                                      |                                      |
 |        | not grow beyond 8.                         |            |                                      |                                      |
 +--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
-| T3     | Whether BLOCKS counts an accumulation pass | low        | Interface, Section 6.3: such a pass  | Not yet run: no bench case reads     |
-|        | that a STOP or framing error cuts short    |            | is not counted, as the RTL counts a  | BLOCKS after a STOP cuts a pass      |
-|        | was not stated.                            |            | pass only at its last lag.           | short.                               |
+| T3     | Whether BLOCKS counts an accumulation pass | low        | Interface, Section 6.3: such a pass  | Testbench run back_to_back (case     |
+|        | that a STOP or framing error cuts short    |            | is not counted, as the RTL counts a  | sat_edge): STOPs that show STOPPED   |
+|        | was not stated.                            |            | pass only at its last lag.           | one cycle before and one cycle after |
+|        |                                            |            |                                      | STATUS shows the clamp of pass 29's  |
+|        |                                            |            |                                      | last lag leave BLOCKS 29 with        |
+|        |                                            |            |                                      | SATURATED clear and BLOCKS 30 with   |
+|        |                                            |            |                                      | SATURATED set. A STOP at the start   |
+|        |                                            |            |                                      | of a search's final pass leaves      |
+|        |                                            |            |                                      | BLOCKS 1 of 2. Run saturate: STOPs   |
+|        |                                            |            |                                      | and framing errors around lag 259 of |
+|        |                                            |            |                                      | pass 30 leave BLOCKS 30. A STOP      |
+|        |                                            |            |                                      | between the two fails (item T9).     |
 +--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
 | T4     | "On the bus" was not defined, and no rule  | low        | Section 3.1 defines the term and     | Workload run: 9,503 cycles a block,  |
 |        | said when the next block's phase 1 may     |            | states that phase 1 starts no        | as the model's count.                |
@@ -344,9 +366,16 @@ could be shown are listed below.
 |        | meets the inverse transform's last write   |            | last write on the bus.               |                                      |
 |        | on C.                                      |            |                                      |                                      |
 +--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
-| T5     | A STOP as a block finishes its inverse     | low        | Interface, Section 5.4: a block      | Not yet run: no bench case stops in  |
-|        | transform left open which block's figures  |            | whose inverse transform is cut short | the last cycles of an inverse        |
-|        | the cycle counts hold.                     |            | writes none of them.                 | transform.                           |
+| T5     | A STOP as a block finishes its inverse     | low        | Interface, Section 5.4: a block      | Testbench run back_to_back (case     |
+|        | transform left open which block's figures  |            | whose inverse transform is cut short | b1c_delay, two dumps): STOPs from    |
+|        | the cycle counts hold.                     |            | writes none of them.                 | three cycles before to two after the |
+|        |                                            |            |                                      | cycle from which block 1's counts    |
+|        |                                            |            |                                      | show. Those up to that cycle keep    |
+|        |                                            |            |                                      | block 0's three counts, later ones   |
+|        |                                            |            |                                      | give block 1's, and every STOP       |
+|        |                                            |            |                                      | leaves BLOCKS 1, STOPPED and the     |
+|        |                                            |            |                                      | results of the last search that      |
+|        |                                            |            |                                      | ended normally.                      |
 +--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
 | T6     | For one butterfly the block figure of      | low        | Section 3.2 gives phase 2 a row of   | Text only; the one-butterfly build   |
 |        | 17,911 needs phase 2 at 10 x 512 + 9 *L*,  |            | its own.                             | is not measured by the bench.        |
@@ -361,4 +390,13 @@ could be shown are listed below.
 | T8     | Interface 6.3 said every search that ends  | low        | "other than by a reset" added.       | Testbench run reset: STATUS reads 0  |
 |        | sets one of DONE, STOPPED and BLOCK_ERROR, |            |                                      | after a reset in mid-search.         |
 |        | which a reset in mid-search contradicts.   |            |                                      |                                      |
++--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
+| T9     | A STOP that shows STOPPED from the cycle   | low        | None yet. The sequencer leaves the   | Testbench run stop_pass_end (make    |
+|        | in which STATUS shows the clamp of an      |            | state in which it counts a pass at   | stop-pass-end) fails: STATUS         |
+|        | accumulation pass's last lag: the lag is   |            | the STOP, one cycle before the       | 001d0060, expected 001e0060. It is   |
+|        | written and SATURATED set, but BLOCKS does |            | pass's done arrives. Counting a done | not among the sign-off runs, which   |
+|        | not count the pass, which was not cut      |            | that arrives with the abort would    | would fail with it. Run back_to_back |
+|        | short (Interface, Sections 5.3 and 6.3).   |            | fix it in acq_seq, or Interface,     | checks the cycles on either side.    |
+|        | One cycle later the pass is counted.       |            | Section 8 could make that cycle      |                                      |
+|        |                                            |            | free.                                |                                      |
 +--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
