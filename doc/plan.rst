@@ -1249,10 +1249,16 @@ The weaknesses known so far are listed below.
 - The three transforms take 7,698 cycles against the 7,700 that the
   specification gives, so an engine latency *L* above 8 would miss it. The
   forwarding registers are sized for *L* = 8 alone (Sections 3.2 and 4.3).
-- The restarts in the packet after a STOP pass, but so does a mutant that
-  keeps the engine's issued slots, so the bench does not reach the
-  collision that review item T1 shows; the RTL's dropping of the slots
-  rests on reading it (Aveiro-ACQ Design Review, Section 6).
+- A STOP, framing error or reset drops the engine's issued slots, which
+  the engine's unit bench checks. A mutant that keeps them passes the
+  macro's bench, because the next launch hands the buffer ports over
+  before the last two kept writes, and the others land in buffers that
+  the new search writes whole before it reads them (Aveiro-ACQ Design
+  Review, Section 6, item T1).
+- A STOP in the cycle in which an accumulation pass writes its last lag
+  leaves that lag written and its clamp flagged, but BLOCKS one short.
+  The testbench run stop_pass_end fails on it and stands outside the
+  sign-off runs (Aveiro-ACQ Design Review, Section 6, item T9).
 - The registers of the linked stages raised the cell area by 2.7%, to a
   start at 57.4% utilization in the fixed outline against the 56% at which
   the outline was sized; the clock gates of release 1.1 bring it back to
