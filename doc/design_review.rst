@@ -391,12 +391,14 @@ case of item T3 on release 2.0's RTL.
 |        | sets one of DONE, STOPPED and BLOCK_ERROR, |            |                                      | after a reset in mid-search.         |
 |        | which a reset in mid-search contradicts.   |            |                                      |                                      |
 +--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
-| T9     | A STOP that shows STOPPED from the cycle   | low        | None yet. The sequencer leaves the   | Testbench run stop_pass_end (make    |
-|        | in which STATUS shows the clamp of an      |            | state in which it counts a pass at   | stop-pass-end) fails: STATUS         |
-|        | accumulation pass's last lag: the lag is   |            | the STOP, one cycle before the       | 001d0060, expected 001e0060. It is   |
-|        | written and SATURATED set, but BLOCKS does |            | pass's done arrives. Counting a done | not among the sign-off runs, which   |
-|        | not count the pass, which was not cut      |            | that arrives with the abort would    | would fail with it. Run back_to_back |
-|        | short (Interface, Sections 5.3 and 6.3).   |            | fix it in acq_seq, or Interface,     | checks the cycles on either side.    |
-|        | One cycle later the pass is counted.       |            | Section 8 could make that cycle      |                                      |
-|        |                                            |            | free.                                |                                      |
+| T9     | A STOP that shows STOPPED from the cycle   | low        | None in release 2.0. The sequencer   | Testbench run stop_pass_end (make    |
+|        | in which STATUS shows the clamp of an      |            | leaves the state in which it counts  | stop-pass-end) fails: STATUS         |
+|        | accumulation pass's last lag: the lag is   |            | a pass at the STOP, one cycle before | 001d0060, expected 001e0060. It is   |
+|        | written and SATURATED set, but BLOCKS does |            | the pass's done arrives. Counting    | not among the sign-off runs, which   |
+|        | not count the pass, which was not cut      |            | also a done that arrives with the    | would fail with it. Run back_to_back |
+|        | short (Interface, Sections 5.3 and 6.3).   |            | abort, one term in acq_seq, passed   | checks the cycles on either side.    |
+|        | One cycle later the pass is counted.       |            | stop_pass_end and the twelve         |                                      |
+|        |                                            |            | sign-off runs on a copy of the RTL.  |                                      |
+|        |                                            |            | Interface, Section 8 could instead   |                                      |
+|        |                                            |            | make that cycle free.                |                                      |
 +--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
