@@ -9,6 +9,9 @@
 ECO_START_SUM  ?= $(ECO_CHANGE)/start.sha256
 ECO_RTL         = $(sort $(wildcard $(ECO_SOURCES)/patched/src/rtl/*.sv))
 
+# A tapped net stays within the constraints' set_max_fanout
+SPARE_MAX_FANOUT := 8
+
 # Spare kinds as Specification 7.5 places them in each group
 SPARE_FLOP     := sg13g2_sdfrbpq_1
 SPARE_KINDS    := sg13g2_inv_1 sg13g2_buf_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 \
@@ -82,7 +85,7 @@ $(ECO_BUILD)/connections.tcl: $(ECO_BUILD)/patch_mapped.v $(ACQ)/final.gds scrip
 	$(MAKE) --no-print-directory eco-start
 	$(call timed,python3 scripts/eco_logic.py spares --patch $(ECO_BUILD)/patch.json --mapped $< \
 	    --layout $(ACQ)/final.v --def $(ACQ)/final.def --liberty $(ECO_LIBS) --kinds $(SPARE_KINDS) \
-	    --flop $(SPARE_FLOP) --used $(ECO_BUILD)/used_spares.csv --tcl $@.new \
+	    --flop $(SPARE_FLOP) --max-fanout $(SPARE_MAX_FANOUT) --used $(ECO_BUILD)/used_spares.csv --tcl $@.new \
 	    --netlist $(ECO_BUILD)/synth_patched.v --upper $(ECO_BUILD)/upper_nets.txt > $(ECO_BUILD)/spares.log 2>&1 \
 	    || { cat $(ECO_BUILD)/spares.log; exit 1; },eco-spares)
 	@grep '^eco_logic:' $(ECO_BUILD)/spares.log
