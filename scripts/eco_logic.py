@@ -922,6 +922,14 @@ def command_spares(args):
         if net not in candidates and net not in layout_net:
             layout_net[net] = "eco_" + re.sub(r"\W", "", net).strip("_")
 
+    # A net keeps within the kit's fanout limit; a changed register's data
+    # net gives up that register's pin
+    fanout = {net: len(layout.loads.get(net, [])) for nets in candidates.values() for net in nets}
+    for entry in targets.values():
+        own = layout.inputs[entry["register"]][entry["pin"]]
+        if own in fanout:
+            fanout[own] -= 1
+
     connections = []
     chosen = defaultdict(set)
     for name in sorted(nodes, key=lambda n: assigned[n]):
@@ -930,7 +938,11 @@ def command_spares(args):
             if name in registers and pin == "Q":
                 continue
             if net in candidates:
-                target = min(candidates[net], key=lambda n: min(distance(p, location[name]) for p in net_points(n)))
+                open_nets = [n for n in candidates[net] if fanout[n] < args.max_fanout]
+                if not open_nets:
+                    sys.exit(f"eco_logic: every layout net of {cut_released[net]} has {args.max_fanout} loads")
+                target = min(open_nets, key=lambda n: min(distance(p, location[name]) for p in net_points(n)))
+                fanout[target] += 1
                 chosen[net].add(target)
             else:
                 target = layout_net[net]
@@ -1116,6 +1128,7 @@ def main():
     spares.add_argument("--netlist", required=True, help="released synthesized netlist with the patch")
     spares.add_argument("--top-metal", type=int, default=3, help="highest metal that the change may reach")
     spares.add_argument("--tries", type=int, default=16, help="layout nets of one word offered to the solver")
+    spares.add_argument("--max-fanout", type=int, default=8, help="the kit's fanout limit")
     spares.add_argument("--timeout", type=int, default=120, help="seconds for each proof")
     spares.add_argument("--upper", required=True, help="cut nets whose wires reach higher, one a line (a report)")
 

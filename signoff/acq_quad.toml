@@ -7,7 +7,7 @@ design  = "design.json"
 # The build folders can be frozen copies of a run
 # (-D acq_build=FOLDER -D quad_build=FOLDER)
 [vars]
-acq_build  = "build/acq"
+acq_build  = "build/eco/acq"
 quad_build = "build/acq_quad"
 
 [files]
