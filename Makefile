@@ -58,6 +58,41 @@ power-by-unit:
 	python3 scripts/power_by_unit.py --before $(POWER_BEFORE) --after $(POWER_AFTER)
 
 # =============================================================================
+# Functional ECO sources
+# =============================================================================
+
+# rtl/ and the bench stay as frozen at release 2.0, so that make rebuilds its
+# layout. The ECO's changes are patches in its folder under eco/, which make
+# applies to a copy; sign-off reads that copy through the design files that
+# the copy holds.
+ECO_CHANGE  := eco/power_saturation
+ECO_SOURCES := build/eco
+ECO_FROZEN  := $(shell find rtl tb model tests/cases designs -type f -not -path '*/__pycache__/*' 2>/dev/null | sort) \
+               design.json
+
+.PHONY: eco-sources eco-edit eco-save
+
+eco-sources: $(ECO_SOURCES)/acq.json
+
+$(ECO_SOURCES)/sources.hash: FORCE
+	$(call content_stamp,$(ECO_FROZEN) $(wildcard $(ECO_CHANGE)/*.patch) scripts/eco_sources.py,)
+
+$(ECO_SOURCES)/acq.json: $(ECO_SOURCES)/sources.hash
+	rm -f $(ECO_SOURCES)/acq.json $(ECO_SOURCES)/design.json
+	python3 scripts/eco_sources.py --eco $(ECO_CHANGE) --out $(ECO_SOURCES)/patched > $(ECO_SOURCES)/sources.log 2>&1 \
+	    || { cat $(ECO_SOURCES)/sources.log; exit 1; }
+	@tail -n 1 $(ECO_SOURCES)/sources.log
+	cp $(ECO_SOURCES)/patched/acq.json $(ECO_SOURCES)/patched/design.json $(ECO_SOURCES)/
+
+# Work on the change in place: edit applies the patches to the tree, save
+# writes them back and restores the frozen files
+eco-edit:
+	scripts/eco_patch.sh edit $(ECO_CHANGE)
+
+eco-save:
+	scripts/eco_patch.sh save $(ECO_CHANGE)
+
+# =============================================================================
 # Mutants of the saturation flag
 # =============================================================================
 
@@ -100,7 +135,7 @@ xcheck-ci: place
 # Scripts that read made-up inputs only
 test-scripts:
 	python3 -m pytest -q -p no:cacheprovider tests/flow/test_tree_compare.py tests/flow/test_view_manifest.py \
-	    tests/flow/test_lef_compare.py
+	    tests/flow/test_lef_compare.py tests/flow/test_eco_sources.py
 
 test: check-model check-cases check-addrmap test-scripts flag-mutants test-flag-mutants unit array bench-signoff flow-ci \
       xcheck-ci
