@@ -117,6 +117,29 @@ test-flag-mutants: flag-mutants
 	@echo "test-flag-mutants: the no-op mutant counted as real failed the check, as expected"
 
 # =============================================================================
+# Mutants of the ECO's patch
+# =============================================================================
+
+# Mutants drawn from the added lines of rtl.patch and run on the patched copy
+# with its bench, in one build as for the saturation flag. Every one must
+# fail a bench run and the no-op mutant must pass them all.
+ECO_WORK := $(ECO_SOURCES)/mutants
+ECO_MUTANTS = python3 scripts/flag_mutants.py --patch $(ECO_CHANGE)/rtl.patch --design $(ECO_SOURCES)/acq.json \
+                  --work $(ECO_WORK) --jobs $(FLAG_JOBS) --label "eco mutants"
+
+.PHONY: eco-mutants test-eco-mutants
+
+eco-mutants: eco-sources
+	$(ECO_MUTANTS)
+
+# Counted as a real mutant, the no-op one must fail the check
+test-eco-mutants: eco-mutants
+	! $(ECO_MUTANTS) --reuse --noop-counts > $(ECO_WORK)/noop.log 2>&1
+	grep -q 'no-op .*: NOT CAUGHT' $(ECO_WORK)/noop.log
+	grep -q '^eco mutants: the no-op mutant alone, .*: FAIL$$' $(ECO_WORK)/noop.log
+	@echo "test-eco-mutants: the no-op mutant counted as real failed the check, as expected"
+
+# =============================================================================
 # Sign-off groups that need only the sources
 # =============================================================================
 
@@ -137,8 +160,8 @@ test-scripts:
 	python3 -m pytest -q -p no:cacheprovider tests/flow/test_tree_compare.py tests/flow/test_view_manifest.py \
 	    tests/flow/test_lef_compare.py tests/flow/test_eco_sources.py
 
-test: check-model check-cases check-addrmap test-scripts flag-mutants test-flag-mutants unit array bench-signoff flow-ci \
-      xcheck-ci
+test: check-model check-cases check-addrmap test-scripts flag-mutants test-flag-mutants eco-sources eco-mutants \
+      test-eco-mutants unit array bench-signoff flow-ci xcheck-ci
 
 # =============================================================================
 # Whole sign-off of both levels (outside CI)

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# flag_mutants.py: mutants of listed RTL lines
+# flag_mutants.py: mutants of listed or patched RTL lines
 # ---------------------------------------------------------------------------
 
 import argparse
@@ -18,6 +18,8 @@ sys.path.insert(0, os.path.join(ROOT, "scripts"))
 from mutant_bench import MODELS  # noqa: E402
 
 SELECT = "flag_mutant"
+LABEL = "flag mutants"
+LEFT_OUT = []
 ATOM = re.compile(r"[A-Za-z_][A-Za-z0-9_]*(\[[0-9]+(:[0-9]+)?\])?|[0-9]+'[bdh][0-9a-fA-F]+|'[01]")
 KEYWORDS = {"begin", "end", "if", "else"}
 
@@ -35,7 +37,7 @@ def listed_lines(listing):
         entries = [line.rstrip("\n") for line in handle if line.strip() and not line.startswith("#")]
     for entry in entries:
         if "\t" not in entry:
-            sys.exit("flag mutants: no tab in line '{}' of {}".format(entry, listing))
+            sys.exit("{}: no tab in line '{}' of {}".format(LABEL, entry, listing))
         name, text = entry.split("\t", 1)
         if name not in sources:
             with open(os.path.join(ROOT, name)) as handle:
@@ -47,8 +49,53 @@ def listed_lines(listing):
                 after[name] = index + 1
                 break
         else:
-            sys.exit("flag mutants: '{}' not found in {} after line {}".format(text.strip(), name, start))
+            sys.exit("{}: '{}' not found in {} after line {}".format(LABEL, text.strip(), name, start))
     return lines, sources
+
+
+def patched_lines(patch, files):
+    """(file, line number, text) of every line that a patch adds, found in the design's patched copy."""
+    lines = []
+    name = None
+    number = 0
+    with open(patch) as handle:
+        for line in handle.read().splitlines():
+            if line.startswith("+++ "):
+                name = line[4:].split("/", 1)[1] if line[4:].startswith("b/") else line[4:]
+            elif line.startswith("@@"):
+                number = int(re.match(r"@@ -\d+(?:,\d+)? \+(\d+)", line).group(1))
+            elif line.startswith("+") and name:
+                lines.append((name, number, line[1:]))
+                number += 1
+            elif line.startswith(" "):
+                number += 1
+    sources = {}
+    for name in {entry[0] for entry in lines}:
+        paths = [path for path in files if path == name or path.endswith("/" + name)]
+        if len(paths) != 1:
+            sys.exit("{}: {} of the patch is {} times among the design's files".format(LABEL, name, len(paths)))
+        with open(os.path.join(ROOT, paths[0])) as handle:
+            sources[name] = handle.read().split("\n")
+    for name, number, text in lines:
+        if number > len(sources[name]) or sources[name][number - 1] != text:
+            sys.exit("{}: line {} of {} is not the patch's '{}'; is the copy patched?".format(
+                LABEL, number, name, text.strip()))
+    return lines, sources
+
+
+def constants(source_lines):
+    """Values of the localparams and parameters that a file sets to a number."""
+    found = {}
+    pattern = re.compile(r"^\s*(?:localparam|parameter)\b[^=;]*?\b([A-Za-z_]\w*)\s*=\s*"
+                         r"(?:\d*'([bdh])([0-9a-fA-F_]+)|(\d+))\s*;")
+    for line in source_lines:
+        match = pattern.match(line)
+        if match:
+            if match.group(4):
+                found[match.group(1)] = int(match.group(4))
+            else:
+                found[match.group(1)] = int(match.group(3).replace("_", ""), {"b": 2, "d": 10, "h": 16}[match.group(2)])
+    return found
 
 
 # ===========================================================================
@@ -84,9 +131,14 @@ def operand_span(expression, start, step):
     return position
 
 
-def expression_mutants(expression):
-    """(description, expression) pairs, one for each rule at each place."""
+def expression_mutants(expression, values=None):
+    """(description, expression) pairs, one for each rule at each place.
+
+    values gives the numbers of named constants: a constant is not stuck at
+    the value that it already has, which would change nothing.
+    """
     found = []
+    values = values or {}
 
     def replace(start, end, text, what):
         found.append((what, expression[:start] + text + expression[end:]))
@@ -132,6 +184,9 @@ def expression_mutants(expression):
         if atom[0].isdigit() or atom.startswith("'"):
             continue
         for value in ("1'b0", "1'b1"):
+            if values.get(atom) == int(value[-1]):
+                LEFT_OUT.append("'{}' stuck at {}".format(atom, value[-1]))
+                continue
             replace(match.start(), match.end(), value, "'{}' stuck at {}".format(atom, value[-1]))
         index = re.search(r"\[([0-9]+)\]$", atom)
         if index and int(index.group(1)) > 0:
@@ -185,7 +240,7 @@ def draw(lines, sources=None):
         if parts is None:
             continue
         target, expression, _ = parts
-        variants = expression_mutants(expression)
+        variants = expression_mutants(expression, constants(sources[name]) if sources and name in sources else None)
         # a lost update keeps the register's value, as a lost reset or clear would
         if "<=" in target:
             register = target.split("<=")[0].strip()
@@ -244,7 +299,7 @@ def build(design, mutants, work, noop, threads):
                + MODELS + copies + [os.path.join(ROOT, name) for name in bench["files"]])
     with open(os.path.join(work, "build.log"), "w") as log:
         if subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
-            sys.exit(f"flag mutants: build failed, see {work}/build.log")
+            sys.exit(f"{LABEL}: build failed, see {work}/build.log")
     return os.path.join(work, "obj", f"V{bench['top']}")
 
 
@@ -268,7 +323,7 @@ def run(binary, plusargs, mutant, period, log_path, timeout):
             if line.strip() == "BENCH PASS":
                 passed = True
             if time.time() - start > timeout:
-                log.write("flag mutants: run stopped after {} s\n".format(timeout))
+                log.write("{}: run stopped after {} s\n".format(LABEL, timeout))
                 process.kill()
                 break
         status = process.wait()
@@ -285,9 +340,12 @@ def judge(binary, plusargs_list, mutant, period, work, timeout):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Mutate listed RTL lines and run the bench on each.")
-    parser.add_argument("--lines", default="tests/mutants/saturation.lines")
+    parser = argparse.ArgumentParser(description="Mutate listed or patched RTL lines and run the bench on each.")
+    drawn_from = parser.add_mutually_exclusive_group()
+    drawn_from.add_argument("--lines", default="tests/mutants/saturation.lines", help="listed lines of rtl/")
+    drawn_from.add_argument("--patch", help="a patch whose added lines are mutated in the design's patched copy")
     parser.add_argument("--design", default="designs/acq.json")
+    parser.add_argument("--label", default="flag mutants", help="name at the start of the printed verdicts")
     parser.add_argument("--work", default="build/flag-mutants")
     parser.add_argument("--runs", nargs="+", help="plusargs of the runs, in the order tried; default the design's")
     parser.add_argument("--jobs", type=int, default=4)
@@ -298,17 +356,24 @@ def main():
     parser.add_argument("--list", action="store_true", help="print the mutants and stop")
     args = parser.parse_args()
 
+    global LABEL
+    LABEL = args.label
     with open(os.path.join(ROOT, args.design)) as handle:
         design = json.load(handle)
-    lines, sources = listed_lines(os.path.join(ROOT, args.lines))
+    if args.patch:
+        lines, sources = patched_lines(os.path.join(ROOT, args.patch), design["files"])
+    else:
+        lines, sources = listed_lines(os.path.join(ROOT, args.lines))
     mutants = draw(lines, sources)
     if not mutants:
-        sys.exit("flag mutants: no mutable line in " + args.lines)
+        sys.exit("{}: no mutable line in {}".format(LABEL, args.patch or args.lines))
     first = mutants[0]
     noop = dict(first, id=len(mutants) + 1, change="no-op (expression in parentheses)",
                 mutant="(" + split_assignment(first["text"])[1] + ")")
     for mutant in mutants + [noop]:
         print("mutant {:3d}  {}:{}  {}".format(mutant["id"], mutant["file"], mutant["line"], mutant["change"]))
+    for what in LEFT_OUT:
+        print("{}: {} left out, since the constant already has that value".format(LABEL, what))
     if args.list:
         return 0
 
@@ -321,9 +386,9 @@ def main():
         try:
             with open(os.path.join(work, "schema.json")) as handle:
                 if json.load(handle) != drawn:
-                    sys.exit("flag mutants: the build in {} holds other mutants".format(work))
+                    sys.exit("{}: the build in {} holds other mutants".format(LABEL, work))
         except FileNotFoundError:
-            sys.exit("flag mutants: no build in {} to reuse".format(work))
+            sys.exit("{}: no build in {} to reuse".format(LABEL, work))
         binary = os.path.join(work, "obj", "V{}".format(design["bench"]["top"]))
         shutil.rmtree(os.path.join(work, "runs"), ignore_errors=True)
         os.makedirs(os.path.join(work, "runs"))
@@ -349,7 +414,7 @@ def main():
     failed = False
     for plusargs, passed in zip(plusargs_list, design_runs):
         if not passed:
-            print("flag mutants: FAIL the design without a mutant fails {}".format(plusargs))
+            print("{}: FAIL the design without a mutant fails {}".format(LABEL, plusargs))
             failed = True
     rows = []
     for mutant, caught in zip(mutants + [noop], verdicts):
@@ -358,7 +423,7 @@ def main():
         verdict = "caught by {}".format(caught) if caught else "NOT CAUGHT"
         print("mutant {:3d}  {}:{}  {}: {}".format(mutant["id"], mutant["file"], mutant["line"], mutant["change"], verdict))
         if is_noop and caught and not args.noop_counts:
-            print("flag mutants: FAIL the no-op mutant was caught, so the runs fail without a real change")
+            print("{}: FAIL the no-op mutant was caught, so the runs fail without a real change".format(LABEL))
             failed = True
         elif not caught and (not is_noop or args.noop_counts):
             failed = True
@@ -367,11 +432,11 @@ def main():
 
     caught = sum(1 for verdict in verdicts[:-1] if verdict)
     if args.noop_counts:
-        print("flag mutants: the no-op mutant alone, counted as real, {}: {}".format(
-            "caught" if verdicts[-1] else "not caught", "FAIL" if failed else "PASS"))
+        print("{}: the no-op mutant alone, counted as real, {}: {}".format(
+            LABEL, "caught" if verdicts[-1] else "not caught", "FAIL" if failed else "PASS"))
         return 1 if failed else 0
-    print("flag mutants: {} drawn from {} listed lines, {} caught, no-op {}, build {:.0f} s, {:.0f} s in all: {}".format(
-        len(drawn) - 1, len({(m["file"], m["line"]) for m in mutants}) if mutants else "the", caught,
+    print("{}: {} drawn from {} {} lines, {} caught, no-op {}, build {:.0f} s, {:.0f} s in all: {}".format(
+        LABEL, len(drawn) - 1, len({(m["file"], m["line"]) for m in mutants}) if mutants else "the", "patched" if args.patch else "listed", caught,
         "caught" if verdicts[-1] else "not caught", built, time.time() - start, "FAIL" if failed else "PASS"))
     return 1 if failed else 0
 
