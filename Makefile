@@ -84,6 +84,17 @@ $(ECO_SOURCES)/acq.json: $(ECO_SOURCES)/sources.hash
 	@tail -n 1 $(ECO_SOURCES)/sources.log
 	cp $(ECO_SOURCES)/patched/acq.json $(ECO_SOURCES)/patched/design.json $(ECO_SOURCES)/
 
+# The patched model's tests and cases. The address-map tests run on the tree
+# in check-model, since the copy holds no scripts/ and the patch leaves the
+# exponent rules alone.
+.PHONY: eco-check-model
+
+eco-check-model: eco-sources
+	python3 -m pytest -q -p no:cacheprovider $(ECO_SOURCES)/patched/src/model -k 'not address_map'
+	python3 $(ECO_SOURCES)/patched/src/model/make_cases.py --check > $(ECO_SOURCES)/cases.log \
+	    || { cat $(ECO_SOURCES)/cases.log; exit 1; }
+	@tail -n 1 $(ECO_SOURCES)/cases.log
+
 # Work on the change in place: edit applies the patches to the tree, save
 # writes them back and restores the frozen files
 eco-edit:
@@ -160,8 +171,8 @@ test-scripts:
 	python3 -m pytest -q -p no:cacheprovider tests/flow/test_tree_compare.py tests/flow/test_view_manifest.py \
 	    tests/flow/test_lef_compare.py tests/flow/test_eco_sources.py
 
-test: check-model check-cases check-addrmap test-scripts flag-mutants test-flag-mutants eco-sources eco-mutants \
-      test-eco-mutants unit array bench-signoff flow-ci xcheck-ci
+test: check-model check-cases check-addrmap test-scripts flag-mutants test-flag-mutants eco-sources eco-check-model \
+      eco-mutants test-eco-mutants unit array bench-signoff flow-ci xcheck-ci
 
 # =============================================================================
 # Whole sign-off of both levels (outside CI)
