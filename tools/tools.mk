@@ -198,10 +198,10 @@ test-flow-checks: $(ACQ)/synth.v
 EARLY_CONFIG      ?= signoff/acq.toml
 EARLY_QUAD_CONFIG ?= signoff/acq_quad.toml
 
-early: $(ACQ)/3_place.odb
+early: $(ACQ)/3_place.odb eco-sources
 	$(call timed,$(SIGNOFF) run $(EARLY_CONFIG) --early $(ACQ)/3_place.def --out build/signoff/acq.early,early)
 
-early-quad: $(QUAD)/synth.v
+early-quad: $(QUAD)/synth.v eco-sources
 	$(call timed,$(SIGNOFF) run $(EARLY_QUAD_CONFIG) --early $(QUAD)/synth.v --out build/signoff/acq_quad.early,early-quad)
 
 # =============================================================================
