@@ -154,7 +154,8 @@ test-eco-mutants: eco-mutants
 # Sign-off groups that need only the sources
 # =============================================================================
 
-bench-signoff:
+# Both configurations read the design files of the patched copy
+bench-signoff: eco-sources
 	signoff run signoff/acq.toml -j $(CORES) --only lock,design,bench,mutants --out build/signoff/acq.bench
 	signoff run signoff/acq_quad.toml -j $(CORES) --only lock,design,bench --out build/signoff/acq_quad.bench
 
@@ -218,7 +219,7 @@ check-scan-enable: $(MACRO)/final.gds
 test-check-scan-enable: $(MACRO)/final.gds
 	python3 tests/flow/test_check_scan_enable.py
 
-signoff: layouts
+signoff: layouts eco-sources
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \

@@ -2,7 +2,11 @@
 # acq.toml: sign-off configuration of the correlator macro
 # =============================================================================
 include = "signoff/acq.limits.toml"
-design  = "designs/acq.json"
+
+# rtl/ and the bench stay release 2.0's. make eco-sources writes this design
+# file, which points at a copy of them with the patches of the release 2.1
+# metal-only ECO (eco/power_saturation) applied.
+design  = "build/eco/acq.json"
 
 # The build folder can be a frozen copy of a run (-D acq_build=FOLDER)
 [vars]
