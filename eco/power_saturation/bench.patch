@@ -445,7 +445,7 @@ index deeab1c..ee0a1f4 100644
        "stop_each":         test_stop_each();
        "reset_search":      test_reset_search();
 diff --git a/tb/acq_tb.sv b/tb/acq_tb.sv
-index a7fe7c3..2d5012d 100644
+index a7fe7c3..f829fb7 100644
 --- a/tb/acq_tb.sv
 +++ b/tb/acq_tb.sv
 @@ -255,7 +255,7 @@ module acq_tb;
@@ -545,7 +545,7 @@ index a7fe7c3..2d5012d 100644
                      $sformatf("marked beat at START + %0d STATUS", offset));
      for (int i = 0; i < 5; i++) begin
        register_read(PEAK1_LAG + 8'(i), found[i]);
-@@ -1892,6 +1914,114 @@ module acq_tb;
+@@ -1892,6 +1914,140 @@ module acq_tb;
      end
    endtask
  
@@ -649,28 +649,54 @@ index a7fe7c3..2d5012d 100644
 +    end
 +  endtask
 +
++  // A reset of one cycle around the edge that writes lag 259, after which
++  // STATUS must read 0. rst_n low in cycle r resets the logic at the edge
++  // that ends cycle r + 2.
++  task automatic test_power_reset();
++    int shown;
++
++    load_table();
++    for (int offset = -1; offset <= 1; offset++) begin
++      timed_search(CASE_POWER_MID);
++      wait_block_mark(int'(case_words[14][31:16]) - 1);
++      shown = last_clamp_shown() - 4 + offset;
++      while (cycle < shown) begin
++        @(negedge clk);
++      end
++      rst_n = 1'b0;
++      @(negedge clk);
++      rst_n   = 1'b1;
++      running = 1'b0;
++      drain_stream(1'b1);
++      check_reset_values();
++      $display("bench: reset %0d cycles from the non-coherent clamp's write leaves STATUS 0", offset);
++    end
++  endtask
++
 +  // The run goes on from a reset, as for SATURATED
 +  task automatic test_power_flag();
 +    reset_again();
 +    test_power_clear();
 +    reset_again();
 +    test_power_stop();
++    reset_again();
++    test_power_reset();
 +  endtask
 +
    // =========================================================================
    // Main sequence
    // =========================================================================
-@@ -1917,7 +2047,8 @@ module acq_tb;
+@@ -1917,7 +2073,8 @@ module acq_tb;
        copy_id = 2'(id);
      end
      case (test)
 -      "saturate":         watchdog_cycles = 13000000;
 +      "saturate":         watchdog_cycles = 20000000;
-+      "power_flag":       watchdog_cycles = 7000000;
++      "power_flag":       watchdog_cycles = 10000000;
        "sat_coherent":     watchdog_cycles = 2000000;
        "sat_noncoherent":  watchdog_cycles = 2500000;
        "sat_clear":        watchdog_cycles = 2000000;
-@@ -1947,7 +2078,9 @@ module acq_tb;
+@@ -1947,7 +2104,9 @@ module acq_tb;
        "saturate":     begin
          test_saturate();
          test_saturation_flag();
