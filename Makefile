@@ -58,6 +58,50 @@ power-by-unit:
 	python3 scripts/power_by_unit.py --before $(POWER_BEFORE) --after $(POWER_AFTER)
 
 # =============================================================================
+# Functional ECO sources
+# =============================================================================
+
+# rtl/ and the bench stay as frozen at release 2.0, so that make rebuilds its
+# layout. The ECO's changes are patches in its folder under eco/, which make
+# applies to a copy; sign-off reads that copy through the design files that
+# the copy holds. ECO_CHANGE and ECO_SOURCES are set in tools/tools.mk.
+ECO_FROZEN  := $(shell find rtl tb model tests/cases designs -type f -not -path '*/__pycache__/*' 2>/dev/null | sort) \
+               design.json
+
+.PHONY: eco-sources eco-edit eco-save
+
+eco-sources: $(ECO_SOURCES)/acq.json
+
+$(ECO_SOURCES)/sources.hash: FORCE
+	$(call content_stamp,$(ECO_FROZEN) $(wildcard $(ECO_CHANGE)/*.patch) scripts/eco_sources.py,)
+
+$(ECO_SOURCES)/acq.json: $(ECO_SOURCES)/sources.hash
+	rm -f $(ECO_SOURCES)/acq.json $(ECO_SOURCES)/design.json
+	python3 scripts/eco_sources.py --eco $(ECO_CHANGE) --out $(ECO_SOURCES)/patched > $(ECO_SOURCES)/sources.log 2>&1 \
+	    || { cat $(ECO_SOURCES)/sources.log; exit 1; }
+	@tail -n 1 $(ECO_SOURCES)/sources.log
+	cp $(ECO_SOURCES)/patched/acq.json $(ECO_SOURCES)/patched/design.json $(ECO_SOURCES)/
+
+# The patched model's tests and cases. The address-map tests run on the tree
+# in check-model, since the copy holds no scripts/ and the patch leaves the
+# exponent rules alone.
+.PHONY: eco-check-model
+
+eco-check-model: eco-sources
+	python3 -m pytest -q -p no:cacheprovider $(ECO_SOURCES)/patched/src/model -k 'not address_map'
+	python3 $(ECO_SOURCES)/patched/src/model/make_cases.py --check > $(ECO_SOURCES)/cases.log \
+	    || { cat $(ECO_SOURCES)/cases.log; exit 1; }
+	@tail -n 1 $(ECO_SOURCES)/cases.log
+
+# Work on the change in place: edit applies the patches to the tree, save
+# writes them back and restores the frozen files
+eco-edit:
+	scripts/eco_patch.sh edit $(ECO_CHANGE)
+
+eco-save:
+	scripts/eco_patch.sh save $(ECO_CHANGE)
+
+# =============================================================================
 # Mutants of the saturation flag
 # =============================================================================
 
@@ -101,10 +145,34 @@ stop-pass-end:
 	python3 scripts/mutant_bench.py --work build/stop-pass-end +test=stop_pass_end
 
 # =============================================================================
+# Mutants of the ECO's patch
+# =============================================================================
+
+# Mutants drawn from the added lines of rtl.patch and run on the patched copy
+# with its bench, in one build as for the saturation flag. Every one must
+# fail a bench run and the no-op mutant must pass them all.
+ECO_WORK := $(ECO_SOURCES)/mutants
+ECO_MUTANTS = python3 scripts/flag_mutants.py --patch $(ECO_CHANGE)/rtl.patch --design $(ECO_SOURCES)/acq.json \
+                  --work $(ECO_WORK) --jobs $(FLAG_JOBS) --label "eco mutants"
+
+.PHONY: eco-mutants test-eco-mutants
+
+eco-mutants: eco-sources
+	$(ECO_MUTANTS)
+
+# Counted as a real mutant, the no-op one must fail the check
+test-eco-mutants: eco-mutants
+	! $(ECO_MUTANTS) --reuse --noop-counts > $(ECO_WORK)/noop.log 2>&1
+	grep -q 'no-op .*: NOT CAUGHT' $(ECO_WORK)/noop.log
+	grep -q '^eco mutants: the no-op mutant alone, .*: FAIL$$' $(ECO_WORK)/noop.log
+	@echo "test-eco-mutants: the no-op mutant counted as real failed the check, as expected"
+
+# =============================================================================
 # Sign-off groups that need only the sources
 # =============================================================================
 
-bench-signoff:
+# Both configurations read the design files of the patched copy
+bench-signoff: eco-sources
 	signoff run signoff/acq.toml -j $(CORES) --only lock,design,bench,mutants --out build/signoff/acq.bench
 	signoff run signoff/acq_quad.toml -j $(CORES) --only lock,design,bench --out build/signoff/acq_quad.bench
 
@@ -119,10 +187,10 @@ xcheck-ci: place
 # Scripts that read made-up inputs only
 test-scripts:
 	python3 -m pytest -q -p no:cacheprovider tests/flow/test_tree_compare.py tests/flow/test_view_manifest.py \
-	    tests/flow/test_lef_compare.py
+	    tests/flow/test_lef_compare.py tests/flow/test_eco_sources.py
 
-test: check-model check-cases check-addrmap test-scripts flag-mutants test-flag-mutants unit array bench-signoff flow-ci \
-      xcheck-ci
+test: check-model check-cases check-addrmap test-scripts flag-mutants test-flag-mutants eco-sources eco-check-model \
+      eco-mutants test-eco-mutants unit array bench-signoff flow-ci xcheck-ci
 
 # =============================================================================
 # Whole sign-off of both levels (outside CI)
@@ -168,7 +236,7 @@ check-scan-enable: $(MACRO)/final.gds
 test-check-scan-enable: $(MACRO)/final.gds
 	python3 tests/flow/test_check_scan_enable.py
 
-signoff: layouts
+signoff: layouts eco-sources
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
