@@ -445,7 +445,7 @@ index deeab1c..ee0a1f4 100644
        "stop_each":         test_stop_each();
        "reset_search":      test_reset_search();
 diff --git a/tb/acq_tb.sv b/tb/acq_tb.sv
-index a7fe7c3..f829fb7 100644
+index c7c662e..234ee5d 100644
 --- a/tb/acq_tb.sv
 +++ b/tb/acq_tb.sv
 @@ -255,7 +255,7 @@ module acq_tb;
@@ -545,8 +545,8 @@ index a7fe7c3..f829fb7 100644
                      $sformatf("marked beat at START + %0d STATUS", offset));
      for (int i = 0; i < 5; i++) begin
        register_read(PEAK1_LAG + 8'(i), found[i]);
-@@ -1892,6 +1914,140 @@ module acq_tb;
-     end
+@@ -2109,6 +2131,140 @@ module acq_tb;
+     stop_at_pass_end(1'b0);
    endtask
  
 +  // =========================================================================
@@ -686,7 +686,7 @@ index a7fe7c3..f829fb7 100644
    // =========================================================================
    // Main sequence
    // =========================================================================
-@@ -1917,7 +2073,8 @@ module acq_tb;
+@@ -2134,7 +2290,8 @@ module acq_tb;
        copy_id = 2'(id);
      end
      case (test)
@@ -696,7 +696,7 @@ index a7fe7c3..f829fb7 100644
        "sat_coherent":     watchdog_cycles = 2000000;
        "sat_noncoherent":  watchdog_cycles = 2500000;
        "sat_clear":        watchdog_cycles = 2000000;
-@@ -1947,7 +2104,9 @@ module acq_tb;
+@@ -2169,7 +2326,9 @@ module acq_tb;
        "saturate":     begin
          test_saturate();
          test_saturation_flag();
