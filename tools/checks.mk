@@ -109,15 +109,19 @@ define xcheck_run
 	@grep -q '^xcheck: PASS' $(XCHECK_OUT)/$(1).log
 endef
 
-# Copy 0 and copy 2, whose west sides follow different acceptance rules
-xcheck: eco-sources
-	$(call xcheck_run,copy0,$(XCHECK_RTL),+copy_id=0)
-	$(call xcheck_run,copy2,$(XCHECK_RTL),+copy_id=2)
+# Copy 0 and copy 2, whose west sides follow different acceptance rules, on
+# release 2.1's RTL, whose IDENT carries REVISION 1
+XCHECK_REVISION ?= 1
 
-# The same on a netlist, where scan_out shows the chains' last flops
+xcheck: eco-sources
+	$(call xcheck_run,copy0,$(XCHECK_RTL),+copy_id=0 +revision=1)
+	$(call xcheck_run,copy2,$(XCHECK_RTL),+copy_id=2 +revision=1)
+
+# The same on a netlist, where scan_out shows the chains' last flops; the
+# placed netlist of CI is release 2.0's, with REVISION 0
 xcheck-netlist:
 	@test -s $(XCHECK_NETLIST) || { echo "xcheck: no netlist $(XCHECK_NETLIST)"; exit 1; }
-	$(call xcheck_run,netlist,$(XCHECK_GATES),+copy_id=2 +scan_out_free)
+	$(call xcheck_run,netlist,$(XCHECK_GATES),+copy_id=2 +scan_out_free +revision=$(XCHECK_REVISION))
 
 # Without reset the control outputs stay unknown, and each run must say so
 # $(call xcheck_fails,NAME,SOURCES,PLUSARGS)
