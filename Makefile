@@ -180,9 +180,10 @@ bench-signoff: eco-sources
 # Test command (CI)
 # =============================================================================
 
-# The four-state runs take the placed netlist, since CI routes nothing
+# The four-state runs take the placed netlist of release 2.0, whose IDENT has
+# REVISION 0, since CI routes nothing
 xcheck-ci: place
-	$(MAKE) --no-print-directory xcheck xcheck-netlist test-xcheck XCHECK_NETLIST=build/acq/3_place.v
+	$(MAKE) --no-print-directory xcheck xcheck-netlist test-xcheck XCHECK_NETLIST=build/acq/3_place.v XCHECK_REVISION=0
 
 # Scripts that read made-up inputs only
 test-scripts:

@@ -21,6 +21,7 @@ module acq_xcheck_tb;
 
   logic        rst_n;
   logic [1:0]  copy_id;
+  logic [7:0]  revision;
   logic [7:0]  scan_out;
   logic [31:0] w_smp_data;
   logic        w_smp_valid;
@@ -206,6 +207,8 @@ module acq_xcheck_tb;
     scan_out_free = $test$plusargs("scan_out_free");
     copy_id      = 2'd2;
     void'($value$plusargs("copy_id=%d", copy_id));
+    revision     = 8'd0;
+    void'($value$plusargs("revision=%d", revision));
     judging      = 1'b0;
     unknowns     = 0;
     failures     = 0;
@@ -231,7 +234,7 @@ module acq_xcheck_tb;
 
     repeat (IDLE_CYCLES) @(posedge clk);
 
-    expect_register("IDENT", 8'h0E, {16'hAC01, 14'd0, copy_id});
+    expect_register("IDENT", 8'h0E, {16'hAC01, revision, 6'd0, copy_id});
     expect_register("STATUS", 8'h08, 32'd0);
     expect_register("CONFIG after reset", 8'h01, 32'h0001_010A);
     send_packet('{{6'b00_0_000, copy_id}, 8'h01, 8'h06, 8'h02, 8'h03, 8'h00});
