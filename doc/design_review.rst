@@ -391,16 +391,21 @@ case of item T3 on release 2.0's RTL.
 |        | sets one of DONE, STOPPED and BLOCK_ERROR, |            |                                      | after a reset in mid-search.         |
 |        | which a reset in mid-search contradicts.   |            |                                      |                                      |
 +--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
-| T9     | A STOP that shows STOPPED from the cycle   | low        | None in release 2.0. The sequencer   | Testbench run stop_pass_end (make    |
-|        | in which STATUS shows the clamp of an      |            | leaves the state in which it counts  | stop-pass-end) fails: STATUS         |
-|        | accumulation pass's last lag: the lag is   |            | a pass at the STOP, one cycle before | 001d0060, expected 001e0060. It is   |
-|        | written and SATURATED set, but BLOCKS does |            | the pass's done arrives. Counting    | not among the sign-off runs, which   |
-|        | not count the pass, which was not cut      |            | also a done that arrives with the    | would fail with it. Run back_to_back |
-|        | short (Interface, Sections 5.3 and 6.3).   |            | abort, one term in acq_seq, passed   | checks the cycles on either side.    |
-|        | One cycle later the pass is counted.       |            | stop_pass_end and the twelve         |                                      |
-|        |                                            |            | sign-off runs on a copy of the RTL.  |                                      |
-|        |                                            |            | Interface, Section 8 could instead   |                                      |
-|        |                                            |            | make that cycle free.                |                                      |
+| T9     | A STOP that shows STOPPED from the cycle   | low        | None in release 2.0 or 2.1. The      | Testbench run stop_pass_end (make    |
+|        | in which STATUS shows the clamp of an      |            | sequencer leaves the state in which  | stop-pass-end) fails: STATUS         |
+|        | accumulation pass's last lag: the lag is   |            | it counts a pass at the STOP, one    | 001d0060, expected 001e0060. It is   |
+|        | written and SATURATED set, but BLOCKS does |            | cycle before the pass's done         | not among the sign-off runs, which   |
+|        | not count the pass, which was not cut      |            | arrives. Counting also a done that   | would fail with it. Run back_to_back |
+|        | short (Interface, Sections 5.3 and 6.3).   |            | arrives with the abort, one term in  | checks the cycles on either side.    |
+|        | One cycle later the pass is counted.       |            | acq_seq, passed stop_pass_end and    |                                      |
+|        |                                            |            | the twelve sign-off runs on a copy   |                                      |
+|        |                                            |            | of the RTL. It changes the enable of |                                      |
+|        |                                            |            | BLOCKS' two clock gates, which the   |                                      |
+|        |                                            |            | metal-only stage of release 2.1 does |                                      |
+|        |                                            |            | not patch, so the fix waits for the  |                                      |
+|        |                                            |            | next base layout. Interface, Section |                                      |
+|        |                                            |            | 8 could instead make that cycle      |                                      |
+|        |                                            |            | free.                                |                                      |
 +--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
 
 7 Review of the Change of Release 2.1
@@ -545,7 +550,8 @@ Pin                               Role                                   Setup (
 
 The cases above gave the findings below. Rows of severity "none" are cases
 that showed no fault and are listed because a metal fix must account for
-them.
+them. The entries "Not yet run" stand as the review wrote them, and
+Section 7.5 gives what the ECO run showed for each.
 
 +--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
 | Item   | Failing case                               | Severity   | Fix, or reason for none              | Covered by                           |
@@ -653,3 +659,51 @@ them.
 |        | Channel A keeps 9 of its 10 spare flops    |            | um) or 23 (173 um).                  |                                      |
 |        | and the logic column 29 of 30.             |            |                                      |                                      |
 +--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
+
+7.5 Outcome of the ECO run
+--------------------------
+
+The ECO stage and the release run of release 2.1 answered the findings as
+below (run record "Metal-only ECO: power saturation flag and revision").
+The stage did not follow the review's mapping in every part. It chose its
+spares by placing each gate at the middle of the nets that it joins, which
+put the pulse flop in group 31 of channel A, about midway between the
+accumulator and the register bank, rather than in group 35 beside the
+accumulator. It built bit 7 as an AOI21 and an inverter, because it does
+not use the don't-care on which the single MUX2 rests, so the change took
+eight gates in four groups. The slacks of the touched paths were read in
+OpenSTA on the final netlists and parasitics of release 2.0 and 2.1, as in
+Section 7.3.
+
+====== =====================================================================
+Item   Outcome
+====== =====================================================================
+E2     Both benches pass on the patched copy with every case that the row
+       names, and 45 of 45 mutants of the patch's lines are caught
+F1     The stage found the six terms by proof, no adder or decode was
+       rebuilt, and sign-off's equiv and rtl groups pass
+F2     The pulse net runs from group 31 (x = 570 um) to group 26 (x = 401
+       um). The electrical group passes with no slew over the limit, and the
+       pulse flop's data has 1.164 ns of setup slack, so no repeater was
+       needed
+F3     Not followed: the new term joins behind the delay cells, which stay in
+       front of the old data. Hold at the fast corner is +0.314 ns at bit 7
+       and +0.523 ns at bit 8 (release 2.0: +0.435 and +0.663 ns), and the
+       slack group passes hold at every corner and mode
+F4     The rtl group paired both spare flops with the RTL's registers
+       without a list, and equiv compares them by their spare names in the
+       release's netlist with the patch
+F5     The floorplan check's used-spare items pass on the release run, and
+       an unlisted used spare fails them in ``make test-check-used-spares``
+F6     Eight tie nets were cut and routed again. The tie-net items and LVS
+       pass
+F7     No sink or leaf was added, and the clock check reads release 2.0's
+       insertion and skew at every corner within a picosecond
+F8     Both flops keep their places in the chains, which the flush passes in
+       one copy and in four
+F9     Setup +0.255 ns at the slow corner as in release 2.0, and SATURATED's
+       flop lost 0.012 ns to the carry's extra load (+1.632 ns)
+F10    The strict antenna check passes with no diode and no cell added
+F11    46.13 mW, 0.001 mW over release 2.0
+F12    Section 8 of the run record gives the spares left by region and kind
+====== =====================================================================

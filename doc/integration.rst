@@ -30,9 +30,14 @@ this run, from its record or from its reports.
 
 Release 2.1 adds the flag STATUS[7] POWER_SATURATED and the field
 IDENT[15:8] REVISION to release 2.0 as a revision in the metal and via
-layers alone, made with the spare cells (Section 5.4). Its layout and
-views have not been built yet, so every view and figure below is still
-release 2.0's.
+layers alone, made with ten of its spare cells (Sections 5.4 and 9.4). Its
+masks are Metal1 to Metal5 and Via1 to Via4. Every cell, the pins, the
+outline and the clock tree's cells are release 2.0's, so a chip
+floorplanned with release 2.0's LEF keeps its floorplan (record "Metal-only
+ECO: power saturation flag and revision"). Its timing, clock, scan and
+power figures equal release 2.0's within the rounding of the figures
+below, but where Section 9.4 gives them, so the figures below stay release
+2.0's and hold for release 2.1 too.
 
 Release 1.3 added the saturation flag as a functional ECO that put 40 cells
 into release 1.2's routed layout (record "Functional ECO: the saturation
@@ -962,10 +967,12 @@ Equivalence                                 Sign-off proves the final netlist eq
                                             20,000 random cycles in each of 64 runs. Both proofs hold
                                             ``scan_en`` at 0 and leave ``scan_out`` out (record "Release 2.0:
                                             spare cells", Section 2)
-Fixes in metal alone                        No fix has used the spares yet. Rerouting a cut tie net and leaving
-                                            used spares out of the spare checks are rules for the first fix,
-                                            not yet run (Section 9.3, and Aveiro-ACQ Design Review, Section 5,
-                                            items P2 and P3)
+Fixes in metal alone                        Release 2.1 is the first, on ten spares (Section 9.4). The router
+                                            reroutes every net that a fix taps whole, so four nets whose wires
+                                            climbed to Metal4 and Metal5 took those masks into the revision,
+                                            and it moved two untouched nets aside, one clock branch among
+                                            them (record "Metal-only ECO: power saturation flag and revision",
+                                            Section 4)
 =========================================== =====================================================================
 
 8.3 Limitations for the chip
@@ -1003,27 +1010,30 @@ The limitations below bear on the chip and are not listed as misses.
 ---------
 
 The hand-off files of one copy are listed below with the make target that
-builds each, all under ``build/acq``. ``scripts/view_manifest.py`` lists
+builds each, all under ``build/eco/acq`` for release 2.1 (under
+``build/acq`` at release 2.0). ``scripts/view_manifest.py`` lists
 the files for a given commit with their SHA-256 as a table, with the clock
 insertion that each Liberty view gives ``clk`` (Section 3.2), and fails if
 any is missing or empty or a view carries no insertion. The sums of
-release 2.0 are listed in the record "Release 2.0: spare cells", Section 6.
+release 2.1 are listed in the record "Metal-only ECO: power saturation flag
+and revision", Section 7, and those of release 2.0 in the record "Release
+2.0: spare cells", Section 6.
 
 =========================================== ================================= ===================
 File                                        Contents                          Target
 =========================================== ================================= ===================
-``build/acq/final.gds``                     Layout, merged with the kit's     ``make final``
+``build/eco/acq/final.gds``                 Layout, merged with the kit's     ``make eco-change``
                                             cells and SRAMs
-``build/acq/views/acq.lef``                 LEF abstract                      ``make views``
-``build/acq/views/acq_slow.lib``,           Timing models of the three        ``make views``
+``build/eco/acq/views/acq.lef``             LEF abstract                      ``make views``
+``build/eco/acq/views/acq_slow.lib``,       Timing models of the three        ``make views``
 ``acq_typ.lib``, ``acq_fast.lib``           corners (Section 3.2)
-``build/acq/views/acq.v``                   Netlist without fill and decap    ``make views``
+``build/eco/acq/views/acq.v``               Netlist without fill and decap    ``make views``
                                             cells
-``build/acq/views/acq_slow.spef``,          Extracted wires of each corner    ``make views``
+``build/eco/acq/views/acq_slow.spef``,      Extracted wires of each corner    ``make views``
 ``acq_typ.spef``, ``acq_fast.spef``
-``build/acq/views/acq.sdc``,                Constraints of modes ``func`` and ``make views``
+``build/eco/acq/views/acq.sdc``,            Constraints of modes ``func`` and ``make views``
 ``acq_shift.sdc``                           ``shift`` (Section 3.1)
-``build/acq/views/acq_spares.csv``          Spare list, one line a spare cell ``make views``
+``build/eco/acq/views/acq_spares.csv``      Spare list, one line a spare cell ``make views``
                                             (Section 9.2)
 =========================================== ================================= ===================
 
@@ -1119,6 +1129,8 @@ Column          Contents
 ``y_um``
 ``orientation`` Orientation in the DEF (``N`` or ``FS``)
 ``status``      ``FIXED`` for every spare
+``used_for``    What a spare of a metal fix serves, for example ``register
+                u_accum.power_saturated``; empty for a free spare
 ``pins``        Each connected pin with its net, as ``PIN=NET`` separated by
                 spaces, for example ``A=spare_g07_low_4``
 =============== ===============================================================
@@ -1150,9 +1162,8 @@ below.
   enable and scan data are already in place, and scan still reaches it. A
   register with an enable takes the group's MUX2 as its hold path.
 - Keep the list of the spares that the fix uses beside its script. The
-  floorplan check's open-output and tie-net checks must leave those spares
-  out, while their cells and places stay held. No fix has run this way yet
-  (Section 8.2).
+  floorplan check's open-output and tie-net checks leave those spares out,
+  while their cells and places stay held (Section 9.4).
 - Time the fix again at every corner. A group can stand up to about
   127 um from the logic that it serves, and a change that needs more than
   one place's groups reaches farther.
@@ -1164,6 +1175,43 @@ A fix must not do the following.
   or drive its ``RESET_B`` low.
 - Leave a spare input floating, or load a tie net with more than eight
   inputs.
+
+9.4 Release 2.1's fix
+---------------------
+
+Release 2.1 takes the ten spares below in four groups, two of the logic
+column and two of channel A. The ``used_for`` column of the spare list
+names the same. The pulse flop stands in for the accumulator's register
+``power_saturated`` and the sticky flop for the register bank's
+``status_power_saturated``. Both keep their spare names, clock leaves, scan
+enable and places in their chains, so the chains keep 683 and 684 flops.
+The last column gives the largest distance from the spare to a cell that
+drives one of its inputs or that its output drives (own ECO stage of the
+release run).
+
+===================== ============ ===== ================================== =========
+Spare                 Cell         Group Serves                             Reach (um)
+===================== ============ ===== ================================== =========
+``spare_g31_sdff_0``  flop         31 A  pulse flop ``power_saturated``     173.0
+``spare_g31_nand2_0`` NAND2        31 A  pulse: last pass and stage-5 valid 160.4
+``spare_g33_nor2_0``  NOR2         33 A  pulse: with the sum's carry        191.6
+``spare_g26_sdff_0``  flop         26    sticky flag STATUS[7]              26.5
+``spare_g26_a21oi_0`` AOI21        26    flag held unless CLEAR, or set     160.0
+``spare_g26_nor2_2``  NOR2         26    flag cleared by reset              224.1
+``spare_g26_a21oi_1`` AOI21        26    STATUS read of bit 7               150.3
+``spare_g25_inv_1``   INV          25    STATUS read of bit 7               150.2
+``spare_g25_nor2_2``  NOR2         25    IDENT read of bit 8                34.3
+``spare_g25_inv_2``   INV          25    IDENT read of bit 8                32.9
+===================== ============ ===== ================================== =========
+
+Groups 25 and 26 of the logic column and 31 and 33 of channel A keep the
+rest of their spares. Every region keeps at least 29 flops of its 30 in
+the logic column and 9 of 10 in channel A, and the other regions are
+untouched, so the capacity that Section 9.3 describes stands but for these
+ten cells. The revision's masks are Metal1 to Metal5 and Via1 to Via4.
+TopVia1, TopMetal1, TopVia2 and TopMetal2 are release 2.0's, and so are
+every base layer and every cell. The LEF, the pins and the outline are
+release 2.0's (``make lef-compare`` in the release run).
 
 
 10 Run Records Cited

@@ -1014,6 +1014,17 @@ The change takes two spare flops and about seven gates. The Aveiro-ACQ
 Design Review, Section 7, works it through the spare plan: which groups,
 kinds and distances, and what the clock tree and scan chains see.
 
+As built, the change took two spare flops and eight gates in groups 25 and
+26 of the logic column and 31 and 33 of channel A, each within 224.1 um of
+the cells that it joins. The masks of the respin are Metal1 to Metal5 and
+Via1 to Via4. Metal4 and Metal5 change because the router routes every net
+that the change taps again whole, and four of those nets had climbed to
+them, the register output ``u_accum.pass_last_block`` among them. No cell
+changed. The macro's slack at every corner and mode and the clock check's
+insertion and skew equal release 2.0's within a picosecond, though the
+router moved one clock branch aside, which makes one leaf 0.025 ns later
+(record "Metal-only ECO: power saturation flag and revision").
+
 8 Clock, Modes and Test
 =======================
 
