@@ -70,7 +70,8 @@ lef-compare: $(RELEASE_LEF)/acq.lef $(VIEWS_OUT)/done
 
 # Manifest of the views as they lie; it never rebuilds them
 view-manifest:
-	python3 scripts/view_manifest.py --views $(VIEWS_OUT) --gds $(MACRO)/final.gds --out $(VIEWS_OUT)/manifest.rst $(if $(VIEWS_COMMIT),--commit $(VIEWS_COMMIT))
+	python3 scripts/view_manifest.py --views $(VIEWS_OUT) --gds $(MACRO)/final.gds --out $(VIEWS_OUT)/manifest.rst \
+	    --gds-target "make $(if $(filter $(ECO_BUILD),$(MACRO)),eco-change,final)" $(if $(VIEWS_COMMIT),--commit $(VIEWS_COMMIT))
 
 test-view-manifest:
 	python3 -m pytest -q -p no:cacheprovider tests/flow/test_view_manifest.py
