@@ -117,6 +117,7 @@ def main():
     parser.add_argument("--views", default=os.path.join(ROOT, "build/acq/views"))
     parser.add_argument("--gds", help="GDS of the macro, by default final.gds beside the views folder")
     parser.add_argument("--commit", help="commit that built the views, by default HEAD")
+    parser.add_argument("--gds-target", default="make final", help="make target that builds the GDS")
     parser.add_argument("--out", help="RST file to write, by default standard output")
     args = parser.parse_args()
 
@@ -142,6 +143,8 @@ def main():
         if os.path.getsize(path) == 0:
             problems.append(f"{view}: {shown(path)} is empty")
             continue
+        if view == "GDS":
+            target = args.gds_target
         rows.append((view, f"``{shown(path)}``", f"``{target}``", commit, sha256(path)))
     if problems:
         for problem in problems:
