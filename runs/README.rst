@@ -88,6 +88,8 @@ spares h         none      GDS               +0.255 s  0.000     +0.089 s   n/a 
 spares i         none      GDS               +0.180 s  0.000     +0.133 s   n/a       n/a    n/a          41,306
 release 2.0      55505f2   GDS               +0.255 s  0.000     +0.120 s   n/a       0      n/a          40,774
 quad 2.0         55505f2   GDS               +0.131 s  0.000     +0.060 s   n/a       0      n/a          353
+release 2.1      c2c64bc   GDS               +0.255 s  0.000     +0.120 s   n/a       0      n/a          40,774
+quad 2.1         c2c64bc   GDS               +0.097 s  0.000     +0.062 s   n/a       0      n/a          362
 ===============  ========  ================  ========  ========  =========  ========  =====  ===========  =========
 
 ``b2`` and ``b1`` are ``BUTTERFLIES`` = 2 and 1. Slacks marked ``e`` are
@@ -157,7 +159,11 @@ h took the chains again leaf by leaf after the tree, and i lifted
 left one and four pins over the slew limit, and release 2.0 lifts the case
 analysis in the rounds on extracted wires alone. Release 2.0 and quad 2.0
 are the release run on a clean checkout, whose final DEFs have the last
-working build's SHA-256 (record "Release 2.0: spare cells").
+working build's SHA-256 (record "Release 2.0: spare cells"). Release 2.1
+and quad 2.1 are the release run of the metal-only ECO on a clean
+checkout, whose ECO build's final DEF has the working build's SHA-256, and
+whose cells are release 2.0's (record "Metal-only ECO: power saturation
+flag and revision").
 
 The ``quad`` runs are the four-copy test top. The first two were routed on
 trial views of the placed macro, so their slacks (marked ``t``) are
@@ -240,6 +246,12 @@ mutants-survivors.rst    Survivors of the mutants group with their tests and pro
                          ``make signoff`` from a clean checkout of commit
                          55505f2, with the views' manifest (pictures
                          ``acq-spares.png`` and ``quad.png``)
+``release-2.1.rst``      release 2.1, quad 2.1: STATUS[7] POWER_SATURATED and
+                         IDENT[15:8] REVISION as a metal-only ECO on release
+                         2.0's spares, ``make signoff`` from a clean checkout
+                         of commit c2c64bc, with the frozen figures, the
+                         masks, the used spares and the views' manifest
+                         (picture ``eco-spares.png``)
 ``eco-saturation.rst``   eco saturation, quad eco: STATUS[6] SATURATED as a
                          functional ECO on release 1.2's routed database, the
                          patch, the frozen figures and the figures before and

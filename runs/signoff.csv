@@ -7,22 +7,22 @@ acq,core_area_um2,2.47366e+06
 acq,die_area_um2,2.52292e+06
 acq,excepted_endpoints,0
 acq,exceptions,1
-acq,hold_slack_ns,0.120232
+acq,hold_slack_ns,0.120225
 acq,period_ns,8.51
-acq,power_mw,46.1327
-acq,setup_slack_ns,0.255419
-acq,synth_cells,32047
-acq,timed_endpoints,24432
-acq,wire_length_um,2.95691e+06
-acq_quad,cell_area_um2,4180.38
+acq,power_mw,46.1337
+acq,setup_slack_ns,0.255396
+acq,synth_cells,32057
+acq,timed_endpoints,24436
+acq,wire_length_um,2.95852e+06
+acq_quad,cell_area_um2,4243.88
 acq_quad,core_area_um2,1.03783e+07
 acq_quad,die_area_um2,1.04086e+07
 acq_quad,excepted_endpoints,0
 acq_quad,exceptions,1
-acq_quad,hold_slack_ns,0.059583
+acq_quad,hold_slack_ns,0.062236
 acq_quad,period_ns,8.51
-acq_quad,power_mw,184.717
-acq_quad,setup_slack_ns,0.130648
+acq_quad,power_mw,184.727
+acq_quad,setup_slack_ns,0.097231
 acq_quad,synth_cells,2
 acq_quad,timed_endpoints,528
-acq_quad,wire_length_um,47249.5
+acq_quad,wire_length_um,47671.2
