@@ -1274,10 +1274,13 @@ the project's own checks and ran the whole sign-off of both levels (run
 record "Release 2.0: spare cells", Section 1). The figures of Sections 7
 to 9 come from this run unless they name another.
 
-Release 2.1 (Section 7.6) is specified, and its change has been worked
-through the spare plan on release 2.0's final layout (Aveiro-ACQ Design
-Review, Section 7). Its ECO stage has not run, so none of its figures
-exists yet.
+Release 2.1, commit c2c64bc (Section 7.6), was judged the same way. The
+run rebuilt release 2.0's layout, showed its final DEF equal to release
+2.0's, applied the metal-only change and gave SIGNOFF PASS for ``acq``,
+with the frozen group among its groups, and for ``acq_quad``, with every
+own check passing (run record "Metal-only ECO: power saturation flag and
+revision"). Its change was worked through the spare plan before the stage
+was written (Aveiro-ACQ Design Review, Section 7).
 
 Release 1.3, commit 9a9e9d5, added STATUS.SATURATED (Sections 4.5 and 6)
 as a functional ECO on the routed layout of release 1.2, and passed the
