@@ -32,8 +32,9 @@ DEF equal to release 2.0's, applied the change on its spare cells and gave
 SIGNOFF PASS for `acq`, with the frozen group among its groups, and for
 `acq_quad`, with every one of the project's own checks passing
 (`runs/release-2.1.rst`, which also lists the hand-off views with their
-SHA-256 sums). The commits after it change records and documents, not the
-build or its checks.
+SHA-256 sums). The commits after it change records, documents and the
+view manifest's label of the GDS's make target, not the build or its
+checks.
 
 The change adds STATUS[7] POWER_SATURATED, sticky, set when an
 accumulation pass writes a lag whose non-coherent sum was clamped, so that
