@@ -56,8 +56,8 @@ by file. Nothing else of the RTL changes.
 - ``acq_accum.sv``: the output ``power_saturated`` (a port line, with a
   comma added to ``saturated``'s), cleared in the branch of reset and abort
   beside ``saturated``, and loaded with ``stage_valid[5] && pass_last_block
-  && noncoherent_total[24]``. It pulses in the cycle after the write of a
-  lag whose non-coherent sum clamped, as ``saturated`` does for any clamp.
+  && noncoherent_total[24]``. It pulses with the write of a lag whose
+  non-coherent sum clamped, as ``saturated`` does for any clamp.
 - ``acq_regs.sv``: the input ``power_saturated``, the localparam
   ``REVISION`` (``8'h01``), the register ``status_power_saturated``,
   cleared by reset and loaded with ``power_saturated |
@@ -67,8 +67,8 @@ by file. Nothing else of the RTL changes.
   connections (the accumulator's ``saturated`` connection gains a comma).
 
 The model and both benches gain the two fields as
-``eco/power_saturation/bench.patch`` (Section 6). Block and transform
-cycles stay 9,503 and 7,698.
+``eco/power_saturation/bench.patch``, and the bench groups of Sections 5
+and 6 ran them. Block and transform cycles stay 9,503 and 7,698.
 
 3. The patch and the spares that took it
 ----------------------------------------
