@@ -197,8 +197,9 @@ bench and mutants of the macro, bench of the test top, on the patched
 copy), the flow through placement with its checks (the spare plan among
 them), the equivalence check of the placed netlist, the early sign-off of
 both levels and the four-state simulations. A local run of `.ci/run` on a
-clean clone of commit c2c64bc with an empty home folder passed in 30 min
-2 s, most of it the two mutant builds.
+clean clone with an empty home folder passed on commit c2c64bc in 30 min
+2 s and on commit 85a5b06 in 26 min 48 s, most of it the two mutant
+builds; the commits after 85a5b06 change the run record alone.
 
 `make signoff` builds release 2.0's macro, applies release 2.1's change
 on its spares (`make eco-change`), builds the views and the test top on
