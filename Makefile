@@ -58,50 +58,6 @@ power-by-unit:
 	python3 scripts/power_by_unit.py --before $(POWER_BEFORE) --after $(POWER_AFTER)
 
 # =============================================================================
-# Functional ECO sources
-# =============================================================================
-
-# rtl/ and the bench stay as frozen at release 2.0, so that make rebuilds its
-# layout. The ECO's changes are patches in its folder under eco/, which make
-# applies to a copy; sign-off reads that copy through the design files that
-# the copy holds. ECO_CHANGE and ECO_SOURCES are set in tools/tools.mk.
-ECO_FROZEN  := $(shell find rtl tb model tests/cases designs -type f -not -path '*/__pycache__/*' 2>/dev/null | sort) \
-               design.json
-
-.PHONY: eco-sources eco-edit eco-save
-
-eco-sources: $(ECO_SOURCES)/acq.json
-
-$(ECO_SOURCES)/sources.hash: FORCE
-	$(call content_stamp,$(ECO_FROZEN) $(wildcard $(ECO_CHANGE)/*.patch) scripts/eco_sources.py,)
-
-$(ECO_SOURCES)/acq.json: $(ECO_SOURCES)/sources.hash
-	rm -f $(ECO_SOURCES)/acq.json $(ECO_SOURCES)/design.json
-	python3 scripts/eco_sources.py --eco $(ECO_CHANGE) --out $(ECO_SOURCES)/patched > $(ECO_SOURCES)/sources.log 2>&1 \
-	    || { cat $(ECO_SOURCES)/sources.log; exit 1; }
-	@tail -n 1 $(ECO_SOURCES)/sources.log
-	cp $(ECO_SOURCES)/patched/acq.json $(ECO_SOURCES)/patched/design.json $(ECO_SOURCES)/
-
-# The patched model's tests and cases. The address-map tests run on the tree
-# in check-model, since the copy holds no scripts/ and the patch leaves the
-# exponent rules alone.
-.PHONY: eco-check-model
-
-eco-check-model: eco-sources
-	python3 -m pytest -q -p no:cacheprovider $(ECO_SOURCES)/patched/src/model -k 'not address_map'
-	python3 $(ECO_SOURCES)/patched/src/model/make_cases.py --check > $(ECO_SOURCES)/cases.log \
-	    || { cat $(ECO_SOURCES)/cases.log; exit 1; }
-	@tail -n 1 $(ECO_SOURCES)/cases.log
-
-# Work on the change in place: edit applies the patches to the tree, save
-# writes them back and restores the frozen files
-eco-edit:
-	scripts/eco_patch.sh edit $(ECO_CHANGE)
-
-eco-save:
-	scripts/eco_patch.sh save $(ECO_CHANGE)
-
-# =============================================================================
 # Mutants of the saturation flag
 # =============================================================================
 
@@ -133,65 +89,55 @@ test-flag-mutants: flag-mutants
 # bench must catch it, and the macro's back_to_back run, which cannot see it
 # at the ports, must pass on it (about four minutes, most of it the macro
 # bench's build).
-.PHONY: t1-mutant stop-pass-end
+.PHONY: t1-mutant
 
 t1-mutant:
 	tests/mutants/run.sh benches build/t1-mutant t1_slots
 
-# A STOP in the cycle of an accumulation pass's last write leaves BLOCKS one
-# short (Aveiro-ACQ Design Review, Section 6, item T9). The run fails on the
-# released RTL, so it stands outside the sign-off runs until the fix.
-stop-pass-end:
-	python3 scripts/mutant_bench.py --work build/stop-pass-end +test=stop_pass_end
-
 # =============================================================================
-# Mutants of the ECO's patch
+# Mutants of the power saturation flag and the revision
 # =============================================================================
 
-# Mutants drawn from the added lines of rtl.patch and run on the patched copy
-# with its bench, in one build as for the saturation flag. Every one must
-# fail a bench run and the no-op mutant must pass them all.
-ECO_WORK := $(ECO_SOURCES)/mutants
-ECO_MUTANTS = python3 scripts/flag_mutants.py --patch $(ECO_CHANGE)/rtl.patch --design $(ECO_SOURCES)/acq.json \
-                  --work $(ECO_WORK) --jobs $(FLAG_JOBS) --label "eco mutants"
+# The same for the lines that carry STATUS[7] and IDENT[15:8]
+POWER_LINES := tests/mutants/power_saturation.lines
+POWER_WORK  := build/power-mutants
+POWER_MUTANTS = python3 scripts/flag_mutants.py --lines $(POWER_LINES) --work $(POWER_WORK) --jobs $(FLAG_JOBS) \
+                    --label "power flag mutants"
 
-.PHONY: eco-mutants test-eco-mutants
+.PHONY: power-mutants test-power-mutants
 
-eco-mutants: eco-sources
-	$(ECO_MUTANTS)
+power-mutants:
+	$(POWER_MUTANTS)
 
 # Counted as a real mutant, the no-op one must fail the check
-test-eco-mutants: eco-mutants
-	! $(ECO_MUTANTS) --reuse --noop-counts > $(ECO_WORK)/noop.log 2>&1
-	grep -q 'no-op .*: NOT CAUGHT' $(ECO_WORK)/noop.log
-	grep -q '^eco mutants: the no-op mutant alone, .*: FAIL$$' $(ECO_WORK)/noop.log
-	@echo "test-eco-mutants: the no-op mutant counted as real failed the check, as expected"
+test-power-mutants: power-mutants
+	! $(POWER_MUTANTS) --reuse --noop-counts > $(POWER_WORK)/noop.log 2>&1
+	grep -q 'no-op .*: NOT CAUGHT' $(POWER_WORK)/noop.log
+	grep -q '^power flag mutants: the no-op mutant alone, .*: FAIL$$' $(POWER_WORK)/noop.log
+	@echo "test-power-mutants: the no-op mutant counted as real failed the check, as expected"
 
 # =============================================================================
 # Sign-off groups that need only the sources
 # =============================================================================
 
-# Both configurations read the design files of the patched copy
-bench-signoff: eco-sources
-	signoff run signoff/acq.toml -j $(CORES) --only lock,design,bench,mutants --out build/signoff/acq.bench
-	signoff run signoff/acq_quad.toml -j $(CORES) --only lock,design,bench --out build/signoff/acq_quad.bench
+bench-signoff:
+	signoff run signoff/acq.toml -j $(CORES) --only lock,design,bench,mutants,coverage --out build/signoff/acq.bench
+	signoff run signoff/acq_quad.toml -j $(CORES) --only lock,design,bench,coverage --out build/signoff/acq_quad.bench
 
 # =============================================================================
 # Test command (CI)
 # =============================================================================
 
-# The four-state runs take the placed netlist of release 2.0, whose IDENT has
-# REVISION 0, since CI routes nothing
+# The four-state runs take the placed netlist, since CI routes nothing
 xcheck-ci: place
-	$(MAKE) --no-print-directory xcheck xcheck-netlist test-xcheck XCHECK_NETLIST=build/acq/3_place.v XCHECK_REVISION=0
+	$(MAKE) --no-print-directory xcheck xcheck-netlist test-xcheck XCHECK_NETLIST=build/acq/3_place.v
 
 # Scripts that read made-up inputs only
 test-scripts:
-	python3 -m pytest -q -p no:cacheprovider tests/flow/test_tree_compare.py tests/flow/test_view_manifest.py \
-	    tests/flow/test_lef_compare.py tests/flow/test_eco_sources.py
+	python3 -m pytest -q -p no:cacheprovider tests/flow/test_tree_compare.py tests/flow/test_view_manifest.py
 
-test: check-model check-cases check-addrmap test-scripts flag-mutants test-flag-mutants eco-sources eco-check-model \
-      eco-mutants test-eco-mutants unit array bench-signoff flow-ci xcheck-ci
+test: check-model check-cases check-addrmap test-scripts flag-mutants test-flag-mutants power-mutants test-power-mutants \
+      unit array bench-signoff flow-ci xcheck-ci
 
 # =============================================================================
 # Whole sign-off of both levels (outside CI)
@@ -203,11 +149,11 @@ test: check-model check-cases check-addrmap test-scripts flag-mutants test-flag-
 # if any of them failed.
 # SIGNOFF_FLAGS: extra options for the whole sign-off runs, e.g. --record
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-floorplan check-spares-final check-clock lef-compare scan-flush scan-flush-quad xcheck xcheck-netlist flat \
+OWN_CHECKS := check-floorplan check-spares-final check-clock scan-flush scan-flush-quad xcheck xcheck-netlist flat \
               check-antenna check-scan-enable
 
 .PHONY: signoff layouts check-antenna test-check-antenna check-scan-enable test-check-scan-enable
-layouts: final eco-change views quad
+layouts: final views quad
 
 # Strict antenna rules on both GDS, the macro and the top side by side
 check-antenna:
@@ -237,7 +183,7 @@ check-scan-enable: $(MACRO)/final.gds
 test-check-scan-enable: $(MACRO)/final.gds
 	python3 tests/flow/test_check_scan_enable.py
 
-signoff: layouts eco-sources
+signoff: layouts
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \

@@ -35,6 +35,11 @@ LOAD_REFUSED = 0x08
 START_REFUSED = 0x10
 STOPPED = 0x20
 SATURATED = 0x40
+POWER_SATURATED = 0x80
+
+# IDENT
+IDENT_CODE = 0xAC01
+REVISION = 0x02
 
 
 # ---------------------------------------------------------------------------
@@ -434,11 +439,13 @@ class Accumulator:
                 for ci, cq, nc in zip(self.coherent_i, self.coherent_q, self.noncoherent)]
 
 
-def accumulate(accumulator, lag_i, lag_q, first_block, last_block, first_dump, clamped=None):
+def accumulate(accumulator, lag_i, lag_q, first_block, last_block, first_dump, clamped=None,
+               power_clamped=None):
     """One accumulation pass over lags 0..511; returns the count of saturated sums.
 
     clamped, a boolean array of 512, is set for each lag whose written sum
-    was clamped in this pass.
+    was clamped in this pass, and power_clamped for each lag whose written
+    non-coherent sum was.
     """
     lag_i = np.asarray(lag_i, dtype=np.int64)[:HALF]
     lag_q = np.asarray(lag_q, dtype=np.int64)[:HALF]
@@ -467,6 +474,8 @@ def accumulate(accumulator, lag_i, lag_q, first_block, last_block, first_dump, c
             accumulator.noncoherent = np.minimum(total, (1 << 24) - 1)
             saturated += int(np.count_nonzero(accumulator.noncoherent != total))
             clamped |= accumulator.noncoherent != total
+            if power_clamped is not None:
+                power_clamped |= accumulator.noncoherent != total
     return saturated
 
 
@@ -530,6 +539,7 @@ def search(config, beats, accumulator=None):
                   "input_peak": 0, "lag_peak": 0, "coherent_peak": 0}
     result = {"status": 0, "blocks_completed": 0, "accumulator": accumulator,
               "statistics": statistics, "beats_taken": 0, "clamped_passes": {},
+              "power_clamped_passes": {},
               "peak1_lag": 0, "peak1_value": 0, "peak2_lag": 0, "peak2_value": 0,
               "window_sum": 0}
     if not config.valid():
@@ -566,14 +576,18 @@ def search(config, beats, accumulator=None):
         coherent_index = block % config.coherent
         dump_index = block // config.coherent
         clamped = np.zeros(HALF, dtype=bool)
+        power_clamped = np.zeros(HALF, dtype=bool)
         statistics["accumulator_saturated"] += accumulate(
             accumulator, lag_i, lag_q,
             first_block=coherent_index == 0,
             last_block=coherent_index == config.coherent - 1,
             first_dump=dump_index == 0,
-            clamped=clamped)
+            clamped=clamped,
+            power_clamped=power_clamped)
         if clamped.any():
             result["clamped_passes"][block] = [int(lag) for lag in np.flatnonzero(clamped)]
+        if power_clamped.any():
+            result["power_clamped_passes"][block] = [int(lag) for lag in np.flatnonzero(power_clamped)]
         statistics["coherent_peak"] = max(statistics["coherent_peak"],
                                           int(np.max(np.abs(accumulator.coherent_i))),
                                           int(np.max(np.abs(accumulator.coherent_q))))
@@ -585,16 +599,29 @@ def search(config, beats, accumulator=None):
 
 
 def _saturated_flag(result):
-    """STATUS.SATURATED after the passes that the search finished."""
-    return SATURATED if result["clamped_passes"] else 0
+    """STATUS.SATURATED and POWER_SATURATED after the passes that the search finished."""
+    flags = SATURATED if result["clamped_passes"] else 0
+    if result["power_clamped_passes"]:
+        flags |= POWER_SATURATED
+    return flags
 
 
-def first_clamp(result):
+def first_clamp(result, passes="clamped_passes"):
     """(pass, lag) of the first clamped sum of a search, or None."""
-    if not result["clamped_passes"]:
+    if not result[passes]:
         return None
-    block = min(result["clamped_passes"])
-    return block, result["clamped_passes"][block][0]
+    block = min(result[passes])
+    return block, result[passes][block][0]
+
+
+def first_power_clamp(result):
+    """(pass, lag) of the first clamped non-coherent sum of a search, or None."""
+    return first_clamp(result, "power_clamped_passes")
+
+
+def ident(copy_id):
+    """IDENT of a copy: code, layout revision and the copy_id pins."""
+    return (IDENT_CODE << 16) | (REVISION << 8) | (copy_id & 3)
 
 
 # ---------------------------------------------------------------------------

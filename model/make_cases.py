@@ -195,6 +195,13 @@ CASES = [
          stream_blocks=108, stream_of="sat_noncoherent"),
     Case("high_below", 1, 5, 42, 1, 61.38e6, 0.0, 404, 12.0, 0.0, 111,
          code_phase=3000, carrier_phase=0.785, stream_blocks=44, stream_of="saturate_high"),
+    Case("power_edge", 1, 5, 35, 3, 61.38e6, 0.0, 511, 12.0, 0.0, 115,
+         code_phase=3000, carrier_phase=3.927, stream_blocks=108, stream_of="sat_noncoherent"),
+    Case("power_mid", 1, 5, 35, 3, 61.38e6, 0.0, 511, 12.0, 0.0, 115,
+         code_phase=3000, carrier_phase=3.927, search_code_phase=2790,
+         stream_blocks=108, stream_of="sat_noncoherent"),
+    Case("power_below", 1, 5, 34, 3, 61.38e6, 0.0, 511, 12.0, 0.0, 115,
+         code_phase=3000, carrier_phase=3.927, stream_blocks=108, stream_of="sat_noncoherent"),
 ]
 
 # Cases of the saturation flag: which sums may clamp, the lag of the first
@@ -208,7 +215,13 @@ FLAG_CASES = {
     "sat_coherent_q":  {"coherent": True,  "noncoherent": False, "pass": 30, "lag": 265, "part": "Q"},
     "sat_edge":        {"coherent": True,  "noncoherent": False, "pass": 29, "lag": 511, "alone": True},
     "sat_mid":         {"coherent": True,  "noncoherent": False, "pass": 30, "lag": 259, "alone": True},
+    "power_edge":      {"coherent": False, "noncoherent": True,  "pass": 104, "lag": 511, "alone": True},
+    "power_mid":       {"coherent": False, "noncoherent": True,  "pass": 104, "lag": 259, "alone": True},
 }
+
+# A case just below a clamp of its non-coherent sums: its peak sum has bit
+# 23 set, so that a flag taken from that bit instead of the carry shows
+BELOW_CASES = ("power_below",)
 
 
 def after_marks(beats, count):
@@ -248,11 +261,21 @@ def status_flags(result):
     return flags | (first[1] << 7) | ((first[0] + 1) << 16)
 
 
+def blocks_and_power(result):
+    """BLOCKS at the end, and in [31:16] the BLOCKS value from which
+    STATUS.POWER_SATURATED must show, 0 without a clamped non-coherent sum.
+    """
+    first = model.first_power_clamp(result)
+    if first is None:
+        return result["blocks_completed"]
+    return result["blocks_completed"] | ((first[0] + 1) << 16)
+
+
 def case_files(case):
     registers, beats, result = build(case)
     words = [registers[name] for name in model.REGISTER_ORDER]
     words += [len(beats), result["peak1_lag"], result["peak1_value"], result["peak2_lag"],
-              result["peak2_value"], result["window_sum"], result["blocks_completed"],
+              result["peak2_value"], result["window_sum"], blocks_and_power(result),
               status_flags(result)]
     header = "// {}: {}\n".format(case.name, GENERATED)
     configuration = header + "".join("{:08x}\n".format(w & 0xFFFFFFFF) for w in words)
@@ -275,7 +298,7 @@ def check_case(case, result):
     faults = []
     statistics = result["statistics"]
     noncoherent = result["accumulator"].noncoherent
-    if result["status"] & ~model.SATURATED != model.DONE:
+    if result["status"] & ~(model.SATURATED | model.POWER_SATURATED) != model.DONE:
         faults.append("search did not finish")
     if (case.search_code == case.code and case.search_code_phase == case.code_phase
             and not case.passed_marks and result["peak1_lag"] != case.delay):
@@ -296,6 +319,10 @@ def check_case(case, result):
             faults.append("coherent sums of the peak lag do not saturate upwards")
     elif case.name not in FLAG_CASES and statistics["accumulator_saturated"]:
         faults.append("unexpected saturation")
+    if case.name in BELOW_CASES and not int(np.max(noncoherent)) >> 23:
+        faults.append("peak non-coherent sum below 2^23")
+    if bool(result["status"] & model.POWER_SATURATED) != bool(result["power_clamped_passes"]):
+        faults.append("POWER_SATURATED differs from the non-coherent clamps")
     faults += check_flag_case(case, result)
     return faults
 
@@ -311,13 +338,14 @@ def check_flag_case(case, result):
 
     # only the last block of a later dump can clamp a non-coherent sum
     coherent = (case.registers(case.search_code)["CONFIG"] >> 8) & 0xFF
-    noncoherent_passes = [block for block in result["clamped_passes"]
-                          if block % coherent == coherent - 1 and block >= coherent]
+    noncoherent_passes = list(result["power_clamped_passes"])
+    if any(block % coherent != coherent - 1 or block < coherent for block in noncoherent_passes):
+        faults.append("non-coherent sum clamped outside the last block of a later dump")
     coherent_peak = result["statistics"]["coherent_peak"]
     if claim["coherent"] != (coherent_peak >= (1 << 19) - 1):
         faults.append("coherent sums {} clamp".format("do not" if claim["coherent"] else "also"))
-    if claim["noncoherent"] and not noncoherent_passes:
-        faults.append("non-coherent sums do not clamp")
+    if claim["noncoherent"] != bool(noncoherent_passes):
+        faults.append("non-coherent sums {} clamp".format("do not" if claim["noncoherent"] else "also"))
     if not result["status"] & model.SATURATED:
         faults.append("SATURATED not set")
     if "pass" in claim and (first is None or first[0] != claim["pass"]):

@@ -510,6 +510,33 @@ def test_noncoherent_clamps_only_in_later_dumps():
     assert exact.noncoherent[0] == (1 << 24) - 1
 
 
+def test_power_clamps_are_the_noncoherent_ones():
+    zero = np.zeros(512, dtype=np.int64)
+    lags = np.zeros(512, dtype=np.int64)
+    lags[7] = 30000
+    accumulator = model.Accumulator([(1 << 19) - 1] * 512, [0] * 512, [0] * 512)
+    clamped = np.zeros(512, dtype=bool)
+    power = np.zeros(512, dtype=bool)
+
+    # a coherent clamp in the last block of a later dump sets the coherent flag alone
+    model.accumulate(accumulator, lags, zero, False, True, False, clamped, power)
+    assert list(np.flatnonzero(clamped)) == [7] and not power.any()
+    assert accumulator.noncoherent[7] == 2047 ** 2
+
+    # a stored sum near full makes lag 7's sum leave 24 bits, and only that one
+    clamped[:] = False
+    accumulator.noncoherent[7] = (1 << 24) - 100
+    model.accumulate(accumulator, zero, zero, False, True, False, clamped, power)
+    assert list(np.flatnonzero(power)) == [7]
+    assert list(np.flatnonzero(clamped)) == [7]
+
+
+def test_ident():
+    assert model.ident(0) == 0xAC01_0100
+    assert model.ident(3) == 0xAC01_0103
+    assert model.ident(6) == 0xAC01_0102
+
+
 def flag_case(name):
     case = next(case for case in make_cases.CASES if case.name == name)
     return make_cases.build(case)
@@ -529,6 +556,26 @@ def test_search_flag_and_first_clamp():
     assert again["clamped_passes"] == clamped["clamped_passes"]
     _, _, noise = flag_case("b1c_delay")
     assert noise["status"] == model.DONE and not noise["clamped_passes"]
+    assert not clamped["power_clamped_passes"] and not noise["power_clamped_passes"]
+    assert make_cases.blocks_and_power(clamped) == 44
+
+
+def test_power_flag_and_first_power_clamp():
+    _, _, below = flag_case("power_below")
+    _, _, edge = flag_case("power_edge")
+    _, _, middle = flag_case("power_mid")
+    _, _, both = flag_case("saturate")
+    assert below["status"] == model.DONE and model.first_power_clamp(below) is None
+    assert make_cases.blocks_and_power(below) == 102
+    for result, lag in ((edge, 511), (middle, 259)):
+        assert result["status"] == model.DONE | model.SATURATED | model.POWER_SATURATED
+        assert result["clamped_passes"] == result["power_clamped_passes"] == {104: [lag]}
+        assert make_cases.blocks_and_power(result) == 105 | (105 << 16)
+        assert make_cases.status_flags(result) == 0x42 | (lag << 7) | (105 << 16)
+
+    # in saturate the coherent sums clamp long before the non-coherent one
+    assert both["status"] == model.DONE | model.SATURATED | model.POWER_SATURATED
+    assert model.first_clamp(both)[0] < model.first_power_clamp(both)[0] == 87
 
 
 def test_flag_outlives_a_framing_error():
@@ -538,6 +585,13 @@ def test_flag_outlives_a_framing_error():
     result = model.search(registers, broken)
     assert result["status"] == model.BLOCK_ERROR | model.SATURATED
     assert result["blocks_completed"] == 43
+
+    # a search cut before its last block never takes the non-coherent clamp
+    registers, beats, _ = flag_case("power_edge")
+    broken = list(beats)
+    broken[104 * 1280] &= ~(1 << 32)
+    result = model.search(registers, broken)
+    assert result["status"] == model.BLOCK_ERROR and result["blocks_completed"] == 104
     broken = list(beats)
     broken[42 * 1280] &= ~(1 << 32)
     assert model.search(registers, broken)["status"] == model.BLOCK_ERROR

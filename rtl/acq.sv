@@ -140,6 +140,7 @@ module acq #(
   logic        search_error;
   logic [15:0] blocks_completed;
   logic        accum_saturated;
+  logic        accum_power_saturated;
   logic [15:0] block_cycles;
   logic [15:0] transform_cycles;
   logic [10:0] product_cycles;
@@ -165,6 +166,7 @@ module acq #(
     .search_error         (search_error),
     .load_refused         (load_refused),
     .saturated            (accum_saturated),
+    .power_saturated      (accum_power_saturated),
     .blocks_completed     (blocks_completed),
     .block_cycles         (block_cycles),
     .transform_cycles     (transform_cycles),
@@ -366,7 +368,8 @@ module acq #(
     .nc_valid       (nc_valid),
     .nc_lag         (nc_lag),
     .nc_value       (nc_value),
-    .saturated      (accum_saturated)
+    .saturated      (accum_saturated),
+    .power_saturated (accum_power_saturated)
   );
 
   acq_peak u_peak (

@@ -32,7 +32,8 @@ module acq_accum (
   output logic             nc_valid,
   output logic [8:0]       nc_lag,
   output logic [23:0]      nc_value,
-  output logic             saturated
+  output logic             saturated,
+  output logic             power_saturated
 );
 
   // =========================================================================
@@ -249,11 +250,13 @@ module acq_accum (
       acc_write  <= 1'b0;
       acc_read   <= 1'b0;
       saturated  <= 1'b0;
+      power_saturated <= 1'b0;
     end else begin
       acc_enable <= stage_valid[5] || issue;
       acc_write  <= stage_valid[5];
       acc_read   <= issue;
       saturated  <= stage_valid[5] && (word_clamped || (pass_last_block && noncoherent_total[24]));
+      power_saturated <= stage_valid[5] && pass_last_block && noncoherent_total[24];
     end
   end
 

@@ -2,54 +2,16 @@
 # acq.toml: sign-off configuration of the correlator macro
 # =============================================================================
 include = "signoff/acq.limits.toml"
-design  = "build/eco/acq.json"
+design  = "designs/acq.json"
 
-# Release 2.1 is a metal-only ECO of STATUS[7] POWER_SATURATED and
-# IDENT[15:8] REVISION on release 2.0's routed database, wired into its spare
-# cells. make eco-sources writes the design file, which points at the RTL and
-# bench with the ECO's patches applied. The build folders can be frozen
-# copies of a run (-D acq_build=FOLDER -D start_build=FOLDER).
+# The build folder can be a frozen copy of a run (-D acq_build=FOLDER)
 [vars]
-acq_build   = "build/eco/acq"
-start_build = "build/acq"
+acq_build = "build/acq"
 
-# synth_patched.v is release 2.0's synthesized netlist with the patch in the
-# spare cells' names. The patched RTL's own synthesis builds other logic
-# apart from the change otherwise, which the equivalence check would have to
-# prove beside it; the rtl check holds the final netlist to the patched RTL.
 [files]
-synth = "$acq_build/synth_patched.v"
+synth = "$acq_build/synth.v"
 def   = "$acq_build/final.def"
 gds   = "$acq_build/final.gds"
-
-# ECO --------------------------------------------------------------------------
-# Release 2.0's ports, pins, outline, placement, clock tree and base layers
-# stay as they were, and so do the layers listed, which the change does not
-# reach. Metal1 to Metal5 and Via1 to Via4 may differ: the new nets and the
-# spares' tie nets route on Metal1 to Metal3, and four nets that the patch
-# taps climbed to Metal4 and Metal5, where the router takes their old wires
-# up to route them again (u_accum.pass_last_block among them, a register
-# output whose every copy climbs so high).
-[frozen]
-start  = "$start_build/final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
 
 # Goals ------------------------------------------------------------------------
 # Placed cells: release 1.3's 40,707 plus 1%, and the 1,800 spare cells

@@ -2,16 +2,12 @@
 # acq_quad.toml: sign-off configuration of the four-copy test top
 # =============================================================================
 include = "signoff/acq_quad.limits.toml"
-
-# rtl/ and the bench stay release 2.0's. make eco-sources writes this design
-# file, which points at a copy of them with the patches of the release 2.1
-# metal-only ECO (eco/power_saturation) applied.
-design  = "build/eco/design.json"
+design  = "design.json"
 
 # The build folders can be frozen copies of a run
 # (-D acq_build=FOLDER -D quad_build=FOLDER)
 [vars]
-acq_build  = "build/eco/acq"
+acq_build  = "build/acq"
 quad_build = "build/acq_quad"
 
 [files]
