@@ -32,10 +32,9 @@ $(SIM)/cells/sg13g2_cells.v: $(SIM_CELL_LIB)
 # =============================================================================
 
 # The routed netlist, as make signoff runs it. The chains' report is the
-# clock tree stage's of release 2.0, which orders them again leaf by leaf;
-# the metal-only ECO keeps every chain.
+# clock tree stage's, which orders them again leaf by leaf.
 SCAN_NETLIST   ?= $(MACRO)/final.v
-SCAN_REPORT    ?= $(ACQ)/4_cts.log
+SCAN_REPORT    ?= $(MACRO)/4_cts.log
 SCAN_OUT       ?= $(SIM)/scan
 SCAN_SEED      ?= 7
 
@@ -95,7 +94,7 @@ XCHECK_NETLIST ?= $(SCAN_NETLIST)
 KIT_CELLS      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 XCHECK_MODELS  := +define+FUNCTIONAL \
                   $(addprefix -v ,$(SIM_SRAM_FILES) $(KIT_CELLS)/sg13g2_stdcell.v $(KIT_CELLS)/sg13g2_udp.v)
-XCHECK_RTL     := $(XCHECK_MODELS) $(addprefix $(ECO_SOURCES)/patched/src/,$(RTL)) tests/xcheck/acq_xcheck_tb.sv
+XCHECK_RTL     := $(XCHECK_MODELS) $(RTL) tests/xcheck/acq_xcheck_tb.sv
 XCHECK_GATES   := $(XCHECK_MODELS) -nospecify $(XCHECK_NETLIST) tests/xcheck/acq_xcheck_tb.sv
 XCHECK_SIM     := poppy sim --top acq_xcheck_tb --seed 1 --threads $(SIM_THREADS) --timescale 1ns/1ps
 
@@ -109,16 +108,15 @@ define xcheck_run
 	@grep -q '^xcheck: PASS' $(XCHECK_OUT)/$(1).log
 endef
 
-# Copy 0 and copy 2, whose west sides follow different acceptance rules, on
-# release 2.1's RTL, whose IDENT carries REVISION 1
-XCHECK_REVISION ?= 1
+# Copy 0 and copy 2, whose west sides follow different acceptance rules.
+# IDENT carries REVISION 2.
+XCHECK_REVISION ?= 2
 
-xcheck: eco-sources
-	$(call xcheck_run,copy0,$(XCHECK_RTL),+copy_id=0 +revision=1)
-	$(call xcheck_run,copy2,$(XCHECK_RTL),+copy_id=2 +revision=1)
+xcheck:
+	$(call xcheck_run,copy0,$(XCHECK_RTL),+copy_id=0 +revision=$(XCHECK_REVISION))
+	$(call xcheck_run,copy2,$(XCHECK_RTL),+copy_id=2 +revision=$(XCHECK_REVISION))
 
-# The same on a netlist, where scan_out shows the chains' last flops; the
-# placed netlist of CI is release 2.0's, with REVISION 0
+# The same on a netlist, where scan_out shows the chains' last flops
 xcheck-netlist:
 	@test -s $(XCHECK_NETLIST) || { echo "xcheck: no netlist $(XCHECK_NETLIST)"; exit 1; }
 	$(call xcheck_run,netlist,$(XCHECK_GATES),+copy_id=2 +scan_out_free +revision=$(XCHECK_REVISION))
@@ -132,7 +130,7 @@ define xcheck_fails
 	grep -q '^FATAL: .*xcheck: FAIL' $(XCHECK_OUT)/$(1).log
 endef
 
-test-xcheck: eco-sources
+test-xcheck:
 	$(call xcheck_fails,no_reset,$(XCHECK_RTL),)
 	$(call xcheck_fails,netlist_no_reset,$(XCHECK_GATES),+scan_out_free)
 	@echo "test-xcheck: both runs without reset failed on unknown control outputs, as expected"

@@ -179,7 +179,7 @@ quad: $(QUAD_GDS)
 # =============================================================================
 
 # Slack, extraction and the layout groups only; the whole run is made by hand
-quad-part: $(QUAD)/final.gds eco-sources
+quad-part: $(QUAD)/final.gds
 	$(SIGNOFF) run signoff/acq_quad.toml -j 4 --only parasitics,slack,electrical,clocks,placement,routing,antenna \
 	    --out build/signoff/quad.part
 

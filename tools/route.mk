@@ -228,7 +228,7 @@ test-check-used-spares: $(ACQ)/final.gds $(ACQ)/3_place.odb
 # own; a variant's run reads its own folder
 SLACK_OUT ?= build/signoff/acq.slack
 
-slack: $(ROUTE)/final.gds eco-sources
+slack: $(ROUTE)/final.gds
 	$(call timed,$(SIGNOFF) run signoff/acq.toml $(if $(ROUTE_VARIANT),-j $(THREADS) -D acq_build=$(ROUTE)) \
 	    --only slack$(comma)electrical$(comma)clocks --out $(SLACK_OUT),slack)
 

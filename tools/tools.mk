@@ -10,13 +10,8 @@ BUTTERFLIES  ?= 2
 ACQ          := build/acq
 QUAD         := build/acq_quad
 
-# The released macro: release 2.0's routed database in $(ACQ) with the
-# metal-only ECO of release 2.1 on its spare cells
-ECO_CHANGE   := eco/power_saturation
-ECO_SOURCES  := build/eco
-ECO_BUILD    := build/eco/acq
-MACRO        := $(ECO_BUILD)
-USED_SPARES  := $(ECO_BUILD)/used_spares.csv
+# The released macro
+MACRO        := $(ACQ)
 
 SYNTH        := gatesyn
 PNR          := laypnr -exit
@@ -203,10 +198,10 @@ test-flow-checks: $(ACQ)/synth.v
 EARLY_CONFIG      ?= signoff/acq.toml
 EARLY_QUAD_CONFIG ?= signoff/acq_quad.toml
 
-early: $(ACQ)/3_place.odb eco-sources
+early: $(ACQ)/3_place.odb
 	$(call timed,$(SIGNOFF) run $(EARLY_CONFIG) --early $(ACQ)/3_place.def --out build/signoff/acq.early,early)
 
-early-quad: $(QUAD)/synth.v eco-sources
+early-quad: $(QUAD)/synth.v
 	$(call timed,$(SIGNOFF) run $(EARLY_QUAD_CONFIG) --early $(QUAD)/synth.v --out build/signoff/acq_quad.early,early-quad)
 
 # =============================================================================
@@ -228,6 +223,6 @@ picture: $(ACQ)/3_place.odb
 	magick $(ACQ)/picture.png -colors 32 PNG8:$(PICTURE)
 
 # Later stages, each in a file of its own
-include tools/route.mk tools/eco.mk tools/views.mk tools/quad.mk tools/checks.mk tools/floorplan.mk
+include tools/route.mk tools/views.mk tools/quad.mk tools/checks.mk tools/floorplan.mk
 
 .DEFAULT_GOAL := $(tools_default_goal)

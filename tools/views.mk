@@ -2,7 +2,7 @@
 # views.mk: hand-off views and flat timing
 # -----------------------------------------------------------------------------
 
-.PHONY: views views-trial view-manifest test-view-manifest lef-compare
+.PHONY: views views-trial view-manifest test-view-manifest
 
 VIEWS_THREADS  ?= 2
 VIEW_CORNERS   := slow typ fast
@@ -55,23 +55,12 @@ views: $(VIEWS_OUT)/acq_spares.csv
 
 $(VIEWS_OUT)/acq_spares.csv: $(MACRO)/final.gds $(ACQ)/2_1_spares.odb scripts/spare_list.py
 	@mkdir -p $(VIEWS_OUT)
-	python3 scripts/spare_list.py --def $(MACRO)/final.def --groups $(ACQ)/2_1_spares_groups.tsv \
-	    $(if $(USED_SPARES),--used $(USED_SPARES)) --out $@
-
-# Release 2.0's LEF abstract, made in the same run, against the released one
-RELEASE_LEF    := $(ACQ)/views-lef
-
-$(RELEASE_LEF)/acq.lef: $(ACQ)/6_final.odb
-	rm -rf $(RELEASE_LEF) && mkdir -p $(RELEASE_LEF)
-	$(call views_step,$(ACQ)/6_final.odb,$(RELEASE_LEF),routed,abstract,func)
-
-lef-compare: $(RELEASE_LEF)/acq.lef $(VIEWS_OUT)/done
-	python3 scripts/lef_compare.py $(RELEASE_LEF)/acq.lef $(VIEWS_OUT)/acq.lef
+	python3 scripts/spare_list.py --def $(MACRO)/final.def --groups $(ACQ)/2_1_spares_groups.tsv --out $@
 
 # Manifest of the views as they lie; it never rebuilds them
 view-manifest:
 	python3 scripts/view_manifest.py --views $(VIEWS_OUT) --gds $(MACRO)/final.gds --out $(VIEWS_OUT)/manifest.rst \
-	    --gds-target "make $(if $(filter $(ECO_BUILD),$(MACRO)),eco-change,final)" $(if $(VIEWS_COMMIT),--commit $(VIEWS_COMMIT))
+	    --gds-target "make final" $(if $(VIEWS_COMMIT),--commit $(VIEWS_COMMIT))
 
 test-view-manifest:
 	python3 -m pytest -q -p no:cacheprovider tests/flow/test_view_manifest.py
