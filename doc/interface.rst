@@ -294,12 +294,12 @@ not running and passes beats on.
 The ring carries one byte a cycle and has no back-pressure. A byte on
 ``w_ring_data`` in cycle *t* is on ``e_ring_data`` in cycle *t* + 3 in every
 copy. A byte is received by a copy when it is in the copy's west input
-register, which is in cycle *t* + 1. The times in this section count from the
-cycle in which a byte is on ``w_ring_data``. A packet is a run of valid bytes
-in consecutive cycles, and it ends at the first cycle with ``w_ring_valid`` =
-0. Packets are therefore separated by at least one idle cycle. Every packet is
-forwarded east, the payload of a read being replaced by the copy addressed
-(Section 4.4).
+register, which is in cycle *t* + 1, unless reset loses it (Section 2.3). The
+times in this section count from the cycle in which a byte is on
+``w_ring_data``. A packet is a run of valid bytes in consecutive cycles, and
+it ends at the first cycle with ``w_ring_valid`` = 0. Packets are therefore
+separated by at least one idle cycle. Every packet is forwarded east, the
+payload of a read being replaced by the copy addressed (Section 4.4).
 
 4.2 Header
 ----------
@@ -735,8 +735,10 @@ memory or stream position is listed below.
 +--------------------------------+------------------------------------------------------------+
 | Equal values at two lags       | Lowest lag in PEAK1, next equal lag in PEAK2 (Section 6.4) |
 +--------------------------------+------------------------------------------------------------+
-| Reset in mid-packet            | The packet is cut and changes nothing in any copy. Its     |
-|                                | tail is dropped (Section 4.7)                              |
+| Reset in mid-packet            | A copy acts on the packet only if its last byte reached    |
+|                                | the copy before the reset (Section 2.3). In the other      |
+|                                | copies it is cut and changes nothing. Its tail is dropped  |
+|                                | (Section 4.7)                                              |
 +--------------------------------+------------------------------------------------------------+
 | Reset of one copy in mid-block | Copies to the west stall. Copies to the east end with      |
 |                                | BLOCK_ERROR, with the exceptions of Section 7              |
