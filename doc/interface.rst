@@ -376,10 +376,11 @@ Byte    Content
 
 The word is written when byte 10 has been received. If byte 10 is on
 ``w_ring_data`` in cycle *t* and STATUS.BUSY is 1 in cycle *t* + 1, the write
-is refused and STATUS.LOAD_REFUSED is set. Words 0 to 160 hold the Legendre
-sequence and words 256 to 511 the twiddle factors, as the Aveiro-ACQ
-Specification, Section 4.4, defines them. Words 161 to 255 are not read. A
-broadcast load takes 417 packets of twelve cycles each, about 5,000 cycles.
+is refused and STATUS.LOAD_REFUSED is set from cycle *t* + 3. Words 0 to 160
+hold the Legendre sequence and words 256 to 511 the twiddle factors, as the
+Aveiro-ACQ Specification, Section 4.4, defines them. Words 161 to 255 are not
+read. A broadcast load takes 417 packets of twelve cycles each, about 5,000
+cycles.
 
 4.6 Short, long and reserved packets
 ------------------------------------
@@ -564,20 +565,22 @@ IDENT read 0 in both releases.
 6.1 Start
 ---------
 
-A write of CONTROL with START = 1 and STOP = 0 starts a search, unless one of
-the cases below holds. Then the START is refused, STATUS.START_REFUSED is set
-and nothing else changes. A write with START = 1 and STOP = 1 is a STOP
-(Section 6.3) and is never refused.
+A write of CONTROL with START = 1 and STOP = 0 starts a search. The START is
+refused when one of the cases below holds.
 
 - STATUS.BUSY is 1.
 - CONFIG.AVERAGE is outside 1 to 5, or CONFIG.COHERENT or CONFIG.DUMPS is 0.
 
+If byte 5 of the write is on ``w_ring_data`` in cycle *t*, a refused START
+sets STATUS.START_REFUSED from cycle *t* + 3 and changes nothing else. A
+CLEAR in the same write leaves the flag set (Section 8). A write with
+START = 1 and STOP = 1 is a STOP (Section 6.3) and is never refused.
+
 An accepted START copies CONFIG and the code and Doppler registers into
 shadow registers, which the search uses to its end. It clears DONE and
-BLOCKS. If byte 5 of the START write is on ``w_ring_data`` in cycle *t*, BUSY
-is 1 from cycle *t* + 4, so a read in any later packet sees it. Block 0
-starts with the first marked beat that the copy's west side transfers in
-cycle *t* + 2 or later, unless an earlier marked beat has started it.
+BLOCKS. BUSY is 1 from cycle *t* + 4, so a read in any later packet sees it.
+Block 0 starts with the first marked beat that the copy's west side transfers
+in cycle *t* + 2 or later, unless an earlier marked beat has started it.
 Whether a marked beat transferred before cycle *t* + 2 starts block 0 or is
 passed on is free.
 
