@@ -591,7 +591,8 @@ A search runs COHERENT times DUMPS blocks. The blocks are grouped in dumps of
 COHERENT blocks. Within a dump the lag values are added coherently, and at
 the end of each dump their squared magnitudes are added to the non-coherent
 sums. The copy ends the search after the accumulation pass of the last block
-of the last dump, sets DONE, updates the result registers and clears BUSY.
+of the last dump, and at one edge sets DONE, updates the result registers and
+clears BUSY.
 The cycle count of a block is derived in the Aveiro-ACQ Specification,
 Section 3.
 
@@ -603,7 +604,11 @@ holds. If byte 5 is on ``w_ring_data`` in cycle *t*, STOPPED is 1 and BUSY is
 0 from cycle *t* + 5. The stream is no longer held, and the result registers
 keep their values from the last search that ended normally. A STOP while BUSY
 is 0 does nothing and sets no flag, with or without START. A framing error
-ends the search in the same way and sets BLOCK_ERROR instead of STOPPED. Every
+ends the search in the same way and sets BLOCK_ERROR instead of STOPPED.
+BLOCK_ERROR is 1 and BUSY is 0 from the third cycle after the copy takes the
+offending beat at its middle stage, which is cycle *t* + 5 for a beat
+transferred at the west side in cycle *t* when neither it nor a beat ahead
+of it is held. Every
 search that ends, other than by a reset, sets exactly one of DONE, STOPPED and
 BLOCK_ERROR. A STOP or framing error drops every slot that the FFT engine has
 issued and not yet written, as it drops the lags in the accumulation
