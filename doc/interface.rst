@@ -529,7 +529,8 @@ finishes its inverse transform. A block whose inverse transform a STOP or
 framing error cuts short writes none of them, so they keep the last whole
 block's figures. BLOCK_CYCLES counts from the start of the
 block's phase 1 to the end of its inverse transform, and for block 0 it
-counts from the start of the search, so it includes the wait for the first
+counts from cycle *t* + 6, where byte 5 of the START write is on
+``w_ring_data`` in cycle *t*, so it includes the wait for the first
 marked beat. PRODUCT_CYCLES counts the product pass, from its start to the
 start of the inverse transform. TRANSFORM_CYCLES counts the rest of phases
 2 to 5, which is the three transforms, so BLOCK_CYCLES equals the block's

@@ -143,28 +143,34 @@ that the accumulation reads. Phase 1 ends four cycles after the last beat of the
 taken, which is the depth of the rotation, averaging and write pipeline.
 Phase 2 cannot start before the accumulation has released C.
 
-The length of phase 1 depends on the averaging factor *N*, as listed below.
-At *N* = 1 each beat spends two cycles in the middle stage, because capture
-writes two samples a cycle. The accumulation takes two cycles a lag on the
-single-port lag memory, so it sets the length of phase 1 below *N* = 5. The
-counts leave out the few cycles of hand-over.
+The length of phase 1 of a block after block 0 depends on the averaging
+factor *N*, as listed below. At *N* = 1 each beat spends two cycles in the
+middle stage, because capture writes two samples a cycle. The accumulation
+takes two cycles a lag on the single-port lag memory, so it sets the length
+of phase 1 below *N* = 5, at its 1,024 cycles and 5 of hand-over. At *N* = 5
+the capture sets it, at 1,280 cycles and the 4 of its pipeline.
 
 ===== ====== ============= =========== ============== =================
 *N*   Beats  Capture       Replica     Accumulation   Phase 1
 ===== ====== ============= =========== ============== =================
-1     256    512           512         1,024          1,024
-2     512    512           512         1,024          1,024
-3     768    768           512         1,024          1,024
-4     1,024  1,024         512         1,024          1,024
-5     1,280  1,280         512         1,024          1,280
+1     256    512           512         1,024          1,029
+2     512    512           512         1,024          1,029
+3     768    768           512         1,024          1,029
+4     1,024  1,024         512         1,024          1,029
+5     1,280  1,280         512         1,024          1,284
 ===== ====== ============= =========== ============== =================
 
-The figures assume that the stream delivers one beat a cycle. Block 0 has
-no accumulation, and its count starts with the search, so it includes the
-wait for the first marked beat. For B3I, block 0's replica first steps the
-code registers from chip 0 to the start chip, one chip a cycle, which can
-take up to 10,229 cycles (Section 5.4). After the last block, a final
-accumulation pass of 1,024 cycles feeds the peak unit.
+The figures assume that the stream delivers one beat a cycle. After the last
+block, a final accumulation pass of 1,024 cycles feeds the peak unit.
+
+Block 0 has no accumulation. Its count starts in cycle *t* + 6, where byte 5
+of the START write is on ``w_ring_data`` in cycle *t*, so it includes the
+wait for the first marked beat. With that beat transferred at the west side
+in cycle *u* and the stream at full rate, phase 1 of block 0 takes
+*u* - *t* + 256 *N* cycles (*u* - *t* + 512 at *N* = 1). It takes at least
+the 529 cycles of the B1C replica, or for B3I 515 cycles plus the start chip,
+because the B3I replica first steps the code registers from chip 0 to the
+start chip, one chip a cycle (Section 5.4).
 
 3.2 Block and transform budget
 ------------------------------
