@@ -9,6 +9,9 @@
 set target_die_width     1296.00
 set target_die_height    1946.70
 set die_area_limit       2523000.0
+set target_utilization   0.560
+set utilization_below    0.002
+set utilization_above    0.010
 set target_chains        8
 set least_channel        {A 130.0 W0 60.0 W1 60.0 W2 60.0}
 set top_layer            TopMetal1
@@ -88,26 +91,59 @@ verdict "outline" \
         && $die_area <= $die_area_limit}] \
     [format "die %.2f x %.2f um, %.0f um2, height/width %.4f" $die_w $die_h $die_area [expr {$die_h / $die_w}]]
 
-# Utilization that the fixed outline holds at the start counts the
-# synthesized cells, before scan, repair and buffering, and the macros
+# Utilization at the start counts the synthesized cells at their own size,
+# tie cells included, the macros and every spare cell that the layout holds.
+# Scan twins, repair and buffering come later and are left out.
 set netlist [open $::env(CHECK_NETLIST)]
 set start_area 0.0
 set counted 0
+set unknown {}
+set scan_growth 0.0
 while {[gets $netlist line] >= 0} {
-    if {![regexp {^\s*(\S+)\s+(\S+)\s*\($} $line -> cell name]} continue
+    if {![regexp {^\s*(\S+)\s+(\S+)\s*\($} $line -> cell name] || $cell eq "module"} continue
     set master [$db findMaster $cell]
-    if {$master eq "NULL"} continue
-    set start_area [expr {$start_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    if {$master eq "NULL"} {
+        lappend unknown $cell
+        continue
+    }
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set start_area [expr {$start_area + $area}]
     incr counted
+    if {[info exists scan_twins] && [dict exists $scan_twins $cell]} {
+        set twin [$db findMaster [dict get $scan_twins $cell]]
+        set scan_growth [expr {$scan_growth + [um [$twin getWidth]] * [um [$twin getHeight]] - $area}]
+    }
 }
 close $netlist
-if {$counted == 0} {
-    verdict "utilization at start" 0 "no cell found in $::env(CHECK_NETLIST)"
+
+set spare_area 0.0
+set spares_counted 0
+if {[info exists spare_prefix]} {
+    foreach inst [$block getInsts] {
+        if {![string match ${spare_prefix}* [$inst getName]]} continue
+        set master [$inst getMaster]
+        set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        incr spares_counted
+    }
+}
+
+set least [expr {$target_utilization - $utilization_below}]
+set most  [expr {$target_utilization + $utilization_above}]
+set bound [format "bound %.1f%% to %.1f%%" [expr {100.0 * $least}] [expr {100.0 * $most}]]
+if {$counted == 0 || [llength $unknown] || $spares_counted == 0} {
+    verdict "utilization at start" 0 \
+        [format "%d cells of %s, %d unknown (%s), %d spares" $counted $::env(CHECK_NETLIST) \
+            [llength $unknown] [join [lrange [lsort -unique $unknown] 0 2] ", "] $spares_counted]
 } else {
-    set start [expr {$start_area / ($core_w * $core_h)}]
-    verdict "utilization at start" [expr {$start > 0.0 && $start < 1.0}] \
-        [format "%.2f%% (%d cells and macros, %.0f um2 over %.0f um2)" \
-            [expr {100.0 * $start}] $counted $start_area [expr {$core_w * $core_h}]]
+    set core_area [expr {$core_w * $core_h}]
+    set start [expr {($start_area + $spare_area) / $core_area}]
+    verdict "utilization at start" [expr {$start >= $least - 1e-9 && $start <= $most + 1e-9}] \
+        [format "%.2f%% (%d cells and macros, %d spares, %.0f um2 over %.0f um2), %s" \
+            [expr {100.0 * $start}] $counted $spares_counted [expr {$start_area + $spare_area}] $core_area $bound]
+
+    # The scan swap in the floorplan stage grows every flop before placement
+    puts [format "note  %-24s  %.2f%% with the flops as scan twins (+%.0f um2)" "utilization at start" \
+        [expr {100.0 * ($start_area + $spare_area + $scan_growth) / $core_area}] $scan_growth]
 }
 
 # =============================================================================

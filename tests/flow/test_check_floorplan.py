@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# test_check_floorplan.py: floorplan check against broken layouts and settings
+# test_check_floorplan.py: floorplan check against broken layouts, settings, netlists
 # -----------------------------------------------------------------------------
 """Runs scripts/check_floorplan.tcl on the placed macro, which must pass, and
-on copies with one fault each, which must fail with the named check."""
+on copies of its layout, settings or netlist with one fault each, which must
+fail with the named check."""
 
 import os
 import re
@@ -19,8 +20,8 @@ NETLIST = os.path.join(BUILD, "synth.v")
 SETTINGS = os.environ.get("CHECK_FLOORPLAN_SETTINGS", os.path.join(ROOT, "flow/settings.tcl"))
 
 
-def run_check(layout, settings, reference=None):
-    environment = dict(os.environ, CHECK_DEF=layout, CHECK_NETLIST=NETLIST,
+def run_check(layout, settings, reference=None, netlist=NETLIST):
+    environment = dict(os.environ, CHECK_DEF=layout, CHECK_NETLIST=netlist,
                        CHECK_SETTINGS=settings, QT_QPA_PLATFORM="offscreen")
     environment.pop("CHECK_SPARES_REFERENCE", None)
     environment.pop("CHECK_USED_SPARES", None)
@@ -75,6 +76,31 @@ def wider_die(text):
 
 def no_spare_group(text):
     return re.sub(r"^set spare_group \{.*?^\}\n", "", text, count=1, flags=re.M | re.S)
+
+
+# =============================================================================
+# Netlist faults
+# =============================================================================
+
+def scan_flops_counted(text):
+    """Every flop is counted as its scan twin, as after the swap."""
+    return re.sub(r"^(\s*)sg13g2_(dfrbpq?_[12]) ", r"\1sg13g2_s\2 ", text, flags=re.M)
+
+
+def cells_missing(text):
+    """Every fifth standard cell is gone from the netlist."""
+    count = 0
+
+    def drop(match):
+        nonlocal count
+        count += 1
+        return "" if count % 5 == 0 else match.group(0)
+    return re.sub(r"^\s*sg13g2_\S+ \S+ ?\(\n.*?\);\n", drop, text, flags=re.M | re.S)
+
+
+def unknown_cell(text):
+    """One cell names a master that the kit lacks."""
+    return re.sub(r"^(\s*)sg13g2_inv_1 ", r"\1sg13g2_inv_7 ", text, count=1, flags=re.M)
 
 
 # =============================================================================
@@ -221,6 +247,12 @@ SETTINGS_FAULTS = [
     (no_spare_group, "settings: spare cells"),
 ]
 
+NETLIST_FAULTS = [
+    (scan_flops_counted, "utilization at start"),
+    (cells_missing, "utilization at start"),
+    (unknown_cell, "utilization at start"),
+]
+
 # The final layout against the placed one, broken on either side
 FINAL_FAULTS = [
     (resize_spare, "layout", "spares unchanged"),
@@ -242,6 +274,8 @@ def main():
         layout = handle.read()
     with open(SETTINGS) as handle:
         settings = handle.read()
+    with open(NETLIST) as handle:
+        netlist = handle.read()
 
     passed = failed = 0
 
@@ -281,6 +315,16 @@ def main():
             with open(path, "w") as handle:
                 handle.write(broken)
             status, failures, log = run_check(PLACED, path)
+            expect(fault.__name__, status, failures, wanted, log)
+
+        for fault, wanted in NETLIST_FAULTS:
+            broken = fault(netlist)
+            if broken == netlist:
+                sys.exit(f"test_check_floorplan: {fault.__name__} changed nothing")
+            path = os.path.join(folder, fault.__name__ + ".v")
+            with open(path, "w") as handle:
+                handle.write(broken)
+            status, failures, log = run_check(PLACED, SETTINGS, netlist=path)
             expect(fault.__name__, status, failures, wanted, log)
 
         for fault, side, wanted in FINAL_FAULTS:
