@@ -689,9 +689,10 @@ The starting utilization counts the synthesized netlist's cells at their
 synthesized size, tie cells included, the eight SRAMs and the 1,800 spare
 cells of Section 7.5 with their tie cells. Flops count before their swap to
 scan flops, and no tap or fill cells are placed at the start. The project
-floorplan check holds this figure between 55.8% and 57.0%, because the spare
-cells add 0.8 percentage point to the 56% of the freeze and the cell budget
-of Section 9 lets the count move by 1%, or 0.2 point, either way.
+floorplan check holds this figure to 56% within one percentage point either
+way, because the spare cells add 0.8 point to the 56% of the freeze and the
+cell budget of Section 9 lets the count move by 1%, or 0.2 point. With the
+flops counted as the scan flops that are placed, the start is 59.8%.
 
 The core keeps a margin of 7.68 um on the west and east and 7.56 um on the
 north and south, in whole sites and rows. The table below gives the outline

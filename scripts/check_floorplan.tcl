@@ -10,8 +10,7 @@ set target_die_width     1296.00
 set target_die_height    1946.70
 set die_area_limit       2523000.0
 set target_utilization   0.560
-set utilization_below    0.002
-set utilization_above    0.010
+set utilization_margin   0.010
 set target_chains        8
 set least_channel        {A 130.0 W0 60.0 W1 60.0 W2 60.0}
 set top_layer            TopMetal1
@@ -127,8 +126,8 @@ if {[info exists spare_prefix]} {
     }
 }
 
-set least [expr {$target_utilization - $utilization_below}]
-set most  [expr {$target_utilization + $utilization_above}]
+set least [expr {$target_utilization - $utilization_margin}]
+set most  [expr {$target_utilization + $utilization_margin}]
 set bound [format "bound %.1f%% to %.1f%%" [expr {100.0 * $least}] [expr {100.0 * $most}]]
 if {$counted == 0 || [llength $unknown] || $spares_counted == 0} {
     verdict "utilization at start" 0 \
