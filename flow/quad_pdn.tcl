@@ -28,8 +28,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Top grid
 # =============================================================================
 
-# TopMetal2 pairs run east to west over the whole die and are the top's supply
-# pins. The first pair lies in the south margin, so that its rows reach it.
+# TopMetal2 pairs run east to west over the whole die. The first pair lies in
+# the south margin, so that its rows reach it.
 # TopMetal1 pairs come down to the rails of the margins; over a copy they are
 # cut away by its TopMetal1 obstruction. Their pitch is stretched so that a
 # pair lands in the west and in the east margin alike.
@@ -58,6 +58,43 @@ define_pdn_grid -name copies -macro -cells $copy_master -grid_over_boundary
 add_pdn_connect -grid copies -layers {TopMetal1 TopMetal2}
 
 pdngen
+
+# =============================================================================
+# Supply pins
+# =============================================================================
+
+# A chip in this kit is bonded at a pad ring, and its core ring meets the
+# array's TopMetal2 straps where they end at the west and east die edges.
+# pdngen makes each whole strap a pin, which holds it at the supply over its
+# length, so only the short pin shapes at the die edges are kept.
+set die_box [$block getDieArea]
+foreach net_name {VDD VSS} {
+    set terms [[$block findNet $net_name] getBTerms]
+    if {[llength $terms] != 1} {
+        error "grid: $net_name has [llength $terms] pins, not 1"
+    }
+    set term [lindex $terms 0]
+    set edge_boxes {}
+    foreach pin [$term getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[$box xMin] > [$die_box xMin] && [$box xMax] < [$die_box xMax]} {
+                error "grid: $net_name pin shape off the west and east edges"
+            }
+            if {[$box xMin] == [$die_box xMin] && [$box xMax] == [$die_box xMax]} continue
+            lappend edge_boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        odb::dbBPin_destroy $pin
+    }
+    if {![llength $edge_boxes]} {
+        error "grid: $net_name has no pin shape at a die edge"
+    }
+    set pin [odb::dbBPin_create $term]
+    foreach edge_box $edge_boxes {
+        odb::dbBox_create $pin {*}$edge_box
+    }
+    $pin setPlacementStatus FIRM
+    puts [format "grid: %s pins on %d strap ends" $net_name [llength $edge_boxes]]
+}
 
 # =============================================================================
 # Checks and save
