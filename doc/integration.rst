@@ -831,35 +831,81 @@ and each copy is fed from TopMetal2 alone.
 
 The specification allows a static drop of 3% per rail in all. Because the
 drops of the levels add, the budget is shared as listed below, with the
-drops of release 2.0 at the typical corner (1.20 V).
+drops at the typical corner (1.20 V) on the power of the workload run.
 
 =============================== ========= ======================= =======================
 Level                           Budget    VDD drop                VSS drop
 =============================== ========= ======================= =======================
-Macro, rails to its straps      2.0%      0.052% (0.621 mV)       0.104% (1.251 mV)
-Chip's grid, to the straps      1.0%      0.049% (0.592 mV)       0.050% (0.604 mV)
-Sum                             3.0%      not judged as one       not judged as one
-                                          figure                  figure
+Macro, rails to its straps      2.0%      0.052% (0.619 mV)       0.052% (0.625 mV)
+Chip's grid, edges to copies    1.0%      0.392% (4.71 mV)        0.361% (4.33 mV)
+Sum of the two analyses         3.0%      0.444%                  0.413%
 =============================== ========= ======================= =======================
 
-The macro's figures come from sign-off's IR group in the run of ``acq`` of
-release 2.0 (record "Release 2.0: spare cells", Section 2), with every
-strap held at the supply over its whole length. The worst points lie at
-buffers of the free clock tree at the mouth of channel W0,
-``clock_tree_free_1_1`` at (594.00, 1,077.81) um on VDD and
-``clock_tree_free_3_15`` at (482.64, 1,035.33) um on VSS. Release 1.3 gave
-0.060% on VDD and 0.059% on VSS (record "Release 1.3", Section 2), so the
-VSS drop of release 2.0 is higher but stays at about a twentieth of its
-budget. The second row is the test top's TopMetal2 grid standing in for the
-chip's (whole run ``acq_quad`` of release 2.0, record "Release 2.0: spare
-cells", Section 3), with supplies held ideal at its 99 TopMetal2 pin shapes
-of each rail. Its worst points lie in the south margin among the top's own
-cells, at the clock buffer of copy 0 (x = 2,238.96 um, y = 23.19 um) on VDD
-and at that of copy 1 (x = 2,232.72 um, y = 19.29 um) on VSS. Release 1.3
-gave 0.049% (0.588 mV) and 0.047% (0.568 mV). Whether that analysis draws
-the copies' current through the grid was not checked. The chip's grid must
-keep its own drop to the copies' straps within 1.0% (12 mV at 1.20 V) on
-each rail.
+The figures come from two runs on the working build of commit 846ae47.
+The macro was built at commit 41e3984, and the commits after it change only
+the test top's grid and configuration. It was built by ``make THREADS=6
+final views`` and signed off whole by ``signoff run signoff/acq.toml -j 4``,
+whose IR group passed. The run ended
+in SIGNOFF FAIL on its goals alone, with 43,023 placed cells against the
+bound of 42,914. The macro's drop is computed with every strap held at the
+supply over its whole length, and its worst points are the hold cell
+``hold35251`` at (1,278.92, 654.26) um on VDD and the buffer
+``load_slew30710`` at (691.86, 536.45) um on VSS. Release 2.0 gave 0.052%
+and 0.104% (record "Release 2.0: spare cells", Section 2).
+
+The test top's TopMetal2 grid stands in for the chip's. A chip in this kit
+is bonded at a pad ring, because the kit's I/O library holds wire-bond pad
+cells of 80 by 180 um for the die edge and no bump cell. Its supply pads
+feed a core ring, whose west and east sides meet the array's TopMetal2
+straps where they end, so the grid is fed there alone.
+The top's supply pins are the 2.0 um shapes at the two ends of each strap,
+66 for each rail, and the sign-off configuration lists the same 66 points
+of each rail as its power sources. The rest of every 5,241.60 um strap
+carries current and drops voltage. Each copy counts with the 45.70 mW of
+its own run, drawn through the TopMetal2 to TopMetal1 vias onto its straps,
+so the top draws 182.97 mW in all. The top was built by ``make quad`` and
+its drop computed by ``signoff run signoff/acq_quad.toml -j 2 --only
+power,ir --out build/signoff/quad-ir``, in which both groups passed.
+
+The worst points are the two inner copies, whose straps lie farthest from
+both edges. Sign-off joins the centres of each copy's supply pin shapes in
+one node, at (1,977.48, 1,011.15) um for copy 1, and draws the copy's whole
+current there. Of the 4.71 mV on VDD, 4.64 mV lies along the TopMetal2 strap from
+the west edge to copy 1, 0.02 mV in the vias and 0.05 mV along the copy's
+TopMetal1 strap to that node, as the segment currents of the run give them.
+The drops at each copy are listed below.
+
+========= ============== ==============
+Copy      VDD drop       VSS drop
+========= ============== ==============
+0         2.55 mV        2.35 mV
+1         4.71 mV        4.33 mV
+2         4.70 mV        4.33 mV
+3         2.52 mV        2.32 mV
+========= ============== ==============
+
+The top's own cells lie in the south margin, and the worst of them reach
+3.24 mV on VDD (fill cells at x = 2,226 um) and 2.40 mV on VSS (the clock
+buffers of copies 2 and 3 at x = 2,239 and 2,245 um). Earlier releases
+made every TopMetal2 strap a supply pin over its whole length, so sign-off
+held the straps at the supply and the copies' current reached them through
+the vias alone. On the same layout that feed gives the figures below
+(``--out build/signoff/quad-ir-before``, configuration and pins of commit
+41e3984), with the worst points at the top's clock buffers.
+
+=============================== ======================= =======================
+Feed of the test top's grid     VDD drop                VSS drop
+=============================== ======================= =======================
+Whole straps held at the supply 0.051% (0.617 mV)       0.050% (0.604 mV)
+Strap ends at the die edges     0.392% (4.71 mV)        0.361% (4.33 mV)
+=============================== ======================= =======================
+
+Release 2.0 reported 0.049% and 0.050% with the whole straps held. The
+resistance of the core ring, the pads, the bond wires and the package is
+not counted, and it must be kept within what is left of the 1.0% (about
+7 mV on each rail at 1.20 V) by the chip. The sum of the two levels adds
+figures of separate analyses, since the macro's run holds its straps at the
+supply and the top's run draws each copy's current at one node.
 
 7.3 Power per copy
 ------------------
