@@ -47,12 +47,10 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched into eight chains in each copy by its layout scripts"
 
 # Power ------------------------------------------------------------------------
-# The chip's core ring feeds the array's TopMetal2 straps at their ends on the
-# west and east die edges, where the top's supply pins lie (Aveiro-ACQ
-# Integration Notes, Section 7.2). Each rail has 33 straps at a 60 um pitch,
-# VSS from y = 13.78 um and VDD from y = 23.78 um, and each strap gets a feed
-# point 1.0 um inside either edge. The straps are 5,241.60 um long, so the
-# drop along them is measured rather than held at zero.
+# The chip's core ring feeds the TopMetal2 straps at their ends on the west
+# and east die edges, where the top's supply pins lie. Each rail has 33
+# straps at a 60 um pitch (VSS from y = 13.78 um, VDD from 23.78 um), each
+# fed 1.0 um inside either edge.
 [power]
 sources.VDD = [
     ["TopMetal2", 1.0,    23.78], ["TopMetal2", 5240.6,    23.78],
