@@ -28,3 +28,8 @@ if {$edge_delay ne ""} {
     set_output_delay {*}$outside -max $edge_delay $west_outputs
     set_output_delay {*}$outside -max $edge_delay $east_outputs
 }
+
+set south_delay [repair_value REPAIR_SOUTH_DELAY]
+if {$south_delay ne ""} {
+    set_output_delay {*}$outside -max $south_delay $south_outputs
+}
