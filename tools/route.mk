@@ -35,17 +35,20 @@ grt_input      := 4_cts
 final_input    := 5_5_paths
 # Two rounds of path repair follow the repair rounds. They may size the scan
 # flops, read the edge outputs against 6.90 ns of external delay and aim
-# 0.20 ns above zero (runs/route-third.rst).
+# 0.20 ns above zero (runs/route-third.rst). The scan outputs are read
+# against 6.05 ns, their 3.40 ns budget moved by the same 2.65 ns, because
+# the test top's sign-off counts their budget from a copy's clk pin too.
 PATHS_SIZE_FLOPS := 1
 PATHS_EDGE_DELAY := 6.90
+PATHS_SOUTH_DELAY := 6.05
 PATHS_MARGIN     := 0.20
 paths_from     := $(ACQ)/5_3_eco
 paths_inputs   := constraints/acq_repair.sdc $(SDC) $(SETTINGS) flow/variant.tcl
-paths_words    := $(PATHS_SIZE_FLOPS)/$(PATHS_EDGE_DELAY)/$(PATHS_MARGIN)
+paths_words    := $(PATHS_SIZE_FLOPS)/$(PATHS_EDGE_DELAY)/$(PATHS_SOUTH_DELAY)/$(PATHS_MARGIN)
 paths_stage     = $(call timed,FLOW_THREADS=$(THREADS) FLOW_INPUT=$(1) FLOW_OUTPUT=$(2) \
                       FLOW_SDC=constraints/acq_repair.sdc FLOW_SETTINGS=flow/variant.tcl ACQ_MODE=func \
                       VARIANT_SIZE_FLOPS=$(PATHS_SIZE_FLOPS) REPAIR_EDGE_DELAY=$(PATHS_EDGE_DELAY) \
-                      REPAIR_SETUP_MARGIN=$(PATHS_MARGIN) $(PNR) $(3) > $(2).log 2>&1,$(notdir $(2)))
+                      REPAIR_SOUTH_DELAY=$(PATHS_SOUTH_DELAY) REPAIR_SETUP_MARGIN=$(PATHS_MARGIN) $(PNR) $(3) > $(2).log 2>&1,$(notdir $(2)))
 else
 ROUTE          := $(ACQ).$(ROUTE_VARIANT)
 route_inputs   := constraints/acq_repair.sdc $(SDC) $(SETTINGS) flow/variant.tcl
