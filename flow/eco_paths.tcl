@@ -288,6 +288,49 @@ foreach port $edge_outputs {
 }
 puts "eco_paths: $removed hold buffers and delay cells taken off the edge outputs"
 
+# =============================================================================
+# Hold cells left over on the edge inputs
+# =============================================================================
+
+# The four-copy top's hop from a neighbour counts the macro's input path in
+# full, and its edge inputs carry hold cells of their own. A hold cell on a
+# setup path from an edge input goes when the worst hold slack through it at
+# the fast corner, less its delay there, stays at the hold margin or above;
+# a repair buffer that hold repair sized into a delay cell becomes a buffer
+# again under the same test.
+set edge_inputs [get_ports -filter "direction == input" {e_* w_*}]
+set removed 0
+foreach port $edge_inputs {
+    set holds {}
+    foreach setup_path [find_timing_paths -path_delay max -from $port -group_path_count 1000 \
+                            -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        foreach point [get_property $setup_path points] {
+            set pin_name [get_full_name [get_property $point pin]]
+            if {![regexp {^(\S+)/X$} $pin_name -> inst] || $inst in $holds} continue
+            if {[string match hold* $inst] ||
+                [string match sg13g2_dlygate* [get_property [get_cells $inst] ref_name]]} {
+                lappend holds $inst
+            }
+        }
+    }
+    # Nearest the registers first
+    foreach inst [lreverse $holds] {
+        set hold_path [lindex [find_timing_paths -path_delay min -corner fast -through [get_pins $inst/X]] 0]
+        if {$hold_path eq ""} continue
+        set arrivals [path_arrivals $hold_path]
+        if {![dict exists $arrivals $inst/A] || ![dict exists $arrivals $inst/X]} continue
+        set delay [expr {[dict get $arrivals $inst/X] - [dict get $arrivals $inst/A]}]
+        if {[get_property $hold_path slack] - $delay < $hold_margin} continue
+        if {[string match hold* $inst]} {
+            remove_buffers $inst
+        } else {
+            replace_cell $inst $eco_buffer
+        }
+        incr removed
+    }
+}
+puts "eco_paths: $removed hold cells and delay cells taken off the edge inputs"
+
 # A delay cell gives more delay at the slow corner, for the same delay at the
 # fast one, than buffers do, and the top's output budget reads the slow
 # corner. Every delay cell left on the setup path to an edge output goes, a
