@@ -312,7 +312,7 @@ pass, the forwarding registers at engine latencies 7 to 9, the one-butterfly
 build, and a STOP, framing error or reset in every phase, head, tail and
 hand-over of a block. Normal operation showed no fault. The faults that
 could be shown are listed below. Item T9 was found later, by a testbench
-case of item T3 on release 2.0's RTL.
+case of item T3 on release 2.0's RTL, and mended in release 3.0.
 
 +--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
 | Item   | Failing case                               | Severity   | Fix, or reason for none              | Covered by                           |
@@ -357,8 +357,8 @@ case of item T3 on release 2.0's RTL.
 |        |                                            |            |                                      | of a search's final pass leaves      |
 |        |                                            |            |                                      | BLOCKS 1 of 2. Run saturate: STOPs   |
 |        |                                            |            |                                      | and framing errors around lag 259 of |
-|        |                                            |            |                                      | pass 30 leave BLOCKS 30. A STOP      |
-|        |                                            |            |                                      | between the two fails (item T9).     |
+|        |                                            |            |                                      | pass 30 leave BLOCKS 30. The STOP    |
+|        |                                            |            |                                      | between the two is item T9.          |
 +--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
 | T4     | "On the bus" was not defined, and no rule  | low        | Section 3.1 defines the term and     | Workload run: 9,503 cycles a block,  |
 |        | said when the next block's phase 1 may     |            | states that phase 1 starts no        | as the model's count.                |
@@ -370,12 +370,12 @@ case of item T3 on release 2.0's RTL.
 |        | transform left open which block's figures  |            | whose inverse transform is cut short | b1c_delay, two dumps): STOPs from    |
 |        | the cycle counts hold.                     |            | writes none of them.                 | three cycles before to two after the |
 |        |                                            |            |                                      | cycle from which block 1's counts    |
-|        |                                            |            |                                      | show. Those up to that cycle keep    |
-|        |                                            |            |                                      | block 0's three counts, later ones   |
-|        |                                            |            |                                      | give block 1's, and every STOP       |
-|        |                                            |            |                                      | leaves BLOCKS 1, STOPPED and the     |
-|        |                                            |            |                                      | results of the last search that      |
-|        |                                            |            |                                      | ended normally.                      |
+|        |                                            |            |                                      | show. Those before that cycle keep   |
+|        |                                            |            |                                      | block 0's three counts, that cycle   |
+|        |                                            |            |                                      | and later ones give block 1's, and   |
+|        |                                            |            |                                      | every STOP leaves BLOCKS 1, STOPPED  |
+|        |                                            |            |                                      | and the results of the last search   |
+|        |                                            |            |                                      | that ended normally.                 |
 +--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
 | T6     | For one butterfly the block figure of      | low        | Section 3.2 gives phase 2 a row of   | Text only; the one-butterfly build   |
 |        | 17,911 needs phase 2 at 10 x 512 + 9 *L*,  |            | its own.                             | is not measured by the bench.        |
@@ -391,21 +391,18 @@ case of item T3 on release 2.0's RTL.
 |        | sets one of DONE, STOPPED and BLOCK_ERROR, |            |                                      | after a reset in mid-search.         |
 |        | which a reset in mid-search contradicts.   |            |                                      |                                      |
 +--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
-| T9     | A STOP that shows STOPPED from the cycle   | low        | None in release 2.0 or 2.1. The      | Testbench run stop_pass_end (make    |
-|        | in which STATUS shows the clamp of an      |            | sequencer leaves the state in which  | stop-pass-end) fails: STATUS         |
-|        | accumulation pass's last lag: the lag is   |            | it counts a pass at the STOP, one    | 001d0060, expected 001e0060. It is   |
-|        | written and SATURATED set, but BLOCKS does |            | cycle before the pass's done         | not among the sign-off runs, which   |
-|        | not count the pass, which was not cut      |            | arrives. Counting also a done that   | would fail with it. Run back_to_back |
-|        | short (Interface, Sections 5.3 and 6.3).   |            | arrives with the abort, one term in  | checks the cycles on either side.    |
-|        | One cycle later the pass is counted.       |            | acq_seq, passed stop_pass_end and    |                                      |
-|        |                                            |            | the twelve sign-off runs on a copy   |                                      |
-|        |                                            |            | of the RTL. It changes the enable of |                                      |
-|        |                                            |            | BLOCKS' two clock gates, which the   |                                      |
-|        |                                            |            | metal-only stage of release 2.1 does |                                      |
-|        |                                            |            | not patch, so the fix waits for the  |                                      |
-|        |                                            |            | next base layout. Interface, Section |                                      |
-|        |                                            |            | 8 could instead make that cycle      |                                      |
-|        |                                            |            | free.                                |                                      |
+| T9     | A STOP that shows STOPPED from the cycle   | low        | Release 3.0: the sequencer also      | Testbench run back_to_back, among    |
+|        | in which STATUS shows the clamp of an      |            | counts a pass whose done arrives in  | the sign-off runs (stop_pass_end,    |
+|        | accumulation pass's last lag: the lag is   |            | the cycle after the halt, the final  | stop_final_pass and stop_inverse_end |
+|        | written and SATURATED set, but BLOCKS does |            | pass included, and writes the cycle  | alone): STOPs one cycle before and   |
+|        | not count the pass, which was not cut      |            | counts when the inverse transform's  | in the cycle of pass 29's last lag   |
+|        | short (Interface, Sections 5.3 and 6.3).   |            | done arrives so (Interface, Sections | leave BLOCKS 29 and 30, at the final |
+|        | One cycle later the pass is counted.       |            | 5.4 and 6.3).                        | pass's end BLOCKS 9 and 10 of 10     |
+|        |                                            |            |                                      | with STOPPED, and at block 1's       |
+|        |                                            |            |                                      | counts block 0's and block 1's       |
+|        |                                            |            |                                      | figures. The STOP in that cycle      |
+|        |                                            |            |                                      | fails each of the three on release   |
+|        |                                            |            |                                      | 2.1's RTL.                           |
 +--------+--------------------------------------------+------------+--------------------------------------+--------------------------------------+
 
 7 Review of the Change of Release 2.1

@@ -527,7 +527,9 @@ flags. Release 2.0 reads bit 7 as 0.
 BLOCK_CYCLES, TRANSFORM_CYCLES and PRODUCT_CYCLES are written as each block
 finishes its inverse transform. A block whose inverse transform a STOP or
 framing error cuts short writes none of them, so they keep the last whole
-block's figures. BLOCK_CYCLES counts from the start of the
+block's figures. The transform is not cut short when, without the STOP or
+error, its figures would show no later than the cycle from which STOPPED or
+BLOCK_ERROR is 1, and it then writes them in that cycle. BLOCK_CYCLES counts from the start of the
 block's phase 1 to the end of its inverse transform, and for block 0 it
 counts from cycle *t* + 6, where byte 5 of the START write is on
 ``w_ring_data`` in cycle *t*, so it includes the wait for the first
@@ -549,15 +551,16 @@ because every field is fixed in the layout or strapped.
 Bits      Field            Value
 ========= ================ ============================================================
 [1:0]     COPY_ID          ``copy_id`` as strapped
-[15:8]    REVISION         Metal revision of the layout: 0x00 in release 2.0, 0x01 in
-                           release 2.1
+[15:8]    REVISION         Revision of the layout: 0x00 in release 2.0, 0x01 in release
+                           2.1, 0x02 in release 3.0
 [31:16]   CODE             0xAC01 in every release
 ========= ================ ============================================================
 
 Release 2.1 is a revision of release 2.0 made in the metal and via layers
-alone, and it adds STATUS[7]. REVISION lets software tell the revision from
-its base and rely on STATUS[7] only where a copy has it. The other bits of
-IDENT read 0 in both releases.
+alone, and it adds STATUS[7]. Release 3.0 is a new layout of all layers that
+keeps STATUS[7]. REVISION lets software tell the releases apart and rely on
+STATUS[7] only where REVISION is 1 or more. The other bits of IDENT read 0
+in every release.
 
 
 6 Search
@@ -609,12 +612,14 @@ ends the search in the same way and sets BLOCK_ERROR instead of STOPPED.
 BLOCK_ERROR is 1 and BUSY is 0 from the third cycle after the copy takes the
 offending beat at its middle stage, which is cycle *t* + 5 for a beat
 transferred at the west side in cycle *t* when neither it nor a beat ahead
-of it is held. Every
-search that ends, other than by a reset, sets exactly one of DONE, STOPPED and
-BLOCK_ERROR. A STOP or framing error drops every slot that the FFT engine has
+of it is held. Every search that ends, other than by a reset, sets exactly
+one of DONE, STOPPED and BLOCK_ERROR. A STOP or framing error drops every slot that the FFT engine has
 issued and not yet written, as it drops the lags in the accumulation
 pipeline, and the next search starts the engine afresh. An accumulation pass
-that it cuts short is not counted in BLOCKS.
+that it cuts short is not counted in BLOCKS. A pass, the final one included,
+is not cut short when, without the STOP or error, BLOCKS would count it no
+later than the cycle from which STOPPED or BLOCK_ERROR is 1, and BLOCKS then
+counts it in that cycle.
 
 6.4 Results
 -----------

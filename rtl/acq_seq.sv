@@ -114,10 +114,13 @@ module acq_seq (
   logic pass_complete;
   logic pass_next;
   logic inverse_complete;
+  logic inverse_landed;
   logic block_next;
   logic final_next;
 
-  // Stop wins over a framing error that arrives in the same cycle.
+  // Stop wins over a framing error that arrives in the same cycle. A unit's
+  // done in the abort cycle reports work that landed before the halt, so the
+  // counters still take it.
   always_comb begin
     launch           = start && !busy;
     ending           = search_done || search_stopped || search_error;
@@ -130,6 +133,7 @@ module acq_seq (
                     && (pass_q == PASS_FORWARD_B ? fft_reads_done : fft_done);
     pass_next        = pass_complete && pass_q != PASS_INVERSE;
     inverse_complete = pass_complete && pass_q == PASS_INVERSE;
+    inverse_landed   = abort && fft_done && pass_q == PASS_INVERSE;
     block_next       = inverse_complete && !search_last;
     final_next       = inverse_complete && search_last;
   end
@@ -342,7 +346,7 @@ module acq_seq (
       blocks_completed <= '0;
     end else if (launch) begin
       blocks_completed <= '0;
-    end else if ((state == GATHER || state == FINAL) && accum_done) begin
+    end else if ((state == GATHER || state == FINAL || abort) && accum_done) begin
       blocks_completed <= blocks_completed + 16'd1;
     end
   end
@@ -357,13 +361,17 @@ module acq_seq (
     if (!rst_n) begin
       block_timer  <= '0;
       block_cycles <= '0;
-    end else if (state == LAUNCH) begin
-      block_timer <= '0;
-    end else if (inverse_complete) begin
-      block_timer  <= 16'd1;
-      block_cycles <= block_timer;
-    end else if (busy && block_timer != 16'hFFFF) begin
-      block_timer <= block_timer + 16'd1;
+    end else begin
+      if (state == LAUNCH) begin
+        block_timer <= '0;
+      end else if (inverse_complete) begin
+        block_timer <= 16'd1;
+      end else if (busy && block_timer != 16'hFFFF) begin
+        block_timer <= block_timer + 16'd1;
+      end
+      if (inverse_complete || inverse_landed) begin
+        block_cycles <= block_timer;
+      end
     end
   end
 
@@ -375,7 +383,7 @@ module acq_seq (
       transform_cycles <= '0;
     end else if (gather_complete) begin
       transform_timer <= 16'd1;
-    end else if (inverse_complete) begin
+    end else if (inverse_complete || inverse_landed) begin
       transform_cycles <= transform_timer;
     end else if (busy && transform_timer != 16'hFFFF && !product_phase) begin
       transform_timer <= transform_timer + 16'd1;
@@ -392,7 +400,7 @@ module acq_seq (
       end else if (product_phase) begin
         product_timer <= product_timer + 11'd1;
       end
-      if (inverse_complete) begin
+      if (inverse_complete || inverse_landed) begin
         product_cycles <= product_timer;
       end
     end

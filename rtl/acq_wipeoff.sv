@@ -107,11 +107,13 @@ module acq_wipeoff (
   assign save_beat = {1'b0, average, 7'd0};
 
   // The hold never looks at tap_valid. Before block 0 only a marked beat is held.
+  // hold_enable falls only at the edge after the sequencer sees block_error,
+  // so the error itself releases the beat behind the offending one.
   always_comb begin
     case (state)
       SEEK:    tap_hold = 1'b0;
       CAPTURE: tap_hold = average_one & took;
-      default: tap_hold = hold_enable & (block_seen | tap_first);
+      default: tap_hold = hold_enable & !block_error & (block_seen | tap_first);
     endcase
   end
 
