@@ -532,9 +532,9 @@ def test_power_clamps_are_the_noncoherent_ones():
 
 
 def test_ident():
-    assert model.ident(0) == 0xAC01_0100
-    assert model.ident(3) == 0xAC01_0103
-    assert model.ident(6) == 0xAC01_0102
+    assert model.ident(0) == 0xAC01_0200
+    assert model.ident(3) == 0xAC01_0203
+    assert model.ident(6) == 0xAC01_0202
 
 
 def flag_case(name):
