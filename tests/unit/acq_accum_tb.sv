@@ -42,10 +42,11 @@ module acq_accum_tb;
   logic             nc_valid;
   logic [8:0]       nc_lag;
   logic [23:0]      nc_value;
-  // STATUS[6] SATURATED: connected here only; the block bench compares it
-  // with the model on every STATUS read, and the flag's mutants are drawn
-  // from its lines
+  // STATUS[6] SATURATED and STATUS[7] POWER_SATURATED: connected here only;
+  // the block bench compares them with the model on every STATUS read, and
+  // the flags' mutants are drawn from their lines
   logic             saturated;
+  logic             power_saturated;
 
   acq_accum dut (.*);
 

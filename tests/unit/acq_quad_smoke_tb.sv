@@ -215,7 +215,7 @@ module acq_quad_smoke_tb;
 
     // Identity and table load
     for (int c = 0; c < 4; c++) begin
-      expect_register(c, "IDENT", 8'h0E, 32'hAC01_0000 | 32'(c));
+      expect_register(c, "IDENT", 8'h0E, 32'hAC01_0200 | 32'(c));
     end
     for (int w = 0; w < TABLE_WORDS; w++) begin
       write_table(w, table_words[w]);

@@ -286,7 +286,7 @@ module acq_smoke_tb;
     #1;
 
     // Identity and table load
-    expect_register("IDENT", 8'h0E, 32'hAC01_0000);
+    expect_register("IDENT", 8'h0E, 32'hAC01_0200);
     for (int w = 0; w < TABLE_WORDS; w++) begin
       write_table(w, table_words[w]);
     end

@@ -219,7 +219,7 @@ module regs_tb;
     for (int address = 9; address <= 13; address++) begin
       check_read(8'(address), 32'h0, "reset");
     end
-    check_read(8'h0E, 32'hAC01_0002, "reset");
+    check_read(8'h0E, 32'hAC01_0202, "reset");
     check_read(8'h0F, 32'h0000_2345, "reset");
     check_read(8'h10, 32'h0000_3456, "reset");
     check_read(8'h11, 32'h0000_0567, "reset");
@@ -241,7 +241,7 @@ module regs_tb;
     check_read(8'h07, 32'h0000_1FFF, "all ones");
     check_read(8'h08, 32'h1234_0000, "all ones");
     check_read(8'h09, 32'h0, "all ones");
-    check_read(8'h0E, 32'hAC01_0002, "all ones");
+    check_read(8'h0E, 32'hAC01_0202, "all ones");
     check_read(8'h0F, 32'h0000_2345, "all ones");
     check_read(8'h11, 32'h0000_0567, "all ones");
     for (int address = 18; address < 256; address++) begin
