@@ -765,7 +765,7 @@ module acq_array_tb;
   endtask
 
   task automatic check_reset_values(input int copy);
-    expect_register(copy, IDENT,  {16'hAC01, 14'b0, 2'(copy)}, "IDENT");
+    expect_register(copy, IDENT,  {16'hAC01, 8'h02, 6'b0, 2'(copy)}, "IDENT");
     expect_register(copy, CONFIG, CONFIG_RESET, "CONFIG after reset");
     expect_register(copy, STATUS, 32'h0, "STATUS after reset");
     for (int i = 2; i < 8; i++) begin
