@@ -37,10 +37,10 @@ After the last block the peak unit reports the two largest non-coherent
 values and their sum over the window. The macro is built with two
 butterflies per cycle (``BUTTERFLIES`` = 2), because one butterfly misses the
 block budget (Section 3.2), and with eight SRAM macros. The requirements
-estimated about 33,000 placed standard cells. The planned size is the 40,774
-cells other than spares that the routed macro places (release 2.0), 24%
-over that estimate, with 1,800 spare cells beside them (Section 7.5);
-release 1.3 placed 40,707 and release 1.0 53,332 (Section 7.1).
+estimated about 33,000 placed standard cells. The planned size is the 40,456
+cells other than spares that the routed macro of release 3.0 places, 23%
+over that estimate, with 1,800 spare cells beside them (Section 7.5).
+Release 1.3 placed 40,707 and release 1.0 53,332 (Section 7.1).
 
 
 2 Units and Pipeline
@@ -223,9 +223,8 @@ Two butterflies meet the goal and are well under the sign-off ceiling of
 66,000 cells, so the macro is built with ``BUTTERFLIES`` = 2. The linked
 stages add registers for the forwarded words, and the two-butterfly macro
 synthesizes to 37,408 cells and places at 41,673 (run transform a3b). The
-outline is fixed as frozen with the RTL (Section 7), where it starts at
-55.8% utilization in releases 1.1 to 1.3 and at 55.9% in release 2.0,
-56.7% with its spare cells.
+outline is fixed as frozen with the RTL (Section 7), and release 3.0
+starts in it at 56.65% utilization with its spare cells.
 The routed cell count is given with its breakdown in Section 7.1. The
 one-butterfly block figure is computed from its pass
 lengths and has not been measured by the testbench.
@@ -691,95 +690,90 @@ cells of Section 7.5 with their tie cells. Flops count before their swap to
 scan flops, and no tap or fill cells are placed at the start. The project
 floorplan check holds this figure to 56% within one percentage point either
 way, because the spare cells add 0.8 point to the 56% of the freeze and the
-cell budget of Section 9 lets the count move by 1%, or 0.2 point. With the
-flops counted as the scan flops that are placed, the start is 59.8%.
+cell budget of Section 9 lets the count move by 1%, or 0.2 point. The check
+of the release run gives 56.65% for release 3.0, and 59.81% with the flops
+counted as the scan flops that are placed.
 
 The core keeps a margin of 7.68 um on the west and east and 7.56 um on the
 north and south, in whole sites and rows. The table below gives the outline
 against the plan and the utilization that it now holds. Every release since
-1.1 keeps the same outline, SRAM column and pins. Release 2.0 is built again
-from its RTL, with its spare cells (Section 7.5), and its LEF gives the same
-outline, pins and pin order as release 1.3's (run record "Release 2.0:
-spare cells", Section 2).
+1.1 keeps the same outline, SRAM column and pins. Release 3.0 is built again
+from its RTL, with its spare cells (Section 7.5). Its LEF gives the pins at
+the positions of the Aveiro-ACQ Integration Notes, Sections 1.2 and 1.3, as
+read at the ends of each bus and at each single pin, and was not compared
+whole with release 2.0's, whose build was not at hand.
 
 =============================== =================== =================== ===================
-Figure                          Planned             closure-first       releases 1.1 to 2.0
+Figure                          Planned             closure-first       Release 3.0
 =============================== =================== =================== ===================
 Die (um)                        1,296.00 x 1,946.70 1,296.00 x 1,946.70 1,296.00 x 1,946.70
 Die area (um2)                  at most 2,523,000   2,522,923           2,522,923
 Die height over width           1.5                 1.502               1.502
 Core (um)                       1,280.64 x 1,931.58 1,280.64 x 1,931.58 1,280.64 x 1,931.58
-Utilization at the start        56% at freeze       57.4%               55.9%, 56.7% with
-                                                                        the spares (2.0)
+Utilization at the start        56% at freeze       57.4%               56.65% with the
+                                                                        spares
 Logic column width (um)         486.2               486.2               486.2
 =============================== =================== =================== ===================
 
 The registers of the linked transform stages (Section 4.3) raised the
-starting utilization from 55.9% to 57.4%; the clock gates of synthesis,
-which take the place of the enable multiplexers, bring it to 55.8% in
-release 1.1 (floorplan check of its clean-checkout run). The saturation
-flag brings it to 55.9% in release 2.0, and its spare cells to 56.7%.
+starting utilization from 55.9% to 57.4%. The clock gates of synthesis,
+which take the place of the enable multiplexers, brought it to 55.8% in
+release 1.1 (floorplan check of its clean-checkout run). Release 3.0, with
+the saturation flags and its 1,800 spare cells, starts at 56.65%.
 
-The planned size is the measured count of the routed macro. Release 2.0
-places 42,574 standard cells without fill cells and SRAMs: 40,774 cells
-other than spares, 0.16% over release 1.3's 40,707 and 24% over the
-requirements' estimate of about 33,000, and 1,800 spare cells. Release 1.2
-placed 40,678, and the ECO of release 1.3 added 40 cells and removed 11.
-The table below gives the count by origin after synthesis, legal
-placement, the clock tree and the final layout, as ``make cell-breakdown``
-prints it from a build's netlist and stage DEFs, with release 1.2's final
-count beside it. Cells are classed by the instance names and masters that
-the flow gives them, and by their nets for the scan enable and clock
-trees. The figures are those of release 2.0 with ``BUTTERFLIES`` = 2 (run
-record "Release 2.0: spare cells", Section 2).
+The planned size is the measured count of the routed macro. Release 3.0
+places 42,256 standard cells without fill cells and SRAMs: 40,456 cells
+other than spares, 0.6% under release 1.3's 40,707 and 23% over the
+requirements' estimate of about 33,000, and 1,800 spare cells. The table
+below gives the count by origin after synthesis, legal placement, the clock
+tree and the final layout, as ``make cell-breakdown`` prints it from a
+build's netlist and stage DEFs, with release 2.0's final count beside it.
+Cells are classed by the instance names and masters that the flow gives
+them, and by their nets for the scan enable and clock trees. The figures
+are those of the build folder of release 3.0's release run, with
+``BUTTERFLIES`` = 2.
 
 ============================  =========  =========  ==========  ======  ===========
-Origin                        Synthesis  Placement  Clock tree  Final   Release 1.2
+Origin                        Synthesis  Placement  Clock tree  Final   Release 2.0
 ============================  =========  =========  ==========  ======  ===========
-Logic from synthesis          32,037     31,546     31,546      31,546  30,780
-Logic remapped by repair      0          0          0           0       289
-Tie cells                     10         1,120      1,120       1,120   1,112
+Logic from synthesis          31,942     31,552     31,552      31,552  31,546
+Logic remapped by repair      0          0          0           0       0
+Tie cells                     10         1,109      1,109       1,109   1,120
 Scan output buffers           0          8          8           8       8
-Scan enable tree              0          1,024      907         917     1,024
+Scan enable tree              0          996        916         923     917
 Port buffers                  0          0          107         107     107
-Repair buffers and inverters  0          3,207      3,269       3,509   3,567
+Repair buffers and inverters  0          2,923      2,985       3,279   3,509
 Clock trunk                   0          0          4           4       4
-Clock tree                    0          0          1,032       1,032   968
-Clock gate copies             0          0          64          64      34
-Hold delay cells              0          0          1,876       2,370   2,662
-Hold buffers                  0          7          5           95      122
-Antenna diodes                0          0          0           2       1
-Spare cells                   0          1,800      1,800       1,800   0
-Standard cells placed         32,047     38,712     41,738      42,574  40,678
-Placed without spare cells    32,047     36,912     39,938      40,774  40,678
+Clock tree                    0          0          1,020       1,020   1,032
+Clock gate copies             0          0          48          48      64
+Hold delay cells              0          0          1,894       2,316   2,370
+Hold buffers                  0          5          5           89      95
+Antenna diodes                0          0          0           1       2
+Spare cells                   0          1,800      1,800       1,800   1,800
+Standard cells placed         31,952     38,393     41,448      42,256  42,574
+Placed without spare cells    31,952     36,593     39,648      40,456  40,774
 ============================  =========  =========  ==========  ======  ===========
 
-Synthesis of release 2.0 gives 32,047 cells, 213 more than release 1.2's
-31,834 with the saturation flag's four flops and its logic, among them 363
-clock gates. The layout removes 501 cells of synthesis, and the largest
-additions are the 3,509 buffers and inverters of repair, the 2,465 hold
-cells, of which 1,932 sit in front of SRAM pins, the 1,120 tie cells and
-the 1,800 spares. Four changes of the flow, each measured on working builds
-of release 2.0 between one step and the next, kept the cells other than
-spares within 1% of release 1.3. Setup repair on the global routes only on
-a miss took 572 cells off, and on the clock tree 111. The SRAM clock branch
-0.20 ns early (Section 8.2) cut the hold cells before SRAM pins from 2,853
-to 1,901, and the chains taken again leaf by leaf after the tree
-(Section 8.5) took 641 cells off, most of them hold cells on scan paths.
-Release 1.2's figures are explained below.
+Synthesis of release 3.0 gives 31,952 cells, among them 363 clock gates
+(358 that synthesis puts in for register enables shared by eight bits or
+more, at most eight registers a gate, and the five of the RTL) and 5,395
+flops, two more than release 2.0 for STATUS[7]. The layout removes 400
+cells of synthesis, mostly buffers that repair replaces. The largest
+additions are the 3,279 buffers and inverters of repair, the 2,405 hold
+cells, of which 1,967 sit in front of SRAM pins (Section 7.2), the 1,109
+tie cells, each shared by at most eight nearby pins, the 1,072 cells of the
+clock trunk and tree with the clock gate copies, the 923 cells of the scan
+enable tree and the 1,800 spares. The flops become scan flops in place and
+add no cells. Against release 2.0's final layout, repair adds 230 fewer
+buffers and inverters and the layout holds 60 fewer hold cells.
 
-In release 1.2, synthesis gave 31,834 cells, among them 362 clock gates: 357 that
-synthesis puts in for register enables shared by eight bits or more, at
-most eight registers a gate, in place of the enable multiplexers, and the
-five of the RTL. The layout removes 1,054 cells of synthesis, mostly
-buffers that repair replaces, and adds 9,898. The largest additions are the
-3,567 buffers and inverters of repair, the 2,784 hold cells, of which 1,960
-sit in front of SRAM pins (Section 7.2), the 1,112 tie cells, each shared by
-at most eight nearby pins, the 972 cells of the clock trunk and tree and
-the 34 copies of clock gates that the tree makes, and the 1,024 cells of
-the scan enable tree. The 5,389 flops become scan flops in place and add no
-cells. Release 1.3's ECO adds four flops, placed as scan flops, for 5,393
-in all.
+In release 2.0, four changes of the flow, each measured on working builds
+between one step and the next, kept the cells other than spares within 1%
+of release 1.3. Setup repair on the global routes only on a miss took 572
+cells off, and on the clock tree 111. The SRAM clock branch 0.20 ns early
+(Section 8.2) cut the hold cells before SRAM pins from 2,853 to 1,901, and
+the chains taken again leaf by leaf after the tree (Section 8.5) took 641
+cells off, most of them hold cells on scan paths.
 
 7.2 SRAM column and channels
 ----------------------------
@@ -855,8 +849,9 @@ Section 9.
 7.5 Spare cells
 ---------------
 
-Release 2.0 carries spare cells, so that a fix after tape-out can be made in
-the metal layers alone. The spares stand in groups. Every group holds every
+The macro carries 1,800 spare cells in 72 groups, so that a fix after
+tape-out can be made in the metal layers alone (Section 7.6). Release 3.0
+uses none of them. The spares stand in groups. Every group holds every
 kind, with its own tie cells, and every standard cell of the macro lies
 within 150 um of the centre of a group, measured as a straight line from
 the centre of the cell. A group takes three rows and about 24 um, so each
@@ -948,9 +943,9 @@ All             51                      72     100%         134        378
 
 The 72 groups hold 1,800 cells and 19,204 um2, 2.7% of the 698,493 um2 of
 standard cells in release 1.3's final layout, or 2.3% without their tie
-cells. The starting utilization of the outline rises from 55.9% to 56.7%
-with them. Placed cells other than spares stay within 1% of release 1.3's
-40,707.
+cells. They add 0.8 point to the starting utilization of the outline
+(Section 7.1). Placed cells other than spares stay within 1% of release
+1.3's 40,707.
 
 The spare flops hang on leaves of the clock tree and sit in the scan chains
 from the start. A flop that a fix takes over then needs only new wires to
@@ -960,15 +955,16 @@ from a leaf in the fix, and a leaf with room for one more load cannot be
 counted on near every group, because the kit limits a leaf to eight loads.
 Through a spare buffer from a farther leaf, the clock would arrive about
 0.28 ns late at the slow corner. The cost is 72 more clock sinks (1.3% of
-5,393 registers) and at least nine more leaves, about nine more leaves of
+5,395 registers) and at least nine more leaves, about nine more leaves of
 the scan enable tree, clock power of about 3.6 uW a flop at the typical
 corner by the Liberty model (0.26 mW for 72, two thirds of it inside the
-flops), and 72 more bits of shift, nine in each chain. As built, sign-off's
-power run gives the spares 0.377 mW, 5.2 uW a spare flop and next to
-nothing for the other spares, and the free tree took 36 more leaves
-(run record "Release 2.0: spare cells", Section 2). The tree balances the
-spare flops with every other register. A register with an enable takes the group's MUX2 as its
-hold path, as release 1.3's enabled flops did. The design's resets are
+flops), and 72 more bits of shift, nine in each chain. In release 3.0,
+sign-off's power run gives the spares 0.376 mW, 5.2 uW a spare flop and
+next to nothing for the other spares (power group of the release run, by
+instance). In release 2.0 the free tree took 36 more leaves for them (run
+record "Release 2.0: spare cells", Section 2). The tree balances the spare
+flops with every other register. A register with an enable takes the
+group's MUX2 as its hold path, as release 1.3's enabled flops did. The design's resets are
 synchronous, so ``RESET_B`` stays high.
 
 Every spare and its tie nets carry the prefix ``spare_``. A cell is named
@@ -996,25 +992,20 @@ check finds every group, kind, tie net and open output in the placed and in
 the final layout, and the final layout's spares must keep the placed
 layout's cells and places.
 
-7.6 Metal revision
-------------------
+7.6 Metal revisions
+-------------------
 
-Release 2.1 changes the function of release 2.0 after tape-out in the metal
-and via layers alone, so that a respin replaces only the masks of those
-layers. It adds STATUS[7] POWER_SATURATED (Section 4.5) and IDENT[15:8]
-REVISION, which counts the metal revisions of one base layout: 0x00 in
-release 2.0 and 0x01 in release 2.1 (Aveiro-ACQ Interface, Sections 5.3 and
-5.5). Every other register, port, pin and timing stays as in release 2.0,
-and a block still takes 9,503 cycles, 7,698 of them in the transforms.
+A fix after tape-out is made in the metal and via layers alone, so that a
+respin replaces only the masks of those layers. IDENT[15:8] REVISION tells
+the layouts apart: 0x00 in release 2.0, 0x01 in release 2.1 and 0x02 in
+release 3.0 (Aveiro-ACQ Interface, Section 5.5). Such a fix has been made
+once, on release 2.0, and gave release 2.1. It started from the base
+layout's routed database, built again from the tree, and kept to the rules
+below.
 
-Release 2.0's RTL is kept as it is and the change stands beside it as a
-patch, so that make still builds release 2.0. The revision starts from
-release 2.0's routed database, built again from the tree, and keeps to the
-rules below.
-
-- Only metal and via layers may differ from release 2.0. The run of the ECO
-  stage decides which of them do, and its record names them as the masks
-  of the respin.
+- Only metal and via layers may differ from the base layout. The run of the
+  ECO stage decides which of them do, and its record names them as the
+  masks of the respin.
 - No cell is added, removed, moved or resized, fill and tie cells
   included. The new logic takes spare cells (Section 7.5), chosen by their
   distance to the nets that each joins, and only the touched nets are
@@ -1025,20 +1016,27 @@ rules below.
   out of its open-output and tie-net checks and still holds every spare to
   its cell and place.
 
-The change takes two spare flops and about seven gates. The Aveiro-ACQ
-Design Review, Section 7, works it through the spare plan: which groups,
-kinds and distances, and what the clock tree and scan chains see.
+Release 2.1 added STATUS[7] POWER_SATURATED (Section 4.5) and REVISION to
+release 2.0. Every other register, port, pin and timing stayed as in
+release 2.0. Release 2.0's RTL was kept as it was, and the change stood
+beside it as a patch. The Aveiro-ACQ Design Review, Section 7, worked the
+change through the spare plan before the stage was written, at two spare
+flops and about seven gates. As built, the change took ten spares, two
+flops and eight gates, in groups 25 and 26 of the logic column and 31 and
+33 of channel A, each within 224.1 um of the cells that it joins. The masks
+of the respin were Metal1 to Metal5 and Via1 to Via4. Metal4 and Metal5
+changed because the router routes every net that the change taps again
+whole, and four of those nets had climbed to them, the register output
+``u_accum.pass_last_block`` among them. No cell changed. The macro's slack
+at every corner and mode and the clock check's insertion and skew equalled
+release 2.0's within a picosecond, though the router moved one clock
+branch aside, which made one leaf 0.025 ns later (record "Metal-only ECO:
+power saturation flag and revision").
 
-As built, the change took two spare flops and eight gates in groups 25 and
-26 of the logic column and 31 and 33 of channel A, each within 224.1 um of
-the cells that it joins. The masks of the respin are Metal1 to Metal5 and
-Via1 to Via4. Metal4 and Metal5 change because the router routes every net
-that the change taps again whole, and four of those nets had climbed to
-them, the register output ``u_accum.pass_last_block`` among them. No cell
-changed. The macro's slack at every corner and mode and the clock check's
-insertion and skew equal release 2.0's within a picosecond, though the
-router moved one clock branch aside, which makes one leaf 0.025 ns later
-(record "Metal-only ECO: power saturation flag and revision").
+Release 3.0 takes the change into the RTL and is a new base layout of all
+layers, so its flags and REVISION are ordinary cells and its 1,800 spares
+are all free. The patch and the ECO scripts of release 2.1 stay in the
+tree, outside the build since release 3.0.
 
 8 Clock, Modes and Test
 =======================
@@ -1069,8 +1067,8 @@ release 1.1, timed alone with the macro's constraints, and not re-measured
 on release 1.3). A trunk on
 TopMetal1 was not tried. Insertion delay must stay at or below 2.7 ns and
 skew within 0.6 ns at every corner, so that abutted copies stay aligned.
-The tree is specified at the insertion that the layout of release 2.0
-gives, 2.51 ns at the slow corner, and no longer at the 2.3 ns first
+The tree is specified at the insertion that the layout of release 3.0
+gives, 2.41 ns at the slow corner, and no longer at the 2.3 ns first
 planned.
 
 Below the root the sinks fall into groups: one for each of the RTL's five
@@ -1093,19 +1091,18 @@ the latest register. The SRAMs' data, mask and address pins need about
 1 ns of hold, which an early clock shortens, and their read paths bind,
 which it relieves. In a working build whose SRAM clock pins came last,
 2,853 hold cells stood before SRAM pins, and 1,901 with the branch early.
-The 72 spare flops of release 2.0 (Section 7.5) are sinks like any
-register, so the tree keeps its 11 levels with 5,473 sinks: 5,393
-registers, the 72 spare flops and the eight SRAM clock pins. The table
-below gives the routed tree of release 2.0 (clock check of its release
-run, run record "Release 2.0: spare cells", Section 4), with release 1.3
-and release 1.0 beside it, each as insertion and skew.
+The 72 spare flops (Section 7.5) are sinks like any register, so the tree
+keeps its 11 levels with 5,475 sinks: 5,395 registers, the 72 spare flops
+and the eight SRAM clock pins. The table below gives the routed tree of
+release 3.0 (clock check of its release run), with release 2.0 and release
+1.0 beside it, each as insertion and skew.
 
 ======  ======  ==============  =========  ================  ================
-Corner  Levels  Insertion (ns)  Skew (ns)  Release 1.3 (ns)  Release 1.0 (ns)
+Corner  Levels  Insertion (ns)  Skew (ns)  Release 2.0 (ns)  Release 1.0 (ns)
 ======  ======  ==============  =========  ================  ================
-slow    11      2.507           0.463      2.440 and 0.432   2.161 and 0.267
-typ     11      1.598           0.303      1.541 and 0.272   1.366 and 0.155
-fast    11      1.058           0.198      1.027 and 0.180   0.901 and 0.089
+slow    11      2.410           0.423      2.507 and 0.463   2.161 and 0.267
+typ     11      1.551           0.290      1.598 and 0.303   1.366 and 0.155
+fast    11      1.043           0.201      1.058 and 0.198   0.901 and 0.089
 ======  ======  ==============  =========  ================  ================
 
 The farthest sinks are at the east end of channel A, about 2.7 mm of wire
@@ -1113,9 +1110,9 @@ from the ``clk`` pin. The first plan allowed 2.3 ns at the slow corner for
 them. The tree of full nodes, whose upper levels drive more load over
 longer wires than the equal splits of release 1.0 did, took 0.14 ns more
 than that in release 1.1 and stayed 0.26 ns under the limit, for 42% less
-clock power. Release 2.0's tree takes 2.507 ns, 0.19 ns under the limit
-and 0.067 ns over release 1.3's, with the SRAM branch early and 72 more
-sinks, and its 2.51 ns is the figure specified. ``scan_en`` reaches every
+clock power. Release 3.0's tree takes 2.410 ns, 0.29 ns under the limit
+and 0.097 ns under release 2.0's, with the SRAM branch early and the 72
+spare flops among its sinks, and its 2.41 ns is the figure specified. ``scan_en`` reaches every
 scan flop and clock gate through a tree of full nodes of its own behind a
 delay cell, which holds the scan enable past the clock's latest arrival at
 the fast corner.
@@ -1147,17 +1144,17 @@ Item                                           ns
 ============================================== =========
 Period                                         8.51
 Access time, 6.56 ns with 5% derate            -6.89
-Clock tree difference, 5% of 2.51 ns each way  -0.25
+Clock tree difference, 5% of 2.41 ns each way  -0.24
 Setup uncertainty                              -0.255
 Register setup, about                          -0.2
-Remaining for the wire to the register         0.91
+Remaining for the wire to the register         0.92
 ============================================== =========
 
 The same sum leaves about 2.3 ns for the 256x64 macros. The SRAM clock
 branch, which aims 0.20 ns ahead of the latest register (Section 8.2),
-adds up to that much to both. In release 2.0 the worst read path, from
-``u_lt`` to ``u_table.read_data[0]``, keeps +1.048 ns at the slow corner
-(run record "Release 2.0: spare cells", Section 2).
+adds up to that much to both. In release 3.0 the worst read path, from
+``u_lt`` to ``u_table.read_data[8]``, keeps +1.121 ns at the slow corner
+(timing reports of the release run's sign-off of ``acq``).
 
 8.5 Scan and clock gating
 -------------------------
@@ -1170,14 +1167,16 @@ equal flop count from west to east. Once the clock tree stands, each chain
 keeps its flops and its ends and takes them again leaf by leaf: flops on
 one leaf follow each other, and each leaf follows the nearest one from the
 scan input on. A scan path between two flops of one leaf then sees no
-skew, which saved most of the hold cells on the chains: release 2.0 has
+skew, which saved most of the hold cells on the chains: release 2.0 had
 224 hold cells on scan paths, against 788 in an earlier working build. In
-release 2.0 the 5,393 flops and the 72 spare flops form chains of 683 and 684 flops. Clock gates of the RTL
+release 3.0, 199 hold cells lead to a scan data pin through hold cells
+alone, and the 5,395 flops and the 72 spare flops form chains of 683 and
+684 flops. Clock gates of the RTL
 (``acq_clkgate``, five in all) sit on the engine pipeline, the engine's
 forwarding registers, the wipe-off lanes, the replica and the configuration
 bank. Synthesis adds a gate for each set of at most eight registers that
 share an enable of eight bits or more, and the clock tree copies some of
-them where their registers lie apart (427 gates in release 2.0). Every
+them where their registers lie apart (411 gates in release 3.0). Every
 gate has ``scan_en`` on its test enable, so shift clocks every flop.
 
 
@@ -1190,56 +1189,63 @@ holds each one. Results name their run.
 =================== ========================================== ================================ ==============================
 Budget              Value                                      Result so far                    Checked by
 =================== ========================================== ================================ ==============================
-Period              8.51 ns in ``func``, 40 ns in ``shift``;   +0.255 ns setup at the slow      Sign-off timing
-                    release 2.0 aims at +0.15 ns               corner
-West and east ports 4.25 ns in and out for setup. Hold with    Setup +1.618 ns in, +3.016 ns    Sign-off port budgets and
-                    inputs at the mean clock arrival and       out (slow), hold +0.218 ns in,   timing
+Period              8.51 ns in ``func``, 40 ns in ``shift``,   +0.180 ns setup at the slow      Sign-off timing
+                    aiming at +0.15 ns of setup                corner
+West and east ports 4.25 ns in and out for setup. Hold with    Setup +1.667 ns in, +3.000 ns    Sign-off port budgets and
+                    inputs at the mean clock arrival and       out (slow), hold +0.162 ns in,   timing
                     outputs no earlier than 0.15 ns after it   +0.120 ns out (fast)
-South ports         3.4 ns                                     Setup +2.863 ns in, +2.588 ns    Sign-off port budgets and
-                                                               out (slow), hold +0.203 ns in    timing
+South ports         3.4 ns                                     Setup +2.954 ns in, +3.159 ns    Sign-off port budgets and
+                                                               out (slow), hold +0.188 ns in    timing
                                                                (fast)
 Hold                0 ns or better at every corner             +0.120 ns at the fast corner     Sign-off timing
-SRAM read           About 0.91 ns left after access, derate,   +1.048 ns, the worst read path:  Sign-off timing
+SRAM read           About 0.92 ns left after access, derate,   +1.121 ns, the worst read path:  Sign-off timing
                     setup and uncertainty (Section 8.4)        ``u_lt`` read data to
                                                                ``u_table``
-Cells               Within 1% of release 1.3's 40,707 without  40,774 without the spares,       Sign-off size check and goals,
-                    the spares (about 33,000 estimated),       42,574 with them                 cell breakdown
+Cells               Within 1% of release 1.3's 40,707 without  40,456 without the spares,       Sign-off size check and goals,
+                    the spares (about 33,000 estimated),       42,256 with them                 cell breakdown
                     sign-off ceiling 66,000
 Spare cells         72 groups of every kind, every cell within 72 full groups, 1,800 cells,     Project floorplan check, on
-                    150 um of a group, inputs on their own     largest distance 127.1 um, 432   the placed and the final
-                    ties, open outputs (Section 7.5)           tie nets, unchanged to the end   layout
-Power               At most 46.0 mW at the typical corner on   46.13 mW, of it 0.38 mW the      Sign-off power group and goals
-                    the workload run, for release 2.0          spares' (missed, listed)
-Utilization         56% at the start at freeze, fixed outline  55.9%, 56.7% with the spares     Project floorplan check
-Clock               Insertion at most 2.7 ns, skew within      2.507 ns and 0.463 ns slow, 11   Project clock script, every
-                    0.6 ns, specified at 2.51 ns               levels                           corner
-IR drop             2.0% in ``acq``, 1.0% in ``acq_quad``, 3%  0.104% in ``acq`` (VSS; VDD      Sign-off IR group, both
-                    in total                                   0.052%), test top's grid in the  levels
-                                                               run record
-Block time          At most 11,000 cycles a block at           9,503 (workload run)             Testbench BLOCK_CYCLES,
-                    averaging 5                                                                 workload run
-Transform time      7,700 cycles given                         7,698 three transforms, product  Testbench TRANSFORM_CYCLES
-                                                               pass 521 beside them (workload   and PRODUCT_CYCLES,
-                                                               run)                             workload run
-Slow view           Minimum period at most 8.36 ns, and its    8.356 ns; the view times the     Liberty view of the release
-                    worst internal path within 0.1 ns of       worst path 0.102 ns below        run against sign-off
-                    sign-off's                                 sign-off (cause in the record)
-Hop paths           Liberty against flat timing within         see the run record               Project flat-timing script
-                    0.255 ns
-Edge pins of the    Liberty, counted from the copies'          see the run record               Project flat-timing script
-test top            registers, against flat timing within
-                    0.255 ns; flat slack 0 or better
+                    150 um of a group, inputs on their own     none used, largest distance      the placed and the final
+                    ties, open outputs (Section 7.5)           127.3 um, 432 tie nets,          layout
+                                                               unchanged to the end
+Power               At most 46.0 mW at the typical corner on   45.86 mW, of it 0.38 mW the      Sign-off power group and goals
+                    the workload run                           spares'
+Utilization         56% at the start within one point, spares  56.65%, 59.81% with the flops as Project floorplan check
+                    counted, fixed outline                     scan flops
+Clock               Insertion at most 2.7 ns, skew within 0.6  2.410 ns and 0.423 ns slow, 11   Project clock script, every
+                    ns, specified at 2.41 ns                   levels                           corner
+IR drop             2.0% in ``acq``, 1.0% in ``acq_quad``, 3%  0.063% in ``acq`` (VSS, VDD      Sign-off IR group, both levels
+                    in total                                   0.059%). Test top's grid 0.39%
+                                                               on VDD and 1.38% on VSS, over
+                                                               its share (Aveiro-ACQ
+                                                               Integration Notes, Section 7.2)
+Block time          At most 11,000 cycles a block at averaging 9,503 (workload run)             Testbench BLOCK_CYCLES,
+                    5                                                                           workload run
+Transform time      7,700 cycles given                         7,698 three transforms, product  Testbench TRANSFORM_CYCLES and
+                                                               pass 521 beside them (workload   PRODUCT_CYCLES, workload run
+                                                               run)
+Slow view           Minimum period at most 8.36 ns, and its    8.403 ns (missed by 0.043 ns).   Liberty view of the release
+                    worst internal path within 0.1 ns of       The view times the worst path    run against sign-off
+                    sign-off's                                 0.073 ns below sign-off
+Hop paths           Liberty against flat timing within 0.255   Worst difference 0.010 ns in     Project flat-timing script
+                    ns                                         1,728 checks
+Edge pins           Liberty, counted from the copies'          Worst difference 0.170 ns in     Project flat-timing script
+                    registers, against flat timing within      1,248 checks, flat setup +0.140
+                    0.255 ns, flat slack 0 or better           ns, hold +0.065 ns
 =================== ========================================== ================================ ==============================
 
 The SRAM read budget of Section 8.4 holds. The worst setup path runs from
-``u_wipeoff.group_position[0]`` to ``u_wipeoff.carry_i[15]``, a carry of
+``u_wipeoff.group_position[0]`` to ``u_wipeoff.carry_q[15]``, a carry of
 the wipe-off unit, and the least hold margin is the output hold of
-``e_ring_data[1]``. Every result in the table comes from the run of ``make
-signoff`` on a clean clone of the commit that makes release 2.0, its whole
-sign-off of ``acq`` and of ``acq_quad`` and its own checks (run record
-"Release 2.0: spare cells", Sections 2 to 4). The port budgets' slacks and
-the SRAM read slack are read from the timing reports of its run of
-``acq``.
+``w_smp_ready``. Every result in the table comes from the run of ``make
+signoff`` on a clean clone of commit 6f6f3e6, which makes release 3.0: its
+whole sign-off of ``acq`` and of ``acq_quad`` and its own checks (run
+record "Release 3.0: the stop and framing mends"). The port budgets' slacks
+and the SRAM read slack are read from the timing reports of its run of
+``acq``, the spares' power from its power group by instance, and the slow
+view's minimum period from the view that it wrote. The slow view misses its
+budget of 8.36 ns, because sign-off's setup margin fell from +0.255 ns in
+release 2.0 to +0.180 ns (Section 10.2).
 
 
 10 Status
@@ -1283,24 +1289,31 @@ Spare plan in the floorplan check,     Count by kind, distance per region, tie n
 placed and final layout                open outputs, spares unchanged (Section 7.5)
 ====================================== ================================================== ==========
 
-Release 2.0 is the base layout of the next tape-out. Its RTL is release
-1.3's with the saturation flag folded in, file by file equal to the patched
-copy of release 1.3, and its layout is built again from that RTL with the
-spare cells of Section 7.5. The spare plan and the linked stage schedule
-were reviewed before the flow ran (Aveiro-ACQ Design Review, Sections 5 and
-6). The release is the run of ``make signoff`` on a clean clone of its
-commit, which built the macro, the hand-off views and the test top, ran
-the project's own checks and ran the whole sign-off of both levels (run
-record "Release 2.0: spare cells", Section 1). The figures of Sections 7
-to 9 come from this run unless they name another.
+Release 3.0, commit 6f6f3e6, is the base layout of the next tape-out, a
+new layout of all layers. Its RTL holds release 2.1's change (STATUS[7]
+POWER_SATURATED and IDENT[15:8] REVISION, which reads 0x02) and two mends.
+BLOCKS and the three cycle-count registers now count a unit's done that
+arrives in the cycle in which a STOP or framing error halts the search, and
+no beat is held after a framing error (Aveiro-ACQ Interface, Sections 5.4
+and 6.3). Its layout is built from that RTL with the spare cells of Section
+7.5, all free. Path repair holds the scan outputs to a budget of 6.05 ns
+and takes hold cells left over on the edge inputs off, so that the test
+top meets its output setup and its flat timing at the edges. The release is
+the run of ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of its
+commit, which built the macro, the hand-off views and the test top, ran the
+project's own checks and ran the whole sign-off of both levels (run record
+"Release 3.0: the stop and framing mends"). Every own check passed, and the
+sign-off of ``acq`` gave SIGNOFF PASS with 29 groups passed. The sign-off
+of ``acq_quad`` had passed every group before DRC when these figures were
+taken, and its verdict is the record's. The figures of
+Sections 7 to 9 come from this run unless they name another.
 
-Release 2.1, commit c2c64bc (Section 7.6), was judged the same way. The
-run rebuilt release 2.0's layout, showed its final DEF equal to release
-2.0's, applied the metal-only change and gave SIGNOFF PASS for ``acq``,
-with the frozen group among its groups, and for ``acq_quad``, with every
-own check passing (run record "Metal-only ECO: power saturation flag and
-revision"). Its change was worked through the spare plan before the stage
-was written (Aveiro-ACQ Design Review, Section 7).
+Release 2.1, commit c2c64bc, the metal-only change on release 2.0 of
+Section 7.6, was judged the same way and gave SIGNOFF PASS for both levels,
+with the frozen group among the groups of ``acq`` (run record "Metal-only
+ECO: power saturation flag and revision"). Release 2.0, commit 55505f2,
+was the first layout with the spare cells (run record "Release 2.0: spare
+cells").
 
 Release 1.3, commit 9a9e9d5, added STATUS.SATURATED (Sections 4.5 and 6)
 as a functional ECO on the routed layout of release 1.2, and passed the
@@ -1333,32 +1346,37 @@ The weaknesses known so far are listed below.
   before the last two kept writes, and the others land in buffers that
   the new search writes whole before it reads them (Aveiro-ACQ Design
   Review, Section 6, item T1).
-- The starting utilization of 56.6% counts the flops at their synthesized
-  size. The flops placed at the start are their scan twins, with which it
-  is 59.8% (Section 7.1).
+- The starting utilization of 56.65% counts the flops at their
+  synthesized size. The flops placed at the start are their scan twins,
+  with which it is 59.81% (Section 7.1).
 - The registers of the linked stages raised the cell area by 2.7%, to a
   start at 57.4% utilization in the fixed outline against the 56% at which
-  the outline was sized; the clock gates of release 1.1 bring it back to
-  55.8% (Section 7).
-- The routed macro of release 2.0 places 40,774 cells other than its
-  1,800 spares, 24% over the requirements' estimate of about 33,000
+  the outline was sized. The clock gates of release 1.1 brought it back
+  to 55.8% (Section 7).
+- The routed macro of release 3.0 places 40,456 cells other than its
+  1,800 spares, 23% over the requirements' estimate of about 33,000
   (Section 7.1).
-- Power on the workload is 46.13 mW at the typical corner, 0.13 mW over
-  release 2.0's target of 46.0 mW. The spares take 0.38 mW, nearly all of
-  it the clock pins of their 72 flops, and the free clock tree took 36 more
-  leaves for them (Section 7.5).
-- The clock tree takes 2.507 ns of insertion and 0.463 ns of skew at the
-  slow corner, within the limits of 2.7 and 0.6 ns but 0.21 ns and
-  0.20 ns over the 2.3 ns first planned and release 1.0's 0.267 ns
+- The clock tree takes 2.410 ns of insertion and 0.423 ns of skew at the
+  slow corner, within the limits of 2.7 and 0.6 ns but 0.11 ns over the
+  2.3 ns first planned and 0.16 ns over release 1.0's skew of 0.267 ns
   (Section 8.2).
-- The slow Liberty view times the macro's worst internal path 0.102 ns
-  below sign-off, because the view's extraction and sign-off's time the
-  launching free tree and the capturing wipe-off gate's branch apart;
-  the data arrival is equal in both (run record "Release 2.0: spare
-  cells", Section 6).
-- A fix in metal alone has not been made on release 2.0, so the spare
-  plan's use rests on the review's worked cases (Aveiro-ACQ Design
-  Review, Sections 5 and 7).
+- The slow Liberty view gives a minimum period of 8.403 ns, 0.043 ns over
+  its budget of 8.36 ns (Section 9), and times the macro's worst internal
+  path 0.073 ns below sign-off. On release 2.0 the difference was traced to
+  the view's extraction and sign-off's, which time the launching free tree
+  and the capturing wipe-off gate's branch apart while the data arrival is
+  equal in both (run record "Release 2.0: spare cells", Section 6). The
+  cause was not traced again on release 3.0.
+- On the test top's grid, fed at the strap ends on the die edges, VSS
+  drops 1.38% (16.5 mV at copy 3) against the 1.0% share of that level,
+  rising from west to east as if the east ends fed nothing, while VDD drops
+  0.39%. A working build with the same grid and sources gave 0.36% on VSS,
+  and the cause has not been traced. Sign-off's IR group passed
+  (Aveiro-ACQ Integration Notes, Section 7.2).
+- A fix in metal alone has been made once, on release 2.0 (Section 7.6).
+  Release 3.0's spares stand in a new layout, so their use there rests on
+  that run and on the review's worked cases (Aveiro-ACQ Design Review,
+  Sections 5 and 7).
 - Write-mask pins of the SRAMs that always carry one value are still
   driven one register a pin, each with its own hold cells (run record
   "Power and area recovery", Section 3.5).
