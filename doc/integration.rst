@@ -14,37 +14,35 @@ the west edge of copy 0, the east edge of copy 3 and the power grid. The four-co
 test top ``acq_quad`` is this arrangement with its own ports, clock tree and
 grid, and most figures for the array below come from it.
 
-The views and figures describe release 2.0, the base layout of the next
-tape-out. It was built again from the RTL, which now holds STATUS[6]
-SATURATED (Section 5.4), and it carries 1,800 spare cells in 72 groups, so
-that a later fix can be made in the metal layers alone (Sections 9.2 and
-9.3). The outline, the pins and the pin order are those of release 1.3, so
-a chip that was floorplanned with release 1.3's LEF keeps its floorplan
-(record "Release 2.0: spare cells", Section 6). The placement, the clock
-tree, the scan chains and the timing are new. The release is the run of
-``make signoff`` on a clean clone of its commit, which built the macro,
-its views and the test top, ran the project's own checks on them and ran
-the whole sign-off of both levels. The same record gives the commit and
-the verdicts in its Section 1. The figures of release 2.0 below come from
-this run, from its record or from its reports.
+The views and figures describe release 3.0, the base layout of the next
+tape-out, a new layout of all layers built from the RTL. The RTL holds
+STATUS[6] SATURATED and, from release 2.1 on, STATUS[7] POWER_SATURATED
+and IDENT[15:8] REVISION, which reads 0x02 in release 3.0 (Section 5.4).
+It also holds two mends. BLOCKS and the three cycle-count registers count
+a unit's done that arrives in the cycle in which a STOP or framing error
+halts the search, and no beat is held after a framing error (Aveiro-ACQ
+Interface, Sections 5.4 and 6.3). The layout carries 1,800 spare cells in
+72 groups, none of them used, so that a later fix can be made in the metal
+layers alone (Sections 9.2 to 9.4). The outline, the pins and the pin
+order are those of Section 1, the same as release 2.0's, so a chip
+floorplanned with release 2.0's LEF keeps its floorplan. The placement,
+the clock tree, the scan chains and the timing are new. The release is the
+run of ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
+6f6f3e6, which built the macro, its views and the test top, ran the
+project's own checks on them and ran the whole sign-off of both levels
+(record "Release 3.0: the stop and framing mends"). The figures of release
+3.0 below come from this run, from its reports or from the files that it
+wrote.
 
-Release 2.1 adds the flag STATUS[7] POWER_SATURATED and the field
-IDENT[15:8] REVISION to release 2.0 as a revision in the metal and via
-layers alone, made with ten of its spare cells (Sections 5.4 and 9.4). Its
-masks are Metal1 to Metal5 and Via1 to Via4. Every cell, the pins, the
-outline and the clock tree's cells are release 2.0's, so a chip
-floorplanned with release 2.0's LEF keeps its floorplan (record "Metal-only
-ECO: power saturation flag and revision"). Its timing, clock, scan and
-power figures equal release 2.0's within the rounding of the figures
-below, but where Section 9.4 gives them, so the figures below stay release
-2.0's and hold for release 2.1 too.
-
-Release 1.3 added the saturation flag as a functional ECO that put 40 cells
-into release 1.2's routed layout (record "Functional ECO: the saturation
-flag"). Release 1.2 changed only the test top's constraints and layout and
-the checks of its edge ports (record "Edge timing of the test top").
-Release 1.1 changed synthesis and the layout to save cells and power
-(record "Power and area recovery").
+Release 2.1 added STATUS[7] and REVISION to release 2.0 as a revision in
+the metal and via layers alone, made with ten of release 2.0's spare cells
+(Section 9.4). Release 2.0 was the first layout with the spare cells
+(record "Release 2.0: spare cells"). Release 1.3 added the saturation flag
+as a functional ECO that put 40 cells into release 1.2's routed layout
+(record "Functional ECO: the saturation flag"). Release 1.2 changed only
+the test top's constraints and layout and the checks of its edge ports
+(record "Edge timing of the test top"). Release 1.1 changed synthesis and
+the layout to save cells and power (record "Power and area recovery").
 
 Synthesis puts in clock gates for register enables of eight bits or more.
 The layout places the spare groups fixed before global placement, shares
@@ -53,11 +51,16 @@ clock and ``scan_en`` trees of fixed depth from full nodes, aims the clock
 branch of the SRAMs 0.20 ns ahead of the latest register, takes the scan
 chains again leaf by leaf once the clock tree stands, repairs hold with
 delay cells, and places the registers of the west and east outputs at
-their ports. It keeps slews within 1.0 ns on data pins and 0.33 ns on
-clock pins. None of these steps moves a port, a pin, a timing budget or an
+their ports. Path repair times the west and east outputs against an
+output delay of 6.90 ns and, from release 3.0, ``scan_out`` against
+6.05 ns, in place of the 4.25 and 3.40 ns of Section 3.1, because the test
+top's sign-off counts them from a copy's ``clk`` pin (Section 3.3). From
+release 3.0 it also takes hold cells left over on the edge inputs off where
+the hold margin allows. It keeps slews within 1.0 ns on data pins and
+0.33 ns on clock pins. None of these steps moves a port, a pin, a timing budget or an
 interface rule. Each figure names the run that made it and the run record
 that holds the run, by the record's title and section. A figure that was
-not measured on release 2.0 names the release or run it comes from.
+not measured on release 3.0 names the release or run it comes from.
 Section 10 lists the records, and figures that were never measured are
 marked so.
 
@@ -68,13 +71,15 @@ marked so.
 1.1 Outline and layers
 ----------------------
 
-The outline and the layers of one copy are listed below. Release 2.0's LEF
-abstract has the outline, pins, pin order and supply straps of release
-1.3's, whose pins and straps have kept the shapes of release 1.0's (record
-"Release 2.0: spare cells", Section 6, which also lists the SHA-256 of the
-LEF). The obstructions over the logic follow the drawn shapes and the
-pins' antenna figures follow the routes, so both can differ from release
-1.3's.
+The outline and the layers of one copy are listed below. The LEF abstract
+of release 3.0, written by the release run, has the outline of Section 1.1,
+the pins of Sections 1.2 and 1.3 and the supply straps of Section 7.1,
+which have kept the shapes of release 1.0's. The pins were read at the
+ends of each bus and at each single pin, and the straps all. The LEF was
+not compared whole with release 2.0's, whose build was not at hand. Its
+SHA-256 is listed in Section 9.1. The obstructions over the logic follow
+the drawn shapes and the pins' antenna figures follow the routes, so both
+can differ from release 2.0's.
 
 =============================== ===================================================
 Item                            Value
@@ -163,10 +168,10 @@ height. The rules below follow from the test top.
   (ratio up to 279.5 against 200), while sign-off's antenna group and the
   strict antenna check passed on the same nets (record "First layout of the
   four-copy test top", Section 10, and record "Antenna rules and scan
-  enable timing of the routed layouts", Section 1). On release 2.0 the
+  enable timing of the routed layouts", Section 1). On release 3.0 the
   strict antenna check passed all 31 rules on the macro and on the test
-  top, and sign-off's antenna group passed at both levels (record "Release
-  2.0: spare cells", Sections 2 to 4).
+  top in the own checks of the release run, and sign-off's antenna group
+  passed at both levels.
 
 
 2 Hop Between Copies
@@ -195,10 +200,14 @@ array therefore move from block to block at the pace of the slowest.
 A START that meets a flowing stream holds no beat, because block 0's
 capture starts in the launch cycle (record "Launch stall at START", Section
 2). The bench's midblock run times such starts and passed in the whole
-sign-off of ``acq`` of release 2.0, with 5,637 beats checked for the
-3-cycle crossing (bench group, record "Release 2.0: spare cells", Section
-2). The RTL of route-third e, which came before the fix, held the beat
-ahead of block 0 for one or two cycles in that case.
+sign-off of ``acq`` of release 3.0, with 20,993 beats checked for the
+3-cycle crossing (bench group of the release run). The same run checks the
+beats behind a framing error at *N* = 2 to 5 for a hold and found none held
+in 13,218 beats of six searches. The RTL before release 3.0 held the beat
+behind the error for one cycle, so every later beat crossed in four cycles
+until a gap. The RTL of
+route-third e, which came before the launch fix, held the beat ahead of
+block 0 for one or two cycles in that case.
 
 2.2 Ready rules
 ---------------
@@ -278,10 +287,10 @@ at 1 in mode ``shift`` by case analysis, so neither mode times it
 
 The hand-off SDC (``acq.sdc`` and ``acq_shift.sdc``) is written flat after
 the clock tree, with the port delays referred to the clock pin nearest the
-mean arrival at the slow corner. On release 2.0 that pin is the clock pin
-of the register ``u_fft.g_butterfly[0].u_butterfly.factor_im[0]``, which
-the hand-off SDC of both modes names in the release run. Releases 1.1 to
-1.3 referred to the register ``u_wipeoff.write_row[5]``.
+mean arrival at the slow corner. On release 3.0 that pin is the clock pin
+of the register ``u_fft.word0_q[2]``, which the hand-off SDC of both modes
+names in the release run. Release 2.0 referred to the register
+``u_fft.g_butterfly[0].u_butterfly.factor_im[0]``.
 
 3.2 Liberty views
 -----------------
@@ -289,10 +298,9 @@ the hand-off SDC of both modes names in the release run. Releases 1.1 to
 The timing views are listed below. Each was written from the routed
 database at its corner, on the wires extracted at that corner, as on the
 first views (record "First hand-off views of the macro and flat timing of
-the test top", Section 2). The views of release 2.0 are written the same
+the test top", Section 2). The views of release 3.0 are written the same
 way by ``make views``, from the routed database of the macro, and their
-SHA-256 sums are listed in the record "Release 2.0: spare cells",
-Section 6.
+SHA-256 sums are listed in Section 9.1.
 
 ================ ================ ===================================== =============
 File             Corner           Kit libraries of the corner           Capacitance
@@ -325,21 +333,21 @@ measured on the same database and wires as the rest of the view. The data
 arcs already hold the insertion of their own registers, so a timer adds
 nothing to them, and ``report_clock_latency -include_internal_latency``
 adds the insertion to the latency at the pin. The view manifest lists the
-rising arcs at an input slew of 0.1 ns, given below for release 2.0 with
-release 1.3's midpoint beside them (view manifest, record "Release 2.0:
-spare cells", Section 6, and record "Release 1.3", Section 6).
+rising arcs at an input slew of 0.1 ns, given below for release 3.0 with
+release 2.0's midpoint beside them (view manifest of the release run's
+views, Section 9.1, and record "Release 2.0: spare cells", Section 6).
 
 ====== ============= ============= =============== ===================
-Corner Min (ns)      Max (ns)      Midpoint (ns)   Midpoint, 1.3 (ns)
+Corner Min (ns)      Max (ns)      Midpoint (ns)   Midpoint, 2.0 (ns)
 ====== ============= ============= =============== ===================
-slow   1.908         2.333         2.120           2.076
-typ    1.205         1.462         1.334           1.305
-fast   0.799         0.961         0.880           0.864
+slow   1.833         2.210         2.021           2.120
+typ    1.159         1.378         1.268           1.334
+fast   0.773         0.924         0.849           0.880
 ====== ============= ============= =============== ===================
 
 A chip's tree that balances the copies against its own registers must
 deliver the clock to a copy's ``clk`` pin earlier than to those registers
-by the midpoint, 2.12 ns at the slow corner, so that both are clocked
+by the midpoint, 2.02 ns at the slow corner, so that both are clocked
 together (Section 4.4). The layout flow's tree builder counts a sink's
 insertion from such arcs unless told to ignore it. That was not tried on a
 chip here, since the test top drives its four ``clk`` pins by hand
@@ -348,16 +356,18 @@ chip here, since the test top drives its four ``clk`` pins by hand
 The models were made without the SDC's ``set_driving_cell`` and
 ``set_case_analysis`` lines. Each arc is therefore the worse of both modes,
 and the scan arcs are kept for the shift mode. The minimum period of ``clk``
-in the slow view of release 2.0 is 8.356 ns against the 8.51 ns clock, as
-read from the view that the release run wrote (release 1.3: 8.394 ns,
-releases 1.1 and 1.2: 8.232 ns). The view leaves the worst internal path
-0.102 ns less margin than the macro's sign-off does, which finds it
-+0.255 ns from ``u_wipeoff.group_position[0]`` to
-``u_wipeoff.carry_i[15]``, although the data arrives at 9.845 ns in both.
-That path is launched on the free clock tree and captured behind the
-wipe-off unit's clock gate, and the view and sign-off time these two
-branches of the tree differently. In the same run the test top's sign-off
-meets the view's minimum period by 0.154 ns at the slow corner.
+in the slow view of release 3.0 is 8.403 ns against the 8.51 ns clock, as
+read from the view that the release run wrote (release 2.0: 8.356 ns). It
+misses the specification's budget of 8.36 ns for the view by 0.043 ns
+(Aveiro-ACQ Specification, Section 9). The view leaves the worst internal
+path 0.073 ns less margin than the macro's sign-off does, which finds it
++0.180 ns from ``u_wipeoff.group_position[0]`` to
+``u_wipeoff.carry_q[15]``. On release 2.0 such a path was traced to its
+launch on the free clock tree and its capture behind the wipe-off unit's
+clock gate, two branches that the view and sign-off time differently
+(record "Release 2.0: spare cells", Section 6). In the same run the test
+top's sign-off meets the view's minimum period by 0.107 ns at the slow
+corner, at copy 0's ``clk`` pin (release 2.0: 0.154 ns).
 
 3.3 Agreement with flat timing
 ------------------------------
@@ -370,23 +380,24 @@ Flat, the reference is the register nearest that mean. On the views it is
 copy 1's ``clk`` pin plus the midpoint of the insertion of Section 3.2,
 which the constraints take from ``report_clock_latency`` with and without
 its insertion (``constraints/acq_quad.sdc`` with ``acq_quad_reference`` set
-to ``registers``, in a session of one corner). The results of release 2.0
-are listed below, from the flat timing of its own checks (record "Release
-2.0: spare cells", Section 4, and the summary of that flat timing).
+to ``registers``, in a session of one corner). The results of release 3.0
+are listed below, from the flat timing of the own checks of its release
+run (summary of that flat timing and the tables that it writes for each
+corner and mode).
 
 ======== ======= ================ ================== ==================
 Pins     Checks  Worst difference Least flat setup   Least flat hold
                  (ns)             (ns)               (ns)
 ======== ======= ================ ================== ==================
-Hop      1,728   0.010            +4.844, slow       +0.493, fast
-Edge     1,248   0.120            +0.132, slow       +0.071, fast
+Hop      1,728   0.010            +4.824, slow       +0.438, fast
+Edge     1,248   0.170            +0.140, slow       +0.065, fast
 Limit            0.255            0                  0
 ======== ======= ================ ================== ==================
 
-Release 1.3 gave the edge pins a worst difference of 0.130 ns, a least
-flat setup of +0.172 ns and a least flat hold of +0.086 ns, and the hop
-pins +4.895 ns of setup and +0.462 ns of hold (record "Release 1.3",
-Section 4).
+Release 2.0 gave the edge pins a worst difference of 0.120 ns, a least
+flat setup of +0.132 ns and a least flat hold of +0.071 ns, and the hop
+pins +4.844 ns of setup and +0.493 ns of hold (record "Release 2.0: spare
+cells", Section 4).
 
 The least edge setup is at copy 0's input ``w_smp_valid`` and the least
 edge hold at copy 0's output ``w_smp_ready``. A chip times its edges on the
@@ -398,16 +409,15 @@ The test top's sign-off run cannot count from the copies' registers
 (``signoff/pending``, ``quad_edge_reference``). It reads the budgets of the
 top as written and counts them from the top's own registers, of which the
 test top has none, so it times the edge ports from copy 1's ``clk`` pin,
-about 2.12 ns before the registers at the slow corner and 0.88 ns at the
+about 2.02 ns before the registers at the slow corner and 0.85 ns at the
 fast one. On that reference the edge inputs need hold cells that flat
 timing does not need, and the test top keeps them. Its layout of release
-2.0 holds 159 hold cells, 152 of them delay cells (release 1.3: 163 and
-153), and run record "Edge timing of the test top" gives their cause. They
-cost
-the west inputs' flat setup, which is +0.132 ns at copy 0's
-``w_smp_valid`` on release 2.0 (release 1.3: +0.172 ns at copy 0's
-``w_smp_data[24]``). A chip that counts from the registers needs none of
-them.
+3.0 holds 175 hold cells, 158 of them delay cells (``make quad-cells`` on
+the release run's test top, release 2.0: 159 and 152), and run record
+"Edge timing of the test top" gives their cause. They cost the west
+inputs' flat setup, which is +0.140 ns at copy 0's ``w_smp_valid`` on
+release 3.0 (release 2.0: +0.132 ns). A chip that counts
+from the registers needs none of them.
 
 4 Clock
 =======
@@ -423,49 +433,51 @@ registers without such a gate (the free tree) and one for the eight SRAM
 clock pins. Each group has its gate or a buffer in place of one, then a
 delay cell, a head at the middle of its sinks and four levels of full nodes
 built from the sinks up: leaves of at most eight registers or one SRAM
-clock pin, then nodes of at most eight. Each of the 422 clock gates on
-register enables, the 358 that synthesis put in and 64 copies that the
+clock pin, then nodes of at most eight. Each of the 406 clock gates on
+register enables, the 358 that synthesis put in and 48 copies that the
 tree made to share their registers out by place, stands one level above
 the leaves and drives a leaf of its own. The 72 spare flops hang on leaves
-of the free tree (Section 9.2). Every one of the 5,473 sinks (5,393
+of the free tree (Section 9.2). Every one of the 5,475 sinks (5,395
 registers, 72 spare flops and 8 SRAM clock pins) therefore sits 11 cells
 below ``clk`` (Aveiro-ACQ Specification, Section 8.2). The branch of the
 SRAM clock pins aims 0.20 ns ahead of the latest register, which saves hold
 cells in front of the SRAM pins, so the SRAM clock pins are the earliest
-sinks. The figures of release 2.0 are listed below. Insertion is the latest
+sinks. The figures of release 3.0 are listed below. Insertion is the latest
 arrival at a flop or SRAM clock pin and skew the spread over all of them,
-from the project's clock check. The mean arrival and the skew of the 176
+from the project's clock check. The mean arrival and the skew of the 175
 port registers are sign-off's.
 
 ====== =============== ========== ==================== =====================
 Corner Insertion (ns)  Skew (ns)  Mean arrival (ns)    Port-register skew
                                                        (ns)
 ====== =============== ========== ==================== =====================
-slow   2.507           0.463      2.142                0.159
-typ    1.598           0.303      1.377                0.115
-fast   1.058           0.198      0.936                0.090
+slow   2.410           0.423      2.088                0.146
+typ    1.551           0.290      1.338                0.122
+fast   1.043           0.201      0.910                0.100
 Limit  2.7             0.6        n/a                  n/a
 ====== =============== ========== ==================== =====================
 
 The clock check figures come from the own checks of the release run, and
 the mean arrival and the port-register skew from sign-off's clocks group
-in its run of ``acq`` (record "Release 2.0: spare cells", Sections 2 and
-4). The latest sink at every corner is the register
-``u_port_a.sram_write_data[96]`` and the earliest the clock pin of
-``u_wb0_lo``. Release 1.3's tree gave 2.440, 1.541 and 1.027 ns of
-insertion and 0.432, 0.272 and 0.180 ns of skew, a mean arrival of
-2.082 ns and a port-register skew of 0.110 ns at the slow corner (record
-"Release 1.3", Sections 2 and 4). Sign-off's clocks group reads a clock
-slew of 123.8 ps at the typical corner against its limit of 150 ps, at the
-clock pin of the spare flop ``spare_g22_sdff_0``.
+in its run of ``acq``. The latest sink is the register
+``u_port_a.sram_write_mask[87]`` at the slow corner and
+``u_port_b.sram_write_data[109]`` at the typical and fast ones, and the
+earliest is the clock pin of ``u_wb1_hi`` at the slow and typical corners
+and of ``u_wb0_lo`` at the fast one. Release 2.0's tree gave 2.507, 1.598
+and 1.058 ns of insertion and 0.463, 0.303 and 0.198 ns of skew, a mean
+arrival of 2.142 ns and a port-register skew of 0.159 ns at the slow
+corner (record "Release 2.0: spare cells", Sections 2 and 4). Sign-off's
+clocks group reads a clock slew of 116.8 ps at the typical corner against
+its limit of 150 ps, at the clock pin of the register
+``u_regs.result_window_sum[11]``.
 
 Release 1.0's tree, of equal splits, gave 2.161, 1.366 and 0.901 ns of
 insertion and 0.267, 0.155 and 0.089 ns of skew. The tree of full nodes
 drives more load per node over longer wires, for 42% less clock power
 (record "Power and area recovery", Section 3.4). The capacitance of
-``clk`` in the views of release 2.0 is 0.0187 pF at the slow corner,
-0.0196 pF at the typical and 0.0206 pF at the fast one (release 1.3:
-0.0185, 0.0193 and 0.0204 pF).
+``clk`` in the views of release 3.0 is 0.0191 pF at the slow corner,
+0.0199 pF at the typical and 0.0209 pF at the fast one (release 2.0:
+0.0187, 0.0196 and 0.0206 pF).
 
 4.2 The chip's tree at the four clk pins
 ----------------------------------------
@@ -477,11 +489,12 @@ trees of two neighbours. The test top shows one way. Its clock port sits at
 the mean offset of the four pins, and each pin is driven by an
 ``sg13g2_buf_16`` of its own beside the port (run quad roots, record
 "Second layout of the four-copy test top", Sections 3 and 4). On the test
-top of release 2.0 sign-off reads an arrival of 0.390 ns at copy 3's pin
-and 0.378 ns at copy 0's, against 0.276 ns at copy 1's, at the slow corner
-on extracted wires (timing reports of the slow corner in the release run,
-release 1.3: 0.371 ns at copy 3's pin). Copy 2's arrival and the arrivals
-on the layout flow's estimated wires were not read from release 2.0. The
+top of release 3.0 sign-off reads a late arrival of 0.393 ns at copy 3's
+pin and 0.390 ns at copy 0's, against 0.277 ns at copy 1's, at the slow
+corner on extracted wires (timing reports of the slow corner in the
+release run, release 2.0: 0.390 ns at copy 3's pin). Copy 2's arrival and
+the arrivals on the layout flow's estimated wires were not read from
+release 3.0. The
 points below follow from the record of quad roots and from Section 4.3.
 
 - A difference between the arrivals at two neighbours comes off the hold
@@ -499,7 +512,7 @@ points below follow from the record of quad roots and from Section 4.3.
 ----------------------------
 
 The least slacks of the hop paths in the test top, flat on extracted wires,
-are listed below for release 2.0, with release 1.3's beside them. They
+are listed below for release 3.0, with release 2.0's beside them. They
 include the test top's own difference of arrival at the copies' pins. The
 hop pins are the 43 forward bits into copies 1 to 3 and ``e_smp_ready`` of
 copies 0 to 2, with the ``scan_in`` pins of copies 1 to 3 added in mode
@@ -507,38 +520,40 @@ copies 0 to 2, with the ``scan_in`` pins of copies 1 to 3 added in mode
 
 ====== ======= ============ ============ ============ ============ ============
 Corner Check   Forward      Forward      Ready hops,  Ready hops,  Scan hops,
-               hops, 1.3    hops, 2.0    1.3          2.0          shift, 2.0
+               hops, 2.0    hops, 3.0    2.0          3.0          shift, 3.0
                (ns)         (ns)         (ns)         (ns)         (ns)
 ====== ======= ============ ============ ============ ============ ============
-slow   setup   4.895        4.844        5.432        5.399        35.410
-slow   hold    1.268        1.345        1.726        1.785        2.174
-typ    hold    0.748        0.795        1.034        1.070        1.231
-fast   hold    0.462        0.493        0.667        0.672        0.740
+slow   setup   4.844        4.824        5.399        5.974        35.960
+slow   hold    1.345        1.171        1.785        1.205        2.177
+typ    hold    0.795        0.702        1.070        0.715        1.272
+fast   hold    0.493        0.439        0.672        0.438        0.778
 ====== ======= ============ ============ ============ ============ ============
 
-The columns 2.0 come from the flat timing of the own checks of the release
-run (record "Release 2.0: spare cells", Section 4), read from the tables
-that the flat timing script writes for each corner and mode, and the
-columns 1.3 from those of release 1.3 (record "Release 1.3", Section 4).
-Release 1.0's test top gave 0.509 ns for the forward and 0.463 ns for the
-ready hops at the fast corner (record "Release 1.0", Section 4). Forward
-and ready hops are in mode ``func``, and in mode ``shift`` they hold as in
-``func``. The ready column is the least over the three ``e_smp_ready``
-hops, which bound a west copy that is clocked later. At the fast corner a
-copy's clock may therefore arrive less than 0.49 ns later than its west
-neighbour's, and less than 0.67 ns later than its east neighbour's,
-before a hop misses hold. The chip must keep its own difference inside
-those figures. Both rest on the clock tree of Section 4.1, and both rose
-by less than 0.04 ns against release 1.3.
+The columns 3.0 come from the flat timing of the own checks of the release
+run, read from the tables that the flat timing script writes for each
+corner and mode, and the columns 2.0 from those of release 2.0 (record
+"Release 2.0: spare cells", Section 4). Release 1.0's test top gave
+0.509 ns for the forward and 0.463 ns for the ready hops at the fast
+corner (record "Release 1.0", Section 4). Forward and ready hops are in
+mode ``func``, and in mode ``shift`` they hold as in ``func``. The ready
+column is the least over the three ``e_smp_ready`` hops, which bound a west
+copy that is clocked later. At the fast corner a copy's clock may therefore
+arrive less than 0.43 ns later than its west neighbour's, and less than
+0.43 ns later than its east neighbour's, before a hop misses hold. The
+chip must keep its own difference inside those figures. Both rest on the
+clock tree of Section 4.1. Against release 2.0 the forward margin fell by
+0.054 ns and the ready margin by 0.234 ns at the fast corner. The hold
+cells left over on the edge inputs, which path repair takes off from
+release 3.0, are a likely cause of the second, which was not traced.
 
 4.4 Clock at the array's edges
 ------------------------------
 
 The port budgets count from the mean arrival at the copy's registers, which
-is the ``clk`` pin's arrival plus 2.142 ns at the slow corner, 1.377 ns at
-the typical and 0.936 ns at the fast one on release 2.0 (Section 4.1,
-release 1.3: 2.082, 1.329 and 0.903 ns). The views' midpoint of Section
-3.2 lies within 0.06 ns of these. The capture memory, the ring sender and
+is the ``clk`` pin's arrival plus 2.088 ns at the slow corner, 1.338 ns at
+the typical and 0.910 ns at the fast one on release 3.0 (Section 4.1,
+release 2.0: 2.142, 1.377 and 0.936 ns). The views' midpoint of Section
+3.2 lies within 0.07 ns of these. The capture memory, the ring sender and
 the east receiver must be clocked to match that arrival, as a fifth copy
 would be. Clocked from the ``clk`` pins' arrival instead, they lose that
 much of the output budget. The test top's ports showed this on the first
@@ -548,19 +563,19 @@ views, record "First layout of the four-copy test top", Sections 8 and
 
 The test top's sign-off counts its ports from copy 1's ``clk`` pin
 (Section 3.3), so its outputs carry the macro's whole clock-to-output. On
-release 2.0 its slack group meets the budget of the west and east outputs
-by +0.505 ns at the slow corner, at copy 3's output ``e_smp_data[1]``
-(record "Release 2.0: spare cells", Section 3, release 1.3: +0.577 ns at
-copy 3's ``e_ring_data[1]``). The registers of the west and east outputs
+release 3.0 its slack group meets the budget of the west and east outputs
+by +0.583 ns at the slow corner, at copy 3's output ``e_smp_data[11]``
+(timing reports of the release run's sign-off of ``acq_quad``, release
+2.0: +0.505 ns at copy 3's ``e_smp_data[1]``). The registers of the west and east outputs
 are placed at their ports, and their paths carry buffers, not delay
 cells, for hold. Without that, the first build of the recovered macro
 missed the top's budget by 0.575 ns (record "Power and area recovery",
-Sections 1 and 3.5). On release 2.0 the macro's east outputs leave it
-between 3.00 and 3.13 ns after ``clk`` at the slow corner, about 2.3 ns of
+Sections 1 and 3.5). On release 3.0 the macro's east outputs leave it
+between 2.97 and 3.09 ns after ``clk`` at the slow corner, about 2.2 ns of
 it the clock's insertion. These times follow from the output setup slacks
-of +3.016 to +3.147 ns that sign-off's slack group reads on the 43 east
+of +3.000 to +3.121 ns that sign-off's timing reports give for the 43 east
 outputs in the release run, with the port delays counted from the mean
-arrival of 2.142 ns (release 1.3: 2.99 to 3.10 ns). An east receiver
+arrival of 2.088 ns (release 2.0: 3.00 to 3.13 ns). An east receiver
 clocked earlier than the copies' registers loses the difference.
 
 5 Reset and Results
@@ -659,16 +674,17 @@ afterwards belong to that search alone. A read of STATUS whose BLOCKS
 counts a pass shows every clamp of that pass in both flags. Each copy has
 its own flags, read over the ring like the rest of its registers.
 
-Release 1.3 added SATURATED as a functional ECO, and release 2.0 holds it
-in the RTL and the base layout. In release 1.2 bit 6 of STATUS read 0, and
-in release 2.0 bit 7 reads 0, so software that compares STATUS with whole
-values must mask these bits or expect them. Software tells release 2.1
-from release 2.0 by IDENT[15:8] REVISION, which reads 0x01 in release 2.1
-and 0x00 in release 2.0 (Aveiro-ACQ Interface, Section 5.5), and uses
-STATUS[7] only where REVISION reads 0x01. The flags change no other
-register, port or timing rule. A block still
-takes 9,503 cycles, 7,698 of them in the transforms (bench group of the
-whole sign-off of ``acq``, record "Release 2.0: spare cells", Section 2).
+Release 1.3 added SATURATED as a functional ECO, and release 2.1 added
+POWER_SATURATED in the metal layers. Release 3.0 holds both in the RTL and
+the base layout. In release 1.2 bit 6 of STATUS read 0, and in release 2.0
+bit 7 reads 0, so software that compares STATUS with whole values must
+mask these bits or expect them. Software tells the releases apart by
+IDENT[15:8] REVISION, which reads 0x00 in release 2.0, 0x01 in release 2.1
+and 0x02 in release 3.0 (Aveiro-ACQ Interface, Section 5.5), and uses
+STATUS[7] only where REVISION reads 0x01 or more. The flags change no
+other register, port or timing rule. A block still takes 9,503 cycles,
+7,698 of them in the transforms (bench group of the whole sign-off of
+``acq`` in the release run of release 3.0).
 
 
 6 Scan
@@ -689,31 +705,30 @@ views, record "First layout of the four-copy test top", Section 10).
 
 Once the clock tree stands, each chain keeps its set of flops and takes
 them again in the order of their clock leaves, so that a scan path between
-two flops of one leaf sees no skew. The chains of release 2.0 are listed
+two flops of one leaf sees no skew. The chains of release 3.0 are listed
 below, from the scan flush of one copy and of four copies in the own checks
-of the release run (record "Release 2.0: spare cells", Section 4), with
-release 1.3's length per copy and the spare flops of each chain beside
-them.
+of the release run and the chain list that it traced, with release 2.0's
+length per copy and the spare flops of each chain beside them.
 
-===== ========= ========= ====== =========== ==================================================
+===== ========= ========= ====== =========== ==========================================================
 Chain Flops per Flops per Spare  Flops       First register of a copy
-      copy      copy, 1.3 flops  through
+      copy      copy, 2.0 flops  through
                                  four copies
-===== ========= ========= ====== =========== ==================================================
-0     683       673       10     2,732       ``u_fft.g_butterfly[0].u_butterfly.u_cmul.im_im[30]``
-1     683       674       10     2,732       ``copy_id_q[0]``
-2     683       674       0      2,732       ``u_fft.g_butterfly[0].u_butterfly.u_cmul.im_im[24]``
-3     683       674       10     2,732       ``u_fft.g_butterfly[0].u_butterfly.u_cmul.im_im[19]``
-4     683       675       0      2,732       ``u_fft.pipe_index[0]``
-5     683       675       10     2,732       ``u_port_c.sram_write_mask[0]``
-6     683       674       12     2,732       ``u_port_c.sram_write_mask[18]``
-7     684       674       20     2,736       ``u_port_c.sram_write_mask[35]``
-===== ========= ========= ====== =========== ==================================================
+===== ========= ========= ====== =========== ==========================================================
+0     683       683       10     2,732       ``u_fft.g_butterfly[1].u_butterfly.u_cmul.re_im[29]``
+1     683       683       10     2,732       ``copy_id_q[0]``
+2     684       683       0      2,736       ``u_fft.g_butterfly[1].u_butterfly.u_cmul.re_im[19]``
+3     683       683       10     2,732       ``u_fft.g_butterfly[1].u_butterfly.u_cmul.re_im[14]``
+4     683       683       0      2,732       ``u_fft.g_butterfly[1].u_butterfly.u_cmul.product_re[19]``
+5     684       683       10     2,736       ``u_port_c.sram_write_data[1]``
+6     683       683       12     2,732       ``u_port_c.sram_write_mask[18]``
+7     684       684       20     2,736       ``u_port_c.sram_write_mask[34]``
+===== ========= ========= ====== =========== ==========================================================
 
 Every chain of the macro and of the four-copy arrangement was flushed and
-returned its pattern after its length in shifts. The macro holds 5,465
-scan flops (5,393 registers and 72 spare flops) and 427 clock gates (the
-RTL's five and the 422 of Section 4.1). The test enable of every gate is
+returned its pattern after its length in shifts. The macro holds 5,467
+scan flops (5,395 registers and 72 spare flops) and 411 clock gates (the
+RTL's five and the 406 of Section 4.1). The test enable of every gate is
 ``scan_en``, so every flop shifts. The chains are cut by place
 from west to east, so the 30 spare flops of the logic column fall into
 chains 0, 1 and 3, and the 42 of the channels and the band into chains 5
@@ -724,29 +739,32 @@ to 7.
 
 Chains shift at 25 MHz (40 ns) with ``scan_en`` at 1. The flush was
 simulated with ``rst_n`` held at 1. A full load of the array takes 2,736
-shifts on release 2.0 (release 1.3: 2,700). The last flops of most chains
+shifts on release 3.0, as on release 2.0. The last flops of most chains
 have no reset, so ``scan_out`` can be unknown after reset in mode
 ``func``, where it has no meaning (record "First scan flush and
 four-state simulation", Section 5). The scan hops between copies met hold
-by 0.740 ns at the fast corner in the flat timing of release 2.0 that
-gives Section 4.3 its figures (release 1.3: 0.722 ns).
+by 0.778 ns at the fast corner in the flat timing of release 3.0 that
+gives Section 4.3 its figures (release 2.0: 0.740 ns).
 
 Sign-off also times ``scan_out`` in mode ``func`` against the south
-budget of Section 3.1. On release 2.0 chain 5 ends at
-``u_accum.stage_valid[4]``, so the macro's least output setup is +2.588 ns
-at ``scan_out[5]`` at the slow corner, and the test top's is +0.131 ns at
-copy 3's ``scan_out[5]`` (record "Release 2.0: spare cells", Sections 2
-and 3). Release 1.3 gave the macro's south outputs +3.215 ns in the
-timing reports of its release run. The path is met, and ``scan_out``
-carries no data in mode ``func``.
+budget of Section 3.1. On release 3.0 path repair holds ``scan_out`` to
+an output delay of 6.05 ns, so the macro's least output setup is
++3.159 ns at ``scan_out[4]`` at the slow corner, behind the last flop of
+chain 4 (timing reports of the release run's sign-off of ``acq``). The
+test top's least ``scan_out`` setup is +0.763 ns, at copy 3's
+``scan_out[4]`` (timing reports of its sign-off of ``acq_quad``). Release
+2.0 gave the macro +2.588 ns at ``scan_out[5]`` and the test top
++0.131 ns at copy 3's ``scan_out[5]`` (record "Release 2.0: spare cells",
+Sections 2 and 3). The path is met, and ``scan_out`` carries no
+data in mode ``func``.
 
 At the test top's own inputs sign-off's slack group finds the least hold
-slack at the fast corner on the views, +0.060 ns on release 2.0 at the
-input ``e_smp_ready`` into copy 3 (record "Release 2.0: spare cells",
-Section 3, release 1.3: +0.066 ns at ``w_ring_data[0]`` into copy 0).
-Sign-off counts those ports from copy 1's ``clk`` pin, and flat timing,
+slack at the fast corner on the views, +0.067 ns on release 3.0 at the
+input ``scan_in[7]`` into copy 0 (timing reports of the release run's
+sign-off of ``acq_quad``, release 2.0: +0.060 ns at ``e_smp_ready`` into
+copy 3). Sign-off counts those ports from copy 1's ``clk`` pin, and flat timing,
 which counts from the registers, finds no edge pin of a copy under
-+0.071 ns at the fast corner (Section 3.3). The top's hold is repaired
++0.065 ns at the fast corner (Section 3.3). The top's hold is repaired
 after routing, on the wires extracted at the fast corner as sign-off
 extracts them, to a margin of 0.03 ns. That margin covers the two
 differences measured between the repair's view and sign-off's, at most
@@ -762,31 +780,32 @@ of 0.10 ns (record "Edge timing of the test top", Section 2.4).
 Sign-off holds ``scan_en`` by case analysis, so the project's scan enable
 check times it in mode ``shift`` with the case analysis released (record
 "Antenna rules and scan enable timing of the routed layouts", Section 2).
-The results are listed below. Release 2.0's figures come from the own
-checks of the release run (record "Release 2.0: spare cells", Section 4),
-and release 1.3's stand beside them (record "Release 1.3", Section 4). In
-release 2.0 the check timed the 5,892 loads of ``scan_en``, the test
-enables of the 427 clock gates beside the 5,465 scan flops, and no
-endpoint missed at any corner (release 1.3: 5,789 loads beside 5,393 scan
-flops).
+The results are listed below. Release 3.0's figures come from the own
+checks of its release run, and release 2.0's stand beside them (record
+"Release 2.0: spare cells", Section 4). In release 3.0 the check timed the
+5,878 loads of ``scan_en``, the test enables of the 411 clock gates beside
+the 5,467 scan flops, and no endpoint missed at any corner (release 2.0:
+5,892 loads beside 5,465 scan flops). The least setup is at the test
+enable of the wipe-off unit's clock gate and the least hold at a register
+of buffer B's port at every corner.
 
 ====== ============ ============ ==========================
-Corner Setup, 2.0   Hold, 2.0    Release 1.3 (setup, hold)
+Corner Setup, 3.0   Hold, 3.0    Release 2.0 (setup, hold)
        (ns)         (ns)         (ns)
 ====== ============ ============ ==========================
-slow   +31.758      +1.929       +30.296, +1.669
-typ    +33.436      +1.150       +32.646, +0.974
-fast   +34.427      +0.716       +33.913, +0.666
+slow   +31.636      +2.065       +31.758, +1.929
+typ    +33.297      +1.265       +33.436, +1.150
+fast   +34.326      +0.803       +34.427, +0.716
 ====== ============ ============ ==========================
 
-Of the 40 ns period, the slow-corner setup slack leaves about 4.59 ns from
+Of the 40 ns period, the slow-corner setup slack leaves about 4.71 ns from
 the pin to the latest flop, setup time included, once the input budget of
-3.40 ns and the uncertainty of 0.255 ns are taken off (release 1.3:
-6.05 ns). Release 2.0's layout repairs the ``scan_en`` tree on extracted
-wires with its case analysis released, and its setup slack at the slow
-corner is 1.46 ns larger than release 1.3's. The same path in one cycle
-of the 8.51 ns clock would need about 8.24 ns, 0.27 ns inside the
-period.
+3.40 ns and the uncertainty of 0.255 ns are taken off (release 2.0:
+4.59 ns). From release 2.0 the layout repairs the ``scan_en`` tree on
+extracted wires with its case analysis released, which raised the
+slow-corner setup slack by 1.46 ns against release 1.3. The same path in
+one cycle of the 8.51 ns clock would need about 8.36 ns, 0.15 ns inside
+the period.
 Launch-off-shift testing at speed is still not supported, because that
 path has not been timed in mode ``func`` and no such pattern has been
 simulated. The tester must leave ``scan_en`` about 5 ns to settle before
@@ -836,62 +855,62 @@ drops at the typical corner (1.20 V) on the power of the workload run.
 =============================== ========= ======================= =======================
 Level                           Budget    VDD drop                VSS drop
 =============================== ========= ======================= =======================
-Macro, rails to its straps      2.0%      0.052% (0.619 mV)       0.052% (0.625 mV)
-Chip's grid, edges to copies    1.0%      0.392% (4.71 mV)        0.361% (4.33 mV)
-Sum of the two analyses         3.0%      0.444%                  0.413%
+Macro, rails to its straps      2.0%      0.059% (0.705 mV)       0.063% (0.755 mV)
+Chip's grid, edges to copies    1.0%      0.39% (4.72 mV)         1.38% (16.5 mV)
+Sum of the two analyses         3.0%      0.45%                   1.44%
 =============================== ========= ======================= =======================
 
-The figures come from two runs on the working build of commit 846ae47.
-The macro was built at commit 41e3984, and the commits after it change only
-the test top's grid and configuration. It was built by ``make THREADS=6
-final views`` and signed off whole by ``signoff run signoff/acq.toml -j 4``,
-whose IR group passed. The run ended
-in SIGNOFF FAIL on its goals alone, with 43,023 placed cells against the
-bound of 42,914. The macro's drop is computed with every strap held at the
-supply over its whole length, and its worst points are the hold cell
-``hold35251`` at (1,278.92, 654.26) um on VDD and the buffer
-``load_slew30710`` at (691.86, 536.45) um on VSS. Release 2.0 gave 0.052%
+The figures come from the IR groups of the release run's whole sign-off of
+``acq`` and of ``acq_quad``. The macro's drop is computed with every strap
+held at the supply over its whole length, and its worst point on both
+rails is the clock tree buffer ``clock_tree_free_1_0``, at (553.20,
+533.49) um on VDD and (553.20, 536.37) um on VSS. Release 2.0 gave 0.052%
 and 0.104% (record "Release 2.0: spare cells", Section 2).
 
 The test top's TopMetal2 grid stands in for the chip's. A chip in this kit
 is bonded at a pad ring, because the kit's I/O library holds wire-bond pad
 cells of 80 by 180 um for the die edge and no bump cell. Its supply pads
 feed a core ring, whose west and east sides meet the array's TopMetal2
-straps where they end, so the grid is fed there alone.
-The top's supply pins are the 2.0 um shapes at the two ends of each strap,
-66 for each rail, and the sign-off configuration lists the same 66 points
-of each rail as its power sources. The rest of every 5,241.60 um strap
-carries current and drops voltage. Each copy counts with the 45.70 mW of
-its own run, drawn through the TopMetal2 to TopMetal1 vias onto its straps,
-so the top draws 182.97 mW in all. The top was built by ``make quad`` and
-its drop computed by ``signoff run signoff/acq_quad.toml -j 2 --only
-power,ir --out build/signoff/quad-ir``, in which both groups passed.
-
-The worst points are the two inner copies, whose straps lie farthest from
-both edges. Sign-off joins the centres of each copy's supply pin shapes in
-one node, at (1,977.48, 1,011.15) um for copy 1, and draws the copy's whole
-current there. Of the 4.71 mV on VDD, 4.64 mV lies along the TopMetal2 strap from
-the west edge to copy 1, 0.02 mV in the vias and 0.05 mV along the copy's
-TopMetal1 strap to that node, as the segment currents of the run give them.
-The drops at each copy are listed below.
+straps where they end, so the grid is fed there alone. The top's supply
+pins are the 2.0 um shapes at the two ends of each strap, 66 for each
+rail, and the sign-off configuration lists the same 66 points of each rail
+as its power sources. The rest of every 5,241.60 um strap carries current
+and drops voltage. Each copy counts with the 45.86 mW of its own run,
+drawn through the TopMetal2 to TopMetal1 vias onto its straps, so the top
+draws 183.6 mW in all. Sign-off joins the centres of each copy's supply pin
+shapes in one node, at (1,977.48, 1,011.15) um for copy 1, and draws the
+copy's whole current there. The drops at each copy's node are listed below,
+from the node voltages that the IR group wrote.
 
 ========= ============== ==============
 Copy      VDD drop       VSS drop
 ========= ============== ==============
-0         2.55 mV        2.35 mV
-1         4.71 mV        4.33 mV
-2         4.70 mV        4.33 mV
-3         2.52 mV        2.32 mV
+0         2.56 mV        4.58 mV
+1         4.73 mV        10.55 mV
+2         4.72 mV        14.57 mV
+3         2.53 mV        16.52 mV
 ========= ============== ==============
 
-The top's own cells lie in the south margin, and the worst of them reach
-3.24 mV on VDD (fill cells at x = 2,226 um) and 2.40 mV on VSS (the clock
-buffers of copies 2 and 3 at x = 2,239 and 2,245 um). Earlier releases
-made every TopMetal2 strap a supply pin over its whole length, so sign-off
-held the straps at the supply and the copies' current reached them through
-the vias alone. On the same layout that feed gives the figures below
-(``--out build/signoff/quad-ir-before``, configuration and pins of commit
-41e3984), with the worst points at the top's clock buffers.
+On VDD the worst points are the two inner copies, whose straps lie
+farthest from both edges, and the worst of the top's own cells, fill cells
+at x = 2,226 um in the south margin, reach 3.25 mV. On VSS the drop grows
+from west to east, and the top's fill cells at x = 5,214 um, beside the
+east edge, reach 16.44 mV, as if the VSS straps were fed at the west edge
+alone. The working build of commit 846ae47, whose test top has the same
+straps, pins and power sources, gave 4.33 mV on VSS at the inner copies and
+2.32 mV at copy 3, equal on both sides like VDD. The cause has not been
+traced. VSS then takes 1.38% against the 1.0% of this level, although
+sign-off's IR group passed. In that working build, 4.64 mV of
+the 4.71 mV on VDD lay along the TopMetal2 strap from the west edge to copy
+1, 0.02 mV in the vias and 0.05 mV along the copy's TopMetal1 strap, as
+the segment currents of its run gave them.
+
+Earlier releases made every TopMetal2 strap a supply pin over its whole
+length, so sign-off held the straps at the supply and the copies' current
+reached them through the vias alone. On the layout of the working build
+that feed gives the figures below (``--out build/signoff/quad-ir-before``,
+configuration and pins of commit 41e3984), with the worst points at the
+top's clock buffers.
 
 =============================== ======================= =======================
 Feed of the test top's grid     VDD drop                VSS drop
@@ -902,8 +921,8 @@ Strap ends at the die edges     0.392% (4.71 mV)        0.361% (4.33 mV)
 
 Release 2.0 reported 0.049% and 0.050% with the whole straps held. The
 resistance of the core ring, the pads, the bond wires and the package is
-not counted, and it must be kept within what is left of the 1.0% (about
-7 mV on each rail at 1.20 V) by the chip. The sum of the two levels adds
+not counted. The chip must keep it within what is left of the 1.0%, about
+7 mV on VDD at 1.20 V, and on VSS nothing is left on this analysis. The sum of the two levels adds
 figures of separate analyses, since the macro's run holds its straps at the
 supply and the top's run draws each copy's current at one node.
 
@@ -922,6 +941,7 @@ One copy, release 1.0           not measured     54.72 mW         not measured
 One copy, releases 1.1 and 1.2  not measured     45.20 mW         not measured
 One copy, release 1.3           not measured     45.23 mW         not measured
 One copy, release 2.0           not measured     46.13 mW         not measured
+One copy, release 3.0           not measured     45.86 mW         not measured
 Four copies and the test top's  not measured     219.1 mW         not measured
 own cells, release 1.0
 Four copies and the test top's  not measured     181.0 mW         not measured
@@ -930,22 +950,24 @@ Four copies and the test top's  not measured     181.09 mW        not measured
 own cells, release 1.3
 Four copies and the test top's  not measured     184.72 mW        not measured
 own cells, release 2.0
+Four copies and the test top's  not measured     183.65 mW        not measured
+own cells, release 3.0
 =============================== ================ ================ ================
 
 The rows of one copy come from the power group of sign-off's run of
-``acq`` of each release (Section 2 of each release's record). The group
-splits release 2.0's 46.13 mW into 35.00 mW internal, 11.12 mW switching
-and 0.011 mW leakage, with 6.35 mW in the clock network, 16.02 mW in the
-registers, 8.70 mW in the logic and 15.06 mW in the SRAMs. The spare cells
-take 0.377 mW of it, nearly all in the clock pins of the 72 spare flops
-(Section 9.2). Release 1.3 split its 45.23 mW into 34.46 mW internal,
-10.76 mW switching and 0.011 mW leakage, with 5.96 mW in the clock
-network, 15.61 mW in the registers, 8.60 mW in the logic and 15.06 mW in
-the SRAMs. At 1.20 V one copy draws about 38 mA. The rows of four copies
-are from the whole sign-off of ``acq_quad`` of each release (Section 3 of
-each record). The test top counts each copy at its own run's figure, so
-its row adds only its own cells to four copies, and release 2.0's
-184.72 mW counts each copy at 46.13 mW.
+``acq`` of each release (its release run, and Section 2 of each earlier release's
+record). The group splits release 3.0's 45.86 mW into 34.98 mW internal,
+10.87 mW switching and 0.011 mW leakage, with 6.27 mW in the clock
+network, 16.05 mW in the registers, 8.48 mW in the logic and 15.06 mW in
+the SRAMs. The spare cells take 0.376 mW of it, nearly all in the clock
+pins of the 72 spare flops (Section 9.2). Release 2.0 split its 46.13 mW
+into 35.00 mW internal, 11.12 mW switching and 0.011 mW leakage, with
+6.35 mW in the clock network, 16.02 mW in the registers, 8.70 mW in the
+logic and 15.06 mW in the SRAMs. At 1.20 V one copy draws about 38 mA. The
+rows of four copies are from the whole sign-off of ``acq_quad`` of each
+release. The test top counts each copy at its own run's figure, so its row
+adds only its own cells to four copies, and release 3.0's 183.65 mW counts
+each copy at 45.86 mW.
 
 
 8 Known Limitations and Listed Misses
@@ -954,66 +976,69 @@ its row adds only its own cells to four copies, and release 2.0's
 8.1 Listed misses
 -----------------
 
-The three rows of ``signoff/pending`` are given below.
+The misses listed for release 3.0 are given below.
 
 ========================= ======================================= ==================================================
 Key                       Figure                                  Meaning for integration
 ========================= ======================================= ==================================================
-``placed_cells``          42,574 placed cells, 40,774 of them     None. The outline is the one fixed at RTL freeze,
-                          other than spares, against about        55.9% full at the start of release 2.0's layout
-                          33,000, with ``BUTTERFLIES`` = 2        before the spares are placed
+``placed_cells``          42,256 placed cells, 40,456 of them     None. The outline is the one fixed at RTL freeze,
+                          other than spares, against about        56.65% full at the start of release 3.0's layout
+                          33,000, with ``BUTTERFLIES`` = 2        with the spares
 ``quad_edge_reference``   Sign-off times the test top's edge      Time the edges on the views from the copies'
                           ports from copy 1's ``clk`` pin, about  registers as Section 3.3 gives, where they agree
-                          2.12 ns before the copies' registers    with flat timing within 0.120 ns. The test top's
-                          at the slow corner                      152 delay cells at its edge inputs are its own
-``power_mw``              46.13 mW a copy at the typical corner   Budget 46.13 mW a copy. The spares take 0.377 mW
-                          on the workload, against the release's  of it, nearly all in the clock pins of their 72
-                          target of 46.0 mW                       flops (Section 9.2)
+                          2.02 ns before the copies' registers    with flat timing within 0.170 ns. The test top's
+                          at the slow corner                      175 hold cells, 158 of them delay cells, are its
+                                                                  own
 ========================= ======================================= ==================================================
 
-Release 1.0 placed 53,332 cells, releases 1.1 and 1.2 placed 40,678 and
-release 1.3 placed 40,707 (record "Release 1.3", Section 2). Release 2.0
-places 42,574 in its release run, 40,774 of them other than the 1,800
-spares, which is 0.16% over release 1.3 (record "Release 2.0: spare
-cells", Section 2). Its sign-off holds the release to at most 42,914
+Release 3.0 draws 45.86 mW a copy at the typical corner on the workload
+and so meets the target of 46.0 mW, which release 2.0 missed at
+46.13 mW. Release 1.0 placed 53,332 cells, releases 1.1 and 1.2 placed
+40,678 and release 1.3 placed 40,707 (record "Release 1.3", Section 2).
+Release 2.0 placed 42,574, 40,774 of them other than spares (record
+"Release 2.0: spare cells", Section 2). Release 3.0 places 42,256 in its
+release run, 40,456 of them other than the 1,800 spares, which is 0.6%
+under release 1.3. Its sign-off holds the release to at most 42,914
 placed cells, release 1.3's count plus 1% and the spares, and to at most
 46.2 mW. The transforms take 7,698 cycles per block against the
 specification's 7,700, and a block takes 9,503 cycles against the limit of
-11,000 (bench group of the whole sign-off of ``acq``, same record,
-Section 2). The hold of ``scan_en`` is given in Section 6.3.
+11,000 (bench group of the whole sign-off of ``acq`` in the release run).
+The hold of ``scan_en`` is given in Section 6.3.
 
 8.2 Open items
 --------------
 
 The open items that bear on these notes are given below, as they stand for
-the views of release 2.0.
+the views of release 3.0.
 
 =========================================== =====================================================================
 Item                                        State
 =========================================== =====================================================================
-Placed cells and power                      Section 8.1
-Launch-off-shift at speed                   Not supported. The ``scan_en`` path fits one cycle by only 0.27 ns
+Placed cells                                Section 8.1
+Launch-off-shift at speed                   Not supported. The ``scan_en`` path fits one cycle by only 0.15 ns
                                             at the slow corner, and it has not been timed in mode ``func`` nor
                                             simulated at speed (Section 6.3)
 Capture unit's hold of a marked beat        Left without use by the launch fix (record "Launch stall at START",
                                             Section 2)
-Surviving mutants                           The whole sign-off of ``acq`` of release 2.0 catches 28 of 30 mutants
-                                            and 20 of 20 in control logic, as on releases 1.0 to 1.3, and its
-                                            survivors are again 22 and 29, which are proved equivalent (record
-                                            "Release 2.0: spare cells", Section 2, and record "Surviving
-                                            mutants"). That of ``acq_quad`` catches 30 of 30, with one more
-                                            proved equivalent, and 18 of 20 in control logic, whose survivors
-                                            are again 106 and 107 (same record, Section 3). These two are
+Surviving mutants                           The whole sign-off of ``acq`` of release 3.0 catches 28 of 30 mutants
+                                            and 20 of 20 in control logic. Its survivors, numbered 22 and 28 in
+                                            that run, sit on the accumulator's final-pass term and the wipe-off
+                                            unit's hold of a point, the two lines whose mutants the project's
+                                            proofs show equivalent (record "Surviving mutants"). That of
+                                            ``acq_quad`` catches 30 of 30, with one more proved equivalent, and
+                                            18 of 20 in control logic, whose survivors are again 106 and 107, on
+                                            the engine's ``running`` and stage reset (release run). These two are
                                             proved equivalent at the macro's ports from an all-zero start with
                                             ``scan_en`` at 0, and other start states are not covered (record
                                             "Surviving mutants", Sections 4.5 and 4.6)
 Equivalence                                 Sign-off proves the final netlist equal to the synthesized netlist
                                             at every output, register and SRAM input, and equal to the RTL but
-                                            for 344 compare points of the accumulator's squares, which rest on
+                                            for 340 compare points of the accumulator's squares, which rest on
                                             20,000 random cycles in each of 64 runs. Both proofs hold
-                                            ``scan_en`` at 0 and leave ``scan_out`` out (record "Release 2.0:
-                                            spare cells", Section 2)
-Fixes in metal alone                        Release 2.1 is the first, on ten spares (Section 9.4). The router
+                                            ``scan_en`` at 0 and leave ``scan_out`` out (release run of release
+                                            3.0)
+Fixes in metal alone                        Made once, as release 2.1 on ten spares of release 2.0 (Section
+                                            9.4), and none on release 3.0. The router
                                             reroutes every net that a fix taps whole, so four nets whose wires
                                             climbed to Metal4 and Metal5 took those masks into the revision,
                                             and it moved two untouched nets aside, one clock branch among
@@ -1030,12 +1055,15 @@ The limitations below bear on the chip and are not listed as misses.
   ``clk`` pin, before the copies' registers by their insertion, and the top
   keeps the hold cells that this reference asks for at its edge inputs
   (Section 3.3).
-- The test top's least hold margin on the views is +0.060 ns at the fast
-  corner, at copy 3's input ``e_smp_ready``, and flat timing gives the edge
-  pins +0.071 ns or more, at copy 0's ``w_smp_ready`` (Sections 3.3 and
+- The test top's least hold margin on the views is +0.067 ns at the fast
+  corner, at copy 0's input ``scan_in[7]``, and flat timing gives the edge
+  pins +0.065 ns or more, at copy 0's ``w_smp_ready`` (Sections 3.3 and
   6.2).
-- The least flat setup of an edge pin is +0.132 ns at the slow corner, at
+- The least flat setup of an edge pin is +0.140 ns at the slow corner, at
   copy 0's ``w_smp_valid``, behind the hold cells above (Section 3.3).
+- The forward and ready hops keep about 0.44 ns of hold at the fast corner,
+  so the chip's clock may differ by less than 0.43 ns between neighbours
+  (Section 4.3).
 - Power was measured at the typical corner only, and IR drop of the macro
   and the grid above it was not judged as one sum (Section 7).
 - Two cases of lost beats after a reset of one copy escape the framing
@@ -1044,7 +1072,7 @@ The limitations below bear on the chip and are not listed as misses.
 - The abstract's obstructions follow the drawn shapes, and routes of the
   chip over a copy have not been checked (Section 1.1).
 - A fix in the metal layers alone has the spare kinds and counts of
-  Section 9.2 to work with. A change of release 1.3's size finds its four
+  Section 9.2 to work with, all free in release 3.0. A change of release 1.3's size finds its four
   flops in the two nearest places, and a larger one must reach farther
   groups, with longer wires and later arrivals (Section 9.3).
 
@@ -1056,40 +1084,63 @@ The limitations below bear on the chip and are not listed as misses.
 ---------
 
 The hand-off files of one copy are listed below with the make target that
-builds each, all under ``build/eco/acq`` for release 2.1 (under
-``build/acq`` at release 2.0). ``scripts/view_manifest.py`` lists
-the files for a given commit with their SHA-256 as a table, with the clock
-insertion that each Liberty view gives ``clk`` (Section 3.2), and fails if
-any is missing or empty or a view carries no insertion. The sums of
-release 2.1 are listed in the record "Metal-only ECO: power saturation flag
-and revision", Section 7, and those of release 2.0 in the record "Release
-2.0: spare cells", Section 6.
+builds each, all under ``build/acq`` for release 3.0. Release 2.1's files
+lay under ``build/eco/acq``, built by its ECO stage from release 2.0's.
+``scripts/view_manifest.py`` lists the files for a given commit with their
+SHA-256 as a table, with the clock insertion that each Liberty view gives
+``clk`` (Section 3.2), and fails if any is missing or empty or a view
+carries no insertion.
 
 =========================================== ================================= ===================
 File                                        Contents                          Target
 =========================================== ================================= ===================
-``build/eco/acq/final.gds``                 Layout, merged with the kit's     ``make eco-change``
+``build/acq/final.gds``                     Layout, merged with the kit's     ``make final``
                                             cells and SRAMs
-``build/eco/acq/views/acq.lef``             LEF abstract                      ``make views``
-``build/eco/acq/views/acq_slow.lib``,       Timing models of the three        ``make views``
+``build/acq/views/acq.lef``                 LEF abstract                      ``make views``
+``build/acq/views/acq_slow.lib``,           Timing models of the three        ``make views``
 ``acq_typ.lib``, ``acq_fast.lib``           corners (Section 3.2)
-``build/eco/acq/views/acq.v``               Netlist without fill and decap    ``make views``
+``build/acq/views/acq.v``                   Netlist without fill and decap    ``make views``
                                             cells
-``build/eco/acq/views/acq_slow.spef``,      Extracted wires of each corner    ``make views``
+``build/acq/views/acq_slow.spef``,          Extracted wires of each corner    ``make views``
 ``acq_typ.spef``, ``acq_fast.spef``
-``build/eco/acq/views/acq.sdc``,            Constraints of modes ``func`` and ``make views``
+``build/acq/views/acq.sdc``,                Constraints of modes ``func`` and ``make views``
 ``acq_shift.sdc``                           ``shift`` (Section 3.1)
-``build/eco/acq/views/acq_spares.csv``      Spare list, one line a spare cell ``make views``
+``build/acq/views/acq_spares.csv``          Spare list, one line a spare cell ``make views``
                                             (Section 9.2)
 =========================================== ================================= ===================
+
+The SHA-256 sums of release 3.0 are listed below, as the view manifest
+gives them for the GDS and views that the release run wrote. The sums of
+release 2.1 are listed in the record "Metal-only ECO: power saturation flag
+and revision", Section 7, and those of release 2.0 in the record "Release
+2.0: spare cells", Section 6.
+
+=================== ================================================================
+File                SHA-256
+=================== ================================================================
+``final.gds``       e5d331c93e8c6149446d84afdf1775b970f4d5e57d53f29a786e93c68e91fec1
+``acq.lef``         57d0efa27a93729119abb7d5c3bddc27bbb6a7110f145552f3affb763f184fe8
+``acq_slow.lib``    04e5fd6c43ec823d015bb62f4b41408acd08f834755c8d97eb6b23b5cd9d32b8
+``acq_typ.lib``     11b3b9d484ecf0a4f0d4a646e7f35fb1419408944d223b6f170cbb7b52befed8
+``acq_fast.lib``    2d5e888dfcb0bc41cf81fe6d4845c08d20a3fb4d666e4969b19bf1b8c156a422
+``acq.v``           675285d2fb0e0734fad9a2edebec8075e86ca49ae515c33c04f1d1c8657d7c00
+``acq_slow.spef``   7e9f1eb0ffa6be92def9469a4c1d68388b47a7554b74b9d7ebe6a3f153f9dab5
+``acq_typ.spef``    b2d7e9cd55ffb15a277d6ba2690b261a484c3932fca1e7795c1772dd4e6c4faa
+``acq_fast.spef``   4408de20fa1e1c472f3cbcf0a3fbe005629f8f3841ab5c8cedb0e8d06a63a3a3
+``acq.sdc``         0a94468078ed9419c27e9473bf1ef199f8d2595e193ddab0f92ff9e53f064488
+``acq_shift.sdc``   56b8110ba7998b5e0fe877a160ac5a0f0c196449d252ec60832b3f64c4db4616
+``acq_spares.csv``  0e66f3d741f831f8755f0dc35f036013249a6ae21737fafb9b0129197e40f29e
+=================== ================================================================
+
+The final DEF of the macro, from which the views are written, has the
+SHA-256 ``ae7a2edcbe86a968...``.
 
 9.2 Spare cells
 ---------------
 
-Release 2.0 holds 1,800 spare cells in 72 groups of 25, with 19,202 um2 of
-cell area. That is 2.7% of the 720,836 um2 of standard cells that the
-placement group of the macro's sign-off reads (record "Release 2.0: spare
-cells", Section 2). Every group holds the kinds listed below, with tie
+Release 3.0 holds 1,800 spare cells in 72 groups of 25, with 19,202 um2 of
+cell area. That is 2.7% of the 714,790 um2 of standard cells that the
+placement group of the macro's sign-off reads in the release run. Every group holds the kinds listed below, with tie
 cells of its own (Aveiro-ACQ Specification, Section 7.5).
 
 =========== ===================== ========= ======= ===========
@@ -1117,19 +1168,18 @@ the feedthrough band has a row of places along its middle, with two
 groups at each place a few rows apart. The last column gives the largest
 distance from any standard cell of the region to the centre of its
 nearest group, which the floorplan check measured on the final layout
-against a limit of 150 um (own checks of the release run, record
-"Release 2.0: spare cells", Section 4).
+against a limit of 150 um (own checks of the release run).
 
 =================== ========== ================= ====== ========= =============
 Region              Name in    Places            Groups Group     Largest
                     the list                            numbers   distance (um)
 =================== ========== ================= ====== ========= =============
-Logic column        ``logic``  3 across, 10 up   30     00 to 29  127.1
+Logic column        ``logic``  3 across, 10 up   30     00 to 29  127.3
 Channel A           ``A``      5 along it        10     30 to 39  122.7
-Channel W0          ``W0``     4 along it        8      40 to 47  112.3
-Feedthrough band    ``band``   4 along it        8      48 to 55  116.5
-Channel W1          ``W1``     4 along it        8      56 to 63  114.3
-Channel W2          ``W2``     4 along it        8      64 to 71  112.5
+Channel W0          ``W0``     4 along it        8      40 to 47  112.9
+Feedthrough band    ``band``   4 along it        8      48 to 55  116.3
+Channel W1          ``W1``     4 along it        8      56 to 63  114.7
+Channel W2          ``W2``     4 along it        8      64 to 71  112.3
 =================== ========== ================= ====== ========= =============
 
 Every spare and every tie net of a group carries the prefix ``spare_``. A
@@ -1181,10 +1231,10 @@ Column          Contents
                 spaces, for example ``A=spare_g07_low_4``
 =============== ===============================================================
 
-The spares cost 0.377 mW of the macro's 46.13 mW on the workload, nearly
+The spares cost 0.376 mW of the macro's 45.86 mW on the workload, nearly
 all of it the clock pins of the 72 flops, which switch every cycle
-(Section 7.3). The flops add 72 sinks to the clock tree, which has 5,473
-with the 5,393 registers and the 8 SRAM clock pins, 72 loads to the
+(Section 7.3). The flops add 72 sinks to the clock tree, which has 5,475
+with the 5,395 registers and the 8 SRAM clock pins, 72 loads to the
 ``scan_en`` tree and 72 bits to the chains, so a full load of the array
 takes 2,736 shifts (Sections 4.1 and 6).
 
@@ -1222,42 +1272,18 @@ A fix must not do the following.
 - Leave a spare input floating, or load a tie net with more than eight
   inputs.
 
-9.4 Release 2.1's fix
----------------------
+9.4 Used spares
+---------------
 
-Release 2.1 takes the ten spares below in four groups, two of the logic
-column and two of channel A. The ``used_for`` column of the spare list
-names the same. The pulse flop stands in for the accumulator's register
-``power_saturated`` and the sticky flop for the register bank's
-``status_power_saturated``. Both keep their spare names, clock leaves, scan
-enable and places in their chains, so the chains keep 683 and 684 flops.
-The last column gives the largest distance from the spare to a cell that
-drives one of its inputs or that its output drives (own ECO stage of the
-release run).
-
-===================== ============ ===== ================================== =========
-Spare                 Cell         Group Serves                             Reach (um)
-===================== ============ ===== ================================== =========
-``spare_g31_sdff_0``  flop         31 A  pulse flop ``power_saturated``     173.0
-``spare_g31_nand2_0`` NAND2        31 A  pulse: last pass and stage-5 valid 160.4
-``spare_g33_nor2_0``  NOR2         33 A  pulse: with the sum's carry        191.6
-``spare_g26_sdff_0``  flop         26    sticky flag STATUS[7]              26.5
-``spare_g26_a21oi_0`` AOI21        26    flag held unless CLEAR, or set     160.0
-``spare_g26_nor2_2``  NOR2         26    flag cleared by reset              224.1
-``spare_g26_a21oi_1`` AOI21        26    STATUS read of bit 7               150.3
-``spare_g25_inv_1``   INV          25    STATUS read of bit 7               150.2
-``spare_g25_nor2_2``  NOR2         25    IDENT read of bit 8                34.3
-``spare_g25_inv_2``   INV          25    IDENT read of bit 8                32.9
-===================== ============ ===== ================================== =========
-
-Groups 25 and 26 of the logic column and 31 and 33 of channel A keep the
-rest of their spares. Every region keeps at least 29 flops of its 30 in
-the logic column and 9 of 10 in channel A, and the other regions are
-untouched, so the capacity that Section 9.3 describes stands but for these
-ten cells. The revision's masks are Metal1 to Metal5 and Via1 to Via4.
-TopVia1, TopMetal1, TopVia2 and TopMetal2 are release 2.0's, and so are
-every base layer and every cell. The LEF, the pins and the outline are
-release 2.0's (``make lef-compare`` in the release run).
+Release 3.0 uses no spare. The ``used_for`` column of its spare list is
+empty on all 1,800 lines, and the floorplan check of the release run lists
+no used spare and finds every tie net and open output of the spare plan in
+place, so every group is full and the capacity of Section 9.3 stands whole.
+The only fix in metal alone so far was made on release 2.0 as release 2.1,
+with ten spares in groups 25 and 26 of the logic column and 31 and 33 of
+channel A (Aveiro-ACQ Specification, Section 7.6, and record "Metal-only
+ECO: power saturation flag and revision"). Release 3.0 holds that change
+in its RTL.
 
 
 10 Run Records Cited
@@ -1269,6 +1295,13 @@ from each.
 ================================================================== ==========================================
 Record                                                             Runs cited
 ================================================================== ==========================================
+Release 3.0: the stop and framing mends                            ``make signoff SIGNOFF_FLAGS=--record`` on
+                                                                   a clean clone of commit 6f6f3e6: layouts,
+                                                                   views, own checks and whole runs of both
+                                                                   levels
+Metal-only ECO: power saturation flag and revision                 the release run of release 2.1 on a clean
+                                                                   clone of commit c2c64bc: its ECO stage,
+                                                                   spares and views
 Release 2.0: spare cells                                           ``make signoff`` on a clean clone of the
                                                                    release commit: layouts with the spare
                                                                    cells, views with their sums and the
