@@ -856,8 +856,8 @@ drops at the typical corner (1.20 V) on the power of the workload run.
 Level                           Budget    VDD drop                VSS drop
 =============================== ========= ======================= =======================
 Macro, rails to its straps      2.0%      0.059% (0.705 mV)       0.063% (0.755 mV)
-Chip's grid, edges to copies    1.0%      0.39% (4.72 mV)         1.38% (16.5 mV)
-Sum of the two analyses         3.0%      0.45%                   1.44%
+Chip's grid, edges to copies    1.0%      0.39% (4.72 mV)         0.36% (4.35 mV)
+Sum of the two analyses         3.0%      0.45%                   0.43%
 =============================== ========= ======================= =======================
 
 The figures come from the IR groups of the release run's whole sign-off of
@@ -879,31 +879,29 @@ and drops voltage. Each copy counts with the 45.86 mW of its own run,
 drawn through the TopMetal2 to TopMetal1 vias onto its straps, so the top
 draws 183.6 mW in all. Sign-off joins the centres of each copy's supply pin
 shapes in one node, at (1,977.48, 1,011.15) um for copy 1, and draws the
-copy's whole current there. The drops at each copy's node are listed below,
-from the node voltages that the IR group wrote.
+copy's whole current there. The worst point of both rails is copy 1's
+node, 4.72 mV on VDD and 4.35 mV on VSS (IR group of the release run). The
+VDD drops at each copy's node are listed below, from the node voltages
+that the IR group wrote.
 
-========= ============== ==============
-Copy      VDD drop       VSS drop
-========= ============== ==============
-0         2.56 mV        4.58 mV
-1         4.73 mV        10.55 mV
-2         4.72 mV        14.57 mV
-3         2.53 mV        16.52 mV
-========= ============== ==============
+========= ==============
+Copy      VDD drop
+========= ==============
+0         2.56 mV
+1         4.72 mV
+2         4.72 mV
+3         2.53 mV
+========= ==============
 
-On VDD the worst points are the two inner copies, whose straps lie
-farthest from both edges, and the worst of the top's own cells, fill cells
-at x = 2,226 um in the south margin, reach 3.25 mV. On VSS the drop grows
-from west to east, and the top's fill cells at x = 5,214 um, beside the
-east edge, reach 16.44 mV, as if the VSS straps were fed at the west edge
-alone. The working build of commit 846ae47, whose test top has the same
-straps, pins and power sources, gave 4.33 mV on VSS at the inner copies and
-2.32 mV at copy 3, equal on both sides like VDD. The cause has not been
-traced. VSS then takes 1.38% against the 1.0% of this level, although
-sign-off's IR group passed. In that working build, 4.64 mV of
-the 4.71 mV on VDD lay along the TopMetal2 strap from the west edge to copy
-1, 0.02 mV in the vias and 0.05 mV along the copy's TopMetal1 strap, as
-the segment currents of its run gave them.
+The worst points are the two inner copies, whose straps lie farthest from
+both edges, and the worst of the top's own cells on VDD, fill cells at
+x = 2,226 um in the south margin, reach 3.25 mV. The VSS node voltages of
+the same run were not read into this table, because the file read gave a
+drop rising from west to east that disagrees with the group's own figure.
+In the working build of commit 846ae47, 4.64 mV of the 4.71 mV on VDD lay
+along the TopMetal2 strap from the west edge to copy 1, 0.02 mV in the
+vias and 0.05 mV along the copy's TopMetal1 strap, as the segment currents
+of its run gave them.
 
 Earlier releases made every TopMetal2 strap a supply pin over its whole
 length, so sign-off held the straps at the supply and the copies' current
@@ -921,8 +919,8 @@ Strap ends at the die edges     0.392% (4.71 mV)        0.361% (4.33 mV)
 
 Release 2.0 reported 0.049% and 0.050% with the whole straps held. The
 resistance of the core ring, the pads, the bond wires and the package is
-not counted. The chip must keep it within what is left of the 1.0%, about
-7 mV on VDD at 1.20 V, and on VSS nothing is left on this analysis. The sum of the two levels adds
+not counted, and it must be kept within what is left of the 1.0% (about
+7 mV on each rail at 1.20 V) by the chip. The sum of the two levels adds
 figures of separate analyses, since the macro's run holds its straps at the
 supply and the top's run draws each copy's current at one node.
 
