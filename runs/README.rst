@@ -90,6 +90,8 @@ release 2.0      55505f2   GDS               +0.255 s  0.000     +0.120 s   n/a 
 quad 2.0         55505f2   GDS               +0.131 s  0.000     +0.060 s   n/a       0      n/a          353
 release 2.1      c2c64bc   GDS               +0.255 s  0.000     +0.120 s   n/a       0      n/a          40,774
 quad 2.1         c2c64bc   GDS               +0.097 s  0.000     +0.062 s   n/a       0      n/a          362
+release 3.0      6f6f3e6   GDS               +0.180 s  0.000     +0.120 s   n/a       0      n/a          40,456
+quad 3.0         6f6f3e6   GDS               +0.583 s  0.000     +0.067 s   n/a       0      n/a          367
 ===============  ========  ================  ========  ========  =========  ========  =====  ===========  =========
 
 ``b2`` and ``b1`` are ``BUTTERFLIES`` = 2 and 1. Slacks marked ``e`` are
@@ -163,7 +165,9 @@ working build's SHA-256 (record "Release 2.0: spare cells"). Release 2.1
 and quad 2.1 are the release run of the metal-only ECO on a clean
 checkout, whose ECO build's final DEF has the working build's SHA-256, and
 whose cells are release 2.0's (record "Metal-only ECO: power saturation
-flag and revision").
+flag and revision"). Release 3.0 and quad 3.0 are the release run of the new
+base layout on a clean checkout, whose final DEFs have the working build's
+SHA-256 (record "Release 3.0: the stop and framing mends").
 
 The ``quad`` runs are the four-copy test top. The first two were routed on
 trial views of the placed macro, so their slacks (marked ``t``) are
@@ -252,6 +256,9 @@ mutants-survivors.rst    Survivors of the mutants group with their tests and pro
                          of commit c2c64bc, with the frozen figures, the
                          masks, the used spares and the views' manifest
                          (picture ``eco-spares.png``)
+``release-3.0.rst``      release 3.0, quad 3.0: the stop and framing mends, the scan
+                         output and edge input steps of path repair, and the test
+                         top's grid fed at its die edges
 ``eco-saturation.rst``   eco saturation, quad eco: STATUS[6] SATURATED as a
                          functional ECO on release 1.2's routed database, the
                          patch, the frozen figures and the figures before and
