@@ -9,9 +9,11 @@ SIGNOFF_FLAGS=--record`` on a fresh clone of that commit, beside the locked
 limits, with an empty build folder, on eight threads (``CORES`` = 8),
 started at 05:04:54 UTC on 2026-12-23. Every figure below comes from that
 run unless a line says otherwise. The commits after 6f6f3e6 change
-records, documents, the pending list, the model's IDENT test, the flag
-mutants' line list and a comment of the sign-off configuration, not the
-build.
+records, documents, the pending list and a comment of the sign-off
+configuration, and mend tests of continuous integration that this run
+does not run (the model's IDENT test, the IDENT values of the unit and
+array benches, the accumulation unit bench's new port and the flag
+mutants' line list), not the build or the sign-off.
 
 1. Verdicts
 -----------
