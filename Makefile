@@ -134,7 +134,8 @@ xcheck-ci: place
 
 # Scripts that read made-up inputs only
 test-scripts:
-	python3 -m pytest -q -p no:cacheprovider tests/flow/test_tree_compare.py tests/flow/test_view_manifest.py
+	python3 -m pytest -q -p no:cacheprovider tests/flow/test_tree_compare.py tests/flow/test_view_manifest.py \
+	    tests/flow/test_check_view_period.py
 
 test: check-model check-cases check-addrmap test-scripts flag-mutants test-flag-mutants power-mutants test-power-mutants \
       unit array bench-signoff flow-ci xcheck-ci
@@ -150,9 +151,10 @@ test: check-model check-cases check-addrmap test-scripts flag-mutants test-flag-
 # SIGNOFF_FLAGS: extra options for the whole sign-off runs, e.g. --record
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-spares-final check-clock scan-flush scan-flush-quad xcheck xcheck-netlist flat \
-              check-antenna check-scan-enable
+              check-antenna check-scan-enable check-view-period
 
-.PHONY: signoff layouts check-antenna test-check-antenna check-scan-enable test-check-scan-enable
+.PHONY: signoff layouts check-antenna test-check-antenna check-scan-enable test-check-scan-enable \
+        check-view-period
 layouts: final views quad
 
 # Strict antenna rules on both GDS, the macro and the top side by side
@@ -182,6 +184,13 @@ check-scan-enable: $(MACRO)/final.gds
 
 test-check-scan-enable: $(MACRO)/final.gds
 	python3 tests/flow/test_check_scan_enable.py
+
+# Minimum period of clk in the slow Liberty view, against the budget of the
+# specification (Section 9, "Slow view")
+VIEW_PERIOD_MAX := 8.36
+
+check-view-period: $(VIEWS_OUT)/acq_slow.lib
+	python3 scripts/check_view_period.py --lib $(VIEWS_OUT)/acq_slow.lib --max $(VIEW_PERIOD_MAX)
 
 signoff: layouts
 	@failed=""; \
