@@ -253,8 +253,13 @@ set hold_margin         0.10
 # area and power
 set hold_cells          {sg13g2_dlygate4sd3_1}
 
-# Setup slack that repair on extracted wires aims at
-set eco_setup_margin    0.15
+# Setup slack that repair on extracted wires aims at. The slow Liberty view
+# must give clk a minimum period of at most 8.36 ns (Specification, Section
+# 9), which asks 0.15 ns of slack in the view, and the view times the worst
+# paths 0.07 to 0.10 ns below sign-off. Aiming at 0.40 ns gave the view
+# 8.289 ns and sign-off +0.293 ns; 0.30 ns gave 8.331 ns, with the view 0.102
+# ns below sign-off, and 0.15 ns gave 8.403 ns (runs/release-3.1.rst).
+set eco_setup_margin    0.40
 
 # Percent of the slew and capacitance limits kept in hand. Repair on
 # extracted wires keeps more slew in hand, since a net that it buffers may
