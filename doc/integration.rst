@@ -14,25 +14,31 @@ the west edge of copy 0, the east edge of copy 3 and the power grid. The four-co
 test top ``acq_quad`` is this arrangement with its own ports, clock tree and
 grid, and most figures for the array below come from it.
 
-The views and figures describe release 3.0, the base layout of the next
-tape-out, a new layout of all layers built from the RTL. The RTL holds
-STATUS[6] SATURATED and, from release 2.1 on, STATUS[7] POWER_SATURATED
-and IDENT[15:8] REVISION, which reads 0x02 in release 3.0 (Section 5.4).
-It also holds two mends. BLOCKS and the three cycle-count registers count
-a unit's done that arrives in the cycle in which a STOP or framing error
-halts the search, and no beat is held after a framing error (Aveiro-ACQ
-Interface, Sections 5.4 and 6.3). The layout carries 1,800 spare cells in
-72 groups, none of them used, so that a later fix can be made in the metal
-layers alone (Sections 9.2 to 9.4). The outline, the pins and the pin
-order are those of Section 1, the same as release 2.0's, so a chip
-floorplanned with release 2.0's LEF keeps its floorplan. The placement,
-the clock tree, the scan chains and the timing are new. The release is the
-run of ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
-6f6f3e6, which built the macro, its views and the test top, ran the
-project's own checks on them and ran the whole sign-off of both levels
-(record "Release 3.0: the stop and framing mends"). The figures of release
-3.0 below come from this run, from its reports or from the files that it
-wrote.
+The views and figures describe release 3.1, the base layout of the next
+tape-out. It is release 3.0's layout, a new layout of all layers built
+from the RTL, with the repair on extracted wires that follows detailed
+routing made again to aim at +0.40 ns of setup, so that the slow view
+meets its minimum period (Section 3.2). The RTL holds STATUS[6] SATURATED
+and, from release 2.1 on, STATUS[7] POWER_SATURATED and IDENT[15:8]
+REVISION, which reads 0x02 in releases 3.0 and 3.1 (Section 5.4). It also
+holds two mends of release 3.0. BLOCKS and the three cycle-count registers
+count a unit's done that arrives in the cycle in which a STOP or framing
+error halts the search, and no beat is held after a framing error
+(Aveiro-ACQ Interface, Sections 5.4 and 6.3). The layout carries 1,800
+spare cells in 72 groups, none of them used, so that a later fix can be
+made in the metal layers alone (Sections 9.2 to 9.4). The outline, the
+pins and the pin order are those of Section 1, the same as release 2.0's,
+so a chip floorplanned with release 2.0's LEF keeps its floorplan. The
+placement, the clock tree and the scan chains are release 3.0's, new
+against release 2.0, and release 3.1's repair changes its timing. The
+release is the run of ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+clone of commit ad521bd, which built the macro, its views and the test
+top, ran the project's own checks on them and ran the whole sign-off of
+both levels (record "Release 3.1: the slow view's minimum period"). The
+figures of release 3.1 below come from this run, from its reports or from
+the files that it wrote. Release 3.0, commit 6f6f3e6, was judged the same
+way (record "Release 3.0: the stop and framing mends"); a figure named
+release 3.0 comes from its run.
 
 Release 2.1 added STATUS[7] and REVISION to release 2.0 as a revision in
 the metal and via layers alone, made with ten of release 2.0's spare cells
@@ -57,10 +63,11 @@ output delay of 6.90 ns and, from release 3.0, ``scan_out`` against
 top's sign-off counts them from a copy's ``clk`` pin (Section 3.3). From
 release 3.0 it also takes hold cells left over on the edge inputs off where
 the hold margin allows. It keeps slews within 1.0 ns on data pins and
-0.33 ns on clock pins. None of these steps moves a port, a pin, a timing budget or an
+0.33 ns on clock pins, and from release 3.1 its repair on extracted wires
+aims at +0.40 ns of setup. None of these steps moves a port, a pin, a timing budget or an
 interface rule. Each figure names the run that made it and the run record
 that holds the run, by the record's title and section. A figure that was
-not measured on release 3.0 names the release or run it comes from.
+not measured on release 3.1 names the release or run it comes from.
 Section 10 lists the records, and figures that were never measured are
 marked so.
 
@@ -72,14 +79,17 @@ marked so.
 ----------------------
 
 The outline and the layers of one copy are listed below. The LEF abstract
-of release 3.0, written by the release run, has the outline of Section 1.1,
+of release 3.1, written by the release run, has the outline of Section 1.1,
 the pins of Sections 1.2 and 1.3 and the supply straps of Section 7.1,
 which have kept the shapes of release 1.0's. The pins were read at the
 ends of each bus and at each single pin, and the straps all. The LEF was
 not compared whole with release 2.0's, whose build was not at hand. Its
 SHA-256 is listed in Section 9.1. The obstructions over the logic follow
 the drawn shapes and the pins' antenna figures follow the routes, so both
-can differ from release 2.0's.
+can differ from release 2.0's. Against release 3.0's LEF, release 3.1's
+has the same outline, pins, pin shapes and pin order
+(``scripts/lef_compare.py``) and differs only in the antenna figures of
+pins whose wires its repair routed again.
 
 =============================== ===================================================
 Item                            Value
@@ -168,7 +178,7 @@ height. The rules below follow from the test top.
   (ratio up to 279.5 against 200), while sign-off's antenna group and the
   strict antenna check passed on the same nets (record "First layout of the
   four-copy test top", Section 10, and record "Antenna rules and scan
-  enable timing of the routed layouts", Section 1). On release 3.0 the
+  enable timing of the routed layouts", Section 1). On release 3.1 the
   strict antenna check passed all 31 rules on the macro and on the test
   top in the own checks of the release run, and sign-off's antenna group
   passed at both levels.
@@ -287,7 +297,7 @@ at 1 in mode ``shift`` by case analysis, so neither mode times it
 
 The hand-off SDC (``acq.sdc`` and ``acq_shift.sdc``) is written flat after
 the clock tree, with the port delays referred to the clock pin nearest the
-mean arrival at the slow corner. On release 3.0 that pin is the clock pin
+mean arrival at the slow corner. On release 3.1 that pin is the clock pin
 of the register ``u_fft.word0_q[2]``, which the hand-off SDC of both modes
 names in the release run. Release 2.0 referred to the register
 ``u_fft.g_butterfly[0].u_butterfly.factor_im[0]``.
@@ -298,7 +308,7 @@ names in the release run. Release 2.0 referred to the register
 The timing views are listed below. Each was written from the routed
 database at its corner, on the wires extracted at that corner, as on the
 first views (record "First hand-off views of the macro and flat timing of
-the test top", Section 2). The views of release 3.0 are written the same
+the test top", Section 2). The views of release 3.1 are written the same
 way by ``make views``, from the routed database of the macro, and their
 SHA-256 sums are listed in Section 9.1.
 
@@ -333,16 +343,16 @@ measured on the same database and wires as the rest of the view. The data
 arcs already hold the insertion of their own registers, so a timer adds
 nothing to them, and ``report_clock_latency -include_internal_latency``
 adds the insertion to the latency at the pin. The view manifest lists the
-rising arcs at an input slew of 0.1 ns, given below for release 3.0 with
+rising arcs at an input slew of 0.1 ns, given below for release 3.1 with
 release 2.0's midpoint beside them (view manifest of the release run's
 views, Section 9.1, and record "Release 2.0: spare cells", Section 6).
 
 ====== ============= ============= =============== ===================
 Corner Min (ns)      Max (ns)      Midpoint (ns)   Midpoint, 2.0 (ns)
 ====== ============= ============= =============== ===================
-slow   1.833         2.210         2.021           2.120
-typ    1.159         1.378         1.268           1.334
-fast   0.773         0.924         0.849           0.880
+slow   1.832         2.210         2.021           2.120
+typ    1.158         1.378         1.268           1.334
+fast   0.773         0.924         0.848           0.880
 ====== ============= ============= =============== ===================
 
 A chip's tree that balances the copies against its own registers must
@@ -356,18 +366,24 @@ chip here, since the test top drives its four ``clk`` pins by hand
 The models were made without the SDC's ``set_driving_cell`` and
 ``set_case_analysis`` lines. Each arc is therefore the worse of both modes,
 and the scan arcs are kept for the shift mode. The minimum period of ``clk``
-in the slow view of release 3.0 is 8.403 ns against the 8.51 ns clock, as
-read from the view that the release run wrote (release 2.0: 8.356 ns). It
-misses the specification's budget of 8.36 ns for the view by 0.043 ns
-(Aveiro-ACQ Specification, Section 9). The view leaves the worst internal
-path 0.073 ns less margin than the macro's sign-off does, which finds it
-+0.180 ns from ``u_wipeoff.group_position[0]`` to
-``u_wipeoff.carry_q[15]``. On release 2.0 such a path was traced to its
-launch on the free clock tree and its capture behind the wipe-off unit's
-clock gate, two branches that the view and sign-off time differently
-(record "Release 2.0: spare cells", Section 6). In the same run the test
-top's sign-off meets the view's minimum period by 0.107 ns at the slow
-corner, at copy 0's ``clk`` pin (release 2.0: 0.154 ns).
+in the slow view of release 3.1 is 8.289 ns against the 8.51 ns clock, as
+read from the view that the release run wrote, within the specification's
+budget of 8.36 ns for the view (Aveiro-ACQ Specification, Section 9;
+release 3.0: 8.403 ns, release 2.0: 8.356 ns). ``make signoff`` holds the
+view to that budget (``make check-view-period``). The view leaves the
+worst internal path 0.072 ns less margin than the macro's sign-off does,
+which finds it +0.293 ns from ``u_wipeoff.group_position[0]`` to
+``u_wipeoff.write_point[31]``. On that path the view's data arrive 0.080
+ns later than sign-off's, while its launch and capture branches give it
+0.012 ns more and its reconvergence credit is 0.005 ns smaller. The views'
+parasitics, and so the hand-off SPEF, come from the layout tool's
+extraction. Over the macro's nets its resistance totals 24% of that of
+sign-off's extraction and its capacitance 103% (release 3.1's slow SPEF
+against sign-off's slow parasitics), and the cells that drive long nets
+read slower in the view. A chip that times the copies on the hand-off SPEF
+will see other wire delays than the macro's sign-off. In the same run the
+test top's sign-off meets the view's minimum period by 0.221 ns at the
+slow corner, at copy 0's ``clk`` pin (release 3.0: 0.107 ns).
 
 3.3 Agreement with flat timing
 ------------------------------
@@ -380,7 +396,7 @@ Flat, the reference is the register nearest that mean. On the views it is
 copy 1's ``clk`` pin plus the midpoint of the insertion of Section 3.2,
 which the constraints take from ``report_clock_latency`` with and without
 its insertion (``constraints/acq_quad.sdc`` with ``acq_quad_reference`` set
-to ``registers``, in a session of one corner). The results of release 3.0
+to ``registers``, in a session of one corner). The results of release 3.1
 are listed below, from the flat timing of the own checks of its release
 run (summary of that flat timing and the tables that it writes for each
 corner and mode).
@@ -389,8 +405,8 @@ corner and mode).
 Pins     Checks  Worst difference Least flat setup   Least flat hold
                  (ns)             (ns)               (ns)
 ======== ======= ================ ================== ==================
-Hop      1,728   0.010            +4.824, slow       +0.438, fast
-Edge     1,248   0.170            +0.140, slow       +0.065, fast
+Hop      1,728   0.010            +4.798, slow       +0.436, fast
+Edge     1,248   0.170            +0.149, slow       +0.065, fast
 Limit            0.255            0                  0
 ======== ======= ================ ================== ==================
 
@@ -442,7 +458,8 @@ registers, 72 spare flops and 8 SRAM clock pins) therefore sits 11 cells
 below ``clk`` (Aveiro-ACQ Specification, Section 8.2). The branch of the
 SRAM clock pins aims 0.20 ns ahead of the latest register, which saves hold
 cells in front of the SRAM pins, so the SRAM clock pins are the earliest
-sinks. The figures of release 3.0 are listed below. Insertion is the latest
+sinks. The figures of release 3.1 are listed below; its tree is release
+3.0's, whose own check gave the same insertion and skew. Insertion is the latest
 arrival at a flop or SRAM clock pin and skew the spread over all of them,
 from the project's clock check. The mean arrival and the skew of the 175
 port registers are sign-off's.
@@ -451,9 +468,9 @@ port registers are sign-off's.
 Corner Insertion (ns)  Skew (ns)  Mean arrival (ns)    Port-register skew
                                                        (ns)
 ====== =============== ========== ==================== =====================
-slow   2.410           0.423      2.088                0.146
-typ    1.551           0.290      1.338                0.122
-fast   1.043           0.201      0.910                0.100
+slow   2.410           0.423      2.088                0.150
+typ    1.551           0.290      1.337                0.126
+fast   1.043           0.201      0.910                0.102
 Limit  2.7             0.6        n/a                  n/a
 ====== =============== ========== ==================== =====================
 
@@ -475,7 +492,7 @@ Release 1.0's tree, of equal splits, gave 2.161, 1.366 and 0.901 ns of
 insertion and 0.267, 0.155 and 0.089 ns of skew. The tree of full nodes
 drives more load per node over longer wires, for 42% less clock power
 (record "Power and area recovery", Section 3.4). The capacitance of
-``clk`` in the views of release 3.0 is 0.0191 pF at the slow corner,
+``clk`` in the views of release 3.1 is 0.0191 pF at the slow corner,
 0.0199 pF at the typical and 0.0209 pF at the fast one (release 2.0:
 0.0187, 0.0196 and 0.0206 pF).
 
@@ -489,8 +506,9 @@ trees of two neighbours. The test top shows one way. Its clock port sits at
 the mean offset of the four pins, and each pin is driven by an
 ``sg13g2_buf_16`` of its own beside the port (run quad roots, record
 "Second layout of the four-copy test top", Sections 3 and 4). On the test
-top of release 3.0 sign-off reads a late arrival of 0.393 ns at copy 3's
-pin and 0.390 ns at copy 0's, against 0.277 ns at copy 1's, at the slow
+top of release 3.1, as of release 3.0, sign-off reads a late arrival of
+0.393 ns at copy 3's pin and 0.390 ns at copy 0's, against 0.277 ns at
+copy 1's, at the slow
 corner on extracted wires (timing reports of the slow corner in the
 release run, release 2.0: 0.390 ns at copy 3's pin). Copy 2's arrival and
 the arrivals on the layout flow's estimated wires were not read from
@@ -512,7 +530,7 @@ points below follow from the record of quad roots and from Section 4.3.
 ----------------------------
 
 The least slacks of the hop paths in the test top, flat on extracted wires,
-are listed below for release 3.0, with release 2.0's beside them. They
+are listed below for release 3.1, with release 2.0's beside them. They
 include the test top's own difference of arrival at the copies' pins. The
 hop pins are the 43 forward bits into copies 1 to 3 and ``e_smp_ready`` of
 copies 0 to 2, with the ``scan_in`` pins of copies 1 to 3 added in mode
@@ -520,16 +538,16 @@ copies 0 to 2, with the ``scan_in`` pins of copies 1 to 3 added in mode
 
 ====== ======= ============ ============ ============ ============ ============
 Corner Check   Forward      Forward      Ready hops,  Ready hops,  Scan hops,
-               hops, 2.0    hops, 3.0    2.0          3.0          shift, 3.0
+               hops, 2.0    hops, 3.1    2.0          3.1          shift, 3.1
                (ns)         (ns)         (ns)         (ns)         (ns)
 ====== ======= ============ ============ ============ ============ ============
-slow   setup   4.844        4.824        5.399        5.974        35.960
-slow   hold    1.345        1.171        1.785        1.205        2.177
-typ    hold    0.795        0.702        1.070        0.715        1.272
-fast   hold    0.493        0.439        0.672        0.438        0.778
+slow   setup   4.844        4.798        5.399        5.977        35.960
+slow   hold    1.345        1.190        1.785        1.203        2.177
+typ    hold    0.795        0.705        1.070        0.714        1.272
+fast   hold    0.493        0.436        0.672        0.438        0.778
 ====== ======= ============ ============ ============ ============ ============
 
-The columns 3.0 come from the flat timing of the own checks of the release
+The columns 3.1 come from the flat timing of the own checks of the release
 run, read from the tables that the flat timing script writes for each
 corner and mode, and the columns 2.0 from those of release 2.0 (record
 "Release 2.0: spare cells", Section 4). Release 1.0's test top gave
@@ -542,7 +560,8 @@ arrive less than 0.43 ns later than its west neighbour's, and less than
 0.43 ns later than its east neighbour's, before a hop misses hold. The
 chip must keep its own difference inside those figures. Both rest on the
 clock tree of Section 4.1. Against release 2.0 the forward margin fell by
-0.054 ns and the ready margin by 0.234 ns at the fast corner. The hold
+0.057 ns and the ready margin by 0.234 ns at the fast corner, most of it
+from release 3.0's new layout (release 3.0: 0.439 and 0.438 ns). The hold
 cells left over on the edge inputs, which path repair takes off from
 release 3.0, are a likely cause of the second, which was not traced.
 
@@ -550,8 +569,8 @@ release 3.0, are a likely cause of the second, which was not traced.
 ------------------------------
 
 The port budgets count from the mean arrival at the copy's registers, which
-is the ``clk`` pin's arrival plus 2.088 ns at the slow corner, 1.338 ns at
-the typical and 0.910 ns at the fast one on release 3.0 (Section 4.1,
+is the ``clk`` pin's arrival plus 2.088 ns at the slow corner, 1.337 ns at
+the typical and 0.910 ns at the fast one on release 3.1 (Section 4.1,
 release 2.0: 2.142, 1.377 and 0.936 ns). The views' midpoint of Section
 3.2 lies within 0.07 ns of these. The capture memory, the ring sender and
 the east receiver must be clocked to match that arrival, as a fifth copy
@@ -563,17 +582,17 @@ views, record "First layout of the four-copy test top", Sections 8 and
 
 The test top's sign-off counts its ports from copy 1's ``clk`` pin
 (Section 3.3), so its outputs carry the macro's whole clock-to-output. On
-release 3.0 its slack group meets the budget of the west and east outputs
-by +0.583 ns at the slow corner, at copy 3's output ``e_smp_data[11]``
+release 3.1 its slack group meets the budget of the west and east outputs
+by +0.591 ns at the slow corner, at copy 3's output ``e_smp_data[13]``
 (timing reports of the release run's sign-off of ``acq_quad``, release
-2.0: +0.505 ns at copy 3's ``e_smp_data[1]``). The registers of the west and east outputs
+2.0: +0.505 ns at copy 3's ``e_smp_data[1]``, release 3.0: +0.583 ns). The registers of the west and east outputs
 are placed at their ports, and their paths carry buffers, not delay
 cells, for hold. Without that, the first build of the recovered macro
 missed the top's budget by 0.575 ns (record "Power and area recovery",
-Sections 1 and 3.5). On release 3.0 the macro's east outputs leave it
-between 2.97 and 3.09 ns after ``clk`` at the slow corner, about 2.2 ns of
+Sections 1 and 3.5). On release 3.1 the macro's east outputs leave it
+between 2.98 and 3.10 ns after ``clk`` at the slow corner, about 2.2 ns of
 it the clock's insertion. These times follow from the output setup slacks
-of +3.000 to +3.121 ns that sign-off's timing reports give for the 43 east
+of +2.996 to +3.112 ns that sign-off's timing reports give for the 43 east
 outputs in the release run, with the port delays counted from the mean
 arrival of 2.088 ns (release 2.0: 3.00 to 3.13 ns). An east receiver
 clocked earlier than the copies' registers loses the difference.
@@ -739,19 +758,19 @@ to 7.
 
 Chains shift at 25 MHz (40 ns) with ``scan_en`` at 1. The flush was
 simulated with ``rst_n`` held at 1. A full load of the array takes 2,736
-shifts on release 3.0, as on release 2.0. The last flops of most chains
+shifts on release 3.1, as on release 2.0. The last flops of most chains
 have no reset, so ``scan_out`` can be unknown after reset in mode
 ``func``, where it has no meaning (record "First scan flush and
 four-state simulation", Section 5). The scan hops between copies met hold
-by 0.778 ns at the fast corner in the flat timing of release 3.0 that
+by 0.778 ns at the fast corner in the flat timing of release 3.1 that
 gives Section 4.3 its figures (release 2.0: 0.740 ns).
 
 Sign-off also times ``scan_out`` in mode ``func`` against the south
-budget of Section 3.1. On release 3.0 path repair holds ``scan_out`` to
+budget of Section 3.1. From release 3.0 path repair holds ``scan_out`` to
 an output delay of 6.05 ns, so the macro's least output setup is
-+3.159 ns at ``scan_out[4]`` at the slow corner, behind the last flop of
++3.147 ns at ``scan_out[4]`` at the slow corner on release 3.1, behind the last flop of
 chain 4 (timing reports of the release run's sign-off of ``acq``). The
-test top's least ``scan_out`` setup is +0.763 ns, at copy 3's
+test top's least ``scan_out`` setup is +0.749 ns, at copy 3's
 ``scan_out[4]`` (timing reports of its sign-off of ``acq_quad``). Release
 2.0 gave the macro +2.588 ns at ``scan_out[5]`` and the test top
 +0.131 ns at copy 3's ``scan_out[5]`` (record "Release 2.0: spare cells",
@@ -759,10 +778,10 @@ Sections 2 and 3). The path is met, and ``scan_out`` carries no
 data in mode ``func``.
 
 At the test top's own inputs sign-off's slack group finds the least hold
-slack at the fast corner on the views, +0.067 ns on release 3.0 at the
-input ``scan_in[7]`` into copy 0 (timing reports of the release run's
-sign-off of ``acq_quad``, release 2.0: +0.060 ns at ``e_smp_ready`` into
-copy 3). Sign-off counts those ports from copy 1's ``clk`` pin, and flat timing,
+slack at the fast corner on the views, +0.064 ns on release 3.1 at the
+input ``scan_in[0]`` into copy 0 (timing reports of the release run's
+sign-off of ``acq_quad``, release 3.0: +0.067 ns at ``scan_in[7]``,
+release 2.0: +0.060 ns at ``e_smp_ready`` into copy 3). Sign-off counts those ports from copy 1's ``clk`` pin, and flat timing,
 which counts from the registers, finds no edge pin of a copy under
 +0.065 ns at the fast corner (Section 3.3). The top's hold is repaired
 after routing, on the wires extracted at the fast corner as sign-off
@@ -780,9 +799,10 @@ of 0.10 ns (record "Edge timing of the test top", Section 2.4).
 Sign-off holds ``scan_en`` by case analysis, so the project's scan enable
 check times it in mode ``shift`` with the case analysis released (record
 "Antenna rules and scan enable timing of the routed layouts", Section 2).
-The results are listed below. Release 3.0's figures come from the own
-checks of its release run, and release 2.0's stand beside them (record
-"Release 2.0: spare cells", Section 4). In release 3.0 the check timed the
+The results are listed below. Release 3.1's figures come from the own
+checks of its release run and equal release 3.0's, and release 2.0's stand
+beside them (record "Release 2.0: spare cells", Section 4). In release 3.1
+the check timed the
 5,878 loads of ``scan_en``, the test enables of the 411 clock gates beside
 the 5,467 scan flops, and no endpoint missed at any corner (release 2.0:
 5,892 loads beside 5,465 scan flops). The least setup is at the test
@@ -790,7 +810,7 @@ enable of the wipe-off unit's clock gate and the least hold at a register
 of buffer B's port at every corner.
 
 ====== ============ ============ ==========================
-Corner Setup, 3.0   Hold, 3.0    Release 2.0 (setup, hold)
+Corner Setup, 3.1   Hold, 3.1    Release 2.0 (setup, hold)
        (ns)         (ns)         (ns)
 ====== ============ ============ ==========================
 slow   +31.636      +2.065       +31.758, +1.929
@@ -875,7 +895,7 @@ straps where they end, so the grid is fed there alone. The top's supply
 pins are the 2.0 um shapes at the two ends of each strap, 66 for each
 rail, and the sign-off configuration lists the same 66 points of each rail
 as its power sources. The rest of every 5,241.60 um strap carries current
-and drops voltage. Each copy counts with the 45.86 mW of its own run,
+and drops voltage. Each copy counts with the 45.87 mW of its own run,
 drawn through the TopMetal2 to TopMetal1 vias onto its straps, so the top
 draws 183.6 mW in all. Sign-off joins the centres of each copy's supply pin
 shapes in one node, at (1,977.48, 1,011.15) um for copy 1, and draws the
@@ -940,6 +960,7 @@ One copy, releases 1.1 and 1.2  not measured     45.20 mW         not measured
 One copy, release 1.3           not measured     45.23 mW         not measured
 One copy, release 2.0           not measured     46.13 mW         not measured
 One copy, release 3.0           not measured     45.86 mW         not measured
+One copy, release 3.1           not measured     45.87 mW         not measured
 Four copies and the test top's  not measured     219.1 mW         not measured
 own cells, release 1.0
 Four copies and the test top's  not measured     181.0 mW         not measured
@@ -950,13 +971,15 @@ Four copies and the test top's  not measured     184.72 mW        not measured
 own cells, release 2.0
 Four copies and the test top's  not measured     183.65 mW        not measured
 own cells, release 3.0
+Four copies and the test top's  not measured     183.66 mW        not measured
+own cells, release 3.1
 =============================== ================ ================ ================
 
 The rows of one copy come from the power group of sign-off's run of
 ``acq`` of each release (its release run, and Section 2 of each earlier release's
-record). The group splits release 3.0's 45.86 mW into 34.98 mW internal,
-10.87 mW switching and 0.011 mW leakage, with 6.27 mW in the clock
-network, 16.05 mW in the registers, 8.48 mW in the logic and 15.06 mW in
+record). The group splits release 3.1's 45.87 mW into 34.99 mW internal,
+10.87 mW switching and 0.011 mW leakage, with 6.28 mW in the clock
+network, 16.04 mW in the registers, 8.48 mW in the logic and 15.06 mW in
 the SRAMs. The spare cells take 0.376 mW of it, nearly all in the clock
 pins of the 72 spare flops (Section 9.2). Release 2.0 split its 46.13 mW
 into 35.00 mW internal, 11.12 mW switching and 0.011 mW leakage, with
@@ -964,8 +987,8 @@ into 35.00 mW internal, 11.12 mW switching and 0.011 mW leakage, with
 logic and 15.06 mW in the SRAMs. At 1.20 V one copy draws about 38 mA. The
 rows of four copies are from the whole sign-off of ``acq_quad`` of each
 release. The test top counts each copy at its own run's figure, so its row
-adds only its own cells to four copies, and release 3.0's 183.65 mW counts
-each copy at 45.86 mW.
+adds only its own cells to four copies, and release 3.1's 183.66 mW counts
+each copy at 45.87 mW.
 
 
 8 Known Limitations and Listed Misses
@@ -974,13 +997,13 @@ each copy at 45.86 mW.
 8.1 Listed misses
 -----------------
 
-The misses listed for release 3.0 are given below.
+The misses listed for release 3.1 are given below.
 
 ========================= ======================================= ==================================================
 Key                       Figure                                  Meaning for integration
 ========================= ======================================= ==================================================
-``placed_cells``          42,256 placed cells, 40,456 of them     None. The outline is the one fixed at RTL freeze,
-                          other than spares, against about        56.65% full at the start of release 3.0's layout
+``placed_cells``          42,249 placed cells, 40,449 of them     None. The outline is the one fixed at RTL freeze,
+                          other than spares, against about        56.65% full at the start of release 3.1's layout
                           33,000, with ``BUTTERFLIES`` = 2        with the spares
 ``quad_edge_reference``   Sign-off times the test top's edge      Time the edges on the views from the copies'
                           ports from copy 1's ``clk`` pin, about  registers as Section 3.3 gives, where they agree
@@ -989,13 +1012,13 @@ Key                       Figure                                  Meaning for in
                                                                   own
 ========================= ======================================= ==================================================
 
-Release 3.0 draws 45.86 mW a copy at the typical corner on the workload
-and so meets the target of 46.0 mW, which release 2.0 missed at
+Release 3.1 draws 45.87 mW a copy at the typical corner on the workload
+(release 3.0: 45.86 mW) and so meets the target of 46.0 mW, which release 2.0 missed at
 46.13 mW. Release 1.0 placed 53,332 cells, releases 1.1 and 1.2 placed
 40,678 and release 1.3 placed 40,707 (record "Release 1.3", Section 2).
 Release 2.0 placed 42,574, 40,774 of them other than spares (record
-"Release 2.0: spare cells", Section 2). Release 3.0 places 42,256 in its
-release run, 40,456 of them other than the 1,800 spares, which is 0.6%
+"Release 2.0: spare cells", Section 2). Release 3.1 places 42,249 in its
+release run, 40,449 of them other than the 1,800 spares, which is 0.6%
 under release 1.3. Its sign-off holds the release to at most 42,914
 placed cells, release 1.3's count plus 1% and the spares, and to at most
 46.2 mW. The transforms take 7,698 cycles per block against the
@@ -1007,7 +1030,7 @@ The hold of ``scan_en`` is given in Section 6.3.
 --------------
 
 The open items that bear on these notes are given below, as they stand for
-the views of release 3.0.
+the views of release 3.1.
 
 =========================================== =====================================================================
 Item                                        State
@@ -1018,7 +1041,7 @@ Launch-off-shift at speed                   Not supported. The ``scan_en`` path 
                                             simulated at speed (Section 6.3)
 Capture unit's hold of a marked beat        Left without use by the launch fix (record "Launch stall at START",
                                             Section 2)
-Surviving mutants                           The whole sign-off of ``acq`` of release 3.0 catches 28 of 30 mutants
+Surviving mutants                           The whole sign-off of ``acq`` of release 3.1 catches 28 of 30 mutants
                                             and 20 of 20 in control logic. Its survivors, numbered 22 and 28 in
                                             that run, sit on the accumulator's final-pass term and the wipe-off
                                             unit's hold of a point, the two lines whose mutants the project's
@@ -1034,9 +1057,9 @@ Equivalence                                 Sign-off proves the final netlist eq
                                             for 340 compare points of the accumulator's squares, which rest on
                                             20,000 random cycles in each of 64 runs. Both proofs hold
                                             ``scan_en`` at 0 and leave ``scan_out`` out (release run of release
-                                            3.0)
+                                            3.1)
 Fixes in metal alone                        Made once, as release 2.1 on ten spares of release 2.0 (Section
-                                            9.4), and none on release 3.0. The router
+                                            9.4), and none on releases 3.0 and 3.1. The router
                                             reroutes every net that a fix taps whole, so four nets whose wires
                                             climbed to Metal4 and Metal5 took those masks into the revision,
                                             and it moved two untouched nets aside, one clock branch among
@@ -1053,11 +1076,11 @@ The limitations below bear on the chip and are not listed as misses.
   ``clk`` pin, before the copies' registers by their insertion, and the top
   keeps the hold cells that this reference asks for at its edge inputs
   (Section 3.3).
-- The test top's least hold margin on the views is +0.067 ns at the fast
-  corner, at copy 0's input ``scan_in[7]``, and flat timing gives the edge
+- The test top's least hold margin on the views is +0.064 ns at the fast
+  corner, at copy 0's input ``scan_in[0]``, and flat timing gives the edge
   pins +0.065 ns or more, at copy 0's ``w_smp_ready`` (Sections 3.3 and
   6.2).
-- The least flat setup of an edge pin is +0.140 ns at the slow corner, at
+- The least flat setup of an edge pin is +0.149 ns at the slow corner, at
   copy 0's ``w_smp_valid``, behind the hold cells above (Section 3.3).
 - The forward and ready hops keep about 0.44 ns of hold at the fast corner,
   so the chip's clock may differ by less than 0.43 ns between neighbours
@@ -1070,7 +1093,7 @@ The limitations below bear on the chip and are not listed as misses.
 - The abstract's obstructions follow the drawn shapes, and routes of the
   chip over a copy have not been checked (Section 1.1).
 - A fix in the metal layers alone has the spare kinds and counts of
-  Section 9.2 to work with, all free in release 3.0. A change of release 1.3's size finds its four
+  Section 9.2 to work with, all free in release 3.1. A change of release 1.3's size finds its four
   flops in the two nearest places, and a larger one must reach farther
   groups, with longer wires and later arrivals (Section 9.3).
 
@@ -1082,7 +1105,7 @@ The limitations below bear on the chip and are not listed as misses.
 ---------
 
 The hand-off files of one copy are listed below with the make target that
-builds each, all under ``build/acq`` for release 3.0. Release 2.1's files
+builds each, all under ``build/acq`` for release 3.1. Release 2.1's files
 lay under ``build/eco/acq``, built by its ECO stage from release 2.0's.
 ``scripts/view_manifest.py`` lists the files for a given commit with their
 SHA-256 as a table, with the clock insertion that each Liberty view gives
@@ -1107,37 +1130,38 @@ File                                        Contents                          Ta
                                             (Section 9.2)
 =========================================== ================================= ===================
 
-The SHA-256 sums of release 3.0 are listed below, as the view manifest
+The SHA-256 sums of release 3.1 are listed below, as the view manifest
 gives them for the GDS and views that the release run wrote. The sums of
-release 2.1 are listed in the record "Metal-only ECO: power saturation flag
-and revision", Section 7, and those of release 2.0 in the record "Release
-2.0: spare cells", Section 6.
+release 3.0 are listed in the record "Release 3.0: the stop and framing
+mends", Section 6, those of release 2.1 in the record "Metal-only ECO:
+power saturation flag and revision", Section 7, and those of release 2.0
+in the record "Release 2.0: spare cells", Section 6.
 
 =================== ================================================================
 File                SHA-256
 =================== ================================================================
-``final.gds``       e5d331c93e8c6149446d84afdf1775b970f4d5e57d53f29a786e93c68e91fec1
-``acq.lef``         57d0efa27a93729119abb7d5c3bddc27bbb6a7110f145552f3affb763f184fe8
-``acq_slow.lib``    04e5fd6c43ec823d015bb62f4b41408acd08f834755c8d97eb6b23b5cd9d32b8
-``acq_typ.lib``     11b3b9d484ecf0a4f0d4a646e7f35fb1419408944d223b6f170cbb7b52befed8
-``acq_fast.lib``    2d5e888dfcb0bc41cf81fe6d4845c08d20a3fb4d666e4969b19bf1b8c156a422
-``acq.v``           675285d2fb0e0734fad9a2edebec8075e86ca49ae515c33c04f1d1c8657d7c00
-``acq_slow.spef``   7e9f1eb0ffa6be92def9469a4c1d68388b47a7554b74b9d7ebe6a3f153f9dab5
-``acq_typ.spef``    b2d7e9cd55ffb15a277d6ba2690b261a484c3932fca1e7795c1772dd4e6c4faa
-``acq_fast.spef``   4408de20fa1e1c472f3cbcf0a3fbe005629f8f3841ab5c8cedb0e8d06a63a3a3
+``final.gds``       9f6e0f331dd44434581839b0e042ecc3edca66675434372a1d658d12965ce3e2
+``acq.lef``         0157395a4cefb8b5c70322ab96605227b70da889c5534ab435efa8daa7f611b0
+``acq_slow.lib``    4515920b67130f1595737bff45254d7aa54864b4eebf871fbe440e0a1aaca23d
+``acq_typ.lib``     ecec0c1c48afc5a22752d91b615d42a12705f3884d3ab5b861c46b184c7bd0e4
+``acq_fast.lib``    bdd4f0d44078655082973a560b6e0dd2b02728bca5b3d752f65fcdaea60e9d4c
+``acq.v``           bb7d2b2108ee5bd1328a64f99e40506ed87c9379bd4a4f899ea8eb4305cae58a
+``acq_slow.spef``   8a9a5b1d1b14c0dedf233d31fa911c1f632411c4c50d8071daa42cd2e4c86ef5
+``acq_typ.spef``    b6d900e49e7cd11f452ca32079995845e53554fada7c60da7500e5d10484e5f0
+``acq_fast.spef``   b59eb3f53c3c7fa9523741eea4039d33ad6636a47e89dfdf994171176026f951
 ``acq.sdc``         0a94468078ed9419c27e9473bf1ef199f8d2595e193ddab0f92ff9e53f064488
 ``acq_shift.sdc``   56b8110ba7998b5e0fe877a160ac5a0f0c196449d252ec60832b3f64c4db4616
 ``acq_spares.csv``  0e66f3d741f831f8755f0dc35f036013249a6ae21737fafb9b0129197e40f29e
 =================== ================================================================
 
 The final DEF of the macro, from which the views are written, has the
-SHA-256 ``ae7a2edcbe86a968...``.
+SHA-256 ``7c531d2b6c87d67f...``.
 
 9.2 Spare cells
 ---------------
 
-Release 3.0 holds 1,800 spare cells in 72 groups of 25, with 19,202 um2 of
-cell area. That is 2.7% of the 714,790 um2 of standard cells that the
+Release 3.1 holds 1,800 spare cells in 72 groups of 25, with 19,202 um2 of
+cell area. That is 2.7% of the 714,908 um2 of standard cells that the
 placement group of the macro's sign-off reads in the release run. Every group holds the kinds listed below, with tie
 cells of its own (Aveiro-ACQ Specification, Section 7.5).
 
@@ -1273,15 +1297,15 @@ A fix must not do the following.
 9.4 Used spares
 ---------------
 
-Release 3.0 uses no spare. The ``used_for`` column of its spare list is
+Release 3.1 uses no spare. The ``used_for`` column of its spare list is
 empty on all 1,800 lines, and the floorplan check of the release run lists
 no used spare and finds every tie net and open output of the spare plan in
 place, so every group is full and the capacity of Section 9.3 stands whole.
 The only fix in metal alone so far was made on release 2.0 as release 2.1,
 with ten spares in groups 25 and 26 of the logic column and 31 and 33 of
 channel A (Aveiro-ACQ Specification, Section 7.6, and record "Metal-only
-ECO: power saturation flag and revision"). Release 3.0 holds that change
-in its RTL.
+ECO: power saturation flag and revision"). Releases 3.0 and 3.1 hold that
+change in their RTL.
 
 
 10 Run Records Cited
@@ -1293,6 +1317,11 @@ from each.
 ================================================================== ==========================================
 Record                                                             Runs cited
 ================================================================== ==========================================
+Release 3.1: the slow view's minimum period                        ``make signoff SIGNOFF_FLAGS=--record`` on
+                                                                   a clean clone of commit ad521bd: layouts,
+                                                                   views, own checks and whole runs of both
+                                                                   levels; the cause of release 3.0's slow
+                                                                   view and the repair targets tried
 Release 3.0: the stop and framing mends                            ``make signoff SIGNOFF_FLAGS=--record`` on
                                                                    a clean clone of commit 6f6f3e6: layouts,
                                                                    views, own checks and whole runs of both

@@ -37,8 +37,8 @@ After the last block the peak unit reports the two largest non-coherent
 values and their sum over the window. The macro is built with two
 butterflies per cycle (``BUTTERFLIES`` = 2), because one butterfly misses the
 block budget (Section 3.2), and with eight SRAM macros. The requirements
-estimated about 33,000 placed standard cells. The planned size is the 40,456
-cells other than spares that the routed macro of release 3.0 places, 23%
+estimated about 33,000 placed standard cells. The planned size is the 40,449
+cells other than spares that the routed macro of release 3.1 places, 23%
 over that estimate, with 1,800 spare cells beside them (Section 7.5).
 Release 1.3 placed 40,707 and release 1.0 53,332 (Section 7.1).
 
@@ -691,8 +691,8 @@ scan flops, and no tap or fill cells are placed at the start. The project
 floorplan check holds this figure to 56% within one percentage point either
 way, because the spare cells add 0.8 point to the 56% of the freeze and the
 cell budget of Section 9 lets the count move by 1%, or 0.2 point. The check
-of the release run gives 56.65% for release 3.0, and 59.81% with the flops
-counted as the scan flops that are placed.
+of the release run gives 56.65% for release 3.1, whose placement is release
+3.0's, and 59.81% with the flops counted as the scan flops that are placed.
 
 The core keeps a margin of 7.68 um on the west and east and 7.56 um on the
 north and south, in whole sites and rows. The table below gives the outline
@@ -719,10 +719,12 @@ The registers of the linked transform stages (Section 4.3) raised the
 starting utilization from 55.9% to 57.4%. The clock gates of synthesis,
 which take the place of the enable multiplexers, brought it to 55.8% in
 release 1.1 (floorplan check of its clean-checkout run). Release 3.0, with
-the saturation flags and its 1,800 spare cells, starts at 56.65%.
+the saturation flags and its 1,800 spare cells, starts at 56.65%, and
+release 3.1, its layout with the repair on extracted wires done again,
+starts from the same placement.
 
-The planned size is the measured count of the routed macro. Release 3.0
-places 42,256 standard cells without fill cells and SRAMs: 40,456 cells
+The planned size is the measured count of the routed macro. Release 3.1
+places 42,249 standard cells without fill cells and SRAMs: 40,449 cells
 other than spares, 0.6% under release 1.3's 40,707 and 23% over the
 requirements' estimate of about 33,000, and 1,800 spare cells. The table
 below gives the count by origin after synthesis, legal placement, the clock
@@ -730,7 +732,7 @@ tree and the final layout, as ``make cell-breakdown`` prints it from a
 build's netlist and stage DEFs, with release 2.0's final count beside it.
 Cells are classed by the instance names and masters that the flow gives
 them, and by their nets for the scan enable and clock trees. The figures
-are those of the build folder of release 3.0's release run, with
+are those of the build folder of release 3.1's release run, with
 ``BUTTERFLIES`` = 2.
 
 ============================  =========  =========  ==========  ======  ===========
@@ -742,30 +744,30 @@ Tie cells                     10         1,109      1,109       1,109   1,120
 Scan output buffers           0          8          8           8       8
 Scan enable tree              0          996        916         923     917
 Port buffers                  0          0          107         107     107
-Repair buffers and inverters  0          2,923      2,985       3,279   3,509
+Repair buffers and inverters  0          2,923      2,985       3,278   3,509
 Clock trunk                   0          0          4           4       4
 Clock tree                    0          0          1,020       1,020   1,032
 Clock gate copies             0          0          48          48      64
 Hold delay cells              0          0          1,894       2,316   2,370
-Hold buffers                  0          5          5           89      95
+Hold buffers                  0          5          5           83      95
 Antenna diodes                0          0          0           1       2
 Spare cells                   0          1,800      1,800       1,800   1,800
-Standard cells placed         31,952     38,393     41,448      42,256  42,574
-Placed without spare cells    31,952     36,593     39,648      40,456  40,774
+Standard cells placed         31,952     38,393     41,448      42,249  42,574
+Placed without spare cells    31,952     36,593     39,648      40,449  40,774
 ============================  =========  =========  ==========  ======  ===========
 
-Synthesis of release 3.0 gives 31,952 cells, among them 363 clock gates
+Synthesis of release 3.1 gives 31,952 cells, among them 363 clock gates
 (358 that synthesis puts in for register enables shared by eight bits or
 more, at most eight registers a gate, and the five of the RTL) and 5,395
 flops, two more than release 2.0 for STATUS[7]. The layout removes 400
 cells of synthesis, mostly buffers that repair replaces. The largest
-additions are the 3,279 buffers and inverters of repair, the 2,405 hold
+additions are the 3,278 buffers and inverters of repair, the 2,399 hold
 cells, of which 1,967 sit in front of SRAM pins (Section 7.2), the 1,109
 tie cells, each shared by at most eight nearby pins, the 1,072 cells of the
 clock trunk and tree with the clock gate copies, the 923 cells of the scan
 enable tree and the 1,800 spares. The flops become scan flops in place and
-add no cells. Against release 2.0's final layout, repair adds 230 fewer
-buffers and inverters and the layout holds 60 fewer hold cells.
+add no cells. Against release 2.0's final layout, repair adds 231 fewer
+buffers and inverters and the layout holds 66 fewer hold cells.
 
 In release 2.0, four changes of the flow, each measured on working builds
 between one step and the next, kept the cells other than spares within 1%
@@ -850,8 +852,8 @@ Section 9.
 ---------------
 
 The macro carries 1,800 spare cells in 72 groups, so that a fix after
-tape-out can be made in the metal layers alone (Section 7.6). Release 3.0
-uses none of them. The spares stand in groups. Every group holds every
+tape-out can be made in the metal layers alone (Section 7.6). Releases 3.0
+and 3.1 use none of them. The spares stand in groups. Every group holds every
 kind, with its own tie cells, and every standard cell of the macro lies
 within 150 um of the centre of a group, measured as a straight line from
 the centre of the cell. A group takes three rows and about 24 um, so each
@@ -958,7 +960,7 @@ Through a spare buffer from a farther leaf, the clock would arrive about
 5,395 registers) and at least nine more leaves, about nine more leaves of
 the scan enable tree, clock power of about 3.6 uW a flop at the typical
 corner by the Liberty model (0.26 mW for 72, two thirds of it inside the
-flops), and 72 more bits of shift, nine in each chain. In release 3.0,
+flops), and 72 more bits of shift, nine in each chain. In release 3.1,
 sign-off's power run gives the spares 0.376 mW, 5.2 uW a spare flop and
 next to nothing for the other spares (power group of the release run, by
 instance). In release 2.0 the free tree took 36 more leaves for them (run
@@ -1094,8 +1096,8 @@ which it relieves. In a working build whose SRAM clock pins came last,
 The 72 spare flops (Section 7.5) are sinks like any register, so the tree
 keeps its 11 levels with 5,475 sinks: 5,395 registers, the 72 spare flops
 and the eight SRAM clock pins. The table below gives the routed tree of
-release 3.0 (clock check of its release run), with release 2.0 and release
-1.0 beside it, each as insertion and skew.
+release 3.1, which is release 3.0's (clock check of its release run), with
+release 2.0 and release 1.0 beside it, each as insertion and skew.
 
 ======  ======  ==============  =========  ================  ================
 Corner  Levels  Insertion (ns)  Skew (ns)  Release 2.0 (ns)  Release 1.0 (ns)
@@ -1152,7 +1154,7 @@ Remaining for the wire to the register         0.92
 
 The same sum leaves about 2.3 ns for the 256x64 macros. The SRAM clock
 branch, which aims 0.20 ns ahead of the latest register (Section 8.2),
-adds up to that much to both. In release 3.0 the worst read path, from
+adds up to that much to both. In release 3.1 the worst read path, from
 ``u_lt`` to ``u_table.read_data[8]``, keeps +1.121 ns at the slow corner
 (timing reports of the release run's sign-off of ``acq``).
 
@@ -1189,26 +1191,26 @@ holds each one. Results name their run.
 =================== ========================================== ================================ ==============================
 Budget              Value                                      Result so far                    Checked by
 =================== ========================================== ================================ ==============================
-Period              8.51 ns in ``func``, 40 ns in ``shift``,   +0.180 ns setup at the slow      Sign-off timing
+Period              8.51 ns in ``func``, 40 ns in ``shift``,   +0.293 ns setup at the slow      Sign-off timing
                     aiming at +0.15 ns of setup                corner
-West and east ports 4.25 ns in and out for setup. Hold with    Setup +1.667 ns in, +3.000 ns    Sign-off port budgets and
+West and east ports 4.25 ns in and out for setup. Hold with    Setup +1.667 ns in, +2.996 ns    Sign-off port budgets and
                     inputs at the mean clock arrival and       out (slow), hold +0.162 ns in,   timing
                     outputs no earlier than 0.15 ns after it   +0.120 ns out (fast)
-South ports         3.4 ns                                     Setup +2.954 ns in, +3.159 ns    Sign-off port budgets and
+South ports         3.4 ns                                     Setup +2.954 ns in, +3.147 ns    Sign-off port budgets and
                                                                out (slow), hold +0.188 ns in    timing
                                                                (fast)
 Hold                0 ns or better at every corner             +0.120 ns at the fast corner     Sign-off timing
 SRAM read           About 0.92 ns left after access, derate,   +1.121 ns, the worst read path:  Sign-off timing
                     setup and uncertainty (Section 8.4)        ``u_lt`` read data to
                                                                ``u_table``
-Cells               Within 1% of release 1.3's 40,707 without  40,456 without the spares,       Sign-off size check and goals,
-                    the spares (about 33,000 estimated),       42,256 with them                 cell breakdown
+Cells               Within 1% of release 1.3's 40,707 without  40,449 without the spares,       Sign-off size check and goals,
+                    the spares (about 33,000 estimated),       42,249 with them                 cell breakdown
                     sign-off ceiling 66,000
 Spare cells         72 groups of every kind, every cell within 72 full groups, 1,800 cells,     Project floorplan check, on
                     150 um of a group, inputs on their own     none used, largest distance      the placed and the final
                     ties, open outputs (Section 7.5)           127.3 um, 432 tie nets,          layout
                                                                unchanged to the end
-Power               At most 46.0 mW at the typical corner on   45.86 mW, of it 0.38 mW the      Sign-off power group and goals
+Power               At most 46.0 mW at the typical corner on   45.87 mW, of it 0.38 mW the      Sign-off power group and goals
                     the workload run                           spares'
 Utilization         56% at the start within one point, spares  56.65%, 59.81% with the flops as Project floorplan check
                     counted, fixed outline                     scan flops
@@ -1222,28 +1224,32 @@ Block time          At most 11,000 cycles a block at averaging 9,503 (workload r
 Transform time      7,700 cycles given                         7,698 three transforms, product  Testbench TRANSFORM_CYCLES and
                                                                pass 521 beside them (workload   PRODUCT_CYCLES, workload run
                                                                run)
-Slow view           Minimum period at most 8.36 ns, and its    8.403 ns (missed by 0.043 ns).   Liberty view of the release
-                    worst internal path within 0.1 ns of       The view times the worst path    run against sign-off
-                    sign-off's                                 0.073 ns below sign-off
+Slow view           Minimum period at most 8.36 ns, and its    8.289 ns. The view times the     Liberty view of the release
+                    worst internal path within 0.1 ns of       worst path 0.072 ns below        run against sign-off; project
+                    sign-off's                                 sign-off                         view period check
 Hop paths           Liberty against flat timing within 0.255   Worst difference 0.010 ns in     Project flat-timing script
                     ns                                         1,728 checks
 Edge pins           Liberty, counted from the copies'          Worst difference 0.170 ns in     Project flat-timing script
-                    registers, against flat timing within      1,248 checks, flat setup +0.140
+                    registers, against flat timing within      1,248 checks, flat setup +0.149
                     0.255 ns, flat slack 0 or better           ns, hold +0.065 ns
 =================== ========================================== ================================ ==============================
 
 The SRAM read budget of Section 8.4 holds. The worst setup path runs from
-``u_wipeoff.group_position[0]`` to ``u_wipeoff.carry_q[15]``, a carry of
-the wipe-off unit, and the least hold margin is the output hold of
-``w_smp_ready``. Every result in the table comes from the run of ``make
-signoff`` on a clean clone of commit 6f6f3e6, which makes release 3.0: its
-whole sign-off of ``acq`` and of ``acq_quad`` and its own checks (run
-record "Release 3.0: the stop and framing mends"). The port budgets' slacks
-and the SRAM read slack are read from the timing reports of its run of
-``acq``, the spares' power from its power group by instance, and the slow
-view's minimum period from the view that it wrote. The slow view misses its
-budget of 8.36 ns, because sign-off's setup margin fell from +0.255 ns in
-release 2.0 to +0.180 ns (Section 10.2).
+``u_wipeoff.group_position[0]`` to ``u_wipeoff.write_point[31]``, through
+the averaging adders of the wipe-off unit, and the least hold margin is
+the output hold of ``w_smp_ready``. Every result in the table comes from
+the run of ``make signoff`` on a clean clone of commit ad521bd, which makes
+release 3.1: its whole sign-off of ``acq`` and of ``acq_quad`` and its own
+checks (run record "Release 3.1: the slow view's minimum period"). The
+port budgets' slacks and the SRAM read slack are read from the timing
+reports of its run of ``acq``, the spares' power from its power group by
+instance, and the slow view's minimum period from the view that it wrote,
+which ``make check-view-period`` holds to 8.36 ns in every run of ``make
+signoff``. The view's minimum period is the clock period less the worst
+setup slack of the paths between registers as the view times them, so it
+asks 0.15 ns of that slack. The layout's repair on extracted wires aims at
++0.40 ns of setup, because the view times the worst paths 0.07 to 0.10 ns
+below sign-off (Section 10.2).
 
 
 10 Status
@@ -1285,7 +1291,23 @@ Beats behind a framing error at        None (Aveiro-ACQ Interface, Sections 3.4 
 *N* = 2 to 5, ``midblock`` run
 Spare plan in the floorplan check,     Count by kind, distance per region, tie nets,      Pass
 placed and final layout                open outputs, spares unchanged (Section 7.5)
+Slow view's minimum period check,      Minimum period of ``clk`` in the slow Liberty      Pass
+``make check-view-period``             view, at most 8.36 ns (Section 9)
 ====================================== ================================================== ==========
+
+Release 3.1, commit ad521bd, is release 3.0's layout with its repair on
+extracted wires done again to aim at +0.40 ns of setup in place of +0.15
+ns. The placement, clock tree, scan chains and detailed routes are release
+3.0's; the repair rounds that follow detailed routing, the path repair and
+the final stage are made again from them. Release 3.0's slow Liberty view
+gave ``clk`` a minimum period of 8.403 ns, over the budget of 8.36 ns of
+Section 9; release 3.1's gives 8.289 ns, and ``make signoff`` now holds the
+view to that budget with ``make check-view-period``. The release is the run
+of ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of its commit
+(run record "Release 3.1: the slow view's minimum period"). Every own check
+passed, and the sign-off of ``acq`` gave SIGNOFF PASS with 29 groups passed
+and that of ``acq_quad`` SIGNOFF PASS with 30, in 87 min 22 s. The figures of
+Sections 7 to 9 come from this run unless they name another.
 
 Release 3.0, commit 6f6f3e6, is the base layout of the next tape-out, a
 new layout of all layers. Its RTL holds release 2.1's change (STATUS[7]
@@ -1302,8 +1324,7 @@ commit, which built the macro, the hand-off views and the test top, ran the
 project's own checks and ran the whole sign-off of both levels (run record
 "Release 3.0: the stop and framing mends"). Every own check passed, and the
 sign-off of ``acq`` gave SIGNOFF PASS with 29 groups passed and that of
-``acq_quad`` SIGNOFF PASS with 30, in 103 min 21 s. The figures of
-Sections 7 to 9 come from this run unless they name another.
+``acq_quad`` SIGNOFF PASS with 30, in 103 min 21 s.
 
 Release 2.1, commit c2c64bc, the metal-only change on release 2.0 of
 Section 7.6, was judged the same way and gave SIGNOFF PASS for both levels,
@@ -1350,23 +1371,27 @@ The weaknesses known so far are listed below.
   start at 57.4% utilization in the fixed outline against the 56% at which
   the outline was sized. The clock gates of release 1.1 brought it back
   to 55.8% (Section 7).
-- The routed macro of release 3.0 places 40,456 cells other than its
+- The routed macro of release 3.1 places 40,449 cells other than its
   1,800 spares, 23% over the requirements' estimate of about 33,000
   (Section 7.1).
 - The clock tree takes 2.410 ns of insertion and 0.423 ns of skew at the
   slow corner, within the limits of 2.7 and 0.6 ns but 0.11 ns over the
   2.3 ns first planned and 0.16 ns over release 1.0's skew of 0.267 ns
   (Section 8.2).
-- The slow Liberty view gives a minimum period of 8.403 ns, 0.043 ns over
-  its budget of 8.36 ns (Section 9), and times the macro's worst internal
-  path 0.073 ns below sign-off. On release 2.0 the difference was traced to
-  the view's extraction and sign-off's, which time the launching free tree
-  and the capturing wipe-off gate's branch apart while the data arrival is
-  equal in both (run record "Release 2.0: spare cells", Section 6). The
-  cause was not traced again on release 3.0.
+- The slow Liberty view times the macro's worst internal path 0.072 ns
+  below sign-off, within the 0.1 ns of Section 9, but close to it: with
+  the repair aiming at +0.30 ns the difference was 0.102 ns. On that path
+  the view's data arrive 0.080 ns later than sign-off's, while its clock
+  branches give it 0.012 ns more and its reconvergence credit 0.005 ns
+  less. The views' parasitics come from the layout tool's extraction,
+  whose resistance over the macro's nets totals 24% of that of sign-off's
+  extraction, with 3% more capacitance, and on that path the view reads
+  the cells that drive long nets slower (run record "Release 3.1: the slow
+  view's minimum period", Section 2). The hand-off SPEF carries the same
+  values.
 - A fix in metal alone has been made once, on release 2.0 (Section 7.6).
-  Release 3.0's spares stand in a new layout, so their use there rests on
-  that run and on the review's worked cases (Aveiro-ACQ Design Review,
+  The spares of releases 3.0 and 3.1 stand in a new layout, so their use
+  there rests on that run and on the review's worked cases (Aveiro-ACQ Design Review,
   Sections 5 and 7).
 - Write-mask pins of the SRAMs that always carry one value are still
   driven one register a pin, each with its own hold cells (run record

@@ -92,6 +92,9 @@ release 2.1      c2c64bc   GDS               +0.255 s  0.000     +0.120 s   n/a 
 quad 2.1         c2c64bc   GDS               +0.097 s  0.000     +0.062 s   n/a       0      n/a          362
 release 3.0      6f6f3e6   GDS               +0.180 s  0.000     +0.120 s   n/a       0      n/a          40,456
 quad 3.0         6f6f3e6   GDS               +0.583 s  0.000     +0.067 s   n/a       0      n/a          367
+repair +0.30     none      GDS               +0.281 s  0.000     +0.120 s   n/a       n/a    n/a          40,449
+release 3.1      ad521bd   GDS               +0.293 s  0.000     +0.120 s   n/a       0      n/a          40,449
+quad 3.1         ad521bd   GDS               +0.591 s  0.000     +0.064 s   n/a       0      n/a          367
 ===============  ========  ================  ========  ========  =========  ========  =====  ===========  =========
 
 ``b2`` and ``b1`` are ``BUTTERFLIES`` = 2 and 1. Slacks marked ``e`` are
@@ -167,7 +170,12 @@ checkout, whose ECO build's final DEF has the working build's SHA-256, and
 whose cells are release 2.0's (record "Metal-only ECO: power saturation
 flag and revision"). Release 3.0 and quad 3.0 are the release run of the new
 base layout on a clean checkout, whose final DEFs have the working build's
-SHA-256 (record "Release 3.0: the stop and framing mends").
+SHA-256 (record "Release 3.0: the stop and framing mends"). Repair +0.30
+is a working build of release 3.0's tree with the repair on extracted
+wires aiming at +0.30 ns, judged by sign-off's slack group alone; release
+3.1 and quad 3.1 are the release run of the same with +0.40 ns, whose
+final DEFs have the working build's SHA-256 (record "Release 3.1: the slow
+view's minimum period").
 
 The ``quad`` runs are the four-copy test top. The first two were routed on
 trial views of the placed macro, so their slacks (marked ``t``) are
@@ -259,6 +267,9 @@ mutants-survivors.rst    Survivors of the mutants group with their tests and pro
 ``release-3.0.rst``      release 3.0, quad 3.0: the stop and framing mends, the scan
                          output and edge input steps of path repair, and the test
                          top's grid fed at its die edges
+``release-3.1.rst``      repair +0.30, release 3.1, quad 3.1: the slow view's
+                         minimum period, its cause, the repair targets tried and
+                         the check that holds it
 ``eco-saturation.rst``   eco saturation, quad eco: STATUS[6] SATURATED as a
                          functional ECO on release 1.2's routed database, the
                          patch, the frozen figures and the figures before and

@@ -9,9 +9,9 @@ reports the two largest lags and the window sum. Configuration and results
 travel on a byte ring through the copies. The chip abuts four copies, and
 `acq_quad` is that four-copy test top.
 
-<img src="runs/acq-spares.png" alt="Routed macro of release 3.0 with its spare groups" width="320">
+<img src="runs/acq-spares.png" alt="Routed macro of release 3.1 with its spare groups" width="320">
 
-The picture shows the routed macro of release 3.0: the logic column on the
+The picture shows the routed macro of release 3.1: the logic column on the
 west and the column of eight SRAMs on the east, with each buffer port's
 logic in the channel between its SRAMs. The red rings mark the 72 groups of
 spare cells, three columns of ten in the logic column and two groups at each
@@ -22,21 +22,30 @@ specification is `doc/plan.rst`, the ports and protocols are in
 what a chip team needs to place and connect four copies in
 `doc/integration.rst`.
 
-## Release 3.0
+## Release 3.1
 
-Release 3.0 is commit 6f6f3e6, a new base layout of all layers. `make
-signoff SIGNOFF_FLAGS=--record` on a clean clone of that commit built the
-macro, its hand-off views and the test top from the tree and gave SIGNOFF
-PASS for `acq` and for `acq_quad`, with every one of the project's own
-checks passing (`runs/release-3.0.rst`, which also lists the hand-off views
-with their SHA-256 sums). The commits after it change records, documents,
-the pending list and a comment of the sign-off configuration, and mend
-tests of continuous integration that the release run does not run (the
-model's IDENT test, the IDENT values of the unit and array benches, the
-accumulation unit bench's new port and the flag mutants' line list); they
-change neither the build nor the sign-off.
+Release 3.1 is commit ad521bd. It is release 3.0's layout, the same
+placement, clock tree, scan chains and detailed routes, with its repair on
+extracted wires done again to aim at +0.40 ns of setup in place of +0.15
+ns. Release 3.0's slow Liberty view gave `clk` a minimum period of 8.403
+ns, over the specification's budget of 8.36 ns; release 3.1's gives 8.289
+ns, and sign-off's setup at the slow corner rose from +0.180 to +0.293 ns.
+`make signoff` now also runs `make check-view-period`, which fails on a
+slow view whose minimum period is over 8.36 ns (it fails on release 3.0's
+view). `make signoff SIGNOFF_FLAGS=--record` on a clean clone of ad521bd
+built the macro, its hand-off views and the test top from the tree and
+gave SIGNOFF PASS for `acq` and for `acq_quad`, with every one of the
+project's own checks passing (`runs/release-3.1.rst`, which also lists the
+hand-off views with their SHA-256 sums). The commits after ad521bd change
+records and documents alone. The release run ended, in 87 min 22 s:
 
-Its RTL is release 2.1's function, with STATUS[7] POWER_SATURATED and
+    check_view_period: pass: minimum period of clk 8.289 ns, at most 8.360 ns, in build/acq/views/acq_slow.lib
+    SIGNOFF PASS acq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS acq_quad: 30 passed; not applicable: frozen, rebuilt, faults, record
+    make signoff: every step passed
+
+Release 3.0 is commit 6f6f3e6 (`runs/release-3.0.rst`), a new base layout
+of all layers. Its RTL is release 2.1's function, with STATUS[7] POWER_SATURATED and
 IDENT[15:8] REVISION now in `rtl/` (REVISION reads 0x02), and two mends:
 
 - A STOP or framing error that halts a search in the cycle before a unit's
@@ -74,40 +83,43 @@ checkout with `git checkout COMMIT` and then `make signoff`.
 
 ## Targets and results
 
-Every figure below comes from the release run on commit 6f6f3e6. Timing is
-sign-off's, on extracted wires, at the slow corner (1.08 V, 125 C) in mode
-`func` unless stated, with hold at the fast corner. Release 2.1's figure is
-given beside each, from its own release run.
+Every figure below comes from the release run on commit ad521bd, release 3.1,
+except the flag mutants, which name their own commit. Timing is sign-off's,
+on extracted wires, at the slow corner (1.08 V, 125 C) in mode `func`
+unless stated, with hold at the fast corner. Release 3.0's figure is given
+beside each that changed, from its own release run on commit 6f6f3e6.
 
 | Target | Specification | Result | Run | Commit | Status |
 |---|---|---|---|---|---|
-| Block cycles at averaging 5 | at most 11,000; 9,503 kept | 9,503 | bench, workload run | 6f6f3e6 | met |
-| Transform cycles per block | 7,700; 7,698 kept | 7,698 (product pass 521 beside them) | bench, workload run | 6f6f3e6 | met |
-| BLOCKS and cycle counts at a STOP | a pass or inverse transform whose work has landed is counted (Interface 5.4, 6.3) | STOPs in the cycle of pass 29's last lag, of the final pass's end and of block 1's counts give BLOCKS 30, 10 of 10 and block 1's counts; one cycle earlier 29, 9 and block 0's | bench, `back_to_back` run | 6f6f3e6 | met |
-| Beats behind a framing error | east side 3 cycles after the west side, no hold | 0 beats held in six searches at averaging 2 to 5 | bench, `midblock` run | 6f6f3e6 | met |
-| Mutants | sign-off's mutants group | 28 of 30 caught (93.3%); the two survivors are proved equivalent by `make mutant-proofs` | sign-off mutants group | 6f6f3e6 | met |
+| Block cycles at averaging 5 | at most 11,000; 9,503 kept | 9,503 | bench, workload run | ad521bd | met |
+| Transform cycles per block | 7,700; 7,698 kept | 7,698 (product pass 521 beside them) | bench, workload run | ad521bd | met |
+| BLOCKS and cycle counts at a STOP | a pass or inverse transform whose work has landed is counted (Interface 5.4, 6.3) | STOPs in the cycle of pass 29's last lag, of the final pass's end and of block 1's counts give BLOCKS 30, 10 of 10 and block 1's counts; one cycle earlier 29, 9 and block 0's | bench, `back_to_back` run | ad521bd | met |
+| Beats behind a framing error | east side 3 cycles after the west side, no hold | 0 beats held in six searches at averaging 2 to 5 | bench, `midblock` run | ad521bd | met |
+| Mutants | sign-off's mutants group | 28 of 30 caught (93.3%); the two survivors are proved equivalent by `make mutant-proofs` (run on release 3.0's RTL, which release 3.1 keeps) | sign-off mutants group | ad521bd | met |
 | Mutants of the flags' lines | every one caught, the no-op mutant passing every run | STATUS[6]: 73 of 73; STATUS[7] and REVISION: 46 of 46 | `make flag-mutants power-mutants` | 367928d | met |
-| Coverage | sign-off's coverage group, in CI too | lines 100%, branches 99.68% | sign-off coverage group | 6f6f3e6 | met |
-| Starting utilization | 56% within one point, spares counted | 56.65% (59.81% with the flops counted as the scan flops placed) | floorplan check | 6f6f3e6 | met; the scan flops' share listed |
-| Placed cells | at most 42,914: release 1.3's 40,707 plus 1%, and 1,800 spares | 42,256, 40,456 of them other than spares (release 2.1: 42,574 and 40,774) | sign-off placement group | 6f6f3e6 | met; 23% over the estimate of about 33,000, listed |
-| Power, typical corner, workload | at most 46.0 mW (release 2.0's target) | 45.86 mW (release 2.1: 46.13 mW) | whole run `acq` | 6f6f3e6 | met |
-| Setup slack, macro | +0.15 ns or better | +0.180 ns at `u_wipeoff.carry_q[15]` (release 2.1: +0.255 ns) | sign-off slack group | 6f6f3e6 | met |
-| Hold slack, macro | 0 or better at every corner and mode | +0.120 ns at the fast corner, output hold of `w_smp_ready` (release 2.1: +0.120 ns) | sign-off slack group | 6f6f3e6 | met |
-| Clock insertion delay, macro | at most 2.7 ns | 2.410 ns slow, 1.551 typical, 1.043 fast (release 2.1: 2.507, 1.598, 1.058) | clock check | 6f6f3e6 | met |
-| Clock skew, macro | at most 0.6 ns | 0.423 ns slow, 0.290 typical, 0.201 fast (release 2.1: 0.463, 0.303, 0.198) | clock check | 6f6f3e6 | met |
-| Slow view's minimum period | at most 8.36 ns | 8.403 ns (release 2.1: 8.356 ns) | slow Liberty view of the release run | 6f6f3e6 | missed by 0.043 ns, listed; the test top meets its period with 0.107 ns of slack |
-| Static IR drop, macro | at most 2% | 0.063% (VSS, 0.755 mV) | whole run `acq` | 6f6f3e6 | met |
-| Static IR drop, test top's grid | at most 1.0%, fed at the die edges, the copies' current drawn through it | 0.394% (VDD, 4.72 mV) and 0.363% (VSS), worst at copy 1 (release 2.1: 0.052%, every strap held at the supply) | whole run `acq_quad` | 6f6f3e6 | met |
-| Scan chains | eight through every flop | 8 chains of 683 and 684 flops, flushed in one copy and in four | scan flush | 6f6f3e6 | met |
-| Strict antenna rules | no violation | 0 on both levels, 31 rules | antenna check | 6f6f3e6 | met |
-| DRC and LVS | clean | clean at both levels | whole runs | 6f6f3e6 | met |
-| Four-state simulation | no unknown output after reset | none in 442 cycles, on the RTL (two copies) and the routed netlist | `make xcheck xcheck-netlist` | 6f6f3e6 | met |
-| Flat timing of the four-copy top | hop and edge pins within 0.255 ns of the views, edge pins 0 or better flat | 1,728 hop and 1,248 edge checks, worst difference 0.170 ns (release 2.1: 0.130 ns), every pin met flat | flat timing | 6f6f3e6 | met |
-| Output setup, four-copy top | 0 or better | +0.583 ns at the top's output `e_smp_data[11]` from copy 3, counted from copy 1's `clk` pin (release 2.1: +0.097 ns) | sign-off slack group | 6f6f3e6 | met |
-| Hold slack, four-copy top, fast corner | 0 or better | +0.067 ns at the top's input `scan_in[7]` into copy 0, on the Liberty views (release 2.1: +0.062 ns) | sign-off slack group | 6f6f3e6 | met |
-| Sign-off of `acq` | SIGNOFF PASS | SIGNOFF PASS, 29 groups passed, lock among them, 26 min | whole run `acq` | 6f6f3e6 | met |
-| Sign-off of `acq_quad` | SIGNOFF PASS | SIGNOFF PASS, 30 groups passed, lock among them, DRC and LVS clean, 57 min | whole run `acq_quad` | 6f6f3e6 | met |
-| Locked limits | unchanged | lock group PASS, 2 of 2 items, at both levels, the clone lying beside the locked limits | whole runs | 6f6f3e6 | met |
+| Coverage | sign-off's coverage group, in CI too | lines 100%, branches 99.68% | sign-off coverage group | ad521bd | met |
+| Starting utilization | 56% within one point, spares counted | 56.65% (59.81% with the flops counted as the scan flops placed) | floorplan check | ad521bd | met; the scan flops' share listed |
+| Placed cells | at most 42,914: release 1.3's 40,707 plus 1%, and 1,800 spares | 42,249, 40,449 of them other than spares (release 3.0: 42,256 and 40,456) | sign-off placement group | ad521bd | met; 23% over the estimate of about 33,000, listed |
+| Power, typical corner, workload | at most 46.0 mW (release 2.0's target) | 45.87 mW (release 3.0: 45.86 mW) | whole run `acq` | ad521bd | met |
+| Setup slack, macro | +0.15 ns or better | +0.293 ns at `u_wipeoff.write_point[31]` (release 3.0: +0.180 ns at `u_wipeoff.carry_q[15]`) | sign-off slack group | ad521bd | met |
+| Hold slack, macro | 0 or better at every corner and mode | +0.120 ns at the fast corner, output hold of `w_smp_ready` | sign-off slack group | ad521bd | met |
+| Clock insertion delay, macro | at most 2.7 ns | 2.410 ns slow, 1.551 typical, 1.043 fast | clock check | ad521bd | met |
+| Clock skew, macro | at most 0.6 ns | 0.423 ns slow, 0.290 typical, 0.201 fast | clock check | ad521bd | met |
+| Slow view's minimum period | at most 8.36 ns | 8.289 ns (release 3.0: 8.403 ns) | slow Liberty view of the release run, `make check-view-period` | ad521bd | met |
+| Slow view against sign-off | worst internal path within 0.1 ns of sign-off's | 0.072 ns below sign-off (release 3.0: 0.073 ns) | view and sign-off timing of the release run | ad521bd | met; close to the bound, listed |
+| Static IR drop, macro | at most 2% | 0.063% (VSS, 0.755 mV) | whole run `acq` | ad521bd | met |
+| Static IR drop, test top's grid | at most 1.0%, fed at the die edges, the copies' current drawn through it | 0.394% (VDD, 4.72 mV) and 0.363% (VSS), worst at copy 1 | whole run `acq_quad` | ad521bd | met |
+| Scan chains | eight through every flop | 8 chains of 683 and 684 flops, flushed in one copy and in four | scan flush | ad521bd | met |
+| Strict antenna rules | no violation | 0 on both levels, 31 rules | antenna check | ad521bd | met |
+| DRC and LVS | clean | clean at both levels | whole runs | ad521bd | met |
+| Four-state simulation | no unknown output after reset | none in 442 cycles, on the RTL (two copies) and the routed netlist | `make xcheck xcheck-netlist` | ad521bd | met |
+| Flat timing of the four-copy top | hop and edge pins within 0.255 ns of the views, edge pins 0 or better flat | 1,728 hop and 1,248 edge checks, worst difference 0.170 ns, every pin met flat | flat timing | ad521bd | met |
+| Output setup, four-copy top | 0 or better | +0.591 ns at the top's output `e_smp_data[13]` from copy 3, counted from copy 1's `clk` pin (release 3.0: +0.583 ns) | sign-off slack group | ad521bd | met |
+| Minimum period, four-copy top | the copies' view period met at the slow corner | +0.221 ns at copy 0's `clk` pin on the slow view (release 3.0: +0.107 ns) | sign-off slack group | ad521bd | met |
+| Hold slack, four-copy top, fast corner | 0 or better | +0.064 ns at the top's input `scan_in[0]` into copy 0, on the Liberty views (release 3.0: +0.067 ns) | sign-off slack group | ad521bd | met |
+| Sign-off of `acq` | SIGNOFF PASS | SIGNOFF PASS, 29 groups passed, lock among them, 23 min | whole run `acq` | ad521bd | met |
+| Sign-off of `acq_quad` | SIGNOFF PASS | SIGNOFF PASS, 30 groups passed, lock among them, DRC and LVS clean, 46 min | whole run `acq_quad` | ad521bd | met |
+| Locked limits | unchanged | lock group PASS, 2 of 2 items, at both levels, the clone lying beside the locked limits | whole runs | ad521bd | met |
 
 ## What is closed and what is open
 
@@ -124,7 +136,7 @@ the spare list (`make views`, with `make view-manifest`), the four-copy top
 to GDS with its grid fed at the die edges, flat timing of its hop and edge
 paths, the scan flush of the macro and the top, the four-state
 simulations, the clock check, the strict antenna check, the `scan_en`
-check, the design reviews of the plan, of the spare plan, of the linked
+check, the check of the slow view's minimum period, the design reviews of the plan, of the spare plan, of the linked
 stage schedule and of release 2.1's change, and the whole sign-off of both
 levels from a clean checkout.
 
@@ -139,15 +151,12 @@ Open, in `signoff/pending` with figure and cause:
   port delays from the top's own registers, of which it has none. Three
   ways to give it the copies' registers failed in it
   (`runs/edge-timing.rst`, Section 2.2), and the first was tried again on
-  release 3.0's top with sign-off 1.6d and failed as before
-  (`runs/release-3.0.rst`). The project's flat timing stands in.
+  release 3.1's top with sign-off 1.6d and failed as before
+  (`runs/release-3.1.rst`). The project's flat timing stands in.
 
-Listed misses and weaknesses (`runs/release-3.0.rst` gives each with its
+Listed misses and weaknesses (`runs/release-3.1.rst` gives each with its
 figure and cause):
 
-- The slow Liberty view gives the macro a minimum period of 8.403 ns
-  against the specification's 8.36 ns, because sign-off's setup at the slow
-  corner fell from +0.255 to +0.180 ns in the new layout.
 - The starting utilization of 56.65% counts the flops at their synthesized
   size. The flops placed at the start are their scan twins, which take it
   to 59.81%.
@@ -157,9 +166,11 @@ figure and cause):
   by the engine's unit bench (`make t1-mutant`) but cannot be seen at the
   macro's ports, so the macro's bench does not catch it; `make t1-mutant`
   shows both on release 3.0's RTL.
-- The slow Liberty view times the macro's worst internal path 0.073 ns
-  below sign-off; on release 2.0 the two extractions were seen to time its
-  two clock branches apart, and the cause was not traced again.
+- The slow Liberty view times the macro's worst internal path 0.072 ns
+  below sign-off, within the specification's 0.1 ns. The views' wires are
+  extracted by the layout tool, whose resistance over the macro's nets
+  totals about a quarter of sign-off's extraction, with 3% more
+  capacitance; on that path the view's data arrive 0.080 ns later.
 - The write-mask pins of the SRAMs, many of which always carry one value,
   are still driven one register a pin (`runs/power-area-recovery.rst`,
   Section 3.5).
@@ -191,18 +202,19 @@ sources (lock, design, bench, mutants and coverage of the macro, lock,
 design, bench and coverage of the test top), the flow through placement
 with its checks (the spare plan and the starting utilization among them),
 the equivalence check of the placed netlist, the early sign-off of both
-levels and the four-state simulations. A local run of `.ci/run` on a
-clean clone with an empty home folder passed on commit 14ac5fd in 51 min
-54 s, 38 minutes of it the builds of the two flag mutant benches, each of
-which compiles one large unit on one core; the commits after 14ac5fd change
-records and documents alone.
+levels and the four-state simulations, and the tests of the project's
+scripts include the slow view's period check on twelve made-up views. A
+local run of `.ci/run` on a clean clone with an empty home folder passed on
+commit ad521bd in 47 min 39 s, most of it the builds of the two flag mutant
+benches, each of which compiles one large unit on one core; the commits
+after ad521bd change records and documents alone.
 
 `make signoff` builds the macro, its views and the test top, runs the
 project's own checks (floorplan and spare plan on the placed and the final
 layout, clock insertion and skew, scan flush of both levels, four-state,
 flat timing of the top's hop and edge pins, strict antenna rules, `scan_en`
-in the shift mode) and then the whole sign-off of the macro and of the test
-top. `make signoff SIGNOFF_FLAGS=--record` also writes the figures of both
+in the shift mode, the slow view's minimum period) and then the whole
+sign-off of the macro and of the test top. `make signoff SIGNOFF_FLAGS=--record` also writes the figures of both
 runs to `runs/signoff.csv`. `make cell-breakdown` counts the macro's cells
 by origin at each stage, spares apart, `make picture-spares` draws the
 macro with its spare groups, `make quad-cells` counts the four-copy top's
