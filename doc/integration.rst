@@ -428,11 +428,11 @@ test top has none, so it times the edge ports from copy 1's ``clk`` pin,
 about 2.02 ns before the registers at the slow corner and 0.85 ns at the
 fast one. On that reference the edge inputs need hold cells that flat
 timing does not need, and the test top keeps them. Its layout of release
-3.0 holds 175 hold cells, 158 of them delay cells (``make quad-cells`` on
+3.1 holds 175 hold cells, 158 of them delay cells (``make quad-cells`` on
 the release run's test top, release 2.0: 159 and 152), and run record
 "Edge timing of the test top" gives their cause. They cost the west
-inputs' flat setup, which is +0.140 ns at copy 0's ``w_smp_valid`` on
-release 3.0 (release 2.0: +0.132 ns). A chip that counts
+inputs' flat setup, which is +0.149 ns at copy 0's ``w_smp_valid`` on
+release 3.1 (release 3.0: +0.140 ns, release 2.0: +0.132 ns). A chip that counts
 from the registers needs none of them.
 
 4 Clock
@@ -512,7 +512,7 @@ copy 1's, at the slow
 corner on extracted wires (timing reports of the slow corner in the
 release run, release 2.0: 0.390 ns at copy 3's pin). Copy 2's arrival and
 the arrivals on the layout flow's estimated wires were not read from
-release 3.0. The
+release 3.1. The
 points below follow from the record of quad roots and from Section 4.3.
 
 - A difference between the arrivals at two neighbours comes off the hold
